@@ -1,0 +1,357 @@
+SUVA-TDF specification
+======================
+
+SUVA-TDF receives trace from four links of eight 64b/66b lanes each, checks and replays the frames that
+the targets send over them, and stores each trace source's payload in a 128 KB capture buffer. The
+probe's HBM controller drains the buffer one 128-byte row at a time. The block runs at 1.5625 GHz
+(640 ps), the lane rate of 51.5625 Gb/s over 33, in ASAP7.
+
+The design has two levels. The partition ``suva_link`` serves one link and holds one quarter of the
+capture buffer. It is placed four times, as ``u_link0`` to ``u_link3``, around the spine. The top level
+``suva_tdf`` is the spine's own logic (APB slave, registers, crossbar, queue pointers, bank scheduler,
+drain engine and reset) plus the four partitions.
+
+This document is the reference for the RTL, the reference model and the testbench. Ports and registers
+are listed in the interface description (see *SUVA-TDF interface*). Where a number here differs from a
+planning estimate, this document holds.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Logic
+   * - ``core_clk``
+     - 640 ps
+     - 10 ns
+     - everything except the APB slave
+   * - ``apb_pclk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - APB slave, its half of the register handshake, the interrupt output
+
+The two modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``scan_mode`` = 1,
+``scan_en`` = 1). The partition has ``core_clk`` alone.
+
+``core_rst_n`` is asserted asynchronously. Its release is synchronized to ``core_clk`` in the spine and
+reaches the four partitions through pipeline registers of equal depth, so the spine and all four links
+leave reset in the same cycle. Inside the partition the reset is a synchronous input. ``apb_presetn``
+resets the APB slave alone. Flip-flops use synchronous resets, because the scan flip-flop has no
+asynchronous reset. The two reset synchronizers are the only asynchronously reset flip-flops, and
+``scan_mode`` bypasses them.
+
+Every clock-gate enable is forced on while its region is in reset, so that synchronous resets reach
+gated flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Outcome of this reset alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - Every core flip-flop returns to its reset value. Queues are disabled and empty, trackers are
+       unsynchronized, lanes are unlocked. ``drain_valid`` and every ``phyN_retry_valid`` are low from
+       the first clock edge with the reset asserted until the first frame is decided after release. PHY
+       input is discarded. Every APB access to a core register ends with PSLVERR, without waiting, from
+       the cycle the APB domain sees the reset until 40 ``core_clk`` cycles after release. APB-domain
+       registers keep working.
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` cycles
+     - The APB slave returns to idle with PREADY high. A core-register access in flight is abandoned on
+       the APB side. A write that had already reached the core domain completes there, and its outcome
+       is not reported. The core domain is not disturbed.
+
+The 16-cycle minimum covers the synchronizer (2 cycles), the reset pipeline to the partitions (3
+cycles), the registered clock-gate enables (2 cycles) and the reset of the deepest pipeline (9 cycles).
+The 4-cycle minimum for ``apb_presetn`` covers the APB side of the handshake, which waits after release
+for the core side's acknowledge to fall before it accepts a core-register access. Until then such an
+access is held with PREADY low.
+
+The retry tables are swept after each core reset (256 cycles). A link discards PHY input until its
+sweep is done, its lanes are locked and aligned. No port accepts a transfer while the logic behind it is
+in reset.
+
+Lane format
+-----------
+
+The PHY presents eight 66-bit chunks on ``phy_rx_data[527:0]``, lane ``i`` on bits ``66*i+65`` to
+``66*i``, with ``phy_rx_valid`` high. At full rate a beat comes every other cycle. Bit 0 of a chunk is the
+first on the wire, and the lane's serial stream is the chunks in order of arrival.
+
+A block is 66 consecutive bits of the lane's stream. With slip offset ``o`` (0 to 65) the block
+completed by chunk ``n`` starts ``o`` bits before the start of chunk ``n``, so it is
+``{chunk[n][65-o:0], chunk[n-1][65:66-o]}``, and offset 0 gives chunk ``n`` itself.
+
+Bits 0 and 1 of a block are its sync header. Bit 0 = 0 and bit 1 = 1 marks a data block, bit 0 = 1 and
+bit 1 = 0 a control block. The other two values are invalid headers. Bits 2 to 65 are the 64-bit payload,
+payload bit ``j`` being block bit ``j+2``, and payload byte ``k`` is payload bits ``8k+7`` to ``8k``.
+
+Lock
+~~~~
+
+Each lane has its own lock state, checked once a beat.
+
+- Unlocked: 64 consecutive valid headers lock the lane. An invalid header slips the lane by one bit
+  (``o`` becomes ``(o+1) mod 66``) and restarts the count.
+- Locked: headers are counted in windows of 64. If 16 invalid headers occur within one window, the lane
+  loses lock, slips by one bit and starts counting again as unlocked. The count of invalid headers
+  restarts with each window.
+
+Scrambling
+~~~~~~~~~~
+
+Each lane's payload bits are scrambled by the self-synchronous polynomial x^58 + x^39 + 1. Descrambled
+bit ``d[j] = s[j] ^ s[j-39] ^ s[j-58]``, where ``s`` is the lane's stream of scrambled payload bits in
+wire order, counted over the payloads of all blocks except alignment markers. Sync headers and
+alignment markers are not scrambled, and markers do not advance the scrambler state.
+
+Alignment markers
+~~~~~~~~~~~~~~~~~
+
+The target sends an alignment marker on all eight lanes in the same beat. A marker is a control block
+whose raw payload is ``{48'hA5C3_965A_3CF0, lane[7:0], 8'h4B}`` (``lane`` is 0 to 7). Markers are at
+least 64 beats apart. The deskew unit aligns each lane's read pointer so that the markers of all lanes
+are read in the same beat, and it compensates up to 32 beats of skew between the earliest and the
+latest lane. A marker whose lanes no longer line up is counted as an alignment error and the link
+realigns on it. Marker beats are removed from the block stream.
+
+The link is aligned once every lane is locked and has been aligned on one marker. It loses alignment
+when any lane loses lock.
+
+Block stream and frames
+-----------------------
+
+The link's block stream is the aligned blocks in the order lane 0 to lane 7 of each beat, beats in
+order, marker beats left out. Each block's payload is descrambled. Control blocks carry a type in
+payload byte 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Block
+     - Payload
+   * - ``8'h1E``
+     - idle
+     - bytes 1 to 7 ignored
+   * - ``8'h78``
+     - frame start
+     - byte 1 bits 3:0 source, bits 7:4 zero, bytes 2 and 3 sequence number (byte 2 low), bytes 4 and 5
+       payload length in bytes (byte 4 low), byte 6 header check, byte 7 zero
+   * - other
+     - invalid control block
+     - treated as a framing error
+
+The header check is CRC-8 with polynomial x^8 + x^2 + x + 1, reflected, initial value 0 and no final
+inversion, over payload bytes 1 to 5 in order (for each byte: ``c ^= byte``, then eight times
+``c = (c >> 1) ^ (c & 1 ? 8'hE0 : 0)``). A start block passes its header check when the check matches,
+the zero fields are zero and the length lies between 17 and 2048.
+
+A frame is a start block followed by ``D = ceil((L + 4) / 8)`` data blocks, where ``L`` is the payload
+length. The data blocks carry the ``L`` payload bytes, then the four trailer bytes, then zero bytes up to
+the end of the last block. The trailer is the CRC-32 of the payload bytes (IEEE 802.3: reflected
+polynomial ``32'hEDB88320``, initial value all ones, final inversion), least significant byte first. A
+frame is therefore 4 to 258 blocks long, so at most one frame ends and one starts in any four
+consecutive blocks. Idle blocks fill the gaps between frames.
+
+A frame fails when:
+
+- its start block fails the header check (header error);
+- a control block, or an invalid header, falls inside its ``D`` data blocks (framing error, which also
+  covers a frame cut short by a following start block);
+- its trailer does not match (CRC error).
+
+A data block outside a frame is a stray block and counts as a framing error. A link that is not aligned
+discards everything, and a frame that is cut by loss of alignment fails as a framing error.
+
+Retry
+-----
+
+Each link runs go-back-N replay against its target. The tracker keeps the expected sequence number
+``E``, a synchronized flag, the outstanding request and its timer in registers, so it decides each frame
+at its end without reading its table. Sequence numbers are 16 bits and compared modulo 2^16. For a frame
+with sequence number ``S`` that passes its header check, let ``ahead = (S - E) mod 2^16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tracker state and frame
+     - Outcome
+   * - unsynchronized, frame passes both checks
+     - adopted: ``E`` becomes ``S + 1``, synchronized, frame accepted as below
+   * - unsynchronized, frame fails
+     - discarded, counted, no request
+   * - synchronized, ``S = E``, passes both checks
+     - accepted: ``E`` increments, an outstanding request is cleared, the payload is captured if its
+       queue has room, otherwise dropped and counted as an overflow
+   * - synchronized, ``S = E``, CRC error
+     - discarded, request ``E``
+   * - synchronized, header or framing error
+     - discarded, request ``E``
+   * - synchronized, ``1 <= ahead < 32768``
+     - out of sequence: discarded, request ``E``
+   * - synchronized, ``65280 <= ahead``
+     - duplicate: dropped before it takes queue space, counted, no request
+   * - synchronized, ``32768 <= ahead < 65280``
+     - target restart: a sequence gap is recorded and the tracker becomes unsynchronized, then the
+       frame is treated as by an unsynchronized tracker
+
+A request is made only when none is outstanding. While one is outstanding, frames other than ``E`` are
+discarded without a new request. The request is presented on ``phyN_retry_valid`` with
+``phyN_retry_seq`` = ``E`` and held until ``phyN_retry_ready``. If ``E`` has not arrived
+``RETRY_TIMEOUT`` cycles after the request was taken, the request is repeated. After ``RETRY_LIMIT``
+requests for the same ``E`` without success, a sequence gap is recorded (counter, status and interrupt)
+and the tracker becomes unsynchronized, so the link resumes at the next good frame. Software can force
+the same with the link's resynchronize bit. The retry timer keeps running while a request is
+outstanding, whatever the traffic.
+
+The tracker records each frame that passes its header check in its table at index ``S mod 256`` (format
+under *SUVA-TDF interface*). The table is written only on this normal path, at most one frame a cycle,
+and register reads use the free cycles.
+
+Retry latency is counted from the cycle in which the beat holding a failed frame's last block is on
+``phyN_rx_data`` to the first cycle of ``phyN_retry_valid`` for it, with no lane skew, ``phyN_retry_ready``
+high and no request outstanding. It is 14 cycles at ``BLOCKS_PER_CYCLE`` = 4 and at most 15 at any
+legal size.
+
+Capture buffer
+--------------
+
+Sources 0 to 15 of link ``N`` own queues ``16N`` to ``16N+15``. The buffer holds 1,024 rows of 128
+bytes. A queue is a range of ``QUEUE_SIZE`` rows from ``QUEUE_BASE`` and is used as a ring. Each source's
+accepted payload bytes form one byte stream, appended frame after frame, and fill its queue's rows in
+order. A row is drained whole once all its 128 bytes are committed, or once it has been closed.
+
+A source's open row is closed when the source has received no accepted byte for ``FLUSH_TIME`` cycles
+(0 turns this off), or when software writes the queue's number to ``FLUSH``. A closed row carries the
+count of its valid bytes (1 to 127), the source continues at the start of the next row, and a closed
+row is drained like a full one. A flush of a source whose frame is in progress takes effect after that
+frame is decided. A flush of a source with no open bytes does nothing. The idle timer keeps running
+while any source has open bytes, whatever the traffic.
+
+Word ``k`` of queue ``q`` (counted from its base, 32 bytes a word) lies in bank ``(k + q) mod 4``, so
+queues of equal traffic start on different banks. A drain transfer reads the four words of one row,
+one from each bank, and rotates them back into order.
+
+A frame's payload enters its queue only when the frame is accepted. A frame takes queue space at its
+start block: it is dropped and counted as an overflow when its queue is disabled or lacks room for its
+whole payload. Room is counted in 32-byte words. The words between the queue's head row and the
+source's write position are in use, the partly filled word counts as in use, and so do the unused words
+of closed rows until they are drained.
+
+Queues and drain
+~~~~~~~~~~~~~~~~
+
+Each queue has an enable. ``QUEUE_BASE`` and ``QUEUE_SIZE`` can be written only while the queue is
+disabled and empty, and any other write to them ends with PSLVERR and changes nothing. Enabling a queue
+whose range does not fit in the buffer (``QUEUE_BASE + QUEUE_SIZE > 1024`` or ``QUEUE_SIZE = 0``) ends
+with PSLVERR. Enabling clears the queue's pointers and the source's open bytes, and the queue starts at
+word 0 of its base row. Disabling a queue drops the source's frames from the next start block on,
+discards its open bytes and its undrained rows, and the queue reads as empty once no word of it remains
+in flight.
+
+The drain engine serves the queues that have a complete or closed row in round-robin order, one row a
+transfer, rows of one queue in order. The order between queues is free. Each transfer presents
+``drain_queue``, ``drain_bytes`` (128, or the valid bytes of a closed row) and ``drain_data``, row byte
+``i`` on bits ``8i+7`` to ``8i``, with bytes from ``drain_bytes`` on zero. ``drain_valid`` is held with
+its data until ``drain_ready``.
+
+Drain latency is counted from the first cycle in which ``drain_ready`` is high after a time low,
+with rows waiting and nothing presented, to the first cycle of ``drain_valid``. The engine issues reads
+only while ``drain_ready`` is high, and its issue register loads on the edge that samples
+``drain_ready``. The latency is therefore 9 cycles, the same whichever bank holds the row's first word.
+
+Throughput
+----------
+
+Each link accepts a beat every other cycle (four blocks a cycle) without loss for any mix of frames
+from 17 to 2048 bytes from up to 16 sources, when the drain is always ready and every queue has room.
+The staging between capture and the crossbar holds 16 words for each bank, derived under *Staging
+depth* below.
+
+Staging depth
+~~~~~~~~~~~~~
+
+A link produces at most one 32-byte word a cycle and its crossbar port takes one word a cycle, one bank
+in four cycles for each bank. Equal frames from 16 sources whose queues start on the same bank would put
+every source's word 0 into one bank: 16 words in 24 cycles against 6 slots. Because word ``k`` of queue
+``q`` goes to bank ``(k + q) mod 4``, the sources' first words spread over the four banks, and a burst
+of at most 4 words a bank stands above the one-in-four slot rate. Sixteen words a bank cover four times
+that burst and a whole 2,048-byte frame's imbalance of at most one word in four.
+
+Cycle tables
+------------
+
+Retry at ``BLOCKS_PER_CYCLE`` = 4, cycle 0 being the beat with the failed frame's last block on the PHY
+port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - input register
+   * - 1
+     - deskew SRAM write, straight from the input register
+   * - 2, 3
+     - deskew SRAM read, read data register
+   * - 4, 5
+     - gearbox phase A (lanes 0 to 3), phase B (lanes 4 to 7)
+   * - 6
+     - slip and lock
+   * - 7
+     - descrambler
+   * - 8
+     - frame delineation and byte enables
+   * - 9 to 11
+     - CRC partial remainders, end-byte combine, compare
+   * - 12
+     - retry decision from registers
+   * - 13
+     - request register near the PHY edge
+   * - 14
+     - ``phyN_retry_valid`` at the port
+
+At ``BLOCKS_PER_CYCLE`` = 2 the gearbox has four phases (cycles 4 to 7). Slip and descrambling share
+cycle 8, frame delineation is cycle 9, the CRC uses cycles 10 and 11, the decision cycle 12, the
+request register cycle 13, and the port is reached at cycle 14 again. Only size 4 is built and tested.
+
+Drain, cycle 0 being the issue of a row read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - issue (spine, south)
+   * - 1
+     - spine, center
+   * - 2
+     - partition boundary
+   * - 3
+     - SRAM inputs
+   * - 4
+     - SRAM read data
+   * - 5
+     - partition boundary
+   * - 6
+     - spine, center
+   * - 7
+     - spine, south
+   * - 8
+     - drain output register, ``drain_valid``
+
+Interrupt
+---------
+
+``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set. It is driven from an
+``apb_pclk`` flip-flop after a two-stage synchronizer, so it follows the status by up to three
+``apb_pclk`` cycles.
