@@ -1,0 +1,342 @@
+// Frame delineation
+
+module link_frame
+  import suva_pkg::*;
+(
+  input  logic                              core_clk,
+  input  logic                              reset_n,
+  input  logic                              scan_en,
+
+  input  logic                              block_valid,
+  input  logic [2*BLOCKS_PER_CYCLE-1:0]     block_header,
+  input  logic [64*BLOCKS_PER_CYCLE-1:0]    block_payload,
+  input  logic                              link_aligned,
+  input  logic                              frame_wake,
+
+  output logic                              record_wake,
+  output logic                              record_valid,
+  output logic [64*BLOCKS_PER_CYCLE-1:0]    record_data,
+  output logic [8*BLOCKS_PER_CYCLE-1:0]     record_check0,
+  output logic [8*BLOCKS_PER_CYCLE-1:0]     record_check1,
+  output logic [8*BLOCKS_PER_CYCLE-1:0]     record_invert1,
+  output logic                              record_open0,
+  output logic [5:0]                        record_count0,
+  output logic                              record_end0,
+  output logic                              record_failed0,
+  output logic                              record_start,
+  output logic [3:0]                        record_source,
+  output logic [15:0]                       record_sequence,
+  output logic [11:0]                       record_length,
+  output logic [2:0]                        record_first1,
+  output logic [5:0]                        record_count1,
+  output logic                              record_end1,
+  output logic                              record_failed1,
+  output logic [4:0]                        record_zeros,
+  output logic [2:0]                        record_header_errors,
+  output logic [2:0]                        record_framing_errors
+);
+
+  localparam int BLOCKS = BLOCKS_PER_CYCLE;
+  localparam int BYTES = 8 * BLOCKS;
+
+  // Build the header check matrix
+  // Row i holds the bits of payload bytes 1 to 5 that fold into check bit i.
+  function automatic logic [7:0][39:0] header_matrix();
+    logic [7:0][39:0] state;
+    logic [39:0] feedback;
+    state = '0;
+    for (int b = 0; b < 5; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        state[k][8*b+k] = ~state[k][8*b+k];
+      end
+      for (int s = 0; s < 8; s++) begin
+        feedback = state[0];
+        for (int j = 0; j < 7; j++) begin
+          state[j] = state[j+1];
+        end
+        state[7] = '0;
+        for (int j = 0; j < 8; j++) begin
+          if (HEADER_CRC_POLY[j]) begin
+            state[j] = state[j] ^ feedback;
+          end
+        end
+      end
+    end
+    return state;
+  endfunction
+
+  localparam logic [7:0][39:0] HEADER_MATRIX = header_matrix();
+
+  // Frame state
+  logic        open_q;
+  logic        failed_q;
+  logic        absorbing_q;
+  logic [11:0] left_q;
+  logic        open_d;
+  logic        failed_d;
+  logic        absorbing_d;
+  logic [11:0] left_d;
+
+  // Classify blocks
+  logic [BLOCKS-1:0]       is_data;
+  logic [BLOCKS-1:0]       is_control;
+  logic [BLOCKS-1:0]       is_start;
+  logic [BLOCKS-1:0]       is_other;
+  logic [BLOCKS-1:0]       header_pass;
+  logic [BLOCKS-1:0][11:0] length;
+
+  for (genvar i = 0; i < BLOCKS; i++) begin : g_block
+    logic [63:0] payload;
+    logic [7:0]  check;
+    logic [15:0] length_field;
+
+    assign payload = block_payload[64*i +: 64];
+    assign is_data[i] = block_header[2*i +: 2] == HEADER_DATA;
+    assign is_control[i] = block_header[2*i +: 2] == HEADER_CONTROL;
+    assign is_start[i] = is_control[i] & (payload[7:0] == TYPE_START);
+    assign is_other[i] = is_control[i] & (payload[7:0] != TYPE_START) & (payload[7:0] != TYPE_IDLE);
+
+    for (genvar c = 0; c < 8; c++) begin : g_check
+      assign check[c] = ^(payload[47:8] & HEADER_MATRIX[c]);
+    end
+
+    assign length_field = payload[47:32];
+    assign length[i] = length_field[11:0];
+    assign header_pass[i] = (check == payload[55:48])
+                          & (payload[15:12] == 4'd0)
+                          & (payload[63:56] == 8'd0)
+                          & (length_field >= 16'(MIN_PAYLOAD_LENGTH))
+                          & (length_field <= 16'(MAX_PAYLOAD_LENGTH));
+  end
+
+  // Delineate one phase
+  logic                    phase;
+  logic [BLOCKS-1:0]       later_start;
+  logic [BLOCKS-1:0]       taken;
+  logic [BLOCKS-1:0]       reach0;
+  logic [BLOCKS-1:0]       cut0;
+  logic [BLOCKS-1:0]       inside0;
+  logic [BLOCKS-1:0]       inside1;
+  logic [BLOCKS-1:0]       stray;
+  logic [BLOCKS-1:0]       bad_header;
+  logic [BLOCKS-1:0]       short_start;
+  logic [BLOCKS-1:0]       other_outside;
+  logic                    continue0;
+  logic                    end0;
+  logic                    failed0;
+  logic                    start;
+  logic [11:0]             start_length;
+  logic [3:0]              start_source;
+  logic [15:0]             start_sequence;
+  logic [12:0]             start_bytes;
+  logic [2:0]              first1;
+  logic [11:0]             left1;
+  logic                    end1;
+  logic                    failed1;
+  logic [5:0]              count0;
+  logic [5:0]              count1;
+  logic [4:0]              zeros;
+  logic [BYTES-1:0]        check0;
+  logic [BYTES-1:0]        check1;
+  logic [BYTES-1:0]        invert1;
+  logic [2:0]              header_errors;
+  logic [2:0]              framing_errors;
+  logic                    record_d;
+
+  assign phase = block_valid & link_aligned;
+
+  always_comb begin
+    logic started;
+    logic absorbing;
+    logic [12:0] payload_left;
+    logic [12:0] offset;
+
+    // Keep only the last start block of the phase
+    for (int i = 0; i < BLOCKS; i++) begin
+      later_start[i] = 1'b0;
+      for (int k = i + 1; k < BLOCKS; k++) begin
+        later_start[i] = later_start[i] | is_start[k];
+      end
+      taken[i] = phase & is_start[i] & ~later_start[i] & header_pass[i];
+    end
+
+    // Span of the frame open at the phase start, cut by any start block
+    started = 1'b0;
+    for (int i = 0; i < BLOCKS; i++) begin
+      started = started | is_start[i];
+      reach0[i] = open_q & (left_q > 12'(8 * i));
+      cut0[i] = phase & reach0[i] & is_start[i];
+      inside0[i] = phase & reach0[i] & ~started;
+    end
+    continue0 = phase & open_q & (left_q > 12'(BYTES)) & ~|is_start;
+    end0 = open_q & ~link_aligned
+         | phase & open_q & ((left_q <= 12'(BYTES)) | |cut0);
+    failed0 = failed_q | ~link_aligned | |cut0 | |(inside0 & ~is_data);
+
+    // Span of the frame whose start block is in the phase
+    start = |taken;
+    start_length = '0;
+    start_source = '0;
+    start_sequence = '0;
+    first1 = '0;
+    for (int i = 0; i < BLOCKS; i++) begin
+      inside1[i] = 1'b0;
+      for (int k = 0; k < i; k++) begin
+        inside1[i] = inside1[i] | taken[k];
+      end
+      if (taken[i]) begin
+        start_length = length[i];
+        start_source = block_payload[64*i+8 +: 4];
+        start_sequence = block_payload[64*i+16 +: 16];
+        first1 = 3'(i + 1);
+      end
+    end
+    start_bytes = 13'(start_length) + 13'(TRAILER_BYTES);
+    offset = 13'(8 * first1);
+    end1 = start & (start_bytes <= 13'(BYTES) - offset);
+    failed1 = |(inside1 & ~is_data);
+    left1 = 12'(start_bytes - (13'(BYTES) - offset));
+
+    // Track blocks that belong to no frame
+    // A start block that is not taken opens a span without a length, which takes the data
+    // blocks behind it until the next control block, so they are not counted as stray.
+    absorbing = absorbing_q;
+    for (int i = 0; i < BLOCKS; i++) begin
+      bad_header[i] = phase & is_start[i] & ~header_pass[i];
+      short_start[i] = phase & is_start[i] & header_pass[i] & later_start[i];
+      stray[i] = phase & is_data[i] & ~inside0[i] & ~inside1[i] & ~absorbing;
+      other_outside[i] = phase & is_other[i] & ~inside0[i] & ~inside1[i];
+      if (is_control[i]) begin
+        absorbing = is_start[i] & ~taken[i];
+      end
+    end
+    absorbing_d = phase ? absorbing : absorbing_q & link_aligned;
+
+    // Count faults outside frames
+    header_errors = '0;
+    framing_errors = '0;
+    for (int i = 0; i < BLOCKS; i++) begin
+      header_errors = header_errors + 3'(bad_header[i]);
+      framing_errors = framing_errors + 3'(stray[i]) + 3'(short_start[i]) + 3'(other_outside[i]);
+    end
+
+    // Mark bytes under the trailer check and payload bytes
+    payload_left = 13'(left_q) - 13'(TRAILER_BYTES);
+    if (~phase | ~open_q | payload_left[12]) begin
+      count0 = '0;
+    end else if (payload_left > 13'(BYTES)) begin
+      count0 = 6'(BYTES);
+    end else begin
+      count0 = 6'(payload_left);
+    end
+    count1 = '0;
+    if (start) begin
+      if (13'(start_length) < 13'(BYTES) - offset) begin
+        count1 = 6'(start_length);
+      end else begin
+        count1 = 6'(13'(BYTES) - offset);
+      end
+    end
+    for (int b = 0; b < BYTES; b++) begin
+      check0[b] = phase & open_q & (left_q > 12'(b));
+      check1[b] = start & (13'(b) >= offset) & (13'(b) < offset + start_bytes);
+      invert1[b] = start & (13'(b) >= offset) & (13'(b) < offset + 13'(TRAILER_BYTES));
+    end
+    if (end1) begin
+      zeros = 5'(13'(BYTES) - offset - start_bytes);
+    end else begin
+      zeros = 5'(12'(BYTES) - left_q);
+    end
+
+    // Advance the frame state
+    if (~link_aligned) begin
+      open_d = 1'b0;
+      failed_d = 1'b0;
+      left_d = left_q;
+    end else if (start & ~end1) begin
+      open_d = 1'b1;
+      failed_d = failed1;
+      left_d = left1;
+    end else if (continue0) begin
+      open_d = 1'b1;
+      failed_d = failed0;
+      left_d = left_q - 12'(BYTES);
+    end else begin
+      open_d = open_q & ~phase;
+      failed_d = failed_q & ~phase;
+      left_d = left_q;
+    end
+
+    record_d = end0 | start | (phase & open_q) | (|header_errors) | (|framing_errors);
+  end
+
+  // Gate the clock while no frame is open or due
+  logic enable_q;
+  logic gated_clock;
+
+  assign record_wake = record_d;
+
+  always_ff @(posedge core_clk) begin
+    enable_q <= ~reset_n | frame_wake | record_d | open_q | absorbing_q;
+  end
+
+  suva_clock_gate u_clock_gate (
+    .clock       (core_clk),
+    .enable      (enable_q),
+    .test_enable (scan_en),
+    .gated_clock (gated_clock)
+  );
+
+  // Hold the frame state
+  always_ff @(posedge gated_clock) begin
+    if (~reset_n) begin
+      open_q <= 1'b0;
+      failed_q <= 1'b0;
+      absorbing_q <= 1'b0;
+      left_q <= '0;
+    end else begin
+      open_q <= open_d;
+      failed_q <= failed_d;
+      absorbing_q <= absorbing_d;
+      left_q <= left_d;
+    end
+  end
+
+  // Register the phase record
+  always_ff @(posedge gated_clock) begin
+    if (~reset_n) begin
+      record_valid <= 1'b0;
+      record_open0 <= 1'b0;
+      record_end0 <= 1'b0;
+      record_start <= 1'b0;
+      record_end1 <= 1'b0;
+      record_header_errors <= '0;
+      record_framing_errors <= '0;
+    end else begin
+      record_valid <= record_d;
+      record_open0 <= phase & open_q;
+      record_end0 <= end0;
+      record_start <= start;
+      record_end1 <= end1;
+      record_header_errors <= header_errors;
+      record_framing_errors <= framing_errors;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    record_data <= block_payload;
+    record_check0 <= check0;
+    record_check1 <= check1;
+    record_invert1 <= invert1;
+    record_count0 <= count0;
+    record_failed0 <= failed0;
+    record_first1 <= first1;
+    record_count1 <= count1;
+    record_failed1 <= failed1;
+    record_zeros <= zeros;
+    record_length <= start_length;
+    record_source <= start_source;
+    record_sequence <= start_sequence;
+  end
+
+endmodule
