@@ -9,7 +9,7 @@ IDLE_PAYLOAD = TYPE_IDLE
 
 
 def start_payload(source, sequence, length, check=None):
-    fields = bytes([source & 0xF, sequence & 0xFF, sequence >> 8 & 0xFF, length & 0xFF, length >> 8 & 0xFF])
+    fields = bytes([source & 0xFF, sequence & 0xFF, sequence >> 8 & 0xFF, length & 0xFF, length >> 8 & 0xFF])
     if check is None:
         check = crc8(fields)
     return int.from_bytes(bytes([TYPE_START]) + fields + bytes([check, 0]), "little")
@@ -21,7 +21,7 @@ def frame_blocks(source, sequence, payload, bad_crc=False, bad_header=False, len
         length = len(payload)
     check = None
     if bad_header:
-        fields = bytes([source & 0xF, sequence & 0xFF, sequence >> 8 & 0xFF, length & 0xFF, length >> 8 & 0xFF])
+        fields = bytes([source & 0xFF, sequence & 0xFF, sequence >> 8 & 0xFF, length & 0xFF, length >> 8 & 0xFF])
         check = crc8(fields) ^ 0x01
     trailer = crc32(payload) ^ (1 if bad_crc else 0)
     body = bytes(payload) + trailer.to_bytes(4, "little")
