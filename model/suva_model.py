@@ -514,6 +514,14 @@ class Tracker:
     def take(self, sequence, time):
         """Apply a request taken by the PHY; return an error message or None."""
         request = self.presented
+
+        # Skip an optional repeat that the design never made
+        if request is not None and request.optional and request.sequence != sequence:
+            self.presented = None
+            if self.need_request and self.synchronized:
+                self.need_request = False
+                self.present(request.time, repeat=False)
+            request = self.presented
         if request is not None and request.sequence == sequence:
             self.presented = None
             self.phantom = None
@@ -812,7 +820,6 @@ class Queue:
         self.drained_rows = 0
         self.rows_emitted = 0
         self.stream_bytes = 0
-        self.written_rows = 0
 
     def address_of(self, write):
         row = (self.base + (write // ROW_BYTES) % max(self.size, 1)) % ROWS
@@ -836,7 +843,6 @@ class Queues:
         absolute = (queue.base + row_index % queue.size) % ROWS
         self.buffer.write_row(number, queue.base, absolute, row_data)
         queue.ready.append(Row(number, absolute, count, None, self.time))
-        queue.written_rows = row_index + 1
         queue.rows_emitted += 1
 
     def enable(self, number, capture, source):
@@ -844,7 +850,6 @@ class Queues:
         queue.enabled = True
         queue.ready.clear()
         queue.drained_rows = 0
-        queue.written_rows = 0
         capture.restart(source)
 
     def disable(self, number, capture, source):
@@ -852,10 +857,12 @@ class Queues:
         queue.enabled = False
         for row in queue.ready:
             row.data = self.buffer.read_row(number, queue.base, row.number)
+            queue.stream_bytes -= row.count
+            queue.rows_emitted -= 1
         queue.discarded.extend(queue.ready)
         queue.ready.clear()
+        queue.stream_bytes -= len(capture.sources[source].row)
         queue.drained_rows = 0
-        queue.written_rows = 0
         capture.restart(source)
 
     def empty(self, number, capture, source):

@@ -168,6 +168,8 @@ class Replay:
             row = model.discarded[0]
             if row.count == count and row.data == data:
                 model.discarded.popleft()
+                model.stream_bytes += count
+                model.rows_emitted += 1
                 self.rows_checked[queue] += 1
                 return
             model.discarded.clear()

@@ -103,18 +103,16 @@ def test_crc32_trailer():
 # Scrambler
 
 def test_scrambler_round_trip():
+    print("scrambling 50 blocks and descrambling them")
     generator = random.Random(58)
-    previous_scrambled = 0
-    previous_data = [0] * 58
+    previous = 0
     stream = []
     for _ in range(50):
         data = generator.getrandbits(64)
-        scrambled = scramble(data, previous_scrambled)
-        assert descramble(scrambled, previous_scrambled) == data
-        previous_scrambled = scrambled
+        scrambled = scramble(data, previous)
+        assert descramble(scrambled, previous) == data
+        previous = scrambled
         stream += [scrambled >> j & 1 for j in range(64)]
-        previous_data = data
-    assert previous_data is not None
 
     # Check the definition bit by bit over the whole stream
     for j in range(58, len(stream)):
