@@ -170,5 +170,6 @@ What the cross-check leaves unchecked
 Because only content and order are compared, the cross-check does not see a design that is late or
 early by a few cycles, a drain order between queues, the counters, the retry table and the status
 registers read over APB, or the interrupt. A race inside the slack is accepted in either outcome, so a
-design that always takes the wrong side of such a race passes. Requests presented but never taken
-are not seen, since the trace shows only requests that the PHY takes.
+design that always takes the wrong side of such a race passes. The trace shows only requests that
+the PHY takes, so a missing repeat followed by a later one of the same number looks like a repeat
+taken late, and only a request that is never taken at all is reported.

@@ -237,7 +237,7 @@ class Replay:
                     queue.number, len(late), late[0].time))
         for link in self.system.links:
             request = link.tracker.presented
-            if request is not None and not request.optional and not request.withdrawn:
+            if request is not None and not request.optional:
                 if request.time <= end - settle:
                     self.fail("link %d: the model requests %04x from cycle %d, the design never does" % (
                         link.index, request.sequence, request.time))

@@ -483,10 +483,13 @@ def test_bank_mapping():
 
 # Cross-check
 
-def design_trace(corrupt=False):
+def design_trace(corrupt=False, replay_gap=30, retry_timeout=None):
     """Run the model as a stand-in design and print the trace the testbench would print."""
     system = Subsystem()
     lines = []
+    if retry_timeout is not None:
+        system.write_register(0x0108, retry_timeout, time=0)
+        lines.append("TRACE apb 0 W 0108 %08x OK" % retry_timeout)
     for queue in (0, 17):
         for offset, value in ((0x4, 64 * queue // 17), (0x8, 16), (0x0, 1)):
             address = 0x1000 + 16 * queue + offset
@@ -500,7 +503,7 @@ def design_trace(corrupt=False):
         for sequence in range(20):
             faults = {"bad_crc": True} if sequence == 7 and link == 1 else {}
             encoder.send_frame(link, sequence, payload_of(17 + 53 * sequence % 300, sequence), **faults)
-        beats += encoder.beats(idle_beats=30)
+        beats += encoder.beats(idle_beats=replay_gap)
         for sequence in range(7, 20):
             encoder.send_frame(link, sequence, payload_of(17 + 53 * sequence % 300, sequence))
         beats += encoder.beats(idle_beats=3000)
@@ -516,8 +519,9 @@ def design_trace(corrupt=False):
         for link in system.links:
             request = link.tracker.presented
             if request is not None:
-                lines.append("TRACE retry %d %d %04x" % (link.index, cycle + 14, request.sequence))
-                link.tracker.take(request.sequence, cycle + 14)
+                taken = max(cycle + 14, request.time + 2)
+                lines.append("TRACE retry %d %d %04x" % (link.index, taken, request.sequence))
+                link.tracker.take(request.sequence, taken)
         system.advance(cycle + 21)
         while True:
             row = system.drain.next()
@@ -544,6 +548,22 @@ def test_crosscheck_passes_on_a_matching_trace():
     print(result.stdout)
     assert result.returncode == 0
     assert "CROSSCHECK PASS" in result.stdout
+
+
+def test_crosscheck_follows_repeated_requests():
+    text = design_trace(replay_gap=400, retry_timeout=300)
+    assert text.count("TRACE retry 1") == 3
+    result = run_crosscheck(text)
+    print(result.stdout)
+    assert result.returncode == 0
+
+    # A missing last repeat is a difference, an earlier one only looks late
+    lines = text.splitlines(keepends=True)
+    repeat = [line for line in lines if line.startswith("TRACE retry 1")][-1]
+    result = run_crosscheck("".join(line for line in lines if line != repeat))
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "link 1: the model requests 0007" in result.stdout
 
 
 def test_crosscheck_fails_on_a_corrupted_byte():
