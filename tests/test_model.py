@@ -348,6 +348,21 @@ def test_request_repeats_after_timeout_then_records_a_gap():
     assert system.links[0].counters.sequence_gaps == 1
 
 
+def test_repeat_racing_the_frame_is_optional():
+    system, tracker = synchronized()
+    system.write_register(0x0108, 100)
+    send_frame(system, 101, payload_of(30, 5), time=10)
+    assert tracker.take(100, 12) is None
+    system.advance(112)
+    send_frame(system, 100, payload_of(30, 6), time=120)
+    assert tracker.requests[-1].optional
+    send_frame(system, 103, payload_of(30, 7), time=130)
+
+    # The design took no repeat, so its next request is for 101
+    assert tracker.take(101, 140) is None
+    assert tracker.take(101, 150) is not None
+
+
 def test_resynchronize_withdraws_the_request():
     system, tracker = synchronized()
     send_frame(system, 101, payload_of(30, 5))
@@ -429,6 +444,36 @@ def test_flush_waits_for_the_frame_in_progress():
     send(system, 0, blocks[2:], time=120)
     system.advance(200)
     assert [row.count for row in drain_all(system)] == [70]
+
+
+class RowOracle:
+    def __init__(self, counts):
+        self.counts = counts
+
+    def row_bytes(self, queue, index):
+        return self.counts[index] if index < len(self.counts) else None
+
+    def drains_between(self, queue, start, stop):
+        return 0
+
+    def stream_holds(self, queue, offset, payload):
+        return None
+
+
+@pytest.mark.parametrize("design_rows, expected", [([40], [40, 30]), ([70], [70]), ([128], [128])])
+def test_timer_race_follows_the_design_row(design_rows, expected):
+    print("idle timer racing a frame, design row of %d bytes" % design_rows[0])
+    system = make_system()
+    system.set_oracle(RowOracle(design_rows))
+    system.write_register(0x0100, 100)
+    send_frame(system, 0, payload_of(40, 1), time=0)
+    blocks = frame_blocks(0, 1, payload_of(30, 2))
+    send(system, 0, blocks[:1], time=95)
+    send(system, 0, blocks[1:], time=105)
+    if expected == [128]:
+        send_frame(system, 2, payload_of(58, 3), time=110)
+    system.advance(1000)
+    assert [row.count for row in drain_all(system)] == expected
 
 
 def test_overflow_counts_room_in_words():
