@@ -1,0 +1,866 @@
+// Capture and staging
+
+module link_capture (
+  input  logic         clock,
+  input  logic         reset_n,
+  input  logic         scan_en,
+  input  logic         event_wake,
+  input  logic         start_valid,
+  input  logic [3:0]   start_source,
+  input  logic [11:0]  start_length,
+  input  logic         start_take,
+  output logic         start_room,
+  input  logic [1:0]   payload_valid,
+  input  logic [511:0] payload_data,
+  input  logic [11:0]  payload_count,
+  input  logic         end_valid,
+  input  logic         end_accept,
+  input  logic [15:0]  csr_flush_time,
+  output logic         overflow_event,
+  input  logic [1:0]   xbar_slot,
+  output logic         xbar_wr_valid,
+  output logic [9:0]   xbar_wr_row,
+  output logic [3:0]   xbar_wr_source,
+  output logic [255:0] xbar_wr_data,
+  output logic         xbar_commit_valid,
+  output logic [1:0]   xbar_commit_kind,
+  output logic [3:0]   xbar_commit_source,
+  output logic [16:0]  xbar_commit_tail,
+  output logic [31:0]  xbar_commit_marks,
+  input  logic         xbar_credit_valid,
+  input  logic [1:0]   xbar_credit_kind,
+  input  logic [3:0]   xbar_credit_source,
+  input  logic [10:0]  xbar_credit_rows,
+  input  logic [9:0]   xbar_credit_base
+);
+
+  localparam int SOURCES = 16;
+  localparam int RECORDS = 8;
+  localparam int STAGING_DEPTH = 16;
+  localparam int EVENT_DEPTH = 16;
+  localparam int STAGING_ADMIT = 10;
+  localparam int STAGING_CLOSE = 12;
+  localparam logic [1:0] KIND_COMMIT = 2'd0;
+  localparam logic [1:0] KIND_CLOSE = 2'd1;
+  localparam logic [1:0] KIND_DISABLE_DONE = 2'd2;
+  localparam logic [1:0] CREDIT_RETURN = 2'd0;
+  localparam logic [1:0] CREDIT_ENABLE = 2'd1;
+  localparam logic [1:0] CREDIT_DISABLE = 2'd2;
+  localparam logic [1:0] CREDIT_FLUSH = 2'd3;
+
+  logic         gated_clock;
+  logic         clock_enable;
+  logic         busy;
+
+  // Source state
+  logic [15:0]  enabled;
+  logic [15:0]  disabling;
+  logic [15:0]  flush_pending;
+  logic [15:0]  close_outstanding;
+  logic [9:0]   base [SOURCES];
+  logic [10:0]  size [SOURCES];
+  logic [9:0]   last_offset [SOURCES];
+  logic [17:0]  avail [SOURCES];
+  logic [16:0]  reserve_position [SOURCES];
+  logic [16:0]  write_position [SOURCES];
+  logic [255:0] partial [SOURCES];
+  logic [3:0]   pending_count [SOURCES];
+  logic [15:0]  idle_timer [SOURCES];
+  logic [15:0]  open_bytes;
+  logic [15:0]  timer_expired;
+
+  // Frame records in frame order
+  logic [RECORDS-1:0] record_take;
+  logic [RECORDS-1:0] record_room;
+  logic [RECORDS-1:0] record_void;
+  logic [3:0]   record_source [RECORDS];
+  logic [11:0]  record_length [RECORDS];
+  logic [16:0]  record_start [RECORDS];
+  logic [16:0]  record_end [RECORDS];
+  logic [255:0] record_snapshot [RECORDS];
+  logic [2:0]   record_read;
+  logic [2:0]   record_write;
+  logic [3:0]   record_count;
+
+  // Registered frame events
+  logic         start_in_valid;
+  logic [3:0]   start_in_source;
+  logic [11:0]  start_in_length;
+  logic         start_in_take;
+  logic         start_in_room;
+  logic [12:0]  start_in_byte_sum;
+  logic [1:0]   payload_in_valid;
+  logic [511:0] payload_in_data;
+  logic [11:0]  payload_in_count;
+  logic         end_in_valid;
+  logic         end_in_accept;
+
+  // Registered credit events
+  logic         credit_in_valid;
+  logic [1:0]   credit_in_kind;
+  logic [3:0]   credit_in_source;
+  logic [10:0]  credit_in_rows;
+  logic [9:0]   credit_in_base;
+
+  // Room check
+  logic         admit;
+  logic         rollback_block;
+  logic         room;
+  logic [6:0]   reserve_byte;
+  logic [12:0]  byte_sum;
+
+  // Frame decisions
+  logic [3:0]   head_source;
+  logic         commit_now;
+  logic         rollback_now;
+  logic         void_now;
+  logic         overflow_now;
+  logic [10:0]  end_row_sum;
+  logic [9:0]   end_row_wrapped;
+  logic [16:0]  new_record_start;
+  logic [16:0]  new_record_end;
+
+  // Open frame
+  logic [3:0]   open_source;
+  logic         open_active;
+
+  // Append operations
+  logic         segment0_active;
+  logic         segment1_active;
+  logic         merged;
+  logic [5:0]   count0;
+  logic [5:0]   count1;
+  logic [16:0]  position0;
+  logic [16:0]  position1;
+  logic [4:0]   fill0;
+  logic [4:0]   fill1;
+  logic [4:0]   fill_merged;
+  logic [255:0] rotated0;
+  logic [255:0] rotated1;
+  logic [255:0] rotated_merged;
+  logic [31:0]  lanes0;
+  logic [31:0]  lanes_merged;
+  logic [31:0]  lanes1;
+  logic [6:0]   total0;
+
+  logic         op_a_valid;
+  logic [3:0]   op_a_source;
+  logic [255:0] op_a_data;
+  logic [31:0]  op_a_first_lanes;
+  logic [4:0]   op_a_fill;
+  logic         op_a_complete;
+  logic         op_a_first_complete;
+  logic [16:5]  op_a_position;
+  logic [16:0]  op_a_end;
+  logic         op_b_valid;
+  logic [3:0]   op_b_source;
+  logic [255:0] op_b_data;
+  logic [4:0]   op_b_fill;
+  logic         op_b_complete;
+  logic [16:5]  op_b_position;
+  logic [16:0]  op_b_end;
+
+  logic [255:0] op_a_old;
+  logic [255:0] op_a_low;
+  logic [255:0] op_a_high;
+  logic [255:0] op_a_first_low;
+  logic [255:0] op_a_first_high;
+  logic [255:0] op_b_old;
+  logic [255:0] op_b_low;
+  logic [255:0] op_b_high;
+  logic [255:0] lower_fill_a;
+  logic [255:0] lower_fill_b;
+  logic [1:0]   op_a_bank;
+  logic [1:0]   op_b_bank;
+  logic [9:0]   op_a_row;
+  logic [9:0]   op_b_row;
+
+  // Snapshot of the new record
+  logic         snapshot_valid;
+  logic [2:0]   snapshot_index;
+  logic [3:0]   snapshot_source;
+  logic [255:0] snapshot_word;
+
+  // Closes and disables
+  logic [15:0]  close_request;
+  logic [15:0]  close_ready;
+  logic [15:0]  source_busy;
+  logic [15:0]  disable_ready;
+  logic [15:0]  trivial_flush;
+  logic         side_valid;
+  logic         side_close;
+  logic [3:0]   side_source;
+  logic         event_room;
+  logic         close_valid;
+  logic         close_push;
+  logic [3:0]   close_source;
+  logic [1:0]   close_bank;
+  logic [9:0]   close_row;
+  logic         discard_valid;
+  logic [3:0]   discard_source;
+
+  // Event stage
+  logic         event_valid;
+  logic [1:0]   event_kind;
+  logic [3:0]   event_source;
+  logic [16:0]  event_tail;
+
+  // Staging queues
+  logic [255:0] staging_data [4][STAGING_DEPTH];
+  logic [9:0]   staging_row [4][STAGING_DEPTH];
+  logic [3:0]   staging_source [4][STAGING_DEPTH];
+  logic [3:0]   staging_read [4];
+  logic [3:0]   staging_write [4];
+  logic [4:0]   staging_count [4];
+  logic [1:0]   push_number [4];
+  logic [4:0]   staging_admit;
+  logic         staging_pop;
+  logic [7:0]   push_count [4];
+  logic [7:0]   push_count_next [4];
+  logic [7:0]   sent_count [4];
+
+  // Event queue
+  logic [54:0]  event_entry [EVENT_DEPTH];
+  logic [3:0]   event_read;
+  logic [3:0]   event_write;
+  logic [4:0]   event_count;
+  logic [54:0]  event_head;
+  logic         event_send;
+
+  // Rotate a word left by whole bytes
+  function automatic logic [255:0] rotate_bytes(input logic [255:0] word, input logic [4:0] amount);
+    logic [255:0] rotated;
+    for (int i = 0; i < 32; i++) begin
+      rotated[8*i +: 8] = word[8*(5'(i) - amount) +: 8];
+    end
+    return rotated;
+  endfunction
+
+  // Mark byte lanes from first for count lanes, wrapping
+  function automatic logic [31:0] lane_range(input logic [4:0] first, input logic [5:0] count);
+    logic [63:0] ones;
+    ones = (64'd1 << count) - 64'd1;
+    ones = ones << first;
+    return ones[31:0] | ones[63:32];
+  endfunction
+
+  // Expand lane flags to bit masks
+  function automatic logic [255:0] lane_bits(input logic [31:0] lanes);
+    logic [255:0] bits;
+    for (int i = 0; i < 32; i++) begin
+      bits[8*i +: 8] = {8{lanes[i]}};
+    end
+    return bits;
+  endfunction
+
+  // Advance a queue position by a few bytes
+  function automatic logic [16:0] advance(input logic [16:0] position, input logic [5:0] count,
+                                          input logic [9:0] last);
+    logic [7:0]  sum;
+    logic [16:0] result;
+    sum = {1'b0, position[6:0]} + {2'b00, count};
+    result[6:0] = sum[6:0];
+    if (sum[7]) begin
+      result[16:7] = (position[16:7] == last) ? 10'd0 : position[16:7] + 10'd1;
+    end else begin
+      result[16:7] = position[16:7];
+    end
+    return result;
+  endfunction
+
+  // Gate capture while no frame, word or event is in flight
+  always_comb begin
+    busy = event_wake || start_valid || (payload_valid != 2'd0) || end_valid
+        || xbar_credit_valid || credit_in_valid
+        || start_in_valid || (payload_in_valid != 2'd0) || end_in_valid
+        || op_a_valid || op_b_valid || snapshot_valid || close_valid || discard_valid || event_valid
+        || (event_count != 5'd0) || (record_count != 4'd0)
+        || xbar_wr_valid || xbar_commit_valid || start_room || overflow_event
+        || (disabling != 16'd0) || (flush_pending != 16'd0)
+        || ((csr_flush_time != 16'd0) && (open_bytes != 16'd0));
+    for (int b = 0; b < 4; b++) begin
+      busy = busy || (staging_count[b] != 5'd0);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      clock_enable <= 1'b1;
+    end else begin
+      clock_enable <= busy;
+    end
+  end
+
+  suva_clock_gate u_clock_gate (
+    .clock       (clock),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clock (gated_clock)
+  );
+
+  // Register credit events at the partition edge
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      credit_in_valid <= 1'b0;
+    end else begin
+      credit_in_valid <= xbar_credit_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (xbar_credit_valid) begin
+      credit_in_kind <= xbar_credit_kind;
+      credit_in_source <= xbar_credit_source;
+      credit_in_rows <= xbar_credit_rows;
+      credit_in_base <= xbar_credit_base;
+    end
+  end
+
+  // Check room for a new frame
+  always_comb begin
+    admit = (event_count + 5'(record_count) <= 5'(EVENT_DEPTH - 4))
+         && (record_count <= 4'(RECORDS - 2));
+    for (int b = 0; b < 4; b++) begin
+      if (staging_count[b] > 5'(STAGING_ADMIT)) begin
+        admit = 1'b0;
+      end
+    end
+    rollback_block = (end_valid && !end_accept) || (end_in_valid && !end_in_accept);
+    room = start_valid && start_take && enabled[start_source] && admit && !rollback_block
+        && ({6'd0, start_length} <= avail[start_source]);
+    if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
+      reserve_byte = start_in_byte_sum[6:0];
+    end else begin
+      reserve_byte = reserve_position[start_source][6:0];
+    end
+    byte_sum = {6'd0, reserve_byte} + {1'b0, start_length};
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      start_room <= 1'b0;
+      start_in_valid <= 1'b0;
+      payload_in_valid <= 2'd0;
+      end_in_valid <= 1'b0;
+    end else begin
+      start_room <= room;
+      start_in_valid <= start_valid;
+      payload_in_valid <= payload_valid;
+      end_in_valid <= end_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (start_valid) begin
+      start_in_source <= start_source;
+      start_in_length <= start_length;
+      start_in_take <= start_take;
+      start_in_room <= room;
+      start_in_byte_sum <= byte_sum;
+    end
+    if (payload_valid != 2'd0) begin
+      payload_in_data <= payload_data;
+      payload_in_count <= payload_count;
+    end
+    if (end_valid) begin
+      end_in_accept <= end_accept;
+    end
+  end
+
+  // Decide the oldest frame
+  always_comb begin
+    head_source = record_source[record_read];
+    commit_now = end_in_valid && record_room[record_read] && !record_void[record_read] && end_in_accept;
+    rollback_now = end_in_valid && record_room[record_read] && !record_void[record_read] && !end_in_accept;
+    void_now = end_in_valid && record_room[record_read] && record_void[record_read];
+    overflow_now = end_in_valid && record_take[record_read] && !record_room[record_read] && end_in_accept;
+  end
+
+  // Place a new record after the source's reserved bytes
+  always_comb begin
+    new_record_start = reserve_position[start_in_source];
+    end_row_sum = {1'b0, reserve_position[start_in_source][16:7]} + {5'd0, start_in_byte_sum[12:7]};
+    end_row_wrapped = 10'(end_row_sum - size[start_in_source]);
+    new_record_end[6:0] = start_in_byte_sum[6:0];
+    if (end_row_sum >= size[start_in_source]) begin
+      new_record_end[16:7] = end_row_wrapped;
+    end else begin
+      new_record_end[16:7] = end_row_sum[9:0];
+    end
+  end
+
+  // Build the append operations
+  always_comb begin
+    segment0_active = payload_in_valid[0] && open_active
+                   && !(rollback_now && (head_source == open_source));
+    segment1_active = payload_in_valid[1] && start_in_valid && start_in_room;
+    merged = segment0_active && segment1_active && (open_source == start_in_source);
+    count0 = payload_in_count[5:0];
+    count1 = payload_in_count[11:6];
+
+    if (op_a_valid && (op_a_source == open_source)) begin
+      position0 = op_a_end;
+    end else if (op_b_valid && (op_b_source == open_source)) begin
+      position0 = op_b_end;
+    end else begin
+      position0 = write_position[open_source];
+    end
+    if (op_a_valid && (op_a_source == start_in_source)) begin
+      position1 = op_a_end;
+    end else if (op_b_valid && (op_b_source == start_in_source)) begin
+      position1 = op_b_end;
+    end else begin
+      position1 = write_position[start_in_source];
+    end
+
+    fill0 = position0[4:0];
+    fill1 = position1[4:0];
+    fill_merged = fill0 + count0[4:0];
+    total0 = {2'b00, fill0} + {1'b0, count0};
+    rotated0 = rotate_bytes(payload_in_data[255:0], fill0);
+    rotated1 = rotate_bytes(payload_in_data[511:256], fill1);
+    rotated_merged = rotate_bytes(payload_in_data[511:256], fill_merged);
+    lanes0 = lane_range(fill0, count0);
+    lanes_merged = lane_range(fill_merged, count1);
+    lanes1 = lane_range(fill1, count1);
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      op_a_valid <= 1'b0;
+      op_b_valid <= 1'b0;
+    end else begin
+      op_a_valid <= segment0_active;
+      op_b_valid <= segment1_active && !merged;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (segment0_active) begin
+      op_a_source <= open_source;
+      op_a_fill <= fill0;
+      op_a_position <= position0[16:5];
+      op_a_first_lanes <= lanes0;
+      op_a_first_complete <= total0[5];
+      if (merged) begin
+        op_a_data <= (rotated0 & lane_bits(lanes0)) | (rotated_merged & lane_bits(lanes_merged));
+        op_a_complete <= (total0 + {1'b0, count1}) >= 7'd32;
+        op_a_end <= advance(position0, count0 + count1, last_offset[open_source]);
+      end else begin
+        op_a_data <= rotated0 & lane_bits(lanes0);
+        op_a_complete <= total0[5];
+        op_a_end <= advance(position0, count0, last_offset[open_source]);
+      end
+    end
+    if (segment1_active && !merged) begin
+      op_b_source <= start_in_source;
+      op_b_fill <= fill1;
+      op_b_position <= position1[16:5];
+      op_b_data <= rotated1 & lane_bits(lanes1);
+      op_b_complete <= ({2'b00, fill1} + {1'b0, count1}) >= 7'd32;
+      op_b_end <= advance(position1, count1, last_offset[start_in_source]);
+    end
+  end
+
+  // Apply the operations to the partial words
+  always_comb begin
+    op_a_old = partial[op_a_source];
+    op_b_old = partial[op_b_source];
+    lower_fill_a = lane_bits(32'((64'd1 << op_a_fill) - 64'd1));
+    lower_fill_b = lane_bits(32'((64'd1 << op_b_fill) - 64'd1));
+    op_a_low = op_a_old | (op_a_data & ~lower_fill_a);
+    op_a_high = op_a_data & lower_fill_a;
+    op_a_first_low = op_a_old | (op_a_data & lane_bits(op_a_first_lanes) & ~lower_fill_a);
+    op_a_first_high = op_a_data & lane_bits(op_a_first_lanes) & lower_fill_a;
+    op_b_low = op_b_old | (op_b_data & ~lower_fill_b);
+    op_b_high = op_b_data & lower_fill_b;
+    op_a_bank = op_a_position[6:5] + op_a_source[1:0];
+    op_b_bank = op_b_position[6:5] + op_b_source[1:0];
+    op_a_row = base[op_a_source] + op_a_position[16:7];
+    op_b_row = base[op_b_source] + op_b_position[16:7];
+    if (op_a_valid && (op_a_source == snapshot_source)) begin
+      snapshot_word = op_a_first_complete ? op_a_first_high : op_a_first_low;
+    end else begin
+      snapshot_word = partial[snapshot_source];
+    end
+    close_bank = write_position[close_source][6:5] + close_source[1:0];
+    close_row = base[close_source] + write_position[close_source][16:7];
+    close_push = close_valid && (write_position[close_source][4:0] != 5'd0);
+  end
+
+  // Choose a close or a disable for this cycle
+  always_comb begin
+    event_room = (event_count + 5'(record_count)) <= 5'(EVENT_DEPTH - 3);
+    for (int s = 0; s < SOURCES; s++) begin
+      open_bytes[s] = (reserve_position[s][6:0] != 7'd0);
+      timer_expired[s] = (idle_timer[s] >= csr_flush_time);
+      close_request[s] = flush_pending[s]
+                      || ((csr_flush_time != 16'd0) && open_bytes[s] && timer_expired[s]);
+      source_busy[s] = (pending_count[s] != 4'd0)
+                    || (start_valid && (start_source == 4'(s)))
+                    || (start_in_valid && (start_in_source == 4'(s)))
+                    || (op_a_valid && (op_a_source == 4'(s)))
+                    || (op_b_valid && (op_b_source == 4'(s)))
+                    || (segment0_active && (open_source == 4'(s)))
+                    || (segment1_active && (start_in_source == 4'(s)))
+                    || (close_valid && (close_source == 4'(s)))
+                    || (discard_valid && (discard_source == 4'(s)));
+      trivial_flush[s] = flush_pending[s] && !open_bytes[s] && !source_busy[s];
+      close_ready[s] = close_request[s] && open_bytes[s] && enabled[s] && !source_busy[s]
+                    && !close_outstanding[s]
+                    && (staging_count[2'(reserve_position[s][6:5] + 2'(s))] <= 5'(STAGING_CLOSE));
+      disable_ready[s] = disabling[s] && !source_busy[s];
+    end
+    side_valid = 1'b0;
+    side_close = 1'b0;
+    side_source = 4'd0;
+    if (!commit_now && event_room && !credit_in_valid) begin
+      for (int s = SOURCES - 1; s >= 0; s--) begin
+        if (disable_ready[s]) begin
+          side_valid = 1'b1;
+          side_close = 1'b0;
+          side_source = 4'(s);
+        end
+      end
+      for (int s = SOURCES - 1; s >= 0; s--) begin
+        if (close_ready[s]) begin
+          side_valid = 1'b1;
+          side_close = 1'b1;
+          side_source = 4'(s);
+        end
+      end
+    end
+  end
+
+  // Frame records
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      record_read <= 3'd0;
+      record_write <= 3'd0;
+      record_count <= 4'd0;
+      record_void <= '0;
+      snapshot_valid <= 1'b0;
+      open_active <= 1'b0;
+      open_source <= 4'd0;
+    end else begin
+      if (end_in_valid) begin
+        record_read <= record_read + 3'd1;
+      end
+      if (start_in_valid) begin
+        record_write <= record_write + 3'd1;
+      end
+      record_count <= record_count + 4'(start_in_valid) - 4'(end_in_valid);
+      if (rollback_now) begin
+        for (int i = 0; i < RECORDS; i++) begin
+          if (record_source[i] == head_source) begin
+            record_void[i] <= 1'b1;
+          end
+        end
+      end
+      if (start_in_valid) begin
+        record_void[record_write] <= 1'b0;
+      end
+      snapshot_valid <= start_in_valid;
+      if (start_in_valid) begin
+        open_source <= start_in_source;
+        open_active <= start_in_room;
+      end else if (rollback_now && (head_source == open_source)) begin
+        open_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (start_in_valid) begin
+      record_take[record_write] <= start_in_take;
+      record_room[record_write] <= start_in_room;
+      record_source[record_write] <= start_in_source;
+      record_length[record_write] <= start_in_length;
+      record_start[record_write] <= new_record_start;
+      record_end[record_write] <= new_record_end;
+      snapshot_index <= record_write;
+      snapshot_source <= start_in_source;
+    end
+    if (snapshot_valid) begin
+      record_snapshot[snapshot_index] <= snapshot_word;
+    end
+  end
+
+  // Close, disable and event stage
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      close_valid <= 1'b0;
+      discard_valid <= 1'b0;
+      event_valid <= 1'b0;
+      overflow_event <= 1'b0;
+    end else begin
+      close_valid <= side_valid && side_close;
+      discard_valid <= side_valid && !side_close;
+      event_valid <= commit_now || side_valid;
+      overflow_event <= overflow_now;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (side_valid) begin
+      close_source <= side_source;
+      discard_source <= side_source;
+    end
+    if (commit_now) begin
+      event_kind <= KIND_COMMIT;
+      event_source <= head_source;
+      event_tail <= {base[head_source] + record_end[record_read][16:7], record_end[record_read][6:0]};
+    end else if (side_valid && side_close) begin
+      event_kind <= KIND_CLOSE;
+      event_source <= side_source;
+      event_tail <= {base[side_source] + reserve_position[side_source][16:7], reserve_position[side_source][6:0]};
+    end else if (side_valid) begin
+      event_kind <= KIND_DISABLE_DONE;
+      event_source <= side_source;
+      event_tail <= 17'd0;
+    end
+  end
+
+  // Source state
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      enabled <= 16'd0;
+      disabling <= 16'd0;
+      flush_pending <= 16'd0;
+      close_outstanding <= 16'd0;
+      for (int s = 0; s < SOURCES; s++) begin
+        base[s] <= 10'd0;
+        size[s] <= 11'd0;
+        last_offset[s] <= 10'd0;
+        avail[s] <= 18'd0;
+        reserve_position[s] <= 17'd0;
+        write_position[s] <= 17'd0;
+        partial[s] <= 256'd0;
+        pending_count[s] <= 4'd0;
+        idle_timer[s] <= 16'd0;
+      end
+    end else begin
+      for (int s = 0; s < SOURCES; s++) begin
+        logic [17:0] space;
+        logic        active;
+        space = avail[s];
+        active = 1'b0;
+
+        // Reserve for a new frame
+        if (room && (start_source == 4'(s))) begin
+          space = space - {6'd0, start_length};
+        end
+
+        // Reserved position and pending frames
+        if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
+          reserve_position[s] <= new_record_end;
+          pending_count[s] <= pending_count[s] + 4'd1 - 4'(commit_now && (head_source == 4'(s)));
+          active = 1'b1;
+        end else if (commit_now && (head_source == 4'(s))) begin
+          pending_count[s] <= pending_count[s] - 4'd1;
+        end
+        if (end_in_valid && (head_source == 4'(s))) begin
+          active = 1'b1;
+        end
+
+        // Roll back to the frame's start
+        if ((rollback_now || void_now) && (head_source == 4'(s))) begin
+          space = space + {6'd0, record_length[record_read]};
+        end
+        if (rollback_now && (head_source == 4'(s))) begin
+          reserve_position[s] <= record_start[record_read];
+          pending_count[s] <= 4'd0;
+        end
+
+        // Close the open row
+        if (side_valid && side_close && (side_source == 4'(s))) begin
+          reserve_position[s] <= {(reserve_position[s][16:7] == last_offset[s]) ? 10'd0 : reserve_position[s][16:7] + 10'd1, 7'd0};
+          space = space - {10'd0, 8'd128 - {1'b0, reserve_position[s][6:0]}};
+          flush_pending[s] <= 1'b0;
+          close_outstanding[s] <= 1'b1;
+          active = 1'b1;
+        end
+        if (trivial_flush[s]) begin
+          flush_pending[s] <= 1'b0;
+        end
+        if (side_valid && !side_close && (side_source == 4'(s))) begin
+          disabling[s] <= 1'b0;
+          reserve_position[s] <= 17'd0;
+        end
+
+        // Credit events
+        if (credit_in_valid && (credit_in_source == 4'(s))) begin
+          case (credit_in_kind)
+            CREDIT_RETURN: begin
+              space = space + {credit_in_rows, 7'd0};
+              if (credit_in_base[0]) begin
+                close_outstanding[s] <= 1'b0;
+              end
+            end
+            CREDIT_ENABLE: begin
+              enabled[s] <= 1'b1;
+              base[s] <= credit_in_base;
+              size[s] <= credit_in_rows;
+              last_offset[s] <= 10'(credit_in_rows - 11'd1);
+              space = {credit_in_rows, 7'd0};
+              reserve_position[s] <= 17'd0;
+              flush_pending[s] <= 1'b0;
+              close_outstanding[s] <= 1'b0;
+            end
+            CREDIT_DISABLE: begin
+              enabled[s] <= 1'b0;
+              disabling[s] <= 1'b1;
+              flush_pending[s] <= 1'b0;
+            end
+            CREDIT_FLUSH: begin
+              flush_pending[s] <= enabled[s];
+            end
+            default: begin
+            end
+          endcase
+        end
+        avail[s] <= space;
+
+        // Partial word and write position
+        if (credit_in_valid && (credit_in_source == 4'(s)) && (credit_in_kind == CREDIT_ENABLE)) begin
+          partial[s] <= 256'd0;
+          write_position[s] <= 17'd0;
+        end else if (rollback_now && (head_source == 4'(s))) begin
+          partial[s] <= record_snapshot[record_read];
+          write_position[s] <= record_start[record_read];
+        end else if (close_valid && (close_source == 4'(s))) begin
+          partial[s] <= 256'd0;
+          write_position[s] <= {(write_position[s][16:7] == last_offset[s]) ? 10'd0 : write_position[s][16:7] + 10'd1, 7'd0};
+        end else if (discard_valid && (discard_source == 4'(s))) begin
+          partial[s] <= 256'd0;
+          write_position[s] <= 17'd0;
+        end else if (op_a_valid && (op_a_source == 4'(s))) begin
+          partial[s] <= op_a_complete ? op_a_high : op_a_low;
+          write_position[s] <= op_a_end;
+          active = 1'b1;
+        end else if (op_b_valid && (op_b_source == 4'(s))) begin
+          partial[s] <= op_b_complete ? op_b_high : op_b_low;
+          write_position[s] <= op_b_end;
+          active = 1'b1;
+        end
+
+        // Idle timer
+        if (active || !open_bytes[s] || (csr_flush_time == 16'd0)) begin
+          idle_timer[s] <= 16'd0;
+        end else if (!timer_expired[s]) begin
+          idle_timer[s] <= idle_timer[s] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // Push finished words into the staging queue of their bank
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      push_number[b] = 2'(op_a_valid && op_a_complete && (op_a_bank == 2'(b)))
+                     + 2'(op_b_valid && op_b_complete && (op_b_bank == 2'(b)))
+                     + 2'(close_push && (close_bank == 2'(b)));
+      push_count_next[b] = push_count[b] + 8'(push_number[b]);
+    end
+    staging_admit = staging_count[xbar_slot];
+    staging_pop = (staging_admit != 5'd0);
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      for (int b = 0; b < 4; b++) begin
+        staging_read[b] <= 4'd0;
+        staging_write[b] <= 4'd0;
+        staging_count[b] <= 5'd0;
+        push_count[b] <= 8'd0;
+        sent_count[b] <= 8'd0;
+      end
+      xbar_wr_valid <= 1'b0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        logic pop;
+        pop = staging_pop && (xbar_slot == 2'(b));
+        staging_write[b] <= staging_write[b] + 4'(push_number[b]);
+        staging_count[b] <= staging_count[b] + 5'(push_number[b]) - 5'(pop);
+        push_count[b] <= push_count_next[b];
+        if (pop) begin
+          staging_read[b] <= staging_read[b] + 4'd1;
+          sent_count[b] <= sent_count[b] + 8'd1;
+        end
+      end
+      xbar_wr_valid <= staging_pop;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    for (int b = 0; b < 4; b++) begin
+      logic [3:0] slot;
+      slot = staging_write[b];
+      if (op_a_valid && op_a_complete && (op_a_bank == 2'(b))) begin
+        staging_data[b][slot] <= op_a_low;
+        staging_row[b][slot] <= op_a_row;
+        staging_source[b][slot] <= op_a_source;
+        slot = slot + 4'd1;
+      end
+      if (op_b_valid && op_b_complete && (op_b_bank == 2'(b))) begin
+        staging_data[b][slot] <= op_b_low;
+        staging_row[b][slot] <= op_b_row;
+        staging_source[b][slot] <= op_b_source;
+        slot = slot + 4'd1;
+      end
+      if (close_push && (close_bank == 2'(b))) begin
+        staging_data[b][slot] <= partial[close_source];
+        staging_row[b][slot] <= close_row;
+        staging_source[b][slot] <= close_source;
+      end
+    end
+    if (staging_pop) begin
+      xbar_wr_data <= staging_data[xbar_slot][staging_read[xbar_slot]];
+      xbar_wr_row <= staging_row[xbar_slot][staging_read[xbar_slot]];
+      xbar_wr_source <= staging_source[xbar_slot][staging_read[xbar_slot]];
+    end
+  end
+
+  // Send events once their words have left staging
+  always_comb begin
+    event_head = event_entry[event_read];
+    event_send = (event_count != 5'd0);
+    for (int b = 0; b < 4; b++) begin
+      if (8'(sent_count[b] - event_head[8*b +: 8]) >= 8'd128) begin
+        event_send = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      event_read <= 4'd0;
+      event_write <= 4'd0;
+      event_count <= 5'd0;
+      xbar_commit_valid <= 1'b0;
+    end else begin
+      if (event_valid) begin
+        event_write <= event_write + 4'd1;
+      end
+      if (event_send) begin
+        event_read <= event_read + 4'd1;
+      end
+      event_count <= event_count + 5'(event_valid) - 5'(event_send);
+      xbar_commit_valid <= event_send;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (event_valid) begin
+      event_entry[event_write] <= {event_kind, event_source, event_tail,
+                                   push_count_next[3], push_count_next[2], push_count_next[1], push_count_next[0]};
+    end
+    if (event_send) begin
+      xbar_commit_kind <= event_head[54:53];
+      xbar_commit_source <= event_head[52:49];
+      xbar_commit_tail <= event_head[48:32];
+      xbar_commit_marks <= event_head[31:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,166 @@
+// Bank scheduler and write queue mirror
+
+module spine_banks (
+  input  logic         clock,
+  input  logic         reset_n,
+  input  logic         scan_en,
+  input  logic         wake,
+  input  logic         issue_valid,
+  input  logic [9:0]   issue_row,
+  output logic [3:0]   bank_rd_valid,
+  output logic [39:0]  bank_rd_row,
+  input  logic [3:0]   bank_wr_valid,
+  input  logic [39:0]  bank_wr_row,
+  input  logic [7:0]   bank_wr_partition,
+  output logic [127:0] retired_count,
+  output logic         write_backlog
+);
+
+  localparam int QUEUE_DEPTH = 8;
+  localparam int BACKLOG_LIMIT = 4;
+
+  logic       gated_clock;
+  logic       clock_enable;
+  logic       busy;
+
+  logic [3:0] write_valid;
+  logic [1:0] write_sub_bank [4];
+  logic [1:0] write_partition [4];
+  logic [3:0] read_valid;
+  logic [1:0] read_sub_bank [4];
+
+  logic [3:0] queue_count [4];
+  logic [1:0] queue_sub_bank [4][QUEUE_DEPTH];
+  logic [1:0] queue_partition [4][QUEUE_DEPTH];
+  logic [2:0] retire [4];
+  logic [1:0] retire_count [4];
+  logic [3:0] kept_count [4];
+  logic [3:0] push;
+  logic [3:0] queue_busy;
+  logic [3:0] queue_backlog;
+
+  // Gate the scheduler while no command is in flight
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      queue_busy[b] = (queue_count[b] != 4'd0);
+      queue_backlog[b] = (queue_count[b] >= 4'(BACKLOG_LIMIT));
+    end
+    busy = wake | issue_valid | (bank_rd_valid != 4'd0) | (bank_wr_valid != 4'd0)
+         | (write_valid != 4'd0) | (read_valid != 4'd0) | (queue_busy != 4'd0);
+    write_backlog = (queue_backlog != 4'd0);
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      clock_enable <= 1'b1;
+    end else begin
+      clock_enable <= busy;
+    end
+  end
+
+  suva_clock_gate u_clock_gate (
+    .clock       (clock),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clock (gated_clock)
+  );
+
+  // Send each row read to all four banks
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      bank_rd_valid <= 4'd0;
+    end else begin
+      bank_rd_valid <= {4{issue_valid}};
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (issue_valid) begin
+      bank_rd_row <= {4{issue_row}};
+    end
+  end
+
+  // Copy the banks' boundary registers
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      write_valid <= 4'd0;
+      read_valid <= 4'd0;
+    end else begin
+      write_valid <= bank_wr_valid;
+      read_valid <= bank_rd_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    for (int b = 0; b < 4; b++) begin
+      if (bank_wr_valid[b]) begin
+        write_sub_bank[b] <= bank_wr_row[10*b +: 2];
+        write_partition[b] <= bank_wr_partition[2*b +: 2];
+      end
+      if (bank_rd_valid[b]) begin
+        read_sub_bank[b] <= bank_rd_row[10*b +: 2];
+      end
+    end
+  end
+
+  // Retire exactly as each bank does
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      retire[b][0] = (queue_count[b] > 4'd0)
+                   && !(read_valid[b] && (queue_sub_bank[b][0] == read_sub_bank[b]));
+      retire[b][1] = retire[b][0] && (queue_count[b] > 4'd1)
+                   && (queue_sub_bank[b][1] != queue_sub_bank[b][0])
+                   && !(read_valid[b] && (queue_sub_bank[b][1] == read_sub_bank[b]));
+      retire[b][2] = retire[b][1] && (queue_count[b] > 4'd2)
+                   && (queue_sub_bank[b][2] != queue_sub_bank[b][0])
+                   && (queue_sub_bank[b][2] != queue_sub_bank[b][1])
+                   && !(read_valid[b] && (queue_sub_bank[b][2] == read_sub_bank[b]));
+      retire_count[b] = {1'b0, retire[b][0]} + {1'b0, retire[b][1]} + {1'b0, retire[b][2]};
+      kept_count[b] = queue_count[b] - {2'b00, retire_count[b]};
+      push[b] = write_valid[b] && (kept_count[b] < 4'(QUEUE_DEPTH));
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      for (int b = 0; b < 4; b++) begin
+        queue_count[b] <= 4'd0;
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        queue_count[b] <= kept_count[b] + {3'b000, push[b]};
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (((i + int'(retire_count[b])) < QUEUE_DEPTH) && (4'(i) < kept_count[b])) begin
+          queue_sub_bank[b][i] <= queue_sub_bank[b][i + int'(retire_count[b])];
+          queue_partition[b][i] <= queue_partition[b][i + int'(retire_count[b])];
+        end else if (push[b] && (4'(i) == kept_count[b])) begin
+          queue_sub_bank[b][i] <= write_sub_bank[b];
+          queue_partition[b][i] <= write_partition[b];
+        end
+      end
+    end
+  end
+
+  // Count retired words by partition and bank
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      retired_count <= 128'd0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        for (int b = 0; b < 4; b++) begin
+          retired_count[8*(4*p+b) +: 8] <= retired_count[8*(4*p+b) +: 8]
+            + 8'(retire[b][0] && (queue_partition[b][0] == 2'(p)))
+            + 8'(retire[b][1] && (queue_partition[b][1] == 2'(p)))
+            + 8'(retire[b][2] && (queue_partition[b][2] == 2'(p)));
+        end
+      end
+    end
+  end
+
+endmodule
