@@ -26,8 +26,8 @@ module link_crc
   input  logic                              record_end1,
   input  logic                              record_failed1,
   input  logic [4:0]                        record_zeros,
-  input  logic [2:0]                        record_header_errors,
-  input  logic [2:0]                        record_framing_errors,
+  input  logic [BLOCKS_PER_CYCLE-1:0]       record_header_faults,
+  input  logic [BLOCKS_PER_CYCLE-1:0]       record_framing_faults,
 
   output logic                              result_wake,
   output logic                              result_valid,
@@ -44,8 +44,8 @@ module link_crc
   output logic                              result_end1,
   output logic                              result_failed1,
   output logic                              result_match,
-  output logic [2:0]                        result_header_errors,
-  output logic [2:0]                        result_framing_errors
+  output logic [BLOCKS_PER_CYCLE-1:0]       result_header_faults,
+  output logic [BLOCKS_PER_CYCLE-1:0]       result_framing_faults
 );
 
   localparam int BLOCKS = BLOCKS_PER_CYCLE;
@@ -119,24 +119,28 @@ module link_crc
     .gated_clock (gated_clock)
   );
 
-  // Stage 1: partial remainders of both segments
+  // Stage 1: partial remainders of both segments, in two halves of the phase
+  localparam int HALF = 32 * BLOCKS;
+
   logic [64*BLOCKS-1:0] word0;
   logic [64*BLOCKS-1:0] word1;
-  logic [31:0]          partial0;
-  logic [31:0]          partial1;
+  logic [1:0][31:0]     partial0;
+  logic [1:0][31:0]     partial1;
 
   for (genvar b = 0; b < BYTES; b++) begin : g_mask
     assign word0[8*b +: 8] = record_data[8*b +: 8] & {8{record_check0[b]}};
     assign word1[8*b +: 8] = (record_data[8*b +: 8] & {8{record_check1[b]}}) ^ {8{record_invert1[b]}};
   end
 
-  for (genvar i = 0; i < 32; i++) begin : g_partial
-    assign partial0[i] = ^(word0 & MATRIX[i][COLUMNS-1:32]);
-    assign partial1[i] = ^(word1 & MATRIX[i][COLUMNS-1:32]);
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar i = 0; i < 32; i++) begin : g_partial
+      assign partial0[h][i] = ^(word0[HALF*h +: HALF] & MATRIX[i][32+HALF*h +: HALF]);
+      assign partial1[h][i] = ^(word1[HALF*h +: HALF] & MATRIX[i][32+HALF*h +: HALF]);
+    end
   end
 
-  logic [31:0]          partial0_q;
-  logic [31:0]          partial1_q;
+  logic [1:0][31:0]     partial0_q;
+  logic [1:0][31:0]     partial1_q;
   logic                 open0_1_q;
   logic                 first_last_1_q;
   logic [64*BLOCKS-1:0] data1_q;
@@ -152,8 +156,8 @@ module link_crc
   logic                 end1_1_q;
   logic                 failed1_1_q;
   logic [4:0]           zeros1_q;
-  logic [2:0]           header_errors1_q;
-  logic [2:0]           framing_errors1_q;
+  logic [BLOCKS-1:0]    header_faults1_q;
+  logic [BLOCKS-1:0]    framing_faults1_q;
 
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
@@ -181,8 +185,8 @@ module link_crc
     end1_1_q <= record_end1;
     failed1_1_q <= record_failed1;
     zeros1_q <= record_zeros;
-    header_errors1_q <= record_header_errors;
-    framing_errors1_q <= record_framing_errors;
+    header_faults1_q <= record_header_faults;
+    framing_faults1_q <= record_framing_faults;
   end
 
   // Stage 2: combine with the running remainder of the open frame
@@ -191,18 +195,20 @@ module link_crc
   logic [31:0] running_q;
   logic [31:0] carried;
   logic [31:0] sum0;
+  logic [31:0] sum1;
 
   for (genvar i = 0; i < 32; i++) begin : g_carry
     assign carried[i] = ^(running_q & MATRIX[i][31:0]);
   end
 
-  assign sum0 = carried ^ partial0_q;
+  assign sum0 = carried ^ partial0_q[0] ^ partial0_q[1];
+  assign sum1 = partial1_q[0] ^ partial1_q[1];
 
   always_ff @(posedge gated_clock) begin
     if (valid1_q & start1_q & first_last_1_q) begin
       running_q <= FRAME_CRC_INIT;
     end else if (valid1_q & start1_q) begin
-      running_q <= partial1_q;
+      running_q <= sum1;
     end else if (valid1_q & open0_1_q) begin
       running_q <= sum0;
     end
@@ -222,8 +228,8 @@ module link_crc
   logic                 end1_2_q;
   logic                 failed1_2_q;
   logic [4:0]           zeros2_q;
-  logic [2:0]           header_errors2_q;
-  logic [2:0]           framing_errors2_q;
+  logic [BLOCKS-1:0]    header_faults2_q;
+  logic [BLOCKS-1:0]    framing_faults2_q;
 
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
@@ -234,7 +240,7 @@ module link_crc
   end
 
   always_ff @(posedge gated_clock) begin
-    check2_q <= end1_1_q ? partial1_q : sum0;
+    check2_q <= end1_1_q ? sum1 : sum0;
     data2_q <= data1_q;
     count0_2_q <= count0_1_q;
     end0_2_q <= end0_1_q;
@@ -248,8 +254,8 @@ module link_crc
     end1_2_q <= end1_1_q;
     failed1_2_q <= failed1_1_q;
     zeros2_q <= zeros1_q;
-    header_errors2_q <= header_errors1_q;
-    framing_errors2_q <= framing_errors1_q;
+    header_faults2_q <= header_faults1_q;
+    framing_faults2_q <= framing_faults1_q;
   end
 
   // Stage 3: compare with the residue behind the trailer
@@ -277,8 +283,8 @@ module link_crc
     result_count1 <= count1_2_q;
     result_end1 <= end1_2_q;
     result_failed1 <= failed1_2_q;
-    result_header_errors <= header_errors2_q;
-    result_framing_errors <= framing_errors2_q;
+    result_header_faults <= header_faults2_q;
+    result_framing_faults <= framing_faults2_q;
   end
 
 endmodule

@@ -32,8 +32,8 @@ module link_frame
   output logic                              record_end1,
   output logic                              record_failed1,
   output logic [4:0]                        record_zeros,
-  output logic [2:0]                        record_header_errors,
-  output logic [2:0]                        record_framing_errors
+  output logic [BLOCKS_PER_CYCLE-1:0]       record_header_faults,
+  output logic [BLOCKS_PER_CYCLE-1:0]       record_framing_faults
 );
 
   localparam int BLOCKS = BLOCKS_PER_CYCLE;
@@ -109,18 +109,48 @@ module link_frame
                           & (length_field <= 16'(MAX_PAYLOAD_LENGTH));
   end
 
+  // Work out each block as the start of a new frame
+  // Fields are taken from the last start block of the phase before its header check is known,
+  // so that the check only decides whether the frame opens.
+  logic [BLOCKS-1:0]             end1_at;
+  logic [BLOCKS-1:0][11:0]       left1_at;
+  logic [BLOCKS-1:0][4:0]        zeros1_at;
+  logic [BLOCKS-1:0][5:0]        count1_at;
+  logic [BLOCKS-1:0][BYTES-1:0]  check1_at;
+  logic [BLOCKS-1:0][BYTES-1:0]  invert1_at;
+
+  for (genvar i = 0; i < BLOCKS; i++) begin : g_candidate
+    localparam int OFFSET = 8 * (i + 1);
+    localparam int ROOM = BYTES - OFFSET;
+    logic [12:0] frame_bytes;
+
+    assign frame_bytes = 13'(length[i]) + 13'(TRAILER_BYTES);
+    assign end1_at[i] = frame_bytes <= 13'(ROOM);
+    assign left1_at[i] = 12'(frame_bytes - 13'(ROOM));
+    assign zeros1_at[i] = 5'(13'(ROOM) - frame_bytes);
+    assign count1_at[i] = (length[i] > 12'(ROOM)) ? 6'(ROOM) : 6'(length[i]);
+
+    for (genvar b = 0; b < BYTES; b++) begin : g_byte
+      if (b >= OFFSET) begin : g_after
+        assign check1_at[i][b] = 13'(b - OFFSET) < frame_bytes;
+        assign invert1_at[i][b] = (b - OFFSET) < TRAILER_BYTES;
+      end else begin : g_before
+        assign check1_at[i][b] = 1'b0;
+        assign invert1_at[i][b] = 1'b0;
+      end
+    end
+  end
+
   // Delineate one phase
   logic                    phase;
   logic [BLOCKS-1:0]       later_start;
-  logic [BLOCKS-1:0]       taken;
-  logic [BLOCKS-1:0]       reach0;
+  logic [BLOCKS-1:0]       last_start;
+  logic                    last_pass;
   logic [BLOCKS-1:0]       cut0;
   logic [BLOCKS-1:0]       inside0;
   logic [BLOCKS-1:0]       inside1;
-  logic [BLOCKS-1:0]       stray;
-  logic [BLOCKS-1:0]       bad_header;
-  logic [BLOCKS-1:0]       short_start;
-  logic [BLOCKS-1:0]       other_outside;
+  logic [BLOCKS-1:0]       header_faults;
+  logic [BLOCKS-1:0]       framing_faults;
   logic                    continue0;
   logic                    end0;
   logic                    failed0;
@@ -128,7 +158,6 @@ module link_frame
   logic [11:0]             start_length;
   logic [3:0]              start_source;
   logic [15:0]             start_sequence;
-  logic [12:0]             start_bytes;
   logic [2:0]              first1;
   logic [11:0]             left1;
   logic                    end1;
@@ -139,8 +168,6 @@ module link_frame
   logic [BYTES-1:0]        check0;
   logic [BYTES-1:0]        check1;
   logic [BYTES-1:0]        invert1;
-  logic [2:0]              header_errors;
-  logic [2:0]              framing_errors;
   logic                    record_d;
 
   assign phase = block_valid & link_aligned;
@@ -149,7 +176,6 @@ module link_frame
     logic started;
     logic absorbing;
     logic [12:0] payload_left;
-    logic [12:0] offset;
 
     // Keep only the last start block of the phase
     for (int i = 0; i < BLOCKS; i++) begin
@@ -157,70 +183,75 @@ module link_frame
       for (int k = i + 1; k < BLOCKS; k++) begin
         later_start[i] = later_start[i] | is_start[k];
       end
-      taken[i] = phase & is_start[i] & ~later_start[i] & header_pass[i];
+      last_start[i] = phase & is_start[i] & ~later_start[i];
     end
+    last_pass = |(last_start & header_pass);
 
     // Span of the frame open at the phase start, cut by any start block
     started = 1'b0;
     for (int i = 0; i < BLOCKS; i++) begin
       started = started | is_start[i];
-      reach0[i] = open_q & (left_q > 12'(8 * i));
-      cut0[i] = phase & reach0[i] & is_start[i];
-      inside0[i] = phase & reach0[i] & ~started;
+      cut0[i] = phase & open_q & (left_q > 12'(8 * i)) & is_start[i];
+      inside0[i] = phase & open_q & (left_q > 12'(8 * i)) & ~started;
     end
     continue0 = phase & open_q & (left_q > 12'(BYTES)) & ~|is_start;
     end0 = open_q & ~link_aligned
          | phase & open_q & ((left_q <= 12'(BYTES)) | |cut0);
     failed0 = failed_q | ~link_aligned | |cut0 | |(inside0 & ~is_data);
 
-    // Span of the frame whose start block is in the phase
-    start = |taken;
+    // Select the last start block
+    start = last_pass;
     start_length = '0;
     start_source = '0;
     start_sequence = '0;
     first1 = '0;
+    end1 = 1'b0;
+    left1 = '0;
+    count1 = '0;
+    check1 = '0;
+    invert1 = '0;
+    zeros = '0;
+    for (int i = 0; i < BLOCKS; i++) begin
+      start_length = start_length | ({12{last_start[i]}} & length[i]);
+      start_source = start_source | ({4{last_start[i]}} & block_payload[64*i+8 +: 4]);
+      start_sequence = start_sequence | ({16{last_start[i]}} & block_payload[64*i+16 +: 16]);
+      first1 = first1 | ({3{last_start[i]}} & 3'(i + 1));
+      end1 = end1 | (last_start[i] & end1_at[i]);
+      left1 = left1 | ({12{last_start[i]}} & left1_at[i]);
+      count1 = count1 | ({6{last_start[i]}} & count1_at[i]);
+      check1 = check1 | ({BYTES{last_start[i]}} & check1_at[i]);
+      invert1 = invert1 | ({BYTES{last_start[i]}} & invert1_at[i]);
+      zeros = zeros | ({5{last_start[i] & end1_at[i]}} & zeros1_at[i]);
+    end
+    if (~end1) begin
+      zeros = 5'(12'(BYTES) - left_q);
+    end
+
+    // Span of the frame whose start block is in the phase
     for (int i = 0; i < BLOCKS; i++) begin
       inside1[i] = 1'b0;
       for (int k = 0; k < i; k++) begin
-        inside1[i] = inside1[i] | taken[k];
-      end
-      if (taken[i]) begin
-        start_length = length[i];
-        start_source = block_payload[64*i+8 +: 4];
-        start_sequence = block_payload[64*i+16 +: 16];
-        first1 = 3'(i + 1);
+        inside1[i] = inside1[i] | last_start[k];
       end
     end
-    start_bytes = 13'(start_length) + 13'(TRAILER_BYTES);
-    offset = 13'(8 * first1);
-    end1 = start & (start_bytes <= 13'(BYTES) - offset);
     failed1 = |(inside1 & ~is_data);
-    left1 = 12'(start_bytes - (13'(BYTES) - offset));
 
-    // Track blocks that belong to no frame
-    // A start block that is not taken opens a span without a length, which takes the data
-    // blocks behind it until the next control block, so they are not counted as stray.
+    // Mark faults outside frames
+    // A start block that does not open a frame opens a span without a length, which takes the
+    // data blocks behind it until the next control block, so they are not counted as stray.
     absorbing = absorbing_q;
     for (int i = 0; i < BLOCKS; i++) begin
-      bad_header[i] = phase & is_start[i] & ~header_pass[i];
-      short_start[i] = phase & is_start[i] & header_pass[i] & later_start[i];
-      stray[i] = phase & is_data[i] & ~inside0[i] & ~inside1[i] & ~absorbing;
-      other_outside[i] = phase & is_other[i] & ~inside0[i] & ~inside1[i];
+      header_faults[i] = phase & is_start[i] & ~header_pass[i];
+      framing_faults[i] = phase & is_start[i] & header_pass[i] & later_start[i]
+                        | phase & is_data[i] & ~inside0[i] & ~(inside1[i] & last_pass) & ~absorbing
+                        | phase & is_other[i] & ~inside0[i] & ~(inside1[i] & last_pass);
       if (is_control[i]) begin
-        absorbing = is_start[i] & ~taken[i];
+        absorbing = is_start[i] & ~(last_start[i] & header_pass[i]);
       end
     end
     absorbing_d = phase ? absorbing : absorbing_q & link_aligned;
 
-    // Count faults outside frames
-    header_errors = '0;
-    framing_errors = '0;
-    for (int i = 0; i < BLOCKS; i++) begin
-      header_errors = header_errors + 3'(bad_header[i]);
-      framing_errors = framing_errors + 3'(stray[i]) + 3'(short_start[i]) + 3'(other_outside[i]);
-    end
-
-    // Mark bytes under the trailer check and payload bytes
+    // Count payload bytes and mark bytes under the trailer check
     payload_left = 13'(left_q) - 13'(TRAILER_BYTES);
     if (~phase | ~open_q | payload_left[12]) begin
       count0 = '0;
@@ -229,23 +260,8 @@ module link_frame
     end else begin
       count0 = 6'(payload_left);
     end
-    count1 = '0;
-    if (start) begin
-      if (13'(start_length) < 13'(BYTES) - offset) begin
-        count1 = 6'(start_length);
-      end else begin
-        count1 = 6'(13'(BYTES) - offset);
-      end
-    end
     for (int b = 0; b < BYTES; b++) begin
       check0[b] = phase & open_q & (left_q > 12'(b));
-      check1[b] = start & (13'(b) >= offset) & (13'(b) < offset + start_bytes);
-      invert1[b] = start & (13'(b) >= offset) & (13'(b) < offset + 13'(TRAILER_BYTES));
-    end
-    if (end1) begin
-      zeros = 5'(13'(BYTES) - offset - start_bytes);
-    end else begin
-      zeros = 5'(12'(BYTES) - left_q);
     end
 
     // Advance the frame state
@@ -253,7 +269,7 @@ module link_frame
       open_d = 1'b0;
       failed_d = 1'b0;
       left_d = left_q;
-    end else if (start & ~end1) begin
+    end else if (last_pass & ~end1) begin
       open_d = 1'b1;
       failed_d = failed1;
       left_d = left1;
@@ -267,7 +283,7 @@ module link_frame
       left_d = left_q;
     end
 
-    record_d = end0 | start | (phase & open_q) | (|header_errors) | (|framing_errors);
+    record_d = end0 | start | (phase & open_q) | (|header_faults) | (|framing_faults);
   end
 
   // Gate the clock while no frame is open or due
@@ -310,16 +326,16 @@ module link_frame
       record_end0 <= 1'b0;
       record_start <= 1'b0;
       record_end1 <= 1'b0;
-      record_header_errors <= '0;
-      record_framing_errors <= '0;
+      record_header_faults <= '0;
+      record_framing_faults <= '0;
     end else begin
       record_valid <= record_d;
       record_open0 <= phase & open_q;
       record_end0 <= end0;
       record_start <= start;
-      record_end1 <= end1;
-      record_header_errors <= header_errors;
-      record_framing_errors <= framing_errors;
+      record_end1 <= end1 & last_pass;
+      record_header_faults <= header_faults;
+      record_framing_faults <= framing_faults;
     end
   end
 
