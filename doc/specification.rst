@@ -116,7 +116,7 @@ Alignment markers
 
 The target sends an alignment marker on all eight lanes in the same beat. A marker is a control block
 whose raw payload is ``{48'hA5C3_965A_3CF0, lane[7:0], 8'h4B}`` (``lane`` is 0 to 7). Markers are at
-least 64 beats apart. The deskew unit aligns each lane's read pointer so that the markers of all lanes
+least 64 beats apart. A marker whose lane byte does not match its lane is not a marker. The deskew unit aligns each lane's read pointer so that the markers of all lanes
 are read in the same beat, and it compensates up to 32 beats of skew between the earliest and the
 latest lane. A marker whose lanes no longer line up is counted as an alignment error and the link
 realigns on it. Marker beats are removed from the block stream.
@@ -202,9 +202,13 @@ with sequence number ``S`` that passes its header check, let ``ahead = (S - E) m
      - target restart: a sequence gap is recorded and the tracker becomes unsynchronized, then the
        frame is treated as by an unsynchronized tracker
 
+A framing error on a synchronized link requests ``E`` whatever the frame's sequence number, since the
+number cannot be trusted. Each stray data block counts as one framing error. An out-of-sequence frame
+with a CRC error is recorded as out of sequence.
+
 A request is made only when none is outstanding. While one is outstanding, frames other than ``E`` are
 discarded without a new request. The request is presented on ``phyN_retry_valid`` with
-``phyN_retry_seq`` = ``E`` and held until ``phyN_retry_ready``. If ``E`` has not arrived
+``phyN_retry_seq`` = ``E`` and held until ``phyN_retry_ready``, even if ``E`` arrives meanwhile. If ``E`` has not arrived
 ``RETRY_TIMEOUT`` cycles after the request was taken, the request is repeated. After ``RETRY_LIMIT``
 requests for the same ``E`` without success, a sequence gap is recorded (counter, status and interrupt)
 and the tracker becomes unsynchronized, so the link resumes at the next good frame. Software can force
@@ -232,7 +236,8 @@ A source's open row is closed when the source has received no accepted byte for 
 (0 turns this off), or when software writes the queue's number to ``FLUSH``. A closed row carries the
 count of its valid bytes (1 to 127), the source continues at the start of the next row, and a closed
 row is drained like a full one. A flush of a source whose frame is in progress takes effect after that
-frame is decided. A flush of a source with no open bytes does nothing. The idle timer keeps running
+frame is decided, and so does an idle-timer close that falls due during a frame. A flush of a source
+with no open bytes does nothing. The idle timer keeps running
 while any source has open bytes, whatever the traffic.
 
 Word ``k`` of queue ``q`` (counted from its base, 32 bytes a word) lies in bank ``(k + q) mod 4``, so
