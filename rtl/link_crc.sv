@@ -24,8 +24,11 @@ module link_crc
   input  logic [2:0]                        record_first1,
   input  logic [5:0]                        record_count1,
   input  logic                              record_end1,
-  input  logic                              record_failed1,
   input  logic [4:0]                        record_zeros,
+  input  logic                              record_short,
+  input  logic [3:0]                        record_short_source,
+  input  logic [15:0]                       record_short_sequence,
+  input  logic [11:0]                       record_short_length,
   input  logic [BLOCKS_PER_CYCLE-1:0]       record_header_faults,
   input  logic [BLOCKS_PER_CYCLE-1:0]       record_framing_faults,
 
@@ -42,8 +45,11 @@ module link_crc
   output logic [2:0]                        result_first1,
   output logic [5:0]                        result_count1,
   output logic                              result_end1,
-  output logic                              result_failed1,
   output logic                              result_match,
+  output logic                              result_short,
+  output logic [3:0]                        result_short_source,
+  output logic [15:0]                       result_short_sequence,
+  output logic [11:0]                       result_short_length,
   output logic [BLOCKS_PER_CYCLE-1:0]       result_header_faults,
   output logic [BLOCKS_PER_CYCLE-1:0]       result_framing_faults
 );
@@ -154,7 +160,10 @@ module link_crc
   logic [2:0]           first1_1_q;
   logic [5:0]           count1_1_q;
   logic                 end1_1_q;
-  logic                 failed1_1_q;
+  logic                 short1_q;
+  logic [3:0]           short_source1_q;
+  logic [15:0]          short_sequence1_q;
+  logic [11:0]          short_length1_q;
   logic [4:0]           zeros1_q;
   logic [BLOCKS-1:0]    header_faults1_q;
   logic [BLOCKS-1:0]    framing_faults1_q;
@@ -183,7 +192,10 @@ module link_crc
     first1_1_q <= record_first1;
     count1_1_q <= record_count1;
     end1_1_q <= record_end1;
-    failed1_1_q <= record_failed1;
+    short1_q <= record_short;
+    short_source1_q <= record_short_source;
+    short_sequence1_q <= record_short_sequence;
+    short_length1_q <= record_short_length;
     zeros1_q <= record_zeros;
     header_faults1_q <= record_header_faults;
     framing_faults1_q <= record_framing_faults;
@@ -226,7 +238,10 @@ module link_crc
   logic [2:0]           first1_2_q;
   logic [5:0]           count1_2_q;
   logic                 end1_2_q;
-  logic                 failed1_2_q;
+  logic                 short2_q;
+  logic [3:0]           short_source2_q;
+  logic [15:0]          short_sequence2_q;
+  logic [11:0]          short_length2_q;
   logic [4:0]           zeros2_q;
   logic [BLOCKS-1:0]    header_faults2_q;
   logic [BLOCKS-1:0]    framing_faults2_q;
@@ -252,7 +267,10 @@ module link_crc
     first1_2_q <= first1_1_q;
     count1_2_q <= count1_1_q;
     end1_2_q <= end1_1_q;
-    failed1_2_q <= failed1_1_q;
+    short2_q <= short1_q;
+    short_source2_q <= short_source1_q;
+    short_sequence2_q <= short_sequence1_q;
+    short_length2_q <= short_length1_q;
     zeros2_q <= zeros1_q;
     header_faults2_q <= header_faults1_q;
     framing_faults2_q <= framing_faults1_q;
@@ -282,7 +300,10 @@ module link_crc
     result_first1 <= first1_2_q;
     result_count1 <= count1_2_q;
     result_end1 <= end1_2_q;
-    result_failed1 <= failed1_2_q;
+    result_short <= short2_q;
+    result_short_source <= short_source2_q;
+    result_short_sequence <= short_sequence2_q;
+    result_short_length <= short_length2_q;
     result_header_faults <= header_faults2_q;
     result_framing_faults <= framing_faults2_q;
   end

@@ -30,8 +30,11 @@ module link_frame
   output logic [2:0]                        record_first1,
   output logic [5:0]                        record_count1,
   output logic                              record_end1,
-  output logic                              record_failed1,
   output logic [4:0]                        record_zeros,
+  output logic                              record_short,
+  output logic [3:0]                        record_short_source,
+  output logic [15:0]                       record_short_sequence,
+  output logic [11:0]                       record_short_length,
   output logic [BLOCKS_PER_CYCLE-1:0]       record_header_faults,
   output logic [BLOCKS_PER_CYCLE-1:0]       record_framing_faults
 );
@@ -69,12 +72,8 @@ module link_frame
 
   // Frame state
   logic        open_q;
-  logic        failed_q;
-  logic        absorbing_q;
   logic [11:0] left_q;
   logic        open_d;
-  logic        failed_d;
-  logic        absorbing_d;
   logic [11:0] left_d;
 
   // Classify blocks
@@ -109,8 +108,8 @@ module link_frame
                           & (length_field <= 16'(MAX_PAYLOAD_LENGTH));
   end
 
-  // Work out each block as the start of a new frame
-  // Fields are taken from the last start block of the phase before its header check is known,
+  // Work out each block as the start of a frame that outlasts the phase
+  // Fields are taken from the last control block of the phase before its header check is known,
   // so that the check only decides whether the frame opens.
   logic [BLOCKS-1:0]             end1_at;
   logic [BLOCKS-1:0][11:0]       left1_at;
@@ -142,13 +141,20 @@ module link_frame
   end
 
   // Delineate one phase
+  // A frame ends at its last data block, or fails at the first control block or invalid
+  // header inside it. The frame that outlasts the phase starts at its last control block.
+  // Of the frames that start and fail within the phase, the first is reported with its
+  // fields and any further one only as a framing fault.
   logic                    phase;
-  logic [BLOCKS-1:0]       later_start;
-  logic [BLOCKS-1:0]       last_start;
-  logic                    last_pass;
-  logic [BLOCKS-1:0]       cut0;
+  logic [BLOCKS-1:0]       other;
+  logic [BLOCKS-1:0]       first_other;
+  logic [BLOCKS-1:0]       last_other;
+  logic [BLOCKS-1:0]       good_start;
+  logic [BLOCKS-1:0]       candidate;
   logic [BLOCKS-1:0]       inside0;
-  logic [BLOCKS-1:0]       inside1;
+  logic [BLOCKS-1:0]       covered;
+  logic [BLOCKS-1:0]       short_start;
+  logic [BLOCKS-1:0]       first_short;
   logic [BLOCKS-1:0]       header_faults;
   logic [BLOCKS-1:0]       framing_faults;
   logic                    continue0;
@@ -161,7 +167,10 @@ module link_frame
   logic [2:0]              first1;
   logic [11:0]             left1;
   logic                    end1;
-  logic                    failed1;
+  logic                    short;
+  logic [11:0]             short_length;
+  logic [3:0]              short_source;
+  logic [15:0]             short_sequence;
   logic [5:0]              count0;
   logic [5:0]              count1;
   logic [4:0]              zeros;
@@ -171,36 +180,45 @@ module link_frame
   logic                    record_d;
 
   assign phase = block_valid & link_aligned;
+  assign other = ~is_data;
 
   always_comb begin
-    logic started;
-    logic absorbing;
+    logic seen;
+    logic covering;
     logic [12:0] payload_left;
 
-    // Keep only the last start block of the phase
+    // Find the first and last blocks that are not data
+    seen = 1'b0;
     for (int i = 0; i < BLOCKS; i++) begin
-      later_start[i] = 1'b0;
-      for (int k = i + 1; k < BLOCKS; k++) begin
-        later_start[i] = later_start[i] | is_start[k];
-      end
-      last_start[i] = phase & is_start[i] & ~later_start[i];
+      first_other[i] = other[i] & ~seen;
+      seen = seen | other[i];
     end
-    last_pass = |(last_start & header_pass);
+    seen = 1'b0;
+    for (int i = BLOCKS - 1; i >= 0; i--) begin
+      last_other[i] = other[i] & ~seen;
+      seen = seen | other[i];
+    end
+    for (int i = 0; i < BLOCKS; i++) begin
+      good_start[i] = phase & is_start[i] & header_pass[i];
+      candidate[i] = phase & is_start[i] & last_other[i];
+    end
 
-    // Span of the frame open at the phase start, cut by any start block
-    started = 1'b0;
+    // Span of the frame open at the phase start
+    seen = 1'b0;
     for (int i = 0; i < BLOCKS; i++) begin
-      started = started | is_start[i];
-      cut0[i] = phase & open_q & (left_q > 12'(8 * i)) & is_start[i];
-      inside0[i] = phase & open_q & (left_q > 12'(8 * i)) & ~started;
+      seen = seen | other[i];
+      inside0[i] = phase & open_q & (left_q > 12'(8 * i)) & ~seen;
     end
-    continue0 = phase & open_q & (left_q > 12'(BYTES)) & ~|is_start;
+    continue0 = phase & open_q & (left_q > 12'(BYTES)) & ~|other;
     end0 = open_q & ~link_aligned
-         | phase & open_q & ((left_q <= 12'(BYTES)) | |cut0);
-    failed0 = failed_q | ~link_aligned | |cut0 | |(inside0 & ~is_data);
+         | phase & open_q & ~continue0;
+    failed0 = ~link_aligned;
+    for (int i = 0; i < BLOCKS; i++) begin
+      failed0 = failed0 | first_other[i] & open_q & (left_q > 12'(8 * i));
+    end
 
-    // Select the last start block
-    start = last_pass;
+    // Select the last control block as the start of a frame that outlasts the phase
+    start = |(candidate & header_pass);
     start_length = '0;
     start_source = '0;
     start_sequence = '0;
@@ -212,44 +230,53 @@ module link_frame
     invert1 = '0;
     zeros = '0;
     for (int i = 0; i < BLOCKS; i++) begin
-      start_length = start_length | ({12{last_start[i]}} & length[i]);
-      start_source = start_source | ({4{last_start[i]}} & block_payload[64*i+8 +: 4]);
-      start_sequence = start_sequence | ({16{last_start[i]}} & block_payload[64*i+16 +: 16]);
-      first1 = first1 | ({3{last_start[i]}} & 3'(i + 1));
-      end1 = end1 | (last_start[i] & end1_at[i]);
-      left1 = left1 | ({12{last_start[i]}} & left1_at[i]);
-      count1 = count1 | ({6{last_start[i]}} & count1_at[i]);
-      check1 = check1 | ({BYTES{last_start[i]}} & check1_at[i]);
-      invert1 = invert1 | ({BYTES{last_start[i]}} & invert1_at[i]);
-      zeros = zeros | ({5{last_start[i] & end1_at[i]}} & zeros1_at[i]);
+      start_length = start_length | ({12{candidate[i]}} & length[i]);
+      start_source = start_source | ({4{candidate[i]}} & block_payload[64*i+8 +: 4]);
+      start_sequence = start_sequence | ({16{candidate[i]}} & block_payload[64*i+16 +: 16]);
+      first1 = first1 | ({3{candidate[i]}} & 3'(i + 1));
+      end1 = end1 | (candidate[i] & end1_at[i]);
+      left1 = left1 | ({12{candidate[i]}} & left1_at[i]);
+      count1 = count1 | ({6{candidate[i]}} & count1_at[i]);
+      check1 = check1 | ({BYTES{candidate[i]}} & check1_at[i]);
+      invert1 = invert1 | ({BYTES{candidate[i]}} & invert1_at[i]);
+      zeros = zeros | ({5{candidate[i] & end1_at[i]}} & zeros1_at[i]);
     end
     if (~end1) begin
       zeros = 5'(12'(BYTES) - left_q);
     end
 
-    // Span of the frame whose start block is in the phase
+    // Select the first frame that starts and fails within the phase
+    seen = 1'b0;
     for (int i = 0; i < BLOCKS; i++) begin
-      inside1[i] = 1'b0;
-      for (int k = 0; k < i; k++) begin
-        inside1[i] = inside1[i] | last_start[k];
-      end
+      short_start[i] = good_start[i] & ~last_other[i];
+      first_short[i] = short_start[i] & ~seen;
+      seen = seen | short_start[i];
     end
-    failed1 = |(inside1 & ~is_data);
+    short = |short_start;
+    short_length = '0;
+    short_source = '0;
+    short_sequence = '0;
+    for (int i = 0; i < BLOCKS; i++) begin
+      short_length = short_length | ({12{first_short[i]}} & length[i]);
+      short_source = short_source | ({4{first_short[i]}} & block_payload[64*i+8 +: 4]);
+      short_sequence = short_sequence | ({16{first_short[i]}} & block_payload[64*i+16 +: 16]);
+    end
 
     // Mark faults outside frames
-    // A start block that does not open a frame opens a span without a length, which takes the
-    // data blocks behind it until the next control block, so they are not counted as stray.
-    absorbing = absorbing_q;
+    // A data block is covered when the last control block before it started a frame.
+    covering = 1'b0;
+    seen = 1'b0;
     for (int i = 0; i < BLOCKS; i++) begin
-      header_faults[i] = phase & is_start[i] & ~header_pass[i];
-      framing_faults[i] = phase & is_start[i] & header_pass[i] & later_start[i]
-                        | phase & is_data[i] & ~inside0[i] & ~(inside1[i] & last_pass) & ~absorbing
-                        | phase & is_other[i] & ~inside0[i] & ~(inside1[i] & last_pass);
-      if (is_control[i]) begin
-        absorbing = is_start[i] & ~(last_start[i] & header_pass[i]);
+      covered[i] = seen & covering;
+      if (other[i]) begin
+        covering = good_start[i];
       end
+      seen = seen | other[i];
+      header_faults[i] = phase & is_start[i] & ~header_pass[i];
+      framing_faults[i] = phase & is_data[i] & ~inside0[i] & ~covered[i]
+                        | phase & is_other[i]
+                        | short_start[i] & ~first_short[i];
     end
-    absorbing_d = phase ? absorbing : absorbing_q & link_aligned;
 
     // Count payload bytes and mark bytes under the trailer check
     payload_left = 13'(left_q) - 13'(TRAILER_BYTES);
@@ -267,23 +294,19 @@ module link_frame
     // Advance the frame state
     if (~link_aligned) begin
       open_d = 1'b0;
-      failed_d = 1'b0;
       left_d = left_q;
-    end else if (last_pass & ~end1) begin
+    end else if (start & ~end1) begin
       open_d = 1'b1;
-      failed_d = failed1;
       left_d = left1;
     end else if (continue0) begin
       open_d = 1'b1;
-      failed_d = failed0;
       left_d = left_q - 12'(BYTES);
     end else begin
       open_d = open_q & ~phase;
-      failed_d = failed_q & ~phase;
       left_d = left_q;
     end
 
-    record_d = end0 | start | (phase & open_q) | (|header_faults) | (|framing_faults);
+    record_d = end0 | start | short | (phase & open_q) | (|header_faults) | (|framing_faults);
   end
 
   // Gate the clock while no frame is open or due
@@ -293,7 +316,7 @@ module link_frame
   assign record_wake = record_d;
 
   always_ff @(posedge core_clk) begin
-    enable_q <= ~reset_n | frame_wake | record_d | open_q | absorbing_q;
+    enable_q <= ~reset_n | frame_wake | record_d | open_q;
   end
 
   suva_clock_gate u_clock_gate (
@@ -307,13 +330,9 @@ module link_frame
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
       open_q <= 1'b0;
-      failed_q <= 1'b0;
-      absorbing_q <= 1'b0;
       left_q <= '0;
     end else begin
       open_q <= open_d;
-      failed_q <= failed_d;
-      absorbing_q <= absorbing_d;
       left_q <= left_d;
     end
   end
@@ -326,6 +345,7 @@ module link_frame
       record_end0 <= 1'b0;
       record_start <= 1'b0;
       record_end1 <= 1'b0;
+      record_short <= 1'b0;
       record_header_faults <= '0;
       record_framing_faults <= '0;
     end else begin
@@ -333,7 +353,8 @@ module link_frame
       record_open0 <= phase & open_q;
       record_end0 <= end0;
       record_start <= start;
-      record_end1 <= end1 & last_pass;
+      record_end1 <= end1 & start;
+      record_short <= short;
       record_header_faults <= header_faults;
       record_framing_faults <= framing_faults;
     end
@@ -348,11 +369,13 @@ module link_frame
     record_failed0 <= failed0;
     record_first1 <= first1;
     record_count1 <= count1;
-    record_failed1 <= failed1;
     record_zeros <= zeros;
     record_length <= start_length;
     record_source <= start_source;
     record_sequence <= start_sequence;
+    record_short_length <= short_length;
+    record_short_source <= short_source;
+    record_short_sequence <= short_sequence;
   end
 
 endmodule
