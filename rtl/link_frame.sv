@@ -313,10 +313,11 @@ module link_frame
   logic enable_q;
   logic gated_clock;
 
-  assign record_wake = record_d;
+  // Wake the CRC stages from a cheap superset of a record, without waiting for the header check
+  assign record_wake = open_q | phase & (|is_start | |is_data | |is_other);
 
   always_ff @(posedge core_clk) begin
-    enable_q <= ~reset_n | frame_wake | record_d | open_q;
+    enable_q <= ~reset_n | frame_wake | record_wake;
   end
 
   suva_clock_gate u_clock_gate (
