@@ -1,0 +1,129 @@
+# Layout session
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set library_dir $platform/lib/NLDM
+set_thread_count $::env(THREADS)
+source flow/$level.tcl
+
+# Run a tool hook if there is one
+proc hook {name} {
+    set file $::env(HOOK_DIR)/$name.tcl
+    if {[file exists $file]} {
+        puts "hook: $file"
+        uplevel #0 [list source $file]
+    }
+}
+
+# Read technology, cell and macro abstracts
+proc read_abstracts {} {
+    global platform level build
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach sram {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+        read_lef $platform/lef/$sram.lef
+    }
+    if {$level eq "suva_tdf"} {
+        read_lef $::env(PARTITION_VIEWS)/suva_link.lef
+    }
+}
+
+# Read the Liberty of one corner
+# The SRAMs have one typical view, which every corner takes with its 10% derate.
+proc read_libraries {corner} {
+    global library_dir level
+    set corner_code [dict get {slow SS typical TT fast FF} $corner]
+    foreach vt {LVT RVT SLVT} {
+        foreach family {INVBUF SIMPLE AO OA SEQ} {
+            read_liberty [glob $library_dir/asap7sc7p5t_${family}_${vt}_${corner_code}_nldm_2*.lib*]
+        }
+    }
+    foreach sram {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+        read_liberty $library_dir/$sram.lib
+    }
+    if {$level eq "suva_tdf"} {
+        read_liberty $::env(PARTITION_VIEWS)/suva_link_$corner.lib
+    }
+}
+
+# Read the functional constraints and wire values
+# scan_en stays free in the flow, so that shift paths are timed and repaired too.
+proc read_constraints {} {
+    global level platform
+    set ::flow_scan_free 1
+    read_sdc constraints/${level}_func.sdc
+    source $platform/setRC.tcl
+}
+
+# Open the database of an earlier stage
+proc open_stage {stage} {
+    global build
+    read_abstracts
+    read_libraries slow
+    read_db $build/$stage.odb
+    read_constraints
+}
+
+# Save the database of a stage, and its DEF for other tools
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+    puts "saved $build/$stage.odb"
+}
+
+# Write setup timing at the slow corner
+proc report_setup {stage} {
+    global build
+    file mkdir $build/reports
+    set worst [sta::worst_slack -max]
+    set total [sta::total_negative_slack -max]
+    puts [format "%s: WNS %.1f ps, TNS %.1f ps" $stage $worst $total]
+    set report [open $build/reports/$stage.timing.rpt w]
+    puts $report [format "WNS %.1f ps\nTNS %.1f ps" $worst $total]
+    close $report
+    report_checks -path_delay max -group_path_count 40 -format end >> $build/reports/$stage.timing.rpt
+    report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $build/reports/$stage.timing.rpt
+}
+
+# Write cell area and utilization
+proc report_area {stage} {
+    global build
+    file mkdir $build/reports
+    report_design_area
+    report_design_area > $build/reports/$stage.area.rpt
+}
+
+# Find the instances of a macro, in name order
+proc instances_of {master} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend names [$inst getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# Round up onto a grid
+proc snap {value grid} {
+    expr {ceil($value / $grid - 1e-6) * $grid}
+}
+
+# Find port names in bit order
+proc ports_like {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend found [$bterm getName]
+            }
+        }
+        lappend names {*}[lsort -dictionary $found]
+    }
+    return $names
+}

@@ -1,0 +1,49 @@
+# Link partition layout settings
+
+# Floorplan
+# The outline fills its quarter of a 478 x 399 um die (1.2 to 1) beside a 70 um spine, and gives the
+# first netlist 62% utilization with taps and SRAMs counted.
+set die_width 200.016           ;# 463 x 0.432 um, so mirrored copies land on the sites and tracks
+set die_height 195.480          ;# 362 rows of 0.54 um, 0.024 um over a multiple of the M4 pitch for MX copies
+set core_margin 1.08            ;# four rows and twenty sites, keeps cells off the abutting top edge
+set start_utilization 0.62      ;# cells, taps and SRAMs over the core, from the first netlist
+set start_tolerance 0.04        ;# the outline is fixed, so the netlist may drift this far before it is resized
+set route_layers M2-M6          ;# M7 and above are the top's
+set clock_layers M4-M6
+
+# Macros
+set bank_sram fakeram_256x128   ;# eight, one row along the south edge, pins facing in pairs
+set bank_channel 8.0            ;# shared pin channel of a pair, room for about five hold buffers a pin
+set deskew_sram fakeregfile_64x64 ;# eight, four wide and two high behind the input registers
+set deskew_channel 6.0          ;# shared pin channel of a deskew pair
+set input_strip 12.0            ;# input registers and watchers between the west edge and the deskew block
+set retry_sram fakeram_256x64   ;# between the deskew block and the frame unit, pins facing east
+set macro_halo 0.54             ;# rows kept off every macro edge
+set macro_grid 0.048            ;# M4 pitch, on which the SRAMs' pins must stand
+
+# Pins
+set pin_layer M4                ;# both pin edges are vertical, so pins lie on the horizontal layer
+set phy_pin_pitch 4             ;# tracks between PHY pins over the edge above the bank row
+set spine_pin_pitch 2           ;# tracks between bank and crossbar pins at the south of the east edge
+set control_pin_pitch 4         ;# tracks between register, reset and scan pins above them
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25             ;# checkerboard steps, every cell within the kit's 30 um of a tap
+
+# Power grid
+set rail_width 0.018            ;# M1 and M2 rails, as wide as the cells' own
+set strap_pitch 5.4             ;# every deskew SRAM (8.36 um) gets one strap of each net
+set m5_width 0.12
+set m6_width 0.288
+set supply_pin_layer M6         ;# the top reaches the partition from its M7 straps
+
+# Scan
+set scan_chains 8
+set scan_domains {core_clk {0 1 2 3 4 5 6 7}}
+set scan_band 10.0              ;# height of the serpentine bands that order the chains
+
+# Placement
+set place_density 0.70          ;# leaves room for repair and the clock tree at 62% starting utilization
+set setup_margin 0
+set max_utilization 0.72        ;# cells over the free rows after repair, below which ASAP7 blocks have routed

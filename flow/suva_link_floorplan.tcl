@@ -1,0 +1,121 @@
+# Link partition floorplan
+
+source flow/common.tcl
+read_abstracts
+read_libraries slow
+read_verilog $build/synth.v
+link_design suva_link
+read_constraints
+
+# Outline
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# Place one macro by its lower left corner
+proc place {name x y orientation} {
+    global macro_grid
+    place_macro -macro_name $name -location [list [snap $x 0.054] [snap $y $macro_grid]] \
+        -orientation $orientation -exact
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    puts [format "macro %s %s at %.3f %.3f" $name $orientation [ord::dbu_to_microns [$box xMin]] \
+        [ord::dbu_to_microns [$box yMin]]]
+    return $box
+}
+
+proc width_of {master} {
+    ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]
+}
+proc height_of {master} {
+    ord::dbu_to_microns [[[ord::get_db] findMaster $master] getHeight]
+}
+
+# Bank row along the south edge
+# Each sub-bank is a pair: the left SRAM mirrored so that both pin edges face the pair's channel.
+set banks [instances_of $bank_sram]
+if {[llength $banks] != 8} {
+    error "expected eight $bank_sram, found [llength $banks]"
+}
+set bank_width [width_of $bank_sram]
+set bank_height [height_of $bank_sram]
+set x $core_margin
+set bank_y [snap $core_margin $macro_grid]
+set channels {}
+foreach {left right} $banks {
+    set box [place $left $x $bank_y MY]
+    set channel_left [ord::dbu_to_microns [$box xMax]]
+    set box [place $right [expr {$channel_left + $bank_channel}] $bank_y R0]
+    lappend channels [list $channel_left [ord::dbu_to_microns [$box xMin]]]
+    set x [ord::dbu_to_microns [$box xMax]]
+}
+set bank_right $x
+set bank_top [expr {$bank_y + $bank_height}]
+
+# Deskew block behind the input registers
+# Lanes 0 to 3 form the upper row and 4 to 7 the lower, in pairs facing a channel like the banks.
+set lanes [instances_of $deskew_sram]
+if {[llength $lanes] != 8} {
+    error "expected eight $deskew_sram, found [llength $lanes]"
+}
+set lane_width [width_of $deskew_sram]
+set lane_height [height_of $deskew_sram]
+set phy_bottom [expr {$bank_top + $macro_halo}]
+set block_y [expr {($phy_bottom + $core_top) / 2 - $lane_height}]
+set x [expr {$core_margin + $input_strip}]
+foreach column {0 1 2 3} orientation {MY R0 MY R0} gap [list $deskew_channel 0 $deskew_channel 0] {
+    foreach lane [list $column [expr {$column + 4}]] {
+        set y [expr {$block_y + ($lane < 4 ? $lane_height : 0)}]
+        set box [place [lindex $lanes $lane] $x $y $orientation]
+    }
+    set x [expr {[ord::dbu_to_microns [$box xMax]] + $gap}]
+}
+set deskew_right $x
+
+# Retry SRAM east of the deskew block, above the bank row
+set retry [instances_of $retry_sram]
+if {[llength $retry] != 1} {
+    error "expected one $retry_sram, found [llength $retry]"
+}
+place [lindex $retry 0] [expr {$deskew_right + $deskew_channel}] [expr {$phy_bottom + $deskew_channel}] MY
+
+# Keep logic out of the pin channels
+# Only repair buffers may go there, so that hold buffers find room next to the SRAM pins.
+foreach channel $channels {
+    lassign $channel left right
+    create_blockage -soft -region [list $left $bank_y $right $bank_top]
+}
+
+# Place pins on one edge from a start, going up or down by a number of tracks
+proc place_edge_pins {names edge start direction tracks} {
+    global die_width pin_layer
+    set pitch [expr {$tracks * 0.048}]
+    set length 0.096
+    set x [expr {$edge eq "west" ? $length / 2 : $die_width - $length / 2}]
+    set y [expr {floor(($start - 0.012) / 0.048) * 0.048 + 0.012}]
+    foreach name $names {
+        place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size [list $length 0.024]
+        set y [expr {$y + $direction * $pitch}]
+    }
+    return $y
+}
+
+# PHY edge, lane 0 at the north end and the retry port below the receive bus
+set phy_pins [ports_like {phy_rx_data* phy_rx_valid phy_retry_ready phy_retry_valid phy_retry_seq*}]
+place_edge_pins $phy_pins west [expr {$core_top - 0.5}] -1 $phy_pin_pitch
+
+# Spine edge, bank and crossbar at the south end with the clock between them
+set spine_pins [ports_like {bank_wr_* bank_rd_valid bank_rd_row* bank_rd_data* core_clk xbar_*}]
+set y [place_edge_pins $spine_pins east [expr {$core_margin + 1.0}] 1 $spine_pin_pitch]
+set control_pins [ports_like {csr_* core_rst_n scan_en scan_mode scan_in* scan_out*}]
+place_edge_pins $control_pins east [expr {$y + 1.0}] 1 $control_pin_pitch
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+hook floorplan
+report_area 1_floorplan
+save_stage 1_floorplan

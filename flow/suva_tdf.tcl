@@ -1,0 +1,70 @@
+# SUVA-TDF top layout settings
+
+# Floorplan
+# Two partitions a side around a 70 um spine, with 4.3 um strips for the PHY port buffers,
+# give a die 1.2 times as wide as tall.
+set partition_width 200.016
+set partition_height 195.480
+set strip_width 4.320           ;# 10 x 0.432 um, port buffers in front of the PHY edges
+set spine_width 69.768          ;# the spine's own column, so that the right copies start on 0.216 + k x 0.432 um
+set channel_height 7.560        ;# under the 10 um limit, and upper copies start on a multiple of 2.16 um
+set die_width [expr {2 * ($strip_width + $partition_width) + $spine_width}]
+set die_height [expr {2 * $partition_height + $channel_height}]
+set core_margin 0.0             ;# strips and spine reach the die edge
+set route_layers M2-M7          ;# M8 and M9 carry power only
+set clock_layers M4-M7
+
+# Partitions, in name order: orientation, side and half
+# R0 keeps the PHY edge west and the banks toward the middle; the others mirror it.
+set partition_master suva_link
+set partition_slots {
+    {R0 west upper}
+    {MY east upper}
+    {MX west lower}
+    {R180 east lower}
+}
+set partition_halo 0.54         ;# rows kept off the partition edges
+
+# Pins
+set phy_pin_layer M4            ;# in line with the partition's own PHY pins
+set north_pin_layer M5
+set north_pin_pitch 4           ;# tracks between APB, clock, reset and scan pins
+set drain_pin_layers {M5 M7}    ;# 1,040 drain pins need two layers across the spine
+set drain_pin_pitch {2 2}       ;# tracks between drain pins on each layer
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+# M1 to M6 repeat the partition's grid in the spine, M7 straps join the partitions' M6 pins, and
+# an M8 and M9 mesh carries the current from the bumps.
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_width 0.12
+set m6_width 0.288
+set m7_width 0.544              ;# a wider strap passed the cut spacing rule that V6 arrays need
+set m7_pitch 10.8               ;# two partition strap pitches, about a tenth of M7's tracks
+set m8_width 1.6
+set m8_pitch 25.0
+set m9_width 1.6
+set m6_m7_cut_pitch 0.078       ;# V6 cuts 45 nm apart, which the kit's deck needs
+set m8_m9_cut_pitch 0.114
+set supply_pin_layer M9
+
+# Bumps, one net a column: VDD and VSS columns alternate 25 um apart, rows 50 um apart,
+# so each rail has a bump at most 50 um from the next.
+set bump_size 16.0
+set bump_column_pitch 25.0
+set bump_row_pitch 50.0
+set bump_columns 19
+set bump_rows 8
+
+# Scan
+set scan_domains {core_clk {0 1 2 3 4 5 6} apb_pclk {7}}
+set scan_band 10.0
+
+# Placement
+set place_density 0.60          ;# the spine carries some 3,000 signals past its cells
+set setup_margin 0
+set max_utilization 0.72

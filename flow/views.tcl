@@ -1,0 +1,29 @@
+# Partition views for the top
+
+source flow/common.tcl
+file mkdir $build/views
+
+# Write the abstract once
+# Every layer that the partition uses is blocked over its whole outline, so the top routes
+# only above it.
+if {![info exists ::env(VIEW_CORNER)]} {
+    read_abstracts
+    read_db $build/6_place.odb
+    write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+    exit
+}
+
+# Write the timing view of one corner, alone in its session
+# With several corners loaded, every view would get the slow clock-to-output. The constraints are
+# read without port drivers, which the model would otherwise count into every arc.
+set corner $::env(VIEW_CORNER)
+read_abstracts
+read_libraries $corner
+read_db $build/6_place.odb
+set views_without_drivers 1
+set flow_scan_free 1
+read_sdc constraints/${level}_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $route_layers -clock $clock_layers
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib

@@ -1,0 +1,74 @@
+# SUVA-TDF top, as implemented
+
+include = ["signoff/suva_tdf.limits.toml", "signoff/suva_tdf_power.toml"]
+design = "designs/suva_tdf.json"
+
+[files]
+synth = "build/suva_tdf/synth.v"
+def = "build/suva_tdf/final.def"
+gds = "build/suva_tdf/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/suva_tdf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/suva_tdf_shift.sdc"]
+
+# Hardened partition, placed four times
+[[macro]]
+name = "suva_link"
+lef = "build/suva_link/views/suva_link.lef"
+gds = "build/suva_link/final.gds"
+lib = { slow = "build/suva_link/views/suva_link_slow.lib", typical = "build/suva_link/views/suva_link_typical.lib", fast = "build/suva_link/views/suva_link_fast.lib" }
+
+# SRAMs inside the partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "scan_mode passes both resets around their synchronizers while shifting"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request", "*acknowledge", "*core_irq", "*core_in_reset"]
+reason = "four-phase request and acknowledge, the interrupt level and the core reset status, each on a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*request_write", "*request_address*", "*request_wdata*", "*request_strobe*", "*response_error", "*response_rdata*"]
+reason = "held stable from before the request or acknowledge is raised until the other side has answered"
+
+# Bump pads feed the grid
+[[rebuilt]]
+committed = "signoff/suva_tdf_power.toml"
+built = "build/suva_tdf/power_sources.toml"
