@@ -27,8 +27,8 @@ module link_csr
   input  logic [15:0] expected_sequence,
   output logic        resynchronize,
 
-  // Counter events in register order, FRAMES_ACCEPTED in bit 0 to ALIGN_ERRORS in bit 10
-  input  logic [10:0] counter_events,
+  // Counter increments in register order, FRAMES_ACCEPTED first and ALIGN_ERRORS last
+  input  logic [10:0][2:0] counter_increments,
 
   // Retry table read port
   output logic        table_read_request,
@@ -63,7 +63,7 @@ module link_csr
   logic                mapped;
   logic [31:0]         register_rdata;
   logic                table_high;
-  logic [COUNTERS-1:0] event_register;
+  logic [COUNTERS-1:0][2:0] increment_register;
   logic [COUNTERS-1:0][31:0] counter;
 
   // Enable the register clock one cycle ahead of an access or a count, and always in reset
@@ -71,7 +71,7 @@ module link_csr
     if (!core_rst_n) begin
       gate_enable <= 1'b1;
     end else begin
-      gate_enable <= csr_valid || access_pending || access_decode || table_read_request || (|counter_events);
+      gate_enable <= csr_valid || access_pending || access_decode || table_read_request || (|counter_increments);
     end
   end
 
@@ -169,9 +169,9 @@ module link_csr
   // Count the link events
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      event_register <= '0;
+      increment_register <= '0;
     end else begin
-      event_register <= counter_events;
+      increment_register <= counter_increments;
     end
   end
 
@@ -179,14 +179,14 @@ module link_csr
     always_ff @(posedge gated_clk) begin
       if (!core_rst_n) begin
         counter[i] <= '0;
-      end else if (event_register[i]) begin
-        counter[i] <= counter[i] + 1'b1;
+      end else begin
+        counter[i] <= counter[i] + 32'(increment_register[i]);
       end
     end
   end
 
   // Raise the interrupt events
-  assign csr_event = {event_register[EVENT_OVERFLOW], event_register[EVENT_LOCK_LOSS],
-                      event_register[EVENT_SEQUENCE_GAP]};
+  assign csr_event = {|increment_register[EVENT_OVERFLOW], |increment_register[EVENT_LOCK_LOSS],
+                      |increment_register[EVENT_SEQUENCE_GAP]};
 
 endmodule

@@ -54,10 +54,11 @@ module spine_reset
         link_stage[link] <= core_release_n;
       end
     end
-    assign link_rst_n[link] = link_stage[link][LINK_STAGES-1];
+    assign link_rst_n[link] = link_stage[link][LINK_STAGES-1] && core_release_n;
   end
 
-  assign spine_rst_n = spine_stage[RESET_PIPELINE_DEPTH-1];
+  // Assert the region resets at once from the synchronizer so that outputs fall on the first edge
+  assign spine_rst_n = spine_stage[RESET_PIPELINE_DEPTH-1] && core_release_n;
 
   // Hold off core-register accesses until the regions have settled after release
   always_ff @(posedge core_clk) begin
