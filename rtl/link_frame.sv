@@ -80,7 +80,7 @@ module link_frame
   logic [BLOCKS-1:0]       is_data;
   logic [BLOCKS-1:0]       is_control;
   logic [BLOCKS-1:0]       is_start;
-  logic [BLOCKS-1:0]       is_other;
+  logic [BLOCKS-1:0]       is_unknown;
   logic [BLOCKS-1:0]       header_pass;
   logic [BLOCKS-1:0][11:0] length;
 
@@ -93,7 +93,7 @@ module link_frame
     assign is_data[i] = block_header[2*i +: 2] == HEADER_DATA;
     assign is_control[i] = block_header[2*i +: 2] == HEADER_CONTROL;
     assign is_start[i] = is_control[i] & (payload[7:0] == TYPE_START);
-    assign is_other[i] = is_control[i] & (payload[7:0] != TYPE_START) & (payload[7:0] != TYPE_IDLE);
+    assign is_unknown[i] = is_control[i] & (payload[7:0] != TYPE_START) & (payload[7:0] != TYPE_IDLE);
 
     for (genvar c = 0; c < 8; c++) begin : g_check
       assign check[c] = ^(payload[47:8] & HEADER_MATRIX[c]);
@@ -146,9 +146,9 @@ module link_frame
   // Of the frames that start and fail within the phase, the first is reported with its
   // fields and any further one only as a framing fault.
   logic                    phase;
-  logic [BLOCKS-1:0]       other;
-  logic [BLOCKS-1:0]       first_other;
-  logic [BLOCKS-1:0]       last_other;
+  logic [BLOCKS-1:0]       not_data;
+  logic [BLOCKS-1:0]       first_break;
+  logic [BLOCKS-1:0]       last_break;
   logic [BLOCKS-1:0]       good_start;
   logic [BLOCKS-1:0]       candidate;
   logic [BLOCKS-1:0]       inside0;
@@ -180,7 +180,7 @@ module link_frame
   logic                    record_d;
 
   assign phase = block_valid & link_aligned;
-  assign other = ~is_data;
+  assign not_data = ~is_data;
 
   always_comb begin
     logic seen;
@@ -190,31 +190,31 @@ module link_frame
     // Find the first and last blocks that are not data
     seen = 1'b0;
     for (int i = 0; i < BLOCKS; i++) begin
-      first_other[i] = other[i] & ~seen;
-      seen = seen | other[i];
+      first_break[i] = not_data[i] & ~seen;
+      seen = seen | not_data[i];
     end
     seen = 1'b0;
     for (int i = BLOCKS - 1; i >= 0; i--) begin
-      last_other[i] = other[i] & ~seen;
-      seen = seen | other[i];
+      last_break[i] = not_data[i] & ~seen;
+      seen = seen | not_data[i];
     end
     for (int i = 0; i < BLOCKS; i++) begin
       good_start[i] = phase & is_start[i] & header_pass[i];
-      candidate[i] = phase & is_start[i] & last_other[i];
+      candidate[i] = phase & is_start[i] & last_break[i];
     end
 
     // Span of the frame open at the phase start
     seen = 1'b0;
     for (int i = 0; i < BLOCKS; i++) begin
-      seen = seen | other[i];
+      seen = seen | not_data[i];
       inside0[i] = phase & open_q & (left_q > 12'(8 * i)) & ~seen;
     end
-    continue0 = phase & open_q & (left_q > 12'(BYTES)) & ~|other;
+    continue0 = phase & open_q & (left_q > 12'(BYTES)) & ~|not_data;
     end0 = open_q & ~link_aligned
          | phase & open_q & ~continue0;
     failed0 = ~link_aligned;
     for (int i = 0; i < BLOCKS; i++) begin
-      failed0 = failed0 | first_other[i] & open_q & (left_q > 12'(8 * i));
+      failed0 = failed0 | first_break[i] & open_q & (left_q > 12'(8 * i));
     end
 
     // Select the last control block as the start of a frame that outlasts the phase
@@ -248,7 +248,7 @@ module link_frame
     // Select the first frame that starts and fails within the phase
     seen = 1'b0;
     for (int i = 0; i < BLOCKS; i++) begin
-      short_start[i] = good_start[i] & ~last_other[i];
+      short_start[i] = good_start[i] & ~last_break[i];
       first_short[i] = short_start[i] & ~seen;
       seen = seen | short_start[i];
     end
@@ -268,13 +268,13 @@ module link_frame
     seen = 1'b0;
     for (int i = 0; i < BLOCKS; i++) begin
       covered[i] = seen & covering;
-      if (other[i]) begin
+      if (not_data[i]) begin
         covering = good_start[i];
       end
-      seen = seen | other[i];
+      seen = seen | not_data[i];
       header_faults[i] = phase & is_start[i] & ~header_pass[i];
       framing_faults[i] = phase & is_data[i] & ~inside0[i] & ~covered[i]
-                        | phase & is_other[i]
+                        | phase & is_unknown[i]
                         | short_start[i] & ~first_short[i];
     end
 
@@ -314,7 +314,7 @@ module link_frame
   logic gated_clock;
 
   // Wake the CRC stages from a cheap superset of a record, without waiting for the header check
-  assign record_wake = open_q | phase & (|is_start | |is_data | |is_other);
+  assign record_wake = open_q | phase & (|is_start | |is_data | |is_unknown);
 
   always_ff @(posedge core_clk) begin
     enable_q <= ~reset_n | frame_wake | record_wake;
