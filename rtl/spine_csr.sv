@@ -44,7 +44,7 @@ module spine_csr
   output logic [3:0]                  csr_retry_limit,
   output logic [15:0]                 csr_flush_time,
 
-  output logic                        irq
+  output logic                        core_irq
 );
 
   typedef enum logic [2:0] {
@@ -280,14 +280,14 @@ module spine_csr
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       irq_status <= '0;
-      irq <= 1'b0;
+      core_irq <= 1'b0;
     end else begin
       if (local_write && register_index == 3'd4) begin
         irq_status <= (irq_status & ~written_value[IRQ_BITS-1:0]) | event_register;
       end else begin
         irq_status <= irq_status | event_register;
       end
-      irq <= |(irq_status & irq_enable);
+      core_irq <= |(irq_status & irq_enable);
     end
   end
 

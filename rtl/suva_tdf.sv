@@ -201,7 +201,7 @@ module suva_tdf
     .csr_retry_timeout (csr_retry_timeout),
     .csr_retry_limit   (csr_retry_limit),
     .csr_flush_time    (csr_flush_time),
-    .irq               (core_irq)
+    .core_irq          (core_irq)
   );
 
   // Crossbar, queues, bank scheduler and drain
