@@ -1,0 +1,234 @@
+// Capture buffer scoreboard
+
+class suva_scoreboard;
+  byte unsigned expected[64][$];
+  longint accepted_bytes[64];
+  longint drained_bytes[64];
+  longint stream_start[64];
+  longint frame_end[64][$];
+  longint frame_cycle[64][$];
+  int frame_blocks[64][$];
+  bit enabled[64];
+  int base[64];
+  int size[64];
+  bit exact_room;
+  int flush_time;
+  longint flush_request[64];
+  bit room[int];
+
+  // flow control sees drained rows late, as the link sees its credit
+  longint credit_bytes[64];
+  longint credit_cycle[$];
+  int credit_queue[$];
+  int credit_amount[$];
+  int credit_lag;
+
+  longint delivered_blocks[4];
+  longint delivered_frames[4];
+  longint accepted_frames[4];
+  longint dropped_frames[4];
+  longint rows;
+  longint closed_rows;
+  longint pushes;
+  longint last_event_cycle[4];
+
+  function new();
+    for (int q = 0; q < 64; q++) begin
+      accepted_bytes[q] = 0;
+      drained_bytes[q] = 0;
+      stream_start[q] = 0;
+      enabled[q] = 0;
+      base[q] = 0;
+      size[q] = 0;
+      flush_request[q] = -1;
+      credit_bytes[q] = 0;
+    end
+    for (int l = 0; l < 4; l++) begin
+      delivered_blocks[l] = 0;
+      delivered_frames[l] = 0;
+      accepted_frames[l] = 0;
+      dropped_frames[l] = 0;
+      last_event_cycle[l] = 0;
+    end
+    exact_room = 0;
+    flush_time = 4096;
+    credit_lag = 48;
+    rows = 0;
+    closed_rows = 0;
+    pushes = 0;
+  endfunction
+
+  function longint waiting(int q);
+    return accepted_bytes[q] - drained_bytes[q];
+  endfunction
+
+  function longint words(longint bytes);
+    return (bytes + 31) / 32;
+  endfunction
+
+  // Room as the specification counts it, with nothing drained meanwhile
+  function bit fits(int q, int length);
+    if (!enabled[q])
+      return 0;
+    if (!exact_room)
+      return 1;
+    return words(waiting(q) + length) <= 4 * size[q];
+  endfunction
+
+  // Room for flow control of the stimulus, with margin for closed rows and credit delay
+  function bit has_room(int q, int length, int slack_words);
+    if (!enabled[q])
+      return 0;
+    return words(accepted_bytes[q] - credit_bytes[q] + length) + slack_words <= 4 * size[q];
+  endfunction
+
+  function void note_start(int q, int length, int index, int link);
+    room[index] = fits(q, length);
+  endfunction
+
+  function void drop_frame(int index);
+    if (index >= 0 && room.exists(index))
+      room.delete(index);
+  endfunction
+
+  function void frame_event(int link, longint cycle);
+    last_event_cycle[link] = cycle;
+  endfunction
+
+  // An accepted frame; returns 0 for an overflow drop
+  function bit take_frame(int q, int index, byte unsigned payload[], int length, int blocks, int link, longint cycle);
+    bit captured;
+    captured = room.exists(index) ? room[index] : fits(q, length);
+    drop_frame(index);
+    accepted_frames[link]++;
+    if (!captured) begin
+      dropped_frames[link]++;
+      return 0;
+    end
+    for (int i = 0; i < length; i++)
+      expected[q].push_back(payload[i]);
+    accepted_bytes[q] += length;
+    frame_end[q].push_back(accepted_bytes[q]);
+    frame_cycle[q].push_back(cycle);
+    frame_blocks[q].push_back(blocks);
+    pushes++;
+    return 1;
+  endfunction
+
+  // Position of the next byte in the queue's rows, as the table records it
+  function int address(int q);
+    longint offset;
+    offset = accepted_bytes[q] - stream_start[q];
+    return (base[q] + int'((offset / 128) % size[q])) * 128 + int'(offset % 128);
+  endfunction
+
+  function void enable(int q, int first_row, int rows_in_queue);
+    discard(q);
+    enabled[q] = 1;
+    base[q] = first_row;
+    size[q] = rows_in_queue;
+    stream_start[q] = accepted_bytes[q];
+  endfunction
+
+  // Forget what a disabled or reset queue held
+  function void discard(int q);
+    expected[q].delete();
+    frame_end[q].delete();
+    frame_cycle[q].delete();
+    frame_blocks[q].delete();
+    drained_bytes[q] = accepted_bytes[q];
+    credit_bytes[q] = accepted_bytes[q];
+    enabled[q] = 0;
+    flush_request[q] = -1;
+  endfunction
+
+  function void discard_all();
+    for (int q = 0; q < 64; q++)
+      discard(q);
+    room.delete();
+    credit_cycle.delete();
+    credit_queue.delete();
+    credit_amount.delete();
+  endfunction
+
+  function void update_credit(longint cycle);
+    while (credit_cycle.size() > 0 && credit_cycle[0] <= cycle) begin
+      int q;
+      q = credit_queue.pop_front();
+      credit_bytes[q] += credit_amount.pop_front();
+      void'(credit_cycle.pop_front());
+    end
+  endfunction
+
+  // Compare one drained row; returns a complaint or ""
+  function string check_row(int q, int n, bit [1023:0] data, longint cycle);
+    longint end_offset;
+    if (n < 1 || n > 128)
+      return $sformatf("queue %0d row with drain_bytes %0d", q, n);
+    if (expected[q].size() < n)
+      return $sformatf("queue %0d row of %0d bytes, but only %0d accepted bytes wait to be drained%s", q, n,
+                       expected[q].size(), enabled[q] ? "" : " (queue disabled)");
+    for (int i = 0; i < n; i++)
+      if (data[8 * i +: 8] != expected[q][i])
+        return $sformatf("queue %0d byte %0d of the row (stream byte %0d) is %02h, expected %02h", q, i,
+                         drained_bytes[q] - stream_start[q] + i, data[8 * i +: 8], expected[q][i]);
+    for (int i = n; i < 128; i++)
+      if (data[8 * i +: 8] != 0)
+        return $sformatf("queue %0d byte %0d beyond drain_bytes %0d is %02h, not zero", q, i, n, data[8 * i +: 8]);
+    end_offset = drained_bytes[q] + n;
+
+    // closed row
+    if (n < 128) begin
+      bit boundary;
+      longint last_cycle;
+      boundary = 0;
+      last_cycle = 0;
+      foreach (frame_end[q][i])
+        if (frame_end[q][i] == end_offset) begin
+          boundary = 1;
+          last_cycle = frame_cycle[q][i];
+        end
+      if (!boundary)
+        return $sformatf("queue %0d closed row of %0d bytes ends inside a frame", q, n);
+      if (flush_request[q] < 0 && (flush_time == 0 || cycle < last_cycle + flush_time))
+        return $sformatf("queue %0d row closed with %0d bytes %0d cycles after its last frame, without a flush (FLUSH_TIME %0d)",
+                         q, n, cycle - last_cycle, flush_time);
+      flush_request[q] = -1;
+      closed_rows++;
+    end
+
+    // retire the bytes
+    for (int i = 0; i < n; i++)
+      void'(expected[q].pop_front());
+    drained_bytes[q] = end_offset;
+    credit_cycle.push_back(cycle + credit_lag);
+    credit_queue.push_back(q);
+    credit_amount.push_back(n);
+    while (frame_end[q].size() > 0 && frame_end[q][0] <= end_offset) begin
+      int link;
+      link = q / 16;
+      delivered_blocks[link] += frame_blocks[q].pop_front();
+      delivered_frames[link]++;
+      void'(frame_end[q].pop_front());
+      void'(frame_cycle[q].pop_front());
+    end
+    rows++;
+    return "";
+  endfunction
+
+  function longint total_waiting();
+    longint n;
+    n = 0;
+    for (int q = 0; q < 64; q++)
+      n += expected[q].size();
+    return n;
+  endfunction
+
+  // Queue with whole rows waiting, or -1
+  function int full_row_waiting(longint cycle, int age);
+    for (int q = 0; q < 64; q++)
+      if (expected[q].size() >= 128 && frame_cycle[q].size() > 0 && cycle - frame_cycle[q][0] > age)
+        return q;
+    return -1;
+  endfunction
+endclass

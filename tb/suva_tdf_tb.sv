@@ -1,0 +1,1811 @@
+// SUVA-TDF top-level testbench
+
+`timescale 1ns / 1ps
+
+`include "suva_scoreboard.svh"
+`include "suva_target.svh"
+
+module suva_tdf_tb;
+
+  // Spine registers
+  localparam bit [15:0] REG_ID = 16'h0000;
+  localparam bit [15:0] REG_APB_STATUS = 16'h0004;
+  localparam bit [15:0] REG_FLUSH_TIME = 16'h0100;
+  localparam bit [15:0] REG_FLUSH = 16'h0104;
+  localparam bit [15:0] REG_RETRY_TIMEOUT = 16'h0108;
+  localparam bit [15:0] REG_RETRY_LIMIT = 16'h010C;
+  localparam bit [15:0] REG_IRQ_STATUS = 16'h0110;
+  localparam bit [15:0] REG_IRQ_ENABLE = 16'h0114;
+  localparam bit [15:0] REG_QUEUE = 16'h1000;
+  localparam bit [15:0] REG_LINK = 16'h2000;
+
+  // Link register offsets
+  localparam bit [15:0] LINK_STATUS = 16'h000;
+  localparam bit [15:0] LINK_CONTROL = 16'h004;
+  localparam bit [15:0] FRAMES_ACCEPTED = 16'h010;
+  localparam bit [15:0] CRC_ERRORS = 16'h014;
+  localparam bit [15:0] HEADER_ERRORS = 16'h018;
+  localparam bit [15:0] FRAMING_ERRORS = 16'h01C;
+  localparam bit [15:0] SEQUENCE_ERRORS = 16'h020;
+  localparam bit [15:0] DUPLICATES = 16'h024;
+  localparam bit [15:0] OVERFLOW_DROPS = 16'h028;
+  localparam bit [15:0] RETRY_REQUESTS = 16'h02C;
+  localparam bit [15:0] SEQUENCE_GAPS = 16'h030;
+  localparam bit [15:0] LOCK_LOSSES = 16'h034;
+  localparam bit [15:0] ALIGN_ERRORS = 16'h038;
+  localparam bit [15:0] TABLE_INDEX = 16'h080;
+  localparam bit [15:0] TABLE_LOW = 16'h084;
+  localparam bit [15:0] TABLE_HIGH = 16'h088;
+
+  // Stimulus profiles
+  localparam int PROFILE_OFF = 0;
+  localparam int PROFILE_MIXED = 1;
+  localparam int PROFILE_MINIMUM = 2;
+  localparam int PROFILE_EQUAL = 3;
+  localparam int PROFILE_LONG = 4;
+  localparam int PROFILE_LIGHT = 5;
+
+  // Drain policies
+  localparam int DRAIN_READY = 0;
+  localparam int DRAIN_STOPPED = 1;
+  localparam int DRAIN_RANDOM = 2;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic apb_presetn = 1'b0;
+  real core_period = 0.64;
+
+  // PHY side
+  logic [3:0] rx_valid = 4'h0;
+  logic [527:0] rx_data [4];
+  logic [3:0] retry_ready = 4'h0;
+  wire [3:0] retry_valid;
+  wire [15:0] retry_seq [4];
+
+  // Drain side
+  logic drain_ready = 1'b0;
+  wire drain_valid;
+  wire [1023:0] drain_data;
+  wire [5:0] drain_queue;
+  wire [7:0] drain_bytes;
+
+  // APB
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = 16'h0;
+  logic [31:0] apb_pwdata = 32'h0;
+  logic [3:0] apb_pstrb = 4'h0;
+  logic [2:0] apb_pprot = 3'h0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire irq;
+
+  // Scan held off
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [39:0] scan_in = 40'h0;
+  wire [39:0] scan_out;
+
+  suva_tdf dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .phy0_rx_valid(rx_valid[0]),
+    .phy0_rx_data(rx_data[0]),
+    .phy0_retry_valid(retry_valid[0]),
+    .phy0_retry_ready(retry_ready[0]),
+    .phy0_retry_seq(retry_seq[0]),
+    .phy1_rx_valid(rx_valid[1]),
+    .phy1_rx_data(rx_data[1]),
+    .phy1_retry_valid(retry_valid[1]),
+    .phy1_retry_ready(retry_ready[1]),
+    .phy1_retry_seq(retry_seq[1]),
+    .phy2_rx_valid(rx_valid[2]),
+    .phy2_rx_data(rx_data[2]),
+    .phy2_retry_valid(retry_valid[2]),
+    .phy2_retry_ready(retry_ready[2]),
+    .phy2_retry_seq(retry_seq[2]),
+    .phy3_rx_valid(rx_valid[3]),
+    .phy3_rx_data(rx_data[3]),
+    .phy3_retry_valid(retry_valid[3]),
+    .phy3_retry_ready(retry_ready[3]),
+    .phy3_retry_seq(retry_seq[3]),
+    .drain_valid(drain_valid),
+    .drain_ready(drain_ready),
+    .drain_data(drain_data),
+    .drain_queue(drain_queue),
+    .drain_bytes(drain_bytes),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  longint cycle = 0;
+  string test_name = "";
+  bit tracing = 1'b0;
+  bit keep_going = 1'b0;
+  int failures = 0;
+  longint watchdog_cycles = 20000;
+  bit [63:0] seed = 64'd1;
+  suva_random stimulus;
+  suva_scoreboard board;
+  suva_target target [4];
+
+  // Link drive
+  bit [3:0] link_on = 4'h0;
+  int beat_min [4] = '{2, 2, 2, 2};
+  int beat_max [4] = '{2, 2, 2, 2};
+  int beat_wait [4] = '{0, 0, 0, 0};
+  logic [527:0] last_beat [4];
+
+  // Frame generation
+  int gen_profile [4] = '{0, 0, 0, 0};
+  int gen_left [4] = '{0, 0, 0, 0};
+  int gen_sources [4] = '{0, 0, 0, 0};
+  int gen_turn [4] = '{0, 0, 0, 0};
+  int gen_pattern [4] = '{0, 0, 0, 0};
+  int gen_max_length [4] = '{2048, 2048, 2048, 2048};
+  int gen_slack = 8;
+
+  // Drain drive
+  int drain_mode = DRAIN_READY;
+  int drain_high = 512;
+  int drain_hold = 0;
+  bit drain_ready_now = 1'b0;
+  bit [3:0] retry_ready_now = 4'h0;
+
+  // Reset watch
+  bit reset_seen = 1'b0;
+  bit drain_quiet = 1'b0;
+  bit [3:0] retry_quiet = 4'h0;
+  longint quiet_pushes = 0;
+  longint quiet_decided [4] = '{0, 0, 0, 0};
+  longint core_release_cycle = 0;
+
+  // Drain hold check
+  bit drain_previous_valid = 1'b0;
+  bit drain_previous_ready = 1'b0;
+  logic [1023:0] drain_previous_data;
+  logic [5:0] drain_previous_queue = 6'h0;
+  logic [7:0] drain_previous_bytes = 8'h0;
+
+  // Drain latency measurement
+  bit latency_armed = 1'b0;
+  longint latency_rise = -1;
+  int latency_value = -1;
+  int latency_queue = -1;
+  bit latency_presented = 1'b0;
+  int drain_latency [4] = '{-1, -1, -1, -1};
+
+  // APB state
+  bit apb_abandoned = 1'b0;
+  int apb_wait_limit = 64;
+  int apb_last_waits = 0;
+  longint apb_last_cycle = 0;
+
+  // Register shadows
+  int flush_time = 4096;
+  int retry_timeout = 2048;
+  int retry_limit = 8;
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.64;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1.37;
+    forever begin
+      #5.0;
+      apb_pclk = ~apb_pclk;
+    end
+  end
+
+  // Failures and progress
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL %s at cycle %0d: %s", test_name, cycle, message);
+    $error("%s", message);
+    if (!keep_going)
+      $finish;
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  // Core clock: watch the outputs of the ending cycle, then drive the next one
+  always @(posedge core_clk) begin : core_side
+    longint now;
+    now = cycle;
+    watch_reset(now);
+    watch_drain(now);
+    watch_retry(now);
+    drive_links(now + 1);
+    drive_drain(now + 1);
+    board.update_credit(now + 1);
+    if (now + 1 > watchdog_cycles)
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    cycle = now + 1;
+  end
+
+  // Outputs held low by the core reset
+  function automatic void watch_reset(longint now);
+    if (reset_seen) begin
+      if ($isunknown(drain_valid) || $isunknown(retry_valid))
+        fail("drain_valid or a phyN_retry_valid is unknown after the core reset");
+      if (drain_quiet && drain_valid !== 1'b0)
+        fail("drain_valid is high after a core reset edge and before any frame was accepted");
+      for (int l = 0; l < 4; l++)
+        if (retry_quiet[l] && retry_valid[l] !== 1'b0)
+          fail($sformatf("phy%0d_retry_valid is high after a core reset edge and before any frame was decided", l));
+    end
+    if (drain_quiet && board.pushes > quiet_pushes)
+      drain_quiet = 0;
+    for (int l = 0; l < 4; l++)
+      if (retry_quiet[l] && target[l].decided > quiet_decided[l])
+        retry_quiet[l] = 0;
+    if (core_rst_n === 1'b0) begin
+      reset_seen = 1;
+      drain_quiet = 1;
+      retry_quiet = 4'hF;
+      quiet_pushes = board.pushes;
+      for (int l = 0; l < 4; l++)
+        quiet_decided[l] = target[l].decided;
+    end
+  endfunction
+
+  // Rows taken from the drain port
+  function automatic void watch_drain(longint now);
+    string problem;
+    if (core_rst_n !== 1'b1) begin
+      drain_previous_valid = 0;
+      return;
+    end
+    if (drain_previous_valid && !drain_previous_ready) begin
+      if (drain_valid !== 1'b1)
+        fail("drain_valid fell before drain_ready took the row");
+      else if (drain_data !== drain_previous_data || drain_queue !== drain_previous_queue ||
+               drain_bytes !== drain_previous_bytes)
+        fail("the presented row changed before drain_ready took it");
+    end
+    if (drain_valid === 1'b1 && drain_ready_now) begin
+      if (tracing)
+        $display("TRACE drain %0d %0d %0d %h", now, drain_queue, drain_bytes, drain_data);
+      problem = board.check_row(int'(drain_queue), int'(drain_bytes), drain_data, now);
+      if (problem != "")
+        fail(problem);
+    end
+
+    // latency after drain_ready rises
+    if (latency_armed && latency_rise >= 0 && now >= latency_rise && latency_value < 0 && drain_valid === 1'b1) begin
+      if (now == latency_rise)
+        latency_presented = 1;
+      latency_value = int'(now - latency_rise);
+      latency_queue = int'(drain_queue);
+    end
+    drain_previous_valid = drain_valid === 1'b1;
+    drain_previous_ready = drain_ready_now;
+    drain_previous_data = drain_data;
+    drain_previous_queue = drain_queue;
+    drain_previous_bytes = drain_bytes;
+  endfunction
+
+  // Retry requests of every link
+  function automatic void watch_retry(longint now);
+    string problem;
+    for (int l = 0; l < 4; l++) begin
+      if (tracing && core_rst_n === 1'b1 && retry_valid[l] === 1'b1 && retry_ready_now[l])
+        $display("TRACE retry %0d %0d %04h", l, now, retry_seq[l]);
+      problem = target[l].watch(now, retry_valid[l] === 1'b1, retry_ready_now[l], retry_seq[l], core_rst_n !== 1'b1);
+      if (problem != "")
+        fail(problem);
+    end
+  endfunction
+
+  // Beats of every link for the next cycle
+  function automatic void drive_links(longint next);
+    for (int l = 0; l < 4; l++) begin
+      retry_ready[l] <= !target[l].hold_ready;
+      retry_ready_now[l] = !target[l].hold_ready;
+      if (!link_on[l]) begin
+        rx_valid[l] <= 1'b0;
+        continue;
+      end
+      generate_frames(l);
+      if (beat_wait[l] > 0) begin
+        beat_wait[l]--;
+        rx_valid[l] <= 1'b0;
+        rx_data[l] <= ~last_beat[l];
+      end else begin
+        last_beat[l] = target[l].beat(next);
+        rx_valid[l] <= 1'b1;
+        rx_data[l] <= last_beat[l];
+        beat_wait[l] = stimulus.range(beat_min[l], beat_max[l]) - 1;
+        if (tracing)
+          $display("TRACE beat %0d %0d %h", l, next, last_beat[l]);
+      end
+    end
+  endfunction
+
+  function automatic void drive_drain(longint next);
+    bit ready;
+    case (drain_mode)
+      DRAIN_READY: ready = 1;
+      DRAIN_STOPPED: ready = 0;
+      default: begin
+        if (drain_hold > 0) begin
+          drain_hold--;
+          ready = drain_ready_now;
+        end else begin
+          ready = stimulus.chance(drain_high);
+          drain_hold = stimulus.range(0, 15);
+        end
+      end
+    endcase
+    if (latency_armed && latency_rise < 0 && ready && !drain_ready_now)
+      latency_rise = next;
+    drain_ready <= ready;
+    drain_ready_now = ready;
+  endfunction
+
+  // Frame stimulus
+  function automatic int pick_length(int l, int source);
+    int r;
+    int length;
+    r = stimulus.range(0, 99);
+    case (gen_profile[l])
+      PROFILE_MINIMUM: length = 17;
+      PROFILE_EQUAL: length = 32;
+      PROFILE_LONG: length = 2048;
+      PROFILE_LIGHT: length = (r < 70) ? stimulus.range(17, 96) : stimulus.range(97, 400);
+      default: begin
+        if (source < 4)
+          length = (r < 40) ? stimulus.range(17, 64) : (r < 65) ? stimulus.range(65, 256) :
+                   (r < 85) ? stimulus.range(257, 1024) : stimulus.range(1025, 2048);
+        else
+          length = (r < 60) ? stimulus.range(17, 64) : stimulus.range(65, 256);
+      end
+    endcase
+    if (length > gen_max_length[l])
+      length = gen_max_length[l];
+    return length;
+  endfunction
+
+  function automatic int pick_source(int l);
+    int source;
+    if (gen_profile[l] == PROFILE_MINIMUM || gen_profile[l] == PROFILE_EQUAL || gen_profile[l] == PROFILE_LONG) begin
+      for (int k = 0; k < 16; k++) begin
+        source = (gen_turn[l] + k) % 16;
+        if (gen_sources[l][source])
+          return source;
+      end
+      return -1;
+    end
+    for (int k = 0; k < 32; k++) begin
+      source = stimulus.range(0, 15);
+      if (gen_sources[l][source])
+        return source;
+    end
+    return -1;
+  endfunction
+
+  function automatic void generate_frames(int l);
+    int tries;
+    if (gen_profile[l] == PROFILE_OFF || gen_left[l] == 0 || target[l].new_frames.size() >= 2 || target[l].paused)
+      return;
+    tries = (gen_profile[l] == PROFILE_MIXED || gen_profile[l] == PROFILE_LIGHT) ? 4 : 1;
+    for (int t = 0; t < tries; t++) begin
+      int source;
+      int length;
+      source = pick_source(l);
+      if (source < 0)
+        return;
+      length = pick_length(l, source);
+      if (board.has_room(16 * l + source, length + target[l].reserved(source), gen_slack)) begin
+        target[l].new_frames.push_back(target[l].make_frame(source, length, gen_pattern[l]));
+        gen_turn[l] = source + 1;
+        if (gen_left[l] > 0)
+          gen_left[l]--;
+        return;
+      end
+    end
+  endfunction
+
+  // Hand-made frame on a link
+  task automatic send_frame(int l, int source, int length, int fault = FAULT_NONE, int arg = 0, int pattern = 0);
+    suva_frame f;
+    f = target[l].make_frame(source, length, pattern);
+    if (fault != FAULT_NONE) begin
+      target[l].fault_next = fault;
+      target[l].fault_arg = arg;
+    end
+    target[l].new_frames.push_back(f);
+    while (target[l].new_frames.size() > 0)
+      @(posedge core_clk);
+  endtask
+
+  // APB transfer; the setup phase starts after the next apb_pclk edge unless aligned. Inputs change 1 ns after
+  // an edge and outputs are sampled at the falling edge, so no order of processes at the rising edge matters.
+  task automatic apb_access(input bit write, input bit [15:0] address, input bit [31:0] wdata, input bit [3:0] strobe,
+                            output bit [31:0] rdata, output bit error, input bit aligned = 0);
+    int waits;
+    apb_abandoned = 0;
+    if (!aligned) begin
+      @(posedge apb_pclk);
+      #1.0;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : stimulus.next();
+    apb_pstrb = write ? strobe : 4'h0;
+    apb_pprot = 3'(stimulus.next());
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge apb_pclk);
+      if (apb_presetn !== 1'b1) begin
+        apb_abandoned = 1;
+        break;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      waits++;
+      if (waits > apb_wait_limit) begin
+        fail($sformatf("APB %s of %04h got no PREADY in %0d cycles", write ? "write" : "read", address, waits));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr === 1'b1;
+    if (!apb_abandoned && (apb_pslverr === 1'bx || (!write && !error && $isunknown(apb_prdata))))
+      fail($sformatf("APB %s of %04h ended with unknown PSLVERR or PRDATA", write ? "write" : "read", address));
+    if (!apb_abandoned) begin
+      @(posedge apb_pclk);
+      #1.0;
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_last_waits = waits;
+    apb_last_cycle = cycle;
+    if (tracing && !apb_abandoned)
+      $display("TRACE apb %0d %s %04h %08h %s", cycle, write ? "W" : "R", address, write ? wdata : rdata,
+               error ? "ERR" : "OK");
+  endtask
+
+  task automatic write_reg(bit [15:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    bit [31:0] unused;
+    bit error;
+    apb_access(1, address, data, strobe, unused, error);
+    if (error)
+      fail($sformatf("APB write of %08h to %04h ended with PSLVERR", data, address));
+  endtask
+
+  task automatic read_reg(bit [15:0] address, output bit [31:0] data);
+    bit error;
+    apb_access(0, address, 0, 0, data, error);
+    if (error)
+      fail($sformatf("APB read of %04h ended with PSLVERR", address));
+  endtask
+
+  task automatic expect_reg(bit [15:0] address, bit [31:0] expected, bit [31:0] mask, string what);
+    bit [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %04h reads %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+  endtask
+
+  task automatic write_expect_error(bit [15:0] address, bit [31:0] data, string what);
+    bit [31:0] unused;
+    bit error;
+    apb_access(1, address, data, 4'hF, unused, error);
+    if (!error)
+      fail($sformatf("%s: write of %08h to %04h ended without PSLVERR", what, data, address));
+  endtask
+
+  task automatic read_expect_error(bit [15:0] address, string what);
+    bit [31:0] data;
+    bit error;
+    apb_access(0, address, 0, 0, data, error);
+    if (!error)
+      fail($sformatf("%s: read of %04h ended without PSLVERR", what, address));
+    else if (data !== 32'h0)
+      fail($sformatf("%s: read of unmapped %04h returned %08h, not 0", what, address, data));
+  endtask
+
+  function automatic bit [15:0] link_reg(int l, bit [15:0] offset);
+    return REG_LINK + 16'(l) * 16'h400 + offset;
+  endfunction
+
+  function automatic bit [15:0] queue_reg(int q, int field);
+    return REG_QUEUE + 16'(q) * 16'd16 + 16'(field) * 16'd4;
+  endfunction
+
+  // Register settings and their models
+  task automatic set_flush_time(int value);
+    write_reg(REG_FLUSH_TIME, value);
+    flush_time = value;
+    board.flush_time = value;
+  endtask
+
+  task automatic set_retry(int timeout, int limit);
+    write_reg(REG_RETRY_TIMEOUT, timeout);
+    write_reg(REG_RETRY_LIMIT, limit);
+    retry_timeout = timeout;
+    retry_limit = (limit == 0) ? 16 : limit;
+    for (int l = 0; l < 4; l++) begin
+      target[l].retry_timeout = timeout;
+      target[l].retry_limit = retry_limit;
+    end
+  endtask
+
+  task automatic enable_queue(int q, int first_row, int rows);
+    write_reg(queue_reg(q, 1), first_row);
+    write_reg(queue_reg(q, 2), rows);
+    write_reg(queue_reg(q, 0), 1);
+    board.enable(q, first_row, rows);
+  endtask
+
+  task automatic disable_queue(int q);
+    write_reg(queue_reg(q, 0), 0);
+    board.discard(q);
+  endtask
+
+  // Queues of the given sources of each link, rows split between large and small sources
+  task automatic enable_queues(bit [3:0] links, int sources, int large_rows, int small_rows);
+    int row;
+    for (int l = 0; l < 4; l++) begin
+      if (!links[l])
+        continue;
+      row = 256 * l;
+      for (int s = 0; s < 16; s++) begin
+        if (!sources[s])
+          continue;
+        enable_queue(16 * l + s, row, (s < 4) ? large_rows : small_rows);
+        row += (s < 4) ? large_rows : small_rows;
+      end
+    end
+  endtask
+
+  // Waits
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_links_ready(bit [3:0] links, int limit);
+    longint start;
+    bit [31:0] status;
+    start = cycle;
+    for (int l = 0; l < 4; l++) begin
+      if (!links[l])
+        continue;
+      forever begin
+        bit error;
+        apb_access(0, link_reg(l, LINK_STATUS), 0, 0, status, error);
+        if (!error && (status & 32'h9FF) == 32'h9FF)
+          break;
+        if (cycle - start > limit) begin
+          fail($sformatf("link %0d not locked, aligned and swept after %0d cycles (LINK_STATUS %08h)", l, limit, status));
+          break;
+        end
+        wait_cycles(32);
+      end
+    end
+  endtask
+
+  function automatic bit link_quiet(int l);
+    return target[l].quiet() && !target[l].tracker.outstanding && target[l].open_requests() == 0 &&
+           target[l].in_flight.size() == 0;
+  endfunction
+
+  task automatic wait_quiet(bit [3:0] links, int limit);
+    longint start;
+    bit all;
+    start = cycle;
+    forever begin
+      all = 1;
+      for (int l = 0; l < 4; l++)
+        if (links[l] && !link_quiet(l))
+          all = 0;
+      if (all)
+        break;
+      if (cycle - start > limit) begin
+        for (int l = 0; l < 4; l++)
+          if (links[l] && !link_quiet(l))
+            fail($sformatf("link %0d still busy after %0d cycles (expected %04h, outstanding %0d, replaying %0d)", l, limit,
+                           target[l].tracker.expected, target[l].tracker.outstanding, target[l].replaying));
+        break;
+      end
+      @(posedge core_clk);
+    end
+    wait_cycles(48);
+  endtask
+
+  task automatic wait_drained(int limit);
+    longint start;
+    start = cycle;
+    while (board.total_waiting() > 0) begin
+      if (cycle - start > limit) begin
+        for (int q = 0; q < 64; q++)
+          if (board.expected[q].size() > 0)
+            fail($sformatf("queue %0d: %0d accepted bytes not drained after %0d cycles", q, board.expected[q].size(), limit));
+        break;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic stop_frames();
+    for (int l = 0; l < 4; l++)
+      gen_profile[l] = PROFILE_OFF;
+  endtask
+
+  // Resets at power-up, then the first register access after the 40-cycle window
+  task automatic power_up(bit [3:0] links);
+    link_on = links;
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    wait_cycles(24);
+    #0.1;
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    repeat (5) @(posedge apb_pclk);
+    #0.3;
+    apb_presetn = 1'b1;
+    while (cycle < core_release_cycle + 48)
+      @(posedge core_clk);
+    note("resets released");
+  endtask
+
+  // Counters of one link against the tracker model
+  task automatic check_counters(int l, int framing_extra = 0);
+    bit [31:0] value;
+    suva_tracker t;
+    t = target[l].tracker;
+    expect_reg(link_reg(l, FRAMES_ACCEPTED), t.accepted, 32'hFFFF_FFFF, $sformatf("link %0d FRAMES_ACCEPTED", l));
+    expect_reg(link_reg(l, CRC_ERRORS), t.crc_errors, 32'hFFFF_FFFF, $sformatf("link %0d CRC_ERRORS", l));
+    expect_reg(link_reg(l, HEADER_ERRORS), t.header_errors, 32'hFFFF_FFFF, $sformatf("link %0d HEADER_ERRORS", l));
+    read_reg(link_reg(l, FRAMING_ERRORS), value);
+    if (value < t.framing_min || value > t.framing_max + framing_extra)
+      fail($sformatf("link %0d FRAMING_ERRORS reads %0d, expected %0d to %0d", l, value, t.framing_min,
+                     t.framing_max + framing_extra));
+    expect_reg(link_reg(l, SEQUENCE_ERRORS), t.sequence_errors, 32'hFFFF_FFFF, $sformatf("link %0d SEQUENCE_ERRORS", l));
+    expect_reg(link_reg(l, DUPLICATES), t.duplicates, 32'hFFFF_FFFF, $sformatf("link %0d DUPLICATES", l));
+    expect_reg(link_reg(l, OVERFLOW_DROPS), t.overflows, 32'hFFFF_FFFF, $sformatf("link %0d OVERFLOW_DROPS", l));
+    expect_reg(link_reg(l, RETRY_REQUESTS), target[l].takes, 32'hFFFF_FFFF, $sformatf("link %0d RETRY_REQUESTS", l));
+    note($sformatf("link %0d counters: %0d accepted, %0d CRC, %0d header, %0d framing, %0d sequence, %0d duplicates, %0d overflow, %0d requests",
+                   l, t.accepted, t.crc_errors, t.header_errors, value, t.sequence_errors, t.duplicates, t.overflows,
+                   target[l].takes));
+  endtask
+
+  // Retry table entry against the model
+  task automatic check_table(int l, int index, string what);
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [63:0] entry;
+    bit [63:0] mask;
+    write_reg(link_reg(l, TABLE_INDEX), index);
+    read_reg(link_reg(l, TABLE_LOW), low);
+    read_reg(link_reg(l, TABLE_HIGH), high);
+    entry = target[l].table_model[index];
+    mask = 64'hFFFF_FFFF_FFFF_FFFF;
+    if (entry[62:60] != 3'd0)
+      mask[16:0] = 17'h0;
+    if (!target[l].table_known[index])
+      fail($sformatf("%s: no model of table entry %0d on link %0d", what, index, l));
+    else if (({high, low} & mask) !== (entry & mask))
+      fail($sformatf("%s: link %0d table entry %0d reads %016h, expected %016h", what, l, index, {high, low}, entry));
+  endtask
+
+  task automatic expect_table_invalid(int l, int index);
+    bit [31:0] high;
+    write_reg(link_reg(l, TABLE_INDEX), index);
+    read_reg(link_reg(l, TABLE_HIGH), high);
+    if (high[31])
+      fail($sformatf("link %0d table entry %0d is valid after the core reset sweep (%08h)", l, index, high));
+  endtask
+
+  // Drain latency of one row of queue q, whose first word lies in bank q mod 4
+  task automatic measure_drain_latency(int q);
+    int l;
+    l = q / 16;
+    drain_mode = DRAIN_STOPPED;
+    wait_cycles(16);
+    latency_armed = 0;
+    send_frame(l, q % 16, 128);
+    wait_quiet(4'(1 << l), 2000);
+    wait_cycles(200);
+    check(drain_valid === 1'b0, $sformatf("drain_valid high while drain_ready was low and no read issued (queue %0d)", q));
+    latency_rise = -1;
+    latency_value = -1;
+    latency_presented = 0;
+    latency_armed = 1;
+    drain_mode = DRAIN_READY;
+    while (latency_value < 0 && cycle < watchdog_cycles)
+      @(posedge core_clk);
+    latency_armed = 0;
+    check(!latency_presented, "a row was presented as drain_ready rose, so the latency sample is void");
+    check(latency_queue == q, $sformatf("latency row came from queue %0d, not %0d", latency_queue, q));
+    drain_latency[q % 4] = latency_value;
+    note($sformatf("drain latency %0d cycles for queue %0d (first word in bank %0d)", latency_value, q, q % 4));
+    wait_drained(500);
+  endtask
+
+  // Accepted blocks per cycle over a window, from delivered frames where a frame is missing
+  function automatic real accepted_rate(int l, longint beats, longint cycles, longint delivered_blocks);
+    if (board.total_waiting() == 0 && board.dropped_frames[l] == 0)
+      return 8.0 * beats / cycles;
+    return 1.0 * delivered_blocks / cycles;
+  endfunction
+
+  // Runs
+  task automatic run_workload();
+    longint start;
+    longint stop;
+    longint beats [4];
+    longint blocks [4];
+    longint frames [4];
+    longint delivered [4];
+    real rate;
+    real lowest;
+    int worst;
+    int best;
+    int retry_worst;
+
+    watchdog_cycles = 60000;
+    power_up(4'hF);
+    enable_queues(4'hF, 16'hFFFF, 40, 8);
+    wait_links_ready(4'hF, 4000);
+
+    // mixed traffic on all links
+    note("mixed frames from 64 sources on all links at full rate");
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    start = cycle;
+    for (int l = 0; l < 4; l++) begin
+      beats[l] = target[l].beats_sent;
+      blocks[l] = target[l].frame_blocks_sent;
+      frames[l] = target[l].frames_sent;
+      delivered[l] = board.delivered_blocks[l];
+      gen_profile[l] = PROFILE_MIXED;
+      gen_sources[l] = 16'hFFFF;
+      gen_left[l] = -1;
+      target[l].crc_rate = 6;
+    end
+    while (cycle < start + 8000) begin
+      wait_cycles(1000);
+      note($sformatf("%0d frames sent, %0d rows drained", target[0].frames_sent + target[1].frames_sent +
+                     target[2].frames_sent + target[3].frames_sent, board.rows));
+    end
+    stop = cycle;
+    stop_frames();
+    for (int l = 0; l < 4; l++) begin
+      target[l].crc_rate = 0;
+      beats[l] = target[l].beats_sent - beats[l];
+      blocks[l] = target[l].frame_blocks_sent - blocks[l];
+      frames[l] = target[l].frames_sent - frames[l];
+    end
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    wait_quiet(4'hF, 4000);
+
+    // one clean CRC error on each link for the retry latency
+    for (int l = 0; l < 4; l++)
+      send_frame(l, 5, 100, FAULT_CRC, 7);
+    wait_quiet(4'hF, 4000);
+
+    // close the open rows and drain everything
+    set_flush_time(64);
+    wait_drained(4000);
+    lowest = 1000.0;
+    for (int l = 0; l < 4; l++) begin
+      rate = accepted_rate(l, beats[l], stop - start, board.delivered_blocks[l] - delivered[l]);
+      note($sformatf("link %0d: %0d frames, %0d frame blocks in %0d beats, %0.3f accepted blocks a cycle", l, frames[l],
+                     blocks[l], beats[l], rate));
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE accepted_blocks_per_cycle %0.3f", lowest);
+
+    // drain latency with the first word in each bank
+    for (int b = 0; b < 4; b++)
+      measure_drain_latency(4 + b);
+    worst = 0;
+    best = 1000;
+    for (int b = 0; b < 4; b++) begin
+      if (drain_latency[b] > worst)
+        worst = drain_latency[b];
+      if (drain_latency[b] < best)
+        best = drain_latency[b];
+    end
+    $display("FIGURE drain_latency_cycles %0d", worst);
+    $display("FIGURE drain_latency_spread_cycles %0d", worst - best);
+
+    // retry latency
+    retry_worst = -1;
+    for (int l = 0; l < 4; l++) begin
+      note($sformatf("link %0d: %0d retry latency samples, worst %0d", l, target[l].latency_samples.size(),
+                     target[l].latency_worst));
+      if (target[l].latency_samples.size() == 0)
+        fail($sformatf("link %0d gave no retry latency sample", l));
+      if (target[l].latency_worst > retry_worst)
+        retry_worst = target[l].latency_worst;
+    end
+    $display("FIGURE retry_latency_cycles %0d", retry_worst);
+    check(retry_worst <= 15, $sformatf("retry latency %0d cycles is over the bound of 15", retry_worst));
+    check(worst <= 9, $sformatf("drain latency %0d cycles is over the bound of 9", worst));
+    check(worst == best, $sformatf("drain latency differs between banks (%0d to %0d cycles)", best, worst));
+
+    for (int l = 0; l < 4; l++)
+      check_counters(l);
+  endtask
+
+  task automatic run_idle();
+    bit [31:0] value;
+    watchdog_cycles = 12000;
+    power_up(4'hF);
+    wait_links_ready(4'hF, 4000);
+    note("links locked and idle");
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    wait_cycles(3000);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    for (int l = 0; l < 4; l++) begin
+      expect_reg(link_reg(l, LINK_STATUS), 32'h0000_09FF, 32'h0000_0DFF, $sformatf("link %0d status after idle", l));
+      expect_reg(link_reg(l, LOCK_LOSSES), 0, 32'hFFFF_FFFF, $sformatf("link %0d LOCK_LOSSES", l));
+    end
+    expect_reg(link_reg(0, FRAMING_ERRORS), 0, 32'hFFFF_FFFF, "link 0 FRAMING_ERRORS");
+    expect_reg(link_reg(0, ALIGN_ERRORS), 0, 32'hFFFF_FFFF, "link 0 ALIGN_ERRORS");
+    expect_reg(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after idle");
+    check(board.rows == 0, "rows drained from an idle capture buffer");
+  endtask
+
+  task automatic run_short();
+    longint start;
+    longint beats;
+    watchdog_cycles = 30000;
+    power_up(4'hF);
+    set_flush_time(0);
+    enable_queues(4'hF, 16'hFFFF, 16, 16);
+    wait_links_ready(4'hF, 4000);
+
+    // back-to-back minimum frames
+    note("back-to-back 17-byte frames on all links");
+    start = cycle;
+    beats = target[0].beats_sent;
+    for (int l = 0; l < 4; l++) begin
+      gen_profile[l] = PROFILE_MINIMUM;
+      gen_sources[l] = 16'hFFFF;
+      gen_left[l] = 240;
+    end
+    while (gen_left[0] + gen_left[1] + gen_left[2] + gen_left[3] > 0)
+      wait_cycles(50);
+    wait_quiet(4'hF, 2000);
+    for (int l = 0; l < 4; l++) begin
+      check(target[l].tracker.accepted == 240, $sformatf("link %0d accepted %0d of 240 minimum frames", l,
+                                                         target[l].tracker.accepted));
+      check(target[l].takes == 0, $sformatf("link %0d made %0d retry requests for clean minimum frames", l, target[l].takes));
+    end
+    note($sformatf("%0d frame blocks in %0d beats on link 0", target[0].frame_blocks_sent, target[0].beats_sent - beats));
+
+    // table of the last minimum frames
+    for (int l = 0; l < 4; l++)
+      for (int k = 1; k <= 2; k++)
+        check_table(l, (int'(target[l].next_new) - k) & 255, "minimum frame record");
+
+    // sixteen sources of equal 32-byte frames and one long frame
+    note("16 interleaved sources of 32-byte frames, then a 2048-byte frame");
+    for (int l = 0; l < 4; l++) begin
+      gen_profile[l] = PROFILE_EQUAL;
+      gen_left[l] = 160;
+    end
+    while (gen_left[0] + gen_left[1] + gen_left[2] + gen_left[3] > 0)
+      wait_cycles(50);
+    for (int l = 0; l < 4; l++)
+      target[l].new_frames.push_back(target[l].make_frame(l, 1500, 0));
+    for (int l = 0; l < 4; l++)
+      gen_left[l] = 64;
+    while (gen_left[0] + gen_left[1] + gen_left[2] + gen_left[3] > 0)
+      wait_cycles(50);
+    stop_frames();
+    wait_quiet(4'hF, 3000);
+    for (int l = 0; l < 4; l++)
+      check(target[l].takes == 0, $sformatf("link %0d made %0d retry requests for clean equal frames", l, target[l].takes));
+    check_table(0, (int'(target[0].next_new) - 1) & 255, "equal frame record");
+    check_table(3, (int'(target[3].next_new) - 3) & 255, "equal frame record");
+    set_flush_time(64);
+    wait_drained(3000);
+    for (int l = 0; l < 4; l++)
+      expect_reg(link_reg(l, OVERFLOW_DROPS), 0, 32'hFFFF_FFFF, $sformatf("link %0d OVERFLOW_DROPS", l));
+  endtask
+
+  task automatic run_backpressure();
+    watchdog_cycles = 40000;
+    power_up(4'hF);
+    enable_queues(4'hF, 16'hFFFF, 40, 8);
+    wait_links_ready(4'hF, 4000);
+
+    // long frames with the drain always ready
+    note("2048-byte frames on all links, drain always ready");
+    for (int l = 0; l < 4; l++) begin
+      gen_profile[l] = PROFILE_LONG;
+      gen_sources[l] = 16'h000F;
+      gen_left[l] = 12;
+    end
+    while (gen_left[0] + gen_left[1] + gen_left[2] + gen_left[3] > 0)
+      wait_cycles(50);
+    wait_quiet(4'hF, 3000);
+    for (int l = 0; l < 4; l++)
+      check(target[l].takes == 0, $sformatf("link %0d made %0d retry requests for clean long frames", l, target[l].takes));
+
+    // mixed frames against a drain that stalls
+    note("mixed frames, drain ready about half the time");
+    drain_mode = DRAIN_RANDOM;
+    drain_high = 400;
+    for (int l = 0; l < 4; l++) begin
+      gen_profile[l] = PROFILE_MIXED;
+      gen_sources[l] = 16'hFFFF;
+      gen_left[l] = -1;
+    end
+    wait_cycles(5000);
+    stop_frames();
+    wait_quiet(4'hF, 4000);
+    drain_mode = DRAIN_READY;
+    set_flush_time(64);
+    wait_drained(6000);
+    note($sformatf("%0d rows drained, %0d closed", board.rows, board.closed_rows));
+    for (int l = 0; l < 4; l++)
+      expect_reg(link_reg(l, OVERFLOW_DROPS), 0, 32'hFFFF_FFFF, $sformatf("link %0d OVERFLOW_DROPS", l));
+  endtask
+
+  task automatic run_errors();
+    bit [15:0] seq;
+    watchdog_cycles = 40000;
+    power_up(4'hF);
+    enable_queues(4'h1, 16'hFFF7, 32, 12);
+    enable_queue(3, 1000, 2);
+    enable_queues(4'hE, 16'hFFFF, 32, 8);
+    wait_links_ready(4'hF, 4000);
+
+    // retries under load on the other links
+    for (int l = 1; l < 4; l++) begin
+      gen_profile[l] = PROFILE_LIGHT;
+      gen_sources[l] = 16'hFFFF;
+      gen_left[l] = -1;
+      target[l].crc_rate = 96;
+    end
+
+    note("case good_lengths: trailer ending at every byte of a word");
+    for (int length = 17; length <= 48; length++)
+      send_frame(0, length % 16 == 3 ? 4 : length % 16, length);
+    send_frame(0, 1, 2047);
+    send_frame(0, 1, 2048);
+    wait_quiet(4'h1, 3000);
+
+    note("case crc: CRC errors in payload and trailer");
+    send_frame(0, 0, 200, FAULT_CRC, 5);
+    send_frame(0, 1, 60);
+    send_frame(0, 2, 70);
+    wait_quiet(4'h1, 2000);
+    for (int k = 0; k < 4; k++) begin
+      send_frame(0, 5, 17 + k, FAULT_CRC, 17 + k + k);
+      send_frame(0, 5, 40);
+      wait_quiet(4'h1, 2000);
+    end
+
+    note("case header: header check, length and zero fields");
+    send_frame(0, 6, 64, FAULT_HEADER_CHECK, 3);
+    send_frame(0, 6, 64);
+    wait_quiet(4'h1, 2000);
+    send_frame(0, 6, 80, FAULT_SHORT_LENGTH);
+    send_frame(0, 7, 30);
+    wait_quiet(4'h1, 2000);
+    send_frame(0, 6, 90, FAULT_LONG_LENGTH);
+    send_frame(0, 7, 30);
+    wait_quiet(4'h1, 2000);
+    send_frame(0, 6, 50, FAULT_ZERO_FIELD, 0);
+    send_frame(0, 7, 30);
+    wait_quiet(4'h1, 2000);
+    send_frame(0, 6, 50, FAULT_ZERO_FIELD, 1);
+    send_frame(0, 7, 30);
+    wait_quiet(4'h1, 2000);
+
+    note("case damaged_start: invalid types and sync headers on start blocks");
+    for (int k = 0; k < 4; k++) begin
+      send_frame(0, 8, 40 + k, FAULT_BAD_TYPE, k);
+      send_frame(0, 8, 20);
+      wait_quiet(4'h1, 2000);
+    end
+    send_frame(0, 9, 48, FAULT_START_SYNC_INVALID, 0);
+    send_frame(0, 9, 20);
+    wait_quiet(4'h1, 2000);
+    send_frame(0, 9, 48, FAULT_START_SYNC_INVALID, 1);
+    send_frame(0, 9, 20);
+    wait_quiet(4'h1, 2000);
+    send_frame(0, 9, 48, FAULT_START_AS_DATA);
+    send_frame(0, 9, 20);
+    wait_quiet(4'h1, 2000);
+
+    note("case out_of_sequence: a frame skipped by the target");
+    target[0].skip_next = 1;
+    target[0].new_frames.push_back(target[0].make_frame(10, 33, 0));
+    send_frame(0, 10, 34);
+    send_frame(0, 10, 35);
+    wait_quiet(4'h1, 2000);
+
+    note("case framing: runt, invalid sync header inside, cut by a start block");
+    send_frame(0, 11, 100, FAULT_IDLE_INSIDE, 4);
+    send_frame(0, 11, 20);
+    wait_quiet(4'h1, 2000);
+    send_frame(0, 11, 100, FAULT_SYNC_INSIDE, 6);
+    send_frame(0, 11, 20);
+    wait_quiet(4'h1, 2000);
+    send_frame(0, 11, 100, FAULT_SYNC_INSIDE, 3);
+    send_frame(0, 11, 20);
+    wait_quiet(4'h1, 2000);
+    send_frame(0, 11, 100, FAULT_CUT_BY_START, 2);
+    send_frame(0, 11, 20);
+    wait_quiet(4'h1, 2000);
+
+    note("case stray: a data block between frames");
+    send_frame(0, 12, 30);
+    target[0].stray_next = 1;
+    send_frame(0, 12, 31);
+    wait_quiet(4'h1, 2000);
+
+    note("case duplicates: the target replays three accepted frames");
+    send_frame(0, 13, 40);
+    send_frame(0, 13, 41);
+    send_frame(0, 13, 42);
+    wait_quiet(4'h1, 2000);
+    target[0].resend_from(target[0].next_new - 16'd3);
+    send_frame(0, 13, 43);
+    wait_quiet(4'h1, 2000);
+    check_table(0, (int'(target[0].next_new) - 2) & 255, "duplicate record");
+    check(target[0].tracker.duplicates == 3, $sformatf("model counted %0d duplicates, not 3", target[0].tracker.duplicates));
+
+    note("case lookalike: data blocks that begin with control types");
+    for (int k = 0; k < 4; k++)
+      send_frame(0, 14, 64 + 16 * k, FAULT_NONE, 0, 1);
+    wait_quiet(4'h1, 2000);
+
+    note("case rollback: failed frames after a committed partial word");
+    send_frame(0, 2, 40);
+    target[0].new_frames.push_back(target[0].make_frame(2, 40, 0));
+    target[0].new_frames.push_back(target[0].make_frame(2, 20, 0));
+    target[0].fault_on_seq[int'(target[0].next_new)] = FAULT_CRC;
+    target[0].fault_arg = 13;
+    send_frame(0, 2, 21);
+    send_frame(0, 2, 19);
+    wait_quiet(4'h1, 2000);
+    target[0].new_frames.push_back(target[0].make_frame(2, 45, 0));
+    target[0].new_frames.push_back(target[0].make_frame(5, 33, 0));
+    target[0].fault_on_seq[int'(16'(target[0].next_new + 16'd1))] = FAULT_CRC;
+    send_frame(0, 2, 50);
+    send_frame(0, 5, 18);
+    wait_quiet(4'h1, 3000);
+
+    note("case lost_request: a request is lost and the link goes idle");
+    set_retry(400, 8);
+    target[0].ignore_requests = 1;
+    send_frame(0, 4, 90, FAULT_CRC, 11);
+    wait_quiet(4'h1, 3000);
+    check(target[0].takes_for_seq >= 2, "the lost retry request was not repeated");
+    set_retry(2048, 8);
+
+    note("case idle_restart: a CRC error after a long idle time");
+    wait_cycles(1500);
+    send_frame(0, 15, 70, FAULT_CRC, 9);
+    send_frame(0, 15, 71);
+    wait_quiet(4'h1, 2000);
+
+    note("case duplicate_full: a duplicate must not take room in a nearly full queue");
+    drain_mode = DRAIN_STOPPED;
+    board.exact_room = 1;
+    wait_cycles(64);
+    send_frame(0, 3, 160);
+    wait_quiet(4'h1, 2000);
+    seq = target[0].next_new - 16'd1;
+    target[0].resend_from(seq);
+    send_frame(0, 3, 90);
+    wait_quiet(4'h1, 2000);
+    check(board.waiting(3) == 250, $sformatf("queue 3 model holds %0d bytes, not 250", board.waiting(3)));
+    drain_mode = DRAIN_READY;
+    board.exact_room = 0;
+
+    // drain and count
+    stop_frames();
+    for (int l = 1; l < 4; l++)
+      target[l].crc_rate = 0;
+    wait_quiet(4'hF, 4000);
+    set_flush_time(64);
+    wait_drained(4000);
+    check_counters(0, 64);
+    check_counters(1);
+    note($sformatf("retries under load: %0d, %0d and %0d requests on links 1 to 3", target[1].takes, target[2].takes,
+                   target[3].takes));
+  endtask
+
+  task automatic run_lock();
+    bit [31:0] value;
+    watchdog_cycles = 30000;
+    power_up(4'hF);
+    enable_queues(4'h3, 16'h00FF, 32, 16);
+    write_reg(REG_IRQ_ENABLE, 32'h0F0);
+    wait_links_ready(4'hF, 4000);
+    for (int l = 0; l < 2; l++) begin
+      gen_profile[l] = PROFILE_LIGHT;
+      gen_sources[l] = 16'h00FF;
+      gen_left[l] = -1;
+    end
+    wait_cycles(600);
+
+    // a lane loses lock inside a frame
+    note("case lane_lock_loss: invalid headers on lane 3 of link 0 inside a frame");
+    gen_profile[0] = PROFILE_OFF;
+    wait_quiet(4'h1, 3000);
+    target[0].new_frames.push_back(target[0].make_frame(1, 1200, 0));
+    while (target[0].in_flight.size() == 0)
+      @(posedge core_clk);
+    wait_cycles(10);
+    target[0].paused = 1;
+    target[0].strict_requests = 0;
+    target[0].bad_sync_beats[3] = 24;
+    wait_cycles(200);
+    check(irq === 1'b1, "irq did not rise after a lane of link 0 lost lock");
+    wait_links_ready(4'h1, 3000);
+    target[0].paused = 0;
+    wait_quiet(4'h1, 3000);
+    target[0].strict_requests = 1;
+    expect_reg(link_reg(0, LOCK_LOSSES), 1, 32'hFFFF_FFFF, "link 0 LOCK_LOSSES after one lane lost lock");
+    expect_reg(REG_IRQ_STATUS, 32'h010, 32'h0FF0, "IRQ_STATUS after lock loss on link 0");
+    write_reg(REG_IRQ_STATUS, 32'h010);
+    expect_reg(REG_IRQ_STATUS, 32'h000, 32'h0FF0, "IRQ_STATUS after clearing lock loss");
+    repeat (4) @(posedge apb_pclk);
+    check(irq === 1'b0, "irq still high after IRQ_STATUS was cleared");
+    gen_profile[0] = PROFILE_LIGHT;
+    wait_cycles(600);
+
+    // a bit slip on one lane
+    note("case slip: lane 5 of link 1 slips by 7 bits");
+    gen_profile[1] = PROFILE_OFF;
+    wait_quiet(4'h2, 3000);
+    target[1].paused = 1;
+    target[1].strict_requests = 0;
+    target[1].slip[5] = 7;
+    wait_cycles(100);
+    wait_links_ready(4'h2, 3000);
+    target[1].paused = 0;
+    wait_quiet(4'h2, 3000);
+    target[1].strict_requests = 1;
+    expect_reg(link_reg(1, LOCK_LOSSES), 1, 32'hFFFF_FFFF, "link 1 LOCK_LOSSES after a slip");
+    gen_profile[1] = PROFILE_LIGHT;
+    wait_cycles(600);
+
+    // every lane of a link lost
+    note("case link_loss: all lanes of link 0 carry noise, then relock");
+    gen_profile[0] = PROFILE_OFF;
+    wait_quiet(4'h1, 3000);
+    target[0].paused = 1;
+    target[0].strict_requests = 0;
+    target[0].garbage_lanes = 1;
+    wait_cycles(300);
+    expect_reg(link_reg(0, LINK_STATUS), 0, 32'h0000_0100, "link 0 still aligned while its lanes carry noise");
+    target[0].garbage_lanes = 0;
+    wait_links_ready(4'h1, 4000);
+    target[0].paused = 0;
+    wait_quiet(4'h1, 3000);
+    target[0].strict_requests = 1;
+    read_reg(link_reg(0, LOCK_LOSSES), value);
+    check(value >= 2, $sformatf("link 0 LOCK_LOSSES reads %0d after all lanes were lost", value));
+    gen_profile[0] = PROFILE_LIGHT;
+    wait_cycles(800);
+
+    stop_frames();
+    wait_quiet(4'h3, 4000);
+    set_flush_time(64);
+    wait_drained(4000);
+  endtask
+
+  task automatic run_skew();
+    bit [31:0] value;
+    int skews [8];
+    watchdog_cycles = 30000;
+
+    // lane skew and slip of each link
+    skews = '{0, 32, 5, 17, 31, 1, 12, 24};
+    for (int i = 0; i < 8; i++) begin
+      target[0].set_skew(i, skews[i]);
+      target[0].slip[i] = 3 + 7 * i;
+      target[1].set_skew(i, (i == 3) ? 0 : 32);
+      target[1].slip[i] = 65 - i;
+      target[2].slip[i] = 1 + 9 * i;
+      target[2].set_skew(i, i);
+      target[3].set_skew(i, (i * 5) % 9);
+    end
+    target[0].marker_period = 100;
+    target[1].marker_period = 64;
+    target[2].marker_period = 77;
+    target[3].marker_period = 64;
+    beat_max[3] = 4;
+    power_up(4'hF);
+    enable_queues(4'hF, 16'h00FF, 32, 16);
+    wait_links_ready(4'hF, 6000);
+
+    note("traffic with 32 beats of lane skew and slip offsets");
+    for (int l = 0; l < 4; l++) begin
+      gen_profile[l] = PROFILE_LIGHT;
+      gen_sources[l] = 16'h00FF;
+      gen_left[l] = -1;
+      target[l].crc_rate = 24;
+    end
+    wait_cycles(3000);
+
+    // a lane's skew changes by one beat
+    note("case realign: lane 6 of link 2 moves by one beat");
+    gen_profile[2] = PROFILE_OFF;
+    target[2].crc_rate = 0;
+    wait_quiet(4'h4, 3000);
+    target[2].paused = 1;
+    target[2].strict_requests = 0;
+    target[2].set_skew(6, 7);
+    wait_cycles(400);
+    wait_links_ready(4'h4, 3000);
+    target[2].paused = 0;
+    wait_quiet(4'h4, 3000);
+    target[2].strict_requests = 1;
+    expect_reg(link_reg(2, ALIGN_ERRORS), 1, 32'hFFFF_FFFF, "link 2 ALIGN_ERRORS after one lane moved");
+    gen_profile[2] = PROFILE_LIGHT;
+    wait_cycles(1000);
+
+    stop_frames();
+    for (int l = 0; l < 4; l++)
+      target[l].crc_rate = 0;
+    wait_quiet(4'hF, 4000);
+    set_flush_time(64);
+    wait_drained(4000);
+    check_counters(0);
+    expect_reg(link_reg(0, ALIGN_ERRORS), 0, 32'hFFFF_FFFF, "link 0 ALIGN_ERRORS");
+  endtask
+
+  task automatic run_queues();
+    bit [31:0] value;
+    longint accepted_at;
+    longint rows;
+    watchdog_cycles = 30000;
+    power_up(4'h1);
+    write_reg(REG_IRQ_ENABLE, 32'h100);
+    wait_links_ready(4'h1, 4000);
+
+    note("case registers: identification, strobes, unmapped addresses");
+    expect_reg(REG_ID, 32'h5354_4446, 32'hFFFF_FFFF, "ID");
+    expect_reg(REG_APB_STATUS, 0, 32'h1, "APB_STATUS with the core running");
+    write_reg(REG_RETRY_TIMEOUT, 32'hABCD_1234, 4'b0001);
+    expect_reg(REG_RETRY_TIMEOUT, 32'h0000_0834, 32'h0000_FFFF, "RETRY_TIMEOUT after a one-byte write");
+    write_reg(REG_RETRY_TIMEOUT, 32'h0000_0800);
+    read_expect_error(16'h0008, "unmapped spine address");
+    read_expect_error(16'h0200, "unmapped spine address");
+    read_expect_error(16'h1400, "queue 64");
+    read_expect_error(link_reg(0, 16'h03C), "unmapped link offset");
+    read_expect_error(16'h3000, "link 4");
+    write_expect_error(16'h0118, 1, "unmapped spine address");
+
+    note("case queue_registers: PSLVERR on bad configuration");
+    write_expect_error(queue_reg(0, 0), 1, "enable with QUEUE_SIZE 0");
+    expect_reg(queue_reg(0, 0), 0, 32'h1, "QUEUE_CONTROL after a refused enable");
+    write_reg(queue_reg(0, 1), 1000);
+    write_reg(queue_reg(0, 2), 25);
+    write_expect_error(queue_reg(0, 0), 1, "enable past row 1023");
+    expect_reg(queue_reg(0, 0), 0, 32'h1, "QUEUE_CONTROL after a refused enable");
+    write_reg(queue_reg(0, 2), 24);
+    write_reg(queue_reg(0, 0), 1);
+    board.enable(0, 1000, 24);
+    write_expect_error(queue_reg(0, 1), 3, "QUEUE_BASE while enabled");
+    write_expect_error(queue_reg(0, 2), 3, "QUEUE_SIZE while enabled");
+    expect_reg(queue_reg(0, 1), 1000, 32'h3FF, "QUEUE_BASE after a refused write");
+    expect_reg(queue_reg(0, 2), 24, 32'h7FF, "QUEUE_SIZE after a refused write");
+    expect_reg(queue_reg(0, 3), 32'h8000_0000 | 1000, 32'h87FF_03FF, "QUEUE_STATUS of an empty queue");
+
+    note("case ring: small queues wrap while frames flow");
+    enable_queue(1, 0, 2);
+    enable_queue(2, 500, 3);
+    gen_slack = 1;
+    gen_profile[0] = PROFILE_LIGHT;
+    gen_sources[0] = 16'h0007;
+    gen_max_length[0] = 160;
+    gen_left[0] = 60;
+    while (gen_left[0] > 0)
+      wait_cycles(50);
+    wait_quiet(4'h1, 3000);
+    set_flush_time(64);
+    wait_drained(3000);
+    set_flush_time(0);
+
+    note("case resize: disabled and empty queue gets a new range");
+    disable_queue(1);
+    expect_reg(queue_reg(1, 3), 32'h8000_0000, 32'h8000_0000, "QUEUE_STATUS after disable");
+    write_reg(queue_reg(1, 1), 700);
+    write_reg(queue_reg(1, 2), 5);
+    write_reg(queue_reg(1, 0), 1);
+    board.enable(1, 700, 5);
+    gen_sources[0] = 16'h0002;
+    gen_left[0] = 20;
+    while (gen_left[0] > 0)
+      wait_cycles(50);
+    stop_frames();
+    gen_max_length[0] = 2048;
+    gen_slack = 8;
+    wait_quiet(4'h1, 3000);
+    write_reg(REG_FLUSH, 32'h8000_0001);
+    board.flush_request[1] = cycle;
+    wait_drained(2000);
+
+    note("case overflow: frames beyond the room of a stopped queue are dropped");
+    enable_queue(3, 100, 2);
+    drain_mode = DRAIN_STOPPED;
+    board.exact_room = 1;
+    wait_cycles(32);
+    send_frame(0, 3, 100);
+    send_frame(0, 3, 120);
+    send_frame(0, 3, 50);
+    send_frame(0, 3, 36);
+    send_frame(0, 3, 17);
+    wait_quiet(4'h1, 2000);
+    check(target[0].tracker.overflows == 2, $sformatf("model expects %0d overflow drops, not 2", target[0].tracker.overflows));
+    expect_reg(link_reg(0, OVERFLOW_DROPS), 2, 32'hFFFF_FFFF, "OVERFLOW_DROPS");
+    expect_reg(REG_IRQ_STATUS, 32'h100, 32'hF00, "IRQ_STATUS overflow bit of link 0");
+    check(irq === 1'b1, "irq low with an enabled overflow status");
+    expect_reg(queue_reg(3, 3), (2 << 16) | 100, 32'h87FF_03FF, "QUEUE_STATUS with two rows waiting");
+    check_table(0, (int'(target[0].next_new) - 1) & 255, "overflow drop record");
+    write_reg(REG_IRQ_STATUS, 32'h100);
+    drain_mode = DRAIN_READY;
+    board.exact_room = 0;
+    wait_drained(2000);
+
+    note("case idle_flush: open rows close after FLUSH_TIME with the link idle");
+    enable_queue(4, 400, 4);
+    enable_queue(5, 410, 4);
+    enable_queue(6, 420, 4);
+    enable_queue(7, 430, 2);
+    set_flush_time(300);
+    send_frame(0, 4, 40);
+    send_frame(0, 5, 200);
+    wait_quiet(4'h1, 2000);
+    accepted_at = cycle;
+    wait_drained(300 + 300);
+    check(cycle - accepted_at >= 200, $sformatf("open rows closed after only %0d cycles", cycle - accepted_at));
+
+    note("case software_flush: FLUSH closes an open row");
+    set_flush_time(0);
+    send_frame(0, 6, 60);
+    wait_quiet(4'h1, 2000);
+    wait_cycles(500);
+    check(board.waiting(6) == 60, "queue 6 drained an open row without a flush");
+    write_reg(REG_FLUSH, 32'h8000_0006);
+    board.flush_request[6] = cycle;
+    wait_drained(300);
+    rows = board.rows;
+    send_frame(0, 6, 20);
+    wait_quiet(4'h1, 2000);
+    write_reg(REG_FLUSH, 32'h8000_0007);
+    write_reg(REG_FLUSH, 32'h8000_0009);
+    write_reg(REG_FLUSH, 32'h0000_0006);
+    wait_cycles(300);
+    check(board.rows == rows, "a flush without bit 31, of a disabled queue or of a queue with no open bytes closed a row");
+    write_reg(REG_FLUSH, 32'h8000_0006);
+    board.flush_request[6] = cycle;
+    wait_drained(300);
+
+    note("case disable_open: a disabled queue forgets its open bytes");
+    enable_queue(8, 256 + 20, 4);
+    send_frame(0, 8, 100);
+    wait_quiet(4'h1, 2000);
+    disable_queue(8);
+    wait_cycles(100);
+    expect_reg(queue_reg(8, 3), 32'h8000_0000, 32'h8000_0000, "QUEUE_STATUS after disable with open bytes");
+    enable_queue(8, 256 + 20, 4);
+    send_frame(0, 8, 50);
+    wait_quiet(4'h1, 2000);
+    write_reg(REG_FLUSH, 32'h8000_0008);
+    board.flush_request[8] = cycle;
+    wait_drained(400);
+
+    note("case disable_rows: a disabled queue forgets its undrained rows");
+    enable_queue(10, 300, 8);
+    drain_mode = DRAIN_STOPPED;
+    wait_cycles(32);
+    send_frame(0, 10, 300);
+    wait_quiet(4'h1, 2000);
+    wait_cycles(100);
+    disable_queue(10);
+    wait_cycles(100);
+    drain_mode = DRAIN_READY;
+    wait_cycles(300);
+    enable_queue(10, 300, 8);
+    send_frame(0, 10, 30);
+    wait_quiet(4'h1, 2000);
+    write_reg(REG_FLUSH, 32'h8000_000A);
+    board.flush_request[10] = cycle;
+    wait_drained(400);
+    check_counters(0);
+  endtask
+
+  task automatic run_gap();
+    bit [31:0] value;
+    bit [15:0] lost;
+    int takes;
+    watchdog_cycles = 30000;
+    for (int l = 0; l < 2; l++)
+      target[l].restart(16'd1000);
+    power_up(4'h3);
+    enable_queues(4'h3, 16'h000F, 16, 16);
+    write_reg(REG_IRQ_ENABLE, 32'h001);
+    set_retry(300, 3);
+    wait_links_ready(4'h3, 4000);
+    for (int k = 0; k < 5; k++)
+      send_frame(0, k % 4, 64 + k);
+    wait_quiet(4'h1, 2000);
+
+    note("case retry_limit: the target has lost the frame, three requests then a gap");
+    lost = target[0].next_new;
+    target[0].ignore_requests = 100;
+    send_frame(0, 1, 77, FAULT_CRC, 3);
+    wait_cycles(4 * 300 + 200);
+    check(target[0].takes_for_seq == 3 && target[0].last_take_seq == lost,
+          $sformatf("%0d requests for %04h before the gap, expected RETRY_LIMIT 3", target[0].takes_for_seq, lost));
+    expect_reg(link_reg(0, SEQUENCE_GAPS), 1, 32'hFFFF_FFFF, "SEQUENCE_GAPS after the retry limit");
+    expect_reg(link_reg(0, LINK_STATUS), 0, 32'h0000_0600, "LINK_STATUS synchronized or requesting after a gap");
+    expect_reg(REG_IRQ_STATUS, 32'h001, 32'hFFF, "IRQ_STATUS gap bit of link 0");
+    check(irq === 1'b1, "irq low after a sequence gap");
+    target[0].tracker.gaps++;
+    target[0].tracker.unsynchronize();
+    takes = target[0].takes;
+    check_table(0, int'(lost[7:0]), "record of the lost frame");
+    target[0].ignore_requests = 0;
+    target[0].forget_through(lost);
+    write_reg(REG_IRQ_STATUS, 32'h001);
+    repeat (4) @(posedge apb_pclk);
+    check(irq === 1'b0, "irq still high after the gap bit was cleared");
+    for (int k = 0; k < 4; k++)
+      send_frame(0, k, 50 + k);
+    wait_quiet(4'h1, 2000);
+    check(target[0].takes == takes, "retry requests after the gap");
+
+    note("case target_restart: the target starts again at sequence 0");
+    target[0].restart(16'd0);
+    for (int k = 0; k < 4; k++)
+      send_frame(0, k, 40 + k);
+    wait_quiet(4'h1, 2000);
+    check(target[0].tracker.gaps == 2, "the model saw no gap at the restart");
+    expect_reg(link_reg(0, SEQUENCE_GAPS), 2, 32'hFFFF_FFFF, "SEQUENCE_GAPS after the target restart");
+
+    note("case resynchronize: software makes the tracker adopt a new sequence");
+    write_reg(link_reg(0, LINK_CONTROL), 1);
+    target[0].tracker.unsynchronize();
+    expect_reg(link_reg(0, LINK_STATUS), 0, 32'h0000_0200, "LINK_STATUS synchronized after resynchronize");
+    target[0].restart(16'd20000);
+    for (int k = 0; k < 4; k++)
+      send_frame(0, k, 30 + k);
+    wait_quiet(4'h1, 2000);
+    read_reg(link_reg(0, SEQUENCE_GAPS), value);
+    check(value == 2 || value == 3, $sformatf("SEQUENCE_GAPS reads %0d after resynchronize", value));
+    target[0].tracker.gaps = value;
+
+    note("case resynchronize_outstanding: the request waiting at the PHY is withdrawn");
+    target[1].hold_ready = 1;
+    for (int k = 0; k < 3; k++)
+      send_frame(1, k, 40 + k);
+    send_frame(1, 0, 60, FAULT_CRC, 2);
+    while (retry_valid[1] !== 1'b1)
+      @(posedge core_clk);
+    target[1].paused = 1;
+    write_reg(link_reg(1, LINK_CONTROL), 1);
+    target[1].tracker.unsynchronize();
+    target[1].withdraw_allowed = 1;
+    target[1].hold_ready = 0;
+    wait_cycles(3 * 300);
+    check(target[1].takes == 1, $sformatf("link 1 made %0d requests around resynchronize, expected the one withdrawn",
+                                          target[1].takes));
+    target[1].restart(16'd30000);
+    target[1].paused = 0;
+    for (int k = 0; k < 3; k++)
+      send_frame(1, k, 20 + k);
+    wait_quiet(4'h3, 2000);
+
+    set_flush_time(64);
+    wait_drained(3000);
+    check_counters(0);
+    check_counters(1);
+  endtask
+
+  // Core reset of the given length in cycles, asserted between clock edges
+  task automatic core_reset_pulse(int length);
+    @(posedge core_clk);
+    #0.13;
+    core_rst_n = 1'b0;
+    core_reset_models();
+    repeat (length) @(posedge core_clk);
+    #0.11;
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+  endtask
+
+  // What a core reset does to the models
+  function automatic void core_reset_models();
+    board.discard_all();
+    for (int l = 0; l < 4; l++) begin
+      target[l].tracker = new();
+      target[l].requests.delete();
+      target[l].blind = 1;
+      target[l].paused = 1;
+      target[l].takes = 0;
+      target[l].repeat_due = -1;
+      target[l].new_frames.delete();
+      target[l].replaying = 0;
+      target[l].last_take_cycle = -100000;
+      for (int k = 0; k < 256; k++)
+        target[l].table_known[k] = 0;
+    end
+    gen_profile = '{PROFILE_OFF, PROFILE_OFF, PROFILE_OFF, PROFILE_OFF};
+  endfunction
+
+  // Links back in service after a core reset
+  task automatic resume_after_reset(bit [3:0] links);
+    while (cycle < core_release_cycle + 48)
+      @(posedge core_clk);
+    wait_links_ready(links, 4000);
+    for (int l = 0; l < 4; l++)
+      if (links[l]) begin
+        while (target[l].pending.size() > 0)
+          @(posedge core_clk);
+        target[l].blind = 0;
+        target[l].paused = 0;
+      end
+  endtask
+
+  task automatic light_traffic(bit [3:0] links);
+    for (int l = 0; l < 4; l++) begin
+      if (!links[l])
+        continue;
+      gen_profile[l] = PROFILE_LIGHT;
+      gen_sources[l] = 16'h000F;
+      gen_left[l] = -1;
+    end
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] value;
+    bit [31:0] data;
+    bit error;
+    bit [15:0] last_seq;
+    watchdog_cycles = 40000;
+    for (int l = 0; l < 4; l++)
+      target[l].restart(16'd41000 + 16'(l) * 16'd1000);
+    power_up(4'hF);
+    set_retry(32'h777, 8);
+    enable_queues(4'hF, 16'h000F, 16, 16);
+    wait_links_ready(4'hF, 4000);
+    light_traffic(4'hF);
+    wait_cycles(800);
+
+    // APB reset alone in mid-traffic, with a core write in flight
+    note("case apb_reset: APB reset during a core-register write, traffic running");
+    fork
+      begin
+        bit [31:0] unused;
+        bit write_error;
+        apb_access(1, REG_RETRY_TIMEOUT, 32'h0555, 4'hF, unused, write_error);
+      end
+      begin
+        repeat (2) @(posedge apb_pclk);
+        #1.1;
+        apb_presetn = 1'b0;
+        repeat (4) @(posedge apb_pclk);
+        #0.7;
+        apb_presetn = 1'b1;
+      end
+    join
+    check(apb_abandoned, "the APB write ended before the APB reset");
+    check(apb_pready === 1'b1, "PREADY is not high after the APB reset");
+    apb_access(0, REG_RETRY_TIMEOUT, 0, 0, data, error, 1);
+    check(!error, "the core-register read in the first cycle after the APB reset ended with PSLVERR");
+    check(data == 32'h777 || data == 32'h555, $sformatf("RETRY_TIMEOUT reads %08h after the abandoned write", data));
+    expect_reg(REG_ID, 32'h5354_4446, 32'hFFFF_FFFF, "ID after the APB reset");
+    write_reg(REG_RETRY_TIMEOUT, 32'h777);
+    wait_cycles(400);
+
+    // core reset alone in mid-traffic
+    note("case core_reset: 16-cycle core reset in mid-traffic");
+    last_seq = target[0].next_new - 16'd1;
+    core_reset_pulse(16);
+    apb_access(1, REG_RETRY_TIMEOUT, 32'h0321, 4'hF, data, error, 1);
+    check(error, "a core-register write in the first APB cycle after the core reset did not end with PSLVERR");
+    apb_access(0, REG_ID, 0, 0, data, error);
+    check(!error && data == 32'h5354_4446, "ID read failed after the core reset");
+    resume_after_reset(4'hF);
+    expect_reg(REG_RETRY_TIMEOUT, 32'h0800, 32'hFFFF, "RETRY_TIMEOUT after the core reset");
+    expect_reg(queue_reg(0, 0), 0, 32'h1, "QUEUE_CONTROL after the core reset");
+    expect_reg(link_reg(0, LINK_STATUS), 32'h0000_0800, 32'h0000_0E00, "LINK_STATUS tracker after the core reset");
+    expect_table_invalid(0, last_seq[7:0]);
+    expect_table_invalid(0, 8'hFF);
+    expect_table_invalid(1, 8'h00);
+    set_retry(32'h777, 8);
+    enable_queues(4'hF, 16'h000F, 16, 16);
+    light_traffic(4'hF);
+    wait_cycles(1000);
+
+    // both resets together
+    note("case both_resets: core and APB resets together in mid-traffic");
+    fork
+      core_reset_pulse(64);
+      begin
+        #0.2;
+        apb_presetn = 1'b0;
+        repeat (4) @(posedge apb_pclk);
+        #0.4;
+        apb_presetn = 1'b1;
+      end
+    join
+    apb_access(1, REG_IRQ_ENABLE, 32'h0FFF, 4'hF, data, error, 1);
+    check(error, "a core-register write right after both resets did not end with PSLVERR");
+    resume_after_reset(4'hF);
+    expect_reg(REG_IRQ_ENABLE, 0, 32'hFFF, "IRQ_ENABLE after both resets");
+    set_retry(32'h777, 8);
+    enable_queues(4'hF, 16'h000F, 16, 16);
+    light_traffic(4'hF);
+    wait_cycles(800);
+    stop_frames();
+    wait_quiet(4'hF, 4000);
+    set_flush_time(64);
+    wait_drained(3000);
+    check_counters(0);
+
+    // a long core reset seen from the APB side
+    note("case apb_during_reset: APB status and core registers while the core is in reset");
+    for (int l = 0; l < 4; l++)
+      target[l].paused = 1;
+    @(posedge core_clk);
+    #0.13;
+    core_rst_n = 1'b0;
+    core_reset_models();
+    repeat (6) @(posedge apb_pclk);
+    expect_reg(REG_APB_STATUS, 1, 32'h1, "APB_STATUS during the core reset");
+    apb_access(0, REG_FLUSH_TIME, 0, 0, data, error);
+    check(error && apb_last_waits == 0, $sformatf("core-register read during reset: PSLVERR %0d after %0d wait cycles",
+                                                  error, apb_last_waits));
+    expect_reg(REG_ID, 32'h5354_4446, 32'hFFFF_FFFF, "ID during the core reset");
+    @(posedge core_clk);
+    #0.11;
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    while (cycle < core_release_cycle + 100)
+      @(posedge core_clk);
+    expect_reg(REG_APB_STATUS, 0, 32'h1, "APB_STATUS after the core reset");
+
+    // core reset in each cycle of a core-register transfer
+    for (int k = 0; k < 16; k++) begin
+      bit write;
+      write = k >= 8;
+      while (cycle < core_release_cycle + 120)
+        @(posedge core_clk);
+      write_reg(REG_RETRY_TIMEOUT, 32'h0777);
+      fork
+        apb_access(write, REG_RETRY_TIMEOUT, 32'h0555, 4'hF, data, error);
+        begin
+          @(posedge apb_pclk);
+          repeat (k % 8) @(posedge apb_pclk);
+          #2.3;
+          core_reset_pulse(16);
+        end
+      join
+      if (!write && !error)
+        check(data == 32'h777, $sformatf("read ended without PSLVERR but returned %08h", data));
+      if (!write && error)
+        check(data == 32'h777 || data == 0, $sformatf("read cut by a core reset returned %08h", data));
+      note($sformatf("core reset %0d cycles into a %s: %s", k % 8, write ? "write" : "read", error ? "PSLVERR" : "OK"));
+    end
+    while (cycle < core_release_cycle + 120)
+      @(posedge core_clk);
+    resume_after_reset(4'hF);
+    set_retry(2048, 8);
+    enable_queues(4'hF, 16'h000F, 16, 16);
+    light_traffic(4'h5);
+    wait_cycles(600);
+    stop_frames();
+    wait_quiet(4'hF, 4000);
+    set_flush_time(64);
+    wait_drained(3000);
+    check_counters(0);
+    check_counters(2);
+  endtask
+
+  // Run selection
+  initial begin : main
+    bit [31:0] value;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 64'd1;
+    tracing = $test$plusargs("trace");
+    keep_going = $test$plusargs("keep_going");
+    stimulus = new(seed);
+    board = new();
+    for (int l = 0; l < 4; l++) begin
+      target[l] = new(l, seed, board);
+      last_beat[l] = '0;
+      rx_data[l] = '0;
+    end
+    drain_previous_data = '0;
+    $display("[0] %s: start, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
+
+    // header and trailer checks of the model
+    begin
+      suva_frame f;
+      f = new(0, 9);
+      for (int i = 0; i < 9; i++)
+        f.payload[i] = 8'h31 + 8'(i);
+      f.seal();
+      if (f.crc != 32'hCBF4_3926)
+        fail($sformatf("model CRC-32 of 123456789 is %08h", f.crc));
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "short": run_short();
+      "backpressure": run_backpressure();
+      "errors": run_errors();
+      "lock": run_lock();
+      "skew": run_skew();
+      "queues": run_queues();
+      "gap": run_gap();
+      "resets": run_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // every accepted byte drained and every request answered
+    if (board.total_waiting() != 0)
+      fail($sformatf("%0d accepted bytes were never drained", board.total_waiting()));
+    for (int l = 0; l < 4; l++)
+      if (target[l].open_requests() != 0)
+        fail($sformatf("link %0d has %0d retry requests never made", l, target[l].open_requests()));
+    if (tracing)
+      $display("TRACE end %0d", cycle);
+    note($sformatf("done after %0d cycles, %0d rows drained", cycle, board.rows));
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d checks failed", test_name, failures);
+    $finish;
+  end
+
+endmodule
