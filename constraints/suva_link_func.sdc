@@ -13,14 +13,11 @@ if {![info exists flow_scan_free]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# Port budgets in ps, from the mean clock arrival
-# The PHY edge keeps 40 ps of the top's 240 ps for the port buffer in front of it.
+# Port budgets in ps, from the mean clock arrival, and loads in fF
+# The PHY edge keeps 40 ps of the top's 240 ps for the port buffer in front of it. The scan ports
+# enter and leave at the spine edge.
 set budget(phy) 280
 set budget(spine) 300
+set budget(scan) 300
+set load(phy) 2.0
 source constraints/suva_link_ports.sdc
-
-# Scan ports
-# scan_in reaches only scan inputs of flip-flops and scan_out only carries a chain's last stage,
-# and neither is used while scan_en is low.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]

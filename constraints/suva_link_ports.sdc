@@ -15,7 +15,7 @@ if {![info exists views_without_drivers]} {
 }
 
 # Load outputs
-set_load 2.0 $phy_outputs
+set_load $load(phy) $phy_outputs
 set_load 4.0 $spine_outputs
 set_load 4.0 [get_ports scan_out*]
 
@@ -34,3 +34,9 @@ set_input_delay {*}$outside -max $budget(spine) $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max $budget(spine) $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
+
+# Scan ports
+set_input_delay {*}$outside -max $budget(scan) [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $budget(scan) [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

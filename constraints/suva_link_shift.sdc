@@ -10,13 +10,9 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# Port budgets in ps, from the mean clock arrival
+# Port budgets in ps, from the mean clock arrival, and loads in fF
 set budget(phy) 4000
 set budget(spine) 4000
+set budget(scan) 4000
+set load(phy) 4.0
 source constraints/suva_link_ports.sdc
-
-# Scan ports
-set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]

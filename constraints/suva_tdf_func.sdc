@@ -18,10 +18,13 @@ if {![info exists flow_scan_free]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# Port budgets in ps, from the mean clock arrival
+# Port budgets in ps, from the mean clock arrival, and loads in fF
+# The scan ports have the core budget of the partitions' spine edge, and the APB chain's the APB budget.
 set budget(phy) 240
 set budget(drain) 300
 set budget(apb) 4000
+set budget(scan) 300
+set load(phy) 2.0
 source constraints/suva_tdf_ports.sdc
 
 # Resets
@@ -30,11 +33,5 @@ source constraints/suva_tdf_ports.sdc
 set resets [get_ports {core_rst_n apb_presetn}]
 set_max_delay 640 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
-
-# Scan ports
-# scan_in reaches only scan inputs of flip-flops and scan_out only carries a chain's last stage,
-# and neither is used while scan_en is low.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
 
 source constraints/suva_tdf_crossings.sdc

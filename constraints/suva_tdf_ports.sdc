@@ -13,7 +13,7 @@ set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # Load outputs
-set_load 2.0 $phy_outputs
+set_load $load(phy) $phy_outputs
 set_load 4.0 $drain_outputs
 set_load 4.0 $apb_outputs
 set_load 4.0 [get_ports scan_out*]
@@ -40,3 +40,22 @@ set_input_delay {*}$apb_outside -max $budget(apb) $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max $budget(apb) $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Scan ports
+# Chain 7 is the APB domain's, all others shift on the core clock.
+set core_chains {}
+for {set chain 0} {$chain < 40} {incr chain} {
+    if {$chain != 7} {
+        lappend core_chains $chain
+    }
+}
+set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set_input_delay {*}$core_outside -max $budget(scan) $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $budget(scan) $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$apb_outside -max $budget(apb) [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_outside -max $budget(apb) [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]

@@ -13,6 +13,7 @@
     "rtl/link_gearbox.sv",
     "rtl/link_descrambler.sv",
     "rtl/link_front.sv",
+    "rtl/link_decode.sv",
     "rtl/link_frame.sv",
     "rtl/link_crc.sv",
     "rtl/link_retry.sv",

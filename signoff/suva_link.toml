@@ -3,10 +3,14 @@
 include = "signoff/suva_link.limits.toml"
 design = "designs/suva_link.json"
 
+# Build folder, which -D build=FOLDER moves
+[vars]
+build = "build"
+
 [files]
-synth = "build/suva_link/synth.v"
-def = "build/suva_link/final.def"
-gds = "build/suva_link/final.gds"
+synth = "$build/suva_link/synth.v"
+def = "$build/suva_link/final.def"
+gds = "$build/suva_link/final.gds"
 
 # Modes
 [[mode]]
@@ -40,9 +44,9 @@ output_ns = [0.0, 0.280]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
-# Spine edge, registered on both sides
+# Spine edge, registered on both sides, where the scan ports enter and leave too
 [[timing.port]]
-name = ["xbar_*", "bank_*", "csr_*", "core_rst_n"]
+name = ["xbar_*", "bank_*", "csr_*", "core_rst_n", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]

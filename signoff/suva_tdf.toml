@@ -3,10 +3,14 @@
 include = ["signoff/suva_tdf.limits.toml", "signoff/suva_tdf_power.toml"]
 design = "designs/suva_tdf.json"
 
+# Build folder, which -D build=FOLDER moves
+[vars]
+build = "build"
+
 [files]
-synth = "build/suva_tdf/synth.v"
-def = "build/suva_tdf/final.def"
-gds = "build/suva_tdf/final.gds"
+synth = "$build/suva_tdf/synth.v"
+def = "$build/suva_tdf/final.def"
+gds = "$build/suva_tdf/final.gds"
 
 # Modes
 [[mode]]
@@ -17,12 +21,21 @@ sdc = ["constraints/suva_tdf_func.sdc"]
 name = "shift"
 sdc = ["constraints/suva_tdf_shift.sdc"]
 
+# Scan ports in the functional mode, at the partitions' spine budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Hardened partition, placed four times
 [[macro]]
 name = "suva_link"
-lef = "build/suva_link/views/suva_link.lef"
-gds = "build/suva_link/final.gds"
-lib = { slow = "build/suva_link/views/suva_link_slow.lib", typical = "build/suva_link/views/suva_link_typical.lib", fast = "build/suva_link/views/suva_link_fast.lib" }
+lef = "$build/suva_link/views/suva_link.lef"
+gds = "$build/suva_link/final.gds"
+lib = { slow = "$build/suva_link/views/suva_link_slow.lib", typical = "$build/suva_link/views/suva_link_typical.lib", fast = "$build/suva_link/views/suva_link_fast.lib" }
 
 # SRAMs inside the partition
 [[macro]]
@@ -71,4 +84,4 @@ reason = "held stable from before the request or acknowledge is raised until the
 # Bump pads feed the grid
 [[rebuilt]]
 committed = "signoff/suva_tdf_power.toml"
-built = "build/suva_tdf/power_sources.toml"
+built = "$build/suva_tdf/power_sources.toml"
