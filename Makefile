@@ -11,7 +11,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 suva_link_FILES ?= $(call design_files,suva_link)
 suva_tdf_FILES ?= $(call design_files,suva_tdf)
 
-.PHONY: all synth floorplan place views check-floorplan check-floorplan-negative clean-layout
+.PHONY: all synth floorplan place views check-floorplan check-floorplan-negative early clean-layout
 all: place
 
 # Databases of each stage, in order
@@ -90,6 +90,10 @@ check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_place.odb)
 check-floorplan-negative: $(BUILD)/suva_link/6_place.odb
 	sed -E -f tests/cases/floorplan_turned_bank.sed $(BUILD)/suva_link/6_place.def > $(BUILD)/suva_link/turned_bank.def
 	! python3 scripts/check_floorplan.py suva_link $(BUILD)/suva_link --placed $(BUILD)/suva_link/turned_bank.def
+
+# Sign-off's early run on each placed level: constraints, exceptions and taps
+early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_place.odb)
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/6_place.def -D build=$(BUILD) &&) true
 
 clean-layout:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
