@@ -37,7 +37,7 @@ module link_capture (
   localparam int SOURCES = 16;
   localparam int RECORDS = 8;
   localparam int STAGING_DEPTH = 16;
-  localparam int EVENT_DEPTH = 16;
+  localparam int EVENT_DEPTH = 32;
   localparam int STAGING_ADMIT = 10;
   localparam int STAGING_CLOSE = 12;
   localparam logic [1:0] KIND_COMMIT = 2'd0;
@@ -105,6 +105,7 @@ module link_capture (
   // Room check
   logic         admit;
   logic         rollback_block;
+  logic [3:0]   next_head_source;
   logic         room;
   logic [6:0]   reserve_byte;
   logic [12:0]  byte_sum;
@@ -221,9 +222,9 @@ module link_capture (
 
   // Event queue
   logic [54:0]  event_entry [EVENT_DEPTH];
-  logic [3:0]   event_read;
-  logic [3:0]   event_write;
-  logic [4:0]   event_count;
+  logic [4:0]   event_read;
+  logic [4:0]   event_write;
+  logic [5:0]   event_count;
   logic [54:0]  event_head;
   logic         event_send;
 
@@ -274,7 +275,7 @@ module link_capture (
         || xbar_credit_valid || credit_in_valid
         || start_in_valid || (payload_in_valid != 2'd0) || end_in_valid
         || op_a_valid || op_b_valid || snapshot_valid || close_valid || discard_valid || event_valid
-        || (event_count != 5'd0) || (record_count != 4'd0)
+        || (event_count != 6'd0) || (record_count != 4'd0)
         || xbar_wr_valid || xbar_commit_valid || start_room || overflow_event
         || (disabling != 16'd0) || (flush_pending != 16'd0)
         || ((csr_flush_time != 16'd0) && (open_bytes != 16'd0));
@@ -318,14 +319,16 @@ module link_capture (
 
   // Check room for a new frame
   always_comb begin
-    admit = (event_count + 5'(record_count) <= 5'(EVENT_DEPTH - 4))
+    admit = (event_count + 6'(record_count) <= 6'(EVENT_DEPTH - 4))
          && (record_count <= 4'(RECORDS - 2));
     for (int b = 0; b < 4; b++) begin
       if (staging_count[b] > 5'(STAGING_ADMIT)) begin
         admit = 1'b0;
       end
     end
-    rollback_block = (end_valid && !end_accept) || (end_in_valid && !end_in_accept);
+    next_head_source = record_source[record_read + 3'(end_in_valid)];
+    rollback_block = (end_valid && !end_accept && (next_head_source == start_source))
+                  || (end_in_valid && !end_in_accept && (head_source == start_source));
     room = start_valid && start_take && enabled[start_source] && admit && !rollback_block
         && ({6'd0, start_length} <= avail[start_source]);
     if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
@@ -490,7 +493,7 @@ module link_capture (
 
   // Choose a close or a disable for this cycle
   always_comb begin
-    event_room = (event_count + 5'(record_count)) <= 5'(EVENT_DEPTH - 3);
+    event_room = (event_count + 6'(record_count)) <= 6'(EVENT_DEPTH - 3);
     for (int s = 0; s < SOURCES; s++) begin
       open_bytes[s] = (reserve_position[s][6:0] != 7'd0);
       timer_expired[s] = (idle_timer[s] >= csr_flush_time);
@@ -824,7 +827,7 @@ module link_capture (
   // Send events once their words have left staging
   always_comb begin
     event_head = event_entry[event_read];
-    event_send = (event_count != 5'd0);
+    event_send = (event_count != 6'd0);
     for (int b = 0; b < 4; b++) begin
       if (8'(sent_count[b] - event_head[8*b +: 8]) >= 8'd128) begin
         event_send = 1'b0;
@@ -834,18 +837,18 @@ module link_capture (
 
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
-      event_read <= 4'd0;
-      event_write <= 4'd0;
-      event_count <= 5'd0;
+      event_read <= 5'd0;
+      event_write <= 5'd0;
+      event_count <= 6'd0;
       xbar_commit_valid <= 1'b0;
     end else begin
       if (event_valid) begin
-        event_write <= event_write + 4'd1;
+        event_write <= event_write + 5'd1;
       end
       if (event_send) begin
-        event_read <= event_read + 4'd1;
+        event_read <= event_read + 5'd1;
       end
-      event_count <= event_count + 5'(event_valid) - 5'(event_send);
+      event_count <= event_count + 6'(event_valid) - 6'(event_send);
       xbar_commit_valid <= event_send;
     end
   end
