@@ -33,7 +33,7 @@ $(BUILD)/suva_link/synth.v: $(suva_link_FILES) tools/synth.tcl constraints/suva_
 
 $(BUILD)/suva_tdf/synth.v: $(suva_tdf_FILES) tools/synth.tcl constraints/suva_tdf_func.sdc \
 		constraints/suva_tdf_ports.sdc constraints/suva_tdf_crossings.sdc constraints/suva_derates.sdc \
-		$(BUILD)/suva_link/views/suva_link_slow.lib
+		$(BUILD)/suva_link/views/suva_link_slow.lib $(BUILD)/suva_link/views/suva_link.lef
 	mkdir -p $(@D)
 	$(call synthesize,suva_tdf,$(@D),$(suva_tdf_FILES))
 	python3 scripts/count_cells.py $@ | tee $(@D)/cell_counts.txt

@@ -21,3 +21,11 @@ set budget(spine) 300
 set budget(scan) 300
 set load(phy) 2.0
 source constraints/suva_link_ports.sdc
+
+# Scan ports in the layout flow
+# With scan_en free the flow would time the scan ports at the core period, across the die, though
+# only the 10 ns shift uses them, so the flow leaves them to the shift mode.
+if {[info exists flow_scan_ports_free]} {
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -to [get_ports scan_out*]
+}

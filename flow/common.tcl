@@ -54,8 +54,13 @@ proc read_libraries {corner} {
 proc read_constraints {} {
     global level platform
     set ::flow_scan_free 1
+    set ::flow_scan_ports_free 1
     read_sdc constraints/${level}_func.sdc
     source $platform/setRC.tcl
+
+    # The platform's wire values give M8 and M9 no resistance, which stops grid analysis
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # Open the database of an earlier stage

@@ -1,10 +1,10 @@
 # Link partition layout settings
 
 # Floorplan
-# The outline fills its quarter of a 478 x 399 um die (1.2 to 1) beside a 70 um spine, and gives the
-# first netlist 62% utilization with taps and SRAMs counted.
-set die_width 200.016           ;# 463 x 0.432 um, so mirrored copies land on the sites and tracks
-set die_height 195.480          ;# 362 rows of 0.54 um, 0.024 um over a multiple of the M4 pitch for MX copies
+# The first netlist holds 44,094 um2 of cells and SRAMs, and taps add about 370 um2, so the core
+# needs 71,700 um2 at 62%. The outline fills its quarter of a die 1.2 times as wide as tall.
+set die_width 278.640           ;# 645 x 0.432 um, so mirrored copies land on the sites and tracks
+set die_height 260.280          ;# 482 rows of 0.54 um, 0.024 um over a multiple of the M4 pitch for MX copies
 set core_margin 1.08            ;# four rows and twenty sites, keeps cells off the abutting top edge
 set start_utilization 0.62      ;# cells, taps and SRAMs over the core, from the first netlist
 set start_tolerance 0.04        ;# the outline is fixed, so the netlist may drift this far before it is resized
@@ -23,7 +23,7 @@ set macro_grid 0.048            ;# M4 pitch, on which the SRAMs' pins must stand
 
 # Pins
 set pin_layer M4                ;# both pin edges are vertical, so pins lie on the horizontal layer
-set phy_pin_pitch 4             ;# tracks between PHY pins over the edge above the bank row
+set phy_pin_pitch 6             ;# tracks between PHY pins, which spreads the 547 of them over the 170 um above the bank row
 set spine_pin_pitch 2           ;# tracks between bank and crossbar pins at the south of the east edge
 set control_pin_pitch 4         ;# tracks between register, reset and scan pins above them
 

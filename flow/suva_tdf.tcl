@@ -1,12 +1,12 @@
 # SUVA-TDF top layout settings
 
 # Floorplan
-# Two partitions a side around a 70 um spine, with 4.3 um strips for the PHY port buffers,
+# Two partitions a side around a 68 um spine, with 4.3 um strips for the PHY port buffers,
 # give a die 1.2 times as wide as tall.
-set partition_width 200.016
-set partition_height 195.480
+set partition_width 278.640
+set partition_height 260.280
 set strip_width 4.320           ;# 10 x 0.432 um, port buffers in front of the PHY edges
-set spine_width 69.768          ;# the spine's own column, so that the right copies start on 0.216 + k x 0.432 um
+set spine_width 68.040          ;# the spine's own column, so that the right copies start on 0.216 + k x 0.432 um
 set channel_height 7.560        ;# under the 10 um limit, and upper copies start on a multiple of 2.16 um
 set die_width [expr {2 * ($strip_width + $partition_width) + $spine_width}]
 set die_height [expr {2 * $partition_height + $channel_height}]
