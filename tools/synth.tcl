@@ -49,6 +49,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Build register arrays up to the capture staging (four banks of 16 words of 256 bits)
+set_memory_limit 16384
+
 # Read the design
 if {$level eq "suva_tdf"} {
     read_rtl -top suva_tdf -blackbox suva_link {*}$files
