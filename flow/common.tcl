@@ -58,6 +58,10 @@ proc read_constraints {} {
     read_sdc constraints/${level}_func.sdc
     source $platform/setRC.tcl
 
+    # Bar the cells that synthesis bars too, but keep the delay cells for hold repair
+    set_dont_use {DFFHQx4_* DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
+    unset_dont_use {HB*}
+
     # The platform's wire values give M8 and M9 no resistance, which stops grid analysis
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3

@@ -313,8 +313,8 @@ def trace_scan(check, design, settings):
                 continue
             seen.add(net)
             for inst, pin in nets[net]["connections"]:
-                if inst != "PIN" and pin == "A" and components[inst]["master"].startswith(("BUF", "HB", "INV")) and (inst, "Y") in pin_net:
-                    todo.append((pin_net[(inst, "Y")], inversions + components[inst]["master"].startswith("INV")))
+                if inst != "PIN" and pin == "A" and components[inst]["master"].startswith(("BUF", "HB", "INV", "CKINV")) and (inst, "Y") in pin_net:
+                    todo.append((pin_net[(inst, "Y")], inversions + components[inst]["master"].startswith(("INV", "CKINV"))))
                 else:
                     found.append((inst, pin, inversions))
         return found
