@@ -1,0 +1,589 @@
+SUVA-TDF floorplan, clocks and power
+====================================
+
+SUVA-TDF is built in two levels. The partition ``suva_link`` is hardened once and placed four times
+around the spine, and the top level ``suva_tdf`` places the spine's own cells in a column between the
+copies. This document derives the floorplan of both levels from the data flow, then the clock tree, the
+port budgets of the partition, the power grid and the idle power estimate. The function, the cycle
+tables and the ports are in the specification (*SUVA-TDF specification*) and the interface description
+(*SUVA-TDF interface*). Lengths are in um, times in ps.
+
+Partition floorplan
+-------------------
+
+Outline
+~~~~~~~
+
+The outline is sized for 62% starting utilization, with cells, taps and SRAMs counted over the core,
+and fixed at RTL freeze. The SRAM sizes are those of the kit's LEFs, and the cell area is the first
+netlist's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Size
+     - Area (um2)
+   * - ``fakeram_256x128`` (bank)
+     - 8
+     - 16.72 x 84.00
+     - 11,236
+   * - ``fakeram_256x64`` (retry table)
+     - 1
+     - 16.72 x 42.00
+     - 702
+   * - ``fakeregfile_64x64`` (deskew)
+     - 8
+     - 8.36 x 28.00
+     - 1,873
+   * - standard cells (202,424, of which 41,501 flip-flops)
+     -
+     -
+     - 30,283
+   * - taps
+     -
+     -
+     - 370
+   * - total
+     -
+     -
+     - 44,464
+
+At 62% the core needs 44,464 / 0.62 = 71,700 um2. The partition's shape is set by the die, which is
+1.2 times as wide as tall with two partitions on each side of the spine (see *Die* below). The
+partition is 278.640 wide and 260.280 tall, and its core, 1.08 in from each edge, is 276.480 x 258.120
+= 71,365 um2, which gives 62.3%. The width is 645 times 0.432, the common multiple of the site width
+(0.054) and the M4 and M5 pitch (0.048), and the height is 964 rows of 0.27, so mirrored copies land
+on the top's sites and tracks.
+
+The plan's estimate was 65,000 cells, and the first netlist has three times as many. Most of the
+difference is flip-flops: capture's staging (16 words of 256 bits for each bank), its saved partial
+words and the bank write queues hold about 28,000 of the 41,501, and their scan flip-flops alone take
+about half of the cell area.
+
+Macros and units
+~~~~~~~~~~~~~~~~
+
+Every SRAM of the kit has its signal pins on its west edge on M4 and its supply rails on M4 across its
+width, with M1 to M4 blocked over the whole macro. M5 and M6 are therefore free over the SRAMs, and a
+mirrored (MY) SRAM has its pins on its east edge. In the partition's own frame (R0) the PHY edge is
+west, the spine edge is east, and the die's middle is south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Orientation
+     - Reason
+   * - eight bank SRAMs
+     - one row along the south edge from x = 1.08, four pairs with an 8.0 channel between the two
+       SRAMs of a pair, 165.76 wide and 84.0 tall
+     - MY on the left of a pair, R0 on the right
+     - A pair is one sub-bank (two 128-bit halves of a word), so its 2 x 139 inputs share one
+       channel. The fast-corner hold of the SRAM inputs needs about five buffers an input, which the
+       8.0 x 84 channel holds.
+   * - input registers and watchers
+     - a 12.0 strip along the west edge, above the bank row
+     - 
+     - The PHY bus enters here and is registered at the pin, so cycle 0 is short.
+   * - eight deskew SRAMs
+     - a block four wide and two high right behind the input strip (x from 13.12), 45.44 x 56.0,
+       centered between the bank row and the north edge (y from 144.4), in pairs facing 6.0
+       channels, lanes 0 to 3 in the upper row and 4 to 7 in the lower
+     - MY, R0, MY, R0 by column
+     - The SRAM write in cycle 1 comes straight from the input register, so it must lie within a
+       cycle's wire of it.
+   * - retry SRAM
+     - east of the deskew block, 6.0 above the bank row
+     - MY (pins east)
+     - It lies between the frame unit and the west edge, so the table write from the tracker is
+       short and the request register stays near the PHY edge.
+   * - frame unit, CRC, gearbox, descrambler
+     - the middle of the partition, east of the deskew block
+     -
+     - They form the path from the deskew read (cycle 2) to the retry decision (cycle 12).
+   * - capture, staging, bank write queues
+     - the south end of the east edge, east of the bank row and above it
+     - 
+     - The crossbar and bank pins are there, nearest the die's center.
+
+The channels between SRAM pairs carry a soft blockage, so that only repair buffers are placed in them.
+
+Pins
+~~~~
+
+Both pin edges are vertical, so pins lie on M4, the horizontal layer under the top's routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Pins
+     - Pitch
+     - Span
+   * - ``phy_rx_data`` (lane 0 first), ``phy_rx_valid``, ``phy_retry_ready``, ``phy_retry_valid``,
+       ``phy_retry_seq``
+     - west, from the north end of the core downward
+     - 547
+     - 6 tracks (0.288)
+     - 157.2, from 258.7 down to 101.4, 16.3 above the bank row
+   * - ``bank_wr_*``, ``bank_rd_*``, ``core_clk``, ``xbar_*``
+     - east, from the south end upward
+     - 892
+     - 2 tracks (0.096)
+     - 85.5, from 2.1 to 87.6, with ``core_clk`` at 53.3
+   * - ``csr_*``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - east, above the previous group
+     - 138
+     - 4 tracks (0.192)
+     - 26.3, from 88.7 to 115.0
+
+Each lane's 66 receive pins take 19.0 of the west edge, so lanes 0 to 3 lie above lanes 4 to 7 as the
+two rows of deskew SRAMs do.
+
+Top floorplan
+-------------
+
+Die
+~~~
+
+The die holds two partitions on each side of the spine column, a strip for the PHY port buffers along
+the west and east edges, and a plain channel between the upper and lower pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Value
+     - Derivation
+   * - die width
+     - 633.960
+     - 2 x (4.320 + 278.640) + 68.040
+   * - die height
+     - 528.120
+     - 2 x 260.280 + 7.560
+   * - width over height
+     - 1.200
+     -
+   * - spine column
+     - 68.040
+     - 520 drain pins on M7 at 0.128 need 66.6, see *Pins of the top*
+   * - middle channel
+     - 7.560
+     - at most 10, and the upper copies start on a multiple of 2.16 (8 rows)
+   * - port-buffer strips
+     - 4.320
+     - ten times 0.432, one column of buffers in front of each PHY edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left
+     - PHY edge
+     - Bank row
+   * - ``u_link0``
+     - R0
+     - 4.320, 267.840
+     - west
+     - along the middle channel
+   * - ``u_link1``
+     - MY
+     - 351.000, 267.840
+     - east
+     - along the middle channel
+   * - ``u_link2``
+     - MX
+     - 4.320, 0.000
+     - west
+     - along the middle channel
+   * - ``u_link3``
+     - R180
+     - 351.000, 0.000
+     - east
+     - along the middle channel
+
+In every orientation the PHY edge is on the die's outer edge and the spine pin group lies at the end of
+the spine edge nearest the die's center. The four bank rows line the middle channel, and the four
+``core_clk`` pins stand 34.0 across and 57.1 along the spine from the center, so every copy sees the
+same distances to the crossbar and to the clock. The right copies start at 0.216 plus a multiple of
+0.432, which keeps their mirrored pins on the top's tracks. In lane order, lane 0 is at the end of
+each PHY edge farthest from the middle channel.
+
+The spine holds three groups of units along its height, in the order of the drain's cycle table:
+
+- The APB slave, the core registers and the reset synchronizers lie at the north end, beside the
+  APB, clock and scan pins.
+- The crossbar, the bank scheduler and the center register stages (cycles 1 and 6 of the drain) lie
+  at the center, between the four spine pin groups.
+- The drain engine, its output FIFO and the queue pointers lie at the south end, beside the drain
+  pins.
+  The queue pointers sit with the drain because its issue stage reads every queue's head row and
+  byte count (1,216 bits) each cycle, while only the commit and credit channels (84 bits a partition)
+  come from the center.
+
+Pins of the top
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layer
+     - Pins
+     - Pitch
+     - Span
+   * - ``phyN_*``
+     - west for links 0 and 2, east for 1 and 3, each in line with the partition pin that it feeds
+     - M4
+     - 4 x 547
+     - 0.288
+     - 157.2 a link
+   * - APB, ``irq``, ``core_clk``, ``core_rst_n``, scan
+     - north, centered on the spine
+     - M5
+     - 179
+     - 0.192
+     - 34.4
+   * - drain, first half
+     - south, centered on the spine
+     - M5
+     - 520
+     - 0.096
+     - 49.9
+   * - drain, second half
+     - south, centered on the spine
+     - M7
+     - 520
+     - 0.128
+     - 66.6
+
+Each PHY port drives a buffer in the strip that lies at the same height as its partition pin, so the
+top's part of a PHY path is one buffer and about 4.5 of wire.
+
+Signals along the spine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has 1,011 signal bits on its spine edge (391 in, 620 out, from the units description),
+4,044 for the four. Of these, the three word buses (the crossbar write, the bank write and the bank
+read, 267 to 271 bits each) make 3,220, which is the traffic that the spine must carry between the
+partitions, the crossbar and the drain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - In
+     - Out
+   * - ``xbar_slot``, ``xbar_wr_*``
+     - 2
+     - 271
+   * - ``xbar_commit_*``, ``xbar_credit_*``
+     - 28
+     - 56
+   * - ``bank_wr_*``, ``bank_rd_valid``, ``bank_rd_row``, ``bank_rd_data``
+     - 278
+     - 256
+   * - ``csr_*`` and the global settings
+     - 82
+     - 37
+   * - ``core_rst_n``
+     - 1
+     -
+   * - total
+     - 391
+     - 620
+
+The vertical demand differs along the spine. The table counts the bits that run past a horizontal line
+in each segment, with the units placed as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Signals running along it
+     - Bits
+   * - north, above the upper pin groups
+     - register bus to the links (49 request, 36 settings, 148 response), queue register access (87),
+       link scan chains and resets (70)
+     - 390
+   * - center, between a pair's pin groups and the crossbar
+     - that pair's spine pins (2 x 892), the register bus, queue access, scan and resets of the far
+       pair (280)
+     - 2,064
+   * - south, below the lower pin groups
+     - read data of the four banks (1,024), commits and credits (336), retired-write counts (129),
+       queue access (87), the issue to the bank scheduler (11)
+     - 1,587
+
+The spine's own vertical tracks across 68.040 are 1,890 on M3 (0.036), 1,417 on M5 (0.048) and 1,063
+on M7 (0.064). The M5 straps (two of 0.12 every 5.4) leave 94% of M5, the M7 straps (two of 0.544
+every 10.8) leave 89% of M7, and about half of M3 is taken by the cells' own connections. That gives
+about 945 + 1,329 + 943 = 3,217 tracks, so the center segment would fill 64% of them. The partitions
+use only M1 to M6, and their abstract blocks only those layers, so M7 over the partitions is the top's.
+Each partition adds 4,354 M7 tracks (3,864 after straps) across its width. The 50 of each partition
+next to the spine, over which the pin groups' wires leave the spine, add 2 x 693 tracks, and with them
+the center segment fills 45% of about 4,600 tracks. The drain pins take M5 and M7 at the south edge for
+the same reason. These counts are estimates from the port widths, and the global router's congestion
+report on the top replaces them.
+
+Clocks
+------
+
+Core clock
+~~~~~~~~~~
+
+``core_clk`` enters at the spine's north edge and runs as a trunk down the spine's middle to the die's
+center, 264 long. From the center, the tree reaches the four partitions' ``core_clk`` pins, each 91
+(Manhattan) from the center, and the spine's registers. The four branches to the partitions are equal
+by the mirrored placement. The partition's timing view gives the insertion delay from its clock pin to
+its registers, and the top's tree delivers the clock to each partition pin that much earlier than to the
+spine's registers, so that the spine and all four partitions see the same mean arrival at their
+registers. Port budgets count from that mean arrival, so they add up across the boundary without a
+latency term.
+
+SRAM clock pins join the register tree as leaves, beside the registers that drive and capture them,
+and not a separate macro tree. A separate tree would clock the bank SRAMs tens of ps away from the
+bank's input registers and cost hold buffers in the pin channels.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gated region has one ICG (``suva_clock_gate``) near the root of the tree, with its enable computed
+one cycle early and registered beside the gate. A gate near the root receives the clock earlier than
+its registers by most of the insertion delay, so an enable computed in the region's own logic would
+have a cycle less that delay. The registered enable leaves only the wire from the enable register to
+the gate. Each enable is forced on while its region is in reset, and the gate's test enable is
+``scan_en``, so every flop shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gated regions
+   * - partition
+     - deskew read, gearbox, slip and lock, descrambler, frame, CRC, capture, bank, registers
+   * - spine
+     - core registers, bank scheduler, queues, drain
+
+Other clocks and limits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``apb_pclk`` reaches only the APB slave and its half of the register handshake at the north end, with a
+small tree of its own. In scan shift both clocks run at 10 ns (100 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+   * - clock slew at every pin of the tree (buffers, gates, SRAM and flop clock pins), slow corner
+     - 60 ps
+   * - registers on port paths, from the mean arrival, every corner
+     - 30 ps
+   * - setup and hold uncertainty
+     - 20 ps and 8 ps
+
+The tree is built to the slew limit at the slow corner, so that it holds at every corner.
+
+Port budgets of the partition
+-----------------------------
+
+The top's budgets are locked: PHY 240 in and out, drain 300, APB 4 ns, every port 4 ns in shift. An
+input budget is the time that the outside takes after the mean clock arrival, so the block has the
+period less the budget and the 20 setup uncertainty.
+
+The top's part of a PHY path in front of the partition is the port buffer in the strip and about 4.5 of
+wire, about 40 at the slow corner. The partition's PHY budget is therefore 240 + 40 = 280, which leaves
+640 - 280 - 20 = 340 inside the partition for the wire from the pin to the input register (cycle 0) and
+for the request register to the pin (cycle 13). Both registers lie within the 12.0 strip at the PHY
+edge.
+
+The crossbar, bank, register and reset ports are registered on both sides, as the drain's cycle table
+shows (cycles 1 to 2 and 5 to 6). A path from a spine register to a partition register has 640 - 20 =
+620, split into 300 outside and 320 inside the partition. The spine's side is the longer, since it runs
+from the crossbar across half the spine and along the pin group, up to about 125. The partition's side
+is the wire from its pin to the boundary register within a few um of the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Mode
+     - Input delay (max, min)
+     - Output delay (max, min)
+     - Inside the partition
+   * - ``phy_rx_valid``, ``phy_rx_data``, ``phy_retry_ready``
+     - ``func``
+     - 280, 0
+     -
+     - 340
+   * - ``phy_retry_valid``, ``phy_retry_seq``
+     - ``func``
+     -
+     - 280, 0
+     - 340
+   * - ``xbar_*``, ``bank_*``, ``csr_*``, ``core_rst_n``
+     - ``func``
+     - 300, 0
+     - 300, 0
+     - 320
+   * - ``scan_in``, ``scan_out``
+     - ``func``
+     - 300, 0
+     - 300, 0
+     - 320
+   * - every port
+     - ``shift``
+     - 4,000, 0
+     - 4,000, 0
+     - 5,980
+
+These budgets hold in all four placements, because mirroring keeps the PHY edge outside, each PHY pin
+opposite its own port buffer, and the spine pin group at the same distance from the crossbar. Flat
+timing across both levels, with each copy's parasitics, checks the sum.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Level
+     - Use
+   * - M1, M2
+     - both
+     - rails along the rows, 0.018 wide
+   * - M5
+     - both
+     - vertical straps, 0.12 wide, one of each net every 5.4, which crosses every deskew SRAM
+       (8.36 wide) and the SRAMs' M4 rails
+   * - M6
+     - both
+     - horizontal straps, 0.288 wide, one of each net every 5.4, which are the partition's supply pins
+   * - M7
+     - top
+     - vertical straps, 0.544 wide, one of each net every 10.8, crossing the partitions' M6 pins
+   * - M8
+     - top
+     - horizontal mesh, 1.6 wide, every 25
+   * - M9
+     - top
+     - vertical straps, 1.6 wide, under the bump columns
+
+The chip's bumps are 16 x 16 pads on the M9 straps, in columns 25 apart that alternate between VDD
+and VSS and in rows 50 apart, so each rail has a pad at most 50 from the next. The array covers the
+die: 25 columns of 11 on 633.96 x 528.12 leave 17 and 14 to the edges, with 143 pads for VDD and 132
+for VSS.
+
+The static drop is limited to 3% of the supply, shared as 0.6% in the partition and 2.4% at the top.
+The SRAM power is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Each (estimate)
+     - Per partition
+   * - ``fakeram_256x128``
+     - 8 mW
+     - 64 mW
+   * - ``fakeram_256x64``
+     - 5 mW
+     - 5 mW
+   * - ``fakeregfile_64x64``
+     - 4 mW
+     - 32 mW
+   * - total
+     -
+     - 101 mW, 404 mW for the die
+
+The SRAMs alone draw 404 mW over 0.3348 mm2, 1.2 W/mm2 over the die (1.4 W/mm2 over a partition and
+4.6 W/mm2 in the bank row), about 580 mA at 0.7 V, and the logic of about 900,000 cells adds to that.
+The top's mesh carries the whole current from the bumps through thin M9 and M8, while the partition's
+grid carries only its own current from M6 pins that the M7 straps feed every 10.8. A mesh of this
+pitch, fed by 16 um pads at 50 um, drops about 1.3% at 1.6 W/mm2, so 2.4% covers a total density of
+about 3 W/mm2, the SRAMs' 1.2 and up to 1.8 of logic. The partition's drop, over a few straps of 5.4
+pitch from the nearest M7 strap, is a small fraction of the top's, and 0.6% leaves room for the bank
+row's density. All drop figures are estimates until the power runs.
+
+Idle power
+----------
+
+In idle (links locked, no frames) only the following flip-flops run: the input register, the watchers,
+the deskew FIFO write path and pointers, each lane's history registers (the previous raw chunk, 66
+bits, and the descrambler state, 58 bits), the retry timer while a request is outstanding, and the
+capture flush timers while a source has open bytes. The table counts the flip-flop bits of the RTL by
+unit, clocked at full load (every gate enabled) and in idle. The retry tracker's count is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Full load
+     - Idle
+   * - input register
+     - 529
+     - 529
+   * - watchers and lock counts
+     - 807
+     - 807
+   * - history registers (8 x 124)
+     - 992
+     - 992
+   * - deskew write path, pointers, header flops
+     - 1,237
+     - 1,237
+   * - deskew read, gearbox, slip, descrambler
+     - 2,312
+     - 0
+   * - frame and CRC
+     - 1,718
+     - 2
+   * - retry tracker (estimate)
+     - 150
+     - 0
+   * - capture and staging
+     - 29,052
+     - 29
+   * - bank write queues and inputs
+     - 3,737
+     - 279
+   * - registers and reset
+     - 452
+     - 41
+   * - link total
+     - 40,986
+     - 3,916
+   * - spine crossbar
+     - 1,086
+     - 1,086
+   * - spine queues, bank scheduler, drain
+     - 20,177
+     - 257
+   * - spine registers, APB slave, reset
+     - 285
+     - 155
+   * - die total (four links and the spine)
+     - 185,492
+     - 17,162
+
+The first netlist has 41,501 flip-flops in the partition and 21,548 in the spine, which agrees with
+these counts. Clocked bits give an idle ratio of 9.3%. The front end's data still toggle in idle as at full load,
+because idle blocks are scrambled, and leakage counts in both terms, so the standard-cell power ratio is
+expected to be about 12%, against the specification's limit of 15%. The crossbar's registers have no
+clock gate, and they are the largest group of free-running flip-flops in the spine. This is an
+estimate, and the power runs on the routed netlists with the idle and workload activity replace it.
+
+SLVT share
+----------
+
+SLVT cells are at most 28% of each level's cells, counted on the final netlist. SLVT leakage counts in
+both terms of the idle ratio, and it weighs most in idle, so repair uses SLVT only on paths that miss
+timing with LVT and RVT.
