@@ -55,11 +55,11 @@ Clocks and resets
      - APB slave, its side of the register handshake, ``irq``
    * - ``core_rst_n``
      - at least 16 ``core_clk`` cycles low
-     - held by ``scan_mode``
+     - passed straight to the flip-flops' resets by ``scan_mode``
      - asserted asynchronously, released through a synchronizer inside
    * - ``apb_presetn``
      - at least 4 ``apb_pclk`` cycles low
-     - held by ``scan_mode``
+     - passed straight to the flip-flops' resets by ``scan_mode``
      - resets the APB slave alone
 
 Both clocks must run while their reset is low for the minimum length. The block's clock insertion
@@ -143,8 +143,8 @@ Pins, layers and supplies
      - half on M5 (49.9 um), half on M7 (66.6 um)
      -
 
-Signals use M1 to M7, and M8 and M9 carry only power. Route your own signals over the block on M8
-only where the supply mesh leaves tracks. The supplies are ``VDD`` and ``VSS`` on M9 straps. Connect a
+Signals use M1 to M7, and M8 and M9 carry the block's supply mesh, so no signal of yours can cross
+the block. The supplies are ``VDD`` and ``VSS`` on M9 straps. Connect a
 bump pad of at least 16 x 16 um to each of the block's pad sites, in columns 25 um apart that
 alternate between ``VDD`` and ``VSS`` and in rows 50 um apart, so that each rail has a pad at most 50
 um from the next. The static drop inside the block is at most 2.4% at the top and 0.6% in each

@@ -79,7 +79,7 @@ west, the spine edge is east, and the die's middle is south.
      - Reason
    * - eight bank SRAMs
      - one row along the south edge from x = 1.08, four pairs with an 8.0 channel between the two
-       SRAMs of a pair, 165.76 wide and 84.0 tall
+       SRAMs of a pair, 165.9 wide and 84.0 tall
      - MY on the left of a pair, R0 on the right
      - A pair is one sub-bank (two 128-bit halves of a word), so its 2 x 139 inputs share one
        channel. The fast-corner hold of the SRAM inputs needs about five buffers an input, which the
@@ -221,8 +221,7 @@ The spine holds three groups of units along its height, in the order of the drai
 - The crossbar, the bank scheduler and the center register stages (cycles 1 and 6 of the drain) lie
   at the center, between the four spine pin groups.
 - The drain engine, its output FIFO and the queue pointers lie at the south end, beside the drain
-  pins.
-  The queue pointers sit with the drain because its issue stage reads every queue's head row and
+  pins. The queue pointers sit with the drain because its issue stage reads every queue's head row and
   byte count (1,216 bits) each cycle, while only the commit and credit channels (84 bits a partition)
   come from the center.
 
@@ -269,7 +268,7 @@ top's part of a PHY path is one buffer and about 4.5 of wire.
 Signals along the spine
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition has 1,011 signal bits on its spine edge (391 in, 620 out, from the units description),
+Each partition has 1,011 signal bits on its spine edge (391 in, 620 out, as listed in *SUVA-TDF units*),
 4,044 for the four. Of these, the three word buses (the crossbar write, the bank write and the bank
 read, 267 to 271 bits each) make 3,220, which is the traffic that the spine must carry between the
 partitions, the crossbar and the drain.
@@ -407,7 +406,7 @@ edge.
 The crossbar, bank, register and reset ports are registered on both sides, as the drain's cycle table
 shows (cycles 1 to 2 and 5 to 6). A path from a spine register to a partition register has 640 - 20 =
 620, split into 300 outside and 320 inside the partition. The spine's side is the longer, since it runs
-from the crossbar across half the spine and along the pin group, up to about 125. The partition's side
+from the crossbar across half the spine and along the pin group, up to about 120. The partition's side
 is the wire from its pin to the boundary register within a few um of the edge.
 
 .. list-table::
@@ -575,15 +574,16 @@ unit, clocked at full load (every gate enabled) and in idle. The retry tracker's
      - 17,162
 
 The first netlist has 41,501 flip-flops in the partition and 21,548 in the spine, which agrees with
-these counts. Clocked bits give an idle ratio of 9.3%. The front end's data still toggle in idle as at full load,
-because idle blocks are scrambled, and leakage counts in both terms, so the standard-cell power ratio is
-expected to be about 12%, against the specification's limit of 15%. The crossbar's registers have no
-clock gate, and they are the largest group of free-running flip-flops in the spine. This is an
-estimate, and the power runs on the routed netlists with the idle and workload activity replace it.
+these counts. Clocked bits give an idle ratio of 9.3%. The front end's data still toggle in idle as at
+full load, because idle blocks are scrambled, and leakage counts in both terms, so the standard-cell
+power ratio is expected to be about 12%, with little margin to the specification's limit of 15%. The
+crossbar's registers have no clock gate, and they are the largest group of free-running flip-flops in
+the spine (6% of the die's idle bits). This is an estimate, and the power runs on the routed netlists
+with the idle and workload activity replace it.
 
 SLVT share
 ----------
 
-SLVT cells are at most 28% of each level's cells, counted on the final netlist. SLVT leakage counts in
-both terms of the idle ratio, and it weighs most in idle, so repair uses SLVT only on paths that miss
-timing with LVT and RVT.
+SLVT cells are at most 28% of each level's cells, counted on the final netlist. The first netlists
+have 6.8% in the partition and 7.1% in the spine. SLVT leakage counts in both terms of the idle ratio
+and weighs most in idle, so SLVT cells are kept to paths that miss timing with LVT and RVT.
