@@ -275,20 +275,65 @@ only while ``drain_ready`` is high, and its issue register loads on the edge tha
 Throughput
 ----------
 
-Each link accepts a beat every other cycle (four blocks a cycle) without loss for any mix of frames
-from 17 to 2048 bytes from up to 16 sources, when the drain is always ready and every queue has room.
-The staging between capture and the crossbar holds 16 words for each bank, derived under *Staging
-depth* below.
+Each link accepts a beat every other cycle (four blocks a cycle) when the drain is always ready and
+every queue has room. No frame is then lost to the staging between capture and the crossbar when the
+frames come from one or two sources with any lengths. None was lost in the runs listed under *Staging
+depth* below, in which 16 sources send lengths drawn evenly from 17 to 2048 bytes in random order, the
+workload lengths of the top-level testbench, or equal frames in turn. Frames from many sources whose lengths are chosen
+to load one bank can fill the staging, and a frame that starts while it is full is dropped and counted
+as an overflow.
 
 Staging depth
 ~~~~~~~~~~~~~
 
-A link produces at most one 32-byte word a cycle and its crossbar port takes one word a cycle, one bank
-in four cycles for each bank. Equal frames from 16 sources whose queues start on the same bank would put
-every source's word 0 into one bank: 16 words in 24 cycles against 6 slots. Because word ``k`` of queue
-``q`` goes to bank ``(k + q) mod 4``, the sources' first words spread over the four banks, and a burst
-of at most 4 words a bank stands above the one-in-four slot rate. Sixteen words a bank cover four times
-that burst and a whole 2,048-byte frame's imbalance of at most one word in four.
+Capture keeps finished words in a pool of 16 words shared by the four banks, with a list for each bank
+in push order. A frame start is admitted only while the pool holds at most 11 words, and a row is closed
+only then, so that 5 words stay free for the frames already admitted.
+
+A link produces at most 32 payload bytes a cycle, and its crossbar port serves each bank once in four
+cycles. Word ``k`` of queue ``q`` goes to bank ``(k + q) mod 4``, so each source's words visit the banks
+in turn. Take any stretch of cycles during which a bank's list is never empty. If ``B`` bytes arrive and
+``S`` sources send in it, the bank receives at most ``B/128`` words plus 127/128 of a word for each
+source (a word already 31 bytes full at the start, and the bank order at both ends), and it sends at
+least one word in every four cycles. With ``B`` at most 32 bytes a cycle, a bank therefore never holds
+more than ``S`` words, and the pool never more than ``4S``. One or two sources stay within 8 words,
+below the admission limit, whatever their frame lengths.
+
+With more sources the bound is reached only when the frame lengths line the sources up on one bank,
+so the other cases were measured, in the capture unit test at full rate with back-to-back frames and in
+a model of the same arithmetic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Most words in one bank
+     - Most words in the pool
+   * - 16 sources, lengths even from 17 to 2048 bytes, random order, 3,000 frames
+     - 5
+     - 8
+   * - the same in the model, 20 million frames
+     - 7
+     - 10
+   * - the top-level workload's lengths in the model, 20 million frames
+     - 7
+     - 10
+   * - 16 sources, the top-level workload's lengths, 20,000 frames
+     - 6
+     - 9
+   * - 16 sources of 32-byte frames in turn, 3,200 frames
+     - 1
+     - 3
+   * - 16 sources of 129-byte frames, each primed one byte short of a bank-0 word, no admission limit
+       (model)
+     - 15
+     - 17
+
+In the last case each 129-byte frame takes 4.5 cycles and puts two words into bank 0, which drains one
+word in four cycles. With the admission limit the unit test drops 3 of 64 such frames and the pool
+peaks at 14 words. A pool of 12 words admitting at 7 would drop frames of the random mix at a rate of a
+few in 10,000, so 16 is the smallest pool that keeps a margin over these runs, one word over the
+model's peak and two over the unit test's.
 
 Cycle tables
 ------------

@@ -36,10 +36,10 @@ module link_capture (
 
   localparam int SOURCES = 16;
   localparam int RECORDS = 8;
-  localparam int STAGING_DEPTH = 16;
+  localparam int STAGING_WORDS = 16;
   localparam int EVENT_DEPTH = 32;
-  localparam int STAGING_ADMIT = 10;
-  localparam int STAGING_CLOSE = 12;
+  localparam int STAGING_ADMIT = 11;
+  localparam int STAGING_CLOSE = 11;
   localparam logic [1:0] KIND_COMMIT = 2'd0;
   localparam logic [1:0] KIND_CLOSE = 2'd1;
   localparam logic [1:0] KIND_DISABLE_DONE = 2'd2;
@@ -154,7 +154,6 @@ module link_capture (
   logic [16:5]  op_a_position;
   logic [16:0]  op_a_end;
   logic         op_b_valid;
-  logic [3:0]   op_b_source;
   logic [255:0] op_b_data;
   logic [4:0]   op_b_fill;
   logic         op_b_complete;
@@ -166,9 +165,15 @@ module link_capture (
   logic [255:0] op_a_high;
   logic [255:0] op_a_first_low;
   logic [255:0] op_a_first_high;
-  logic [255:0] op_b_old;
+  logic [3:0]   port_b_source;
+  logic [255:0] port_b_old;
+  logic [255:0] op_a_next;
+  logic [255:0] word_b;
+  logic [9:0]   row_b;
+  logic [15:0]  flush_time;
   logic [255:0] op_b_low;
   logic [255:0] op_b_high;
+  logic [255:0] op_b_next;
   logic [255:0] lower_fill_a;
   logic [255:0] lower_fill_b;
   logic [1:0]   op_a_bank;
@@ -179,7 +184,6 @@ module link_capture (
   // Snapshot of the new record
   logic         snapshot_valid;
   logic [2:0]   snapshot_index;
-  logic [3:0]   snapshot_source;
   logic [255:0] snapshot_word;
 
   // Closes and disables
@@ -194,7 +198,6 @@ module link_capture (
   logic         event_room;
   logic         close_valid;
   logic         close_push;
-  logic [3:0]   close_source;
   logic [1:0]   close_bank;
   logic [9:0]   close_row;
   logic         discard_valid;
@@ -206,16 +209,27 @@ module link_capture (
   logic [3:0]   event_source;
   logic [16:0]  event_tail;
 
-  // Staging queues
-  logic [255:0] staging_data [4][STAGING_DEPTH];
-  logic [9:0]   staging_row [4][STAGING_DEPTH];
-  logic [3:0]   staging_source [4][STAGING_DEPTH];
-  logic [3:0]   staging_read [4];
-  logic [3:0]   staging_write [4];
+  // Staging pool and a list of its words for each bank
+  logic [269:0] staging_entry [STAGING_WORDS];
+  logic [3:0]   staging_link [STAGING_WORDS];
+  logic [15:0]  staging_free;
+  logic [15:0]  staging_free_next;
+  logic [3:0]   free_first;
+  logic [3:0]   free_second;
+  logic [3:0]   list_head [4];
+  logic [3:0]   list_tail [4];
   logic [4:0]   staging_count [4];
+  logic [4:0]   staging_total;
+  logic         push_a;
+  logic         push_b;
+  logic [1:0]   bank_b;
+  logic [3:0]   entry_a;
+  logic [3:0]   entry_b;
   logic [1:0]   push_number [4];
-  logic [4:0]   staging_admit;
+  logic [1:0]   slot_last;
+  logic [1:0]   slot;
   logic         staging_pop;
+  logic [269:0] staging_head;
   logic [7:0]   push_count [4];
   logic [7:0]   push_count_next [4];
   logic [7:0]   sent_count [4];
@@ -231,8 +245,10 @@ module link_capture (
   // Rotate a word left by whole bytes
   function automatic logic [255:0] rotate_bytes(input logic [255:0] word, input logic [4:0] amount);
     logic [255:0] rotated;
+    logic [4:0]   from;
     for (int i = 0; i < 32; i++) begin
-      rotated[8*i +: 8] = word[8*(5'(i) - amount) +: 8];
+      from = 5'(i) - amount;
+      rotated[8*i +: 8] = word[8*from +: 8];
     end
     return rotated;
   endfunction
@@ -279,9 +295,7 @@ module link_capture (
         || xbar_wr_valid || xbar_commit_valid || start_room || overflow_event
         || (disabling != 16'd0) || (flush_pending != 16'd0)
         || ((csr_flush_time != 16'd0) && (open_bytes != 16'd0));
-    for (int b = 0; b < 4; b++) begin
-      busy = busy || (staging_count[b] != 5'd0);
-    end
+    busy = busy || (staging_total != 5'd0);
   end
 
   always_ff @(posedge clock) begin
@@ -317,14 +331,17 @@ module link_capture (
     end
   end
 
+  // Register the flush time at the partition edge
+  always_ff @(posedge gated_clock) begin
+    flush_time <= csr_flush_time;
+  end
+
   // Check room for a new frame
   always_comb begin
     admit = (event_count + 6'(record_count) <= 6'(EVENT_DEPTH - 4))
          && (record_count <= 4'(RECORDS - 2));
-    for (int b = 0; b < 4; b++) begin
-      if (staging_count[b] > 5'(STAGING_ADMIT)) begin
-        admit = 1'b0;
-      end
+    if (staging_total > 5'(STAGING_ADMIT)) begin
+      admit = 1'b0;
     end
     next_head_source = record_source[record_read + 3'(end_in_valid)];
     rollback_block = (end_valid && !end_accept && (next_head_source == start_source))
@@ -403,14 +420,14 @@ module link_capture (
 
     if (op_a_valid && (op_a_source == open_source)) begin
       position0 = op_a_end;
-    end else if (op_b_valid && (op_b_source == open_source)) begin
+    end else if (op_b_valid && (port_b_source == open_source)) begin
       position0 = op_b_end;
     end else begin
       position0 = write_position[open_source];
     end
     if (op_a_valid && (op_a_source == start_in_source)) begin
       position1 = op_a_end;
-    end else if (op_b_valid && (op_b_source == start_in_source)) begin
+    end else if (op_b_valid && (port_b_source == start_in_source)) begin
       position1 = op_b_end;
     end else begin
       position1 = write_position[start_in_source];
@@ -456,7 +473,6 @@ module link_capture (
       end
     end
     if (segment1_active && !merged) begin
-      op_b_source <= start_in_source;
       op_b_fill <= fill1;
       op_b_position <= position1[16:5];
       op_b_data <= rotated1 & lane_bits(lanes1);
@@ -468,27 +484,29 @@ module link_capture (
   // Apply the operations to the partial words
   always_comb begin
     op_a_old = partial[op_a_source];
-    op_b_old = partial[op_b_source];
+    port_b_old = partial[port_b_source];
     lower_fill_a = lane_bits(32'((64'd1 << op_a_fill) - 64'd1));
     lower_fill_b = lane_bits(32'((64'd1 << op_b_fill) - 64'd1));
     op_a_low = op_a_old | (op_a_data & ~lower_fill_a);
     op_a_high = op_a_data & lower_fill_a;
     op_a_first_low = op_a_old | (op_a_data & lane_bits(op_a_first_lanes) & ~lower_fill_a);
     op_a_first_high = op_a_data & lane_bits(op_a_first_lanes) & lower_fill_a;
-    op_b_low = op_b_old | (op_b_data & ~lower_fill_b);
+    op_b_low = port_b_old | (op_b_data & ~lower_fill_b);
     op_b_high = op_b_data & lower_fill_b;
+    op_a_next = op_a_complete ? op_a_high : op_a_low;
+    op_b_next = op_b_complete ? op_b_high : op_b_low;
     op_a_bank = op_a_position[6:5] + op_a_source[1:0];
-    op_b_bank = op_b_position[6:5] + op_b_source[1:0];
+    op_b_bank = op_b_position[6:5] + port_b_source[1:0];
     op_a_row = base[op_a_source] + op_a_position[16:7];
-    op_b_row = base[op_b_source] + op_b_position[16:7];
-    if (op_a_valid && (op_a_source == snapshot_source)) begin
+    op_b_row = base[port_b_source] + op_b_position[16:7];
+    if (op_a_valid && (op_a_source == port_b_source)) begin
       snapshot_word = op_a_first_complete ? op_a_first_high : op_a_first_low;
     end else begin
-      snapshot_word = partial[snapshot_source];
+      snapshot_word = port_b_old;
     end
-    close_bank = write_position[close_source][6:5] + close_source[1:0];
-    close_row = base[close_source] + write_position[close_source][16:7];
-    close_push = close_valid && (write_position[close_source][4:0] != 5'd0);
+    close_bank = write_position[port_b_source][6:5] + port_b_source[1:0];
+    close_row = base[port_b_source] + write_position[port_b_source][16:7];
+    close_push = close_valid && (write_position[port_b_source][4:0] != 5'd0);
   end
 
   // Choose a close or a disable for this cycle
@@ -496,22 +514,22 @@ module link_capture (
     event_room = (event_count + 6'(record_count)) <= 6'(EVENT_DEPTH - 3);
     for (int s = 0; s < SOURCES; s++) begin
       open_bytes[s] = (reserve_position[s][6:0] != 7'd0);
-      timer_expired[s] = (idle_timer[s] >= csr_flush_time);
+      timer_expired[s] = (idle_timer[s] >= flush_time);
       close_request[s] = flush_pending[s]
-                      || ((csr_flush_time != 16'd0) && open_bytes[s] && timer_expired[s]);
+                      || ((flush_time != 16'd0) && open_bytes[s] && timer_expired[s]);
       source_busy[s] = (pending_count[s] != 4'd0)
                     || (start_valid && (start_source == 4'(s)))
                     || (start_in_valid && (start_in_source == 4'(s)))
                     || (op_a_valid && (op_a_source == 4'(s)))
-                    || (op_b_valid && (op_b_source == 4'(s)))
+                    || (op_b_valid && (port_b_source == 4'(s)))
                     || (segment0_active && (open_source == 4'(s)))
                     || (segment1_active && (start_in_source == 4'(s)))
-                    || (close_valid && (close_source == 4'(s)))
+                    || (close_valid && (port_b_source == 4'(s)))
                     || (discard_valid && (discard_source == 4'(s)));
       trivial_flush[s] = flush_pending[s] && !open_bytes[s] && !source_busy[s];
       close_ready[s] = close_request[s] && open_bytes[s] && enabled[s] && !source_busy[s]
-                    && !close_outstanding[s]
-                    && (staging_count[2'(reserve_position[s][6:5] + 2'(s))] <= 5'(STAGING_CLOSE));
+                    && !close_outstanding[s] && !start_in_valid
+                    && (staging_total <= 5'(STAGING_CLOSE));
       disable_ready[s] = disabling[s] && !source_busy[s];
     end
     side_valid = 1'b0;
@@ -582,10 +600,19 @@ module link_capture (
       record_start[record_write] <= new_record_start;
       record_end[record_write] <= new_record_end;
       snapshot_index <= record_write;
-      snapshot_source <= start_in_source;
     end
     if (snapshot_valid) begin
       record_snapshot[snapshot_index] <= snapshot_word;
+    end
+  end
+
+  // Share one read of the partial words between the new frame's first segment, its snapshot and closes
+  // A close is never chosen in a cycle with a registered start, so the three uses never meet.
+  always_ff @(posedge gated_clock) begin
+    if (start_in_valid) begin
+      port_b_source <= start_in_source;
+    end else if (side_valid && side_close) begin
+      port_b_source <= side_source;
     end
   end
 
@@ -606,7 +633,6 @@ module link_capture (
 
   always_ff @(posedge gated_clock) begin
     if (side_valid) begin
-      close_source <= side_source;
       discard_source <= side_source;
     end
     if (commit_now) begin
@@ -731,24 +757,24 @@ module link_capture (
         end else if (rollback_now && (head_source == 4'(s))) begin
           partial[s] <= record_snapshot[record_read];
           write_position[s] <= record_start[record_read];
-        end else if (close_valid && (close_source == 4'(s))) begin
+        end else if (close_valid && (port_b_source == 4'(s))) begin
           partial[s] <= 256'd0;
           write_position[s] <= {(write_position[s][16:7] == last_offset[s]) ? 10'd0 : write_position[s][16:7] + 10'd1, 7'd0};
         end else if (discard_valid && (discard_source == 4'(s))) begin
           partial[s] <= 256'd0;
           write_position[s] <= 17'd0;
         end else if (op_a_valid && (op_a_source == 4'(s))) begin
-          partial[s] <= op_a_complete ? op_a_high : op_a_low;
+          partial[s] <= op_a_next;
           write_position[s] <= op_a_end;
           active = 1'b1;
-        end else if (op_b_valid && (op_b_source == 4'(s))) begin
-          partial[s] <= op_b_complete ? op_b_high : op_b_low;
+        end else if (op_b_valid && (port_b_source == 4'(s))) begin
+          partial[s] <= op_b_next;
           write_position[s] <= op_b_end;
           active = 1'b1;
         end
 
         // Idle timer
-        if (active || !open_bytes[s] || (csr_flush_time == 16'd0)) begin
+        if (active || !open_bytes[s] || (flush_time == 16'd0)) begin
           idle_timer[s] <= 16'd0;
         end else if (!timer_expired[s]) begin
           idle_timer[s] <= idle_timer[s] + 16'd1;
@@ -757,70 +783,143 @@ module link_capture (
     end
   end
 
-  // Push finished words into the staging queue of their bank
+  // Take finished words into the pool and append them to their bank's list
+  // Port B carries either the new frame's completed word or a closed row's partial word. When both
+  // ports push, port A's word goes first.
   always_comb begin
+    word_b = close_valid ? port_b_old : op_b_low;
+    row_b = close_valid ? close_row : op_b_row;
+    bank_b = close_valid ? close_bank : op_b_bank;
+    push_a = op_a_valid && op_a_complete;
+    push_b = (op_b_valid && op_b_complete) || close_push;
+    entry_a = free_first;
+    entry_b = push_a ? free_second : free_first;
     for (int b = 0; b < 4; b++) begin
-      push_number[b] = 2'(op_a_valid && op_a_complete && (op_a_bank == 2'(b)))
-                     + 2'(op_b_valid && op_b_complete && (op_b_bank == 2'(b)))
-                     + 2'(close_push && (close_bank == 2'(b)));
+      push_number[b] = 2'(push_a && (op_a_bank == 2'(b))) + 2'(push_b && (bank_b == 2'(b)));
       push_count_next[b] = push_count[b] + 8'(push_number[b]);
     end
-    staging_admit = staging_count[xbar_slot];
-    staging_pop = (staging_admit != 5'd0);
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (push_a) begin
+      staging_entry[entry_a] <= {op_a_source, op_a_row, op_a_low};
+    end
+    if (push_b) begin
+      staging_entry[entry_b] <= {port_b_source, row_b, word_b};
+    end
+  end
+
+  // Follow the crossbar rotation
+  // The slot announced last cycle plus one is the slot announced now, so the head mux selects
+  // from a register instead of the port.
+  always_ff @(posedge gated_clock) begin
+    slot_last <= xbar_slot;
+  end
+
+  always_comb begin
+    slot = slot_last + 2'd1;
+    staging_pop = (staging_count[slot] != 5'd0);
+    staging_head = staging_entry[list_head[slot]];
+  end
+
+  // Find the two free words for the next cycle
+  always_comb begin
+    staging_free_next = staging_free;
+    if (push_a) begin
+      staging_free_next[entry_a] = 1'b0;
+    end
+    if (push_b) begin
+      staging_free_next[entry_b] = 1'b0;
+    end
+    if (staging_pop) begin
+      staging_free_next[list_head[slot]] = 1'b1;
+    end
   end
 
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
+      staging_free <= '1;
+      free_first <= 4'd0;
+      free_second <= 4'd1;
+    end else begin
+      staging_free <= staging_free_next;
+      for (int i = STAGING_WORDS - 1; i >= 0; i--) begin
+        if (staging_free_next[i]) begin
+          free_first <= 4'(i);
+        end
+      end
+      for (int i = 0; i < STAGING_WORDS; i++) begin
+        if (staging_free_next[i]) begin
+          free_second <= 4'(i);
+        end
+      end
+    end
+  end
+
+  // Keep each bank's list and send the head of the slot's list
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
       for (int b = 0; b < 4; b++) begin
-        staging_read[b] <= 4'd0;
-        staging_write[b] <= 4'd0;
+        list_head[b] <= 4'd0;
+        list_tail[b] <= 4'd0;
         staging_count[b] <= 5'd0;
         push_count[b] <= 8'd0;
         sent_count[b] <= 8'd0;
       end
+      staging_total <= 5'd0;
       xbar_wr_valid <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         logic pop;
-        pop = staging_pop && (xbar_slot == 2'(b));
-        staging_write[b] <= staging_write[b] + 4'(push_number[b]);
+        logic bank_a_push;
+        logic bank_b_push;
+        logic [3:0] first_new;
+        logic [3:0] last_new;
+        pop = staging_pop && (slot == 2'(b));
+        bank_a_push = push_a && (op_a_bank == 2'(b));
+        bank_b_push = push_b && (bank_b == 2'(b));
+        first_new = bank_a_push ? entry_a : entry_b;
+        last_new = bank_b_push ? entry_b : entry_a;
+        if (bank_a_push || bank_b_push) begin
+          list_tail[b] <= last_new;
+        end
+        if ((bank_a_push || bank_b_push) && ((staging_count[b] == 5'd0) || ((staging_count[b] == 5'd1) && pop))) begin
+          list_head[b] <= first_new;
+        end else if (pop) begin
+          list_head[b] <= staging_link[list_head[b]];
+        end
         staging_count[b] <= staging_count[b] + 5'(push_number[b]) - 5'(pop);
         push_count[b] <= push_count_next[b];
         if (pop) begin
-          staging_read[b] <= staging_read[b] + 4'd1;
           sent_count[b] <= sent_count[b] + 8'd1;
         end
       end
+      staging_total <= staging_total + 5'(push_a) + 5'(push_b) - 5'(staging_pop);
       xbar_wr_valid <= staging_pop;
     end
   end
 
+  // Link new words behind their bank's tail
   always_ff @(posedge gated_clock) begin
     for (int b = 0; b < 4; b++) begin
-      logic [3:0] slot;
-      slot = staging_write[b];
-      if (op_a_valid && op_a_complete && (op_a_bank == 2'(b))) begin
-        staging_data[b][slot] <= op_a_low;
-        staging_row[b][slot] <= op_a_row;
-        staging_source[b][slot] <= op_a_source;
-        slot = slot + 4'd1;
+      logic bank_a_push;
+      logic bank_b_push;
+      bank_a_push = push_a && (op_a_bank == 2'(b));
+      bank_b_push = push_b && (bank_b == 2'(b));
+      if ((bank_a_push || bank_b_push) && (staging_count[b] != 5'd0)) begin
+        staging_link[list_tail[b]] <= bank_a_push ? entry_a : entry_b;
       end
-      if (op_b_valid && op_b_complete && (op_b_bank == 2'(b))) begin
-        staging_data[b][slot] <= op_b_low;
-        staging_row[b][slot] <= op_b_row;
-        staging_source[b][slot] <= op_b_source;
-        slot = slot + 4'd1;
-      end
-      if (close_push && (close_bank == 2'(b))) begin
-        staging_data[b][slot] <= partial[close_source];
-        staging_row[b][slot] <= close_row;
-        staging_source[b][slot] <= close_source;
+      if (bank_a_push && bank_b_push) begin
+        staging_link[entry_a] <= entry_b;
       end
     end
+  end
+
+  always_ff @(posedge gated_clock) begin
     if (staging_pop) begin
-      xbar_wr_data <= staging_data[xbar_slot][staging_read[xbar_slot]];
-      xbar_wr_row <= staging_row[xbar_slot][staging_read[xbar_slot]];
-      xbar_wr_source <= staging_source[xbar_slot][staging_read[xbar_slot]];
+      xbar_wr_source <= staging_head[269:266];
+      xbar_wr_row <= staging_head[265:256];
+      xbar_wr_data <= staging_head[255:0];
     end
   end
 
