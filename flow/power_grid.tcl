@@ -25,6 +25,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M7 straps cross the partitions' M6 pins, and M8 and M9 carry the current in from the bumps.
 # The M9 straps run under the bump columns.
 if {$level eq "suva_tdf"} {
+    set bump_columns [expr {int(($die_width - $bump_size) / $bump_column_pitch) + 1}]
+    set bump_rows [expr {int(($die_height - $bump_size) / $bump_row_pitch) + 1}]
     set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_column_pitch) / 2}]
     set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_row_pitch) / 2}]
     add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}] -snap_to_grid

@@ -1,10 +1,10 @@
 # Link partition layout settings
 
 # Floorplan
-# The first netlist holds 44,094 um2 of cells and SRAMs, and taps add about 370 um2, so the core
-# needs 71,700 um2 at 62%. The outline fills its quarter of a die 1.2 times as wide as tall.
-set die_width 278.640           ;# 645 x 0.432 um, so mirrored copies land on the sites and tracks
-set die_height 260.280          ;# 482 rows of 0.54 um, 0.024 um over a multiple of the M4 pitch for MX copies
+# The first netlist holds 34,369 um2 of cells and SRAMs, and taps add about 290 um2, so the core
+# needs 55,900 um2 at 62%. The outline fills its quarter of a die 1.2 times as wide as tall.
+set die_width 244.512           ;# 566 x 0.432 um, so mirrored copies land on the sites and tracks
+set die_height 232.200          ;# 430 rows of 0.54 um, 0.024 um over a multiple of the M4 pitch for MX copies
 set core_margin 1.08            ;# four rows and twenty sites, keeps cells off the abutting top edge
 set start_utilization 0.62      ;# cells, taps and SRAMs over the core, from the first netlist
 set start_tolerance 0.04        ;# the outline is fixed, so the netlist may drift this far before it is resized
@@ -23,7 +23,7 @@ set macro_grid 0.048            ;# M4 pitch, on which the SRAMs' pins must stand
 
 # Pins
 set pin_layer M4                ;# both pin edges are vertical, so pins lie on the horizontal layer
-set phy_pin_pitch 6             ;# tracks between PHY pins, which spreads the 547 of them over the 170 um above the bank row
+set phy_pin_pitch 5             ;# tracks between PHY pins, which spreads the 547 of them over 131 of the 145 um above the bank row
 set spine_pin_pitch 2           ;# tracks between bank and crossbar pins at the south of the east edge
 set control_pin_pitch 4         ;# tracks between register, reset and scan pins above them
 

@@ -63,11 +63,12 @@ if {[llength $lanes] != 8} {
 set lane_width [width_of $deskew_sram]
 set lane_height [height_of $deskew_sram]
 set phy_bottom [expr {$bank_top + $macro_halo}]
-set block_y [expr {($phy_bottom + $core_top) / 2 - $lane_height}]
+set block_y [snap [expr {($phy_bottom + $core_top) / 2 - $lane_height}] $macro_grid]
+set row_pitch [snap $lane_height $macro_grid]
 set x [expr {$core_margin + $input_strip}]
 foreach column {0 1 2 3} orientation {MY R0 MY R0} gap [list $deskew_channel 0 $deskew_channel 0] {
     foreach lane [list $column [expr {$column + 4}]] {
-        set y [expr {$block_y + ($lane < 4 ? $lane_height : 0)}]
+        set y [expr {$block_y + ($lane < 4 ? $row_pitch : 0)}]
         set box [place [lindex $lanes $lane] $x $y $orientation]
     }
     set x [expr {[ord::dbu_to_microns [$box xMax]] + $gap}]

@@ -1,12 +1,12 @@
 # SUVA-TDF top layout settings
 
 # Floorplan
-# Two partitions a side around a 68 um spine, with 4.3 um strips for the PHY port buffers,
+# Two partitions a side around a 69 um spine, with 4.3 um strips for the PHY port buffers,
 # give a die 1.2 times as wide as tall.
-set partition_width 278.640
-set partition_height 260.280
+set partition_width 244.512
+set partition_height 232.200
 set strip_width 4.320           ;# 10 x 0.432 um, port buffers in front of the PHY edges
-set spine_width 68.040          ;# the spine's own column, so that the right copies start on 0.216 + k x 0.432 um
+set spine_width 68.904          ;# the spine's own column, so that the right copies start on 0.216 + k x 0.432 um
 set channel_height 7.560        ;# under the 10 um limit, and upper copies start on a multiple of 2.16 um
 set die_width [expr {2 * ($strip_width + $partition_width) + $spine_width}]
 set die_height [expr {2 * $partition_height + $channel_height}]
@@ -53,12 +53,10 @@ set m8_m9_cut_pitch 0.114
 set supply_pin_layer M9
 
 # Bumps, one net a column: VDD and VSS columns alternate 25 um apart, rows 50 um apart,
-# so each rail has a bump at most 50 um from the next.
+# so each rail has a bump at most 50 um from the next. As many as fit the die are placed.
 set bump_size 16.0
 set bump_column_pitch 25.0
 set bump_row_pitch 50.0
-set bump_columns 19
-set bump_rows 8
 
 # Scan
 set scan_domains {core_clk {0 1 2 3 4 5 6} apb_pclk {7}}
