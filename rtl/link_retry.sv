@@ -365,7 +365,8 @@ module link_retry
     end
 
     // Repeat the request when its timer runs out, or give up after the limit
-    if (timing_d & timing_q & (elapsed_q >= retry_timeout)) begin
+    // A timeout of zero runs out in the cycle in which the PHY takes the request.
+    if (timing_d & (timing_q ? (elapsed_q >= retry_timeout) : (retry_timeout == 16'd0))) begin
       timing_d = 1'b0;
       if (attempts_d >= limit) begin
         gap = 1'b1;
