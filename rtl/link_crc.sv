@@ -242,7 +242,7 @@ module link_crc
   logic [3:0]           short_source2_q;
   logic [15:0]          short_sequence2_q;
   logic [11:0]          short_length2_q;
-  logic [4:0]           zeros2_q;
+  logic [31:0]          residue2_q;
   logic [BLOCKS-1:0]    header_faults2_q;
   logic [BLOCKS-1:0]    framing_faults2_q;
 
@@ -271,7 +271,7 @@ module link_crc
     short_source2_q <= short_source1_q;
     short_sequence2_q <= short_sequence1_q;
     short_length2_q <= short_length1_q;
-    zeros2_q <= zeros1_q;
+    residue2_q <= RESIDUE_TABLE[zeros1_q];
     header_faults2_q <= header_faults1_q;
     framing_faults2_q <= framing_faults1_q;
   end
@@ -288,7 +288,7 @@ module link_crc
   end
 
   always_ff @(posedge gated_clock) begin
-    result_match <= check2_q == RESIDUE_TABLE[zeros2_q];
+    result_match <= check2_q == residue2_q;
     result_data <= data2_q;
     result_count0 <= count0_2_q;
     result_end0 <= end0_2_q;

@@ -73,12 +73,18 @@ module link_retry
   localparam int DEPTH = 4;
 
   // Sequence classes of ahead = S - E
-  function automatic logic in_restart(input logic [15:0] ahead);
-    return (ahead >= 16'(SEQUENCE_RESTART_FIRST)) & (ahead < 16'(SEQUENCE_DUPLICATE_FIRST));
-  endfunction
+  typedef struct packed {
+    logic expected;
+    logic restart;
+    logic duplicate;
+  } sequence_class_t;
 
-  function automatic logic in_duplicate(input logic [15:0] ahead);
-    return ahead >= 16'(SEQUENCE_DUPLICATE_FIRST);
+  function automatic sequence_class_t classify(input logic [15:0] ahead);
+    sequence_class_t result;
+    result.expected = ahead == 16'd0;
+    result.restart = (ahead >= 16'(SEQUENCE_RESTART_FIRST)) & (ahead < 16'(SEQUENCE_DUPLICATE_FIRST));
+    result.duplicate = ahead >= 16'(SEQUENCE_DUPLICATE_FIRST);
+    return result;
   endfunction
 
   // Catch a resynchronize pulse while the clock is stopped
@@ -130,7 +136,7 @@ module link_retry
   logic        timing_d;
   logic [15:0] elapsed_d;
   logic [4:0]  attempts_d;
-  logic        taken;
+  logic        taken_q;
   logic        take1;
   logic        accept0;
   logic        accept1;
@@ -154,25 +160,37 @@ module link_retry
 
   assign limit = (retry_limit == 4'd0) ? 5'd16 : 5'(retry_limit);
 
+  // Classify both frames against E before and after the open frame is accepted
+  // Both are worked out from registers, so that the first decision only selects between them.
+  sequence_class_t class0;
+  sequence_class_t class1_direct;
+  sequence_class_t class1_chained;
+  logic [15:0]     next0;
+  logic [15:0]     next1;
+
+  assign class0 = classify(open_sequence_q - expected_q);
+  assign class1_direct = classify(result_sequence - expected_q);
+  assign class1_chained = classify(result_sequence - open_sequence_q - 16'd1);
+  assign next0 = open_sequence_q + 16'd1;
+  assign next1 = result_sequence + 16'd1;
+
   always_comb begin
     logic presented;
     logic fail;
-    logic [15:0] ahead;
-    logic [15:0] frame_sequence;
+    sequence_class_t class1;
     logic failed;
     logic match;
     logic take;
+    logic reload;
 
     fail = 1'b0;
-    ahead = '0;
-    frame_sequence = open_sequence_q;
     failed = result_failed0;
     match = result_match;
     take = open_take_q;
     synchronized_d = synchronized_q;
     expected_d = expected_q;
     load_d = 1'b0;
-    load_sequence_d = load_sequence_q;
+    reload = 1'b0;
     withdrawn_d = withdrawn_q;
     want_d = want_q;
     timing_d = timing_q;
@@ -191,16 +209,15 @@ module link_retry
     accepted_frames = 1'b0;
     gap = 1'b0;
 
-    // Take the request at the port
+    // Act on the request the PHY took in the previous cycle
     // A withdrawn request still goes out once, and a request that waited behind it follows.
-    taken = phy_retry_valid & phy_retry_ready;
-    presented = load_q | phy_retry_valid & ~phy_retry_ready;
-    if (taken) begin
+    presented = load_q | phy_retry_valid;
+    if (taken_q) begin
       if (withdrawn_q) begin
         withdrawn_d = 1'b0;
         if (want_q & synchronized_q) begin
           load_d = 1'b1;
-          load_sequence_d = expected_q;
+          reload = 1'b1;
           presented = 1'b1;
         end
         want_d = 1'b0;
@@ -222,20 +239,19 @@ module link_retry
 
     // Decide the end of the open frame
     if (result_valid & result_end0) begin
-      ahead = frame_sequence - expected_d;
       crc_errors = ~match & ~failed;
       framing_errors = framing_errors + 3'(failed);
       fail = 1'b0;
       if (synchronized_d & failed) begin
         fail = 1'b1;
-      end else if (synchronized_d & in_restart(ahead)) begin
+      end else if (synchronized_d & class0.restart) begin
         gap = 1'b1;
         synchronized_d = 1'b0;
         want_d = 1'b0;
         attempts_d = '0;
         timing_d = 1'b0;
         withdrawn_d = withdrawn_d | presented;
-      end else if (synchronized_d & (ahead == 16'd0)) begin
+      end else if (synchronized_d & class0.expected) begin
         if (match) begin
           accept0 = 1'b1;
           status0 = TABLE_STATUS_ACCEPTED;
@@ -243,7 +259,7 @@ module link_retry
           fail = 1'b1;
           status0 = TABLE_STATUS_CRC;
         end
-      end else if (synchronized_d & ~in_duplicate(ahead)) begin
+      end else if (synchronized_d & ~class0.duplicate) begin
         fail = 1'b1;
         sequence_errors = 1'b1;
         status0 = TABLE_STATUS_SEQUENCE;
@@ -270,7 +286,7 @@ module link_retry
       if (accept0) begin
         accepted_frames = 1'b1;
         synchronized_d = 1'b1;
-        expected_d = frame_sequence + 16'd1;
+        expected_d = next0;
         want_d = 1'b0;
         attempts_d = '0;
         timing_d = 1'b0;
@@ -281,7 +297,6 @@ module link_retry
           want_d = 1'b1;
         end else if (~presented & ~timing_d) begin
           load_d = 1'b1;
-          load_sequence_d = expected_d;
           withdrawn_d = 1'b0;
           presented = 1'b1;
         end
@@ -297,7 +312,6 @@ module link_retry
           want_d = 1'b1;
         end else if (~presented & ~timing_d) begin
           load_d = 1'b1;
-          load_sequence_d = expected_d;
           withdrawn_d = 1'b0;
           presented = 1'b1;
         end
@@ -305,21 +319,21 @@ module link_retry
     end
 
     // Judge the start of the next frame
-    ahead = result_sequence - expected_d;
-    take1 = ~synchronized_d | (ahead == 16'd0) | in_restart(ahead);
+    class1 = accept0 ? class1_chained : class1_direct;
+    take1 = ~synchronized_d | class1.expected | class1.restart;
 
     // Decide a frame that starts and ends in this record
     if (result_valid & result_start & result_end1) begin
       crc_errors = crc_errors | ~match;
       fail = 1'b0;
-      if (synchronized_d & in_restart(ahead)) begin
+      if (synchronized_d & class1.restart) begin
         gap = 1'b1;
         synchronized_d = 1'b0;
         want_d = 1'b0;
         attempts_d = '0;
         timing_d = 1'b0;
         withdrawn_d = withdrawn_d | presented;
-      end else if (synchronized_d & (ahead == 16'd0)) begin
+      end else if (synchronized_d & class1.expected) begin
         if (match) begin
           accept1 = 1'b1;
           status1 = TABLE_STATUS_ACCEPTED;
@@ -327,7 +341,7 @@ module link_retry
           fail = 1'b1;
           status1 = TABLE_STATUS_CRC;
         end
-      end else if (synchronized_d & ~in_duplicate(ahead)) begin
+      end else if (synchronized_d & ~class1.duplicate) begin
         fail = 1'b1;
         sequence_errors = 1'b1;
         status1 = TABLE_STATUS_SEQUENCE;
@@ -346,7 +360,7 @@ module link_retry
       if (accept1) begin
         accepted_frames = 1'b1;
         synchronized_d = 1'b1;
-        expected_d = result_sequence + 16'd1;
+        expected_d = next1;
         want_d = 1'b0;
         attempts_d = '0;
         timing_d = 1'b0;
@@ -357,7 +371,6 @@ module link_retry
           want_d = 1'b1;
         end else if (~presented & ~timing_d) begin
           load_d = 1'b1;
-          load_sequence_d = expected_d;
           withdrawn_d = 1'b0;
           presented = 1'b1;
         end
@@ -365,7 +378,7 @@ module link_retry
     end
 
     // Repeat the request when its timer runs out, or give up after the limit
-    // A timeout of zero runs out in the cycle in which the PHY takes the request.
+    // The timer counts from the cycle after the take, and a timeout of zero runs out at once.
     if (timing_d & (timing_q ? (elapsed_q >= retry_timeout) : (retry_timeout == 16'd0))) begin
       timing_d = 1'b0;
       if (attempts_d >= limit) begin
@@ -375,10 +388,13 @@ module link_retry
         attempts_d = '0;
       end else begin
         load_d = 1'b1;
-        load_sequence_d = expected_d;
         withdrawn_d = 1'b0;
       end
     end
+
+    // Request E as it stood when the request was made
+    // Only the open frame's acceptance moves E before a later request in the same cycle.
+    load_sequence_d = (accept0 & ~reload) ? next0 : expected_q;
 
     // Pick the second table record of the cycle
     record_x = result_valid & result_end0;
@@ -410,7 +426,7 @@ module link_retry
   logic read_issued_q;
   logic [$clog2(DEPTH):0] count_q;
 
-  assign busy = load_q | phy_retry_valid | timing_q | want_q | sweep_q | read_issued_q
+  assign busy = load_q | phy_retry_valid | taken_q | timing_q | want_q | sweep_q | read_issued_q
               | start_valid | answer_due_q | carry_q | x1_q | y1_q | x2_q | y2_q | (count_q != '0);
 
   always_ff @(posedge core_clk) begin
@@ -451,11 +467,14 @@ module link_retry
   end
 
   // Present the request at the port
+  // The ready input reaches only these two flip-flops, because it arrives late from the PHY.
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
       phy_retry_valid <= 1'b0;
+      taken_q <= 1'b0;
     end else begin
       phy_retry_valid <= load_q | phy_retry_valid & ~phy_retry_ready;
+      taken_q <= phy_retry_valid & phy_retry_ready;
     end
   end
 
@@ -542,7 +561,7 @@ module link_retry
       framing_error_count <= result_valid ? framing_errors : 3'd0;
       sequence_error_event <= sequence_errors;
       duplicate_event <= duplicates;
-      retry_request_event <= taken;
+      retry_request_event <= taken_q;
       sequence_gap_event <= gap;
     end
   end
