@@ -111,6 +111,7 @@ module link_retry
 
   // Frame open across records
   logic        open_take_q;
+  sequence_class_t open_class_q;
   logic [3:0]  open_source_q;
   logic [15:0] open_sequence_q;
   logic [11:0] open_length_q;
@@ -160,15 +161,17 @@ module link_retry
 
   assign limit = (retry_limit == 4'd0) ? 5'd16 : 5'(retry_limit);
 
-  // Classify both frames against E before and after the open frame is accepted
+  // Classify the next frame against E before and after the open frame is accepted
   // Both are worked out from registers, so that the first decision only selects between them.
+  // The open frame keeps the class it got at its start, since only its own end moves E.
   sequence_class_t class0;
+  sequence_class_t class1;
   sequence_class_t class1_direct;
   sequence_class_t class1_chained;
   logic [15:0]     next0;
   logic [15:0]     next1;
 
-  assign class0 = classify(open_sequence_q - expected_q);
+  assign class0 = open_class_q;
   assign class1_direct = classify(result_sequence - expected_q);
   assign class1_chained = classify(result_sequence - open_sequence_q - 16'd1);
   assign next0 = open_sequence_q + 16'd1;
@@ -177,7 +180,6 @@ module link_retry
   always_comb begin
     logic presented;
     logic fail;
-    sequence_class_t class1;
     logic failed;
     logic match;
     logic take;
@@ -488,6 +490,7 @@ module link_retry
   always_ff @(posedge gated_clock) begin
     if (result_valid & result_start & ~result_end1) begin
       open_take_q <= take1;
+      open_class_q <= class1;
       open_source_q <= result_source;
       open_sequence_q <= result_sequence;
       open_length_q <= result_length;
