@@ -25,12 +25,16 @@ module link_bank (
   logic [9:0]   read_row;
 
   logic [3:0]   queue_count;
+  logic [2:0]   queue_head;
   logic [9:0]   queue_row [QUEUE_DEPTH];
   logic [255:0] queue_data [QUEUE_DEPTH];
+  logic [9:0]   head_row [3];
+  logic [255:0] head_data [3];
   logic [2:0]   retire;
   logic [1:0]   retire_count;
   logic [3:0]   kept_count;
   logic         push;
+  logic [2:0]   push_index;
 
   logic [3:0]   sram_enable;
   logic [3:0]   sram_write;
@@ -53,14 +57,11 @@ module link_bank (
     end
   end
 
+  // Load the command fields every cycle, so that the valid bits fan out to nothing at the port
   always_ff @(posedge clock) begin
-    if (bank_wr_valid) begin
-      write_row <= bank_wr_row;
-      write_data <= bank_wr_data;
-    end
-    if (bank_rd_valid) begin
-      read_row <= bank_rd_row;
-    end
+    write_row <= bank_wr_row;
+    write_data <= bank_wr_data;
+    read_row <= bank_rd_row;
   end
 
   // Gate the bank while no command is in flight
@@ -82,45 +83,46 @@ module link_bank (
     .gated_clock (gated_clock)
   );
 
+  // Read the three oldest writes of the ring
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      head_row[j] = queue_row[3'(queue_head + 3'(j))];
+      head_data[j] = queue_data[3'(queue_head + 3'(j))];
+    end
+  end
+
   // Retire queue heads in order on sub-banks the read leaves free
   always_comb begin
     retire[0] = (queue_count > 4'd0)
-              && !(read_valid && (queue_row[0][1:0] == read_row[1:0]));
+              && !(read_valid && (head_row[0][1:0] == read_row[1:0]));
     retire[1] = retire[0] && (queue_count > 4'd1)
-              && (queue_row[1][1:0] != queue_row[0][1:0])
-              && !(read_valid && (queue_row[1][1:0] == read_row[1:0]));
+              && (head_row[1][1:0] != head_row[0][1:0])
+              && !(read_valid && (head_row[1][1:0] == read_row[1:0]));
     retire[2] = retire[1] && (queue_count > 4'd2)
-              && (queue_row[2][1:0] != queue_row[0][1:0])
-              && (queue_row[2][1:0] != queue_row[1][1:0])
-              && !(read_valid && (queue_row[2][1:0] == read_row[1:0]));
+              && (head_row[2][1:0] != head_row[0][1:0])
+              && (head_row[2][1:0] != head_row[1][1:0])
+              && !(read_valid && (head_row[2][1:0] == read_row[1:0]));
     retire_count = {1'b0, retire[0]} + {1'b0, retire[1]} + {1'b0, retire[2]};
     kept_count = queue_count - {2'b00, retire_count};
     push = write_valid && (kept_count < 4'(QUEUE_DEPTH));
+    push_index = queue_head + queue_count[2:0];
   end
 
-  // Shift the write queue
+  // Keep the write queue as a ring
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       queue_count <= 4'd0;
+      queue_head <= 3'd0;
     end else begin
       queue_count <= kept_count + {3'b000, push};
+      queue_head <= queue_head + 3'(retire_count);
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if ((i + int'(retire_count)) < QUEUE_DEPTH) begin
-        if (4'(i) < kept_count) begin
-          queue_row[i] <= queue_row[i + int'(retire_count)];
-          queue_data[i] <= queue_data[i + int'(retire_count)];
-        end else if (push && (4'(i) == kept_count)) begin
-          queue_row[i] <= write_row;
-          queue_data[i] <= write_data;
-        end
-      end else if (push && (4'(i) == kept_count)) begin
-        queue_row[i] <= write_row;
-        queue_data[i] <= write_data;
-      end
+    if (push) begin
+      queue_row[push_index] <= write_row;
+      queue_data[push_index] <= write_data;
     end
   end
 
@@ -133,9 +135,9 @@ module link_bank (
     end else begin
       for (int k = 0; k < 4; k++) begin
         sram_enable[k] <= (read_valid && (read_row[1:0] == 2'(k)))
-                        || (retire[0] && (queue_row[0][1:0] == 2'(k)))
-                        || (retire[1] && (queue_row[1][1:0] == 2'(k)))
-                        || (retire[2] && (queue_row[2][1:0] == 2'(k)));
+                        || (retire[0] && (head_row[0][1:0] == 2'(k)))
+                        || (retire[1] && (head_row[1][1:0] == 2'(k)))
+                        || (retire[2] && (head_row[2][1:0] == 2'(k)));
         sram_write[k] <= !(read_valid && (read_row[1:0] == 2'(k)));
       end
       sram_read_valid <= read_valid;
@@ -146,15 +148,15 @@ module link_bank (
     for (int k = 0; k < 4; k++) begin
       if (read_valid && (read_row[1:0] == 2'(k))) begin
         sram_address[k] <= read_row[9:2];
-      end else if (retire[0] && (queue_row[0][1:0] == 2'(k))) begin
-        sram_address[k] <= queue_row[0][9:2];
-        sram_write_data[k] <= queue_data[0];
-      end else if (retire[1] && (queue_row[1][1:0] == 2'(k))) begin
-        sram_address[k] <= queue_row[1][9:2];
-        sram_write_data[k] <= queue_data[1];
-      end else if (retire[2] && (queue_row[2][1:0] == 2'(k))) begin
-        sram_address[k] <= queue_row[2][9:2];
-        sram_write_data[k] <= queue_data[2];
+      end else if (retire[0] && (head_row[0][1:0] == 2'(k))) begin
+        sram_address[k] <= head_row[0][9:2];
+        sram_write_data[k] <= head_data[0];
+      end else if (retire[1] && (head_row[1][1:0] == 2'(k))) begin
+        sram_address[k] <= head_row[1][9:2];
+        sram_write_data[k] <= head_data[1];
+      end else if (retire[2] && (head_row[2][1:0] == 2'(k))) begin
+        sram_address[k] <= head_row[2][9:2];
+        sram_write_data[k] <= head_data[2];
       end
     end
     if (read_valid) begin

@@ -107,6 +107,8 @@ module link_capture (
   logic         rollback_block;
   logic [3:0]   next_head_source;
   logic         room;
+  logic         fits;
+  logic [17:0]  avail_start;
   logic [6:0]   reserve_byte;
   logic [12:0]  byte_sum;
 
@@ -129,24 +131,23 @@ module link_capture (
   logic         segment0_active;
   logic         segment1_active;
   logic         merged;
+  logic         segment0_present;
+  logic         merged_present;
   logic [5:0]   count0;
   logic [5:0]   count1;
   logic [16:0]  position0;
   logic [16:0]  position1;
   logic [4:0]   fill0;
   logic [4:0]   fill1;
-  logic [4:0]   fill_merged;
-  logic [255:0] rotated0;
-  logic [255:0] rotated1;
-  logic [255:0] rotated_merged;
+  logic [255:0] packed0;
+  logic [255:0] packed1;
   logic [31:0]  lanes0;
-  logic [31:0]  lanes_merged;
-  logic [31:0]  lanes1;
   logic [6:0]   total0;
 
   logic         op_a_valid;
   logic [3:0]   op_a_source;
   logic [255:0] op_a_data;
+  logic [255:0] op_a_rotated;
   logic [31:0]  op_a_first_lanes;
   logic [4:0]   op_a_fill;
   logic         op_a_complete;
@@ -155,6 +156,7 @@ module link_capture (
   logic [16:0]  op_a_end;
   logic         op_b_valid;
   logic [255:0] op_b_data;
+  logic [255:0] op_b_rotated;
   logic [4:0]   op_b_fill;
   logic         op_b_complete;
   logic [16:5]  op_b_position;
@@ -195,6 +197,13 @@ module link_capture (
   logic         side_valid;
   logic         side_close;
   logic [3:0]   side_source;
+  logic         pick_found;
+  logic         pick_next_close;
+  logic [3:0]   pick_next_source;
+  logic         pick_valid;
+  logic         pick_close;
+  logic [3:0]   pick_source;
+  logic         close_partial;
   logic         event_room;
   logic         close_valid;
   logic         close_push;
@@ -228,6 +237,11 @@ module link_capture (
   logic [1:0]   push_number [4];
   logic [1:0]   slot_last;
   logic [1:0]   slot;
+  logic [1:0]   send_slot;
+  logic         send_pop;
+  logic [3:0]   send_index;
+  logic [3:0]   list_head_next [4];
+  logic [4:0]   staging_count_next [4];
   logic         staging_pop;
   logic [269:0] staging_head;
   logic [7:0]   push_count [4];
@@ -240,6 +254,9 @@ module link_capture (
   logic [4:0]   event_write;
   logic [5:0]   event_count;
   logic [54:0]  event_head;
+  logic         event_head_valid;
+  logic [5:0]   event_stored;
+  logic         event_load;
   logic         event_send;
 
   // Rotate a word left by whole bytes
@@ -294,7 +311,7 @@ module link_capture (
         || (event_count != 6'd0) || (record_count != 4'd0)
         || xbar_wr_valid || xbar_commit_valid || start_room || overflow_event
         || (disabling != 16'd0) || (flush_pending != 16'd0)
-        || ((csr_flush_time != 16'd0) && (open_bytes != 16'd0));
+        || ((flush_time != 16'd0) && (open_bytes != 16'd0));
     busy = busy || (staging_total != 5'd0);
   end
 
@@ -332,7 +349,8 @@ module link_capture (
   end
 
   // Register the flush time at the partition edge
-  always_ff @(posedge gated_clock) begin
+  // It runs on the free clock, because a new flush time must wake the gated clock.
+  always_ff @(posedge clock) begin
     flush_time <= csr_flush_time;
   end
 
@@ -346,8 +364,13 @@ module link_capture (
     next_head_source = record_source[record_read + 3'(end_in_valid)];
     rollback_block = (end_valid && !end_accept && (next_head_source == start_source))
                   || (end_in_valid && !end_in_accept && (head_source == start_source));
-    room = start_valid && start_take && enabled[start_source] && admit && !rollback_block
-        && ({6'd0, start_length} <= avail[start_source]);
+    avail_start = avail[start_source];
+    if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
+      fits = ({6'd0, start_length} + {6'd0, start_in_length}) <= avail_start;
+    end else begin
+      fits = {6'd0, start_length} <= avail_start;
+    end
+    room = start_valid && start_take && enabled[start_source] && admit && !rollback_block && fits;
     if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
       reserve_byte = start_in_byte_sum[6:0];
     end else begin
@@ -415,6 +438,8 @@ module link_capture (
                    && !(rollback_now && (head_source == open_source));
     segment1_active = payload_in_valid[1] && start_in_valid && start_in_room;
     merged = segment0_active && segment1_active && (open_source == start_in_source);
+    segment0_present = payload_in_valid[0] && open_active;
+    merged_present = segment0_present && segment1_active && (open_source == start_in_source);
     count0 = payload_in_count[5:0];
     count1 = payload_in_count[11:6];
 
@@ -435,14 +460,10 @@ module link_capture (
 
     fill0 = position0[4:0];
     fill1 = position1[4:0];
-    fill_merged = fill0 + count0[4:0];
     total0 = {2'b00, fill0} + {1'b0, count0};
-    rotated0 = rotate_bytes(payload_in_data[255:0], fill0);
-    rotated1 = rotate_bytes(payload_in_data[511:256], fill1);
-    rotated_merged = rotate_bytes(payload_in_data[511:256], fill_merged);
+    packed0 = payload_in_data[255:0] & lane_bits(lane_range(5'd0, count0));
+    packed1 = payload_in_data[511:256] & lane_bits(lane_range(5'd0, count1));
     lanes0 = lane_range(fill0, count0);
-    lanes_merged = lane_range(fill_merged, count1);
-    lanes1 = lane_range(fill1, count1);
   end
 
   always_ff @(posedge gated_clock) begin
@@ -455,19 +476,20 @@ module link_capture (
     end
   end
 
+  // Load the fields whenever the segment is present, since a rollback clears only op_a_valid
   always_ff @(posedge gated_clock) begin
-    if (segment0_active) begin
+    if (segment0_present) begin
       op_a_source <= open_source;
       op_a_fill <= fill0;
       op_a_position <= position0[16:5];
       op_a_first_lanes <= lanes0;
       op_a_first_complete <= total0[5];
-      if (merged) begin
-        op_a_data <= (rotated0 & lane_bits(lanes0)) | (rotated_merged & lane_bits(lanes_merged));
+      if (merged_present) begin
+        op_a_data <= packed0 | rotate_bytes(packed1, count0[4:0]);
         op_a_complete <= (total0 + {1'b0, count1}) >= 7'd32;
         op_a_end <= advance(position0, count0 + count1, last_offset[open_source]);
       end else begin
-        op_a_data <= rotated0 & lane_bits(lanes0);
+        op_a_data <= packed0;
         op_a_complete <= total0[5];
         op_a_end <= advance(position0, count0, last_offset[open_source]);
       end
@@ -475,7 +497,7 @@ module link_capture (
     if (segment1_active && !merged) begin
       op_b_fill <= fill1;
       op_b_position <= position1[16:5];
-      op_b_data <= rotated1 & lane_bits(lanes1);
+      op_b_data <= packed1;
       op_b_complete <= ({2'b00, fill1} + {1'b0, count1}) >= 7'd32;
       op_b_end <= advance(position1, count1, last_offset[start_in_source]);
     end
@@ -487,12 +509,14 @@ module link_capture (
     port_b_old = partial[port_b_source];
     lower_fill_a = lane_bits(32'((64'd1 << op_a_fill) - 64'd1));
     lower_fill_b = lane_bits(32'((64'd1 << op_b_fill) - 64'd1));
-    op_a_low = op_a_old | (op_a_data & ~lower_fill_a);
-    op_a_high = op_a_data & lower_fill_a;
-    op_a_first_low = op_a_old | (op_a_data & lane_bits(op_a_first_lanes) & ~lower_fill_a);
-    op_a_first_high = op_a_data & lane_bits(op_a_first_lanes) & lower_fill_a;
-    op_b_low = port_b_old | (op_b_data & ~lower_fill_b);
-    op_b_high = op_b_data & lower_fill_b;
+    op_a_rotated = rotate_bytes(op_a_data, op_a_fill);
+    op_b_rotated = rotate_bytes(op_b_data, op_b_fill);
+    op_a_low = op_a_old | (op_a_rotated & ~lower_fill_a);
+    op_a_high = op_a_rotated & lower_fill_a;
+    op_a_first_low = op_a_old | (op_a_rotated & lane_bits(op_a_first_lanes) & ~lower_fill_a);
+    op_a_first_high = op_a_rotated & lane_bits(op_a_first_lanes) & lower_fill_a;
+    op_b_low = port_b_old | (op_b_rotated & ~lower_fill_b);
+    op_b_high = op_b_rotated & lower_fill_b;
     op_a_next = op_a_complete ? op_a_high : op_a_low;
     op_b_next = op_b_complete ? op_b_high : op_b_low;
     op_a_bank = op_a_position[6:5] + op_a_source[1:0];
@@ -504,14 +528,13 @@ module link_capture (
     end else begin
       snapshot_word = port_b_old;
     end
-    close_bank = write_position[port_b_source][6:5] + port_b_source[1:0];
-    close_row = base[port_b_source] + write_position[port_b_source][16:7];
-    close_push = close_valid && (write_position[port_b_source][4:0] != 5'd0);
+    close_push = close_valid && close_partial;
   end
 
-  // Choose a close or a disable for this cycle
+  // Pick a close or a disable for the next cycle
+  // A pick is made only in a cycle without a credit event or another pick, so the state it reads
+  // is still the state of the next cycle, apart from the checks that the next cycle repeats.
   always_comb begin
-    event_room = (event_count + 6'(record_count)) <= 6'(EVENT_DEPTH - 3);
     for (int s = 0; s < SOURCES; s++) begin
       open_bytes[s] = (reserve_position[s][6:0] != 7'd0);
       timer_expired[s] = (idle_timer[s] >= flush_time);
@@ -522,34 +545,65 @@ module link_capture (
                     || (start_in_valid && (start_in_source == 4'(s)))
                     || (op_a_valid && (op_a_source == 4'(s)))
                     || (op_b_valid && (port_b_source == 4'(s)))
-                    || (segment0_active && (open_source == 4'(s)))
-                    || (segment1_active && (start_in_source == 4'(s)))
+                    || (payload_in_valid[0] && open_active && (open_source == 4'(s)))
+                    || (payload_valid[0] && open_active && (open_source == 4'(s)))
                     || (close_valid && (port_b_source == 4'(s)))
                     || (discard_valid && (discard_source == 4'(s)));
       trivial_flush[s] = flush_pending[s] && !open_bytes[s] && !source_busy[s];
       close_ready[s] = close_request[s] && open_bytes[s] && enabled[s] && !source_busy[s]
-                    && !close_outstanding[s] && !start_in_valid
-                    && (staging_total <= 5'(STAGING_CLOSE));
+                    && !close_outstanding[s] && !start_valid;
       disable_ready[s] = disabling[s] && !source_busy[s];
     end
-    side_valid = 1'b0;
-    side_close = 1'b0;
-    side_source = 4'd0;
-    if (!commit_now && event_room && !credit_in_valid) begin
-      for (int s = SOURCES - 1; s >= 0; s--) begin
-        if (disable_ready[s]) begin
-          side_valid = 1'b1;
-          side_close = 1'b0;
-          side_source = 4'(s);
-        end
+    pick_found = 1'b0;
+    pick_next_close = 1'b0;
+    pick_next_source = 4'd0;
+    for (int s = SOURCES - 1; s >= 0; s--) begin
+      if (disable_ready[s]) begin
+        pick_found = 1'b1;
+        pick_next_close = 1'b0;
+        pick_next_source = 4'(s);
       end
-      for (int s = SOURCES - 1; s >= 0; s--) begin
-        if (close_ready[s]) begin
-          side_valid = 1'b1;
-          side_close = 1'b1;
-          side_source = 4'(s);
-        end
+    end
+    for (int s = SOURCES - 1; s >= 0; s--) begin
+      if (close_ready[s]) begin
+        pick_found = 1'b1;
+        pick_next_close = 1'b1;
+        pick_next_source = 4'(s);
       end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= pick_found && !pick_valid && !credit_in_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (pick_found) begin
+      pick_close <= pick_next_close;
+      pick_source <= pick_next_source;
+    end
+  end
+
+  // Carry out the pick unless a commit, a credit event or a new start of its source came first
+  always_comb begin
+    event_room = (event_count + 6'(record_count)) <= 6'(EVENT_DEPTH - 3);
+    side_valid = pick_valid && !commit_now && event_room && !credit_in_valid
+              && !(start_valid && (start_source == pick_source))
+              && (!pick_close || (staging_total <= 5'(STAGING_CLOSE)));
+    side_close = pick_close;
+    side_source = pick_source;
+  end
+
+  // Look up the closed row's last word
+  always_ff @(posedge gated_clock) begin
+    if (side_valid && side_close) begin
+      close_partial <= (write_position[side_source][4:0] != 5'd0);
+      close_bank <= write_position[side_source][6:5] + side_source[1:0];
+      close_row <= base[side_source] + write_position[side_source][16:7];
     end
   end
 
@@ -670,14 +724,32 @@ module link_capture (
       end
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
-        logic [17:0] space;
+        logic [17:0] taken;
+        logic [17:0] returned;
+        logic [17:0] credited;
         logic        active;
-        space = avail[s];
         active = 1'b0;
 
-        // Reserve for a new frame
-        if (room && (start_source == 4'(s))) begin
-          space = space - {6'd0, start_length};
+        // Sum the space taken and returned in one adder
+        // A reservation and a close never meet on one source, because a close waits for an idle source.
+        taken = 18'd0;
+        if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
+          taken = {6'd0, start_in_length};
+        end else if (side_valid && side_close && (side_source == 4'(s))) begin
+          taken = {10'd0, 8'd128 - {1'b0, reserve_position[s][6:0]}};
+        end
+        returned = 18'd0;
+        if ((rollback_now || void_now) && (head_source == 4'(s))) begin
+          returned = {6'd0, record_length[record_read]};
+        end
+        credited = 18'd0;
+        if (credit_in_valid && (credit_in_source == 4'(s)) && (credit_in_kind == CREDIT_RETURN)) begin
+          credited = {credit_in_rows, 7'd0};
+        end
+        if (credit_in_valid && (credit_in_source == 4'(s)) && (credit_in_kind == CREDIT_ENABLE)) begin
+          avail[s] <= {credit_in_rows, 7'd0};
+        end else begin
+          avail[s] <= avail[s] - taken + returned + credited;
         end
 
         // Reserved position and pending frames
@@ -693,9 +765,6 @@ module link_capture (
         end
 
         // Roll back to the frame's start
-        if ((rollback_now || void_now) && (head_source == 4'(s))) begin
-          space = space + {6'd0, record_length[record_read]};
-        end
         if (rollback_now && (head_source == 4'(s))) begin
           reserve_position[s] <= record_start[record_read];
           pending_count[s] <= 4'd0;
@@ -704,7 +773,6 @@ module link_capture (
         // Close the open row
         if (side_valid && side_close && (side_source == 4'(s))) begin
           reserve_position[s] <= {(reserve_position[s][16:7] == last_offset[s]) ? 10'd0 : reserve_position[s][16:7] + 10'd1, 7'd0};
-          space = space - {10'd0, 8'd128 - {1'b0, reserve_position[s][6:0]}};
           flush_pending[s] <= 1'b0;
           close_outstanding[s] <= 1'b1;
           active = 1'b1;
@@ -721,7 +789,6 @@ module link_capture (
         if (credit_in_valid && (credit_in_source == 4'(s))) begin
           case (credit_in_kind)
             CREDIT_RETURN: begin
-              space = space + {credit_in_rows, 7'd0};
               if (credit_in_base[0]) begin
                 close_outstanding[s] <= 1'b0;
               end
@@ -731,7 +798,6 @@ module link_capture (
               base[s] <= credit_in_base;
               size[s] <= credit_in_rows;
               last_offset[s] <= 10'(credit_in_rows - 11'd1);
-              space = {credit_in_rows, 7'd0};
               reserve_position[s] <= 17'd0;
               flush_pending[s] <= 1'b0;
               close_outstanding[s] <= 1'b0;
@@ -748,7 +814,6 @@ module link_capture (
             end
           endcase
         end
-        avail[s] <= space;
 
         // Partial word and write position
         if (credit_in_valid && (credit_in_source == 4'(s)) && (credit_in_kind == CREDIT_ENABLE)) begin
@@ -810,16 +875,18 @@ module link_capture (
   end
 
   // Follow the crossbar rotation
-  // The slot announced last cycle plus one is the slot announced now, so the head mux selects
-  // from a register instead of the port.
-  always_ff @(posedge gated_clock) begin
+  // The slot announced last cycle plus one is the slot announced now. It runs on the free clock, so
+  // that the slot is right in the first cycle after the gated clock restarts.
+  always_ff @(posedge clock) begin
     slot_last <= xbar_slot;
   end
 
+  // Send the word chosen for this cycle in the last cycle
   always_comb begin
     slot = slot_last + 2'd1;
-    staging_pop = (staging_count[slot] != 5'd0);
-    staging_head = staging_entry[list_head[slot]];
+    send_slot = slot + 2'd1;
+    staging_pop = send_pop;
+    staging_head = staging_entry[send_index];
   end
 
   // Find the two free words for the next cycle
@@ -832,7 +899,7 @@ module link_capture (
       staging_free_next[entry_b] = 1'b0;
     end
     if (staging_pop) begin
-      staging_free_next[list_head[slot]] = 1'b1;
+      staging_free_next[send_index] = 1'b1;
     end
   end
 
@@ -856,7 +923,26 @@ module link_capture (
     end
   end
 
-  // Keep each bank's list and send the head of the slot's list
+  // Advance each bank's list
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic pop;
+      logic bank_a_push;
+      logic bank_b_push;
+      pop = staging_pop && (slot == 2'(b));
+      bank_a_push = push_a && (op_a_bank == 2'(b));
+      bank_b_push = push_b && (bank_b == 2'(b));
+      list_head_next[b] = list_head[b];
+      if ((bank_a_push || bank_b_push) && ((staging_count[b] == 5'd0) || ((staging_count[b] == 5'd1) && pop))) begin
+        list_head_next[b] = bank_a_push ? entry_a : entry_b;
+      end else if (pop) begin
+        list_head_next[b] = staging_link[list_head[b]];
+      end
+      staging_count_next[b] = staging_count[b] + 5'(push_number[b]) - 5'(pop);
+    end
+  end
+
+  // Keep each bank's list and choose the next cycle's word
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       for (int b = 0; b < 4; b++) begin
@@ -867,34 +953,28 @@ module link_capture (
         sent_count[b] <= 8'd0;
       end
       staging_total <= 5'd0;
+      send_pop <= 1'b0;
+      send_index <= 4'd0;
       xbar_wr_valid <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        logic pop;
         logic bank_a_push;
         logic bank_b_push;
-        logic [3:0] first_new;
-        logic [3:0] last_new;
-        pop = staging_pop && (slot == 2'(b));
         bank_a_push = push_a && (op_a_bank == 2'(b));
         bank_b_push = push_b && (bank_b == 2'(b));
-        first_new = bank_a_push ? entry_a : entry_b;
-        last_new = bank_b_push ? entry_b : entry_a;
         if (bank_a_push || bank_b_push) begin
-          list_tail[b] <= last_new;
+          list_tail[b] <= bank_b_push ? entry_b : entry_a;
         end
-        if ((bank_a_push || bank_b_push) && ((staging_count[b] == 5'd0) || ((staging_count[b] == 5'd1) && pop))) begin
-          list_head[b] <= first_new;
-        end else if (pop) begin
-          list_head[b] <= staging_link[list_head[b]];
-        end
-        staging_count[b] <= staging_count[b] + 5'(push_number[b]) - 5'(pop);
+        list_head[b] <= list_head_next[b];
+        staging_count[b] <= staging_count_next[b];
         push_count[b] <= push_count_next[b];
-        if (pop) begin
+        if (staging_pop && (slot == 2'(b))) begin
           sent_count[b] <= sent_count[b] + 8'd1;
         end
       end
       staging_total <= staging_total + 5'(push_a) + 5'(push_b) - 5'(staging_pop);
+      send_pop <= (staging_count_next[send_slot] != 5'd0);
+      send_index <= list_head_next[send_slot];
       xbar_wr_valid <= staging_pop;
     end
   end
@@ -923,15 +1003,15 @@ module link_capture (
     end
   end
 
-  // Send events once their words have left staging
+  // Send the head event once its words have left staging
   always_comb begin
-    event_head = event_entry[event_read];
-    event_send = (event_count != 6'd0);
+    event_send = event_head_valid;
     for (int b = 0; b < 4; b++) begin
       if (8'(sent_count[b] - event_head[8*b +: 8]) >= 8'd128) begin
         event_send = 1'b0;
       end
     end
+    event_load = (event_stored != 6'd0) && (!event_head_valid || event_send);
   end
 
   always_ff @(posedge gated_clock) begin
@@ -939,15 +1019,19 @@ module link_capture (
       event_read <= 5'd0;
       event_write <= 5'd0;
       event_count <= 6'd0;
+      event_stored <= 6'd0;
+      event_head_valid <= 1'b0;
       xbar_commit_valid <= 1'b0;
     end else begin
       if (event_valid) begin
         event_write <= event_write + 5'd1;
       end
-      if (event_send) begin
+      if (event_load) begin
         event_read <= event_read + 5'd1;
       end
       event_count <= event_count + 6'(event_valid) - 6'(event_send);
+      event_stored <= event_stored + 6'(event_valid) - 6'(event_load);
+      event_head_valid <= event_load || (event_head_valid && !event_send);
       xbar_commit_valid <= event_send;
     end
   end
@@ -956,6 +1040,9 @@ module link_capture (
     if (event_valid) begin
       event_entry[event_write] <= {event_kind, event_source, event_tail,
                                    push_count_next[3], push_count_next[2], push_count_next[1], push_count_next[0]};
+    end
+    if (event_load) begin
+      event_head <= event_entry[event_read];
     end
     if (event_send) begin
       xbar_commit_kind <= event_head[54:53];
