@@ -71,6 +71,7 @@ module link_retry
 
   localparam int BLOCKS = BLOCKS_PER_CYCLE;
   localparam int DEPTH = 4;
+  localparam int INDEX_BITS = 2;
 
   // Sequence classes of ahead = S - E
   typedef struct packed {
@@ -306,8 +307,11 @@ module link_retry
     end
 
     // Count faults outside frames and request the expected frame
-    header_errors = 3'($countones(result_header_faults));
-    framing_errors = framing_errors + 3'($countones(result_framing_faults)) + 3'(result_short);
+    for (int i = 0; i < BLOCKS; i++) begin
+      header_errors = header_errors + 3'(result_header_faults[i]);
+      framing_errors = framing_errors + 3'(result_framing_faults[i]);
+    end
+    framing_errors = framing_errors + 3'(result_short);
     if (result_valid & ((|result_header_faults) | (|result_framing_faults) | result_short)) begin
       if (synchronized_d) begin
         if (presented & withdrawn_d) begin
@@ -426,7 +430,7 @@ module link_retry
   logic y2_q;
   logic sweep_q;
   logic read_issued_q;
-  logic [$clog2(DEPTH):0] count_q;
+  logic [INDEX_BITS:0] count_q;
 
   assign busy = load_q | phy_retry_valid | taken_q | timing_q | want_q | sweep_q | read_issued_q
               | start_valid | answer_due_q | carry_q | x1_q | y1_q | x2_q | y2_q | (count_q != '0);
@@ -669,12 +673,12 @@ module link_retry
   // that finds the queue full is lost, which takes a frame that starts and fails within a phase
   // in several phases running.
   logic [DEPTH-1:0][63:0]     queue_q;
-  logic [$clog2(DEPTH)-1:0]   head_q;
-  logic [$clog2(DEPTH)-1:0]   tail_q;
+  logic [INDEX_BITS-1:0]     head_q;
+  logic [INDEX_BITS-1:0]     tail_q;
   logic                       write_table;
   logic                       push_x;
   logic                       push_y;
-  logic [$clog2(DEPTH):0]     count_d;
+  logic [INDEX_BITS:0]       count_d;
 
   assign write_table = ~sweep_q & (count_q != '0);
   assign push_x = x2_q & (count_q < 3'(DEPTH));
