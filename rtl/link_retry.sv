@@ -474,7 +474,9 @@ module link_retry
 
   // Present the request at the port
   // The ready input reaches only these two flip-flops, because it arrives late from the PHY.
-  always_ff @(posedge gated_clock) begin
+  // They run on the free clock, so that the first edge of a reset clears the port whatever
+  // state the clock gate powered up in.
+  always_ff @(posedge core_clk) begin
     if (~reset_n) begin
       phy_retry_valid <= 1'b0;
       taken_q <= 1'b0;
