@@ -1,8 +1,8 @@
 # Link partition layout settings
 
 # Floorplan
-# The first netlist holds 34,369 um2 of cells and SRAMs, and taps add about 290 um2, so the core
-# needs 55,900 um2 at 62%. The outline fills its quarter of a die 1.2 times as wide as tall.
+# The first netlist holds 34,535 um2 of cells and SRAMs, and taps add about 290 um2, so the core
+# needs 56,200 um2 at 62%. The outline fills its quarter of a die 1.2 times as wide as tall.
 set die_width 244.512           ;# 566 x 0.432 um, so mirrored copies land on the sites and tracks
 set die_height 232.200          ;# 430 rows of 0.54 um, 0.024 um over a multiple of the M4 pitch for MX copies
 set core_margin 1.08            ;# four rows and twenty sites, keeps cells off the abutting top edge

@@ -2,462 +2,696 @@
 
 [power]
 sources.VDD = [
-    ["M9", 14.220, 19.260],
-    ["M9", 14.220, 24.260],
-    ["M9", 14.220, 29.260],
-    ["M9", 14.220, 69.260],
-    ["M9", 14.220, 74.260],
-    ["M9", 14.220, 79.260],
-    ["M9", 14.220, 119.260],
-    ["M9", 14.220, 124.260],
-    ["M9", 14.220, 129.260],
-    ["M9", 14.220, 169.260],
-    ["M9", 14.220, 174.260],
-    ["M9", 14.220, 179.260],
-    ["M9", 14.220, 219.260],
-    ["M9", 14.220, 224.260],
-    ["M9", 14.220, 229.260],
-    ["M9", 14.220, 269.260],
-    ["M9", 14.220, 274.260],
-    ["M9", 14.220, 279.260],
-    ["M9", 14.220, 319.260],
-    ["M9", 14.220, 324.260],
-    ["M9", 14.220, 329.260],
-    ["M9", 14.220, 369.260],
-    ["M9", 14.220, 374.260],
-    ["M9", 14.220, 379.260],
-    ["M9", 64.220, 19.260],
-    ["M9", 64.220, 24.260],
-    ["M9", 64.220, 29.260],
-    ["M9", 64.220, 69.260],
-    ["M9", 64.220, 74.260],
-    ["M9", 64.220, 79.260],
-    ["M9", 64.220, 119.260],
-    ["M9", 64.220, 124.260],
-    ["M9", 64.220, 129.260],
-    ["M9", 64.220, 169.260],
-    ["M9", 64.220, 174.260],
-    ["M9", 64.220, 179.260],
-    ["M9", 64.220, 219.260],
-    ["M9", 64.220, 224.260],
-    ["M9", 64.220, 229.260],
-    ["M9", 64.220, 269.260],
-    ["M9", 64.220, 274.260],
-    ["M9", 64.220, 279.260],
-    ["M9", 64.220, 319.260],
-    ["M9", 64.220, 324.260],
-    ["M9", 64.220, 329.260],
-    ["M9", 64.220, 369.260],
-    ["M9", 64.220, 374.260],
-    ["M9", 64.220, 379.260],
-    ["M9", 114.220, 19.260],
-    ["M9", 114.220, 24.260],
-    ["M9", 114.220, 29.260],
-    ["M9", 114.220, 69.260],
-    ["M9", 114.220, 74.260],
-    ["M9", 114.220, 79.260],
-    ["M9", 114.220, 119.260],
-    ["M9", 114.220, 124.260],
-    ["M9", 114.220, 129.260],
-    ["M9", 114.220, 169.260],
-    ["M9", 114.220, 174.260],
-    ["M9", 114.220, 179.260],
-    ["M9", 114.220, 219.260],
-    ["M9", 114.220, 224.260],
-    ["M9", 114.220, 229.260],
-    ["M9", 114.220, 269.260],
-    ["M9", 114.220, 274.260],
-    ["M9", 114.220, 279.260],
-    ["M9", 114.220, 319.260],
-    ["M9", 114.220, 324.260],
-    ["M9", 114.220, 329.260],
-    ["M9", 114.220, 369.260],
-    ["M9", 114.220, 374.260],
-    ["M9", 114.220, 379.260],
-    ["M9", 164.220, 19.260],
-    ["M9", 164.220, 24.260],
-    ["M9", 164.220, 29.260],
-    ["M9", 164.220, 69.260],
-    ["M9", 164.220, 74.260],
-    ["M9", 164.220, 79.260],
-    ["M9", 164.220, 119.260],
-    ["M9", 164.220, 124.260],
-    ["M9", 164.220, 129.260],
-    ["M9", 164.220, 169.260],
-    ["M9", 164.220, 174.260],
-    ["M9", 164.220, 179.260],
-    ["M9", 164.220, 219.260],
-    ["M9", 164.220, 224.260],
-    ["M9", 164.220, 229.260],
-    ["M9", 164.220, 269.260],
-    ["M9", 164.220, 274.260],
-    ["M9", 164.220, 279.260],
-    ["M9", 164.220, 319.260],
-    ["M9", 164.220, 324.260],
-    ["M9", 164.220, 329.260],
-    ["M9", 164.220, 369.260],
-    ["M9", 164.220, 374.260],
-    ["M9", 164.220, 379.260],
-    ["M9", 214.220, 19.260],
-    ["M9", 214.220, 24.260],
-    ["M9", 214.220, 29.260],
-    ["M9", 214.220, 69.260],
-    ["M9", 214.220, 74.260],
-    ["M9", 214.220, 79.260],
-    ["M9", 214.220, 119.260],
-    ["M9", 214.220, 124.260],
-    ["M9", 214.220, 129.260],
-    ["M9", 214.220, 169.260],
-    ["M9", 214.220, 174.260],
-    ["M9", 214.220, 179.260],
-    ["M9", 214.220, 219.260],
-    ["M9", 214.220, 224.260],
-    ["M9", 214.220, 229.260],
-    ["M9", 214.220, 269.260],
-    ["M9", 214.220, 274.260],
-    ["M9", 214.220, 279.260],
-    ["M9", 214.220, 319.260],
-    ["M9", 214.220, 324.260],
-    ["M9", 214.220, 329.260],
-    ["M9", 214.220, 369.260],
-    ["M9", 214.220, 374.260],
-    ["M9", 214.220, 379.260],
-    ["M9", 264.220, 19.260],
-    ["M9", 264.220, 24.260],
-    ["M9", 264.220, 29.260],
-    ["M9", 264.220, 69.260],
-    ["M9", 264.220, 74.260],
-    ["M9", 264.220, 79.260],
-    ["M9", 264.220, 119.260],
-    ["M9", 264.220, 124.260],
-    ["M9", 264.220, 129.260],
-    ["M9", 264.220, 169.260],
-    ["M9", 264.220, 174.260],
-    ["M9", 264.220, 179.260],
-    ["M9", 264.220, 219.260],
-    ["M9", 264.220, 224.260],
-    ["M9", 264.220, 229.260],
-    ["M9", 264.220, 269.260],
-    ["M9", 264.220, 274.260],
-    ["M9", 264.220, 279.260],
-    ["M9", 264.220, 319.260],
-    ["M9", 264.220, 324.260],
-    ["M9", 264.220, 329.260],
-    ["M9", 264.220, 369.260],
-    ["M9", 264.220, 374.260],
-    ["M9", 264.220, 379.260],
-    ["M9", 314.220, 19.260],
-    ["M9", 314.220, 24.260],
-    ["M9", 314.220, 29.260],
-    ["M9", 314.220, 69.260],
-    ["M9", 314.220, 74.260],
-    ["M9", 314.220, 79.260],
-    ["M9", 314.220, 119.260],
-    ["M9", 314.220, 124.260],
-    ["M9", 314.220, 129.260],
-    ["M9", 314.220, 169.260],
-    ["M9", 314.220, 174.260],
-    ["M9", 314.220, 179.260],
-    ["M9", 314.220, 219.260],
-    ["M9", 314.220, 224.260],
-    ["M9", 314.220, 229.260],
-    ["M9", 314.220, 269.260],
-    ["M9", 314.220, 274.260],
-    ["M9", 314.220, 279.260],
-    ["M9", 314.220, 319.260],
-    ["M9", 314.220, 324.260],
-    ["M9", 314.220, 329.260],
-    ["M9", 314.220, 369.260],
-    ["M9", 314.220, 374.260],
-    ["M9", 314.220, 379.260],
-    ["M9", 364.220, 19.260],
-    ["M9", 364.220, 24.260],
-    ["M9", 364.220, 29.260],
-    ["M9", 364.220, 69.260],
-    ["M9", 364.220, 74.260],
-    ["M9", 364.220, 79.260],
-    ["M9", 364.220, 119.260],
-    ["M9", 364.220, 124.260],
-    ["M9", 364.220, 129.260],
-    ["M9", 364.220, 169.260],
-    ["M9", 364.220, 174.260],
-    ["M9", 364.220, 179.260],
-    ["M9", 364.220, 219.260],
-    ["M9", 364.220, 224.260],
-    ["M9", 364.220, 229.260],
-    ["M9", 364.220, 269.260],
-    ["M9", 364.220, 274.260],
-    ["M9", 364.220, 279.260],
-    ["M9", 364.220, 319.260],
-    ["M9", 364.220, 324.260],
-    ["M9", 364.220, 329.260],
-    ["M9", 364.220, 369.260],
-    ["M9", 364.220, 374.260],
-    ["M9", 364.220, 379.260],
-    ["M9", 414.220, 19.260],
-    ["M9", 414.220, 24.260],
-    ["M9", 414.220, 29.260],
-    ["M9", 414.220, 69.260],
-    ["M9", 414.220, 74.260],
-    ["M9", 414.220, 79.260],
-    ["M9", 414.220, 119.260],
-    ["M9", 414.220, 124.260],
-    ["M9", 414.220, 129.260],
-    ["M9", 414.220, 169.260],
-    ["M9", 414.220, 174.260],
-    ["M9", 414.220, 179.260],
-    ["M9", 414.220, 219.260],
-    ["M9", 414.220, 224.260],
-    ["M9", 414.220, 229.260],
-    ["M9", 414.220, 269.260],
-    ["M9", 414.220, 274.260],
-    ["M9", 414.220, 279.260],
-    ["M9", 414.220, 319.260],
-    ["M9", 414.220, 324.260],
-    ["M9", 414.220, 329.260],
-    ["M9", 414.220, 369.260],
-    ["M9", 414.220, 374.260],
-    ["M9", 414.220, 379.260],
-    ["M9", 464.220, 19.260],
-    ["M9", 464.220, 24.260],
-    ["M9", 464.220, 29.260],
-    ["M9", 464.220, 69.260],
-    ["M9", 464.220, 74.260],
-    ["M9", 464.220, 79.260],
-    ["M9", 464.220, 119.260],
-    ["M9", 464.220, 124.260],
-    ["M9", 464.220, 129.260],
-    ["M9", 464.220, 169.260],
-    ["M9", 464.220, 174.260],
-    ["M9", 464.220, 179.260],
-    ["M9", 464.220, 219.260],
-    ["M9", 464.220, 224.260],
-    ["M9", 464.220, 229.260],
-    ["M9", 464.220, 269.260],
-    ["M9", 464.220, 274.260],
-    ["M9", 464.220, 279.260],
-    ["M9", 464.220, 319.260],
-    ["M9", 464.220, 324.260],
-    ["M9", 464.220, 329.260],
-    ["M9", 464.220, 369.260],
-    ["M9", 464.220, 374.260],
-    ["M9", 464.220, 379.260],
+    ["M9", 8.284, 5.980],
+    ["M9", 8.284, 10.980],
+    ["M9", 8.284, 15.980],
+    ["M9", 8.284, 55.980],
+    ["M9", 8.284, 60.980],
+    ["M9", 8.284, 65.980],
+    ["M9", 8.284, 105.980],
+    ["M9", 8.284, 110.980],
+    ["M9", 8.284, 115.980],
+    ["M9", 8.284, 155.980],
+    ["M9", 8.284, 160.980],
+    ["M9", 8.284, 165.980],
+    ["M9", 8.284, 205.980],
+    ["M9", 8.284, 210.980],
+    ["M9", 8.284, 215.980],
+    ["M9", 8.284, 255.980],
+    ["M9", 8.284, 260.980],
+    ["M9", 8.284, 265.980],
+    ["M9", 8.284, 305.980],
+    ["M9", 8.284, 310.980],
+    ["M9", 8.284, 315.980],
+    ["M9", 8.284, 355.980],
+    ["M9", 8.284, 360.980],
+    ["M9", 8.284, 365.980],
+    ["M9", 8.284, 405.980],
+    ["M9", 8.284, 410.980],
+    ["M9", 8.284, 415.980],
+    ["M9", 8.284, 455.980],
+    ["M9", 8.284, 460.980],
+    ["M9", 8.284, 465.980],
+    ["M9", 58.284, 5.980],
+    ["M9", 58.284, 10.980],
+    ["M9", 58.284, 15.980],
+    ["M9", 58.284, 55.980],
+    ["M9", 58.284, 60.980],
+    ["M9", 58.284, 65.980],
+    ["M9", 58.284, 105.980],
+    ["M9", 58.284, 110.980],
+    ["M9", 58.284, 115.980],
+    ["M9", 58.284, 155.980],
+    ["M9", 58.284, 160.980],
+    ["M9", 58.284, 165.980],
+    ["M9", 58.284, 205.980],
+    ["M9", 58.284, 210.980],
+    ["M9", 58.284, 215.980],
+    ["M9", 58.284, 255.980],
+    ["M9", 58.284, 260.980],
+    ["M9", 58.284, 265.980],
+    ["M9", 58.284, 305.980],
+    ["M9", 58.284, 310.980],
+    ["M9", 58.284, 315.980],
+    ["M9", 58.284, 355.980],
+    ["M9", 58.284, 360.980],
+    ["M9", 58.284, 365.980],
+    ["M9", 58.284, 405.980],
+    ["M9", 58.284, 410.980],
+    ["M9", 58.284, 415.980],
+    ["M9", 58.284, 455.980],
+    ["M9", 58.284, 460.980],
+    ["M9", 58.284, 465.980],
+    ["M9", 108.284, 5.980],
+    ["M9", 108.284, 10.980],
+    ["M9", 108.284, 15.980],
+    ["M9", 108.284, 55.980],
+    ["M9", 108.284, 60.980],
+    ["M9", 108.284, 65.980],
+    ["M9", 108.284, 105.980],
+    ["M9", 108.284, 110.980],
+    ["M9", 108.284, 115.980],
+    ["M9", 108.284, 155.980],
+    ["M9", 108.284, 160.980],
+    ["M9", 108.284, 165.980],
+    ["M9", 108.284, 205.980],
+    ["M9", 108.284, 210.980],
+    ["M9", 108.284, 215.980],
+    ["M9", 108.284, 255.980],
+    ["M9", 108.284, 260.980],
+    ["M9", 108.284, 265.980],
+    ["M9", 108.284, 305.980],
+    ["M9", 108.284, 310.980],
+    ["M9", 108.284, 315.980],
+    ["M9", 108.284, 355.980],
+    ["M9", 108.284, 360.980],
+    ["M9", 108.284, 365.980],
+    ["M9", 108.284, 405.980],
+    ["M9", 108.284, 410.980],
+    ["M9", 108.284, 415.980],
+    ["M9", 108.284, 455.980],
+    ["M9", 108.284, 460.980],
+    ["M9", 108.284, 465.980],
+    ["M9", 158.284, 5.980],
+    ["M9", 158.284, 10.980],
+    ["M9", 158.284, 15.980],
+    ["M9", 158.284, 55.980],
+    ["M9", 158.284, 60.980],
+    ["M9", 158.284, 65.980],
+    ["M9", 158.284, 105.980],
+    ["M9", 158.284, 110.980],
+    ["M9", 158.284, 115.980],
+    ["M9", 158.284, 155.980],
+    ["M9", 158.284, 160.980],
+    ["M9", 158.284, 165.980],
+    ["M9", 158.284, 205.980],
+    ["M9", 158.284, 210.980],
+    ["M9", 158.284, 215.980],
+    ["M9", 158.284, 255.980],
+    ["M9", 158.284, 260.980],
+    ["M9", 158.284, 265.980],
+    ["M9", 158.284, 305.980],
+    ["M9", 158.284, 310.980],
+    ["M9", 158.284, 315.980],
+    ["M9", 158.284, 355.980],
+    ["M9", 158.284, 360.980],
+    ["M9", 158.284, 365.980],
+    ["M9", 158.284, 405.980],
+    ["M9", 158.284, 410.980],
+    ["M9", 158.284, 415.980],
+    ["M9", 158.284, 455.980],
+    ["M9", 158.284, 460.980],
+    ["M9", 158.284, 465.980],
+    ["M9", 208.284, 5.980],
+    ["M9", 208.284, 10.980],
+    ["M9", 208.284, 15.980],
+    ["M9", 208.284, 55.980],
+    ["M9", 208.284, 60.980],
+    ["M9", 208.284, 65.980],
+    ["M9", 208.284, 105.980],
+    ["M9", 208.284, 110.980],
+    ["M9", 208.284, 115.980],
+    ["M9", 208.284, 155.980],
+    ["M9", 208.284, 160.980],
+    ["M9", 208.284, 165.980],
+    ["M9", 208.284, 205.980],
+    ["M9", 208.284, 210.980],
+    ["M9", 208.284, 215.980],
+    ["M9", 208.284, 255.980],
+    ["M9", 208.284, 260.980],
+    ["M9", 208.284, 265.980],
+    ["M9", 208.284, 305.980],
+    ["M9", 208.284, 310.980],
+    ["M9", 208.284, 315.980],
+    ["M9", 208.284, 355.980],
+    ["M9", 208.284, 360.980],
+    ["M9", 208.284, 365.980],
+    ["M9", 208.284, 405.980],
+    ["M9", 208.284, 410.980],
+    ["M9", 208.284, 415.980],
+    ["M9", 208.284, 455.980],
+    ["M9", 208.284, 460.980],
+    ["M9", 208.284, 465.980],
+    ["M9", 258.284, 5.980],
+    ["M9", 258.284, 10.980],
+    ["M9", 258.284, 15.980],
+    ["M9", 258.284, 55.980],
+    ["M9", 258.284, 60.980],
+    ["M9", 258.284, 65.980],
+    ["M9", 258.284, 105.980],
+    ["M9", 258.284, 110.980],
+    ["M9", 258.284, 115.980],
+    ["M9", 258.284, 155.980],
+    ["M9", 258.284, 160.980],
+    ["M9", 258.284, 165.980],
+    ["M9", 258.284, 205.980],
+    ["M9", 258.284, 210.980],
+    ["M9", 258.284, 215.980],
+    ["M9", 258.284, 255.980],
+    ["M9", 258.284, 260.980],
+    ["M9", 258.284, 265.980],
+    ["M9", 258.284, 305.980],
+    ["M9", 258.284, 310.980],
+    ["M9", 258.284, 315.980],
+    ["M9", 258.284, 355.980],
+    ["M9", 258.284, 360.980],
+    ["M9", 258.284, 365.980],
+    ["M9", 258.284, 405.980],
+    ["M9", 258.284, 410.980],
+    ["M9", 258.284, 415.980],
+    ["M9", 258.284, 455.980],
+    ["M9", 258.284, 460.980],
+    ["M9", 258.284, 465.980],
+    ["M9", 308.284, 5.980],
+    ["M9", 308.284, 10.980],
+    ["M9", 308.284, 15.980],
+    ["M9", 308.284, 55.980],
+    ["M9", 308.284, 60.980],
+    ["M9", 308.284, 65.980],
+    ["M9", 308.284, 105.980],
+    ["M9", 308.284, 110.980],
+    ["M9", 308.284, 115.980],
+    ["M9", 308.284, 155.980],
+    ["M9", 308.284, 160.980],
+    ["M9", 308.284, 165.980],
+    ["M9", 308.284, 205.980],
+    ["M9", 308.284, 210.980],
+    ["M9", 308.284, 215.980],
+    ["M9", 308.284, 255.980],
+    ["M9", 308.284, 260.980],
+    ["M9", 308.284, 265.980],
+    ["M9", 308.284, 305.980],
+    ["M9", 308.284, 310.980],
+    ["M9", 308.284, 315.980],
+    ["M9", 308.284, 355.980],
+    ["M9", 308.284, 360.980],
+    ["M9", 308.284, 365.980],
+    ["M9", 308.284, 405.980],
+    ["M9", 308.284, 410.980],
+    ["M9", 308.284, 415.980],
+    ["M9", 308.284, 455.980],
+    ["M9", 308.284, 460.980],
+    ["M9", 308.284, 465.980],
+    ["M9", 358.284, 5.980],
+    ["M9", 358.284, 10.980],
+    ["M9", 358.284, 15.980],
+    ["M9", 358.284, 55.980],
+    ["M9", 358.284, 60.980],
+    ["M9", 358.284, 65.980],
+    ["M9", 358.284, 105.980],
+    ["M9", 358.284, 110.980],
+    ["M9", 358.284, 115.980],
+    ["M9", 358.284, 155.980],
+    ["M9", 358.284, 160.980],
+    ["M9", 358.284, 165.980],
+    ["M9", 358.284, 205.980],
+    ["M9", 358.284, 210.980],
+    ["M9", 358.284, 215.980],
+    ["M9", 358.284, 255.980],
+    ["M9", 358.284, 260.980],
+    ["M9", 358.284, 265.980],
+    ["M9", 358.284, 305.980],
+    ["M9", 358.284, 310.980],
+    ["M9", 358.284, 315.980],
+    ["M9", 358.284, 355.980],
+    ["M9", 358.284, 360.980],
+    ["M9", 358.284, 365.980],
+    ["M9", 358.284, 405.980],
+    ["M9", 358.284, 410.980],
+    ["M9", 358.284, 415.980],
+    ["M9", 358.284, 455.980],
+    ["M9", 358.284, 460.980],
+    ["M9", 358.284, 465.980],
+    ["M9", 408.284, 5.980],
+    ["M9", 408.284, 10.980],
+    ["M9", 408.284, 15.980],
+    ["M9", 408.284, 55.980],
+    ["M9", 408.284, 60.980],
+    ["M9", 408.284, 65.980],
+    ["M9", 408.284, 105.980],
+    ["M9", 408.284, 110.980],
+    ["M9", 408.284, 115.980],
+    ["M9", 408.284, 155.980],
+    ["M9", 408.284, 160.980],
+    ["M9", 408.284, 165.980],
+    ["M9", 408.284, 205.980],
+    ["M9", 408.284, 210.980],
+    ["M9", 408.284, 215.980],
+    ["M9", 408.284, 255.980],
+    ["M9", 408.284, 260.980],
+    ["M9", 408.284, 265.980],
+    ["M9", 408.284, 305.980],
+    ["M9", 408.284, 310.980],
+    ["M9", 408.284, 315.980],
+    ["M9", 408.284, 355.980],
+    ["M9", 408.284, 360.980],
+    ["M9", 408.284, 365.980],
+    ["M9", 408.284, 405.980],
+    ["M9", 408.284, 410.980],
+    ["M9", 408.284, 415.980],
+    ["M9", 408.284, 455.980],
+    ["M9", 408.284, 460.980],
+    ["M9", 408.284, 465.980],
+    ["M9", 458.284, 5.980],
+    ["M9", 458.284, 10.980],
+    ["M9", 458.284, 15.980],
+    ["M9", 458.284, 55.980],
+    ["M9", 458.284, 60.980],
+    ["M9", 458.284, 65.980],
+    ["M9", 458.284, 105.980],
+    ["M9", 458.284, 110.980],
+    ["M9", 458.284, 115.980],
+    ["M9", 458.284, 155.980],
+    ["M9", 458.284, 160.980],
+    ["M9", 458.284, 165.980],
+    ["M9", 458.284, 205.980],
+    ["M9", 458.284, 210.980],
+    ["M9", 458.284, 215.980],
+    ["M9", 458.284, 255.980],
+    ["M9", 458.284, 260.980],
+    ["M9", 458.284, 265.980],
+    ["M9", 458.284, 305.980],
+    ["M9", 458.284, 310.980],
+    ["M9", 458.284, 315.980],
+    ["M9", 458.284, 355.980],
+    ["M9", 458.284, 360.980],
+    ["M9", 458.284, 365.980],
+    ["M9", 458.284, 405.980],
+    ["M9", 458.284, 410.980],
+    ["M9", 458.284, 415.980],
+    ["M9", 458.284, 455.980],
+    ["M9", 458.284, 460.980],
+    ["M9", 458.284, 465.980],
+    ["M9", 508.284, 5.980],
+    ["M9", 508.284, 10.980],
+    ["M9", 508.284, 15.980],
+    ["M9", 508.284, 55.980],
+    ["M9", 508.284, 60.980],
+    ["M9", 508.284, 65.980],
+    ["M9", 508.284, 105.980],
+    ["M9", 508.284, 110.980],
+    ["M9", 508.284, 115.980],
+    ["M9", 508.284, 155.980],
+    ["M9", 508.284, 160.980],
+    ["M9", 508.284, 165.980],
+    ["M9", 508.284, 205.980],
+    ["M9", 508.284, 210.980],
+    ["M9", 508.284, 215.980],
+    ["M9", 508.284, 255.980],
+    ["M9", 508.284, 260.980],
+    ["M9", 508.284, 265.980],
+    ["M9", 508.284, 305.980],
+    ["M9", 508.284, 310.980],
+    ["M9", 508.284, 315.980],
+    ["M9", 508.284, 355.980],
+    ["M9", 508.284, 360.980],
+    ["M9", 508.284, 365.980],
+    ["M9", 508.284, 405.980],
+    ["M9", 508.284, 410.980],
+    ["M9", 508.284, 415.980],
+    ["M9", 508.284, 455.980],
+    ["M9", 508.284, 460.980],
+    ["M9", 508.284, 465.980],
+    ["M9", 558.284, 5.980],
+    ["M9", 558.284, 10.980],
+    ["M9", 558.284, 15.980],
+    ["M9", 558.284, 55.980],
+    ["M9", 558.284, 60.980],
+    ["M9", 558.284, 65.980],
+    ["M9", 558.284, 105.980],
+    ["M9", 558.284, 110.980],
+    ["M9", 558.284, 115.980],
+    ["M9", 558.284, 155.980],
+    ["M9", 558.284, 160.980],
+    ["M9", 558.284, 165.980],
+    ["M9", 558.284, 205.980],
+    ["M9", 558.284, 210.980],
+    ["M9", 558.284, 215.980],
+    ["M9", 558.284, 255.980],
+    ["M9", 558.284, 260.980],
+    ["M9", 558.284, 265.980],
+    ["M9", 558.284, 305.980],
+    ["M9", 558.284, 310.980],
+    ["M9", 558.284, 315.980],
+    ["M9", 558.284, 355.980],
+    ["M9", 558.284, 360.980],
+    ["M9", 558.284, 365.980],
+    ["M9", 558.284, 405.980],
+    ["M9", 558.284, 410.980],
+    ["M9", 558.284, 415.980],
+    ["M9", 558.284, 455.980],
+    ["M9", 558.284, 460.980],
+    ["M9", 558.284, 465.980],
 ]
 sources.VSS = [
-    ["M9", 39.220, 19.260],
-    ["M9", 39.220, 24.260],
-    ["M9", 39.220, 29.260],
-    ["M9", 39.220, 69.260],
-    ["M9", 39.220, 74.260],
-    ["M9", 39.220, 79.260],
-    ["M9", 39.220, 119.260],
-    ["M9", 39.220, 124.260],
-    ["M9", 39.220, 129.260],
-    ["M9", 39.220, 169.260],
-    ["M9", 39.220, 174.260],
-    ["M9", 39.220, 179.260],
-    ["M9", 39.220, 219.260],
-    ["M9", 39.220, 224.260],
-    ["M9", 39.220, 229.260],
-    ["M9", 39.220, 269.260],
-    ["M9", 39.220, 274.260],
-    ["M9", 39.220, 279.260],
-    ["M9", 39.220, 319.260],
-    ["M9", 39.220, 324.260],
-    ["M9", 39.220, 329.260],
-    ["M9", 39.220, 369.260],
-    ["M9", 39.220, 374.260],
-    ["M9", 39.220, 379.260],
-    ["M9", 89.220, 19.260],
-    ["M9", 89.220, 24.260],
-    ["M9", 89.220, 29.260],
-    ["M9", 89.220, 69.260],
-    ["M9", 89.220, 74.260],
-    ["M9", 89.220, 79.260],
-    ["M9", 89.220, 119.260],
-    ["M9", 89.220, 124.260],
-    ["M9", 89.220, 129.260],
-    ["M9", 89.220, 169.260],
-    ["M9", 89.220, 174.260],
-    ["M9", 89.220, 179.260],
-    ["M9", 89.220, 219.260],
-    ["M9", 89.220, 224.260],
-    ["M9", 89.220, 229.260],
-    ["M9", 89.220, 269.260],
-    ["M9", 89.220, 274.260],
-    ["M9", 89.220, 279.260],
-    ["M9", 89.220, 319.260],
-    ["M9", 89.220, 324.260],
-    ["M9", 89.220, 329.260],
-    ["M9", 89.220, 369.260],
-    ["M9", 89.220, 374.260],
-    ["M9", 89.220, 379.260],
-    ["M9", 139.220, 19.260],
-    ["M9", 139.220, 24.260],
-    ["M9", 139.220, 29.260],
-    ["M9", 139.220, 69.260],
-    ["M9", 139.220, 74.260],
-    ["M9", 139.220, 79.260],
-    ["M9", 139.220, 119.260],
-    ["M9", 139.220, 124.260],
-    ["M9", 139.220, 129.260],
-    ["M9", 139.220, 169.260],
-    ["M9", 139.220, 174.260],
-    ["M9", 139.220, 179.260],
-    ["M9", 139.220, 219.260],
-    ["M9", 139.220, 224.260],
-    ["M9", 139.220, 229.260],
-    ["M9", 139.220, 269.260],
-    ["M9", 139.220, 274.260],
-    ["M9", 139.220, 279.260],
-    ["M9", 139.220, 319.260],
-    ["M9", 139.220, 324.260],
-    ["M9", 139.220, 329.260],
-    ["M9", 139.220, 369.260],
-    ["M9", 139.220, 374.260],
-    ["M9", 139.220, 379.260],
-    ["M9", 189.220, 19.260],
-    ["M9", 189.220, 24.260],
-    ["M9", 189.220, 29.260],
-    ["M9", 189.220, 69.260],
-    ["M9", 189.220, 74.260],
-    ["M9", 189.220, 79.260],
-    ["M9", 189.220, 119.260],
-    ["M9", 189.220, 124.260],
-    ["M9", 189.220, 129.260],
-    ["M9", 189.220, 169.260],
-    ["M9", 189.220, 174.260],
-    ["M9", 189.220, 179.260],
-    ["M9", 189.220, 219.260],
-    ["M9", 189.220, 224.260],
-    ["M9", 189.220, 229.260],
-    ["M9", 189.220, 269.260],
-    ["M9", 189.220, 274.260],
-    ["M9", 189.220, 279.260],
-    ["M9", 189.220, 319.260],
-    ["M9", 189.220, 324.260],
-    ["M9", 189.220, 329.260],
-    ["M9", 189.220, 369.260],
-    ["M9", 189.220, 374.260],
-    ["M9", 189.220, 379.260],
-    ["M9", 239.220, 19.260],
-    ["M9", 239.220, 24.260],
-    ["M9", 239.220, 29.260],
-    ["M9", 239.220, 69.260],
-    ["M9", 239.220, 74.260],
-    ["M9", 239.220, 79.260],
-    ["M9", 239.220, 119.260],
-    ["M9", 239.220, 124.260],
-    ["M9", 239.220, 129.260],
-    ["M9", 239.220, 169.260],
-    ["M9", 239.220, 174.260],
-    ["M9", 239.220, 179.260],
-    ["M9", 239.220, 219.260],
-    ["M9", 239.220, 224.260],
-    ["M9", 239.220, 229.260],
-    ["M9", 239.220, 269.260],
-    ["M9", 239.220, 274.260],
-    ["M9", 239.220, 279.260],
-    ["M9", 239.220, 319.260],
-    ["M9", 239.220, 324.260],
-    ["M9", 239.220, 329.260],
-    ["M9", 239.220, 369.260],
-    ["M9", 239.220, 374.260],
-    ["M9", 239.220, 379.260],
-    ["M9", 289.220, 19.260],
-    ["M9", 289.220, 24.260],
-    ["M9", 289.220, 29.260],
-    ["M9", 289.220, 69.260],
-    ["M9", 289.220, 74.260],
-    ["M9", 289.220, 79.260],
-    ["M9", 289.220, 119.260],
-    ["M9", 289.220, 124.260],
-    ["M9", 289.220, 129.260],
-    ["M9", 289.220, 169.260],
-    ["M9", 289.220, 174.260],
-    ["M9", 289.220, 179.260],
-    ["M9", 289.220, 219.260],
-    ["M9", 289.220, 224.260],
-    ["M9", 289.220, 229.260],
-    ["M9", 289.220, 269.260],
-    ["M9", 289.220, 274.260],
-    ["M9", 289.220, 279.260],
-    ["M9", 289.220, 319.260],
-    ["M9", 289.220, 324.260],
-    ["M9", 289.220, 329.260],
-    ["M9", 289.220, 369.260],
-    ["M9", 289.220, 374.260],
-    ["M9", 289.220, 379.260],
-    ["M9", 339.220, 19.260],
-    ["M9", 339.220, 24.260],
-    ["M9", 339.220, 29.260],
-    ["M9", 339.220, 69.260],
-    ["M9", 339.220, 74.260],
-    ["M9", 339.220, 79.260],
-    ["M9", 339.220, 119.260],
-    ["M9", 339.220, 124.260],
-    ["M9", 339.220, 129.260],
-    ["M9", 339.220, 169.260],
-    ["M9", 339.220, 174.260],
-    ["M9", 339.220, 179.260],
-    ["M9", 339.220, 219.260],
-    ["M9", 339.220, 224.260],
-    ["M9", 339.220, 229.260],
-    ["M9", 339.220, 269.260],
-    ["M9", 339.220, 274.260],
-    ["M9", 339.220, 279.260],
-    ["M9", 339.220, 319.260],
-    ["M9", 339.220, 324.260],
-    ["M9", 339.220, 329.260],
-    ["M9", 339.220, 369.260],
-    ["M9", 339.220, 374.260],
-    ["M9", 339.220, 379.260],
-    ["M9", 389.220, 19.260],
-    ["M9", 389.220, 24.260],
-    ["M9", 389.220, 29.260],
-    ["M9", 389.220, 69.260],
-    ["M9", 389.220, 74.260],
-    ["M9", 389.220, 79.260],
-    ["M9", 389.220, 119.260],
-    ["M9", 389.220, 124.260],
-    ["M9", 389.220, 129.260],
-    ["M9", 389.220, 169.260],
-    ["M9", 389.220, 174.260],
-    ["M9", 389.220, 179.260],
-    ["M9", 389.220, 219.260],
-    ["M9", 389.220, 224.260],
-    ["M9", 389.220, 229.260],
-    ["M9", 389.220, 269.260],
-    ["M9", 389.220, 274.260],
-    ["M9", 389.220, 279.260],
-    ["M9", 389.220, 319.260],
-    ["M9", 389.220, 324.260],
-    ["M9", 389.220, 329.260],
-    ["M9", 389.220, 369.260],
-    ["M9", 389.220, 374.260],
-    ["M9", 389.220, 379.260],
-    ["M9", 439.220, 19.260],
-    ["M9", 439.220, 24.260],
-    ["M9", 439.220, 29.260],
-    ["M9", 439.220, 69.260],
-    ["M9", 439.220, 74.260],
-    ["M9", 439.220, 79.260],
-    ["M9", 439.220, 119.260],
-    ["M9", 439.220, 124.260],
-    ["M9", 439.220, 129.260],
-    ["M9", 439.220, 169.260],
-    ["M9", 439.220, 174.260],
-    ["M9", 439.220, 179.260],
-    ["M9", 439.220, 219.260],
-    ["M9", 439.220, 224.260],
-    ["M9", 439.220, 229.260],
-    ["M9", 439.220, 269.260],
-    ["M9", 439.220, 274.260],
-    ["M9", 439.220, 279.260],
-    ["M9", 439.220, 319.260],
-    ["M9", 439.220, 324.260],
-    ["M9", 439.220, 329.260],
-    ["M9", 439.220, 369.260],
-    ["M9", 439.220, 374.260],
-    ["M9", 439.220, 379.260],
+    ["M9", 33.284, 5.980],
+    ["M9", 33.284, 10.980],
+    ["M9", 33.284, 15.980],
+    ["M9", 33.284, 55.980],
+    ["M9", 33.284, 60.980],
+    ["M9", 33.284, 65.980],
+    ["M9", 33.284, 105.980],
+    ["M9", 33.284, 110.980],
+    ["M9", 33.284, 115.980],
+    ["M9", 33.284, 155.980],
+    ["M9", 33.284, 160.980],
+    ["M9", 33.284, 165.980],
+    ["M9", 33.284, 205.980],
+    ["M9", 33.284, 210.980],
+    ["M9", 33.284, 215.980],
+    ["M9", 33.284, 255.980],
+    ["M9", 33.284, 260.980],
+    ["M9", 33.284, 265.980],
+    ["M9", 33.284, 305.980],
+    ["M9", 33.284, 310.980],
+    ["M9", 33.284, 315.980],
+    ["M9", 33.284, 355.980],
+    ["M9", 33.284, 360.980],
+    ["M9", 33.284, 365.980],
+    ["M9", 33.284, 405.980],
+    ["M9", 33.284, 410.980],
+    ["M9", 33.284, 415.980],
+    ["M9", 33.284, 455.980],
+    ["M9", 33.284, 460.980],
+    ["M9", 33.284, 465.980],
+    ["M9", 83.284, 5.980],
+    ["M9", 83.284, 10.980],
+    ["M9", 83.284, 15.980],
+    ["M9", 83.284, 55.980],
+    ["M9", 83.284, 60.980],
+    ["M9", 83.284, 65.980],
+    ["M9", 83.284, 105.980],
+    ["M9", 83.284, 110.980],
+    ["M9", 83.284, 115.980],
+    ["M9", 83.284, 155.980],
+    ["M9", 83.284, 160.980],
+    ["M9", 83.284, 165.980],
+    ["M9", 83.284, 205.980],
+    ["M9", 83.284, 210.980],
+    ["M9", 83.284, 215.980],
+    ["M9", 83.284, 255.980],
+    ["M9", 83.284, 260.980],
+    ["M9", 83.284, 265.980],
+    ["M9", 83.284, 305.980],
+    ["M9", 83.284, 310.980],
+    ["M9", 83.284, 315.980],
+    ["M9", 83.284, 355.980],
+    ["M9", 83.284, 360.980],
+    ["M9", 83.284, 365.980],
+    ["M9", 83.284, 405.980],
+    ["M9", 83.284, 410.980],
+    ["M9", 83.284, 415.980],
+    ["M9", 83.284, 455.980],
+    ["M9", 83.284, 460.980],
+    ["M9", 83.284, 465.980],
+    ["M9", 133.284, 5.980],
+    ["M9", 133.284, 10.980],
+    ["M9", 133.284, 15.980],
+    ["M9", 133.284, 55.980],
+    ["M9", 133.284, 60.980],
+    ["M9", 133.284, 65.980],
+    ["M9", 133.284, 105.980],
+    ["M9", 133.284, 110.980],
+    ["M9", 133.284, 115.980],
+    ["M9", 133.284, 155.980],
+    ["M9", 133.284, 160.980],
+    ["M9", 133.284, 165.980],
+    ["M9", 133.284, 205.980],
+    ["M9", 133.284, 210.980],
+    ["M9", 133.284, 215.980],
+    ["M9", 133.284, 255.980],
+    ["M9", 133.284, 260.980],
+    ["M9", 133.284, 265.980],
+    ["M9", 133.284, 305.980],
+    ["M9", 133.284, 310.980],
+    ["M9", 133.284, 315.980],
+    ["M9", 133.284, 355.980],
+    ["M9", 133.284, 360.980],
+    ["M9", 133.284, 365.980],
+    ["M9", 133.284, 405.980],
+    ["M9", 133.284, 410.980],
+    ["M9", 133.284, 415.980],
+    ["M9", 133.284, 455.980],
+    ["M9", 133.284, 460.980],
+    ["M9", 133.284, 465.980],
+    ["M9", 183.284, 5.980],
+    ["M9", 183.284, 10.980],
+    ["M9", 183.284, 15.980],
+    ["M9", 183.284, 55.980],
+    ["M9", 183.284, 60.980],
+    ["M9", 183.284, 65.980],
+    ["M9", 183.284, 105.980],
+    ["M9", 183.284, 110.980],
+    ["M9", 183.284, 115.980],
+    ["M9", 183.284, 155.980],
+    ["M9", 183.284, 160.980],
+    ["M9", 183.284, 165.980],
+    ["M9", 183.284, 205.980],
+    ["M9", 183.284, 210.980],
+    ["M9", 183.284, 215.980],
+    ["M9", 183.284, 255.980],
+    ["M9", 183.284, 260.980],
+    ["M9", 183.284, 265.980],
+    ["M9", 183.284, 305.980],
+    ["M9", 183.284, 310.980],
+    ["M9", 183.284, 315.980],
+    ["M9", 183.284, 355.980],
+    ["M9", 183.284, 360.980],
+    ["M9", 183.284, 365.980],
+    ["M9", 183.284, 405.980],
+    ["M9", 183.284, 410.980],
+    ["M9", 183.284, 415.980],
+    ["M9", 183.284, 455.980],
+    ["M9", 183.284, 460.980],
+    ["M9", 183.284, 465.980],
+    ["M9", 233.284, 5.980],
+    ["M9", 233.284, 10.980],
+    ["M9", 233.284, 15.980],
+    ["M9", 233.284, 55.980],
+    ["M9", 233.284, 60.980],
+    ["M9", 233.284, 65.980],
+    ["M9", 233.284, 105.980],
+    ["M9", 233.284, 110.980],
+    ["M9", 233.284, 115.980],
+    ["M9", 233.284, 155.980],
+    ["M9", 233.284, 160.980],
+    ["M9", 233.284, 165.980],
+    ["M9", 233.284, 205.980],
+    ["M9", 233.284, 210.980],
+    ["M9", 233.284, 215.980],
+    ["M9", 233.284, 255.980],
+    ["M9", 233.284, 260.980],
+    ["M9", 233.284, 265.980],
+    ["M9", 233.284, 305.980],
+    ["M9", 233.284, 310.980],
+    ["M9", 233.284, 315.980],
+    ["M9", 233.284, 355.980],
+    ["M9", 233.284, 360.980],
+    ["M9", 233.284, 365.980],
+    ["M9", 233.284, 405.980],
+    ["M9", 233.284, 410.980],
+    ["M9", 233.284, 415.980],
+    ["M9", 233.284, 455.980],
+    ["M9", 233.284, 460.980],
+    ["M9", 233.284, 465.980],
+    ["M9", 283.284, 5.980],
+    ["M9", 283.284, 10.980],
+    ["M9", 283.284, 15.980],
+    ["M9", 283.284, 55.980],
+    ["M9", 283.284, 60.980],
+    ["M9", 283.284, 65.980],
+    ["M9", 283.284, 105.980],
+    ["M9", 283.284, 110.980],
+    ["M9", 283.284, 115.980],
+    ["M9", 283.284, 155.980],
+    ["M9", 283.284, 160.980],
+    ["M9", 283.284, 165.980],
+    ["M9", 283.284, 205.980],
+    ["M9", 283.284, 210.980],
+    ["M9", 283.284, 215.980],
+    ["M9", 283.284, 255.980],
+    ["M9", 283.284, 260.980],
+    ["M9", 283.284, 265.980],
+    ["M9", 283.284, 305.980],
+    ["M9", 283.284, 310.980],
+    ["M9", 283.284, 315.980],
+    ["M9", 283.284, 355.980],
+    ["M9", 283.284, 360.980],
+    ["M9", 283.284, 365.980],
+    ["M9", 283.284, 405.980],
+    ["M9", 283.284, 410.980],
+    ["M9", 283.284, 415.980],
+    ["M9", 283.284, 455.980],
+    ["M9", 283.284, 460.980],
+    ["M9", 283.284, 465.980],
+    ["M9", 333.284, 5.980],
+    ["M9", 333.284, 10.980],
+    ["M9", 333.284, 15.980],
+    ["M9", 333.284, 55.980],
+    ["M9", 333.284, 60.980],
+    ["M9", 333.284, 65.980],
+    ["M9", 333.284, 105.980],
+    ["M9", 333.284, 110.980],
+    ["M9", 333.284, 115.980],
+    ["M9", 333.284, 155.980],
+    ["M9", 333.284, 160.980],
+    ["M9", 333.284, 165.980],
+    ["M9", 333.284, 205.980],
+    ["M9", 333.284, 210.980],
+    ["M9", 333.284, 215.980],
+    ["M9", 333.284, 255.980],
+    ["M9", 333.284, 260.980],
+    ["M9", 333.284, 265.980],
+    ["M9", 333.284, 305.980],
+    ["M9", 333.284, 310.980],
+    ["M9", 333.284, 315.980],
+    ["M9", 333.284, 355.980],
+    ["M9", 333.284, 360.980],
+    ["M9", 333.284, 365.980],
+    ["M9", 333.284, 405.980],
+    ["M9", 333.284, 410.980],
+    ["M9", 333.284, 415.980],
+    ["M9", 333.284, 455.980],
+    ["M9", 333.284, 460.980],
+    ["M9", 333.284, 465.980],
+    ["M9", 383.284, 5.980],
+    ["M9", 383.284, 10.980],
+    ["M9", 383.284, 15.980],
+    ["M9", 383.284, 55.980],
+    ["M9", 383.284, 60.980],
+    ["M9", 383.284, 65.980],
+    ["M9", 383.284, 105.980],
+    ["M9", 383.284, 110.980],
+    ["M9", 383.284, 115.980],
+    ["M9", 383.284, 155.980],
+    ["M9", 383.284, 160.980],
+    ["M9", 383.284, 165.980],
+    ["M9", 383.284, 205.980],
+    ["M9", 383.284, 210.980],
+    ["M9", 383.284, 215.980],
+    ["M9", 383.284, 255.980],
+    ["M9", 383.284, 260.980],
+    ["M9", 383.284, 265.980],
+    ["M9", 383.284, 305.980],
+    ["M9", 383.284, 310.980],
+    ["M9", 383.284, 315.980],
+    ["M9", 383.284, 355.980],
+    ["M9", 383.284, 360.980],
+    ["M9", 383.284, 365.980],
+    ["M9", 383.284, 405.980],
+    ["M9", 383.284, 410.980],
+    ["M9", 383.284, 415.980],
+    ["M9", 383.284, 455.980],
+    ["M9", 383.284, 460.980],
+    ["M9", 383.284, 465.980],
+    ["M9", 433.284, 5.980],
+    ["M9", 433.284, 10.980],
+    ["M9", 433.284, 15.980],
+    ["M9", 433.284, 55.980],
+    ["M9", 433.284, 60.980],
+    ["M9", 433.284, 65.980],
+    ["M9", 433.284, 105.980],
+    ["M9", 433.284, 110.980],
+    ["M9", 433.284, 115.980],
+    ["M9", 433.284, 155.980],
+    ["M9", 433.284, 160.980],
+    ["M9", 433.284, 165.980],
+    ["M9", 433.284, 205.980],
+    ["M9", 433.284, 210.980],
+    ["M9", 433.284, 215.980],
+    ["M9", 433.284, 255.980],
+    ["M9", 433.284, 260.980],
+    ["M9", 433.284, 265.980],
+    ["M9", 433.284, 305.980],
+    ["M9", 433.284, 310.980],
+    ["M9", 433.284, 315.980],
+    ["M9", 433.284, 355.980],
+    ["M9", 433.284, 360.980],
+    ["M9", 433.284, 365.980],
+    ["M9", 433.284, 405.980],
+    ["M9", 433.284, 410.980],
+    ["M9", 433.284, 415.980],
+    ["M9", 433.284, 455.980],
+    ["M9", 433.284, 460.980],
+    ["M9", 433.284, 465.980],
+    ["M9", 483.284, 5.980],
+    ["M9", 483.284, 10.980],
+    ["M9", 483.284, 15.980],
+    ["M9", 483.284, 55.980],
+    ["M9", 483.284, 60.980],
+    ["M9", 483.284, 65.980],
+    ["M9", 483.284, 105.980],
+    ["M9", 483.284, 110.980],
+    ["M9", 483.284, 115.980],
+    ["M9", 483.284, 155.980],
+    ["M9", 483.284, 160.980],
+    ["M9", 483.284, 165.980],
+    ["M9", 483.284, 205.980],
+    ["M9", 483.284, 210.980],
+    ["M9", 483.284, 215.980],
+    ["M9", 483.284, 255.980],
+    ["M9", 483.284, 260.980],
+    ["M9", 483.284, 265.980],
+    ["M9", 483.284, 305.980],
+    ["M9", 483.284, 310.980],
+    ["M9", 483.284, 315.980],
+    ["M9", 483.284, 355.980],
+    ["M9", 483.284, 360.980],
+    ["M9", 483.284, 365.980],
+    ["M9", 483.284, 405.980],
+    ["M9", 483.284, 410.980],
+    ["M9", 483.284, 415.980],
+    ["M9", 483.284, 455.980],
+    ["M9", 483.284, 460.980],
+    ["M9", 483.284, 465.980],
+    ["M9", 533.284, 5.980],
+    ["M9", 533.284, 10.980],
+    ["M9", 533.284, 15.980],
+    ["M9", 533.284, 55.980],
+    ["M9", 533.284, 60.980],
+    ["M9", 533.284, 65.980],
+    ["M9", 533.284, 105.980],
+    ["M9", 533.284, 110.980],
+    ["M9", 533.284, 115.980],
+    ["M9", 533.284, 155.980],
+    ["M9", 533.284, 160.980],
+    ["M9", 533.284, 165.980],
+    ["M9", 533.284, 205.980],
+    ["M9", 533.284, 210.980],
+    ["M9", 533.284, 215.980],
+    ["M9", 533.284, 255.980],
+    ["M9", 533.284, 260.980],
+    ["M9", 533.284, 265.980],
+    ["M9", 533.284, 305.980],
+    ["M9", 533.284, 310.980],
+    ["M9", 533.284, 315.980],
+    ["M9", 533.284, 355.980],
+    ["M9", 533.284, 360.980],
+    ["M9", 533.284, 365.980],
+    ["M9", 533.284, 405.980],
+    ["M9", 533.284, 410.980],
+    ["M9", 533.284, 415.980],
+    ["M9", 533.284, 455.980],
+    ["M9", 533.284, 460.980],
+    ["M9", 533.284, 465.980],
 ]
