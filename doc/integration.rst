@@ -2,7 +2,7 @@ Integrating SUVA-TDF
 ====================
 
 SUVA-TDF is delivered as one hard block, ``suva_tdf``, which contains the spine and four placed copies
-of the partition ``suva_link``. You place it as a macro of 633.96 x 528.12 um in ASAP7 and connect four
+of the partition ``suva_link``. You place it as a macro of 566.568 x 471.960 um in ASAP7 and connect four
 PHYs, the HBM controller's drain port, an APB4 master, the scan controller and the supplies. The
 ports and registers are described in *SUVA-TDF interface*, and the floorplan, the clock tree and the
 power grid in *SUVA-TDF floorplan, clocks and power*.
@@ -128,11 +128,11 @@ Pins, layers and supplies
      - Order
    * - ``phy0_*``, ``phy2_*``
      - west, link 0 in the upper half, link 2 in the lower
-     - M4, 0.288 um apart
+     - M4, 0.240 um apart
      - lane order, lane 0 at the end farthest from the die's middle
    * - ``phy1_*``, ``phy3_*``
      - east, link 1 in the upper half, link 3 in the lower
-     - M4, 0.288 um apart
+     - M4, 0.240 um apart
      - as for the west edge
    * - APB, ``irq``, ``core_clk``, ``core_rst_n``, ``scan_*``
      - north, centered on the spine (34.4 um)

@@ -37,30 +37,29 @@ netlist's.
      - 8
      - 8.36 x 28.00
      - 1,873
-   * - standard cells (202,424, of which 41,501 flip-flops)
+   * - standard cells (144,065, of which 29,090 flip-flops)
      -
      -
-     - 30,283
+     - 20,558
    * - taps
      -
      -
-     - 370
+     - 290
    * - total
      -
      -
-     - 44,464
+     - 34,659
 
-At 62% the core needs 44,464 / 0.62 = 71,700 um2. The partition's shape is set by the die, which is
+At 62% the core needs 34,659 / 0.62 = 55,900 um2. The partition's shape is set by the die, which is
 1.2 times as wide as tall with two partitions on each side of the spine (see *Die* below). The
-partition is 278.640 wide and 260.280 tall, and its core, 1.08 in from each edge, is 276.480 x 258.120
-= 71,365 um2, which gives 62.3%. The width is 645 times 0.432, the common multiple of the site width
-(0.054) and the M4 and M5 pitch (0.048), and the height is 964 rows of 0.27, so mirrored copies land
+partition is 244.512 wide and 232.200 tall, and its core, 1.08 in from each edge, is 242.352 x 230.040
+= 55,751 um2, which gives 62.2%. The width is 566 times 0.432, the common multiple of the site width
+(0.054) and the M4 and M5 pitch (0.048), and the height is 860 rows of 0.27, so mirrored copies land
 on the top's sites and tracks.
 
-The plan's estimate was 65,000 cells, and the first netlist has three times as many. Most of the
-difference is flip-flops: capture's staging (16 words of 256 bits for each bank), its saved partial
-words and the bank write queues hold about 28,000 of the 41,501, and their scan flip-flops alone take
-about half of the cell area.
+The plan's estimate was 65,000 cells, and the netlist has 2.2 times as many. Most of the difference is
+flip-flops. Capture's staging, its saved partial words and frame records, and the bank write queues
+hold about 20,000 of the 29,090, and the scan flip-flops take about half of the cell area.
 
 Macros and units
 ~~~~~~~~~~~~~~~~
@@ -90,7 +89,7 @@ west, the spine edge is east, and the die's middle is south.
      - The PHY bus enters here and is registered at the pin, so cycle 0 is short.
    * - eight deskew SRAMs
      - a block four wide and two high right behind the input strip (x from 13.12), 45.44 x 56.0,
-       centered between the bank row and the north edge (y from 144.4), in pairs facing 6.0
+       centered between the bank row and the north edge (y from 130.4), in pairs facing 6.0
        channels, lanes 0 to 3 in the upper row and 4 to 7 in the lower
      - MY, R0, MY, R0 by column
      - The SRAM write in cycle 1 comes straight from the input register, so it must lie within a
@@ -128,8 +127,8 @@ Both pin edges are vertical, so pins lie on M4, the horizontal layer under the t
        ``phy_retry_seq``
      - west, from the north end of the core downward
      - 547
-     - 6 tracks (0.288)
-     - 157.2, from 258.7 down to 101.4, 16.3 above the bank row
+     - 5 tracks (0.240)
+     - 131.0, from 230.6 down to 99.6, 14.5 above the bank row
    * - ``bank_wr_*``, ``bank_rd_*``, ``core_clk``, ``xbar_*``
      - east, from the south end upward
      - 892
@@ -141,7 +140,7 @@ Both pin edges are vertical, so pins lie on M4, the horizontal layer under the t
      - 4 tracks (0.192)
      - 26.3, from 88.7 to 115.0
 
-Each lane's 66 receive pins take 19.0 of the west edge, so lanes 0 to 3 lie above lanes 4 to 7 as the
+Each lane's 66 receive pins take 15.8 of the west edge, so lanes 0 to 3 lie above lanes 4 to 7 as the
 two rows of deskew SRAMs do.
 
 Top floorplan
@@ -160,16 +159,16 @@ the west and east edges, and a plain channel between the upper and lower pair.
      - Value
      - Derivation
    * - die width
-     - 633.960
-     - 2 x (4.320 + 278.640) + 68.040
+     - 566.568
+     - 2 x (4.320 + 244.512) + 68.904
    * - die height
-     - 528.120
-     - 2 x 260.280 + 7.560
+     - 471.960
+     - 2 x 232.200 + 7.560
    * - width over height
      - 1.200
      -
    * - spine column
-     - 68.040
+     - 68.904
      - 520 drain pins on M7 at 0.128 need 66.6, see *Pins of the top*
    * - middle channel
      - 7.560
@@ -188,12 +187,12 @@ the west and east edges, and a plain channel between the upper and lower pair.
      - Bank row
    * - ``u_link0``
      - R0
-     - 4.320, 267.840
+     - 4.320, 239.760
      - west
      - along the middle channel
    * - ``u_link1``
      - MY
-     - 351.000, 267.840
+     - 317.736, 239.760
      - east
      - along the middle channel
    * - ``u_link2``
@@ -203,13 +202,13 @@ the west and east edges, and a plain channel between the upper and lower pair.
      - along the middle channel
    * - ``u_link3``
      - R180
-     - 351.000, 0.000
+     - 317.736, 0.000
      - east
      - along the middle channel
 
 In every orientation the PHY edge is on the die's outer edge and the spine pin group lies at the end of
 the spine edge nearest the die's center. The four bank rows line the middle channel, and the four
-``core_clk`` pins stand 34.0 across and 57.1 along the spine from the center, so every copy sees the
+``core_clk`` pins stand 34.5 across and 57.1 along the spine from the center, so every copy sees the
 same distances to the crossbar and to the clock. The right copies start at 0.216 plus a multiple of
 0.432, which keeps their mirrored pins on the top's tracks. In lane order, lane 0 is at the end of
 each PHY edge farthest from the middle channel.
@@ -241,8 +240,8 @@ Pins of the top
      - west for links 0 and 2, east for 1 and 3, each in line with the partition pin that it feeds
      - M4
      - 4 x 547
-     - 0.288
-     - 157.2 a link
+     - 0.240
+     - 131.0 a link
    * - APB, ``irq``, ``core_clk``, ``core_rst_n``, scan
      - north, centered on the spine
      - M5
@@ -320,14 +319,14 @@ in each segment, with the units placed as above.
        queue access (87), the issue to the bank scheduler (11)
      - 1,587
 
-The spine's own vertical tracks across 68.040 are 1,890 on M3 (0.036), 1,417 on M5 (0.048) and 1,063
+The spine's own vertical tracks across 68.904 are 1,914 on M3 (0.036), 1,435 on M5 (0.048) and 1,076
 on M7 (0.064). The M5 straps (two of 0.12 every 5.4) leave 94% of M5, the M7 straps (two of 0.544
 every 10.8) leave 89% of M7, and about half of M3 is taken by the cells' own connections. That gives
-about 945 + 1,329 + 943 = 3,217 tracks, so the center segment would fill 64% of them. The partitions
+about 957 + 1,346 + 955 = 3,258 tracks, so the center segment would fill 63% of them. The partitions
 use only M1 to M6, and their abstract blocks only those layers, so M7 over the partitions is the top's.
-Each partition adds 4,354 M7 tracks (3,864 after straps) across its width. The 50 of each partition
+Each partition adds 3,820 M7 tracks (3,390 after straps) across its width. The 50 of each partition
 next to the spine, over which the pin groups' wires leave the spine, add 2 x 693 tracks, and with them
-the center segment fills 45% of about 4,600 tracks. The drain pins take M5 and M7 at the south edge for
+the center segment fills 44% of about 4,640 tracks. The drain pins take M5 and M7 at the south edge for
 the same reason. These counts are estimates from the port widths, and the global router's congestion
 report on the top replaces them.
 
@@ -338,7 +337,7 @@ Core clock
 ~~~~~~~~~~
 
 ``core_clk`` enters at the spine's north edge and runs as a trunk down the spine's middle to the die's
-center, 264 long. From the center, the tree reaches the four partitions' ``core_clk`` pins, each 91
+center, 236 long. From the center, the tree reaches the four partitions' ``core_clk`` pins, each 92
 (Manhattan) from the center, and the spine's registers. The four branches to the partitions are equal
 by the mirrored placement. The partition's timing view gives the insertion delay from its clock pin to
 its registers, and the top's tree delivers the clock to each partition pin that much earlier than to the
@@ -478,8 +477,8 @@ Power grid
 
 The chip's bumps are 16 x 16 pads on the M9 straps, in columns 25 apart that alternate between VDD
 and VSS and in rows 50 apart, so each rail has a pad at most 50 from the next. The array covers the
-die: 25 columns of 11 on 633.96 x 528.12 leave 17 and 14 to the edges, with 143 pads for VDD and 132
-for VSS.
+die: 23 columns of 10 on 566.568 x 471.960 leave 8.3 and 11.0 to the edges, with 120 pads for VDD and
+110 for VSS.
 
 The static drop is limited to 3% of the supply, shared as 0.6% in the partition and 2.4% at the top.
 The SRAM power is an estimate.
@@ -503,12 +502,12 @@ The SRAM power is an estimate.
      -
      - 101 mW, 404 mW for the die
 
-The SRAMs alone draw 404 mW over 0.3348 mm2, 1.2 W/mm2 over the die (1.4 W/mm2 over a partition and
-4.6 W/mm2 in the bank row), about 580 mA at 0.7 V, and the logic of about 900,000 cells adds to that.
+The SRAMs alone draw 404 mW over 0.2674 mm2, 1.5 W/mm2 over the die (1.8 W/mm2 over a partition and
+4.6 W/mm2 in the bank row), about 580 mA at 0.7 V, and the logic of about 680,000 cells adds to that.
 The top's mesh carries the whole current from the bumps through thin M9 and M8, while the partition's
 grid carries only its own current from M6 pins that the M7 straps feed every 10.8. A mesh of this
 pitch, fed by 16 um pads at 50 um, drops about 1.3% at 1.6 W/mm2, so 2.4% covers a total density of
-about 3 W/mm2, the SRAMs' 1.2 and up to 1.8 of logic. The partition's drop, over a few straps of 5.4
+about 3 W/mm2, the SRAMs' 1.5 and up to 1.5 of logic. The partition's drop, over a few straps of 5.4
 pitch from the nearest M7 strap, is a small fraction of the top's, and 0.6% leaves room for the bank
 row's density. All drop figures are estimates until the power runs.
 
@@ -519,7 +518,7 @@ In idle (links locked, no frames) only the following flip-flops run: the input r
 the deskew FIFO write path and pointers, each lane's history registers (the previous raw chunk, 66
 bits, and the descrambler state, 58 bits), the retry timer while a request is outstanding, and the
 capture flush timers while a source has open bytes. The table counts the flip-flop bits of the RTL by
-unit, clocked at full load (every gate enabled) and in idle. The retry tracker's count is an estimate.
+unit, clocked at full load (every gate enabled) and in idle with no request outstanding.
 
 .. list-table::
    :header-rows: 1
@@ -543,23 +542,23 @@ unit, clocked at full load (every gate enabled) and in idle. The retry tracker's
      - 2,312
      - 0
    * - frame and CRC
-     - 1,718
+     - 1,745
      - 2
-   * - retry tracker (estimate)
-     - 150
-     - 0
+   * - retry tracker
+     - 1,116
+     - 2
    * - capture and staging
-     - 29,052
-     - 29
+     - 16,281
+     - 47
    * - bank write queues and inputs
-     - 3,737
+     - 3,740
      - 279
    * - registers and reset
-     - 452
-     - 41
+     - 451
+     - 40
    * - link total
-     - 40,986
-     - 3,916
+     - 29,210
+     - 3,935
    * - spine crossbar
      - 1,086
      - 1,086
@@ -570,20 +569,21 @@ unit, clocked at full load (every gate enabled) and in idle. The retry tracker's
      - 285
      - 155
    * - die total (four links and the spine)
-     - 185,492
-     - 17,162
+     - 138,388
+     - 17,238
 
-The first netlist has 41,501 flip-flops in the partition and 21,548 in the spine, which agrees with
-these counts. Clocked bits give an idle ratio of 9.3%. The front end's data still toggle in idle as at
-full load, because idle blocks are scrambled, and leakage counts in both terms, so the standard-cell
-power ratio is expected to be about 12%, with little margin to the specification's limit of 15%. The
-crossbar's registers have no clock gate, and they are the largest group of free-running flip-flops in
-the spine (6% of the die's idle bits). This is an estimate, and the power runs on the routed netlists
-with the idle and workload activity replace it.
+The netlists have 29,090 flip-flops in the partition and 21,548 in the spine, which agrees with these
+counts. Clocked bits give an idle ratio of 12.5%. The front end's data still toggle in idle as at full
+load, because idle blocks are scrambled, and leakage counts in both terms, so the standard-cell power
+ratio is expected to come close to the specification's limit of 15%. The front end's free bits are 83%
+of the idle count. Of them, the deskew header flops (1,024 a link) are clocked every cycle although one
+entry is written a beat. The crossbar's registers have no clock gate and are 6% of the idle count. A
+request outstanding in idle clocks the whole tracker (1,114 bits) of its link. This is an estimate,
+and the power runs on the routed netlists with the idle and workload activity replace it.
 
 SLVT share
 ----------
 
-SLVT cells are at most 28% of each level's cells, counted on the final netlist. The first netlists
-have 6.8% in the partition and 7.1% in the spine. SLVT leakage counts in both terms of the idle ratio
+SLVT cells are at most 28% of each level's cells, counted on the final netlist. The netlists have
+5.9% in the partition and 12.2% in the spine. SLVT leakage counts in both terms of the idle ratio
 and weighs most in idle, so SLVT cells are kept to paths that miss timing with LVT and RVT.
