@@ -37,10 +37,10 @@ netlist's.
      - 8
      - 8.36 x 28.00
      - 1,873
-   * - standard cells (144,065, of which 29,090 flip-flops)
+   * - standard cells (145,737, of which 29,090 flip-flops)
      -
      -
-     - 20,558
+     - 20,724
    * - taps
      -
      -
@@ -48,12 +48,12 @@ netlist's.
    * - total
      -
      -
-     - 34,659
+     - 34,825
 
-At 62% the core needs 34,659 / 0.62 = 55,900 um2. The partition's shape is set by the die, which is
+At 62% the core needs 34,825 / 0.62 = 56,200 um2. The partition's shape is set by the die, which is
 1.2 times as wide as tall with two partitions on each side of the spine (see *Die* below). The
 partition is 244.512 wide and 232.200 tall, and its core, 1.08 in from each edge, is 242.352 x 230.040
-= 55,751 um2, which gives 62.2%. The width is 566 times 0.432, the common multiple of the site width
+= 55,751 um2, which gives 62.5%. The width is 566 times 0.432, the common multiple of the site width
 (0.054) and the M4 and M5 pitch (0.048), and the height is 860 rows of 0.27, so mirrored copies land
 on the top's sites and tracks.
 
@@ -585,5 +585,5 @@ SLVT share
 ----------
 
 SLVT cells are at most 28% of each level's cells, counted on the final netlist. The netlists have
-5.9% in the partition and 12.2% in the spine. SLVT leakage counts in both terms of the idle ratio
+6.8% in the partition and 12.2% in the spine. SLVT leakage counts in both terms of the idle ratio
 and weighs most in idle, so SLVT cells are kept to paths that miss timing with LVT and RVT.
