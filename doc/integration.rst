@@ -21,7 +21,8 @@ Hand-off views
      - File
    * - layout
      - ``suva_tdf.gds``
-   * - abstract, with M1 to M7 blocked over the outline and pins on M4, M5 and M7
+   * - abstract, with every layer that the block uses blocked over its outline, signal pins on M4,
+       M5 and M7 and supply pins on M9
      - ``suva_tdf.lef``
    * - timing model, one for each corner (slow, typical, fast)
      - ``suva_tdf_slow.lib``, ``suva_tdf_typical.lib``, ``suva_tdf_fast.lib``
