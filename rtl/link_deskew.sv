@@ -3,7 +3,6 @@
 module link_deskew
   import suva_pkg::*;
 #(
-  localparam int OFFSET_BITS = $clog2(SLIP_OFFSETS),
   localparam int FIFO_DEPTH = 64,
   localparam int ADDRESS_BITS = $clog2(FIFO_DEPTH),
   localparam int AGE_BITS = $clog2(MARKER_MIN_SPACING),
@@ -15,10 +14,10 @@ module link_deskew
   input  logic                                scan_en,
 
   input  logic                                beat_valid,
-  input  logic [LANES-1:0][BLOCK_BITS-1:0]    beat_data,
+  input  logic [LANES-1:0][BLOCK_BITS-1:0]    beat_rotated,
   input  logic [LANES-1:0]                    marker_seen,
   input  logic [LANES-1:0]                    lane_locked,
-  input  logic [LANES-1:0][OFFSET_BITS-1:0]   lane_offset,
+  input  logic [LANES-1:0][BLOCK_BITS-1:0]    current_mask,
   input  logic                                wake,
   input  logic                                flush,
 
@@ -37,28 +36,25 @@ module link_deskew
 
   localparam logic [AGE_BITS-1:0] AGE_LIMIT = AGE_BITS'(MAX_SKEW_BEATS);
 
-  // Take the block that starts offset bits before the current chunk
-  function automatic logic [BLOCK_BITS-1:0] slip_block(
-    input logic [BLOCK_BITS-1:0]  current,
-    input logic [BLOCK_BITS-1:0]  previous,
-    input logic [OFFSET_BITS-1:0] offset
-  );
-    return BLOCK_BITS'({current, previous} << offset >> BLOCK_BITS);
-  endfunction
-
   // Write pointer shared by all lanes
+  // A one-hot copy selects the entry of the flop arrays, so that the pointer does not drive their
+  // decoders.
   logic [ADDRESS_BITS-1:0] write_address_q;
+  logic [FIFO_DEPTH-1:0]   write_select_q;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       write_address_q <= '0;
+      write_select_q <= FIFO_DEPTH'(1);
     end else if (beat_valid) begin
       write_address_q <= write_address_q + 1'b1;
+      write_select_q <= {write_select_q[FIFO_DEPTH-2:0], write_select_q[FIFO_DEPTH-1]};
     end
   end
 
   // Age of each lane's last marker
   logic [LANES-1:0][AGE_BITS-1:0] age_q;
+  logic [LANES-1:0][AGE_BITS-1:0] age_step;
   logic [LANES-1:0][AGE_BITS-1:0] age_next;
   logic [LANES-1:0][AGE_BITS-1:0] delay_q;
   logic [LANES-1:0][AGE_BITS-1:0] delay_d;
@@ -67,9 +63,30 @@ module link_deskew
   logic [LANES-1:0]               read_marker;
 
   for (genvar i = 0; i < LANES; i++) begin : g_age
-    assign age_next[i] = marker_seen[i] ? '0 : (&age_q[i] ? age_q[i] : age_q[i] + 1'b1);
-    assign recent[i] = age_next[i] <= AGE_LIMIT;
-    assign due[i] = age_next[i] == delay_q[i];
+    assign age_step[i] = &age_q[i] ? age_q[i] : age_q[i] + 1'b1;
+  end
+
+  // Prepare each beat's terms in the cycle before
+  // Beats are at least two cycles apart and the state moves only with a beat, so the cycle before a
+  // beat sees the state that the beat updates. Only this beat's markers are left for the beat itself.
+  logic [LANES-1:0][AGE_BITS-1:0] age_step_q;
+  logic [LANES-1:0]               step_recent_q;
+  logic [LANES-1:0]               step_due_q;
+  logic [LANES-1:0]               delay_zero_q;
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      age_step_q[i] <= age_step[i];
+      step_recent_q[i] <= age_step[i] <= AGE_LIMIT;
+      step_due_q[i] <= age_step[i] == delay_q[i];
+      delay_zero_q[i] <= delay_q[i] == '0;
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_marker
+    assign age_next[i] = marker_seen[i] ? '0 : age_step_q[i];
+    assign recent[i] = marker_seen[i] | step_recent_q[i];
+    assign due[i] = marker_seen[i] ? delay_zero_q[i] : step_due_q[i];
   end
 
   // Align on markers
@@ -86,7 +103,7 @@ module link_deskew
 
   for (genvar i = 0; i < LANES; i++) begin : g_delay
     assign delay_d[i] = acquire ? age_next[i] : delay_q[i];
-    assign read_marker[i] = age_next[i] == delay_d[i];
+    assign read_marker[i] = acquire | due[i];
   end
 
   always_ff @(posedge core_clk) begin
@@ -106,13 +123,26 @@ module link_deskew
   end
 
   // Keep the largest delay for the wake window
+  // Every pair of lanes is compared at once, and lanes that tie hold the same delay.
+  logic [LANES-1:0]    largest;
   logic [AGE_BITS-1:0] largest_delay;
 
   always_comb begin
-    largest_delay = delay_q[0];
-    for (int i = 1; i < LANES; i++) begin
-      if (delay_q[i] > largest_delay) begin
-        largest_delay = delay_q[i];
+    largest = '1;
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = 0; j < LANES; j++) begin
+        if (delay_q[j] > delay_q[i]) begin
+          largest[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    largest_delay = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (largest[i]) begin
+        largest_delay = largest_delay | delay_q[i];
       end
     end
   end
@@ -126,20 +156,40 @@ module link_deskew
   end
 
   // Read each lane right after the write, behind by its delay
+  // Without a new alignment a read address steps with the write address. On alignment a lane reads
+  // from its last marker, whose address is kept, because its delay is then the marker's age. The read
+  // address starts one below the write address, and it is only used with a beat.
   logic                                  address_valid_q;
+  logic                                  take_valid_q;
+  logic [LANES-1:0][ADDRESS_BITS-1:0]    marker_address_q;
+  logic [LANES-1:0][ADDRESS_BITS-1:0]    read_address_d;
   logic [LANES-1:0][ADDRESS_BITS-1:0]    read_address_q;
   logic [LANES-1:0]                      address_marker_q;
 
   always_ff @(posedge core_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (beat_valid && marker_seen[i]) begin
+        marker_address_q[i] <= write_address_q;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_address
+    assign read_address_d[i] = acquire ? (marker_seen[i] ? write_address_q : marker_address_q[i]) : read_address_q[i] + 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       address_valid_q <= 1'b0;
-      read_address_q <= '0;
+      take_valid_q <= 1'b0;
+      read_address_q <= '1;
       address_marker_q <= '0;
     end else begin
       address_valid_q <= beat_valid;
+      take_valid_q <= beat_valid;
       if (beat_valid) begin
         for (int i = 0; i < LANES; i++) begin
-          read_address_q[i] <= write_address_q - ADDRESS_BITS'(delay_d[i]);
+          read_address_q[i] <= read_address_d[i];
         end
         address_marker_q <= read_marker;
       end
@@ -148,6 +198,7 @@ module link_deskew
 
   // Decide whether the wide path takes the beat
   // Marker beats are dropped here, and a beat after one that was not taken reloads the lane history.
+  // take_valid_q is a copy of address_valid_q that keeps the decision apart from the read enables.
   logic take_beat;
   logic last_processed_q;
   logic fifo_valid_q;
@@ -156,7 +207,7 @@ module link_deskew
   logic [LANES-1:0] fifo_marker_q;
   logic read_enable_q;
 
-  assign take_beat = address_valid_q & wake & aligned & ~(|address_marker_q) & ~flush;
+  assign take_beat = take_valid_q & wake & aligned & ~(|address_marker_q) & ~flush;
   assign reload_next = take_beat & ~last_processed_q;
 
   always_ff @(posedge core_clk) begin
@@ -167,11 +218,11 @@ module link_deskew
       fifo_reload_q <= 1'b0;
       fifo_marker_q <= '0;
     end else begin
-      fifo_valid_q <= address_valid_q;
+      fifo_valid_q <= take_valid_q;
       fifo_process_q <= take_beat;
       fifo_reload_q <= reload_next;
       fifo_marker_q <= address_marker_q;
-      if (address_valid_q) begin
+      if (take_valid_q) begin
         last_processed_q <= take_beat;
       end
     end
@@ -192,42 +243,47 @@ module link_deskew
   );
 
   // FIFO of each lane
-  // The SRAM holds payload bits and a flop array beside it the sync header, both on the same pointers.
+  // The SRAM holds 64 bits of each rotated chunk and a flop array beside it the other two, both on the
+  // same pointers. A lane's offset moves only when it slips, and it then needs 64 beats to lock again,
+  // more than the largest delay, so every chunk read while the link is aligned was rotated by the
+  // offset in use.
   logic [LANES-1:0][BLOCK_BITS-1:0] chunk;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [PAYLOAD_BITS-1:0] fifo_payload;
-    logic [1:0]              header_store_q [FIFO_DEPTH];
-    logic [1:0]              fifo_header_q;
+    logic [1:0]              low_store_q [FIFO_DEPTH];
+    logic [1:0]              fifo_low_q;
     logic [STATE_BITS-1:0]   state;
 
     suva_sram_64x64_2p u_fifo (
       .write_clock   (core_clk),
       .write_enable  (beat_valid),
       .write_address (write_address_q),
-      .write_data    (beat_data[i][BLOCK_BITS-1:2]),
+      .write_data    (beat_rotated[i][BLOCK_BITS-1:2]),
       .read_clock    (core_clk),
       .read_enable   (address_valid_q),
       .read_address  (read_address_q[i]),
       .read_data     (fifo_payload)
     );
 
-    always_ff @(posedge core_clk) begin
-      if (beat_valid) begin
-        header_store_q[write_address_q] <= beat_data[i][1:0];
+    for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+      always_ff @(posedge core_clk) begin
+        if (beat_valid && write_select_q[e]) begin
+          low_store_q[e] <= beat_rotated[i][1:0];
+        end
       end
     end
 
     always_ff @(posedge core_clk) begin
       if (address_valid_q) begin
-        fifo_header_q <= header_store_q[read_address_q[i]];
+        fifo_low_q <= low_store_q[read_address_q[i]];
       end
     end
 
-    assign chunk[i] = {fifo_payload, fifo_header_q};
+    assign chunk[i] = {fifo_payload, fifo_low_q};
 
     // Keep the lane history through idle
-    assign state = STATE_BITS'(slip_block(chunk[i], history_chunk[i], lane_offset[i]) >> (BLOCK_BITS - STATE_BITS));
+    assign state = STATE_BITS'(((chunk[i] & current_mask[i]) | (history_chunk[i] & ~current_mask[i])) >> (BLOCK_BITS - STATE_BITS));
 
     always_ff @(posedge core_clk) begin
       if (fifo_valid_q) begin

@@ -29,23 +29,30 @@ module link_front
 
   // Input register and watchers
   logic                                beat_valid;
-  logic [LANES-1:0][BLOCK_BITS-1:0]    beat_data;
+  logic [LANES-1:0][BLOCK_BITS-1:0]    beat_rotated;
   logic [LANES-1:0]                    header_good;
   logic [LANES-1:0]                    marker_seen;
   logic                                wake;
   logic [LANES-1:0][OFFSET_BITS-1:0]   lane_offset;
+  logic [LANES-1:0][OFFSET_BITS-1:0]   mask_offset;
+  logic [LANES-1:0][BLOCK_BITS-1:0]    current_mask;
+  logic                                offset_moved;
   logic [SKEW_BITS-1:0]                skew_beats;
 
   link_rx_input u_rx_input (
     .core_clk     (core_clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .phy_rx_valid (phy_rx_valid),
     .phy_rx_data  (phy_rx_data),
     .lane_offset  (lane_offset),
+    .mask_offset  (mask_offset),
+    .current_mask (current_mask),
+    .offset_moved (offset_moved),
     .lane_locked  (lane_locked),
     .skew_beats   (skew_beats),
     .beat_valid   (beat_valid),
-    .beat_data    (beat_data),
+    .beat_rotated (beat_rotated),
     .header_good  (header_good),
     .marker_seen  (marker_seen),
     .wake         (wake)
@@ -65,10 +72,10 @@ module link_front
     .reset_n           (reset_n),
     .scan_en           (scan_en),
     .beat_valid        (beat_valid),
-    .beat_data         (beat_data),
+    .beat_rotated      (beat_rotated),
     .marker_seen       (marker_seen),
     .lane_locked       (lane_locked),
-    .lane_offset       (lane_offset),
+    .current_mask      (current_mask),
     .wake              (wake),
     .flush             (lock_lost_event),
     .skew_beats        (skew_beats),
@@ -117,6 +124,9 @@ module link_front
     .beat_valid      (beat_valid),
     .header_good     (header_good),
     .lane_offset     (lane_offset),
+    .mask_offset     (mask_offset),
+    .current_mask    (current_mask),
+    .offset_moved    (offset_moved),
     .lane_locked     (lane_locked),
     .lock_lost_event (lock_lost_event),
     .gear_valid      (gear_valid),

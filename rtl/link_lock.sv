@@ -14,6 +14,9 @@ module link_lock
   input  logic                                       beat_valid,
   input  logic [LANES-1:0]                           header_good,
   output logic [LANES-1:0][OFFSET_BITS-1:0]          lane_offset,
+  output logic [LANES-1:0][OFFSET_BITS-1:0]          mask_offset,
+  output logic [LANES-1:0][BLOCK_BITS-1:0]           current_mask,
+  output logic                                       offset_moved,
   output logic [LANES-1:0]                           lane_locked,
   output logic                                       lock_lost_event,
 
@@ -32,17 +35,9 @@ module link_lock
   output logic [BLOCKS_PER_CYCLE-1:0][PAYLOAD_BITS-1:0] slip_payload
 );
 
-  // Take the block that starts offset bits before the current chunk
-  function automatic logic [BLOCK_BITS-1:0] slip_block(
-    input logic [BLOCK_BITS-1:0]  current,
-    input logic [BLOCK_BITS-1:0]  previous,
-    input logic [OFFSET_BITS-1:0] offset
-  );
-    return BLOCK_BITS'({current, previous} << offset >> BLOCK_BITS);
-  endfunction
-
   // Lock state of each lane
   logic [LANES-1:0] lose_lock;
+  logic [LANES-1:0] slip;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [COUNT_BITS-1:0] header_count_q;
@@ -51,6 +46,7 @@ module link_lock
 
     assign next_offset = (lane_offset[i] == OFFSET_BITS'(SLIP_OFFSETS - 1)) ? '0 : lane_offset[i] + 1'b1;
     assign lose_lock[i] = beat_valid & lane_locked[i] & ~header_good[i] & (&bad_count_q);
+    assign slip[i] = lose_lock[i] | (beat_valid & ~lane_locked[i] & ~header_good[i]);
 
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
@@ -86,6 +82,20 @@ module link_lock
     end
   end
 
+  assign offset_moved = |slip;
+
+  // Keep a copy of each offset for the masks and marker patterns
+  // lane_offset drives the rotation of every chunk, so the copy spares it the other loads.
+  for (genvar i = 0; i < LANES; i++) begin : g_copy
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        mask_offset[i] <= '0;
+      end else if (slip[i]) begin
+        mask_offset[i] <= (mask_offset[i] == OFFSET_BITS'(SLIP_OFFSETS - 1)) ? '0 : mask_offset[i] + 1'b1;
+      end
+    end
+  end
+
   // Report a loss of lock
   // The pulse also flushes the wide path, whose slip offsets have just moved.
   always_ff @(posedge core_clk) begin
@@ -93,6 +103,32 @@ module link_lock
       lock_lost_event <= 1'b0;
     end else begin
       lock_lost_event <= |lose_lock;
+    end
+  end
+
+  // Clock of the offset masks
+  logic mask_enable_q;
+  logic mask_clock;
+
+  always_ff @(posedge core_clk) begin
+    mask_enable_q <= ~reset_n | offset_moved;
+  end
+
+  suva_clock_gate u_mask_gate (
+    .clock       (core_clk),
+    .enable      (mask_enable_q),
+    .test_enable (scan_en),
+    .gated_clock (mask_clock)
+  );
+
+  // Mark the block bits that come from the current chunk
+  // The mask follows a slip one cycle late. In that cycle the wide path is flushed or holds no aligned
+  // beat, because a lane slips only while unlocked or when it loses lock.
+  for (genvar i = 0; i < LANES; i++) begin : g_mask
+    for (genvar j = 0; j < BLOCK_BITS; j++) begin : g_bit
+      always_ff @(posedge mask_clock) begin
+        current_mask[i][j] <= mask_offset[i] <= OFFSET_BITS'(j);
+      end
     end
   end
 
@@ -129,25 +165,27 @@ module link_lock
   end
 
   // Slip the phase's blocks
+  // Chunks arrive rotated by their offset, so a block is the current chunk's bits above the offset
+  // and the previous chunk's bits below it.
   logic [BLOCKS_PER_CYCLE-1:0][BLOCK_BITS-1:0] block;
   logic                                       slip_valid_d;
 
   for (genvar b = 0; b < BLOCKS_PER_CYCLE; b++) begin : g_block
-    logic [BLOCK_BITS-1:0]  previous;
-    logic [OFFSET_BITS-1:0] offset;
+    logic [BLOCK_BITS-1:0] previous;
+    logic [BLOCK_BITS-1:0] mask;
 
     always_comb begin
       previous = previous_q[b];
-      offset = lane_offset[b];
+      mask = current_mask[b];
       for (int p = 1; p < PHASES; p++) begin
         if (gear_phase == PHASE_BITS'(p)) begin
           previous = previous_q[p*BLOCKS_PER_CYCLE+b];
-          offset = lane_offset[p*BLOCKS_PER_CYCLE+b];
+          mask = current_mask[p*BLOCKS_PER_CYCLE+b];
         end
       end
     end
 
-    assign block[b] = slip_block(gear_chunk[b], previous, offset);
+    assign block[b] = (gear_chunk[b] & mask) | (previous & ~mask);
   end
 
   assign slip_valid_d = gear_valid & ~lock_lost_event;

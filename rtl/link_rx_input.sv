@@ -4,24 +4,32 @@ module link_rx_input
   import suva_pkg::*;
 #(
   localparam int OFFSET_BITS = $clog2(SLIP_OFFSETS),
-  localparam int SKEW_BITS = $clog2(MAX_SKEW_BEATS + 2)
+  localparam int SKEW_BITS = $clog2(MAX_SKEW_BEATS + 2),
+  localparam int LOW_BITS = 10
 ) (
   input  logic                                core_clk,
   input  logic                                reset_n,
+  input  logic                                scan_en,
 
   input  logic                                phy_rx_valid,
   input  logic [BEAT_BITS-1:0]                phy_rx_data,
 
   input  logic [LANES-1:0][OFFSET_BITS-1:0]   lane_offset,
+  input  logic [LANES-1:0][OFFSET_BITS-1:0]   mask_offset,
+  input  logic [LANES-1:0][BLOCK_BITS-1:0]    current_mask,
+  input  logic                                offset_moved,
   input  logic [LANES-1:0]                    lane_locked,
   input  logic [SKEW_BITS-1:0]                skew_beats,
 
   output logic                                beat_valid,
-  output logic [LANES-1:0][BLOCK_BITS-1:0]    beat_data,
+  output logic [LANES-1:0][BLOCK_BITS-1:0]    beat_rotated,
   output logic [LANES-1:0]                    header_good,
   output logic [LANES-1:0]                    marker_seen,
   output logic                                wake
 );
+
+  localparam int NEAR_TAP_BIT = 2 + PAYLOAD_BITS - SCRAMBLER_TAP_NEAR;
+  localparam int FAR_TAP_BIT = 2 + PAYLOAD_BITS - SCRAMBLER_TAP_FAR;
 
   // Take the block that starts offset bits before the current chunk
   function automatic logic [BLOCK_BITS-1:0] slip_block(
@@ -33,6 +41,8 @@ module link_rx_input
   endfunction
 
   // Input register
+  logic [LANES-1:0][BLOCK_BITS-1:0] beat_data;
+
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       beat_valid <= 1'b0;
@@ -47,41 +57,109 @@ module link_rx_input
     end
   end
 
+  // Rotate each chunk by its lane's offset
+  // A rotated chunk keeps each bit where the lane's blocks place it, so the deskew FIFOs store rotated
+  // chunks and every later stage forms a block by merging two of them under current_mask.
+  for (genvar i = 0; i < LANES; i++) begin : g_rotate
+    assign beat_rotated[i] = slip_block(beat_data[i], beat_data[i], lane_offset[i]);
+  end
+
+  // Clock of the marker patterns
+  logic pattern_enable_q;
+  logic pattern_clock;
+
+  always_ff @(posedge core_clk) begin
+    pattern_enable_q <= ~reset_n | offset_moved;
+  end
+
+  suva_clock_gate u_pattern_gate (
+    .clock       (core_clk),
+    .enable      (pattern_enable_q),
+    .test_enable (scan_en),
+    .gated_clock (pattern_clock)
+  );
+
   // Watch each lane
-  // The watcher descrambles only the type byte, from the 16 earlier payload bits that its bits depend on.
+  // Beats are at least two cycles apart. The earlier chunk's part of each block is taken from the
+  // input register in the cycle after a beat, and the current chunk is compared where it stands, so
+  // that no shift lies between the input register and the lock and deskew state.
   logic [LANES-1:0] lane_event;
 
   for (genvar i = 0; i < LANES; i++) begin : g_watcher
     localparam logic [BLOCK_BITS-1:0] MARKER = {MARKER_PATTERN, 8'(i), MARKER_TAIL, HEADER_CONTROL};
 
-    logic [BLOCK_BITS-1:0] previous_chunk_q;
-    logic [7:0]            near_taps_q;
-    logic [7:0]            far_taps_q;
-    logic [BLOCK_BITS-1:0] block;
+    logic [BLOCK_BITS-1:0] marker_expected_q;
+    logic [BLOCK_BITS-1:0] marker_care;
+    logic [BLOCK_BITS-1:0] earlier_mask;
+    logic [LOW_BITS-1:0]   earlier_low_q;
+    logic [7:0]            earlier_near_q;
+    logic [7:0]            earlier_far_q;
+    logic                  earlier_match_q;
+    logic [7:0]            idle_key_q;
+    logic [LOW_BITS-1:0]   offset_is;
+    logic [LOW_BITS-1:0]   block_low;
+    logic                  current_match;
     logic                  control;
     logic                  marker;
-    logic [7:0]            block_type;
+    logic [7:0]            near_taps;
+    logic [7:0]            far_taps;
 
-    assign block = slip_block(beat_data[i], previous_chunk_q, lane_offset[i]);
-    assign control = block[1:0] == HEADER_CONTROL;
-    assign marker = block == MARKER;
-    assign block_type = block[9:2] ^ near_taps_q ^ far_taps_q;
+    // Keep the marker as the current chunk holds it at this offset
+    always_ff @(posedge pattern_clock) begin
+      marker_expected_q <= BLOCK_BITS'({MARKER, MARKER} >> mask_offset[i]);
+    end
 
-    assign header_good[i] = block[0] ^ block[1];
-    assign marker_seen[i] = lane_locked[i] & marker;
-    assign lane_event[i] = lane_locked[i] & (~control | (~marker & (block_type != TYPE_IDLE)));
+    for (genvar m = 0; m < BLOCK_BITS; m++) begin : g_care
+      assign marker_care[m] = current_mask[i][BLOCK_BITS-1-m];
+    end
+
+    // Take the earlier chunk's part of the next block
+    for (genvar j = 0; j < BLOCK_BITS; j++) begin : g_earlier
+      assign earlier_mask[j] = mask_offset[i] > OFFSET_BITS'(j);
+    end
 
     always_ff @(posedge core_clk) begin
-      if (beat_valid) begin
-        previous_chunk_q <= beat_data[i];
+      if (!beat_valid) begin
+        earlier_low_q <= beat_rotated[i][LOW_BITS-1:0];
+        earlier_near_q <= beat_rotated[i][NEAR_TAP_BIT+7 -: 8];
+        earlier_far_q <= beat_rotated[i][FAR_TAP_BIT+7 -: 8];
+        earlier_match_q <= ((beat_rotated[i] ^ MARKER) & earlier_mask) == '0;
       end
     end
 
+    // Form the header and type byte from the low chunk bits
+    assign offset_is[0] = current_mask[i][0];
+    for (genvar s = 1; s < LOW_BITS; s++) begin : g_offset
+      assign offset_is[s] = current_mask[i][s] & ~current_mask[i][s-1];
+    end
+
+    always_comb begin
+      for (int j = 0; j < LOW_BITS; j++) begin
+        block_low[j] = ~current_mask[i][j] & earlier_low_q[j];
+        for (int s = 0; s <= j; s++) begin
+          block_low[j] = block_low[j] | (offset_is[s] & beat_data[i][j-s]);
+        end
+      end
+    end
+
+    assign current_match = &(~marker_care | ~(beat_data[i] ^ marker_expected_q));
+    assign control = block_low[1:0] == HEADER_CONTROL;
+    assign marker = earlier_match_q & current_match;
+
+    assign header_good[i] = block_low[0] ^ block_low[1];
+    assign marker_seen[i] = lane_locked[i] & marker;
+    assign lane_event[i] = lane_locked[i] & (~control | (~marker & (block_low[LOW_BITS-1:2] != idle_key_q)));
+
     // Keep payload bits 32:25 and 13:6, the taps of byte 0 in the next block
+    // Only the idle type with both taps added is kept, which is all that the next type compare needs.
+    assign near_taps = (beat_rotated[i][NEAR_TAP_BIT+7 -: 8] & current_mask[i][NEAR_TAP_BIT+7 -: 8])
+                     | (earlier_near_q & ~current_mask[i][NEAR_TAP_BIT+7 -: 8]);
+    assign far_taps = (beat_rotated[i][FAR_TAP_BIT+7 -: 8] & current_mask[i][FAR_TAP_BIT+7 -: 8])
+                    | (earlier_far_q & ~current_mask[i][FAR_TAP_BIT+7 -: 8]);
+
     always_ff @(posedge core_clk) begin
       if (beat_valid && !marker) begin
-        near_taps_q <= block[2+PAYLOAD_BITS-SCRAMBLER_TAP_NEAR+7 -: 8];
-        far_taps_q <= block[2+PAYLOAD_BITS-SCRAMBLER_TAP_FAR+7 -: 8];
+        idle_key_q <= TYPE_IDLE ^ near_taps ^ far_taps;
       end
     end
   end
