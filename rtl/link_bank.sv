@@ -26,6 +26,8 @@ module link_bank (
 
   logic [3:0]   queue_count;
   logic [2:0]   queue_head;
+  logic [2:0]   queue_tail;
+  logic [1:0]   queue_sub_bank [QUEUE_DEPTH];
   logic [9:0]   queue_row [QUEUE_DEPTH];
   logic [255:0] queue_data [QUEUE_DEPTH];
   logic [9:0]   head_row [3];
@@ -34,7 +36,6 @@ module link_bank (
   logic [1:0]   retire_count;
   logic [3:0]   kept_count;
   logic         push;
-  logic [2:0]   push_index;
 
   logic [3:0]   sram_enable;
   logic [3:0]   sram_write;
@@ -94,18 +95,17 @@ module link_bank (
   // Retire queue heads in order on sub-banks the read leaves free
   always_comb begin
     retire[0] = (queue_count > 4'd0)
-              && !(read_valid && (head_row[0][1:0] == read_row[1:0]));
+              && !(read_valid && (queue_sub_bank[0] == read_row[1:0]));
     retire[1] = retire[0] && (queue_count > 4'd1)
-              && (head_row[1][1:0] != head_row[0][1:0])
-              && !(read_valid && (head_row[1][1:0] == read_row[1:0]));
+              && (queue_sub_bank[1] != queue_sub_bank[0])
+              && !(read_valid && (queue_sub_bank[1] == read_row[1:0]));
     retire[2] = retire[1] && (queue_count > 4'd2)
-              && (head_row[2][1:0] != head_row[0][1:0])
-              && (head_row[2][1:0] != head_row[1][1:0])
-              && !(read_valid && (head_row[2][1:0] == read_row[1:0]));
+              && (queue_sub_bank[2] != queue_sub_bank[0])
+              && (queue_sub_bank[2] != queue_sub_bank[1])
+              && !(read_valid && (queue_sub_bank[2] == read_row[1:0]));
     retire_count = {1'b0, retire[0]} + {1'b0, retire[1]} + {1'b0, retire[2]};
     kept_count = queue_count - {2'b00, retire_count};
     push = write_valid && (kept_count < 4'(QUEUE_DEPTH));
-    push_index = queue_head + queue_count[2:0];
   end
 
   // Keep the write queue as a ring
@@ -113,16 +113,33 @@ module link_bank (
     if (!reset_n) begin
       queue_count <= 4'd0;
       queue_head <= 3'd0;
+      queue_tail <= 3'd0;
     end else begin
       queue_count <= kept_count + {3'b000, push};
       queue_head <= queue_head + 3'(retire_count);
+      queue_tail <= queue_tail + 3'(push);
     end
   end
 
   always_ff @(posedge gated_clock) begin
     if (push) begin
-      queue_row[push_index] <= write_row;
-      queue_data[push_index] <= write_data;
+      queue_row[queue_tail] <= write_row;
+      queue_data[queue_tail] <= write_data;
+    end
+  end
+
+  // Shift a copy of the sub-bank numbers in queue order, so that the retire check reads registers
+  always_ff @(posedge gated_clock) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if ((i + int'(retire_count)) < QUEUE_DEPTH) begin
+        if (4'(i) < kept_count) begin
+          queue_sub_bank[i] <= queue_sub_bank[i + int'(retire_count)];
+        end else if (push && (4'(i) == kept_count)) begin
+          queue_sub_bank[i] <= write_row[1:0];
+        end
+      end else if (push && (4'(i) == kept_count)) begin
+        queue_sub_bank[i] <= write_row[1:0];
+      end
     end
   end
 

@@ -91,6 +91,8 @@ module link_capture (
   logic [12:0]  start_in_byte_sum;
   logic [1:0]   payload_in_valid;
   logic [511:0] payload_in_data;
+  logic [255:0] payload_in_joined;
+  logic [255:0] payload_joined;
   logic [11:0]  payload_in_count;
   logic         end_in_valid;
   logic         end_in_accept;
@@ -105,7 +107,12 @@ module link_capture (
   // Room check
   logic         admit;
   logic         rollback_block;
-  logic [3:0]   next_head_source;
+  logic [2:0]   read_next;
+  logic [RECORDS-1:0] void_next;
+  logic [3:0]   head_source_next;
+  logic         head_take_next;
+  logic         head_room_next;
+  logic         head_void_next;
   logic         room;
   logic         fits;
   logic [17:0]  avail_start;
@@ -114,6 +121,9 @@ module link_capture (
 
   // Frame decisions
   logic [3:0]   head_source;
+  logic         head_take;
+  logic         head_room;
+  logic         head_void;
   logic         commit_now;
   logic         rollback_now;
   logic         void_now;
@@ -133,6 +143,14 @@ module link_capture (
   logic         merged;
   logic         segment0_present;
   logic         merged_present;
+  logic [3:0]   op_a_source_next;
+  logic [3:0]   port_b_source_next;
+  logic [3:0]   open_source_next;
+  logic [3:0]   start_in_source_next;
+  logic         hit_a_open;
+  logic         hit_b_open;
+  logic         hit_a_start;
+  logic         hit_b_start;
   logic [5:0]   count0;
   logic [5:0]   count1;
   logic [16:0]  position0;
@@ -152,14 +170,16 @@ module link_capture (
   logic [4:0]   op_a_fill;
   logic         op_a_complete;
   logic         op_a_first_complete;
-  logic [16:5]  op_a_position;
+  logic [1:0]   op_a_bank;
+  logic [9:0]   op_a_row;
   logic [16:0]  op_a_end;
   logic         op_b_valid;
   logic [255:0] op_b_data;
   logic [255:0] op_b_rotated;
   logic [4:0]   op_b_fill;
   logic         op_b_complete;
-  logic [16:5]  op_b_position;
+  logic [1:0]   op_b_bank;
+  logic [9:0]   op_b_row;
   logic [16:0]  op_b_end;
 
   logic [255:0] op_a_old;
@@ -178,10 +198,6 @@ module link_capture (
   logic [255:0] op_b_next;
   logic [255:0] lower_fill_a;
   logic [255:0] lower_fill_b;
-  logic [1:0]   op_a_bank;
-  logic [1:0]   op_b_bank;
-  logic [9:0]   op_a_row;
-  logic [9:0]   op_b_row;
 
   // Snapshot of the new record
   logic         snapshot_valid;
@@ -244,6 +260,11 @@ module link_capture (
   logic [4:0]   staging_count_next [4];
   logic         staging_pop;
   logic [269:0] staging_head;
+  logic         word_valid;
+  logic [1:0]   word_bank;
+  logic [3:0]   word_source;
+  logic [9:0]   word_row;
+  logic [255:0] word_data;
   logic [7:0]   push_count [4];
   logic [7:0]   push_count_next [4];
   logic [7:0]   sent_count [4];
@@ -309,7 +330,7 @@ module link_capture (
         || start_in_valid || (payload_in_valid != 2'd0) || end_in_valid
         || op_a_valid || op_b_valid || snapshot_valid || close_valid || discard_valid || event_valid
         || (event_count != 6'd0) || (record_count != 4'd0)
-        || xbar_wr_valid || xbar_commit_valid || start_room || overflow_event
+        || word_valid || xbar_wr_valid || xbar_commit_valid || start_room || overflow_event
         || (disabling != 16'd0) || (flush_pending != 16'd0)
         || ((flush_time != 16'd0) && (open_bytes != 16'd0));
     busy = busy || (staging_total != 5'd0);
@@ -361,8 +382,7 @@ module link_capture (
     if (staging_total > 5'(STAGING_ADMIT)) begin
       admit = 1'b0;
     end
-    next_head_source = record_source[record_read + 3'(end_in_valid)];
-    rollback_block = (end_valid && !end_accept && (next_head_source == start_source))
+    rollback_block = (end_valid && !end_accept && (head_source_next == start_source))
                   || (end_in_valid && !end_in_accept && (head_source == start_source));
     avail_start = avail[start_source];
     if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
@@ -404,19 +424,64 @@ module link_capture (
     if (payload_valid != 2'd0) begin
       payload_in_data <= payload_data;
       payload_in_count <= payload_count;
+      payload_in_joined <= payload_joined;
     end
     if (end_valid) begin
       end_in_accept <= end_accept;
     end
   end
 
-  // Decide the oldest frame
+  // Join both segments in case they belong to one source, for the merged append
   always_comb begin
-    head_source = record_source[record_read];
-    commit_now = end_in_valid && record_room[record_read] && !record_void[record_read] && end_in_accept;
-    rollback_now = end_in_valid && record_room[record_read] && !record_void[record_read] && !end_in_accept;
-    void_now = end_in_valid && record_room[record_read] && record_void[record_read];
-    overflow_now = end_in_valid && record_take[record_read] && !record_room[record_read] && end_in_accept;
+    payload_joined = (payload_data[255:0] & lane_bits(lane_range(5'd0, payload_count[5:0])))
+                   | rotate_bytes(payload_data[511:256] & lane_bits(lane_range(5'd0, payload_count[11:6])),
+                                  payload_count[4:0]);
+  end
+
+  // Decide the oldest frame from registered copies of its record
+  always_comb begin
+    commit_now = end_in_valid && head_room && !head_void && end_in_accept;
+    rollback_now = end_in_valid && head_room && !head_void && !end_in_accept;
+    void_now = end_in_valid && head_room && head_void;
+    overflow_now = end_in_valid && head_take && !head_room && end_in_accept;
+  end
+
+  // Copy the next oldest record, or the record written in this cycle if it is the one
+  always_comb begin
+    read_next = record_read + 3'(end_in_valid);
+    for (int i = 0; i < RECORDS; i++) begin
+      void_next[i] = record_void[i];
+      if (rollback_now && (record_source[i] == head_source)) begin
+        void_next[i] = 1'b1;
+      end
+      if (start_in_valid && (record_write == 3'(i))) begin
+        void_next[i] = 1'b0;
+      end
+    end
+    head_void_next = void_next[read_next];
+    if (start_in_valid && (record_write == read_next)) begin
+      head_source_next = start_in_source;
+      head_take_next = start_in_take;
+      head_room_next = start_in_room;
+    end else begin
+      head_source_next = record_source[read_next];
+      head_take_next = record_take[read_next];
+      head_room_next = record_room[read_next];
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      head_source <= 4'd0;
+      head_take <= 1'b0;
+      head_room <= 1'b0;
+      head_void <= 1'b0;
+    end else begin
+      head_source <= head_source_next;
+      head_take <= head_take_next;
+      head_room <= head_room_next;
+      head_void <= head_void_next;
+    end
   end
 
   // Place a new record after the source's reserved bytes
@@ -443,16 +508,16 @@ module link_capture (
     count0 = payload_in_count[5:0];
     count1 = payload_in_count[11:6];
 
-    if (op_a_valid && (op_a_source == open_source)) begin
+    if (op_a_valid && hit_a_open) begin
       position0 = op_a_end;
-    end else if (op_b_valid && (port_b_source == open_source)) begin
+    end else if (op_b_valid && hit_b_open) begin
       position0 = op_b_end;
     end else begin
       position0 = write_position[open_source];
     end
-    if (op_a_valid && (op_a_source == start_in_source)) begin
+    if (op_a_valid && hit_a_start) begin
       position1 = op_a_end;
-    end else if (op_b_valid && (port_b_source == start_in_source)) begin
+    end else if (op_b_valid && hit_b_start) begin
       position1 = op_b_end;
     end else begin
       position1 = write_position[start_in_source];
@@ -476,16 +541,38 @@ module link_capture (
     end
   end
 
+  // Compare the sources of the next cycle's operations ahead of the position bypass
+  always_comb begin
+    op_a_source_next = segment0_present ? open_source : op_a_source;
+    open_source_next = start_in_valid ? start_in_source : open_source;
+    start_in_source_next = start_valid ? start_source : start_in_source;
+    if (start_in_valid) begin
+      port_b_source_next = start_in_source;
+    end else if (side_valid && side_close) begin
+      port_b_source_next = side_source;
+    end else begin
+      port_b_source_next = port_b_source;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    hit_a_open <= (op_a_source_next == open_source_next);
+    hit_b_open <= (port_b_source_next == open_source_next);
+    hit_a_start <= (op_a_source_next == start_in_source_next);
+    hit_b_start <= (port_b_source_next == start_in_source_next);
+  end
+
   // Load the fields whenever the segment is present, since a rollback clears only op_a_valid
   always_ff @(posedge gated_clock) begin
     if (segment0_present) begin
       op_a_source <= open_source;
       op_a_fill <= fill0;
-      op_a_position <= position0[16:5];
+      op_a_bank <= position0[6:5] + open_source[1:0];
+      op_a_row <= base[open_source] + position0[16:7];
       op_a_first_lanes <= lanes0;
       op_a_first_complete <= total0[5];
       if (merged_present) begin
-        op_a_data <= packed0 | rotate_bytes(packed1, count0[4:0]);
+        op_a_data <= payload_in_joined;
         op_a_complete <= (total0 + {1'b0, count1}) >= 7'd32;
         op_a_end <= advance(position0, count0 + count1, last_offset[open_source]);
       end else begin
@@ -496,7 +583,8 @@ module link_capture (
     end
     if (segment1_active && !merged) begin
       op_b_fill <= fill1;
-      op_b_position <= position1[16:5];
+      op_b_bank <= position1[6:5] + start_in_source[1:0];
+      op_b_row <= base[start_in_source] + position1[16:7];
       op_b_data <= packed1;
       op_b_complete <= ({2'b00, fill1} + {1'b0, count1}) >= 7'd32;
       op_b_end <= advance(position1, count1, last_offset[start_in_source]);
@@ -519,10 +607,6 @@ module link_capture (
     op_b_high = op_b_rotated & lower_fill_b;
     op_a_next = op_a_complete ? op_a_high : op_a_low;
     op_b_next = op_b_complete ? op_b_high : op_b_low;
-    op_a_bank = op_a_position[6:5] + op_a_source[1:0];
-    op_b_bank = op_b_position[6:5] + port_b_source[1:0];
-    op_a_row = base[op_a_source] + op_a_position[16:7];
-    op_b_row = base[port_b_source] + op_b_position[16:7];
     if (op_a_valid && (op_a_source == port_b_source)) begin
       snapshot_word = op_a_first_complete ? op_a_first_high : op_a_first_low;
     end else begin
@@ -537,7 +621,6 @@ module link_capture (
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       open_bytes[s] = (reserve_position[s][6:0] != 7'd0);
-      timer_expired[s] = (idle_timer[s] >= flush_time);
       close_request[s] = flush_pending[s]
                       || ((flush_time != 16'd0) && open_bytes[s] && timer_expired[s]);
       source_busy[s] = (pending_count[s] != 4'd0)
@@ -625,16 +708,7 @@ module link_capture (
         record_write <= record_write + 3'd1;
       end
       record_count <= record_count + 4'(start_in_valid) - 4'(end_in_valid);
-      if (rollback_now) begin
-        for (int i = 0; i < RECORDS; i++) begin
-          if (record_source[i] == head_source) begin
-            record_void[i] <= 1'b1;
-          end
-        end
-      end
-      if (start_in_valid) begin
-        record_void[record_write] <= 1'b0;
-      end
+      record_void <= void_next;
       snapshot_valid <= start_in_valid;
       if (start_in_valid) begin
         open_source <= start_in_source;
@@ -722,6 +796,7 @@ module link_capture (
         pending_count[s] <= 4'd0;
         idle_timer[s] <= 16'd0;
       end
+      timer_expired <= 16'd0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
         logic [17:0] taken;
@@ -841,8 +916,12 @@ module link_capture (
         // Idle timer
         if (active || !open_bytes[s] || (flush_time == 16'd0)) begin
           idle_timer[s] <= 16'd0;
+          timer_expired[s] <= (flush_time == 16'd0);
         end else if (!timer_expired[s]) begin
           idle_timer[s] <= idle_timer[s] + 16'd1;
+          timer_expired[s] <= ({1'b0, idle_timer[s]} + 17'd1) >= {1'b0, flush_time};
+        end else begin
+          timer_expired[s] <= idle_timer[s] >= flush_time;
         end
       end
     end
@@ -882,8 +961,10 @@ module link_capture (
   end
 
   // Send the word chosen for this cycle in the last cycle
+  // A word reaches the port two cycles after it leaves staging, so it is taken for the slot after
+  // the one announced now.
   always_comb begin
-    slot = slot_last + 2'd1;
+    slot = slot_last + 2'd2;
     send_slot = slot + 2'd1;
     staging_pop = send_pop;
     staging_head = staging_entry[send_index];
@@ -955,6 +1036,7 @@ module link_capture (
       staging_total <= 5'd0;
       send_pop <= 1'b0;
       send_index <= 4'd0;
+      word_valid <= 1'b0;
       xbar_wr_valid <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
@@ -968,14 +1050,15 @@ module link_capture (
         list_head[b] <= list_head_next[b];
         staging_count[b] <= staging_count_next[b];
         push_count[b] <= push_count_next[b];
-        if (staging_pop && (slot == 2'(b))) begin
+        if (word_valid && (word_bank == 2'(b))) begin
           sent_count[b] <= sent_count[b] + 8'd1;
         end
       end
       staging_total <= staging_total + 5'(push_a) + 5'(push_b) - 5'(staging_pop);
       send_pop <= (staging_count_next[send_slot] != 5'd0);
       send_index <= list_head_next[send_slot];
-      xbar_wr_valid <= staging_pop;
+      word_valid <= staging_pop;
+      xbar_wr_valid <= word_valid;
     end
   end
 
@@ -997,13 +1080,23 @@ module link_capture (
 
   always_ff @(posedge gated_clock) begin
     if (staging_pop) begin
-      xbar_wr_source <= staging_head[269:266];
-      xbar_wr_row <= staging_head[265:256];
-      xbar_wr_data <= staging_head[255:0];
+      word_bank <= slot;
+      word_source <= staging_head[269:266];
+      word_row <= staging_head[265:256];
+      word_data <= staging_head[255:0];
     end
   end
 
-  // Send the head event once its words have left staging
+  // Register the word again beside the port
+  always_ff @(posedge gated_clock) begin
+    xbar_wr_source <= word_source;
+    xbar_wr_row <= word_row;
+    xbar_wr_data <= word_data;
+  end
+
+  // Send the head event once its words are on their way to the port
+  // A word counts as sent when it enters the port register, so that an event never reaches the
+  // spine less than a cycle after its last word.
   always_comb begin
     event_send = event_head_valid;
     for (int b = 0; b < 4; b++) begin
