@@ -75,7 +75,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "suva_link"
   ],
   "platform": "asap7",
   "flow": {
