@@ -27,6 +27,7 @@ module link_bank (
   logic [3:0]   queue_count;
   logic [2:0]   queue_head;
   logic [2:0]   queue_tail;
+  logic [QUEUE_DEPTH-1:0] head_select [3];
   logic [1:0]   queue_sub_bank [QUEUE_DEPTH];
   logic [9:0]   queue_row [QUEUE_DEPTH];
   logic [255:0] queue_data [QUEUE_DEPTH];
@@ -84,11 +85,15 @@ module link_bank (
     .gated_clock (gated_clock)
   );
 
-  // Read the three oldest writes of the ring
+  // Read the three oldest writes of the ring through registered one-hot selects
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      head_row[j] = queue_row[3'(queue_head + 3'(j))];
-      head_data[j] = queue_data[3'(queue_head + 3'(j))];
+      head_row[j] = '0;
+      head_data[j] = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        head_row[j] = head_row[j] | (queue_row[i] & {10{head_select[j][i]}});
+        head_data[j] = head_data[j] | (queue_data[i] & {256{head_select[j][i]}});
+      end
     end
   end
 
@@ -114,10 +119,18 @@ module link_bank (
       queue_count <= 4'd0;
       queue_head <= 3'd0;
       queue_tail <= 3'd0;
+      for (int j = 0; j < 3; j++) begin
+        head_select[j] <= 8'(1 << j);
+      end
     end else begin
       queue_count <= kept_count + {3'b000, push};
       queue_head <= queue_head + 3'(retire_count);
       queue_tail <= queue_tail + 3'(push);
+      for (int j = 0; j < 3; j++) begin
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          head_select[j][i] <= (3'(queue_head + 3'(retire_count) + 3'(j)) == 3'(i));
+        end
+      end
     end
   end
 

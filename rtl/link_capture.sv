@@ -89,6 +89,18 @@ module link_capture (
   logic         start_in_take;
   logic         start_in_room;
   logic [12:0]  start_in_byte_sum;
+  logic [16:0]  start_in_reserve;
+  logic [16:0]  start_in_write;
+  logic [10:0]  start_in_size;
+  logic [9:0]   start_in_last;
+  logic [9:0]   start_in_base;
+  logic [16:0]  reserve_next;
+  logic [16:0]  write_next;
+  logic [16:0]  open_write_next;
+  logic [16:0]  open_write;
+  logic [9:0]   open_last;
+  logic [9:0]   open_base;
+  logic [16:0]  close_position;
   logic [1:0]   payload_in_valid;
   logic [511:0] payload_in_data;
   logic [255:0] payload_in_joined;
@@ -106,6 +118,10 @@ module link_capture (
 
   // Room check
   logic         admit;
+  logic         staging_close_ok;
+  logic [5:0]   event_count_next;
+  logic [3:0]   record_count_next;
+  logic [4:0]   staging_total_next;
   logic         rollback_block;
   logic [2:0]   read_next;
   logic [RECORDS-1:0] void_next;
@@ -168,6 +184,7 @@ module link_capture (
   logic [255:0] op_a_rotated;
   logic [31:0]  op_a_first_lanes;
   logic [4:0]   op_a_fill;
+  logic [31:0]  op_a_lower;
   logic         op_a_complete;
   logic         op_a_first_complete;
   logic [1:0]   op_a_bank;
@@ -177,6 +194,7 @@ module link_capture (
   logic [255:0] op_b_data;
   logic [255:0] op_b_rotated;
   logic [4:0]   op_b_fill;
+  logic [31:0]  op_b_lower;
   logic         op_b_complete;
   logic [1:0]   op_b_bank;
   logic [9:0]   op_b_row;
@@ -255,6 +273,8 @@ module link_capture (
   logic [1:0]   slot;
   logic [1:0]   send_slot;
   logic         send_pop;
+  logic         send_pop_next;
+  logic [3:0]   send_index_next;
   logic [3:0]   send_index;
   logic [3:0]   list_head_next [4];
   logic [4:0]   staging_count_next [4];
@@ -281,6 +301,8 @@ module link_capture (
   logic         event_send;
 
   // Rotate a word left by whole bytes
+  // Appends rotate by the fill's multiple of eight bytes while they are built, and by the rest when
+  // they are applied.
   function automatic logic [255:0] rotate_bytes(input logic [255:0] word, input logic [4:0] amount);
     logic [255:0] rotated;
     logic [4:0]   from;
@@ -375,13 +397,29 @@ module link_capture (
     flush_time <= csr_flush_time;
   end
 
+  // Check the queues and the pool for the next cycle's start, close or disable
+  always_comb begin
+    event_count_next = event_count + 6'(event_valid) - 6'(event_send);
+    record_count_next = record_count + 4'(start_in_valid) - 4'(end_in_valid);
+    staging_total_next = staging_total + 5'(push_a) + 5'(push_b) - 5'(staging_pop);
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      admit <= 1'b1;
+      event_room <= 1'b1;
+      staging_close_ok <= 1'b1;
+    end else begin
+      admit <= (event_count_next + 6'(record_count_next) <= 6'(EVENT_DEPTH - 4))
+            && (record_count_next <= 4'(RECORDS - 2))
+            && (staging_total_next <= 5'(STAGING_ADMIT));
+      event_room <= (event_count_next + 6'(record_count_next)) <= 6'(EVENT_DEPTH - 3);
+      staging_close_ok <= staging_total_next <= 5'(STAGING_CLOSE);
+    end
+  end
+
   // Check room for a new frame
   always_comb begin
-    admit = (event_count + 6'(record_count) <= 6'(EVENT_DEPTH - 4))
-         && (record_count <= 4'(RECORDS - 2));
-    if (staging_total > 5'(STAGING_ADMIT)) begin
-      admit = 1'b0;
-    end
     rollback_block = (end_valid && !end_accept && (head_source_next == start_source))
                   || (end_in_valid && !end_in_accept && (head_source == start_source));
     avail_start = avail[start_source];
@@ -420,6 +458,11 @@ module link_capture (
       start_in_take <= start_take;
       start_in_room <= room;
       start_in_byte_sum <= byte_sum;
+      start_in_reserve <= reserve_next;
+      start_in_write <= write_next;
+      start_in_size <= size[start_source];
+      start_in_last <= last_offset[start_source];
+      start_in_base <= base[start_source];
     end
     if (payload_valid != 2'd0) begin
       payload_in_data <= payload_data;
@@ -436,6 +479,51 @@ module link_capture (
     payload_joined = (payload_data[255:0] & lane_bits(lane_range(5'd0, payload_count[5:0])))
                    | rotate_bytes(payload_data[511:256] & lane_bits(lane_range(5'd0, payload_count[11:6])),
                                   payload_count[4:0]);
+  end
+
+  // Look up the new frame's positions as they will be in the next cycle
+  // Only this cycle's reservation, appends and close can move them while the frame gets room: a
+  // rollback of its source blocks the room, and a disable or a close waits for the source to be idle.
+  always_comb begin
+    if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
+      reserve_next = new_record_end;
+    end else begin
+      reserve_next = reserve_position[start_source];
+    end
+    if (op_a_valid && (op_a_source == start_source)) begin
+      write_next = op_a_end;
+    end else if (op_b_valid && (port_b_source == start_source)) begin
+      write_next = op_b_end;
+    end else if (close_valid && (port_b_source == start_source)) begin
+      write_next = close_position;
+    end else begin
+      write_next = write_position[start_source];
+    end
+  end
+
+  // Follow the open frame's write position the same way
+  always_comb begin
+    logic [3:0]  source;
+    logic [16:0] position;
+    source = start_in_valid ? start_in_source : open_source;
+    position = start_in_valid ? start_in_write : open_write;
+    if (op_a_valid && (op_a_source == source)) begin
+      open_write_next = op_a_end;
+    end else if (op_b_valid && (port_b_source == source)) begin
+      open_write_next = op_b_end;
+    end else if (close_valid && (port_b_source == source)) begin
+      open_write_next = close_position;
+    end else begin
+      open_write_next = position;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    open_write <= open_write_next;
+    if (start_in_valid) begin
+      open_last <= start_in_last;
+      open_base <= start_in_base;
+    end
   end
 
   // Decide the oldest frame from registered copies of its record
@@ -486,11 +574,11 @@ module link_capture (
 
   // Place a new record after the source's reserved bytes
   always_comb begin
-    new_record_start = reserve_position[start_in_source];
-    end_row_sum = {1'b0, reserve_position[start_in_source][16:7]} + {5'd0, start_in_byte_sum[12:7]};
-    end_row_wrapped = 10'(end_row_sum - size[start_in_source]);
+    new_record_start = start_in_reserve;
+    end_row_sum = {1'b0, start_in_reserve[16:7]} + {5'd0, start_in_byte_sum[12:7]};
+    end_row_wrapped = 10'(end_row_sum - start_in_size);
     new_record_end[6:0] = start_in_byte_sum[6:0];
-    if (end_row_sum >= size[start_in_source]) begin
+    if (end_row_sum >= start_in_size) begin
       new_record_end[16:7] = end_row_wrapped;
     end else begin
       new_record_end[16:7] = end_row_sum[9:0];
@@ -513,14 +601,14 @@ module link_capture (
     end else if (op_b_valid && hit_b_open) begin
       position0 = op_b_end;
     end else begin
-      position0 = write_position[open_source];
+      position0 = open_write;
     end
     if (op_a_valid && hit_a_start) begin
       position1 = op_a_end;
     end else if (op_b_valid && hit_b_start) begin
       position1 = op_b_end;
     end else begin
-      position1 = write_position[start_in_source];
+      position1 = start_in_write;
     end
 
     fill0 = position0[4:0];
@@ -568,26 +656,28 @@ module link_capture (
       op_a_source <= open_source;
       op_a_fill <= fill0;
       op_a_bank <= position0[6:5] + open_source[1:0];
-      op_a_row <= base[open_source] + position0[16:7];
+      op_a_row <= open_base + position0[16:7];
       op_a_first_lanes <= lanes0;
       op_a_first_complete <= total0[5];
+      op_a_lower <= 32'((64'd1 << fill0) - 64'd1);
       if (merged_present) begin
-        op_a_data <= payload_in_joined;
+        op_a_data <= rotate_bytes(payload_in_joined, {fill0[4:3], 3'd0});
         op_a_complete <= (total0 + {1'b0, count1}) >= 7'd32;
-        op_a_end <= advance(position0, count0 + count1, last_offset[open_source]);
+        op_a_end <= advance(position0, count0 + count1, open_last);
       end else begin
-        op_a_data <= packed0;
+        op_a_data <= rotate_bytes(packed0, {fill0[4:3], 3'd0});
         op_a_complete <= total0[5];
-        op_a_end <= advance(position0, count0, last_offset[open_source]);
+        op_a_end <= advance(position0, count0, open_last);
       end
     end
     if (segment1_active && !merged) begin
       op_b_fill <= fill1;
       op_b_bank <= position1[6:5] + start_in_source[1:0];
-      op_b_row <= base[start_in_source] + position1[16:7];
-      op_b_data <= packed1;
+      op_b_row <= start_in_base + position1[16:7];
+      op_b_data <= rotate_bytes(packed1, {fill1[4:3], 3'd0});
+      op_b_lower <= 32'((64'd1 << fill1) - 64'd1);
       op_b_complete <= ({2'b00, fill1} + {1'b0, count1}) >= 7'd32;
-      op_b_end <= advance(position1, count1, last_offset[start_in_source]);
+      op_b_end <= advance(position1, count1, start_in_last);
     end
   end
 
@@ -595,10 +685,10 @@ module link_capture (
   always_comb begin
     op_a_old = partial[op_a_source];
     port_b_old = partial[port_b_source];
-    lower_fill_a = lane_bits(32'((64'd1 << op_a_fill) - 64'd1));
-    lower_fill_b = lane_bits(32'((64'd1 << op_b_fill) - 64'd1));
-    op_a_rotated = rotate_bytes(op_a_data, op_a_fill);
-    op_b_rotated = rotate_bytes(op_b_data, op_b_fill);
+    lower_fill_a = lane_bits(op_a_lower);
+    lower_fill_b = lane_bits(op_b_lower);
+    op_a_rotated = rotate_bytes(op_a_data, {2'd0, op_a_fill[2:0]});
+    op_b_rotated = rotate_bytes(op_b_data, {2'd0, op_b_fill[2:0]});
     op_a_low = op_a_old | (op_a_rotated & ~lower_fill_a);
     op_a_high = op_a_rotated & lower_fill_a;
     op_a_first_low = op_a_old | (op_a_rotated & lane_bits(op_a_first_lanes) & ~lower_fill_a);
@@ -673,10 +763,9 @@ module link_capture (
 
   // Carry out the pick unless a commit, a credit event or a new start of its source came first
   always_comb begin
-    event_room = (event_count + 6'(record_count)) <= 6'(EVENT_DEPTH - 3);
     side_valid = pick_valid && !commit_now && event_room && !credit_in_valid
               && !(start_valid && (start_source == pick_source))
-              && (!pick_close || (staging_total <= 5'(STAGING_CLOSE)));
+              && (!pick_close || staging_close_ok);
     side_close = pick_close;
     side_source = pick_source;
   end
@@ -687,6 +776,11 @@ module link_capture (
       close_partial <= (write_position[side_source][4:0] != 5'd0);
       close_bank <= write_position[side_source][6:5] + side_source[1:0];
       close_row <= base[side_source] + write_position[side_source][16:7];
+      if (write_position[side_source][16:7] == last_offset[side_source]) begin
+        close_position <= 17'd0;
+      end else begin
+        close_position <= {write_position[side_source][16:7] + 10'd1, 7'd0};
+      end
     end
   end
 
@@ -707,7 +801,7 @@ module link_capture (
       if (start_in_valid) begin
         record_write <= record_write + 3'd1;
       end
-      record_count <= record_count + 4'(start_in_valid) - 4'(end_in_valid);
+      record_count <= record_count_next;
       record_void <= void_next;
       snapshot_valid <= start_in_valid;
       if (start_in_valid) begin
@@ -824,7 +918,7 @@ module link_capture (
         if (credit_in_valid && (credit_in_source == 4'(s)) && (credit_in_kind == CREDIT_ENABLE)) begin
           avail[s] <= {credit_in_rows, 7'd0};
         end else begin
-          avail[s] <= avail[s] - taken + returned + credited;
+          avail[s] <= (avail[s] + returned + credited) - taken;
         end
 
         // Reserved position and pending frames
@@ -1023,6 +1117,22 @@ module link_capture (
     end
   end
 
+  // Choose the next cycle's word
+  // This cycle pops only the slot's own bank, never the next slot's, so that list's head changes only
+  // by a push into an empty list.
+  always_comb begin
+    logic bank_a_push;
+    logic bank_b_push;
+    bank_a_push = push_a && (op_a_bank == send_slot);
+    bank_b_push = push_b && (bank_b == send_slot);
+    send_pop_next = bank_a_push || bank_b_push || (staging_count[send_slot] != 5'd0);
+    if (staging_count[send_slot] == 5'd0) begin
+      send_index_next = bank_a_push ? entry_a : entry_b;
+    end else begin
+      send_index_next = list_head[send_slot];
+    end
+  end
+
   // Keep each bank's list and choose the next cycle's word
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
@@ -1054,9 +1164,9 @@ module link_capture (
           sent_count[b] <= sent_count[b] + 8'd1;
         end
       end
-      staging_total <= staging_total + 5'(push_a) + 5'(push_b) - 5'(staging_pop);
-      send_pop <= (staging_count_next[send_slot] != 5'd0);
-      send_index <= list_head_next[send_slot];
+      staging_total <= staging_total_next;
+      send_pop <= send_pop_next;
+      send_index <= send_index_next;
       word_valid <= staging_pop;
       xbar_wr_valid <= word_valid;
     end
@@ -1122,7 +1232,7 @@ module link_capture (
       if (event_load) begin
         event_read <= event_read + 5'd1;
       end
-      event_count <= event_count + 6'(event_valid) - 6'(event_send);
+      event_count <= event_count_next;
       event_stored <= event_stored + 6'(event_valid) - 6'(event_load);
       event_head_valid <= event_load || (event_head_valid && !event_send);
       xbar_commit_valid <= event_send;
