@@ -96,7 +96,7 @@ module link_rx_input
     logic [7:0]            earlier_far_q;
     logic                  earlier_match_q;
     logic [7:0]            idle_key_q;
-    logic [LOW_BITS-1:0]   offset_is;
+    logic [LOW_BITS-1:0]   offset_is_q;
     logic [LOW_BITS-1:0]   block_low;
     logic                  current_match;
     logic                  control;
@@ -104,9 +104,12 @@ module link_rx_input
     logic [7:0]            near_taps;
     logic [7:0]            far_taps;
 
-    // Keep the marker as the current chunk holds it at this offset
+    // Keep the marker as the current chunk holds it at this offset, and the small offsets one-hot
     always_ff @(posedge pattern_clock) begin
       marker_expected_q <= BLOCK_BITS'({MARKER, MARKER} >> mask_offset[i]);
+      for (int s = 0; s < LOW_BITS; s++) begin
+        offset_is_q[s] <= mask_offset[i] == OFFSET_BITS'(s);
+      end
     end
 
     for (genvar m = 0; m < BLOCK_BITS; m++) begin : g_care
@@ -120,7 +123,7 @@ module link_rx_input
 
     always_ff @(posedge core_clk) begin
       if (!beat_valid) begin
-        earlier_low_q <= beat_rotated[i][LOW_BITS-1:0];
+        earlier_low_q <= beat_rotated[i][LOW_BITS-1:0] & earlier_mask[LOW_BITS-1:0];
         earlier_near_q <= beat_rotated[i][NEAR_TAP_BIT+7 -: 8];
         earlier_far_q <= beat_rotated[i][FAR_TAP_BIT+7 -: 8];
         earlier_match_q <= ((beat_rotated[i] ^ MARKER) & earlier_mask) == '0;
@@ -128,16 +131,11 @@ module link_rx_input
     end
 
     // Form the header and type byte from the low chunk bits
-    assign offset_is[0] = current_mask[i][0];
-    for (genvar s = 1; s < LOW_BITS; s++) begin : g_offset
-      assign offset_is[s] = current_mask[i][s] & ~current_mask[i][s-1];
-    end
-
     always_comb begin
       for (int j = 0; j < LOW_BITS; j++) begin
-        block_low[j] = ~current_mask[i][j] & earlier_low_q[j];
+        block_low[j] = earlier_low_q[j];
         for (int s = 0; s <= j; s++) begin
-          block_low[j] = block_low[j] | (offset_is[s] & beat_data[i][j-s]);
+          block_low[j] = block_low[j] | (offset_is_q[s] & beat_data[i][j-s]);
         end
       end
     end
