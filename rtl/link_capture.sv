@@ -122,6 +122,7 @@ module link_capture (
   logic [5:0]   event_count_next;
   logic [3:0]   record_count_next;
   logic [4:0]   staging_total_next;
+  logic [6:0]   occupancy;
   logic         rollback_block;
   logic [2:0]   read_next;
   logic [RECORDS-1:0] void_next;
@@ -129,9 +130,13 @@ module link_capture (
   logic         head_take_next;
   logic         head_room_next;
   logic         head_void_next;
+  logic [11:0]  head_length_next;
+  logic [16:0]  head_start_next;
+  logic [16:0]  head_end_next;
   logic         room;
   logic         fits;
-  logic [17:0]  avail_start;
+  logic [15:0]  fits_alone;
+  logic         fits_after;
   logic [6:0]   reserve_byte;
   logic [12:0]  byte_sum;
 
@@ -140,6 +145,9 @@ module link_capture (
   logic         head_take;
   logic         head_room;
   logic         head_void;
+  logic [11:0]  head_length;
+  logic [16:0]  head_start;
+  logic [16:0]  head_end;
   logic         commit_now;
   logic         rollback_now;
   logic         void_now;
@@ -211,6 +219,7 @@ module link_capture (
   logic [255:0] word_b;
   logic [9:0]   row_b;
   logic [15:0]  flush_time;
+  logic [15:0]  flush_time_less;
   logic [255:0] op_b_low;
   logic [255:0] op_b_high;
   logic [255:0] op_b_next;
@@ -243,6 +252,8 @@ module link_capture (
   logic         close_push;
   logic [1:0]   close_bank;
   logic [9:0]   close_row;
+  logic [9:0]   close_base;
+  logic [9:0]   close_write_row;
   logic         discard_valid;
   logic [3:0]   discard_source;
 
@@ -395,13 +406,17 @@ module link_capture (
   // It runs on the free clock, because a new flush time must wake the gated clock.
   always_ff @(posedge clock) begin
     flush_time <= csr_flush_time;
+    flush_time_less <= flush_time - 16'd1;
   end
 
   // Check the queues and the pool for the next cycle's start, close or disable
+  // The events and records in use next cycle are summed without the late event_send, which then
+  // only picks between two limits.
   always_comb begin
     event_count_next = event_count + 6'(event_valid) - 6'(event_send);
     record_count_next = record_count + 4'(start_in_valid) - 4'(end_in_valid);
     staging_total_next = staging_total + 5'(push_a) + 5'(push_b) - 5'(staging_pop);
+    occupancy = 7'(event_count) + 7'(record_count) + 7'(event_valid) + 7'(start_in_valid) - 7'(end_in_valid);
   end
 
   always_ff @(posedge gated_clock) begin
@@ -410,25 +425,31 @@ module link_capture (
       event_room <= 1'b1;
       staging_close_ok <= 1'b1;
     end else begin
-      admit <= (event_count_next + 6'(record_count_next) <= 6'(EVENT_DEPTH - 4))
+      admit <= (event_send ? (occupancy <= 7'(EVENT_DEPTH - 3)) : (occupancy <= 7'(EVENT_DEPTH - 4)))
             && (record_count_next <= 4'(RECORDS - 2))
             && (staging_total_next <= 5'(STAGING_ADMIT));
-      event_room <= (event_count_next + 6'(record_count_next)) <= 6'(EVENT_DEPTH - 3);
+      event_room <= event_send ? (occupancy <= 7'(EVENT_DEPTH - 2)) : (occupancy <= 7'(EVENT_DEPTH - 3));
       staging_close_ok <= staging_total_next <= 5'(STAGING_CLOSE);
     end
   end
 
   // Check room for a new frame
+  // The length is compared with every source's space, and the source picks one answer, which keeps
+  // the wide multiplexer off the path. A source that reserved in the last cycle is checked against
+  // both lengths, because that reservation reaches avail only at the end of this cycle.
   always_comb begin
     rollback_block = (end_valid && !end_accept && (head_source_next == start_source))
                   || (end_in_valid && !end_in_accept && (head_source == start_source));
-    avail_start = avail[start_source];
-    if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
-      fits = ({6'd0, start_length} + {6'd0, start_in_length}) <= avail_start;
-    end else begin
-      fits = {6'd0, start_length} <= avail_start;
+    for (int s = 0; s < SOURCES; s++) begin
+      fits_alone[s] = enabled[s] && ({6'd0, start_length} <= avail[s]);
     end
-    room = start_valid && start_take && enabled[start_source] && admit && !rollback_block && fits;
+    fits_after = ({6'd0, start_length} + {6'd0, start_in_length}) <= avail[start_in_source];
+    if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
+      fits = fits_after;
+    end else begin
+      fits = fits_alone[start_source];
+    end
+    room = start_valid && start_take && admit && !rollback_block && fits;
     if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
       reserve_byte = start_in_byte_sum[6:0];
     end else begin
@@ -551,10 +572,16 @@ module link_capture (
       head_source_next = start_in_source;
       head_take_next = start_in_take;
       head_room_next = start_in_room;
+      head_length_next = start_in_length;
+      head_start_next = new_record_start;
+      head_end_next = new_record_end;
     end else begin
       head_source_next = record_source[read_next];
       head_take_next = record_take[read_next];
       head_room_next = record_room[read_next];
+      head_length_next = record_length[read_next];
+      head_start_next = record_start[read_next];
+      head_end_next = record_end[read_next];
     end
   end
 
@@ -570,6 +597,12 @@ module link_capture (
       head_room <= head_room_next;
       head_void <= head_void_next;
     end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    head_length <= head_length_next;
+    head_start <= head_start_next;
+    head_end <= head_end_next;
   end
 
   // Place a new record after the source's reserved bytes
@@ -703,6 +736,7 @@ module link_capture (
       snapshot_word = port_b_old;
     end
     close_push = close_valid && close_partial;
+    close_row = close_base + close_write_row;
   end
 
   // Pick a close or a disable for the next cycle
@@ -775,7 +809,8 @@ module link_capture (
     if (side_valid && side_close) begin
       close_partial <= (write_position[side_source][4:0] != 5'd0);
       close_bank <= write_position[side_source][6:5] + side_source[1:0];
-      close_row <= base[side_source] + write_position[side_source][16:7];
+      close_base <= base[side_source];
+      close_write_row <= write_position[side_source][16:7];
       if (write_position[side_source][16:7] == last_offset[side_source]) begin
         close_position <= 17'd0;
       end else begin
@@ -860,7 +895,7 @@ module link_capture (
     if (commit_now) begin
       event_kind <= KIND_COMMIT;
       event_source <= head_source;
-      event_tail <= {base[head_source] + record_end[record_read][16:7], record_end[record_read][6:0]};
+      event_tail <= {base[head_source] + head_end[16:7], head_end[6:0]};
     end else if (side_valid && side_close) begin
       event_kind <= KIND_CLOSE;
       event_source <= side_source;
@@ -909,7 +944,7 @@ module link_capture (
         end
         returned = 18'd0;
         if ((rollback_now || void_now) && (head_source == 4'(s))) begin
-          returned = {6'd0, record_length[record_read]};
+          returned = {6'd0, head_length};
         end
         credited = 18'd0;
         if (credit_in_valid && (credit_in_source == 4'(s)) && (credit_in_kind == CREDIT_RETURN)) begin
@@ -935,7 +970,7 @@ module link_capture (
 
         // Roll back to the frame's start
         if (rollback_now && (head_source == 4'(s))) begin
-          reserve_position[s] <= record_start[record_read];
+          reserve_position[s] <= head_start;
           pending_count[s] <= 4'd0;
         end
 
@@ -990,7 +1025,7 @@ module link_capture (
           write_position[s] <= 17'd0;
         end else if (rollback_now && (head_source == 4'(s))) begin
           partial[s] <= record_snapshot[record_read];
-          write_position[s] <= record_start[record_read];
+          write_position[s] <= head_start;
         end else if (close_valid && (port_b_source == 4'(s))) begin
           partial[s] <= 256'd0;
           write_position[s] <= {(write_position[s][16:7] == last_offset[s]) ? 10'd0 : write_position[s][16:7] + 10'd1, 7'd0};
@@ -1013,7 +1048,7 @@ module link_capture (
           timer_expired[s] <= (flush_time == 16'd0);
         end else if (!timer_expired[s]) begin
           idle_timer[s] <= idle_timer[s] + 16'd1;
-          timer_expired[s] <= ({1'b0, idle_timer[s]} + 17'd1) >= {1'b0, flush_time};
+          timer_expired[s] <= (flush_time == 16'd0) || (idle_timer[s] >= flush_time_less);
         end else begin
           timer_expired[s] <= idle_timer[s] >= flush_time;
         end
