@@ -97,3 +97,5 @@ early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_place.odb)
 
 clean-layout:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+include tests.mk
