@@ -36,7 +36,7 @@ module link_front
   logic [LANES-1:0][OFFSET_BITS-1:0]   lane_offset;
   logic [LANES-1:0][OFFSET_BITS-1:0]   mask_offset;
   logic [LANES-1:0][BLOCK_BITS-1:0]    current_mask;
-  logic                                offset_moved;
+  logic [LANES-1:0]                    lane_slip;
   logic [SKEW_BITS-1:0]                skew_beats;
 
   link_rx_input u_rx_input (
@@ -48,7 +48,7 @@ module link_front
     .lane_offset  (lane_offset),
     .mask_offset  (mask_offset),
     .current_mask (current_mask),
-    .offset_moved (offset_moved),
+    .lane_slip    (lane_slip),
     .lane_locked  (lane_locked),
     .skew_beats   (skew_beats),
     .beat_valid   (beat_valid),
@@ -126,7 +126,7 @@ module link_front
     .lane_offset     (lane_offset),
     .mask_offset     (mask_offset),
     .current_mask    (current_mask),
-    .offset_moved    (offset_moved),
+    .lane_slip       (lane_slip),
     .lane_locked     (lane_locked),
     .lock_lost_event (lock_lost_event),
     .gear_valid      (gear_valid),

@@ -16,7 +16,7 @@ module link_lock
   output logic [LANES-1:0][OFFSET_BITS-1:0]          lane_offset,
   output logic [LANES-1:0][OFFSET_BITS-1:0]          mask_offset,
   output logic [LANES-1:0][BLOCK_BITS-1:0]           current_mask,
-  output logic                                       offset_moved,
+  output logic [LANES-1:0]                           lane_slip,
   output logic [LANES-1:0]                           lane_locked,
   output logic                                       lock_lost_event,
 
@@ -37,7 +37,6 @@ module link_lock
 
   // Lock state of each lane
   logic [LANES-1:0] lose_lock;
-  logic [LANES-1:0] slip;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [COUNT_BITS-1:0] header_count_q;
@@ -46,7 +45,7 @@ module link_lock
 
     assign next_offset = (lane_offset[i] == OFFSET_BITS'(SLIP_OFFSETS - 1)) ? '0 : lane_offset[i] + 1'b1;
     assign lose_lock[i] = beat_valid & lane_locked[i] & ~header_good[i] & (&bad_count_q);
-    assign slip[i] = lose_lock[i] | (beat_valid & ~lane_locked[i] & ~header_good[i]);
+    assign lane_slip[i] = lose_lock[i] | (beat_valid & ~lane_locked[i] & ~header_good[i]);
 
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
@@ -82,15 +81,13 @@ module link_lock
     end
   end
 
-  assign offset_moved = |slip;
-
   // Keep a copy of each offset for the masks and marker patterns
   // lane_offset drives the rotation of every chunk, so the copy spares it the other loads.
   for (genvar i = 0; i < LANES; i++) begin : g_copy
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
         mask_offset[i] <= '0;
-      end else if (slip[i]) begin
+      end else if (lane_slip[i]) begin
         mask_offset[i] <= (mask_offset[i] == OFFSET_BITS'(SLIP_OFFSETS - 1)) ? '0 : mask_offset[i] + 1'b1;
       end
     end
@@ -111,7 +108,7 @@ module link_lock
   logic mask_clock;
 
   always_ff @(posedge core_clk) begin
-    mask_enable_q <= ~reset_n | offset_moved;
+    mask_enable_q <= ~reset_n | (|lane_slip);
   end
 
   suva_clock_gate u_mask_gate (

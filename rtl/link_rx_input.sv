@@ -17,7 +17,7 @@ module link_rx_input
   input  logic [LANES-1:0][OFFSET_BITS-1:0]   lane_offset,
   input  logic [LANES-1:0][OFFSET_BITS-1:0]   mask_offset,
   input  logic [LANES-1:0][BLOCK_BITS-1:0]    current_mask,
-  input  logic                                offset_moved,
+  input  logic [LANES-1:0]                    lane_slip,
   input  logic [LANES-1:0]                    lane_locked,
   input  logic [SKEW_BITS-1:0]                skew_beats,
 
@@ -69,7 +69,7 @@ module link_rx_input
   logic pattern_clock;
 
   always_ff @(posedge core_clk) begin
-    pattern_enable_q <= ~reset_n | offset_moved;
+    pattern_enable_q <= ~reset_n | (|lane_slip);
   end
 
   suva_clock_gate u_pattern_gate (
@@ -80,9 +80,10 @@ module link_rx_input
   );
 
   // Watch each lane
-  // Beats are at least two cycles apart. The earlier chunk's part of each block is taken from the
-  // input register in the cycle after a beat, and the current chunk is compared where it stands, so
-  // that no shift lies between the input register and the lock and deskew state.
+  // The current chunk is compared with the marker where it stands, and in the same beat it is judged
+  // as the earlier part of the next block, for the lane's offset and for the offset after a slip, so
+  // that no shift lies before the marker check. Beats are at least two cycles apart, and the earlier
+  // chunk's bits for the header, type byte and taps are taken in the cycle after a beat.
   logic [LANES-1:0] lane_event;
 
   for (genvar i = 0; i < LANES; i++) begin : g_watcher
@@ -90,7 +91,10 @@ module link_rx_input
 
     logic [BLOCK_BITS-1:0] marker_expected_q;
     logic [BLOCK_BITS-1:0] marker_care;
-    logic [BLOCK_BITS-1:0] earlier_mask;
+    logic [BLOCK_BITS-1:0] marker_hit;
+    logic [BLOCK_BITS-1:0] marker_hit_slipped;
+    logic                  offset_last_q;
+    logic [LOW_BITS-1:0]   earlier_mask;
     logic [LOW_BITS-1:0]   earlier_low_q;
     logic [7:0]            earlier_near_q;
     logic [7:0]            earlier_far_q;
@@ -99,6 +103,8 @@ module link_rx_input
     logic [LOW_BITS-1:0]   offset_is_q;
     logic [LOW_BITS-1:0]   block_low;
     logic                  current_match;
+    logic                  earlier_match;
+    logic                  earlier_match_slipped;
     logic                  control;
     logic                  marker;
     logic [7:0]            near_taps;
@@ -110,23 +116,40 @@ module link_rx_input
       for (int s = 0; s < LOW_BITS; s++) begin
         offset_is_q[s] <= mask_offset[i] == OFFSET_BITS'(s);
       end
+      offset_last_q <= mask_offset[i] == OFFSET_BITS'(SLIP_OFFSETS - 1);
     end
 
     for (genvar m = 0; m < BLOCK_BITS; m++) begin : g_care
       assign marker_care[m] = current_mask[i][BLOCK_BITS-1-m];
     end
 
-    // Take the earlier chunk's part of the next block
-    for (genvar j = 0; j < BLOCK_BITS; j++) begin : g_earlier
+    // Judge the chunk as the earlier part of the next block
+    // The chunk bits above the current part start the next block, and the rotated pattern holds their
+    // marker bits too. After a slip the pattern moves down one bit, and from the last offset a slip
+    // leaves no earlier part.
+    assign marker_hit = ~(beat_data[i] ^ marker_expected_q);
+    assign marker_hit_slipped = ~(beat_data[i] ^ {marker_expected_q[0], marker_expected_q[BLOCK_BITS-1:1]});
+    assign earlier_match = &(marker_care | marker_hit);
+    assign earlier_match_slipped = offset_last_q | (&({1'b0, marker_care[BLOCK_BITS-1:1]} | marker_hit_slipped));
+
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        earlier_match_q <= 1'b1;
+      end else if (beat_valid) begin
+        earlier_match_q <= lane_slip[i] ? earlier_match_slipped : earlier_match;
+      end
+    end
+
+    // Take the earlier chunk's bits of the next block
+    for (genvar j = 0; j < LOW_BITS; j++) begin : g_earlier
       assign earlier_mask[j] = mask_offset[i] > OFFSET_BITS'(j);
     end
 
     always_ff @(posedge core_clk) begin
       if (!beat_valid) begin
-        earlier_low_q <= beat_rotated[i][LOW_BITS-1:0] & earlier_mask[LOW_BITS-1:0];
+        earlier_low_q <= beat_rotated[i][LOW_BITS-1:0] & earlier_mask;
         earlier_near_q <= beat_rotated[i][NEAR_TAP_BIT+7 -: 8];
         earlier_far_q <= beat_rotated[i][FAR_TAP_BIT+7 -: 8];
-        earlier_match_q <= ((beat_rotated[i] ^ MARKER) & earlier_mask) == '0;
       end
     end
 
@@ -140,7 +163,7 @@ module link_rx_input
       end
     end
 
-    assign current_match = &(~marker_care | ~(beat_data[i] ^ marker_expected_q));
+    assign current_match = &(~marker_care | marker_hit);
     assign control = block_low[1:0] == HEADER_CONTROL;
     assign marker = earlier_match_q & current_match;
 
