@@ -175,6 +175,14 @@ module link_capture (
   logic         hit_b_open;
   logic         hit_a_start;
   logic         hit_b_start;
+  logic         hit_a_open_next;
+  logic         hit_b_open_next;
+  logic         hit_a_start_next;
+  logic         hit_b_start_next;
+  logic         fill_hit_a_open;
+  logic         fill_hit_b_open;
+  logic         fill_hit_a_start;
+  logic         fill_hit_b_start;
   logic [5:0]   count0;
   logic [5:0]   count1;
   logic [16:0]  position0;
@@ -276,6 +284,8 @@ module link_capture (
   logic [4:0]   staging_total;
   logic         push_a;
   logic         push_b;
+  logic         store_a;
+  logic         store_b;
   logic [1:0]   bank_b;
   logic [3:0]   entry_a;
   logic [3:0]   entry_b;
@@ -629,24 +639,37 @@ module link_capture (
     count0 = payload_in_count[5:0];
     count1 = payload_in_count[11:6];
 
-    if (op_a_valid && hit_a_open) begin
+    if (hit_a_open) begin
       position0 = op_a_end;
-    end else if (op_b_valid && hit_b_open) begin
+    end else if (hit_b_open) begin
       position0 = op_b_end;
     end else begin
       position0 = open_write;
     end
-    if (op_a_valid && hit_a_start) begin
+    if (hit_a_start) begin
       position1 = op_a_end;
-    end else if (op_b_valid && hit_b_start) begin
+    end else if (hit_b_start) begin
       position1 = op_b_end;
     end else begin
       position1 = start_in_write;
     end
 
-    fill0 = position0[4:0];
-    fill1 = position1[4:0];
-    total0 = {2'b00, fill0} + {1'b0, count0};
+    // Take the fill for the byte rotations through copies of the selects, which carry their load
+    if (fill_hit_a_open) begin
+      fill0 = op_a_end[4:0];
+    end else if (fill_hit_b_open) begin
+      fill0 = op_b_end[4:0];
+    end else begin
+      fill0 = open_write[4:0];
+    end
+    if (fill_hit_a_start) begin
+      fill1 = op_a_end[4:0];
+    end else if (fill_hit_b_start) begin
+      fill1 = op_b_end[4:0];
+    end else begin
+      fill1 = start_in_write[4:0];
+    end
+    total0 = {2'b00, position0[4:0]} + {1'b0, count0};
     packed0 = payload_in_data[255:0] & lane_bits(lane_range(5'd0, count0));
     packed1 = payload_in_data[511:256] & lane_bits(lane_range(5'd0, count1));
     lanes0 = lane_range(fill0, count0);
@@ -663,6 +686,7 @@ module link_capture (
   end
 
   // Compare the sources of the next cycle's operations ahead of the position bypass
+  // Each hit is 1 only when that operation is valid in the next cycle.
   always_comb begin
     op_a_source_next = segment0_present ? open_source : op_a_source;
     open_source_next = start_in_valid ? start_in_source : open_source;
@@ -676,11 +700,46 @@ module link_capture (
     end
   end
 
+  always_comb begin
+    hit_a_open_next = segment0_active && (op_a_source_next == open_source_next);
+    hit_b_open_next = segment1_active && !merged && (port_b_source_next == open_source_next);
+    hit_a_start_next = segment0_active && (op_a_source_next == start_in_source_next);
+    hit_b_start_next = segment1_active && !merged && (port_b_source_next == start_in_source_next);
+  end
+
   always_ff @(posedge gated_clock) begin
-    hit_a_open <= (op_a_source_next == open_source_next);
-    hit_b_open <= (port_b_source_next == open_source_next);
-    hit_a_start <= (op_a_source_next == start_in_source_next);
-    hit_b_start <= (port_b_source_next == start_in_source_next);
+    if (!reset_n) begin
+      hit_a_open <= 1'b0;
+      hit_b_open <= 1'b0;
+      hit_a_start <= 1'b0;
+      hit_b_start <= 1'b0;
+      fill_hit_a_open <= 1'b0;
+      fill_hit_b_open <= 1'b0;
+      fill_hit_a_start <= 1'b0;
+      fill_hit_b_start <= 1'b0;
+    end else begin
+      hit_a_open <= hit_a_open_next;
+      hit_b_open <= hit_b_open_next;
+      hit_a_start <= hit_a_start_next;
+      hit_b_start <= hit_b_start_next;
+      fill_hit_a_open <= hit_a_open_next;
+      fill_hit_b_open <= hit_b_open_next;
+      fill_hit_a_start <= hit_a_start_next;
+      fill_hit_b_start <= hit_b_start_next;
+    end
+  end
+
+  // Register the pool allocations of the next cycle for the free list and the bank lists
+  // They equal the stores of the wide words, but have a light load of their own.
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      push_a <= 1'b0;
+      push_b <= 1'b0;
+    end else begin
+      push_a <= segment0_active && (merged ? ((total0 + {1'b0, count1}) >= 7'd32) : total0[5]);
+      push_b <= (segment1_active && !merged && (({2'b00, position1[4:0]} + {1'b0, count1}) >= 7'd32))
+             || (side_valid && side_close && (write_position[side_source][4:0] != 5'd0));
+    end
   end
 
   // Load the fields whenever the segment is present, since a rollback clears only op_a_valid
@@ -709,7 +768,7 @@ module link_capture (
       op_b_row <= start_in_base + position1[16:7];
       op_b_data <= rotate_bytes(packed1, {fill1[4:3], 3'd0});
       op_b_lower <= 32'((64'd1 << fill1) - 64'd1);
-      op_b_complete <= ({2'b00, fill1} + {1'b0, count1}) >= 7'd32;
+      op_b_complete <= ({2'b00, position1[4:0]} + {1'b0, count1}) >= 7'd32;
       op_b_end <= advance(position1, count1, start_in_last);
     end
   end
@@ -1063,8 +1122,8 @@ module link_capture (
     word_b = close_valid ? port_b_old : op_b_low;
     row_b = close_valid ? close_row : op_b_row;
     bank_b = close_valid ? close_bank : op_b_bank;
-    push_a = op_a_valid && op_a_complete;
-    push_b = (op_b_valid && op_b_complete) || close_push;
+    store_a = op_a_valid && op_a_complete;
+    store_b = (op_b_valid && op_b_complete) || close_push;
     entry_a = free_first;
     entry_b = push_a ? free_second : free_first;
     for (int b = 0; b < 4; b++) begin
@@ -1074,10 +1133,10 @@ module link_capture (
   end
 
   always_ff @(posedge gated_clock) begin
-    if (push_a) begin
+    if (store_a) begin
       staging_entry[entry_a] <= {op_a_source, op_a_row, op_a_low};
     end
-    if (push_b) begin
+    if (store_b) begin
       staging_entry[entry_b] <= {port_b_source, row_b, word_b};
     end
   end
