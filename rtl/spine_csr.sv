@@ -6,6 +6,7 @@ module spine_csr
   input  logic                        core_clk,
   input  logic                        core_rst_n,
   input  logic                        scan_en,
+  input  logic                        core_in_reset,
 
   // Register handshake from the APB domain
   input  logic                        request,
@@ -144,8 +145,9 @@ module spine_csr
     endcase
   end
 
+  // Refuse requests until the hold-off after a core reset ends, since the APB side may not have seen the reset yet
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || core_in_reset) begin
       state <= WAIT_LOW;
       acknowledge <= 1'b0;
       abandoned <= 1'b0;

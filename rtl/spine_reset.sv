@@ -11,6 +11,7 @@ module spine_reset
   output logic             spine_rst_n,
   output logic [LINKS-1:0] link_rst_n,
   output logic             apb_rst_n,
+  output logic             core_in_reset,
   output logic             core_reset_status
 );
 
@@ -22,7 +23,6 @@ module spine_reset
   logic [RESET_PIPELINE_DEPTH-1:0] spine_stage;
   logic [LINK_STAGES-1:0] link_stage [LINKS];
   logic [HOLDOFF_BITS-1:0] holdoff_count;
-  logic                   core_in_reset;
 
   // Synchronize both releases
   suva_reset_sync u_core_sync (

@@ -61,6 +61,7 @@ module suva_tdf
   logic                      spine_rst_n;
   logic [LINKS-1:0]          link_rst_n;
   logic                      apb_rst_n;
+  logic                      core_in_reset;
   logic                      core_reset_status;
 
   // Register handshake
@@ -136,6 +137,7 @@ module suva_tdf
     .spine_rst_n       (spine_rst_n),
     .link_rst_n        (link_rst_n),
     .apb_rst_n         (apb_rst_n),
+    .core_in_reset     (core_in_reset),
     .core_reset_status (core_reset_status)
   );
 
@@ -170,6 +172,7 @@ module suva_tdf
     .core_clk          (core_clk),
     .core_rst_n        (spine_rst_n),
     .scan_en           (scan_en),
+    .core_in_reset     (core_in_reset),
     .request           (request),
     .request_write     (request_write),
     .request_address   (request_address),
