@@ -74,3 +74,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
+
+# Inputs that the design never reads
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no asynchronous reset to bypass, so test mode changes nothing inside it"

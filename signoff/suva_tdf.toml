@@ -85,3 +85,9 @@ reason = "held stable from before the request or acknowledge is raised until the
 [[rebuilt]]
 committed = "signoff/suva_tdf_power.toml"
 built = "$build/suva_tdf/power_sources.toml"
+
+# Inputs that the design never reads
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the APB protection attributes are ignored, since every register may be reached by any master"
