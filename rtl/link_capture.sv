@@ -88,7 +88,6 @@ module link_capture (
   logic [11:0]  start_in_length;
   logic         start_in_take;
   logic         start_in_room;
-  logic [12:0]  start_in_byte_sum;
   logic [16:0]  start_in_reserve;
   logic [16:0]  start_in_write;
   logic [10:0]  start_in_size;
@@ -137,8 +136,7 @@ module link_capture (
   logic         fits;
   logic [15:0]  fits_alone;
   logic         fits_after;
-  logic [6:0]   reserve_byte;
-  logic [12:0]  byte_sum;
+  logic         fits_close;
 
   // Frame decisions
   logic [3:0]   head_source;
@@ -152,7 +150,7 @@ module link_capture (
   logic         rollback_now;
   logic         void_now;
   logic         overflow_now;
-  logic [10:0]  end_row_sum;
+  logic [17:0]  end_sum;
   logic [9:0]   end_row_wrapped;
   logic [16:0]  new_record_start;
   logic [16:0]  new_record_end;
@@ -261,6 +259,7 @@ module link_capture (
   logic [1:0]   close_bank;
   logic [9:0]   close_row;
   logic [9:0]   close_base;
+  logic [7:0]   close_amount;
   logic [9:0]   close_write_row;
   logic         discard_valid;
   logic [3:0]   discard_source;
@@ -445,8 +444,9 @@ module link_capture (
 
   // Check room for a new frame
   // The length is compared with every source's space, and the source picks one answer, which keeps
-  // the wide multiplexer off the path. A source that reserved in the last cycle is checked against
-  // both lengths, because that reservation reaches avail only at the end of this cycle.
+  // the wide multiplexer off the path. A source that reserved in the last cycle, or whose row is being
+  // closed, is checked against the sum of both, because that space leaves avail only at the end of
+  // this cycle.
   always_comb begin
     rollback_block = (end_valid && !end_accept && (head_source_next == start_source))
                   || (end_in_valid && !end_in_accept && (head_source == start_source));
@@ -454,18 +454,15 @@ module link_capture (
       fits_alone[s] = enabled[s] && ({6'd0, start_length} <= avail[s]);
     end
     fits_after = ({6'd0, start_length} + {6'd0, start_in_length}) <= avail[start_in_source];
+    fits_close = ({6'd0, start_length} + {10'd0, close_amount}) <= avail[port_b_source];
     if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
       fits = fits_after;
+    end else if (close_valid && (port_b_source == start_source)) begin
+      fits = fits_close;
     end else begin
       fits = fits_alone[start_source];
     end
     room = start_valid && start_take && admit && !rollback_block && fits;
-    if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
-      reserve_byte = start_in_byte_sum[6:0];
-    end else begin
-      reserve_byte = reserve_position[start_source][6:0];
-    end
-    byte_sum = {6'd0, reserve_byte} + {1'b0, start_length};
   end
 
   always_ff @(posedge gated_clock) begin
@@ -488,7 +485,6 @@ module link_capture (
       start_in_length <= start_length;
       start_in_take <= start_take;
       start_in_room <= room;
-      start_in_byte_sum <= byte_sum;
       start_in_reserve <= reserve_next;
       start_in_write <= write_next;
       start_in_size <= size[start_source];
@@ -513,8 +509,8 @@ module link_capture (
   end
 
   // Look up the new frame's positions as they will be in the next cycle
-  // Only this cycle's reservation, appends and close can move them while the frame gets room: a
-  // rollback of its source blocks the room, and a disable or a close waits for the source to be idle.
+  // Only this cycle's reservation, appends and close can move them for a frame that gets room. A
+  // rollback of its source blocks the room, and a disable or a close waits for an idle source.
   always_comb begin
     if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
       reserve_next = new_record_end;
@@ -618,13 +614,13 @@ module link_capture (
   // Place a new record after the source's reserved bytes
   always_comb begin
     new_record_start = start_in_reserve;
-    end_row_sum = {1'b0, start_in_reserve[16:7]} + {5'd0, start_in_byte_sum[12:7]};
-    end_row_wrapped = 10'(end_row_sum - start_in_size);
-    new_record_end[6:0] = start_in_byte_sum[6:0];
-    if (end_row_sum >= start_in_size) begin
+    end_sum = {1'b0, start_in_reserve} + {6'd0, start_in_length};
+    end_row_wrapped = 10'(end_sum[17:7] - start_in_size);
+    new_record_end[6:0] = end_sum[6:0];
+    if (end_sum[17:7] >= start_in_size) begin
       new_record_end[16:7] = end_row_wrapped;
     end else begin
-      new_record_end[16:7] = end_row_sum[9:0];
+      new_record_end[16:7] = end_sum[16:7];
     end
   end
 
@@ -654,7 +650,7 @@ module link_capture (
       position1 = start_in_write;
     end
 
-    // Take the fill for the byte rotations through copies of the selects, which carry their load
+    // Take the rotation fill through copies of the selects, which carry the rotation's load
     if (fill_hit_a_open) begin
       fill0 = op_a_end[4:0];
     end else if (fill_hit_b_open) begin
@@ -869,6 +865,7 @@ module link_capture (
       close_partial <= (write_position[side_source][4:0] != 5'd0);
       close_bank <= write_position[side_source][6:5] + side_source[1:0];
       close_base <= base[side_source];
+      close_amount <= 8'd128 - {1'b0, reserve_position[side_source][6:0]};
       close_write_row <= write_position[side_source][16:7];
       if (write_position[side_source][16:7] == last_offset[side_source]) begin
         close_position <= 17'd0;
@@ -994,12 +991,13 @@ module link_capture (
         active = 1'b0;
 
         // Sum the space taken and returned in one adder
-        // A reservation and a close never meet on one source, because a close waits for an idle source.
+        // A reservation and a close never meet on one source, because a close is carried out only in a
+        // cycle without a start of its source.
         taken = 18'd0;
         if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
           taken = {6'd0, start_in_length};
-        end else if (side_valid && side_close && (side_source == 4'(s))) begin
-          taken = {10'd0, 8'd128 - {1'b0, reserve_position[s][6:0]}};
+        end else if (close_valid && (port_b_source == 4'(s))) begin
+          taken = {10'd0, close_amount};
         end
         returned = 18'd0;
         if ((rollback_now || void_now) && (head_source == 4'(s))) begin
