@@ -91,15 +91,23 @@ module link_deskew
 
   // Align on markers
   // The lane whose marker comes last reads with no delay, and each other lane is delayed by its marker's age.
-  logic all_locked;
+  // The lock and alignment state is also taken in the cycle before the beat.
+  logic search_q;
+  logic check_q;
+  logic scattered;
   logic misaligned;
   logic acquire;
   logic aligned_d;
 
-  assign all_locked = &lane_locked;
-  assign misaligned = aligned & (|due) & ~(&due);
-  assign acquire = (~aligned | misaligned) & all_locked & (|marker_seen) & (&recent);
-  assign aligned_d = acquire | (aligned & all_locked & ~misaligned);
+  always_ff @(posedge core_clk) begin
+    search_q <= ~aligned & (&lane_locked);
+    check_q <= aligned & (&lane_locked);
+  end
+
+  assign scattered = (|due) & ~(&due);
+  assign misaligned = aligned & scattered;
+  assign acquire = (search_q | (check_q & scattered)) & (|marker_seen) & (&recent);
+  assign aligned_d = acquire | (check_q & ~scattered);
 
   for (genvar i = 0; i < LANES; i++) begin : g_delay
     assign delay_d[i] = acquire ? age_next[i] : delay_q[i];
@@ -175,7 +183,8 @@ module link_deskew
   end
 
   for (genvar i = 0; i < LANES; i++) begin : g_address
-    assign read_address_d[i] = acquire ? (marker_seen[i] ? write_address_q : marker_address_q[i]) : read_address_q[i] + 1'b1;
+    assign read_address_d[i] = acquire ? (marker_seen[i] ? write_address_q : marker_address_q[i])
+                                       : read_address_q[i] + 1'b1;
   end
 
   always_ff @(posedge core_clk) begin
@@ -253,6 +262,7 @@ module link_deskew
     logic [PAYLOAD_BITS-1:0] fifo_payload;
     logic [1:0]              low_store_q [FIFO_DEPTH];
     logic [1:0]              fifo_low_q;
+    logic [BLOCK_BITS-1:0]   block;
     logic [STATE_BITS-1:0]   state;
 
     suva_sram_64x64_2p u_fifo (
@@ -283,7 +293,8 @@ module link_deskew
     assign chunk[i] = {fifo_payload, fifo_low_q};
 
     // Keep the lane history through idle
-    assign state = STATE_BITS'(((chunk[i] & current_mask[i]) | (history_chunk[i] & ~current_mask[i])) >> (BLOCK_BITS - STATE_BITS));
+    assign block = (chunk[i] & current_mask[i]) | (history_chunk[i] & ~current_mask[i]);
+    assign state = block[BLOCK_BITS-1 -: STATE_BITS];
 
     always_ff @(posedge core_clk) begin
       if (fifo_valid_q) begin
