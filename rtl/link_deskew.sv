@@ -35,6 +35,7 @@ module link_deskew
 );
 
   localparam logic [AGE_BITS-1:0] AGE_LIMIT = AGE_BITS'(MAX_SKEW_BEATS);
+  localparam int STATE_LOW = BLOCK_BITS - STATE_BITS;
 
   // Write pointer shared by all lanes
   // A one-hot copy selects the entry of the flop arrays, so that the pointer does not drive their
@@ -262,7 +263,6 @@ module link_deskew
     logic [PAYLOAD_BITS-1:0] fifo_payload;
     logic [1:0]              low_store_q [FIFO_DEPTH];
     logic [1:0]              fifo_low_q;
-    logic [BLOCK_BITS-1:0]   block;
     logic [STATE_BITS-1:0]   state;
 
     suva_sram_64x64_2p u_fifo (
@@ -293,8 +293,8 @@ module link_deskew
     assign chunk[i] = {fifo_payload, fifo_low_q};
 
     // Keep the lane history through idle
-    assign block = (chunk[i] & current_mask[i]) | (history_chunk[i] & ~current_mask[i]);
-    assign state = block[BLOCK_BITS-1 -: STATE_BITS];
+    assign state = (chunk[i][BLOCK_BITS-1:STATE_LOW] & current_mask[i][BLOCK_BITS-1:STATE_LOW])
+                 | (history_chunk[i][BLOCK_BITS-1:STATE_LOW] & ~current_mask[i][BLOCK_BITS-1:STATE_LOW]);
 
     always_ff @(posedge core_clk) begin
       if (fifo_valid_q) begin
