@@ -29,6 +29,8 @@ class suva_scoreboard;
   longint dropped_frames[4];
   longint rows;
   longint closed_rows;
+  longint bad_rows;
+  int skip;
   longint pushes;
   longint last_event_cycle[4];
 
@@ -55,6 +57,8 @@ class suva_scoreboard;
     credit_lag = 48;
     rows = 0;
     closed_rows = 0;
+    bad_rows = 0;
+    skip = 0;
     pushes = 0;
   endfunction
 
@@ -169,9 +173,14 @@ class suva_scoreboard;
       return $sformatf("queue %0d row of %0d bytes, but only %0d accepted bytes wait to be drained%s", q, n,
                        expected[q].size(), enabled[q] ? "" : " (queue disabled)");
     for (int i = 0; i < n; i++)
-      if (data[8 * i +: 8] != expected[q][i])
-        return $sformatf("queue %0d byte %0d of the row (stream byte %0d) is %02h, expected %02h", q, i,
-                         drained_bytes[q] - stream_start[q] + i, data[8 * i +: 8], expected[q][i]);
+      if (data[8 * i +: 8] != expected[q][i]) begin
+        string problem;
+        problem = $sformatf("queue %0d byte %0d of the row (stream byte %0d) is %02h, expected %02h%s", q, i,
+                            drained_bytes[q] - stream_start[q] + i, data[8 * i +: 8], expected[q][i], diagnose(q, n, data));
+        bad_rows++;
+        retire(q, skip + n, cycle, 1);
+        return problem;
+      end
     for (int i = n; i < 128; i++)
       if (data[8 * i +: 8] != 0)
         return $sformatf("queue %0d byte %0d beyond drain_bytes %0d is %02h, not zero", q, i, n, data[8 * i +: 8]);
@@ -197,8 +206,49 @@ class suva_scoreboard;
       closed_rows++;
     end
 
-    // retire the bytes
-    for (int i = 0; i < n; i++)
+    retire(q, n, cycle, 0);
+    return "";
+  endfunction
+
+  // Where the bytes of a wrong row are found, to tell a lost frame from a stale word
+  function string diagnose(int q, int n, bit [1023:0] data);
+    int span;
+    string found;
+    found = "";
+    skip = 0;
+    span = (n < 16) ? n : 16;
+    for (int p = 0; p < 64; p++) begin
+      for (int k = 0; k + span <= expected[p].size() && k < 8192; k++) begin
+        bit same;
+        same = 1;
+        for (int i = 0; i < span && same; i++)
+          if (expected[p][k + i] != data[8 * i +: 8])
+            same = 0;
+        if (same && !(p == q && k == 0)) begin
+          found = $sformatf("%s; row starts like queue %0d's waiting bytes at +%0d", found, p, k);
+          if (p == q && skip == 0)
+            skip = k;
+          break;
+        end
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      int good;
+      good = 0;
+      for (int i = 32 * w; i < 32 * w + 32 && i < n; i++)
+        if (data[8 * i +: 8] == expected[q][i])
+          good++;
+      found = $sformatf("%s%s word %0d: %0d bytes right", found, (w == 0) ? ";" : ",", w, good);
+    end
+    return found;
+  endfunction
+
+  function void retire(int q, int n, longint cycle, bit bad);
+    longint end_offset;
+    end_offset = drained_bytes[q] + n;
+    if (end_offset > accepted_bytes[q])
+      end_offset = accepted_bytes[q];
+    for (int i = 0; i < n && expected[q].size() > 0; i++)
       void'(expected[q].pop_front());
     drained_bytes[q] = end_offset;
     credit_cycle.push_back(cycle + credit_lag);
@@ -207,13 +257,16 @@ class suva_scoreboard;
     while (frame_end[q].size() > 0 && frame_end[q][0] <= end_offset) begin
       int link;
       link = q / 16;
-      delivered_blocks[link] += frame_blocks[q].pop_front();
-      delivered_frames[link]++;
+      if (bad)
+        void'(frame_blocks[q].pop_front());
+      else begin
+        delivered_blocks[link] += frame_blocks[q].pop_front();
+        delivered_frames[link]++;
+      end
       void'(frame_end[q].pop_front());
       void'(frame_cycle[q].pop_front());
     end
     rows++;
-    return "";
   endfunction
 
   function longint total_waiting();

@@ -323,6 +323,7 @@ class suva_target;
   int latency_samples[$];
   int latency_worst;
   bit strict_requests;
+  bit verbose;
 
   function new(int link, bit [63:0] seed, suva_scoreboard board);
     this.link = link;
@@ -386,6 +387,7 @@ class suva_target;
     withdraw_allowed = 0;
     latency_worst = 0;
     strict_requests = 1;
+    verbose = 0;
   endfunction
 
   // Lane settings
@@ -769,6 +771,11 @@ class suva_target;
       end
     endcase
 
+    if (verbose)
+      $display("[%0d] link %0d %s seq %04h source %0d length %0d check %0d -> %s", cycle, link, item.tag.name(),
+               (f == null) ? 16'h0 : f.seq, (f == null) ? -1 : f.source, (f == null) ? -1 : f.length, item.check,
+               outcome.name());
+
     // table record of a frame that passed its header check
     if (item.tag == TAG_END) begin
       if (outcome == OUTCOME_DUPLICATE)
@@ -846,6 +853,11 @@ class suva_target;
     end
     scrambler[lane] = s[63:6];
     return s;
+  endfunction
+
+  // The bound holds without skew; with skew the deskew buffer may hold beats longer
+  function int skew_slack();
+    return (max_skew == 0) ? 0 : 2 * max_skew + 16;
   endfunction
 
   // Cycle at which every lane has delivered the block of a generated beat
@@ -932,7 +944,7 @@ class suva_target;
     foreach (requests[i]) begin
       longint at;
       at = end_cycle(requests[i].gen_beat);
-      if (!requests[i].done && at >= 0 && cycle > at + 15 + requests[i].slack && problem == "") begin
+      if (!requests[i].done && at >= 0 && cycle > at + 15 + requests[i].slack + skew_slack() && problem == "") begin
         problem = $sformatf("link %0d made no retry request for %04h within %0d cycles of the failed frame's last beat",
                             link, requests[i].seq, 15 + requests[i].slack);
         requests[i].done = 1;
