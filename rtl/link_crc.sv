@@ -126,22 +126,34 @@ module link_crc
   );
 
   // Stage 1: partial remainders of both segments, in two halves of the phase
-  localparam int HALF = 32 * BLOCKS;
+  // Each byte's share of a remainder bit is folded before the byte masks, so that both segments
+  // share it and the late masks enter only the last levels.
+  localparam int HALF_BYTES = BYTES / 2;
 
-  logic [64*BLOCKS-1:0] word0;
-  logic [64*BLOCKS-1:0] word1;
-  logic [1:0][31:0]     partial0;
-  logic [1:0][31:0]     partial1;
+  logic [BYTES-1:0][31:0] share;
+  logic [BYTES-1:0][31:0] share0;
+  logic [BYTES-1:0][31:0] share1;
+  logic [1:0][31:0]       partial0;
+  logic [1:0][31:0]       partial1;
 
-  for (genvar b = 0; b < BYTES; b++) begin : g_mask
-    assign word0[8*b +: 8] = record_data[8*b +: 8] & {8{record_check0[b]}};
-    assign word1[8*b +: 8] = (record_data[8*b +: 8] & {8{record_check1[b]}}) ^ {8{record_invert1[b]}};
+  for (genvar b = 0; b < BYTES; b++) begin : g_byte
+    for (genvar i = 0; i < 32; i++) begin : g_share
+      localparam logic [7:0] TAPS = MATRIX[i][32+8*b +: 8];
+
+      assign share[b][i] = ^(record_data[8*b +: 8] & TAPS);
+      assign share0[b][i] = share[b][i] & record_check0[b];
+      assign share1[b][i] = (share[b][i] & record_check1[b]) ^ (record_invert1[b] & (^TAPS));
+    end
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    for (genvar i = 0; i < 32; i++) begin : g_partial
-      assign partial0[h][i] = ^(word0[HALF*h +: HALF] & MATRIX[i][32+HALF*h +: HALF]);
-      assign partial1[h][i] = ^(word1[HALF*h +: HALF] & MATRIX[i][32+HALF*h +: HALF]);
+  always_comb begin
+    partial0 = '0;
+    partial1 = '0;
+    for (int h = 0; h < 2; h++) begin
+      for (int b = 0; b < HALF_BYTES; b++) begin
+        partial0[h] = partial0[h] ^ share0[HALF_BYTES*h+b];
+        partial1[h] = partial1[h] ^ share1[HALF_BYTES*h+b];
+      end
     end
   end
 

@@ -86,7 +86,7 @@ module link_frame
 
   for (genvar i = 0; i < BLOCKS; i++) begin : g_block
     logic [63:0] payload;
-    logic [7:0]  check;
+    logic [7:0]  syndrome;
     logic [15:0] length_field;
 
     assign payload = block_payload[64*i +: 64];
@@ -95,13 +95,14 @@ module link_frame
     assign is_start[i] = is_control[i] & (payload[7:0] == TYPE_START);
     assign is_unknown[i] = is_control[i] & (payload[7:0] != TYPE_START) & (payload[7:0] != TYPE_IDLE);
 
+    // Fold the received check byte into each check bit, so that a pass is a zero syndrome
     for (genvar c = 0; c < 8; c++) begin : g_check
-      assign check[c] = ^(payload[47:8] & HEADER_MATRIX[c]);
+      assign syndrome[c] = ^(payload[47:8] & HEADER_MATRIX[c]) ^ payload[48+c];
     end
 
     assign length_field = payload[47:32];
     assign length[i] = length_field[11:0];
-    assign header_pass[i] = (check == payload[55:48])
+    assign header_pass[i] = (syndrome == 8'd0)
                           & (payload[15:12] == 4'd0)
                           & (payload[63:56] == 8'd0)
                           & (length_field >= 16'(MIN_PAYLOAD_LENGTH))

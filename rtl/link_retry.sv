@@ -99,6 +99,10 @@ module link_retry
     end
   end
 
+  // Timer settings
+  logic [15:0] timeout_q;
+  logic [3:0]  limit_q;
+
   // Tracker registers
   logic        synchronized_q;
   logic [15:0] expected_q;
@@ -160,7 +164,7 @@ module link_retry
   logic [11:0] length_y;
   logic [4:0]  limit;
 
-  assign limit = (retry_limit == 4'd0) ? 5'd16 : 5'(retry_limit);
+  assign limit = (limit_q == 4'd0) ? 5'd16 : 5'(limit_q);
 
   // Classify the next frame against E before and after the open frame is accepted
   // Both are worked out from registers, so that the first decision only selects between them.
@@ -385,7 +389,7 @@ module link_retry
 
     // Repeat the request when its timer runs out, or give up after the limit
     // The timer counts from the cycle after the take, and a timeout of zero runs out at once.
-    if (timing_d & (timing_q ? (elapsed_q >= retry_timeout) : (retry_timeout == 16'd0))) begin
+    if (timing_d & (timing_q ? (elapsed_q >= timeout_q) : (timeout_q == 16'd0))) begin
       timing_d = 1'b0;
       if (attempts_d >= limit) begin
         gap = 1'b1;
@@ -445,6 +449,15 @@ module link_retry
     .test_enable (scan_en),
     .gated_clock (gated_clock)
   );
+
+  // Take the timer settings into registers
+  // The settings come from the spine unregistered and reach far into the decision. A write takes
+  // effect one cycle after it reaches the port, so a timer that runs out in that cycle still
+  // sees the old value. The gated clock runs in the cycle before every cycle that reads them.
+  always_ff @(posedge gated_clock) begin
+    timeout_q <= retry_timeout;
+    limit_q <= retry_limit;
+  end
 
   // Hold the tracker state
   always_ff @(posedge gated_clock) begin
