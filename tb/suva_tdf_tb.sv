@@ -176,6 +176,7 @@ module suva_tdf_tb;
 
   // Reset watch
   bit reset_seen = 1'b0;
+  bit apb_reset_seen = 1'b0;
   bit drain_quiet = 1'b0;
   bit [3:0] retry_quiet = 4'h0;
   longint quiet_pushes = 0;
@@ -333,6 +334,14 @@ module suva_tdf_tb;
     drain_previous_bytes = drain_bytes;
   endfunction
 
+  // APB outputs known once the APB reset has acted
+  always @(negedge apb_pclk) begin
+    if (apb_reset_seen && ($isunknown(apb_pready) || $isunknown(irq)))
+      fail("apb_pready or irq is unknown after the APB reset");
+    if (apb_presetn === 1'b0)
+      apb_reset_seen = 1;
+  end
+
   // Retry requests of every link
   function automatic void watch_retry(longint now);
     string problem;
@@ -467,8 +476,8 @@ module suva_tdf_tb;
       @(posedge core_clk);
   endtask
 
-  // APB master; a transfer's setup phase starts after the next apb_pclk edge unless aligned. Inputs change 1 ns
-  // after an edge and outputs are sampled at the falling edge, so no order of processes at the rising edge matters.
+  // APB master. Inputs change 1 ns after a rising edge and outputs are sampled at the falling edge, so the order
+  // of processes at the rising edge does not matter. An aligned transfer starts its setup phase at once.
   initial begin : apb_master
     forever begin
       int waits;
@@ -816,6 +825,9 @@ module suva_tdf_tb;
   task automatic run_workload();
     longint start;
     longint stop;
+    longint first_beat [4];
+    longint window [4];
+    int crc_per_1024;
     longint beats [4];
     longint blocks [4];
     longint frames [4];
@@ -827,6 +839,8 @@ module suva_tdf_tb;
     int retry_worst;
 
     watchdog_cycles = 60000;
+    if (!$value$plusargs("crc_per_1024=%d", crc_per_1024))
+      crc_per_1024 = 6;
     power_up(4'hF);
     enable_queues(4'hF, 16'hFFFF, 40, 8);
     wait_links_ready(4'hF, 4000);
@@ -843,8 +857,11 @@ module suva_tdf_tb;
       gen_profile[l] = PROFILE_MIXED;
       gen_sources[l] = 16'hFFFF;
       gen_left[l] = -1;
-      target[l].crc_rate = 6;
+      target[l].crc_rate = crc_per_1024;
     end
+    wait_cycles(2);
+    for (int l = 0; l < 4; l++)
+      first_beat[l] = target[l].beat_cycle[beats[l] % 1024];
     while (cycle < start + 8000) begin
       wait_cycles(1000);
       note($sformatf("%0d frames sent, %0d rows drained", target[0].frames_sent + target[1].frames_sent +
@@ -854,6 +871,7 @@ module suva_tdf_tb;
     stop_frames();
     for (int l = 0; l < 4; l++) begin
       target[l].crc_rate = 0;
+      window[l] = target[l].beat_cycle[(target[l].beats_sent - 1) % 1024] + 2 - first_beat[l];
       beats[l] = target[l].beats_sent - beats[l];
       blocks[l] = target[l].frame_blocks_sent - blocks[l];
       frames[l] = target[l].frames_sent - frames[l];
@@ -871,9 +889,9 @@ module suva_tdf_tb;
     wait_drained(4000);
     lowest = 1000.0;
     for (int l = 0; l < 4; l++) begin
-      rate = accepted_rate(l, beats[l], stop - start, board.delivered_blocks[l] - delivered[l]);
-      note($sformatf("link %0d: %0d frames, %0d frame blocks in %0d beats, %0.3f accepted blocks a cycle", l, frames[l],
-                     blocks[l], beats[l], rate));
+      rate = accepted_rate(l, beats[l], window[l], board.delivered_blocks[l] - delivered[l]);
+      note($sformatf("link %0d: %0d frames, %0d frame blocks in %0d beats over %0d cycles, %0.3f accepted blocks a cycle",
+                     l, frames[l], blocks[l], beats[l], window[l], rate));
       if (rate < lowest)
         lowest = rate;
     end
