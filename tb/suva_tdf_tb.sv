@@ -1048,6 +1048,7 @@ module suva_tdf_tb;
   endtask
 
   task automatic run_errors();
+    int duplicates;
     bit [15:0] seq;
     watchdog_cycles = 40000;
     power_up(4'hF);
@@ -1067,7 +1068,7 @@ module suva_tdf_tb;
     note("case good_lengths: trailer ending at every byte of a word");
     for (int length = 17; length <= 48; length++)
       send_frame(0, length % 16 == 3 ? 4 : length % 16, length);
-    send_frame(0, 1, 2047);
+    send_frame(0, 0, 2047);
     send_frame(0, 1, 2048);
     wait_quiet(4'h1, 3000);
 
@@ -1143,6 +1144,7 @@ module suva_tdf_tb;
     wait_quiet(4'h1, 2000);
 
     note("case duplicates: the target replays three accepted frames");
+    duplicates = target[0].tracker.duplicates;
     send_frame(0, 13, 40);
     send_frame(0, 13, 41);
     send_frame(0, 13, 42);
@@ -1151,7 +1153,8 @@ module suva_tdf_tb;
     send_frame(0, 13, 43);
     wait_quiet(4'h1, 2000);
     check_table(0, (int'(target[0].next_new) - 2) & 255, "duplicate record");
-    check(target[0].tracker.duplicates == 3, $sformatf("model counted %0d duplicates, not 3", target[0].tracker.duplicates));
+    check(target[0].tracker.duplicates == duplicates + 3, $sformatf("model counted %0d duplicates, not 3",
+                                                                    target[0].tracker.duplicates - duplicates));
 
     note("case lookalike: data blocks that begin with control types");
     for (int k = 0; k < 4; k++)
@@ -1196,9 +1199,9 @@ module suva_tdf_tb;
     wait_quiet(4'h1, 2000);
     seq = target[0].next_new - 16'd1;
     target[0].resend_from(seq);
-    send_frame(0, 3, 90);
+    send_frame(0, 3, 60);
     wait_quiet(4'h1, 2000);
-    check(board.waiting(3) == 250, $sformatf("queue 3 model holds %0d bytes, not 250", board.waiting(3)));
+    check(board.waiting(3) == 220, $sformatf("queue 3 model holds %0d bytes, not 220", board.waiting(3)));
     drain_mode = DRAIN_READY;
     board.exact_room = 0;
 
