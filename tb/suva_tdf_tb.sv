@@ -249,6 +249,14 @@ module suva_tdf_tb;
       fail(message);
   endfunction
 
+  function automatic string trace_outcome(bit error);
+    return error ? "ERR" : "OK";
+  endfunction
+
+  function automatic string access_name(bit write);
+    return write ? "write" : "read";
+  endfunction
+
   function automatic string outcome(bit error);
     return error ? "PSLVERR" : "OK";
   endfunction
@@ -508,7 +516,7 @@ module suva_tdf_tb;
           break;
         waits++;
         if (waits > apb_wait_limit) begin
-          fail($sformatf("APB %s of %04h got no PREADY in %0d cycles", apb_request_write ? "write" : "read",
+          fail($sformatf("APB %s of %04h got no PREADY in %0d cycles", access_name(apb_request_write),
                          apb_request_address, waits));
           break;
         end
@@ -516,7 +524,7 @@ module suva_tdf_tb;
       apb_response_rdata = apb_prdata;
       apb_response_error = apb_pslverr === 1'b1;
       if (!apb_abandoned && (apb_pslverr === 1'bx || (!apb_request_write && !apb_response_error && $isunknown(apb_prdata))))
-        fail($sformatf("APB %s of %04h ended with unknown PSLVERR or PRDATA", apb_request_write ? "write" : "read",
+        fail($sformatf("APB %s of %04h ended with unknown PSLVERR or PRDATA", access_name(apb_request_write),
                        apb_request_address));
       if (!apb_abandoned) begin
         @(posedge apb_pclk);
@@ -528,7 +536,7 @@ module suva_tdf_tb;
       apb_last_cycle = cycle;
       if (tracing && !apb_abandoned)
         $display("TRACE apb %0d %s %04h %08h %s", cycle, apb_request_write ? "W" : "R", apb_request_address,
-                 apb_request_write ? apb_request_wdata : apb_response_rdata, apb_response_error ? "ERR" : "OK");
+                 apb_request_write ? apb_request_wdata : apb_response_rdata, trace_outcome(apb_response_error));
       apb_go = 0;
     end
   end
@@ -866,6 +874,13 @@ module suva_tdf_tb;
       wait_cycles(1000);
       note($sformatf("%0d frames sent, %0d rows drained", target[0].frames_sent + target[1].frames_sent +
                      target[2].frames_sent + target[3].frames_sent, board.rows));
+
+      // stall the drain briefly under load
+      if ((cycle - start) % 3000 < 1000) begin
+        drain_mode = DRAIN_STOPPED;
+        wait_cycles(20);
+        drain_mode = DRAIN_READY;
+      end
     end
     stop = cycle;
     stop_frames();
@@ -1796,7 +1811,7 @@ module suva_tdf_tb;
         check(data == 32'h777, $sformatf("read ended without PSLVERR but returned %08h", data));
       if (!write && error)
         check(data == 32'h777 || data == 0, $sformatf("read cut by a core reset returned %08h", data));
-      note($sformatf("core reset %0d core cycles into a %s: %s", delay, write ? "write" : "read", outcome(error)));
+      note($sformatf("core reset %0d core cycles into a %s: %s", delay, access_name(write), outcome(error)));
     end
     while (cycle < core_release_cycle + 120)
       @(posedge core_clk);
