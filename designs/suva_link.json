@@ -56,7 +56,16 @@
     "instance": "dut.u_link0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=skew",
+      "+test=errors",
+      "+test=lock",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=queues",
+      "+test=short",
+      "+test=backpressure",
+      "+test=gap"
     ]
   },
   "spec": "doc/specification.rst",
