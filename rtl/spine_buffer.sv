@@ -46,14 +46,21 @@ module spine_buffer (
   logic [7:0]   bank_wr_partition;
   logic [127:0] retired_count;
   logic         write_backlog;
+  logic         event_backlog;
+  logic         read_backlog;
   logic         issue_next;
   logic         issue_valid;
   logic [5:0]   issue_queue;
   logic [9:0]   issue_row;
   logic         issue_closed;
+  logic [63:0]  issue_select;
+  logic [9:0]   issue_next_row;
+  logic [63:0]  candidate_select;
   logic [63:0]  queue_eligible;
-  logic [639:0] queue_head_row;
-  logic [511:0] queue_head_bytes;
+  logic [9:0]   lookup_row;
+  logic         lookup_last;
+  logic [9:0]   lookup_base;
+  logic [7:0]   lookup_bytes;
   logic         bank_wake;
 
   // The spine places words by row, so the word's source is not needed here
@@ -109,10 +116,16 @@ module spine_buffer (
     .issue_next         (issue_next),
     .issue_valid        (issue_valid),
     .issue_queue        (issue_queue),
+    .issue_select       (issue_select),
+    .issue_next_row     (issue_next_row),
     .issue_closed       (issue_closed),
+    .candidate_select   (candidate_select),
     .queue_eligible     (queue_eligible),
-    .queue_head_row     (queue_head_row),
-    .queue_head_bytes   (queue_head_bytes),
+    .lookup_row         (lookup_row),
+    .lookup_last        (lookup_last),
+    .lookup_base        (lookup_base),
+    .lookup_bytes       (lookup_bytes),
+    .event_backlog      (event_backlog),
     .cfg_valid          (cfg_valid),
     .cfg_write          (cfg_write),
     .cfg_queue          (cfg_queue),
@@ -126,18 +139,26 @@ module spine_buffer (
     .flush_queue        (flush_queue)
   );
 
+  // Hold drain reads while bank writes or commit events back up
+  assign read_backlog = write_backlog || event_backlog;
+
   spine_drain u_drain (
     .clock            (clock),
     .reset_n          (reset_n),
     .scan_en          (scan_en),
     .queue_eligible   (queue_eligible),
-    .queue_head_row   (queue_head_row),
-    .queue_head_bytes (queue_head_bytes),
-    .write_backlog    (write_backlog),
+    .candidate_select (candidate_select),
+    .lookup_row       (lookup_row),
+    .lookup_last      (lookup_last),
+    .lookup_base      (lookup_base),
+    .lookup_bytes     (lookup_bytes),
+    .read_backlog     (read_backlog),
     .issue_next       (issue_next),
     .issue_valid      (issue_valid),
     .issue_queue      (issue_queue),
+    .issue_select     (issue_select),
     .issue_row        (issue_row),
+    .issue_next_row   (issue_next_row),
     .issue_closed     (issue_closed),
     .bank_rd_data     (bank_rd_data),
     .drain_valid      (drain_valid),

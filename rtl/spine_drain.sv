@@ -5,13 +5,18 @@ module spine_drain (
   input  logic          reset_n,
   input  logic          scan_en,
   input  logic [63:0]   queue_eligible,
-  input  logic [639:0]  queue_head_row,
-  input  logic [511:0]  queue_head_bytes,
-  input  logic          write_backlog,
+  output logic [63:0]   candidate_select,
+  input  logic [9:0]    lookup_row,
+  input  logic          lookup_last,
+  input  logic [9:0]    lookup_base,
+  input  logic [7:0]    lookup_bytes,
+  input  logic          read_backlog,
   output logic          issue_next,
   output logic          issue_valid,
   output logic [5:0]    issue_queue,
+  output logic [63:0]   issue_select,
   output logic [9:0]    issue_row,
+  output logic [9:0]    issue_next_row,
   output logic          issue_closed,
   input  logic [1023:0] bank_rd_data,
   output logic          drain_valid,
@@ -21,86 +26,95 @@ module spine_drain (
   output logic [7:0]    drain_bytes
 );
 
-  localparam int FIFO_DEPTH = 8;
-  localparam int READS_IN_FLIGHT = FIFO_DEPTH + 1;
+  // A row is taken 9 cycles after its issue, so 9 reads keep the port busy every cycle. When
+  // drain_ready falls, the output register holds one of them and the other 8 are still on their way.
+  localparam int READS_IN_FLIGHT = 9;
+  localparam int RING_DEPTH = READS_IN_FLIGHT - 1;
   localparam int RETURN_STAGES = 5;
+  localparam int ENTRY_WIDTH = 1038;
 
-  logic          gated_clock;
-  logic          clock_enable;
-  logic          busy;
+  logic                   gated_clock;
+  logic                   clock_enable;
+  logic                   busy;
 
-  logic [63:0]   request;
-  logic [63:0]   candidate_mask;
-  logic [63:0]   issue_mask;
-  logic [63:0]   arbiter_input;
-  logic [63:0]   upper_mask;
-  logic [63:0]   upper_request;
-  logic          pick_valid;
-  logic [5:0]    pick;
-  logic [5:0]    pointer;
-  logic          candidate_valid;
-  logic [5:0]    candidate_queue;
-  logic [9:0]    candidate_row;
-  logic [7:0]    candidate_bytes;
-  logic          candidate_load;
-  logic [7:0]    issue_bytes;
+  logic [63:0]            request;
+  logic [63:0]            arbiter_input;
+  logic [63:0]            upper_mask;
+  logic [63:0]            upper_request;
+  logic [63:0]            upper_below;
+  logic [63:0]            input_below;
+  logic                   pick_valid;
+  logic [63:0]            pick_select;
+  logic [63:0]            pick_above;
+  logic [5:0]             upper_pick;
+  logic [5:0]             input_pick;
+  logic [5:0]             pick;
+  logic [63:0]            candidate_mask;
+  logic                   candidate_valid;
+  logic [5:0]             candidate_queue;
+  logic                   candidate_eligible;
+  logic                   candidate_load;
+  logic [7:0]             issue_bytes;
+  logic                   issue_last;
+  logic [9:0]             issue_base;
 
-  logic [3:0]    in_flight;
-  logic          in_flight_below;
-  logic          in_flight_full;
-  logic          take;
+  logic [3:0]             in_flight;
+  logic                   in_flight_below;
+  logic                   in_flight_full;
+  logic                   take;
 
-  logic          stage_valid [RETURN_STAGES];
-  logic [5:0]    stage_queue [RETURN_STAGES];
-  logic [7:0]    stage_bytes [RETURN_STAGES];
-  logic [127:0]  byte_mask;
-  logic [1023:0] rotated_data;
+  logic                   stage_valid [RETURN_STAGES];
+  logic [5:0]             stage_queue [RETURN_STAGES];
+  logic [7:0]             stage_bytes [RETURN_STAGES];
+  logic [127:0]           byte_mask;
+  logic [1023:0]          rotated_data;
 
-  logic          center_valid;
-  logic [5:0]    center_queue;
-  logic [7:0]    center_bytes;
-  logic [1023:0] center_data;
-  logic          south_valid;
-  logic [5:0]    south_queue;
-  logic [7:0]    south_bytes;
-  logic [1023:0] south_data;
+  logic                   center_valid;
+  logic [ENTRY_WIDTH-1:0] center_entry;
 
-  logic [1037:0] fifo_entry [FIFO_DEPTH];
-  logic [2:0]    fifo_read;
-  logic [2:0]    fifo_write;
-  logic [3:0]    fifo_count;
-  logic          fifo_push;
-  logic          fifo_pop;
-  logic          output_free;
-  logic          output_load;
+  logic [ENTRY_WIDTH-1:0] ring_term [RING_DEPTH];
+  logic [RING_DEPTH-1:0]  ring_enable;
+  logic [RING_DEPTH-1:0]  ring_clock;
+  logic [RING_DEPTH-1:0]  ring_write;
+  logic [RING_DEPTH-1:0]  ring_write_next;
+  logic [RING_DEPTH-1:0]  ring_read;
+  logic [3:0]             ring_count;
+  logic                   ring_filled;
+  logic [ENTRY_WIDTH-1:0] ring_head;
+  logic                   output_free;
+  logic                   output_load;
 
-  // Find the next queue after the pointer with a row ready
-  function automatic logic [5:0] first_set(input logic [63:0] vector);
-    logic [5:0] index;
-    index = 6'd0;
-    for (int i = 63; i >= 0; i--) begin
-      if (vector[i]) begin
-        index = 6'(i);
-      end
+  // Set every bit above the lowest set bit, in six levels
+  function automatic logic [63:0] bits_above(input logic [63:0] vector);
+    logic [63:0] span;
+    span = vector;
+    for (int distance = 1; distance < 64; distance = distance * 2) begin
+      span = span | (span << distance);
     end
-    return index;
+    return span << 1;
   endfunction
 
+  // Choose the next queue after the last one chosen, wrapping round
   always_comb begin
-    candidate_mask = 64'd0;
-    candidate_mask[candidate_queue] = candidate_valid;
-    issue_mask = 64'd0;
-    issue_mask[issue_queue] = issue_valid;
     arbiter_input = request & ~candidate_mask;
-    for (int i = 0; i < 64; i++) begin
-      upper_mask[i] = (6'(i) > pointer);
-    end
     upper_request = arbiter_input & upper_mask;
+    upper_below = bits_above(upper_request);
+    input_below = bits_above(arbiter_input);
     pick_valid = (arbiter_input != 64'd0);
+    upper_pick = 6'd0;
+    input_pick = 6'd0;
+    for (int i = 0; i < 64; i++) begin
+      upper_pick = upper_pick | ({6{upper_request[i] && !upper_below[i]}} & 6'(i));
+      input_pick = input_pick | ({6{arbiter_input[i] && !input_below[i]}} & 6'(i));
+    end
     if (upper_request != 64'd0) begin
-      pick = first_set(upper_request);
+      pick_select = upper_request & ~upper_below;
+      pick_above = upper_below;
+      pick = upper_pick;
     end else begin
-      pick = first_set(arbiter_input);
+      pick_select = arbiter_input & ~input_below;
+      pick_above = input_below;
+      pick = input_pick;
     end
   end
 
@@ -108,18 +122,13 @@ module spine_drain (
   assign in_flight_below = (in_flight < 4'(READS_IN_FLIGHT));
   assign in_flight_full = (in_flight == 4'(READS_IN_FLIGHT));
   assign take = drain_valid && drain_ready;
-  assign issue_next = drain_ready && candidate_valid && !write_backlog
+  assign issue_next = drain_ready && candidate_valid && !read_backlog
                    && (in_flight_below || (in_flight_full && drain_valid));
-  assign candidate_load = !candidate_valid || issue_next || !queue_eligible[candidate_queue];
+  assign candidate_eligible = ((queue_eligible & candidate_mask) != 64'd0);
+  assign candidate_load = !candidate_valid || issue_next || !candidate_eligible;
 
   // Gate the engine while nothing is waiting or in flight
-  always_comb begin
-    busy = (queue_eligible != 64'd0) || candidate_valid || issue_valid || (in_flight != 4'd0)
-        || center_valid || south_valid || drain_valid;
-    for (int s = 0; s < RETURN_STAGES; s++) begin
-      busy = busy || stage_valid[s];
-    end
-  end
+  assign busy = (queue_eligible != 64'd0) || candidate_valid || (in_flight != 4'd0);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -136,28 +145,32 @@ module spine_drain (
     .gated_clock (gated_clock)
   );
 
-  // Choose and hold a candidate row
+  // Hold a candidate queue; its head row is read when it issues
+  // The candidate is kept twice, one copy for the arbiter and one for the queues' lookup, to halve
+  // the load on each.
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       request <= 64'd0;
       candidate_valid <= 1'b0;
-      pointer <= 6'd63;
+      candidate_select <= 64'd0;
+      candidate_mask <= 64'd0;
+      upper_mask <= 64'd0;
     end else begin
-      request <= queue_eligible & ~candidate_mask & ~issue_mask;
+      request <= queue_eligible & ~candidate_mask & ~issue_select;
       if (candidate_load) begin
         candidate_valid <= pick_valid;
+        candidate_select <= pick_select;
+        candidate_mask <= pick_select;
         if (pick_valid) begin
-          pointer <= pick;
+          upper_mask <= pick_above;
         end
       end
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (candidate_load && pick_valid) begin
+    if (candidate_load) begin
       candidate_queue <= pick;
-      candidate_row <= queue_head_row[10*pick +: 10];
-      candidate_bytes <= queue_head_bytes[8*pick +: 8];
     end
   end
 
@@ -172,14 +185,28 @@ module spine_drain (
     end
   end
 
+  // Keep the issued queue's select only in the issue cycle and only while it has a row ready, so
+  // that the queues can move its head and count without checking either
   always_ff @(posedge gated_clock) begin
-    if (issue_next) begin
-      issue_queue <= candidate_queue;
-      issue_row <= candidate_row;
-      issue_bytes <= candidate_bytes;
+    if (!reset_n) begin
+      issue_select <= 64'd0;
+    end else begin
+      issue_select <= candidate_select & queue_eligible & {64{issue_next}};
     end
   end
 
+  always_ff @(posedge gated_clock) begin
+    if (issue_next) begin
+      issue_queue <= candidate_queue;
+      issue_row <= lookup_row;
+      issue_last <= lookup_last;
+      issue_base <= lookup_base;
+      issue_bytes <= lookup_bytes;
+    end
+  end
+
+  // Find the queue's next head row after the issue, wrapping at the end of its range
+  assign issue_next_row = issue_last ? issue_base : issue_row + 10'd1;
   assign issue_closed = !issue_bytes[7];
 
   // Carry the row's queue and bytes beside the read
@@ -197,22 +224,18 @@ module spine_drain (
   end
 
   always_ff @(posedge gated_clock) begin
-    if (issue_valid) begin
-      stage_queue[0] <= issue_queue;
-      stage_bytes[0] <= issue_bytes;
-    end
+    stage_queue[0] <= issue_queue;
+    stage_bytes[0] <= issue_bytes;
     for (int s = 1; s < RETURN_STAGES; s++) begin
-      if (stage_valid[s-1]) begin
-        stage_queue[s] <= stage_queue[s-1];
-        stage_bytes[s] <= stage_bytes[s-1];
-      end
+      stage_queue[s] <= stage_queue[s-1];
+      stage_bytes[s] <= stage_bytes[s-1];
     end
   end
 
   // Rotate the banks' words into row order and clear bytes past the end
   always_comb begin
     for (int i = 0; i < 128; i++) begin
-      byte_mask[i] = ({1'b0, stage_bytes[RETURN_STAGES-1]} > 9'(i));
+      byte_mask[i] = (stage_bytes[RETURN_STAGES-1] > 8'(i));
     end
     for (int j = 0; j < 4; j++) begin
       logic [1:0] bank;
@@ -224,68 +247,87 @@ module spine_drain (
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       center_valid <= 1'b0;
-      south_valid <= 1'b0;
     end else begin
       center_valid <= stage_valid[RETURN_STAGES-1];
-      south_valid <= center_valid;
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (stage_valid[RETURN_STAGES-1]) begin
-      center_queue <= stage_queue[RETURN_STAGES-1];
-      center_bytes <= stage_bytes[RETURN_STAGES-1];
-      for (int i = 0; i < 128; i++) begin
-        center_data[8*i +: 8] <= rotated_data[8*i +: 8] & {8{byte_mask[i]}};
-      end
-    end
-    if (center_valid) begin
-      south_queue <= center_queue;
-      south_bytes <= center_bytes;
-      south_data <= center_data;
+    center_entry[1037:1032] <= stage_queue[RETURN_STAGES-1];
+    center_entry[1031:1024] <= stage_bytes[RETURN_STAGES-1];
+    for (int i = 0; i < 128; i++) begin
+      center_entry[8*i +: 8] <= rotated_data[8*i +: 8] & {8{byte_mask[i]}};
     end
   end
 
-  // Output register with a FIFO behind it
+  // Write each arriving row into the ring, whose entries hold the rows that wait for drain_ready
+  assign ring_write_next = center_valid ? {ring_write[RING_DEPTH-2:0], ring_write[RING_DEPTH-1]} : ring_write;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      ring_enable <= {RING_DEPTH{1'b1}};
+    end else begin
+      ring_enable <= ring_write_next & {RING_DEPTH{stage_valid[RETURN_STAGES-1]}};
+    end
+  end
+
+  for (genvar k = 0; k < RING_DEPTH; k++) begin : g_ring
+    suva_clock_gate u_ring_gate (
+      .clock       (clock),
+      .enable      (ring_enable[k]),
+      .test_enable (scan_en),
+      .gated_clock (ring_clock[k])
+    );
+
+    logic [ENTRY_WIDTH-1:0] entry;
+
+    always_ff @(posedge ring_clock[k]) begin
+      entry <= center_entry;
+    end
+
+    assign ring_term[k] = {ENTRY_WIDTH{ring_read[k]}} & entry;
+  end
+
+  // Read the oldest row
+  always_comb begin
+    ring_head = {ENTRY_WIDTH{1'b0}};
+    for (int k = 0; k < RING_DEPTH; k++) begin
+      ring_head = ring_head | ring_term[k];
+    end
+  end
+
+  assign ring_filled = (ring_count != 4'd0);
   assign output_free = !drain_valid || drain_ready;
-  assign fifo_pop = output_free && (fifo_count != 4'd0);
-  assign output_load = output_free && ((fifo_count != 4'd0) || south_valid);
-  assign fifo_push = south_valid && !(output_free && (fifo_count == 4'd0));
+  assign output_load = output_free && ring_filled;
 
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
-      fifo_read <= 3'd0;
-      fifo_write <= 3'd0;
-      fifo_count <= 4'd0;
-      drain_valid <= 1'b0;
+      ring_write <= {{(RING_DEPTH-1){1'b0}}, 1'b1};
+      ring_read <= {{(RING_DEPTH-1){1'b0}}, 1'b1};
+      ring_count <= 4'd0;
     end else begin
-      if (fifo_pop) begin
-        fifo_read <= fifo_read + 3'd1;
+      ring_write <= ring_write_next;
+      if (output_load) begin
+        ring_read <= {ring_read[RING_DEPTH-2:0], ring_read[RING_DEPTH-1]};
       end
-      if (fifo_push) begin
-        fifo_write <= fifo_write + 3'd1;
-      end
-      fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
-      if (output_free) begin
-        drain_valid <= output_load;
-      end
+      ring_count <= ring_count + 4'(center_valid) - 4'(output_load);
+    end
+  end
+
+  // Output register, on the free clock so that drain_valid falls at the first edge in reset
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      drain_valid <= 1'b0;
+    end else if (output_free) begin
+      drain_valid <= ring_filled;
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (fifo_push) begin
-      fifo_entry[fifo_write] <= {south_queue, south_bytes, south_data};
-    end
     if (output_load) begin
-      if (fifo_count != 4'd0) begin
-        drain_queue <= fifo_entry[fifo_read][1037:1032];
-        drain_bytes <= fifo_entry[fifo_read][1031:1024];
-        drain_data <= fifo_entry[fifo_read][1023:0];
-      end else begin
-        drain_queue <= south_queue;
-        drain_bytes <= south_bytes;
-        drain_data <= south_data;
-      end
+      drain_queue <= ring_head[1037:1032];
+      drain_bytes <= ring_head[1031:1024];
+      drain_data <= ring_head[1023:0];
     end
   end
 

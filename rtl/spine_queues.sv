@@ -18,10 +18,16 @@ module spine_queues (
   input  logic          issue_next,
   input  logic          issue_valid,
   input  logic [5:0]    issue_queue,
+  input  logic [63:0]   issue_select,
+  input  logic [9:0]    issue_next_row,
   input  logic          issue_closed,
+  input  logic [63:0]   candidate_select,
   output logic [63:0]   queue_eligible,
-  output logic [639:0]  queue_head_row,
-  output logic [511:0]  queue_head_bytes,
+  output logic [9:0]    lookup_row,
+  output logic          lookup_last,
+  output logic [9:0]    lookup_base,
+  output logic [7:0]    lookup_bytes,
+  output logic          event_backlog,
   input  logic          cfg_valid,
   input  logic          cfg_write,
   input  logic [5:0]    cfg_queue,
@@ -40,6 +46,7 @@ module spine_queues (
 
   localparam int EVENT_DEPTH = 8;
   localparam int EVENT_WIDTH = 55;
+  localparam int EVENT_BACKLOG_LIMIT = 4;
   localparam logic [1:0] KIND_COMMIT = 2'd0;
   localparam logic [1:0] KIND_CLOSE = 2'd1;
   localparam logic [1:0] KIND_DISABLE_DONE = 2'd2;
@@ -65,7 +72,6 @@ module spine_queues (
   logic [63:0] closed_valid;
   logic [9:0]  closed_row [64];
   logic [6:0]  closed_bytes [64];
-  logic [63:0] empty;
 
   // Commit channel
   logic [3:0]             input_valid;
@@ -75,64 +81,127 @@ module spine_queues (
   logic [2:0]             event_write [4];
   logic [3:0]             event_count [4];
   logic [EVENT_WIDTH-1:0] head_event [4];
+  logic [31:0]            head_marks [4];
   logic [3:0]             event_ready;
   logic [3:0]             event_busy;
+  logic [3:0]             event_pressure;
 
-  // Apply pipeline
+  // Stage one: the event and its queue's tail
   logic [3:0]  apply_valid;
   logic [1:0]  apply_kind [4];
   logic [3:0]  apply_source [4];
   logic [16:0] apply_tail [4];
-  logic [5:0]  apply_queue [4];
-  logic [10:0] apply_difference [4];
+  logic [3:0]  apply_forward;
+  logic [9:0]  apply_prior_row [4];
+  logic [3:0]  apply_prior_empty;
+
+  // Stage two: move the tail and measure the advance
+  logic [3:0]  update_valid;
+  logic [1:0]  update_kind [4];
+  logic [3:0]  update_source [4];
+  logic [15:0] update_select [4];
+  logic [16:0] update_tail [4];
+  logic [9:0]  update_prior_row [4];
+  logic [3:0]  update_prior_empty;
+  logic [9:0]  update_base [4];
+  logic [9:0]  update_last [4];
+  logic [10:0] update_size [4];
+  logic [3:0]  update_writes;
+  logic [3:0]  update_closes;
+  logic [9:0]  update_new_row [4];
+  logic [6:0]  update_new_byte [4];
+  logic [10:0] update_difference [4];
+  logic [10:0] update_difference_less [4];
+
+  // Stage three: count the rows completed
   logic [3:0]  count_valid;
   logic [1:0]  count_kind [4];
-  logic [5:0]  count_queue [4];
+  logic [15:0] count_select [4];
   logic [10:0] count_difference [4];
+  logic [10:0] count_difference_less [4];
   logic [3:0]  count_wrapped;
   logic [10:0] count_size [4];
+  logic [10:0] count_size_less [4];
+  logic [10:0] completed_rows [4];
+  logic [10:0] completed_rows_less [4];
+
+  // Stage four: add the rows, or clear after a disable
   logic [3:0]  add_valid;
   logic [3:0]  add_clear;
-  logic [5:0]  add_queue [4];
+  logic [15:0] add_select [4];
   logic [10:0] add_rows [4];
-  logic [10:0] completed_rows [4];
+  logic [63:0] issue_select_next;
+  logic [3:0]  add_overlap;
+
+  // Writes of each queue
+  logic [63:0] issue_hit;
+  logic [63:0] update_hit;
+  logic [63:0] close_hit;
+  logic [63:0] add_hit;
+  logic [63:0] clear_hit;
+  logic [63:0] enable_hit;
+  logic [63:0] disable_hit;
+  logic [63:0] base_hit;
+  logic [63:0] size_hit;
+  logic [10:0] addend [64];
 
   // Drain issue
-  logic        issue_applies;
   logic [1:0]  issue_partition;
+  logic [3:0]  return_busy;
+  logic [9:0]  lookup_head;
+  logic [63:0] head_last;
+  logic [63:0] head_closed;
+  logic        lookup_closed;
+  logic [6:0]  lookup_closed_bytes;
 
   // Register access
   logic        request_valid;
+  logic [1:0]  request_step;
   logic        request_write;
   logic [5:0]  request_queue;
   logic [1:0]  request_register;
   logic [10:0] request_wdata;
   logic [1:0]  request_strobe;
+  logic [63:0] request_select;
+  logic        look_enabled;
+  logic        look_disabling;
+  logic        look_tail_empty;
+  logic [9:0]  look_base;
+  logic [10:0] look_size;
+  logic [9:0]  look_head;
+  logic [10:0] look_ready_rows;
+  logic        look_empty;
+  logic [10:0] range_end;
+  logic        check_range_bad;
+  logic [9:0]  check_last_row;
+  logic [9:0]  check_base;
+  logic [10:0] check_size;
+  logic [9:0]  merged_base;
+  logic [10:0] merged_size;
+  logic [9:0]  check_new_base;
+  logic [10:0] check_new_size;
+  logic [31:0] check_rdata;
+  logic        request_decide;
   logic        request_finish;
   logic        request_error;
-  logic [31:0] request_rdata;
   logic        request_enable;
   logic        request_disable;
   logic        request_credit;
+  logic        request_apply;
   logic [1:0]  request_partition;
-  logic        range_bad;
-  logic [10:0] range_end;
-  logic [9:0]  new_base;
-  logic [10:0] new_size;
   logic        flush_pending;
   logic [5:0]  flush_target;
+  logic        flush_enabled;
   logic        flush_send;
   logic        flush_finish;
-  logic [3:0]  return_busy;
 
   // Gate the queue logic while no event, access or drain is in progress
   always_comb begin
-    event_busy = 4'd0;
     for (int p = 0; p < 4; p++) begin
       event_busy[p] = (event_count[p] != 4'd0);
     end
     busy = (xbar_commit_valid != 4'd0) || (input_valid != 4'd0) || (event_busy != 4'd0)
-        || (apply_valid != 4'd0) || (count_valid != 4'd0) || (add_valid != 4'd0)
+        || (apply_valid != 4'd0) || (update_valid != 4'd0) || (count_valid != 4'd0) || (add_valid != 4'd0)
         || issue_next || issue_valid || cfg_valid || request_valid || cfg_done
         || flush_valid || flush_pending || (xbar_credit_valid != 4'd0);
   end
@@ -176,11 +245,32 @@ module spine_queues (
       head_event[p] = event_entry[p][event_read[p]];
       event_ready[p] = (event_count[p] != 4'd0);
       for (int b = 0; b < 4; b++) begin
-        if (8'(retired_count[8*(4*p+b) +: 8] - head_event[p][8*b +: 8]) >= 8'd128) begin
+        if (8'(retired_count[8*(4*p+b) +: 8] - head_marks[p][8*b +: 8]) >= 8'd128) begin
           event_ready[p] = 1'b0;
         end
       end
     end
+  end
+
+  // Keep the head event's marks in a register, so that the check above starts from a flip-flop
+  always_ff @(posedge gated_clock) begin
+    for (int p = 0; p < 4; p++) begin
+      if ((event_count[p] == 4'd0) || (event_ready[p] && (event_count[p] == 4'd1))) begin
+        head_marks[p] <= input_event[p][31:0];
+      end else if (event_ready[p]) begin
+        head_marks[p] <= event_entry[p][event_read[p] + 3'd1][31:0];
+      end
+    end
+  end
+
+  // Hold drain reads while events back up
+  // A read blocks the writes to its sub-bank for three cycles after its issue, and events keep
+  // arriving one a cycle, so a partition holding four events can reach seven before they drain.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      event_pressure[p] = ((event_count[p] + 4'(input_valid[p])) >= 4'(EVENT_BACKLOG_LIMIT));
+    end
+    event_backlog = (event_pressure != 4'd0);
   end
 
   always_ff @(posedge gated_clock) begin
@@ -211,7 +301,7 @@ module spine_queues (
     end
   end
 
-  // Stage one: move the tail and record closed rows
+  // Stage one: take the ready event
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       apply_valid <= 4'd0;
@@ -230,51 +320,103 @@ module spine_queues (
     end
   end
 
+  // Read the queue's tail, or take it from the event ahead, whose write lands at this edge
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      apply_queue[p] = {2'(p), apply_source[p]};
-      apply_difference[p] = {1'b0, apply_tail[p][16:7]} - {1'b0, tail_row[apply_queue[p]]};
+      apply_forward[p] = update_writes[p] && (update_source[p] == apply_source[p]);
+      if (apply_forward[p]) begin
+        apply_prior_row[p] = update_new_row[p];
+        apply_prior_empty[p] = (update_new_byte[p] == 7'd0);
+      end else begin
+        apply_prior_row[p] = tail_row[{2'(p), apply_source[p]}];
+        apply_prior_empty[p] = (tail_byte[{2'(p), apply_source[p]}] == 7'd0);
+      end
     end
   end
 
-  // Stage two: count rows completed by the event
+  // Stage two: look up the queue's range
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      update_valid <= 4'd0;
+    end else begin
+      update_valid <= apply_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    for (int p = 0; p < 4; p++) begin
+      update_kind[p] <= apply_kind[p];
+      update_source[p] <= apply_source[p];
+      update_tail[p] <= apply_tail[p];
+      update_prior_row[p] <= apply_prior_row[p];
+      update_prior_empty[p] <= apply_prior_empty[p];
+      update_base[p] <= base[{2'(p), apply_source[p]}];
+      update_last[p] <= last_row[{2'(p), apply_source[p]}];
+      update_size[p] <= size[{2'(p), apply_source[p]}];
+      for (int s = 0; s < 16; s++) begin
+        update_select[p][s] <= (apply_source[p] == 4'(s));
+      end
+    end
+  end
+
+  // Move the tail and count the rows between the old and the new tail
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      update_writes[p] = update_valid[p] && ((update_kind[p] == KIND_COMMIT) || (update_kind[p] == KIND_CLOSE));
+      update_closes[p] = update_valid[p] && (update_kind[p] == KIND_CLOSE);
+      if (update_kind[p] == KIND_CLOSE) begin
+        update_new_row[p] = (update_tail[p][16:7] == update_last[p]) ? update_base[p] : update_tail[p][16:7] + 10'd1;
+        update_new_byte[p] = 7'd0;
+      end else begin
+        update_new_row[p] = update_tail[p][16:7];
+        update_new_byte[p] = update_tail[p][6:0];
+      end
+      update_difference[p] = {1'b0, update_tail[p][16:7]} - {1'b0, update_prior_row[p]};
+      update_difference_less[p] = {1'b0, update_tail[p][16:7]} + {1'b1, ~update_prior_row[p]};
+    end
+  end
+
+  // Stage three: count rows completed by the event
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       count_valid <= 4'd0;
     end else begin
-      count_valid <= apply_valid;
+      count_valid <= update_valid;
     end
   end
 
   always_ff @(posedge gated_clock) begin
     for (int p = 0; p < 4; p++) begin
-      if (apply_valid[p]) begin
-        count_kind[p] <= apply_kind[p];
-        count_queue[p] <= apply_queue[p];
-        count_difference[p] <= apply_difference[p];
-        count_wrapped[p] <= (apply_difference[p] == 11'd0)
-                         && (apply_tail[p][6:0] == 7'd0)
-                         && (tail_byte[apply_queue[p]] == 7'd0);
-        count_size[p] <= size[apply_queue[p]];
-      end
+      count_kind[p] <= update_kind[p];
+      count_select[p] <= update_select[p];
+      count_difference[p] <= update_difference[p];
+      count_difference_less[p] <= update_difference_less[p];
+      count_wrapped[p] <= (update_difference[p] == 11'd0) && (update_tail[p][6:0] == 7'd0) && update_prior_empty[p];
+      count_size[p] <= update_size[p];
+      count_size_less[p] <= update_size[p] - 11'd1;
     end
   end
 
+  // Count each result also one row short, for a queue drained in the same cycle
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       if (count_kind[p] == KIND_CLOSE) begin
         completed_rows[p] = 11'd1;
+        completed_rows_less[p] = 11'd0;
       end else if (count_difference[p][10]) begin
         completed_rows[p] = count_difference[p] + count_size[p];
+        completed_rows_less[p] = count_difference[p] + count_size_less[p];
       end else if (count_wrapped[p]) begin
         completed_rows[p] = count_size[p];
+        completed_rows_less[p] = count_size_less[p];
       end else begin
         completed_rows[p] = count_difference[p];
+        completed_rows_less[p] = count_difference_less[p];
       end
     end
   end
 
-  // Stage three: add completed rows, or clear after a disable
+  // Stage four: add completed rows, or clear after a disable
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       add_valid <= 4'd0;
@@ -284,18 +426,56 @@ module spine_queues (
   end
 
   always_ff @(posedge gated_clock) begin
-    for (int p = 0; p < 4; p++) begin
-      if (count_valid[p]) begin
-        add_clear[p] <= (count_kind[p] == KIND_DISABLE_DONE);
-        add_queue[p] <= count_queue[p];
-        add_rows[p] <= completed_rows[p];
+    if (!reset_n) begin
+      for (int p = 0; p < 4; p++) begin
+        add_select[p] <= 16'd0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        add_select[p] <= count_select[p] & {16{count_valid[p]}};
       end
     end
   end
 
-  // Drain issue and register access decode
+  // Take one row less when the drain issues from the same queue in the same cycle
+  always_comb begin
+    issue_select_next = candidate_select & queue_eligible;
+    for (int p = 0; p < 4; p++) begin
+      add_overlap[p] = issue_next && count_valid[p] && ((count_select[p] & issue_select_next[16*p +: 16]) != 16'd0);
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    for (int p = 0; p < 4; p++) begin
+      add_clear[p] <= (count_kind[p] == KIND_DISABLE_DONE);
+      add_rows[p] <= add_overlap[p] ? completed_rows_less[p] : completed_rows[p];
+    end
+  end
+
+  // Look up the drain candidate's head row, its wrap and its byte count
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      head_closed[q] = closed_valid[q] && (closed_row[q] == head[q]);
+      head_last[q] = (head[q] == last_row[q]);
+    end
+    lookup_head = 10'd0;
+    lookup_last = 1'b0;
+    lookup_base = 10'd0;
+    lookup_closed = 1'b0;
+    lookup_closed_bytes = 7'd0;
+    for (int q = 0; q < 64; q++) begin
+      lookup_head = lookup_head | ({10{candidate_select[q]}} & head[q]);
+      lookup_last = lookup_last | (candidate_select[q] & head_last[q]);
+      lookup_base = lookup_base | ({10{candidate_select[q]}} & base[q]);
+      lookup_closed = lookup_closed | (candidate_select[q] & head_closed[q]);
+      lookup_closed_bytes = lookup_closed_bytes | ({7{candidate_select[q]}} & closed_bytes[q]);
+    end
+    lookup_row = lookup_head;
+    lookup_bytes = lookup_closed ? {1'b0, lookup_closed_bytes} : 8'd128;
+  end
+
+  // Drain returns own the credit channel in their cycle
   assign issue_partition = issue_queue[5:4];
-  assign issue_applies = issue_valid && (ready_rows[issue_queue] != 11'd0);
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -303,78 +483,20 @@ module spine_queues (
     end
   end
 
-  always_comb begin
-    new_base = base[request_queue];
-    new_size = size[request_queue];
-    if (request_strobe[0]) begin
-      new_base[7:0] = request_wdata[7:0];
-      new_size[7:0] = request_wdata[7:0];
-    end
-    if (request_strobe[1]) begin
-      new_base[9:8] = request_wdata[9:8];
-      new_size[10:8] = request_wdata[10:8];
-    end
-    range_end = {1'b0, base[request_queue]} + size[request_queue];
-    range_bad = (size[request_queue] == 11'd0) || (range_end > 11'd1024);
-    request_partition = request_queue[5:4];
-    request_finish = 1'b0;
-    request_error = 1'b0;
-    request_enable = 1'b0;
-    request_disable = 1'b0;
-    request_credit = 1'b0;
-    request_rdata = 32'd0;
-    if (request_valid && !request_write) begin
-      request_finish = 1'b1;
-      case (request_register)
-        2'd0: request_rdata = {31'd0, enabled[request_queue]};
-        2'd1: request_rdata = {22'd0, base[request_queue]};
-        2'd2: request_rdata = {21'd0, size[request_queue]};
-        default: request_rdata = {empty[request_queue], 4'd0, ready_rows[request_queue], 6'd0, head[request_queue]};
-      endcase
-    end else if (request_valid) begin
-      case (request_register)
-        2'd0: begin
-          if (request_strobe[0] && request_wdata[0] && !enabled[request_queue]) begin
-            if (range_bad) begin
-              request_finish = 1'b1;
-              request_error = 1'b1;
-            end else if (!disabling[request_queue] && !return_busy[request_partition]) begin
-              request_finish = 1'b1;
-              request_enable = 1'b1;
-              request_credit = 1'b1;
-            end
-          end else if (request_strobe[0] && !request_wdata[0] && enabled[request_queue]) begin
-            if (!return_busy[request_partition]) begin
-              request_finish = 1'b1;
-              request_disable = 1'b1;
-              request_credit = 1'b1;
-            end
-          end else begin
-            request_finish = 1'b1;
-          end
-        end
-        2'd1, 2'd2: begin
-          request_finish = 1'b1;
-          request_error = enabled[request_queue] || disabling[request_queue];
-        end
-        default: request_finish = 1'b1;
-      endcase
-    end
-    flush_send = flush_pending && enabled[flush_target] && !return_busy[flush_target[5:4]]
-              && !(request_credit && (request_partition == flush_target[5:4]));
-    flush_finish = flush_pending && (!enabled[flush_target] || flush_send);
-  end
-
   // Capture register requests and flushes
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       request_valid <= 1'b0;
+      request_step <= 2'd0;
       flush_pending <= 1'b0;
     end else begin
       if (cfg_valid) begin
         request_valid <= 1'b1;
+        request_step <= 2'd0;
       end else if (request_finish) begin
         request_valid <= 1'b0;
+      end else if (request_valid && !request_decide) begin
+        request_step <= request_step + 2'd1;
       end
       if (flush_valid) begin
         flush_pending <= 1'b1;
@@ -397,6 +519,105 @@ module spine_queues (
     end
   end
 
+  // Read the requested queue once a cycle while the request waits
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      request_select[q] = (request_queue == 6'(q));
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    look_enabled <= enabled[request_queue];
+    look_disabling <= disabling[request_queue];
+    look_tail_empty <= (tail_byte[request_queue] == 7'd0);
+    look_base <= base[request_queue];
+    look_size <= size[request_queue];
+    look_head <= head[request_queue];
+    look_ready_rows <= ready_rows[request_queue];
+  end
+
+  // Check the range and merge the written bytes
+  assign range_end = {1'b0, look_base} + look_size;
+  assign look_empty = look_enabled ? ((look_ready_rows == 11'd0) && look_tail_empty) : !look_disabling;
+
+  always_comb begin
+    merged_base = look_base;
+    merged_size = look_size;
+    if (request_strobe[0]) begin
+      merged_base[7:0] = request_wdata[7:0];
+      merged_size[7:0] = request_wdata[7:0];
+    end
+    if (request_strobe[1]) begin
+      merged_base[9:8] = request_wdata[9:8];
+      merged_size[10:8] = request_wdata[10:8];
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    check_range_bad <= (look_size == 11'd0) || (range_end > 11'd1024);
+    check_last_row <= 10'(range_end - 11'd1);
+    check_base <= look_base;
+    check_size <= look_size;
+    check_new_base <= merged_base;
+    check_new_size <= merged_size;
+    case (request_register)
+      2'd0: check_rdata <= {31'd0, look_enabled};
+      2'd1: check_rdata <= {22'd0, look_base};
+      2'd2: check_rdata <= {21'd0, look_size};
+      default: check_rdata <= {look_empty, 4'd0, look_ready_rows, 6'd0, look_head};
+    endcase
+  end
+
+  // Decide the request from the checked values
+  assign request_decide = request_valid && (request_step == 2'd2);
+  assign request_partition = request_queue[5:4];
+
+  always_comb begin
+    request_finish = 1'b0;
+    request_error = 1'b0;
+    request_enable = 1'b0;
+    request_disable = 1'b0;
+    request_credit = 1'b0;
+    if (request_decide && !request_write) begin
+      request_finish = 1'b1;
+    end else if (request_decide) begin
+      case (request_register)
+        2'd0: begin
+          if (request_strobe[0] && request_wdata[0] && !look_enabled) begin
+            if (check_range_bad) begin
+              request_finish = 1'b1;
+              request_error = 1'b1;
+            end else if (!look_disabling && !return_busy[request_partition]) begin
+              request_finish = 1'b1;
+              request_enable = 1'b1;
+              request_credit = 1'b1;
+            end
+          end else if (request_strobe[0] && !request_wdata[0] && look_enabled) begin
+            if (!return_busy[request_partition]) begin
+              request_finish = 1'b1;
+              request_disable = 1'b1;
+              request_credit = 1'b1;
+            end
+          end else begin
+            request_finish = 1'b1;
+          end
+        end
+        2'd1, 2'd2: begin
+          request_finish = 1'b1;
+          request_error = look_enabled || look_disabling;
+        end
+        default: request_finish = 1'b1;
+      endcase
+    end
+    request_apply = request_decide && request_write && request_finish && !request_error;
+  end
+
+  // Flush when the channel is free
+  assign flush_enabled = enabled[flush_target];
+  assign flush_send = flush_pending && flush_enabled && !return_busy[flush_target[5:4]]
+                   && !(request_credit && (request_partition == flush_target[5:4]));
+  assign flush_finish = flush_pending && (!flush_enabled || flush_send);
+
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       cfg_done <= 1'b0;
@@ -406,7 +627,7 @@ module spine_queues (
       cfg_done <= request_finish;
       if (request_finish) begin
         cfg_error <= request_error;
-        cfg_rdata <= request_rdata;
+        cfg_rdata <= request_write ? 32'd0 : check_rdata;
       end
     end
   end
@@ -434,8 +655,8 @@ module spine_queues (
       end else if (request_credit && (request_partition == 2'(p))) begin
         xbar_credit_kind[2*p +: 2] <= request_enable ? CREDIT_ENABLE : CREDIT_DISABLE;
         xbar_credit_source[4*p +: 4] <= request_queue[3:0];
-        xbar_credit_rows[11*p +: 11] <= size[request_queue];
-        xbar_credit_base[10*p +: 10] <= base[request_queue];
+        xbar_credit_rows[11*p +: 11] <= check_size;
+        xbar_credit_base[10*p +: 10] <= check_base;
       end else if (flush_send && (flush_target[5:4] == 2'(p))) begin
         xbar_credit_kind[2*p +: 2] <= CREDIT_FLUSH;
         xbar_credit_source[4*p +: 4] <= flush_target[3:0];
@@ -445,86 +666,114 @@ module spine_queues (
     end
   end
 
-  // Update each queue
+  // Decode each queue's writes
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      issue_hit[q] = issue_select[q];
+      update_hit[q] = update_writes[q/16] && update_select[q/16][q%16];
+      close_hit[q] = update_closes[q/16] && update_select[q/16][q%16];
+      add_hit[q] = add_select[q/16][q%16];
+      clear_hit[q] = add_hit[q] && add_clear[q/16];
+      enable_hit[q] = request_apply && request_enable && request_select[q];
+      disable_hit[q] = request_apply && request_disable && request_select[q];
+      base_hit[q] = request_apply && (request_register == 2'd1) && request_select[q];
+      size_hit[q] = request_apply && (request_register == 2'd2) && request_select[q];
+      addend[q] = add_hit[q] ? add_rows[q/16] : 11'h7FF;
+    end
+  end
+
+  // Update each queue's flags
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       enabled <= 64'd0;
       disabling <= 64'd0;
       closed_valid <= 64'd0;
+    end else begin
+      for (int q = 0; q < 64; q++) begin
+        if (enable_hit[q]) begin
+          enabled[q] <= 1'b1;
+        end else if (disable_hit[q]) begin
+          enabled[q] <= 1'b0;
+        end
+        if (clear_hit[q]) begin
+          disabling[q] <= 1'b0;
+        end else if (disable_hit[q]) begin
+          disabling[q] <= 1'b1;
+        end
+        if (clear_hit[q] || (issue_hit[q] && issue_closed)) begin
+          closed_valid[q] <= 1'b0;
+        end else if (close_hit[q]) begin
+          closed_valid[q] <= 1'b1;
+        end else if (enable_hit[q]) begin
+          closed_valid[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Update each queue's range, which software writes only
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
       for (int q = 0; q < 64; q++) begin
         base[q] <= 10'd0;
         size[q] <= 11'd0;
-        last_row[q] <= 10'd0;
+      end
+    end else begin
+      for (int q = 0; q < 64; q++) begin
+        if (base_hit[q]) begin
+          base[q] <= check_new_base;
+        end
+        if (size_hit[q]) begin
+          size[q] <= check_new_size;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    for (int q = 0; q < 64; q++) begin
+      if (enable_hit[q]) begin
+        last_row[q] <= check_last_row;
+      end
+    end
+  end
+
+  // Update each queue's head row and count of rows ready
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      for (int q = 0; q < 64; q++) begin
         head[q] <= 10'd0;
-        tail_row[q] <= 10'd0;
-        tail_byte[q] <= 7'd0;
         ready_rows[q] <= 11'd0;
       end
     end else begin
       for (int q = 0; q < 64; q++) begin
-        logic [1:0]  p;
-        logic [10:0] rows;
-        p = 2'(q / 16);
-        rows = ready_rows[q];
-
-        // Register writes
-        if (request_valid && request_write && (request_queue == 6'(q)) && request_finish && !request_error) begin
-          if (request_enable) begin
-            enabled[q] <= 1'b1;
-            head[q] <= base[q];
-            tail_row[q] <= base[q];
-            tail_byte[q] <= 7'd0;
-            last_row[q] <= 10'(range_end - 11'd1);
-            closed_valid[q] <= 1'b0;
-            rows = 11'd0;
-          end
-          if (request_disable) begin
-            enabled[q] <= 1'b0;
-            disabling[q] <= 1'b1;
-          end
-          if (request_register == 2'd1) begin
-            base[q] <= new_base;
-          end
-          if (request_register == 2'd2) begin
-            size[q] <= new_size;
-          end
+        if (enable_hit[q]) begin
+          head[q] <= base[q];
+        end else if (issue_hit[q]) begin
+          head[q] <= issue_next_row;
         end
-
-        // Tail and closed row
-        if (apply_valid[p] && (apply_queue[p] == 6'(q))) begin
-          if (apply_kind[p] == KIND_COMMIT) begin
-            tail_row[q] <= apply_tail[p][16:7];
-            tail_byte[q] <= apply_tail[p][6:0];
-          end
-          if (apply_kind[p] == KIND_CLOSE) begin
-            tail_row[q] <= (apply_tail[p][16:7] == last_row[q]) ? base[q] : apply_tail[p][16:7] + 10'd1;
-            tail_byte[q] <= 7'd0;
-            closed_valid[q] <= 1'b1;
-            closed_row[q] <= apply_tail[p][16:7];
-            closed_bytes[q] <= apply_tail[p][6:0];
-          end
+        if (enable_hit[q] || clear_hit[q]) begin
+          ready_rows[q] <= 11'd0;
+        end else if (add_hit[q] || issue_hit[q]) begin
+          ready_rows[q] <= ready_rows[q] + addend[q];
         end
+      end
+    end
+  end
 
-        // Drained row
-        if (issue_applies && (issue_queue == 6'(q))) begin
-          head[q] <= (head[q] == last_row[q]) ? base[q] : head[q] + 10'd1;
-          if (closed_valid[q] && (closed_row[q] == head[q])) begin
-            closed_valid[q] <= 1'b0;
-          end
-          rows = rows - 11'd1;
-        end
-
-        // Completed rows
-        if (add_valid[p] && (add_queue[p] == 6'(q))) begin
-          if (add_clear[p]) begin
-            rows = 11'd0;
-            disabling[q] <= 1'b0;
-            closed_valid[q] <= 1'b0;
-          end else begin
-            rows = rows + add_rows[p];
-          end
-        end
-        ready_rows[q] <= rows;
+  // Update each queue's tail and closed row
+  always_ff @(posedge gated_clock) begin
+    for (int q = 0; q < 64; q++) begin
+      if (update_hit[q]) begin
+        tail_row[q] <= update_new_row[q/16];
+        tail_byte[q] <= update_new_byte[q/16];
+      end else if (enable_hit[q]) begin
+        tail_row[q] <= base[q];
+        tail_byte[q] <= 7'd0;
+      end
+      if (close_hit[q]) begin
+        closed_row[q] <= update_tail[q/16][16:7];
+        closed_bytes[q] <= update_tail[q/16][6:0];
       end
     end
   end
@@ -533,13 +782,6 @@ module spine_queues (
   always_comb begin
     for (int q = 0; q < 64; q++) begin
       queue_eligible[q] = enabled[q] && (ready_rows[q] != 11'd0);
-      queue_head_row[10*q +: 10] = head[q];
-      if (closed_valid[q] && (closed_row[q] == head[q])) begin
-        queue_head_bytes[8*q +: 8] = {1'b0, closed_bytes[q]};
-      end else begin
-        queue_head_bytes[8*q +: 8] = 8'd128;
-      end
-      empty[q] = enabled[q] ? ((ready_rows[q] == 11'd0) && (tail_byte[q] == 7'd0)) : !disabling[q];
     end
   end
 

@@ -13,8 +13,11 @@ module spine_xbar (
   output logic [7:0]    bank_wr_partition
 );
 
-  logic [1:0] phase;
-  logic [1:0] source_partition [4];
+  logic [1:0]   phase;
+  logic [3:0]   route_valid;
+  logic [39:0]  route_row;
+  logic [1023:0] route_data;
+  logic [7:0]   route_partition;
 
   // Count the rotation phase
   always_ff @(posedge clock) begin
@@ -37,9 +40,21 @@ module spine_xbar (
   end
 
   // Route each bank's word from the partition that serves it
+  // An idle bank's row and word are zero, so the registers stay still without a hold multiplexer.
   always_comb begin
+    route_valid = 4'd0;
+    route_row = 40'd0;
+    route_data = 1024'd0;
+    route_partition = 8'd0;
     for (int b = 0; b < 4; b++) begin
-      source_partition[b] = 2'(b) - phase;
+      for (int p = 0; p < 4; p++) begin
+        logic chosen;
+        chosen = xbar_wr_valid[p] && (2'(b - p) == phase);
+        route_valid[b] = route_valid[b] | chosen;
+        route_row[10*b +: 10] = route_row[10*b +: 10] | ({10{chosen}} & xbar_wr_row[10*p +: 10]);
+        route_data[256*b +: 256] = route_data[256*b +: 256] | ({256{chosen}} & xbar_wr_data[256*p +: 256]);
+        route_partition[2*b +: 2] = route_partition[2*b +: 2] | ({2{chosen}} & 2'(p));
+      end
     end
   end
 
@@ -47,20 +62,14 @@ module spine_xbar (
     if (!reset_n) begin
       bank_wr_valid <= 4'd0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        bank_wr_valid[b] <= xbar_wr_valid[source_partition[b]];
-      end
+      bank_wr_valid <= route_valid;
     end
   end
 
   always_ff @(posedge clock) begin
-    for (int b = 0; b < 4; b++) begin
-      if (xbar_wr_valid[source_partition[b]]) begin
-        bank_wr_row[10*b +: 10] <= xbar_wr_row[10*source_partition[b] +: 10];
-        bank_wr_data[256*b +: 256] <= xbar_wr_data[256*source_partition[b] +: 256];
-        bank_wr_partition[2*b +: 2] <= source_partition[b];
-      end
-    end
+    bank_wr_row <= route_row;
+    bank_wr_data <= route_data;
+    bank_wr_partition <= route_partition;
   end
 
 endmodule
