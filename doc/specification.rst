@@ -116,7 +116,8 @@ Alignment markers
 
 The target sends an alignment marker on all eight lanes in the same beat. A marker is a control block
 whose raw payload is ``{48'hA5C3_965A_3CF0, lane[7:0], 8'h4B}`` (``lane`` is 0 to 7). Markers are at
-least 64 beats apart. A marker whose lane byte does not match its lane is not a marker. The deskew unit aligns each lane's read pointer so that the markers of all lanes
+least 65 beats apart. At 64 beats a lane 32 beats early could be paired with the marker group before
+or after its own, and nothing on the wire tells the two apart. A marker whose lane byte does not match its lane is not a marker. The deskew unit aligns each lane's read pointer so that the markers of all lanes
 are read in the same beat, and it compensates up to 32 beats of skew between the earliest and the
 latest lane. A marker whose lanes no longer line up is counted as an alignment error and the link
 realigns on it. Marker beats are removed from the block stream.

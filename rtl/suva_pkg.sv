@@ -30,7 +30,7 @@ package suva_pkg;
   // Alignment marker payload {MARKER_PATTERN, lane, MARKER_TAIL}
   localparam logic [47:0] MARKER_PATTERN = 48'hA5C3_965A_3CF0;
   localparam logic [7:0] MARKER_TAIL = 8'h4B;
-  localparam int MARKER_MIN_SPACING = 64;
+  localparam int MARKER_MIN_SPACING = 65;
   localparam int MAX_SKEW_BEATS = 32;
 
   // Control block types in payload byte 0

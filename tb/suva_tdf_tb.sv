@@ -1331,9 +1331,9 @@ module suva_tdf_tb;
       target[3].set_skew(i, (i * 5) % 9);
     end
     target[0].marker_period = 100;
-    target[1].marker_period = 64;
+    target[1].marker_period = 65;
     target[2].marker_period = 77;
-    target[3].marker_period = 64;
+    target[3].marker_period = 65;
     beat_max[3] = 4;
     power_up(4'hF);
     enable_queues(4'hF, 16'h00FF, 32, 16);
