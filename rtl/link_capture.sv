@@ -236,6 +236,7 @@ module link_capture (
   logic         snapshot_valid;
   logic [2:0]   snapshot_index;
   logic [255:0] snapshot_word;
+  logic [255:0] rollback_snapshot;
 
   // Closes and disables
   logic [15:0]  close_request;
@@ -448,8 +449,11 @@ module link_capture (
   // closed, is checked against the sum of both, because that space leaves avail only at the end of
   // this cycle.
   always_comb begin
-    rollback_block = (end_valid && !end_accept && (head_source_next == start_source))
-                  || (end_in_valid && !end_in_accept && (head_source == start_source));
+    // Refuse a start only against a real rollback of its source, which moves the source's positions.
+    // The end of a frame that took no space is not one.
+    rollback_block = (end_valid && !end_accept && head_room_next && !head_void_next
+                      && (head_source_next == start_source))
+                  || (rollback_now && (head_source == start_source));
     for (int s = 0; s < SOURCES; s++) begin
       fits_alone[s] = enabled[s] && ({6'd0, start_length} <= avail[s]);
     end
@@ -790,6 +794,15 @@ module link_capture (
     end else begin
       snapshot_word = port_b_old;
     end
+
+    // Take the snapshot being written if the frame rolled back is the one that started last cycle
+    // A frame that starts and ends within one phase is decided one cycle after its start, before its
+    // snapshot is stored.
+    if (snapshot_valid && (snapshot_index == record_read)) begin
+      rollback_snapshot = snapshot_word;
+    end else begin
+      rollback_snapshot = record_snapshot[record_read];
+    end
     close_push = close_valid && close_partial;
     close_row = close_base + close_write_row;
   end
@@ -1081,7 +1094,7 @@ module link_capture (
           partial[s] <= 256'd0;
           write_position[s] <= 17'd0;
         end else if (rollback_now && (head_source == 4'(s))) begin
-          partial[s] <= record_snapshot[record_read];
+          partial[s] <= rollback_snapshot;
           write_position[s] <= head_start;
         end else if (close_valid && (port_b_source == 4'(s))) begin
           partial[s] <= 256'd0;
