@@ -2,6 +2,7 @@
 
 BUILD ?= build
 include tools/tools.mk
+include model/model.mk
 
 LEVELS := suva_link suva_tdf
 STAGES := floorplan scan_swap power_grid global_place scan_stitch place
