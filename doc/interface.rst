@@ -378,7 +378,10 @@ Requests that meet
    * - Two frames end within four blocks
      - impossible, since a frame is at least four blocks long
    * - ``LINK_CONTROL`` resynchronize while a request is outstanding
-     - the request is withdrawn once the PHY takes it, no further request is made, the next good
-       frame is adopted
+     - a request already on the port stays until the PHY takes it, no further request is made,
+       frames 1 to 256 behind ``E`` are still dropped as duplicates, and the next other good frame is
+       adopted
+   * - Request on the port when ``E`` is accepted, and a new request for the next ``E``
+     - the old request stays until taken, and the new one follows in the next cycle
    * - Table read while frames are recorded
      - the read waits for a cycle with no record; the entry read is the table's state at that cycle

@@ -177,48 +177,70 @@ Retry
 Each link runs go-back-N replay against its target. The tracker keeps the expected sequence number
 ``E``, a synchronized flag, the outstanding request and its timer in registers, so it decides each frame
 at its end without reading its table. Sequence numbers are 16 bits and compared modulo 2^16. For a frame
-with sequence number ``S`` that passes its header check, let ``ahead = (S - E) mod 2^16``.
+with sequence number ``S`` that passes its header check, let ``ahead = (S - E) mod 2^16``. The band of
+``ahead`` is judged first, and the CRC and framing checks then decide only for ``S = E``.
 
 .. list-table::
    :header-rows: 1
 
    * - Tracker state and frame
      - Outcome
-   * - unsynchronized, frame passes both checks
+   * - after a core reset, frame passes both checks
      - adopted: ``E`` becomes ``S + 1``, synchronized, frame accepted as below
+   * - unsynchronized after a gap or resynchronize, ``65280 <= ahead``
+     - duplicate: dropped, counted, no request
+   * - unsynchronized, any other frame that passes both checks
+     - adopted as after a core reset
    * - unsynchronized, frame fails
      - discarded, counted, no request
    * - synchronized, ``S = E``, passes both checks
      - accepted: ``E`` increments, an outstanding request is cleared, the payload is captured if its
        queue has room, otherwise dropped and counted as an overflow
-   * - synchronized, ``S = E``, CRC error
+   * - synchronized, ``S = E``, CRC or framing error
      - discarded, request ``E``
-   * - synchronized, header or framing error
+   * - synchronized, header error or stray data block
      - discarded, request ``E``
    * - synchronized, ``1 <= ahead < 32768``
-     - out of sequence: discarded, request ``E``
+     - out of sequence: discarded, request ``E``, with or without a CRC error
    * - synchronized, ``65280 <= ahead``
-     - duplicate: dropped before it takes queue space, counted, no request
-   * - synchronized, ``32768 <= ahead < 65280``
-     - target restart: a sequence gap is recorded and the tracker becomes unsynchronized, then the
-       frame is treated as by an unsynchronized tracker
+     - duplicate: dropped before it takes queue space, counted, no request, with or without a CRC error
+   * - synchronized, ``32768 <= ahead < 65280``, passes both checks
+     - target restart: a sequence gap is recorded and the frame is adopted
+   * - synchronized, ``32768 <= ahead < 65280``, fails
+     - a sequence gap is recorded, the tracker becomes unsynchronized, the frame is discarded
 
-A framing error on a synchronized link requests ``E`` whatever the frame's sequence number, since the
-number cannot be trusted. Each stray data block counts as one framing error. An out-of-sequence frame
-with a CRC error is recorded as out of sequence.
+Each stray data block counts as one framing error. An unsynchronized tracker keeps ``E`` after a gap or
+a resynchronize, so a replay still in flight is dropped as duplicates and not accepted twice. Only a
+core reset forgets ``E``.
 
 A request is made only when none is outstanding. While one is outstanding, frames other than ``E`` are
 discarded without a new request. The request is presented on ``phyN_retry_valid`` with
-``phyN_retry_seq`` = ``E`` and held until ``phyN_retry_ready``, even if ``E`` arrives meanwhile. If ``E`` has not arrived
+``phyN_retry_seq`` = ``E`` and held until ``phyN_retry_ready``, even if ``E`` is accepted meanwhile. A
+request made while the port still holds such a withdrawn request waits, and it is presented with the
+current ``E`` in the cycle after the PHY takes the withdrawn one. If ``E`` has not arrived
 ``RETRY_TIMEOUT`` cycles after the request was taken, the request is repeated. After ``RETRY_LIMIT``
 requests for the same ``E`` without success, a sequence gap is recorded (counter, status and interrupt)
 and the tracker becomes unsynchronized, so the link resumes at the next good frame. Software can force
 the same with the link's resynchronize bit. The retry timer keeps running while a request is
 outstanding, whatever the traffic.
 
+A frame takes queue space at its start block, before the frames ahead of it are decided. The verdict
+at the start block therefore allows for the frames still in the CRC stages (the retry models decide
+the rule, see *SUVA-TDF retry models*). Only a frame that took space at its start can be accepted. A
+frame that the tracker would otherwise adopt after a gap or resynchronize that fell during the frame
+is discarded and recorded as out of sequence. After a failed frame, the frames right behind it in a
+back-to-back stream take space and are rolled back. When a phase holds a frame end and a failed start
+block, the frame end is decided first.
+
+A target must replay only from its last 256 frames. The tracker cannot detect a target that restarts at
+``E``, which looks like the old stream going on, nor one that restarts 1 to 256 behind ``E``, whose
+frames up to ``E - 1`` are dropped as duplicates. A restart further back is found by its band, and one
+ahead of ``E`` after ``RETRY_LIMIT`` unanswered requests.
+
 The tracker records each frame that passes its header check in its table at index ``S mod 256`` (format
-under *SUVA-TDF interface*). The table is written only on this normal path, at most one frame a cycle,
-and register reads use the free cycles.
+under *SUVA-TDF interface*), when the frame is decided. The table is written at most once a cycle, and
+register reads use cycles without a record. Back-to-back frames of 17 to 20 bytes write a record every
+cycle, so a read waits for the target's next idle block or marker beat.
 
 Retry latency is counted from the cycle in which the beat holding a failed frame's last block is on
 ``phyN_rx_data`` to the first cycle of ``phyN_retry_valid`` for it, with no lane skew, ``phyN_retry_ready``
