@@ -2,7 +2,9 @@ SUVA-TDF retry models
 =====================
 
 The retry tracker (``link_retry``) keeps the order and replay rules of each link, so its protocol is
-model-checked in Murphi before its RTL is written. Two models cover it. ``model/retry_protocol.m``
+model-checked in Murphi. The models were meant to come first, but the tracker's first RTL was
+written from the specification while they were still running, and it was then brought in line with
+their findings. Two models cover it. ``model/retry_protocol.m``
 holds the messages between a target's replay buffer and the link's tracker. ``model/retry_pipeline.m``
 holds the tracker's own pipeline cycle by cycle, from frame delineation to the table write. The
 rules that the models check are those of the specification, section Retry, with the decisions listed
