@@ -85,6 +85,7 @@ module link_capture (
   // Registered frame events
   logic         start_in_valid;
   logic [3:0]   start_in_source;
+  logic [15:0]  start_in_select;
   logic [11:0]  start_in_length;
   logic         start_in_take;
   logic         start_in_room;
@@ -140,6 +141,8 @@ module link_capture (
 
   // Frame decisions
   logic [3:0]   head_source;
+  logic [15:0]  head_select;
+  logic [9:0]   head_base;
   logic         head_take;
   logic         head_room;
   logic         head_void;
@@ -220,6 +223,9 @@ module link_capture (
   logic [255:0] op_a_first_low;
   logic [255:0] op_a_first_high;
   logic [3:0]   port_b_source;
+  logic [15:0]  port_b_select;
+  logic [17:0]  avail_start_in;
+  logic [17:0]  avail_port_b;
   logic [255:0] port_b_old;
   logic [255:0] op_a_next;
   logic [255:0] word_b;
@@ -253,6 +259,11 @@ module link_capture (
   logic         pick_valid;
   logic         pick_close;
   logic [3:0]   pick_source;
+  logic [15:0]  pick_select;
+  logic [16:0]  pick_write;
+  logic [16:0]  pick_reserve;
+  logic [9:0]   pick_base;
+  logic [9:0]   pick_last;
   logic         close_partial;
   logic         event_room;
   logic         close_valid;
@@ -457,8 +468,8 @@ module link_capture (
     for (int s = 0; s < SOURCES; s++) begin
       fits_alone[s] = enabled[s] && ({6'd0, start_length} <= avail[s]);
     end
-    fits_after = ({6'd0, start_length} + {6'd0, start_in_length}) <= avail[start_in_source];
-    fits_close = ({6'd0, start_length} + {10'd0, close_amount}) <= avail[port_b_source];
+    fits_after = ({6'd0, start_length} + {6'd0, start_in_length}) <= avail_start_in;
+    fits_close = ({6'd0, start_length} + {10'd0, close_amount}) <= avail_port_b;
     if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
       fits = fits_after;
     end else if (close_valid && (port_b_source == start_source)) begin
@@ -486,6 +497,7 @@ module link_capture (
   always_ff @(posedge gated_clock) begin
     if (start_valid) begin
       start_in_source <= start_source;
+      start_in_select <= 16'(1 << start_source);
       start_in_length <= start_length;
       start_in_take <= start_take;
       start_in_room <= room;
@@ -598,11 +610,13 @@ module link_capture (
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       head_source <= 4'd0;
+      head_select <= 16'd1;
       head_take <= 1'b0;
       head_room <= 1'b0;
       head_void <= 1'b0;
     end else begin
       head_source <= head_source_next;
+      head_select <= 16'(1 << head_source_next);
       head_take <= head_take_next;
       head_room <= head_room_next;
       head_void <= head_void_next;
@@ -686,7 +700,8 @@ module link_capture (
   end
 
   // Compare the sources of the next cycle's operations ahead of the position bypass
-  // Each hit is 1 only when that operation is valid in the next cycle.
+  // Each hit is 1 only when that operation is valid in the next cycle. Port B carries an append
+  // only after a registered start, so its next source is then the start's.
   always_comb begin
     op_a_source_next = segment0_present ? open_source : op_a_source;
     open_source_next = start_in_valid ? start_in_source : open_source;
@@ -702,9 +717,9 @@ module link_capture (
 
   always_comb begin
     hit_a_open_next = segment0_active && (op_a_source_next == open_source_next);
-    hit_b_open_next = segment1_active && !merged && (port_b_source_next == open_source_next);
+    hit_b_open_next = segment1_active && !merged && (start_in_source == open_source_next);
     hit_a_start_next = segment0_active && (op_a_source_next == start_in_source_next);
-    hit_b_start_next = segment1_active && !merged && (port_b_source_next == start_in_source_next);
+    hit_b_start_next = segment1_active && !merged && (start_in_source == start_in_source_next);
   end
 
   always_ff @(posedge gated_clock) begin
@@ -738,7 +753,7 @@ module link_capture (
     end else begin
       push_a <= segment0_active && (merged ? ((total0 + {1'b0, count1}) >= 7'd32) : total0[5]);
       push_b <= (segment1_active && !merged && (({2'b00, position1[4:0]} + {1'b0, count1}) >= 7'd32))
-             || (side_valid && side_close && (write_position[side_source][4:0] != 5'd0));
+             || (side_valid && side_close && (pick_write[4:0] != 5'd0));
     end
   end
 
@@ -860,6 +875,28 @@ module link_capture (
     if (pick_found) begin
       pick_close <= pick_next_close;
       pick_source <= pick_next_source;
+      pick_select <= 16'(1 << pick_next_source);
+    end
+  end
+
+  // Look up the sources of the last start, of port B, of the pick and of the oldest record through
+  // one-hot selects
+  always_comb begin
+    head_base = '0;
+    avail_start_in = '0;
+    avail_port_b = '0;
+    pick_write = '0;
+    pick_reserve = '0;
+    pick_base = '0;
+    pick_last = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      avail_start_in = avail_start_in | (avail[s] & {18{start_in_select[s]}});
+      avail_port_b = avail_port_b | (avail[s] & {18{port_b_select[s]}});
+      pick_write = pick_write | (write_position[s] & {17{pick_select[s]}});
+      pick_reserve = pick_reserve | (reserve_position[s] & {17{pick_select[s]}});
+      pick_base = pick_base | (base[s] & {10{pick_select[s]}});
+      pick_last = pick_last | (last_offset[s] & {10{pick_select[s]}});
+      head_base = head_base | (base[s] & {10{head_select[s]}});
     end
   end
 
@@ -875,15 +912,15 @@ module link_capture (
   // Look up the closed row's last word
   always_ff @(posedge gated_clock) begin
     if (side_valid && side_close) begin
-      close_partial <= (write_position[side_source][4:0] != 5'd0);
-      close_bank <= write_position[side_source][6:5] + side_source[1:0];
-      close_base <= base[side_source];
-      close_amount <= 8'd128 - {1'b0, reserve_position[side_source][6:0]};
-      close_write_row <= write_position[side_source][16:7];
-      if (write_position[side_source][16:7] == last_offset[side_source]) begin
+      close_partial <= (pick_write[4:0] != 5'd0);
+      close_bank <= pick_write[6:5] + side_source[1:0];
+      close_base <= pick_base;
+      close_amount <= 8'd128 - {1'b0, pick_reserve[6:0]};
+      close_write_row <= pick_write[16:7];
+      if (pick_write[16:7] == pick_last) begin
         close_position <= 17'd0;
       end else begin
-        close_position <= {write_position[side_source][16:7] + 10'd1, 7'd0};
+        close_position <= {pick_write[16:7] + 10'd1, 7'd0};
       end
     end
   end
@@ -937,8 +974,10 @@ module link_capture (
   always_ff @(posedge gated_clock) begin
     if (start_in_valid) begin
       port_b_source <= start_in_source;
+      port_b_select <= start_in_select;
     end else if (side_valid && side_close) begin
       port_b_source <= side_source;
+      port_b_select <= pick_select;
     end
   end
 
@@ -964,11 +1003,11 @@ module link_capture (
     if (commit_now) begin
       event_kind <= KIND_COMMIT;
       event_source <= head_source;
-      event_tail <= {base[head_source] + head_end[16:7], head_end[6:0]};
+      event_tail <= {head_base + head_end[16:7], head_end[6:0]};
     end else if (side_valid && side_close) begin
       event_kind <= KIND_CLOSE;
       event_source <= side_source;
-      event_tail <= {base[side_source] + reserve_position[side_source][16:7], reserve_position[side_source][6:0]};
+      event_tail <= {pick_base + pick_reserve[16:7], pick_reserve[6:0]};
     end else if (side_valid) begin
       event_kind <= KIND_DISABLE_DONE;
       event_source <= side_source;
@@ -1007,13 +1046,13 @@ module link_capture (
         // A reservation and a close never meet on one source, because a close is carried out only in a
         // cycle without a start of its source.
         taken = 18'd0;
-        if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
+        if (start_in_valid && start_in_room && start_in_select[s]) begin
           taken = {6'd0, start_in_length};
-        end else if (close_valid && (port_b_source == 4'(s))) begin
+        end else if (close_valid && port_b_select[s]) begin
           taken = {10'd0, close_amount};
         end
         returned = 18'd0;
-        if ((rollback_now || void_now) && (head_source == 4'(s))) begin
+        if ((rollback_now || void_now) && head_select[s]) begin
           returned = {6'd0, head_length};
         end
         credited = 18'd0;
