@@ -36,6 +36,9 @@ module spine_banks (
   logic [1:0] retire_count [4];
   logic [3:0] kept_count [4];
   logic [3:0] push;
+  logic [1:0] shifted_sub_bank [4][QUEUE_DEPTH];
+  logic [1:0] shifted_partition [4][QUEUE_DEPTH];
+  logic [127:0] retired_next;
   logic [3:0] queue_busy;
   logic [3:0] queue_backlog;
 
@@ -133,12 +136,28 @@ module spine_banks (
     end
   end
 
+  // Shift the kept entries down past the retired ones and append the new write
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        shifted_sub_bank[b][i] = queue_sub_bank[b][i];
+        shifted_partition[b][i] = queue_partition[b][i];
+        for (int r = 1; r < 4; r++) begin
+          if ((retire_count[b] == 2'(r)) && ((i + r) < QUEUE_DEPTH)) begin
+            shifted_sub_bank[b][i] = queue_sub_bank[b][(i + r) % QUEUE_DEPTH];
+            shifted_partition[b][i] = queue_partition[b][(i + r) % QUEUE_DEPTH];
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge gated_clock) begin
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (((i + int'(retire_count[b])) < QUEUE_DEPTH) && (4'(i) < kept_count[b])) begin
-          queue_sub_bank[b][i] <= queue_sub_bank[b][i + int'(retire_count[b])];
-          queue_partition[b][i] <= queue_partition[b][i + int'(retire_count[b])];
+        if (4'(i) < kept_count[b]) begin
+          queue_sub_bank[b][i] <= shifted_sub_bank[b][i];
+          queue_partition[b][i] <= shifted_partition[b][i];
         end else if (push[b] && (4'(i) == kept_count[b])) begin
           queue_sub_bank[b][i] <= write_sub_bank[b];
           queue_partition[b][i] <= write_partition[b];
@@ -148,18 +167,43 @@ module spine_banks (
   end
 
   // Count retired words by partition and bank
+  // The counts after one, two and three retirements are summed from registers, so that the late
+  // retire decisions only choose among them.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 4; b++) begin
+        logic [7:0] count;
+        logic [1:0] first;
+        logic [1:0] second;
+        logic [1:0] third;
+        logic [7:0] one;
+        logic [7:0] two;
+        logic [7:0] three;
+        count = retired_count[8*(4*p+b) +: 8];
+        first = 2'(queue_partition[b][0] == 2'(p));
+        second = first + 2'(queue_partition[b][1] == 2'(p));
+        third = second + 2'(queue_partition[b][2] == 2'(p));
+        one = count + 8'(first);
+        two = count + 8'(second);
+        three = count + 8'(third);
+        if (retire[b][2]) begin
+          retired_next[8*(4*p+b) +: 8] = three;
+        end else if (retire[b][1]) begin
+          retired_next[8*(4*p+b) +: 8] = two;
+        end else if (retire[b][0]) begin
+          retired_next[8*(4*p+b) +: 8] = one;
+        end else begin
+          retired_next[8*(4*p+b) +: 8] = count;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       retired_count <= 128'd0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        for (int b = 0; b < 4; b++) begin
-          retired_count[8*(4*p+b) +: 8] <= retired_count[8*(4*p+b) +: 8]
-            + 8'(retire[b][0] && (queue_partition[b][0] == 2'(p)))
-            + 8'(retire[b][1] && (queue_partition[b][1] == 2'(p)))
-            + 8'(retire[b][2] && (queue_partition[b][2] == 2'(p)));
-        end
-      end
+      retired_count <= retired_next;
     end
   end
 

@@ -48,8 +48,9 @@ module spine_buffer (
   logic         write_backlog;
   logic         event_backlog;
   logic         read_backlog;
-  logic         issue_next;
-  logic         issue_valid;
+  logic         issue_pending;
+  logic [3:0]   issue_strobe;
+  logic         issue_read;
   logic [5:0]   issue_queue;
   logic [9:0]   issue_row;
   logic         issue_closed;
@@ -57,10 +58,13 @@ module spine_buffer (
   logic [9:0]   issue_next_row;
   logic [63:0]  candidate_select;
   logic [63:0]  queue_eligible;
+  logic         queue_waiting;
   logic [9:0]   lookup_row;
-  logic         lookup_last;
   logic [9:0]   lookup_base;
-  logic [7:0]   lookup_bytes;
+  logic [9:0]   lookup_last_row;
+  logic         lookup_closed_valid;
+  logic [9:0]   lookup_closed_row;
+  logic [6:0]   lookup_closed_bytes;
   logic         bank_wake;
 
   // The spine places words by row, so the word's source is not needed here
@@ -80,14 +84,14 @@ module spine_buffer (
     .bank_wr_partition (bank_wr_partition)
   );
 
-  assign bank_wake = issue_next || (xbar_wr_valid != 4'd0);
+  assign bank_wake = issue_pending || (xbar_wr_valid != 4'd0);
 
   spine_banks u_banks (
     .clock             (clock),
     .reset_n           (reset_n),
     .scan_en           (scan_en),
     .wake              (bank_wake),
-    .issue_valid       (issue_valid),
+    .issue_valid       (issue_read),
     .issue_row         (issue_row),
     .bank_rd_valid     (bank_rd_valid),
     .bank_rd_row       (bank_rd_row),
@@ -99,73 +103,80 @@ module spine_buffer (
   );
 
   spine_queues u_queues (
-    .clock              (clock),
-    .reset_n            (reset_n),
-    .scan_en            (scan_en),
-    .xbar_commit_valid  (xbar_commit_valid),
-    .xbar_commit_kind   (xbar_commit_kind),
-    .xbar_commit_source (xbar_commit_source),
-    .xbar_commit_tail   (xbar_commit_tail),
-    .xbar_commit_marks  (xbar_commit_marks),
-    .xbar_credit_valid  (xbar_credit_valid),
-    .xbar_credit_kind   (xbar_credit_kind),
-    .xbar_credit_source (xbar_credit_source),
-    .xbar_credit_rows   (xbar_credit_rows),
-    .xbar_credit_base   (xbar_credit_base),
-    .retired_count      (retired_count),
-    .issue_next         (issue_next),
-    .issue_valid        (issue_valid),
-    .issue_queue        (issue_queue),
-    .issue_select       (issue_select),
-    .issue_next_row     (issue_next_row),
-    .issue_closed       (issue_closed),
-    .candidate_select   (candidate_select),
-    .queue_eligible     (queue_eligible),
-    .lookup_row         (lookup_row),
-    .lookup_last        (lookup_last),
-    .lookup_base        (lookup_base),
-    .lookup_bytes       (lookup_bytes),
-    .event_backlog      (event_backlog),
-    .cfg_valid          (cfg_valid),
-    .cfg_write          (cfg_write),
-    .cfg_queue          (cfg_queue),
-    .cfg_register       (cfg_register),
-    .cfg_wdata          (cfg_wdata),
-    .cfg_strobe         (cfg_strobe),
-    .cfg_done           (cfg_done),
-    .cfg_error          (cfg_error),
-    .cfg_rdata          (cfg_rdata),
-    .flush_valid        (flush_valid),
-    .flush_queue        (flush_queue)
+    .clock               (clock),
+    .reset_n             (reset_n),
+    .scan_en             (scan_en),
+    .xbar_commit_valid   (xbar_commit_valid),
+    .xbar_commit_kind    (xbar_commit_kind),
+    .xbar_commit_source  (xbar_commit_source),
+    .xbar_commit_tail    (xbar_commit_tail),
+    .xbar_commit_marks   (xbar_commit_marks),
+    .xbar_credit_valid   (xbar_credit_valid),
+    .xbar_credit_kind    (xbar_credit_kind),
+    .xbar_credit_source  (xbar_credit_source),
+    .xbar_credit_rows    (xbar_credit_rows),
+    .xbar_credit_base    (xbar_credit_base),
+    .retired_count       (retired_count),
+    .issue_pending       (issue_pending),
+    .issue_strobe        (issue_strobe),
+    .issue_queue         (issue_queue),
+    .issue_select        (issue_select),
+    .issue_next_row      (issue_next_row),
+    .issue_closed        (issue_closed),
+    .candidate_select    (candidate_select),
+    .queue_eligible      (queue_eligible),
+    .queue_waiting       (queue_waiting),
+    .lookup_row          (lookup_row),
+    .lookup_base         (lookup_base),
+    .lookup_last_row     (lookup_last_row),
+    .lookup_closed_valid (lookup_closed_valid),
+    .lookup_closed_row   (lookup_closed_row),
+    .lookup_closed_bytes (lookup_closed_bytes),
+    .event_backlog       (event_backlog),
+    .cfg_valid           (cfg_valid),
+    .cfg_write           (cfg_write),
+    .cfg_queue           (cfg_queue),
+    .cfg_register        (cfg_register),
+    .cfg_wdata           (cfg_wdata),
+    .cfg_strobe          (cfg_strobe),
+    .cfg_done            (cfg_done),
+    .cfg_error           (cfg_error),
+    .cfg_rdata           (cfg_rdata),
+    .flush_valid         (flush_valid),
+    .flush_queue         (flush_queue)
   );
 
   // Hold drain reads while bank writes or commit events back up
   assign read_backlog = write_backlog || event_backlog;
 
   spine_drain u_drain (
-    .clock            (clock),
-    .reset_n          (reset_n),
-    .scan_en          (scan_en),
-    .queue_eligible   (queue_eligible),
-    .candidate_select (candidate_select),
-    .lookup_row       (lookup_row),
-    .lookup_last      (lookup_last),
-    .lookup_base      (lookup_base),
-    .lookup_bytes     (lookup_bytes),
-    .read_backlog     (read_backlog),
-    .issue_next       (issue_next),
-    .issue_valid      (issue_valid),
-    .issue_queue      (issue_queue),
-    .issue_select     (issue_select),
-    .issue_row        (issue_row),
-    .issue_next_row   (issue_next_row),
-    .issue_closed     (issue_closed),
-    .bank_rd_data     (bank_rd_data),
-    .drain_valid      (drain_valid),
-    .drain_ready      (drain_ready),
-    .drain_data       (drain_data),
-    .drain_queue      (drain_queue),
-    .drain_bytes      (drain_bytes)
+    .clock               (clock),
+    .reset_n             (reset_n),
+    .scan_en             (scan_en),
+    .queue_eligible      (queue_eligible),
+    .queue_waiting       (queue_waiting),
+    .candidate_select    (candidate_select),
+    .lookup_row          (lookup_row),
+    .lookup_base         (lookup_base),
+    .lookup_last_row     (lookup_last_row),
+    .lookup_closed_valid (lookup_closed_valid),
+    .lookup_closed_row   (lookup_closed_row),
+    .lookup_closed_bytes (lookup_closed_bytes),
+    .read_backlog        (read_backlog),
+    .issue_pending       (issue_pending),
+    .issue_strobe        (issue_strobe),
+    .issue_read          (issue_read),
+    .issue_queue         (issue_queue),
+    .issue_select        (issue_select),
+    .issue_row           (issue_row),
+    .issue_next_row      (issue_next_row),
+    .issue_closed        (issue_closed),
+    .bank_rd_data        (bank_rd_data),
+    .drain_valid         (drain_valid),
+    .drain_ready         (drain_ready),
+    .drain_data          (drain_data),
+    .drain_queue         (drain_queue),
+    .drain_bytes         (drain_bytes)
   );
 
 endmodule

@@ -5,14 +5,18 @@ module spine_drain (
   input  logic          reset_n,
   input  logic          scan_en,
   input  logic [63:0]   queue_eligible,
+  input  logic          queue_waiting,
   output logic [63:0]   candidate_select,
   input  logic [9:0]    lookup_row,
-  input  logic          lookup_last,
   input  logic [9:0]    lookup_base,
-  input  logic [7:0]    lookup_bytes,
+  input  logic [9:0]    lookup_last_row,
+  input  logic          lookup_closed_valid,
+  input  logic [9:0]    lookup_closed_row,
+  input  logic [6:0]    lookup_closed_bytes,
   input  logic          read_backlog,
-  output logic          issue_next,
-  output logic          issue_valid,
+  output logic          issue_pending,
+  output logic [3:0]    issue_strobe,
+  output logic          issue_read,
   output logic [5:0]    issue_queue,
   output logic [63:0]   issue_select,
   output logic [9:0]    issue_row,
@@ -49,14 +53,33 @@ module spine_drain (
   logic [5:0]             upper_pick;
   logic [5:0]             input_pick;
   logic [5:0]             pick;
-  logic [63:0]            candidate_mask;
-  logic                   candidate_valid;
-  logic [5:0]             candidate_queue;
-  logic                   candidate_eligible;
-  logic                   candidate_load;
-  logic [7:0]             issue_bytes;
-  logic                   issue_last;
+
+  logic [1:0]             slot_valid;
+  logic [63:0]            slot_select [2];
+  logic [5:0]             slot_queue [2];
+  logic                   slot_read;
+  logic [63:0]            slot_mask;
+  logic [63:0]            eligible;
+  logic [1:0]             slot_eligible;
+  logic                   head_valid;
+  logic                   head_eligible;
+  logic                   other_valid;
+  logic                   other_eligible;
+  logic                   head_drop;
+  logic                   other_drop;
+  logic                   fill;
+  logic                   fill_slot;
+  logic                   issue_allowed;
+  logic                   issue_valid;
+  logic                   issue_next;
+  logic                   consume;
+
   logic [9:0]             issue_base;
+  logic [9:0]             issue_last_row;
+  logic                   issue_closed_valid;
+  logic [9:0]             issue_closed_row;
+  logic [6:0]             issue_closed_bytes;
+  logic [7:0]             issue_bytes;
 
   logic [3:0]             in_flight;
   logic                   in_flight_below;
@@ -96,7 +119,7 @@ module spine_drain (
 
   // Choose the next queue after the last one chosen, wrapping round
   always_comb begin
-    arbiter_input = request & ~candidate_mask;
+    arbiter_input = request & ~slot_mask;
     upper_request = arbiter_input & upper_mask;
     upper_below = bits_above(upper_request);
     input_below = bits_above(arbiter_input);
@@ -118,17 +141,34 @@ module spine_drain (
     end
   end
 
+  // Keep two chosen queues in order, so that a slot can be refilled a cycle after it issues
+  // Only the slot pointer, the slot flags, the issue flag and the count of reads see drain_ready,
+  // which arrives late at the south edge.
+  assign slot_mask = (slot_select[0] & {64{slot_valid[0]}}) | (slot_select[1] & {64{slot_valid[1]}});
+  assign candidate_select = slot_read ? slot_select[1] : slot_select[0];
+  assign head_valid = slot_read ? slot_valid[1] : slot_valid[0];
+  assign other_valid = slot_read ? slot_valid[0] : slot_valid[1];
+  assign slot_eligible[0] = ((eligible & slot_select[0]) != 64'd0);
+  assign slot_eligible[1] = ((eligible & slot_select[1]) != 64'd0);
+  assign head_eligible = slot_read ? slot_eligible[1] : slot_eligible[0];
+  assign other_eligible = slot_read ? slot_eligible[0] : slot_eligible[1];
+  assign head_drop = head_valid && !head_eligible;
+  assign other_drop = other_valid && !other_eligible;
+  assign fill = pick_valid && (slot_valid != 2'b11);
+  assign fill_slot = (slot_valid == 2'b00) ? slot_read : !slot_read;
+
   // Issue on the edge that samples drain_ready
   assign in_flight_below = (in_flight < 4'(READS_IN_FLIGHT));
   assign in_flight_full = (in_flight == 4'(READS_IN_FLIGHT));
   assign take = drain_valid && drain_ready;
-  assign issue_next = drain_ready && candidate_valid && !read_backlog
-                   && (in_flight_below || (in_flight_full && drain_valid));
-  assign candidate_eligible = ((queue_eligible & candidate_mask) != 64'd0);
-  assign candidate_load = !candidate_valid || issue_next || !candidate_eligible;
+  assign issue_allowed = head_valid && head_eligible && !read_backlog
+                      && (in_flight_below || (in_flight_full && drain_valid));
+  assign issue_next = drain_ready && issue_allowed;
+  assign consume = issue_next || head_drop;
+  assign issue_pending = (slot_valid != 2'b00);
 
   // Gate the engine while nothing is waiting or in flight
-  assign busy = (queue_eligible != 64'd0) || candidate_valid || (in_flight != 4'd0);
+  assign busy = queue_waiting || issue_pending || (in_flight != 4'd0);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -145,69 +185,76 @@ module spine_drain (
     .gated_clock (gated_clock)
   );
 
-  // Hold a candidate queue; its head row is read when it issues
-  // The candidate is kept twice, one copy for the arbiter and one for the queues' lookup, to halve
-  // the load on each.
+  // Fill, issue and drop the slots
+  // The slots check a registered copy of the queues' rows ready. A queue leaves the arbiter for
+  // three cycles after its issue, so the copy is current again before the queue can be chosen.
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
+      eligible <= 64'd0;
       request <= 64'd0;
-      candidate_valid <= 1'b0;
-      candidate_select <= 64'd0;
-      candidate_mask <= 64'd0;
+      slot_valid <= 2'b00;
+      slot_read <= 1'b0;
       upper_mask <= 64'd0;
     end else begin
-      request <= queue_eligible & ~candidate_mask & ~issue_select;
-      if (candidate_load) begin
-        candidate_valid <= pick_valid;
-        candidate_select <= pick_select;
-        candidate_mask <= pick_select;
-        if (pick_valid) begin
-          upper_mask <= pick_above;
+      eligible <= queue_eligible;
+      request <= queue_eligible & ~slot_mask & ~(issue_select & {64{issue_valid}});
+      for (int k = 0; k < 2; k++) begin
+        if (fill && (fill_slot == 1'(k))) begin
+          slot_valid[k] <= 1'b1;
+        end else if ((slot_read == 1'(k)) ? consume : other_drop) begin
+          slot_valid[k] <= 1'b0;
         end
+      end
+      slot_read <= slot_read ^ consume;
+      if (fill) begin
+        upper_mask <= pick_above;
       end
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (candidate_load) begin
-      candidate_queue <= pick;
+    for (int k = 0; k < 2; k++) begin
+      if (fill && (fill_slot == 1'(k))) begin
+        slot_select[k] <= pick_select;
+        slot_queue[k] <= pick;
+      end
     end
   end
 
   // Issue register
+  // The issue fields load every cycle from the first slot, and hold the issued row's values in
+  // the cycle of issue_valid, so that drain_ready reaches none of them.
+  // The issue flag is kept in six copies, one for the drain, one for each partition's queues and
+  // one for the bank scheduler, to keep the load on each small.
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       issue_valid <= 1'b0;
+      issue_strobe <= 4'd0;
+      issue_read <= 1'b0;
       in_flight <= 4'd0;
     end else begin
       issue_valid <= issue_next;
+      issue_strobe <= {4{issue_next}};
+      issue_read <= issue_next;
       in_flight <= in_flight + 4'(issue_next) - 4'(take);
     end
   end
 
-  // Keep the issued queue's select only in the issue cycle and only while it has a row ready, so
-  // that the queues can move its head and count without checking either
   always_ff @(posedge gated_clock) begin
-    if (!reset_n) begin
-      issue_select <= 64'd0;
-    end else begin
-      issue_select <= candidate_select & queue_eligible & {64{issue_next}};
-    end
+    issue_queue <= slot_read ? slot_queue[1] : slot_queue[0];
+    issue_select <= candidate_select;
+    issue_row <= lookup_row;
+    issue_base <= lookup_base;
+    issue_last_row <= lookup_last_row;
+    issue_closed_valid <= lookup_closed_valid;
+    issue_closed_row <= lookup_closed_row;
+    issue_closed_bytes <= lookup_closed_bytes;
   end
 
-  always_ff @(posedge gated_clock) begin
-    if (issue_next) begin
-      issue_queue <= candidate_queue;
-      issue_row <= lookup_row;
-      issue_last <= lookup_last;
-      issue_base <= lookup_base;
-      issue_bytes <= lookup_bytes;
-    end
-  end
-
-  // Find the queue's next head row after the issue, wrapping at the end of its range
-  assign issue_next_row = issue_last ? issue_base : issue_row + 10'd1;
-  assign issue_closed = !issue_bytes[7];
+  // Find the queue's next head row, wrapping at the end of its range, and the row's byte count
+  assign issue_next_row = (issue_row == issue_last_row) ? issue_base : issue_row + 10'd1;
+  assign issue_closed = issue_closed_valid && (issue_closed_row == issue_row);
+  assign issue_bytes = issue_closed ? {1'b0, issue_closed_bytes} : 8'd128;
 
   // Carry the row's queue and bytes beside the read
   always_ff @(posedge gated_clock) begin

@@ -15,18 +15,21 @@ module spine_queues (
   output logic [43:0]   xbar_credit_rows,
   output logic [39:0]   xbar_credit_base,
   input  logic [127:0]  retired_count,
-  input  logic          issue_next,
-  input  logic          issue_valid,
+  input  logic          issue_pending,
+  input  logic [3:0]    issue_strobe,
   input  logic [5:0]    issue_queue,
   input  logic [63:0]   issue_select,
   input  logic [9:0]    issue_next_row,
   input  logic          issue_closed,
   input  logic [63:0]   candidate_select,
   output logic [63:0]   queue_eligible,
+  output logic          queue_waiting,
   output logic [9:0]    lookup_row,
-  output logic          lookup_last,
   output logic [9:0]    lookup_base,
-  output logic [7:0]    lookup_bytes,
+  output logic [9:0]    lookup_last_row,
+  output logic          lookup_closed_valid,
+  output logic [9:0]    lookup_closed_row,
+  output logic [6:0]    lookup_closed_bytes,
   output logic          event_backlog,
   input  logic          cfg_valid,
   input  logic          cfg_write,
@@ -67,8 +70,10 @@ module spine_queues (
   logic [9:0]  last_row [64];
   logic [9:0]  head [64];
   logic [9:0]  tail_row [64];
-  logic [6:0]  tail_byte [64];
-  logic [10:0] ready_rows [64];
+  logic [63:0] tail_empty;
+  logic [63:0] tail_at_head;
+  logic [63:0] moved;
+  logic [63:0] full;
   logic [63:0] closed_valid;
   logic [9:0]  closed_row [64];
   logic [6:0]  closed_bytes [64];
@@ -77,6 +82,8 @@ module spine_queues (
   logic [3:0]             input_valid;
   logic [EVENT_WIDTH-1:0] input_event [4];
   logic [EVENT_WIDTH-1:0] event_entry [4][EVENT_DEPTH];
+  logic [EVENT_DEPTH-1:0] entry_enable [4];
+  logic [EVENT_DEPTH-1:0] entry_clock [4];
   logic [2:0]             event_read [4];
   logic [2:0]             event_write [4];
   logic [3:0]             event_count [4];
@@ -95,7 +102,7 @@ module spine_queues (
   logic [9:0]  apply_prior_row [4];
   logic [3:0]  apply_prior_empty;
 
-  // Stage two: move the tail and measure the advance
+  // Stage two: move the tail
   logic [3:0]  update_valid;
   logic [1:0]  update_kind [4];
   logic [3:0]  update_source [4];
@@ -105,54 +112,29 @@ module spine_queues (
   logic [3:0]  update_prior_empty;
   logic [9:0]  update_base [4];
   logic [9:0]  update_last [4];
-  logic [10:0] update_size [4];
   logic [3:0]  update_writes;
   logic [3:0]  update_closes;
+  logic [3:0]  update_clears;
+  logic [3:0]  update_moves;
   logic [9:0]  update_new_row [4];
   logic [6:0]  update_new_byte [4];
-  logic [10:0] update_difference [4];
-  logic [10:0] update_difference_less [4];
-
-  // Stage three: count the rows completed
-  logic [3:0]  count_valid;
-  logic [1:0]  count_kind [4];
-  logic [15:0] count_select [4];
-  logic [10:0] count_difference [4];
-  logic [10:0] count_difference_less [4];
-  logic [3:0]  count_wrapped;
-  logic [10:0] count_size [4];
-  logic [10:0] count_size_less [4];
-  logic [10:0] completed_rows [4];
-  logic [10:0] completed_rows_less [4];
-
-  // Stage four: add the rows, or clear after a disable
-  logic [3:0]  add_valid;
-  logic [3:0]  add_clear;
-  logic [15:0] add_select [4];
-  logic [10:0] add_rows [4];
-  logic [63:0] issue_select_next;
-  logic [3:0]  add_overlap;
 
   // Writes of each queue
   logic [63:0] issue_hit;
   logic [63:0] update_hit;
   logic [63:0] close_hit;
-  logic [63:0] add_hit;
   logic [63:0] clear_hit;
+  logic [63:0] move_hit;
   logic [63:0] enable_hit;
   logic [63:0] disable_hit;
   logic [63:0] base_hit;
   logic [63:0] size_hit;
-  logic [10:0] addend [64];
+  logic [9:0]  head_next [64];
+  logic [9:0]  tail_next [64];
 
   // Drain issue
   logic [1:0]  issue_partition;
   logic [3:0]  return_busy;
-  logic [9:0]  lookup_head;
-  logic [63:0] head_last;
-  logic [63:0] head_closed;
-  logic        lookup_closed;
-  logic [6:0]  lookup_closed_bytes;
 
   // Register access
   logic        request_valid;
@@ -163,24 +145,42 @@ module spine_queues (
   logic [10:0] request_wdata;
   logic [1:0]  request_strobe;
   logic [63:0] request_select;
+  logic        read_enabled;
+  logic        read_disabling;
+  logic        read_tail_empty;
+  logic        read_full;
+  logic [9:0]  read_base;
+  logic [10:0] read_size;
+  logic [9:0]  read_head;
+  logic [9:0]  read_tail_row;
   logic        look_enabled;
   logic        look_disabling;
   logic        look_tail_empty;
   logic [9:0]  look_base;
   logic [10:0] look_size;
   logic [9:0]  look_head;
-  logic [10:0] look_ready_rows;
-  logic        look_empty;
+  logic [9:0]  look_tail_row;
+  logic        look_full;
+  logic        look_shown;
   logic [10:0] range_end;
-  logic        check_range_bad;
-  logic [9:0]  check_last_row;
+  logic [10:0] check_range_end;
+  logic        check_size_zero;
+  logic        range_bad;
+  logic [9:0]  last_row_end;
   logic [9:0]  check_base;
   logic [10:0] check_size;
   logic [9:0]  merged_base;
   logic [10:0] merged_size;
   logic [9:0]  check_new_base;
   logic [10:0] check_new_size;
+  logic [10:0] check_distance;
+  logic        check_full;
+  logic        check_shown;
+  logic        check_empty;
+  logic [9:0]  check_head;
   logic [31:0] check_rdata;
+  logic [10:0] request_ready_rows;
+  logic [31:0] request_rdata;
   logic        request_decide;
   logic        request_finish;
   logic        request_error;
@@ -188,6 +188,10 @@ module spine_queues (
   logic        request_disable;
   logic        request_credit;
   logic        request_apply;
+  logic        write_enable;
+  logic        write_disable;
+  logic        write_base;
+  logic        write_size;
   logic [1:0]  request_partition;
   logic        flush_pending;
   logic [5:0]  flush_target;
@@ -201,8 +205,8 @@ module spine_queues (
       event_busy[p] = (event_count[p] != 4'd0);
     end
     busy = (xbar_commit_valid != 4'd0) || (input_valid != 4'd0) || (event_busy != 4'd0)
-        || (apply_valid != 4'd0) || (update_valid != 4'd0) || (count_valid != 4'd0) || (add_valid != 4'd0)
-        || issue_next || issue_valid || cfg_valid || request_valid || cfg_done
+        || (apply_valid != 4'd0) || (update_valid != 4'd0) || (moved != 64'd0)
+        || issue_pending || (issue_strobe != 4'd0) || cfg_valid || request_valid || cfg_done
         || flush_valid || flush_pending || (xbar_credit_valid != 4'd0);
   end
 
@@ -232,10 +236,8 @@ module spine_queues (
 
   always_ff @(posedge clock) begin
     for (int p = 0; p < 4; p++) begin
-      if (xbar_commit_valid[p]) begin
-        input_event[p] <= {xbar_commit_kind[2*p +: 2], xbar_commit_source[4*p +: 4],
-                           xbar_commit_tail[17*p +: 17], xbar_commit_marks[32*p +: 32]};
-      end
+      input_event[p] <= {xbar_commit_kind[2*p +: 2], xbar_commit_source[4*p +: 4],
+                         xbar_commit_tail[17*p +: 17], xbar_commit_marks[32*p +: 32]};
     end
   end
 
@@ -293,11 +295,37 @@ module spine_queues (
     end
   end
 
-  always_ff @(posedge gated_clock) begin
-    for (int p = 0; p < 4; p++) begin
-      if (input_valid[p]) begin
-        event_entry[p][event_write[p]] <= input_event[p];
+  // Open an entry's clock one cycle ahead of its write
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      for (int p = 0; p < 4; p++) begin
+        entry_enable[p] <= {EVENT_DEPTH{1'b1}};
       end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < EVENT_DEPTH; k++) begin
+          entry_enable[p][k] <= xbar_commit_valid[p] && ((event_write[p] + 3'(input_valid[p])) == 3'(k));
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_partition
+    for (genvar k = 0; k < EVENT_DEPTH; k++) begin : g_entry
+      logic [EVENT_WIDTH-1:0] entry;
+
+      suva_clock_gate u_entry_gate (
+        .clock       (clock),
+        .enable      (entry_enable[p][k]),
+        .test_enable (scan_en),
+        .gated_clock (entry_clock[p][k])
+      );
+
+      always_ff @(posedge entry_clock[p][k]) begin
+        entry <= input_event[p];
+      end
+
+      assign event_entry[p][k] = entry;
     end
   end
 
@@ -329,7 +357,7 @@ module spine_queues (
         apply_prior_empty[p] = (update_new_byte[p] == 7'd0);
       end else begin
         apply_prior_row[p] = tail_row[{2'(p), apply_source[p]}];
-        apply_prior_empty[p] = (tail_byte[{2'(p), apply_source[p]}] == 7'd0);
+        apply_prior_empty[p] = tail_empty[{2'(p), apply_source[p]}];
       end
     end
   end
@@ -352,18 +380,19 @@ module spine_queues (
       update_prior_empty[p] <= apply_prior_empty[p];
       update_base[p] <= base[{2'(p), apply_source[p]}];
       update_last[p] <= last_row[{2'(p), apply_source[p]}];
-      update_size[p] <= size[{2'(p), apply_source[p]}];
       for (int s = 0; s < 16; s++) begin
         update_select[p][s] <= (apply_source[p] == 4'(s));
       end
     end
   end
 
-  // Move the tail and count the rows between the old and the new tail
+  // Move the tail, and see whether it passed a row boundary
+  // An event that leaves the row and the byte at zero has gone once round the whole range.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       update_writes[p] = update_valid[p] && ((update_kind[p] == KIND_COMMIT) || (update_kind[p] == KIND_CLOSE));
       update_closes[p] = update_valid[p] && (update_kind[p] == KIND_CLOSE);
+      update_clears[p] = update_valid[p] && (update_kind[p] == KIND_DISABLE_DONE);
       if (update_kind[p] == KIND_CLOSE) begin
         update_new_row[p] = (update_tail[p][16:7] == update_last[p]) ? update_base[p] : update_tail[p][16:7] + 10'd1;
         update_new_byte[p] = 7'd0;
@@ -371,107 +400,27 @@ module spine_queues (
         update_new_row[p] = update_tail[p][16:7];
         update_new_byte[p] = update_tail[p][6:0];
       end
-      update_difference[p] = {1'b0, update_tail[p][16:7]} - {1'b0, update_prior_row[p]};
-      update_difference_less[p] = {1'b0, update_tail[p][16:7]} + {1'b1, ~update_prior_row[p]};
+      update_moves[p] = (update_kind[p] == KIND_CLOSE) || (update_tail[p][16:7] != update_prior_row[p])
+                     || ((update_tail[p][6:0] == 7'd0) && update_prior_empty[p]);
     end
   end
 
-  // Stage three: count rows completed by the event
-  always_ff @(posedge gated_clock) begin
-    if (!reset_n) begin
-      count_valid <= 4'd0;
-    end else begin
-      count_valid <= update_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clock) begin
-    for (int p = 0; p < 4; p++) begin
-      count_kind[p] <= update_kind[p];
-      count_select[p] <= update_select[p];
-      count_difference[p] <= update_difference[p];
-      count_difference_less[p] <= update_difference_less[p];
-      count_wrapped[p] <= (update_difference[p] == 11'd0) && (update_tail[p][6:0] == 7'd0) && update_prior_empty[p];
-      count_size[p] <= update_size[p];
-      count_size_less[p] <= update_size[p] - 11'd1;
-    end
-  end
-
-  // Count each result also one row short, for a queue drained in the same cycle
+  // Look up the drain candidate's head row, its range and its closed row
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      if (count_kind[p] == KIND_CLOSE) begin
-        completed_rows[p] = 11'd1;
-        completed_rows_less[p] = 11'd0;
-      end else if (count_difference[p][10]) begin
-        completed_rows[p] = count_difference[p] + count_size[p];
-        completed_rows_less[p] = count_difference[p] + count_size_less[p];
-      end else if (count_wrapped[p]) begin
-        completed_rows[p] = count_size[p];
-        completed_rows_less[p] = count_size_less[p];
-      end else begin
-        completed_rows[p] = count_difference[p];
-        completed_rows_less[p] = count_difference_less[p];
-      end
-    end
-  end
-
-  // Stage four: add completed rows, or clear after a disable
-  always_ff @(posedge gated_clock) begin
-    if (!reset_n) begin
-      add_valid <= 4'd0;
-    end else begin
-      add_valid <= count_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clock) begin
-    if (!reset_n) begin
-      for (int p = 0; p < 4; p++) begin
-        add_select[p] <= 16'd0;
-      end
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        add_select[p] <= count_select[p] & {16{count_valid[p]}};
-      end
-    end
-  end
-
-  // Take one row less when the drain issues from the same queue in the same cycle
-  always_comb begin
-    issue_select_next = candidate_select & queue_eligible;
-    for (int p = 0; p < 4; p++) begin
-      add_overlap[p] = issue_next && count_valid[p] && ((count_select[p] & issue_select_next[16*p +: 16]) != 16'd0);
-    end
-  end
-
-  always_ff @(posedge gated_clock) begin
-    for (int p = 0; p < 4; p++) begin
-      add_clear[p] <= (count_kind[p] == KIND_DISABLE_DONE);
-      add_rows[p] <= add_overlap[p] ? completed_rows_less[p] : completed_rows[p];
-    end
-  end
-
-  // Look up the drain candidate's head row, its wrap and its byte count
-  always_comb begin
-    for (int q = 0; q < 64; q++) begin
-      head_closed[q] = closed_valid[q] && (closed_row[q] == head[q]);
-      head_last[q] = (head[q] == last_row[q]);
-    end
-    lookup_head = 10'd0;
-    lookup_last = 1'b0;
+    lookup_row = 10'd0;
     lookup_base = 10'd0;
-    lookup_closed = 1'b0;
+    lookup_last_row = 10'd0;
+    lookup_closed_valid = 1'b0;
+    lookup_closed_row = 10'd0;
     lookup_closed_bytes = 7'd0;
     for (int q = 0; q < 64; q++) begin
-      lookup_head = lookup_head | ({10{candidate_select[q]}} & head[q]);
-      lookup_last = lookup_last | (candidate_select[q] & head_last[q]);
+      lookup_row = lookup_row | ({10{candidate_select[q]}} & head[q]);
       lookup_base = lookup_base | ({10{candidate_select[q]}} & base[q]);
-      lookup_closed = lookup_closed | (candidate_select[q] & head_closed[q]);
+      lookup_last_row = lookup_last_row | ({10{candidate_select[q]}} & last_row[q]);
+      lookup_closed_valid = lookup_closed_valid | (candidate_select[q] & closed_valid[q]);
+      lookup_closed_row = lookup_closed_row | ({10{candidate_select[q]}} & closed_row[q]);
       lookup_closed_bytes = lookup_closed_bytes | ({7{candidate_select[q]}} & closed_bytes[q]);
     end
-    lookup_row = lookup_head;
-    lookup_bytes = lookup_closed ? {1'b0, lookup_closed_bytes} : 8'd128;
   end
 
   // Drain returns own the credit channel in their cycle
@@ -479,7 +428,7 @@ module spine_queues (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      return_busy[p] = issue_valid && (issue_partition == 2'(p));
+      return_busy[p] = issue_strobe[p] && (issue_partition == 2'(p));
     end
   end
 
@@ -519,26 +468,49 @@ module spine_queues (
     end
   end
 
-  // Read the requested queue once a cycle while the request waits
-  always_comb begin
+  // Decode the requested queue, then read it once a cycle while the request waits
+  always_ff @(posedge gated_clock) begin
     for (int q = 0; q < 64; q++) begin
-      request_select[q] = (request_queue == 6'(q));
+      request_select[q] <= (request_queue == 6'(q));
+    end
+  end
+
+  always_comb begin
+    read_enabled = 1'b0;
+    read_disabling = 1'b0;
+    read_tail_empty = 1'b0;
+    read_full = 1'b0;
+    read_base = 10'd0;
+    read_size = 11'd0;
+    read_head = 10'd0;
+    read_tail_row = 10'd0;
+    for (int q = 0; q < 64; q++) begin
+      read_enabled = read_enabled | (request_select[q] & enabled[q]);
+      read_disabling = read_disabling | (request_select[q] & disabling[q]);
+      read_tail_empty = read_tail_empty | (request_select[q] & tail_empty[q]);
+      read_full = read_full | (request_select[q] & full[q]);
+      read_base = read_base | ({10{request_select[q]}} & base[q]);
+      read_size = read_size | ({11{request_select[q]}} & size[q]);
+      read_head = read_head | ({10{request_select[q]}} & head[q]);
+      read_tail_row = read_tail_row | ({10{request_select[q]}} & tail_row[q]);
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    look_enabled <= enabled[request_queue];
-    look_disabling <= disabling[request_queue];
-    look_tail_empty <= (tail_byte[request_queue] == 7'd0);
-    look_base <= base[request_queue];
-    look_size <= size[request_queue];
-    look_head <= head[request_queue];
-    look_ready_rows <= ready_rows[request_queue];
+    look_enabled <= read_enabled;
+    look_disabling <= read_disabling;
+    look_tail_empty <= read_tail_empty;
+    look_full <= read_full;
+    look_base <= read_base;
+    look_size <= read_size;
+    look_head <= read_head;
+    look_tail_row <= read_tail_row;
   end
 
-  // Check the range and merge the written bytes
+  // Check the range, merge the written bytes and measure the rows ready
+  // A disabled queue whose last words have landed shows no rows, as its rows are discarded.
   assign range_end = {1'b0, look_base} + look_size;
-  assign look_empty = look_enabled ? ((look_ready_rows == 11'd0) && look_tail_empty) : !look_disabling;
+  assign look_shown = look_enabled || look_disabling;
 
   always_comb begin
     merged_base = look_base;
@@ -554,22 +526,48 @@ module spine_queues (
   end
 
   always_ff @(posedge gated_clock) begin
-    check_range_bad <= (look_size == 11'd0) || (range_end > 11'd1024);
-    check_last_row <= 10'(range_end - 11'd1);
+    check_range_end <= range_end;
+    check_size_zero <= (look_size == 11'd0);
     check_base <= look_base;
     check_size <= look_size;
     check_new_base <= merged_base;
     check_new_size <= merged_size;
+    check_distance <= {1'b0, look_tail_row} - {1'b0, look_head};
+    check_full <= look_full;
+    check_shown <= look_shown;
+    check_empty <= look_enabled ? ((look_tail_row == look_head) && !look_full && look_tail_empty) : !look_disabling;
+    check_head <= look_head;
     case (request_register)
       2'd0: check_rdata <= {31'd0, look_enabled};
       2'd1: check_rdata <= {22'd0, look_base};
-      2'd2: check_rdata <= {21'd0, look_size};
-      default: check_rdata <= {look_empty, 4'd0, look_ready_rows, 6'd0, look_head};
+      default: check_rdata <= {21'd0, look_size};
     endcase
   end
 
+  // Count the rows from the head to the tail, round the range
+  always_comb begin
+    if (!check_shown) begin
+      request_ready_rows = 11'd0;
+    end else if (check_full) begin
+      request_ready_rows = check_size;
+    end else if (check_distance[10]) begin
+      request_ready_rows = check_distance + check_size;
+    end else begin
+      request_ready_rows = check_distance;
+    end
+    if (request_register == 2'd3) begin
+      request_rdata = {check_empty, 4'd0, request_ready_rows, 6'd0, check_head};
+    end else begin
+      request_rdata = check_rdata;
+    end
+  end
+
+  // Refuse a range that is empty or passes the last row
+  assign range_bad = check_size_zero || (check_range_end > 11'd1024);
+  assign last_row_end = 10'(check_range_end - 11'd1);
+
   // Decide the request from the checked values
-  assign request_decide = request_valid && (request_step == 2'd2);
+  assign request_decide = request_valid && (request_step == 2'd3);
   assign request_partition = request_queue[5:4];
 
   always_comb begin
@@ -584,7 +582,7 @@ module spine_queues (
       case (request_register)
         2'd0: begin
           if (request_strobe[0] && request_wdata[0] && !look_enabled) begin
-            if (check_range_bad) begin
+            if (range_bad) begin
               request_finish = 1'b1;
               request_error = 1'b1;
             end else if (!look_disabling && !return_busy[request_partition]) begin
@@ -612,6 +610,21 @@ module spine_queues (
     request_apply = request_decide && request_write && request_finish && !request_error;
   end
 
+  // Write the queue a cycle after the decision
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      write_enable <= 1'b0;
+      write_disable <= 1'b0;
+      write_base <= 1'b0;
+      write_size <= 1'b0;
+    end else begin
+      write_enable <= request_apply && request_enable;
+      write_disable <= request_apply && request_disable;
+      write_base <= request_apply && (request_register == 2'd1);
+      write_size <= request_apply && (request_register == 2'd2);
+    end
+  end
+
   // Flush when the channel is free
   assign flush_enabled = enabled[flush_target];
   assign flush_send = flush_pending && flush_enabled && !return_busy[flush_target[5:4]]
@@ -627,7 +640,7 @@ module spine_queues (
       cfg_done <= request_finish;
       if (request_finish) begin
         cfg_error <= request_error;
-        cfg_rdata <= request_write ? 32'd0 : check_rdata;
+        cfg_rdata <= request_write ? 32'd0 : request_rdata;
       end
     end
   end
@@ -669,26 +682,51 @@ module spine_queues (
   // Decode each queue's writes
   always_comb begin
     for (int q = 0; q < 64; q++) begin
-      issue_hit[q] = issue_select[q];
+      issue_hit[q] = issue_strobe[q/16] && issue_select[q];
       update_hit[q] = update_writes[q/16] && update_select[q/16][q%16];
       close_hit[q] = update_closes[q/16] && update_select[q/16][q%16];
-      add_hit[q] = add_select[q/16][q%16];
-      clear_hit[q] = add_hit[q] && add_clear[q/16];
-      enable_hit[q] = request_apply && request_enable && request_select[q];
-      disable_hit[q] = request_apply && request_disable && request_select[q];
-      base_hit[q] = request_apply && (request_register == 2'd1) && request_select[q];
-      size_hit[q] = request_apply && (request_register == 2'd2) && request_select[q];
-      addend[q] = add_hit[q] ? add_rows[q/16] : 11'h7FF;
+      clear_hit[q] = update_clears[q/16] && update_select[q/16][q%16];
+      move_hit[q] = update_hit[q] && update_moves[q/16];
+      enable_hit[q] = write_enable && request_select[q];
+      disable_hit[q] = write_disable && request_select[q];
+      base_hit[q] = write_base && request_select[q];
+      size_hit[q] = write_size && request_select[q];
+    end
+  end
+
+  // Find each queue's next head and tail, and whether the tail has reached the head
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      if (enable_hit[q]) begin
+        head_next[q] = base[q];
+      end else if (issue_hit[q]) begin
+        head_next[q] = issue_next_row;
+      end else begin
+        head_next[q] = head[q];
+      end
+      if (update_hit[q]) begin
+        tail_next[q] = update_new_row[q/16];
+      end else if (enable_hit[q]) begin
+        tail_next[q] = base[q];
+      end else begin
+        tail_next[q] = tail_row[q];
+      end
+      tail_at_head[q] = (tail_row[q] == head[q]);
     end
   end
 
   // Update each queue's flags
+  // A tail that has moved onto the head has filled the range, and only a drained row empties it
+  // again. The range counts as full from the cycle after the move, when the compare above sees it.
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       enabled <= 64'd0;
       disabling <= 64'd0;
       closed_valid <= 64'd0;
+      moved <= 64'd0;
+      full <= 64'd0;
     end else begin
+      moved <= move_hit;
       for (int q = 0; q < 64; q++) begin
         if (enable_hit[q]) begin
           enabled[q] <= 1'b1;
@@ -706,6 +744,11 @@ module spine_queues (
           closed_valid[q] <= 1'b1;
         end else if (enable_hit[q]) begin
           closed_valid[q] <= 1'b0;
+        end
+        if (enable_hit[q] || clear_hit[q] || issue_hit[q]) begin
+          full[q] <= 1'b0;
+        end else if (moved[q] && tail_at_head[q]) begin
+          full[q] <= 1'b1;
         end
       end
     end
@@ -733,43 +776,31 @@ module spine_queues (
   always_ff @(posedge gated_clock) begin
     for (int q = 0; q < 64; q++) begin
       if (enable_hit[q]) begin
-        last_row[q] <= check_last_row;
+        last_row[q] <= last_row_end;
       end
     end
   end
 
-  // Update each queue's head row and count of rows ready
+  // Update each queue's head, tail and closed row
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       for (int q = 0; q < 64; q++) begin
         head[q] <= 10'd0;
-        ready_rows[q] <= 11'd0;
       end
     end else begin
       for (int q = 0; q < 64; q++) begin
-        if (enable_hit[q]) begin
-          head[q] <= base[q];
-        end else if (issue_hit[q]) begin
-          head[q] <= issue_next_row;
-        end
-        if (enable_hit[q] || clear_hit[q]) begin
-          ready_rows[q] <= 11'd0;
-        end else if (add_hit[q] || issue_hit[q]) begin
-          ready_rows[q] <= ready_rows[q] + addend[q];
-        end
+        head[q] <= head_next[q];
       end
     end
   end
 
-  // Update each queue's tail and closed row
   always_ff @(posedge gated_clock) begin
     for (int q = 0; q < 64; q++) begin
+      tail_row[q] <= tail_next[q];
       if (update_hit[q]) begin
-        tail_row[q] <= update_new_row[q/16];
-        tail_byte[q] <= update_new_byte[q/16];
+        tail_empty[q] <= (update_new_byte[q/16] == 7'd0);
       end else if (enable_hit[q]) begin
-        tail_row[q] <= base[q];
-        tail_byte[q] <= 7'd0;
+        tail_empty[q] <= 1'b1;
       end
       if (close_hit[q]) begin
         closed_row[q] <= update_tail[q/16][16:7];
@@ -779,9 +810,14 @@ module spine_queues (
   end
 
   // Present queue state to the drain engine
-  always_comb begin
-    for (int q = 0; q < 64; q++) begin
-      queue_eligible[q] = enabled[q] && (ready_rows[q] != 11'd0);
+  assign queue_eligible = enabled & (~tail_at_head | full);
+
+  // Wake the drain engine a cycle after a row is ready
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      queue_waiting <= 1'b0;
+    end else begin
+      queue_waiting <= (queue_eligible != 64'd0);
     end
   end
 
