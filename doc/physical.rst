@@ -353,7 +353,8 @@ Clock gates
 ~~~~~~~~~~~
 
 Each gated region has one ICG (``suva_clock_gate``) near the root of the tree, with its enable computed
-one cycle early and registered beside the gate. A gate near the root receives the clock earlier than
+one cycle early and registered beside the gate. The spine's per-entry gates, listed below, sit at their
+FIFO entries with registered enables of their own. A gate near the root receives the clock earlier than
 its registers by most of the insertion delay, so an enable computed in the region's own logic would
 have a cycle less that delay. The registered enable leaves only the wire from the enable register to
 the gate. Each enable is forced on while its region is in reset, and the gate's test enable is
@@ -365,9 +366,12 @@ the gate. Each enable is forced on while its region is in reset, and the gate's 
    * - Level
      - Gated regions
    * - partition
-     - deskew read, gearbox, slip and lock, descrambler, frame, CRC, capture, bank, registers
+     - deskew read, gearbox, slip and lock, descrambler, frame, CRC, retry tracker, capture, bank,
+       registers, and the watchers' marker patterns and lock masks, which run only when a lane's slip
+       offset moves
    * - spine
-     - core registers, bank scheduler, queues, drain
+     - core registers, bank scheduler, queues, drain, and one gate for each entry of the drain's
+       output FIFO and of the queues' event buffers, enabled by its write
 
 Other clocks and limits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,57 +533,57 @@ unit, clocked at full load (every gate enabled) and in idle with no request outs
    * - input register
      - 529
      - 529
-   * - watchers and lock counts
-     - 807
-     - 807
+   * - watchers, lock counts and offsets
+     - 490
+     - 490
    * - history registers (8 x 124)
      - 992
      - 992
    * - deskew write path, pointers, header flops
-     - 1,237
-     - 1,237
-   * - deskew read, gearbox, slip, descrambler
-     - 2,312
+     - 1,447
+     - 1,447
+   * - deskew read, gearbox, slip, descrambler, marker patterns
+     - 3,456
      - 0
    * - frame and CRC
      - 1,745
      - 2
    * - retry tracker
-     - 1,116
-     - 2
+     - 1,136
+     - 4
    * - capture and staging
-     - 16,281
-     - 47
+     - 17,160
+     - 63
    * - bank write queues and inputs
-     - 3,740
+     - 3,783
      - 279
    * - registers and reset
      - 451
      - 40
    * - link total
-     - 29,210
-     - 3,935
+     - 31,189
+     - 3,846
    * - spine crossbar
      - 1,086
      - 1,086
    * - spine queues, bank scheduler, drain
-     - 20,177
-     - 257
+     - 19,001
+     - 300
    * - spine registers, APB slave, reset
      - 285
      - 155
    * - die total (four links and the spine)
-     - 138,388
-     - 17,238
+     - 145,128
+     - 16,925
 
-The netlists have 29,090 flip-flops in the partition and 21,548 in the spine, which agrees with these
-counts. Clocked bits give an idle ratio of 12.5%. The front end's data still toggle in idle as at full
-load, because idle blocks are scrambled, and leakage counts in both terms, so the standard-cell power
-ratio is expected to come close to the specification's limit of 15%. The front end's free bits are 83%
-of the idle count. Of them, the deskew header flops (1,024 a link) are clocked every cycle although one
-entry is written a beat. The crossbar's registers have no clock gate and are 6% of the idle count. A
-request outstanding in idle clocks the whole tracker (1,114 bits) of its link. This is an estimate,
-and the power runs on the routed netlists with the idle and workload activity replace it.
+The flow's netlists, from slightly earlier RTL, have 30,708 flip-flops in the partition and 21,548 in
+the spine. Clocked bits give an idle ratio of 11.7%. The front end's data still toggle in idle as at
+full load, because idle blocks are scrambled, and leakage counts in both terms, so the standard-cell
+power ratio is expected to come close to the specification's limit of 15%. The front end's free bits
+are 82% of the idle count. Of them, the deskew header flops (1,024 a link) are clocked every cycle
+although one entry is written a beat. The crossbar's registers have no clock gate and are 6% of the
+idle count. A request outstanding in idle clocks the whole tracker (1,132 bits) of its link. This is
+an estimate, and the power runs on the routed netlists with the idle and workload activity replace it.
 
 SLVT share
 ----------
