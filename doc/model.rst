@@ -62,6 +62,12 @@ the specification's retry cycle table. The pipeline, the crossbar, the staging q
 scheduler are not modelled, so their timing is not checked by the model. The drain latency, the
 retry latency, the throughput and the behaviour under back-pressure are measured by the testbench.
 
+The tracker decides a frame when its last block arrives, so frames are decided in stream order. A
+resynchronize or a gap from the retry limit is taken to fall inside every frame whose start block came
+before it, and such a frame is recorded as out of sequence instead of being adopted. A CRC or framing
+error is counted for every frame that fails its trailer or framing, also outside ``E``, where the
+specification leaves the count open.
+
 The following are not modelled. Core and APB resets are seen only as the model's initial state, so
 a trace with a core reset in mid-traffic cannot be cross-checked. The table sweep after reset is
 represented by a cycle before which the links discard PHY input (``--discard-until``). APB timing,

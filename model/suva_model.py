@@ -273,7 +273,7 @@ class Deskew:
 
 class Frame:
     __slots__ = ("source", "sequence", "length", "blocks", "data", "framing_error", "crc_ok", "take",
-                 "room", "address", "start_time")
+                 "room", "address", "start_time", "epoch")
 
     def __init__(self, source, sequence, length):
         self.source = source
@@ -287,6 +287,7 @@ class Frame:
         self.room = False
         self.address = 0
         self.start_time = 0
+        self.epoch = 0
 
     @property
     def payload(self):
@@ -390,7 +391,9 @@ class Tracker:
         self.link = link
         self.settings = settings
         self.synchronized = False
+        self.known = False
         self.expected = 0
+        self.epoch = 0
         self.presented = None
         self.waiting = None
         self.need_request = False
@@ -420,42 +423,45 @@ class Tracker:
     # Decisions
 
     def decide(self, frame, time):
-        """Return the frame's table status, and whether it is accepted."""
+        """Return the frame's table status, and whether it is accepted.
+
+        The sequence band is judged first, and the CRC and framing checks decide only for E. A frame
+        whose start came before a gap from the retry limit or a resynchronize is not adopted.
+        """
         counters = self.link.counters
-        if not frame.crc_ok and not frame.framing_error:
-            counters.count("crc_errors")
-        if frame.framing_error:
-            counters.count("framing_errors")
+        failed = frame.framing_error or not frame.crc_ok
+        failure = STATUS_FRAMING if frame.framing_error else STATUS_CRC
+        if failed:
+            counters.count("framing_errors" if frame.framing_error else "crc_errors")
 
-        if self.synchronized:
-            ahead = sequence_ahead(frame.sequence, self.expected)
-            if frame.framing_error:
-                self.request(time)
-                return STATUS_FRAMING, False
-            if RESTART_AHEAD <= ahead < DUPLICATE_AHEAD:
-                self.record_gap(time)
-            elif ahead == 0:
-                if frame.crc_ok:
-                    self.accept(time)
-                    return STATUS_ACCEPTED, True
-                self.request(time)
-                return STATUS_CRC, False
-            elif ahead < RESTART_AHEAD:
+        ahead = sequence_ahead(frame.sequence, self.expected)
+        if self.known and ahead >= DUPLICATE_AHEAD:
+            counters.count("duplicates")
+            return STATUS_DUPLICATE, False
+        if self.synchronized and ahead >= RESTART_AHEAD:
+            self.record_gap(time, external=False)
+
+        if not self.synchronized:
+            if failed:
+                return failure, False
+            if frame.epoch != self.epoch or not frame.take:
                 counters.count("sequence_errors")
-                self.request(time)
                 return STATUS_SEQUENCE, False
-            else:
-                counters.count("duplicates")
-                return STATUS_DUPLICATE, False
+            self.expected = frame.sequence
+            self.synchronized = True
+            self.known = True
+            self.accept(time)
+            return STATUS_ACCEPTED, True
 
-        if frame.framing_error:
-            return STATUS_FRAMING, False
-        if not frame.crc_ok:
-            return STATUS_CRC, False
-        self.expected = frame.sequence
-        self.synchronized = True
-        self.accept(time)
-        return STATUS_ACCEPTED, True
+        if ahead == 0:
+            if failed:
+                self.request(time)
+                return failure, False
+            self.accept(time)
+            return STATUS_ACCEPTED, True
+        counters.count("sequence_errors")
+        self.request(time)
+        return STATUS_SEQUENCE, False
 
     def fail(self, time):
         if self.synchronized:
@@ -496,12 +502,15 @@ class Tracker:
         self.presented = request
         self.requests.append(request)
 
-    def record_gap(self, time):
+    def record_gap(self, time, external=True):
         self.link.counters.count("sequence_gaps")
         self.link.raise_interrupt(IRQ_GAP)
-        self.unsynchronize()
+        self.unsynchronize(external)
 
-    def unsynchronize(self):
+    def unsynchronize(self, external=True):
+        """Leave E as it is, so a replay still in flight is dropped as duplicates."""
+        if external:
+            self.epoch += 1
         self.synchronized = False
         self.need_request = False
         self.attempts = 0
@@ -959,6 +968,7 @@ class Link:
 
     def frame_start(self, frame, time):
         frame.take = self.tracker.classify(frame)
+        frame.epoch = self.tracker.epoch
         self.capture.frame_start(frame, time)
 
     def frame_end(self, frame, time):

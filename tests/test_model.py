@@ -374,6 +374,81 @@ def test_resynchronize_withdraws_the_request():
     assert tracker.synchronized and tracker.expected == 501
 
 
+def test_resynchronize_keeps_e_for_a_replay_in_flight():
+    print("replay across a resynchronize: duplicates dropped, the next frame adopted")
+    system, tracker = synchronized()
+    for sequence in (100, 101):
+        send_frame(system, sequence, payload_of(30, sequence))
+    system.write_register(0x2004, 1)
+    assert not tracker.synchronized and tracker.expected == 102
+    for sequence in (100, 101):
+        send_frame(system, sequence, payload_of(30, sequence), time=10)
+    assert system.links[0].counters.duplicates == 2
+    assert entry(system, 101) >> 60 == 0b1100
+    send_frame(system, 102, payload_of(30, 102), time=20)
+    assert tracker.synchronized and tracker.expected == 103
+    assert system.links[0].counters.sequence_gaps == 0
+    assert system.links[0].capture.sources[0].write == 20 + 4 * 30 - 60 + 30
+
+
+def test_band_decides_before_the_checks():
+    print("failed frames behind, ahead of and far from E")
+    system, tracker = synchronized(20)
+    send_frame(system, 18, payload_of(30, 1), bad_crc=True)
+    blocks = frame_blocks(0, 19, payload_of(30, 2))
+    send(system, 0, blocks[:2] + [(HEADER_CONTROL, 0x1E)])
+    assert tracker.requests == []
+    send_frame(system, 22, payload_of(30, 3), bad_crc=True)
+    assert [request.sequence for request in tracker.requests] == [20]
+    send_frame(system, 20 - 300, payload_of(30, 4), bad_crc=True)
+    assert not tracker.synchronized and tracker.presented.withdrawn
+    send_frame(system, 500, payload_of(30, 5))
+    assert tracker.synchronized and tracker.expected == 501
+    counters = system.links[0].counters
+    assert (counters.duplicates, counters.sequence_errors, counters.sequence_gaps) == (2, 1, 1)
+    assert [entry(system, sequence) >> 60 & 7 for sequence in (18, 19, 22, 20 - 300, 500)] == [4, 4, 3, 1, 0]
+
+
+def test_replay_past_the_duplicate_window_is_a_restart():
+    print("a frame 257 behind E records a gap and is adopted")
+    system, tracker = synchronized(1000)
+    send_frame(system, 744, payload_of(30, 1))
+    assert system.links[0].counters.duplicates == 1
+    send_frame(system, 743, payload_of(30, 2))
+    send_frame(system, 744, payload_of(30, 3))
+    assert system.links[0].counters.sequence_gaps == 1
+    assert tracker.synchronized and tracker.expected == 745
+    assert entry(system, 744) >> 60 == 0b1000
+
+
+def test_resynchronize_during_a_frame_takes_its_credit():
+    print("a frame in flight at a resynchronize is recorded out of sequence")
+    system, tracker = synchronized()
+    send_frame(system, 100, payload_of(30, 1), bad_crc=True)
+    blocks = frame_blocks(0, 103, payload_of(40, 2))
+    send(system, 0, blocks[:2], time=10)
+    system.write_register(0x2004, 1)
+    send(system, 0, blocks[2:], time=20)
+    assert not tracker.synchronized
+    assert entry(system, 103) >> 60 == 0b1011
+    send_frame(system, 104, payload_of(30, 3), time=30)
+    assert tracker.synchronized and tracker.expected == 105
+
+
+def test_request_follows_the_withdrawn_one():
+    print("a new request waits for the PHY to take the withdrawn one")
+    system, tracker = synchronized(60)
+    send_frame(system, 61, payload_of(30, 1))
+    send_frame(system, 60, payload_of(30, 2))
+    send_frame(system, 61, payload_of(30, 3))
+    send_frame(system, 62, payload_of(30, 4), bad_crc=True)
+    assert tracker.presented.sequence == 60 and tracker.presented.withdrawn
+    assert tracker.take(60, 100) is None
+    assert tracker.presented.sequence == 62
+    assert tracker.take(62, 101) is None
+    assert [request.sequence for request in tracker.requests] == [60, 62]
+
+
 def test_table_contents():
     system, tracker = synchronized()
     payload = payload_of(30, 5)
