@@ -139,7 +139,8 @@ Ports
      - in, out
      - 40 each
      - ``core_clk`` or ``apb_pclk``
-     - scan chains, bits 7:0 the spine, bits ``8N+15:8N+8`` link ``N``
+     - scan chains, bits 6:0 the spine's ``core_clk`` chains, bit 7 its ``apb_pclk`` chain, bits
+       ``8N+15:8N+8`` link ``N``
 
 APB transfers
 -------------
