@@ -103,13 +103,17 @@ typedef enum int {
 // Spec-level retry tracker
 class suva_tracker;
   bit synced;
+  bit known;
   bit [15:0] expected;
   bit outstanding;
   bit optional;
+  int epoch;
+  int status;
   bit [15:0] last_cleared;
   longint last_clear_cycle;
   int accepted;
-  int crc_errors;
+  int crc_min;
+  int crc_max;
   int header_errors;
   int framing_min;
   int framing_max;
@@ -120,13 +124,17 @@ class suva_tracker;
 
   function new();
     synced = 0;
+    known = 0;
     expected = 0;
     outstanding = 0;
     optional = 0;
+    epoch = 0;
+    status = 0;
     last_cleared = 0;
     last_clear_cycle = -1000;
     accepted = 0;
-    crc_errors = 0;
+    crc_min = 0;
+    crc_max = 0;
     header_errors = 0;
     framing_min = 0;
     framing_max = 0;
@@ -136,10 +144,19 @@ class suva_tracker;
     gaps = 0;
   endfunction
 
+  // E is kept, so a replay still in flight is dropped as duplicates
   function void unsynchronize();
     synced = 0;
     outstanding = 0;
     optional = 0;
+  endfunction
+
+  // Gap from the retry limit or a resynchronize, which frames in flight do not see at their start
+  function void lose_sync(bit gap);
+    if (gap)
+      gaps++;
+    epoch++;
+    unsynchronize();
   endfunction
 
   function suva_outcome ask();
@@ -150,25 +167,44 @@ class suva_tracker;
     return OUTCOME_REQUEST;
   endfunction
 
-  // Decide a frame that passed its header check; check 0 good, 1 CRC, 2 framing
-  function suva_outcome frame(bit [15:0] seq, int check, longint cycle);
+  // Decide a frame that passed its header check; check 0 good, 1 CRC, 2 framing. The band comes first, and
+  // a frame whose start came before a gap or resynchronize took no credit for an adoption.
+  function suva_outcome frame(bit [15:0] seq, int check, longint cycle, int start_epoch);
     bit [15:0] ahead;
     ahead = seq - expected;
-    if (synced && ahead >= 16'd32768 && ahead < 16'd65280) begin
+    if (known && ahead >= 16'd65280) begin
+      duplicates++;
+      count_failure(check, 0);
+      status = 4;
+      return OUTCOME_DUPLICATE;
+    end
+    if (synced && ahead >= 16'd32768) begin
+      if (outstanding) begin
+        last_cleared = expected;
+        last_clear_cycle = cycle;
+      end
       gaps++;
       unsynchronize();
     end
     if (!synced) begin
-      if (check == 0) begin
-        synced = 1;
-        expected = seq + 16'd1;
-        accepted++;
-        return OUTCOME_ACCEPT;
+      status = check;
+      if (check != 0) begin
+        count_failure(check, 1);
+        return OUTCOME_DISCARD;
       end
-      count_failure(check);
-      return OUTCOME_DISCARD;
+      if (start_epoch != epoch) begin
+        sequence_errors++;
+        status = 3;
+        return OUTCOME_DISCARD;
+      end
+      synced = 1;
+      known = 1;
+      expected = seq + 16'd1;
+      accepted++;
+      return OUTCOME_ACCEPT;
     end
     if (ahead == 0) begin
+      status = check;
       if (check == 0) begin
         if (outstanding || optional) begin
           last_cleared = expected;
@@ -180,23 +216,25 @@ class suva_tracker;
         accepted++;
         return OUTCOME_ACCEPT;
       end
-      count_failure(check);
+      count_failure(check, 1);
       return ask();
     end
-    if (ahead < 16'd32768) begin
-      sequence_errors++;
-      return ask();
-    end
-    duplicates++;
-    return OUTCOME_DUPLICATE;
+    sequence_errors++;
+    count_failure(check, 0);
+    status = 3;
+    return ask();
   endfunction
 
-  function void count_failure(int check);
-    if (check == 1)
-      crc_errors++;
-    else begin
-      framing_min++;
+  // Errors of frames outside E may or may not be counted
+  function void count_failure(int check, bit sure);
+    if (check == 1) begin
+      crc_max++;
+      if (sure)
+        crc_min++;
+    end else if (check == 2) begin
       framing_max++;
+      if (sure)
+        framing_min++;
     end
   endfunction
 
@@ -275,6 +313,12 @@ class suva_target;
 
   // frames
   suva_frame new_frames[$];
+  suva_frame extra_frames[$];
+  int extra_faults[$];
+  int extra_gaps[$];
+  int extra_phase[$];
+  int start_epoch[int];
+  longint blocks_generated;
   suva_frame window[int];
   suva_frame in_flight[int];
   int flight_next;
@@ -314,6 +358,11 @@ class suva_target;
   bit [15:0] previous_seq;
   bit [15:0] last_present_seq;
   longint last_present_cycle;
+  longint present_start;
+  longint take_cycles[$];
+  bit [15:0] take_seqs[$];
+  longint present_cycles[$];
+  bit [15:0] present_seqs[$];
   bit [15:0] last_take_seq;
   longint last_take_cycle;
   int takes_for_seq;
@@ -347,9 +396,10 @@ class suva_target;
     garbage_lanes = 0;
     beat_number = 0;
     flight_next = 0;
+    blocks_generated = 0;
     next_new = 0;
     window_low = 0;
-    window_size = 512;
+    window_size = 256;
     replaying = 0;
     replay_next = 0;
     paused = 0;
@@ -379,6 +429,7 @@ class suva_target;
     previous_seq = 0;
     last_present_seq = 0;
     last_present_cycle = -100000;
+    present_start = -100000;
     last_take_seq = 0;
     last_take_cycle = -100000;
     takes_for_seq = 0;
@@ -419,6 +470,18 @@ class suva_target;
     window_low = s;
     if (replaying && 16'(replay_next - window_low) >= 16'(next_new - window_low))
       replaying = 0;
+  endfunction
+
+  // Queue a frame with its own number; phase -1 for any block position
+  function void send_numbered(bit [15:0] seq, int source, int length, int fault = FAULT_NONE, int gap = 0,
+                              int phase = -1);
+    suva_frame f;
+    f = make_frame(source, length, 0);
+    f.seq = seq;
+    extra_frames.push_back(f);
+    extra_faults.push_back(fault);
+    extra_gaps.push_back(gap);
+    extra_phase.push_back(phase);
   endfunction
 
   function void resend_from(bit [15:0] seq);
@@ -618,6 +681,25 @@ class suva_target;
       push_block(idle_block(), TAG_NONE, 0, 0, 0, -1);
       return;
     end
+
+    // frames of a given number outside the target's own stream, at a block position when asked
+    if (extra_frames.size() > 0) begin
+      if (extra_gaps[0] > 0) begin
+        extra_gaps[0]--;
+        push_block(idle_block(), TAG_NONE, 0, 0, 0, -1);
+        return;
+      end
+      if (extra_phase[0] >= 0 && blocks_generated % 4 != extra_phase[0]) begin
+        push_block(idle_block(), TAG_NONE, 0, 0, 0, -1);
+        return;
+      end
+      void'(extra_gaps.pop_front());
+      void'(extra_phase.pop_front());
+      f = extra_frames.pop_front();
+      fault = extra_faults.pop_front();
+      transmit(f, fault, (fault == FAULT_HEADER_CHECK) ? 2 : 5);
+      return;
+    end
     if (replaying && !window.exists(int'(replay_next)))
       replaying = 0;
     if (replaying) begin
@@ -679,6 +761,7 @@ class suva_target;
     if (pending.size() == 0)
       refill();
     item = pending.pop_front();
+    blocks_generated++;
     handle_tag(item, cycle);
     if (item.tag == TAG_NONE && item.frame_index < 0)
       idle_blocks_sent++;
@@ -702,8 +785,10 @@ class suva_target;
       failed_frames.delete(item.frame_index);
     end
     if (blind) begin
-      if (item.tag == TAG_END)
+      if (item.tag == TAG_END) begin
         in_flight.delete(item.frame_index);
+        start_epoch.delete(item.frame_index);
+      end
       return;
     end
     if (item.tag == TAG_END || item.tag == TAG_HEADER_FAIL || item.tag == TAG_FRAMING_FAIL)
@@ -712,11 +797,14 @@ class suva_target;
       TAG_START: begin
         q = 16 * link + f.source;
         board.note_start(q, f.length, item.frame_index, link);
+        start_epoch[item.frame_index] = tracker.epoch;
       end
       TAG_END: begin
-        outcome = tracker.frame(f.seq, item.check, cycle);
+        outcome = tracker.frame(f.seq, item.check, cycle,
+                                start_epoch.exists(item.frame_index) ? start_epoch[item.frame_index] : tracker.epoch);
         act(outcome, f, item, cycle);
         in_flight.delete(item.frame_index);
+        start_epoch.delete(item.frame_index);
       end
       TAG_HEADER_FAIL: begin
         outcome = tracker.header_failure();
@@ -740,10 +828,11 @@ class suva_target;
     int status;
     int address;
     suva_request r;
-    status = 3;
+    status = tracker.status;
     address = 0;
     case (outcome)
       OUTCOME_ACCEPT: begin
+        repeat_due = -1;
         q = 16 * link + f.source;
         address = board.address(q);
         status = 0;
@@ -756,8 +845,8 @@ class suva_target;
       OUTCOME_REQUEST: begin
         r.seq = tracker.expected;
         r.gen_beat = beat_number;
-        r.slack = item.slack;
-        r.clean = item.clean;
+        r.slack = hold_ready ? 1000000 : item.slack;
+        r.clean = item.clean && !hold_ready;
         r.done = 0;
         if (previous_valid && previous_seq == r.seq)
           r.done = 1;
@@ -778,10 +867,6 @@ class suva_target;
 
     // table record of a frame that passed its header check
     if (item.tag == TAG_END) begin
-      if (outcome == OUTCOME_DUPLICATE)
-        status = 4;
-      else if (outcome != OUTCOME_ACCEPT && item.check != 0)
-        status = item.check;
       table_model[f.seq[7:0]] = {1'b1, 3'(status), 8'h00, 4'(f.source), f.seq, 12'(f.length), 3'b000, 17'(address)};
       table_known[f.seq[7:0]] = 1;
     end
@@ -893,6 +978,9 @@ class suva_target;
     if (first) begin
       last_present_seq = seq;
       last_present_cycle = cycle;
+      present_start = cycle;
+      present_cycles.push_back(cycle);
+      present_seqs.push_back(seq);
       foreach (requests[i]) begin
         if (!requests[i].done && requests[i].seq == seq) begin
           longint at;
@@ -912,7 +1000,8 @@ class suva_target;
     if (valid && ready) begin
       bit allowed;
       allowed = (tracker.synced && seq == tracker.expected && (tracker.outstanding || tracker.optional)) ||
-                (seq == tracker.last_cleared && cycle - tracker.last_clear_cycle < 64) || withdraw_allowed;
+                (seq == tracker.last_cleared && (cycle - tracker.last_clear_cycle < 64 ||
+                                                 present_start < tracker.last_clear_cycle + 64)) || withdraw_allowed;
       if (!allowed && strict_requests && problem == "")
         problem = $sformatf("link %0d unexpected retry request %04h (expected %04h, synchronized %0d, outstanding %0d)",
                             link, seq, tracker.expected, tracker.synced, tracker.outstanding);
@@ -923,6 +1012,8 @@ class suva_target;
         tracker.optional = 0;
         tracker.outstanding = 1;
       end
+      take_cycles.push_back(cycle);
+      take_seqs.push_back(seq);
       takes_for_seq = (seq == last_take_seq) ? takes_for_seq + 1 : 1;
       last_take_seq = seq;
       last_take_cycle = cycle;
@@ -966,6 +1057,8 @@ class suva_target;
   function void react(bit [15:0] seq);
     if (seq == next_new)
       return;
+    if (replaying && 16'(seq - replay_next) < 16'(next_new - replay_next))
+      return;
     if (16'(seq - window_low) < 16'(next_new - window_low) && window.exists(int'(seq))) begin
       replaying = 1;
       replay_next = seq;
@@ -974,7 +1067,7 @@ class suva_target;
 
   // Nothing left to send or decide
   function bit quiet();
-    return pending.size() == 0 && !replaying && new_frames.size() == 0;
+    return pending.size() == 0 && !replaying && new_frames.size() == 0 && extra_frames.size() == 0;
   endfunction
 
   function int open_requests();

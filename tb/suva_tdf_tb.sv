@@ -751,10 +751,13 @@ module suva_tdf_tb;
   // Counters of one link against the tracker model
   task automatic check_counters(int l, int framing_extra = 0);
     bit [31:0] value;
+    bit [31:0] crc;
     suva_tracker t;
     t = target[l].tracker;
     expect_reg(link_reg(l, FRAMES_ACCEPTED), t.accepted, 32'hFFFF_FFFF, $sformatf("link %0d FRAMES_ACCEPTED", l));
-    expect_reg(link_reg(l, CRC_ERRORS), t.crc_errors, 32'hFFFF_FFFF, $sformatf("link %0d CRC_ERRORS", l));
+    read_reg(link_reg(l, CRC_ERRORS), crc);
+    if (crc < t.crc_min || crc > t.crc_max)
+      fail($sformatf("link %0d CRC_ERRORS reads %0d, expected %0d to %0d", l, crc, t.crc_min, t.crc_max));
     expect_reg(link_reg(l, HEADER_ERRORS), t.header_errors, 32'hFFFF_FFFF, $sformatf("link %0d HEADER_ERRORS", l));
     read_reg(link_reg(l, FRAMING_ERRORS), value);
     if (value < t.framing_min || value > t.framing_max + framing_extra)
@@ -765,7 +768,7 @@ module suva_tdf_tb;
     expect_reg(link_reg(l, OVERFLOW_DROPS), t.overflows, 32'hFFFF_FFFF, $sformatf("link %0d OVERFLOW_DROPS", l));
     expect_reg(link_reg(l, RETRY_REQUESTS), target[l].takes, 32'hFFFF_FFFF, $sformatf("link %0d RETRY_REQUESTS", l));
     note($sformatf("link %0d counters: %0d accepted, %0d CRC, %0d header, %0d framing, %0d sequence, %0d duplicates, %0d overflow, %0d requests",
-                   l, t.accepted, t.crc_errors, t.header_errors, value, t.sequence_errors, t.duplicates, t.overflows,
+                   l, t.accepted, crc, t.header_errors, value, t.sequence_errors, t.duplicates, t.overflows,
                    target[l].takes));
   endtask
 
@@ -964,14 +967,147 @@ module suva_tdf_tb;
     check(board.rows == 0, "rows drained from an idle capture buffer");
   endtask
 
+
+  // Back-to-back 17-byte frames, one a phase, with failed frames and restarts among them
+  task automatic case_short_retry(int l);
+    bit [15:0] e;
+    int accepted;
+    int takes;
+    int gaps;
+    bit [63:0] old_entry;
+    bit [63:0] new_entry;
+    target[l].restart(16'd29);
+    queue_frames(l, 1, 17);
+    wait_quiet(4'(1 << l), 2000);
+
+    note("case copy_behind_failure: a copy of E right behind a failed E takes credit (finding 7)");
+    e = target[l].tracker.expected;
+    accepted = target[l].tracker.accepted;
+    takes = target[l].takes;
+    target[l].send_numbered(e, 1, 17, FAULT_CRC, 0, 0);
+    target[l].send_numbered(e, 2, 17);
+    target[l].send_numbered(16'(e + 16'd1), 3, 17);
+    target[l].send_numbered(16'(e + 16'd2), 4, 17);
+    wait_sent(l);
+    wait_quiet(4'(1 << l), 2000);
+    check(target[l].tracker.accepted == accepted + 3, "the model did not accept the copy of E and the two frames behind it");
+    check(target[l].takes == takes + 1 && target[l].last_take_seq == e,
+          $sformatf("%0d requests, the last for %04h, expected one for %04h", target[l].takes - takes, target[l].last_take_seq, e));
+    expect_synchronized(l, 16'(e + 16'd3), "LINK_STATUS after a copy behind a failed frame");
+
+    note("case restart_next_to_duplicates: frames 257 and 256 behind E back to back (finding 7)");
+    e = target[l].tracker.expected;
+    accepted = target[l].tracker.accepted;
+    gaps = target[l].tracker.gaps;
+    target[l].send_numbered(16'(e - 16'd257), 5, 17, FAULT_NONE, 0, 0);
+    target[l].send_numbered(16'(e - 16'd256), 6, 17);
+    wait_sent(l);
+    wait_quiet(4'(1 << l), 2000);
+    check(target[l].tracker.accepted == accepted + 2 && target[l].tracker.gaps == gaps + 1,
+          "the model did not record one gap and accept both frames");
+    expect_gaps(l, "SEQUENCE_GAPS after a restart next to the duplicates");
+    expect_synchronized(l, 16'(e - 16'd255), "LINK_STATUS after a restart next to the duplicates");
+
+    // 40 ends in the last block of a phase, and 41 starts four phases later, in the cycle 40 is decided.
+    // Only the outcome can be seen at the ports, not the cycle of the verdict.
+    note("case decision_bypass: E + 1 judged in the cycle in which E is decided (finding 7)");
+    e = target[l].tracker.expected;
+    accepted = target[l].tracker.accepted;
+    takes = target[l].takes;
+    target[l].send_numbered(e, 7, 17, FAULT_NONE, 0, 0);
+    target[l].send_numbered(16'(e + 16'd1), 8, 17, FAULT_NONE, 12);
+    wait_sent(l);
+    wait_quiet(4'(1 << l), 2000);
+    check(target[l].tracker.accepted == accepted + 2 && target[l].takes == takes, "the model did not accept both frames");
+    expect_synchronized(l, 16'(e + 16'd2), "LINK_STATUS after the decision bypass");
+
+    // 60 starts at the third block of a phase, so it ends in the second block of the next one
+    note("case end_and_failed_start: a frame end and a failed start block in one phase (finding 10)");
+    e = target[l].tracker.expected;
+    takes = target[l].takes;
+    read_entry(l, 8'(e + 16'd1), old_entry);
+    target[l].send_numbered(e, 9, 17, FAULT_NONE, 0, 2);
+    target[l].send_numbered(16'(e + 16'd1), 10, 30, FAULT_HEADER_CHECK);
+    wait_sent(l);
+    wait_cycles(40);
+    check(target[l].takes == takes + 1 && target[l].last_take_seq == 16'(e + 16'd1),
+          $sformatf("%0d requests, the last for %04h, expected one for %04h", target[l].takes - takes,
+                    target[l].last_take_seq, 16'(e + 16'd1)));
+    read_entry(l, 8'(e + 16'd1), new_entry);
+    check(new_entry == old_entry, $sformatf("the failed start block changed table entry %0d from %016h to %016h",
+                                     8'(e + 16'd1), old_entry, new_entry));
+    expect_entry(l, e, 0, "frame ending in the phase of a failed start");
+    target[l].send_numbered(16'(e + 16'd1), 10, 30);
+    wait_sent(l);
+    wait_quiet(4'(1 << l), 2000);
+    expect_synchronized(l, 16'(e + 16'd2), "LINK_STATUS after the failed start");
+    target[l].restart(16'(e + 16'd2));
+  endtask
+
+  // Markers are left out during the run, since a marker beat gives the read a cycle without a record
+  task automatic case_table_read(int l);
+    bit [15:0] e;
+    bit [7:0] index;
+    bit [31:0] low;
+    bit [63:0] entry;
+    longint run_end;
+    longint read_end;
+    int accepted;
+    int takes;
+    note("case table_read_short_frames: a table read waits for the end of 1,000 back-to-back 17-byte frames (finding 9)");
+    e = target[l].tracker.expected;
+    target[l].restart(e);
+    index = 8'(e + 16'd999);
+    write_reg(link_reg(l, TABLE_INDEX), index);
+    accepted = target[l].tracker.accepted;
+    takes = target[l].takes;
+    target[l].marker_period = 1 << 24;
+    for (int k = 0; k < 1000; k++)
+      target[l].new_frames.push_back(target[l].make_frame(k % 16, 17, 0));
+    wait_cycles(100);
+    apb_wait_limit = 400;
+    run_end = -1;
+    fork
+      begin
+        read_reg(link_reg(l, TABLE_LOW), low);
+        read_end = cycle;
+      end
+      begin
+        while (target[l].new_frames.size() > 0 || target[l].pending.size() > 0)
+          @(posedge core_clk);
+        run_end = cycle;
+      end
+    join
+    apb_wait_limit = 64;
+    target[l].marker_period = 64;
+    target[l].marker_phase = 0;
+    wait_quiet(4'(1 << l), 2000);
+    entry = target[l].table_model[index];
+    check(read_end > run_end, $sformatf("the table read ended at cycle %0d, inside the run that ended at %0d", read_end, run_end));
+    check(low == entry[31:0], $sformatf("TABLE_LOW of entry %0d read %08h, expected %08h", index, low, entry[31:0]));
+    check(target[l].tracker.accepted == accepted + 1000 && target[l].takes == takes,
+          $sformatf("%0d of 1,000 frames accepted, %0d requests", target[l].tracker.accepted - accepted, target[l].takes - takes));
+    note($sformatf("table read ended %0d cycles after the run's last block", read_end - run_end));
+  endtask
+
   task automatic run_short();
     longint start;
     longint beats;
+    int accepted [4];
+    int takes [4];
     watchdog_cycles = 30000;
     power_up(4'hF);
     set_flush_time(0);
     enable_queues(4'hF, 16'hFFFF, 16, 16);
     wait_links_ready(4'hF, 4000);
+
+    // retry cases on link 0 with the other links idle
+    case_short_retry(0);
+    case_table_read(0);
+    for (int l = 0; l < 4; l++) begin
+      accepted[l] = target[l].tracker.accepted;
+      takes[l] = target[l].takes;
+    end
 
     // back-to-back minimum frames
     note("back-to-back 17-byte frames on all links");
@@ -986,9 +1122,10 @@ module suva_tdf_tb;
       wait_cycles(50);
     wait_quiet(4'hF, 2000);
     for (int l = 0; l < 4; l++) begin
-      check(target[l].tracker.accepted == 240, $sformatf("link %0d accepted %0d of 240 minimum frames", l,
-                                                         target[l].tracker.accepted));
-      check(target[l].takes == 0, $sformatf("link %0d made %0d retry requests for clean minimum frames", l, target[l].takes));
+      check(target[l].tracker.accepted == accepted[l] + 240, $sformatf("link %0d accepted %0d of 240 minimum frames", l,
+                                                                       target[l].tracker.accepted - accepted[l]));
+      check(target[l].takes == takes[l], $sformatf("link %0d made %0d retry requests for clean minimum frames", l,
+                                                   target[l].takes - takes[l]));
     end
     note($sformatf("%0d frame blocks in %0d beats on link 0", target[0].frame_blocks_sent, target[0].beats_sent - beats));
 
@@ -1014,7 +1151,8 @@ module suva_tdf_tb;
     stop_frames();
     wait_quiet(4'hF, 3000);
     for (int l = 0; l < 4; l++)
-      check(target[l].takes == 0, $sformatf("link %0d made %0d retry requests for clean equal frames", l, target[l].takes));
+      check(target[l].takes == takes[l], $sformatf("link %0d made %0d retry requests for clean equal frames", l,
+                                                   target[l].takes - takes[l]));
     check_table(0, (int'(target[0].next_new) - 1) & 255, "equal frame record");
     check_table(3, (int'(target[3].next_new) - 3) & 255, "equal frame record");
     set_flush_time(64);
@@ -1532,6 +1670,307 @@ module suva_tdf_tb;
     check_counters(0);
   endtask
 
+
+  // Retry cases. Sequence numbers are taken relative to the tracker's E where earlier cases on the link
+  // leave E elsewhere than the retry models' cases assume.
+
+  task automatic wait_sent(int l, int limit = 4000);
+    longint start;
+    start = cycle;
+    while (target[l].extra_frames.size() > 0 || target[l].new_frames.size() > 0 || target[l].pending.size() > 0 ||
+           target[l].replaying) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("link %0d still sending after %0d cycles", l, limit));
+        break;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic read_link(int l, bit [15:0] offset, output bit [31:0] value);
+    read_reg(link_reg(l, offset), value);
+  endtask
+
+  task automatic read_entry(int l, bit [7:0] index, output bit [63:0] entry);
+    bit [31:0] low;
+    bit [31:0] high;
+    write_reg(link_reg(l, TABLE_INDEX), index);
+    read_reg(link_reg(l, TABLE_LOW), low);
+    read_reg(link_reg(l, TABLE_HIGH), high);
+    entry = {high, low};
+  endtask
+
+  // Table status that the case expects, in the model and then in the design
+  task automatic expect_entry(int l, bit [15:0] seq, int status, string what);
+    bit [63:0] entry;
+    entry = target[l].table_model[seq[7:0]];
+    if (!target[l].table_known[seq[7:0]] || entry[47:32] != seq || entry[62:60] != 3'(status))
+      fail($sformatf("%s: the model records %016h for %04h, not status %0d", what, entry, seq, status));
+    check_table(l, int'(seq[7:0]), what);
+  endtask
+
+  task automatic expect_gaps(int l, string what);
+    expect_reg(link_reg(l, SEQUENCE_GAPS), target[l].tracker.gaps, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic expect_synchronized(int l, bit [15:0] expected, string what);
+    check(target[l].tracker.synced && target[l].tracker.expected == expected,
+          $sformatf("%s: the model expects %04h, not %04h", what, target[l].tracker.expected, expected));
+    expect_reg(link_reg(l, LINK_STATUS), {expected, 16'h0200}, 32'hFFFF_0200, what);
+  endtask
+
+  // Frames of the target's own stream, held for replay
+  task automatic queue_frames(int l, int count, int length);
+    for (int k = 0; k < count; k++)
+      target[l].new_frames.push_back(target[l].make_frame(k % 4, length + k % 8, 0));
+  endtask
+
+  task automatic wait_takes(int l, int count, int limit);
+    longint start;
+    start = cycle;
+    while (target[l].takes < count && cycle - start < limit)
+      @(posedge core_clk);
+  endtask
+
+  // A replay caused by the first request arrives after a resynchronize. The timeout of 16 is shorter than
+  // the round trip, so the request may repeat more than once before the first answer arrives.
+  task automatic case_resync_replay(int l);
+    bit [15:0] e;
+    int duplicates;
+    int accepted;
+    int gaps;
+    note("case resync_replay: a replay after a resynchronize is dropped as duplicates (finding 1)");
+    e = target[l].tracker.expected;
+    target[l].restart(e);
+    set_retry(16, 8);
+    target[l].ignore_requests = 1000;
+    accepted = target[l].tracker.accepted;
+    gaps = target[l].tracker.gaps;
+    queue_frames(l, 4, 40);
+    target[l].fault_on_seq[int'(16'(e + 16'd2))] = FAULT_CRC;
+    target[l].fault_arg = 9;
+    wait_sent(l);
+
+    // answer the first request after it was repeated once
+    while (!(target[l].last_take_seq == 16'(e + 16'd2) && target[l].takes_for_seq >= 2) && cycle < watchdog_cycles)
+      @(posedge core_clk);
+    target[l].resend_from(16'(e + 16'd2));
+    queue_frames(l, 1, 50);
+    wait_sent(l);
+    wait_cycles(100);
+    check(target[l].tracker.expected == 16'(e + 16'd5), "the first answer did not bring E to 15");
+
+    // resynchronize, then answer the second request
+    write_reg(link_reg(l, LINK_CONTROL), 1);
+    target[l].tracker.lose_sync(0);
+    duplicates = target[l].tracker.duplicates;
+    target[l].resend_from(16'(e + 16'd2));
+    queue_frames(l, 1, 60);
+    wait_sent(l);
+    wait_quiet(4'(1 << l), 2000);
+    target[l].ignore_requests = 0;
+    check(target[l].tracker.duplicates == duplicates + 3,
+          $sformatf("the model counts %0d duplicates after the resynchronize, not 3", target[l].tracker.duplicates - duplicates));
+    check(target[l].tracker.accepted == accepted + 6 && target[l].tracker.gaps == gaps,
+          "the model did not accept 10 to 15 once each without a gap");
+    expect_reg(link_reg(l, DUPLICATES), target[l].tracker.duplicates, 32'hFFFF_FFFF, "DUPLICATES after the replays");
+    expect_gaps(l, "SEQUENCE_GAPS after a replay across a resynchronize");
+    expect_synchronized(l, 16'(e + 16'd6), "LINK_STATUS after the replays");
+    set_retry(300, 3);
+  endtask
+
+  // The resynchronize write is started after the frame's start block and ends before its last block is sent.
+  // Beats come every 16 cycles so that the write's landing falls inside the frame; the CRC stages alone are
+  // too short a window to aim a write at from the APB side.
+  task automatic case_resync_in_flight(int l);
+    bit [15:0] e;
+    int takes;
+    note("case resync_in_flight: a resynchronize while a frame is in flight (finding 8)");
+    e = target[l].tracker.expected;
+    set_retry(4000, 3);
+    target[l].ignore_requests = 1000;
+    takes = target[l].takes;
+    target[l].send_numbered(e, 2, 40, FAULT_CRC);
+    wait_sent(l);
+    wait_takes(l, takes + 1, 200);
+    check(target[l].takes == takes + 1 && target[l].last_take_seq == e, "no request for E before the resynchronize");
+    beat_min[l] = 16;
+    beat_max[l] = 16;
+    target[l].send_numbered(16'(e + 16'd3), 3, 2048);
+    while (target[l].start_epoch.size() == 0 && cycle < watchdog_cycles)
+      @(posedge core_clk);
+    wait_cycles(16);
+    write_reg(link_reg(l, LINK_CONTROL), 1);
+    check(target[l].start_epoch.size() == 1, "the resynchronize ended after the frame's last block was sent");
+    target[l].tracker.lose_sync(0);
+    wait_sent(l);
+    beat_min[l] = 2;
+    beat_max[l] = 2;
+    target[l].send_numbered(16'(e + 16'd4), 3, 50);
+    wait_sent(l);
+    wait_quiet(4'(1 << l), 2000);
+    target[l].ignore_requests = 0;
+    expect_entry(l, 16'(e + 16'd3), 3, "frame in flight at the resynchronize");
+    expect_entry(l, 16'(e + 16'd4), 0, "frame after the resynchronize");
+    expect_synchronized(l, 16'(e + 16'd5), "LINK_STATUS after the frame in flight");
+    target[l].restart(16'(e + 16'd5));
+    set_retry(300, 3);
+  endtask
+
+  // The PHY holds ready low while E is accepted and a new request is made
+  task automatic case_withdrawn_request(int l);
+    bit [15:0] e;
+    int duplicates;
+    int first;
+    note("case withdrawn_request: a request withdrawn by acceptance stays on the port until taken (finding 5)");
+    e = target[l].tracker.expected;
+    target[l].restart(e);
+    target[l].hold_ready = 1;
+    target[l].send_numbered(16'(e + 16'd1), 1, 30);
+    wait_sent(l);
+    wait_cycles(40);
+    check(retry_valid[l] === 1'b1 && retry_seq[l] === e, "no request for E after a frame out of sequence");
+    queue_frames(l, 3, 30);
+    target[l].fault_on_seq[int'(16'(e + 16'd2))] = FAULT_CRC;
+    target[l].fault_arg = 4;
+    wait_sent(l);
+    wait_cycles(60);
+    check(retry_valid[l] === 1'b1 && retry_seq[l] === e, "the withdrawn request left the port before it was taken");
+    duplicates = target[l].tracker.duplicates;
+    first = target[l].take_seqs.size();
+    target[l].hold_ready = 0;
+    wait_takes(l, target[l].takes + 2, 200);
+    if (target[l].take_seqs.size() < first + 2)
+      fail("the new request did not follow the withdrawn one");
+    else begin
+      check(target[l].take_seqs[first] == e && target[l].take_seqs[first + 1] == 16'(e + 16'd2),
+            $sformatf("requests %04h then %04h taken, expected %04h then %04h", target[l].take_seqs[first],
+                      target[l].take_seqs[first + 1], e, 16'(e + 16'd2)));
+      check(target[l].take_cycles[first + 1] == target[l].take_cycles[first] + 1,
+            $sformatf("the new request came %0d cycles after the withdrawn one was taken, not 1",
+                      target[l].take_cycles[first + 1] - target[l].take_cycles[first]));
+    end
+    wait_quiet(4'(1 << l), 2000);
+    check(target[l].tracker.duplicates >= duplicates + 2,
+          $sformatf("the replay from E gave %0d duplicates, not at least 2", target[l].tracker.duplicates - duplicates));
+    expect_synchronized(l, 16'(e + 16'd3), "LINK_STATUS after the withdrawn request");
+  endtask
+
+  // New streams at, behind, far behind and ahead of E
+  task automatic case_restarts(int l);
+    bit [15:0] e;
+    bit [31:0] value;
+    int duplicates;
+    int takes;
+    note("case restart_at_e: the target restarts at E with new payloads (finding 2)");
+    queue_frames(l, 5, 30);
+    wait_quiet(4'(1 << l), 2000);
+    e = target[l].tracker.expected;
+    target[l].restart(e);
+    queue_frames(l, 1, 70);
+    wait_quiet(4'(1 << l), 2000);
+    expect_gaps(l, "SEQUENCE_GAPS after a restart at E");
+    expect_synchronized(l, 16'(e + 16'd1), "LINK_STATUS after a restart at E");
+
+    note("case restart_behind: the target restarts 56 behind E (finding 2)");
+    e = target[l].tracker.expected;
+    duplicates = target[l].tracker.duplicates;
+    target[l].restart(16'(e - 16'd56));
+    queue_frames(l, 58, 17);
+    wait_quiet(4'(1 << l), 3000);
+    check(target[l].tracker.duplicates == duplicates + 56,
+          $sformatf("the model counts %0d duplicates, not 56", target[l].tracker.duplicates - duplicates));
+    expect_reg(link_reg(l, DUPLICATES), target[l].tracker.duplicates, 32'hFFFF_FFFF, "DUPLICATES after a restart behind E");
+    expect_gaps(l, "SEQUENCE_GAPS after a restart behind E");
+    expect_synchronized(l, 16'(e + 16'd2), "LINK_STATUS after a restart behind E");
+
+    note("case restart_band: the target restarts 300 behind E (finding 2)");
+    e = target[l].tracker.expected;
+    target[l].restart(16'(e - 16'd300));
+    queue_frames(l, 3, 40);
+    wait_quiet(4'(1 << l), 2000);
+    check(target[l].tracker.gaps == 1, "the model saw no gap at a restart 300 behind E");
+    expect_gaps(l, "SEQUENCE_GAPS after a restart in the restart band");
+    expect_reg(REG_IRQ_STATUS, 32'h001 << l, 32'h001 << l, "IRQ_STATUS gap bit after a restart in the restart band");
+    write_reg(REG_IRQ_STATUS, 32'h001 << l);
+    expect_synchronized(l, 16'(e - 16'd297), "LINK_STATUS after a restart in the restart band");
+
+    note("case restart_ahead: the target restarts 94 ahead of E and ignores the requests (finding 2)");
+    set_retry(64, 2);
+    e = target[l].tracker.expected;
+    takes = target[l].takes;
+    target[l].restart(16'(e + 16'd94));
+    target[l].ignore_requests = 100;
+    queue_frames(l, 2, 40);
+    wait_sent(l);
+    wait_cycles(3 * 64 + 200);
+    check(target[l].takes == takes + 2 && target[l].last_take_seq == e,
+          $sformatf("%0d requests up to %04h before the gap, expected 2 for %04h", target[l].takes - takes,
+                    target[l].last_take_seq, e));
+    target[l].tracker.lose_sync(1);
+    target[l].ignore_requests = 0;
+    expect_gaps(l, "SEQUENCE_GAPS after a restart ahead of E");
+    queue_frames(l, 2, 50);
+    wait_quiet(4'(1 << l), 2000);
+    expect_synchronized(l, 16'(e + 16'd98), "LINK_STATUS after a restart ahead of E");
+    write_reg(REG_IRQ_STATUS, 32'h001 << l);
+    set_retry(300, 3);
+  endtask
+
+  // Failed frames outside E, then a replay from one past the duplicate window
+  task automatic case_outside_e(int l);
+    bit [15:0] e;
+    int duplicates;
+    int sequence_errors;
+    int takes;
+    note("case errors_outside_e: failed frames behind, ahead of and far from E (finding 4)");
+    queue_frames(l, 10, 20);
+    wait_quiet(4'(1 << l), 2000);
+    e = target[l].tracker.expected;
+    duplicates = target[l].tracker.duplicates;
+    sequence_errors = target[l].tracker.sequence_errors;
+    takes = target[l].takes;
+    target[l].ignore_requests = 100;
+    target[l].send_numbered(16'(e - 16'd2), 0, 30, FAULT_CRC);
+    target[l].send_numbered(16'(e - 16'd1), 1, 30, FAULT_IDLE_INSIDE);
+    target[l].send_numbered(16'(e + 16'd2), 2, 30, FAULT_CRC);
+    target[l].send_numbered(16'(e - 16'd300), 3, 30, FAULT_CRC);
+    target[l].send_numbered(16'd500, 0, 30);
+    wait_sent(l);
+    wait_quiet(4'(1 << l), 2000);
+    target[l].ignore_requests = 0;
+    check(target[l].tracker.duplicates == duplicates + 2 && target[l].tracker.sequence_errors == sequence_errors + 1,
+          "the model did not count two duplicates and one frame out of sequence");
+    check(target[l].takes == takes + 1 && target[l].last_take_seq == e,
+          $sformatf("%0d requests, the last for %04h, expected one for %04h", target[l].takes - takes,
+                    target[l].last_take_seq, e));
+    expect_entry(l, 16'(e - 16'd2), 4, "duplicate with a CRC error");
+    expect_entry(l, 16'(e - 16'd1), 4, "duplicate with a framing error");
+    expect_entry(l, 16'(e + 16'd2), 3, "frame out of sequence with a CRC error");
+    expect_entry(l, 16'(e - 16'd300), 1, "failed frame in the restart band");
+    expect_entry(l, 16'd500, 0, "frame adopted after the gap");
+    expect_gaps(l, "SEQUENCE_GAPS after a failed frame in the restart band");
+    expect_synchronized(l, 16'd501, "LINK_STATUS after failed frames outside E");
+    write_reg(REG_IRQ_STATUS, 32'h001 << l);
+
+    note("case window_edge: a replay from 257 behind E is taken for a restart (finding 6)");
+    e = target[l].tracker.expected;
+    duplicates = target[l].tracker.duplicates;
+    target[l].send_numbered(16'(e - 16'd256), 1, 30);
+    target[l].send_numbered(16'(e - 16'd257), 2, 30);
+    target[l].send_numbered(16'(e - 16'd256), 3, 30);
+    wait_sent(l);
+    wait_quiet(4'(1 << l), 2000);
+    check(target[l].tracker.duplicates == duplicates + 1 && target[l].tracker.gaps == 2,
+          "the model did not count one duplicate and a gap at the window's edge");
+    expect_entry(l, 16'(e - 16'd257), 0, "frame 257 behind E");
+    expect_entry(l, 16'(e - 16'd256), 0, "second frame 256 behind E");
+    expect_gaps(l, "SEQUENCE_GAPS after a replay past the window");
+    expect_synchronized(l, 16'(e - 16'd255), "LINK_STATUS after a replay past the window");
+    write_reg(REG_IRQ_STATUS, 32'h001 << l);
+    target[l].restart(16'(e - 16'd255));
+  endtask
+
   task automatic run_gap();
     bit [31:0] value;
     bit [15:0] lost;
@@ -1539,11 +1978,13 @@ module suva_tdf_tb;
     watchdog_cycles = 30000;
     for (int l = 0; l < 2; l++)
       target[l].restart(16'd1000);
-    power_up(4'h3);
-    enable_queues(4'h3, 16'h000F, 16, 16);
+    target[2].restart(16'd100);
+    target[3].restart(16'd10);
+    power_up(4'hF);
+    enable_queues(4'hF, 16'h000F, 16, 16);
     write_reg(REG_IRQ_ENABLE, 32'h001);
     set_retry(300, 3);
-    wait_links_ready(4'h3, 4000);
+    wait_links_ready(4'hF, 4000);
     for (int k = 0; k < 5; k++)
       send_frame(0, k % 4, 64 + k);
     wait_quiet(4'h1, 2000);
@@ -1559,8 +2000,7 @@ module suva_tdf_tb;
     expect_reg(link_reg(0, LINK_STATUS), 0, 32'h0000_0600, "LINK_STATUS synchronized or requesting after a gap");
     expect_reg(REG_IRQ_STATUS, 32'h001, 32'hFFF, "IRQ_STATUS gap bit of link 0");
     check(irq === 1'b1, "irq low after a sequence gap");
-    target[0].tracker.gaps++;
-    target[0].tracker.unsynchronize();
+    target[0].tracker.lose_sync(1);
     takes = target[0].takes;
     check_table(0, int'(lost[7:0]), "record of the lost frame");
     target[0].ignore_requests = 0;
@@ -1583,7 +2023,7 @@ module suva_tdf_tb;
 
     note("case resynchronize: software makes the tracker adopt a new sequence");
     write_reg(link_reg(0, LINK_CONTROL), 1);
-    target[0].tracker.unsynchronize();
+    target[0].tracker.lose_sync(0);
     expect_reg(link_reg(0, LINK_STATUS), 0, 32'h0000_0200, "LINK_STATUS synchronized after resynchronize");
     target[0].restart(16'd20000);
     for (int k = 0; k < 4; k++)
@@ -1602,7 +2042,7 @@ module suva_tdf_tb;
       @(posedge core_clk);
     target[1].paused = 1;
     write_reg(link_reg(1, LINK_CONTROL), 1);
-    target[1].tracker.unsynchronize();
+    target[1].tracker.lose_sync(0);
     target[1].withdraw_allowed = 1;
     target[1].hold_ready = 0;
     wait_cycles(3 * 300);
@@ -1614,10 +2054,17 @@ module suva_tdf_tb;
       send_frame(1, k, 20 + k);
     wait_quiet(4'h3, 2000);
 
+    // retry cases, each on one link with the others idle
+    case_resync_replay(0);
+    case_resync_in_flight(0);
+    case_withdrawn_request(1);
+    case_restarts(2);
+    case_outside_e(3);
+
     set_flush_time(64);
     wait_drained(3000);
-    check_counters(0);
-    check_counters(1);
+    for (int l = 0; l < 4; l++)
+      check_counters(l);
   endtask
 
   // Core reset of the given length in cycles, asserted between clock edges
@@ -1643,6 +2090,10 @@ module suva_tdf_tb;
       target[l].takes = 0;
       target[l].repeat_due = -1;
       target[l].new_frames.delete();
+      target[l].extra_frames.delete();
+      target[l].extra_faults.delete();
+      target[l].extra_gaps.delete();
+      target[l].extra_phase.delete();
       target[l].replaying = 0;
       target[l].last_take_cycle = -100000;
       for (int k = 0; k < 256; k++)
@@ -1826,7 +2277,34 @@ module suva_tdf_tb;
     wait_drained(3000);
     check_counters(0);
     check_counters(2);
+
+    // core reset with a request outstanding, then the replay
+    note("case reset_during_replay: a core reset while a request for E is outstanding (finding 3)");
+    target[1].restart(16'd39);
+    queue_frames(1, 1, 30);
+    wait_quiet(4'h2, 2000);
+    target[1].ignore_requests = 100;
+    target[1].fault_on_seq[40] = FAULT_CRC;
+    target[1].fault_arg = 6;
+    queue_frames(1, 1, 40);
+    wait_sent(1);
+    wait_takes(1, target[1].takes + 1, 200);
+    check(target[1].last_take_seq == 16'd40, "no request for 40 before the core reset");
+    core_reset_pulse(16);
+    resume_after_reset(4'hF);
+    target[1].ignore_requests = 0;
+    set_flush_time(64);
+    enable_queues(4'h2, 16'h000F, 16, 16);
+    target[1].resend_from(16'd40);
+    queue_frames(1, 1, 41);
+    wait_sent(1);
+    wait_quiet(4'h2, 2000);
+    check(target[1].tracker.accepted == 2, "the model did not adopt 40 after the core reset");
+    expect_synchronized(1, 16'd42, "LINK_STATUS after the replay across a core reset");
+    wait_drained(3000);
+    check_counters(1);
   endtask
+
 
   // One process per run keeps each small enough to compile quickly
   initial begin : workload_run
