@@ -10,6 +10,7 @@ module link_capture (
   input  logic [11:0]  start_length,
   input  logic         start_take,
   output logic         start_room,
+  output logic [16:0]  start_address,
   input  logic [1:0]   payload_valid,
   input  logic [511:0] payload_data,
   input  logic [11:0]  payload_count,
@@ -95,6 +96,7 @@ module link_capture (
   logic [9:0]   start_in_last;
   logic [9:0]   start_in_base;
   logic [16:0]  reserve_next;
+  logic [9:0]   base_next;
   logic [16:0]  write_next;
   logic [16:0]  open_write_next;
   logic [16:0]  open_write;
@@ -505,7 +507,7 @@ module link_capture (
       start_in_write <= write_next;
       start_in_size <= size[start_source];
       start_in_last <= last_offset[start_source];
-      start_in_base <= base[start_source];
+      start_in_base <= base_next;
     end
     if (payload_valid != 2'd0) begin
       payload_in_data <= payload_data;
@@ -514,6 +516,15 @@ module link_capture (
     end
     if (end_valid) begin
       end_in_accept <= end_accept;
+    end
+  end
+
+  // Give the tracker the buffer address of the new frame's first byte
+  // The reserved position already counts the frames ahead of it and any close of its row, which the
+  // write position reaches only once their bytes are appended.
+  always_ff @(posedge gated_clock) begin
+    if (start_valid) begin
+      start_address <= {base_next + reserve_next[16:7], reserve_next[6:0]};
     end
   end
 
@@ -528,6 +539,7 @@ module link_capture (
   // Only this cycle's reservation, appends and close can move them for a frame that gets room. A
   // rollback of its source blocks the room, and a disable or a close waits for an idle source.
   always_comb begin
+    base_next = base[start_source];
     if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
       reserve_next = new_record_end;
     end else begin

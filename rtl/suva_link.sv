@@ -202,6 +202,7 @@ module suva_link
     .start_length       (start_length),
     .start_take         (start_take),
     .start_room         (start_room),
+    .start_address      (start_address),
     .payload_valid      (payload_valid),
     .payload_data       (payload_data),
     .payload_count      (payload_count),
@@ -238,8 +239,6 @@ module suva_link
     .bank_rd_row   (bank_rd_row),
     .bank_rd_data  (bank_rd_data)
   );
-
-  assign start_address = 17'h0;
 
   // Order the counter increments as the registers
   assign counter_increments[0] = {2'b00, frame_accepted_event};
