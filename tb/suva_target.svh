@@ -391,7 +391,7 @@ class suva_target;
     for (int k = 0; k < 1024; k++)
       beat_cycle[k] = -1;
     max_skew = 0;
-    marker_period = 64;
+    marker_period = 65;
     marker_phase = 0;
     garbage_lanes = 0;
     beat_number = 0;
