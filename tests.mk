@@ -2,7 +2,7 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: test-model bench function-check check-slack check-slack-negative ci
+.PHONY: test-model function-check check-slack check-slack-negative ci pictures
 
 # Reference model and its cross-check
 test-model:
@@ -25,3 +25,14 @@ check-slack-negative:
 
 ci: test-model function-check place check-floorplan check-floorplan-negative check-slack check-slack-negative early
 	@echo "ci: all checks ran"
+
+# Layout pictures of the placed levels, reduced for the README
+PICTURE_WIDTH := 480
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_place.odb)
+	mkdir -p $(BUILD)/pictures doc/images
+	$(foreach level,$(LEVELS),LEVEL=$(level) DEF_FILE=$(BUILD)/$(level)/6_place.def \
+		PNG_FILE=$(BUILD)/pictures/$(level)_placed.png PARTITION_VIEWS=$(BUILD)/suva_link/views \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
+		> $(BUILD)/pictures/$(level).log 2>&1 && \
+		convert $(BUILD)/pictures/$(level)_placed.png -resize $(PICTURE_WIDTH)x \
+		doc/images/$(level)_placed.png &&) true
