@@ -88,6 +88,55 @@ module link_retry
     return result;
   endfunction
 
+  // Outcome of a frame whose start block passed its header check
+  typedef struct packed {
+    logic       accept;
+    logic       gap;
+    logic       request;
+    logic       out_of_sequence;
+    logic       duplicate;
+    logic [2:0] status;
+  } outcome_t;
+
+  // Judge a frame by its sequence band first, then by its checks
+  // The checks decide only for S = E and for an adoption. A frame that took no queue space at its
+  // start block is discarded as out of sequence, since only a gap or a resynchronization during the
+  // frame can make it acceptable.
+  function automatic outcome_t judge(input sequence_class_t band, input logic synced, input logic known,
+                                     input logic framing, input logic crc_ok, input logic take);
+    outcome_t result;
+    logic passed;
+    passed = ~framing & crc_ok;
+    result.accept = 1'b0;
+    result.gap = 1'b0;
+    result.request = 1'b0;
+    result.out_of_sequence = 1'b0;
+    result.duplicate = 1'b0;
+    result.status = framing ? TABLE_STATUS_FRAMING : TABLE_STATUS_CRC;
+    if (known & band.duplicate) begin
+      result.duplicate = 1'b1;
+      result.status = TABLE_STATUS_DUPLICATE;
+    end else if (synced & band.restart) begin
+      result.gap = 1'b1;
+      result.accept = passed;
+    end else if (synced & ~band.expected) begin
+      result.request = 1'b1;
+      result.out_of_sequence = 1'b1;
+      result.status = TABLE_STATUS_SEQUENCE;
+    end else begin
+      result.accept = passed;
+      result.request = synced & ~passed;
+    end
+    if (result.accept & ~take) begin
+      result.accept = 1'b0;
+      result.out_of_sequence = 1'b1;
+      result.status = TABLE_STATUS_SEQUENCE;
+    end else if (result.accept) begin
+      result.status = TABLE_STATUS_ACCEPTED;
+    end
+    return result;
+  endfunction
+
   // Catch a resynchronize pulse while the clock is stopped
   logic resync_q;
 
@@ -104,12 +153,14 @@ module link_retry
   logic [3:0]  limit_q;
 
   // Tracker registers
+  // E is kept while unsynchronized, and only a core reset clears known_q.
   logic        synchronized_q;
+  logic        known_q;
   logic [15:0] expected_q;
   logic        load_q;
   logic [15:0] load_sequence_q;
   logic        withdrawn_q;
-  logic        want_q;
+  logic        kept_q;
   logic        timing_q;
   logic [15:0] elapsed_q;
   logic [4:0]  attempts_q;
@@ -131,14 +182,16 @@ module link_retry
   logic        carry_accept_q;
 
   // Decide the record from registers
-  // The end of the frame open at the record's start is decided first, then faults, then the
-  // start of the next frame, whose verdict sees the first decision in the same cycle.
+  // The end of the frame open at the record's start is decided first, then a frame cut within the
+  // record and faults, then the start of the next frame, whose verdict sees the first decisions in
+  // the same cycle.
   logic        synchronized_d;
+  logic        known_d;
   logic [15:0] expected_d;
   logic        load_d;
   logic [15:0] load_sequence_d;
+  logic        withdraw;
   logic        withdrawn_d;
-  logic        want_d;
   logic        timing_d;
   logic [15:0] elapsed_d;
   logic [4:0]  attempts_d;
@@ -146,15 +199,16 @@ module link_retry
   logic        take1;
   logic        accept0;
   logic        accept1;
-  logic [2:0]  status0;
-  logic [2:0]  status1;
+  outcome_t    outcome0;
+  outcome_t    outcome_short;
+  outcome_t    outcome1;
   logic        crc_errors;
   logic [2:0]  framing_errors;
   logic [2:0]  header_errors;
-  logic        sequence_errors;
-  logic        duplicates;
+  logic [1:0]  sequence_errors;
+  logic [1:0]  duplicates;
+  logic [1:0]  gaps;
   logic        accepted_frames;
-  logic        gap;
   logic        record_x;
   logic        record_y;
   logic [2:0]  status_y;
@@ -166,147 +220,121 @@ module link_retry
 
   assign limit = (limit_q == 4'd0) ? 5'd16 : 5'(limit_q);
 
-  // Classify the next frame against E before and after the open frame is accepted
+  // Classify the later frames against E before and after the open frame is accepted
   // Both are worked out from registers, so that the first decision only selects between them.
   // The open frame keeps the class it got at its start, since only its own end moves E.
-  sequence_class_t class0;
   sequence_class_t class1;
   sequence_class_t class1_direct;
   sequence_class_t class1_chained;
+  sequence_class_t class_short;
+  sequence_class_t class_short_direct;
+  sequence_class_t class_short_chained;
   logic [15:0]     next0;
   logic [15:0]     next1;
 
-  assign class0 = open_class_q;
   assign class1_direct = classify(result_sequence - expected_q);
   assign class1_chained = classify(result_sequence - open_sequence_q - 16'd1);
+  assign class_short_direct = classify(result_short_sequence - expected_q);
+  assign class_short_chained = classify(result_short_sequence - open_sequence_q - 16'd1);
   assign next0 = open_sequence_q + 16'd1;
   assign next1 = result_sequence + 16'd1;
 
   always_comb begin
-    logic presented;
-    logic fail;
-    logic failed;
-    logic match;
-    logic take;
-    logic reload;
+    logic direct;
+    logic owned;
 
-    fail = 1'b0;
-    failed = result_failed0;
-    match = result_match;
-    take = open_take_q;
     synchronized_d = synchronized_q;
+    known_d = known_q;
     expected_d = expected_q;
     load_d = 1'b0;
-    reload = 1'b0;
+    withdraw = 1'b0;
     withdrawn_d = withdrawn_q;
-    want_d = want_q;
     timing_d = timing_q;
     elapsed_d = elapsed_q + 16'd1;
     attempts_d = attempts_q;
     take1 = 1'b0;
     accept0 = 1'b0;
     accept1 = 1'b0;
-    status0 = TABLE_STATUS_FRAMING;
-    status1 = TABLE_STATUS_FRAMING;
     crc_errors = 1'b0;
     framing_errors = '0;
     header_errors = '0;
-    sequence_errors = 1'b0;
-    duplicates = 1'b0;
+    sequence_errors = '0;
+    duplicates = '0;
+    gaps = '0;
     accepted_frames = 1'b0;
-    gap = 1'b0;
 
-    // Act on the request the PHY took in the previous cycle
-    // A withdrawn request still goes out once, and a request that waited behind it follows.
-    presented = load_q | phy_retry_valid;
-    if (taken_q) begin
-      if (withdrawn_q) begin
-        withdrawn_d = 1'b0;
-        if (want_q & synchronized_q) begin
-          load_d = 1'b1;
-          reload = 1'b1;
-          presented = 1'b1;
-        end
-        want_d = 1'b0;
-      end else begin
-        timing_d = 1'b1;
-        elapsed_d = 16'd1;
-        attempts_d = attempts_q + 5'd1;
-      end
+    // Time the request the PHY took in the previous cycle, unless it was withdrawn
+    if (taken_q & kept_q) begin
+      timing_d = 1'b1;
+      elapsed_d = 16'd1;
+      attempts_d = attempts_q + 5'd1;
     end
+
+    // Find the owned request, and where a new one goes
+    // A request made while the port and the request register are empty is presented even if it is
+    // withdrawn later in the same cycle, as a request already presented would be. One made behind a
+    // withdrawn request waits in the request register, and a withdrawal drops it unseen.
+    direct = ~phy_retry_valid & ~load_q;
+    owned = load_q & phy_retry_valid | (load_q | phy_retry_valid) & ~withdrawn_q | timing_d;
 
     // Make the tracker unsynchronized on software's request
     if (resync_q) begin
       synchronized_d = 1'b0;
-      want_d = 1'b0;
-      attempts_d = '0;
-      timing_d = 1'b0;
-      withdrawn_d = withdrawn_d | presented;
+      withdraw = 1'b1;
+      withdrawn_d = 1'b1;
+      owned = 1'b0;
     end
 
     // Decide the end of the open frame
+    outcome0 = judge(open_class_q, synchronized_d, known_q, result_failed0, result_match, open_take_q);
     if (result_valid & result_end0) begin
-      crc_errors = ~match & ~failed;
-      framing_errors = framing_errors + 3'(failed);
-      fail = 1'b0;
-      if (synchronized_d & failed) begin
-        fail = 1'b1;
-      end else if (synchronized_d & class0.restart) begin
-        gap = 1'b1;
+      crc_errors = ~result_match & ~result_failed0;
+      framing_errors = 3'(result_failed0);
+      sequence_errors = 2'(outcome0.out_of_sequence);
+      duplicates = 2'(outcome0.duplicate);
+      gaps = 2'(outcome0.gap);
+      accept0 = outcome0.accept;
+      if (outcome0.gap) begin
         synchronized_d = 1'b0;
-        want_d = 1'b0;
-        attempts_d = '0;
-        timing_d = 1'b0;
-        withdrawn_d = withdrawn_d | presented;
-      end else if (synchronized_d & class0.expected) begin
-        if (match) begin
-          accept0 = 1'b1;
-          status0 = TABLE_STATUS_ACCEPTED;
-        end else begin
-          fail = 1'b1;
-          status0 = TABLE_STATUS_CRC;
-        end
-      end else if (synchronized_d & ~class0.duplicate) begin
-        fail = 1'b1;
-        sequence_errors = 1'b1;
-        status0 = TABLE_STATUS_SEQUENCE;
-      end else if (synchronized_d) begin
-        duplicates = 1'b1;
-        status0 = TABLE_STATUS_DUPLICATE;
       end
-      if (~synchronized_d & ~failed) begin
-        if (match) begin
-          accept0 = 1'b1;
-          status0 = TABLE_STATUS_ACCEPTED;
-        end else begin
-          status0 = TABLE_STATUS_CRC;
-        end
-      end
-
-      // Keep a frame that took no queue space from being accepted
-      // Only a gap or a resynchronization after its start block can get it this far.
-      if (accept0 & ~take) begin
-        accept0 = 1'b0;
-        sequence_errors = 1'b1;
-        status0 = TABLE_STATUS_SEQUENCE;
-      end
-      if (accept0) begin
+      if (outcome0.accept) begin
         accepted_frames = 1'b1;
         synchronized_d = 1'b1;
+        known_d = 1'b1;
         expected_d = next0;
-        want_d = 1'b0;
-        attempts_d = '0;
-        timing_d = 1'b0;
-        withdrawn_d = withdrawn_d | presented;
       end
-      if (fail) begin
-        if (presented & withdrawn_d) begin
-          want_d = 1'b1;
-        end else if (~presented & ~timing_d) begin
-          load_d = 1'b1;
-          withdrawn_d = 1'b0;
-          presented = 1'b1;
-        end
+      if (outcome0.gap | outcome0.accept) begin
+        withdraw = 1'b1;
+        withdrawn_d = 1'b1;
+        owned = 1'b0;
+        load_d = load_d & direct;
+      end
+      if (outcome0.request & ~owned) begin
+        load_d = 1'b1;
+        owned = 1'b1;
+        withdrawn_d = withdrawn_d & ~direct;
+      end
+    end
+
+    // Decide a frame that starts and fails in this record
+    class_short = accept0 ? class_short_chained : class_short_direct;
+    outcome_short = judge(class_short, synchronized_d, known_d, 1'b1, 1'b0, 1'b0);
+    if (result_valid & result_short) begin
+      framing_errors = framing_errors + 3'd1;
+      sequence_errors = sequence_errors + 2'(outcome_short.out_of_sequence);
+      duplicates = duplicates + 2'(outcome_short.duplicate);
+      gaps = gaps + 2'(outcome_short.gap);
+      if (outcome_short.gap) begin
+        synchronized_d = 1'b0;
+        withdraw = 1'b1;
+        withdrawn_d = 1'b1;
+        owned = 1'b0;
+        load_d = load_d & direct;
+      end
+      if (outcome_short.request & ~owned) begin
+        load_d = 1'b1;
+        owned = 1'b1;
+        withdrawn_d = withdrawn_d & ~direct;
       end
     end
 
@@ -315,76 +343,52 @@ module link_retry
       header_errors = header_errors + 3'(result_header_faults[i]);
       framing_errors = framing_errors + 3'(result_framing_faults[i]);
     end
-    framing_errors = framing_errors + 3'(result_short);
-    if (result_valid & ((|result_header_faults) | (|result_framing_faults) | result_short)) begin
-      if (synchronized_d) begin
-        if (presented & withdrawn_d) begin
-          want_d = 1'b1;
-        end else if (~presented & ~timing_d) begin
-          load_d = 1'b1;
-          withdrawn_d = 1'b0;
-          presented = 1'b1;
-        end
+    if (result_valid & ((|result_header_faults) | (|result_framing_faults))) begin
+      if (synchronized_d & ~owned) begin
+        load_d = 1'b1;
+        owned = 1'b1;
+        withdrawn_d = withdrawn_d & ~direct;
       end
     end
 
     // Judge the start of the next frame
     class1 = accept0 ? class1_chained : class1_direct;
-    take1 = ~synchronized_d | class1.expected | class1.restart;
+    take1 = synchronized_d ? (class1.expected | class1.restart) : ~(known_d & class1.duplicate);
 
     // Decide a frame that starts and ends in this record
+    outcome1 = judge(class1, synchronized_d, known_d, 1'b0, result_match, take1);
     if (result_valid & result_start & result_end1) begin
-      crc_errors = crc_errors | ~match;
-      fail = 1'b0;
-      if (synchronized_d & class1.restart) begin
-        gap = 1'b1;
+      crc_errors = crc_errors | ~result_match;
+      sequence_errors = sequence_errors + 2'(outcome1.out_of_sequence);
+      duplicates = duplicates + 2'(outcome1.duplicate);
+      gaps = gaps + 2'(outcome1.gap);
+      accept1 = outcome1.accept;
+      if (outcome1.gap) begin
         synchronized_d = 1'b0;
-        want_d = 1'b0;
-        attempts_d = '0;
-        timing_d = 1'b0;
-        withdrawn_d = withdrawn_d | presented;
-      end else if (synchronized_d & class1.expected) begin
-        if (match) begin
-          accept1 = 1'b1;
-          status1 = TABLE_STATUS_ACCEPTED;
-        end else begin
-          fail = 1'b1;
-          status1 = TABLE_STATUS_CRC;
-        end
-      end else if (synchronized_d & ~class1.duplicate) begin
-        fail = 1'b1;
-        sequence_errors = 1'b1;
-        status1 = TABLE_STATUS_SEQUENCE;
-      end else if (synchronized_d) begin
-        duplicates = 1'b1;
-        status1 = TABLE_STATUS_DUPLICATE;
       end
-      if (~synchronized_d) begin
-        if (match) begin
-          accept1 = 1'b1;
-          status1 = TABLE_STATUS_ACCEPTED;
-        end else begin
-          status1 = TABLE_STATUS_CRC;
-        end
-      end
-      if (accept1) begin
+      if (outcome1.accept) begin
         accepted_frames = 1'b1;
         synchronized_d = 1'b1;
+        known_d = 1'b1;
         expected_d = next1;
-        want_d = 1'b0;
-        attempts_d = '0;
-        timing_d = 1'b0;
-        withdrawn_d = withdrawn_d | presented;
       end
-      if (fail) begin
-        if (presented & withdrawn_d) begin
-          want_d = 1'b1;
-        end else if (~presented & ~timing_d) begin
-          load_d = 1'b1;
-          withdrawn_d = 1'b0;
-          presented = 1'b1;
-        end
+      if (outcome1.gap | outcome1.accept) begin
+        withdraw = 1'b1;
+        withdrawn_d = 1'b1;
+        owned = 1'b0;
+        load_d = load_d & direct;
       end
+      if (outcome1.request & ~owned) begin
+        load_d = 1'b1;
+        owned = 1'b1;
+        withdrawn_d = withdrawn_d & ~direct;
+      end
+    end
+
+    // Drop the timer of a withdrawn request
+    if (withdraw) begin
+      timing_d = 1'b0;
+      attempts_d = '0;
     end
 
     // Repeat the request when its timer runs out, or give up after the limit
@@ -392,9 +396,10 @@ module link_retry
     if (timing_d & (timing_q ? (elapsed_q >= timeout_q) : (timeout_q == 16'd0))) begin
       timing_d = 1'b0;
       if (attempts_d >= limit) begin
-        gap = 1'b1;
+        gaps = 2'd1;
         synchronized_d = 1'b0;
-        want_d = 1'b0;
+        withdraw = 1'b1;
+        withdrawn_d = 1'b1;
         attempts_d = '0;
       end else begin
         load_d = 1'b1;
@@ -404,19 +409,19 @@ module link_retry
 
     // Request E as it stood when the request was made
     // Only the open frame's acceptance moves E before a later request in the same cycle.
-    load_sequence_d = (accept0 & ~reload) ? next0 : expected_q;
+    load_sequence_d = accept0 ? next0 : expected_q;
 
     // Pick the second table record of the cycle
     record_x = result_valid & result_end0;
     record_y = result_valid & (result_short | result_start & result_end1);
     if (result_short) begin
-      status_y = TABLE_STATUS_FRAMING;
-      accept_y = 1'b0;
+      status_y = outcome_short.status;
+      accept_y = outcome_short.accept;
       source_y = result_short_source;
       sequence_y = result_short_sequence;
       length_y = result_short_length;
     end else begin
-      status_y = status1;
+      status_y = outcome1.status;
       accept_y = accept1;
       source_y = result_source;
       sequence_y = result_sequence;
@@ -424,7 +429,7 @@ module link_retry
     end
   end
 
-  // Gate the clock while no record, request, timer, sweep or read is in flight
+  // Gate the clock while no record, request, timer, count, sweep or read is in flight
   logic enable_q;
   logic gated_clock;
   logic busy;
@@ -435,9 +440,13 @@ module link_retry
   logic sweep_q;
   logic read_issued_q;
   logic [INDEX_BITS:0] count_q;
+  logic [1:0] sequence_pending_q;
+  logic [1:0] duplicate_pending_q;
+  logic [1:0] gap_pending_q;
 
-  assign busy = load_q | phy_retry_valid | taken_q | timing_q | want_q | sweep_q | read_issued_q
-              | start_valid | answer_due_q | carry_q | x1_q | y1_q | x2_q | y2_q | (count_q != '0);
+  assign busy = load_q | phy_retry_valid | taken_q | timing_q | sweep_q | read_issued_q
+              | start_valid | answer_due_q | carry_q | x1_q | y1_q | x2_q | y2_q | (count_q != '0)
+              | (sequence_pending_q != '0) | (duplicate_pending_q != '0) | (gap_pending_q != '0);
 
   always_ff @(posedge core_clk) begin
     enable_q <= ~reset_n | result_wake | result_valid | resynchronize | resync_q | table_read_request | busy;
@@ -463,32 +472,53 @@ module link_retry
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
       synchronized_q <= 1'b0;
+      known_q <= 1'b0;
       expected_q <= '0;
-      load_q <= 1'b0;
-      withdrawn_q <= 1'b0;
-      want_q <= 1'b0;
       timing_q <= 1'b0;
       attempts_q <= '0;
+      kept_q <= 1'b0;
     end else begin
       synchronized_q <= synchronized_d;
+      known_q <= known_d;
       expected_q <= expected_d;
-      load_q <= load_d;
-      withdrawn_q <= withdrawn_d;
-      want_q <= want_d;
       timing_q <= timing_d;
       attempts_q <= attempts_d;
+      kept_q <= ~(withdrawn_q | withdraw);
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    load_sequence_q <= load_sequence_d;
     elapsed_q <= elapsed_d;
   end
 
+  // Hold a waiting request in the request register until the PHY takes the withdrawn one
+  // The waiting request moves to the port on the edge on which the PHY takes the other, so that it
+  // is presented in the next cycle. The withdrawn flag belongs to the port while it holds a request,
+  // else to the request register, and a request that waited is owned when it reaches either.
+  logic moved;
+
+  assign moved = load_q & (~phy_retry_valid | phy_retry_ready);
+
+  always_ff @(posedge gated_clock) begin
+    if (~reset_n) begin
+      load_q <= 1'b0;
+      withdrawn_q <= 1'b0;
+    end else begin
+      load_q <= load_d | load_q & ~withdraw & phy_retry_valid & ~phy_retry_ready;
+      withdrawn_q <= (phy_retry_valid & phy_retry_ready) ? load_q & withdraw : withdrawn_d;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (load_d) begin
+      load_sequence_q <= load_sequence_d;
+    end
+  end
+
   // Present the request at the port
-  // The ready input reaches only these two flip-flops, because it arrives late from the PHY.
-  // They run on the free clock, so that the first edge of a reset clears the port whatever
-  // state the clock gate powered up in.
+  // The ready input reaches only the port, the request register and its withdrawn flag, because it
+  // arrives late from the PHY. The port flip-flops run on the free clock, so that the first edge of
+  // a reset clears the port whatever state the clock gate powered up in.
   always_ff @(posedge core_clk) begin
     if (~reset_n) begin
       phy_retry_valid <= 1'b0;
@@ -500,7 +530,7 @@ module link_retry
   end
 
   always_ff @(posedge gated_clock) begin
-    if (load_q) begin
+    if (moved) begin
       phy_retry_seq <= load_sequence_q;
     end
   end
@@ -572,19 +602,43 @@ module link_retry
       crc_error_event <= 1'b0;
       header_error_count <= '0;
       framing_error_count <= '0;
-      sequence_error_event <= 1'b0;
-      duplicate_event <= 1'b0;
       retry_request_event <= 1'b0;
-      sequence_gap_event <= 1'b0;
     end else begin
       accepted_event <= accepted_frames;
       crc_error_event <= crc_errors;
       header_error_count <= result_valid ? header_errors : 3'd0;
       framing_error_count <= result_valid ? framing_errors : 3'd0;
-      sequence_error_event <= sequence_errors;
-      duplicate_event <= duplicates;
       retry_request_event <= taken_q;
-      sequence_gap_event <= gap;
+    end
+  end
+
+  // Spread two events of one kind in one cycle over the following cycles
+  // A frame cut within a record is decided beside the frame that ends before it, and since the
+  // sequence band decides first both can be duplicates, out of sequence or sequence gaps. The
+  // events have one bit each, so the second waits, and a wait beyond three is lost.
+  logic [2:0] sequence_total;
+  logic [2:0] duplicate_total;
+  logic [2:0] gap_total;
+
+  assign sequence_total = 3'(sequence_pending_q) + 3'(sequence_errors);
+  assign duplicate_total = 3'(duplicate_pending_q) + 3'(duplicates);
+  assign gap_total = 3'(gap_pending_q) + 3'(gaps);
+
+  always_ff @(posedge gated_clock) begin
+    if (~reset_n) begin
+      sequence_error_event <= 1'b0;
+      duplicate_event <= 1'b0;
+      sequence_gap_event <= 1'b0;
+      sequence_pending_q <= '0;
+      duplicate_pending_q <= '0;
+      gap_pending_q <= '0;
+    end else begin
+      sequence_error_event <= sequence_total != 3'd0;
+      duplicate_event <= duplicate_total != 3'd0;
+      sequence_gap_event <= gap_total != 3'd0;
+      sequence_pending_q <= (sequence_total > 3'd3) ? 2'd3 : 2'(sequence_total - 3'(sequence_total != 3'd0));
+      duplicate_pending_q <= (duplicate_total > 3'd3) ? 2'd3 : 2'(duplicate_total - 3'(duplicate_total != 3'd0));
+      gap_pending_q <= (gap_total > 3'd3) ? 2'd3 : 2'(gap_total - 3'(gap_total != 3'd0));
     end
   end
 
@@ -625,7 +679,7 @@ module link_retry
   end
 
   always_ff @(posedge gated_clock) begin
-    x1_status_q <= status0;
+    x1_status_q <= outcome0.status;
     x1_accept_q <= accept0;
     x1_source_q <= open_source_q;
     x1_sequence_q <= open_sequence_q;
@@ -785,6 +839,7 @@ module link_retry
   // Report the tracker state
   assign synchronized = synchronized_q;
   assign expected_sequence = expected_q;
-  assign request_outstanding = load_q | phy_retry_valid | timing_q;
+  assign request_outstanding = load_q & phy_retry_valid | (load_q | phy_retry_valid) & ~withdrawn_q
+                             | taken_q & kept_q | timing_q;
 
 endmodule
