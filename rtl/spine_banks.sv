@@ -34,10 +34,10 @@ module spine_banks (
   logic [1:0] queue_partition [4][QUEUE_DEPTH];
   logic [2:0] retire [4];
   logic [1:0] retire_count [4];
-  logic [3:0] kept_count [4];
-  logic [3:0] push;
-  logic [1:0] shifted_sub_bank [4][QUEUE_DEPTH];
-  logic [1:0] shifted_partition [4][QUEUE_DEPTH];
+  logic [3:0] count_after [4][4];
+  logic [QUEUE_DEPTH-1:0] load_after [4][4];
+  logic [1:0] sub_bank_after [4][4][QUEUE_DEPTH];
+  logic [1:0] partition_after [4][4][QUEUE_DEPTH];
   logic [127:0] retired_next;
   logic [3:0] queue_busy;
   logic [3:0] queue_backlog;
@@ -119,8 +119,33 @@ module spine_banks (
                    && (queue_sub_bank[b][2] != queue_sub_bank[b][1])
                    && !(read_valid[b] && (queue_sub_bank[b][2] == read_sub_bank[b]));
       retire_count[b] = {1'b0, retire[b][0]} + {1'b0, retire[b][1]} + {1'b0, retire[b][2]};
-      kept_count[b] = queue_count[b] - {2'b00, retire_count[b]};
-      push[b] = write_valid[b] && (kept_count[b] < 4'(QUEUE_DEPTH));
+    end
+  end
+
+  // Shift the kept entries down past the retired ones and append the new write
+  // Each of the four retire counts gets its own next state from registers, so that the late
+  // retire decisions only choose among them.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int r = 0; r < 4; r++) begin
+        logic [3:0] kept;
+        logic       push;
+        kept = queue_count[b] - 4'(r);
+        push = write_valid[b] && (kept < 4'(QUEUE_DEPTH));
+        count_after[b][r] = kept + 4'(push);
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          load_after[b][r][i] = 1'b0;
+          sub_bank_after[b][r][i] = write_sub_bank[b];
+          partition_after[b][r][i] = write_partition[b];
+          if (((i + r) < QUEUE_DEPTH) && (4'(i + r) < queue_count[b])) begin
+            load_after[b][r][i] = 1'b1;
+            sub_bank_after[b][r][i] = queue_sub_bank[b][(i + r) % QUEUE_DEPTH];
+            partition_after[b][r][i] = queue_partition[b][(i + r) % QUEUE_DEPTH];
+          end else if (push && (4'(i) == kept)) begin
+            load_after[b][r][i] = 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -131,23 +156,7 @@ module spine_banks (
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
-        queue_count[b] <= kept_count[b] + {3'b000, push[b]};
-      end
-    end
-  end
-
-  // Shift the kept entries down past the retired ones and append the new write
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        shifted_sub_bank[b][i] = queue_sub_bank[b][i];
-        shifted_partition[b][i] = queue_partition[b][i];
-        for (int r = 1; r < 4; r++) begin
-          if ((retire_count[b] == 2'(r)) && ((i + r) < QUEUE_DEPTH)) begin
-            shifted_sub_bank[b][i] = queue_sub_bank[b][(i + r) % QUEUE_DEPTH];
-            shifted_partition[b][i] = queue_partition[b][(i + r) % QUEUE_DEPTH];
-          end
-        end
+        queue_count[b] <= count_after[b][retire_count[b]];
       end
     end
   end
@@ -155,12 +164,9 @@ module spine_banks (
   always_ff @(posedge gated_clock) begin
     for (int b = 0; b < 4; b++) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (4'(i) < kept_count[b]) begin
-          queue_sub_bank[b][i] <= shifted_sub_bank[b][i];
-          queue_partition[b][i] <= shifted_partition[b][i];
-        end else if (push[b] && (4'(i) == kept_count[b])) begin
-          queue_sub_bank[b][i] <= write_sub_bank[b];
-          queue_partition[b][i] <= write_partition[b];
+        if (load_after[b][retire_count[b]][i]) begin
+          queue_sub_bank[b][i] <= sub_bank_after[b][retire_count[b]][i];
+          queue_partition[b][i] <= partition_after[b][retire_count[b]][i];
         end
       end
     end

@@ -58,7 +58,9 @@ module spine_drain (
   logic [63:0]            slot_select [2];
   logic [5:0]             slot_queue [2];
   logic                   slot_read;
+  logic [3:0]             slot_read_copy;
   logic [63:0]            slot_mask;
+  logic [63:0]            last_fill;
   logic [63:0]            eligible;
   logic [1:0]             slot_eligible;
   logic                   head_valid;
@@ -84,7 +86,6 @@ module spine_drain (
   logic [3:0]             in_flight;
   logic                   in_flight_below;
   logic                   in_flight_full;
-  logic                   take;
 
   logic                   stage_valid [RETURN_STAGES];
   logic [5:0]             stage_queue [RETURN_STAGES];
@@ -118,8 +119,10 @@ module spine_drain (
   endfunction
 
   // Choose the next queue after the last one chosen, wrapping round
+  // The request register already leaves out the queues that were in a slot or issued before the
+  // last edge, so only the queue chosen at that edge is masked here.
   always_comb begin
-    arbiter_input = request & ~slot_mask;
+    arbiter_input = request & ~last_fill;
     upper_request = arbiter_input & upper_mask;
     upper_below = bits_above(upper_request);
     input_below = bits_above(arbiter_input);
@@ -143,9 +146,15 @@ module spine_drain (
 
   // Keep two chosen queues in order, so that a slot can be refilled a cycle after it issues
   // Only the slot pointer, the slot flags, the issue flag and the count of reads see drain_ready,
-  // which arrives late at the south edge.
+  // which arrives late at the south edge. The pointer has four more copies, one for each quarter
+  // of the select that reaches the queues' lookup.
   assign slot_mask = (slot_select[0] & {64{slot_valid[0]}}) | (slot_select[1] & {64{slot_valid[1]}});
-  assign candidate_select = slot_read ? slot_select[1] : slot_select[0];
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      candidate_select[16*g +: 16] = slot_read_copy[g] ? slot_select[1][16*g +: 16] : slot_select[0][16*g +: 16];
+    end
+  end
+
   assign head_valid = slot_read ? slot_valid[1] : slot_valid[0];
   assign other_valid = slot_read ? slot_valid[0] : slot_valid[1];
   assign slot_eligible[0] = ((eligible & slot_select[0]) != 64'd0);
@@ -160,7 +169,6 @@ module spine_drain (
   // Issue on the edge that samples drain_ready
   assign in_flight_below = (in_flight < 4'(READS_IN_FLIGHT));
   assign in_flight_full = (in_flight == 4'(READS_IN_FLIGHT));
-  assign take = drain_valid && drain_ready;
   assign issue_allowed = head_valid && head_eligible && !read_backlog
                       && (in_flight_below || (in_flight_full && drain_valid));
   assign issue_next = drain_ready && issue_allowed;
@@ -192,12 +200,15 @@ module spine_drain (
     if (!reset_n) begin
       eligible <= 64'd0;
       request <= 64'd0;
+      last_fill <= 64'd0;
       slot_valid <= 2'b00;
       slot_read <= 1'b0;
+      slot_read_copy <= 4'd0;
       upper_mask <= 64'd0;
     end else begin
       eligible <= queue_eligible;
       request <= queue_eligible & ~slot_mask & ~(issue_select & {64{issue_valid}});
+      last_fill <= pick_select & {64{fill}};
       for (int k = 0; k < 2; k++) begin
         if (fill && (fill_slot == 1'(k))) begin
           slot_valid[k] <= 1'b1;
@@ -206,6 +217,7 @@ module spine_drain (
         end
       end
       slot_read <= slot_read ^ consume;
+      slot_read_copy <= {4{slot_read ^ consume}};
       if (fill) begin
         upper_mask <= pick_above;
       end
@@ -236,7 +248,9 @@ module spine_drain (
       issue_valid <= issue_next;
       issue_strobe <= {4{issue_next}};
       issue_read <= issue_next;
-      in_flight <= in_flight + 4'(issue_next) - 4'(take);
+      if (drain_ready) begin
+        in_flight <= in_flight + 4'(issue_allowed) - 4'(drain_valid);
+      end
     end
   end
 
@@ -357,7 +371,11 @@ module spine_drain (
       if (output_load) begin
         ring_read <= {ring_read[RING_DEPTH-2:0], ring_read[RING_DEPTH-1]};
       end
-      ring_count <= ring_count + 4'(center_valid) - 4'(output_load);
+      if (drain_ready) begin
+        ring_count <= ring_count + 4'(center_valid) - 4'(ring_filled);
+      end else begin
+        ring_count <= ring_count + 4'(center_valid) - 4'(ring_filled && !drain_valid);
+      end
     end
   end
 

@@ -290,7 +290,11 @@ module spine_queues (
         if (event_ready[p]) begin
           event_read[p] <= event_read[p] + 3'd1;
         end
-        event_count[p] <= event_count[p] + 4'(input_valid[p]) - 4'(event_ready[p]);
+        if (event_ready[p]) begin
+          event_count[p] <= event_count[p] + 4'(input_valid[p]) - 4'd1;
+        end else begin
+          event_count[p] <= event_count[p] + 4'(input_valid[p]);
+        end
       end
     end
   end
