@@ -294,6 +294,10 @@ Drain latency is counted from the first cycle in which ``drain_ready`` is high a
 with rows waiting and nothing presented, to the first cycle of ``drain_valid``. The engine issues reads
 only while ``drain_ready`` is high, and its issue register loads on the edge that samples
 ``drain_ready``. The latency is therefore 9 cycles, the same whichever bank holds the row's first word.
+The engine also holds its reads while any bank's write queue holds 4 or more words or any partition has
+4 or more commit events waiting, so that reads never starve writes. The latency is stated without such
+contention. The output FIFO holds 8 rows, which with the output register covers the 9 reads in flight
+when ``drain_ready`` falls.
 
 Throughput
 ----------
