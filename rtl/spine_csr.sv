@@ -33,17 +33,17 @@ module spine_csr
 
   // Link registers
   output logic [LINKS-1:0]            csr_valid,
-  output logic                        csr_write,
-  output logic [7:0]                  csr_address,
-  output logic [31:0]                 csr_wdata,
-  output logic [3:0]                  csr_strobe,
+  output logic [LINKS-1:0]            csr_write,
+  output logic [LINKS-1:0][7:0]       csr_address,
+  output logic [LINKS-1:0][31:0]      csr_wdata,
+  output logic [LINKS-1:0][3:0]       csr_strobe,
   input  logic [LINKS-1:0]            csr_done,
   input  logic [LINKS-1:0]            csr_error,
   input  logic [LINKS-1:0][31:0]      csr_rdata,
   input  logic [LINKS-1:0][2:0]       csr_event,
-  output logic [15:0]                 csr_retry_timeout,
-  output logic [3:0]                  csr_retry_limit,
-  output logic [15:0]                 csr_flush_time,
+  output logic [LINKS-1:0][15:0]      csr_retry_timeout,
+  output logic [LINKS-1:0][3:0]       csr_retry_limit,
+  output logic [LINKS-1:0][15:0]      csr_flush_time,
 
   output logic                        core_irq
 );
@@ -58,6 +58,7 @@ module spine_csr
   } state_t;
 
   localparam int IRQ_BITS = 3 * LINKS;
+  localparam int PAIRS = LINKS / 2;
 
   state_t              state;
   state_t              state_next;
@@ -89,6 +90,21 @@ module spine_csr
   logic [31:0]         written_value;
   logic                local_write;
 
+  logic [LINKS-1:0]    link_issue;
+  logic                link_done;
+  logic                link_error;
+  logic [31:0]         link_rdata;
+  logic [PAIRS-1:0]    pair_write;
+  logic [PAIRS-1:0][7:0] pair_address;
+  logic [PAIRS-1:0][31:0] pair_wdata;
+  logic [PAIRS-1:0][3:0] pair_strobe;
+  logic [PAIRS-1:0][15:0] pair_flush_time;
+  logic [PAIRS-1:0][15:0] pair_retry_timeout;
+  logic [PAIRS-1:0][3:0] pair_retry_limit;
+  logic [PAIRS-1:0]    pair_done;
+  logic [PAIRS-1:0]    pair_error;
+  logic [PAIRS-1:0][31:0] pair_rdata;
+
   // Synchronize the request
   suva_sync #(
     .WIDTH (1)
@@ -103,7 +119,7 @@ module spine_csr
   assign select_queue = access_address[10];
   assign link_number = access_address[9:8];
   assign register_index = access_address[2:0];
-  assign target_done = select_link ? csr_done[link_number] : cfg_done;
+  assign target_done = select_link ? link_done : cfg_done;
   assign respond = (state == ISSUE && !select_link && !select_queue) || (state == BUSY && target_done);
   assign local_write = state == ISSUE && !select_link && !select_queue && access_write;
 
@@ -159,11 +175,12 @@ module spine_csr
   end
 
   // Enable the register clock one cycle ahead of each access step, and always in reset
+  // It also runs in the cycle after a spine write, so that the staged settings take the new value.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       gate_enable <= 1'b1;
     end else begin
-      gate_enable <= (state_next == CAPTURE) || (state_next == ISSUE) || (state_next == BUSY);
+      gate_enable <= (state_next == CAPTURE) || (state_next == ISSUE) || (state_next == BUSY) || local_write;
     end
   end
 
@@ -188,11 +205,11 @@ module spine_csr
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cfg_valid <= 1'b0;
-      csr_valid <= '0;
+      link_issue <= '0;
     end else begin
       cfg_valid <= (state == ISSUE) && select_queue && !select_link;
       for (int link = 0; link < LINKS; link++) begin
-        csr_valid[link] <= (state == ISSUE) && select_link && (link_number == 2'(link));
+        link_issue[link] <= (state == ISSUE) && select_link && (link_number == 2'(link));
       end
     end
   end
@@ -202,10 +219,70 @@ module spine_csr
   assign cfg_register = access_address[1:0];
   assign cfg_wdata = access_wdata;
   assign cfg_strobe = access_strobe;
-  assign csr_write = access_write;
-  assign csr_address = access_address[7:0];
-  assign csr_wdata = access_wdata;
-  assign csr_strobe = access_strobe;
+
+  // Stage the link bus on its way to and from the partitions
+  // The bus runs about 200 um between these registers and the lower partitions, so each way has
+  // one register stage. Each pair of partitions that face each other across the spine has its own
+  // copy, which the placer can put beside that pair's pins.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      csr_valid <= '0;
+    end else begin
+      csr_valid <= link_issue;
+    end
+  end
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    // Copy the request fields in every access cycle, from the edge that ends ISSUE on
+    always_ff @(posedge gated_clk) begin
+      pair_write[pair] <= access_write;
+      pair_address[pair] <= access_address[7:0];
+      pair_wdata[pair] <= access_wdata;
+      pair_strobe[pair] <= access_strobe;
+    end
+
+    // Copy the settings, also in the cycle after a spine write
+    always_ff @(posedge gated_clk) begin
+      if (!core_rst_n) begin
+        pair_flush_time[pair] <= FLUSH_TIME_RESET;
+        pair_retry_timeout[pair] <= RETRY_TIMEOUT_RESET;
+        pair_retry_limit[pair] <= RETRY_LIMIT_RESET;
+      end else begin
+        pair_flush_time[pair] <= flush_time;
+        pair_retry_timeout[pair] <= retry_timeout;
+        pair_retry_limit[pair] <= retry_limit;
+      end
+    end
+
+    // Take the response of either link, since only the addressed one answers
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        pair_done[pair] <= 1'b0;
+      end else begin
+        pair_done[pair] <= csr_done[2*pair] | csr_done[2*pair+1];
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      pair_error[pair] <= (csr_done[2*pair] & csr_error[2*pair]) | (csr_done[2*pair+1] & csr_error[2*pair+1]);
+      pair_rdata[pair] <= (csr_rdata[2*pair] & {32{csr_done[2*pair]}}) | (csr_rdata[2*pair+1] & {32{csr_done[2*pair+1]}});
+    end
+  end
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_link
+    assign csr_write[link] = pair_write[link/2];
+    assign csr_address[link] = pair_address[link/2];
+    assign csr_wdata[link] = pair_wdata[link/2];
+    assign csr_strobe[link] = pair_strobe[link/2];
+    assign csr_flush_time[link] = pair_flush_time[link/2];
+    assign csr_retry_timeout[link] = pair_retry_timeout[link/2];
+    assign csr_retry_limit[link] = pair_retry_limit[link/2];
+  end
+
+  // Merge the pairs' responses
+  assign link_done = |pair_done;
+  assign link_error = |pair_error;
+  assign link_rdata = pair_rdata[0] | pair_rdata[1];
 
   // Read the spine registers
   always_comb begin
@@ -237,10 +314,6 @@ module spine_csr
     end
   end
 
-  assign csr_flush_time = flush_time;
-  assign csr_retry_timeout = retry_timeout;
-  assign csr_retry_limit = retry_limit;
-
   // Request a flush
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -258,8 +331,8 @@ module spine_csr
       response_rdata <= local_rdata;
       response_error <= 1'b0;
     end else if (state == BUSY && target_done) begin
-      response_rdata <= select_link ? csr_rdata[link_number] : cfg_rdata;
-      response_error <= select_link ? csr_error[link_number] : cfg_error;
+      response_rdata <= select_link ? link_rdata : cfg_rdata;
+      response_error <= select_link ? link_error : cfg_error;
     end
   end
 

@@ -90,17 +90,17 @@ module suva_tdf
 
   // Link registers
   logic [LINKS-1:0]          csr_valid;
-  logic                      csr_write;
-  logic [7:0]                csr_address;
-  logic [31:0]               csr_wdata;
-  logic [3:0]                csr_strobe;
+  logic [LINKS-1:0]          csr_write;
+  logic [LINKS-1:0][7:0]     csr_address;
+  logic [LINKS-1:0][31:0]    csr_wdata;
+  logic [LINKS-1:0][3:0]     csr_strobe;
   logic [LINKS-1:0]          csr_done;
   logic [LINKS-1:0]          csr_error;
   logic [LINKS-1:0][31:0]    csr_rdata;
   logic [LINKS-1:0][2:0]     csr_event;
-  logic [15:0]               csr_retry_timeout;
-  logic [3:0]                csr_retry_limit;
-  logic [15:0]               csr_flush_time;
+  logic [LINKS-1:0][15:0]    csr_retry_timeout;
+  logic [LINKS-1:0][3:0]     csr_retry_limit;
+  logic [LINKS-1:0][15:0]    csr_flush_time;
 
   // Crossbar
   logic [LINKS-1:0][1:0]     xbar_slot;
@@ -286,16 +286,16 @@ module suva_tdf
     .bank_rd_row        (bank_rd_row[0]),
     .bank_rd_data       (bank_rd_data[0]),
     .csr_valid          (csr_valid[0]),
-    .csr_write          (csr_write),
-    .csr_address        (csr_address),
-    .csr_wdata          (csr_wdata),
-    .csr_strobe         (csr_strobe),
+    .csr_write          (csr_write[0]),
+    .csr_address        (csr_address[0]),
+    .csr_wdata          (csr_wdata[0]),
+    .csr_strobe         (csr_strobe[0]),
     .csr_done           (csr_done[0]),
     .csr_error          (csr_error[0]),
     .csr_rdata          (csr_rdata[0]),
-    .csr_retry_timeout  (csr_retry_timeout),
-    .csr_retry_limit    (csr_retry_limit),
-    .csr_flush_time     (csr_flush_time),
+    .csr_retry_timeout  (csr_retry_timeout[0]),
+    .csr_retry_limit    (csr_retry_limit[0]),
+    .csr_flush_time     (csr_flush_time[0]),
     .csr_event          (csr_event[0])
   );
 
@@ -334,16 +334,16 @@ module suva_tdf
     .bank_rd_row        (bank_rd_row[1]),
     .bank_rd_data       (bank_rd_data[1]),
     .csr_valid          (csr_valid[1]),
-    .csr_write          (csr_write),
-    .csr_address        (csr_address),
-    .csr_wdata          (csr_wdata),
-    .csr_strobe         (csr_strobe),
+    .csr_write          (csr_write[1]),
+    .csr_address        (csr_address[1]),
+    .csr_wdata          (csr_wdata[1]),
+    .csr_strobe         (csr_strobe[1]),
     .csr_done           (csr_done[1]),
     .csr_error          (csr_error[1]),
     .csr_rdata          (csr_rdata[1]),
-    .csr_retry_timeout  (csr_retry_timeout),
-    .csr_retry_limit    (csr_retry_limit),
-    .csr_flush_time     (csr_flush_time),
+    .csr_retry_timeout  (csr_retry_timeout[1]),
+    .csr_retry_limit    (csr_retry_limit[1]),
+    .csr_flush_time     (csr_flush_time[1]),
     .csr_event          (csr_event[1])
   );
 
@@ -382,16 +382,16 @@ module suva_tdf
     .bank_rd_row        (bank_rd_row[2]),
     .bank_rd_data       (bank_rd_data[2]),
     .csr_valid          (csr_valid[2]),
-    .csr_write          (csr_write),
-    .csr_address        (csr_address),
-    .csr_wdata          (csr_wdata),
-    .csr_strobe         (csr_strobe),
+    .csr_write          (csr_write[2]),
+    .csr_address        (csr_address[2]),
+    .csr_wdata          (csr_wdata[2]),
+    .csr_strobe         (csr_strobe[2]),
     .csr_done           (csr_done[2]),
     .csr_error          (csr_error[2]),
     .csr_rdata          (csr_rdata[2]),
-    .csr_retry_timeout  (csr_retry_timeout),
-    .csr_retry_limit    (csr_retry_limit),
-    .csr_flush_time     (csr_flush_time),
+    .csr_retry_timeout  (csr_retry_timeout[2]),
+    .csr_retry_limit    (csr_retry_limit[2]),
+    .csr_flush_time     (csr_flush_time[2]),
     .csr_event          (csr_event[2])
   );
 
@@ -430,16 +430,16 @@ module suva_tdf
     .bank_rd_row        (bank_rd_row[3]),
     .bank_rd_data       (bank_rd_data[3]),
     .csr_valid          (csr_valid[3]),
-    .csr_write          (csr_write),
-    .csr_address        (csr_address),
-    .csr_wdata          (csr_wdata),
-    .csr_strobe         (csr_strobe),
+    .csr_write          (csr_write[3]),
+    .csr_address        (csr_address[3]),
+    .csr_wdata          (csr_wdata[3]),
+    .csr_strobe         (csr_strobe[3]),
     .csr_done           (csr_done[3]),
     .csr_error          (csr_error[3]),
     .csr_rdata          (csr_rdata[3]),
-    .csr_retry_timeout  (csr_retry_timeout),
-    .csr_retry_limit    (csr_retry_limit),
-    .csr_flush_time     (csr_flush_time),
+    .csr_retry_timeout  (csr_retry_timeout[3]),
+    .csr_retry_limit    (csr_retry_limit[3]),
+    .csr_flush_time     (csr_flush_time[3]),
     .csr_event          (csr_event[3])
   );
 
