@@ -52,10 +52,19 @@ module suva_tdf_tb;
 
   // Clocks and resets
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic apb_pclk = 1'b0;
-  logic apb_presetn = 1'b0;
+  logic apb_presetn = 1'b1;
   real core_period = 0.64;
+
+  // Assert both resets with an edge just after time zero
+  // The reset synchronizers clear on the falling edge of their reset, and a reset held low from time
+  // zero gives the simulator no edge, so the first clock edge would sample a random synchronizer.
+  initial begin
+    #0.001;
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+  end
 
   // PHY side
   logic [3:0] rx_valid = 4'h0;
