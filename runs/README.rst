@@ -1,0 +1,106 @@
+Runs
+====
+
+Each row is one run of the flow or of the checks that decided something. Slack is setup at the slow
+corner with 5% derates and 20 ps uncertainty, against ideal clocks while the layout ends at placement.
+Hold, overflow and DRC need a clock tree and routing, which no run has reached yet. Cells are the
+synthesized standard cells of the level, without SRAMs and partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - trial
+     - before ``ea2f4e8``
+     - partition
+     - placement
+     - -389.8
+     - -1,945,285
+     - not run
+     - not run
+     - not run
+     - 202,424
+     - *First synthesis of the partition*, *First placement of both levels*
+   * - flow-1
+     - ``ea2f4e8``
+     - partition
+     - placement
+     - -79.3
+     - -936
+     - not run
+     - not run
+     - not run
+     - 146,060
+     - *First placement of both levels*
+   * - flow-1
+     - ``ea2f4e8``
+     - top
+     - placement
+     - -168.0
+     - -601,777
+     - not run
+     - not run
+     - not run
+     - 96,931
+     - *First placement of both levels*
+   * - head-1
+     - ``def32f1``
+     - partition
+     - placement
+     - +14.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 146,854
+     -
+   * - head-1
+     - ``def32f1``
+     - top
+     - placement
+     - -176.7
+     - -39,807
+     - not run
+     - not run
+     - not run
+     - 69,269
+     - *First placement of both levels*
+   * - final-1
+     - ``74485f7``
+     - partition
+     - placement
+     - +17.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 145,541
+     -
+   * - final-1
+     - ``74485f7``
+     - top
+     - placement
+     - +19.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 59,280
+     -
+
+Records of runs that changed the design or the specification:
+
+- *First synthesis of the partition*
+- *First placement of both levels*
+- *Alignment markers 64 beats apart*
+- *Retry models against the tracker*
