@@ -431,9 +431,9 @@ Size
 
 ``BLOCKS_PER_CYCLE`` is 4. It cannot go lower, because size 2 halves the lane rate that a link
 accepts, and the specification requires four blocks a cycle. The first synthesis of the partition gave
-202,441 cells, 41,501 of them registers, against the planning estimate of 65,000. Most of the excess
+202,424 standard cells, 41,501 of them registers, against the planning estimate of 65,000. Most of the excess
 was capture's staging, which now shares one 16-word pool among the four banks. The planned sizes are
-corrected to the synthesized counts below. They were counted by the flow's synthesis at the slow
+corrected to the synthesized counts of commit ``74485f7`` below. They were counted by the flow's synthesis at the slow
 corner, with registers kept by name.
 
 .. list-table::
@@ -445,12 +445,12 @@ corner, with registers kept by name.
      - Registers
    * - partition ``suva_link``
      - 65,000
-     - 149,001
-     - 31,202
+     - 145,541
+     - 31,209
    * - spine's own logic in ``suva_tdf``
      - 35,000
-     - 58,780
-     - 20,440
+     - 59,280
+     - 20,674
 
 The partition is larger than the planned ceiling of 130,000 cells in its sign-off limits, and within
 the 1.5 times that the size check accepts.

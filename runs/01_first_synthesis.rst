@@ -2,7 +2,7 @@ First synthesis of the partition
 ================================
 
 The first synthesis of ``suva_link`` (flow at the slow corner, registers kept by name, the retry
-tracker still a stub) gave 202,441 cells and 41,501 registers, three times the planning estimate of
+tracker still a stub) gave 202,424 standard cells and 41,501 registers, three times the planning estimate of
 65,000 cells and over the 110,000 cells a level that the sign-off command fits on the build machine.
 
 .. code-block:: text
@@ -28,12 +28,12 @@ the specification, section Staging depth.
      - Cells
      - Registers
    * - first synthesis
-     - 202,441
+     - 202,424
      - 41,501
    * - pooled staging
      - 144,312
      - 28,644
 
-Later timing work brought the partition to 149,001 cells. The size stays over the planned ceiling of
+Later timing work left the partition at 145,541 cells at commit ``74485f7``. The size stays over the planned ceiling of
 130,000, and a whole sign-off run of the partition may not fit the machine's memory. That run has not
 been tried.
