@@ -13,3 +13,7 @@ synthesize = PARTITION_VIEWS=$(BUILD)/suva_link/views \
 # $(call layout,LEVEL,FOLDER,SCRIPT,LOG)
 layout = LEVEL=$(1) BUILD_DIR=$(2) HOOK_DIR=tools/hooks PARTITION_VIEWS=$(BUILD)/suva_link/views \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit $(3) > $(2)/$(4).log 2>&1
+
+# $(call four_state,FILE_LIST,PLUSARGS,LOG): the testbench in four states
+SIMULATOR := poppy
+four_state = $(SIMULATOR) sim -f $(1) --top suva_tdf_tb --seed 1 $(2) > $(3) 2>&1
