@@ -2,7 +2,7 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: test-model function-check check-slack check-slack-negative ci pictures
+.PHONY: test-model function-check check-slack check-slack-negative ci pictures four-state four-state-negative
 
 # Reference model and its cross-check
 test-model:
@@ -36,3 +36,27 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_place.odb)
 		> $(BUILD)/pictures/$(level).log 2>&1 && \
 		convert $(BUILD)/pictures/$(level)_placed.png -resize $(PICTURE_WIDTH)x \
 		doc/images/$(level)_placed.png &&) true
+
+# Four-state reset simulation: no control output may be unknown after either reset
+FOUR_STATE := $(BUILD)/four_state
+SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+four_state_list = { echo "+incdir+$(CURDIR)/tb"; \
+	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	designs/suva_tdf.json $(1); ls $(CURDIR)/tb/models/*.sv; echo $(SEQ_MODEL); echo $(CURDIR)/tb/suva_tdf_tb.sv; }
+
+four-state:
+	mkdir -p $(FOUR_STATE)
+	$(call four_state_list,$(CURDIR)) > $(FOUR_STATE)/files.f
+	$(call four_state,$(FOUR_STATE)/files.f,+test=resets +period_ns=0.64,$(FOUR_STATE)/resets.log)
+	tail -1 $(FOUR_STATE)/resets.log | grep -qx "BENCH PASS"
+	@echo "four-state: resets run passes with every control output known"
+
+# The four-state run must fail when drain_valid is left unknown by the core reset
+four-state-negative:
+	rm -rf $(FOUR_STATE)/bad && mkdir -p $(FOUR_STATE)/bad
+	cp -r rtl $(FOUR_STATE)/bad/rtl
+	sed -i -f tests/cases/drain_valid_unknown_in_reset.sed $(FOUR_STATE)/bad/rtl/spine_drain.sv
+	$(call four_state_list,$(FOUR_STATE)/bad) > $(FOUR_STATE)/bad/files.f
+	! $(call four_state,$(FOUR_STATE)/bad/files.f,+test=resets +period_ns=0.64,$(FOUR_STATE)/bad/resets.log)
+	grep -q "unknown after the core reset" $(FOUR_STATE)/bad/resets.log
+	@echo "four-state: the run fails as it should on an unknown drain_valid"
