@@ -46,8 +46,8 @@ row gives the failing case, its severity, the fix now in the specification, and 
    * - 5
      - Equal frames from 16 sources all start in bank 0, 16 words in 24 cycles against 6 slots.
      - serious
-     - Word ``k`` of queue ``q`` lies in bank ``(k + q) mod 4``. Staging holds 16 words a bank,
-       derived in the specification.
+     - Word ``k`` of queue ``q`` lies in bank ``(k + q) mod 4``. Staging is a pool of 16 words
+       shared by the banks, derived in the specification.
      - ``short`` and ``workload``; ``FIGURE accepted_blocks_per_cycle``
    * - 6
      - 64-bit deskew entries lose the sync header, so a data block that looks like a start block or an
@@ -60,7 +60,7 @@ row gives the failing case, its severity, the fix now in the specification, and 
        reset.
      - serious
      - Every gate enable is forced on during reset. The minimum reset length covers it.
-     - ``resets`` from a random start state; four-state reset simulation *not built*
+     - ``resets`` from a random start state; ``make four-state`` (the ``resets`` run in four states)
    * - 8
      - A lost retry request followed by idle stops the retry timer, so the request is never repeated.
      - serious
