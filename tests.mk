@@ -60,3 +60,44 @@ four-state-negative:
 	! $(call four_state,$(FOUR_STATE)/bad/files.f,+test=resets +period_ns=0.64,$(FOUR_STATE)/bad/resets.log)
 	grep -q "unknown after the core reset" $(FOUR_STATE)/bad/resets.log
 	@echo "four-state: the run fails as it should on an unknown drain_valid"
+
+# Scan shift through every chain of both placed netlists, at 100 MHz from unknown flip-flops
+.PHONY: scan-shift scan-shift-negative
+SCAN_SHIFT := $(BUILD)/scan_shift
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+LINK_CHAINS := +link_chains=$(BUILD)/suva_link/scan_chains.tsv
+SPINE_CHAINS := +spine_chains=$(BUILD)/suva_tdf/scan_chains.tsv
+scan_shift_list = { ls $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v $(CURDIR)/tb/models/*.sv; \
+	for file in $(abspath $(1)/vt_models.v $(2)) $(CURDIR)/tests/scan_shift_tb.sv; do echo $$file; done; }
+scan_shift_summary = grep "^scan shift: chain [0-9]*," $(1)
+
+$(BUILD)/%/6_place.v: $(BUILD)/%/6_place.odb flow/write_netlist.tcl
+	$(call layout,$*,$(@D),flow/write_netlist.tcl,write_netlist)
+
+scan-shift: $(BUILD)/suva_link/6_place.v $(BUILD)/suva_tdf/6_place.v
+	mkdir -p $(SCAN_SHIFT)
+	python3 tests/vt_models.py $(CELL_MODELS) $(SCAN_SHIFT)/vt_models.v $^
+	$(call scan_shift_list,$(SCAN_SHIFT),$(BUILD)/suva_link/6_place.v) > $(SCAN_SHIFT)/suva_link.f
+	$(call scan_shift,$(SCAN_SHIFT)/suva_link.f,suva_link,$(LINK_CHAINS),$(SCAN_SHIFT)/suva_link.log); \
+		status=$$?; $(call scan_shift_summary,$(SCAN_SHIFT)/suva_link.log); exit $$status
+	tail -1 $(SCAN_SHIFT)/suva_link.log | grep -qx "SCAN SHIFT PASS"
+	$(call scan_shift_list,$(SCAN_SHIFT),$^) > $(SCAN_SHIFT)/suva_tdf.f
+	$(call scan_shift,$(SCAN_SHIFT)/suva_tdf.f,suva_tdf,$(LINK_CHAINS) $(SPINE_CHAINS),$(SCAN_SHIFT)/suva_tdf.log); \
+		status=$$?; $(call scan_shift_summary,$(SCAN_SHIFT)/suva_tdf.log); exit $$status
+	tail -1 $(SCAN_SHIFT)/suva_tdf.log | grep -qx "SCAN SHIFT PASS"
+	@echo "scan-shift: every chain of both levels shifts without a wrong bit"
+
+# The shift must fail on chains 0 and 1 of the partition, and on no other, when their scan inputs are swapped
+scan-shift-negative: $(BUILD)/suva_link/6_place.v
+	rm -rf $(SCAN_SHIFT)/swapped && mkdir -p $(SCAN_SHIFT)/swapped
+	sed -f tests/cases/scan_swapped_inputs.sed $< > $(SCAN_SHIFT)/swapped/6_place.v
+	! cmp -s $< $(SCAN_SHIFT)/swapped/6_place.v
+	python3 tests/vt_models.py $(CELL_MODELS) $(SCAN_SHIFT)/swapped/vt_models.v $(SCAN_SHIFT)/swapped/6_place.v
+	$(call scan_shift_list,$(SCAN_SHIFT)/swapped,$(SCAN_SHIFT)/swapped/6_place.v) > $(SCAN_SHIFT)/swapped/suva_link.f
+	! $(call scan_shift,$(SCAN_SHIFT)/swapped/suva_link.f,suva_link,$(LINK_CHAINS),$(SCAN_SHIFT)/swapped/suva_link.log)
+	$(call scan_shift_summary,$(SCAN_SHIFT)/swapped/suva_link.log)
+	grep -qx "SCAN SHIFT FAIL" $(SCAN_SHIFT)/swapped/suva_link.log
+	$(call scan_shift_summary,$(SCAN_SHIFT)/swapped/suva_link.log) | grep -v ", 0 wrong$$" | cut -d, -f1 \
+		> $(SCAN_SHIFT)/swapped/failing
+	printf 'scan shift: chain 0\nscan shift: chain 1\n' | cmp - $(SCAN_SHIFT)/swapped/failing
+	@echo "scan-shift: the run fails as it should on chains 0 and 1 alone"
