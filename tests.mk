@@ -23,7 +23,7 @@ check-slack-negative:
 	: > $(CI_OUT)/empty_pending
 	! python3 scripts/check_slack.py suva_link tests/cases/placed_negative_slack.rpt --pending $(CI_OUT)/empty_pending
 
-ci: test-model function-check four-state four-state-negative place check-floorplan check-floorplan-negative check-slack check-slack-negative early
+ci: test-model function-check four-state four-state-negative place check-floorplan check-floorplan-negative check-slack check-slack-negative scan-shift scan-shift-negative early
 	@echo "ci: all checks ran"
 
 # Layout pictures of the placed levels, reduced for the README
