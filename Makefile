@@ -4,16 +4,37 @@ BUILD ?= build
 include tools/tools.mk
 include model/model.mk
 
+# Open tools of the flow: the GDS merge and the pictures
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach sram,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(sram).lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call merge_gds,LEVEL,FOLDER)
+# The kit has no layouts of its SRAMs, which stay empty cells as in its own flow.
+merge_gds = $(PYTHON_EXE) flow/merge_gds.py --def $(2)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--lef $(KIT_LEFS) $(if $(filter suva_tdf,$(1)),$(BUILD)/suva_link/views/suva_link.lef) \
+	--gds $(KIT_GDS) $(if $(filter suva_tdf,$(1)),$(BUILD)/suva_link/final.gds) \
+	--allow-empty 'fake(ram|regfile)_.*' --out $(2)/final.gds > $(2)/final_gds.log 2>&1
+
+# $(call picture,LEVEL,DEF,PNG)
+picture = mkdir -p $(dir $(3)) && QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF_FILE=$(2) PNG_FILE=$(3) \
+	PARTITION_VIEWS=$(BUILD)/suva_link/views $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl \
+	> $(basename $(3)).log 2>&1
+
 LEVELS := suva_link suva_tdf
-STAGES := floorplan scan_swap power_grid global_place scan_stitch place
+STAGES := floorplan scan_swap power_grid global_place scan_stitch place cts global_route route finish
 CORNERS := slow typical fast
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 suva_link_FILES ?= $(call design_files,suva_link)
 suva_tdf_FILES ?= $(call design_files,suva_tdf)
 
-.PHONY: all synth floorplan place views check-floorplan check-floorplan-negative early clean-layout
-all: place
+.PHONY: all synth floorplan place cts global_route route finish views stage-pictures \
+	check-floorplan check-floorplan-negative early clean-layout
+all: finish
 
 # Databases of each stage, in order
 stage_db = $(BUILD)/$(1)/$(2).odb
@@ -23,6 +44,10 @@ power_grid_db = 3_power_grid
 global_place_db = 4_global_place
 scan_stitch_db = 5_scan_stitch
 place_db = 6_place
+cts_db = 7_cts
+global_route_db = 8_global_route
+route_db = 9_route
+finish_db = 10_finish
 
 # Synthesis
 # The top builds the spine around the partition's views, so the partition is placed first.
@@ -59,29 +84,57 @@ $(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/4_global_place.odb flow/scan_stit
 $(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb flow/place.tcl
 	$$(call layout,$(1),$$(@D),flow/place.tcl,6_place)
 
-.PHONY: $(1)-synth $(foreach stage,$(STAGES),$(1)-$(stage))
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb flow/cts.tcl
+	$$(call layout,$(1),$$(@D),flow/cts.tcl,7_cts)
+
+$(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/7_cts.odb flow/global_route.tcl
+	$$(call layout,$(1),$$(@D),flow/global_route.tcl,8_global_route)
+
+$(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/8_global_route.odb flow/route.tcl
+	$$(call layout,$(1),$$(@D),flow/route.tcl,9_route)
+
+# The finish writes final.def and final.v beside its database, and the GDS is merged from them
+$(BUILD)/$(1)/10_finish.odb: $(BUILD)/$(1)/9_route.odb flow/finish.tcl
+	$$(call layout,$(1),$$(@D),flow/finish.tcl,10_finish)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_finish.odb flow/merge_gds.py
+	$$(call merge_gds,$(1),$$(@D))
+
+# Pictures of the placed and routed layouts
+$(BUILD)/$(1)/pictures/%.png: $(BUILD)/$(1)/%.odb scripts/layout_picture.tcl
+	$$(call picture,$(1),$$(basename $$<).def,$$@)
+
+.PHONY: $(1)-synth $(foreach stage,$(STAGES),$(1)-$(stage)) $(1)-gds $(1)-pictures
 $(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-gds: $(BUILD)/$(1)/final.gds
+$(1)-pictures: $(BUILD)/$(1)/pictures/6_place.png $(BUILD)/$(1)/pictures/10_finish.png
 $(foreach stage,$(STAGES),$(1)-$(stage): $(BUILD)/$(1)/$$($(stage)_db).odb
 )
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Partition views for the top, one session a corner
-$(BUILD)/suva_link/views/suva_link.lef: $(BUILD)/suva_link/6_place.odb flow/views.tcl
+# Partition views for the top from the routed partition, one session a corner
+$(BUILD)/suva_link/views/suva_link.lef: $(BUILD)/suva_link/10_finish.odb flow/views.tcl
 	mkdir -p $(@D)
 	$(call layout,suva_link,$(BUILD)/suva_link,flow/views.tcl,views_abstract)
 
-$(BUILD)/suva_link/views/suva_link_%.lib: $(BUILD)/suva_link/6_place.odb flow/views.tcl
+$(BUILD)/suva_link/views/suva_link_%.lib: $(BUILD)/suva_link/10_finish.odb flow/views.tcl
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(call layout,suva_link,$(BUILD)/suva_link,flow/views.tcl,views_$*)
 
 VIEW_FILES := $(BUILD)/suva_link/views/suva_link.lef $(foreach corner,$(CORNERS),$(BUILD)/suva_link/views/suva_link_$(corner).lib)
 views: $(VIEW_FILES)
 $(BUILD)/suva_tdf/1_floorplan.odb: $(VIEW_FILES)
+$(BUILD)/suva_tdf/final.gds: $(BUILD)/suva_link/final.gds
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
+cts: $(foreach level,$(LEVELS),$(level)-cts)
+global_route: $(foreach level,$(LEVELS),$(level)-global_route)
+route: $(foreach level,$(LEVELS),$(level)-route)
+finish: $(foreach level,$(LEVELS),$(level)-gds)
+stage-pictures: $(foreach level,$(LEVELS),$(level)-pictures)
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_place.odb)

@@ -31,21 +31,32 @@ proc read_abstracts {} {
     }
 }
 
-# Read the Liberty of one corner
-# The SRAMs have one typical view, which every corner takes with its 10% derate.
-proc read_libraries {corner} {
+# Read the Liberty of one corner, or of several as named corners
+# The SRAMs have one typical view, which every corner takes with its 10% derate. Only the first
+# library of each family is read, because the kit adds a later fast RVT one that lacks the XOR and
+# XNOR arcs.
+proc read_libraries {corners} {
     global library_dir level
-    set corner_code [dict get {slow SS typical TT fast FF} $corner]
-    foreach vt {LVT RVT SLVT} {
-        foreach family {INVBUF SIMPLE AO OA SEQ} {
-            read_liberty [glob $library_dir/asap7sc7p5t_${family}_${vt}_${corner_code}_nldm_2*.lib*]
+    set scene {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set scene [list -corner $corner]
         }
-    }
-    foreach sram {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
-        read_liberty $library_dir/$sram.lib
-    }
-    if {$level eq "suva_tdf"} {
-        read_liberty $::env(PARTITION_VIEWS)/suva_link_$corner.lib
+        set corner_code [dict get {slow SS typical TT fast FF} $corner]
+        foreach vt {LVT RVT SLVT} {
+            foreach family {INVBUF SIMPLE AO OA SEQ} {
+                read_liberty {*}$scene [lindex [lsort [glob $library_dir/asap7sc7p5t_${family}_${vt}_${corner_code}_nldm_2*.lib*]] 0]
+            }
+        }
+        foreach sram {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+            read_liberty {*}$scene $library_dir/$sram.lib
+        }
+        if {$level eq "suva_tdf"} {
+            read_liberty {*}$scene $::env(PARTITION_VIEWS)/suva_link_$corner.lib
+        }
     }
 }
 
@@ -58,6 +69,10 @@ proc read_constraints {} {
     read_sdc constraints/${level}_func.sdc
     source $platform/setRC.tcl
 
+    # Price clock wires as M5, which the tree is routed on
+    # The platform's clock value (51 ohm/um) is that of the thin layers, and M5 has 19.
+    set_wire_rc -clock -layer M5
+
     # Bar the cells that synthesis bars too, but keep the delay cells for hold repair
     set_dont_use {DFFHQx4_* DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
     unset_dont_use {HB*}
@@ -67,11 +82,11 @@ proc read_constraints {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# Open the database of an earlier stage
-proc open_stage {stage} {
+# Open the database of an earlier stage, timed at the slow corner unless told otherwise
+proc open_stage {stage {corners slow}} {
     global build
     read_abstracts
-    read_libraries slow
+    read_libraries $corners
     read_db $build/$stage.odb
     read_constraints
 }
@@ -96,6 +111,45 @@ proc report_setup {stage} {
     close $report
     report_checks -path_delay max -group_path_count 40 -format end >> $build/reports/$stage.timing.rpt
     report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $build/reports/$stage.timing.rpt
+}
+
+# Write hold timing over the loaded corners
+proc report_hold {stage} {
+    global build
+    file mkdir $build/reports
+    set worst [sta::worst_slack -min]
+    set total [sta::total_negative_slack -min]
+    puts [format "%s: hold WNS %.1f ps, TNS %.1f ps" $stage $worst $total]
+    set report [open $build/reports/$stage.hold.rpt w]
+    puts $report [format "WNS %.1f ps\nTNS %.1f ps" $worst $total]
+    close $report
+    report_checks -path_delay min -group_path_count 40 -format end >> $build/reports/$stage.hold.rpt
+    report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $build/reports/$stage.hold.rpt
+}
+
+# Write the worst slew on the clock network, and the tree's latency and skew at each corner
+proc report_clocks {stage corners} {
+    global build
+    file mkdir $build/reports
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [get_pins -hierarchical -filter "is_clock" *] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "%s: clock slew at most %.1f ps, at %s" $stage $worst $worst_pin]
+    set report [open $build/reports/$stage.clocks.rpt w]
+    puts $report [format "clock slew at most %.1f ps, at %s\n" $worst $worst_pin]
+    foreach corner $corners {
+        puts $report "corner $corner"
+        with_output_to_variable latency { report_clock_latency -corner $corner }
+        with_output_to_variable skew { report_clock_skew -corner $corner }
+        puts $report "$latency\n$skew"
+    }
+    close $report
 }
 
 # Write cell area and utilization

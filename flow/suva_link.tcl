@@ -47,3 +47,18 @@ set scan_band 10.0              ;# height of the serpentine bands that order the
 set place_density 0.70          ;# leaves room for repair and the clock tree at 62% starting utilization
 set setup_margin 0
 set max_utilization 0.72        ;# cells over the free rows after repair, below which ASAP7 blocks have routed
+
+# Clock tree
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_slew_limit 60         ;# at every pin of the tree, slow corner
+set clock_max_slew 50           ;# the builder's aim at register pins, below the limit that routed wires eat into
+set clock_max_skew 25           ;# port registers may stand 30 ps from the mean arrival
+set hold_margin 10              ;# flat timing reads hold inside a block 4 to 6 ps worse than alone
+
+# Routing
+# Pins need the lower layers' spare tracks. M5 and M6 are the only layers over the SRAMs, where
+# the bank row's 1,000 nets to the east edge cross, and the router needs little spare there.
+set layer_adjustments {M2-M4 0.25 M5-M6 0.10}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each threshold voltage, whose implants the rows keep apart

@@ -66,3 +66,17 @@ set scan_band 10.0
 set place_density 0.60          ;# the spine carries some 3,000 signals past its cells
 set setup_margin 0
 set max_utilization 0.72
+
+# Clock tree
+# The spine has no SRAMs, and the partitions' clock pins carry their insertion delay in their views.
+set sram_masters {}
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_slew_limit 60         ;# at every pin of the tree, slow corner
+set clock_max_slew 50
+set clock_max_skew 25
+set hold_margin 10
+
+# Routing
+set layer_adjustments {M2-M4 0.25 M5-M7 0.10}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each threshold voltage, whose implants the rows keep apart

@@ -1,0 +1,145 @@
+# Clock tree and timing repair
+
+source flow/common.tcl
+open_stage 6_place {slow fast}
+set_routing_layers -signal $route_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off their nets
+# The tree builder would give the SRAMs a macro tree of their own, clocked far from the registers
+# that drive and capture them, so they join the register tree once it stands.
+set sram_clocks {}
+foreach master $sram_masters {
+    foreach name [instances_of $master] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+                $iterm disconnect
+            }
+        }
+    }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock nets"
+
+# Build the tree
+# The slew limit covers every pin of the tree, gates and SRAM pins too, while the builder's own aim
+# is kept at the register pins.
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_slew $clock_max_slew -max_skew $clock_max_skew
+
+# Find the nets of a tree that reach register clock pins upright, with their drivers
+proc register_leaves {root} {
+    set leaves {}
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inverted
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [list [$out getNet] [expr {$kind eq "INV" || $kind eq "CKINV" ? !$inverted : $inverted}]]
+                    }
+                }
+            } elseif {[[$inst getMaster] isSequential] && ![regexp {^ICG} $master] && ![[$inst getMaster] isBlock]} {
+                incr registers
+            }
+        }
+        if {$registers && !$inverted} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend leaves [list $net $iterm]
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+# Hang each SRAM clock pin on the register tree
+# Each pin gets a buffer of its own, fed from the same net as the driver of the nearest register
+# leaf, so that the SRAM is clocked with the registers around it and no leaf's load grows. The
+# buffer is the largest of the tree's, since an SRAM clock pin loads as much as 40 flip-flops.
+set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set added 0
+foreach entry $sram_clocks {
+    lassign $entry pin net_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "clock net $net_name of [[$pin getInst] getName] is gone after the tree"
+    }
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach leaf [register_leaves $net] {
+        lassign $leaf leaf_net driver
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $driver]
+        }
+    }
+    if {$best eq ""} {
+        error "no register leaf on $net_name for [[$pin getInst] getName]"
+    }
+    set driver [lindex $best 1]
+    set leaf_buffer [$driver getInst]
+    set feed ""
+    foreach iterm [$leaf_buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set feed [$iterm getNet]
+        }
+    }
+    set name "sram_clock_[incr added]"
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $feed
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
+    $pin connect $output
+    $output setSigType CLOCK
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/%s fed from %s, beside %s %.1f um away" [[$pin getInst] getName] \
+        [[$pin getMTerm] getName] [$feed getName] [$leaf_buffer getName] \
+        [ord::dbu_to_microns [lindex $best 0]]]
+}
+detailed_placement
+
+# Time the ports from the built tree
+# The port budgets count from the registers' mean clock arrival, which the constraints take from
+# the tree once clock_tree_built is set.
+set clock_tree_built 1
+read_constraints
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
+estimate_parasitics -placement
+report_clocks 7_cts_before_repair {slow fast}
+report_setup 7_cts_before_repair
+report_hold 7_cts_before_repair
+
+# Repair setup at the slow corner and hold at the fast one
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+hook cts
+estimate_parasitics -placement
+report_clocks 7_cts {slow fast}
+report_setup 7_cts
+report_hold 7_cts
+report_area 7_cts
+save_stage 7_cts
