@@ -13,17 +13,20 @@ function-check:
 	signoff run signoff/suva_link.toml --only lock,design,bench --out $(CI_OUT)/suva_link -D build=$(BUILD)
 	signoff run signoff/suva_tdf.toml --only lock,design,bench --out $(CI_OUT)/suva_tdf -D build=$(BUILD)
 
-# Placed slack, where a miss must be on the open list
-check-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_place.odb)
-	$(foreach level,$(LEVELS),python3 scripts/check_slack.py $(level) $(BUILD)/$(level)/reports/6_place.timing.rpt &&) true
+# Routed slack and router violations, where a miss must be on the open list
+check-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+	$(foreach level,$(LEVELS),python3 scripts/check_slack.py $(level) $(BUILD)/$(level)/reports/10_finish.timing.rpt \
+		--hold $(BUILD)/$(level)/reports/10_finish.hold.rpt --drc $(BUILD)/$(level)/reports/9_route.drc.rpt &&) true
 
-# The slack check must fail when the open list is empty
+# The slack check must fail on negative slack and on a router violation that the open list lacks
 check-slack-negative:
 	mkdir -p $(CI_OUT)
 	: > $(CI_OUT)/empty_pending
 	! python3 scripts/check_slack.py suva_link tests/cases/placed_negative_slack.rpt --pending $(CI_OUT)/empty_pending
+	! python3 scripts/check_slack.py suva_link tests/cases/routed_clean_slack.rpt \
+		--drc tests/cases/router_violation.rpt --pending $(CI_OUT)/empty_pending
 
-ci: test-model function-check four-state four-state-negative place check-floorplan check-floorplan-negative check-slack check-slack-negative scan-shift scan-shift-negative early
+ci: test-model function-check four-state four-state-negative finish check-floorplan check-floorplan-negative check-slack check-slack-negative scan-shift scan-shift-negative early
 	@echo "ci: all checks ran"
 
 # Layout pictures of the placed levels, reduced for the README
