@@ -26,7 +26,7 @@ check-slack-negative:
 	! python3 scripts/check_slack.py suva_link tests/cases/routed_clean_slack.rpt \
 		--drc tests/cases/router_violation.rpt --pending $(CI_OUT)/empty_pending
 
-ci: test-model function-check four-state four-state-negative finish check-floorplan check-floorplan-negative check-slack check-slack-negative scan-shift scan-shift-negative early
+ci: test-model function-check four-state four-state-negative finish check-floorplan check-floorplan-negative check-slack check-slack-negative scan-shift scan-shift-negative equivalence equivalence-negative early
 	@echo "ci: all checks ran"
 
 # Layout pictures of the placed levels, reduced for the README
@@ -104,3 +104,40 @@ scan-shift-negative: $(BUILD)/suva_link/6_place.v
 		> $(SCAN_SHIFT)/swapped/failing
 	printf 'scan shift: chain 0\nscan shift: chain 1\n' | cmp - $(SCAN_SHIFT)/swapped/failing
 	@echo "scan-shift: the run fails as it should on chains 0 and 1 alone"
+
+# Equivalence of each placed netlist with its RTL, scan shift held off
+.PHONY: equivalence equivalence-negative $(foreach level,$(LEVELS),$(level)-equivalence)
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+
+define equivalence_rules
+$(EQUIVALENCE_DIR)/$(1)/inputs/reference.v: $($(1)_FILES) designs/$(1).json tools/tools.mk
+	mkdir -p $$(@D)
+	$$(call equivalence_reference,$(1),$$@,$($(1)_FILES))
+
+$(EQUIVALENCE_DIR)/$(1)/inputs/netlist.v: $(BUILD)/$(1)/6_place.v tools/equivalence_netlist.py
+	mkdir -p $$(@D)
+	$$(call equivalence_netlist,$$<,$$@)
+
+$(1)-equivalence: $(EQUIVALENCE_DIR)/$(1)/inputs/reference.v $(EQUIVALENCE_DIR)/$(1)/inputs/netlist.v \
+		$(BUILD)/$(1)/synth.v tools/equivalence_job.py
+	$$(call equivalence_job,$(1),$(EQUIVALENCE_DIR)/$(1))
+	@echo "$(1)-equivalence: checking, log in $(EQUIVALENCE_DIR)/$(1)/run.log"
+	$$(call equivalence,$(EQUIVALENCE_DIR)/$(1))
+	@echo "$(1)-equivalence: the placed netlist equals the RTL"
+endef
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+equivalence: $(foreach level,$(LEVELS),$(level)-equivalence)
+
+# The check must find a difference when one gate before the APB read data is inverted
+FLIPPED_DIR := $(EQUIVALENCE_DIR)/suva_tdf_flipped
+equivalence-negative: $(EQUIVALENCE_DIR)/suva_tdf/inputs/reference.v $(BUILD)/suva_tdf/6_place.v $(BUILD)/suva_tdf/synth.v \
+		tests/flip_gate.py
+	rm -rf $(FLIPPED_DIR) && mkdir -p $(FLIPPED_DIR)/inputs
+	python3 tests/flip_gate.py $(BUILD)/suva_tdf/6_place.v $(FLIPPED_DIR)/flipped.v 'u_apb.apb_prdata[3]'
+	cp $< $(FLIPPED_DIR)/inputs/reference.v
+	$(call equivalence_netlist,$(FLIPPED_DIR)/flipped.v,$(FLIPPED_DIR)/inputs/netlist.v)
+	$(call equivalence_job,suva_tdf,$(FLIPPED_DIR))
+	@echo "equivalence-negative: checking, log in $(FLIPPED_DIR)/run.log"
+	$(call equivalence,$(FLIPPED_DIR)); test $$? -eq 1
+	@echo "equivalence-negative: the check finds the inverted gate as it should"
