@@ -78,7 +78,7 @@ west, the spine edge is east, and the die's middle is south.
      - Reason
    * - eight bank SRAMs
      - one row along the south edge from x = 1.08, four pairs with an 8.0 channel between the two
-       SRAMs of a pair, 165.9 wide and 84.0 tall
+       SRAMs of a pair and 0.56 between pairs, 167.5 wide and 84.0 tall
      - MY on the left of a pair, R0 on the right
      - A pair is one sub-bank (two 128-bit halves of a word), so its 2 x 139 inputs share one
        channel. The fast-corner hold of the SRAM inputs needs about five buffers an input, which the
@@ -88,8 +88,8 @@ west, the spine edge is east, and the die's middle is south.
      - 
      - The PHY bus enters here and is registered at the pin, so cycle 0 is short.
    * - eight deskew SRAMs
-     - a block four wide and two high right behind the input strip (x from 13.12), 45.44 x 56.0,
-       centered between the bank row and the north edge (y from 130.4), in pairs facing 6.0
+     - a block four wide and two high right behind the input strip (x from 13.12), 46.0 x 56.56,
+       centered between the bank row and the north edge (y from 130.1), in pairs facing 6.0
        channels, lanes 0 to 3 in the upper row and 4 to 7 in the lower
      - MY, R0, MY, R0 by column
      - The SRAM write in cycle 1 comes straight from the input register, so it must lie within a
@@ -107,6 +107,13 @@ west, the spine edge is east, and the die's middle is south.
      - the south end of the east edge, east of the bank row and above it
      - 
      - The crossbar and bank pins are there, nearest the die's center.
+
+SRAMs that stand back to back, between bank pairs, between the two deskew pairs and between the two
+deskew rows, are kept at least 0.54 apart (the halo, rounded up onto the site and M4 grids, 0.55 to
+0.56). Each SRAM's M4 supply rails run to 0.048 from its edge, and wide M4 needs 0.072 to the next
+SRAM's obstruction, so abutting SRAMs would break the router's spacing rules on M1 to M4. The gap is
+no wider than the two halos, so no row opens between the SRAMs. The floorplan stops if any two SRAMs
+stand closer.
 
 The channels between SRAM pairs carry a soft blockage, so that only repair buffers are placed in them.
 
@@ -224,6 +231,11 @@ The spine holds three groups of units along its height, in the order of the drai
   byte count (1,216 bits) each cycle, while only the commit and credit channels (84 bits a partition)
   come from the center.
 
+The middle channel outside the spine carries a soft blockage on each side, so only repair buffers are
+placed there. Without it the placer put 2,321 spine cells in the channel beside the partitions, and
+the global route failed because their 803 nets had to cross the spine's edge over 590 free tracks.
+The blockage is soft because the taps' endcaps stand at the ends of the channel's rows.
+
 Pins of the top
 ~~~~~~~~~~~~~~~
 
@@ -336,18 +348,30 @@ Clocks
 Core clock
 ~~~~~~~~~~
 
-``core_clk`` enters at the spine's north edge and runs as a trunk down the spine's middle to the die's
-center, 236 long. From the center, the tree reaches the four partitions' ``core_clk`` pins, each 92
-(Manhattan) from the center, and the spine's registers. The four branches to the partitions are equal
-by the mirrored placement. The partition's timing view gives the insertion delay from its clock pin to
-its registers, and the top's tree delivers the clock to each partition pin that much earlier than to the
-spine's registers, so that the spine and all four partitions see the same mean arrival at their
-registers. Port budgets count from that mean arrival, so they add up across the boundary without a
-latency term.
+Each level's tree is built by the tool's clock tree builder from the ``core_clk`` pin, with LVT
+buffers (``BUFx4f`` to ``BUFx12f``, and ``BUFx16f`` at the root). The builder aims at a slew of 50 at
+the register pins and a skew of 25, under the limit of 60 at every pin of the tree. Clock wires are
+routed on M4 to M6 in the partition and on M4 to M7 at the top, and are estimated as M5 until they are
+routed.
+
+In the partition the clock pin stands at 53.3 on the east edge. The tree reaches the 31,209 registers
+through 1,315 buffers in 10 to 13 levels, with a latency of 382 to 388 at the slow corner as built.
+
+At the top ``core_clk`` enters at the spine's north edge, and the tree reaches the spine's registers and
+the four partitions' ``core_clk`` pins. The partition's timing view gives the insertion delay from its
+clock pin to its registers (325 to 408, with the input slew), so the top's tree delivers the clock to
+each partition pin earlier than to the spine's registers, and the spine and the partitions should see
+the same mean arrival at their registers. Port budgets count from that mean arrival, so they add up
+across the boundary without a latency term. In the routed top the partition pins receive the clock at
+about 134 and the spine's registers at a mean of 545, which puts the partitions' registers (mean 387
+from the pin) about 24 ahead of the spine's. That offset comes off the partition's PHY input budget.
 
 SRAM clock pins join the register tree as leaves, beside the registers that drive and capture them,
 and not a separate macro tree. A separate tree would clock the bank SRAMs tens of ps away from the
-bank's input registers and cost hold buffers in the pin channels.
+bank's input registers and cost hold buffers in the pin channels. The flow takes the 25 SRAM clock pins
+of the partition off the clock net before the tree is built. Afterwards each pin gets a ``BUFx12f`` of
+its own, placed at the pin and fed from the net that feeds the nearest register leaf (3.6 to 17.0
+away), so that no leaf's load grows.
 
 Clock gates
 ~~~~~~~~~~~
@@ -390,6 +414,8 @@ small tree of its own. In scan shift both clocks run at 10 ns (100 MHz).
      - 30 ps
    * - setup and hold uncertainty
      - 20 ps and 8 ps
+   * - hold repair margin, fast corner
+     - 10 ps
 
 The tree is built to the slew limit at the slow corner, so that it holds at every corner.
 

@@ -35,6 +35,8 @@ proc height_of {master} {
 
 # Bank row along the south edge
 # Each sub-bank is a pair: the left SRAM mirrored so that both pin edges face the pair's channel.
+# SRAMs that stand side by side keep a halo apart. Abutting SRAMs break the spacing rules between
+# one's obstructions and M4 supply rails, which stop 0.048 short of its edge, and the next one's.
 set banks [instances_of $bank_sram]
 if {[llength $banks] != 8} {
     error "expected eight $bank_sram, found [llength $banks]"
@@ -49,9 +51,8 @@ foreach {left right} $banks {
     set channel_left [ord::dbu_to_microns [$box xMax]]
     set box [place $right [expr {$channel_left + $bank_channel}] $bank_y R0]
     lappend channels [list $channel_left [ord::dbu_to_microns [$box xMin]]]
-    set x [ord::dbu_to_microns [$box xMax]]
+    set x [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}]
 }
-set bank_right $x
 set bank_top [expr {$bank_y + $bank_height}]
 
 # Deskew block behind the input registers
@@ -63,17 +64,17 @@ if {[llength $lanes] != 8} {
 set lane_width [width_of $deskew_sram]
 set lane_height [height_of $deskew_sram]
 set phy_bottom [expr {$bank_top + $macro_halo}]
-set block_y [snap [expr {($phy_bottom + $core_top) / 2 - $lane_height}] $macro_grid]
-set row_pitch [snap $lane_height $macro_grid]
+set row_pitch [snap [expr {$lane_height + $macro_halo}] $macro_grid]
+set block_y [snap [expr {($phy_bottom + $core_top - $row_pitch - $lane_height) / 2}] $macro_grid]
 set x [expr {$core_margin + $input_strip}]
-foreach column {0 1 2 3} orientation {MY R0 MY R0} gap [list $deskew_channel 0 $deskew_channel 0] {
+foreach column {0 1 2 3} orientation {MY R0 MY R0} gap [list $deskew_channel $macro_halo $deskew_channel $macro_halo] {
     foreach lane [list $column [expr {$column + 4}]] {
         set y [expr {$block_y + ($lane < 4 ? $row_pitch : 0)}]
         set box [place [lindex $lanes $lane] $x $y $orientation]
     }
     set x [expr {[ord::dbu_to_microns [$box xMax]] + $gap}]
 }
-set deskew_right $x
+set deskew_right [ord::dbu_to_microns [$box xMax]]
 
 # Retry SRAM east of the deskew block, above the bank row
 set retry [instances_of $retry_sram]
@@ -81,6 +82,26 @@ if {[llength $retry] != 1} {
     error "expected one $retry_sram, found [llength $retry]"
 }
 place [lindex $retry 0] [expr {$deskew_right + $deskew_channel}] [expr {$phy_bottom + $deskew_channel}] MY
+
+# Check the space between SRAMs
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set least [ord::microns_to_dbu $macro_halo]
+foreach first $macros {
+    set a [$first getBBox]
+    foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+        set b [$second getBBox]
+        set space [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax], [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+        if {$space < $least} {
+            error [format "%s and %s stand %.3f apart, less than %.3f" [$first getName] [$second getName] \
+                [ord::dbu_to_microns $space] $macro_halo]
+        }
+    }
+}
 
 # Keep logic out of the pin channels
 # Only repair buffers may go there, so that hold buffers find room next to the SRAM pins.

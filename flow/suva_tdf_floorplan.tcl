@@ -83,6 +83,12 @@ foreach layer $drain_pin_layers tracks $drain_pin_pitch part [list [lrange $drai
     place_spine_pins $part south $layer $tracks 0
 }
 
+# Keep the spine's cells out of the middle channel beside the partitions
+# Left open, the channel fills with spine cells whose nets must reach the spine across its edge,
+# where the tracks run out. The blockages are soft, since the taps' endcaps stand in the channel.
+create_blockage -soft -region [list 0 $partition_height $spine_left [expr {$partition_height + $channel_height}]]
+create_blockage -soft -region [list $spine_right $partition_height $die_width [expr {$partition_height + $channel_height}]]
+
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $partition_halo -halo_width_y $partition_halo

@@ -132,6 +132,11 @@ def overlap(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def clearance(a, b):
+    """Space between two boxes, negative where they overlap."""
+    return max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+
+
 def check_area(check, design, sizes, settings, level, stage):
     die = design["die"]
     margin = settings["core_margin"]
@@ -169,8 +174,9 @@ def check_keepouts(check, design, sizes, settings):
             if overlap(keepout, box(design, sizes, other)):
                 inside.append(f"{other} at {name}")
     check.expect(not inside, f"no cell within {halo} um of a macro" + (f" ({len(inside)}, such as {inside[0]})" if inside else ""))
-    overlapping = [(a, b) for i, a in enumerate(macros) for b in macros[i + 1:] if overlap(box(design, sizes, a), box(design, sizes, b))]
-    check.expect(not overlapping, "no macros overlap" + (f" ({overlapping[0]})" if overlapping else ""))
+    close = [(a, b, space) for i, a in enumerate(macros) for b in macros[i + 1:]
+             if (space := clearance(box(design, sizes, a), box(design, sizes, b))) < halo - 1e-3]
+    check.expect(not close, f"macros at least {halo} um apart" + (f" ({len(close)}, such as {close[0][0]} and {close[0][1]} at {close[0][2]:.3f})" if close else ""))
 
 
 def bit(name):
