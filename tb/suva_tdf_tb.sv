@@ -1455,6 +1455,18 @@ module suva_tdf_tb;
     gen_profile[0] = PROFILE_LIGHT;
     wait_cycles(800);
 
+    // Send one invalid header every 65 beats, after the marker beat, so that no window of 64 beats holds two
+    note("case window_restart: 18 invalid headers on lane 4 of link 2, one in each window");
+    for (int k = 0; k < 18; k++) begin
+      while (target[2].beat_number % target[2].marker_period != 16)
+        @(posedge core_clk);
+      target[2].bad_sync_beats[4] = 1;
+      wait_cycles(16);
+    end
+    wait_cycles(200);
+    expect_reg(link_reg(2, LOCK_LOSSES), 0, 32'hFFFF_FFFF, "link 2 LOCK_LOSSES after invalid headers spread over windows");
+    expect_reg(link_reg(2, LINK_STATUS), 32'h0000_01FF, 32'h0000_01FF, "link 2 locked and aligned after invalid headers spread over windows");
+
     stop_frames();
     wait_quiet(4'h3, 4000);
     set_flush_time(64);
