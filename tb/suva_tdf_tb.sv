@@ -1372,6 +1372,13 @@ module suva_tdf_tb;
     for (int l = 1; l < 4; l++)
       target[l].crc_rate = 0;
     wait_quiet(4'hF, 4000);
+
+    note("case header_other_links: a failed start block on links 1 to 3 requests E");
+    for (int l = 1; l < 4; l++) begin
+      send_frame(l, 6, 64, FAULT_HEADER_CHECK, 3);
+      send_frame(l, 6, 64);
+    end
+    wait_quiet(4'hE, 2000);
     set_flush_time(64);
     wait_drained(4000);
     check_counters(0, 64);
