@@ -1053,6 +1053,29 @@ module suva_tdf_tb;
     target[l].restart(16'(e + 16'd2));
   endtask
 
+  // A frame cut by an idle block in the phase of its start, with E at 0284h, so that its band is taken
+  // from every bit of its sequence number
+  task automatic case_short_band(int l);
+    bit [15:0] e;
+    int takes;
+    note($sformatf("case cut_in_phase: a frame cut within the phase of its start on link %0d requests E", l));
+    target[l].restart(16'h0283);
+    queue_frames(l, 1, 17);
+    wait_quiet(4'(1 << l), 2000);
+    e = target[l].tracker.expected;
+    takes = target[l].takes;
+    target[l].send_numbered(e, 1, 30, FAULT_IDLE_INSIDE, 0, 0);
+    wait_sent(l);
+    wait_cycles(40);
+    check(target[l].takes == takes + 1 && target[l].last_take_seq == e,
+          $sformatf("%0d requests, the last for %04h, expected one for %04h", target[l].takes - takes,
+                    target[l].last_take_seq, e));
+    queue_frames(l, 1, 20);
+    wait_quiet(4'(1 << l), 2000);
+    expect_gaps(l, "SEQUENCE_GAPS after a frame cut within its phase");
+    expect_synchronized(l, 16'(e + 16'd1), "LINK_STATUS after a frame cut within its phase");
+  endtask
+
   // Markers are left out during the run, since a marker beat gives the read a cycle without a record
   task automatic case_table_read(int l);
     bit [15:0] e;
@@ -1113,6 +1136,7 @@ module suva_tdf_tb;
     // retry cases on link 0 with the other links idle
     case_short_retry(0);
     case_table_read(0);
+    case_short_band(1);
     for (int l = 0; l < 4; l++) begin
       accepted[l] = target[l].tracker.accepted;
       takes[l] = target[l].takes;
