@@ -1565,14 +1565,41 @@ module suva_tdf_tb;
     expect_reg(link_reg(0, ALIGN_ERRORS), 0, 32'hFFFF_FFFF, "link 0 ALIGN_ERRORS");
   endtask
 
+  // Frames beyond the room of a stopped two-row queue
+  task automatic case_overflow(int l, int source, int first_row);
+    int q;
+    q = 16 * l + source;
+    note($sformatf("case overflow: frames beyond the room of stopped queue %0d are dropped", q));
+    enable_queue(q, first_row, 2);
+    drain_mode = DRAIN_STOPPED;
+    board.exact_room = 1;
+    wait_cycles(32);
+    send_frame(l, source, 100);
+    send_frame(l, source, 120);
+    send_frame(l, source, 50);
+    send_frame(l, source, 36);
+    send_frame(l, source, 17);
+    wait_quiet(4'(1 << l), 2000);
+    check(target[l].tracker.overflows == 2, $sformatf("model expects %0d overflow drops, not 2", target[l].tracker.overflows));
+    expect_reg(link_reg(l, OVERFLOW_DROPS), 2, 32'hFFFF_FFFF, $sformatf("link %0d OVERFLOW_DROPS", l));
+    expect_reg(REG_IRQ_STATUS, 32'h100 << l, 32'hF00, $sformatf("IRQ_STATUS overflow bit of link %0d", l));
+    check(irq === 1'b1, "irq low with an enabled overflow status");
+    expect_reg(queue_reg(q, 3), (2 << 16) | first_row, 32'h87FF_03FF, "QUEUE_STATUS with two rows waiting");
+    check_table(l, (int'(target[l].next_new) - 1) & 255, "overflow drop record");
+    write_reg(REG_IRQ_STATUS, 32'h100 << l);
+    drain_mode = DRAIN_READY;
+    board.exact_room = 0;
+    wait_drained(2000);
+  endtask
+
   task automatic run_queues();
     bit [31:0] value;
     longint accepted_at;
     longint rows;
     watchdog_cycles = 30000;
-    power_up(4'h1);
-    write_reg(REG_IRQ_ENABLE, 32'h100);
-    wait_links_ready(4'h1, 4000);
+    power_up(4'hF);
+    write_reg(REG_IRQ_ENABLE, 32'h500);
+    wait_links_ready(4'hF, 4000);
 
     note("case registers: identification, strobes, unmapped addresses");
     expect_reg(REG_ID, 32'h5354_4446, 32'hFFFF_FFFF, "ID");
@@ -1603,17 +1630,25 @@ module suva_tdf_tb;
     expect_reg(queue_reg(0, 2), 24, 32'h7FF, "QUEUE_SIZE after a refused write");
     expect_reg(queue_reg(0, 3), 32'h8000_0000 | 1000, 32'h87FF_03FF, "QUEUE_STATUS of an empty queue");
 
-    note("case ring: small queues wrap while frames flow");
+    // Give sources 0 and 2 of links 0 and 3 queues of 24 and 3 rows, so that each ring wraps at its own size
+    note("case ring: small queues of links 0 and 3 wrap while frames flow");
     enable_queue(1, 0, 2);
     enable_queue(2, 500, 3);
+    enable_queue(48, 600, 24);
+    enable_queue(49, 650, 2);
+    enable_queue(50, 660, 3);
     gen_slack = 1;
-    gen_profile[0] = PROFILE_LIGHT;
-    gen_sources[0] = 16'h0007;
-    gen_max_length[0] = 160;
-    gen_left[0] = 60;
-    while (gen_left[0] > 0)
+    for (int l = 0; l < 4; l += 3) begin
+      gen_profile[l] = PROFILE_LIGHT;
+      gen_sources[l] = 16'h0007;
+      gen_max_length[l] = 160;
+      gen_left[l] = 60;
+    end
+    while (gen_left[0] + gen_left[3] > 0)
       wait_cycles(50);
-    wait_quiet(4'h1, 3000);
+    gen_profile[3] = PROFILE_OFF;
+    gen_max_length[3] = 2048;
+    wait_quiet(4'h9, 3000);
     set_flush_time(64);
     wait_drained(3000);
     set_flush_time(0);
@@ -1636,27 +1671,8 @@ module suva_tdf_tb;
     flush_queue(1);
     wait_drained(2000);
 
-    note("case overflow: frames beyond the room of a stopped queue are dropped");
-    enable_queue(3, 100, 2);
-    drain_mode = DRAIN_STOPPED;
-    board.exact_room = 1;
-    wait_cycles(32);
-    send_frame(0, 3, 100);
-    send_frame(0, 3, 120);
-    send_frame(0, 3, 50);
-    send_frame(0, 3, 36);
-    send_frame(0, 3, 17);
-    wait_quiet(4'h1, 2000);
-    check(target[0].tracker.overflows == 2, $sformatf("model expects %0d overflow drops, not 2", target[0].tracker.overflows));
-    expect_reg(link_reg(0, OVERFLOW_DROPS), 2, 32'hFFFF_FFFF, "OVERFLOW_DROPS");
-    expect_reg(REG_IRQ_STATUS, 32'h100, 32'hF00, "IRQ_STATUS overflow bit of link 0");
-    check(irq === 1'b1, "irq low with an enabled overflow status");
-    expect_reg(queue_reg(3, 3), (2 << 16) | 100, 32'h87FF_03FF, "QUEUE_STATUS with two rows waiting");
-    check_table(0, (int'(target[0].next_new) - 1) & 255, "overflow drop record");
-    write_reg(REG_IRQ_STATUS, 32'h100);
-    drain_mode = DRAIN_READY;
-    board.exact_room = 0;
-    wait_drained(2000);
+    case_overflow(0, 3, 100);
+    case_overflow(2, 1, 110);
 
     note("case idle_flush: open rows close after FLUSH_TIME with the link idle");
     enable_queue(4, 400, 4);
