@@ -1592,6 +1592,45 @@ module suva_tdf_tb;
     wait_drained(2000);
   endtask
 
+  // Row reads of one sub-bank while a stream of one link writes
+  // Eight queues of another link each hold one full row in the same sub-bank, and their reads stall
+  // the stream's words to that sub-bank in every bank. The words of the stream's next row then wait
+  // behind them in the bank's write queue, and two words of one link retire in one cycle. The delay
+  // before the reads moves by three cycles each round, so that the reads meet each of the stream's rows.
+  task automatic case_write_backlog(int l, int row_link);
+    note($sformatf("case write_backlog: row reads of one sub-bank stall the words of a stream on link %0d", l));
+    for (int k = 0; k < 8; k++)
+      enable_queue(16 * row_link + 2 + k, 800 + 4 * k, 4);
+    enable_queue(16 * l + 11, 840, 32);
+    for (int round = 0; round < 8; round++) begin
+      drain_mode = DRAIN_STOPPED;
+      for (int k = 0; k < 8; k++)
+        send_frame(row_link, 2 + k, 128);
+      wait_quiet(4'(1 << row_link), 2000);
+      target[l].new_frames.push_back(target[l].make_frame(11, 2048, 0));
+      while (target[l].in_flight.size() == 0)
+        @(posedge core_clk);
+      wait_cycles(40 + 3 * round);
+      drain_mode = DRAIN_READY;
+      wait_quiet(4'(1 << l), 2000);
+      wait_drained(1000);
+    end
+  endtask
+
+  // A failed frame right behind a good one of the same source, which rolls back to the word that the
+  // good frame's end left open. The good frame's length runs through 32 values, so that its end falls
+  // at every byte of a word and in every block of a phase.
+  task automatic case_rollback_positions(int l, int source);
+    note($sformatf("case rollback_positions: failed frames right behind good ones of source %0d on link %0d", source, l));
+    for (int k = 0; k < 32; k++) begin
+      target[l].fault_on_seq[int'(16'(target[l].next_new + 16'd1))] = FAULT_CRC;
+      target[l].fault_arg = 3 + k;
+      target[l].new_frames.push_back(target[l].make_frame(source, 17 + k, 0));
+      target[l].new_frames.push_back(target[l].make_frame(source, 17 + (7 * k) % 24, 0));
+      wait_quiet(4'(1 << l), 2000);
+    end
+  endtask
+
   task automatic run_queues();
     bit [31:0] value;
     longint accepted_at;
@@ -1736,6 +1775,13 @@ module suva_tdf_tb;
     flush_queue(10);
     wait_drained(400);
     check_counters(0);
+
+    case_write_backlog(0, 2);
+    enable_queue(19, 900, 16);
+    case_rollback_positions(1, 3);
+    flush_queue(19);
+    wait_drained(1000);
+    check_counters(1);
   endtask
 
 
