@@ -105,7 +105,7 @@ scan-shift-negative: $(BUILD)/suva_link/6_place.v
 	printf 'scan shift: chain 0\nscan shift: chain 1\n' | cmp - $(SCAN_SHIFT)/swapped/failing
 	@echo "scan-shift: the run fails as it should on chains 0 and 1 alone"
 
-# Equivalence of each placed netlist with its RTL, scan shift held off
+# Equivalence of each finished netlist with its RTL, scan shift held off
 .PHONY: equivalence equivalence-negative $(foreach level,$(LEVELS),$(level)-equivalence)
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 
@@ -114,16 +114,16 @@ $(EQUIVALENCE_DIR)/$(1)/inputs/reference.v: $($(1)_FILES) designs/$(1).json tool
 	mkdir -p $$(@D)
 	$$(call equivalence_reference,$(1),$$@,$($(1)_FILES))
 
-$(EQUIVALENCE_DIR)/$(1)/inputs/netlist.v: $(BUILD)/$(1)/6_place.v tools/equivalence_netlist.py
+$(EQUIVALENCE_DIR)/$(1)/inputs/netlist.v: $(BUILD)/$(1)/final.gds tools/equivalence_netlist.py
 	mkdir -p $$(@D)
-	$$(call equivalence_netlist,$$<,$$@)
+	$$(call equivalence_netlist,$(BUILD)/$(1)/final.v,$$@)
 
 $(1)-equivalence: $(EQUIVALENCE_DIR)/$(1)/inputs/reference.v $(EQUIVALENCE_DIR)/$(1)/inputs/netlist.v \
 		$(BUILD)/$(1)/synth.v tools/equivalence_job.py
 	$$(call equivalence_job,$(1),$(EQUIVALENCE_DIR)/$(1))
 	@echo "$(1)-equivalence: checking, log in $(EQUIVALENCE_DIR)/$(1)/run.log"
 	$$(call equivalence,$(EQUIVALENCE_DIR)/$(1))
-	@echo "$(1)-equivalence: the placed netlist equals the RTL"
+	@echo "$(1)-equivalence: the finished netlist equals the RTL"
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
@@ -131,10 +131,10 @@ equivalence: $(foreach level,$(LEVELS),$(level)-equivalence)
 
 # The check must find a difference when one gate before the APB read data is inverted
 FLIPPED_DIR := $(EQUIVALENCE_DIR)/suva_tdf_flipped
-equivalence-negative: $(EQUIVALENCE_DIR)/suva_tdf/inputs/reference.v $(BUILD)/suva_tdf/6_place.v $(BUILD)/suva_tdf/synth.v \
+equivalence-negative: $(EQUIVALENCE_DIR)/suva_tdf/inputs/reference.v $(BUILD)/suva_tdf/final.gds $(BUILD)/suva_tdf/synth.v \
 		tests/flip_gate.py
 	rm -rf $(FLIPPED_DIR) && mkdir -p $(FLIPPED_DIR)/inputs
-	python3 tests/flip_gate.py $(BUILD)/suva_tdf/6_place.v $(FLIPPED_DIR)/flipped.v 'u_apb.apb_prdata[3]'
+	python3 tests/flip_gate.py $(BUILD)/suva_tdf/final.v $(FLIPPED_DIR)/flipped.v 'u_apb.apb_prdata[3]'
 	cp $< $(FLIPPED_DIR)/inputs/reference.v
 	$(call equivalence_netlist,$(FLIPPED_DIR)/flipped.v,$(FLIPPED_DIR)/inputs/netlist.v)
 	$(call equivalence_job,suva_tdf,$(FLIPPED_DIR))
