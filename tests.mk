@@ -29,16 +29,12 @@ check-slack-negative:
 ci: test-model function-check four-state four-state-negative finish check-floorplan check-floorplan-negative check-slack check-slack-negative scan-shift scan-shift-negative equivalence equivalence-negative early
 	@echo "ci: all checks ran"
 
-# Layout pictures of the placed levels, reduced for the README
+# Layout pictures of the finished levels, reduced for the README
 PICTURE_WIDTH := 480
-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_place.odb)
-	mkdir -p $(BUILD)/pictures doc/images
-	$(foreach level,$(LEVELS),LEVEL=$(level) DEF_FILE=$(BUILD)/$(level)/6_place.def \
-		PNG_FILE=$(BUILD)/pictures/$(level)_placed.png PARTITION_VIEWS=$(BUILD)/suva_link/views \
-		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl \
-		> $(BUILD)/pictures/$(level).log 2>&1 && \
-		convert $(BUILD)/pictures/$(level)_placed.png -resize $(PICTURE_WIDTH)x \
-		doc/images/$(level)_placed.png &&) true
+pictures: stage-pictures
+	mkdir -p doc/images
+	$(foreach level,$(LEVELS),convert $(BUILD)/$(level)/pictures/10_finish.png -resize $(PICTURE_WIDTH)x \
+		doc/images/$(level)_routed.png &&) true
 
 # Four-state reset simulation: no control output may be unknown after either reset
 FOUR_STATE := $(BUILD)/four_state
