@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow or of the checks that decided something. Slack is setup at the slow
-corner with 5% derates and 20 ps uncertainty, against ideal clocks while the layout ends at placement.
-Hold, overflow and DRC need a clock tree and routing, which no run has reached yet. Cells are the
-synthesized standard cells of the level, without SRAMs and partitions.
+corner with 5% derates and 20 ps uncertainty, against ideal clocks at placement and on the flow's own
+extracted wires after routing. Hold is at the fast corner. DRC is the router's count of violations.
+Cells are the synthesized standard cells of the level, without SRAMs and partitions. No run has been
+through the whole sign-off command yet.
 
 .. list-table::
    :header-rows: 1
@@ -98,9 +99,55 @@ synthesized standard cells of the level, without SRAMs and partitions.
      - 59,280
      -
 
+   * - route-1
+     - ``2651718``
+     - partition
+     - GDS
+     - +0.7
+     - 0
+     - +10.1
+     - none
+     - 13
+     - 145,541
+     - *First routing of both levels*
+   * - route-1
+     - ``2651718``
+     - top
+     - global route
+     - -148 (placed)
+     - not routed
+     - not routed
+     - 218 edges
+     - not routed
+     - 59,428
+     - *First routing of both levels*
+   * - route-2
+     - ``a9bf7c8``
+     - partition
+     - GDS
+     - +2.1
+     - 0
+     - +12.5
+     - none
+     - 0
+     - 145,541
+     - *First routing of both levels*
+   * - route-2
+     - ``a9bf7c8``
+     - top
+     - GDS
+     - -5.0
+     - -23.1
+     - +12.5
+     - none
+     - 0
+     - 59,428
+     - *First routing of both levels*
+
 Records of runs that changed the design or the specification:
 
 - *First synthesis of the partition*
 - *First placement of both levels*
 - *Alignment markers 64 beats apart*
 - *Retry models against the tracker*
+- *First routing of both levels*
