@@ -136,6 +136,52 @@ route: $(foreach level,$(LEVELS),$(level)-route)
 finish: $(foreach level,$(LEVELS),$(level)-gds)
 stage-pictures: $(foreach level,$(LEVELS),$(level)-pictures)
 
+# Top views for the hand-off, written like the partition's
+$(BUILD)/suva_tdf/views/suva_tdf.lef: $(BUILD)/suva_tdf/10_finish.odb flow/views.tcl
+	mkdir -p $(@D)
+	$(call layout,suva_tdf,$(BUILD)/suva_tdf,flow/views.tcl,views_abstract)
+
+$(BUILD)/suva_tdf/views/suva_tdf_%.lib: $(BUILD)/suva_tdf/10_finish.odb flow/views.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* $(call layout,suva_tdf,$(BUILD)/suva_tdf,flow/views.tcl,views_$*)
+
+# Hand-off of the top: layout, views, netlists, parasitics and constraints
+# The top's netlist instantiates the partition, so the partition's netlist and parasitics go with it.
+HANDOFF := $(BUILD)/handoff
+MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF)/suva_tdf.lef $(foreach corner,$(CORNERS),$(HANDOFF)/suva_tdf_$(corner).lib)
+HANDOFF_NETLISTS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v)
+HANDOFF_PARASITICS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level).spef)
+HANDOFF_CONSTRAINTS := $(foreach mode,$(MODES),$(HANDOFF)/suva_tdf_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF)/suva_tdf.gds $(HANDOFF_VIEWS) $(HANDOFF_NETLISTS) $(HANDOFF_PARASITICS) $(HANDOFF_CONSTRAINTS)
+	ls -l $^
+
+$(HANDOFF)/suva_tdf.gds: $(BUILD)/suva_tdf/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_VIEWS): $(HANDOFF)/%: $(BUILD)/suva_tdf/views/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Copy the netlist and parasitics that the finish wrote beside each database
+$(HANDOFF_NETLISTS): $(HANDOFF)/%.v: $(BUILD)/%/10_finish.odb
+	mkdir -p $(@D)
+	cp $(<D)/final.v $@
+
+$(HANDOFF_PARASITICS): $(HANDOFF)/%.spef: $(BUILD)/%/10_finish.odb
+	mkdir -p $(@D)
+	cp $(<D)/final.spef $@
+
+# Resolve each mode's constraints on the finished top, so that they source nothing
+$(HANDOFF_CONSTRAINTS): $(HANDOFF)/suva_tdf_%.sdc: $(BUILD)/suva_tdf/10_finish.odb flow/handoff_sdc.tcl \
+		constraints/suva_tdf_%.sdc constraints/suva_tdf_ports.sdc constraints/suva_tdf_crossings.sdc \
+		constraints/suva_derates.sdc
+	mkdir -p $(@D)
+	SDC_MODE=$* SDC_FILE=$@ $(call layout,suva_tdf,$(BUILD)/suva_tdf,flow/handoff_sdc.tcl,handoff_$*)
+
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_place.odb)
 	$(foreach level,$(LEVELS),python3 scripts/check_floorplan.py $(level) $(BUILD)/$(level) &&) true

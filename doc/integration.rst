@@ -10,8 +10,8 @@ power grid in *SUVA-TDF floorplan, clocks and power*.
 Hand-off views
 --------------
 
-``make handoff`` builds every level from the checkout and collects the views of the top level in
-``build/handoff/``. The partition's own views, which the top is built from, are in
+``make handoff`` builds every level from the checkout through its GDS and collects the views of the
+top level in ``build/handoff/``. The partition's own views, which the top is built from, are in
 ``build/suva_link/views/``.
 
 .. list-table::
@@ -19,22 +19,55 @@ Hand-off views
 
    * - View
      - File
-   * - layout
+   * - layout of the top, with the four partitions merged in
      - ``suva_tdf.gds``
    * - abstract, with every layer that the block uses blocked over its outline, signal pins on M4,
-       M5 and M7 and supply pins on M9
+       M5 and M7, and supply pins that you reach on M9
      - ``suva_tdf.lef``
    * - timing model, one for each corner (slow, typical, fast)
      - ``suva_tdf_slow.lib``, ``suva_tdf_typical.lib``, ``suva_tdf_fast.lib``
-   * - netlist, partitions included
+   * - netlist of the top, which instantiates ``suva_link`` four times
      - ``suva_tdf.v``
-   * - parasitics, one for each corner
-     - ``suva_tdf_slow.spef``, ``suva_tdf_typical.spef``, ``suva_tdf_fast.spef``
+   * - netlist of the partition
+     - ``suva_link.v``
+   * - parasitics of the top's own nets
+     - ``suva_tdf.spef``
+   * - parasitics of the partition, for each of its copies
+     - ``suva_link.spef``
    * - constraints, one for each mode
      - ``suva_tdf_func.sdc``, ``suva_tdf_shift.sdc``
 
-The timing models are written one corner at a time and without port drivers, so the fast model has the
-fast clock-to-output and no driver delay is counted twice when your SDC sets its own.
+The timing models are written one corner at a time, so the fast model has the fast clock-to-output.
+They count no port driver, so no driver delay is counted twice when your SDC sets its own.
+
+ASAP7 has one set of extraction rules, so each level has one parasitics file, which serves every
+corner. To time the block flat, read both netlists, ``suva_tdf.spef`` for the top, and
+``suva_link.spef`` once for each of the copies ``u_link0`` to ``u_link3`` with ``read_spef -path``.
+
+The constraints are written from the finished layout with every value resolved, so they source no
+script and need nothing else from the build. Each port budget counts from the clock pin of the
+register nearest the mean clock arrival at all three corners, which the file names with
+``-reference_pin``, and both clocks are propagated.
+
+The kit has no layout for its SRAMs, so the SRAM cells in ``suva_tdf.gds`` are empty cells that
+stand for the kit's fakeram abstracts. Replace them with the real SRAMs, which must keep the
+abstracts' outline and pins, before you stream out the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM cell
+     - In each partition
+     - In the block
+   * - ``fakeram_256x128``
+     - 8
+     - 32
+   * - ``fakeram_256x64``
+     - 1
+     - 4
+   * - ``fakeregfile_64x64``
+     - 8
+     - 32
 
 Clocks and resets
 -----------------
