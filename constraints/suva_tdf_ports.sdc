@@ -10,7 +10,11 @@ set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 
 # Drive inputs as the chip does
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off timing views are written with views_without_drivers set, because the model would count
+# the driver into every arc of the view.
+if {![info exists views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Load outputs
 set_load $load(phy) $phy_outputs
