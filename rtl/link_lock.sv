@@ -42,8 +42,13 @@ module link_lock
     logic [COUNT_BITS-1:0] header_count_q;
     logic [BAD_BITS-1:0]   bad_count_q;
     logic [OFFSET_BITS-1:0] next_offset;
+    logic                  header_bad;
 
     assign next_offset = (lane_offset[i] == OFFSET_BITS'(SLIP_OFFSETS - 1)) ? '0 : lane_offset[i] + 1'b1;
+
+    // Invert the header flag as one bit
+    // Inverted inside the cast, it would widen first and count a good header as 14.
+    assign header_bad = ~header_good[i];
     assign lose_lock[i] = beat_valid & lane_locked[i] & ~header_good[i] & (&bad_count_q);
     assign lane_slip[i] = lose_lock[i] | (beat_valid & ~lane_locked[i] & ~header_good[i]);
 
@@ -75,7 +80,7 @@ module link_lock
           bad_count_q <= '0;
         end else begin
           header_count_q <= header_count_q + 1'b1;
-          bad_count_q <= bad_count_q + BAD_BITS'(~header_good[i]);
+          bad_count_q <= bad_count_q + BAD_BITS'(header_bad);
         end
       end
     end
