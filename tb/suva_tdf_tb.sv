@@ -1498,6 +1498,15 @@ module suva_tdf_tb;
     expect_reg(link_reg(2, LOCK_LOSSES), 0, 32'hFFFF_FFFF, "link 2 LOCK_LOSSES after invalid headers spread over windows");
     expect_reg(link_reg(2, LINK_STATUS), 32'h0000_01FF, 32'h0000_01FF, "link 2 locked and aligned after invalid headers spread over windows");
 
+    // Send 15 invalid headers in a row, fewer than the 16 in one window that lose the lock
+    note("case window_burst: 15 invalid headers in a row on lane 4 of link 2");
+    while (target[2].beat_number % target[2].marker_period != 16)
+      @(posedge core_clk);
+    target[2].bad_sync_beats[4] = 15;
+    wait_cycles(200);
+    expect_reg(link_reg(2, LOCK_LOSSES), 0, 32'hFFFF_FFFF, "link 2 LOCK_LOSSES after 15 invalid headers in a row");
+    expect_reg(link_reg(2, LINK_STATUS), 32'h0000_01FF, 32'h0000_01FF, "link 2 locked and aligned after 15 invalid headers in a row");
+
     stop_frames();
     wait_quiet(4'h3, 4000);
     set_flush_time(64);
