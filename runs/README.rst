@@ -110,6 +110,7 @@ through the whole sign-off command yet.
      - 13
      - 145,541
      - *First routing of both levels*
+- *First mutant runs*
    * - route-1
      - ``2651718``
      - top
@@ -121,6 +122,7 @@ through the whole sign-off command yet.
      - not routed
      - 59,428
      - *First routing of both levels*
+- *First mutant runs*
    * - route-2
      - ``a9bf7c8``
      - partition
@@ -132,6 +134,7 @@ through the whole sign-off command yet.
      - 0
      - 145,541
      - *First routing of both levels*
+- *First mutant runs*
    * - route-2
      - ``a9bf7c8``
      - top
@@ -143,6 +146,7 @@ through the whole sign-off command yet.
      - 0
      - 59,428
      - *First routing of both levels*
+- *First mutant runs*
 
 Records of runs that changed the design or the specification:
 
@@ -151,3 +155,4 @@ Records of runs that changed the design or the specification:
 - *Alignment markers 64 beats apart*
 - *Retry models against the tracker*
 - *First routing of both levels*
+- *First mutant runs*
