@@ -1644,7 +1644,8 @@ module suva_tdf_tb;
     bit [31:0] value;
     longint accepted_at;
     longint rows;
-    watchdog_cycles = 30000;
+    int drops;
+    watchdog_cycles = 40000;
     power_up(4'hF);
     write_reg(REG_IRQ_ENABLE, 32'h500);
     wait_links_ready(4'hF, 4000);
@@ -1658,8 +1659,15 @@ module suva_tdf_tb;
     read_expect_error(16'h0008, "unmapped spine address");
     read_expect_error(16'h0200, "unmapped spine address");
     read_expect_error(16'h1400, "queue 64");
-    read_expect_error(link_reg(0, 16'h03C), "unmapped link offset");
     read_expect_error(16'h3000, "link 4");
+
+    note("case link_window: link offsets past the counters and the table are unmapped");
+    for (bit [15:0] offset = 16'h03C; offset < 16'h080; offset += 16'h4)
+      read_expect_error(link_reg(0, offset), "unmapped link offset");
+    for (bit [15:0] offset = 16'h08C; offset < 16'h400; offset += 16'h74)
+      read_expect_error(link_reg(0, offset), "unmapped link offset");
+    for (int l = 1; l < 4; l++)
+      read_expect_error(link_reg(l, 16'h050), "unmapped link offset");
     write_expect_error(16'h0118, 1, "unmapped spine address");
 
     note("case queue_registers: PSLVERR on bad configuration");
@@ -1754,6 +1762,20 @@ module suva_tdf_tb;
     flush_queue(6);
     wait_drained(300);
 
+    // Queue 7 had a flush with no open bytes above, and queue 6 gets one after its row has closed
+    note("case flush_done: a flush with no open bytes leaves the next frames' row open");
+    write_reg(REG_FLUSH, 32'h8000_0006);
+    wait_cycles(50);
+    rows = board.rows;
+    send_frame(0, 6, 30);
+    send_frame(0, 7, 30);
+    wait_quiet(4'h1, 2000);
+    wait_cycles(300);
+    check(board.rows == rows, "a row closed after a flush that found no open bytes");
+    flush_queue(6);
+    flush_queue(7);
+    wait_drained(300);
+
     note("case disable_open: a disabled queue forgets its open bytes");
     enable_queue(8, 256 + 20, 4);
     send_frame(0, 8, 100);
@@ -1761,6 +1783,15 @@ module suva_tdf_tb;
     disable_queue(8);
     wait_cycles(100);
     expect_reg(queue_reg(8, 3), 32'h8000_0000, 32'h8000_0000, "QUEUE_STATUS after disable with open bytes");
+    drops = target[0].tracker.overflows;
+    send_frame(0, 8, 40);
+    wait_quiet(4'h1, 2000);
+    check(target[0].tracker.overflows == drops + 1, "model expects no overflow drop of a frame to a disabled queue");
+    expect_reg(link_reg(0, OVERFLOW_DROPS), drops + 1, 32'hFFFF_FFFF, "OVERFLOW_DROPS after a frame to a disabled queue");
+    check_table(0, (int'(target[0].next_new) - 1) & 255, "record of a frame to a disabled queue");
+    expect_reg(queue_reg(8, 3), 32'h8000_0000, 32'h87FF_0000, "QUEUE_STATUS after a frame to a disabled queue");
+    expect_reg(REG_IRQ_STATUS, 32'h100, 32'hF00, "IRQ_STATUS overflow bit after a frame to a disabled queue");
+    write_reg(REG_IRQ_STATUS, 32'h100);
     enable_queue(8, 256 + 20, 4);
     send_frame(0, 8, 50);
     wait_quiet(4'h1, 2000);
