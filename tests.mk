@@ -2,7 +2,7 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: test-model function-check check-slack check-slack-negative ci pictures four-state four-state-negative
+.PHONY: test-model function-check check-slack check-slack-negative check-connections check-connections-negative ci pictures four-state four-state-negative
 
 # Reference model and its cross-check
 test-model:
@@ -18,6 +18,16 @@ check-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 	$(foreach level,$(LEVELS),python3 scripts/check_slack.py $(level) $(BUILD)/$(level)/reports/10_finish.timing.rpt \
 		--hold $(BUILD)/$(level)/reports/10_finish.hold.rpt --drc $(BUILD)/$(level)/reports/9_route.drc.rpt &&) true
 
+# Every signal net routed and every supply pin connected in the finished layouts
+check-connections: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+	$(foreach level,$(LEVELS),$(call layout,$(level),$(BUILD)/$(level),flow/check_connections.tcl,check_connections) && \
+		grep "check_connections:" $(BUILD)/$(level)/check_connections.log &&) true
+
+# The connection check must fail on the placed partition, which has no wires
+check-connections-negative: $(BUILD)/suva_link/6_place.odb
+	! CHECK_STAGE=6_place $(call layout,suva_link,$(BUILD)/suva_link,flow/check_connections.tcl,check_connections_placed)
+	grep "check_connections: suva_link FAIL" $(BUILD)/suva_link/check_connections_placed.log
+
 # The slack check must fail on negative slack and on a router violation that the open list lacks
 check-slack-negative:
 	mkdir -p $(CI_OUT)
@@ -26,7 +36,7 @@ check-slack-negative:
 	! python3 scripts/check_slack.py suva_link tests/cases/routed_clean_slack.rpt \
 		--drc tests/cases/router_violation.rpt --pending $(CI_OUT)/empty_pending
 
-ci: test-model function-check four-state four-state-negative finish check-floorplan check-floorplan-negative check-slack check-slack-negative scan-shift scan-shift-negative equivalence equivalence-negative early
+ci: test-model function-check four-state four-state-negative finish check-floorplan check-floorplan-negative check-slack check-slack-negative check-connections check-connections-negative scan-shift scan-shift-negative equivalence equivalence-negative early
 	@echo "ci: all checks ran"
 
 # Layout pictures of the finished levels, reduced for the README
