@@ -334,6 +334,9 @@ class suva_target;
   int fault_on_seq[int];
   int crc_rate;
   int stray_next;
+  int control_stray_next;
+  int control_stray_lane;
+  bit [7:0] control_stray_type;
   suva_block pending[$];
   longint frames_sent;
   longint decided;
@@ -408,6 +411,9 @@ class suva_target;
     fault_arg = 0;
     crc_rate = 0;
     stray_next = 0;
+    control_stray_next = 0;
+    control_stray_lane = 0;
+    control_stray_type = 8'h00;
     frames_sent = 0;
     decided = 0;
     blind = 0;
@@ -672,6 +678,19 @@ class suva_target;
     suva_frame f;
     int fault;
     int arg;
+    // Lone control block of a given type on one lane, between frames
+    if (control_stray_next > 0) begin
+      bit [63:0] p;
+      if (blocks_generated % 8 != control_stray_lane) begin
+        push_block(idle_block(), TAG_NONE, 0, 0, 0, -1);
+        return;
+      end
+      control_stray_next--;
+      p = {rng.next(), rng.next()};
+      p[7:0] = control_stray_type;
+      push_block({p, 2'b01}, TAG_STRAY, 0, 0, 0, -1);
+      return;
+    end
     if (stray_next > 0) begin
       stray_next--;
       push_block({rng.next(), rng.next(), 2'b10}, TAG_STRAY, 0, 0, 0, -1);

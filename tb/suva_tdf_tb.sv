@@ -1235,6 +1235,8 @@ module suva_tdf_tb;
 
   task automatic run_errors();
     int duplicates;
+    bit [31:0] framing_before;
+    bit [31:0] framing_after;
     bit [15:0] seq;
     watchdog_cycles = 40000;
     power_up(4'hF);
@@ -1328,6 +1330,23 @@ module suva_tdf_tb;
     target[0].stray_next = 1;
     send_frame(0, 12, 31);
     wait_quiet(4'h1, 2000);
+
+    // Put each block on lane 1 after the link has been idle longer than its wake window
+    note("case lone_control: invalid control blocks on lane 1 of an idle link");
+    read_reg(link_reg(0, FRAMING_ERRORS), framing_before);
+    target[0].control_stray_lane = 1;
+    target[0].control_stray_type = 8'h9E;
+    for (int k = 0; k < 16; k++) begin
+      wait_cycles(160);
+      target[0].control_stray_next = 1;
+      while (target[0].control_stray_next > 0)
+        @(posedge core_clk);
+    end
+    send_frame(0, 12, 32);
+    wait_quiet(4'h1, 2000);
+    read_reg(link_reg(0, FRAMING_ERRORS), framing_after);
+    check(framing_after - framing_before == 16, $sformatf("%0d of 16 lone invalid control blocks counted as framing errors",
+                                                      framing_after - framing_before));
 
     note("case duplicates: the target replays three accepted frames");
     duplicates = target[0].tracker.duplicates;
