@@ -1664,7 +1664,7 @@ module suva_tdf_tb;
     longint accepted_at;
     longint rows;
     int drops;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     power_up(4'hF);
     write_reg(REG_IRQ_ENABLE, 32'h500);
     wait_links_ready(4'hF, 4000);
@@ -1834,6 +1834,23 @@ module suva_tdf_tb;
     flush_queue(10);
     wait_drained(400);
     check_counters(0);
+
+    // Enable and disable every queue of link 3, so that each source has been enabled before its frame
+    note("case disable_all: a frame of each source of link 3 after its queue is disabled is dropped");
+    for (int s = 0; s < 16; s++) begin
+      disable_queue(48 + s);
+      enable_queue(48 + s, 940 + s, 1);
+      disable_queue(48 + s);
+    end
+    drops = target[3].tracker.overflows;
+    for (int s = 0; s < 16; s++)
+      send_frame(3, s, 17 + s);
+    wait_quiet(4'h8, 3000);
+    check(target[3].tracker.overflows == drops + 16, "model expects other than 16 overflow drops for disabled queues");
+    expect_reg(link_reg(3, OVERFLOW_DROPS), drops + 16, 32'hFFFF_FFFF, "link 3 OVERFLOW_DROPS after a frame to each disabled queue");
+    for (int s = 0; s < 16; s++)
+      expect_reg(queue_reg(48 + s, 3), 32'h8000_0000, 32'h87FF_0000, "QUEUE_STATUS after a frame to a disabled queue");
+    write_reg(REG_IRQ_STATUS, 32'h800);
 
     case_write_backlog(0, 2);
     enable_queue(19, 900, 16);
