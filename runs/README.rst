@@ -148,6 +148,29 @@ through the whole sign-off command yet.
      - *First routing of both levels*
 - *First mutant runs*
 
+   * - ci-1
+     - ``6938ac0``
+     - partition
+     - GDS
+     - +0.9
+     - 0
+     - +12.6
+     - none
+     - 0
+     - 145,541
+     - *First routing of both levels*
+   * - ci-1
+     - ``6938ac0``
+     - top
+     - GDS
+     - -16.3
+     - -424.9
+     - +12.7
+     - none
+     - 0
+     - 59,428
+     - *First routing of both levels*
+
 Records of runs that changed the design or the specification:
 
 - *First synthesis of the partition*
