@@ -157,7 +157,7 @@ through the whole sign-off command yet.
      - +12.6
      - none
      - 0
-     - 145,541
+     - 144,500
      - *First routing of both levels*
    * - ci-1
      - ``6938ac0``
@@ -168,7 +168,7 @@ through the whole sign-off command yet.
      - +12.7
      - none
      - 0
-     - 59,428
+     - 59,202
      - *First routing of both levels*
 
 Records of runs that changed the design or the specification:
