@@ -44,3 +44,11 @@ never more than 8 in a window. In ``link_lock`` the invalid-header flag was inve
 cast, so it was widened first and each good header added 14 to the 4-bit count. The flag is now
 inverted as one bit, and the lock run checks that 15 invalid headers in a row keep the lock. The
 check fails on the RTL before the fix.
+
+The partition's draw then got checks of its own survivors: unmapped offsets in a link's register
+window end with PSLVERR and read 0, frames to every disabled queue of a link are dropped, a flush that
+finds no open bytes does nothing, and lone control blocks of an unknown type on an idle link count as
+framing errors. It now catches 27 of 30 and 18 of 20 (commit ``d45688a``). Three survivors change no
+output: two registers read only by capture's unconnected overflow pulse and a term of its clock-gate
+enable, and a deskew SRAM clocked on the falling edge, which only moves each write half a cycle earlier
+than any read of that entry.
