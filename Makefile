@@ -199,3 +199,4 @@ clean-layout:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 include tests.mk
+include flat_timing.mk
