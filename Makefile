@@ -32,6 +32,15 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 suva_link_FILES ?= $(call design_files,suva_link)
 suva_tdf_FILES ?= $(call design_files,suva_tdf)
 
+# Content stamps
+# Each stage depends on a stamp of every source it reads, rewritten only when the source's content
+# changes, so that a checkout or a touch reruns nothing and an edit reruns the stages behind it.
+stamps = $(patsubst %,$(BUILD)/stamps/%.sha256,$(1))
+$(BUILD)/stamps/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+FORCE:
+
 .PHONY: all synth floorplan place cts global_route route finish views stage-pictures \
 	check-floorplan check-floorplan-negative early clean-layout
 all: finish
@@ -51,14 +60,14 @@ finish_db = 10_finish
 
 # Synthesis
 # The top builds the spine around the partition's views, so the partition is placed first.
-$(BUILD)/suva_link/synth.v: $(suva_link_FILES) tools/synth.tcl constraints/suva_link_func.sdc \
-		constraints/suva_link_ports.sdc constraints/suva_derates.sdc
+$(BUILD)/suva_link/synth.v: $(call stamps,$(suva_link_FILES) tools/synth.tcl constraints/suva_link_func.sdc \
+		constraints/suva_link_ports.sdc constraints/suva_derates.sdc)
 	mkdir -p $(@D)
 	$(call synthesize,suva_link,$(@D),$(suva_link_FILES))
 	python3 scripts/count_cells.py $@ | tee $(@D)/cell_counts.txt
 
-$(BUILD)/suva_tdf/synth.v: $(suva_tdf_FILES) tools/synth.tcl constraints/suva_tdf_func.sdc \
-		constraints/suva_tdf_ports.sdc constraints/suva_tdf_crossings.sdc constraints/suva_derates.sdc \
+$(BUILD)/suva_tdf/synth.v: $(call stamps,$(suva_tdf_FILES) tools/synth.tcl constraints/suva_tdf_func.sdc \
+		constraints/suva_tdf_ports.sdc constraints/suva_tdf_crossings.sdc constraints/suva_derates.sdc) \
 		$(BUILD)/suva_link/views/suva_link_slow.lib $(BUILD)/suva_link/views/suva_link.lef
 	mkdir -p $(@D)
 	$(call synthesize,suva_tdf,$(@D),$(suva_tdf_FILES))
@@ -66,42 +75,42 @@ $(BUILD)/suva_tdf/synth.v: $(suva_tdf_FILES) tools/synth.tcl constraints/suva_td
 
 # Layout stages
 define level_rules
-$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth.v flow/$(1)_floorplan.tcl flow/common.tcl flow/$(1).tcl
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/synth.v $(call stamps,flow/$(1)_floorplan.tcl flow/common.tcl flow/$(1).tcl)
 	$$(call layout,$(1),$$(@D),flow/$(1)_floorplan.tcl,1_floorplan)
 
-$(BUILD)/$(1)/2_scan_swap.odb: $(BUILD)/$(1)/1_floorplan.odb flow/scan_swap.tcl
+$(BUILD)/$(1)/2_scan_swap.odb: $(BUILD)/$(1)/1_floorplan.odb $(call stamps,flow/scan_swap.tcl)
 	$$(call layout,$(1),$$(@D),flow/scan_swap.tcl,2_scan_swap)
 
-$(BUILD)/$(1)/3_power_grid.odb: $(BUILD)/$(1)/2_scan_swap.odb flow/power_grid.tcl
+$(BUILD)/$(1)/3_power_grid.odb: $(BUILD)/$(1)/2_scan_swap.odb $(call stamps,flow/power_grid.tcl)
 	$$(call layout,$(1),$$(@D),flow/power_grid.tcl,3_power_grid)
 
-$(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/3_power_grid.odb flow/global_place.tcl
+$(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/3_power_grid.odb $(call stamps,flow/global_place.tcl)
 	$$(call layout,$(1),$$(@D),flow/global_place.tcl,4_global_place)
 
-$(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/4_global_place.odb flow/scan_stitch.tcl
+$(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/4_global_place.odb $(call stamps,flow/scan_stitch.tcl)
 	$$(call layout,$(1),$$(@D),flow/scan_stitch.tcl,5_scan_stitch)
 
-$(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb flow/place.tcl
+$(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb $(call stamps,flow/place.tcl tools/hooks/place.tcl)
 	$$(call layout,$(1),$$(@D),flow/place.tcl,6_place)
 
-$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb flow/cts.tcl
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb $(call stamps,flow/cts.tcl)
 	$$(call layout,$(1),$$(@D),flow/cts.tcl,7_cts)
 
-$(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/7_cts.odb flow/global_route.tcl
+$(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/7_cts.odb $(call stamps,flow/global_route.tcl)
 	$$(call layout,$(1),$$(@D),flow/global_route.tcl,8_global_route)
 
-$(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/8_global_route.odb flow/route.tcl
+$(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/8_global_route.odb $(call stamps,flow/route.tcl tools/hooks/route.tcl)
 	$$(call layout,$(1),$$(@D),flow/route.tcl,9_route)
 
 # The finish writes final.def and final.v beside its database, and the GDS is merged from them
-$(BUILD)/$(1)/10_finish.odb: $(BUILD)/$(1)/9_route.odb flow/finish.tcl
+$(BUILD)/$(1)/10_finish.odb: $(BUILD)/$(1)/9_route.odb $(call stamps,flow/finish.tcl)
 	$$(call layout,$(1),$$(@D),flow/finish.tcl,10_finish)
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_finish.odb flow/merge_gds.py
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_finish.odb $(call stamps,flow/merge_gds.py)
 	$$(call merge_gds,$(1),$$(@D))
 
 # Pictures of the placed and routed layouts
-$(BUILD)/$(1)/pictures/%.png: $(BUILD)/$(1)/%.odb scripts/layout_picture.tcl
+$(BUILD)/$(1)/pictures/%.png: $(BUILD)/$(1)/%.odb $(call stamps,scripts/layout_picture.tcl)
 	$$(call picture,$(1),$$(basename $$<).def,$$@)
 
 .PHONY: $(1)-synth $(foreach stage,$(STAGES),$(1)-$(stage)) $(1)-gds $(1)-pictures
@@ -114,11 +123,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Partition views for the top from the routed partition, one session a corner
-$(BUILD)/suva_link/views/suva_link.lef: $(BUILD)/suva_link/10_finish.odb flow/views.tcl
+$(BUILD)/suva_link/views/suva_link.lef: $(BUILD)/suva_link/10_finish.odb $(call stamps,flow/views.tcl)
 	mkdir -p $(@D)
 	$(call layout,suva_link,$(BUILD)/suva_link,flow/views.tcl,views_abstract)
 
-$(BUILD)/suva_link/views/suva_link_%.lib: $(BUILD)/suva_link/10_finish.odb flow/views.tcl
+$(BUILD)/suva_link/views/suva_link_%.lib: $(BUILD)/suva_link/10_finish.odb $(call stamps,flow/views.tcl)
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(call layout,suva_link,$(BUILD)/suva_link,flow/views.tcl,views_$*)
 
@@ -137,11 +146,11 @@ finish: $(foreach level,$(LEVELS),$(level)-gds)
 stage-pictures: $(foreach level,$(LEVELS),$(level)-pictures)
 
 # Top views for the hand-off, written like the partition's
-$(BUILD)/suva_tdf/views/suva_tdf.lef: $(BUILD)/suva_tdf/10_finish.odb flow/views.tcl
+$(BUILD)/suva_tdf/views/suva_tdf.lef: $(BUILD)/suva_tdf/10_finish.odb $(call stamps,flow/views.tcl)
 	mkdir -p $(@D)
 	$(call layout,suva_tdf,$(BUILD)/suva_tdf,flow/views.tcl,views_abstract)
 
-$(BUILD)/suva_tdf/views/suva_tdf_%.lib: $(BUILD)/suva_tdf/10_finish.odb flow/views.tcl
+$(BUILD)/suva_tdf/views/suva_tdf_%.lib: $(BUILD)/suva_tdf/10_finish.odb $(call stamps,flow/views.tcl)
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(call layout,suva_tdf,$(BUILD)/suva_tdf,flow/views.tcl,views_$*)
 
@@ -200,3 +209,4 @@ clean-layout:
 
 include tests.mk
 include flat_timing.mk
+include power.mk
