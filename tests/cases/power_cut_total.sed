@@ -1,0 +1,2 @@
+# Drop the total row of a power report
+/^Total /d
