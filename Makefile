@@ -25,7 +25,7 @@ picture = mkdir -p $(dir $(3)) && QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF_FILE=
 	> $(basename $(3)).log 2>&1
 
 LEVELS := suva_link suva_tdf
-STAGES := floorplan scan_swap power_grid global_place scan_stitch place cts global_route route finish
+STAGES := floorplan scan_swap power_grid global_place scan_stitch place cts global_route route eco finish
 CORNERS := slow typical fast
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -56,6 +56,7 @@ place_db = 6_place
 cts_db = 7_cts
 global_route_db = 8_global_route
 route_db = 9_route
+eco_db = 9_1_eco
 finish_db = 10_finish
 
 # Synthesis
@@ -67,8 +68,8 @@ $(BUILD)/suva_link/synth.v: $(call stamps,$(suva_link_FILES) tools/synth.tcl con
 	python3 scripts/count_cells.py $@ | tee $(@D)/cell_counts.txt
 
 $(BUILD)/suva_tdf/synth.v: $(call stamps,$(suva_tdf_FILES) tools/synth.tcl constraints/suva_tdf_func.sdc \
-		constraints/suva_tdf_ports.sdc constraints/suva_tdf_crossings.sdc constraints/suva_derates.sdc) \
-		$(BUILD)/suva_link/views/suva_link_slow.lib $(BUILD)/suva_link/views/suva_link.lef
+		constraints/suva_tdf_ports.sdc constraints/suva_tdf_crossings.sdc constraints/suva_derates.sdc \
+		$(BUILD)/suva_link/views/suva_link_slow.lib $(BUILD)/suva_link/views/suva_link.lef)
 	mkdir -p $(@D)
 	$(call synthesize,suva_tdf,$(@D),$(suva_tdf_FILES))
 	python3 scripts/count_cells.py $@ | tee $(@D)/cell_counts.txt
@@ -103,7 +104,11 @@ $(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/8_global_route.odb $(call stamps,flow/r
 	$$(call layout,$(1),$$(@D),flow/route.tcl,9_route)
 
 # The finish writes final.def and final.v beside its database, and the GDS is merged from them
-$(BUILD)/$(1)/10_finish.odb: $(BUILD)/$(1)/9_route.odb $(call stamps,flow/finish.tcl)
+# The ECO repairs what the route left, on the routed database
+$(BUILD)/$(1)/9_1_eco.odb: $(BUILD)/$(1)/9_route.odb $(call stamps,flow/eco.tcl tools/hooks/eco.tcl)
+	$$(call layout,$(1),$$(@D),flow/eco.tcl,9_1_eco)
+
+$(BUILD)/$(1)/10_finish.odb: $(BUILD)/$(1)/9_1_eco.odb $(call stamps,flow/finish.tcl)
 	$$(call layout,$(1),$$(@D),flow/finish.tcl,10_finish)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_finish.odb $(call stamps,flow/merge_gds.py)
@@ -133,7 +138,9 @@ $(BUILD)/suva_link/views/suva_link_%.lib: $(BUILD)/suva_link/10_finish.odb $(cal
 
 VIEW_FILES := $(BUILD)/suva_link/views/suva_link.lef $(foreach corner,$(CORNERS),$(BUILD)/suva_link/views/suva_link_$(corner).lib)
 views: $(VIEW_FILES)
-$(BUILD)/suva_tdf/1_floorplan.odb: $(VIEW_FILES)
+# The top follows the content of the partition's views, so a partition run that writes the same
+# views again leaves the top as it is.
+$(BUILD)/suva_tdf/1_floorplan.odb: $(call stamps,$(VIEW_FILES))
 $(BUILD)/suva_tdf/final.gds: $(BUILD)/suva_link/final.gds
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)

@@ -65,7 +65,6 @@ proc read_libraries {corners} {
 proc read_constraints {} {
     global level platform
     set ::flow_scan_free 1
-    set ::flow_scan_ports_free 1
     read_sdc constraints/${level}_func.sdc
     source $platform/setRC.tcl
 
@@ -73,13 +72,143 @@ proc read_constraints {} {
     # The platform's clock value (51 ohm/um) is that of the thin layers, and M5 has 19.
     set_wire_rc -clock -layer M5
 
-    # Bar the cells that synthesis bars too, but keep the delay cells for hold repair
+    # Bar the cells that synthesis bars too
+    # The delay cells are barred as well, since setup repair and port buffering would take them
+    # as buffers (100 ps each at the slow corner); repair_hold frees them for hold repair alone.
     set_dont_use {DFFHQx4_* DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
-    unset_dont_use {HB*}
 
     # The platform's wire values give M8 and M9 no resistance, which stops grid analysis
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Repair hold with the delay cells
+proc repair_hold {margin} {
+    unset_dont_use {HB*}
+    repair_timing -hold -hold_margin $margin
+    set_dont_use {HB*}
+}
+
+# Delay each partition's clock pin to the spine's mean arrival
+# The tree balances a copy by the latest register of its view, which leaves the copy's registers
+# early on the whole, while the partition's port budgets count from a mean that meets the spine's.
+# Buffers go in one at a time until the copy's mean lies within the tolerance of the spine's. Real
+# wires lengthen the spine's deep tree more than the copies' short branches, so the global route
+# aligns them again.
+proc midway_latency {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        error "no rising core_clk arrival at $pin: $text"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc align_partition_clocks {estimate} {
+    global partition_master partition_clock_buffer partition_clock_buffers partition_clock_tolerance
+    set block [ord::get_db_block]
+    set file [open $::env(PARTITION_VIEWS)/${partition_master}_slow.latency]
+    set partition_latency [string trim [read $file]]
+    close $file
+    set spine_latency [mean_clock_arrival core_clk slow]
+    foreach name [instances_of $partition_master] {
+        set pin $name/core_clk
+        set added 0
+        while {1} {
+            set short [expr {$spine_latency - $partition_latency - [midway_latency $pin slow]}]
+            if {$short < $partition_clock_tolerance || $added == $partition_clock_buffers} {
+                break
+            }
+            insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins $pin] \
+                -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+            [[$block findITerm $pin] getNet] setSigType CLOCK
+            {*}$estimate
+            incr added
+        }
+        puts [format "align: %s registers %.1f ps from the spine's mean arrival after %d more delay buffers" \
+            $name [expr {-$short}] $added]
+    }
+}
+
+# Move each partition's mean back to the spine's on the routed wires
+# Extraction reads the spine's deep tree shorter than the global route's estimate did, which leaves
+# the copies late. Delay buffers come out, nearest the pin first, or go in, until the copy's mean
+# lies within the tolerance. The changed nets are routed again by the caller.
+proc partition_clock_offsets {} {
+    global partition_master
+    set file [open $::env(PARTITION_VIEWS)/${partition_master}_slow.latency]
+    set partition_latency [string trim [read $file]]
+    close $file
+    set spine_latency [mean_clock_arrival core_clk slow]
+    set offsets {}
+    foreach name [instances_of $partition_master] {
+        dict set offsets $name [expr {$partition_latency + [midway_latency $name/core_clk slow] - $spine_latency}]
+    }
+    return $offsets
+}
+
+proc realign_partition_clocks {} {
+    global partition_clock_buffer partition_clock_buffers partition_clock_tolerance partition_clock_step
+    set block [ord::get_db_block]
+    set touched {}
+    set added_buffers {}
+    dict for {name late} [partition_clock_offsets] {
+        set pin [$block findITerm $name/core_clk]
+        set removed 0
+        set added 0
+        while {$late > $partition_clock_tolerance} {
+            set driver [[$pin getNet] getFirstOutput]
+            set buffer [$driver getInst]
+            if {![string match ${name}_clock_delay* [$buffer getName]]} {
+                break
+            }
+            set delay [expr {[midway_latency [$buffer getName]/Y slow] - [midway_latency [$buffer getName]/A slow]}]
+            if {$late - $delay < -$partition_clock_tolerance} {
+                break
+            }
+            set input [[$buffer findITerm A] getNet]
+            set output [$driver getNet]
+            foreach iterm [$output getITerms] {
+                if {$iterm ne $driver} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            lappend touched $input
+            set late [expr {$late - $delay}]
+            incr removed
+        }
+        while {$late < -$partition_clock_tolerance && $added < $partition_clock_buffers} {
+            insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins $name/core_clk] \
+                -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+            set output [$pin getNet]
+            $output setSigType CLOCK
+            set buffer [[$output getFirstOutput] getInst]
+            lappend touched [[$buffer findITerm A] getNet] $output
+            lappend added_buffers $buffer
+            set late [expr {$late + $partition_clock_step}]
+            incr added
+        }
+        puts [format "realign: %s registers about %.1f ps from the spine's mean arrival, %d delay buffers out, %d in" \
+            $name $late $removed $added]
+    }
+
+    # Place the new buffers alone, so that no routed cell moves
+    if {[llength $added_buffers]} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added_buffers} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    return $touched
 }
 
 # Open the database of an earlier stage, timed at the slow corner unless told otherwise

@@ -125,6 +125,13 @@ set clock_tree_built 1
 read_constraints
 set_max_transition $clock_slew_limit -clock_path [all_clocks]
 estimate_parasitics -placement
+
+# Delay each partition's clock pin to the spine's mean arrival
+if {[info exists partition_master]} {
+    align_partition_clocks {estimate_parasitics -placement}
+    detailed_placement
+    estimate_parasitics -placement
+}
 report_clocks 7_cts_before_repair {slow fast}
 report_setup 7_cts_before_repair
 report_hold 7_cts_before_repair
@@ -132,7 +139,7 @@ report_hold 7_cts_before_repair
 # Repair setup at the slow corner and hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

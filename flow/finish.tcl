@@ -2,7 +2,7 @@
 
 set clock_tree_built 1
 source flow/common.tcl
-open_stage 9_route {slow fast}
+open_stage 9_1_eco {slow fast}
 
 # Fill the gaps in the rows
 # Only fillers without metal are used, since decap cells placed after routing can break spacing to

@@ -21,9 +21,12 @@ report_hold 8_global_route_before_repair
 
 # Repair setup and hold on the routed wires, and route the changes again
 global_route -start_incremental
+if {[info exists partition_master]} {
+    align_partition_clocks {estimate_parasitics -global_routing}
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/reports/8_global_route.congestion.rpt

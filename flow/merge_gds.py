@@ -61,7 +61,9 @@ def main():
         return 1
 
     # Write the top cell and what it calls
+    # Without timestamps, the same layout gives the same file, so a rebuild can be compared.
     save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
     save_options.select_cell(top.cell_index())
     layout.write(arguments.out, save_options)
     print(f"merge_gds: wrote {arguments.out}, {len(used)} cells")

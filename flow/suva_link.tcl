@@ -45,7 +45,7 @@ set scan_band 10.0              ;# height of the serpentine bands that order the
 
 # Placement
 set place_density 0.70          ;# leaves room for repair and the clock tree at 62% starting utilization
-set setup_margin 0
+set setup_margin 15            ;# sign-off holds scan_en at 0, which reads some paths up to 17 ps slower than the flow
 set max_utilization 0.72        ;# cells over the free rows after repair, below which ASAP7 blocks have routed
 
 # Clock tree

@@ -64,7 +64,7 @@ set scan_band 10.0
 
 # Placement
 set place_density 0.60          ;# the spine carries some 3,000 signals past its cells
-set setup_margin 0
+set setup_margin 15
 set max_utilization 0.72
 
 # Clock tree
@@ -76,6 +76,10 @@ set clock_slew_limit 60         ;# at every pin of the tree, slow corner
 set clock_max_slew 50
 set clock_max_skew 25
 set hold_margin 10
+set partition_clock_buffer BUFx4f_ASAP7_75t_L
+set partition_clock_buffers 6
+set partition_clock_tolerance 8   ;# about half the buffer's delay at the slow corner
+set partition_clock_step 13       ;# the buffer's delay at the slow corner, on a short clock net
 
 # Routing
 set layer_adjustments {M2-M4 0.25 M5-M7 0.10}

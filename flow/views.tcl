@@ -29,3 +29,10 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $build/final.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
+
+# Write the registers' mean clock latency behind the clock pin
+# The top delays each copy's clock pin by what its tree leaves this mean short of the spine's,
+# since the view balances a copy by its latest register and the port budgets count from the mean.
+set latency [open $build/views/${level}_$corner.latency w]
+puts $latency [format %.3f [mean_clock_arrival core_clk]]
+close $latency

@@ -1,0 +1,63 @@
+# Timing ECO on the routed database
+
+set clock_tree_built 1
+source flow/common.tcl
+open_stage 9_route {slow fast}
+set_routing_layers -signal $route_layers -clock $clock_layers
+read_spef $build/9_route.spef
+file mkdir $build/reports
+set route_report $build/reports/9_route.drc.rpt
+
+# Move the partitions' mean clock arrival back to the spine's
+# The changed clock nets lose their wires and are routed again, the rest stays as it is.
+if {[info exists partition_master]} {
+    global_route -start_incremental
+    set touched [realign_partition_clocks]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    if {[llength $touched]} {
+        set route_report $build/reports/9_1_eco_clocks.drc.rpt
+        detailed_route -output_drc $route_report
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $build/9_1_eco_clocks.spef
+        read_spef $build/9_1_eco_clocks.spef
+    }
+    dict for {name late} [partition_clock_offsets] {
+        puts [format "9_1_eco: %s registers %.1f ps from the spine's mean arrival" $name $late]
+    }
+    set worst_setup [sta::worst_slack -max]
+    set worst_hold [sta::worst_slack -min]
+    puts [format "9_1_eco: after the clocks, setup WNS %.1f ps, hold WNS %.1f ps" $worst_setup $worst_hold]
+}
+
+# Repair the last setup and hold misses on the routed wires
+# A level that meets timing after routing leaves the stage unchanged.
+set drc_report $build/reports/9_1_eco.drc.rpt
+file delete $drc_report
+set worst_setup [sta::worst_slack -max]
+set worst_hold [sta::worst_slack -min]
+puts [format "9_1_eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $worst_setup $worst_hold]
+if {$worst_setup < 0 || $worst_hold < 0} {
+    hook eco
+} else {
+    file copy $route_report $drc_report
+}
+
+# Count the violations that the router left
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts "9_1_eco: $violations router violations"
+save_stage 9_1_eco
+
+# Time the extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/9_1_eco.spef
+read_spef $build/9_1_eco.spef
+report_clocks 9_1_eco {slow fast}
+report_setup 9_1_eco
+report_hold 9_1_eco
