@@ -27,13 +27,13 @@ set budget(scan) 300
 set load(phy) 2.0
 source constraints/suva_tdf_ports.sdc
 
-# Scan ports in the layout flow
-# With scan_en free the flow would time the scan ports at the core period, across the die, though
-# only the 10 ns shift uses them, so the flow leaves them to the shift mode.
-if {[info exists flow_scan_ports_free]} {
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -to [get_ports scan_out*]
-}
+# Scan data in the functional mode
+# scan_en is low in this mode, so each scan flip-flop takes its D input and no register keeps what
+# a scan input carries, which the equivalence check of each finished netlist, with scan_en at 0,
+# proves. The scan outputs are read only while shifting. Setup is cut on the scan ports, and hold
+# is kept.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # Resets
 # Both resets are asserted asynchronously and reach only their synchronizers' clear pins here,

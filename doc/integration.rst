@@ -137,18 +137,21 @@ driver.
    * - scan, core chains
      - ``scan_in``, ``scan_out`` except bit 7
      - ``core_clk``
-     - 300 ps in and out
+     - hold only
      - 4 ns
      - 4 fF
    * - scan, APB chain
      - ``scan_in[7]``, ``scan_out[7]``
      - ``apb_pclk``
-     - 4 ns in and out
+     - hold only
      - 4 ns
      - 4 fF
 
 The PHYs must abut the block's west and east edges, since 240 ps leaves no room for a long route on
 your side.
+
+In the function mode ``scan_en`` is low, so the scan ports carry no data that a register keeps, and
+only their hold is timed there. Their setup is timed in the shift mode, at 10 ns.
 
 Pins, layers and supplies
 -------------------------
