@@ -16,7 +16,7 @@ function-check:
 # Routed slack and router violations, where a miss must be on the open list
 check-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 	$(foreach level,$(LEVELS),python3 scripts/check_slack.py $(level) $(BUILD)/$(level)/reports/10_finish.timing.rpt \
-		--hold $(BUILD)/$(level)/reports/10_finish.hold.rpt --drc $(BUILD)/$(level)/reports/9_route.drc.rpt &&) true
+		--hold $(BUILD)/$(level)/reports/10_finish.hold.rpt --drc $(BUILD)/$(level)/reports/9_1_eco.drc.rpt &&) true
 
 # Every signal net routed and every supply pin connected in the finished layouts
 check-connections: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
@@ -147,3 +147,19 @@ equivalence-negative: $(EQUIVALENCE_DIR)/suva_tdf/inputs/reference.v $(BUILD)/su
 	@echo "equivalence-negative: checking, log in $(FLIPPED_DIR)/run.log"
 	$(call equivalence,$(FLIPPED_DIR)); test $$? -eq 1
 	@echo "equivalence-negative: the check finds the inverted gate as it should"
+
+# Sign-off: every level rebuilt to GDS, the command's whole run of each, then the project's own scripts
+# The partition runs first, since the top's levels check reads its report, and the top runs whatever
+# the partition's verdict. Run make -k signoff so that every step runs; each failure is the next work.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_JOBS ?= 2
+.PHONY: signoff signoff-levels
+signoff-levels: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(VIEW_FILES)
+	signoff run signoff/suva_link.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/suva_link --record; \
+		link=$$?; \
+		signoff run signoff/suva_tdf.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/suva_tdf --record; \
+		top=$$?; \
+		test $$link -eq 0 && test $$top -eq 0
+
+signoff: signoff-levels check-floorplan check-slack check-connections scan-shift four-state flat-timing power-ratio equivalence
+	@echo "signoff: every step ran; the verdicts are in $(SIGNOFF_OUT)"

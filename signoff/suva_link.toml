@@ -44,9 +44,10 @@ output_ns = [0.0, 0.280]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
-# Spine edge, registered on both sides, where the scan ports enter and leave too
+# Spine edge, registered on both sides
+# The scan ports carry no data in the functional mode, where the constraints time only their hold.
 [[timing.port]]
-name = ["xbar_*", "bank_*", "csr_*", "core_rst_n", "scan_in*", "scan_out*"]
+name = ["xbar_*", "bank_*", "csr_*", "core_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
@@ -80,3 +81,13 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no asynchronous reset to bypass, so test mode changes nothing inside it"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_strobe[1]", "csr_strobe[2]", "csr_strobe[3]", "csr_wdata[8]", "csr_wdata[9]",
+    "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]",
+    "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]",
+    "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]",
+    "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]",
+    "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the partition's only writable fields, the table index and the resynchronize bit, lie in byte 0, so it captures byte lane 0 of the write data and strobe alone"

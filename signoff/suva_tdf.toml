@@ -21,21 +21,13 @@ sdc = ["constraints/suva_tdf_func.sdc"]
 name = "shift"
 sdc = ["constraints/suva_tdf_shift.sdc"]
 
-# Scan ports in the functional mode, at the partitions' spine budget
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
 # Hardened partition, placed four times
 [[macro]]
 name = "suva_link"
 lef = "$build/suva_link/views/suva_link.lef"
 gds = "$build/suva_link/final.gds"
 lib = { slow = "$build/suva_link/views/suva_link_slow.lib", typical = "$build/suva_link/views/suva_link_typical.lib", fast = "$build/suva_link/views/suva_link_fast.lib" }
+report = "$build/signoff/suva_link/report.json"
 
 # SRAMs inside the partition
 [[macro]]
