@@ -8,10 +8,11 @@ CI_OUT := $(BUILD)/ci
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
-# Lock, design files, testbench and mutants of both levels
+# Lock, design files, testbench, mutants and coverage of both levels
+# Coverage runs from the RTL freeze on.
 function-check:
-	signoff run signoff/suva_link.toml --only lock,design,bench,mutants --out $(CI_OUT)/suva_link -D build=$(BUILD)
-	signoff run signoff/suva_tdf.toml --only lock,design,bench,mutants --out $(CI_OUT)/suva_tdf -D build=$(BUILD)
+	signoff run signoff/suva_link.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/suva_link -D build=$(BUILD)
+	signoff run signoff/suva_tdf.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/suva_tdf -D build=$(BUILD)
 
 # Routed slack and router violations, where a miss must be on the open list
 check-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)

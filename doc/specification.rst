@@ -461,3 +461,11 @@ Interrupt
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set. It is driven from an
 ``apb_pclk`` flip-flop after a two-stage synchronizer, so it follows the status by up to three
 ``apb_pclk`` cycles.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``dc15b26``, the last change to ``rtl/``. The whole sign-off run of each
+level, flat timing across the levels and the power runs were made on that RTL. A later change to the
+RTL needs a reason from a sign-off report, a review finding or a failing test, given in its commit,
+and CI runs the coverage check of both levels on every change.
