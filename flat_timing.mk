@@ -34,6 +34,6 @@ flat-timing-negative: scripts/check_flat_timing.py
 	python3 scripts/check_flat_timing.py tests/cases/flat_timing_negative --pending $(FLAT_NEGATIVE)/empty_pending \
 		> $(FLAT_NEGATIVE)/unlisted.log; status=$$?; cat $(FLAT_NEGATIVE)/unlisted.log; test $$status -eq 1
 	grep -q "^func   slow   setup .* FAIL, flat_timing/func/slow/setup not listed" $(FLAT_NEGATIVE)/unlisted.log
-	printf 'flat_timing/func  scan ports and drain outputs miss their budgets\n' > $(FLAT_NEGATIVE)/listed_pending
+	printf 'flat_timing/func  the drain and PHY inputs miss their budgets\n' > $(FLAT_NEGATIVE)/listed_pending
 	python3 scripts/check_flat_timing.py tests/cases/flat_timing_negative --pending $(FLAT_NEGATIVE)/listed_pending
 	@echo "flat-timing-negative: the check fails as it should on an unlisted negative slack"

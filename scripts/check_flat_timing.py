@@ -90,6 +90,11 @@ def read_report(path, mode, corner):
     return rows
 
 
+def cut_by_constraints(mode, interface, check):
+    """The functional constraints cut setup on the scan ports, whose data no register keeps there"""
+    return mode == "func" and interface == "scan" and check == "setup"
+
+
 def judge_report(mode, rows):
     """Reasons that the report can't stand, and its worst figures by check"""
     problems = []
@@ -145,6 +150,9 @@ def judge_report(mode, rows):
                     row = ports.get(key)
                     if row is None:
                         problems.append(f"no figure for port {' '.join(key)}")
+                    elif cut_by_constraints(mode, interface, check):
+                        if row["wns"] != "none":
+                            problems.append(f"port {' '.join(key)} is timed, though the constraints cut it")
                     elif row["wns"] == "none":
                         problems.append(f"no timed path through port {' '.join(key)}")
                     elif check in overall and float(row["wns"]) < float(overall[check]["wns"]) - 0.011:
@@ -165,7 +173,10 @@ def judge_report(mode, rows):
         for direction in DIRECTIONS if interface != "reset" else ("in",):
             for check in CHECKS if interface != "reset" else ("setup",):
                 key = (interface, direction, check)
-                if key not in top or top[key]["wns"] == "none":
+                if cut_by_constraints(mode, interface, check):
+                    if key in top and top[key]["wns"] != "none":
+                        problems.append(f"top port {' '.join(key)} is timed, though the constraints cut it")
+                elif key not in top or top[key]["wns"] == "none":
                     problems.append(f"no timed path through top port {' '.join(key)}")
     # Failing paths by place, for each check that fails and no other
     for row in rows["failing"]:
