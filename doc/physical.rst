@@ -362,9 +362,16 @@ the four partitions' ``core_clk`` pins. The partition's timing view gives the in
 clock pin to its registers (325 to 408, with the input slew), so the top's tree delivers the clock to
 each partition pin earlier than to the spine's registers, and the spine and the partitions should see
 the same mean arrival at their registers. Port budgets count from that mean arrival, so they add up
-across the boundary without a latency term. In the routed top the partition pins receive the clock at
-about 134 and the spine's registers at a mean of 545, which puts the partitions' registers (mean 387
-from the pin) about 24 ahead of the spine's. That offset comes off the partition's PHY input budget.
+across the boundary without a latency term.
+
+The tree builder balances each partition pin by the latest register of the view, which leaves the
+partition's registers about 20 early on the whole. The partition's views therefore carry the mean
+latency of its registers behind the clock pin (336 at the slow corner), and the flow delays each
+partition pin with ``BUFx4f`` buffers until that mean lies within 8 of the spine's. It does so after
+the tree and again after the global route. Extraction reads the spine's deep tree (a mean of about
+560) shorter than the global route's estimate, so the ECO stage on the routed database takes delay
+buffers out again, nearest the pin first, and routes the changed clock nets. In the routed top of run
+signoff-1 the four copies' registers lie 10.3, 9.7, -3.2 and -3.0 from the spine's mean arrival.
 
 SRAM clock pins join the register tree as leaves, beside the registers that drive and capture them,
 and not a separate macro tree. A separate tree would clock the bank SRAMs tens of ps away from the

@@ -5,7 +5,7 @@ Each row is one run of the flow or of the checks that decided something. Slack i
 corner with 5% derates and 20 ps uncertainty, against ideal clocks at placement and on the flow's own
 extracted wires after routing. Hold is at the fast corner. DRC is the router's count of violations.
 Cells are the synthesized standard cells of the level, without SRAMs and partitions. No run has been
-through the whole sign-off command yet.
+through the whole sign-off command before signoff-1.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,6 @@ through the whole sign-off command yet.
      - 13
      - 145,541
      - *First routing of both levels*
-- *First mutant runs*
    * - route-1
      - ``2651718``
      - top
@@ -122,7 +121,6 @@ through the whole sign-off command yet.
      - not routed
      - 59,428
      - *First routing of both levels*
-- *First mutant runs*
    * - route-2
      - ``a9bf7c8``
      - partition
@@ -134,7 +132,6 @@ through the whole sign-off command yet.
      - 0
      - 145,541
      - *First routing of both levels*
-- *First mutant runs*
    * - route-2
      - ``a9bf7c8``
      - top
@@ -146,7 +143,6 @@ through the whole sign-off command yet.
      - 0
      - 59,428
      - *First routing of both levels*
-- *First mutant runs*
 
    * - ci-1
      - ``6938ac0``
@@ -170,6 +166,28 @@ through the whole sign-off command yet.
      - 0
      - 59,202
      - *First routing of both levels*
+   * - signoff-1
+     - ``c5bfc64``
+     - partition
+     - GDS, whole sign-off
+     - +15.4
+     - 0
+     - +12.4
+     - none
+     - 0
+     - 144,500
+     - *Partition clocks on the spine's mean*, *First whole sign-off*
+   * - signoff-1
+     - ``c5bfc64``
+     - top
+     - GDS, whole sign-off
+     - +0.1
+     - 0
+     - +12.5
+     - none
+     - 0
+     - 59,678
+     - *Partition clocks on the spine's mean*, *First whole sign-off*
 
 Records of runs that changed the design or the specification:
 
@@ -179,3 +197,5 @@ Records of runs that changed the design or the specification:
 - *Retry models against the tracker*
 - *First routing of both levels*
 - *First mutant runs*
+- *Partition clocks on the spine's mean*
+- *First whole sign-off*
