@@ -38,16 +38,35 @@ proc scan_flops_of {clock_port} {
     return $found
 }
 
-# Find the flip-flop that drives a pin, if any
+# Find the flip-flop that drives a pin, if any, through buffers and inverters
+# Synthesis and placement put buffers on some synchronizer inputs, which would hide the first stage.
 proc driving_flop {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return ""
-    }
-    foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
-            return [$driver getInst]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
         }
+        set next ""
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isSequential]} {
+                return $inst
+            }
+            if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        set next $input
+                    }
+                }
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+        set iterm $next
     }
     return ""
 }
@@ -104,6 +123,7 @@ foreach name [dict keys $domain_of] {
         dict set first_stages $name 1
     }
 }
+puts "scan stitch: [dict size $first_stages] synchronizer first stages kept off the chains' ends"
 
 # Stitch each domain's chains
 file mkdir $build/reports
