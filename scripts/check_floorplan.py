@@ -308,6 +308,19 @@ def trace_scan(check, design, settings):
         for inst, pin in data["connections"]:
             if inst != "PIN" and components[inst]["master"].startswith(("SDFH", "DFF")) and pin in ("QN", "Q"):
                 drivers[net] = inst
+    buffer_input = {}
+    for name, component in components.items():
+        if component["master"].startswith(("BUF", "HB", "INV", "CKINV")) and (name, "Y") in pin_net and (name, "A") in pin_net:
+            buffer_input[pin_net[(name, "Y")]] = pin_net[(name, "A")]
+    def flop_driving(net):
+        """The flip-flop that drives a net, through buffers and inverters."""
+        for _ in range(16):
+            if net in drivers:
+                return drivers[net]
+            net = buffer_input.get(net)
+            if net is None:
+                return None
+        return None
     def reached_from(net):
         """Loads behind a net through buffers and inverters, with the number of inversions."""
         found = []
@@ -342,7 +355,7 @@ def trace_scan(check, design, settings):
                 net = pin_net.get((following[0], "QN"))
             mixed = {clock_of.get(member) for member in members} - {clock}
             first = members[-1] if members else None
-            source = drivers.get(pin_net.get((first, "D"))) if first else None
+            source = flop_driving(pin_net.get((first, "D"))) if first else None
             at_sync = source is not None and clock_of.get(source) not in (None, clock)
             check.expect(members and ends and not mixed and not at_sync,
                          f"chain {chain} ({clock}): {len(members)} flip-flops from scan_in to scan_out"
