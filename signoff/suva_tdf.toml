@@ -50,17 +50,29 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
 
 # Resets
+# The core reset's assertion passes the synchronizer's clear at once into the regions' synchronous
+# resets, so that their outputs fall on the first edge, while its release comes only from the
+# synchronizer's second stage through the release pipeline.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_buffer.*", "u_csr.*", "u_link*", "u_reset.spine_stage*", "u_reset.link_stage*", "u_reset.holdoff_count*", "u_reset.core_in_reset"]
+modes = ["func"]
+reason = "asserted at once through the synchronizer's clear into synchronous resets, which hold for the release pipeline's depth and more, so a register that misses the first edge takes the reset on the next; the release is synchronous"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
 
+# Scan data in the functional mode
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "scan_mode passes both resets around their synchronizers while shifting"
+from = ["scan_in*"]
+to = ["u_link*.scan_in*"]
+modes = ["func"]
+reason = "scan data, which a scan flip-flop takes only while scan_en is high in the shift mode; the functional constraints time only its hold"
 
 # APB handshake
 [[crossing]]
@@ -79,6 +91,11 @@ committed = "signoff/suva_tdf_power.toml"
 built = "$build/suva_tdf/power_sources.toml"
 
 # Inputs that the design never reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the byte address bits 1:0 are ignored"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_pprot"]
