@@ -174,6 +174,7 @@ proc realign_partition_clocks {} {
                 }
             }
             odb::dbInst_destroy $buffer
+            set touched [lsearch -all -inline -not -exact $touched $output]
             odb::dbNet_destroy $output
             lappend touched $input
             set late [expr {$late - $delay}]
