@@ -3,8 +3,7 @@
 # Close a narrow miss on extracted wires
 # As in the route hook, each round is routed and extracted again and a round that loses slack is
 # undone; here any gain is routed, and the last rounds also shorten late nets that go round and
-# move the clocks of late registers. The 5 ps of setup margin cover sign-off's extraction, which
-# read the top's drain paths 4.8 ps slower than the flow's in run signoff-1.
-repair_routed_timing -all_gains -setup_margin 5 -hold_margin 0 \
+# move the clocks of late registers.
+repair_routed_timing -all_gains -setup_margin $eco_setup_margin -hold_margin 0 \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -output_drc $drc_report]
