@@ -35,13 +35,15 @@ if {[info exists partition_master]} {
 }
 
 # Repair the last setup and hold misses on the routed wires
-# A level that meets timing after routing leaves the stage unchanged.
+# The margin covers sign-off's extraction, which read the top's drain paths 4.8 ps slower than the
+# flow's in run signoff-1. A level with that much slack and no hold miss leaves the stage unchanged.
+set eco_setup_margin 5
 set drc_report $build/reports/9_1_eco.drc.rpt
 file delete $drc_report
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 puts [format "9_1_eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $worst_setup $worst_hold]
-if {$worst_setup < 0 || $worst_hold < 0} {
+if {$worst_setup < $eco_setup_margin || $worst_hold < 0} {
     hook eco
 } else {
     file copy $route_report $drc_report
