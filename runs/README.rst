@@ -169,7 +169,7 @@ through the whole sign-off command before signoff-1.
    * - signoff-1
      - ``c5bfc64``
      - partition
-     - GDS, whole sign-off
+     - GDS, whole sign-off stopped at the static drop
      - +15.4
      - 0
      - +12.4
@@ -180,7 +180,7 @@ through the whole sign-off command before signoff-1.
    * - signoff-1
      - ``c5bfc64``
      - top
-     - GDS, whole sign-off
+     - GDS, whole sign-off stopped after 57 minutes
      - +0.1
      - 0
      - +12.5
@@ -188,6 +188,28 @@ through the whole sign-off command before signoff-1.
      - 0
      - 59,678
      - *Partition clocks on the spine's mean*, *First whole sign-off*
+   * - signoff-2
+     - ``057f6c4``
+     - partition
+     - GDS, second whole sign-off
+     - +15.4
+     - 0
+     - +12.4
+     - none
+     - 0
+     - 144,500
+     - *First whole sign-off*
+   * - signoff-2
+     - ``057f6c4``
+     - top
+     - GDS
+     - +0.2
+     - 0
+     - +11.8
+     - none
+     - 0
+     - 59,678
+     - *First whole sign-off*
 
 Records of runs that changed the design or the specification:
 
