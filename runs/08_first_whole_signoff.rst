@@ -36,7 +36,13 @@ Five checks failed only on rows of the open list that had been written before an
 gone. The static drop peaks at the eight deskew register files (``u_front.u_deskew.g_lane[*].u_fifo``,
 20.5 mV at lane 0), each of which draws its 4 mW through one M5 strap of each net across its 8.36 um.
 The checks after the static drop (routing, clocks, constraints, DRC, mutants and goals) did not run
-in that run; a second whole run of the partition was started on the same layout.
+in that run.
+
+A second whole run of the partition (signoff-2, ``-j 3``, alone) on the same layout passed lock,
+size, design, structure, placement, equiv, lvs, grid, bench, crossings, rtl, coverage, power,
+electrical, parasitics, slack (all 36 items), corners, gatesim, macros and routing, and left the
+static drop open with the same figures. It held up to 28 GB of the machine with nothing beside it.
+Its clock, constraint, DRC and mutant checks were still running when these records were written.
 
 .. code-block:: text
 
