@@ -21,6 +21,15 @@ sdc = ["constraints/suva_tdf_func.sdc"]
 name = "shift"
 sdc = ["constraints/suva_tdf_shift.sdc"]
 
+# Scan inputs in the functional mode, which carry no data there: their setup is cut and only
+# their hold is timed, from the SDC's delays at the partitions' spine budget.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Hardened partition, placed four times
 [[macro]]
 name = "suva_link"
