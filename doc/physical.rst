@@ -496,9 +496,14 @@ Power grid
      - both
      - rails along the rows, 0.018 wide
    * - M5
-     - both
-     - vertical straps, 0.12 wide, one of each net every 5.4, which crosses every deskew SRAM
-       (8.36 wide) and the SRAMs' M4 rails
+     - partition
+     - vertical straps, 0.12 wide, one of each net every 1.35, which cross the SRAMs' M4 rails
+   * - M5
+     - partition
+     - vertical straps over each deskew SRAM, 0.312 wide, one of each net every 1.08
+   * - M5
+     - top
+     - vertical straps, 0.12 wide, one of each net every 5.4
    * - M6
      - both
      - horizontal straps, 0.288 wide, one of each net every 5.4, which are the partition's supply pins
@@ -544,9 +549,13 @@ The SRAMs alone draw 404 mW over 0.2674 mm2, 1.5 W/mm2 over the die (1.8 W/mm2 o
 The top's mesh carries the whole current from the bumps through thin M9 and M8, while the partition's
 grid carries only its own current from M6 pins that the M7 straps feed every 10.8. A mesh of this
 pitch, fed by 16 um pads at 50 um, drops about 1.3% at 1.6 W/mm2, so 2.4% covers a total density of
-about 3 W/mm2, the SRAMs' 1.5 and up to 1.5 of logic. The partition's drop, over a few straps of 5.4
-pitch from the nearest M7 strap, is a small fraction of the top's, and 0.6% leaves room for the bank
-row's density. All drop figures are estimates until the power runs.
+about 3 W/mm2, the SRAMs' 1.5 and up to 1.5 of logic.
+
+In the partition the M6 pins are the sources, so its drop lies between a cell and the nearest M5 strap,
+along the thin M1 and M2 rails. With one M5 strap of each net every 5.4, the whole sign-off run
+signoff-1 read 2.9% at the deskew SRAMs, whose 8.36 um wide M4 rails met one strap of each net, and up
+to 1.5% at cells in the pin channels between them. The partition's M5 straps therefore lie every 1.35,
+and each deskew SRAM has dense straps of its own. All drop figures are estimates until the power runs.
 
 Idle power
 ----------

@@ -11,11 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps over the standard cells
 # M5 and M6 straps are spread evenly, one net every half pitch, to keep their drop and their
-# share of the routing tracks even.
+# share of the routing tracks even. The partition's M5 straps lie four times as close as its M6
+# straps, since cells far from an M5 strap in its deskew area read a static drop of up to 1.5%.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] -snap_to_grid
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 4}] -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -42,8 +43,16 @@ if {$level eq "suva_tdf"} {
 }
 
 # SRAMs, whose M4 rails the M5 straps cross
+# The deskew register files are 8.36 um wide and draw 4 mW each, more than the core straps over
+# them can carry off their thin M4 rails within the partition's drop limit, so each gets dense M5
+# straps of its own, joined to its rails and to the M6 straps.
 if {$level eq "suva_link"} {
-    define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+    define_pdn_grid -name regfile -voltage_domains CORE -macro -cells {fakeregfile_64x64}
+    add_pdn_stripe -grid regfile -layer M5 -width $regfile_strap_width -pitch $regfile_strap_pitch \
+        -offset [expr {$regfile_strap_pitch / 4}] -snap_to_grid
+    add_pdn_connect -grid regfile -layers {M4 M5}
+    add_pdn_connect -grid regfile -layers {M5 M6}
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64}
     add_pdn_connect -grid sram -layers {M4 M5}
 }
 

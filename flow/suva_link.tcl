@@ -33,10 +33,13 @@ set tap_distance 25             ;# checkerboard steps, every cell within the kit
 
 # Power grid
 set rail_width 0.018            ;# M1 and M2 rails, as wide as the cells' own
-set strap_pitch 5.4             ;# every deskew SRAM (8.36 um) gets one strap of each net
+set strap_pitch 5.4             ;# M6 straps, which are the supply pins
+set m5_pitch 1.35               ;# M5 straps: no cell lies more than 0.7 um of thin rail from one of each net
 set m5_width 0.12
 set m6_width 0.288
 set supply_pin_layer M6         ;# the top reaches the partition from its M7 straps
+set regfile_strap_pitch 1.08    ;# M5 straps over each deskew register file, one of each net every 1.08 um,
+set regfile_strap_width 0.312   ;# since each draws its 4 mW through M4 rails that cross few core straps
 
 # Scan
 set scan_chains 8

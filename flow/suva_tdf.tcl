@@ -41,6 +41,7 @@ set tap_distance 25
 # an M8 and M9 mesh carries the current from the bumps.
 set rail_width 0.018
 set strap_pitch 5.4
+set m5_pitch 5.4
 set m5_width 0.12
 set m6_width 0.288
 set m7_width 0.544              ;# a wider strap passed the cut spacing rule that V6 arrays need
