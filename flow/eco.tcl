@@ -34,6 +34,32 @@ if {[info exists partition_master]} {
     puts [format "9_1_eco: after the clocks, setup WNS %.1f ps, hold WNS %.1f ps" $worst_setup $worst_hold]
 }
 
+# Take SLVT twins for the PHY input buffers
+# The PHY edge leaves 40 ps of the top's input budget to the port buffer, which the RVT buffers that
+# repair leaves there take in full at the slow corner. The walk follows each input through its
+# buffers and hold delay cells to the partition, and swaps the buffers; a twin has the same
+# footprint, so no wire changes.
+if {$level eq "suva_tdf"} {
+    set swapped 0
+    foreach port [get_ports -filter "direction == input" phy*] {
+        set net [get_nets -of_objects $port]
+        while {[llength [set sinks [get_pins -of_objects $net -filter "direction == input"]]] == 1} {
+            set cell [get_cells -of_objects $sinks]
+            set master [get_property $cell ref_name]
+            if {![regexp {^(BUF|HB)} $master]} {
+                break
+            }
+            set twin [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL]
+            if {[string match BUF* $master] && $twin ne $master} {
+                replace_cell $cell $twin
+                incr swapped
+            }
+            set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+    puts "9_1_eco: $swapped PHY input buffers swapped for their SLVT twins"
+}
+
 # Repair the last setup and hold misses on the routed wires
 # The margin covers sign-off's extraction, which read the top's drain paths 4.8 ps slower than the
 # flow's in run signoff-1. A level with that much slack and no hold miss leaves the stage unchanged.
