@@ -8,7 +8,7 @@ read_spef $build/9_route.spef
 file mkdir $build/reports
 set route_report $build/reports/9_route.drc.rpt
 
-# Move the partitions' mean clock arrival back to the spine's
+# Move the partitions' mean clock arrival back to its target
 # The changed clock nets lose their wires and are routed again, the rest stays as it is.
 if {[info exists partition_master]} {
     global_route -start_incremental
