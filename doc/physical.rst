@@ -367,11 +367,21 @@ across the boundary without a latency term.
 The tree builder balances each partition pin by the latest register of the view, which leaves the
 partition's registers about 20 early on the whole. The partition's views therefore carry the mean
 latency of its registers behind the clock pin (336 at the slow corner), and the flow delays each
-partition pin with ``BUFx4f`` buffers until that mean lies within 8 of the spine's. It does so after
-the tree and again after the global route. Extraction reads the spine's deep tree (a mean of about
-560) shorter than the global route's estimate, so the ECO stage on the routed database takes delay
-buffers out again, nearest the pin first, and routes the changed clock nets. In the routed top of run
-signoff-1 the four copies' registers lie 10.3, 9.7, -3.2 and -3.0 from the spine's mean arrival.
+partition pin with ``BUFx4f`` buffers until that mean lies within 8 of the spine's. It does so after the
+tree and again after the global route. Extraction reads the spine's deep tree (a mean of about 560)
+shorter than the global route's estimate, so the ECO stage on the routed database takes delay buffers
+out again, nearest the pin first, and routes the changed clock nets. In the routed top of run signoff-3
+the four copies' registers lie 10.1, 9.6, 0.4 and 0.1 after the spine's mean arrival.
+
+The PHY inputs have the least room of the partitions' ports. The PHY edge leaves the top 40 of its 240
+input budget for the port buffer, and hold repair after the tree and the global route, which saw the
+copies' clocks later than the ECO stage leaves them, had put hold buffers on many of the inputs as well.
+The ECO stage therefore takes out each hold buffer on a PHY input that the input does not need to keep
+the hold margin and 5 more (1,233 in run signoff-3), and gives every remaining buffer between a PHY
+input and its partition its SLVT twin, which has the same footprint. Aligning the copies 8 after the
+spine's mean was also tried (run eco-2). It helped the top's own timing, whose port budgets count from
+the spine's registers alone, but flat timing, whose mean counts the partitions' registers too, missed by
+more (-12.9), so the copies stay on the spine's mean.
 
 SRAM clock pins join the register tree as leaves, beside the registers that drive and capture them,
 and not a separate macro tree. A separate tree would clock the bank SRAMs tens of ps away from the

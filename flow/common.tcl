@@ -89,12 +89,12 @@ proc repair_hold {margin} {
     set_dont_use {HB*}
 }
 
-# Delay each partition's clock pin to just after the spine's mean arrival
+# Delay each partition's clock pin to the spine's mean arrival
 # The tree balances a copy by the latest register of its view, which leaves the copy's registers
 # early on the whole, while the partition's port budgets count from a mean that meets the spine's.
-# Buffers go in one at a time until the copy's mean lies within the tolerance of the target, a few
-# ps after the spine's, which its PHY inputs need more than its outputs. Real wires lengthen the
-# spine's deep tree more than the copies' short branches, so the global route aligns them again.
+# Buffers go in one at a time until the copy's mean lies within the tolerance of the spine's. Real
+# wires lengthen the spine's deep tree more than the copies' short branches, so the global route
+# aligns them again.
 proc midway_latency {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     if {![regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
@@ -105,7 +105,6 @@ proc midway_latency {pin corner} {
 
 proc align_partition_clocks {estimate} {
     global partition_master partition_clock_buffer partition_clock_buffers partition_clock_tolerance
-    global partition_clock_target
     set block [ord::get_db_block]
     set file [open $::env(PARTITION_VIEWS)/${partition_master}_slow.latency]
     set partition_latency [string trim [read $file]]
@@ -115,7 +114,7 @@ proc align_partition_clocks {estimate} {
         set pin $name/core_clk
         set added 0
         while {1} {
-            set short [expr {$spine_latency + $partition_clock_target - $partition_latency - [midway_latency $pin slow]}]
+            set short [expr {$spine_latency - $partition_latency - [midway_latency $pin slow]}]
             if {$short < $partition_clock_tolerance || $added == $partition_clock_buffers} {
                 break
             }
@@ -125,12 +124,12 @@ proc align_partition_clocks {estimate} {
             {*}$estimate
             incr added
         }
-        puts [format "align: %s registers %.1f ps after the spine's mean arrival after %d more delay buffers" \
-            $name [expr {$partition_clock_target - $short}] $added]
+        puts [format "align: %s registers %.1f ps from the spine's mean arrival after %d more delay buffers" \
+            $name [expr {-$short}] $added]
     }
 }
 
-# Move each partition's mean back to its target on the routed wires
+# Move each partition's mean back to the spine's on the routed wires
 # Extraction reads the spine's deep tree shorter than the global route's estimate did, which leaves
 # the copies late. Delay buffers come out, nearest the pin first, or go in, until the copy's mean
 # lies within the tolerance. The changed nets are routed again by the caller.
@@ -149,12 +148,10 @@ proc partition_clock_offsets {} {
 
 proc realign_partition_clocks {} {
     global partition_clock_buffer partition_clock_buffers partition_clock_tolerance partition_clock_step
-    global partition_clock_target
     set block [ord::get_db_block]
     set touched {}
     set added_buffers {}
-    dict for {name offset} [partition_clock_offsets] {
-        set late [expr {$offset - $partition_clock_target}]
+    dict for {name late} [partition_clock_offsets] {
         set pin [$block findITerm $name/core_clk]
         set removed 0
         set added 0
@@ -194,8 +191,8 @@ proc realign_partition_clocks {} {
             set late [expr {$late + $partition_clock_step}]
             incr added
         }
-        puts [format "realign: %s registers about %.1f ps after the spine's mean arrival, %d delay buffers out, %d in" \
-            $name [expr {$late + $partition_clock_target}] $removed $added]
+        puts [format "realign: %s registers about %.1f ps from the spine's mean arrival, %d delay buffers out, %d in" \
+            $name $late $removed $added]
     }
 
     # Place the new buffers alone, so that no routed cell moves

@@ -8,11 +8,63 @@ read_spef $build/9_route.spef
 file mkdir $build/reports
 set route_report $build/reports/9_route.drc.rpt
 
-# Move the partitions' mean clock arrival back to its target
+# Move the partitions' mean clock arrival back to the spine's
 # The changed clock nets lose their wires and are routed again, the rest stays as it is.
 if {[info exists partition_master]} {
     global_route -start_incremental
     set touched [realign_partition_clocks]
+
+    # Take out the hold buffers that the PHY inputs no longer need
+    # Hold repair after the tree and the global route saw the partitions' clocks later than the
+    # realignment leaves them, and the buffers it put on the PHY inputs take setup that the inputs
+    # lack. A buffer comes out while its input keeps the hold margin and 5 ps more.
+    set block [ord::get_db_block]
+    set trimmed 0
+    foreach port [get_ports -filter "direction == input" phy*] {
+        set chain {}
+        set net [get_nets -of_objects $port]
+        while {[llength [set sinks [get_pins -of_objects $net -filter "direction == input"]]] == 1} {
+            set cell [get_cells -of_objects $sinks]
+            if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+                break
+            }
+            lappend chain $cell
+            set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+        if {[llength $sinks] != 1 || [get_property $cell ref_name] ne $partition_master} {
+            continue
+        }
+        set slack [get_property $sinks slack_min]
+        foreach cell $chain {
+            if {![string match hold* [get_full_name $cell]]} {
+                continue
+            }
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+            if {$slack - $delay < $hold_margin + 5} {
+                continue
+            }
+            set inst [$block findInst [get_full_name $cell]]
+            set driver [$inst findITerm Y]
+            set input_net [[$inst findITerm A] getNet]
+            set output_net [$driver getNet]
+            foreach iterm [$output_net getITerms] {
+                if {$iterm ne $driver} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            odb::dbInst_destroy $inst
+            set touched [lsearch -all -inline -not -exact $touched $output_net]
+            odb::dbNet_destroy $output_net
+            lappend touched $input_net
+            set slack [expr {$slack - $delay}]
+            incr trimmed
+        }
+    }
+    puts "9_1_eco: $trimmed hold buffers taken off the PHY inputs"
+
     foreach net $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

@@ -79,8 +79,7 @@ set clock_max_skew 25
 set hold_margin 10
 set partition_clock_buffer BUFx4f_ASAP7_75t_L
 set partition_clock_buffers 6
-set partition_clock_target 8      ;# the copies' mean after the spine's: their PHY inputs have less room than their outputs
-set partition_clock_tolerance 6.5 ;# half the buffer's delay at the slow corner
+set partition_clock_tolerance 8   ;# about half the buffer's delay at the slow corner
 set partition_clock_step 13       ;# the buffer's delay at the slow corner, on a short clock net
 
 # Routing
