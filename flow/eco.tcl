@@ -123,7 +123,10 @@ set worst_hold [sta::worst_slack -min]
 puts [format "9_1_eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $worst_setup $worst_hold]
 if {$worst_setup < $eco_setup_margin || $worst_hold < 0} {
     hook eco
-} else {
+}
+
+# Keep the last router report when the repair routed nothing
+if {![file exists $drc_report]} {
     file copy $route_report $drc_report
 }
 
