@@ -82,6 +82,16 @@ proc read_constraints {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Count the port delays from the mean arrival over the present wires
+# The constraints fix the reference pin of their port delays when they are read, so they are read
+# again once the wires are loaded, and the wires again after them, since a load that the constraints
+# set is timed right only then.
+proc time_ports {parasitics} {
+    {*}$parasitics
+    read_constraints
+    {*}$parasitics
+}
+
 # Repair hold with the delay cells
 proc repair_hold {margin} {
     unset_dont_use {HB*}

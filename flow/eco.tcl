@@ -4,7 +4,7 @@ set clock_tree_built 1
 source flow/common.tcl
 open_stage 9_route {slow fast}
 set_routing_layers -signal $route_layers -clock $clock_layers
-read_spef $build/9_route.spef
+time_ports [list read_spef $build/9_route.spef]
 file mkdir $build/reports
 set route_report $build/reports/9_route.drc.rpt
 
@@ -76,7 +76,7 @@ if {[info exists partition_master]} {
         detailed_route -output_drc $route_report
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $build/9_1_eco_clocks.spef
-        read_spef $build/9_1_eco_clocks.spef
+        time_ports [list read_spef $build/9_1_eco_clocks.spef]
     }
     dict for {name late} [partition_clock_offsets] {
         puts [format "9_1_eco: %s registers %.1f ps from the spine's mean arrival" $name $late]
@@ -140,7 +140,7 @@ save_stage 9_1_eco
 # Time the extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_1_eco.spef
-read_spef $build/9_1_eco.spef
+time_ports [list read_spef $build/9_1_eco.spef]
 report_clocks 9_1_eco {slow fast}
 report_setup 9_1_eco
 report_hold 9_1_eco

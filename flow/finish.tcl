@@ -22,7 +22,7 @@ puts "final: $build/final.def, $build/final.v"
 # Time the final layout on extracted wires at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+time_ports [list read_spef $build/final.spef]
 report_clocks 10_finish {slow fast}
 report_setup 10_finish
 report_hold 10_finish

@@ -15,7 +15,7 @@ foreach {layers share} $layer_adjustments {
 # A route that ends with overflow stops the stage, and the congestion report tells where.
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/8_global_route.congestion.rpt
-estimate_parasitics -global_routing
+time_ports {estimate_parasitics -global_routing}
 report_setup 8_global_route_before_repair
 report_hold 8_global_route_before_repair
 
@@ -23,6 +23,7 @@ report_hold 8_global_route_before_repair
 global_route -start_incremental
 if {[info exists partition_master]} {
     align_partition_clocks {estimate_parasitics -global_routing}
+    time_ports {estimate_parasitics -global_routing}
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin

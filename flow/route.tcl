@@ -26,7 +26,7 @@ save_stage 9_route
 # The database is saved first, because the extraction drops the router's patches.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_route.spef
-read_spef $build/9_route.spef
+time_ports [list read_spef $build/9_route.spef]
 report_clocks 9_route {slow fast}
 report_setup 9_route
 report_hold 9_route
