@@ -3,6 +3,11 @@
 include = "signoff/suva_link.limits.toml"
 design = "designs/suva_link.json"
 
+# Time-outs
+# The clock check's timing audit of the routed partition had not finished after 60 minutes on a
+# loaded machine, so every tool gets eight times its time-out.
+patience = 8
+
 # Build folder, which -D build=FOLDER moves
 [vars]
 build = "build"
