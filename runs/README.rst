@@ -5,7 +5,10 @@ Each row is one run of the flow or of the checks that decided something. Slack i
 corner with 5% derates and 20 ps uncertainty, against ideal clocks at placement and on the flow's own
 extracted wires after routing. Hold is at the fast corner. DRC is the router's count of violations.
 Cells are the synthesized standard cells of the level, without SRAMs and partitions. No run has been
-through the whole sign-off command before signoff-1.
+through the whole sign-off command before signoff-1. Before head-2 the flow counted its port delays from
+the registers' mean arrival without wires, so its slack on port paths may read up to 17 ps away from
+sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off run of each level, as
+``signoff run --record`` writes them.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +213,116 @@ through the whole sign-off command before signoff-1.
      - 0
      - 59,678
      - *First whole sign-off*
+   * - grid-1
+     - trial before ``c571159``
+     - partition
+     - GDS, straps over the deskew SRAMs only
+     - +18.1
+     - 0
+     - +12.3
+     - none
+     - not read
+     - 144,500
+     - *Partition grid and the top's PHY inputs*
+   * - grid-2
+     - trial before ``c571159``
+     - partition
+     - GDS, M5 every 2.7
+     - +16.6
+     - 0
+     - +11.9
+     - none
+     - 0
+     - 144,500
+     - *Partition grid and the top's PHY inputs*
+   * - grid-3
+     - trial before ``c571159``
+     - partition
+     - GDS, M5 every 1.62
+     - +14.2
+     - 0
+     - +6.9
+     - none
+     - 6
+     - 144,500
+     - *Partition grid and the top's PHY inputs*
+   * - grid-4
+     - trial before ``c571159``
+     - partition
+     - GDS, M5 every 1.35
+     - +12.6
+     - 0
+     - +11.9
+     - none
+     - 0
+     - 144,500
+     - *Partition grid and the top's PHY inputs*
+   * - eco-1
+     - ``79f49f2``
+     - top
+     - GDS
+     - +2.7
+     - 0
+     - +12.3
+     - none
+     - 0
+     - 59,542
+     - *Partition grid and the top's PHY inputs*
+   * - eco-2
+     - ``81a5e58``
+     - top
+     - GDS
+     - +8.1
+     - 0
+     - +12.5
+     - none
+     - 0
+     - 59,542
+     - *Partition grid and the top's PHY inputs*
+   * - signoff-3
+     - ``1947b95``
+     - partition
+     - GDS, whole sign-off
+     - +12.6
+     - 0
+     - +11.9
+     - none
+     - 0
+     - 144,500
+     - *Partition grid and the top's PHY inputs*
+   * - signoff-3
+     - ``1947b95``
+     - top
+     - GDS, sign-off without the rule check
+     - +4.9
+     - 0
+     - +12.3
+     - none
+     - 0
+     - 59,542
+     - *Partition grid and the top's PHY inputs*
+   * - head-2
+     - ``497e085``
+     - partition
+     - GDS
+     - +5.3
+     - 0
+     - +12.5
+     - none
+     - 0
+     - 144,500
+     - *Partition grid and the top's PHY inputs*
+   * - head-2
+     - ``497e085``
+     - top
+     - GDS
+     - +0.5
+     - 0
+     - +9.2
+     - none
+     - 0
+     - 59,714
+     - *Partition grid and the top's PHY inputs*
 
 Records of runs that changed the design or the specification:
 
@@ -221,3 +334,4 @@ Records of runs that changed the design or the specification:
 - *First mutant runs*
 - *Partition clocks on the spine's mean*
 - *First whole sign-off*
+- *Partition grid and the top's PHY inputs*
