@@ -566,7 +566,7 @@ along the thin M1 and M2 rails. With one M5 strap of each net every 5.4, the who
 signoff-1 read 2.9% at the deskew SRAMs, whose 8.36 um wide M4 rails met one strap of each net, and up
 to 1.5% at cells in the pin channels between them. The partition's M5 straps therefore lie every 1.35,
 and each deskew SRAM has dense straps of its own. The whole run signoff-3 read 0.50% (3.5 mV) with this
-grid. The top's drop has not been measured yet.
+grid. The top's run of signoff-3 read 1.41% (9.9 mV, on VSS) against its 2.4%.
 
 Idle power
 ----------

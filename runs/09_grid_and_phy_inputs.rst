@@ -137,3 +137,40 @@ judged head-2.
 The timing audit reads every path's facts from the routed partition, one mode and corner at a time,
 and on this machine it ran for over an hour beside other work. Every tool now gets eight times its
 time-out (``patience = 8``). The open list names the four checks until a run judges them.
+
+Sign-off of the top
+-------------------
+
+The top's run on the same layout (``-j 3``) left out the rule check, which takes hours at this size,
+the mutant check, whose proofs hold about 12 GB each, and the clock and three constraint checks,
+whose timing audit had run past its time-out in the partition. A first attempt, with CI's mutant
+proofs beside it, was stopped by the kernel for memory. The second passed 23 checks in 43 minutes, and
+left the level check open, since the partition's own run ended FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, rebuilt, size, design, structure, equiv, rtl, crossings, bench, gatesim, placement,
+       macros, grid, electrical, parasitics, corners, lvs, power, routing, goals
+     - pass
+   * - coverage
+     - pass; 99.4% of lines and 98.3% of branches
+   * - slack
+     - pass; setup +2.4 ps at the slow corner, hold +11.9 ps at the fast corner
+   * - ir
+     - pass; 1.41% (9.9 mV, on VSS) against 2.4%
+   * - levels
+     - open: the partition's own run of this GDS did not pass
+   * - drc, mutants, clocks, sdc, exceptions, constrained
+     - not run
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 1871 s
+   PASS  ir           2 of 2 items passed, 2042 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF PARTIAL suva_tdf (not signed off): 23 passed; open: levels; not applicable: record; not run: mutants, frozen, antenna, drc, clocks, sdc, constrained, exceptions, faults
+
+The flow had read the top at +4.9 ps. ``runs/signoff.csv`` holds both runs' main figures.

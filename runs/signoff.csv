@@ -1,0 +1,35 @@
+name,figure,value
+suva_link,bench_accepted_blocks_per_cycle,4
+suva_link,bench_drain_latency_cycles,9
+suva_link,bench_drain_latency_spread_cycles,0
+suva_link,bench_idle_end_ns,2387
+suva_link,bench_idle_start_ns,467
+suva_link,bench_retry_latency_cycles,14
+suva_link,bench_workload_end_ns,16974
+suva_link,bench_workload_start_ns,11827
+suva_link,cell_area_um2,26150.7
+suva_link,core_area_um2,55750.7
+suva_link,die_area_um2,56775.7
+suva_link,hold_slack_ns,0.011655
+suva_link,period_ns,0.64
+suva_link,power_mw,237.98
+suva_link,setup_slack_ns,-0.002588
+suva_link,synth_cells,144500
+suva_link,wire_length_um,1.5276e+06
+suva_tdf,bench_accepted_blocks_per_cycle,4
+suva_tdf,bench_drain_latency_cycles,9
+suva_tdf,bench_drain_latency_spread_cycles,0
+suva_tdf,bench_idle_end_ns,2387
+suva_tdf,bench_idle_start_ns,467
+suva_tdf,bench_retry_latency_cycles,14
+suva_tdf,bench_workload_end_ns,16974
+suva_tdf,bench_workload_start_ns,11827
+suva_tdf,cell_area_um2,13792.5
+suva_tdf,core_area_um2,267397
+suva_tdf,die_area_um2,267397
+suva_tdf,hold_slack_ns,0.011856
+suva_tdf,period_ns,0.64
+suva_tdf,power_mw,27.35
+suva_tdf,setup_slack_ns,0.002434
+suva_tdf,synth_cells,59542
+suva_tdf,wire_length_um,1.00463e+06
