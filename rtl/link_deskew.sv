@@ -36,6 +36,36 @@ module link_deskew
 
   localparam logic [AGE_BITS-1:0] AGE_LIMIT = AGE_BITS'(MAX_SKEW_BEATS);
   localparam int STATE_LOW = BLOCK_BITS - STATE_BITS;
+  localparam int STORE_GROUPS = 8;
+  localparam int GROUP_BITS = $clog2(STORE_GROUPS);
+  localparam int GROUP_ENTRIES = FIFO_DEPTH / STORE_GROUPS;
+
+  // Clocks of the beat and of the cycle after it
+  // Beats are at least two cycles apart, so the beat clock runs in every cycle that follows one
+  // without a beat, and the after clock in every cycle that follows a beat.
+  logic beat_enable_q;
+  logic beat_clock;
+  logic after_enable_q;
+  logic after_clock;
+
+  always_ff @(posedge core_clk) begin
+    beat_enable_q <= ~reset_n | ~beat_valid;
+    after_enable_q <= ~reset_n | beat_valid;
+  end
+
+  suva_clock_gate u_beat_gate (
+    .clock       (core_clk),
+    .enable      (beat_enable_q),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  suva_clock_gate u_after_gate (
+    .clock       (core_clk),
+    .enable      (after_enable_q),
+    .test_enable (scan_en),
+    .gated_clock (after_clock)
+  );
 
   // Write pointer shared by all lanes
   // A one-hot copy selects the entry of the flop arrays, so that the pointer does not drive their
@@ -43,7 +73,7 @@ module link_deskew
   logic [ADDRESS_BITS-1:0] write_address_q;
   logic [FIFO_DEPTH-1:0]   write_select_q;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge beat_clock) begin
     if (!reset_n) begin
       write_address_q <= '0;
       write_select_q <= FIFO_DEPTH'(1);
@@ -67,15 +97,15 @@ module link_deskew
     assign age_step[i] = &age_q[i] ? age_q[i] : age_q[i] + 1'b1;
   end
 
-  // Prepare each beat's terms in the cycle before
-  // Beats are at least two cycles apart and the state moves only with a beat, so the cycle before a
-  // beat sees the state that the beat updates. Only this beat's markers are left for the beat itself.
+  // Prepare each beat's terms in the cycle after the beat before
+  // Beats are at least two cycles apart and the state moves only with a beat, so the cycle after a
+  // beat sees the state that the next beat updates. Only this beat's markers are left for the beat itself.
   logic [LANES-1:0][AGE_BITS-1:0] age_step_q;
   logic [LANES-1:0]               step_recent_q;
   logic [LANES-1:0]               step_due_q;
   logic [LANES-1:0]               delay_zero_q;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge after_clock) begin
     for (int i = 0; i < LANES; i++) begin
       age_step_q[i] <= age_step[i];
       step_recent_q[i] <= age_step[i] <= AGE_LIMIT;
@@ -100,7 +130,7 @@ module link_deskew
   logic acquire;
   logic aligned_d;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge after_clock) begin
     search_q <= ~aligned & (&lane_locked);
     check_q <= aligned & (&lane_locked);
   end
@@ -117,17 +147,21 @@ module link_deskew
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      age_q <= '1;
-      delay_q <= '0;
-      aligned <= 1'b0;
       align_error_event <= 1'b0;
     end else begin
       align_error_event <= beat_valid & misaligned;
-      if (beat_valid) begin
-        age_q <= age_next;
-        delay_q <= delay_d;
-        aligned <= aligned_d;
-      end
+    end
+  end
+
+  always_ff @(posedge beat_clock) begin
+    if (!reset_n) begin
+      age_q <= '1;
+      delay_q <= '0;
+      aligned <= 1'b0;
+    end else if (beat_valid) begin
+      age_q <= age_next;
+      delay_q <= delay_d;
+      aligned <= aligned_d;
     end
   end
 
@@ -156,7 +190,7 @@ module link_deskew
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge after_clock) begin
     if (!reset_n) begin
       skew_beats <= '0;
     end else begin
@@ -175,7 +209,7 @@ module link_deskew
   logic [LANES-1:0][ADDRESS_BITS-1:0]    read_address_q;
   logic [LANES-1:0]                      address_marker_q;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge beat_clock) begin
     for (int i = 0; i < LANES; i++) begin
       if (beat_valid && marker_seen[i]) begin
         marker_address_q[i] <= write_address_q;
@@ -192,17 +226,21 @@ module link_deskew
     if (!reset_n) begin
       address_valid_q <= 1'b0;
       take_valid_q <= 1'b0;
-      read_address_q <= '1;
-      address_marker_q <= '0;
     end else begin
       address_valid_q <= beat_valid;
       take_valid_q <= beat_valid;
-      if (beat_valid) begin
-        for (int i = 0; i < LANES; i++) begin
-          read_address_q[i] <= read_address_d[i];
-        end
-        address_marker_q <= read_marker;
+    end
+  end
+
+  always_ff @(posedge beat_clock) begin
+    if (!reset_n) begin
+      read_address_q <= '1;
+      address_marker_q <= '0;
+    end else if (beat_valid) begin
+      for (int i = 0; i < LANES; i++) begin
+        read_address_q[i] <= read_address_d[i];
       end
+      address_marker_q <= read_marker;
     end
   end
 
@@ -211,7 +249,6 @@ module link_deskew
   // take_valid_q is a copy of address_valid_q that keeps the decision apart from the read enables.
   logic take_beat;
   logic last_processed_q;
-  logic fifo_valid_q;
   logic fifo_process_q;
   logic fifo_reload_q;
   logic [LANES-1:0] fifo_marker_q;
@@ -223,12 +260,10 @@ module link_deskew
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       last_processed_q <= 1'b0;
-      fifo_valid_q <= 1'b0;
       fifo_process_q <= 1'b0;
       fifo_reload_q <= 1'b0;
       fifo_marker_q <= '0;
     end else begin
-      fifo_valid_q <= take_valid_q;
       fifo_process_q <= take_beat;
       fifo_reload_q <= reload_next;
       fifo_marker_q <= address_marker_q;
@@ -252,6 +287,42 @@ module link_deskew
     .gated_clock (read_clock)
   );
 
+  // Clock of the lane history
+  // The history registers load with each read, even while the link idles, so that the wide path
+  // restarts without a lost cycle.
+  logic history_enable_q;
+  logic history_clock;
+
+  always_ff @(posedge core_clk) begin
+    history_enable_q <= ~reset_n | take_valid_q;
+  end
+
+  suva_clock_gate u_history_gate (
+    .clock       (core_clk),
+    .enable      (history_enable_q),
+    .test_enable (scan_en),
+    .gated_clock (history_clock)
+  );
+
+  // Clocks of the header flops, one for each group of entries
+  // A group's clock runs in the cycles that follow one without a beat while the write pointer is in
+  // the group.
+  logic [STORE_GROUPS-1:0] store_enable_q;
+  logic [STORE_GROUPS-1:0] store_clock;
+
+  for (genvar g = 0; g < STORE_GROUPS; g++) begin : g_store_gate
+    always_ff @(posedge core_clk) begin
+      store_enable_q[g] <= ~reset_n | (~beat_valid & (write_address_q[ADDRESS_BITS-1 -: GROUP_BITS] == GROUP_BITS'(g)));
+    end
+
+    suva_clock_gate u_store_gate (
+      .clock       (core_clk),
+      .enable      (store_enable_q[g]),
+      .test_enable (scan_en),
+      .gated_clock (store_clock[g])
+    );
+  end
+
   // FIFO of each lane
   // The SRAM holds 64 bits of each rotated chunk and a flop array beside it the other two, both on the
   // same pointers. A lane's offset moves only when it slips, and it then needs 64 beats to lock again,
@@ -260,10 +331,10 @@ module link_deskew
   logic [LANES-1:0][BLOCK_BITS-1:0] chunk;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    logic [PAYLOAD_BITS-1:0] fifo_payload;
-    logic [1:0]              low_store_q [FIFO_DEPTH];
-    logic [1:0]              fifo_low_q;
-    logic [STATE_BITS-1:0]   state;
+    logic [PAYLOAD_BITS-1:0]    fifo_payload;
+    logic [FIFO_DEPTH-1:0][1:0] low_store;
+    logic [1:0]                 fifo_low_q;
+    logic [STATE_BITS-1:0]      state;
 
     suva_sram_64x64_2p u_fifo (
       .write_clock   (core_clk),
@@ -276,17 +347,23 @@ module link_deskew
       .read_data     (fifo_payload)
     );
 
-    for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
-      always_ff @(posedge core_clk) begin
-        if (beat_valid && write_select_q[e]) begin
-          low_store_q[e] <= beat_rotated[i][1:0];
+    for (genvar g = 0; g < STORE_GROUPS; g++) begin : g_store
+      logic [GROUP_ENTRIES-1:0][1:0] entry_q;
+
+      always_ff @(posedge store_clock[g]) begin
+        for (int e = 0; e < GROUP_ENTRIES; e++) begin
+          if (beat_valid && write_select_q[g*GROUP_ENTRIES+e]) begin
+            entry_q[e] <= beat_rotated[i][1:0];
+          end
         end
       end
+
+      assign low_store[g*GROUP_ENTRIES +: GROUP_ENTRIES] = entry_q;
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge after_clock) begin
       if (address_valid_q) begin
-        fifo_low_q <= low_store_q[read_address_q[i]];
+        fifo_low_q <= low_store[read_address_q[i]];
       end
     end
 
@@ -296,14 +373,12 @@ module link_deskew
     assign state = (chunk[i][BLOCK_BITS-1:STATE_LOW] & current_mask[i][BLOCK_BITS-1:STATE_LOW])
                  | (history_chunk[i][BLOCK_BITS-1:STATE_LOW] & ~current_mask[i][BLOCK_BITS-1:STATE_LOW]);
 
-    always_ff @(posedge core_clk) begin
-      if (fifo_valid_q) begin
-        history_chunk[i] <= chunk[i];
-      end
+    always_ff @(posedge history_clock) begin
+      history_chunk[i] <= chunk[i];
     end
 
-    always_ff @(posedge core_clk) begin
-      if (fifo_valid_q && !fifo_marker_q[i]) begin
+    always_ff @(posedge history_clock) begin
+      if (!fifo_marker_q[i]) begin
         scrambler_state[i] <= state;
       end
     end

@@ -21,12 +21,22 @@ module link_gearbox
   localparam logic [PHASE_BITS-1:0] LAST_PHASE = PHASE_BITS'(PHASES - 1);
 
   // Step through the phases of a read beat
+  // The phase holds between beats, so that the lane selects after it stay still while the link idles.
   logic                  more_phases;
   logic [PHASE_BITS-1:0] gear_phase_d;
 
   assign more_phases = gear_valid & (gear_phase != LAST_PHASE);
   assign gear_valid_next = (read_valid | more_phases) & ~flush;
-  assign gear_phase_d = read_valid ? '0 : gear_phase + 1'b1;
+
+  always_comb begin
+    if (read_valid) begin
+      gear_phase_d = '0;
+    end else if (gear_valid) begin
+      gear_phase_d = gear_phase + 1'b1;
+    end else begin
+      gear_phase_d = gear_phase;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin

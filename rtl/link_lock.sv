@@ -35,6 +35,23 @@ module link_lock
   output logic [BLOCKS_PER_CYCLE-1:0][PAYLOAD_BITS-1:0] slip_payload
 );
 
+  // Clock of the beat
+  // Lock state moves only with a beat, and beats are at least two cycles apart, so the clock runs
+  // in every cycle after one without a beat.
+  logic beat_enable_q;
+  logic beat_clock;
+
+  always_ff @(posedge core_clk) begin
+    beat_enable_q <= ~reset_n | ~beat_valid;
+  end
+
+  suva_clock_gate u_beat_gate (
+    .clock       (core_clk),
+    .enable      (beat_enable_q),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
   // Lock state of each lane
   logic [LANES-1:0] lose_lock;
 
@@ -52,7 +69,7 @@ module link_lock
     assign lose_lock[i] = beat_valid & lane_locked[i] & ~header_good[i] & (&bad_count_q);
     assign lane_slip[i] = lose_lock[i] | (beat_valid & ~lane_locked[i] & ~header_good[i]);
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge beat_clock) begin
       if (!reset_n) begin
         lane_locked[i] <= 1'b0;
         lane_offset[i] <= '0;
@@ -89,7 +106,7 @@ module link_lock
   // Keep a copy of each offset for the masks and marker patterns
   // lane_offset drives the rotation of every chunk, so the copy spares it the other loads.
   for (genvar i = 0; i < LANES; i++) begin : g_copy
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge beat_clock) begin
       if (!reset_n) begin
         mask_offset[i] <= '0;
       end else if (lane_slip[i]) begin

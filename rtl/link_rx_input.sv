@@ -64,6 +64,33 @@ module link_rx_input
     assign beat_rotated[i] = slip_block(beat_data[i], beat_data[i], lane_offset[i]);
   end
 
+  // Clocks of the beat and of the cycle after it
+  // Beats are at least two cycles apart, so the beat clock runs in every cycle that follows one
+  // without a beat, and the after clock in every cycle that follows a beat.
+  logic beat_enable_q;
+  logic beat_clock;
+  logic after_enable_q;
+  logic after_clock;
+
+  always_ff @(posedge core_clk) begin
+    beat_enable_q <= ~reset_n | ~beat_valid;
+    after_enable_q <= ~reset_n | beat_valid;
+  end
+
+  suva_clock_gate u_beat_gate (
+    .clock       (core_clk),
+    .enable      (beat_enable_q),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  suva_clock_gate u_after_gate (
+    .clock       (core_clk),
+    .enable      (after_enable_q),
+    .test_enable (scan_en),
+    .gated_clock (after_clock)
+  );
+
   // Clock of the marker patterns
   logic pattern_enable_q;
   logic pattern_clock;
@@ -132,7 +159,7 @@ module link_rx_input
     assign earlier_match = &(marker_care | marker_hit);
     assign earlier_match_slipped = offset_last_q | (&({1'b0, marker_care[BLOCK_BITS-1:1]} | marker_hit_slipped));
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge beat_clock) begin
       if (!reset_n) begin
         earlier_match_q <= 1'b1;
       end else if (beat_valid) begin
@@ -145,7 +172,7 @@ module link_rx_input
       assign earlier_mask[j] = mask_offset[i] > OFFSET_BITS'(j);
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge after_clock) begin
       if (!beat_valid) begin
         earlier_low_q <= beat_rotated[i][LOW_BITS-1:0] & earlier_mask;
         earlier_near_q <= beat_rotated[i][NEAR_TAP_BIT+7 -: 8];
@@ -178,7 +205,7 @@ module link_rx_input
     assign far_taps = (beat_rotated[i][FAR_TAP_BIT+7 -: 8] & current_mask[i][FAR_TAP_BIT+7 -: 8])
                     | (earlier_far_q & ~current_mask[i][FAR_TAP_BIT+7 -: 8]);
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge beat_clock) begin
       if (beat_valid && !marker) begin
         idle_key_q <= TYPE_IDLE ^ near_taps ^ far_taps;
       end
@@ -198,14 +225,18 @@ module link_rx_input
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       wake <= 1'b0;
-      wake_count_q <= '0;
     end else begin
       wake <= beat_valid & woken;
-      if (beat_event) begin
-        wake_count_q <= skew_beats + 1'b1;
-      end else if (beat_valid && wake_count_q != '0) begin
-        wake_count_q <= wake_count_q - 1'b1;
-      end
+    end
+  end
+
+  always_ff @(posedge beat_clock) begin
+    if (!reset_n) begin
+      wake_count_q <= '0;
+    end else if (beat_event) begin
+      wake_count_q <= skew_beats + 1'b1;
+    end else if (beat_valid && wake_count_q != '0) begin
+      wake_count_q <= wake_count_q - 1'b1;
     end
   end
 
