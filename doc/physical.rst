@@ -394,12 +394,12 @@ Clock gates
 ~~~~~~~~~~~
 
 Each gated region has one ICG (``suva_clock_gate``) near the root of the tree, with its enable computed
-one cycle early and registered beside the gate. The spine's per-entry gates, listed below, sit at their
-FIFO entries with registered enables of their own. A gate near the root receives the clock earlier than
-its registers by most of the insertion delay, so an enable computed in the region's own logic would
-have a cycle less that delay. The registered enable leaves only the wire from the enable register to
-the gate. Each enable is forced on while its region is in reset, and the gate's test enable is
-``scan_en``, so every flop shifts.
+one cycle early and registered beside the gate. The spine's per-entry gates and the partition's gates
+for the deskew header flops, listed below, sit at their entries with registered enables of their own.
+A gate near the root receives the clock earlier than its registers by most of the insertion delay, so
+an enable computed in the region's own logic would have a cycle less that delay. The registered enable
+leaves only the wire from the enable register to the gate. Each enable is forced on while its region is
+in reset, and the gate's test enable is ``scan_en``, so every flop shifts.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +408,11 @@ the gate. Each enable is forced on while its region is in reset, and the gate's 
      - Gated regions
    * - partition
      - deskew read, gearbox, slip and lock, descrambler, frame, CRC, retry tracker, capture, bank,
-       registers, and the watchers' marker patterns and lock masks, which run only when a lane's slip
-       offset moves
+       registers, the watchers' marker patterns and lock masks, which run only when a lane's slip
+       offset moves, the front end's beat registers in the watchers, lock and deskew, which run only in
+       the cycles that a beat can move them, the lane history, which runs after each deskew read, and
+       one gate for each group of eight deskew header entries, enabled while the write pointer is in
+       the group
    * - spine
      - core registers, bank scheduler, queues, drain, and one gate for each entry of the drain's
        output FIFO and of the queues' event buffers, enabled by its write
@@ -574,8 +577,12 @@ Idle power
 In idle (links locked, no frames) only the following flip-flops run: the input register, the watchers,
 the deskew FIFO write path and pointers, each lane's history registers (the previous raw chunk, 66
 bits, and the descrambler state, 58 bits), the retry timer while a request is outstanding, and the
-capture flush timers while a source has open bytes. The table counts the flip-flop bits of the RTL by
-unit, clocked at full load (every gate enabled) and in idle with no request outstanding.
+capture flush timers while a source has open bytes. Beats are at least two cycles apart, so of the
+front end only the input register and a few control flops are clocked in every cycle. The watchers,
+lock state, pointers and history registers are clocked in every other cycle at full rate, and of the
+deskew header flops only the group of eight entries that the write pointer is in. The table counts the
+flip-flop bits of the RTL by unit, clocked at full load (every gate enabled) and in idle at full rate
+with no request outstanding, where a bit clocked in every other cycle counts as half.
 
 .. list-table::
    :header-rows: 1
@@ -587,14 +594,14 @@ unit, clocked at full load (every gate enabled) and in idle with no request outs
      - 529
      - 529
    * - watchers, lock counts and offsets
-     - 490
-     - 490
+     - 493
+     - 250
    * - history registers (8 x 124)
      - 992
-     - 992
+     - 496
    * - deskew write path, pointers, header flops
-     - 1,447
-     - 1,447
+     - 1,457
+     - 302
    * - deskew read, gearbox, slip, descrambler, marker patterns
      - 3,456
      - 0
@@ -614,8 +621,8 @@ unit, clocked at full load (every gate enabled) and in idle with no request outs
      - 451
      - 40
    * - link total
-     - 31,189
-     - 3,846
+     - 31,202
+     - 1,965
    * - spine crossbar
      - 1,086
      - 1,086
@@ -626,17 +633,17 @@ unit, clocked at full load (every gate enabled) and in idle with no request outs
      - 285
      - 155
    * - die total (four links and the spine)
-     - 145,128
-     - 16,925
+     - 145,180
+     - 9,401
 
 The flow's netlists, from slightly earlier RTL, have 30,708 flip-flops in the partition and 21,548 in
-the spine. Clocked bits give an idle ratio of 11.7%. The front end's data still toggle in idle as at
+the spine. Clocked bits give an idle ratio of 6.5%. The front end's data still toggle in idle as at
 full load, because idle blocks are scrambled, and leakage counts in both terms, so the standard-cell
-power ratio is expected to come close to the specification's limit of 15%. The front end's free bits
-are 82% of the idle count. Of them, the deskew header flops (1,024 a link) are clocked every cycle
-although one entry is written a beat. The crossbar's registers have no clock gate and are 6% of the
-idle count. A request outstanding in idle clocks the whole tracker (1,132 bits) of its link. This is
-an estimate, and the power runs on the routed netlists with the idle and workload activity replace it.
+power ratio lies well above the ratio of clocked bits. The front end's bits are 67% of the idle count,
+and the input register, which takes every beat, is a third of them. The crossbar's registers have no
+clock gate and are 12% of the idle count. A request outstanding in idle clocks the whole tracker (1,132
+bits) of its link. This is an estimate, and the power runs on the routed netlists with the idle and
+workload activity replace it.
 
 SLVT share
 ----------

@@ -81,8 +81,9 @@ Lane format
 -----------
 
 The PHY presents eight 66-bit chunks on ``phy_rx_data[527:0]``, lane ``i`` on bits ``66*i+65`` to
-``66*i``, with ``phy_rx_valid`` high. At full rate a beat comes every other cycle. Bit 0 of a chunk is the
-first on the wire, and the lane's serial stream is the chunks in order of arrival.
+``66*i``, with ``phy_rx_valid`` high. At full rate a beat comes every other cycle, and
+``phy_rx_valid`` is not high in two consecutive cycles. Bit 0 of a chunk is the first on the wire, and
+the lane's serial stream is the chunks in order of arrival.
 
 A block is 66 consecutive bits of the lane's stream. With slip offset ``o`` (0 to 65) the block
 completed by chunk ``n`` starts ``o`` bits before the start of chunk ``n``, so it is
@@ -465,7 +466,11 @@ Interrupt
 RTL freeze
 ----------
 
-The RTL is frozen from commit ``dc15b26``, the last change to ``rtl/``. The whole sign-off run of each
-level, flat timing across the levels and the power runs were made on that RTL. A later change to the
-RTL needs a reason from a sign-off report, a review finding or a failing test, given in its commit,
-and CI runs the coverage check of both levels on every change.
+The RTL is frozen from commit ``dc15b26``. The whole sign-off run of each level, flat timing across
+the levels and the power runs of run signoff-1 were made on that RTL. A later change to the RTL needs
+a reason from a sign-off report, a review finding or a failing test, given in its commit, and CI runs
+the coverage check of both levels on every change.
+
+One change followed the freeze. The power-ratio report of run signoff-1 gave an idle ratio of 16.1%
+against the limit of 15%, so the front end's registers that a beat moves were put on clocks that run
+only in the cycles that can move them (see *SUVA-TDF units*, section Front-end clocks).

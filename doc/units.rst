@@ -82,6 +82,38 @@ Partition
      - ``link_csr``
      -
 
+Front-end clocks
+~~~~~~~~~~~~~~~~
+
+The front end's state moves only with a beat, and beats are at least two cycles apart, so the
+registers that run while the link idles have gated clocks of their own. ``link_rx_input``,
+``link_lock`` and ``link_deskew`` each have a beat clock and, except for ``link_lock``, an after clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Runs in
+     - Registers
+   * - beat clock
+     - every cycle that follows a cycle without a beat
+     - the watchers' marker match and idle key, the wake count, each lane's lock state, offset and
+       mask offset, the deskew write pointer, marker ages and delays, read pointers and alignment
+   * - after clock
+     - every cycle that follows a beat
+     - the watchers' bits of the earlier chunk, the deskew's marker terms prepared for the next beat,
+       the skew and each lane's header read register
+   * - history clock
+     - every cycle in which a deskew read returns its data
+     - each lane's history (previous raw chunk and descrambler state)
+   * - store clocks, one for each group of eight FIFO entries
+     - beat clock cycles while the write pointer is in the group
+     - the two header bits of each entry, for all eight lanes
+
+The history registers load with every read, idle or not, so that the wide path restarts without a lost
+cycle. The gearbox phase holds between beats, so the lane selects of the slip and descrambler stages
+stay still while the link idles.
+
 Descrambled block stream
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
