@@ -41,7 +41,12 @@ module link_rx_input
   endfunction
 
   // Input register
+  // Beats are at least two cycles apart, so the register is clocked in every cycle that follows one
+  // without a beat and takes the PHY bus without a select on phy_rx_valid. Between beats it holds
+  // whatever the PHY drives, which no stage uses without beat_valid.
   logic [LANES-1:0][BLOCK_BITS-1:0] beat_data;
+  logic                             input_enable_q;
+  logic                             input_clock;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -52,9 +57,18 @@ module link_rx_input
   end
 
   always_ff @(posedge core_clk) begin
-    if (phy_rx_valid) begin
-      beat_data <= phy_rx_data;
-    end
+    input_enable_q <= ~reset_n | ~phy_rx_valid;
+  end
+
+  suva_clock_gate u_input_gate (
+    .clock       (core_clk),
+    .enable      (input_enable_q),
+    .test_enable (scan_en),
+    .gated_clock (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    beat_data <= phy_rx_data;
   end
 
   // Rotate each chunk by its lane's offset
