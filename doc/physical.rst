@@ -409,8 +409,9 @@ in reset, and the gate's test enable is ``scan_en``, so every flop shifts.
    * - partition
      - deskew read, gearbox, slip and lock, descrambler, frame, CRC, retry tracker, capture, bank,
        registers, the watchers' marker patterns and lock masks, which run only when a lane's slip
-       offset moves, the front end's beat registers in the watchers, lock and deskew, which run only in
-       the cycles that a beat can move them, the lane history, which runs after each deskew read, and
+       offset moves, the input register, which runs in every cycle without a beat, the front end's
+       beat registers in the watchers, lock and deskew, which run only in the cycles that a beat can
+       move them, the lane history, which runs after each deskew read, and
        one gate for each group of eight deskew header entries, enabled while the write pointer is in
        the group
    * - spine
@@ -578,8 +579,8 @@ In idle (links locked, no frames) only the following flip-flops run: the input r
 the deskew FIFO write path and pointers, each lane's history registers (the previous raw chunk, 66
 bits, and the descrambler state, 58 bits), the retry timer while a request is outstanding, and the
 capture flush timers while a source has open bytes. Beats are at least two cycles apart, so of the
-front end only the input register and a few control flops are clocked in every cycle. The watchers,
-lock state, pointers and history registers are clocked in every other cycle at full rate, and of the
+front end only a few control flops are clocked in every cycle. The input register, watchers, lock
+state, pointers and history registers are clocked in every other cycle at full rate, and of the
 deskew header flops only the group of eight entries that the write pointer is in. The table counts the
 flip-flop bits of the RTL by unit, clocked at full load (every gate enabled) and in idle at full rate
 with no request outstanding, where a bit clocked in every other cycle counts as half.
@@ -591,8 +592,8 @@ with no request outstanding, where a bit clocked in every other cycle counts as 
      - Full load
      - Idle
    * - input register
-     - 529
-     - 529
+     - 530
+     - 266
    * - watchers, lock counts and offsets
      - 493
      - 250
@@ -621,8 +622,8 @@ with no request outstanding, where a bit clocked in every other cycle counts as 
      - 451
      - 40
    * - link total
-     - 31,202
-     - 1,965
+     - 31,203
+     - 1,702
    * - spine crossbar
      - 1,086
      - 1,086
@@ -633,15 +634,15 @@ with no request outstanding, where a bit clocked in every other cycle counts as 
      - 285
      - 155
    * - die total (four links and the spine)
-     - 145,180
-     - 9,401
+     - 145,184
+     - 8,349
 
 The flow's netlists, from slightly earlier RTL, have 30,708 flip-flops in the partition and 21,548 in
-the spine. Clocked bits give an idle ratio of 6.5%. The front end's data still toggle in idle as at
+the spine. Clocked bits give an idle ratio of 5.8%. The front end's data still toggle in idle as at
 full load, because idle blocks are scrambled, and leakage counts in both terms, so the standard-cell
-power ratio lies well above the ratio of clocked bits. The front end's bits are 67% of the idle count,
-and the input register, which takes every beat, is a third of them. The crossbar's registers have no
-clock gate and are 12% of the idle count. A request outstanding in idle clocks the whole tracker (1,132
+power ratio lies well above the ratio of clocked bits. The front end's bits are 63% of the idle count,
+and the input register, which takes every beat, is a fifth of them. The crossbar's registers have no
+clock gate and are 13% of the idle count. A request outstanding in idle clocks the whole tracker (1,132
 bits) of its link. This is an estimate, and the power runs on the routed netlists with the idle and
 workload activity replace it.
 

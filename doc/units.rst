@@ -88,6 +88,9 @@ Front-end clocks
 The front end's state moves only with a beat, and beats are at least two cycles apart, so the
 registers that run while the link idles have gated clocks of their own. ``link_rx_input``,
 ``link_lock`` and ``link_deskew`` each have a beat clock and, except for ``link_lock``, an after clock.
+``link_rx_input`` also clocks the input register in each cycle without a beat, so that it takes every
+beat on the port and holds it through the beat cycle without a select on ``phy_rx_valid``. Between
+beats it holds whatever the PHY drives, which no stage uses without ``beat_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +98,9 @@ registers that run while the link idles have gated clocks of their own. ``link_r
    * - Clock
      - Runs in
      - Registers
+   * - input clock
+     - every cycle without a beat
+     - the input register
    * - beat clock
      - every cycle that follows a cycle without a beat
      - the watchers' marker match and idle key, the wake count, each lane's lock state, offset and
