@@ -103,13 +103,15 @@ $(BUILD)/$(1)/8_global_route.odb: $(BUILD)/$(1)/7_cts.odb $(call stamps,flow/glo
 $(BUILD)/$(1)/9_route.odb: $(BUILD)/$(1)/8_global_route.odb $(call stamps,flow/route.tcl tools/hooks/route.tcl)
 	$$(call layout,$(1),$$(@D),flow/route.tcl,9_route)
 
-# The finish writes final.def and final.v beside its database, and the GDS is merged from them
 # The ECO repairs what the route left, on the routed database
 $(BUILD)/$(1)/9_1_eco.odb: $(BUILD)/$(1)/9_route.odb $(call stamps,flow/eco.tcl tools/hooks/eco.tcl)
 	$$(call layout,$(1),$$(@D),flow/eco.tcl,9_1_eco)
 
 $(BUILD)/$(1)/10_finish.odb: $(BUILD)/$(1)/9_1_eco.odb $(call stamps,flow/finish.tcl)
 	$$(call layout,$(1),$$(@D),flow/finish.tcl,10_finish)
+
+# The finish writes final.def, final.v and final.spef beside its database, and the GDS is merged from them
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/10_finish.odb ;
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/10_finish.odb $(call stamps,flow/merge_gds.py)
 	$$(call merge_gds,$(1),$$(@D))
