@@ -132,6 +132,28 @@ if {[info exists partition_master]} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# Clock the late registers one buffer after their leaf nets
+# drain_ready reaches the enables of over a thousand drain registers in the cycle it arrives, and
+# flat timing reads them earlier than the mean arrival that the port's budget counts from. Their
+# outputs leave with time to spare, so their share of each leaf net gets a buffer of its own.
+if {[info exists late_clock_registers]} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach pin [get_pins -of_objects [get_cells $late_clock_registers] -filter "name == CLK"] {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set count 0
+    dict for {net pins} $leaves {
+        incr count
+        insert_buffer -buffer_cell $late_clock_buffer -load_pins $pins \
+            -buffer_name late_clock_$count -net_name late_clock_$count
+        [[$block findITerm [get_full_name [lindex $pins 0]]] getNet] setSigType CLOCK
+    }
+    puts "cts: $count late clock buffers for [llength [concat {*}[dict values $leaves]]] registers"
+    detailed_placement
+    estimate_parasitics -placement
+}
 report_clocks 7_cts_before_repair {slow fast}
 report_setup 7_cts_before_repair
 report_hold 7_cts_before_repair

@@ -81,6 +81,8 @@ set partition_clock_buffer BUFx4f_ASAP7_75t_L
 set partition_clock_buffers 6
 set partition_clock_tolerance 8   ;# about half the buffer's delay at the slow corner
 set partition_clock_step 13       ;# the buffer's delay at the slow corner, on a short clock net
+set late_clock_registers {u_buffer.u_drain.drain_data*}   ;# drain_ready enables all 1,024 in its cycle
+set late_clock_buffer BUFx8_ASAP7_75t_L
 
 # Routing
 set layer_adjustments {M2-M4 0.25 M5-M7 0.10}
