@@ -471,6 +471,8 @@ the levels and the power runs of run signoff-1 were made on that RTL. A later ch
 a reason from a sign-off report, a review finding or a failing test, given in its commit, and CI runs
 the coverage check of both levels on every change.
 
-One change followed the freeze. The power-ratio report of run signoff-1 gave an idle ratio of 16.1%
-against the limit of 15%, so the front end's registers that a beat moves were put on clocks that run
-only in the cycles that can move them (see *SUVA-TDF units*, section Front-end clocks).
+One change followed the freeze, in commits ``5db6698`` and ``1c7652f``. The power-ratio reports of
+runs signoff-1 and head-2 gave idle ratios of 16.1% and 16.9% against the limit of 15%, so the front
+end's registers that a beat moves were put on clocks that run only in the cycles that can move them
+(see *SUVA-TDF units*, section Front-end clocks). The RTL of ``1c7652f`` is the one that the later
+runs judge.
