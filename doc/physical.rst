@@ -383,6 +383,16 @@ spine's mean was also tried (run eco-2). It helped the top's own timing, whose p
 the spine's registers alone, but flat timing, whose mean counts the partitions' registers too, missed by
 more (-12.9), so the copies stay on the spine's mean.
 
+The drain port has the other tight budget at the top. ``drain_ready`` enables all 1,024 drain data
+registers in the cycle it arrives, through about 200 of buffering at the slow corner, and flat timing
+counts the top's ports from a register in a partition copy, since the copies' registers outnumber the
+spine's and arrive 7 to 19 after them in the routed top. The tree therefore gives the drain data
+registers their own ``BUFx8`` after each of their leaf nets (27 buffers), which clocks them about 30
+later at the slow corner. Their outputs to the drain port had time to spare. In run head-4 this took
+flat timing on ``drain_ready`` from -11.0 to -8.0 and the top's own timing from +2.7 to +7.1. Most of the
+gain went back into the path itself, since hold repair put a buffer on ``drain_ready`` ahead of its
+fanout (17 at the slow corner) and the repaired fanout came out one level deeper.
+
 SRAM clock pins join the register tree as leaves, beside the registers that drive and capture them,
 and not a separate macro tree. A separate tree would clock the bank SRAMs tens of ps away from the
 bank's input registers and cost hold buffers in the pin channels. The flow takes the 25 SRAM clock pins
