@@ -323,6 +323,39 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,714
      - *Partition grid and the top's PHY inputs*
+   * - head-3
+     - ``c48de97``
+     - partition
+     - GDS
+     - +13.5
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 146,202
+     - *Front-end clocks and the drain registers*
+   * - head-3
+     - ``c48de97``
+     - top
+     - GDS
+     - +2.7
+     - 0
+     - +6.5
+     - none
+     - 0
+     - 59,433
+     - *Front-end clocks and the drain registers*
+   * - head-4
+     - ``8789e2a``
+     - top
+     - GDS
+     - +7.1
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 59,433
+     - *Front-end clocks and the drain registers*
 
 Records of runs that changed the design or the specification:
 
@@ -335,3 +368,4 @@ Records of runs that changed the design or the specification:
 - *Partition clocks on the spine's mean*
 - *First whole sign-off*
 - *Partition grid and the top's PHY inputs*
+- *Front-end clocks and the drain registers*
