@@ -112,6 +112,44 @@ if {$level eq "suva_tdf"} {
     puts "9_1_eco: $swapped PHY input buffers swapped for their SLVT twins"
 }
 
+# Take SLVT twins for drivers whose loads' slew nears the limit
+# Sign-off's extraction read one top net at 325.3 ps against the 320 ps limit at the slow corner
+# (run signoff-4, an INVx1 driving 115 um), where the flow's own extraction read it under the limit.
+# A data net whose load pins read above 300 ps here gets its driver's SLVT twin, which has the same
+# footprint, so no wire changes. Clock nets keep their cells, since the tree is balanced on them.
+set slew_guard 300
+set slew_pins {}
+set slew_swapped {}
+set block [ord::get_db_block]
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $slew_guard} {
+        lappend slew_pins $pin
+    }
+}
+foreach pin $slew_pins {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property $pin is_register_clock]
+        || [[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} {
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set twin [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
+    if {$twin ne $master && [get_lib_cells -quiet */$twin] ne ""} {
+        replace_cell $cell $twin
+        lappend slew_swapped [get_full_name $cell]
+    }
+}
+set slew_after {}
+foreach pin $slew_pins {
+    if {[get_property $pin slew_max] > $slew_guard} {
+        lappend slew_after [format "%s %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+    }
+}
+puts "9_1_eco: [llength $slew_pins] load pins above $slew_guard ps; [llength $slew_swapped] drivers swapped for SLVT twins: $slew_swapped"
+puts "9_1_eco: [llength $slew_after] load pins still above $slew_guard ps: $slew_after"
+
 # Repair the last setup and hold misses on the routed wires
 # The margin covers sign-off's extraction, which read the top's drain paths 4.8 ps slower than the
 # flow's in run signoff-1. A level with that much slack and no hold miss leaves the stage unchanged.
