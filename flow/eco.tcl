@@ -114,10 +114,13 @@ if {$level eq "suva_tdf"} {
 
 # Take SLVT twins for drivers whose loads' slew nears the limit
 # Sign-off's extraction read one top net at 325.3 ps against the 320 ps limit at the slow corner
-# (run signoff-4, an INVx1 driving 115 um), where the flow's own extraction read it under the limit.
-# A data net whose load pins read above 300 ps here gets its driver's SLVT twin, which has the same
+# (run signoff-4, an INVx1 driving 115 um), where the flow's own extraction reads 299.3 ps, 8.7% less.
+# A data net whose load pins read above 280 ps here gets its driver's SLVT twin, which has the same
 # footprint, so no wire changes. Clock nets keep their cells, since the tree is balanced on them.
-set slew_guard 300
+# That net lies behind scan_mode, which the flow's constraints hold at 0, so that it has no
+# transition and reads no slew; sign-off judges it all the same, so the scan lifts the case analysis.
+set slew_guard 280
+unset_case_analysis [get_ports scan_mode]
 set slew_pins {}
 set slew_swapped {}
 set block [ord::get_db_block]
@@ -149,6 +152,7 @@ foreach pin $slew_pins {
 }
 puts "9_1_eco: [llength $slew_pins] load pins above $slew_guard ps; [llength $slew_swapped] drivers swapped for SLVT twins: $slew_swapped"
 puts "9_1_eco: [llength $slew_after] load pins still above $slew_guard ps: $slew_after"
+set_case_analysis 0 [get_ports scan_mode]
 
 # Repair the last setup and hold misses on the routed wires
 # The margin covers sign-off's extraction, which read the top's drain paths 4.8 ps slower than the
