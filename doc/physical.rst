@@ -393,6 +393,24 @@ flat timing on ``drain_ready`` from -11.0 to -8.0 and the top's own timing from 
 gain went back into the path itself, since hold repair put a buffer on ``drain_ready`` ahead of its
 fanout (17 at the slow corner) and the repaired fanout came out one level deeper.
 
+The same offset costs the drain outputs hold in flat timing at the fast corner, where the copy's
+reference register is clocked about 70 later than the drain registers: in run head-5 flat timing read
+the hold of ``drain_bytes[1]`` at -1.33 where the top's own timing read +27.8. The flow therefore times
+the drain outputs' hold with 34 more than the constraints ask (the offset and 5), so that hold repair
+pads them; the constraints, and sign-off, keep the budgets. In run head-6 this met flat hold in both
+modes (+10.1 at worst, inside a partition) and took flat setup on ``drain_ready`` from -8.04 over 117
+endpoints to -9.53 over 73. A setup margin of 16 on the drain port as well (run margin-1) left flat
+setup at -22.5, so it was not kept.
+
+Sign-off's extraction reads some nets slower than the flow's own: in the partial top run signoff-4 one
+net, an ``INVx1`` driving 115 um to two gates, read 325.3 of slew at the slow corner against the
+library's 320, where the flow reads 299.3. The net lies behind ``scan_mode``, which the flow's
+constraints hold at 0, so that the flow's timing gave it no transition at all. From ``84f565b`` the ECO
+stage at both levels lifts that case analysis, reads the slew at every load pin, and gives the driver of
+each data net above 280 its SLVT twin, which has the same footprint and needs no new wires. In run
+head-5 this swapped one driver in the partition (an SRAM write-data buffer at 282.4 after the swap,
+the one load pin left above 280) and that ``INVx1`` at the top.
+
 SRAM clock pins join the register tree as leaves, beside the registers that drive and capture them,
 and not a separate macro tree. A separate tree would clock the bank SRAMs tens of ps away from the
 bank's input registers and cost hold buffers in the pin channels. The flow takes the 25 SRAM clock pins

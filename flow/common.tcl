@@ -66,6 +66,9 @@ proc read_constraints {} {
     global level platform
     set ::flow_scan_free 1
     read_sdc constraints/${level}_func.sdc
+    if {[info commands level_constraints] ne ""} {
+        level_constraints
+    }
     source $platform/setRC.tcl
 
     # Price clock wires as M5, which the tree is routed on

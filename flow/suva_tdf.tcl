@@ -84,6 +84,17 @@ set partition_clock_step 13       ;# the buffer's delay at the slow corner, on a
 set late_clock_registers {u_buffer.u_drain.drain_data*}   ;# drain_ready enables all 1,024 in its cycle
 set late_clock_buffer BUFx8_ASAP7_75t_L
 
+# Drain output hold margin
+# Flat timing counts the top's ports from a register in a partition copy, which the tree clocks
+# later than the spine's mean that the top's own timing counts from. In run head-5 it read the hold of
+# drain_bytes[1] 29.1 ps worse than the top's timing at the fast corner. The flow times the drain
+# outputs' hold with that much more and 5 ps, so that hold repair covers it; the constraints keep
+# their budgets. A setup margin on the drain port as well (run margin-1) left flat setup worse.
+set drain_hold_margin 34
+proc level_constraints {} {
+    set_output_delay {*}$::core_outside -min [expr {-$::drain_hold_margin}] $::drain_outputs
+}
+
 # Routing
 set layer_adjustments {M2-M4 0.25 M5-M7 0.10}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each threshold voltage, whose implants the rows keep apart
