@@ -334,6 +334,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 146,202
      - *Front-end clocks and the drain registers*
+- *Load slew and the whole runs of both levels*
    * - head-3
      - ``c48de97``
      - top
@@ -345,6 +346,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,433
      - *Front-end clocks and the drain registers*
+- *Load slew and the whole runs of both levels*
    * - head-4
      - ``8789e2a``
      - top
@@ -356,6 +358,73 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,433
      - *Front-end clocks and the drain registers*
+- *Load slew and the whole runs of both levels*
+   * - signoff-4
+     - ``8789e2a``
+     - top
+     - head-4 layout, sign-off ended by the machine's shutdown at 3,178 s
+     - +7.1
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 59,433
+     - *Load slew and the whole runs of both levels*
+   * - slew-1
+     - trial before ``9fc0f6c``
+     - top
+     - GDS, taken back
+     - -8.2
+     - not read
+     - not read
+     - none
+     - not read
+     - 59,433
+     - *Load slew and the whole runs of both levels*
+   * - head-5
+     - ``84f565b``
+     - partition
+     - GDS
+     - +13.5
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 146,202
+     - *Load slew and the whole runs of both levels*
+   * - head-5
+     - ``84f565b``
+     - top
+     - GDS
+     - +7.1
+     - 0
+     - +6.1
+     - none
+     - 0
+     - 59,433
+     - *Load slew and the whole runs of both levels*
+   * - margin-1
+     - trial before ``45054e7``
+     - top
+     - GDS, taken back
+     - -26.4 with a 16 ps drain margin
+     - -3,736.5
+     - +4.1
+     - none
+     - 0
+     - 59,433
+     - *Load slew and the whole runs of both levels*
+   * - head-6
+     - ``45054e7``
+     - top
+     - GDS
+     - +2.8
+     - 0
+     - +5.4 with the drain outputs' 34 ps margin
+     - none
+     - 0
+     - 59,433
+     - *Load slew and the whole runs of both levels*
 
 Records of runs that changed the design or the specification:
 
@@ -369,3 +438,4 @@ Records of runs that changed the design or the specification:
 - *First whole sign-off*
 - *Partition grid and the top's PHY inputs*
 - *Front-end clocks and the drain registers*
+- *Load slew and the whole runs of both levels*

@@ -1,0 +1,114 @@
+Load slew and the whole runs of both levels
+===========================================
+
+These runs rebuild both levels on a new machine, mend a slew miss that a partial run of the top had
+found, and put both levels through whole sign-off runs. Each layout was built at 8 threads from the
+commits in the table of ``runs``.
+
+The partial top run signoff-4
+-----------------------------
+
+A whole sign-off run of the top on the layout of head-4 (``8789e2a``, checks at ``34b8606``) ended when
+its machine was shut down, after 3,178 s. Its report is lost with that machine, so the run is not in
+``runs/signoff.csv``; what it printed before the end was:
+
+- passed: lock, size, design, structure, placement, equivalence, grid, macros, RTL, testbench,
+  coverage, LVS, parasitics, slack (39 of 39 items), corners, routing and gate simulation;
+- failed: electrical, on ``slew/func/SS`` and ``slew/shift/SS``. Net ``_023202_``, driven by the
+  ``INVx1`` ``_060875_`` over 115 um to two gates, read 325.3 ps of slew against the library's 320 ps;
+- failed as errors: power and static drop, since the partition's whole run that they read had not
+  been made on that machine;
+- not reached: DRC, mutants, clocks, constraints, exceptions, constrained paths and levels.
+
+The partition's whole run on the same layout had been ended by the machine's memory before, at 679 s,
+while it ran beside the top's. The two runs are now made one after the other.
+
+A trial in the same session (run slew-1, not committed) gave the top's repair at global route a slew
+margin of 10%. The top's flow read setup -8.2 ps after the ECO stage and flat timing -21.6 ps, and the trial was
+taken back without its paths being read further.
+
+Load slew in the ECO stage (head-5)
+-----------------------------------
+
+The flow's own extraction read that net at 299.3 ps, 8.7% below sign-off's reading, and its timing
+gave the net no slew at all, since the net lies behind ``scan_mode``, which the flow's constraints hold
+at 0. From ``84f565b`` the ECO stage at both levels lifts that case analysis, reads the slew at every
+load pin, and gives the driver of each data net above 280 ps its SLVT twin, which has the same footprint
+and needs no new wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Load pins above 280 ps
+     - Drivers swapped
+     - Left above 280 ps
+   * - partition
+     - 1
+     - 1 (``rebuffer20928``)
+     - 1, an SRAM write-data input at 282.4 ps
+   * - top
+     - 3
+     - 1 (``_060875_``)
+     - 0
+
+The partition's swap is the one that an earlier form of the rule, at 300 ps with the case analysis in
+place (``9fc0f6c``), also made: its final DEF, GDS, netlist, parasitics and views from ``84f565b`` are
+byte for byte those of the build of ``9fc0f6c``, on which its whole run was made. Timing after the ECO
+stage is unchanged at both levels: the partition reads setup +13.5 ps and hold +10.1 ps, the top +7.1 ps
+and +6.1 ps, with no router violation at either level.
+
+The rebuild of ``9fc0f6c`` on the new machine gave the same flat timing as head-4 to the hundredth of a
+picosecond (functional setup -8.04 ps over 117 endpoints, output hold -1.33 ps), and so did head-5.
+
+Drain output hold (head-6, margin-1)
+------------------------------------
+
+Flat timing of head-5 missed two things on the drain port: ``drain_ready`` into the drain registers
+at the slow corner (-8.04 ps over 117 endpoints, and ``drain_data[795]`` to its port at -2.54 ps), and
+the hold of ``drain_bytes[1]`` at its port at the fast corner (-1.33 ps in both modes). The top's own
+timing read the same paths at +7.1, +9.6 and +27.8 ps: flat timing counts the top's ports from a
+register in a partition copy, which the tree clocks later than the spine's registers that the top's
+own timing counts from.
+
+Run margin-1 timed the drain port in the flow with 16 ps less setup budget and 34 ps more output hold,
+in the flow's reading of the constraints only. Repair did not find the setup: the top's flow read
+-26.4 ps with the margin, flat setup fell to -22.54 ps over 517 endpoints, and flat hold was met. The
+setup margin was dropped. Run head-6 (``45054e7``) keeps only the hold margin on the drain outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top setup, flow
+     - Top hold, flow
+     - Flat setup, functional, slow
+     - Flat hold, fast, both modes
+   * - head-5
+     - +7.1
+     - +6.1
+     - -8.04 (117 endpoints)
+     - -1.33 (1)
+   * - margin-1
+     - -26.4 (with the margin)
+     - +4.1 (with the margin)
+     - -22.54 (517)
+     - +10.12
+   * - head-6
+     - +2.8
+     - +5.4 (with the margin)
+     - -9.53 (73)
+     - +10.12
+
+In head-6 every flat check but one passes: the drain outputs meet setup (+2.01 ps) and hold, the PHY
+inputs meet setup by 1.92 to 6.32 ps, and the one miss is ``drain_ready`` into the drain unit's
+registers. The hold repair changed the top's layout from the tree onward, so head-6's other figures
+differ from head-5's as well: the copies' registers lie 1.5 to 13.4 ps after the spine's mean, the
+top's clock slew is at most 57.5 ps, no load pin reads above 280 ps, and the router left no
+violation. The partition is byte for byte the same in head-5 and head-6. SLVT cells are 12.7% of the
+partition's 177,314 placed standard cells and 14.4% of the top's 91,151, without fill and taps.
+
+Whole runs (signoff-5)
+----------------------
+
+Filled in below from the runs' reports.
