@@ -111,4 +111,40 @@ partition's 177,314 placed standard cells and 14.4% of the top's 91,151, without
 Whole runs (signoff-5)
 ----------------------
 
-Filled in below from the runs' reports.
+The partition's whole run was made on the build of ``9fc0f6c``, whose partition is byte for byte
+that of head-5 and head-6, from a checkout of that commit, with five jobs and nothing else large
+beside it (``signoff run signoff/suva_link.toml -j 5 --record``). It ended **SIGNOFF PASS**: 27 checks
+passed, and frozen, antenna, rebuilt, levels, goals, faults and record had nothing to judge. It took
+156 minutes; the two timing audits of the clock, constraint, exception and constrained-path checks,
+which had run past their time-out in signoff-3, took about 100 of them and finished within the
+configuration's eight-fold time-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Partition, signoff-5
+   * - setup, slow corner
+     - +11.7 ps, ``phy_rx_data[520]`` into the input register
+   * - hold, fast corner
+     - +8.2 ps, scan path inside the input register
+   * - clock slew, port skew
+     - 41.2 ps (at most 60); 22.3 ps (at most 32)
+   * - electrical
+     - 0 pins over; worst slew 264.3 ps (at most 320), worst load 12.6 fF (at most 23.0)
+   * - static drop
+     - 0.46% (at most 0.6%), VSS at a deskew SRAM
+   * - power, typical corner, workload
+     - 229.4 mW, of which 182.1 mW in the SRAMs
+   * - DRC
+     - 0 judged violations on 120 of 600 windows; 138,008 markers in 13 rules that the stock cells break too
+   * - LVS, routing, parasitics
+     - clean; 0 of 180,938 signal nets open; every loaded net extracted
+   * - coverage
+     - lines 99.89%, branches 99.29%
+   * - mutants
+     - 27 of 30 (90%), 16 of 20 in control (80%)
+   * - cells
+     - 145,690 without buffers and ties (at most 195,000; 130,000 planned)
+
+The run's figures are in ``runs/signoff.csv``.

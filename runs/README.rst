@@ -381,6 +381,17 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not read
      - 59,433
      - *Load slew and the whole runs of both levels*
+   * - signoff-5
+     - ``9fc0f6c``
+     - partition
+     - GDS, whole sign-off, PASS
+     - +11.7
+     - 0
+     - +8.2
+     - none
+     - 0
+     - 146,202
+     - *Load slew and the whole runs of both levels*
    * - head-5
      - ``84f565b``
      - partition
