@@ -152,6 +152,8 @@ equivalence-negative: $(EQUIVALENCE_DIR)/suva_tdf/inputs/reference.v $(BUILD)/su
 # Sign-off: every level rebuilt to GDS, the command's whole run of each, then the project's own scripts
 # The partition runs first, since the top's levels check reads its report, and the top runs whatever
 # the partition's verdict. Run make -k signoff so that every step runs; each failure is the next work.
+# Keep BUILD inside the project (the build link): a run given a folder outside it fingerprints no layout
+# file, and the top's level check then finds no partition run that judged the GDS it places.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 2
 .PHONY: signoff signoff-levels

@@ -147,4 +147,87 @@ configuration's eight-fold time-out.
    * - cells
      - 145,690 without buffers and ties (at most 195,000; 130,000 planned)
 
-The run's figures are in ``runs/signoff.csv``.
+The top's whole run was made on head-6 from a checkout of ``2873ede`` (the flow of ``45054e7``), with
+five jobs and nothing else large beside it, after the partition's run had ended. It ended **SIGNOFF
+FAIL** after 101 minutes: 28 checks passed, and DRC and levels failed. Both runs' figures are in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top, signoff-5
+   * - setup, slow corner
+     - +2.3 ps, ``drain_ready`` into the drain unit's ring count
+   * - hold, fast corner
+     - +5.8 ps
+   * - clock slew, port skew
+     - 40.2 ps (at most 60); 30.9 ps (at most 32)
+   * - electrical
+     - 0 pins over; worst slew 299.8 ps on the net that signoff-4 read at 325.3 ps (at most 320)
+   * - static drop
+     - 0.92% VDD and 1.35% VSS (at most 2.4%), from the bump points
+   * - power, typical corner, workload
+     - 28.6 mW of the spine's own cells and wires
+   * - coverage
+     - lines 99.45%, branches 98.29%
+   * - mutants
+     - 27 of 30 (90%), 15 of 20 in control (75%)
+   * - LVS, routing, parasitics, clocks, constraints, exceptions, crossings, goals
+     - pass
+   * - DRC
+     - **1,929 markers in three rules** on 548 of 2,736 windows; 513,145 markers in 17 rules that the
+       stock cells break too are not judged
+   * - levels
+     - **fail**: no run of the partition's own judged the GDS that the top places
+
+The top's rule check ran for the first time. Its three rules:
+
+- ``M9.W.5`` (122 markers): M9 wider than 2 um. The 16 um bump pads that the power grid draws on the
+  M9 straps, to stand for the chip's bumps, are solid squares. They need slots, or pads drawn as
+  strips at most 2 um wide.
+- ``M4.W.3`` (1,781 markers): M4 vertical widths at an even multiple of the minimum width, the first
+  at (549.00, 48.84), inside the lower east copy of the partition, where its mirrored deskew SRAMs
+  stand. Not yet traced to the shapes. The partition's own run judged 120 of its 600 windows and
+  found none there.
+- ``M4.S.2`` (26 markers): M4 horizontal spacing under 40 nm, the first at (156.22, 186.11) inside
+  the lower west copy. Not yet traced either.
+
+The level check failed although the partition's run passed on a byte-for-byte equal GDS. That run was
+given its build folder as an absolute path outside the project, and a run given such a folder
+fingerprints none of its layout files: a short probe run of the size check through the project's
+``build`` link listed ``build/suva_link/final.def`` and ``synth.v`` among its inputs, where signoff-5's
+report lists only sources. The top's level check therefore found no partition run that had judged its
+GDS. The next partition run goes through the build link, as ``make signoff`` does.
+
+The run's mutants left eight survivors in the top's draw and the partition's run seven in its own;
+none of them has a test written for it yet. signoff-5's reports name each.
+
+Excerpts of the two runs' output (the partition's, then the top's):
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 206 s
+   PASS  electrical   13 of 13 items passed, 2696 s
+   PASS  slack        36 of 36 items passed, 2705 s
+   PASS  drc          3 of 3 items passed, 3458 s
+   PASS  mutants      2 of 2 items passed, 3846 s
+   PASS  clocks       10 of 10 items passed, 7851 s
+   PASS  sdc          20 of 20 items passed, 7853 s
+   PASS  ir           2 of 2 items passed, 8115 s
+   SIGNOFF PASS suva_link: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+   PASS  coverage     3 of 3 items passed, 258 s
+   PASS  electrical   13 of 13 items passed, 1254 s
+   PASS  slack        39 of 39 items passed, 1256 s
+   PASS  ir           2 of 2 items passed, 1558 s
+   PASS  mutants      2 of 2 items passed, 3349 s
+   PASS  clocks       16 of 16 items passed, 4450 s
+   PASS  sdc          23 of 23 items passed, 4452 s
+   FAIL  drc          3 of 6 items passed, 6060 s
+           fail rule/M4.S.2: 26 of 'Min. horizontal spacing between M4 : 40nm' at (156.22, 186.11) in suva_tdf, (156.19, 186.11) in suva_tdf, (156.22, 183.81) in s
+           fail rule/M4.W.3: 1781 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (549.00, 48.84) in suva_tdf, (549.00, 47.30) i
+           fail rule/M9.W.5: 122 of 'Max. width of M9 : 2000nm' at (283.28, 260.98) in suva_tdf, (283.28, 210.98) in suva_tdf, (283.28, 310.98) in suva_tdf and 119
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail suva_link: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL suva_tdf (not signed off): 28 passed; failed: drc, levels; not applicable: frozen, antenna, faults, record

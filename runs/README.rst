@@ -392,6 +392,17 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 146,202
      - *Load slew and the whole runs of both levels*
+   * - signoff-5
+     - ``2873ede``
+     - top
+     - head-6 layout, whole sign-off, FAIL on DRC and levels
+     - +2.3
+     - 0
+     - +5.8
+     - none
+     - 0
+     - 59,433
+     - *Load slew and the whole runs of both levels*
    * - head-5
      - ``84f565b``
      - partition
