@@ -187,8 +187,9 @@ The top's rule check ran for the first time. Its three rules:
   M9 straps, to stand for the chip's bumps, are solid squares. They need slots, or pads drawn as
   strips at most 2 um wide.
 - ``M4.W.3`` (1,781 markers): M4 vertical widths at an even multiple of the minimum width, the first
-  at (549.00, 48.84), inside the lower east copy of the partition, where its mirrored deskew SRAMs
-  stand. Not yet traced to the shapes. The partition's own run judged 120 of its 600 windows and
+  at (549.00, 48.84). In the windows judged they cluster in every copy's deskew SRAM block, 20 to
+  60 um from the west edge in the west copies and 510 to 550 um in the east ones. Not yet traced to
+  the shapes. The partition's own run judged 120 of its 600 windows and
   found none there.
 - ``M4.S.2`` (26 markers): M4 horizontal spacing under 40 nm, the first at (156.22, 186.11) inside
   the lower west copy. Not yet traced either.
