@@ -59,12 +59,23 @@ if {$level eq "suva_link"} {
 pdngen
 
 # Bump pads on the M9 straps, and their feed points for the drop analysis
+# A pad is its strap and upright bars on either side of it, joined by a bar along its top and bottom
+# edges, so that no M9 is wider than the 2 um that the kit allows.
 # Each pad is fed at three points along the strap under it, since one point a bump reads the
 # drop of the thin M9 strap around it as well.
 if {$level eq "suva_tdf"} {
     set block [ord::get_db_block]
     set m9 [[ord::get_db_tech] findLayer M9]
     set half [ord::microns_to_dbu [expr {$bump_size / 2}]]
+    set bar [ord::microns_to_dbu $bump_bar_width]
+    set slot [ord::microns_to_dbu $bump_slot_width]
+    set bar_offsets {}
+    set offset [expr {[ord::microns_to_dbu $m9_width] / 2 + $slot + $bar / 2}]
+    while {$offset + $bar / 2 <= $half} {
+        lappend bar_offsets $offset [expr {-$offset}]
+        set offset [expr {$offset + $bar + $slot}]
+    }
+    set edge [expr {[lindex $bar_offsets end-1] + $bar / 2}]
     set sources {VDD {} VSS {}}
     for {set column 0} {$column < $bump_columns} {incr column} {
         set net_name [expr {$column % 2 ? "VSS" : "VDD"}]
@@ -75,8 +86,14 @@ if {$level eq "suva_tdf"} {
             set y [expr {$bump_y0 + $row * $bump_row_pitch}]
             set cx [ord::microns_to_dbu $x]
             set cy [ord::microns_to_dbu $y]
-            odb::dbSBox_create $wire $m9 [expr {$cx - $half}] [expr {$cy - $half}] \
-                [expr {$cx + $half}] [expr {$cy + $half}] STRIPE
+            foreach offset $bar_offsets {
+                odb::dbSBox_create $wire $m9 [expr {$cx + $offset - $bar / 2}] [expr {$cy - $half}] \
+                    [expr {$cx + $offset + $bar / 2}] [expr {$cy + $half}] STRIPE
+            }
+            odb::dbSBox_create $wire $m9 [expr {$cx - $edge}] [expr {$cy - $half}] \
+                [expr {$cx + $edge}] [expr {$cy - $half + $bar}] STRIPE
+            odb::dbSBox_create $wire $m9 [expr {$cx - $edge}] [expr {$cy + $half - $bar}] \
+                [expr {$cx + $edge}] [expr {$cy + $half}] STRIPE
             foreach dy {-5.0 0.0 5.0} {
                 dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
             }

@@ -56,6 +56,10 @@ set supply_pin_layer M9
 # Bumps, one net a column: VDD and VSS columns alternate 25 um apart, rows 50 um apart,
 # so each rail has a bump at most 50 um from the next. As many as fit the die are placed.
 set bump_size 16.0
+# M9 may be at most 2 um wide, so a pad is drawn as bars beside its strap, joined at both ends.
+# Slots between wide M9 must be 1 um at least.
+set bump_bar_width 1.4
+set bump_slot_width 1.0
 set bump_column_pitch 25.0
 set bump_row_pitch 50.0
 
