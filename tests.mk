@@ -2,7 +2,8 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: test-model function-check check-slack check-slack-negative check-connections check-connections-negative ci pictures four-state four-state-negative
+.PHONY: test-model function-check check-slack check-slack-negative check-connections check-connections-negative ci pictures four-state four-state-negative \
+	check-nested-pins check-nested-pins-negative
 
 # Reference model and its cross-check
 test-model:
@@ -37,7 +38,23 @@ check-slack-negative:
 	! python3 scripts/check_slack.py suva_link tests/cases/routed_clean_slack.rpt \
 		--drc tests/cases/router_violation.rpt --pending $(CI_OUT)/empty_pending
 
-ci: test-model function-check four-state four-state-negative finish check-floorplan check-floorplan-negative check-slack check-slack-negative check-connections check-connections-negative scan-shift scan-shift-negative equivalence equivalence-negative early
+# SRAM pin markers of the top's rule check
+# The top's run reads the partition's SRAMs as empty cells, not as their pins as the partition's
+# run does, so via enclosures and pin access wires on those pins read as lone metal. Each such
+# marker must lie on an SRAM pin of its own layer; any other stays the rule check's miss.
+SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+nested_pins = python3 scripts/check_nested_pins.py --violations $(1) --top-def $(BUILD)/suva_tdf/final.def \
+	--partition-def $(BUILD)/suva_link/final.def --lef $(BUILD)/suva_link/views/suva_link.lef \
+	$(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) --sram $(SRAMS) --rules M4.W.3 M4.S.2
+
+check-nested-pins:
+	$(call nested_pins,$(SIGNOFF_OUT)/suva_tdf/drc/violations.txt)
+
+# The check must fail on a marker in the spine
+check-nested-pins-negative: $(BUILD)/suva_tdf/final.gds
+	! $(call nested_pins,tests/cases/nested_pins_off_pin.txt)
+
+ci: test-model function-check four-state four-state-negative finish check-floorplan check-floorplan-negative check-slack check-slack-negative check-connections check-connections-negative check-nested-pins-negative scan-shift scan-shift-negative equivalence equivalence-negative early
 	@echo "ci: all checks ran"
 
 # Layout pictures of the finished levels, reduced for the README
@@ -164,5 +181,5 @@ signoff-levels: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(VIEW_FI
 		top=$$?; \
 		test $$link -eq 0 && test $$top -eq 0
 
-signoff: signoff-levels check-floorplan check-slack check-connections scan-shift four-state flat-timing power-ratio equivalence
+signoff: signoff-levels check-nested-pins check-floorplan check-slack check-connections scan-shift four-state flat-timing power-ratio equivalence
 	@echo "signoff: every step ran; the verdicts are in $(SIGNOFF_OUT)"
