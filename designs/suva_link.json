@@ -65,7 +65,8 @@
       "+test=queues",
       "+test=short",
       "+test=backpressure",
-      "+test=gap"
+      "+test=gap",
+      "+test=room"
     ]
   },
   "spec": "doc/specification.rst",

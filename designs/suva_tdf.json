@@ -76,7 +76,8 @@
       "+test=queues",
       "+test=short",
       "+test=backpressure",
-      "+test=gap"
+      "+test=gap",
+      "+test=room"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1593,6 +1593,82 @@ module suva_tdf_tb;
     expect_reg(link_reg(0, ALIGN_ERRORS), 0, 32'hFFFF_FFFF, "link 0 ALIGN_ERRORS");
   endtask
 
+  // Overflow drops of every link against the model
+  task automatic expect_overflows(int count, string what);
+    for (int l = 0; l < 4; l++) begin
+      check(target[l].tracker.overflows == count, $sformatf("%s: the model expects %0d overflow drops on link %0d, not %0d",
+                                                          what, target[l].tracker.overflows, l, count));
+      expect_reg(link_reg(l, OVERFLOW_DROPS), count, 32'hFFFF_FFFF, $sformatf("%s: link %0d OVERFLOW_DROPS", what, l));
+    end
+  endtask
+
+  // Each source of each link has a two-row queue and the drain is stopped while its frames arrive, so
+  // that each source's own room decides every start
+  task automatic run_room();
+    int first;
+    watchdog_cycles = 60000;
+    power_up(4'hF);
+    set_flush_time(0);
+    wait_links_ready(4'hF, 4000);
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 16; s++)
+        enable_queue(16 * l + s, 256 * l + 8 * s, 2);
+    note("two-row queues of all 64 sources enabled");
+
+    // A frame that fits, one a byte too long for what is left of the row, and one that fills it
+    note("case room_every_source: a frame one byte over the room left in each source's queue");
+    drain_mode = DRAIN_STOPPED;
+    board.exact_room = 1;
+    wait_cycles(32);
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 16; s++) begin
+        first = 140 + 4 * s;
+        target[l].new_frames.push_back(target[l].make_frame(s, first, 0));
+        target[l].new_frames.push_back(target[l].make_frame(s, 257 - first, 0));
+        target[l].new_frames.push_back(target[l].make_frame(s, 256 - first, 0));
+      end
+    wait_quiet(4'hF, 4000);
+    expect_overflows(16, "one byte over the room");
+    check_table(0, (int'(target[0].next_new) - 2) & 255, "overflow record of source 15");
+    check_table(3, (int'(target[3].next_new) - 1) & 255, "record of the frame that fills the queue of source 15");
+    drain_mode = DRAIN_READY;
+    wait_drained(3000);
+
+    // Drained rows return their room after the credit delay
+    note("case room_returned: a whole queue's length fits again once its rows are drained");
+    wait_cycles(200);
+    drain_mode = DRAIN_STOPPED;
+    wait_cycles(32);
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 16; s++) begin
+        target[l].new_frames.push_back(target[l].make_frame(s, 256, 0));
+        target[l].new_frames.push_back(target[l].make_frame(s, 17, 0));
+      end
+    wait_quiet(4'hF, 4000);
+    expect_overflows(32, "a frame behind one that fills the queue");
+    drain_mode = DRAIN_READY;
+    wait_drained(3000);
+
+    // Frames of 17 bytes start in consecutive cycles, so each start sees the room that the one before
+    // it took only a cycle earlier
+    note("case room_back_to_back: sixteen 17-byte frames of each source back to back");
+    wait_cycles(200);
+    drain_mode = DRAIN_STOPPED;
+    wait_cycles(32);
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 16; s++)
+        for (int k = 0; k < 16; k++)
+          target[l].new_frames.push_back(target[l].make_frame(s, 17, 0));
+    wait_quiet(4'hF, 4000);
+    expect_overflows(48, "the sixteenth 17-byte frame of a source");
+    board.exact_room = 0;
+    drain_mode = DRAIN_READY;
+    set_flush_time(64);
+    wait_drained(3000);
+    for (int l = 0; l < 4; l++)
+      check_counters(l);
+  endtask
+
   // Frames beyond the room of a stopped two-row queue
   task automatic case_overflow(int l, int source, int first_row);
     int q;
@@ -2569,6 +2645,14 @@ module suva_tdf_tb;
     end
   end
 
+  initial begin : room_run
+    wait (run_go);
+    if (test_name == "room") begin
+      run_room();
+      run_done = 1;
+    end
+  end
+
   initial begin : resets_run
     wait (run_go);
     if (test_name == "resets") begin
@@ -2595,7 +2679,7 @@ module suva_tdf_tb;
       rx_data[l] = '0;
     end
     drain_previous_data = '0;
-    if (!(test_name inside {"workload", "idle", "short", "backpressure", "errors", "lock", "skew", "queues", "gap", "resets"}))
+    if (!(test_name inside {"workload", "idle", "short", "backpressure", "errors", "lock", "skew", "queues", "gap", "resets", "room"}))
       fail($sformatf("unknown test %s", test_name));
     $display("[0] %s: start, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
 
