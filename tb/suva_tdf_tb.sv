@@ -1532,10 +1532,28 @@ module suva_tdf_tb;
     wait_drained(4000);
   endtask
 
+  // Wait until a link has sent the beat at a position of its marker period
+  task automatic wait_beat_position(int l, int position);
+    while (target[l].beat_number % target[l].marker_period != position)
+      @(posedge core_clk);
+  endtask
+
+  // Set a link's lane skews a few beats after a marker has passed on every lane, so that the delay
+  // lines repeat or skip no marker while they move
+  task automatic set_lane_skews(int l, int skews [8]);
+    wait_beat_position(l, (target[l].marker_phase + target[l].max_skew + 3) % target[l].marker_period);
+    for (int i = 0; i < 8; i++)
+      target[l].set_skew(i, skews[i]);
+  endtask
+
   task automatic run_skew();
     bit [31:0] value;
     int skews [8];
-    watchdog_cycles = 30000;
+    int arrangement [3][8];
+    int takes_before [4];
+    bit [15:0] e;
+    watchdog_cycles = 45000;
+    arrangement = '{'{32, 1, 1, 1, 1, 1, 1, 1}, '{0, 32, 0, 0, 0, 0, 0, 0}, '{1, 0, 32, 0, 0, 0, 0, 0}};
 
     // lane skew and slip of each link
     skews = '{0, 32, 5, 17, 31, 1, 12, 24};
@@ -1583,6 +1601,32 @@ module suva_tdf_tb;
     gen_profile[2] = PROFILE_LIGHT;
     wait_cycles(1000);
 
+    // Move lane 6 back, then a period later onto lane 7's beat again, each time just after a marker has
+    // passed, so that the block it loses or repeats is descrambled wrong long before the next marker.
+    // That marker arrives last on lanes 6 and 7 together, so the link must realign on it with no later
+    // marker to fall back on. The read of lane 6 skips one block when it realigns, so the first beat
+    // behind the marker is left idle for the block that is then descrambled from the wrong history.
+    note("case realign_traffic: frames right behind the marker that realigns link 2 are accepted");
+    gen_profile[2] = PROFILE_OFF;
+    wait_quiet(4'h4, 3000);
+    target[2].paused = 1;
+    target[2].strict_requests = 0;
+    wait_beat_position(2, target[2].marker_phase + target[2].max_skew + 3);
+    target[2].set_skew(6, 6);
+    wait_beat_position(2, target[2].marker_phase + 1);
+    wait_beat_position(2, target[2].marker_phase + target[2].max_skew + 3);
+    target[2].set_skew(6, 7);
+    queue_frames(2, 8, 40);
+    wait_beat_position(2, target[2].marker_phase + 2);
+    e = target[2].tracker.expected;
+    target[2].paused = 0;
+    wait_quiet(4'h4, 3000);
+    expect_synchronized(2, 16'(e + 16'd8), "LINK_STATUS after frames right behind the realigning marker");
+    target[2].strict_requests = 1;
+    expect_reg(link_reg(2, ALIGN_ERRORS), 3, 32'hFFFF_FFFF, "link 2 ALIGN_ERRORS after lane 6 moved back and forth");
+    gen_profile[2] = PROFILE_LIGHT;
+    wait_cycles(400);
+
     stop_frames();
     for (int l = 0; l < 4; l++)
       target[l].crc_rate = 0;
@@ -1591,6 +1635,48 @@ module suva_tdf_tb;
     wait_drained(4000);
     check_counters(0);
     expect_reg(link_reg(0, ALIGN_ERRORS), 0, 32'hFFFF_FFFF, "link 0 ALIGN_ERRORS");
+
+    // One lane is the latest in each arrangement and reads with no delay, and every other lane
+    // reads 31 or 32 beats behind it, so that each lane of each link sees every bit of its delay set
+    // and clear
+    note("case delay_bits: lane delays of 0, 31 and 32 beats on every lane of every link");
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("lanes %0d beats behind lane %0d", (k == 1) ? 32 : 31, k));
+      for (int l = 0; l < 4; l++) begin
+        target[l].paused = 1;
+        target[l].strict_requests = 0;
+      end
+      fork
+        set_lane_skews(0, arrangement[k]);
+        set_lane_skews(1, arrangement[k]);
+        set_lane_skews(2, arrangement[k]);
+        set_lane_skews(3, arrangement[k]);
+      join
+      wait_cycles(800);
+      wait_links_ready(4'hF, 3000);
+
+      // clear any request that the moved lanes' lost or repeated blocks left outstanding
+      for (int l = 0; l < 4; l++) begin
+        target[l].paused = 0;
+        target[l].new_frames.push_back(target[l].make_frame(0, 40, 0));
+      end
+      wait_quiet(4'hF, 2000);
+      for (int l = 0; l < 4; l++) begin
+        takes_before[l] = target[l].takes;
+        target[l].strict_requests = 1;
+        gen_profile[l] = PROFILE_LIGHT;
+        gen_sources[l] = 16'h00FF;
+        gen_left[l] = 12;
+      end
+      while (gen_left[0] + gen_left[1] + gen_left[2] + gen_left[3] > 0)
+        wait_cycles(50);
+      stop_frames();
+      wait_quiet(4'hF, 3000);
+      for (int l = 0; l < 4; l++)
+        check(target[l].takes == takes_before[l], $sformatf("link %0d made %0d retry requests with lanes %0d beats behind lane %0d",
+                                                            l, target[l].takes - takes_before[l], (k == 1) ? 32 : 31, k));
+    end
+    wait_drained(4000);
   endtask
 
   // Overflow drops of every link against the model
