@@ -1551,6 +1551,7 @@ module suva_tdf_tb;
     int skews [8];
     int arrangement [3][8];
     int takes_before [4];
+    bit [31:0] align_before [4];
     bit [15:0] e;
     watchdog_cycles = 45000;
     arrangement = '{'{32, 1, 1, 1, 1, 1, 1, 1}, '{0, 32, 0, 0, 0, 0, 0, 0}, '{1, 0, 32, 0, 0, 0, 0, 0}};
@@ -1661,6 +1662,8 @@ module suva_tdf_tb;
         target[l].new_frames.push_back(target[l].make_frame(0, 40, 0));
       end
       wait_quiet(4'hF, 2000);
+      for (int l = 0; l < 4; l++)
+        read_reg(link_reg(l, ALIGN_ERRORS), align_before[l]);
       for (int l = 0; l < 4; l++) begin
         takes_before[l] = target[l].takes;
         target[l].strict_requests = 1;
@@ -1675,6 +1678,12 @@ module suva_tdf_tb;
       for (int l = 0; l < 4; l++)
         check(target[l].takes == takes_before[l], $sformatf("link %0d made %0d retry requests with lanes %0d beats behind lane %0d",
                                                             l, target[l].takes - takes_before[l], (k == 1) ? 32 : 31, k));
+
+      // Hold the lanes still for two more marker periods
+      wait_cycles(600);
+      for (int l = 0; l < 4; l++)
+        expect_reg(link_reg(l, ALIGN_ERRORS), align_before[l], 32'hFFFF_FFFF,
+                   $sformatf("link %0d ALIGN_ERRORS with lanes %0d beats behind lane %0d held still", l, (k == 1) ? 32 : 31, k));
     end
     wait_drained(4000);
   endtask
