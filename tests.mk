@@ -71,6 +71,21 @@ four-state-negative:
 	grep -q "unknown after the core reset" $(FOUR_STATE)/bad/resets.log
 	@echo "four-state: the run fails as it should on an unknown drain_valid"
 
+# Testbench runs that fail on the frozen RTL, each an open item until the RTL is changed. A one-row
+# queue filled by two frames is never drained, and after a lane moves one beat later, the block right
+# behind the marker on which the link realigns is descrambled from the wrong history. The runs stay out
+# of the sign-off runs, because the mutation check needs every one of those to pass.
+OPEN_RUNS := one_row realign_first_beat
+.PHONY: open-runs
+open-runs:
+	mkdir -p $(FOUR_STATE)
+	$(call four_state_list,$(CURDIR)) > $(FOUR_STATE)/files.f
+	status=0; for run in $(OPEN_RUNS); do \
+		$(call four_state,$(FOUR_STATE)/files.f,+test=$$run +period_ns=0.64,$(FOUR_STATE)/$$run.log); \
+		if tail -1 $(FOUR_STATE)/$$run.log | grep -qx "BENCH PASS"; then echo "open-runs: $$run passes"; \
+		else echo "open-runs: $$run fails: $$(grep -m1 'BENCH FAIL' $(FOUR_STATE)/$$run.log)"; status=1; fi; \
+	done; exit $$status
+
 # Scan shift through every chain of both placed netlists, at 100 MHz from unknown flip-flops
 .PHONY: scan-shift scan-shift-negative
 SCAN_SHIFT := $(BUILD)/scan_shift
@@ -164,5 +179,6 @@ signoff-levels: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(VIEW_FI
 		top=$$?; \
 		test $$link -eq 0 && test $$top -eq 0
 
-signoff: signoff-levels check-floorplan check-slack check-connections scan-shift four-state flat-timing power-ratio equivalence
+signoff: signoff-levels check-floorplan check-slack check-connections scan-shift four-state flat-timing power-ratio equivalence \
+	open-runs
 	@echo "signoff: every step ran; the verdicts are in $(SIGNOFF_OUT)"

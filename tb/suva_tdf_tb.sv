@@ -1764,6 +1764,52 @@ module suva_tdf_tb;
       check_counters(l);
   endtask
 
+  // A queue of one row filled by two frames, whose full row must be drained like any other
+  task automatic run_one_row();
+    watchdog_cycles = 12000;
+    power_up(4'h1);
+    set_flush_time(0);
+    wait_links_ready(4'h1, 4000);
+    enable_queue(0, 0, 1);
+    note("case one_row_full: frames of 40 and 88 bytes fill the only row of queue 0");
+    send_frame(0, 0, 40);
+    send_frame(0, 0, 88);
+    wait_quiet(4'h1, 2000);
+    wait_drained(1000);
+  endtask
+
+  // Frames from the first beat behind the marker on which link 2 realigns after lane 6 moved onto lane
+  // 7's beat. The lane's read jumps over the block before its marker when it realigns, and that block
+  // must still be the history that descrambles the block behind the marker.
+  task automatic run_realign_first_beat();
+    bit [15:0] e;
+    watchdog_cycles = 20000;
+    for (int i = 0; i < 8; i++) begin
+      target[2].slip[i] = 1 + 9 * i;
+      target[2].set_skew(i, i);
+    end
+    target[2].marker_period = 77;
+    power_up(4'h4);
+    enable_queues(4'h4, 16'h000F, 16, 16);
+    wait_links_ready(4'h4, 6000);
+    queue_frames(2, 4, 30);
+    wait_quiet(4'h4, 2000);
+    note("case realign_first_beat: frames from the first beat behind the marker that realigns link 2");
+    target[2].paused = 1;
+    target[2].strict_requests = 0;
+    wait_beat_position(2, target[2].marker_phase + target[2].max_skew + 3);
+    target[2].set_skew(6, 7);
+    queue_frames(2, 8, 40);
+    wait_beat_position(2, target[2].marker_phase + 1);
+    e = target[2].tracker.expected;
+    target[2].paused = 0;
+    wait_quiet(4'h4, 2000);
+    expect_synchronized(2, 16'(e + 16'd8), "LINK_STATUS after frames from the first beat behind the realigning marker");
+    target[2].strict_requests = 1;
+    set_flush_time(64);
+    wait_drained(3000);
+  endtask
+
   // Frames beyond the room of a stopped two-row queue
   task automatic case_overflow(int l, int source, int first_row);
     int q;
@@ -2748,6 +2794,22 @@ module suva_tdf_tb;
     end
   end
 
+  initial begin : one_row_run
+    wait (run_go);
+    if (test_name == "one_row") begin
+      run_one_row();
+      run_done = 1;
+    end
+  end
+
+  initial begin : realign_first_beat_run
+    wait (run_go);
+    if (test_name == "realign_first_beat") begin
+      run_realign_first_beat();
+      run_done = 1;
+    end
+  end
+
   initial begin : resets_run
     wait (run_go);
     if (test_name == "resets") begin
@@ -2774,7 +2836,8 @@ module suva_tdf_tb;
       rx_data[l] = '0;
     end
     drain_previous_data = '0;
-    if (!(test_name inside {"workload", "idle", "short", "backpressure", "errors", "lock", "skew", "queues", "gap", "resets", "room"}))
+    if (!(test_name inside {"workload", "idle", "short", "backpressure", "errors", "lock", "skew", "queues", "gap", "resets", "room",
+                              "one_row", "realign_first_beat"}))
       fail($sformatf("unknown test %s", test_name));
     $display("[0] %s: start, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
 
