@@ -461,3 +461,4 @@ Records of runs that changed the design or the specification:
 - *Partition grid and the top's PHY inputs*
 - *Front-end clocks and the drain registers*
 - *Load slew and the whole runs of both levels*
+- *Mutant survivors of signoff-5*
