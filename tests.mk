@@ -179,6 +179,5 @@ signoff-levels: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(VIEW_FI
 		top=$$?; \
 		test $$link -eq 0 && test $$top -eq 0
 
-signoff: signoff-levels check-floorplan check-slack check-connections scan-shift four-state flat-timing power-ratio equivalence \
-	open-runs
+signoff: signoff-levels check-floorplan check-slack check-connections scan-shift four-state flat-timing power-ratio equivalence
 	@echo "signoff: every step ran; the verdicts are in $(SIGNOFF_OUT)"
