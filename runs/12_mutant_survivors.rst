@@ -120,13 +120,15 @@ Figures
      - 8
    * - top
      - mut_tdf
-     - TOP_COMMIT
-     - TOP_ALL
-     - TOP_CONTROL
-     - TOP_SURVIVORS
+     - ``180c27f``
+     - 28 of 30
+     - 15 of 20
+     - 7
 
-Both later runs were ``signoff run --only bench,mutants`` with the same draw. Coverage, gate
-simulation and the other checks were not run on this testbench.
+Both later runs were ``signoff run --only bench,mutants`` with the same draw, and every run of the
+bench passed in each. The testbench is the same at both commits. The top's check tried no survivor
+for an equivalence proof, because the design is too large for it. Coverage, gate simulation and the
+other checks were not run on this testbench.
 
 Faults found on the way
 -----------------------
