@@ -1532,10 +1532,29 @@ module suva_tdf_tb;
     wait_drained(4000);
   endtask
 
+  // Wait until a link has sent the beat at a position of its marker period
+  task automatic wait_beat_position(int l, int position);
+    while (target[l].beat_number % target[l].marker_period != position)
+      @(posedge core_clk);
+  endtask
+
+  // Set a link's lane skews a few beats after a marker has passed on every lane, so that the delay
+  // lines repeat or skip no marker while they move
+  task automatic set_lane_skews(int l, int skews [8]);
+    wait_beat_position(l, (target[l].marker_phase + target[l].max_skew + 3) % target[l].marker_period);
+    for (int i = 0; i < 8; i++)
+      target[l].set_skew(i, skews[i]);
+  endtask
+
   task automatic run_skew();
     bit [31:0] value;
     int skews [8];
-    watchdog_cycles = 30000;
+    int arrangement [3][8];
+    int takes_before [4];
+    bit [31:0] align_before [4];
+    bit [15:0] e;
+    watchdog_cycles = 45000;
+    arrangement = '{'{32, 1, 1, 1, 1, 1, 1, 1}, '{0, 32, 0, 0, 0, 0, 0, 0}, '{1, 0, 32, 0, 0, 0, 0, 0}};
 
     // lane skew and slip of each link
     skews = '{0, 32, 5, 17, 31, 1, 12, 24};
@@ -1583,6 +1602,32 @@ module suva_tdf_tb;
     gen_profile[2] = PROFILE_LIGHT;
     wait_cycles(1000);
 
+    // Move lane 6 back, then a period later onto lane 7's beat again, each time just after a marker has
+    // passed, so that the block it loses or repeats is descrambled wrong long before the next marker.
+    // That marker arrives last on lanes 6 and 7 together, so the link must realign on it with no later
+    // marker to fall back on. The read of lane 6 skips one block when it realigns, so the first beat
+    // behind the marker is left idle for the block that is then descrambled from the wrong history.
+    note("case realign_traffic: frames right behind the marker that realigns link 2 are accepted");
+    gen_profile[2] = PROFILE_OFF;
+    wait_quiet(4'h4, 3000);
+    target[2].paused = 1;
+    target[2].strict_requests = 0;
+    wait_beat_position(2, target[2].marker_phase + target[2].max_skew + 3);
+    target[2].set_skew(6, 6);
+    wait_beat_position(2, target[2].marker_phase + 1);
+    wait_beat_position(2, target[2].marker_phase + target[2].max_skew + 3);
+    target[2].set_skew(6, 7);
+    queue_frames(2, 8, 40);
+    wait_beat_position(2, target[2].marker_phase + 2);
+    e = target[2].tracker.expected;
+    target[2].paused = 0;
+    wait_quiet(4'h4, 3000);
+    expect_synchronized(2, 16'(e + 16'd8), "LINK_STATUS after frames right behind the realigning marker");
+    target[2].strict_requests = 1;
+    expect_reg(link_reg(2, ALIGN_ERRORS), 3, 32'hFFFF_FFFF, "link 2 ALIGN_ERRORS after lane 6 moved back and forth");
+    gen_profile[2] = PROFILE_LIGHT;
+    wait_cycles(400);
+
     stop_frames();
     for (int l = 0; l < 4; l++)
       target[l].crc_rate = 0;
@@ -1591,6 +1636,178 @@ module suva_tdf_tb;
     wait_drained(4000);
     check_counters(0);
     expect_reg(link_reg(0, ALIGN_ERRORS), 0, 32'hFFFF_FFFF, "link 0 ALIGN_ERRORS");
+
+    // One lane is the latest in each arrangement and reads with no delay, and every other lane
+    // reads 31 or 32 beats behind it, so that each lane of each link sees every bit of its delay set
+    // and clear
+    note("case delay_bits: lane delays of 0, 31 and 32 beats on every lane of every link");
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("lanes %0d beats behind lane %0d", (k == 1) ? 32 : 31, k));
+      for (int l = 0; l < 4; l++) begin
+        target[l].paused = 1;
+        target[l].strict_requests = 0;
+      end
+      fork
+        set_lane_skews(0, arrangement[k]);
+        set_lane_skews(1, arrangement[k]);
+        set_lane_skews(2, arrangement[k]);
+        set_lane_skews(3, arrangement[k]);
+      join
+      wait_cycles(800);
+      wait_links_ready(4'hF, 3000);
+
+      // clear any request that the moved lanes' lost or repeated blocks left outstanding
+      for (int l = 0; l < 4; l++) begin
+        target[l].paused = 0;
+        target[l].new_frames.push_back(target[l].make_frame(0, 40, 0));
+      end
+      wait_quiet(4'hF, 2000);
+      for (int l = 0; l < 4; l++)
+        read_reg(link_reg(l, ALIGN_ERRORS), align_before[l]);
+      for (int l = 0; l < 4; l++) begin
+        takes_before[l] = target[l].takes;
+        target[l].strict_requests = 1;
+        gen_profile[l] = PROFILE_LIGHT;
+        gen_sources[l] = 16'h00FF;
+        gen_left[l] = 12;
+      end
+      while (gen_left[0] + gen_left[1] + gen_left[2] + gen_left[3] > 0)
+        wait_cycles(50);
+      stop_frames();
+      wait_quiet(4'hF, 3000);
+      for (int l = 0; l < 4; l++)
+        check(target[l].takes == takes_before[l], $sformatf("link %0d made %0d retry requests with lanes %0d beats behind lane %0d",
+                                                            l, target[l].takes - takes_before[l], (k == 1) ? 32 : 31, k));
+
+      // Hold the lanes still for two more marker periods
+      wait_cycles(600);
+      for (int l = 0; l < 4; l++)
+        expect_reg(link_reg(l, ALIGN_ERRORS), align_before[l], 32'hFFFF_FFFF,
+                   $sformatf("link %0d ALIGN_ERRORS with lanes %0d beats behind lane %0d held still", l, (k == 1) ? 32 : 31, k));
+    end
+    wait_drained(4000);
+  endtask
+
+  // Overflow drops of every link against the model
+  task automatic expect_overflows(int count, string what);
+    for (int l = 0; l < 4; l++) begin
+      check(target[l].tracker.overflows == count, $sformatf("%s: the model expects %0d overflow drops on link %0d, not %0d",
+                                                          what, target[l].tracker.overflows, l, count));
+      expect_reg(link_reg(l, OVERFLOW_DROPS), count, 32'hFFFF_FFFF, $sformatf("%s: link %0d OVERFLOW_DROPS", what, l));
+    end
+  endtask
+
+  // Each source of each link has a two-row queue and the drain is stopped while its frames arrive, so
+  // that each source's own room decides every start
+  task automatic run_room();
+    int first;
+    watchdog_cycles = 60000;
+    power_up(4'hF);
+    set_flush_time(0);
+    wait_links_ready(4'hF, 4000);
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 16; s++)
+        enable_queue(16 * l + s, 256 * l + 8 * s, 2);
+    note("two-row queues of all 64 sources enabled");
+
+    // A frame that fits, one a byte too long for what is left of the row, and one that fills it
+    note("case room_every_source: a frame one byte over the room left in each source's queue");
+    drain_mode = DRAIN_STOPPED;
+    board.exact_room = 1;
+    wait_cycles(32);
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 16; s++) begin
+        first = 140 + 4 * s;
+        target[l].new_frames.push_back(target[l].make_frame(s, first, 0));
+        target[l].new_frames.push_back(target[l].make_frame(s, 257 - first, 0));
+        target[l].new_frames.push_back(target[l].make_frame(s, 256 - first, 0));
+      end
+    wait_quiet(4'hF, 4000);
+    expect_overflows(16, "one byte over the room");
+    check_table(0, (int'(target[0].next_new) - 2) & 255, "overflow record of source 15");
+    check_table(3, (int'(target[3].next_new) - 1) & 255, "record of the frame that fills the queue of source 15");
+    drain_mode = DRAIN_READY;
+    wait_drained(3000);
+
+    // Drained rows return their room after the credit delay
+    note("case room_returned: a whole queue's length fits again once its rows are drained");
+    wait_cycles(200);
+    drain_mode = DRAIN_STOPPED;
+    wait_cycles(32);
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 16; s++) begin
+        target[l].new_frames.push_back(target[l].make_frame(s, 256, 0));
+        target[l].new_frames.push_back(target[l].make_frame(s, 17, 0));
+      end
+    wait_quiet(4'hF, 4000);
+    expect_overflows(32, "a frame behind one that fills the queue");
+    drain_mode = DRAIN_READY;
+    wait_drained(3000);
+
+    // Frames of 17 bytes start in consecutive cycles, so each start sees the room that the one before
+    // it took only a cycle earlier
+    note("case room_back_to_back: sixteen 17-byte frames of each source back to back");
+    wait_cycles(200);
+    drain_mode = DRAIN_STOPPED;
+    wait_cycles(32);
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 16; s++)
+        for (int k = 0; k < 16; k++)
+          target[l].new_frames.push_back(target[l].make_frame(s, 17, 0));
+    wait_quiet(4'hF, 4000);
+    expect_overflows(48, "the sixteenth 17-byte frame of a source");
+    board.exact_room = 0;
+    drain_mode = DRAIN_READY;
+    set_flush_time(64);
+    wait_drained(3000);
+    for (int l = 0; l < 4; l++)
+      check_counters(l);
+  endtask
+
+  // A queue of one row filled by two frames, whose full row must be drained like any other
+  task automatic run_one_row();
+    watchdog_cycles = 12000;
+    power_up(4'h1);
+    set_flush_time(0);
+    wait_links_ready(4'h1, 4000);
+    enable_queue(0, 0, 1);
+    note("case one_row_full: frames of 40 and 88 bytes fill the only row of queue 0");
+    send_frame(0, 0, 40);
+    send_frame(0, 0, 88);
+    wait_quiet(4'h1, 2000);
+    wait_drained(1000);
+  endtask
+
+  // Frames from the first beat behind the marker on which link 2 realigns after lane 6 moved onto lane
+  // 7's beat. The lane's read jumps over the block before its marker when it realigns, and that block
+  // must still be the history that descrambles the block behind the marker.
+  task automatic run_realign_first_beat();
+    bit [15:0] e;
+    watchdog_cycles = 20000;
+    for (int i = 0; i < 8; i++) begin
+      target[2].slip[i] = 1 + 9 * i;
+      target[2].set_skew(i, i);
+    end
+    target[2].marker_period = 77;
+    power_up(4'h4);
+    enable_queues(4'h4, 16'h000F, 16, 16);
+    wait_links_ready(4'h4, 6000);
+    queue_frames(2, 4, 30);
+    wait_quiet(4'h4, 2000);
+    note("case realign_first_beat: frames from the first beat behind the marker that realigns link 2");
+    target[2].paused = 1;
+    target[2].strict_requests = 0;
+    wait_beat_position(2, target[2].marker_phase + target[2].max_skew + 3);
+    target[2].set_skew(6, 7);
+    queue_frames(2, 8, 40);
+    wait_beat_position(2, target[2].marker_phase + 1);
+    e = target[2].tracker.expected;
+    target[2].paused = 0;
+    wait_quiet(4'h4, 2000);
+    expect_synchronized(2, 16'(e + 16'd8), "LINK_STATUS after frames from the first beat behind the realigning marker");
+    target[2].strict_requests = 1;
+    set_flush_time(64);
+    wait_drained(3000);
   endtask
 
   // Frames beyond the room of a stopped two-row queue
@@ -2569,6 +2786,30 @@ module suva_tdf_tb;
     end
   end
 
+  initial begin : room_run
+    wait (run_go);
+    if (test_name == "room") begin
+      run_room();
+      run_done = 1;
+    end
+  end
+
+  initial begin : one_row_run
+    wait (run_go);
+    if (test_name == "one_row") begin
+      run_one_row();
+      run_done = 1;
+    end
+  end
+
+  initial begin : realign_first_beat_run
+    wait (run_go);
+    if (test_name == "realign_first_beat") begin
+      run_realign_first_beat();
+      run_done = 1;
+    end
+  end
+
   initial begin : resets_run
     wait (run_go);
     if (test_name == "resets") begin
@@ -2595,7 +2836,8 @@ module suva_tdf_tb;
       rx_data[l] = '0;
     end
     drain_previous_data = '0;
-    if (!(test_name inside {"workload", "idle", "short", "backpressure", "errors", "lock", "skew", "queues", "gap", "resets"}))
+    if (!(test_name inside {"workload", "idle", "short", "backpressure", "errors", "lock", "skew", "queues", "gap", "resets", "room",
+                              "one_row", "realign_first_beat"}))
       fail($sformatf("unknown test %s", test_name));
     $display("[0] %s: start, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
 
