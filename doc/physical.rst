@@ -560,7 +560,10 @@ Power grid
      - vertical straps, 1.6 wide, under the bump columns
 
 The chip's bumps are 16 x 16 pads on the M9 straps, in columns 25 apart that alternate between VDD
-and VSS and in rows 50 apart, so each rail has a pad at most 50 from the next. The array covers the
+and VSS and in rows 50 apart, so each rail has a pad at most 50 from the next. M9 may be at most 2 wide,
+so each pad is drawn as its strap and three bars 1.4 wide on either side, joined along its top and
+bottom edges, with slots of 1 between them, which the technology's spacing table asks of M9 wider
+than 1. The array covers the
 die: 23 columns of 10 on 566.568 x 471.960 leave 8.3 and 11.0 to the edges, with 120 pads for VDD and
 110 for VSS.
 
@@ -598,7 +601,13 @@ along the thin M1 and M2 rails. With one M5 strap of each net every 5.4, the who
 signoff-1 read 2.9% at the deskew SRAMs, whose 8.36 um wide M4 rails met one strap of each net, and up
 to 1.5% at cells in the pin channels between them. The partition's M5 straps therefore lie every 1.35,
 and each deskew SRAM has dense straps of its own. The whole run signoff-3 read 0.50% (3.5 mV) with this
-grid. The top's run of signoff-3 read 1.41% (9.9 mV, on VSS) against its 2.4%.
+grid. The top's runs of signoff-3 and signoff-5 read 1.41% and 1.35% (on VSS) against its 2.4%, but
+signoff-5 counted only the spine's own 28.6 mW, since it found no run of the partition tied to the GDS
+it places. signoff-6 counts each partition's 229.4 mW from its own run
+(182 mW of it in the SRAMs' Liberty, above the estimate in the table), 946 mW in all or 3.5 W/mm2,
+and reads 13.39% on VDD and 9.94% on VSS. The spine's cells drop at most 7 mV, the top's cells over
+the channels up to 52 mV, and the partitions' pins 84 to 94 mV, so the estimate above for this mesh
+does not hold, and the mesh over the partitions must be made far denser.
 
 Idle power
 ----------
