@@ -447,6 +447,50 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,433
      - *Load slew and the whole runs of both levels*
+   * - head-7
+     - ``69133f8``
+     - top
+     - GDS
+     - +3.9
+     - 0
+     - +12.5 with the drain outputs' 34 ps margin
+     - none
+     - 0
+     - 59,433
+     - *Bump pads, SRAM pin markers and the level runs*
+   * - phy-margin-1
+     - trial after ``69133f8``
+     - top
+     - GDS, taken back
+     - -2.3 on drain_ready, with a 15 ps PHY input margin
+     - -4.0
+     - +11.1
+     - none
+     - 0
+     - 59,433
+     - *Bump pads, SRAM pin markers and the level runs*
+   * - signoff-6
+     - ``e3b843b``
+     - partition
+     - head-7 layout, whole sign-off, PASS
+     - +11.7
+     - 0
+     - +8.2
+     - none
+     - 0
+     - 146,202
+     - *Bump pads, SRAM pin markers and the level runs*
+   * - signoff-6
+     - ``64826ec``
+     - top
+     - head-7 layout, whole sign-off, static drop failed, still running when recorded
+     - +3.0
+     - 0
+     - +11.4
+     - none
+     - 0
+     - 59,433
+     - *Bump pads, SRAM pin markers and the level runs*
 
 Records of runs that changed the design or the specification:
 
@@ -462,3 +506,4 @@ Records of runs that changed the design or the specification:
 - *Front-end clocks and the drain registers*
 - *Load slew and the whole runs of both levels*
 - *Mutant survivors of signoff-5*
+- *Bump pads, SRAM pin markers and the level runs*
