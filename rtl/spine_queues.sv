@@ -100,7 +100,6 @@ module spine_queues (
   logic [16:0] apply_tail [4];
   logic [3:0]  apply_forward;
   logic [9:0]  apply_prior_row [4];
-  logic [3:0]  apply_prior_empty;
 
   // Stage two: move the tail
   logic [3:0]  update_valid;
@@ -109,7 +108,6 @@ module spine_queues (
   logic [15:0] update_select [4];
   logic [16:0] update_tail [4];
   logic [9:0]  update_prior_row [4];
-  logic [3:0]  update_prior_empty;
   logic [9:0]  update_base [4];
   logic [9:0]  update_last [4];
   logic [3:0]  update_writes;
@@ -358,10 +356,8 @@ module spine_queues (
       apply_forward[p] = update_writes[p] && (update_source[p] == apply_source[p]);
       if (apply_forward[p]) begin
         apply_prior_row[p] = update_new_row[p];
-        apply_prior_empty[p] = (update_new_byte[p] == 7'd0);
       end else begin
         apply_prior_row[p] = tail_row[{2'(p), apply_source[p]}];
-        apply_prior_empty[p] = tail_empty[{2'(p), apply_source[p]}];
       end
     end
   end
@@ -381,7 +377,6 @@ module spine_queues (
       update_source[p] <= apply_source[p];
       update_tail[p] <= apply_tail[p];
       update_prior_row[p] <= apply_prior_row[p];
-      update_prior_empty[p] <= apply_prior_empty[p];
       update_base[p] <= base[{2'(p), apply_source[p]}];
       update_last[p] <= last_row[{2'(p), apply_source[p]}];
       for (int s = 0; s < 16; s++) begin
@@ -391,7 +386,8 @@ module spine_queues (
   end
 
   // Move the tail, and see whether it passed a row boundary
-  // An event that leaves the row and the byte at zero has gone once round the whole range.
+  // A commit carries at least 17 bytes, so one that ends on byte zero has finished a row, even when it
+  // ends in the row where it began (a range of one row, or once round the range).
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       update_writes[p] = update_valid[p] && ((update_kind[p] == KIND_COMMIT) || (update_kind[p] == KIND_CLOSE));
@@ -405,7 +401,7 @@ module spine_queues (
         update_new_byte[p] = update_tail[p][6:0];
       end
       update_moves[p] = (update_kind[p] == KIND_CLOSE) || (update_tail[p][16:7] != update_prior_row[p])
-                     || ((update_tail[p][6:0] == 7'd0) && update_prior_empty[p]);
+                     || (update_tail[p][6:0] == 7'd0);
     end
   end
 
