@@ -120,6 +120,13 @@ The history registers load with every read, idle or not, so that the wide path r
 cycle. The gearbox phase holds between beats, so the lane selects of the slip and descrambler stages
 stay still while the link idles.
 
+When the link aligns on a marker, each lane reads twice. The beat's own read still steps on the old
+delay, the read pointers move to the markers in the cycle after the beat, and each lane reads its
+marker in the cycle after that. A lane that has moved later since the last alignment therefore still
+reads the chunk before its marker, and that chunk gives the descrambler state for the block behind the
+marker. For this the deskew's beat clock also runs in the cycle after an aligning beat, and its after
+clock in the cycle after that.
+
 Descrambled block stream
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -42,15 +42,18 @@ module link_deskew
 
   // Clocks of the beat and of the cycle after it
   // Beats are at least two cycles apart, so the beat clock runs in every cycle that follows one
-  // without a beat, and the after clock in every cycle that follows a beat.
+  // without a beat, and the after clock in every cycle that follows a beat. On alignment both also
+  // run one cycle longer, for the read pointers' move and the second read.
   logic beat_enable_q;
   logic beat_clock;
   logic after_enable_q;
   logic after_clock;
+  logic acquire;
+  logic realign_q;
 
   always_ff @(posedge core_clk) begin
-    beat_enable_q <= ~reset_n | ~beat_valid;
-    after_enable_q <= ~reset_n | beat_valid;
+    beat_enable_q <= ~reset_n | ~beat_valid | acquire;
+    after_enable_q <= ~reset_n | beat_valid | realign_q;
   end
 
   suva_clock_gate u_beat_gate (
@@ -127,7 +130,6 @@ module link_deskew
   logic check_q;
   logic scattered;
   logic misaligned;
-  logic acquire;
   logic aligned_d;
 
   always_ff @(posedge after_clock) begin
@@ -199,15 +201,18 @@ module link_deskew
   end
 
   // Read each lane right after the write, behind by its delay
-  // Without a new alignment a read address steps with the write address. On alignment a lane reads
-  // from its last marker, whose address is kept, because its delay is then the marker's age. The read
-  // address starts one below the write address, and it is only used with a beat.
+  // On alignment a lane moves to its last marker, whose address is kept, in the cycle after the beat,
+  // and reads the marker then. The beat's own read still steps on the old delay, so a lane that moved
+  // later reads the chunk before its marker, which it would otherwise skip. The read address starts
+  // one below the write address.
   logic                                  address_valid_q;
   logic                                  take_valid_q;
+  logic                                  second_read_q;
   logic [LANES-1:0][ADDRESS_BITS-1:0]    marker_address_q;
-  logic [LANES-1:0][ADDRESS_BITS-1:0]    read_address_d;
   logic [LANES-1:0][ADDRESS_BITS-1:0]    read_address_q;
   logic [LANES-1:0]                      address_marker_q;
+  logic [LANES-1:0]                      marker_ahead;
+  logic [LANES-1:0]                      marker_ahead_q;
 
   always_ff @(posedge beat_clock) begin
     for (int i = 0; i < LANES; i++) begin
@@ -217,18 +222,22 @@ module link_deskew
     end
   end
 
-  for (genvar i = 0; i < LANES; i++) begin : g_address
-    assign read_address_d[i] = acquire ? (marker_seen[i] ? write_address_q : marker_address_q[i])
-                                       : read_address_q[i] + 1'b1;
+  // Find the lanes whose marker is still ahead of their read
+  for (genvar i = 0; i < LANES; i++) begin : g_ahead
+    assign marker_ahead[i] = marker_seen[i] ? ~delay_zero_q[i] : (age_step_q[i] < delay_q[i]);
   end
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       address_valid_q <= 1'b0;
       take_valid_q <= 1'b0;
+      realign_q <= 1'b0;
+      second_read_q <= 1'b0;
     end else begin
       address_valid_q <= beat_valid;
       take_valid_q <= beat_valid;
+      realign_q <= beat_valid & acquire;
+      second_read_q <= realign_q;
     end
   end
 
@@ -236,11 +245,15 @@ module link_deskew
     if (!reset_n) begin
       read_address_q <= '1;
       address_marker_q <= '0;
+      marker_ahead_q <= '0;
     end else if (beat_valid) begin
       for (int i = 0; i < LANES; i++) begin
-        read_address_q[i] <= read_address_d[i];
+        read_address_q[i] <= read_address_q[i] + 1'b1;
       end
       address_marker_q <= read_marker;
+      marker_ahead_q <= marker_ahead;
+    end else if (realign_q) begin
+      read_address_q <= marker_address_q;
     end
   end
 
@@ -294,7 +307,7 @@ module link_deskew
   logic history_clock;
 
   always_ff @(posedge core_clk) begin
-    history_enable_q <= ~reset_n | take_valid_q;
+    history_enable_q <= ~reset_n | take_valid_q | second_read_q;
   end
 
   suva_clock_gate u_history_gate (
@@ -342,7 +355,7 @@ module link_deskew
       .write_address (write_address_q),
       .write_data    (beat_rotated[i][BLOCK_BITS-1:2]),
       .read_clock    (core_clk),
-      .read_enable   (address_valid_q),
+      .read_enable   (address_valid_q | second_read_q),
       .read_address  (read_address_q[i]),
       .read_data     (fifo_payload)
     );
@@ -362,7 +375,7 @@ module link_deskew
     end
 
     always_ff @(posedge after_clock) begin
-      if (address_valid_q) begin
+      if (address_valid_q || second_read_q) begin
         fifo_low_q <= low_store[read_address_q[i]];
       end
     end
@@ -370,6 +383,7 @@ module link_deskew
     assign chunk[i] = {fifo_payload, fifo_low_q};
 
     // Keep the lane history through idle
+    // On alignment a lane that moved later takes its state from the chunk before its marker.
     assign state = (chunk[i][BLOCK_BITS-1:STATE_LOW] & current_mask[i][BLOCK_BITS-1:STATE_LOW])
                  | (history_chunk[i][BLOCK_BITS-1:STATE_LOW] & ~current_mask[i][BLOCK_BITS-1:STATE_LOW]);
 
@@ -378,7 +392,7 @@ module link_deskew
     end
 
     always_ff @(posedge history_clock) begin
-      if (!fifo_marker_q[i]) begin
+      if (!fifo_marker_q[i] || (second_read_q && marker_ahead_q[i])) begin
         scrambler_state[i] <= state;
       end
     end
