@@ -471,8 +471,22 @@ the levels and the power runs of run signoff-1 were made on that RTL. A later ch
 a reason from a sign-off report, a review finding or a failing test, given in its commit, and CI runs
 the coverage check of both levels on every change.
 
-One change followed the freeze, in commits ``5db6698`` and ``1c7652f``. The power-ratio reports of
-runs signoff-1 and head-2 gave idle ratios of 16.1% and 16.9% against the limit of 15%, so the front
-end's registers that a beat moves were put on clocks that run only in the cycles that can move them
-(see *SUVA-TDF units*, section Front-end clocks). The RTL of ``1c7652f`` is the one that the later
-runs judge.
+The first change after the freeze is in commits ``5db6698`` and ``1c7652f``. The power-ratio reports
+of runs signoff-1 and head-2 gave idle ratios of 16.1% and 16.9% against the limit of 15%, so the
+front end's registers that a beat moves were put on clocks that run only in the cycles that can move
+them (see *SUVA-TDF units*, section Front-end clocks). The RTL of ``1c7652f`` is the one that the runs
+up to head-7 and signoff-6 judge.
+
+The second change mends two testbench runs that failed on that RTL:
+
+- ``one_row``: a queue of one row filled by frames of 40 and 88 bytes was never drained, because the
+  queue unit saw a finished row only when the tail moved to another row. It now also takes a commit
+  that ends on byte zero of a row as finishing that row, since a commit carries at least 17 bytes.
+- ``realign_first_beat``: when a lane had moved one beat later, its read jumped over the chunk before
+  its marker as the link realigned, so the block behind the marker was descrambled from the block
+  before that. The aligning beat's read now still steps on the old delay, and each lane reads its
+  marker in the next cycle (see *SUVA-TDF units*, section Front-end clocks). A lane that moves by
+  two beats or more between two markers can still have that block descrambled wrongly, and its frame
+  then fails and is replayed.
+
+Both runs now pass. The sign-off testbench takes at most twelve runs, so CI runs these two beside it.
