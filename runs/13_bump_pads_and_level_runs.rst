@@ -88,31 +88,57 @@ copy of head-6's build, whose partition is byte for byte that of head-7, with fo
 The top's whole run on head-7 was made from a checkout of ``64826ec``, whose build link pointed at
 head-7's build with the partition's report of signoff-6 beside it, with six jobs. A first attempt
 ended after 2,029 s, when the machine's disk filled up while a build folder was copied beside it. It had
-passed 21 checks by then and failed one, the static drop. The second attempt (signoff-6) ran alone.
+passed 21 checks by then and failed one, the static drop. The second attempt (signoff-6) ran with
+no other large job beside it.
 
-When this record was written the second attempt had passed the same 21 checks and failed the static
-drop again, and its rule, routing, clock, constraint and level checks were still running.
+The second attempt (``signoff run signoff/suva_tdf.toml -j 6 --record``) ended **SIGNOFF FAIL** after
+103 minutes: 28 checks passed, among them the level check, which found the partition's run of
+signoff-6 on the GDS it places, and the static drop failed. The rule check was left with the two
+``tool:`` rows of the open list, with the same 1,781 and 26 markers as in signoff-5, all of which
+``make check-nested-pins`` places on SRAM pins, and no ``M9.W.5`` marker. The figures are in
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Top, signoff-6 (so far)
+     - Top, signoff-6
    * - setup, slow corner
-     - +3.0 ps, ``drain_ready`` into the drain unit's ring count (the slack check's own tables)
+     - +3.0 ps, ``drain_ready`` into the drain unit's ring count
    * - hold, fast corner
      - +11.4 ps, into a drain data register
+   * - clock slew, port skew
+     - 40.2 ps (at most 60); 31.0 ps (at most 32)
    * - static drop
      - **13.39% VDD, 9.94% VSS** (at most 2.4%), with the partitions' power counted
    * - power, typical corner, workload
-     - pass; each partition counts with the 229.4 mW of its own run
+     - 946.4 mW, of which 917.7 mW in the four partitions by their own run
    * - coverage
      - lines 99.45%, branches 98.29%
    * - mutants
      - 28 of 30 (93%), 15 of 20 in control (75%), with the checks of *Mutant survivors of signoff-5*
+   * - DRC
+     - open: 1,781 ``M4.W.3`` and 26 ``M4.S.2`` markers on SRAM pins on 548 of 2,736 windows; 513,186
+       markers in 17 rules that the stock cells break too are not judged
+   * - levels
+     - pass; 642,115 cells over both levels
    * - size, structure, design, equivalence, testbench, crossings, placement, grid, macros, gate
-       simulation, RTL, parasitics, electrical, corners, LVS
+       simulation, RTL, parasitics, electrical, corners, LVS, routing, clocks, constraints,
+       exceptions, constrained paths, goals
      - pass
+
+Excerpt of the second attempt's output:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 1197 s
+   FAIL  ir           0 of 2 items passed, 1882 s
+           fail drop/VDD: 13.392 % (at most 2.4), 93.7 mV at u_link3 (439.992, 114.168)
+           fail drop/VSS: 9.9353 % (at most 2.4), 69.5 mV at u_link0 (126.576, 357.69)
+   PASS  routing      6 of 6 items passed, 5754 s
+   OPEN  drc          3 of 5 items passed, 6170 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL suva_tdf (not signed off): 28 passed; failed: ir; open: drc; not applicable: frozen, antenna, faults, record
 
 Static drop at the top
 ----------------------

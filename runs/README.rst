@@ -483,7 +483,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
    * - signoff-6
      - ``64826ec``
      - top
-     - head-7 layout, whole sign-off, static drop failed, still running when recorded
+     - head-7 layout, whole sign-off, FAIL on static drop, DRC open on two tool rows
      - +3.0
      - 0
      - +11.4
