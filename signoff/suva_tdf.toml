@@ -114,3 +114,11 @@ reason = "every register is a 32-bit word at a word address, so the byte address
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "the APB protection attributes are ignored, since every register may be reached by any master"
+
+# Runs beyond the testbench's twelve: each answers an RTL fault that a failing run found (the
+# specification's RTL freeze section), and both count for coverage and mutants
+[[extra_bench]]
+top = "suva_tdf_tb"
+files = ["tb/suva_tdf_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=one_row", "+test=realign_first_beat"]
