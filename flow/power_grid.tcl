@@ -58,6 +58,94 @@ if {$level eq "suva_link"} {
 
 pdngen
 
+# The partition's supply pins in segments
+# The drop analysis draws a hardened block's current at the middle of each of its supply pin
+# shapes. Whole straps would put the partition's 229 mW on one line down its middle, and the top's
+# mesh would carry it all there sideways; in segments the current is drawn where the cells draw it.
+# Each M6 strap is cut into pin_segments pins, each cut at the M5 strap of the other net nearest
+# the even cut that no via of the strap's net touches, within a quarter segment; else the stage stops.
+if {$level eq "suva_link"} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set m5 [$tech findLayer M5]
+    set m6 [$tech findLayer M6]
+    set half_gap [expr {[ord::microns_to_dbu $pin_gap] / 2}]
+    # x centres of each net's M5 straps, and the M6 boxes of each net's vias
+    foreach net_name {VDD VSS} {
+        set m5_x($net_name) {}
+        set via_m6($net_name) {}
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia]} {
+                    foreach part [$box getViaBoxes] {
+                        if {[$part getTechLayer] eq $m6} {
+                            lappend via_m6($net_name) [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+                        }
+                    }
+                } elseif {[$box getTechLayer] eq $m5} {
+                    lappend m5_x($net_name) [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+        set m5_x($net_name) [lsort -integer -unique $m5_x($net_name)]
+    }
+    foreach {net_name other} {VDD VSS VSS VDD} {
+        set net [$block findNet $net_name]
+        set segments {}
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m6} { continue }
+                set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+                set type [$box getWireShapeType]
+                set start $x1
+                # vias of this net on this strap, as x spans
+                set spans {}
+                foreach via $via_m6($net_name) {
+                    lassign $via vx1 vy1 vx2 vy2
+                    if {$vy2 > $y1 && $vy1 < $y2} { lappend spans [list $vx1 $vx2] }
+                }
+                for {set k 1} {$k < $pin_segments} {incr k} {
+                    set even [expr {$x1 + ($x2 - $x1) * $k / $pin_segments}]
+                    set cut {}
+                    foreach x [lsort -command [list apply {{even a b} {
+                        expr {abs($a - $even) < abs($b - $even) ? -1 : (abs($a - $even) > abs($b - $even))}
+                    }} $even] $m5_x($other)] {
+                        if {abs($x - $even) > ($x2 - $x1) / $pin_segments / 4} { break }
+                        set free 1
+                        foreach span $spans {
+                            lassign $span vx1 vx2
+                            if {$vx2 > $x - $half_gap && $vx1 < $x + $half_gap} { set free 0; break }
+                        }
+                        if {$free} { set cut $x; break }
+                    }
+                    if {$cut eq ""} {
+                        error "pin segments: no free cut on $net_name near [ord::dbu_to_microns $even] um"
+                    }
+                    lappend segments [list $wire $start $y1 [expr {$cut - $half_gap}] $y2 $type]
+                    set start [expr {$cut + $half_gap}]
+                }
+                lappend segments [list $wire $start $y1 $x2 $y2 $type]
+                odb::dbSBox_destroy $box
+            }
+        }
+        foreach segment $segments {
+            lassign $segment wire sx1 sy1 sx2 sy2 type
+            odb::dbSBox_create $wire $m6 $sx1 $sy1 $sx2 $sy2 $type
+        }
+        # One pin, as the grid made it, with a box for each segment
+        foreach port [$net getBTerms] {
+            foreach pin [$port getBPins] { odb::dbBPin_destroy $pin }
+            set pin [odb::dbBPin_create $port]
+            foreach segment $segments {
+                lassign $segment wire sx1 sy1 sx2 sy2
+                odb::dbBox_create $pin $m6 $sx1 $sy1 $sx2 $sy2
+            }
+            $pin setPlacementStatus FIRM
+        }
+        puts "pin segments: $net_name has [llength $segments] M6 pin boxes"
+    }
+}
+
 # Bump pads on the M9 straps, and their feed points for the drop analysis
 # A pad is its strap and upright bars on either side of it, joined by a bar along its top and bottom
 # edges, so that no M9 is wider than the 2 um that the kit allows.

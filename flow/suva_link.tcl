@@ -38,6 +38,8 @@ set m5_pitch 1.35               ;# M5 straps: no cell lies more than 0.7 um of t
 set m5_width 0.12
 set m6_width 0.288
 set supply_pin_layer M6         ;# the top reaches the partition from its M7 straps
+set pin_segments 16             ;# each M6 strap cut into 16 pins of about 15 um ("SUVA-TDF floorplan, clocks and power", Power grid)
+set pin_gap 0.3                 ;# the cut, over an M5 strap of the other net, where no via lands
 set regfile_strap_pitch 1.08    ;# M5 straps over each deskew register file, one of each net every 1.08 um,
 set regfile_strap_width 0.312   ;# since each draws its 4 mW through M4 rails that cross few core straps
 

@@ -47,7 +47,7 @@ set m6_width 0.288
 set m7_width 0.544              ;# a wider strap passed the cut spacing rule that V6 arrays need
 set m7_pitch 10.8               ;# two partition strap pitches, about a tenth of M7's tracks
 set m8_width 1.6
-set m8_pitch 25.0
+set m8_pitch 10.0               ;# M8 carries the bumps' current across the partitions ("SUVA-TDF floorplan, clocks and power", Power grid)
 set m9_width 1.6
 set m6_m7_cut_pitch 0.078       ;# V6 cuts 45 nm apart, which the kit's deck needs
 set m8_m9_cut_pitch 0.114
