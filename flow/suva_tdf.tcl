@@ -85,7 +85,11 @@ set partition_clock_buffer BUFx4f_ASAP7_75t_L
 set partition_clock_buffers 6
 set partition_clock_tolerance 8   ;# about half the buffer's delay at the slow corner
 set partition_clock_step 13       ;# the buffer's delay at the slow corner, on a short clock net
-set late_clock_registers {u_buffer.u_drain.drain_data*}   ;# drain_ready enables all 1,024 in its cycle
+# drain_ready enables all 1,024 drain data registers in its cycle, and reaches the ring's count and
+# read pointer and the output's queue and byte count through four more gates; each of these leaves
+# 60 ps or more to spare on its own outputs (run head-8)
+set late_clock_registers {u_buffer.u_drain.drain_data* u_buffer.u_drain.ring_count* u_buffer.u_drain.ring_read*
+    u_buffer.u_drain.drain_bytes* u_buffer.u_drain.drain_queue*}
 set late_clock_buffer BUFx8_ASAP7_75t_L
 
 # Drain output hold margin
