@@ -548,13 +548,14 @@ Power grid
      - vertical straps, 0.12 wide, one of each net every 5.4
    * - M6
      - both
-     - horizontal straps, 0.288 wide, one of each net every 5.4, which are the partition's supply pins
+     - horizontal straps, 0.288 wide, one of each net every 5.4; in the partition each strap is cut
+       into 16 supply pins of about 15
    * - M7
      - top
      - vertical straps, 0.544 wide, one of each net every 10.8, crossing the partitions' M6 pins
    * - M8
      - top
-     - horizontal mesh, 1.6 wide, every 25
+     - horizontal mesh, 1.6 wide, one of each net every 10
    * - M9
      - top
      - vertical straps, 1.6 wide, under the bump columns
@@ -608,6 +609,18 @@ it places. signoff-6 counts each partition's 229.4 mW from its own run
 and reads 13.39% on VDD and 9.94% on VSS. The spine's cells drop at most 7 mV, the top's cells over
 the channels up to 52 mV, and the partitions' pins 84 to 94 mV, so the estimate above for this mesh
 does not hold, and the mesh over the partitions must be made far denser.
+
+The drop analysis draws a hardened block's current at the middle of each of its supply pin shapes.
+With each M6 strap one pin across the whole partition, signoff-6 drew each partition's 328 mA at a
+single column of nodes down its middle, so that the top's M8 carried it all sideways to that column,
+which a partition never does: its cells draw their current all over its area. A trial on the
+signoff-6 layout, with the analysis's own resistances and power, read the partitions' nodes at 94 mV
+below the supply with whole straps, 22 mV with each strap cut into 8 pins and 18 mV with 16. The
+partition's M6 straps are therefore cut into 16 pins each, at an M5 strap of the other net where the
+strap has no via, with a 0.3 gap; each piece stays joined to the M5 straps under it, and the top's M7
+straps, one of each net every 10.8, cross every piece. The top's M8 mesh, which carries the bumps'
+current across the partitions, went from one strap of each net every 25 to one every 10 at the same
+time; M8 and M9 carry no signals, so this costs no routing.
 
 Idle power
 ----------

@@ -489,4 +489,7 @@ The second change mends two testbench runs that failed on that RTL:
   two beats or more between two markers can still have that block descrambled wrongly, and its frame
   then fails and is replayed.
 
-Both runs now pass. The sign-off testbench takes at most twelve runs, so CI runs these two beside it.
+The second change is in commits ``06e7bae`` and ``27138af``, and the runs from head-8 and signoff-7
+on judge its RTL. Both runs now pass. The sign-off testbench takes at most twelve runs, so these two
+run as an extra bench of both levels, which the coverage check and the mutant draws count, and CI
+also runs them in four states.

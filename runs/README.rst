@@ -491,6 +491,39 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,433
      - *Bump pads, SRAM pin markers and the level runs*
+   * - head-8
+     - ``c4b1f83``
+     - partition
+     - GDS
+     - +7.1
+     - 0
+     - +10.4
+     - none
+     - 0
+     - 148,082
+     - *Partition supply pins in segments, late drain clocks and the RTL change*
+   * - head-8
+     - ``c4b1f83``
+     - top
+     - GDS
+     - -15.4 on drain_ready
+     - -60.1
+     - +9.0
+     - none
+     - 0
+     - 59,201
+     - *Partition supply pins in segments, late drain clocks and the RTL change*
+   * - head-9
+     - ``ecd12d5``
+     - top
+     - GDS, on head-8's partition
+     - +11.0
+     - 0
+     - +7.5
+     - none
+     - 0
+     - 59,201
+     - *Partition supply pins in segments, late drain clocks and the RTL change*
 
 Records of runs that changed the design or the specification:
 
@@ -507,3 +540,4 @@ Records of runs that changed the design or the specification:
 - *Load slew and the whole runs of both levels*
 - *Mutant survivors of signoff-5*
 - *Bump pads, SRAM pin markers and the level runs*
+- *Partition supply pins in segments, late drain clocks and the RTL change*
