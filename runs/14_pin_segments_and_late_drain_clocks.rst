@@ -89,8 +89,11 @@ PHY input fails. Four of the five are the same path inside each partition copy, 
 ``u_decode.u_frame.record_invert1[5]`` to ``u_decode.u_crc.partial1_q[22]``: the partition's own
 timing of the same netlist and parasitics reads +26.6 ps on it, with the same 29.2 ps of clock skew
 after reconvergence pessimism, and flat timing reads one XNOR2x2 on it (``_198696_``) 25.7 ps
-slower, 76.9 against 51.2 ps, with the same input slew and load. Why the two analyses time that arc
-differently was not found. The fifth is the drain data output ``drain_data[579]`` at -4.38 ps.
+slower, 76.9 against 51.2 ps, with the same input slew and load. The timing graph of each analysis
+(``report_edges``) holds that arc, A falling to Y falling, at 24.8 to 73.1 ps in flat timing and 46.6
+to 48.6 ps in the partition's, and both delay calculators (``report_dcalc``) give 48.6 ps from the
+Liberty table at those slews. Why flat timing's graph holds other figures was not found.
+The fifth is the drain data output ``drain_data[579]`` at -4.38 ps.
 
 Static drop of head-9, by the analysis's own script: the early run ``ir_early`` (``--only power,ir``)
 found no partition run tied to the new partition's layout and gave the partitions no power, so it
@@ -101,5 +104,7 @@ signoff-6. The whole run signoff-7 below gives the figure that counts.
 
 The project's other checks on head-9: floorplan, slack, routed nets, equivalence of both levels,
 four-state reset, the two extra runs in four states and the scan shift of all 48 chains pass. The
+idle over full-load standard-cell power reads 12.1% (75.9 of 624.6 mW at the typical corner; partition
+12.2%, spine 11.7%). The
 partition's starting utilization reads 63.6%. SLVT shares, counted from the final netlists without
 fill, tap and decap cells: 11.3% of 182,436 cells in the partition and 12.1% of 91,270 at the top.
