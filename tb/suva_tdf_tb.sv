@@ -1778,34 +1778,44 @@ module suva_tdf_tb;
     wait_drained(1000);
   endtask
 
-  // Frames from the first beat behind the marker on which link 2 realigns after lane 6 moved onto lane
+  // Frames from the first beat behind the marker on which a link realigns after lane 6 moved onto lane
   // 7's beat. The lane's read jumps over the block before its marker when it realigns, and that block
   // must still be the history that descrambles the block behind the marker.
-  task automatic run_realign_first_beat();
+  task automatic case_realign_first_beat(int l);
     bit [15:0] e;
+    note($sformatf("case realign_first_beat: frames from the first beat behind the marker that realigns link %0d", l));
+    target[l].paused = 1;
+    target[l].strict_requests = 0;
+    wait_beat_position(l, target[l].marker_phase + target[l].max_skew + 3);
+    target[l].set_skew(6, 7);
+    queue_frames(l, 8, 40);
+    wait_beat_position(l, target[l].marker_phase + 1);
+    e = target[l].tracker.expected;
+    target[l].paused = 0;
+    wait_quiet(4'(1 << l), 2000);
+    expect_synchronized(l, 16'(e + 16'd8), "LINK_STATUS after frames from the first beat behind the realigning marker");
+    target[l].strict_requests = 1;
+  endtask
+
+  // Link 0 repeats the case after link 2, because the partition's sign-off puts its mutants into the
+  // copy at link 0 alone.
+  task automatic run_realign_first_beat();
     watchdog_cycles = 20000;
-    for (int i = 0; i < 8; i++) begin
-      target[2].slip[i] = 1 + 9 * i;
-      target[2].set_skew(i, i);
+    for (int l = 0; l < 4; l += 2) begin
+      for (int i = 0; i < 8; i++) begin
+        target[l].slip[i] = 1 + 9 * i;
+        target[l].set_skew(i, i);
+      end
+      target[l].marker_period = 77;
     end
-    target[2].marker_period = 77;
-    power_up(4'h4);
-    enable_queues(4'h4, 16'h000F, 16, 16);
-    wait_links_ready(4'h4, 6000);
+    power_up(4'h5);
+    enable_queues(4'h5, 16'h000F, 16, 16);
+    wait_links_ready(4'h5, 6000);
     queue_frames(2, 4, 30);
-    wait_quiet(4'h4, 2000);
-    note("case realign_first_beat: frames from the first beat behind the marker that realigns link 2");
-    target[2].paused = 1;
-    target[2].strict_requests = 0;
-    wait_beat_position(2, target[2].marker_phase + target[2].max_skew + 3);
-    target[2].set_skew(6, 7);
-    queue_frames(2, 8, 40);
-    wait_beat_position(2, target[2].marker_phase + 1);
-    e = target[2].tracker.expected;
-    target[2].paused = 0;
-    wait_quiet(4'h4, 2000);
-    expect_synchronized(2, 16'(e + 16'd8), "LINK_STATUS after frames from the first beat behind the realigning marker");
-    target[2].strict_requests = 1;
+    queue_frames(0, 4, 30);
+    wait_quiet(4'h5, 2000);
+    case_realign_first_beat(2);
+    case_realign_first_beat(0);
     set_flush_time(64);
     wait_drained(3000);
   endtask
