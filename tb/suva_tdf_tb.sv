@@ -1778,27 +1778,37 @@ module suva_tdf_tb;
     wait_drained(1000);
   endtask
 
-  // Frames from the first beat behind the marker on which a link realigns after lane 6 moved onto lane
-  // 7's beat. The lane's read jumps over the block before its marker when it realigns, and that block
+  // Frames from the first beat behind the marker on which a link realigns after one lane moved one beat
+  // later. The lane's read jumps over the block before its marker when it realigns, and that block
   // must still be the history that descrambles the block behind the marker.
-  task automatic case_realign_first_beat(int l);
+  task automatic case_realign_first_beat(int l, int lane);
     bit [15:0] e;
-    note($sformatf("case realign_first_beat: frames from the first beat behind the marker that realigns link %0d", l));
+    int beats;
+    int takes;
+    beats = target[l].skew[lane] + 1;
+    note($sformatf("case realign_first_beat: lane %0d of link %0d moves one beat later, to %0d beats of skew", lane, l, beats));
     target[l].paused = 1;
     target[l].strict_requests = 0;
     wait_beat_position(l, target[l].marker_phase + target[l].max_skew + 3);
-    target[l].set_skew(6, 7);
+    target[l].set_skew(lane, beats);
     queue_frames(l, 8, 40);
     wait_beat_position(l, target[l].marker_phase + 1);
     e = target[l].tracker.expected;
     target[l].paused = 0;
+
+    // Count the retry requests as well, because a frame that fails only its CRC is replayed and then
+    // accepted, which leaves the sequence where the model expects it.
+    takes = target[l].takes;
     wait_quiet(4'(1 << l), 2000);
-    expect_synchronized(l, 16'(e + 16'd8), "LINK_STATUS after frames from the first beat behind the realigning marker");
+    check(target[l].takes == takes, $sformatf("link %0d made %0d retry requests for frames behind the marker that realigns it on lane %0d",
+                                              l, target[l].takes - takes, lane));
+    expect_synchronized(l, 16'(e + 16'd8),
+                        $sformatf("LINK_STATUS after frames from the first beat behind the marker that realigns link %0d on lane %0d", l, lane));
     target[l].strict_requests = 1;
   endtask
 
-  // Link 0 repeats the case after link 2, because the partition's sign-off puts its mutants into the
-  // copy at link 0 alone.
+  // The partition's sign-off puts each mutant into the copy at link 0 alone, and into one lane's copy
+  // of the deskew's lane logic, so every lane of link 0 moves in turn.
   task automatic run_realign_first_beat();
     watchdog_cycles = 20000;
     for (int l = 0; l < 4; l += 2) begin
@@ -1814,8 +1824,17 @@ module suva_tdf_tb;
     queue_frames(2, 4, 30);
     queue_frames(0, 4, 30);
     wait_quiet(4'h5, 2000);
-    case_realign_first_beat(2);
-    case_realign_first_beat(0);
+    case_realign_first_beat(2, 6);
+
+    // each lane of link 0 one beat later
+    for (int i = 0; i < 7; i++)
+      case_realign_first_beat(0, i);
+
+    // Move lane 6 ahead of lane 7 before lane 7 moves. The latest lane keeps its zero delay when it
+    // moves later, since the other lanes' delays grow instead, so its read would never jump.
+    case_realign_first_beat(0, 6);
+    case_realign_first_beat(0, 7);
+
     set_flush_time(64);
     wait_drained(3000);
   endtask
