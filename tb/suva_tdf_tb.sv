@@ -1808,22 +1808,23 @@ module suva_tdf_tb;
   endtask
 
   // The partition's sign-off puts each mutant into the copy at link 0 alone, and into one lane's copy
-  // of the deskew's lane logic, so every lane of link 0 moves in turn.
+  // of the deskew's lane logic, so every lane of link 0 moves in turn. The top's sign-off mutates one
+  // partition copy at a time, so every link realigns at least once.
   task automatic run_realign_first_beat();
     watchdog_cycles = 20000;
-    for (int l = 0; l < 4; l += 2) begin
+    for (int l = 0; l < 4; l++) begin
       for (int i = 0; i < 8; i++) begin
         target[l].slip[i] = 1 + 9 * i;
         target[l].set_skew(i, i);
       end
       target[l].marker_period = 77;
     end
-    power_up(4'h5);
-    enable_queues(4'h5, 16'h000F, 16, 16);
-    wait_links_ready(4'h5, 6000);
-    queue_frames(2, 4, 30);
-    queue_frames(0, 4, 30);
-    wait_quiet(4'h5, 2000);
+    power_up(4'hF);
+    enable_queues(4'hF, 16'h000F, 16, 16);
+    wait_links_ready(4'hF, 6000);
+    for (int l = 0; l < 4; l++)
+      queue_frames(l, 4, 30);
+    wait_quiet(4'hF, 2000);
     case_realign_first_beat(2, 6);
 
     // each lane of link 0 one beat later
@@ -1834,6 +1835,10 @@ module suva_tdf_tb;
     // moves later, since the other lanes' delays grow instead, so its read would never jump.
     case_realign_first_beat(0, 6);
     case_realign_first_beat(0, 7);
+
+    // links 1 and 3 as link 2
+    case_realign_first_beat(1, 6);
+    case_realign_first_beat(3, 6);
 
     set_flush_time(64);
     wait_drained(3000);
