@@ -622,6 +622,10 @@ straps, one of each net every 10.8, cross every piece. The top's M8 mesh, which 
 current across the partitions, went from one strap of each net every 25 to one every 10 at the same
 time; M8 and M9 carry no signals, so this costs no routing.
 
+With both changes, the whole runs signoff-7 read 0.46% (3.2 mV) in the partition, fed over its 1,360
+pin pieces, and 0.97% on VDD and 1.20% on VSS at the top, counting 947 mW with each partition's
+229.9 mW from its own run, within the 0.6% and 2.4% above.
+
 Idle power
 ----------
 

@@ -108,3 +108,131 @@ idle over full-load standard-cell power reads 12.1% (75.9 of 624.6 mW at the typ
 12.2%, spine 11.7%). The
 partition's starting utilization reads 63.6%. SLVT shares, counted from the final netlists without
 fill, tap and decap cells: 11.3% of 182,436 cells in the partition and 12.1% of 91,270 at the top.
+
+Whole runs signoff-7
+--------------------
+
+The partition's run was made from ``c4b1f83`` through the build link, on head-8's
+partition, at 4 jobs, and took 9,504 s. It ended **SIGNOFF PASS**: 27 checks passed, and frozen,
+antenna, rebuilt, levels, goals, faults and record had nothing to judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-6 (head-7)
+     - signoff-7 (head-8)
+   * - setup, worst corner
+     - +11.7 ps
+     - +5.2 ps
+   * - hold, worst corner
+     - +8.2 ps
+     - +10.2 ps
+   * - static drop
+     - 0.46%
+     - 0.46% (3.2 mV), fed over the 16 pins of each strap
+   * - power
+     - 229.4 mW
+     - 229.9 mW
+   * - mutants caught
+     - 27 of 30, 16 of 20
+     - 27 of 30, 17 of 20
+   * - coverage, lines and branches
+     - 99.9%, 99.3%
+     - 99.9%, 99.3%
+
+The mutant draw left six survivors. Five are those of *Mutant survivors of signoff-5*, under new
+numbers where the draw moved: 1 and 17 (capture's ``head_take`` and ``record_take``), 12 (the write
+clock of a deskew SRAM), 109 (capture's event-room count) and 110 (capture's enable of a source's
+write position). Survivor 107 is new: it inverts ``second_read_q`` in the condition that loads a
+lane's descrambler state from the chunk before its marker, which the RTL change added, and no run
+catches it yet.
+
+The top's run was made from ``715dd98`` through the build link on head-9, at 6
+jobs, with the partition's run of signoff-7 in the same build, and took 6,984 s. It ended **SIGNOFF
+FAIL**: 28 checks passed, the clock check failed one item and the rule check is open on its two
+``tool:`` rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-6 (head-7)
+     - signoff-7 (head-9)
+   * - setup, worst corner
+     - +3.0 ps
+     - +8.1 ps
+   * - hold, worst corner
+     - +11.4 ps
+     - +7.7 ps
+   * - static drop, VDD and VSS
+     - 13.39%, 9.94%
+     - 0.97% (6.8 mV), 1.20% (8.4 mV)
+   * - power, with the partitions' own runs
+     - 946.4 mW
+     - 946.7 mW
+   * - mutants caught
+     - 28 of 30, 15 of 20
+     - 28 of 30, 15 of 20
+   * - coverage, lines and branches
+     - 99.4%, 98.3%
+     - 99.4%, 98.3%
+   * - rule markers open as ``tool:`` rows
+     - 1,781 and 26
+     - 1,781 and 26
+
+The failed item::
+
+   fail port_skew/func/SS/core_clk: 0.03221 ns (at most 0.032), u_buffer.u_drain.ring_count[3]$_DFF_P_/CLK
+   at 0.6087, mean 0.5765; 1 of 1068 port registers over
+
+``ring_count[3]`` is one of the registers that head-9 clocks one buffer late. The sign-off clock check
+counts it as a port register, since ``drain_ready`` reaches it, and the late buffer of its leaf net puts
+it 0.2 ps beyond the skew that port registers may have. It is on the open list. ``make
+check-nested-pins`` places every one of the 1,807 rule markers on an SRAM pin inside a partition copy,
+as in signoff-6; sign-off 1.6d still reads those SRAMs as empty cells.
+
+Mutant survivors on the deskew's second read
+---------------------------------------------
+
+The partition's draw left survivor 107 and the top's survivor 100, both on ``second_read_q``, which
+the RTL change added. The partition's draw puts its mutants into the copy at link 0 alone, and
+sign-off inverts an expression of a generate loop in one lane's copy (lane 2 for survivor 107), while
+``realign_first_beat`` realigned only link 2 with lane 6 moving. From ``c6f7e0a``, ``898fd20`` and
+``2bc5e7b`` the run moves every lane of link 0 one beat later in turn (lane 6 twice, so that lane 7
+can then move behind it), realigns links 1, 2 and 3 with lane 6 moving, and fails on any retry request
+for the frames behind a realigning marker, since a wrong descrambler state in lanes 1 and 7 only cost
+one frame's CRC and its replay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, ``--only mutants``
+     - Testbench
+     - All
+     - Control
+     - Survivor
+   * - signoff-7, partition
+     - before
+     - 27 of 30
+     - 17 of 20
+     - 107 survives
+   * - mut-link2, partition
+     - ``898fd20``
+     - 27 of 30
+     - 18 of 20
+     - 107 caught
+   * - signoff-7, top
+     - before
+     - 28 of 30
+     - 15 of 20
+     - 100 survives
+   * - mut-tdf, top
+     - ``2bc5e7b``
+     - 28 of 30
+     - 16 of 20
+     - 100 caught
+
+The run now takes 8,871 cycles, and all thirteen runs took 18.8 s together in the top's draw. The
+partition's draw was not repeated on ``2bc5e7b``, whose change there only adds links 1 and 3, and no
+whole sign-off run has judged the new testbench yet.

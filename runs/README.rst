@@ -524,6 +524,28 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,201
      - *Partition supply pins in segments, late drain clocks and the RTL change*
+   * - signoff-7
+     - ``c4b1f83``
+     - partition
+     - head-8 layout, whole sign-off, PASS
+     - +5.2
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 148,082
+     - *Partition supply pins in segments, late drain clocks and the RTL change*
+   * - signoff-7
+     - ``715dd98``
+     - top
+     - head-9 layout, whole sign-off, FAIL on one port register's skew, DRC open on two tool rows
+     - +8.1
+     - 0
+     - +7.7
+     - none
+     - 0
+     - 59,201
+     - *Partition supply pins in segments, late drain clocks and the RTL change*
 
 Records of runs that changed the design or the specification:
 
