@@ -402,6 +402,18 @@ modes (+10.1 at worst, inside a partition) and took flat setup on ``drain_ready`
 endpoints to -9.53 over 73. A setup margin of 16 on the drain port as well (run margin-1) left flat
 setup at -22.5, so it was not kept.
 
+From run head-9 the ring's count and read pointer and the output's queue and byte count, which
+``drain_ready`` reaches through four more gates in its cycle, share the drain data registers' late
+buffers (``late_clock_registers``), since head-8 missed setup from ``drain_ready`` to the ring's count by
+15.4. The drain unit's control sits in the middle of the spine, about 185 um north of the drain pins,
+so the path crosses that distance in buffers before its last gates. A register whose leaf net is
+itself late then lands further out: in the top's run signoff-7 ``ring_count[3]``, alone on a leaf net
+18 later than most, was clocked 32.2 after the mean arrival of the level's registers, against the 32 at
+most that sign-off allows a register on a port path. Sign-off lists such registers as clocked apart for
+pin timing, with a reason, and times their paths in full; the top's configuration names the five
+register groups of ``late_clock_registers`` there, so that the skew limit holds for every other port
+register. Moving the drain control next to the drain pins would take the need away, and is left open.
+
 Sign-off's extraction reads some nets slower than the flow's own: in the partial top run signoff-4 one
 net, an ``INVx1`` driving 115 um to two gates, read 325.3 of slew at the slow corner against the
 library's 320, where the flow reads 299.3. The net lies behind ``scan_mode``, which the flow's

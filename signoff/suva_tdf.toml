@@ -35,6 +35,17 @@ input_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Registers clocked apart for pin timing
+# drain_ready reaches the count and read pointer of the drain ring and the output's byte count and
+# queue in its cycle, and enables all 1,024 drain data registers. The layout clocks these registers
+# one buffer after their leaf nets (SUVA-TDF floorplan, clocks and power, Core clock), which puts them up to about 33 ps
+# after the mean arrival of the port registers at the slow corner. Their paths are timed in full,
+# with the drain port's budgets counted from that mean.
+[[timing.offset]]
+name = ["u_buffer.u_drain.drain_data*", "u_buffer.u_drain.ring_count*", "u_buffer.u_drain.ring_read*",
+    "u_buffer.u_drain.drain_bytes*", "u_buffer.u_drain.drain_queue*"]
+reason = "clocked one buffer after their leaf nets, so that drain_ready meets its input budget"
+
 # Hardened partition, placed four times
 [[macro]]
 name = "suva_link"
