@@ -160,6 +160,22 @@ set_case_analysis 0 [get_ports scan_mode]
 set eco_setup_margin 5
 set drc_report $build/reports/9_1_eco.drc.rpt
 file delete $drc_report
+
+# First in the functional mode, with scan_en held at 0
+# The flow leaves scan_en free, so that shift paths are repaired too. The timer then takes the two
+# inputs of some gates for separate signals; with scan_en at 0, as in the functional mode, it finds
+# that they carry one signal and times them as switching together, which made one path in the
+# partition 33 ps slower (run flat-joint, head-9) where the flow had seen no miss.
+set_case_analysis 0 [get_ports scan_en]
+set worst_functional [sta::worst_slack -max]
+puts [format "9_1_eco: before, functional setup WNS %.1f ps" $worst_functional]
+if {$worst_functional < $eco_setup_margin} {
+    hook eco
+    puts [format "9_1_eco: after the functional round, functional setup WNS %.1f ps" [sta::worst_slack -max]]
+}
+unset_case_analysis [get_ports scan_en]
+
+# Then with scan_en free, for shift paths and hold
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 puts [format "9_1_eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $worst_setup $worst_hold]
