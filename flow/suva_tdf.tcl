@@ -98,7 +98,11 @@ set late_clock_buffer BUFx8_ASAP7_75t_L
 # drain_bytes[1] 29.1 ps worse than the top's timing at the fast corner. The flow times the drain
 # outputs' hold with that much more and 5 ps, so that hold repair covers it; the constraints keep
 # their budgets. A setup margin on the drain port as well (run margin-1) left flat setup worse.
-set drain_hold_margin 34
+# Since the drain registers are clocked one buffer late (run head-4 onwards) their outputs leave later
+# too, and in run head-9 flat timing read 53.6 ps of hold at the drain outputs with this margin at 34,
+# while a hold delay cell that it put between the port buffer and the pin of drain_data[579] cost that
+# output 77.8 ps and its flat setup (-4.38 ps). The margin is 10 ps from run head-10.
+set drain_hold_margin 10
 proc level_constraints {} {
     set_output_delay {*}$::core_outside -min [expr {-$::drain_hold_margin}] $::drain_outputs
 }
