@@ -88,8 +88,16 @@ set partition_clock_step 13       ;# the buffer's delay at the slow corner, on a
 # drain_ready enables all 1,024 drain data registers in its cycle, and reaches the ring's count and
 # read pointer and the output's queue and byte count through four more gates; each of these leaves
 # 60 ps or more to spare on its own outputs (run head-8)
+# drain_ready also reaches the slot pointer and its four copies, the slot flags and the count of reads
+# in flight, about 320 um north of the drain pins, which in run head-10 missed sign-off's setup by 3.5 ps.
+# Their outputs had 75 ps or more to spare, except the copies' paths to the issue registers (22 ps),
+# so the issue registers that the copies reach within 70 ps are clocked late as well; their own
+# outputs had 69.9 ps or more (run head-10).
 set late_clock_registers {u_buffer.u_drain.drain_data* u_buffer.u_drain.ring_count* u_buffer.u_drain.ring_read*
-    u_buffer.u_drain.drain_bytes* u_buffer.u_drain.drain_queue*}
+    u_buffer.u_drain.drain_bytes* u_buffer.u_drain.drain_queue*
+    u_buffer.u_drain.slot_read* u_buffer.u_drain.slot_valid* u_buffer.u_drain.in_flight*
+    u_buffer.u_drain.issue_closed_row* u_buffer.u_drain.issue_closed_bytes* u_buffer.u_drain.issue_closed_valid*
+    u_buffer.u_drain.issue_last_row* u_buffer.u_drain.issue_row* u_buffer.u_drain.issue_base*}
 set late_clock_buffer BUFx8_ASAP7_75t_L
 
 # Drain output hold margin
