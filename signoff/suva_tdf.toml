@@ -36,14 +36,19 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # Registers clocked apart for pin timing
-# drain_ready reaches the count and read pointer of the drain ring and the output's byte count and
-# queue in its cycle, and enables all 1,024 drain data registers. The layout clocks these registers
-# one buffer after their leaf nets (SUVA-TDF floorplan, clocks and power, Core clock), which puts them up to about 33 ps
-# after the mean arrival of the port registers at the slow corner. Their paths are timed in full,
-# with the drain port's budgets counted from that mean.
+# drain_ready reaches the count and read pointer of the drain ring, the output's byte count and
+# queue, the slot pointer and its copies, the slot flags and the count of reads in flight in its
+# cycle, and enables all 1,024 drain data registers. The layout clocks these registers, and the
+# issue registers that the slot pointer's copies reach within 70 ps, one buffer after their leaf nets
+# (SUVA-TDF floorplan, clocks and power, Core clock), which puts them up to about 35 ps after the
+# mean arrival of the level's registers at the slow corner. Their paths are timed in full, with the
+# drain port's budgets counted from that mean.
 [[timing.offset]]
 name = ["u_buffer.u_drain.drain_data*", "u_buffer.u_drain.ring_count*", "u_buffer.u_drain.ring_read*",
-    "u_buffer.u_drain.drain_bytes*", "u_buffer.u_drain.drain_queue*"]
+    "u_buffer.u_drain.drain_bytes*", "u_buffer.u_drain.drain_queue*",
+    "u_buffer.u_drain.slot_read*", "u_buffer.u_drain.slot_valid*", "u_buffer.u_drain.in_flight*",
+    "u_buffer.u_drain.issue_closed_row*", "u_buffer.u_drain.issue_closed_bytes*", "u_buffer.u_drain.issue_closed_valid*",
+    "u_buffer.u_drain.issue_last_row*", "u_buffer.u_drain.issue_row*", "u_buffer.u_drain.issue_base*"]
 reason = "clocked one buffer after their leaf nets, so that drain_ready meets its input budget"
 
 # Hardened partition, placed four times
