@@ -400,7 +400,9 @@ the drain outputs' hold with 34 more than the constraints ask (the offset and 5)
 pads them; the constraints, and sign-off, keep the budgets. In run head-6 this met flat hold in both
 modes (+10.1 at worst, inside a partition) and took flat setup on ``drain_ready`` from -8.04 over 117
 endpoints to -9.53 over 73. A setup margin of 16 on the drain port as well (run margin-1) left flat
-setup at -22.5, so it was not kept.
+setup at -22.5, so it was not kept. From run head-10 the margin is 10: with the drain registers
+clocked late, flat timing of head-9 read 53.6 of hold at the drain outputs, and the margin had put a
+hold delay cell between the port buffer and the pin of ``drain_data[579]``, 77.8 of its path.
 
 From run head-9 the ring's count and read pointer and the output's queue and byte count, which
 ``drain_ready`` reaches through four more gates in its cycle, share the drain data registers' late
@@ -412,7 +414,17 @@ itself late then lands further out: in the top's run signoff-7 ``ring_count[3]``
 most that sign-off allows a register on a port path. Sign-off lists such registers as clocked apart for
 pin timing, with a reason, and times their paths in full; the top's configuration names the five
 register groups of ``late_clock_registers`` there, so that the skew limit holds for every other port
-register. Moving the drain control next to the drain pins would take the need away, and is left open.
+register. In run head-10 ``drain_ready`` missed setup into the slot pointer and its four copies by 3.5,
+which lie about 320 um north of the drain pins, so from head-11 these, the slot flags, the count of
+reads in flight, and the issue registers that the copies reach within 70 ps are clocked late too
+(73 late buffers for 1,109 registers), and are listed with the others. Moving the drain control next
+to the drain pins would take the need away, and is left open.
+
+The flow times the top and the partition with ``scan_en`` free, so that shift paths are repaired
+as well. The layout tool then takes the two inputs of some gates for separate signals, where with
+``scan_en`` held at 0, as in the functional mode, it finds that they carry one signal and times them
+as switching together, up to 24.4 slower on one XNOR of the partition (run flat-joint). From run
+head-10 the ECO stage therefore repairs setup first with ``scan_en`` held at 0, and then with it free.
 
 Sign-off's extraction reads some nets slower than the flow's own: in the partial top run signoff-4 one
 net, an ``INVx1`` driving 115 um to two gates, read 325.3 of slew at the slow corner against the

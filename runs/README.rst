@@ -334,7 +334,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 146,202
      - *Front-end clocks and the drain registers*
-- *Load slew and the whole runs of both levels*
    * - head-3
      - ``c48de97``
      - top
@@ -346,7 +345,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,433
      - *Front-end clocks and the drain registers*
-- *Load slew and the whole runs of both levels*
    * - head-4
      - ``8789e2a``
      - top
@@ -358,7 +356,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,433
      - *Front-end clocks and the drain registers*
-- *Load slew and the whole runs of both levels*
    * - signoff-4
      - ``8789e2a``
      - top
@@ -547,6 +544,62 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 59,201
      - *Partition supply pins in segments, late drain clocks and the RTL change*
 
+   * - flat-joint
+     - ``6070d88``
+     - both
+     - probe of flat timing on head-9
+     - -6.15; +26.86 without joined inputs
+     - not run
+     - not run
+     - not run
+     - not run
+     - head-9
+     - *Functional-mode repair, late slot clocks and the port-register listing*
+   * - head-10
+     - ``25359d6``
+     - partition
+     - GDS, functional round in the ECO stage
+     - +7.1 (functional +5.4)
+     - 0
+     - +10.4
+     - none
+     - 0
+     - 148,082
+     - *Functional-mode repair, late slot clocks and the port-register listing*
+   * - head-10
+     - ``25359d6``
+     - top
+     - GDS
+     - +1.2 (sign-off -3.5)
+     - 0
+     - +12.4
+     - none
+     - 0
+     - 59,588
+     - *Functional-mode repair, late slot clocks and the port-register listing*
+   * - head-10b
+     - trial on ``25359d6``
+     - top
+     - GDS, drain output hold margin 34, not kept
+     - -9.1
+     - -346.6
+     - +9.7
+     - none
+     - 0
+     - 59,588
+     - *Functional-mode repair, late slot clocks and the port-register listing*
+   * - head-11
+     - ``f1a34c5``
+     - top
+     - GDS, on head-10's partition
+     - +9.4 (sign-off +4.2)
+     - 0
+     - +6.3
+     - none
+     - 0
+     - 59,588
+     - *Functional-mode repair, late slot clocks and the port-register listing*
+
 Records of runs that changed the design or the specification:
 
 - *First synthesis of the partition*
@@ -563,3 +616,4 @@ Records of runs that changed the design or the specification:
 - *Mutant survivors of signoff-5*
 - *Bump pads, SRAM pin markers and the level runs*
 - *Partition supply pins in segments, late drain clocks and the RTL change*
+- *Functional-mode repair, late slot clocks and the port-register listing*

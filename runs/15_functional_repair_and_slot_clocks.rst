@@ -1,0 +1,113 @@
+Functional-mode repair, late slot clocks and the port-register listing
+======================================================================
+
+These runs take up the three misses left by head-9 and signoff-7: the flat-timing miss inside the
+partition copies, the drain output ``drain_data[579]`` in flat timing, and the skew of one port
+register in the top's clock check. Each layout was built at 6 threads from the commits in the table of
+``runs``.
+
+Why flat timing read the partition path slower
+-----------------------------------------------
+
+Flat timing of head-9 read the path from ``u_decode.u_frame.record_invert1[5]`` to
+``u_decode.u_crc.partial1_q[22]`` at -6.15 ps in each copy, where the flow's own timing of the same
+netlist and parasitics read +26.6 ps. The delay calculator's report of the XNOR2x2 on it (``_198696_``)
+shows the cause: besides the table value of 48.7 ps for A falling to Y falling, it adds 24.4 ps because
+the gate's two inputs switch together. The layout tool times two inputs of a gate that carry one
+signal that way (see ``tools``, Probes). The probe run flat-joint on head-9 read the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Slack
+   * - flat, functional constraints (the flat timing)
+     - -6.15 ps
+   * - flat, with that timing of joined inputs turned off
+     - +26.86 ps
+   * - partition alone, from its netlist or its DEF, functional constraints
+     - -6.15 ps
+   * - partition alone, from the flow's database, the flow's constraints
+     - +26.56 ps
+   * - the same, with ``scan_en`` held at 0
+     - -6.15 ps
+
+The flow leaves ``scan_en`` free, so that shift paths are timed and repaired too. With it free, the
+timer does not take the XNOR's two inputs for one signal; held at 0, as the functional mode holds it,
+it does. So the flow never saw the miss that the functional mode has. Sign-off's own timing of the
+partition met the path.
+
+Changes
+-------
+
+- ``450c8ed``: the ECO stage first repairs setup with ``scan_en`` held at 0, then as before with it
+  free, for shift paths and hold. In the partition the functional round took functional setup from
+  -6.2 ps to +5.4 ps; setup with ``scan_en`` free stayed +7.1 ps and hold +10.4 ps, with 0 router
+  violations.
+- ``25359d6``: the top's hold margin on the drain outputs went from 34 ps to 10 ps. The late drain
+  clocks already give those outputs hold room (53.6 ps in flat timing of head-9), and the margin had put
+  a hold delay cell between the port buffer and the pin of ``drain_data[579]`` (77.8 ps of its path).
+- ``f1a34c5``: the slot pointer, its four copies, the slot flags, the count of reads in flight and the
+  issue registers that the copies reach within 70 ps are clocked one buffer late too (73 late buffers
+  for 1,109 registers).
+- ``c920a39`` and ``c231a03``: the top's sign-off configuration lists every late-clocked register
+  group as clocked apart for pin timing, with its reason. Sign-off times their paths in full and holds
+  every other port register to the skew limit.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top setup / hold, flow
+     - Top setup / hold, sign-off slack check
+     - Flat setup, functional, slow
+     - Flat hold, functional, fast
+   * - head-9 (``ecd12d5``)
+     - +11.0 / +7.5
+     - +8.1 / +7.7 (signoff-7)
+     - -6.15 (5 endpoints)
+     - +20.24
+   * - head-10 (``25359d6``)
+     - +1.2 / +12.4
+     - -3.5 / +11.9
+     - -13.30 (443)
+     - +1.83
+   * - head-10b (trial, drain hold margin 34)
+     - -9.1 / +9.7
+     - not run
+     - -23.39 (912)
+     - +9.67
+   * - head-11 (``f1a34c5``)
+     - +9.4 / +6.3
+     - +4.2 / +8.7
+     - -6.03 (78)
+     - +4.56
+
+The partition is the same in head-10, head-10b and head-11 (functional round in the ECO stage). Its
+changed timing views changed the top's synthesis (59,588 cells against 59,201), and the top's tree
+came out about 24 ps longer than head-9's, with the copy ``u_link1`` 16.5 to 17.3 ps after the spine's
+mean arrival, against -1.5 ps in head-9.
+
+In head-10 the top missed sign-off's setup by 3.5 ps on five endpoints, from ``drain_ready`` into the
+slot pointer and its four copies, which lie about 320 um north of the drain pins. The trial head-10b,
+with the old hold margin, read the top at -9.1 ps, so the margin was not the cause, and it was not
+kept. A timing run on head-10 read 75.4 ps of slack on the slot pointer's outputs, 111 and 122 ps on
+the slot flags', 162 ps or more on the in-flight count's, and 22.0 to 41.6 ps on the copies', whose
+paths under 70 ps all end at six groups of issue registers with 69.9 ps or more on their own outputs.
+head-11 clocks all of these one buffer late, and sign-off's slack check reads its top at +4.2 ps of
+setup (the slot pointer and its copies again) and +8.7 ps of hold.
+
+Flat timing of head-11 passes every mode and corner but functional setup at the slow corner:
+-6.03 ps over 78 endpoints, none inside a partition copy. Four drain outputs read up to -6.03 ps,
+64 paths from ``drain_ready`` into drain registers up to -4.07 ps, and ten PHY inputs of ``u_link0``
+and ``u_link2`` up to -3.86 ps. The top's own timing in sign-off meets all of them. Flat timing counts
+the port budgets from the register nearest the mean arrival of both levels, which lies in a partition
+copy (``u_link0/u_capture.event_entry[0][23]`` for ``drain_data[205]``) and shares only the top's trunk
+with the drain registers, and the drain registers are clocked one buffer late, which their outputs
+pay. This stays on the open list.
+
+The project's other checks on head-11: floorplan, slack, routed nets, equivalence of both levels,
+four-state reset and the scan shift of all 48 chains pass.
