@@ -110,4 +110,46 @@ with the drain registers, and the drain registers are clocked one buffer late, w
 pay. This stays on the open list.
 
 The project's other checks on head-11: floorplan, slack, routed nets, equivalence of both levels,
-four-state reset and the scan shift of all 48 chains pass.
+four-state reset, the two extra runs in four states and the scan shift of all 48 chains pass. The
+idle over full-load standard-cell power reads 12.1% (76.0 of 625.8 mW at the typical corner; partition
+12.2%, spine 11.7%). The partition's starting utilization reads 63.6%. SLVT shares, counted from the
+final netlists without fill, tap and decap cells: 11.2% of 182,454 cells in the partition and 14.8%
+of 91,979 at the top.
+
+Whole runs signoff-8
+--------------------
+
+A first partition run, started from ``0896bbb`` on head-8's partition before the functional round
+existed, was stopped after 20 minutes and judged nothing. The partition's run signoff-8 was made from
+``f1a34c5`` through the build link, on head-10's partition, at 4 jobs, and took about 9,500 s. It ended
+**SIGNOFF PASS**: 27 checks passed, and frozen, antenna, rebuilt, levels, goals, faults and record had
+nothing to judge. It is the first whole run of the partition on the testbench whose run
+``realign_first_beat`` moves every lane of link 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-7 (head-8)
+     - signoff-8 (head-10)
+   * - setup, worst corner
+     - +5.2 ps
+     - +5.2 ps
+   * - hold, worst corner
+     - +10.2 ps
+     - +10.2 ps
+   * - static drop, VDD and VSS
+     - 0.46% (3.2 mV)
+     - 0.38% (2.67 mV) and 0.46% (3.19 mV)
+   * - power
+     - 229.9 mW
+     - 229.9 mW
+   * - mutants caught
+     - 27 of 30, 17 of 20
+     - 27 of 30, 18 of 20 (survivor 107 now caught)
+   * - coverage, lines and branches
+     - 99.9%, 99.3%
+     - 99.9%, 99.3%
+
+Sign-off's own timing of the partition never read the path that the functional round repaired, so its
+worst setup and hold stand where they were.
