@@ -121,7 +121,7 @@ Whole runs signoff-8
 
 A first partition run, started from ``0896bbb`` on head-8's partition before the functional round
 existed, was stopped after 20 minutes and judged nothing. The partition's run signoff-8 was made from
-``f1a34c5`` through the build link, on head-10's partition, at 4 jobs, and took about 9,500 s. It ended
+``f1a34c5`` through the build link, on head-10's partition, at 4 jobs, and took 10,140 s. It ended
 **SIGNOFF PASS**: 27 checks passed, and frozen, antenna, rebuilt, levels, goals, faults and record had
 nothing to judge. It is the first whole run of the partition on the testbench whose run
 ``realign_first_beat`` moves every lane of link 0.
@@ -153,3 +153,41 @@ nothing to judge. It is the first whole run of the partition on the testbench wh
 
 Sign-off's own timing of the partition never read the path that the functional round repaired, so its
 worst setup and hold stand where they were.
+
+The partition's run, its checks and verdict as printed (notes left out)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 52 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 106 s
+   PASS  structure    7 of 7 items passed, 135 s
+   PASS  placement    4 of 4 items passed, 277 s
+   PASS  equiv        6 of 6 items passed, 780 s
+   PASS  lvs          7 of 7 items passed, 979 s
+   PASS  bench        14 of 14 items passed, 1025 s
+   PASS  rtl          7 of 7 items passed, 1443 s
+   PASS  coverage     3 of 3 items passed, 1643 s
+   PASS  crossings    2 of 2 items passed, 2595 s
+   PASS  grid         7 of 7 items passed, 2751 s
+   PASS  gatesim      22 of 22 items passed, 2942 s
+   PASS  electrical   13 of 13 items passed, 3383 s
+   PASS  parasitics   3 of 3 items passed, 3394 s
+   PASS  slack        36 of 36 items passed, 3404 s
+   PASS  corners      11 of 11 items passed, 3404 s
+   PASS  power        3 of 3 items passed, 3433 s
+   PASS  drc          3 of 3 items passed, 4610 s
+   PASS  mutants      2 of 2 items passed, 5264 s
+   PASS  ir           2 of 2 items passed, 8850 s
+   PASS  macros       15 of 15 items passed, 8850 s
+   PASS  exceptions   3 of 3 items passed, 9009 s
+   PASS  constrained  19 of 19 items passed, 9011 s
+   PASS  clocks       10 of 10 items passed, 9011 s
+   PASS  sdc          20 of 20 items passed, 9013 s
+   PASS  routing      6 of 6 items passed, 10140 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS suva_link: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
