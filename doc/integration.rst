@@ -150,6 +150,12 @@ driver.
 The PHYs must abut the block's west and east edges, since 240 ps leaves no room for a long route on
 your side.
 
+Every budget counts from the mean clock arrival at the block's registers. The drain unit's
+registers that ``drain_*`` reaches, and the issue registers behind them, are clocked one buffer later
+than the rest, by about one buffer's delay (the latest read 32.2 ps after that mean at the slow
+corner in run signoff-7); the budgets above hold with that offset included, so nothing on your side
+needs to change for it.
+
 In the function mode ``scan_en`` is low, so the scan ports carry no data that a register keeps, and
 only their hold is timed there. Their setup is timed in the shift mode, at 10 ns.
 

@@ -191,3 +191,82 @@ The partition's run, its checks and verdict as printed (notes left out)::
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS suva_link: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's run signoff-8 was made from ``cb8bee0`` on head-11, through the build link, at 6 jobs, after
+the partition's run, and took 6,934 s. It ended **SIGNOFF OPEN**: 29 checks passed, and only the rule
+check is open, on its two ``tool:`` rows (``M4.W.3``, 1,781 markers, and ``M4.S.2``, 26, as in
+signoff-5 to signoff-7); ``make check-nested-pins`` places all 1,807 markers on SRAM pins inside the
+partition copies. A memory guard paused the run's main process for about three minutes while two of its
+logic-synthesis jobs held 21 GB together; the run then went on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-7 (head-9)
+     - signoff-8 (head-11)
+   * - setup, worst corner
+     - +8.1 ps
+     - +4.2 ps (``drain_ready`` into the slot pointer)
+   * - hold, worst corner
+     - +7.7 ps
+     - +8.7 ps
+   * - port-register skew, core_clk, slow corner
+     - 32.2 ps over 1,068 registers (failed)
+     - 7.9 ps over 7 registers; the listed late-clocked groups set aside
+   * - static drop, VDD and VSS
+     - 0.97% and 1.20%
+     - 0.97% (6.76 mV) and 1.20% (8.37 mV)
+   * - power
+     - 946.7 mW
+     - 947.1 mW
+   * - mutants caught
+     - 28 of 30, 15 of 20
+     - 28 of 30, 16 of 20 (survivor 100 now caught)
+   * - coverage, lines and branches
+     - 99.4%, 98.3%
+     - 99.4%, 98.3%
+
+The listing of the late-clocked groups leaves the clock check 7 port registers of ``core_clk`` to hold
+to the skew limit, against 1,068 in signoff-7; the groups' own skew is not judged, and their paths are
+timed in full by the slack check. The top's survivors are 13 and 24 in the whole draw and 91, 94, 104
+and 105 in the control draw; each is one of those given a reason in *Mutant survivors of signoff-5*,
+where 104 and 105 stand as 103 and 104.
+
+The top's run, its checks and verdict as printed (notes and marker places left out)::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 48 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 183 s
+   PASS  crossings    7 of 7 items passed, 210 s
+   PASS  bench        15 of 15 items passed, 234 s
+   PASS  placement    4 of 4 items passed, 238 s
+   PASS  grid         7 of 7 items passed, 316 s
+   PASS  macros       7 of 7 items passed, 429 s
+   PASS  coverage     3 of 3 items passed, 477 s
+   PASS  parasitics   3 of 3 items passed, 1382 s
+   PASS  electrical   13 of 13 items passed, 1383 s
+   PASS  slack        39 of 39 items passed, 1395 s
+   PASS  corners      11 of 11 items passed, 1397 s
+   PASS  rtl          6 of 6 items passed, 1432 s
+   PASS  gatesim      22 of 22 items passed, 1494 s
+   PASS  power        4 of 4 items passed, 1771 s
+   PASS  lvs          7 of 7 items passed, 1941 s
+   PASS  ir           2 of 2 items passed, 2291 s
+   PASS  mutants      2 of 2 items passed, 2536 s
+   PASS  exceptions   3 of 3 items passed, 6003 s
+   PASS  clocks       16 of 16 items passed, 6005 s
+   PASS  constrained  19 of 19 items passed, 6005 s
+   PASS  sdc          23 of 23 items passed, 6008 s
+   PASS  routing      6 of 6 items passed, 6542 s
+   OPEN  drc          3 of 5 items passed, 6934 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN suva_tdf (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, faults, record

@@ -600,6 +600,29 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 59,588
      - *Functional-mode repair, late slot clocks and the port-register listing*
 
+   * - signoff-8
+     - ``f1a34c5``
+     - partition
+     - head-10 layout, whole sign-off, PASS
+     - +5.2
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 148,082
+     - *Functional-mode repair, late slot clocks and the port-register listing*
+   * - signoff-8
+     - ``cb8bee0``
+     - top
+     - head-11 layout, whole sign-off, OPEN on the two tool rows of DRC
+     - +4.2
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 59,588
+     - *Functional-mode repair, late slot clocks and the port-register listing*
+
 Records of runs that changed the design or the specification:
 
 - *First synthesis of the partition*
