@@ -412,7 +412,7 @@ so the path crosses that distance in buffers before its last gates. A register w
 itself late then lands further out: in the top's run signoff-7 ``ring_count[3]``, alone on a leaf net
 18 later than most, was clocked 32.2 after the mean arrival of the level's registers, against the 32 at
 most that sign-off allows a register on a port path. Sign-off lists such registers as clocked apart for
-pin timing, with a reason, and times their paths in full; the top's configuration names the five
+pin timing, with a reason, and times their paths in full; the top's configuration names the
 register groups of ``late_clock_registers`` there, so that the skew limit holds for every other port
 register. In run head-10 ``drain_ready`` missed setup into the slot pointer and its four copies by 3.5,
 which lie about 320 um north of the drain pins, so from head-11 these, the slot flags, the count of
