@@ -175,7 +175,7 @@ proc realign_partition_clocks {} {
                 break
             }
             set delay [expr {[midway_latency [$buffer getName]/Y slow] - [midway_latency [$buffer getName]/A slow]}]
-            if {$late - $delay < -$partition_clock_tolerance} {
+            if {abs($late - $delay) >= abs($late)} {
                 break
             }
             set input [[$buffer findITerm A] getNet]
@@ -223,6 +223,49 @@ proc realign_partition_clocks {} {
         }
     }
     return $touched
+}
+
+# Trim each partition's clock by the threshold voltage of its delay buffers
+# A delay buffer moves a copy's clock by 16 to 21 ps, and its faster or slower twin by a few. A twin
+# has the same footprint, so no wire changes. Twins go in from the pin outward while each brings
+# the copy's mean nearer to the spine's.
+proc trim_partition_clocks {} {
+    global partition_clock_trim
+    set block [ord::get_db_block]
+    dict for {name late} [partition_clock_offsets] {
+        set buffers {}
+        set net [[$block findITerm $name/core_clk] getNet]
+        while {[set driver [$net getFirstOutput]] ne "NULL"} {
+            set buffer [$driver getInst]
+            if {![string match ${name}_clock_delay* [$buffer getName]]} {
+                break
+            }
+            lappend buffers $buffer
+            set net [[$buffer findITerm A] getNet]
+        }
+        set swapped 0
+        foreach buffer $buffers {
+            if {abs($late) <= $partition_clock_trim} {
+                break
+            }
+            set master [[$buffer getMaster] getName]
+            set twin [regsub {_ASAP7_75t_[A-Z]+$} $master [expr {$late > 0 ? "_ASAP7_75t_SL" : "_ASAP7_75t_R"}]]
+            if {$twin eq $master} {
+                continue
+            }
+            set cell [get_cells [$buffer getName]]
+            replace_cell $cell $twin
+            set trimmed [dict get [partition_clock_offsets] $name]
+            if {abs($trimmed) >= abs($late)} {
+                replace_cell $cell $master
+                break
+            }
+            set late $trimmed
+            incr swapped
+        }
+        puts [format "trim: %s registers %.1f ps from the spine's mean arrival after %d delay buffers swapped" \
+            $name $late $swapped]
+    }
 }
 
 # Open the database of an earlier stage, timed at the slow corner unless told otherwise

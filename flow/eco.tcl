@@ -78,6 +78,7 @@ if {[info exists partition_master]} {
         write_spef $build/9_1_eco_clocks.spef
         time_ports [list read_spef $build/9_1_eco_clocks.spef]
     }
+    trim_partition_clocks
     dict for {name late} [partition_clock_offsets] {
         puts [format "9_1_eco: %s registers %.1f ps from the spine's mean arrival" $name $late]
     }
@@ -153,6 +154,12 @@ foreach pin $slew_pins {
 puts "9_1_eco: [llength $slew_pins] load pins above $slew_guard ps; [llength $slew_swapped] drivers swapped for SLVT twins: $slew_swapped"
 puts "9_1_eco: [llength $slew_after] load pins still above $slew_guard ps: $slew_after"
 set_case_analysis 0 [get_ports scan_mode]
+
+# Tighten the port budgets that flat timing reads short
+if {[info commands eco_port_constraints] ne ""} {
+    eco_port_constraints
+    puts [format "9_1_eco: port budgets tightened, setup WNS %.1f ps" [sta::worst_slack -max]]
+}
 
 # Repair the last setup and hold misses on the routed wires
 # The margin covers sign-off's extraction, which read the top's drain paths 4.8 ps slower than the

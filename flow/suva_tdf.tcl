@@ -85,6 +85,7 @@ set partition_clock_buffer BUFx4f_ASAP7_75t_L
 set partition_clock_buffers 6
 set partition_clock_tolerance 8   ;# about half the buffer's delay at the slow corner
 set partition_clock_step 13       ;# the buffer's delay at the slow corner, on a short clock net
+set partition_clock_trim 2       ;# aim of the delay buffers' twins in the ECO stage
 # drain_ready enables all 1,024 drain data registers in its cycle, and reaches the ring's count and
 # read pointer and the output's queue and byte count through four more gates; each of these leaves
 # 60 ps or more to spare on its own outputs (run head-8)
@@ -113,6 +114,21 @@ set late_clock_buffer BUFx8_ASAP7_75t_L
 set drain_hold_margin 10
 proc level_constraints {} {
     set_output_delay {*}$::core_outside -min [expr {-$::drain_hold_margin}] $::drain_outputs
+}
+
+# Port budgets of the ECO stage
+# Flat timing counts the top's port budgets from the register nearest the mean arrival of both
+# levels, which lies in a partition copy, where the top's own timing takes one in the drain ring.
+# That register shares only the trunk with the drain registers, so flat timing credits a drain
+# output 34 ps less clock pessimism (17.7 against 51.4 ps for drain_data[671], run eco-2). The ECO
+# stage repairs the drain outputs and the PHY inputs against budgets that are tighter by these
+# margins, and the constraints keep their own. drain_ready is left out: repair gains nothing on its
+# paths into the drain registers, and a repair that ends worse is taken back whole (run eco-1).
+set eco_drain_margin 40
+set eco_phy_margin 10
+proc eco_port_constraints {} {
+    set_output_delay {*}$::core_outside -max [expr {$::budget(drain) + $::eco_drain_margin}] $::drain_outputs
+    set_input_delay {*}$::core_outside -max [expr {$::budget(phy) + $::eco_phy_margin}] $::phy_inputs
 }
 
 # Routing
