@@ -383,6 +383,13 @@ spine's mean was also tried (run eco-2). It helped the top's own timing, whose p
 the spine's registers alone, but flat timing, whose mean counts the partitions' registers too, missed by
 more (-12.9), so the copies stay on the spine's mean.
 
+A delay buffer moves a copy by 16 to 21 at the slow corner, which left ``u_link1`` 16.5 late in run
+head-11, since its last buffer would have put it 8.9 early, outside the tolerance. From run head-12
+the ECO stage takes a buffer out whenever that brings the copy nearer to the spine's mean, and then
+trims each copy by giving its delay buffers, from the pin outward, their faster or slower twins, which
+have the same footprint, until the copy lies within 2 of the spine's mean. In run head-12 the copies
+lie 1.6, 2.1, -0.1 and 0.1 from it.
+
 The drain port has the other tight budget at the top. ``drain_ready`` enables all 1,024 drain data
 registers in the cycle it arrives, through about 200 of buffering at the slow corner, and flat timing
 counts the top's ports from a register in a partition copy, since the copies' registers outnumber the
@@ -419,6 +426,14 @@ which lie about 320 um north of the drain pins, so from head-11 these, the slot 
 reads in flight, and the issue registers that the copies reach within 70 ps are clocked late too
 (73 late buffers for 1,109 registers), and are listed with the others. Moving the drain control next
 to the drain pins would take the need away, and is left open.
+
+Flat timing and the top's own timing also take different reference registers for the port budgets.
+The top's timing takes one in the drain ring, which shares most of its tree with the drain registers,
+and flat timing one in a partition copy, which shares only the trunk. On ``drain_data[671]`` in run
+eco-2 the top's timing credited 51.4 of clock reconvergence pessimism and flat timing 17.7. From run
+head-12 the ECO stage repairs the drain outputs against a budget 40 tighter and the PHY inputs against
+one 10 tighter, while the constraints keep their budgets. ``drain_ready`` is not tightened: in run
+eco-1 the repair gained nothing on its paths into the drain data registers and was taken back whole.
 
 The flow times the top and the partition with ``scan_en`` free, so that shift paths are repaired
 as well. The layout tool then takes the two inputs of some gates for separate signals, where with

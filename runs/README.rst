@@ -622,6 +622,39 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,588
      - *Functional-mode repair, late slot clocks and the port-register listing*
+   * - eco-1
+     - trial on ``afba082``
+     - top
+     - GDS, ECO port budgets with ``drain_ready``, not kept
+     - +10.0
+     - 0
+     - +7.8
+     - none
+     - 0
+     - 59,588
+     - *Partition clock trim and the ECO's port budgets*
+   * - eco-2
+     - trial on ``afba082``
+     - top
+     - GDS, clock trim and drain output budget 15 ps tighter, not kept
+     - +9.4
+     - 0
+     - +12.2
+     - none
+     - 0
+     - 59,588
+     - *Partition clock trim and the ECO's port budgets*
+   * - head-12
+     - ``2f3b69a``
+     - top
+     - GDS, on head-10's partition, flat timing passes
+     - +9.2
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 59,588
+     - *Partition clock trim and the ECO's port budgets*
 
 Records of runs that changed the design or the specification:
 
@@ -640,3 +673,4 @@ Records of runs that changed the design or the specification:
 - *Bump pads, SRAM pin markers and the level runs*
 - *Partition supply pins in segments, late drain clocks and the RTL change*
 - *Functional-mode repair, late slot clocks and the port-register listing*
+- *Partition clock trim and the ECO's port budgets*
