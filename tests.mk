@@ -89,9 +89,9 @@ four-state-negative:
 	@echo "four-state: the run fails as it should on an unknown drain_valid"
 
 # Testbench runs beyond the sign-off runs
-# The sign-off testbench takes at most twelve runs, and eleven are taken, so these run here in four
+# The sign-off testbench takes at most twelve runs, and eleven are taken, so this one runs here in four
 # states, in CI.
-EXTRA_RUNS := one_row realign_first_beat
+EXTRA_RUNS := realign_first_beat
 .PHONY: extra-runs
 extra-runs:
 	mkdir -p $(FOUR_STATE)

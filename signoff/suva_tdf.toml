@@ -131,10 +131,10 @@ what = "unread_input"
 names = ["apb_pprot"]
 reason = "the APB protection attributes are ignored, since every register may be reached by any master"
 
-# Runs beyond the testbench's twelve: each answers an RTL fault that a failing run found (the
-# specification's RTL freeze section), and both count for coverage and mutants
+# A run beyond the testbench's twelve, which answers an RTL fault that a failing run found (the
+# specification's RTL freeze section) and counts for coverage and mutants
 [[extra_bench]]
 top = "suva_tdf_tb"
 files = ["tb/suva_tdf_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=one_row", "+test=realign_first_beat"]
+plusargs = ["+test=realign_first_beat"]

@@ -1764,20 +1764,6 @@ module suva_tdf_tb;
       check_counters(l);
   endtask
 
-  // A queue of one row filled by two frames, whose full row must be drained like any other
-  task automatic run_one_row();
-    watchdog_cycles = 12000;
-    power_up(4'h1);
-    set_flush_time(0);
-    wait_links_ready(4'h1, 4000);
-    enable_queue(0, 0, 1);
-    note("case one_row_full: frames of 40 and 88 bytes fill the only row of queue 0");
-    send_frame(0, 0, 40);
-    send_frame(0, 0, 88);
-    wait_quiet(4'h1, 2000);
-    wait_drained(1000);
-  endtask
-
   // Frames from the first beat behind the marker on which a link realigns after one lane moved one beat
   // later. The lane's read jumps over the block before its marker when it realigns, and that block
   // must still be the history that descrambles the block behind the marker.
@@ -1910,6 +1896,20 @@ module suva_tdf_tb;
     end
   endtask
 
+  // A queue of one row filled by two frames, whose full row must be drained like any other. No idle
+  // flush may close the row, so only its being full can send it to the drain.
+  task automatic case_one_row();
+    note("case one_row: frames of 40 and 88 bytes fill the only row of queue 0");
+    set_flush_time(0);
+    disable_queue(0);
+    expect_reg(queue_reg(0, 3), 32'h8000_0000, 32'h8000_0000, "QUEUE_STATUS of queue 0 before it gets one row");
+    enable_queue(0, 0, 1);
+    send_frame(0, 0, 40);
+    send_frame(0, 0, 88);
+    wait_quiet(4'h1, 2000);
+    wait_drained(1000);
+  endtask
+
   task automatic run_queues();
     bit [31:0] value;
     longint accepted_at;
@@ -1997,6 +1997,7 @@ module suva_tdf_tb;
     flush_queue(1);
     wait_drained(2000);
 
+    case_one_row();
     case_overflow(0, 3, 100);
     case_overflow(2, 1, 110);
 
@@ -2828,14 +2829,6 @@ module suva_tdf_tb;
     end
   end
 
-  initial begin : one_row_run
-    wait (run_go);
-    if (test_name == "one_row") begin
-      run_one_row();
-      run_done = 1;
-    end
-  end
-
   initial begin : realign_first_beat_run
     wait (run_go);
     if (test_name == "realign_first_beat") begin
@@ -2871,7 +2864,7 @@ module suva_tdf_tb;
     end
     drain_previous_data = '0;
     if (!(test_name inside {"workload", "idle", "short", "backpressure", "errors", "lock", "skew", "queues", "gap", "resets", "room",
-                              "one_row", "realign_first_beat"}))
+                              "realign_first_beat"}))
       fail($sformatf("unknown test %s", test_name));
     $display("[0] %s: start, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
 
