@@ -54,7 +54,7 @@ check-nested-pins:
 check-nested-pins-negative: $(BUILD)/suva_tdf/final.gds
 	! $(call nested_pins,tests/cases/nested_pins_off_pin.txt)
 
-ci: test-model function-check four-state four-state-negative extra-runs finish check-floorplan check-floorplan-negative check-slack check-slack-negative check-connections check-connections-negative check-nested-pins-negative scan-shift scan-shift-negative equivalence equivalence-negative early
+ci: test-model function-check four-state four-state-negative finish check-floorplan check-floorplan-negative check-slack check-slack-negative check-connections check-connections-negative check-nested-pins-negative scan-shift scan-shift-negative equivalence equivalence-negative early
 	@echo "ci: all checks ran"
 
 # Layout pictures of the finished levels, reduced for the README
@@ -87,20 +87,6 @@ four-state-negative:
 	! $(call four_state,$(FOUR_STATE)/bad/files.f,+test=resets +period_ns=0.64,$(FOUR_STATE)/bad/resets.log)
 	grep -q "unknown after the core reset" $(FOUR_STATE)/bad/resets.log
 	@echo "four-state: the run fails as it should on an unknown drain_valid"
-
-# Testbench runs beyond the sign-off runs
-# The sign-off testbench takes at most twelve runs, and eleven are taken, so this one runs here in four
-# states, in CI.
-EXTRA_RUNS := realign_first_beat
-.PHONY: extra-runs
-extra-runs:
-	mkdir -p $(FOUR_STATE)
-	$(call four_state_list,$(CURDIR)) > $(FOUR_STATE)/files.f
-	status=0; for run in $(EXTRA_RUNS); do \
-		$(call four_state,$(FOUR_STATE)/files.f,+test=$$run +period_ns=0.64,$(FOUR_STATE)/$$run.log); \
-		if tail -1 $(FOUR_STATE)/$$run.log | grep -qx "BENCH PASS"; then echo "extra-runs: $$run passes"; \
-		else echo "extra-runs: $$run fails: $$(grep -m1 'BENCH FAIL' $(FOUR_STATE)/$$run.log)"; status=1; fi; \
-	done; exit $$status
 
 # Scan shift through every chain of both placed netlists, at 100 MHz from unknown flip-flops
 .PHONY: scan-shift scan-shift-negative

@@ -96,13 +96,3 @@ names = ["csr_strobe[1]", "csr_strobe[2]", "csr_strobe[3]", "csr_wdata[8]", "csr
     "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]",
     "csr_wdata[30]", "csr_wdata[31]"]
 reason = "the partition's only writable fields, the table index and the resynchronize bit, lie in byte 0, so it captures byte lane 0 of the write data and strobe alone"
-
-# A run beyond the testbench's twelve, which answers an RTL fault that a failing run found (the
-# specification's RTL freeze section) and counts for coverage and mutants
-[[extra_bench]]
-top = "suva_tdf_tb"
-files = ["rtl/suva_reset_sync.sv", "rtl/spine_reset.sv", "rtl/spine_apb.sv", "rtl/spine_csr.sv",
-         "rtl/spine_xbar.sv", "rtl/spine_queues.sv", "rtl/spine_banks.sv", "rtl/spine_buffer.sv",
-         "rtl/spine_drain.sv", "rtl/suva_tdf.sv", "tb/suva_tdf_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=realign_first_beat"]

@@ -130,11 +130,3 @@ reason = "every register is a 32-bit word at a word address, so the byte address
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "the APB protection attributes are ignored, since every register may be reached by any master"
-
-# A run beyond the testbench's twelve, which answers an RTL fault that a failing run found (the
-# specification's RTL freeze section) and counts for coverage and mutants
-[[extra_bench]]
-top = "suva_tdf_tb"
-files = ["tb/suva_tdf_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=realign_first_beat"]

@@ -1546,15 +1546,40 @@ module suva_tdf_tb;
       target[l].set_skew(i, skews[i]);
   endtask
 
+  // Give every link the same lane skews and wait until it has realigned
+  task automatic move_lanes(int skews [8]);
+    for (int l = 0; l < 4; l++) begin
+      target[l].paused = 1;
+      target[l].strict_requests = 0;
+    end
+    fork
+      set_lane_skews(0, skews);
+      set_lane_skews(1, skews);
+      set_lane_skews(2, skews);
+      set_lane_skews(3, skews);
+    join
+    wait_cycles(800);
+    wait_links_ready(4'hF, 3000);
+
+    // clear any request that the moved lanes' lost or repeated blocks left outstanding
+    for (int l = 0; l < 4; l++) begin
+      target[l].paused = 0;
+      target[l].new_frames.push_back(target[l].make_frame(0, 40, 0));
+    end
+    wait_quiet(4'hF, 2000);
+  endtask
+
   task automatic run_skew();
     bit [31:0] value;
     int skews [8];
     int arrangement [3][8];
+    int ascending [8];
     int takes_before [4];
     bit [31:0] align_before [4];
     bit [15:0] e;
     watchdog_cycles = 45000;
     arrangement = '{'{32, 1, 1, 1, 1, 1, 1, 1}, '{0, 32, 0, 0, 0, 0, 0, 0}, '{1, 0, 32, 0, 0, 0, 0, 0}};
+    ascending = '{0, 1, 2, 3, 4, 5, 6, 7};
 
     // lane skew and slip of each link
     skews = '{0, 32, 5, 17, 31, 1, 12, 24};
@@ -1643,25 +1668,7 @@ module suva_tdf_tb;
     note("case delay_bits: lane delays of 0, 31 and 32 beats on every lane of every link");
     for (int k = 0; k < 3; k++) begin
       note($sformatf("lanes %0d beats behind lane %0d", (k == 1) ? 32 : 31, k));
-      for (int l = 0; l < 4; l++) begin
-        target[l].paused = 1;
-        target[l].strict_requests = 0;
-      end
-      fork
-        set_lane_skews(0, arrangement[k]);
-        set_lane_skews(1, arrangement[k]);
-        set_lane_skews(2, arrangement[k]);
-        set_lane_skews(3, arrangement[k]);
-      join
-      wait_cycles(800);
-      wait_links_ready(4'hF, 3000);
-
-      // clear any request that the moved lanes' lost or repeated blocks left outstanding
-      for (int l = 0; l < 4; l++) begin
-        target[l].paused = 0;
-        target[l].new_frames.push_back(target[l].make_frame(0, 40, 0));
-      end
-      wait_quiet(4'hF, 2000);
+      move_lanes(arrangement[k]);
       for (int l = 0; l < 4; l++)
         read_reg(link_reg(l, ALIGN_ERRORS), align_before[l]);
       for (int l = 0; l < 4; l++) begin
@@ -1685,6 +1692,33 @@ module suva_tdf_tb;
         expect_reg(link_reg(l, ALIGN_ERRORS), align_before[l], 32'hFFFF_FFFF,
                    $sformatf("link %0d ALIGN_ERRORS with lanes %0d beats behind lane %0d held still", l, (k == 1) ? 32 : 31, k));
     end
+
+    // Move single lanes one beat later from skews of 0 to 7 beats. Each link keeps the slips, marker
+    // period and beat spacing that it started the run with. The partition's sign-off puts each mutant
+    // into the copy at link 0 alone, and into one lane's copy of the deskew's lane logic, so every lane
+    // of link 0 moves in turn. The top's sign-off mutates one partition copy at a time, so every link
+    // realigns at least once.
+    note("lane skews of 0 to 7 beats on every link, lane 7 the latest");
+    move_lanes(ascending);
+    for (int l = 0; l < 4; l++) begin
+      target[l].strict_requests = 1;
+      queue_frames(l, 4, 30);
+    end
+    wait_quiet(4'hF, 2000);
+    case_realign_first_beat(2, 6);
+
+    // each lane of link 0 one beat later
+    for (int i = 0; i < 7; i++)
+      case_realign_first_beat(0, i);
+
+    // Move lane 6 ahead of lane 7 before lane 7 moves. The latest lane keeps its zero delay when it
+    // moves later, since the other lanes' delays grow instead, so its read would never jump.
+    case_realign_first_beat(0, 6);
+    case_realign_first_beat(0, 7);
+
+    // links 1 and 3 as link 2
+    case_realign_first_beat(1, 6);
+    case_realign_first_beat(3, 6);
     wait_drained(4000);
   endtask
 
@@ -1791,43 +1825,6 @@ module suva_tdf_tb;
     expect_synchronized(l, 16'(e + 16'd8),
                         $sformatf("LINK_STATUS after frames from the first beat behind the marker that realigns link %0d on lane %0d", l, lane));
     target[l].strict_requests = 1;
-  endtask
-
-  // The partition's sign-off puts each mutant into the copy at link 0 alone, and into one lane's copy
-  // of the deskew's lane logic, so every lane of link 0 moves in turn. The top's sign-off mutates one
-  // partition copy at a time, so every link realigns at least once.
-  task automatic run_realign_first_beat();
-    watchdog_cycles = 20000;
-    for (int l = 0; l < 4; l++) begin
-      for (int i = 0; i < 8; i++) begin
-        target[l].slip[i] = 1 + 9 * i;
-        target[l].set_skew(i, i);
-      end
-      target[l].marker_period = 77;
-    end
-    power_up(4'hF);
-    enable_queues(4'hF, 16'h000F, 16, 16);
-    wait_links_ready(4'hF, 6000);
-    for (int l = 0; l < 4; l++)
-      queue_frames(l, 4, 30);
-    wait_quiet(4'hF, 2000);
-    case_realign_first_beat(2, 6);
-
-    // each lane of link 0 one beat later
-    for (int i = 0; i < 7; i++)
-      case_realign_first_beat(0, i);
-
-    // Move lane 6 ahead of lane 7 before lane 7 moves. The latest lane keeps its zero delay when it
-    // moves later, since the other lanes' delays grow instead, so its read would never jump.
-    case_realign_first_beat(0, 6);
-    case_realign_first_beat(0, 7);
-
-    // links 1 and 3 as link 2
-    case_realign_first_beat(1, 6);
-    case_realign_first_beat(3, 6);
-
-    set_flush_time(64);
-    wait_drained(3000);
   endtask
 
   // Frames beyond the room of a stopped two-row queue
@@ -2829,14 +2826,6 @@ module suva_tdf_tb;
     end
   end
 
-  initial begin : realign_first_beat_run
-    wait (run_go);
-    if (test_name == "realign_first_beat") begin
-      run_realign_first_beat();
-      run_done = 1;
-    end
-  end
-
   initial begin : resets_run
     wait (run_go);
     if (test_name == "resets") begin
@@ -2863,8 +2852,7 @@ module suva_tdf_tb;
       rx_data[l] = '0;
     end
     drain_previous_data = '0;
-    if (!(test_name inside {"workload", "idle", "short", "backpressure", "errors", "lock", "skew", "queues", "gap", "resets", "room",
-                              "realign_first_beat"}))
+    if (!(test_name inside {"workload", "idle", "short", "backpressure", "errors", "lock", "skew", "queues", "gap", "resets", "room"}))
       fail($sformatf("unknown test %s", test_name));
     $display("[0] %s: start, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
 
