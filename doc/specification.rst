@@ -477,19 +477,22 @@ front end's registers that a beat moves were put on clocks that run only in the 
 them (see *SUVA-TDF units*, section Front-end clocks). The RTL of ``1c7652f`` is the one that the runs
 up to head-7 and signoff-6 judge.
 
-The second change mends two testbench runs that failed on that RTL:
+The second change mends two testbench checks that failed on that RTL. Each is now a case of an
+existing run:
 
-- ``one_row``: a queue of one row filled by frames of 40 and 88 bytes was never drained, because the
-  queue unit saw a finished row only when the tail moved to another row. It now also takes a commit
-  that ends on byte zero of a row as finishing that row, since a commit carries at least 17 bytes.
-- ``realign_first_beat``: when a lane had moved one beat later, its read jumped over the chunk before
-  its marker as the link realigned, so the block behind the marker was descrambled from the block
-  before that. The aligning beat's read now still steps on the old delay, and each lane reads its
-  marker in the next cycle (see *SUVA-TDF units*, section Front-end clocks). A lane that moves by
-  two beats or more between two markers can still have that block descrambled wrongly, and its frame
-  then fails and is replayed.
+- ``one_row``, in the queues run: a queue of one row filled by frames of 40 and 88 bytes was never
+  drained, because the queue unit saw a finished row only when the tail moved to another row. It now
+  also takes a commit that ends on byte zero of a row as finishing that row, since a commit carries at
+  least 17 bytes.
+- ``realign_first_beat``, in the skew run: when a lane had moved one beat later, its read jumped over
+  the chunk before its marker as the link realigned, so the block behind the marker was descrambled
+  from the block before that. The aligning beat's read now still steps on the old delay, and each lane
+  reads its marker in the next cycle (see *SUVA-TDF units*, section Front-end clocks). A lane that
+  moves by two beats or more between two markers can still have that block descrambled wrongly, and
+  its frame then fails and is replayed.
 
 The second change is in commits ``06e7bae`` and ``27138af``, and the runs from head-8 and signoff-7
-on judge its RTL. Both runs now pass. The sign-off testbench takes at most twelve runs, so these two
-run as an extra bench of both levels, which the coverage check and the mutant draws count, and CI
-also runs them in four states.
+on judge its RTL. Both checks now pass. They were first written as runs of their own, which sign-off
+took as an extra bench, since the testbench may hold at most twelve runs. A release leaves an extra
+bench out, so both checks were moved into the eleven runs, and every sign-off run, a release
+included, now makes them.
