@@ -555,6 +555,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not run
      - head-9
      - *Functional-mode repair, late slot clocks and the port-register listing*
+- *One-row and realignment checks inside the testbench's runs*
    * - head-10
      - ``25359d6``
      - partition
@@ -566,6 +567,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 148,082
      - *Functional-mode repair, late slot clocks and the port-register listing*
+- *One-row and realignment checks inside the testbench's runs*
    * - head-10
      - ``25359d6``
      - top
@@ -577,6 +579,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,588
      - *Functional-mode repair, late slot clocks and the port-register listing*
+- *One-row and realignment checks inside the testbench's runs*
    * - head-10b
      - trial on ``25359d6``
      - top
@@ -588,6 +591,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,588
      - *Functional-mode repair, late slot clocks and the port-register listing*
+- *One-row and realignment checks inside the testbench's runs*
    * - head-11
      - ``f1a34c5``
      - top
@@ -599,6 +603,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,588
      - *Functional-mode repair, late slot clocks and the port-register listing*
+- *One-row and realignment checks inside the testbench's runs*
 
    * - signoff-8
      - ``f1a34c5``
@@ -611,6 +616,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 148,082
      - *Functional-mode repair, late slot clocks and the port-register listing*
+- *One-row and realignment checks inside the testbench's runs*
    * - signoff-8
      - ``cb8bee0``
      - top
@@ -622,6 +628,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,588
      - *Functional-mode repair, late slot clocks and the port-register listing*
+- *One-row and realignment checks inside the testbench's runs*
 
 Records of runs that changed the design or the specification:
 
@@ -640,3 +647,4 @@ Records of runs that changed the design or the specification:
 - *Bump pads, SRAM pin markers and the level runs*
 - *Partition supply pins in segments, late drain clocks and the RTL change*
 - *Functional-mode repair, late slot clocks and the port-register listing*
+- *One-row and realignment checks inside the testbench's runs*
