@@ -555,7 +555,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not run
      - head-9
      - *Functional-mode repair, late slot clocks and the port-register listing*
-- *One-row and realignment checks inside the testbench's runs*
    * - head-10
      - ``25359d6``
      - partition
@@ -567,7 +566,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 148,082
      - *Functional-mode repair, late slot clocks and the port-register listing*
-- *One-row and realignment checks inside the testbench's runs*
    * - head-10
      - ``25359d6``
      - top
@@ -579,7 +577,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,588
      - *Functional-mode repair, late slot clocks and the port-register listing*
-- *One-row and realignment checks inside the testbench's runs*
    * - head-10b
      - trial on ``25359d6``
      - top
@@ -591,7 +588,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,588
      - *Functional-mode repair, late slot clocks and the port-register listing*
-- *One-row and realignment checks inside the testbench's runs*
    * - head-11
      - ``f1a34c5``
      - top
@@ -603,7 +599,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,588
      - *Functional-mode repair, late slot clocks and the port-register listing*
-- *One-row and realignment checks inside the testbench's runs*
 
    * - signoff-8
      - ``f1a34c5``
@@ -616,7 +611,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 148,082
      - *Functional-mode repair, late slot clocks and the port-register listing*
-- *One-row and realignment checks inside the testbench's runs*
    * - signoff-8
      - ``cb8bee0``
      - top
