@@ -104,5 +104,91 @@ At the slow corner the drain outputs read +13.94 ps and the PHY inputs +3.81 ps 
 The margin on ``drain_ready`` is the thinnest, and the repair cannot widen it. The partition's own
 ports pass in all four copies.
 
-The top's floorplan, slack and routed-net checks pass on head-12 (setup +9.2 ps, hold +10.0 ps, 0
-router violations, 0 unrouted nets and unconnected supply pins).
+head-12 is head-11 up to the ECO stage: the placed netlist and the routed DEF are the same bytes in
+both builds, since the flow repeats exactly at a fixed thread count and only the ECO stage changed.
+
+The project's checks on head-12: floorplan, slack (setup +9.2 ps, hold +10.0 ps, 0 router
+violations), routed nets (0 unrouted nets, 0 unconnected supply pins) and the top's equivalence pass.
+The idle over full-load standard-cell power reads 12.2% (76.1 of 625.9 mW at the typical corner;
+partition 12.2%, spine 11.8%). The top's SLVT share is 14.5% of 92,312 cells, without fill, tap and
+decap cells. Scan shift and the four-state simulation were not run again, since the placed netlist
+and the RTL are those of head-11, on which they pass.
+
+Whole run signoff-9
+-------------------
+
+The top's run signoff-9 was made from ``5b4c7ef`` on head-12, through the build link, at 6 jobs,
+with the partition's report of signoff-8, and took 5,219 s. It ended **SIGNOFF OPEN**: 29 checks
+passed, and only the rule check is open, on its two ``tool:`` rows (``M4.W.3``, 1,781 markers, and
+``M4.S.2``, 26, as in signoff-5 to signoff-8). ``make check-nested-pins`` places all 1,807 markers on
+SRAM pins inside the partition copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-8 (head-11)
+     - signoff-9 (head-12)
+   * - setup, worst corner
+     - +4.2 ps
+     - +3.8 ps (``drain_ready`` into the slot pointer's copy ``slot_read_copy[0]``)
+   * - hold, worst corner
+     - +8.7 ps
+     - +9.7 ps
+   * - port-register skew, core_clk
+     - 7.9 ps over 7 registers
+     - 8.3 ps over 7 registers, at the fast corner
+   * - static drop, VDD and VSS
+     - 0.97% (6.76 mV) and 1.20% (8.37 mV)
+     - 0.97% (6.76 mV) and 1.19% (8.30 mV)
+   * - power
+     - 947.1 mW
+     - 947.1 mW
+   * - mutants caught
+     - 28 of 30, 16 of 20
+     - 28 of 30, 16 of 20, the same survivors
+   * - coverage, lines and branches
+     - 99.4%, 98.3%
+     - 99.4%, 98.3%
+
+The testbench of ``5b4c7ef`` still has the one-row and realignment checks as an extra bench; they
+moved into the testbench's own runs afterwards (*One-row and realignment checks inside the testbench's
+runs*), and that testbench has had only the ``bench``, ``mutants`` and ``coverage`` checks at the top.
+
+The top's run, its checks and verdict as printed (notes and marker places left out)::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 47 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 174 s
+   PASS  bench        15 of 15 items passed, 186 s
+   PASS  crossings    7 of 7 items passed, 225 s
+   PASS  placement    4 of 4 items passed, 429 s
+   PASS  coverage     3 of 3 items passed, 467 s
+   PASS  rtl          6 of 6 items passed, 949 s
+   PASS  gatesim      22 of 22 items passed, 991 s
+   PASS  grid         7 of 7 items passed, 993 s
+   PASS  parasitics   3 of 3 items passed, 1137 s
+   PASS  electrical   13 of 13 items passed, 1138 s
+   PASS  slack        39 of 39 items passed, 1145 s
+   PASS  corners      11 of 11 items passed, 1147 s
+   PASS  macros       7 of 7 items passed, 1152 s
+   PASS  power        4 of 4 items passed, 1232 s
+   PASS  lvs          7 of 7 items passed, 1410 s
+   PASS  ir           2 of 2 items passed, 1670 s
+   PASS  mutants      2 of 2 items passed, 2050 s
+   PASS  exceptions   3 of 3 items passed, 4606 s
+   PASS  constrained  19 of 19 items passed, 4606 s
+   PASS  clocks       16 of 16 items passed, 4606 s
+   PASS  sdc          23 of 23 items passed, 4609 s
+   PASS  routing      6 of 6 items passed, 4809 s
+   OPEN  drc          3 of 5 items passed, 5219 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN suva_tdf (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, faults, record

@@ -655,6 +655,17 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,588
      - *Partition clock trim and the ECO's port budgets*
+   * - signoff-9
+     - ``5b4c7ef``
+     - top
+     - head-12 layout, whole sign-off, OPEN on the two tool rows of DRC
+     - +3.8
+     - 0
+     - +9.7
+     - none
+     - 0
+     - 59,588
+     - *Partition clock trim and the ECO's port budgets*
 
 Records of runs that changed the design or the specification:
 

@@ -27,16 +27,16 @@ suva_tdf,bench_idle_start_ns,467
 suva_tdf,bench_retry_latency_cycles,14
 suva_tdf,bench_workload_end_ns,16974
 suva_tdf,bench_workload_start_ns,11827
-suva_tdf,cell_area_um2,14097.6
+suva_tdf,cell_area_um2,14123.7
 suva_tdf,core_area_um2,267397
 suva_tdf,die_area_um2,267397
 suva_tdf,excepted_endpoints,6626
 suva_tdf,exceptions,12
-suva_tdf,hold_slack_ns,0.008678
+suva_tdf,hold_slack_ns,0.009696
 suva_tdf,max_delays_ns,0.64
 suva_tdf,period_ns,0.64
-suva_tdf,power_mw,947.057
-suva_tdf,setup_slack_ns,0.004164
+suva_tdf,power_mw,947.099
+suva_tdf,setup_slack_ns,0.003783
 suva_tdf,synth_cells,59588
 suva_tdf,timed_endpoints,92188
-suva_tdf,wire_length_um,981645
+suva_tdf,wire_length_um,981995
