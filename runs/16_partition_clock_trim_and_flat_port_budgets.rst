@@ -106,6 +106,8 @@ ports pass in all four copies.
 
 head-12 is head-11 up to the ECO stage: the placed netlist and the routed DEF are the same bytes in
 both builds, since the flow repeats exactly at a fixed thread count and only the ECO stage changed.
+The changed procedures act only at the top, and a partition built from an empty folder at ``c700436``
+at 6 threads (run rebuild-link) gave head-10's final DEF and netlist byte for byte.
 
 The project's checks on head-12: floorplan, slack (setup +9.2 ps, hold +10.0 ps, 0 router
 violations), routed nets (0 unrouted nets, 0 unconnected supply pins) and the top's equivalence pass.
@@ -153,7 +155,9 @@ SRAM pins inside the partition copies.
 
 The testbench of ``5b4c7ef`` still has the one-row and realignment checks as an extra bench; they
 moved into the testbench's own runs afterwards (*One-row and realignment checks inside the testbench's
-runs*), and that testbench has had only the ``bench``, ``mutants`` and ``coverage`` checks at the top.
+runs*). On that testbench the top has had the ``bench``, ``mutants`` and ``coverage`` checks (run
+fold-tdf) and, on head-12, the ``bench`` and ``gatesim`` checks (run gatesim-tdf, from ``23a4a6d``,
+``--only bench,gatesim``): 15 of 15 and 22 of 22 items passed.
 
 The top's run, its checks and verdict as printed (notes and marker places left out)::
 
