@@ -196,3 +196,50 @@ The top's run, its checks and verdict as printed (notes and marker places left o
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN suva_tdf (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, faults, record
+
+The partition's run signoff-9 was made from ``23a4a6d``, which holds the testbench with the one-row
+and realignment checks in its own runs, on head-10's partition, through the build link, at 6 jobs,
+after the top's run, and took 7,135 s. It ended **SIGNOFF PASS**: 27 checks passed, and frozen,
+antenna, rebuilt, levels, goals, faults and record had nothing to judge. Its figures are those of
+signoff-8: setup +5.2 ps, hold +10.2 ps, static drop 0.38% (2.67 mV) on VDD and 0.46% (3.19 mV) on
+VSS, 229.9 mW, mutants 27 of 30 and 18 of 20 with the survivors of signoff-8, and coverage 99.9% of
+lines (1,822 of 1,824) and 99.3% of branches (559 of 563). A memory guard paused the run twice for
+under a minute while another job was building.
+
+The partition's run, its checks and verdict as printed (notes left out)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 37 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 94 s
+   PASS  design       14 of 14 items passed, 113 s
+   PASS  bench        14 of 14 items passed, 124 s
+   PASS  placement    4 of 4 items passed, 137 s
+   PASS  coverage     3 of 3 items passed, 178 s
+   PASS  equiv        6 of 6 items passed, 250 s
+   PASS  rtl          7 of 7 items passed, 1065 s
+   PASS  gatesim      22 of 22 items passed, 1382 s
+   PASS  grid         7 of 7 items passed, 1439 s
+   PASS  drc          3 of 3 items passed, 2049 s
+   PASS  power        3 of 3 items passed, 2062 s
+   PASS  macros       15 of 15 items passed, 2160 s
+   PASS  crossings    2 of 2 items passed, 2164 s
+   PASS  lvs          7 of 7 items passed, 2222 s
+   PASS  mutants      2 of 2 items passed, 2251 s
+   PASS  ir           2 of 2 items passed, 2425 s
+   PASS  parasitics   3 of 3 items passed, 2440 s
+   PASS  electrical   13 of 13 items passed, 2440 s
+   PASS  slack        36 of 36 items passed, 2444 s
+   PASS  corners      11 of 11 items passed, 2444 s
+   PASS  exceptions   3 of 3 items passed, 6288 s
+   PASS  constrained  19 of 19 items passed, 6288 s
+   PASS  clocks       10 of 10 items passed, 6289 s
+   PASS  sdc          20 of 20 items passed, 6290 s
+   PASS  routing      6 of 6 items passed, 7135 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS suva_link: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -656,6 +656,17 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 59,588
      - *Partition clock trim and the ECO's port budgets*
    * - signoff-9
+     - ``23a4a6d``
+     - partition
+     - head-10 layout, whole sign-off, PASS
+     - +5.2
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 148,082
+     - *Partition clock trim and the ECO's port budgets*
+   * - signoff-9
      - ``5b4c7ef``
      - top
      - head-12 layout, whole sign-off, OPEN on the two tool rows of DRC
