@@ -147,9 +147,12 @@ APB transfers
 
 Every register is 32 bits wide at a word address. A write changes only the byte lanes that
 ``apb_pstrb`` selects. ``apb_pprot`` is ignored. An access to an unmapped address ends with PSLVERR and
-reads 0. Registers in the ``apb_pclk`` domain (``ID`` and ``APB_STATUS``) answer in the access phase's
-first cycle. A core-domain register is reached through a four-phase handshake and answers within 16
-``apb_pclk`` cycles (more while a link's table read waits for a free cycle). While the core domain is in
+reads 0. A write to a read-only register is ignored and ends without PSLVERR. Bits outside a
+register's fields read 0. Registers in the ``apb_pclk`` domain (``ID`` and ``APB_STATUS``) answer in the
+access phase's first cycle. An access whose setup phase is in the first ``apb_pclk`` cycle after
+``apb_presetn`` rises is held one cycle with PREADY low. A core-domain register is reached through a
+four-phase handshake and answers within 16 ``apb_pclk`` cycles (more while a link's table read waits for
+a free cycle). While the core domain is in
 reset, a core-register access ends with PSLVERR in its first access cycle and has no effect.
 
 Registers
@@ -179,7 +182,8 @@ Spine registers:
      - ``FLUSH_TIME``
      - RW
      - ``0x0000_1000``
-     - bits 15:0 idle cycles before a source's open row is closed, 0 turns it off
+     - bits 15:0 idle cycles before a source's open row is closed, 0 turns it off. A new value
+       applies also to a timer already running.
    * - ``0x0104``
      - ``FLUSH``
      - WO
@@ -189,12 +193,14 @@ Spine registers:
      - ``RETRY_TIMEOUT``
      - RW
      - ``0x0000_0800``
-     - bits 15:0 cycles before a request is repeated, all links
+     - bits 15:0 cycles before a request is repeated, all links. A new value applies also to a timer
+       already running.
    * - ``0x010C``
      - ``RETRY_LIMIT``
      - RW
      - 8
-     - bits 3:0 requests for one sequence number before a sequence gap, 0 means 16
+     - bits 3:0 requests for one sequence number before a sequence gap, 0 means 16. A new value
+       applies also to a count already running.
    * - ``0x0110``
      - ``IRQ_STATUS``
      - RW1C
@@ -225,7 +231,8 @@ Spine registers:
      - ``QUEUE_STATUS``
      - RO
      - ``0x8000_0000``
-     - bits 9:0 head row, bits 26:16 rows ready to drain, bit 31 empty
+     - bits 9:0 head row in the buffer, as ``QUEUE_BASE``, bits 26:16 rows ready to drain, bit 31
+       empty
 
 Link registers, at ``0x2000 + 0x400*N``:
 
@@ -247,7 +254,7 @@ Link registers, at ``0x2000 + 0x400*N``:
      - ``LINK_CONTROL``
      - WO
      - 0
-     - writing bit 0 = 1 makes the tracker unsynchronized; reads 0
+     - writing bit 0 = 1 makes the tracker unsynchronized and records no sequence gap; reads 0
    * - ``0x010``
      - ``FRAMES_ACCEPTED``
      - RO
@@ -257,7 +264,7 @@ Link registers, at ``0x2000 + 0x400*N``:
      - ``CRC_ERRORS``
      - RO
      - 0
-     - frames failed on their trailer
+     - frames failed on their trailer, whatever the frame's sequence band
    * - ``0x018``
      - ``HEADER_ERRORS``
      - RO
@@ -267,7 +274,7 @@ Link registers, at ``0x2000 + 0x400*N``:
      - ``FRAMING_ERRORS``
      - RO
      - 0
-     - framing errors and stray blocks
+     - framing errors and stray blocks, whatever the frame's sequence band
    * - ``0x020``
      - ``SEQUENCE_ERRORS``
      - RO
@@ -342,7 +349,8 @@ Retry table entry, 64 bits:
    * - 16:0
      - buffer address of the first payload byte (row times 128 plus byte), valid for status 0
 
-Other bits read 0. After a core reset every entry reads invalid once ``LINK_STATUS`` bit 11 is set.
+Other bits read 0. After a core reset every entry reads invalid, with every field 0, once
+``LINK_STATUS`` bit 11 is set.
 
 Requests that meet
 ------------------
@@ -352,7 +360,9 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - APB write to a core register while the core reset is asserted or within 40 cycles of release
+   * - APB write to a core register while the core reset is asserted, or until the APB domain sees the
+       end of the hold-off, 45 ``core_clk`` cycles after ``core_rst_n`` rises and then up to two
+       ``apb_pclk`` cycles (``APB_STATUS`` bit 0 reads 1 for exactly that time)
      - PSLVERR, no effect
    * - Core reset asserted while a core-register access waits
      - ends with PSLVERR; a read returns the value captured before the reset if the acknowledge came

@@ -59,8 +59,9 @@ gated flip-flops.
        unsynchronized, lanes are unlocked. ``drain_valid`` and every ``phyN_retry_valid`` are low from
        the first clock edge with the reset asserted until the first frame is decided after release. PHY
        input is discarded. Every APB access to a core register ends with PSLVERR, without waiting, from
-       the cycle the APB domain sees the reset until 40 ``core_clk`` cycles after release. APB-domain
-       registers keep working.
+       the cycle the APB domain sees the reset until the APB domain sees the end of the hold-off, 45
+       ``core_clk`` cycles after ``core_rst_n`` rises and then up to two ``apb_pclk`` cycles.
+       ``APB_STATUS`` bit 0 reads 1 for exactly that time. APB-domain registers keep working.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles
      - The APB slave returns to idle with PREADY high. A core-register access in flight is abandoned on
@@ -100,9 +101,10 @@ Each lane has its own lock state, checked once a beat.
 
 - Unlocked: 64 consecutive valid headers lock the lane. An invalid header slips the lane by one bit
   (``o`` becomes ``(o+1) mod 66``) and restarts the count.
-- Locked: headers are counted in windows of 64. If 16 invalid headers occur within one window, the lane
-  loses lock, slips by one bit and starts counting again as unlocked. The count of invalid headers
-  restarts with each window.
+- Locked: headers are counted in windows of 64, and the first window starts with the first header
+  after the lane locks. If 16 invalid headers occur within one window, the lane loses lock, slips by
+  one bit and starts counting again as unlocked. The count of invalid headers restarts with each
+  window.
 
 Scrambling
 ~~~~~~~~~~
@@ -169,6 +171,9 @@ A frame fails when:
   covers a frame cut short by a following start block);
 - its trailer does not match (CRC error).
 
+A frame that fails at a control block or invalid header ends there, and its remaining data blocks are
+stray blocks. An invalid header outside a frame is counted only by the lane's lock.
+
 A data block outside a frame is a stray block and counts as a framing error. A link that is not aligned
 discards everything, and a frame that is cut by loss of alignment fails as a framing error.
 
@@ -218,8 +223,11 @@ A request is made only when none is outstanding. While one is outstanding, frame
 discarded without a new request. The request is presented on ``phyN_retry_valid`` with
 ``phyN_retry_seq`` = ``E`` and held until ``phyN_retry_ready``, even if ``E`` is accepted meanwhile. A
 request made while the port still holds such a withdrawn request waits, and it is presented with the
-current ``E`` in the cycle after the PHY takes the withdrawn one. If ``E`` has not arrived
-``RETRY_TIMEOUT`` cycles after the request was taken, the request is repeated. After ``RETRY_LIMIT``
+current ``E`` in the cycle after the PHY takes the withdrawn one. If the PHY takes the withdrawn
+request in the cycle in which the waiting request's ``E`` is accepted, the waiting request is still
+presented in the next cycle, with that ``E``, and counts as withdrawn. If ``E`` has not arrived
+``RETRY_TIMEOUT`` cycles after the request was taken, the request is repeated, and the repeat is
+presented ``RETRY_TIMEOUT`` + 3 cycles after the take. After ``RETRY_LIMIT``
 requests for the same ``E`` without success, a sequence gap is recorded (counter, status and interrupt)
 and the tracker becomes unsynchronized, so the link resumes at the next good frame. Software can force
 the same with the link's resynchronize bit. The retry timer keeps running while a request is
@@ -245,22 +253,25 @@ cycle, so a read waits for the target's next idle block or marker beat.
 
 Retry latency is counted from the cycle in which the beat holding a failed frame's last block is on
 ``phyN_rx_data`` to the first cycle of ``phyN_retry_valid`` for it, with no lane skew, ``phyN_retry_ready``
-high and no request outstanding. It is 14 cycles at ``BLOCKS_PER_CYCLE`` = 4 and at most 15 at any
-legal size.
+high and no request outstanding. At ``BLOCKS_PER_CYCLE`` = 4 it is 13 cycles when the last block is on
+lanes 0 to 3 and 14 on lanes 4 to 7. It is at most 15 at any legal size.
 
 Capture buffer
 --------------
 
 Sources 0 to 15 of link ``N`` own queues ``16N`` to ``16N+15``. The buffer holds 1,024 rows of 128
-bytes. A queue is a range of ``QUEUE_SIZE`` rows from ``QUEUE_BASE`` and is used as a ring. Each source's
+bytes. A queue is a range of ``QUEUE_SIZE`` rows from ``QUEUE_BASE`` and is used as a ring. The ranges
+of enabled queues must not overlap. Each source's
 accepted payload bytes form one byte stream, appended frame after frame, and fill its queue's rows in
 order. A row is drained whole once all its 128 bytes are committed, or once it has been closed.
 
-A source's open row is closed when the source has received no accepted byte for ``FLUSH_TIME`` cycles
+A source's open row is closed when the source has received no accepted byte that entered its queue
+(the bytes of a frame dropped for overflow do not count) for ``FLUSH_TIME`` cycles
 (0 turns this off), or when software writes the queue's number to ``FLUSH``. A closed row carries the
 count of its valid bytes (1 to 127), the source continues at the start of the next row, and a closed
 row is drained like a full one. A flush of a source whose frame is in progress takes effect after that
-frame is decided, and so does an idle-timer close that falls due during a frame. A flush of a source
+frame is decided, and so does an idle-timer close that falls due during a frame. A frame is in
+progress from a start block that took queue space until its decision. A flush of a source
 with no open bytes does nothing. The idle timer keeps running
 while any source has open bytes, whatever the traffic.
 
@@ -270,9 +281,11 @@ one from each bank, and rotates them back into order.
 
 A frame's payload enters its queue only when the frame is accepted. A frame takes queue space at its
 start block: it is dropped and counted as an overflow when its queue is disabled or lacks room for its
-whole payload. Room is counted in 32-byte words. The words between the queue's head row and the
-source's write position are in use, the partly filled word counts as in use, and so do the unused words
-of closed rows until they are drained.
+whole payload. Room is counted to the byte: a frame fits when its payload fits in the free bytes of
+the source's partly filled word and the free words after it. Words between the queue's head row and
+the write position are in use, and so are the unused words of closed rows until they are drained. A
+drained row's words are free for every frame whose start block reaches the PHY port once the row has
+been presented on ``drain_valid``, and may be free earlier.
 
 Queues and drain
 ~~~~~~~~~~~~~~~~
@@ -285,8 +298,9 @@ word 0 of its base row. Disabling a queue drops the source's frames from the nex
 discards its open bytes and its undrained rows, and the queue reads as empty once no word of it remains
 in flight.
 
-The drain engine serves the queues that have a complete or closed row in round-robin order, one row a
-transfer, rows of one queue in order. The order between queues is free. Each transfer presents
+The drain engine serves the queues that have a complete or closed row, one row a transfer, rows of
+one queue in order. The order between queues is free, but while a queue has a row waiting, no other
+queue is served more than twice. Each transfer presents
 ``drain_queue``, ``drain_bytes`` (128, or the valid bytes of a closed row) and ``drain_data``, row byte
 ``i`` on bits ``8i+7`` to ``8i``, with bytes from ``drain_bytes`` on zero. ``drain_valid`` is held with
 its data until ``drain_ready``.
