@@ -65,14 +65,14 @@ $(BUILD)/suva_link/synth.v: $(call stamps,$(suva_link_FILES) tools/synth.tcl con
 		constraints/suva_link_ports.sdc constraints/suva_derates.sdc)
 	mkdir -p $(@D)
 	$(call synthesize,suva_link,$(@D),$(suva_link_FILES))
-	python3 scripts/count_cells.py $@ | tee $(@D)/cell_counts.txt
+	python3 scripts/count_cells.py $@ > $(@D)/cell_counts.txt; status=$$?; cat $(@D)/cell_counts.txt; exit $$status
 
 $(BUILD)/suva_tdf/synth.v: $(call stamps,$(suva_tdf_FILES) tools/synth.tcl constraints/suva_tdf_func.sdc \
 		constraints/suva_tdf_ports.sdc constraints/suva_tdf_crossings.sdc constraints/suva_derates.sdc \
 		$(BUILD)/suva_link/views/suva_link_slow.lib $(BUILD)/suva_link/views/suva_link.lef)
 	mkdir -p $(@D)
 	$(call synthesize,suva_tdf,$(@D),$(suva_tdf_FILES))
-	python3 scripts/count_cells.py $@ | tee $(@D)/cell_counts.txt
+	python3 scripts/count_cells.py $@ > $(@D)/cell_counts.txt; status=$$?; cat $(@D)/cell_counts.txt; exit $$status
 
 # Layout stages
 define level_rules

@@ -3,7 +3,7 @@
 CI_OUT := $(BUILD)/ci
 
 .PHONY: test-model function-check check-slack check-slack-negative check-connections check-connections-negative ci pictures four-state four-state-negative \
-	check-nested-pins check-nested-pins-negative
+	check-nested-pins check-nested-pins-negative check-slvt check-slvt-negative
 
 # Reference model and its cross-check
 test-model:
@@ -38,6 +38,20 @@ check-slack-negative:
 	! python3 scripts/check_slack.py suva_link tests/cases/routed_clean_slack.rpt \
 		--drc tests/cases/router_violation.rpt --pending $(CI_OUT)/empty_pending
 
+# SLVT share of each finished netlist, without fill, tap and decap cells
+check-slvt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
+	$(foreach level,$(LEVELS),python3 scripts/count_cells.py $(BUILD)/$(level)/final.v &&) true
+	@echo "check-slvt: SLVT is at most 28% of the cells of both finished netlists"
+
+# The count must fail on two SLVT cells of seven, which the physical cells beside them would bring
+# under the limit if they were counted
+check-slvt-negative:
+	mkdir -p $(CI_OUT)
+	python3 scripts/count_cells.py tests/cases/slvt_over_limit.v > $(CI_OUT)/slvt_over_limit.txt; \
+		status=$$?; cat $(CI_OUT)/slvt_over_limit.txt; test $$status -eq 1
+	grep -q "^SLVT share 28.6% of 7 cells .*: FAIL$$" $(CI_OUT)/slvt_over_limit.txt
+	@echo "check-slvt-negative: the count fails as it should on 28.6% SLVT"
+
 # SRAM pin markers of the top's rule check
 # The top's run reads the partition's SRAMs as empty cells, not as their pins as the partition's
 # run does, so via enclosures and pin access wires on those pins read as lone metal. Each such
@@ -54,7 +68,7 @@ check-nested-pins:
 check-nested-pins-negative: $(BUILD)/suva_tdf/final.gds
 	! $(call nested_pins,tests/cases/nested_pins_off_pin.txt)
 
-ci: test-model function-check four-state four-state-negative finish check-floorplan check-floorplan-negative check-slack check-slack-negative check-connections check-connections-negative check-nested-pins-negative scan-shift scan-shift-negative equivalence equivalence-negative early
+ci: test-model function-check four-state four-state-negative finish check-floorplan check-floorplan-negative check-slack check-slack-negative check-slvt check-slvt-negative check-connections check-connections-negative check-nested-pins-negative scan-shift scan-shift-negative equivalence equivalence-negative early
 	@echo "ci: all checks ran"
 
 # Layout pictures of the finished levels, reduced for the README
@@ -181,5 +195,5 @@ signoff-levels: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(VIEW_FI
 		top=$$?; \
 		test $$link -eq 0 && test $$top -eq 0
 
-signoff: signoff-levels check-nested-pins check-floorplan check-slack check-connections scan-shift four-state flat-timing power-ratio equivalence
+signoff: signoff-levels check-nested-pins check-floorplan check-slack check-slvt check-connections scan-shift four-state flat-timing power-ratio equivalence
 	@echo "signoff: every step ran; the verdicts are in $(SIGNOFF_OUT)"
