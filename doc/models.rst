@@ -2,13 +2,13 @@ SUVA-TDF retry models
 =====================
 
 The retry tracker (``link_retry``) keeps the order and replay rules of each link, so its protocol is
-model-checked in Murphi. The models were meant to come first, but the tracker's first RTL was
-written from the specification while they were still running, and it was then brought in line with
-their findings. Two models cover it. ``model/retry_protocol.m``
-holds the messages between a target's replay buffer and the link's tracker. ``model/retry_pipeline.m``
-holds the tracker's own pipeline cycle by cycle, from frame delineation to the table write. The
-rules that the models check are those of the specification, section Retry, with the decisions listed
-under *Findings* below.
+model-checked in Murphi. The models were meant to come first, but the tracker's first RTL was written
+from the specification while they were still running, and it was then brought in line with their
+findings. Two models cover it. ``model/retry_protocol.m`` holds the messages between a target's replay
+buffer and the link's tracker. ``model/retry_pipeline.m`` holds the tracker's own pipeline cycle by
+cycle, from the records of frame delineation to capture's answer and the table write. The rules that the
+models check are those of the specification, section Retry, with the decisions listed under *Findings*
+below.
 
 Running the models
 ------------------
@@ -26,16 +26,19 @@ summary. The target is not part of CI.
      - States
      - Rules fired
      - Run time
+     - Result
    * - ``retry_protocol``
      - 4
      - 6,431,908
      - 54,841,836
      - 87 s
+     - no error
    * - ``retry_pipeline``
-     - 8
-     - 11,680,171
-     - 239,887,393
-     - 195 s
+     - 3
+     - 64,887
+     - 6,035,469
+     - 32 s
+     - no error
 
 Run times were measured on a shared machine and vary with its load. Both runs use deadlock detection in its ``stuck`` form, so a state without any enabled rule is an
 error. Unused fields (empty channel slots, a request register that holds nothing, an E that a core
@@ -130,81 +133,114 @@ because the reset empties every queue.
 Pipeline model
 --------------
 
-The model follows the specification's retry cycle table at ``BLOCKS_PER_CYCLE`` = 4. One step is one
-``core_clk`` cycle. In each cycle frame delineation (cycle 8) delivers one phase of four blocks, which
-holds nothing, a start block, a frame end, an end and then a start, a whole frame of four blocks, a
-failed start block (header error or stray block), or an end and then a failed start. The frame end
-passes through the CRC stages (cycles 9 to 11) and is decided in cycle 12 from the registers E,
-synchronized and request outstanding. The decision's table record is written in the next cycle.
-
-A start block that passes its header check gets its verdict (``start_take``) in cycle 8, while up to
-four earlier frames are still in the CRC stages or end in the same phase. The verdict reads the
-registers through the bypass from the decision made in the same cycle, and it reads the verdicts of
-the frames still in flight. Each frame in flight is kept with its sequence number and one of three
-kinds: chain (its acceptance moves E to one past its number), jump (it can be adopted or start a
-restart, so E can move anywhere) or none (it cannot change E). Reach is the largest number one past a
-pending chain frame, taken relative to E and counted only up to half the sequence space. The verdict
-is:
+The model follows the tracker's pipeline at ``BLOCKS_PER_CYCLE`` = 4, one step a ``core_clk`` cycle.
+Frame delineation (cycle 8) makes one record for each phase of four blocks, and the CRC stages (cycles
+9 to 11) pass it on to the tracker. No stage before cycle 12 reads the tracker's state or is read by
+it, so the model draws each record when it reaches the tracker. A record holds one of these:
 
 .. list-table::
    :header-rows: 1
 
-   * - Registers and frames in flight
+   * - Record
+     - Blocks of the phase
+   * - nothing decided
+     - idle blocks, or data blocks of a frame that goes on
+   * - start
+     - a start block whose frame outlasts the phase
+   * - end, or end and start
+     - the last data block of the open frame or the block that cuts it, alone or followed by a start
+       block
+   * - whole frame
+     - a frame of four blocks
+   * - end and whole frame
+     - an open frame cut by the start block of a frame of four blocks
+   * - fault, or end and fault
+     - a header error or a stray block, alone or after the end of the open frame
+   * - short frame, or end, short frame and start
+     - a frame that starts and fails within the phase, alone or between the end of the open frame and
+       a start block
+
+In cycle 12 the tracker decides the record from its registers (E, synchronized, E known since the
+reset, request outstanding) in the order that the specification gives, each step reading the registers
+as the steps before it leave them. That is the tracker's bypass, and it gives the start block's
+verdict (``start_take``) after the decision of a frame that ends in the same phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers after the decisions ahead of the start block
      - ``start_take``
-     - Kind
-   * - unsynchronized, or a jump frame in flight
+   * - synchronized, ``S = E`` or ``S`` in the restart band
      - 1
-     - jump
-   * - ``S - E`` or ``S - E - reach`` in the restart band
-     - 1
-     - jump
-   * - ``0 <= S - E <= reach``
-     - 1
-     - chain
-   * - otherwise (duplicate or out of sequence for every E the frames in flight can produce)
+   * - synchronized, any other ``S``
      - 0
-     - none
+   * - unsynchronized, ``E`` unknown or ``S`` not a duplicate
+     - 1
+   * - unsynchronized, ``E`` known and ``S`` a duplicate
+     - 0
 
-The model holds exactly the stalls and bypasses that the specification states:
+A resynchronize acts ahead of the record's decisions. A gap from the retry limit acts after them,
+only while a request is outstanding and not in a cycle whose decisions withdrew it. Either can fall in
+any cycle, so a frame can meet one between its verdict and its decision.
 
-- the bypass from the decision in cycle 12 to the verdict of the start block in cycle 8 of the same
-  cycle, which also carries a sequence gap from the retry limit and a resynchronization;
-- the table port, on which the record of the previous cycle's decision always goes first and a
-  register read takes the first cycle without a record.
+The frame events reach capture in cycle 13, the end of a whole frame one cycle after its start, and
+capture answers a start with room in cycle 14. The model has two sources at capture and counts positions
+in frames, relative to the bytes that each source has committed. Capture ends the older frame first, by
+a commit or a rollback to its start, and then places a new frame at its source's reserved position. That
+is the bypass from a rollback to the next frame of its source. Whether a frame fits in its queue is left
+free. Each decided frame that passed its header check gives a table record, held in cycles 13 and 14
+until capture has answered. The record of a frame end takes the answer held since its start, and that of
+a whole frame the answer that capture gives in cycle 14. The records then enter the queue of four in
+front of the table's single port, which writes one a cycle and serves a register read in a cycle in
+which the queue is empty. There is no other stall.
 
-There is no other stall. A gap from the retry limit and a resynchronization have the same effect here
-and may occur in any cycle in which the tracker is synchronized. Sequence numbers are kept modulo 12
-relative to E (out of sequence 1 to 5, restart 6 to 9, duplicates 10 and 11), so four frames in flight
-never reach the restart band. A new frame continues the target's stream, replays from E, repeats the
-number one behind E, or restarts at the edge of the restart band next to the duplicates.
+Sequence numbers are kept modulo 8 relative to E (out of sequence 1 to 3, restart 4 and 5, duplicates 6
+and 7), as in the protocol model, because at most one frame is between its verdict and its decision. A
+start block continues the target's stream, skips one number (a lost frame), replays from E, repeats the
+number one behind E, or restarts at either edge of the restart band. A start block behind a frame that
+starts and fails in the same phase continues the stream.
 
 .. list-table:: Checks in the pipeline model
    :header-rows: 1
 
    * - Check
      - Meaning
-   * - accepted frame took no credit at its header
-     - every frame that the outcome table accepts in cycle 12 took credit in cycle 8, unless a gap or a
-       resynchronization came between them
-   * - two table writes in one cycle
-     - one record a frame, at most one a cycle
+   * - frame without space acceptable without a gap
+     - the table accepts a frame that took no space only after a gap or a resynchronize that fell
+       during the frame
+   * - accepted frame took no space at its start block
+     - every frame that the tracker accepts took space at its start block
+   * - frame that took space refused by its sequence band
+     - a frame that took space is accepted or fails its own checks, so no frame is rolled back because
+       a frame ahead of it failed
+   * - committed frame does not follow its source's committed bytes
+     - each source's frames are committed in order, without a hole or an overlap
+   * - rollback leaves a later frame of its source holding space
+     - no frame of a source holds space behind one that is rolled back
+   * - a frame at capture holds space below its source's reserved position
+     - space is taken only at the reserved position, which then moves past it
+   * - end event without a frame at capture
+     - every end event reaches capture after the start event of its frame
+   * - table record disagrees with capture on room
+     - the record of an accepted frame is an overflow exactly when capture gave the frame no room
+   * - table record lost
+     - every record reaches the queue in front of the table port
    * - table read starved
-     - a waiting register read completes within 8 cycles, provided that the stream gives a phase
-       without a frame end once the read has been held off twice
+     - a waiting register read is held off at most 6 cycles, provided that the phases decided after it
+       has been held off twice hold no record
    * - only a synchronized tracker has a request outstanding
      - ownership of the request
-   * - a frame that took credit is decided
-     - every frame in the CRC stages carries its verdict to cycle 12
    * - deadlock
      - every state has a next step
 
 The pipeline model leaves out the request register and timer, which the protocol model covers, the
-frame length and byte enables, capture's own answer (``start_room``), and the CRC and framing errors as
-separate outcomes, because they act alike on the tracker. While a read waits, only the pattern of
-phases varies, since the table port never changes a decision. It drops two of the six start numbers
-that it was first written with (a lost frame and the lower edge of the restart band), because with
-them the run took longer than five minutes. Out of sequence frames still arise from the chain behind a
-failed frame.
+frame lengths and byte enables, the CRC and framing errors as separate outcomes, because they act alike
+on the tracker, the fields of a table record other than capture's answer, and the counters. While a
+read waits, only the pattern of phases varies, since the table port never changes a decision. A phase
+that decides two frames (an end and a whole frame, or an end and a short frame) comes only after a
+phase without a record since the last such phase. Without that limit the queue of four overflows and
+the model fails *table record lost*, for example after two such phases in a row, one phase without a
+record and a third such phase.
 
 Findings
 --------
@@ -243,16 +279,20 @@ decision taken.
    makes the tracker see a restart and accept an old frame again (seen with a replay window of 3 and a
    duplicate window of 2). Decision: the specification requires a target to replay only from its last
    256 frames.
-7. **Credit at the header.** The verdict in cycle 8 must allow for the frames still in the CRC stages.
-   Judged from E alone, without the bypass, a frame whose predecessor is decided in the same cycle
-   takes no credit and is then accepted. Counting the chain frames in flight instead of taking the
-   highest number loses a replayed copy of E that arrives behind a failed E, and a frame next to the
-   duplicate band loses its credit when the frame before it is a restart. Decision: the verdict in the
-   table above. A consequence is that after a failed frame the frames behind it in a back-to-back
-   stream keep taking credit and are rolled back, until a phase without a frame end breaks the chain.
+7. **Space at the start block.** A frame takes queue space at its start block, and the frame ahead of
+   it can end in the same phase. Judged from the registers before the decisions of its own record, the
+   start block behind a frame that is adopted there takes space for a number that the adoption makes
+   out of sequence. A frame that takes space while the previous frame of its source is being rolled
+   back, such as a copy of E right behind its failed copy, is left holding space behind the rolled back
+   frame if capture places it before the rollback. Decision: the start block is judged in cycle 12 from
+   the record that carries it, after the decision of every frame before it, so a frame takes space
+   exactly when it would be accepted if it passed both checks, and it is rolled back only for its own
+   errors. Capture places a frame that takes space while the previous frame of its source is being
+   rolled back where the rollback leaves that source.
 8. **Gap while a frame is in flight.** A gap from the retry limit or a resynchronization between a
-   frame's start block and its decision can make the outcome table accept a frame that took no credit.
-   Decision: the tracker accepts only frames that took credit at their start block. Such a frame is
+   frame's start block and its decision can make the outcome table adopt a frame that took no space.
+   Decision: a frame whose start block took queue space is decided by the table as usual, also after a
+   gap or resynchronize that fell during it. One that took none, and that the table would adopt, is
    discarded and recorded as out of sequence, and the next good frame is adopted.
 9. **Table read.** Frames of 17 to 20 bytes are four blocks long, so back to back they end one a cycle
    and every cycle writes a record. A register read then waits until the stream holds an idle block or
@@ -266,7 +306,8 @@ decision taken.
 Failure runs
 ------------
 
-Each check was seen to fail once on a copy of a model with one rule broken.
+Each check was seen to fail once on a copy of a model with one rule broken. The pipeline model runs
+on three threads, so its state counts at a failure vary from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -319,30 +360,45 @@ Each check was seen to fail once on a copy of a model with one rule broken.
    * - deadlock (protocol)
      - the target never passes the bound after a gap
      - failed after 55,024 states
-   * - accepted frame took no credit
-     - the verdict judged before the decision of the same cycle (no bypass)
-     - failed after 10,331,434 states
-   * - accepted frame took no credit
-     - reach counted as the number of chain frames in flight (finding 7)
-     - failed after 11,872,563 states
-   * - accepted frame took no credit
-     - frames in flight not marked at a gap (finding 8)
-     - failed after 2,251,626 states
-   * - two table writes in one cycle
-     - header errors recorded (finding 10)
-     - failed after 138,884 states
+   * - frame without space acceptable without a gap
+     - no space for the restart band while synchronized
+     - failed after 436 states
+   * - accepted frame took no space at its start block
+     - a frame without space adopted after a gap (finding 8)
+     - failed after 2,837 states
+   * - frame that took space refused by its sequence band
+     - the start block judged from the registers before its own record's decisions (finding 7)
+     - failed after 2,860 states
+   * - frame that took space refused by its sequence band
+     - space for ``S = E + 1`` while synchronized
+     - failed after 758 states
+   * - committed frame does not follow its source's committed bytes
+     - a rollback keeps the reserved position
+     - failed after 12,820 states
+   * - rollback leaves a later frame of its source holding space
+     - capture places a new frame before it ends the older one (finding 7)
+     - failed after 862 states
+   * - a frame at capture holds space below its source's reserved position
+     - space taken without moving the reserved position
+     - failed after 29 states
+   * - end event without a frame at capture
+     - the end of a whole frame sent in the cycle of its start
+     - failed after 1,932 states
+   * - table record disagrees with capture on room
+     - the record of a frame end takes the answer of its own cycle
+     - failed after 10,660 states
+   * - table record lost
+     - a queue of two records
+     - failed after 37,752 states
    * - table read starved
-     - no frame-free phase guaranteed (finding 9)
-     - failed after 9,719,873 states
+     - no phase without a record guaranteed (finding 9)
+     - failed after 70,522 states
    * - only a synchronized tracker has a request outstanding
-     - a gap keeps the request
-     - failed after 22,520 states
-   * - a frame that took credit is decided
-     - the jump verdict left undefined
-     - failed after 4 states
+     - a gap from the retry limit keeps the request
+     - failed after 3,211 states
    * - deadlock (pipeline)
      - no cycle while a request is outstanding
-     - failed after 42,673 states
+     - failed after 3,195 states
 
 Cases for the testbench
 -----------------------
@@ -393,19 +449,21 @@ the testbench sends them, and E is the tracker's expected number before the case
      - The first 744 counts as a duplicate. 743 records a sequence gap and is adopted, and the
        second 744 is accepted, which is why a target must not replay from further back.
    * - copy behind a failed frame (finding 7)
-     - Back-to-back frames of 17 bytes, one a phase. With E = 30, send 30 with a CRC error, 30 good, 31,
-       32.
-     - The first 30 requests 30. The second 30, 31 and 32 take credit and are captured.
+     - Frames of 17 bytes from one source, each starting in the second block of a phase, so that it
+       starts in the phase in which the one before it ends. With E = 30, send 30 with a CRC error, then
+       30 good, 31, 32.
+     - The first 30 requests 30 and is rolled back. The second 30, 31 and 32 take space and are
+       captured, the second 30 where the first one started.
    * - restart next to the duplicates (finding 7)
      - Back-to-back frames of 17 bytes. With E = 1000, send 743 (E - 257), then 744.
      - One sequence gap, 743 and 744 are captured.
    * - bypass from the decision (finding 7)
-     - Send 40 ending in the last block of a phase, then twelve idle blocks, then 41, so that 41's
-       start block is judged in the cycle in which 40 is decided.
-     - 41 takes credit and is captured.
+     - Send 40 ending in the first block of a phase and 41 starting in the second block of that phase,
+       so that 41's start block is judged in the cycle in which 40 is decided.
+     - 41 takes space and is captured.
    * - resynchronize while a frame is in flight (finding 8)
-     - With a request for E outstanding, send E + 3, and write resynchronize so that it lands while E + 3
-       is in the CRC stages. Then send E + 4.
+     - With a request for E outstanding, send E + 3 of 2048 bytes, and write resynchronize so that it
+       lands after E + 3's start block is judged and before its end is decided. Then send E + 4.
      - E + 3 is discarded and recorded as out of sequence. E + 4 is adopted and captured.
    * - table read during short frames (finding 9)
      - Read ``TABLE_LOW`` over APB during a run of 1,000 back-to-back 17-byte frames, then idle.

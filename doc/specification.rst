@@ -225,13 +225,22 @@ and the tracker becomes unsynchronized, so the link resumes at the next good fra
 the same with the link's resynchronize bit. The retry timer keeps running while a request is
 outstanding, whatever the traffic.
 
-A frame takes queue space at its start block, before the frames ahead of it are decided. The verdict
-at the start block therefore allows for the frames still in the CRC stages (the retry models decide
-the rule, see *SUVA-TDF retry models*). Only a frame that took space at its start can be accepted. A
-frame that the tracker would otherwise adopt after a gap or resynchronize that fell during the frame
-is discarded and recorded as out of sequence. After a failed frame, the frames right behind it in a
-back-to-back stream take space and are rolled back. When a phase holds a frame end and a failed start
-block, the frame end is decided first.
+A frame takes queue space at its start block. The start block travels with its phase's record through
+the CRC stages and is judged in cycle 12, after the decision of every frame before it, including one
+that ends in the same phase. The tracker decides a phase's record in this order, each step from the
+registers as the steps before it leave them: the end of the frame open at the phase start, the first
+frame that starts and fails within the phase, header errors and stray blocks, then the last start block
+and the end of its frame if it ends in the phase. A start block takes space when its frame would be
+accepted if it passed both checks: for a synchronized tracker ``S = E`` or ``32768 <= ahead < 65280``,
+for an unsynchronized one every frame that the table does not drop as a duplicate. A frame is therefore
+rolled back only for its own errors, never because a frame ahead of it failed. Only a frame that took
+space at its start can be accepted. A resynchronize acts in cycle 12 ahead of that cycle's decisions. A
+gap from the retry limit acts after them, and is not recorded in a cycle whose decisions accept a frame
+or record a gap. A frame whose start block took queue space is decided by the table as usual, also after
+a gap or resynchronize that fell during it. One that took none, and that the table would adopt, is
+discarded and recorded as out of sequence. A frame that takes space while the previous frame of its
+source is being rolled back is placed where the rollback leaves that source. The retry models check this
+pipeline (see *SUVA-TDF retry models*, section Pipeline model).
 
 A target must replay only from its last 256 frames. The tracker cannot detect a target that restarts at
 ``E``, which looks like the old stream going on, nor one that restarts 1 to 256 behind ``E``, whose

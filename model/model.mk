@@ -3,7 +3,7 @@
 MODEL_BUILD := build/model
 MODEL_NAMES := retry_protocol retry_pipeline
 MODEL_THREADS_retry_protocol := 4
-MODEL_THREADS_retry_pipeline := 8
+MODEL_THREADS_retry_pipeline := 3
 
 .PHONY: model
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier

@@ -1,73 +1,99 @@
 -- Retry tracker pipeline, cycle by cycle
 
 const
-  SEQ_MOD: 12;
-  HALF: 6;
+  SEQ_MOD: 8;
+  HALF: 4;
   DUP_WINDOW: 2;
-  CRC_STAGES: 4;
+  TABLE_QUEUE: 4;
   BUSY_LIMIT: 2;
-  READ_BOUND: 8;
+  READ_BOUND: 6;
 
 type
   seq_t: 0..SEQ_MOD-1;
-  stage_t: 1..CRC_STAGES;
+  queue_t: 0..TABLE_QUEUE;
+  position_t: 0..2;
+  source_t: 0..1;
 
-  -- Chain: may move E to one past its number. Jump: may move E anywhere
-  -- (adoption or restart). None: cannot change E.
-  kind_t: enum { CHAIN, JUMP, NONE };
-
-  frame_t: record
-    seq: seq_t;
-    take: boolean;
-    kind: kind_t;
-    stale: boolean;
-  end;
-
-  -- One stage of the CRC pipeline: the end of at most one frame, then at
-  -- most one failed start block (header error or stray block).
-  stage_entry_t: record
-    has_frame: boolean;
-    frame: frame_t;
-    bad_start: boolean;
-  end;
-
-  -- Phase at delineation: nothing, a start block, a frame end, an end then a
-  -- start, a whole frame of four blocks, a failed start, an end then a
-  -- failed start
-  phase_t: enum { EMPTY, HEAD, TAIL, TAIL_START, SHORT, BAD, TAIL_BAD };
+  -- Record of one phase of four blocks: nothing decided, a start block, a
+  -- frame end, an end then a start, a whole frame of four blocks, an end cut
+  -- by a whole frame, a header error or stray block, an end then such a
+  -- fault, a frame that starts and fails in the phase, and an end, a frame
+  -- that starts and fails, then a start
+  phase_t: enum { EMPTY, HEAD, TAIL, TAIL_HEAD, WHOLE, CUT_WHOLE, BAD, TAIL_BAD,
+                  SHORT, TAIL_SHORT_HEAD };
 
   -- CRC and framing errors have the same effect on the tracker
   outcome_t: enum { GOOD, FAILED_END };
 
-  -- Next number sent: the target's stream, a replay from E, a copy one
-  -- behind E, a restart at the edge of the restart band next to the
-  -- duplicates
-  choice_t: enum { NEXT, REPLAY, BEHIND, RESTART_HIGH };
+  -- Number of a start block: the target's stream, one frame lost, a replay
+  -- from E, a copy one behind E, and both edges of the restart band
+  choice_t: enum { NEXT, SKIP, REPLAY, BEHIND, RESTART_LOW, RESTART_HIGH };
 
-  -- A gap from the retry limit and a software resynchronization act alike
-  event_t: enum { QUIET, GAP, READ };
+  event_t: enum { QUIET, RESYNC, LIMIT, READ };
 
   status_t: enum { ACCEPTED, FAILED, OUT_OF_SEQUENCE, DUPLICATE };
 
-var
-  -- CRC stages 9 to 12, stage 12 is decided this cycle
-  pipe: array [stage_t] of stage_entry_t;
+  -- Frame whose start block has been judged and whose end has not. Stale
+  -- marks a gap or resynchronize after its verdict.
+  frame_t: record
+    seq: seq_t;
+    take: boolean;
+    stale: boolean;
+  end;
 
-  -- frame whose start passed delineation and whose end has not
+  -- Frame at capture, in frame order, its position relative to the bytes
+  -- that its source has committed
+  capture_frame_t: record
+    source: source_t;
+    room: boolean;
+    position: position_t;
+  end;
+
+  -- Table record on its way to the queue. Room is capture's own answer for
+  -- the frame, which the record's status must agree with.
+  table_record_t: record
+    valid: boolean;
+    accept: boolean;
+    room: boolean;
+  end;
+
+var
+  -- A phase with two records was decided after the last phase without one
+  paired: boolean;
+
+  -- Target's next number, all numbers kept relative to E
+  stream: seq_t;
+
+  -- Tracker registers
+  synchronized: boolean;
+  known: boolean;
+  outstanding: boolean;
   open_valid: boolean;
   open_frame: frame_t;
 
-  -- target's next number
-  stream: seq_t;
+  -- Frame events to capture
+  start_event: boolean;
+  start_source: source_t;
+  start_take: boolean;
+  end_event: boolean;
+  end_accept: boolean;
+  carry: boolean;
+  carry_accept: boolean;
 
-  -- tracker registers, sequence numbers kept relative to E
-  synchronized: boolean;
-  floor: boolean;
-  outstanding: boolean;
+  -- Capture
+  capture_count: 0..2;
+  capture_frames: array [0..1] of capture_frame_t;
+  reserve: array [source_t] of position_t;
+  start_room: boolean;
+  answer_due: boolean;
+  room_held: boolean;
 
-  -- table ports
-  record_valid: boolean;
-  record_status: status_t;
+  -- Table records of cycles 13 and 14, the queue and the port
+  record_x1: table_record_t;
+  record_y1: table_record_t;
+  record_x2: table_record_t;
+  record_y2: table_record_t;
+  queue_count: queue_t;
   read_pending: boolean;
   read_wait: 0..READ_BOUND;
 
@@ -81,12 +107,48 @@ begin
   return d >= HALF & d < SEQ_MOD - DUP_WINDOW;
 end;
 
+function has_end(p: phase_t): boolean;
+begin
+  return p = TAIL | p = TAIL_HEAD | p = CUT_WHOLE | p = TAIL_BAD | p = TAIL_SHORT_HEAD;
+end;
+
+function has_short(p: phase_t): boolean;
+begin
+  return p = SHORT | p = TAIL_SHORT_HEAD;
+end;
+
+function has_fault(p: phase_t): boolean;
+begin
+  return p = BAD | p = TAIL_BAD;
+end;
+
+function has_whole(p: phase_t): boolean;
+begin
+  return p = WHOLE | p = CUT_WHOLE;
+end;
+
+function has_start(p: phase_t): boolean;
+begin
+  return p = HEAD | p = TAIL_HEAD | p = TAIL_SHORT_HEAD | p = WHOLE | p = CUT_WHOLE;
+end;
+
+function records(p: phase_t): 0..2;
+begin
+  switch p
+  case EMPTY, HEAD, BAD: return 0;
+  case CUT_WHOLE, TAIL_SHORT_HEAD: return 2;
+  else return 1;
+  end;
+end;
+
 function chosen(c: choice_t): seq_t;
 begin
   switch c
   case NEXT: return stream;
+  case SKIP: return (stream + 1) % SEQ_MOD;
   case REPLAY: return 0;
   case BEHIND: return SEQ_MOD - 1;
+  case RESTART_LOW: return HALF;
   case RESTART_HIGH: return SEQ_MOD - DUP_WINDOW - 1;
   end;
 end;
@@ -96,32 +158,6 @@ begin
   return (s + SEQ_MOD - k) % SEQ_MOD;
 end;
 
--- Shift every stored number after E moves by k
-procedure shift(k: seq_t);
-begin
-  for i: stage_t do
-    if pipe[i].has_frame then
-      pipe[i].frame.seq := rel(pipe[i].frame.seq, k);
-    end;
-  end;
-  if open_valid then
-    open_frame.seq := rel(open_frame.seq, k);
-  end;
-  stream := rel(stream, k);
-end;
-
-procedure make_stale();
-begin
-  for i: stage_t do
-    if pipe[i].has_frame then
-      pipe[i].frame.stale := true;
-    end;
-  end;
-  if open_valid then
-    open_frame.stale := true;
-  end;
-end;
-
 procedure request();
 begin
   if synchronized then
@@ -129,135 +165,116 @@ begin
   end;
 end;
 
--- Decide the frame at stage 12 by the outcome table
-procedure decide_frame(f: frame_t; outcome: outcome_t);
-var d: seq_t;
+-- Decide a frame by the outcome table, E moving to one past an accepted frame
+procedure decide(d: seq_t; passed: boolean; take: boolean; stale: boolean;
+                 var withdrawn: boolean; var accepted: boolean);
+var accept: boolean;
 var status: status_t;
 begin
-  d := f.seq;
+  accept := false;
   status := FAILED;
 
-  if synchronized & in_restart(d) then
+  if known & in_dup(d) then
+    status := DUPLICATE;
+  elsif synchronized & in_restart(d) then
     synchronized := false;
-    floor := true;
     outstanding := false;
-  end;
-
-  if !synchronized then
-    if floor & in_dup(d) then
-      status := DUPLICATE;
-    elsif outcome = GOOD then
-      status := ACCEPTED;
-    end;
-  elsif d = 0 then
-    if outcome = GOOD then
-      status := ACCEPTED;
-    else
-      request();
-    end;
-  elsif d < HALF then
+    withdrawn := true;
+    accept := passed;
+  elsif synchronized & d != 0 then
     status := OUT_OF_SEQUENCE;
     request();
   else
-    status := DUPLICATE;
+    accept := passed;
+    if !passed then
+      request();
+    end;
   end;
 
-  -- A frame that took no credit is never accepted. Only a gap or a
-  -- resynchronization after its header may make the table accept it.
-  if status = ACCEPTED & !f.take then
-    assert f.stale "accepted frame took no credit at its header";
+  -- Discard a frame that took no space, which only a gap or resynchronize
+  -- during the frame can make acceptable
+  if accept & !take then
+    assert stale "frame without space acceptable without a gap";
+    accept := false;
     status := OUT_OF_SEQUENCE;
+  elsif accept then
+    status := ACCEPTED;
   end;
+  assert !accept | take "accepted frame took no space at its start block";
+  assert !take | status = ACCEPTED | status = FAILED
+    "frame that took space refused by its sequence band";
 
-  if status = ACCEPTED then
+  if accept then
     synchronized := true;
-    floor := true;
+    known := true;
     outstanding := false;
-    shift((d + 1) % SEQ_MOD);
+    withdrawn := true;
+    stream := rel(stream, (d + 1) % SEQ_MOD);
   end;
-
-  assert !record_valid "two table writes in one cycle";
-  record_valid := true;
-  record_status := status;
+  accepted := accept;
 end;
 
--- Judge a start block at stage 8 from registers after this cycle's decision.
--- Reach is how far E can move once the pending frames are decided.
-function reach_of(f: frame_t; reach: seq_t): seq_t;
+-- Judge a start block from the registers as this cycle's decisions leave them
+function verdict(s: seq_t): boolean;
 begin
-  if f.take & f.kind = CHAIN & f.seq < HALF & f.seq + 1 > reach then
-    return f.seq + 1;
+  if synchronized then
+    return s = 0 | in_restart(s);
   end;
-  return reach;
+  return !(known & in_dup(s));
 end;
 
-procedure judge_start(s: seq_t; ending: boolean; var f: frame_t);
-var jump: boolean;
-var reach: seq_t;
+-- Check a table record against capture's answer and queue it
+procedure enqueue(r: table_record_t; answer: boolean; var count: 0..TABLE_QUEUE+1);
 begin
-  jump := !synchronized;
-  reach := 0;
-  for i: 1..CRC_STAGES-1 do
-    if pipe[i].has_frame then
-      if pipe[i].frame.kind = JUMP then
-        jump := true;
-      end;
-      reach := reach_of(pipe[i].frame, reach);
-    end;
-  end;
-  if ending then
-    if open_frame.kind = JUMP then
-      jump := true;
-    end;
-    reach := reach_of(open_frame, reach);
-  end;
-
-  f.seq := s;
-  f.stale := false;
-  if jump then
-    f.take := true;
-    f.kind := JUMP;
-  elsif in_restart(s) | in_restart(rel(s, reach)) then
-    f.take := true;
-    f.kind := JUMP;
-  elsif s <= reach then
-    f.take := true;
-    f.kind := CHAIN;
-  else
-    f.take := false;
-    f.kind := NONE;
+  if r.valid then
+    assert !r.accept | answer = r.room "table record disagrees with capture on room";
+    assert count < TABLE_QUEUE "table record lost";
+    count := count + 1;
   end;
 end;
 
--- One core clock cycle. The table port never changes a decision, so while
--- a read waits only the phase pattern varies.
-ruleset phase: phase_t; c: choice_t; outcome: outcome_t; event: event_t do
+-- One core clock cycle, from the table port back to the tracker's decision.
+-- Delineation and the CRC stages pass a phase's record on unread, so the
+-- record is drawn when it reaches the tracker in cycle 12.
+ruleset phase: phase_t; c: choice_t; source: source_t; outcome: outcome_t; event: event_t;
+        fits: boolean do
   rule "cycle"
-    ((phase = HEAD | phase = SHORT | phase = BAD) -> !open_valid)
-    & ((phase = TAIL | phase = TAIL_START | phase = TAIL_BAD) -> open_valid)
-    & ((phase = HEAD | phase = SHORT | phase = TAIL_START) | c = NEXT)
-    & (pipe[CRC_STAGES].has_frame | outcome = GOOD)
-    & (event = GAP -> synchronized)
+    -- choices only where this cycle uses them
+    (c = NEXT | has_short(phase) | has_start(phase))
+    & (source = 0 | has_start(phase))
+    & (outcome = GOOD | (has_end(phase) & phase != CUT_WHOLE) | has_whole(phase))
+    & (fits | (start_event & start_take))
+
+    -- records that follow the open frame
+    & (has_end(phase) -> open_valid)
+    & ((phase != EMPTY & !has_end(phase)) -> !open_valid)
+
+    -- stream limits for the table queue and a waiting read
+    & (records(phase) = 2 -> !paired)
+    & ((read_pending & read_wait >= BUSY_LIMIT) -> records(phase) = 0)
+
+    -- events
+    & (event = RESYNC -> synchronized)
+    & (event = LIMIT -> outstanding)
     & (event = READ -> !read_pending)
-    & (read_pending -> (c = NEXT & outcome = GOOD & event = QUIET))
-    & ((phase = TAIL | phase = TAIL_START | phase = TAIL_BAD | phase = SHORT)
-       -> !read_pending | read_wait < BUSY_LIMIT)
+    & (read_pending -> (c = NEXT & outcome = GOOD & event = QUIET & fits))
   ==>
-  var entering: stage_entry_t;
-  var started: frame_t;
-  var wrote: boolean;
   var s: seq_t;
+  var take: boolean;
+  var accepted: boolean;
+  var withdrawn: boolean;
+  var writing: boolean;
+  var count: 0..TABLE_QUEUE+1;
+  var head: capture_frame_t;
   begin
-    -- Write the record decided last cycle, else serve a waiting read
-    wrote := record_valid;
-    record_valid := false;
-    undefine record_status;
+    -- Write the oldest queued record, else serve a waiting read
+    writing := queue_count > 0;
     if event = READ then
       read_pending := true;
       read_wait := 0;
     end;
     if read_pending then
-      if wrote then
+      if writing then
         assert read_wait < READ_BOUND "table read starved";
         read_wait := read_wait + 1;
       else
@@ -266,95 +283,204 @@ ruleset phase: phase_t; c: choice_t; outcome: outcome_t; event: event_t do
       end;
     end;
 
-    -- Decide stage 12, frame end first, then a failed start behind it
-    if pipe[CRC_STAGES].has_frame then
-      decide_frame(pipe[CRC_STAGES].frame, outcome);
+    -- Queue the records with capture's answer, held for a frame that started
+    -- in an earlier record and fresh for one that started in the same record
+    count := queue_count;
+    enqueue(record_x2, room_held, count);
+    enqueue(record_y2, start_room, count);
+    if writing then
+      count := count - 1;
     end;
-    if pipe[CRC_STAGES].bad_start then
+    queue_count := count;
+    if answer_due then
+      room_held := start_room;
+    end;
+
+    -- Move last cycle's records on, to take capture's answers
+    record_x2 := record_x1;
+    record_y2 := record_y1;
+
+    -- End the older frame at capture first, so that a new frame of its
+    -- source gets the positions that a rollback restores
+    if end_event then
+      assert capture_count > 0 "end event without a frame at capture";
+      head := capture_frames[0];
+      if record_x2.valid then
+        record_x2.room := head.room;
+      end;
+      capture_frames[0] := capture_frames[1];
+      undefine capture_frames[1];
+      capture_count := capture_count - 1;
+      if head.room & end_accept then
+        assert head.position = 0 "committed frame does not follow its source's committed bytes";
+        reserve[head.source] := reserve[head.source] - 1;
+        if capture_count = 1 then
+          if capture_frames[0].room & capture_frames[0].source = head.source then
+            capture_frames[0].position := capture_frames[0].position - 1;
+          end;
+        end;
+      elsif head.room then
+        reserve[head.source] := head.position;
+        if capture_count = 1 then
+          assert !capture_frames[0].room | capture_frames[0].source != head.source
+            "rollback leaves a later frame of its source holding space";
+        end;
+      end;
+    end;
+
+    -- Give a new frame its space
+    answer_due := start_event;
+    if start_event then
+      start_room := start_take & fits;
+      capture_frames[capture_count].source := start_source;
+      capture_frames[capture_count].room := start_room;
+      if start_room then
+        capture_frames[capture_count].position := reserve[start_source];
+        reserve[start_source] := reserve[start_source] + 1;
+      end;
+      capture_count := capture_count + 1;
+      if record_y2.valid & record_y2.accept then
+        record_y2.room := start_room;
+      end;
+    else
+      start_room := false;
+    end;
+
+    -- Apply a resynchronize ahead of the record's decisions
+    withdrawn := false;
+    if event = RESYNC then
+      synchronized := false;
+      outstanding := false;
+      withdrawn := true;
+      if open_valid then
+        open_frame.stale := true;
+      end;
+    end;
+
+    -- Clear this cycle's events and records
+    start_event := false;
+    undefine start_source;
+    undefine start_take;
+    end_event := false;
+    undefine end_accept;
+    record_x1.valid := false;
+    undefine record_x1.accept;
+    undefine record_x1.room;
+    record_y1.valid := false;
+    undefine record_y1.accept;
+    undefine record_y1.room;
+
+    -- Pass on the end of a whole frame decided last cycle
+    if carry then
+      end_event := true;
+      end_accept := carry_accept;
+      carry := false;
+      undefine carry_accept;
+    end;
+
+    -- Decide the frame open at the phase start
+    if has_end(phase) then
+      decide(open_frame.seq, phase != CUT_WHOLE & outcome = GOOD, open_frame.take, open_frame.stale,
+             withdrawn, accepted);
+      end_event := true;
+      end_accept := accepted;
+      record_x1.valid := true;
+      record_x1.accept := accepted;
+      open_valid := false;
+      undefine open_frame;
+    end;
+
+    -- Decide a frame that starts and fails within the phase
+    if has_short(phase) then
+      s := chosen(c);
+      stream := (s + 1) % SEQ_MOD;
+      decide(s, false, false, false, withdrawn, accepted);
+      record_y1.valid := true;
+      record_y1.accept := false;
+    end;
+
+    -- Request E for a header error or a stray block
+    if has_fault(phase) then
       request();
     end;
 
-    -- Apply the retry limit or software resynchronization
-    if event = GAP & synchronized then
-      synchronized := false;
-      floor := true;
-      outstanding := false;
-      make_stale();
-    end;
-
-    -- Delineate this cycle's phase
-    s := chosen(c);
-    if phase = HEAD | phase = SHORT | phase = TAIL_START then
-      stream := (s + 1) % SEQ_MOD;
-    end;
-    entering.has_frame := false;
-    entering.bad_start := false;
-    undefine entering.frame;
-    switch phase
-    case EMPTY:
-    case HEAD:
-      judge_start(s, false, started);
-      open_valid := true;
-      open_frame := started;
-    case TAIL:
-      entering.has_frame := true;
-      entering.frame := open_frame;
-      open_valid := false;
-      undefine open_frame;
-    case TAIL_START:
-      entering.has_frame := true;
-      entering.frame := open_frame;
-      judge_start(s, true, started);
-      open_frame := started;
-    case SHORT:
-      judge_start(s, false, started);
-      entering.has_frame := true;
-      entering.frame := started;
-    case BAD:
-      entering.bad_start := true;
-    case TAIL_BAD:
-      entering.has_frame := true;
-      entering.frame := open_frame;
-      entering.bad_start := true;
-      open_valid := false;
-      undefine open_frame;
-    end;
-
-    -- Advance the CRC stages
-    for i := CRC_STAGES to 2 by -1 do
-      pipe[i].has_frame := pipe[i-1].has_frame;
-      pipe[i].bad_start := pipe[i-1].bad_start;
-      if pipe[i-1].has_frame then
-        pipe[i].frame := pipe[i-1].frame;
+    -- Judge the start block after every decision before it
+    if has_start(phase) then
+      if has_short(phase) then
+        s := stream;
       else
-        undefine pipe[i].frame;
+        s := chosen(c);
+      end;
+      stream := (s + 1) % SEQ_MOD;
+      take := verdict(s);
+      start_event := true;
+      start_source := source;
+      start_take := take;
+      if has_whole(phase) then
+        decide(s, outcome = GOOD, take, false, withdrawn, accepted);
+        record_y1.valid := true;
+        record_y1.accept := accepted;
+        carry := true;
+        carry_accept := accepted;
+      else
+        open_valid := true;
+        open_frame.seq := s;
+        open_frame.take := take;
+        open_frame.stale := false;
       end;
     end;
-    pipe[1].has_frame := entering.has_frame;
-    pipe[1].bad_start := entering.bad_start;
-    if entering.has_frame then
-      pipe[1].frame := entering.frame;
-    else
-      undefine pipe[1].frame;
+
+    -- Give up after the retry limit, unless this cycle withdrew the request
+    if event = LIMIT & outstanding & !withdrawn then
+      synchronized := false;
+      outstanding := false;
+      if open_valid then
+        open_frame.stale := true;
+      end;
+    end;
+
+    -- Note a phase with two records
+    if records(phase) = 2 then
+      paired := true;
+    elsif records(phase) = 0 then
+      paired := false;
     end;
   end;
 end;
 
 startstate
 begin
-  for i: stage_t do
-    pipe[i].has_frame := false;
-    pipe[i].bad_start := false;
-    undefine pipe[i].frame;
-  end;
-  open_valid := false;
-  undefine open_frame;
+  paired := false;
   stream := 0;
   synchronized := false;
-  floor := false;
+  known := false;
   outstanding := false;
-  record_valid := false;
-  undefine record_status;
+  open_valid := false;
+  undefine open_frame;
+  start_event := false;
+  undefine start_source;
+  undefine start_take;
+  end_event := false;
+  undefine end_accept;
+  carry := false;
+  undefine carry_accept;
+  capture_count := 0;
+  undefine capture_frames;
+  for i: source_t do
+    reserve[i] := 0;
+  end;
+  start_room := false;
+  answer_due := false;
+  room_held := false;
+  undefine record_x1;
+  undefine record_y1;
+  undefine record_x2;
+  undefine record_y2;
+  record_x1.valid := false;
+  record_y1.valid := false;
+  record_x2.valid := false;
+  record_y2.valid := false;
+  queue_count := 0;
   read_pending := false;
   undefine read_wait;
 end;
@@ -362,7 +488,8 @@ end;
 invariant "only a synchronized tracker has a request outstanding"
   outstanding -> synchronized;
 
-invariant "a frame that took credit is decided"
-  forall i: stage_t do
-    pipe[i].has_frame -> !isundefined(pipe[i].frame.take)
+invariant "a frame at capture holds space below its source's reserved position"
+  forall i: 0..1 do
+    (i < capture_count & capture_frames[i].room)
+      -> capture_frames[i].position < reserve[capture_frames[i].source]
   end;
