@@ -228,12 +228,16 @@ module link_rx_input
 
   // Keep the wide path awake
   // A block seen here reaches the aligned read within the largest lane delay, and one more beat
-  // follows so that the frame unit sees the idle block that cuts a short frame.
+  // follows so that the frame unit sees the idle block that cuts a short frame. A beat with a marker
+  // on any lane is not counted, because the block stream leaves marker beats out and the beat behind
+  // one must still be read.
   logic                 beat_event;
+  logic                 beat_marker;
   logic                 woken;
   logic [SKEW_BITS-1:0] wake_count_q;
 
   assign beat_event = beat_valid & (|lane_event);
+  assign beat_marker = |marker_seen;
   assign woken = beat_event | (wake_count_q != '0);
 
   always_ff @(posedge core_clk) begin
@@ -249,7 +253,7 @@ module link_rx_input
       wake_count_q <= '0;
     end else if (beat_event) begin
       wake_count_q <= skew_beats + 1'b1;
-    end else if (beat_valid && wake_count_q != '0) begin
+    end else if (beat_valid && !beat_marker && wake_count_q != '0) begin
       wake_count_q <= wake_count_q - 1'b1;
     end
   end
