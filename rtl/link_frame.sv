@@ -111,7 +111,9 @@ module link_frame
 
   // Work out each block as the start of a frame that outlasts the phase
   // Fields are taken from the last control block of the phase before its header check is known,
-  // so that the check only decides whether the frame opens.
+  // so that the check only decides whether the frame opens. Only the frame end and its zero count
+  // wait for the check, because a start block that fails it leaves the zero count to the frame that
+  // ends in the phase.
   logic [BLOCKS-1:0]             end1_at;
   logic [BLOCKS-1:0][11:0]       left1_at;
   logic [BLOCKS-1:0][4:0]        zeros1_at;
@@ -235,12 +237,12 @@ module link_frame
       start_source = start_source | ({4{candidate[i]}} & block_payload[64*i+8 +: 4]);
       start_sequence = start_sequence | ({16{candidate[i]}} & block_payload[64*i+16 +: 16]);
       first1 = first1 | ({3{candidate[i]}} & 3'(i + 1));
-      end1 = end1 | (candidate[i] & end1_at[i]);
+      end1 = end1 | (candidate[i] & header_pass[i] & end1_at[i]);
       left1 = left1 | ({12{candidate[i]}} & left1_at[i]);
       count1 = count1 | ({6{candidate[i]}} & count1_at[i]);
       check1 = check1 | ({BYTES{candidate[i]}} & check1_at[i]);
       invert1 = invert1 | ({BYTES{candidate[i]}} & invert1_at[i]);
-      zeros = zeros | ({5{candidate[i] & end1_at[i]}} & zeros1_at[i]);
+      zeros = zeros | ({5{candidate[i] & header_pass[i] & end1_at[i]}} & zeros1_at[i]);
     end
     if (~end1) begin
       zeros = 5'(12'(BYTES) - left_q);
