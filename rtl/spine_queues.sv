@@ -160,8 +160,8 @@ module spine_queues (
   logic [9:0]  look_tail_row;
   logic        look_full;
   logic        look_shown;
-  logic [10:0] range_end;
-  logic [10:0] check_range_end;
+  logic [11:0] range_end;
+  logic [11:0] check_range_end;
   logic        check_size_zero;
   logic        range_bad;
   logic [9:0]  last_row_end;
@@ -509,7 +509,7 @@ module spine_queues (
 
   // Check the range, merge the written bytes and measure the rows ready
   // A disabled queue whose last words have landed shows no rows, as its rows are discarded.
-  assign range_end = {1'b0, look_base} + look_size;
+  assign range_end = {2'b0, look_base} + {1'b0, look_size};
   assign look_shown = look_enabled || look_disabling;
 
   always_comb begin
@@ -563,8 +563,8 @@ module spine_queues (
   end
 
   // Refuse a range that is empty or passes the last row
-  assign range_bad = check_size_zero || (check_range_end > 11'd1024);
-  assign last_row_end = 10'(check_range_end - 11'd1);
+  assign range_bad = check_size_zero || (check_range_end > 12'd1024);
+  assign last_row_end = 10'(check_range_end - 12'd1);
 
   // Decide the request from the checked values
   assign request_decide = request_valid && (request_step == 2'd3);
