@@ -1192,6 +1192,7 @@ module suva_tdf_tb;
     wait_drained(3000);
     for (int l = 0; l < 4; l++)
       expect_reg(link_reg(l, OVERFLOW_DROPS), 0, 32'hFFFF_FFFF, $sformatf("link %0d OVERFLOW_DROPS", l));
+    case_short_length_start(0);
   endtask
 
   task automatic run_backpressure();
@@ -1428,6 +1429,8 @@ module suva_tdf_tb;
     check_counters(1);
     note($sformatf("retries under load: %0d, %0d and %0d requests on links 1 to 3", target[1].takes, target[2].takes,
                    target[3].takes));
+    case_copy_same_source(0, 1, 32);
+    case_idle_after_marker(0, 1, 32);
   endtask
 
   task automatic run_lock();
@@ -2107,6 +2110,10 @@ module suva_tdf_tb;
     flush_queue(19);
     wait_drained(1000);
     check_counters(1);
+    case_timer_discards(3, 120);
+    case_timer_full_queue(3, 200);
+    case_flush_back_to_back(3, 120);
+    case_close_under_stream(3, 120);
   endtask
 
 
@@ -2137,6 +2144,495 @@ module suva_tdf_tb;
     read_reg(link_reg(l, TABLE_LOW), low);
     read_reg(link_reg(l, TABLE_HIGH), high);
     entry = {high, low};
+  endtask
+
+  // Hand-placed blocks. Each is queued behind the blocks that the link still holds, and the blocks of one
+  // call go out in order, so the lane of a block follows from the count of blocks ahead of it.
+
+  function automatic void queue_idles(int l, int count);
+    for (int k = 0; k < count; k++)
+      target[l].push_block(target[l].idle_block(), TAG_NONE, 0, 0, 0, -1);
+  endfunction
+
+  // Pad with idle blocks so that the next block queued goes out on a lane
+  function automatic void idle_to_lane(int l, int lane);
+    while ((target[l].blocks_generated + target[l].pending.size()) % 8 != lane)
+      queue_idles(l, 1);
+  endfunction
+
+  // Blocks to queue before lane 0 of the first beat behind a marker, no fewer than least
+  function automatic int blocks_to_marker(int l, int least);
+    int beats;
+    beats = (target[l].marker_phase - int'(target[l].beat_number % target[l].marker_period) +
+             target[l].marker_period) % target[l].marker_period;
+    while (8 * beats - target[l].pending.size() < least)
+      beats += target[l].marker_period - 1;
+    return 8 * beats - target[l].pending.size();
+  endfunction
+
+  function automatic suva_frame numbered_frame(int l, bit [15:0] seq, int source, int length);
+    suva_frame f;
+    f = target[l].make_frame(source, length, 0);
+    f.seq = seq;
+    return f;
+  endfunction
+
+  // Start block whose header check matches but whose length field lies below 17, then the data blocks
+  // of that length, which belong to no frame
+  function automatic void queue_short_start(int l, bit [15:0] seq, int source, int length);
+    suva_frame f;
+    bit [7:0] b[8];
+    bit [7:0] fields[5];
+    bit [63:0] word;
+    f = target[l].make_frame(source, length, 0);
+    b = '{8'h78, 8'(source), seq[7:0], seq[15:8], 8'(length), 8'h00, 8'h00, 8'h00};
+    for (int k = 0; k < 5; k++)
+      fields[k] = b[k + 1];
+    b[6] = suva_check::crc8(fields);
+    for (int k = 0; k < 8; k++)
+      word[8 * k +: 8] = b[k];
+    target[l].push_block({word, 2'b01}, TAG_HEADER_FAIL, 0, 0, 0, -1);
+    for (int j = 0; j < (length + 11) / 8; j++) begin
+      for (int k = 0; k < 8; k++) begin
+        int i;
+        i = 8 * j + k;
+        word[8 * k +: 8] = (i < length) ? f.payload[i] : (i < length + 4) ? f.crc[8 * (i - length) +: 8] : 8'h00;
+      end
+      target[l].push_block({word, 2'b10}, TAG_STRAY, 0, 0, 0, -1);
+    end
+  endfunction
+
+  // Frames of 17 to 20 bytes from two sources in turn, two a beat
+  function automatic void queue_short_stream(int l, int first_source, int count);
+    for (int k = 0; k < count; k++)
+      target[l].new_frames.push_back(target[l].make_frame(first_source + k % 2, 17 + k % 4, 0));
+  endfunction
+
+  // Latest cycle at which a closed row may reach the drain port when its close falls due at a cycle of the
+  // target model. An idle close reaches the drain port about 45 cycles after it falls due by the model's
+  // count, because the model decides a frame as its last block is sent, about 14 cycles before the link
+  // does. The 100 cycles leave a margin over that.
+  function automatic longint close_deadline(longint due);
+    return due + 100;
+  endfunction
+
+  // Wait until queue q has drained its bytes up to stream byte mark, at the latest until a deadline
+  task automatic expect_drained_by(int q, longint mark, longint deadline, longint since, string what);
+    while (board.drained_bytes[q] < mark && cycle <= deadline)
+      @(posedge core_clk);
+    if (board.drained_bytes[q] < mark)
+      fail($sformatf("%s: queue %0d has not drained its open row %0d cycles after cycle %0d (%0d bytes of it wait)",
+                     what, q, cycle - since, since, mark - board.drained_bytes[q]));
+    else
+      note($sformatf("%s: the row of queue %0d was drained %0d cycles after cycle %0d", what, q, cycle - since, since));
+  endtask
+
+  // Table entry in the model and in the design without the buffer address, which the model does not
+  // follow across closed rows
+  task automatic expect_status(int l, bit [15:0] seq, int status, string what);
+    bit [63:0] entry;
+    bit [31:0] high;
+    entry = target[l].table_model[seq[7:0]];
+    if (!target[l].table_known[seq[7:0]] || entry[47:32] != seq || entry[62:60] != 3'(status))
+      fail($sformatf("%s: the model records %016h for %04h, not status %0d", what, entry, seq, status));
+    write_reg(link_reg(l, TABLE_INDEX), seq[7:0]);
+    read_reg(link_reg(l, TABLE_HIGH), high);
+    if (high !== entry[63:32])
+      fail($sformatf("%s: link %0d TABLE_HIGH of entry %0d reads %08h, expected %08h", what, l, seq[7:0], high,
+                     entry[63:32]));
+  endtask
+
+  // Frame E of one source sent again 0 to 5 idle blocks behind a copy of itself that failed on its
+  // trailer, on an idle block in place of its last data block or on an invalid header there
+  task automatic case_copy_same_source(int l, int source, int first_row);
+    int q;
+    int faults [3];
+    int args [3];
+    string kinds [3];
+    bit [15:0] e;
+    suva_frame copy;
+    suva_frame next;
+    q = 16 * l + source;
+    faults = '{FAULT_CRC, FAULT_IDLE_INSIDE, FAULT_SYNC_INSIDE};
+    args = '{5, 11, 12};
+    kinds = '{"a bad trailer", "an idle block in its last data block", "an invalid header in its last data block"};
+    watchdog_cycles += 15000;
+    note($sformatf("case copy_same_source: E of source %0d right behind a failed copy of itself is captured", source));
+    set_flush_time(0);
+    disable_queue(q);
+    enable_queue(q, first_row, 32);
+    for (int kind = 0; kind < 3; kind++)
+      for (int idles = 0; idles <= 5; idles++) begin
+        // Send E failed, the idle blocks, E again and E + 1, all 100 bytes long
+        wait_sent(l);
+        e = target[l].tracker.expected;
+        target[l].restart(e);
+        copy = numbered_frame(l, e, source, 100);
+        next = numbered_frame(l, 16'(e + 16'd1), source, 100);
+        idle_to_lane(l, 0);
+        target[l].transmit(copy, faults[kind], args[kind]);
+        queue_idles(l, idles);
+        target[l].transmit(copy, FAULT_NONE, 0);
+        target[l].transmit(next, FAULT_NONE, 0);
+        wait_quiet(4'(1 << l), 2000);
+        expect_entry(l, e, 0, $sformatf("copy of %04h %0d idle blocks behind one with %s", e, idles, kinds[kind]));
+        target[l].restart(16'(e + 16'd2));
+      end
+
+    // Check the counts and drain the copies
+    expect_reg(link_reg(l, FRAMES_ACCEPTED), target[l].tracker.accepted, 32'hFFFF_FFFF,
+               "FRAMES_ACCEPTED after copies behind failed frames");
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after copies behind failed frames");
+    expect_synchronized(l, target[l].tracker.expected, "LINK_STATUS after copies behind failed frames");
+    flush_queue(q);
+    wait_drained(2000);
+  endtask
+
+  // A frame ended by an idle block in place of its last data block, or cut short by one, with that idle
+  // block on lane 0 of the first beat behind a marker and the rest of the beat idle. The target waits
+  // for the request, or sends E again after 8, 24 or 200 more idle blocks.
+  task automatic case_idle_after_marker(int l, int source, int first_row);
+    int q;
+    int cuts [2];
+    int resends [4];
+    int count;
+    int takes;
+    bit [15:0] e;
+    bit [31:0] framing;
+    suva_frame f;
+    q = 16 * l + source;
+    cuts = '{11, 3};
+    resends = '{-1, 8, 24, 200};
+    watchdog_cycles += 10000;
+    note("case idle_after_marker: an idle block on lane 0 behind a marker fails the frame that it cuts");
+    set_flush_time(0);
+    disable_queue(q);
+    enable_queue(q, first_row, 32);
+    read_reg(link_reg(l, FRAMING_ERRORS), framing);
+    count = 0;
+    for (int c = 0; c < 2; c++)
+      for (int r = 0; r < 4; r++) begin
+        wait_sent(l);
+        e = target[l].tracker.expected;
+        takes = target[l].takes;
+        target[l].restart(e);
+        f = numbered_frame(l, e, source, 100);
+        if (resends[r] < 0)
+          target[l].hold(f);
+
+        // Put the idle block that ends the frame on lane 0 behind a marker, then idle the rest of the beat
+        queue_idles(l, blocks_to_marker(l, 2 + cuts[c]) - (2 + cuts[c]));
+        target[l].transmit(f, FAULT_IDLE_INSIDE, cuts[c]);
+        queue_idles(l, 7);
+        if (resends[r] >= 0) begin
+          queue_idles(l, resends[r]);
+          target[l].transmit(f, FAULT_NONE, 0);
+        end
+        count++;
+        wait_quiet(4'(1 << l), 2000);
+        check(target[l].takes == takes + 1 && target[l].last_take_seq == e,
+              $sformatf("%0d requests, the last for %04h, expected one for %04h after an idle block behind a marker",
+                        target[l].takes - takes, target[l].last_take_seq, e));
+        expect_entry(l, e, 0, $sformatf("%04h sent again %s after it was cut behind a marker", e,
+                                        (resends[r] < 0) ? "on request" : $sformatf("%0d idle blocks", resends[r])));
+        target[l].restart(16'(e + 16'd1));
+      end
+
+    // Check one framing error for each cut frame and drain the frames sent again
+    expect_reg(link_reg(l, FRAMING_ERRORS), framing + count, 32'hFFFF_FFFF, "FRAMING_ERRORS after idle blocks behind markers");
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after idle blocks behind markers");
+    flush_queue(q);
+    wait_drained(2000);
+  endtask
+
+  // Frame E of 28 bytes ends on lane 0 or 4 with a length field of 5 to 12 in the start block on the next
+  // lane, or on lane 1 or 5 with one of 0 to 4. E is accepted, the start block is a header error, each of
+  // its data blocks is a stray block, and the request is for E + 1.
+  task automatic case_short_length_start(int l);
+    int ends [4];
+    int strays;
+    int takes;
+    int accepted;
+    bit [15:0] e;
+    bit [31:0] header;
+    bit [31:0] framing;
+    bit [31:0] crc;
+    bit [31:0] frames;
+    ends = '{0, 4, 1, 5};
+    watchdog_cycles += 10000;
+    note("case short_length_start: a start block with a length below 17 next to the end of E requests E + 1");
+    read_reg(link_reg(l, HEADER_ERRORS), header);
+    read_reg(link_reg(l, FRAMING_ERRORS), framing);
+    read_reg(link_reg(l, CRC_ERRORS), crc);
+    read_reg(link_reg(l, FRAMES_ACCEPTED), frames);
+    accepted = target[l].tracker.accepted;
+    strays = 0;
+    for (int k = 0; k < 4; k++)
+      for (int length = (ends[k] % 4 == 0) ? 5 : 0; length <= ((ends[k] % 4 == 0) ? 12 : 4); length++) begin
+        // Send E ending on the lane, then the failed start block of E + 1 and its data blocks
+        wait_sent(l);
+        e = target[l].tracker.expected;
+        takes = target[l].takes;
+        target[l].restart(16'(e + 16'd1));
+        idle_to_lane(l, (ends[k] + 4) % 8);
+        target[l].transmit(numbered_frame(l, e, 1, 28), FAULT_NONE, 0);
+        queue_short_start(l, 16'(e + 16'd1), 2, length);
+        strays += (length + 11) / 8;
+        wait_takes(l, takes + 1, 200);
+        wait_cycles(20);
+        check(target[l].takes == takes + 1 && target[l].last_take_seq == 16'(e + 16'd1),
+              $sformatf("%0d requests, the last for %04h, expected one for %04h after E ended on lane %0d and a length of %0d",
+                        target[l].takes - takes, target[l].last_take_seq, 16'(e + 16'd1), ends[k], length));
+
+        // Send E + 1 for the request
+        target[l].new_frames.push_back(target[l].make_frame(2, 28, 0));
+        wait_quiet(4'(1 << l), 2000);
+      end
+
+    // Check the counts of all the failed start blocks
+    expect_reg(link_reg(l, HEADER_ERRORS), header + 26, 32'hFFFF_FFFF, "HEADER_ERRORS after start blocks with short lengths");
+    expect_reg(link_reg(l, FRAMING_ERRORS), framing + strays, 32'hFFFF_FFFF,
+               "FRAMING_ERRORS after the data blocks of start blocks with short lengths");
+    expect_reg(link_reg(l, CRC_ERRORS), crc, 32'hFFFF_FFFF, "CRC_ERRORS after frames ending next to start blocks with short lengths");
+    expect_reg(link_reg(l, FRAMES_ACCEPTED), frames + target[l].tracker.accepted - accepted, 32'hFFFF_FFFF,
+               "FRAMES_ACCEPTED after frames ending next to start blocks with short lengths");
+  endtask
+
+  // Frames of source 1 that bring no accepted byte, arriving every 100 cycles or while the close falls
+  // due, leave its open row of 50 bytes to close at FLUSH_TIME
+  task automatic case_timer_discards(int l, int first_row);
+    int q;
+    bit [15:0] e;
+    longint accepted_at;
+    longint mark;
+    longint deadline;
+    longint failed_end;
+    q = 16 * l + 1;
+    watchdog_cycles += 10000;
+    enable_queue(q, first_row, 32);
+    enable_queue(q + 2, first_row + 32, 8);
+    set_flush_time(300);
+    target[l].restart(target[l].tracker.expected);
+
+    // Send frames ahead of E while the request for E is taken and not answered
+    note("case timer_out_of_sequence: frames of source 1 ahead of E leave its open row to close at FLUSH_TIME");
+    send_frame(l, 1, 50);
+    wait_sent(l);
+    accepted_at = cycle;
+    mark = board.accepted_bytes[q];
+    e = target[l].next_new;
+    target[l].ignore_requests = 1;
+    send_frame(l, 3, 40, FAULT_CRC, 7);
+    deadline = close_deadline(accepted_at + flush_time);
+    fork
+      expect_drained_by(q, mark, deadline, accepted_at, "frames out of sequence");
+      for (int k = 1; accepted_at + 100 * k < deadline; k++) begin
+        while (cycle < accepted_at + 100 * k)
+          @(posedge core_clk);
+        target[l].send_numbered(16'(e + 16'(k)), 1, 40);
+      end
+    join
+    target[l].resend_from(e);
+    wait_quiet(4'(1 << l), 2000);
+
+    // Send duplicates of source 1
+    note("case timer_duplicates: duplicates of source 1 leave its open row to close at FLUSH_TIME");
+    send_frame(l, 1, 50);
+    wait_sent(l);
+    accepted_at = cycle;
+    mark = board.accepted_bytes[q];
+    e = target[l].next_new;
+    deadline = close_deadline(accepted_at + flush_time);
+    fork
+      expect_drained_by(q, mark, deadline, accepted_at, "duplicates");
+      for (int k = 1; accepted_at + 100 * k < deadline; k++) begin
+        while (cycle < accepted_at + 100 * k)
+          @(posedge core_clk);
+        target[l].send_numbered(16'(e - 16'(k)), 1, 40);
+      end
+    join
+    wait_quiet(4'(1 << l), 2000);
+
+    // Start a 2048-byte frame of source 1 that fails its CRC 40 cycles before the close falls due
+    note("case timer_failed_frame: a frame of source 1 that fails while the close falls due delays it only to its decision");
+    send_frame(l, 1, 50);
+    wait_sent(l);
+    accepted_at = cycle;
+    mark = board.accepted_bytes[q];
+    while (cycle < accepted_at + flush_time - 40)
+      @(posedge core_clk);
+    send_frame(l, 1, 2048, FAULT_CRC, 9);
+    while (target[l].pending.size() > 0)
+      @(posedge core_clk);
+    failed_end = cycle;
+    expect_drained_by(q, mark, close_deadline(failed_end), accepted_at, "failed frame at the close");
+    wait_quiet(4'(1 << l), 2000);
+
+    wait_drained(2000);
+    disable_queue(q);
+    disable_queue(q + 2);
+  endtask
+
+  // A two-row queue holds 72 open bytes, and its source sends 200-byte frames every 40 cycles, each
+  // dropped for lack of room, until the close falls due. The row must still close at FLUSH_TIME, and
+  // a 200-byte frame after its room has returned is captured.
+  task automatic case_timer_full_queue(int l, int first_row);
+    int q;
+    int drops;
+    int count;
+    bit [15:0] e;
+    longint accepted_at;
+    longint mark;
+    q = 16 * l + 4;
+    watchdog_cycles += 5000;
+    note("case timer_full_queue: frames dropped for lack of room leave the open row of a full queue to close");
+    enable_queue(q, first_row, 2);
+    set_flush_time(300);
+    drain_mode = DRAIN_READY;
+    board.exact_room = 1;
+    send_frame(l, 4, 72);
+    wait_sent(l);
+    accepted_at = cycle;
+    mark = board.accepted_bytes[q];
+    drops = target[l].tracker.overflows;
+
+    // Send frames too long for the room left until 20 cycles before the close falls due
+    count = 0;
+    for (longint t = accepted_at + 40; t <= accepted_at + flush_time - 20; t += 40) begin
+      while (cycle < t)
+        @(posedge core_clk);
+      send_frame(l, 4, 200);
+      count++;
+    end
+    expect_drained_by(q, mark, close_deadline(accepted_at + flush_time), accepted_at, "frames dropped for lack of room");
+    check(target[l].tracker.overflows == drops + count,
+          $sformatf("the model expects %0d overflow drops, not %0d", target[l].tracker.overflows - drops, count));
+
+    // Send a frame once the closed row's room has returned
+    wait_cycles(200);
+    e = target[l].next_new;
+    send_frame(l, 4, 200);
+    wait_quiet(4'(1 << l), 2000);
+    expect_status(l, e, 0, "200-byte frame after the closed row of a full queue");
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after frames into a full queue");
+    board.exact_room = 0;
+    flush_queue(q);
+    wait_drained(2000);
+    disable_queue(q);
+    write_reg(REG_IRQ_STATUS, 32'h100 << l);
+  endtask
+
+  // Sixty back-to-back frames of 500 to 740 bytes from source 1, with FLUSH written while the twentieth
+  // arrives. The closed row must end with a frame that was in progress while the write was under way.
+  task automatic case_flush_back_to_back(int l, int first_row);
+    int q;
+    int first;
+    bit watching;
+    longint low;
+    longint high;
+    longint offset;
+    longint closed_end;
+    q = 16 * l + 1;
+    watchdog_cycles += 6000;
+    note("case flush_back_to_back: FLUSH during back-to-back frames closes the row after the frame in progress");
+    enable_queue(q, first_row, 32);
+    set_flush_time(0);
+    target[l].restart(target[l].tracker.expected);
+    first = target[l].frames_sent;
+    for (int k = 0; k < 60; k++)
+      target[l].new_frames.push_back(target[l].make_frame(1, stimulus.range(500, 740), 0));
+    closed_end = -1;
+    offset = board.drained_bytes[q];
+    watching = 1;
+    fork
+      // Follow the stream position of the rows of queue q at the drain port
+      while (watching) begin
+        @(negedge core_clk);
+        if (drain_valid === 1'b1 && drain_ready === 1'b1 && drain_queue == 6'(q)) begin
+          offset += drain_bytes;
+          if (drain_bytes < 128 && closed_end < 0)
+            closed_end = offset;
+        end
+      end
+
+      // Write FLUSH 30 cycles after the model has decided nineteen frames
+      begin
+        while (target[l].frames_sent < first + 19)
+          @(posedge core_clk);
+        low = board.accepted_bytes[q];
+        wait_cycles(30);
+        flush_queue(q);
+        high = board.accepted_bytes[q];
+        foreach (target[l].in_flight[i])
+          if (target[l].in_flight[i].source == 1)
+            high += target[l].in_flight[i].length;
+        wait_sent(l);
+        wait_quiet(4'(1 << l), 2000);
+        wait_cycles(100);
+        watching = 0;
+      end
+    join
+    check(closed_end > low && closed_end <= high,
+          $sformatf("the row closed by FLUSH ends at stream byte %0d, not after a frame in progress during the write (bytes %0d to %0d)",
+                    closed_end, low + 1, high));
+    note($sformatf("the closed row ends at stream byte %0d, frames in progress during the write end from %0d to %0d",
+                   closed_end, low + 1, high));
+    flush_queue(q);
+    wait_drained(2000);
+    disable_queue(q);
+  endtask
+
+  // Sources 2 and 3 send 500 back-to-back frames of 17 to 20 bytes while source 1 holds 50 open bytes,
+  // whose row closes at FLUSH_TIME or after a FLUSH written during the stream
+  task automatic case_close_under_stream(int l, int first_row);
+    int q;
+    longint accepted_at;
+    longint flushed_at;
+    longint mark;
+    q = 16 * l + 1;
+    watchdog_cycles += 8000;
+    enable_queue(q, first_row, 8);
+    enable_queue(q + 1, first_row + 8, 16);
+    enable_queue(q + 2, first_row + 24, 16);
+
+    // Let the idle timer close the row
+    note("case close_under_stream: a stream of 17- to 20-byte frames of sources 2 and 3 leaves the row of source 1 to close at FLUSH_TIME");
+    set_flush_time(300);
+    send_frame(l, 1, 50);
+    wait_sent(l);
+    accepted_at = cycle;
+    mark = board.accepted_bytes[q];
+    queue_short_stream(l, 2, 500);
+    expect_drained_by(q, mark, close_deadline(accepted_at + flush_time), accepted_at, "stream of other sources");
+    check(target[l].new_frames.size() > 0, "the stream of other sources ended before the row of source 1 was due to close");
+    wait_sent(l);
+    send_frame(l, 1, 40);
+    wait_quiet(4'(1 << l), 2000);
+    flush_queue(q);
+    wait_drained(2000);
+
+    // Write FLUSH during the stream
+    note("case flush_under_stream: FLUSH of source 1 during a stream of 17- to 20-byte frames of sources 2 and 3");
+    set_flush_time(0);
+    send_frame(l, 1, 50);
+    wait_sent(l);
+    mark = board.accepted_bytes[q];
+    queue_short_stream(l, 2, 500);
+    wait_cycles(100);
+    flush_queue(q);
+    flushed_at = cycle;
+    expect_drained_by(q, mark, close_deadline(flushed_at), flushed_at, "FLUSH during a stream of other sources");
+    check(target[l].new_frames.size() > 0, "the stream of other sources ended before the FLUSH of source 1 took effect");
+    wait_sent(l);
+    send_frame(l, 1, 40);
+    wait_quiet(4'(1 << l), 2000);
+    set_flush_time(64);
+    wait_drained(2000);
+    for (int k = 0; k < 3; k++)
+      disable_queue(q + k);
   endtask
 
   // Table status that the case expects, in the model and then in the design
