@@ -857,10 +857,17 @@ module suva_tdf_tb;
     int worst;
     int best;
     int retry_worst;
+    suva_random layout_random;
+    int layouts;
+    int full_load_cycles;
 
-    watchdog_cycles = 60000;
+    watchdog_cycles = 200000;
     if (!$value$plusargs("crc_per_1024=%d", crc_per_1024))
       crc_per_1024 = 6;
+    if (!$value$plusargs("full_load_layouts=%d", layouts))
+      layouts = 4;
+    if (!$value$plusargs("full_load_cycles=%d", full_load_cycles))
+      full_load_cycles = 5000;
     power_up(4'hF);
     enable_queues(4'hF, 16'hFFFF, 40, 8);
     wait_links_ready(4'hF, 4000);
@@ -914,15 +921,11 @@ module suva_tdf_tb;
     // close the open rows and drain everything
     set_flush_time(64);
     wait_drained(4000);
-    lowest = 1000.0;
     for (int l = 0; l < 4; l++) begin
       rate = accepted_rate(l, beats[l], window[l], board.delivered_blocks[l] - delivered[l]);
       note($sformatf("link %0d: %0d frames, %0d frame blocks in %0d beats over %0d cycles, %0.3f accepted blocks a cycle",
                      l, frames[l], blocks[l], beats[l], window[l], rate));
-      if (rate < lowest)
-        lowest = rate;
     end
-    $display("FIGURE accepted_blocks_per_cycle %0.3f", lowest);
 
     // drain latency with the first word in each bank
     for (int b = 0; b < 4; b++)
@@ -952,9 +955,21 @@ module suva_tdf_tb;
     check(retry_worst <= 15, $sformatf("retry latency %0d cycles is over the bound of 15", retry_worst));
     check(worst <= 9, $sformatf("drain latency %0d cycles is over the bound of 9", worst));
     check(worst == best, $sformatf("drain latency differs between banks (%0d to %0d cycles)", best, worst));
-
     for (int l = 0; l < 4; l++)
       check_counters(l);
+
+    // The throughput figure comes from the full load, the longest frames on all links at once, under
+    // lane layouts drawn from the seed. The counters are checked before it, because moving the lanes
+    // leaves framing errors that the model does not count.
+    note("full load: 2048-byte frames from one source on each link, under drawn lane layouts");
+    enable_full_load_queues();
+    layout_random = new(seed ^ 64'h6C61_6E65);
+    lowest = 1000.0;
+    for (int k = 0; k < layouts; k++) begin
+      move_to_layout(layout_random, k);
+      case_full_load(k, full_load_cycles, lowest);
+    end
+    $display("FIGURE accepted_blocks_per_cycle %0.3f", lowest);
   endtask
 
   task automatic run_idle();
@@ -1722,6 +1737,286 @@ module suva_tdf_tb;
     wait_drained(4000);
   endtask
 
+  // Set a link's lane skews and marker period a few beats after a marker has passed on every lane. The
+  // new period is counted from that marker, so that the next one still comes at least 65 beats later.
+  task automatic set_lane_layout(int l, int skews [8], int period);
+    longint last_marker;
+    wait_beat_position(l, (target[l].marker_phase + target[l].max_skew + 3) % target[l].marker_period);
+    last_marker = target[l].beat_number - target[l].max_skew - 3;
+    for (int i = 0; i < 8; i++)
+      target[l].set_skew(i, skews[i]);
+    target[l].marker_period = period;
+    target[l].marker_phase = int'(last_marker % period);
+  endtask
+
+  // Draw lane skews of 0 to 32 beats and a marker period of 65 to 400 beats for every link, and wait
+  // until every link has realigned on them
+  task automatic move_to_layout(suva_random random, int layout);
+    int skews [4][8];
+    int periods [4];
+    int longest;
+    string lanes;
+    longest = 0;
+    for (int l = 0; l < 4; l++) begin
+      periods[l] = random.range(65, 400);
+      lanes = "";
+      for (int i = 0; i < 8; i++) begin
+        skews[l][i] = random.range(0, 32);
+        lanes = $sformatf("%s %0d", lanes, skews[l][i]);
+      end
+      if (periods[l] > longest)
+        longest = periods[l];
+      note($sformatf("layout %0d, link %0d: markers every %0d beats, lane skews%s", layout, l, periods[l], lanes));
+      target[l].paused = 1;
+      target[l].strict_requests = 0;
+    end
+    fork
+      set_lane_layout(0, skews[0], periods[0]);
+      set_lane_layout(1, skews[1], periods[1]);
+      set_lane_layout(2, skews[2], periods[2]);
+      set_lane_layout(3, skews[3], periods[3]);
+    join
+
+    // Wait for two markers of the longest period, since the first can still meet lanes that moved
+    wait_cycles(4 * (longest + 40));
+    wait_links_ready(4'hF, 3000);
+
+    // Clear any request that the moved lanes left outstanding. The link decides the clearing frame up
+    // to 80 cycles after the target has sent it, and a request repeated meanwhile brings a replay.
+    for (int l = 0; l < 4; l++) begin
+      target[l].paused = 0;
+      target[l].new_frames.push_back(target[l].make_frame(0, 40, 0));
+    end
+    wait_quiet(4'hF, 2000);
+    wait_cycles(200);
+    wait_quiet(4'hF, 2000);
+    for (int l = 0; l < 4; l++)
+      target[l].strict_requests = 1;
+  endtask
+
+  // Queues 0, 16, 32 and 48 of 256 rows each, the whole buffer
+  task automatic enable_full_load_queues();
+    for (int q = 0; q < 64; q++)
+      disable_queue(q);
+    for (int l = 0; l < 4; l++)
+      enable_queue(16 * l, 256 * l, 256);
+  endtask
+
+  // Accepted bytes not yet taken from the drain port
+  function automatic longint buffer_backlog();
+    longint bytes;
+    bytes = 0;
+    for (int q = 0; q < 64; q++)
+      bytes += board.accepted_bytes[q] - board.drained_bytes[q];
+    return bytes;
+  endfunction
+
+  // Back-to-back 2048-byte frames of source 0 on every link at full rate, with the drain always ready.
+  // The target keeps two frames queued whatever the room of the queue, so that only the design can slow
+  // the links. The rows waiting in the buffer are averaged over each 500 cycles, and the second average,
+  // taken once every link's pipeline and lane skew is full, is the reference. The drain keeps up when
+  // the last average exceeds it by at most 32 rows, two frames, which covers frames that commit together.
+  task automatic case_full_load(int layout, int cycles, inout real lowest);
+    longint start;
+    longint first_beat [4];
+    longint window [4];
+    longint beats [4];
+    longint blocks [4];
+    longint frames [4];
+    longint delivered [4];
+    int overflows [4];
+    longint arrived;
+    longint drained;
+    longint arrived_before;
+    longint drained_before;
+    longint waiting_sum;
+    real reference;
+    real average;
+    real rate;
+
+    note($sformatf("case full_load: back-to-back 2048-byte frames on all links, layout %0d", layout));
+    start = cycle;
+    arrived_before = 0;
+    drained_before = 0;
+    waiting_sum = 0;
+    reference = 0.0;
+    average = 0.0;
+    for (int l = 0; l < 4; l++) begin
+      beats[l] = target[l].beats_sent;
+      blocks[l] = target[l].frame_blocks_sent;
+      frames[l] = target[l].frames_sent;
+      delivered[l] = board.delivered_blocks[l];
+      overflows[l] = target[l].tracker.overflows;
+    end
+    first_beat = '{-1, -1, -1, -1};
+    while (cycle < start + cycles) begin
+      for (int l = 0; l < 4; l++) begin
+        while (target[l].new_frames.size() < 2)
+          target[l].new_frames.push_back(target[l].make_frame(0, 2048, 0));
+        if (first_beat[l] < 0 && target[l].beats_sent > beats[l])
+          first_beat[l] = target[l].beat_cycle[beats[l] % 1024];
+      end
+      @(posedge core_clk);
+      waiting_sum += buffer_backlog();
+      if ((cycle - start) % 500 == 0) begin
+        average = waiting_sum / 500.0 / 128.0;
+        waiting_sum = 0;
+        if (cycle - start == 1000) begin
+          reference = average;
+          for (int q = 0; q < 64; q++) begin
+            arrived_before += board.accepted_bytes[q];
+            drained_before += board.drained_bytes[q];
+          end
+        end
+        note($sformatf("%0d rows drained, %0.1f rows waiting in the buffer on average", board.rows, average));
+      end
+    end
+
+    // rows that arrived and rows that left after the first 1,000 cycles
+    arrived = -arrived_before;
+    drained = -drained_before;
+    for (int q = 0; q < 64; q++) begin
+      arrived += board.accepted_bytes[q];
+      drained += board.drained_bytes[q];
+    end
+    for (int l = 0; l < 4; l++) begin
+      window[l] = target[l].beat_cycle[(target[l].beats_sent - 1) % 1024] + 2 - first_beat[l];
+      beats[l] = target[l].beats_sent - beats[l];
+      blocks[l] = target[l].frame_blocks_sent - blocks[l];
+      frames[l] = target[l].frames_sent - frames[l];
+    end
+    note($sformatf("%0.3f rows a cycle arrived and %0.3f were drained after the first 1,000 cycles, %0.1f more rows waiting",
+                   arrived / 128.0 / (cycles - 1000), drained / 128.0 / (cycles - 1000), average - reference));
+    check(average - reference <= 32.0,
+          $sformatf("the drain fell behind under full load (layout %0d): %0.3f rows a cycle drained while %0.3f arrived, and the rows waiting in the buffer grew from %0.1f to %0.1f on average",
+                    layout, drained / 128.0 / (cycles - 1000), arrived / 128.0 / (cycles - 1000), reference, average));
+    wait_quiet(4'hF, 4000);
+    wait_drained(4000);
+
+    // every frame captured
+    for (int l = 0; l < 4; l++) begin
+      check(target[l].tracker.overflows == overflows[l],
+            $sformatf("the model expects %0d overflow drops on link %0d under full load", target[l].tracker.overflows - overflows[l], l));
+      expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+                 $sformatf("link %0d OVERFLOW_DROPS under full load, layout %0d", l, layout));
+      rate = accepted_rate(l, beats[l], window[l], board.delivered_blocks[l] - delivered[l]);
+      note($sformatf("link %0d: %0d frames, %0d frame blocks in %0d beats over %0d cycles, %0.3f accepted blocks a cycle",
+                     l, frames[l], blocks[l], beats[l], window[l], rate));
+      if (rate < lowest)
+        lowest = rate;
+    end
+  endtask
+
+  // Enables whose QUEUE_BASE + QUEUE_SIZE passes 1024 by enough to wrap at 2048
+  task automatic case_range_wrap(int q);
+    int bases [4];
+    int sizes [4];
+    bit [31:0] unused;
+    bit error;
+    int drops;
+    int l;
+    bases = '{100, 1023, 1, 600};
+    sizes = '{2047, 1025, 2047, 1500};
+    note($sformatf("case range_wrap: enables of queue %0d whose range end passes 2047", q));
+    for (int k = 0; k < 4; k++) begin
+      write_reg(queue_reg(q, 1), bases[k]);
+      write_reg(queue_reg(q, 2), sizes[k]);
+      expect_reg(queue_reg(q, 2), sizes[k], 32'h7FF, "QUEUE_SIZE before the enable");
+      apb_access(1, queue_reg(q, 0), 1, 4'hF, unused, error);
+      check(error, $sformatf("enable of queue %0d with QUEUE_BASE %0d and QUEUE_SIZE %0d ended without PSLVERR", q,
+                             bases[k], sizes[k]));
+      expect_reg(queue_reg(q, 0), 0, 32'h1, $sformatf("QUEUE_CONTROL after the enable with QUEUE_BASE %0d and QUEUE_SIZE %0d",
+                                                      bases[k], sizes[k]));
+
+      // Disable a queue that took the enable, so that the next range can still be written
+      if (!error)
+        write_reg(queue_reg(q, 0), 0);
+    end
+
+    // a frame of the queue's source is dropped
+    l = q / 16;
+    drops = target[l].tracker.overflows;
+    send_frame(l, q % 16, 40);
+    wait_quiet(4'(1 << l), 2000);
+    check(target[l].tracker.overflows == drops + 1, "the model expects no overflow drop for a queue whose enable was refused");
+    expect_reg(link_reg(l, OVERFLOW_DROPS), drops + 1, 32'hFFFF_FFFF,
+               $sformatf("link %0d OVERFLOW_DROPS after a frame to queue %0d, whose enable was refused", l, q));
+    write_reg(REG_IRQ_STATUS, 32'h100 << l);
+  endtask
+
+  // Queue q is disabled while drain_ready is low and a row of it is presented, after drain_ready was
+  // high for 1 to 4 cycles, so that more rows may be read behind it. The queue must not read empty, nor
+  // take a new range, until that row has been taken. Software polls QUEUE_STATUS and writes the new
+  // range once the queue reads empty, and the drain stays stopped for 400 cycles before it takes the
+  // row, so that a row of the old range would come out behind the next enable.
+  task automatic case_disable_presented(int q);
+    bit [31:0] status;
+    longint disabled_at;
+    int l;
+    l = q / 16;
+    for (int high = 1; high <= 4; high++) begin
+      note($sformatf("case disable_presented: queue %0d disabled with a row presented, drain_ready high for %0d cycle%s",
+                     q, high, (high == 1) ? "" : "s"));
+      disable_queue(q);
+      enable_queue(q, 700, 8);
+
+      // six rows ready behind a stopped drain
+      drain_mode = DRAIN_STOPPED;
+      wait_cycles(32);
+      for (int k = 0; k < 3; k++)
+        send_frame(l, q % 16, 256);
+      wait_quiet(4'(1 << l), 2000);
+      expect_reg(queue_reg(q, 3), (6 << 16) | 700, 32'h87FF_03FF, "QUEUE_STATUS with six rows ready");
+
+      // Read a few rows and hold the first at the port. The drain mode changes between clock edges,
+      // so that drain_ready is high for exactly the given cycles.
+      @(negedge core_clk);
+      drain_mode = DRAIN_READY;
+      repeat (high) @(negedge core_clk);
+      drain_mode = DRAIN_STOPPED;
+      wait_cycles(24);
+      check(drain_valid === 1'b1 && drain_queue === 6'(q),
+            $sformatf("no row of queue %0d presented after drain_ready was high for %0d cycle%s", q, high,
+                      (high == 1) ? "" : "s"));
+
+      // disable, then try the new range
+      write_reg(queue_reg(q, 0), 0);
+      disabled_at = cycle;
+      read_reg(queue_reg(q, 3), status);
+      check(!status[31], $sformatf("QUEUE_STATUS of queue %0d reads %08h, empty, right after its disable with a row presented",
+                                   q, status));
+      write_expect_error(queue_reg(q, 1), 720, "QUEUE_BASE of a disabled queue with a row presented");
+      write_expect_error(queue_reg(q, 2), 4, "QUEUE_SIZE of a disabled queue with a row presented");
+      expect_reg(queue_reg(q, 1), 700, 32'h3FF, "QUEUE_BASE after a refused write");
+      expect_reg(queue_reg(q, 2), 8, 32'h7FF, "QUEUE_SIZE after a refused write");
+
+      // poll until empty, taking the row after 400 cycles
+      forever begin
+        read_reg(queue_reg(q, 3), status);
+        if (status[31])
+          break;
+        if (drain_mode == DRAIN_STOPPED && cycle >= disabled_at + 400)
+          drain_mode = DRAIN_READY;
+        if (cycle > disabled_at + 3000) begin
+          fail($sformatf("QUEUE_STATUS of disabled queue %0d still reads %08h after 3,000 cycles", q, status));
+          break;
+        end
+      end
+      check(drain_mode == DRAIN_READY,
+            $sformatf("QUEUE_STATUS of queue %0d reads %08h, empty, %0d cycles after its disable, while a row of it is still presented",
+                      q, status, cycle - disabled_at));
+
+      // The rows left behind are discarded, and only the new frame's bytes may follow the enable
+      board.discard(q);
+      enable_queue(q, 720, 4);
+      send_frame(l, q % 16, 300);
+      wait_quiet(4'(1 << l), 2000);
+      drain_mode = DRAIN_READY;
+      flush_queue(q);
+      wait_drained(1000);
+    end
+  endtask
+
   // Overflow drops of every link against the model
   task automatic expect_overflows(int count, string what);
     for (int l = 0; l < 4; l++) begin
@@ -1952,6 +2247,7 @@ module suva_tdf_tb;
     expect_reg(queue_reg(0, 1), 1000, 32'h3FF, "QUEUE_BASE after a refused write");
     expect_reg(queue_reg(0, 2), 24, 32'h7FF, "QUEUE_SIZE after a refused write");
     expect_reg(queue_reg(0, 3), 32'h8000_0000 | 1000, 32'h87FF_03FF, "QUEUE_STATUS of an empty queue");
+    case_range_wrap(28);
 
     // Give sources 0 and 2 of links 0 and 3 queues of 24 and 3 rows, so that each ring wraps at its own size
     note("case ring: small queues of links 0 and 3 wrap while frames flow");
@@ -2083,6 +2379,7 @@ module suva_tdf_tb;
     flush_queue(10);
     wait_drained(400);
     check_counters(0);
+    case_disable_presented(1);
 
     // Enable and disable every queue of link 3, so that each source has been enabled before its frame
     note("case disable_all: a frame of each source of link 3 after its queue is disabled is dropped");
