@@ -992,31 +992,40 @@ module suva_tdf_tb;
   endtask
 
 
-  // Back-to-back 17-byte frames, one a phase, with failed frames and restarts among them
+  // Back-to-back 17-byte frames with failed frames and restarts among them
   task automatic case_short_retry(int l);
     bit [15:0] e;
     int accepted;
     int takes;
     int gaps;
+    int start_address;
     bit [63:0] old_entry;
     bit [63:0] new_entry;
     target[l].restart(16'd29);
     queue_frames(l, 1, 17);
     wait_quiet(4'(1 << l), 2000);
 
-    note("case copy_behind_failure: a copy of E right behind a failed E takes credit (finding 7)");
+    // Frames of source 1, each starting in the second block of a phase, so that it starts in the phase
+    // in which the one before it ends
+    note("case copy_behind_failure: E right behind its own failed copy takes space where that copy started (finding 7)");
     e = target[l].tracker.expected;
     accepted = target[l].tracker.accepted;
     takes = target[l].takes;
-    target[l].send_numbered(e, 1, 17, FAULT_CRC, 0, 0);
-    target[l].send_numbered(e, 2, 17);
-    target[l].send_numbered(16'(e + 16'd1), 3, 17);
-    target[l].send_numbered(16'(e + 16'd2), 4, 17);
+    start_address = board.address(16 * l + 1);
+    target[l].send_numbered(e, 1, 17, FAULT_CRC, 0, 1);
+    for (int k = 0; k < 3; k++)
+      target[l].send_numbered(16'(e + 16'(k)), 1, 17, FAULT_NONE, 0, 1);
     wait_sent(l);
     wait_quiet(4'(1 << l), 2000);
     check(target[l].tracker.accepted == accepted + 3, "the model did not accept the copy of E and the two frames behind it");
     check(target[l].takes == takes + 1 && target[l].last_take_seq == e,
           $sformatf("%0d requests, the last for %04h, expected one for %04h", target[l].takes - takes, target[l].last_take_seq, e));
+    read_entry(l, 8'(e), new_entry);
+    check(new_entry[62:60] == 3'd0 && int'(new_entry[16:0]) == start_address,
+          $sformatf("table entry of the copy of %04h reads status %0d at address %05h, expected status 0 at %05h where the failed copy started",
+                    e, new_entry[62:60], new_entry[16:0], start_address));
+    for (int k = 0; k < 3; k++)
+      expect_entry(l, 16'(e + 16'(k)), 0, "frame behind a failed copy of E");
     expect_synchronized(l, 16'(e + 16'd3), "LINK_STATUS after a copy behind a failed frame");
 
     note("case restart_next_to_duplicates: frames 257 and 256 behind E back to back (finding 7)");
@@ -1032,17 +1041,18 @@ module suva_tdf_tb;
     expect_gaps(l, "SEQUENCE_GAPS after a restart next to the duplicates");
     expect_synchronized(l, 16'(e - 16'd255), "LINK_STATUS after a restart next to the duplicates");
 
-    // 40 ends in the last block of a phase, and 41 starts four phases later, in the cycle 40 is decided.
-    // Only the outcome can be seen at the ports, not the cycle of the verdict.
-    note("case decision_bypass: E + 1 judged in the cycle in which E is decided (finding 7)");
+    // E ends in the first block of a phase and E + 1 starts in the second block of that phase. Only the
+    // outcome can be seen at the ports, not the cycle of the verdict.
+    note("case decision_bypass: E + 1 judged in the cycle in which E is decided takes space (finding 7)");
     e = target[l].tracker.expected;
     accepted = target[l].tracker.accepted;
     takes = target[l].takes;
-    target[l].send_numbered(e, 7, 17, FAULT_NONE, 0, 0);
-    target[l].send_numbered(16'(e + 16'd1), 8, 17, FAULT_NONE, 12);
+    target[l].send_numbered(e, 7, 17, FAULT_NONE, 0, 1);
+    target[l].send_numbered(16'(e + 16'd1), 8, 17, FAULT_NONE, 0, 1);
     wait_sent(l);
     wait_quiet(4'(1 << l), 2000);
     check(target[l].tracker.accepted == accepted + 2 && target[l].takes == takes, "the model did not accept both frames");
+    expect_entry(l, 16'(e + 16'd1), 0, "frame starting in the phase of the decision bypass");
     expect_synchronized(l, 16'(e + 16'd2), "LINK_STATUS after the decision bypass");
 
     // 60 starts at the third block of a phase, so it ends in the second block of the next one
@@ -1066,6 +1076,44 @@ module suva_tdf_tb;
     wait_quiet(4'(1 << l), 2000);
     expect_synchronized(l, 16'(e + 16'd2), "LINK_STATUS after the failed start");
     target[l].restart(16'(e + 16'd2));
+  endtask
+
+  // A resynchronize lands after the start block of E has taken space and before E ends. Beats come
+  // every 16 cycles so that the write lands inside the frame.
+  task automatic case_resync_with_space(int l, int source);
+    bit [15:0] e;
+    int accepted;
+    int gaps;
+    watchdog_cycles += 2000;
+    note("case resync_with_space: a frame that took space is adopted across a resynchronize during it (finding 8)");
+    e = target[l].tracker.expected;
+    accepted = target[l].tracker.accepted;
+    gaps = target[l].tracker.gaps;
+    beat_min[l] = 16;
+    beat_max[l] = 16;
+    target[l].send_numbered(e, source, 2048);
+    while (target[l].start_epoch.size() == 0 && cycle < watchdog_cycles)
+      @(posedge core_clk);
+    wait_cycles(16);
+    write_reg(link_reg(l, LINK_CONTROL), 1);
+    check(target[l].start_epoch.size() == 1, "the resynchronize ended after the frame's last block was sent");
+
+    // Mark E as in flight since the resynchronize, because the model gives no space to a frame that
+    // started before one, and E took space at its start block
+    target[l].tracker.lose_sync(0);
+    foreach (target[l].start_epoch[i])
+      target[l].start_epoch[i] = target[l].tracker.epoch;
+    wait_sent(l);
+    beat_min[l] = 2;
+    beat_max[l] = 2;
+    wait_quiet(4'(1 << l), 2000);
+    check(target[l].tracker.accepted == accepted + 1 && target[l].tracker.gaps == gaps,
+          "the model did not adopt E without a gap");
+    expect_entry(l, e, 0, "frame that took space before the resynchronize");
+    expect_gaps(l, "SEQUENCE_GAPS after a resynchronize during a frame that took space");
+    expect_reg(link_reg(l, SEQUENCE_ERRORS), target[l].tracker.sequence_errors, 32'hFFFF_FFFF,
+               "SEQUENCE_ERRORS after a resynchronize during a frame that took space");
+    expect_synchronized(l, 16'(e + 16'd1), "LINK_STATUS after a resynchronize during a frame that took space");
   endtask
 
   // A frame cut by an idle block in the phase of its start, with E at 0284h, so that its band is taken
@@ -1150,6 +1198,7 @@ module suva_tdf_tb;
 
     // retry cases on link 0 with the other links idle
     case_short_retry(0);
+    case_resync_with_space(0, 11);
     case_table_read(0);
     case_short_band(1);
     for (int l = 0; l < 4; l++) begin
