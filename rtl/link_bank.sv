@@ -24,19 +24,23 @@ module link_bank (
   logic         read_valid;
   logic [9:0]   read_row;
 
-  logic [3:0]   queue_count;
-  logic [2:0]   queue_head;
-  logic [2:0]   queue_tail;
-  logic [QUEUE_DEPTH-1:0] head_select [3];
-  logic [1:0]   queue_sub_bank [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] pending;
+  logic [QUEUE_DEPTH-1:0] ready;
+  logic [QUEUE_DEPTH-1:0] blocks [QUEUE_DEPTH];
+  logic [1:0]   queue_arrival [QUEUE_DEPTH];
   logic [9:0]   queue_row [QUEUE_DEPTH];
   logic [255:0] queue_data [QUEUE_DEPTH];
-  logic [9:0]   head_row [3];
-  logic [255:0] head_data [3];
-  logic [2:0]   retire;
-  logic [1:0]   retire_count;
-  logic [3:0]   kept_count;
-  logic         push;
+  logic [1:0]   arrival;
+  logic [QUEUE_DEPTH-1:0] free_first;
+  logic [QUEUE_DEPTH-1:0] ready_first;
+  logic [QUEUE_DEPTH-1:0] push_slot;
+  logic [QUEUE_DEPTH-1:0] retire;
+  logic [QUEUE_DEPTH-1:0] pending_next;
+  logic [QUEUE_DEPTH-1:0] blocks_next [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] select [4];
+  logic [3:0]   retire_sub_bank;
+  logic [9:0]   select_row [4];
+  logic [255:0] select_data [4];
 
   logic [3:0]   sram_enable;
   logic [3:0]   sram_write;
@@ -67,7 +71,7 @@ module link_bank (
   end
 
   // Gate the bank while no command is in flight
-  assign busy = bank_wr_valid | bank_rd_valid | write_valid | read_valid | (queue_count != 4'd0)
+  assign busy = bank_wr_valid | bank_rd_valid | write_valid | read_valid | (pending != '0)
               | sram_read_valid | data_valid | (sram_enable != 4'd0);
 
   always_ff @(posedge clock) begin
@@ -85,73 +89,107 @@ module link_bank (
     .gated_clock (gated_clock)
   );
 
-  // Read the three oldest writes of the ring through registered one-hot selects
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      head_row[j] = '0;
-      head_data[j] = '0;
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        head_row[j] = head_row[j] | (queue_row[i] & {10{head_select[j][i]}});
-        head_data[j] = head_data[j] | (queue_data[i] & {256{head_select[j][i]}});
-      end
-    end
-  end
-
-  // Retire queue heads in order on sub-banks the read leaves free
-  always_comb begin
-    retire[0] = (queue_count > 4'd0)
-              && !(read_valid && (queue_sub_bank[0] == read_row[1:0]));
-    retire[1] = retire[0] && (queue_count > 4'd1)
-              && (queue_sub_bank[1] != queue_sub_bank[0])
-              && !(read_valid && (queue_sub_bank[1] == read_row[1:0]));
-    retire[2] = retire[1] && (queue_count > 4'd2)
-              && (queue_sub_bank[2] != queue_sub_bank[0])
-              && (queue_sub_bank[2] != queue_sub_bank[1])
-              && !(read_valid && (queue_sub_bank[2] == read_row[1:0]));
-    retire_count = {1'b0, retire[0]} + {1'b0, retire[1]} + {1'b0, retire[2]};
-    kept_count = queue_count - {2'b00, retire_count};
-    push = write_valid && (kept_count < 4'(QUEUE_DEPTH));
-  end
-
-  // Keep the write queue as a ring
+  // Count cycles to tell the partitions apart
+  // The crossbar brings each partition's words in every fourth cycle, so a write's arrival cycle modulo
+  // 4 names its partition. The clock runs in every cycle while a write waits, which is all the count
+  // has to cover.
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
-      queue_count <= 4'd0;
-      queue_head <= 3'd0;
-      queue_tail <= 3'd0;
-      for (int j = 0; j < 3; j++) begin
-        head_select[j] <= 8'(1 << j);
-      end
+      arrival <= 2'd0;
     end else begin
-      queue_count <= kept_count + {3'b000, push};
-      queue_head <= queue_head + 3'(retire_count);
-      queue_tail <= queue_tail + 3'(push);
-      for (int j = 0; j < 3; j++) begin
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          head_select[j][i] <= (3'(queue_head + 3'(retire_count) + 3'(j)) == 3'(i));
+      arrival <= arrival + 2'd1;
+    end
+  end
+
+  // Retire each sub-bank's oldest write unless the read takes that sub-bank
+  // A write is ready when no older write waits for its sub-bank or comes from its partition, so a
+  // sub-bank is written in arrival order and each partition's words land in the order it sent them.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        select[k][i] = ready[i] && (queue_row[i][1:0] == 2'(k));
+      end
+      retire_sub_bank[k] = (select[k] != '0) && !(read_valid && (read_row[1:0] == 2'(k)));
+      select_row[k] = '0;
+      select_data[k] = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        select_row[k] = select_row[k] | (queue_row[i] & {10{select[k][i]}});
+        select_data[k] = select_data[k] | (queue_data[i] & {256{select[k][i]}});
+      end
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      retire[i] = ready[i] && !(read_valid && (queue_row[i][1:0] == read_row[1:0]));
+    end
+  end
+
+  // Take each write into the first free entry, or into the first ready one when all are taken
+  // The scheduler holds its reads while a queue holds 5 or more words, and a read reaches the bank
+  // three cycles after the hold is decided, so a full queue never meets a read and its ready writes
+  // all retire in that cycle.
+  always_comb begin
+    free_first = '0;
+    ready_first = '0;
+    for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+      if (!pending[i]) begin
+        free_first = '0;
+        free_first[i] = 1'b1;
+      end
+      if (ready[i]) begin
+        ready_first = '0;
+        ready_first[i] = 1'b1;
+      end
+    end
+    push_slot = (pending != '1) ? free_first : ready_first;
+  end
+
+  // Find the entries and their order after this cycle
+  // A new write waits behind every entry of its sub-bank or partition that stays.
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      pending_next[i] = (pending[i] && !retire[i]) || (write_valid && push_slot[i]);
+    end
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (write_valid && push_slot[j]) begin
+          blocks_next[j][i] = 1'b0;
+        end else if (write_valid && push_slot[i]) begin
+          blocks_next[j][i] = (queue_row[j][1:0] == write_row[1:0]) || (queue_arrival[j] == arrival);
+        end else begin
+          blocks_next[j][i] = blocks[j][i];
         end
       end
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (push) begin
-      queue_row[queue_tail] <= write_row;
-      queue_data[queue_tail] <= write_data;
+    if (!reset_n) begin
+      pending <= '0;
+      ready <= '0;
+    end else begin
+      pending <= pending_next;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        logic blocked;
+        blocked = 1'b0;
+        for (int j = 0; j < QUEUE_DEPTH; j++) begin
+          blocked = blocked | (blocks_next[j][i] && pending_next[j]);
+        end
+        ready[i] <= pending_next[i] && !blocked;
+      end
     end
   end
 
-  // Shift a copy of the sub-bank numbers in queue order, so that the retire check reads registers
+  always_ff @(posedge gated_clock) begin
+    for (int j = 0; j < QUEUE_DEPTH; j++) begin
+      blocks[j] <= blocks_next[j];
+    end
+  end
+
   always_ff @(posedge gated_clock) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if ((i + int'(retire_count)) < QUEUE_DEPTH) begin
-        if (4'(i) < kept_count) begin
-          queue_sub_bank[i] <= queue_sub_bank[i + int'(retire_count)];
-        end else if (push && (4'(i) == kept_count)) begin
-          queue_sub_bank[i] <= write_row[1:0];
-        end
-      end else if (push && (4'(i) == kept_count)) begin
-        queue_sub_bank[i] <= write_row[1:0];
+      if (write_valid && push_slot[i]) begin
+        queue_arrival[i] <= arrival;
+        queue_row[i] <= write_row;
+        queue_data[i] <= write_data;
       end
     end
   end
@@ -164,10 +202,7 @@ module link_bank (
       sram_read_valid <= 1'b0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        sram_enable[k] <= (read_valid && (read_row[1:0] == 2'(k)))
-                        || (retire[0] && (head_row[0][1:0] == 2'(k)))
-                        || (retire[1] && (head_row[1][1:0] == 2'(k)))
-                        || (retire[2] && (head_row[2][1:0] == 2'(k)));
+        sram_enable[k] <= (read_valid && (read_row[1:0] == 2'(k))) || retire_sub_bank[k];
         sram_write[k] <= !(read_valid && (read_row[1:0] == 2'(k)));
       end
       sram_read_valid <= read_valid;
@@ -178,15 +213,9 @@ module link_bank (
     for (int k = 0; k < 4; k++) begin
       if (read_valid && (read_row[1:0] == 2'(k))) begin
         sram_address[k] <= read_row[9:2];
-      end else if (retire[0] && (head_row[0][1:0] == 2'(k))) begin
-        sram_address[k] <= head_row[0][9:2];
-        sram_write_data[k] <= head_data[0];
-      end else if (retire[1] && (head_row[1][1:0] == 2'(k))) begin
-        sram_address[k] <= head_row[1][9:2];
-        sram_write_data[k] <= head_data[1];
-      end else if (retire[2] && (head_row[2][1:0] == 2'(k))) begin
-        sram_address[k] <= head_row[2][9:2];
-        sram_write_data[k] <= head_data[2];
+      end else if (retire_sub_bank[k]) begin
+        sram_address[k] <= select_row[k][9:2];
+        sram_write_data[k] <= select_data[k];
       end
     end
     if (read_valid) begin

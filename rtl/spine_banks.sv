@@ -17,7 +17,7 @@ module spine_banks (
 );
 
   localparam int QUEUE_DEPTH = 8;
-  localparam int BACKLOG_LIMIT = 4;
+  localparam int BACKLOG_LIMIT = 5;
 
   logic       gated_clock;
   logic       clock_enable;
@@ -29,15 +29,20 @@ module spine_banks (
   logic [3:0] read_valid;
   logic [1:0] read_sub_bank [4];
 
-  logic [3:0] queue_count [4];
+  logic [QUEUE_DEPTH-1:0] pending [4];
+  logic [QUEUE_DEPTH-1:0] ready [4];
+  logic [QUEUE_DEPTH-1:0] blocks [4][QUEUE_DEPTH];
   logic [1:0] queue_sub_bank [4][QUEUE_DEPTH];
   logic [1:0] queue_partition [4][QUEUE_DEPTH];
-  logic [2:0] retire [4];
-  logic [1:0] retire_count [4];
-  logic [3:0] count_after [4][4];
-  logic [QUEUE_DEPTH-1:0] load_after [4][4];
-  logic [1:0] sub_bank_after [4][4][QUEUE_DEPTH];
-  logic [1:0] partition_after [4][4][QUEUE_DEPTH];
+  logic [3:0] queue_count [4];
+  logic [QUEUE_DEPTH-1:0] free_first [4];
+  logic [QUEUE_DEPTH-1:0] ready_first [4];
+  logic [QUEUE_DEPTH-1:0] push_slot [4];
+  logic [QUEUE_DEPTH-1:0] retire [4];
+  logic [2:0] retire_count [4];
+  logic [QUEUE_DEPTH-1:0] pending_next [4];
+  logic [QUEUE_DEPTH-1:0] blocks_next [4][QUEUE_DEPTH];
+  logic [3:0] retire_partition [4];
   logic [127:0] retired_next;
   logic [3:0] queue_busy;
   logic [3:0] queue_backlog;
@@ -45,7 +50,7 @@ module spine_banks (
   // Gate the scheduler while no command is in flight
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      queue_busy[b] = (queue_count[b] != 4'd0);
+      queue_busy[b] = (pending[b] != '0);
       queue_backlog[b] = (queue_count[b] >= 4'(BACKLOG_LIMIT));
     end
     busy = wake | issue_valid | (bank_rd_valid != 4'd0) | (bank_wr_valid != 4'd0)
@@ -107,42 +112,58 @@ module spine_banks (
   end
 
   // Retire exactly as each bank does
+  // A sub-bank has at most one ready write, so the retired writes are counted by sub-bank.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      retire[b][0] = (queue_count[b] > 4'd0)
-                   && !(read_valid[b] && (queue_sub_bank[b][0] == read_sub_bank[b]));
-      retire[b][1] = retire[b][0] && (queue_count[b] > 4'd1)
-                   && (queue_sub_bank[b][1] != queue_sub_bank[b][0])
-                   && !(read_valid[b] && (queue_sub_bank[b][1] == read_sub_bank[b]));
-      retire[b][2] = retire[b][1] && (queue_count[b] > 4'd2)
-                   && (queue_sub_bank[b][2] != queue_sub_bank[b][0])
-                   && (queue_sub_bank[b][2] != queue_sub_bank[b][1])
-                   && !(read_valid[b] && (queue_sub_bank[b][2] == read_sub_bank[b]));
-      retire_count[b] = {1'b0, retire[b][0]} + {1'b0, retire[b][1]} + {1'b0, retire[b][2]};
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        retire[b][i] = ready[b][i] && !(read_valid[b] && (queue_sub_bank[b][i] == read_sub_bank[b]));
+      end
+      retire_count[b] = 3'd0;
+      for (int k = 0; k < 4; k++) begin
+        logic sub_bank_ready;
+        sub_bank_ready = 1'b0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          sub_bank_ready = sub_bank_ready | (ready[b][i] && (queue_sub_bank[b][i] == 2'(k)));
+        end
+        retire_count[b] = retire_count[b] + 3'(sub_bank_ready && !(read_valid[b] && (read_sub_bank[b] == 2'(k))));
+      end
     end
   end
 
-  // Shift the kept entries down past the retired ones and append the new write
-  // Each of the four retire counts gets its own next state from registers, so that the late
-  // retire decisions only choose among them.
+  // Place each write as each bank does
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      for (int r = 0; r < 4; r++) begin
-        logic [3:0] kept;
-        logic       push;
-        kept = queue_count[b] - 4'(r);
-        push = write_valid[b] && (kept < 4'(QUEUE_DEPTH));
-        count_after[b][r] = kept + 4'(push);
+      free_first[b] = '0;
+      ready_first[b] = '0;
+      for (int i = QUEUE_DEPTH - 1; i >= 0; i--) begin
+        if (!pending[b][i]) begin
+          free_first[b] = '0;
+          free_first[b][i] = 1'b1;
+        end
+        if (ready[b][i]) begin
+          ready_first[b] = '0;
+          ready_first[b][i] = 1'b1;
+        end
+      end
+      push_slot[b] = (pending[b] != '1) ? free_first[b] : ready_first[b];
+    end
+  end
+
+  // Find the entries and their order after this cycle
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        pending_next[b][i] = (pending[b][i] && !retire[b][i]) || (write_valid[b] && push_slot[b][i]);
+      end
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
         for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          load_after[b][r][i] = 1'b0;
-          sub_bank_after[b][r][i] = write_sub_bank[b];
-          partition_after[b][r][i] = write_partition[b];
-          if (((i + r) < QUEUE_DEPTH) && (4'(i + r) < queue_count[b])) begin
-            load_after[b][r][i] = 1'b1;
-            sub_bank_after[b][r][i] = queue_sub_bank[b][(i + r) % QUEUE_DEPTH];
-            partition_after[b][r][i] = queue_partition[b][(i + r) % QUEUE_DEPTH];
-          end else if (push && (4'(i) == kept)) begin
-            load_after[b][r][i] = 1'b1;
+          if (write_valid[b] && push_slot[b][j]) begin
+            blocks_next[b][j][i] = 1'b0;
+          end else if (write_valid[b] && push_slot[b][i]) begin
+            blocks_next[b][j][i] = (queue_sub_bank[b][j] == write_sub_bank[b])
+                                || (queue_partition[b][j] == write_partition[b]);
+          end else begin
+            blocks_next[b][j][i] = blocks[b][j][i];
           end
         end
       end
@@ -152,54 +173,57 @@ module spine_banks (
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       for (int b = 0; b < 4; b++) begin
+        pending[b] <= '0;
+        ready[b] <= '0;
         queue_count[b] <= 4'd0;
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
-        queue_count[b] <= count_after[b][retire_count[b]];
+        pending[b] <= pending_next[b];
+        queue_count[b] <= queue_count[b] - 4'(retire_count[b]) + 4'(write_valid[b]);
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          logic blocked;
+          blocked = 1'b0;
+          for (int j = 0; j < QUEUE_DEPTH; j++) begin
+            blocked = blocked | (blocks_next[b][j][i] && pending_next[b][j]);
+          end
+          ready[b][i] <= pending_next[b][i] && !blocked;
+        end
       end
     end
   end
 
   always_ff @(posedge gated_clock) begin
     for (int b = 0; b < 4; b++) begin
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        blocks[b][j] <= blocks_next[b][j];
+      end
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (load_after[b][retire_count[b]][i]) begin
-          queue_sub_bank[b][i] <= sub_bank_after[b][retire_count[b]][i];
-          queue_partition[b][i] <= partition_after[b][retire_count[b]][i];
+        if (write_valid[b] && push_slot[b][i]) begin
+          queue_sub_bank[b][i] <= write_sub_bank[b];
+          queue_partition[b][i] <= write_partition[b];
         end
       end
     end
   end
 
   // Count retired words by partition and bank
-  // The counts after one, two and three retirements are summed from registers, so that the late
-  // retire decisions only choose among them.
+  // A partition retires at most one word a bank in a cycle, since its older word blocks the next.
   always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        retire_partition[b][p] = 1'b0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          retire_partition[b][p] = retire_partition[b][p] | (retire[b][i] && (queue_partition[b][i] == 2'(p)));
+        end
+      end
+    end
     for (int p = 0; p < 4; p++) begin
       for (int b = 0; b < 4; b++) begin
-        logic [7:0] count;
-        logic [1:0] first;
-        logic [1:0] second;
-        logic [1:0] third;
-        logic [7:0] one;
-        logic [7:0] two;
-        logic [7:0] three;
-        count = retired_count[8*(4*p+b) +: 8];
-        first = 2'(queue_partition[b][0] == 2'(p));
-        second = first + 2'(queue_partition[b][1] == 2'(p));
-        third = second + 2'(queue_partition[b][2] == 2'(p));
-        one = count + 8'(first);
-        two = count + 8'(second);
-        three = count + 8'(third);
-        if (retire[b][2]) begin
-          retired_next[8*(4*p+b) +: 8] = three;
-        end else if (retire[b][1]) begin
-          retired_next[8*(4*p+b) +: 8] = two;
-        end else if (retire[b][0]) begin
-          retired_next[8*(4*p+b) +: 8] = one;
+        if (retire_partition[b][p]) begin
+          retired_next[8*(4*p+b) +: 8] = retired_count[8*(4*p+b) +: 8] + 8'd1;
         end else begin
-          retired_next[8*(4*p+b) +: 8] = count;
+          retired_next[8*(4*p+b) +: 8] = retired_count[8*(4*p+b) +: 8];
         end
       end
     end
