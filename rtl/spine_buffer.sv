@@ -66,6 +66,8 @@ module spine_buffer (
   logic [9:0]   lookup_closed_row;
   logic [6:0]   lookup_closed_bytes;
   logic         bank_wake;
+  logic [5:0]   query_queue;
+  logic         query_in_drain;
 
   // The spine places words by row, so the word's source is not needed here
   logic         unused_source;
@@ -133,6 +135,8 @@ module spine_buffer (
     .lookup_closed_row   (lookup_closed_row),
     .lookup_closed_bytes (lookup_closed_bytes),
     .event_backlog       (event_backlog),
+    .query_queue         (query_queue),
+    .query_in_drain      (query_in_drain),
     .cfg_valid           (cfg_valid),
     .cfg_write           (cfg_write),
     .cfg_queue           (cfg_queue),
@@ -172,6 +176,8 @@ module spine_buffer (
     .issue_next_row      (issue_next_row),
     .issue_closed        (issue_closed),
     .bank_rd_data        (bank_rd_data),
+    .query_queue         (query_queue),
+    .query_in_drain      (query_in_drain),
     .drain_valid         (drain_valid),
     .drain_ready         (drain_ready),
     .drain_data          (drain_data),

@@ -23,6 +23,8 @@ module spine_drain (
   output logic [9:0]    issue_next_row,
   output logic          issue_closed,
   input  logic [1023:0] bank_rd_data,
+  input  logic [5:0]    query_queue,
+  output logic          query_in_drain,
   output logic          drain_valid,
   input  logic          drain_ready,
   output logic [1023:0] drain_data,
@@ -86,6 +88,7 @@ module spine_drain (
   logic [3:0]             in_flight;
   logic                   in_flight_below;
   logic                   in_flight_full;
+  logic [5:0]             issued_queue [READS_IN_FLIGHT];
 
   logic                   stage_valid [RETURN_STAGES];
   logic [5:0]             stage_queue [RETURN_STAGES];
@@ -263,6 +266,26 @@ module spine_drain (
     issue_closed_valid <= lookup_closed_valid;
     issue_closed_row <= lookup_closed_row;
     issue_closed_bytes <= lookup_closed_bytes;
+  end
+
+  // Keep the queues of the last reads, which leave the port in issue order
+  always_ff @(posedge gated_clock) begin
+    if (issue_valid) begin
+      issued_queue[0] <= issue_queue;
+      for (int k = 1; k < READS_IN_FLIGHT; k++) begin
+        issued_queue[k] <= issued_queue[k-1];
+      end
+    end
+  end
+
+  // Find a row of the asked queue among the reads not yet taken
+  // The reads not yet taken are the last in_flight ones. In the cycle of issue_valid the newest of
+  // them is still in the issue register, and the oldest entry compared has already been taken.
+  always_comb begin
+    query_in_drain = issue_valid && (issue_queue == query_queue);
+    for (int k = 0; k < READS_IN_FLIGHT; k++) begin
+      query_in_drain = query_in_drain || ((4'(k) < in_flight) && (issued_queue[k] == query_queue));
+    end
   end
 
   // Find the queue's next head row, wrapping at the end of its range, and the row's byte count

@@ -31,6 +31,8 @@ module spine_queues (
   output logic [9:0]    lookup_closed_row,
   output logic [6:0]    lookup_closed_bytes,
   output logic          event_backlog,
+  output logic [5:0]    query_queue,
+  input  logic          query_in_drain,
   input  logic          cfg_valid,
   input  logic          cfg_write,
   input  logic [5:0]    cfg_queue,
@@ -153,6 +155,8 @@ module spine_queues (
   logic [9:0]  read_tail_row;
   logic        look_enabled;
   logic        look_disabling;
+  logic        look_held;
+  logic        look_draining;
   logic        look_tail_empty;
   logic [9:0]  look_base;
   logic [10:0] look_size;
@@ -468,6 +472,9 @@ module spine_queues (
     end
   end
 
+  // Ask the drain about the requested queue
+  assign query_queue = request_queue;
+
   // Decode the requested queue, then read it once a cycle while the request waits
   always_ff @(posedge gated_clock) begin
     for (int q = 0; q < 64; q++) begin
@@ -499,6 +506,7 @@ module spine_queues (
   always_ff @(posedge gated_clock) begin
     look_enabled <= read_enabled;
     look_disabling <= read_disabling;
+    look_held <= query_in_drain;
     look_tail_empty <= read_tail_empty;
     look_full <= read_full;
     look_base <= read_base;
@@ -508,9 +516,12 @@ module spine_queues (
   end
 
   // Check the range, merge the written bytes and measure the rows ready
-  // A disabled queue whose last words have landed shows no rows, as its rows are discarded.
+  // A disabled queue whose last words have landed shows no rows, as its rows are discarded. It reads
+  // as empty, takes a new range and can be enabled again only once the drain holds no row of it
+  // either, because a row already read still leaves the port under the queue's number.
   assign range_end = {1'b0, look_base} + look_size;
   assign look_shown = look_enabled || look_disabling;
+  assign look_draining = look_disabling || look_held;
 
   always_comb begin
     merged_base = look_base;
@@ -535,7 +546,7 @@ module spine_queues (
     check_distance <= {1'b0, look_tail_row} - {1'b0, look_head};
     check_full <= look_full;
     check_shown <= look_shown;
-    check_empty <= look_enabled ? ((look_tail_row == look_head) && !look_full && look_tail_empty) : !look_disabling;
+    check_empty <= look_enabled ? ((look_tail_row == look_head) && !look_full && look_tail_empty) : !look_draining;
     check_head <= look_head;
     case (request_register)
       2'd0: check_rdata <= {31'd0, look_enabled};
@@ -585,7 +596,7 @@ module spine_queues (
             if (range_bad) begin
               request_finish = 1'b1;
               request_error = 1'b1;
-            end else if (!look_disabling && !return_busy[request_partition]) begin
+            end else if (!look_draining && !return_busy[request_partition]) begin
               request_finish = 1'b1;
               request_enable = 1'b1;
               request_credit = 1'b1;
@@ -602,7 +613,7 @@ module spine_queues (
         end
         2'd1, 2'd2: begin
           request_finish = 1'b1;
-          request_error = look_enabled || look_disabling;
+          request_error = look_enabled || look_draining;
         end
         default: request_finish = 1'b1;
       endcase
