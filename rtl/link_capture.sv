@@ -92,6 +92,7 @@ module link_capture (
   logic         start_in_room;
   logic [16:0]  start_in_reserve;
   logic [16:0]  start_in_write;
+  logic         start_in_fresh;
   logic [10:0]  start_in_size;
   logic [9:0]   start_in_last;
   logic [9:0]   start_in_base;
@@ -125,7 +126,11 @@ module link_capture (
   logic [3:0]   record_count_next;
   logic [4:0]   staging_total_next;
   logic [6:0]   occupancy;
-  logic         rollback_block;
+  logic         rollback_next;
+  logic         rollback_next_start;
+  logic         rollback_here;
+  logic         close_here;
+  logic         start_fresh;
   logic [2:0]   read_next;
   logic [RECORDS-1:0] void_next;
   logic [3:0]   head_source_next;
@@ -148,13 +153,14 @@ module link_capture (
   logic         head_take;
   logic         head_room;
   logic         head_void;
-  logic [11:0]  head_length;
   logic [16:0]  head_start;
   logic [16:0]  head_end;
   logic         commit_now;
   logic         rollback_now;
   logic         void_now;
   logic         overflow_now;
+  logic         undo_now;
+  logic [12:0]  head_return;
   logic [17:0]  end_sum;
   logic [9:0]   end_row_wrapped;
   logic [16:0]  new_record_start;
@@ -170,8 +176,8 @@ module link_capture (
   logic         merged;
   logic         segment0_present;
   logic         merged_present;
+  logic         segment0_stale;
   logic [3:0]   op_a_source_next;
-  logic [3:0]   port_b_source_next;
   logic [3:0]   open_source_next;
   logic [3:0]   start_in_source_next;
   logic         hit_a_open;
@@ -209,12 +215,15 @@ module link_capture (
   logic [1:0]   op_a_bank;
   logic [9:0]   op_a_row;
   logic [16:0]  op_a_end;
+  logic         op_a_stale;
   logic         op_b_valid;
   logic [255:0] op_b_data;
   logic [255:0] op_b_rotated;
   logic [4:0]   op_b_fill;
   logic [31:0]  op_b_lower;
   logic         op_b_complete;
+  logic         op_b_take_high;
+  logic         op_b_push_next;
   logic [1:0]   op_b_bank;
   logic [9:0]   op_b_row;
   logic [16:0]  op_b_end;
@@ -227,13 +236,15 @@ module link_capture (
   logic [3:0]   port_b_source;
   logic [15:0]  port_b_select;
   logic [17:0]  avail_start_in;
-  logic [17:0]  avail_port_b;
+  logic [17:0]  avail_close;
   logic [255:0] port_b_old;
   logic [255:0] op_a_next;
   logic [255:0] word_b;
   logic [9:0]   row_b;
+  logic [3:0]   source_b;
   logic [15:0]  flush_time;
   logic [15:0]  flush_time_less;
+  logic         flush_time_changed;
   logic [255:0] op_b_low;
   logic [255:0] op_b_high;
   logic [255:0] op_b_next;
@@ -245,10 +256,11 @@ module link_capture (
   logic [2:0]   snapshot_index;
   logic [255:0] snapshot_word;
   logic [255:0] rollback_snapshot;
+  logic [255:0] snapshot_keep;
 
   // Closes and disables
-  logic [15:0]  close_request;
   logic [15:0]  close_ready;
+  logic [15:0]  close_request;
   logic [15:0]  source_busy;
   logic [15:0]  disable_ready;
   logic [15:0]  trivial_flush;
@@ -262,14 +274,24 @@ module link_capture (
   logic         pick_close;
   logic [3:0]   pick_source;
   logic [15:0]  pick_select;
-  logic [16:0]  pick_write;
   logic [16:0]  pick_reserve;
   logic [9:0]   pick_base;
   logic [9:0]   pick_last;
-  logic         close_partial;
+  logic [3:0]   pick_pending;
   logic         event_room;
-  logic         close_valid;
+  logic         close_active;
+  logic [3:0]   close_source;
+  logic [15:0]  close_select;
+  logic [3:0]   close_wait;
+  logic         close_take;
+  logic         close_partial;
+  logic [16:0]  close_tail;
+  logic [255:0] close_old;
+  logic         close_finish_snapshot;
+  logic         close_finish_idle;
   logic         close_push;
+  logic         close_from_snapshot;
+  logic         close_store;
   logic [1:0]   close_bank;
   logic [9:0]   close_row;
   logic [9:0]   close_base;
@@ -384,7 +406,8 @@ module link_capture (
     busy = event_wake || start_valid || (payload_valid != 2'd0) || end_valid
         || xbar_credit_valid || credit_in_valid
         || start_in_valid || (payload_in_valid != 2'd0) || end_in_valid
-        || op_a_valid || op_b_valid || snapshot_valid || close_valid || discard_valid || event_valid
+        || op_a_valid || op_b_valid || snapshot_valid || discard_valid || event_valid
+        || close_active || close_take || close_push
         || (event_count != 6'd0) || (record_count != 4'd0)
         || word_valid || xbar_wr_valid || xbar_commit_valid || start_room || overflow_event
         || (disabling != 16'd0) || (flush_pending != 16'd0)
@@ -429,6 +452,7 @@ module link_capture (
   // It runs on the free clock, because a new flush time must wake the gated clock.
   always_ff @(posedge clock) begin
     flush_time <= csr_flush_time;
+    flush_time_changed <= csr_flush_time != flush_time;
     flush_time_less <= flush_time - 16'd1;
   end
 
@@ -436,10 +460,11 @@ module link_capture (
   // The events and records in use next cycle are summed without the late event_send, which then
   // only picks between two limits.
   always_comb begin
-    event_count_next = event_count + 6'(event_valid) - 6'(event_send);
+    event_count_next = event_count + 6'(event_valid) + 6'(close_push) - 6'(event_send);
     record_count_next = record_count + 4'(start_in_valid) - 4'(end_in_valid);
     staging_total_next = staging_total + 5'(push_a) + 5'(push_b) - 5'(staging_pop);
-    occupancy = 7'(event_count) + 7'(record_count) + 7'(event_valid) + 7'(start_in_valid) - 7'(end_in_valid);
+    occupancy = 7'(event_count) + 7'(record_count) + 7'(event_valid) + 7'(close_push) + 7'(close_active)
+              + 7'(start_in_valid) - 7'(end_in_valid);
   end
 
   always_ff @(posedge gated_clock) begin
@@ -458,28 +483,24 @@ module link_capture (
 
   // Check room for a new frame
   // The length is compared with every source's space, and the source picks one answer, which keeps
-  // the wide multiplexer off the path. A source that reserved in the last cycle, or whose row is being
-  // closed, is checked against the sum of both, because that space leaves avail only at the end of
-  // this cycle.
+  // the wide multiplexer off the path. A source that reserved in the last cycle, or whose close takes
+  // the rest of its row in this cycle, is checked against the sum of both, because that space leaves
+  // avail only at the end of this cycle. A frame rolled back in this or the next cycle still counts
+  // against the room.
   always_comb begin
-    // Refuse a start only against a real rollback of its source, which moves the source's positions.
-    // The end of a frame that took no space is not one.
-    rollback_block = (end_valid && !end_accept && head_room_next && !head_void_next
-                      && (head_source_next == start_source))
-                  || (rollback_now && (head_source == start_source));
     for (int s = 0; s < SOURCES; s++) begin
       fits_alone[s] = enabled[s] && ({6'd0, start_length} <= avail[s]);
     end
     fits_after = ({6'd0, start_length} + {6'd0, start_in_length}) <= avail_start_in;
-    fits_close = ({6'd0, start_length} + {10'd0, close_amount}) <= avail_port_b;
+    fits_close = ({6'd0, start_length} + {10'd0, close_amount}) <= avail_close;
     if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
       fits = fits_after;
-    end else if (close_valid && (port_b_source == start_source)) begin
+    end else if (close_take && (close_source == start_source)) begin
       fits = fits_close;
     end else begin
       fits = fits_alone[start_source];
     end
-    room = start_valid && start_take && admit && !rollback_block && fits;
+    room = start_valid && start_take && admit && fits;
   end
 
   always_ff @(posedge gated_clock) begin
@@ -505,6 +526,7 @@ module link_capture (
       start_in_room <= room;
       start_in_reserve <= reserve_next;
       start_in_write <= write_next;
+      start_in_fresh <= start_fresh;
       start_in_size <= size[start_source];
       start_in_last <= last_offset[start_source];
       start_in_base <= base_next;
@@ -535,21 +557,42 @@ module link_capture (
                                   payload_count[4:0]);
   end
 
+  // Find a rollback or a close of the new frame's source
+  always_comb begin
+    rollback_next = end_valid && !end_accept && head_room_next && !head_void_next;
+    rollback_next_start = rollback_next && (head_source_next == start_source);
+    rollback_here = rollback_now && (head_source == start_source);
+    close_here = close_active && (close_source == start_source);
+    start_fresh = rollback_next_start
+               || (close_here && !(start_in_valid && start_in_room && (start_in_source == start_source)));
+  end
+
   // Look up the new frame's positions as they will be in the next cycle
-  // Only this cycle's reservation, appends and close can move them for a frame that gets room. A
-  // rollback of its source blocks the room, and a disable or a close waits for an idle source.
+  // A frame behind a rollback of its source starts where the rolled-back frame started, and one
+  // behind a close at the next row. Such a frame is fresh, so no append still in flight for its
+  // source may move its write position.
   always_comb begin
     base_next = base[start_source];
-    if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
+    if (rollback_next_start) begin
+      reserve_next = head_start_next;
+    end else if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
       reserve_next = new_record_end;
+    end else if (rollback_here) begin
+      reserve_next = head_start;
     end else begin
       reserve_next = reserve_position[start_source];
     end
-    if (op_a_valid && (op_a_source == start_source)) begin
+    if (rollback_next_start) begin
+      write_next = head_start_next;
+    end else if (rollback_here) begin
+      write_next = head_start;
+    end else if (close_here) begin
+      write_next = close_position;
+    end else if (op_a_valid && !op_a_stale && (op_a_source == start_source)) begin
       write_next = op_a_end;
     end else if (op_b_valid && (port_b_source == start_source)) begin
       write_next = op_b_end;
-    end else if (close_valid && (port_b_source == start_source)) begin
+    end else if (close_push && (close_source == start_source)) begin
       write_next = close_position;
     end else begin
       write_next = write_position[start_source];
@@ -562,11 +605,13 @@ module link_capture (
     logic [16:0] position;
     source = start_in_valid ? start_in_source : open_source;
     position = start_in_valid ? start_in_write : open_write;
-    if (op_a_valid && (op_a_source == source)) begin
+    if (start_in_valid && start_in_fresh) begin
+      open_write_next = position;
+    end else if (op_a_valid && !op_a_stale && (op_a_source == source)) begin
       open_write_next = op_a_end;
     end else if (op_b_valid && (port_b_source == source)) begin
       open_write_next = op_b_end;
-    end else if (close_valid && (port_b_source == source)) begin
+    end else if (close_push && (close_source == source)) begin
       open_write_next = close_position;
     end else begin
       open_write_next = position;
@@ -636,7 +681,6 @@ module link_capture (
   end
 
   always_ff @(posedge gated_clock) begin
-    head_length <= head_length_next;
     head_start <= head_start_next;
     head_end <= head_end_next;
   end
@@ -655,13 +699,16 @@ module link_capture (
   end
 
   // Build the append operations
+  // The last bytes of a frame ahead of a close are never merged with the first bytes of the frame
+  // behind it. Their append is stale, since the close takes the word that it leaves.
   always_comb begin
     segment0_active = payload_in_valid[0] && open_active
                    && !(rollback_now && (head_source == open_source));
     segment1_active = payload_in_valid[1] && start_in_valid && start_in_room;
-    merged = segment0_active && segment1_active && (open_source == start_in_source);
+    segment0_stale = start_in_valid && start_in_fresh && (open_source == start_in_source);
+    merged = segment0_active && segment1_active && (open_source == start_in_source) && !segment0_stale;
     segment0_present = payload_in_valid[0] && open_active;
-    merged_present = segment0_present && segment1_active && (open_source == start_in_source);
+    merged_present = segment0_present && segment1_active && (open_source == start_in_source) && !segment0_stale;
     count0 = payload_in_count[5:0];
     count1 = payload_in_count[11:6];
 
@@ -696,6 +743,7 @@ module link_capture (
       fill1 = start_in_write[4:0];
     end
     total0 = {2'b00, position0[4:0]} + {1'b0, count0};
+    op_b_push_next = segment1_active && !merged && (({2'b00, position1[4:0]} + {1'b0, count1}) >= 7'd32);
     packed0 = payload_in_data[255:0] & lane_bits(lane_range(5'd0, count0));
     packed1 = payload_in_data[511:256] & lane_bits(lane_range(5'd0, count1));
     lanes0 = lane_range(fill0, count0);
@@ -711,27 +759,26 @@ module link_capture (
     end
   end
 
+  always_ff @(posedge gated_clock) begin
+    op_a_stale <= segment0_stale;
+  end
+
   // Compare the sources of the next cycle's operations ahead of the position bypass
-  // Each hit is 1 only when that operation is valid in the next cycle. Port B carries an append
-  // only after a registered start, so its next source is then the start's.
+  // Each hit is 1 only when that operation is valid in the next cycle and not stale. A fresh start
+  // takes no hit.
   always_comb begin
     op_a_source_next = segment0_present ? open_source : op_a_source;
     open_source_next = start_in_valid ? start_in_source : open_source;
     start_in_source_next = start_valid ? start_source : start_in_source;
-    if (start_in_valid) begin
-      port_b_source_next = start_in_source;
-    end else if (side_valid && side_close) begin
-      port_b_source_next = side_source;
-    end else begin
-      port_b_source_next = port_b_source;
-    end
   end
 
   always_comb begin
-    hit_a_open_next = segment0_active && (op_a_source_next == open_source_next);
+    hit_a_open_next = segment0_active && !segment0_stale && (op_a_source_next == open_source_next);
     hit_b_open_next = segment1_active && !merged && (start_in_source == open_source_next);
-    hit_a_start_next = segment0_active && (op_a_source_next == start_in_source_next);
-    hit_b_start_next = segment1_active && !merged && (start_in_source == start_in_source_next);
+    hit_a_start_next = segment0_active && !segment0_stale && (op_a_source_next == start_in_source_next)
+                    && !(start_valid && start_fresh);
+    hit_b_start_next = segment1_active && !merged && (start_in_source == start_in_source_next)
+                    && !(start_valid && start_fresh);
   end
 
   always_ff @(posedge gated_clock) begin
@@ -764,8 +811,7 @@ module link_capture (
       push_b <= 1'b0;
     end else begin
       push_a <= segment0_active && (merged ? ((total0 + {1'b0, count1}) >= 7'd32) : total0[5]);
-      push_b <= (segment1_active && !merged && (({2'b00, position1[4:0]} + {1'b0, count1}) >= 7'd32))
-             || (side_valid && side_close && (pick_write[4:0] != 5'd0));
+      push_b <= op_b_push_next || ((close_finish_snapshot || close_finish_idle) && close_partial);
     end
   end
 
@@ -794,8 +840,9 @@ module link_capture (
       op_b_bank <= position1[6:5] + start_in_source[1:0];
       op_b_row <= start_in_base + position1[16:7];
       op_b_data <= rotate_bytes(packed1, {fill1[4:3], 3'd0});
-      op_b_lower <= 32'((64'd1 << fill1) - 64'd1);
-      op_b_complete <= ({2'b00, position1[4:0]} + {1'b0, count1}) >= 7'd32;
+      op_b_lower <= close_finish_snapshot ? 32'hFFFF_FFFF : 32'((64'd1 << fill1) - 64'd1);
+      op_b_complete <= op_b_push_next;
+      op_b_take_high <= op_b_push_next || close_finish_snapshot;
       op_b_end <= advance(position1, count1, start_in_last);
     end
   end
@@ -815,7 +862,7 @@ module link_capture (
     op_b_low = port_b_old | (op_b_rotated & ~lower_fill_b);
     op_b_high = op_b_rotated & lower_fill_b;
     op_a_next = op_a_complete ? op_a_high : op_a_low;
-    op_b_next = op_b_complete ? op_b_high : op_b_low;
+    op_b_next = op_b_take_high ? op_b_high : op_b_low;
     if (op_a_valid && (op_a_source == port_b_source)) begin
       snapshot_word = op_a_first_complete ? op_a_first_high : op_a_first_low;
     end else begin
@@ -825,18 +872,22 @@ module link_capture (
     // Take the snapshot being written if the frame rolled back is the one that started last cycle
     // A frame that starts and ends within one phase is decided one cycle after its start, before its
     // snapshot is stored.
+    // Keep an empty word for a frame that starts a row behind a close, whose snapshot read returns
+    // the closed row's last word
+    snapshot_keep = close_from_snapshot ? 256'd0 : snapshot_word;
     if (snapshot_valid && (snapshot_index == record_read)) begin
-      rollback_snapshot = snapshot_word;
+      rollback_snapshot = snapshot_keep;
     end else begin
       rollback_snapshot = record_snapshot[record_read];
     end
-    close_push = close_valid && close_partial;
     close_row = close_base + close_write_row;
   end
 
   // Pick a close or a disable for the next cycle
-  // A pick is made only in a cycle without a credit event or another pick, so the state it reads
-  // is still the state of the next cycle, apart from the checks that the next cycle repeats.
+  // A pick is made only in a cycle without a credit event or a carried-out pick, so the state it
+  // reads is still the state of the next cycle, apart from the checks that the next cycle repeats.
+  // One close is in hand at a time. It can be picked while frames of its source are in progress, and
+  // its row then closes after the last of them is decided.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       open_bytes[s] = (reserve_position[s][6:0] != 7'd0);
@@ -849,11 +900,11 @@ module link_capture (
                     || (op_b_valid && (port_b_source == 4'(s)))
                     || (payload_in_valid[0] && open_active && (open_source == 4'(s)))
                     || (payload_valid[0] && open_active && (open_source == 4'(s)))
-                    || (close_valid && (port_b_source == 4'(s)))
+                    || ((close_active || close_push) && (close_source == 4'(s)))
                     || (discard_valid && (discard_source == 4'(s)));
       trivial_flush[s] = flush_pending[s] && !open_bytes[s] && !source_busy[s];
-      close_ready[s] = close_request[s] && open_bytes[s] && enabled[s] && !source_busy[s]
-                    && !close_outstanding[s] && !start_valid;
+      close_ready[s] = close_request[s] && open_bytes[s] && enabled[s] && !close_outstanding[s] && !close_active
+                    && !(start_valid && (start_source == 4'(s)));
       disable_ready[s] = disabling[s] && !source_busy[s];
     end
     pick_found = 1'b0;
@@ -879,7 +930,7 @@ module link_capture (
     if (!reset_n) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= pick_found && !pick_valid && !credit_in_valid;
+      pick_valid <= pick_found && !credit_in_valid && !side_valid;
     end
   end
 
@@ -891,48 +942,101 @@ module link_capture (
     end
   end
 
-  // Look up the sources of the last start, of port B, of the pick and of the oldest record through
-  // one-hot selects
+  // Look up the sources of the last start, of the close, of the pick and of the oldest record
+  // through one-hot selects
   always_comb begin
     head_base = '0;
     avail_start_in = '0;
-    avail_port_b = '0;
-    pick_write = '0;
+    avail_close = '0;
+    close_old = '0;
     pick_reserve = '0;
     pick_base = '0;
     pick_last = '0;
+    pick_pending = '0;
     for (int s = 0; s < SOURCES; s++) begin
       avail_start_in = avail_start_in | (avail[s] & {18{start_in_select[s]}});
-      avail_port_b = avail_port_b | (avail[s] & {18{port_b_select[s]}});
-      pick_write = pick_write | (write_position[s] & {17{pick_select[s]}});
+      avail_close = avail_close | (avail[s] & {18{close_select[s]}});
+      close_old = close_old | (partial[s] & {256{close_select[s]}});
       pick_reserve = pick_reserve | (reserve_position[s] & {17{pick_select[s]}});
       pick_base = pick_base | (base[s] & {10{pick_select[s]}});
       pick_last = pick_last | (last_offset[s] & {10{pick_select[s]}});
+      pick_pending = pick_pending | (pending_count[s] & {4{pick_select[s]}});
       head_base = head_base | (base[s] & {10{head_select[s]}});
     end
   end
 
-  // Carry out the pick unless a commit, a credit event or a new start of its source came first
+  // Carry out the pick unless a credit event or a new start of its source comes first
+  // A close also waits for a rollback of its source in this or the next cycle, which moves the
+  // reserved position, and a disable for a cycle without a commit, whose event it would meet.
   always_comb begin
-    side_valid = pick_valid && !commit_now && event_room && !credit_in_valid
-              && !(start_valid && (start_source == pick_source))
-              && (!pick_close || staging_close_ok);
+    side_valid = pick_valid && event_room && !credit_in_valid && !(start_valid && (start_source == pick_source));
+    if (pick_close) begin
+      side_valid = side_valid && staging_close_ok && (pick_reserve[6:0] != 7'd0)
+                && !(rollback_now && (head_source == pick_source))
+                && !(rollback_next && (head_source_next == pick_source));
+    end else begin
+      side_valid = side_valid && !commit_now;
+    end
     side_close = pick_close;
     side_source = pick_source;
   end
 
-  // Look up the closed row's last word
+  // Take the closed row's last word and the events of the close stage
+  // The close carries out once every frame reserved ahead of it is decided. Its word is taken from
+  // the snapshot read of the next frame of its source if that frame starts first, because that
+  // frame's first append overwrites the source's partial word, else from its own read in a cycle in
+  // which port B pushes no word.
+  always_comb begin
+    undo_now = rollback_now && close_active && (close_wait != 4'd0) && (head_source == close_source);
+    close_finish_snapshot = close_active && !close_push && !undo_now
+                         && start_in_valid && (start_in_source == close_source);
+    close_finish_idle = close_active && !close_push && (close_wait == 4'd0) && staging_close_ok
+                     && !credit_in_valid && !op_b_push_next
+                     && !(start_in_valid && (start_in_source == close_source));
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (!reset_n) begin
+      close_active <= 1'b0;
+      close_wait <= 4'd0;
+      close_take <= 1'b0;
+      close_push <= 1'b0;
+      close_from_snapshot <= 1'b0;
+      close_store <= 1'b0;
+    end else begin
+      close_take <= side_valid && side_close;
+      close_push <= close_finish_snapshot || close_finish_idle;
+      close_from_snapshot <= close_finish_snapshot;
+      close_store <= (close_finish_snapshot || close_finish_idle) && close_partial;
+      if (side_valid && side_close) begin
+        close_active <= 1'b1;
+        close_wait <= pick_pending - 4'(commit_now && (head_source == pick_source));
+      end else begin
+        if (close_finish_snapshot || close_finish_idle || undo_now
+            || (credit_in_valid && (credit_in_source == close_source) && (credit_in_kind == CREDIT_DISABLE))) begin
+          close_active <= 1'b0;
+        end
+        if (commit_now && (head_source == close_source) && (close_wait != 4'd0)) begin
+          close_wait <= close_wait - 4'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge gated_clock) begin
     if (side_valid && side_close) begin
-      close_partial <= (pick_write[4:0] != 5'd0);
-      close_bank <= pick_write[6:5] + side_source[1:0];
+      close_source <= side_source;
+      close_select <= pick_select;
+      close_partial <= (pick_reserve[4:0] != 5'd0);
+      close_bank <= pick_reserve[6:5] + side_source[1:0];
       close_base <= pick_base;
       close_amount <= 8'd128 - {1'b0, pick_reserve[6:0]};
-      close_write_row <= pick_write[16:7];
-      if (pick_write[16:7] == pick_last) begin
+      close_write_row <= pick_reserve[16:7];
+      close_tail <= {pick_base + pick_reserve[16:7], pick_reserve[6:0]};
+      if (pick_reserve[16:7] == pick_last) begin
         close_position <= 17'd0;
       end else begin
-        close_position <= {pick_write[16:7] + 10'd1, 7'd0};
+        close_position <= {pick_reserve[16:7] + 10'd1, 7'd0};
       end
     end
   end
@@ -977,33 +1081,28 @@ module link_capture (
       snapshot_index <= record_write;
     end
     if (snapshot_valid) begin
-      record_snapshot[snapshot_index] <= snapshot_word;
+      record_snapshot[snapshot_index] <= snapshot_keep;
     end
   end
 
-  // Share one read of the partial words between the new frame's first segment, its snapshot and closes
-  // A close is never chosen in a cycle with a registered start, so the three uses never meet.
+  // Share one read of the partial words between the new frame's first segment and its snapshot
   always_ff @(posedge gated_clock) begin
     if (start_in_valid) begin
       port_b_source <= start_in_source;
       port_b_select <= start_in_select;
-    end else if (side_valid && side_close) begin
-      port_b_source <= side_source;
-      port_b_select <= pick_select;
     end
   end
 
-  // Close, disable and event stage
+  // Disable and event stage
+  // A close enters the event queue behind the commit of the same cycle.
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
-      close_valid <= 1'b0;
       discard_valid <= 1'b0;
       event_valid <= 1'b0;
       overflow_event <= 1'b0;
     end else begin
-      close_valid <= side_valid && side_close;
       discard_valid <= side_valid && !side_close;
-      event_valid <= commit_now || side_valid;
+      event_valid <= commit_now || (side_valid && !side_close);
       overflow_event <= overflow_now;
     end
   end
@@ -1016,15 +1115,19 @@ module link_capture (
       event_kind <= KIND_COMMIT;
       event_source <= head_source;
       event_tail <= {head_base + head_end[16:7], head_end[6:0]};
-    end else if (side_valid && side_close) begin
-      event_kind <= KIND_CLOSE;
-      event_source <= side_source;
-      event_tail <= {pick_base + pick_reserve[16:7], pick_reserve[6:0]};
-    end else if (side_valid) begin
+    end else if (side_valid && !side_close) begin
       event_kind <= KIND_DISABLE_DONE;
       event_source <= side_source;
       event_tail <= 17'd0;
     end
+  end
+
+  // Return the rolled-back frame's length, and the rest of the row that a close took behind it
+  always_ff @(posedge gated_clock) begin
+    logic undo_next;
+    undo_next = rollback_next && close_active && (head_source_next == close_source)
+             && ((close_wait > 4'd1) || ((close_wait == 4'd1) && !(commit_now && (head_source == close_source))));
+    head_return <= {1'b0, head_length_next} + (undo_next ? {5'd0, close_amount} : 13'd0);
   end
 
   // Source state
@@ -1051,21 +1154,19 @@ module link_capture (
         logic [17:0] taken;
         logic [17:0] returned;
         logic [17:0] credited;
-        logic        active;
-        active = 1'b0;
 
         // Sum the space taken and returned in one adder
-        // A reservation and a close never meet on one source, because a close is carried out only in a
-        // cycle without a start of its source.
+        // A reservation and a close never meet on one source, because a close takes its space in the
+        // cycle after it is carried out, which follows a cycle without a start of its source.
         taken = 18'd0;
         if (start_in_valid && start_in_room && start_in_select[s]) begin
           taken = {6'd0, start_in_length};
-        end else if (close_valid && port_b_select[s]) begin
+        end else if (close_take && close_select[s]) begin
           taken = {10'd0, close_amount};
         end
         returned = 18'd0;
         if ((rollback_now || void_now) && head_select[s]) begin
-          returned = {6'd0, head_length};
+          returned = {5'd0, head_return};
         end
         credited = 18'd0;
         if (credit_in_valid && (credit_in_source == 4'(s)) && (credit_in_kind == CREDIT_RETURN)) begin
@@ -1081,26 +1182,31 @@ module link_capture (
         if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
           reserve_position[s] <= new_record_end;
           pending_count[s] <= pending_count[s] + 4'd1 - 4'(commit_now && (head_source == 4'(s)));
-          active = 1'b1;
         end else if (commit_now && (head_source == 4'(s))) begin
           pending_count[s] <= pending_count[s] - 4'd1;
         end
-        if (end_in_valid && (head_source == 4'(s))) begin
-          active = 1'b1;
-        end
 
-        // Roll back to the frame's start
+        // Roll back to the frame's start, behind which a new frame may reserve in the same cycle
         if (rollback_now && (head_source == 4'(s))) begin
-          reserve_position[s] <= head_start;
-          pending_count[s] <= 4'd0;
+          if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
+            reserve_position[s] <= new_record_end;
+            pending_count[s] <= 4'd1;
+          end else begin
+            reserve_position[s] <= head_start;
+            pending_count[s] <= 4'd0;
+          end
         end
 
-        // Close the open row
+        // Reserve the rest of the open row for a close, or give it back
         if (side_valid && side_close && (side_source == 4'(s))) begin
           reserve_position[s] <= {(reserve_position[s][16:7] == last_offset[s]) ? 10'd0 : reserve_position[s][16:7] + 10'd1, 7'd0};
           flush_pending[s] <= 1'b0;
+        end
+        if (undo_now && close_select[s]) begin
+          flush_pending[s] <= 1'b1;
+        end
+        if (close_push && close_select[s]) begin
           close_outstanding[s] <= 1'b1;
-          active = 1'b1;
         end
         if (trivial_flush[s]) begin
           flush_pending[s] <= 1'b0;
@@ -1147,45 +1253,60 @@ module link_capture (
         end else if (rollback_now && (head_source == 4'(s))) begin
           partial[s] <= rollback_snapshot;
           write_position[s] <= head_start;
-        end else if (close_valid && (port_b_source == 4'(s))) begin
+        end else if (close_push && close_select[s] && !(op_b_valid && port_b_select[s])) begin
           partial[s] <= 256'd0;
-          write_position[s] <= {(write_position[s][16:7] == last_offset[s]) ? 10'd0 : write_position[s][16:7] + 10'd1, 7'd0};
+          write_position[s] <= close_position;
         end else if (discard_valid && (discard_source == 4'(s))) begin
           partial[s] <= 256'd0;
           write_position[s] <= 17'd0;
-        end else if (op_a_valid && (op_a_source == 4'(s))) begin
+        end else if (op_a_valid && !op_a_stale && (op_a_source == 4'(s))) begin
           partial[s] <= op_a_next;
           write_position[s] <= op_a_end;
-          active = 1'b1;
         end else if (op_b_valid && (port_b_source == 4'(s))) begin
           partial[s] <= op_b_next;
           write_position[s] <= op_b_end;
-          active = 1'b1;
         end
 
-        // Idle timer
-        if (active || !open_bytes[s] || (flush_time == 16'd0)) begin
+        // Count the idle time from the last commit of the source
+        // Only bytes that the queue keeps restart it. A close that falls due stays due through the
+        // commit of a frame then in progress, so that it follows that frame's decision, and it is
+        // judged again when the flush time changes.
+        if (!open_bytes[s] || (flush_time == 16'd0)) begin
           idle_timer[s] <= 16'd0;
           timer_expired[s] <= (flush_time == 16'd0);
-        end else if (!timer_expired[s]) begin
-          idle_timer[s] <= idle_timer[s] + 16'd1;
-          timer_expired[s] <= (flush_time == 16'd0) || (idle_timer[s] >= flush_time_less);
         end else begin
-          timer_expired[s] <= idle_timer[s] >= flush_time;
+          if (commit_now && head_select[s]) begin
+            idle_timer[s] <= 16'd0;
+          end else if (idle_timer[s] != 16'hFFFF) begin
+            idle_timer[s] <= idle_timer[s] + 16'd1;
+          end
+          if (flush_time_changed) begin
+            timer_expired[s] <= 1'b0;
+          end else if (!timer_expired[s]) begin
+            timer_expired[s] <= !(commit_now && head_select[s]) && (idle_timer[s] >= flush_time_less);
+          end
         end
       end
     end
   end
 
   // Take finished words into the pool and append them to their bank's list
-  // Port B carries either the new frame's completed word or a closed row's partial word. When both
-  // ports push, port A's word goes first.
+  // Port B carries either the new frame's completed word or a closed row's partial word, which a new
+  // frame's first append never completes. When both ports push, port A's word goes first.
   always_comb begin
-    word_b = close_valid ? port_b_old : op_b_low;
-    row_b = close_valid ? close_row : op_b_row;
-    bank_b = close_valid ? close_bank : op_b_bank;
+    if (close_push) begin
+      word_b = close_from_snapshot ? snapshot_word : close_old;
+      source_b = close_source;
+      row_b = close_row;
+      bank_b = close_bank;
+    end else begin
+      word_b = op_b_low;
+      source_b = port_b_source;
+      row_b = op_b_row;
+      bank_b = op_b_bank;
+    end
     store_a = op_a_valid && op_a_complete;
-    store_b = (op_b_valid && op_b_complete) || close_push;
+    store_b = (op_b_valid && op_b_complete) || close_store;
     entry_a = free_first;
     entry_b = push_a ? free_second : free_first;
     for (int b = 0; b < 4; b++) begin
@@ -1199,7 +1320,7 @@ module link_capture (
       staging_entry[entry_a] <= {op_a_source, op_a_row, op_a_low};
     end
     if (store_b) begin
-      staging_entry[entry_b] <= {port_b_source, row_b, word_b};
+      staging_entry[entry_b] <= {source_b, row_b, word_b};
     end
   end
 
@@ -1382,14 +1503,12 @@ module link_capture (
       event_head_valid <= 1'b0;
       xbar_commit_valid <= 1'b0;
     end else begin
-      if (event_valid) begin
-        event_write <= event_write + 5'd1;
-      end
+      event_write <= event_write + 5'(event_valid) + 5'(close_push);
       if (event_load) begin
         event_read <= event_read + 5'd1;
       end
       event_count <= event_count_next;
-      event_stored <= event_stored + 6'(event_valid) - 6'(event_load);
+      event_stored <= event_stored + 6'(event_valid) + 6'(close_push) - 6'(event_load);
       event_head_valid <= event_load || (event_head_valid && !event_send);
       xbar_commit_valid <= event_send;
     end
@@ -1399,6 +1518,10 @@ module link_capture (
     if (event_valid) begin
       event_entry[event_write] <= {event_kind, event_source, event_tail,
                                    push_count_next[3], push_count_next[2], push_count_next[1], push_count_next[0]};
+    end
+    if (close_push) begin
+      event_entry[event_write + 5'(event_valid)] <= {KIND_CLOSE, close_source, close_tail,
+                                                    push_count_next[3], push_count_next[2], push_count_next[1], push_count_next[0]};
     end
     if (event_load) begin
       event_head <= event_entry[event_read];
