@@ -127,8 +127,64 @@ proc level_constraints {} {
 set eco_drain_margin 40
 set eco_phy_margin 10
 proc eco_port_constraints {} {
+    trim_drain_ready_hold
     set_output_delay {*}$::core_outside -max [expr {$::budget(drain) + $::eco_drain_margin}] $::drain_outputs
     set_input_delay {*}$::core_outside -max [expr {$::budget(phy) + $::eco_phy_margin}] $::phy_inputs
+}
+
+# Take out the hold buffers on drain_ready that the routed wires no longer need
+# Hold repair at the global route can put a buffer between the pin and its port buffer, where it
+# delays every one of the drain_ready paths. In run head-13 one such buffer took 17.7 ps of setup at
+# the slow corner from all of them, which then missed by up to 7.4 ps, while their hold at the fast
+# corner was 21.2 ps with it and about 12.6 ps without. A buffer comes out while the paths through it
+# keep the hold margin; the ECO's repair that follows mends any hold miss at its endpoint.
+proc trim_drain_ready_hold {} {
+    global build platform hold_margin
+    set block [ord::get_db_block]
+    set port_net [get_nets -of_objects [get_ports drain_ready]]
+    set input_net [$block findNet [get_full_name $port_net]]
+    set trimmed 0
+    global_route -start_incremental
+    while {[llength [set sinks [get_pins -of_objects $port_net -filter "direction == input"]]] == 1} {
+        set cell [get_cells -of_objects $sinks]
+        if {![string match hold* [get_full_name $cell]]} {
+            break
+        }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+        set slack [get_property $output slack_min]
+        if {$slack - $delay < $hold_margin} {
+            break
+        }
+        set name [get_full_name $cell]
+        set inst [$block findInst $name]
+        set driver [$inst findITerm Y]
+        set output_net [$driver getNet]
+        foreach iterm [$output_net getITerms] {
+            if {$iterm ne $driver} {
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr trimmed
+        puts [format "9_1_eco: hold buffer %s taken off drain_ready, %.1f ps of hold slack left" \
+            $name [expr {$slack - $delay}]]
+    }
+    if {$trimmed && [$input_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input_net getWire]
+    }
+    global_route -end_incremental
+    puts "9_1_eco: $trimmed hold buffers taken off drain_ready"
+    if {$trimmed} {
+        set ::route_report $build/reports/9_1_eco_ports.drc.rpt
+        detailed_route -output_drc $::route_report
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $build/9_1_eco_ports.spef
+        time_ports [list read_spef $build/9_1_eco_ports.spef]
+    }
 }
 
 # Routing
