@@ -53,21 +53,40 @@ The kit has no layout for its SRAMs, so the SRAM cells in ``suva_tdf.gds`` are e
 stand for the kit's fakeram abstracts. Replace them with the real SRAMs, which must keep the
 abstracts' outline and pins, before you stream out the chip.
 
+The block was closed against the SRAMs' typical Liberty views, derated 10% both ways at every corner,
+and the real SRAMs must meet the same figures at every corner. Each cell has a clock-to-output delay
+of 218 ps in its view, so 240 ps late and 196 ps early, and every input needs 50 ps of setup and 50 ps
+of hold (the derate does not touch the checks). The views give 1.345 pJ for each clock edge, on
+``clk`` and for the register file on ``rclk`` and ``wclk`` alike, 0.013 pJ for each input transition,
+and no leakage.
+
 .. list-table::
    :header-rows: 1
 
    * - SRAM cell
      - In each partition
      - In the block
+     - Clock to output, late and early
+     - Setup and hold
+     - Power estimate of the requirements
    * - ``fakeram_256x128``
      - 8
      - 32
+     - 240 ps, 196 ps
+     - 50 ps, 50 ps
+     - 8 mW
    * - ``fakeram_256x64``
      - 1
      - 4
+     - 240 ps, 196 ps
+     - 50 ps, 50 ps
+     - 5 mW
    * - ``fakeregfile_64x64``
      - 8
      - 32
+     - 240 ps, 196 ps
+     - 50 ps, 50 ps
+     - 4 mW
 
 Clocks and resets
 -----------------
@@ -190,8 +209,9 @@ Signals use M1 to M7, and M8 and M9 carry the block's supply mesh, so no signal 
 the block. The supplies are ``VDD`` and ``VSS`` on M9 straps. Connect a
 bump pad of at least 16 x 16 um to each of the block's pad sites, in columns 25 um apart that
 alternate between ``VDD`` and ``VSS`` and in rows 50 um apart, so that each rail has a pad at most 50
-um from the next. The static drop inside the block is at most 2.4% at the top and 0.6% in each
-partition, with the SRAM power taken as the estimate in *SUVA-TDF floorplan, clocks and power*.
+um from the next. The static drop inside the block is limited to 2.4% at the top and 0.6% in each
+partition. The drop analysis counts the SRAMs' power from their Liberty views (182 mW a partition),
+not from the requirements' estimates in the table above, so the measured drop is an estimate as well.
 
 Scan
 ----

@@ -284,6 +284,16 @@ progress from a start block that took queue space until its decision. A flush of
 with no open bytes does nothing. The idle timer keeps running
 while any source has open bytes, whatever the traffic.
 
+With no other traffic and ``drain_ready`` high, a closed row is presented on ``drain_valid`` 25 to 30
+cycles after its close falls due (``FLUSH_TIME`` run out, or the decision of the frame in progress),
+and 30 to 33 cycles after a write to ``FLUSH`` reaches the core clock domain. A link carries out one
+close at a time, lowest source first, so when all 16 sources of a link fall due together the last row
+is presented within 89 cycles. A close also waits while the staging pool holds more than 11 words,
+until two cycles in a row bring no credit event of its link and no start block of its own source, and
+again after a frame of its source ahead of it is rolled back. A source that sends a start block at
+least every other cycle, and lower sources whose closes keep falling due within about 30 cycles of
+each other, hold a close for as long as they go on.
+
 Word ``k`` of queue ``q`` (counted from its base, 32 bytes a word) lies in bank ``(k + q) mod 4``, so
 queues of equal traffic start on different banks. A drain transfer reads the four words of one row,
 one from each bank, and rotates them back into order.
@@ -318,8 +328,10 @@ Drain latency is counted from the first cycle in which ``drain_ready`` is high a
 with rows waiting and nothing presented, to the first cycle of ``drain_valid``. The engine issues reads
 only while ``drain_ready`` is high, and its issue register loads on the edge that samples
 ``drain_ready``. The latency is therefore 9 cycles, the same whichever bank holds the row's first word.
-The engine also holds its reads while any bank's write queue holds 4 or more words or any partition has
-4 or more commit events waiting, so that reads never starve writes. The latency is stated without such
+The engine also holds its reads while any bank's write queue holds 5 or more words or any partition has
+4 or more commit events waiting, so that reads never starve writes. A bank writes each of its four
+sub-banks in arrival order, and in every cycle it writes the oldest waiting word of each sub-bank that
+the read leaves free. The latency is stated without such
 contention. The output FIFO holds 8 rows, which with the output register covers the 9 reads in flight
 when ``drain_ready`` falls.
 
@@ -519,3 +531,43 @@ on judge its RTL. Both checks now pass. They were first written as runs of their
 took as an extra bench, since the testbench may hold at most twelve runs. A release leaves an extra
 bench out, so both checks were moved into the eleven runs, and every sign-off run, a release
 included, now makes them.
+
+The third change mends nine faults that tests driven from this specification and the requirements
+found on legal inputs. The cases below fail on the RTL before the change and pass after it, except
+``flush_under_stream``, which passed on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Commit
+     - Cases
+   * - A frame sent again right behind a failed copy of itself was dropped as an overflow.
+     - ``bd7c82e``
+     - ``copy_behind_failure`` (short), ``copy_same_source`` (errors)
+   * - An idle block on lane 0 right after a marker beat did not end the frame that it cut.
+     - ``d545b7d``
+     - ``idle_after_marker`` (errors)
+   * - A failed start block's length replaced the pad count of the frame ending in the same phase.
+     - ``e9b07f6``
+     - ``short_length_start`` (short)
+   * - The idle timer restarted on frames that brought no accepted byte, so a full queue could hang.
+     - ``bd7c82e``
+     - ``timer_discards``, ``timer_full_queue`` (queues)
+   * - A flush or idle close during back-to-back frames of its source waited for the stream to pause.
+     - ``bd7c82e``
+     - ``flush_back_to_back`` (queues)
+   * - A close starved while other sources of the link sent back-to-back short frames.
+     - ``bd7c82e``
+     - ``close_under_stream``, ``flush_under_stream`` (queues)
+   * - With all four links at full rate the drain fell behind and frames were lost.
+     - ``330858a``
+     - ``full_load`` (workload)
+   * - A disabled queue read as empty while a row of it was still in the drain.
+     - ``9fab464``
+     - ``disable_presented`` (queues)
+   * - The enable check of a queue's range wrapped at 2048.
+     - ``99bd96a``
+     - ``range_wrap`` (queues)
+
+The runs from head-13 and signoff-10 on judge the RTL of the third change.

@@ -309,7 +309,11 @@ spine announces that bank one cycle ahead on ``xbar_slot``.
      - base row on enable
 
 Bank commands. Writes and reads of this partition's bank arrive at most one of each a cycle. Read data
-returns a fixed number of cycles after the read command, the same in every partition.
+returns a fixed number of cycles after the read command, the same in every partition. Writes wait in
+a queue of 8 entries, and a waiting write is ready when no older waiting write is for its sub-bank or
+came from its partition, so each partition's words land in the order it sent them. In each cycle the
+ready write of every sub-bank that the read leaves free is written. ``spine_banks`` mirrors the queues
+entry for entry.
 
 .. list-table::
    :header-rows: 1
