@@ -424,7 +424,7 @@ register groups of ``late_clock_registers`` there, so that the skew limit holds 
 register. In run head-10 ``drain_ready`` missed setup into the slot pointer and its four copies by 3.5,
 which lie about 320 um north of the drain pins, so from head-11 these, the slot flags, the count of
 reads in flight, and the issue registers that the copies reach within 70 ps are clocked late too
-(73 late buffers for 1,109 registers), and are listed with the others. Moving the drain control next
+(73 late buffers for 1,109 registers in head-11, 58 in head-13), and are listed with the others. Moving the drain control next
 to the drain pins would take the need away, and is left open.
 
 Flat timing and the top's own timing also take different reference registers for the port budgets.
@@ -433,7 +433,14 @@ and flat timing one in a partition copy, which shares only the trunk. On ``drain
 eco-2 the top's timing credited 51.4 of clock reconvergence pessimism and flat timing 17.7. From run
 head-12 the ECO stage repairs the drain outputs against a budget 40 tighter and the PHY inputs against
 one 10 tighter, while the constraints keep their budgets. ``drain_ready`` is not tightened: in run
-eco-1 the repair gained nothing on its paths into the drain data registers and was taken back whole.
+eco-1 the repair gained nothing on its paths into the drain data registers and was taken back whole,
+and in run eco-4 a budget 10 tighter ended 2 worse.
+
+Hold repair at the global route can put a buffer between the ``drain_ready`` pin and its port buffer,
+where it delays every path of the input. In run head-13 such a buffer took 17.7 of setup from all of
+them at the slow corner, while they kept 21.2 of hold at the fast corner. The top's ECO stage takes
+such buffers out while the paths through them keep the flow's hold margin, and routes the pin's net
+again.
 
 The flow times the top and the partition with ``scan_en`` free, so that shift paths are repaired
 as well. The layout tool then takes the two inputs of some gates for separate signals, where with
@@ -742,6 +749,7 @@ workload activity replace it.
 SLVT share
 ----------
 
-SLVT cells are at most 28% of each level's cells, counted on the final netlist. The netlists have
-6.8% in the partition and 12.2% in the spine. SLVT leakage counts in both terms of the idle ratio
+SLVT cells are at most 28% of each level's cells, counted on the final netlist without fill, tap and
+decap cells (``make check-slvt``). The netlists of run head-13 have 12.8% of 181,922 cells in the
+partition and 12.4% of 95,054 in the spine. SLVT leakage counts in both terms of the idle ratio
 and weighs most in idle, so SLVT cells are kept to paths that miss timing with LVT and RVT.

@@ -677,6 +677,61 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,588
      - *Partition clock trim and the ECO's port budgets*
+   * - trial-16
+     - faults 1 to 7 and 9 on ``6c51d94``
+     - both
+     - GDS, not kept
+     - +7.8 partition, +5.5 top
+     - 0
+     - +10.4, +12.6
+     - none
+     - 0
+     - 147,407 and 59,632
+     - *Nine RTL faults and the new layout of both levels*
+   * - head-13
+     - ``dd3a912``
+     - partition
+     - GDS from an empty folder, on the RTL of the third change
+     - +5.3
+     - 0
+     - +10.7
+     - none
+     - 0
+     - 147,965
+     - *Nine RTL faults and the new layout of both levels*
+   * - eco-3
+     - ``dd3a912``
+     - top
+     - GDS, on head-13's partition, not kept
+     - -7.4
+     - -44.3
+     - +12.5
+     - none
+     - 0
+     - 59,809
+     - *Nine RTL faults and the new layout of both levels*
+   * - head-13
+     - ``c788fb7``
+     - top
+     - GDS, on head-13's partition
+     - +5.2
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 59,809
+     - *Nine RTL faults and the new layout of both levels*
+   * - eco-4
+     - ``c788fb7`` with a tighter ``drain_ready`` repair budget
+     - top
+     - GDS, not kept
+     - +3.3
+     - 0
+     - +9.9
+     - none
+     - 0
+     - 59,809
+     - *Nine RTL faults and the new layout of both levels*
 
 Records of runs that changed the design or the specification:
 
@@ -697,3 +752,4 @@ Records of runs that changed the design or the specification:
 - *Functional-mode repair, late slot clocks and the port-register listing*
 - *Partition clock trim and the ECO's port budgets*
 - *One-row and realignment checks inside the testbench's runs*
+- *Nine RTL faults and the new layout of both levels*
