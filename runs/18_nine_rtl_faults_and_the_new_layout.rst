@@ -189,3 +189,12 @@ timing audits. It ended
 
 Of the partition's 251.2 mW, 188.0 mW is the SRAMs' power from their Liberty views, which the static
 drop counts.
+
+Whole run of the top
+--------------------
+
+The top's first whole run on head-13, from ``d838a17`` at 6 jobs, passed lock, rebuilt, size,
+structure, design, placement, equivalence, testbench (15 of 15 items), crossings and coverage, and was
+then killed by the kernel when the machine's 47 GB ran out: a partial sign-off run of both levels
+(``make function-check``) had been started beside it, and its main process held 20 GB. A second run
+from the same commit was started once the first had ended; its result is not part of this record.
