@@ -198,3 +198,8 @@ structure, design, placement, equivalence, testbench (15 of 15 items), crossings
 then killed by the kernel when the machine's 47 GB ran out: a partial sign-off run of both levels
 (``make function-check``) had been started beside it, and its main process held 20 GB. A second run
 from the same commit was started once the first had ended; its result is not part of this record.
+
+The second run, from ``d838a17`` at 6 jobs with nothing else on the machine, passed the same ten
+checks in 358 s and was killed by the kernel about 8 minutes after its start, with 13.4 GB in its main
+process, so the top's whole run at 6 jobs does not fit in 47 GB on head-13. A run at 2 jobs was
+started next.
