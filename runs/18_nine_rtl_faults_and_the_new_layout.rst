@@ -203,3 +203,9 @@ The second run, from ``d838a17`` at 6 jobs with nothing else on the machine, pas
 checks in 358 s and was killed by the kernel about 8 minutes after its start, with 13.4 GB in its main
 process, so the top's whole run at 6 jobs does not fit in 47 GB on head-13. A run at 2 jobs was
 started next.
+
+The third run, from ``d838a17`` at 2 jobs, held up to 34 GB. After 4,765 s it had passed lock,
+rebuilt, size, structure, design, equivalence, placement, grid, LVS, RTL, crossings, macros, power,
+coverage, testbench, parasitics, electrical, slack (39 of 39 items), corners, the static drop, routing
+and gate simulation, with the rule check, the clock check, the mutants and the constraint checks still
+running when this record was written. It has no verdict here.
