@@ -123,7 +123,9 @@ least 65 beats apart. At 64 beats a lane 32 beats early could be paired with the
 or after its own, and nothing on the wire tells the two apart. A marker whose lane byte does not match its lane is not a marker. The deskew unit aligns each lane's read pointer so that the markers of all lanes
 are read in the same beat, and it compensates up to 32 beats of skew between the earliest and the
 latest lane. A marker whose lanes no longer line up is counted as an alignment error and the link
-realigns on it. Marker beats are removed from the block stream.
+realigns on it. When a lane has moved by two beats or more since the last marker, the block behind
+the realigning marker on that lane can be descrambled wrongly, so its frame fails and is replayed.
+Marker beats are removed from the block stream.
 
 The link is aligned once every lane is locked and has been aligned on one marker. It loses alignment
 when any lane loses lock.
@@ -501,73 +503,20 @@ Interrupt
 RTL freeze
 ----------
 
-The RTL is frozen from commit ``dc15b26``. The whole sign-off run of each level, flat timing across
-the levels and the power runs of run signoff-1 were made on that RTL. A later change to the RTL needs
-a reason from a sign-off report, a review finding or a failing test, given in its commit, and CI runs
-the coverage check of both levels on every change.
-
-The first change after the freeze is in commits ``5db6698`` and ``1c7652f``. The power-ratio reports
-of runs signoff-1 and head-2 gave idle ratios of 16.1% and 16.9% against the limit of 15%, so the
-front end's registers that a beat moves were put on clocks that run only in the cycles that can move
-them (see *SUVA-TDF units*, section Front-end clocks). The RTL of ``1c7652f`` is the one that the runs
-up to head-7 and signoff-6 judge.
-
-The second change mends two testbench checks that failed on that RTL. Each is now a case of an
-existing run:
-
-- ``one_row``, in the queues run: a queue of one row filled by frames of 40 and 88 bytes was never
-  drained, because the queue unit saw a finished row only when the tail moved to another row. It now
-  also takes a commit that ends on byte zero of a row as finishing that row, since a commit carries at
-  least 17 bytes.
-- ``realign_first_beat``, in the skew run: when a lane had moved one beat later, its read jumped over
-  the chunk before its marker as the link realigned, so the block behind the marker was descrambled
-  from the block before that. The aligning beat's read now still steps on the old delay, and each lane
-  reads its marker in the next cycle (see *SUVA-TDF units*, section Front-end clocks). A lane that
-  moves by two beats or more between two markers can still have that block descrambled wrongly, and
-  its frame then fails and is replayed.
-
-The second change is in commits ``06e7bae`` and ``27138af``, and the runs from head-8 and signoff-7
-on judge its RTL. Both checks now pass. They were first written as runs of their own, which sign-off
-took as an extra bench, since the testbench may hold at most twelve runs. A release leaves an extra
-bench out, so both checks were moved into the eleven runs, and every sign-off run, a release
-included, now makes them.
-
-The third change mends nine faults that tests driven from this specification and the requirements
-found on legal inputs. The cases below fail on the RTL before the change and pass after it, except
-``flush_under_stream``, which passed on both.
+The RTL is frozen from commit ``dc15b26``. Each later change is listed with its commits and reason.
 
 .. list-table::
    :header-rows: 1
 
-   * - Fault
-     - Commit
-     - Cases
-   * - A frame sent again right behind a failed copy of itself was dropped as an overflow.
-     - ``bd7c82e``
-     - ``copy_behind_failure`` (short), ``copy_same_source`` (errors)
-   * - An idle block on lane 0 right after a marker beat did not end the frame that it cut.
-     - ``d545b7d``
-     - ``idle_after_marker`` (errors)
-   * - A failed start block's length replaced the pad count of the frame ending in the same phase.
-     - ``e9b07f6``
-     - ``short_length_start`` (short)
-   * - The idle timer restarted on frames that brought no accepted byte, so a full queue could hang.
-     - ``bd7c82e``
-     - ``timer_discards``, ``timer_full_queue`` (queues)
-   * - A flush or idle close during back-to-back frames of its source waited for the stream to pause.
-     - ``bd7c82e``
-     - ``flush_back_to_back`` (queues)
-   * - A close starved while other sources of the link sent back-to-back short frames.
-     - ``bd7c82e``
-     - ``close_under_stream``, ``flush_under_stream`` (queues)
-   * - With all four links at full rate the drain fell behind and frames were lost.
-     - ``330858a``
-     - ``full_load`` (workload)
-   * - A disabled queue read as empty while a row of it was still in the drain.
-     - ``9fab464``
-     - ``disable_presented`` (queues)
-   * - The enable check of a queue's range wrapped at 2048.
-     - ``99bd96a``
-     - ``range_wrap`` (queues)
-
-The runs from head-13 and signoff-10 on judge the RTL of the third change.
+   * - Change
+     - Commits
+     - Reason
+   * - first
+     - ``5db6698``, ``1c7652f``
+     - the idle power ratio was above its limit of 15% in the power reports
+   * - second
+     - ``06e7bae``, ``27138af``
+     - two testbench checks failed (``one_row``, ``realign_first_beat``)
+   * - third
+     - ``d545b7d``, ``e9b07f6``, ``99bd96a``, ``330858a``, ``9fab464``, ``bd7c82e``
+     - tests driven from this specification found nine faults on legal inputs

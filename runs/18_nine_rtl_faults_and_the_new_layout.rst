@@ -207,5 +207,5 @@ started next.
 The third run, from ``d838a17`` at 2 jobs, held up to 34 GB. After 4,765 s it had passed lock,
 rebuilt, size, structure, design, equivalence, placement, grid, LVS, RTL, crossings, macros, power,
 coverage, testbench, parasitics, electrical, slack (39 of 39 items), corners, the static drop, routing
-and gate simulation, with the rule check, the clock check, the mutants and the constraint checks still
-running when this record was written. It has no verdict here.
+and gate simulation. The machine's session then ended, and with it the run, before the rule check,
+the clock check, the mutants and the constraint checks had finished, so it has no verdict.
