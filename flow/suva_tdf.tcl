@@ -99,7 +99,11 @@ set late_clock_registers {u_buffer.u_drain.drain_data* u_buffer.u_drain.ring_cou
     u_buffer.u_drain.slot_read* u_buffer.u_drain.slot_valid* u_buffer.u_drain.in_flight*
     u_buffer.u_drain.issue_closed_row* u_buffer.u_drain.issue_closed_bytes* u_buffer.u_drain.issue_closed_valid*
     u_buffer.u_drain.issue_last_row* u_buffer.u_drain.issue_row* u_buffer.u_drain.issue_base*}
-set late_clock_buffer BUFx8_ASAP7_75t_L
+# The late buffer is a BUFx4, which at the leaf shares' loads is 6 to 16 ps slower than the BUFx8 of
+# runs head-4 to head-13. Flat timing's reference register lies in a partition copy and arrives about
+# 5 ps after the top's own, and with the BUFx8 flat setup missed by 0.07 ps on drain_ready (run
+# head-13); with the BUFx4 and the hold trim of the ECO stage it passed at +0.65 ps (run late-2).
+set late_clock_buffer BUFx4_ASAP7_75t_L
 
 # Drain output hold margin
 # Flat timing counts the top's ports from a register in a partition copy, which the tree clocks
@@ -132,34 +136,62 @@ proc eco_port_constraints {} {
     set_input_delay {*}$::core_outside -max [expr {$::budget(phy) + $::eco_phy_margin}] $::phy_inputs
 }
 
-# Take out the hold buffers on drain_ready that the routed wires no longer need
-# Hold repair at the global route can put a buffer between the pin and its port buffer, where it
-# delays every one of the drain_ready paths. In run head-13 one such buffer took 17.7 ps of setup at
-# the slow corner from all of them, which then missed by up to 7.4 ps, while their hold at the fast
-# corner was 21.2 ps with it and about 12.6 ps without. A buffer comes out while the paths through it
-# keep the hold margin; the ECO's repair that follows mends any hold miss at its endpoint.
+# Take out the hold buffers on drain_ready's paths that the routed wires no longer need
+# Hold repair at the tree and the global route sees the partitions' clocks before the ECO stage
+# realigns them, and the drain registers one buffer late, and puts buffers on drain_ready's paths
+# that then delay them at the slow corner. In run head-13 one such buffer between the pin and its port
+# buffer took 17.7 ps of setup from every drain_ready path, and in run late-1 three buffers took
+# 105 ps from the path into drain_data[703], which flat timing then read 3.7 ps short. A buffer on the
+# port's net, or inside a path from drain_ready with less than drain_trim_setup of setup slack, comes
+# out while the paths through it keep the hold margin; the ECO's repair that follows mends any hold
+# miss at its endpoint.
+set drain_trim_setup 30
 proc trim_drain_ready_hold {} {
-    global build platform hold_margin
+    global build platform hold_margin drain_trim_setup
     set block [ord::get_db_block]
     set port_net [get_nets -of_objects [get_ports drain_ready]]
-    set input_net [$block findNet [get_full_name $port_net]]
+    set touched [list [$block findNet [get_full_name $port_net]]]
     set trimmed 0
     global_route -start_incremental
-    while {[llength [set sinks [get_pins -of_objects $port_net -filter "direction == input"]]] == 1} {
+
+    # Collect the buffers on the port's net, then those inside the tight paths, worst first
+    set chain {}
+    set net $port_net
+    while {[llength [set sinks [get_pins -of_objects $net -filter "direction == input"]]] == 1} {
         set cell [get_cells -of_objects $sinks]
         if {![string match hold* [get_full_name $cell]]} {
             break
         }
+        lappend chain $cell
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+    set inside {}
+    foreach cell [get_cells hold*] {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set setup [get_property $output slack_max]
+        if {$setup > $drain_trim_setup || [lsearch -exact $chain $cell] >= 0} {
+            continue
+        }
+        set path [lindex [find_timing_paths -through $output -path_delay max] 0]
+        if {$path ne "" && [get_full_name [get_property $path startpoint]] eq "drain_ready"} {
+            lappend inside [list $setup $cell]
+        }
+    }
+    set candidates [concat $chain [lmap item [lsort -real -index 0 $inside] {lindex $item 1}]]
+
+    # Join each buffer's loads to its input net while its paths keep the hold margin
+    foreach cell $candidates {
         set input [get_pins -of_objects $cell -filter "direction == input"]
         set output [get_pins -of_objects $cell -filter "direction == output"]
         set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
         set slack [get_property $output slack_min]
         if {$slack - $delay < $hold_margin} {
-            break
+            continue
         }
         set name [get_full_name $cell]
         set inst [$block findInst $name]
         set driver [$inst findITerm Y]
+        set input_net [[$inst findITerm A] getNet]
         set output_net [$driver getNet]
         foreach iterm [$output_net getITerms] {
             if {$iterm ne $driver} {
@@ -168,16 +200,24 @@ proc trim_drain_ready_hold {} {
             }
         }
         odb::dbInst_destroy $inst
+        set touched [lsearch -all -inline -not -exact $touched $output_net]
         odb::dbNet_destroy $output_net
+        if {[lsearch -exact $touched $input_net] < 0} {
+            lappend touched $input_net
+        }
         incr trimmed
-        puts [format "9_1_eco: hold buffer %s taken off drain_ready, %.1f ps of hold slack left" \
+        puts [format "9_1_eco: hold buffer %s taken off drain_ready's paths, %.1f ps of hold slack left" \
             $name [expr {$slack - $delay}]]
     }
-    if {$trimmed && [$input_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$input_net getWire]
+    if {$trimmed} {
+        foreach net $touched {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
     }
     global_route -end_incremental
-    puts "9_1_eco: $trimmed hold buffers taken off drain_ready"
+    puts "9_1_eco: $trimmed hold buffers taken off drain_ready's paths"
     if {$trimmed} {
         set ::route_report $build/reports/9_1_eco_ports.drc.rpt
         detailed_route -output_drc $::route_report
