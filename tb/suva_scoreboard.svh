@@ -16,6 +16,18 @@ class suva_scoreboard;
   longint flush_request[64];
   bit room[int];
 
+  // Queues whose frames may each be captured or dropped, learnt from the drained rows
+  bit loose[64];
+  byte unsigned loose_data[64][$];
+  int loose_length[64][$];
+  longint loose_cycle[64][$];
+  int loose_offset[64];
+  longint loose_captured[64];
+  longint loose_dropped[64];
+  int loose_row_frames[64][$];
+  longint loose_row_cycle[64][$];
+  longint loose_row_last[64][$];
+
   // flow control sees drained rows late, as the link sees its credit
   longint credit_bytes[64];
   longint credit_cycle[$];
@@ -44,6 +56,10 @@ class suva_scoreboard;
       size[q] = 0;
       flush_request[q] = -1;
       credit_bytes[q] = 0;
+      loose[q] = 0;
+      loose_offset[q] = 0;
+      loose_captured[q] = 0;
+      loose_dropped[q] = 0;
     end
     for (int l = 0; l < 4; l++) begin
       delivered_blocks[l] = 0;
@@ -119,6 +135,100 @@ class suva_scoreboard;
     return 1;
   endfunction
 
+  // An accepted frame of a loose queue, captured or not as the drained rows show
+  function void take_loose(int q, int index, byte unsigned payload[], int length, int link, longint cycle);
+    drop_frame(index);
+    accepted_frames[link]++;
+    for (int i = 0; i < length; i++)
+      loose_data[q].push_back(payload[i]);
+    loose_length[q].push_back(length);
+    loose_cycle[q].push_back(cycle);
+  endfunction
+
+  // Match one drained row of a loose queue against its frames in order, skipping the dropped ones
+  function string check_loose_row(int q, int n, bit [1023:0] data, longint cycle);
+    int i;
+    int frames;
+    longint last_cycle;
+    i = 0;
+    frames = 0;
+    last_cycle = -1;
+    while (i < n) begin
+      int span;
+      bit same;
+      if (loose_length[q].size() == 0)
+        return $sformatf("queue %0d row of %0d bytes holds bytes %0d on that match no accepted frame", q, n, i);
+      span = loose_length[q][0] - loose_offset[q];
+      if (span > n - i)
+        span = n - i;
+      same = 1;
+      for (int k = 0; k < span && same; k++)
+        if (data[8 * (i + k) +: 8] != loose_data[q][loose_offset[q] + k])
+          same = 0;
+      if (!same && loose_offset[q] > 0)
+        return $sformatf("queue %0d row of %0d bytes breaks off a frame at byte %0d", q, n, i);
+
+      // skip a dropped frame
+      if (!same) begin
+        for (int k = 0; k < loose_length[q][0]; k++)
+          void'(loose_data[q].pop_front());
+        void'(loose_length[q].pop_front());
+        void'(loose_cycle[q].pop_front());
+        loose_dropped[q]++;
+        continue;
+      end
+      i += span;
+      loose_offset[q] += span;
+      if (loose_offset[q] == loose_length[q][0]) begin
+        for (int k = 0; k < loose_length[q][0]; k++)
+          void'(loose_data[q].pop_front());
+        last_cycle = loose_cycle[q].pop_front();
+        void'(loose_length[q].pop_front());
+        loose_offset[q] = 0;
+        loose_captured[q]++;
+        frames++;
+      end
+    end
+    for (int k = n; k < 128; k++)
+      if (data[8 * k +: 8] != 0)
+        return $sformatf("queue %0d byte %0d beyond drain_bytes %0d is %02h, not zero", q, k, n, data[8 * k +: 8]);
+    if (n < 128) begin
+      if (loose_offset[q] != 0)
+        return $sformatf("queue %0d closed row of %0d bytes ends inside a frame", q, n);
+      if (flush_request[q] < 0 && (flush_time == 0 || cycle < last_cycle + flush_time))
+        return $sformatf("queue %0d row closed with %0d bytes %0d cycles after its last frame, without a flush (FLUSH_TIME %0d)",
+                         q, n, cycle - last_cycle, flush_time);
+      flush_request[q] = -1;
+      closed_rows++;
+    end
+    loose_row_frames[q].push_back(frames);
+    loose_row_cycle[q].push_back(cycle);
+    loose_row_last[q].push_back(last_cycle);
+    accepted_bytes[q] += n;
+    drained_bytes[q] += n;
+    credit_bytes[q] += n;
+    rows++;
+    return "";
+  endfunction
+
+  // End the loose mode of a queue; frames never drained count as dropped
+  function longint settle_loose(int q);
+    longint dropped;
+    loose_dropped[q] += loose_length[q].size();
+    dropped = loose_dropped[q];
+    loose_data[q].delete();
+    loose_length[q].delete();
+    loose_cycle[q].delete();
+    loose_row_frames[q].delete();
+    loose_row_cycle[q].delete();
+    loose_row_last[q].delete();
+    loose_offset[q] = 0;
+    loose_captured[q] = 0;
+    loose_dropped[q] = 0;
+    loose[q] = 0;
+    return dropped;
+  endfunction
+
   // Position of the next byte in the queue's rows, as the table records it
   function int address(int q);
     longint offset;
@@ -169,6 +279,8 @@ class suva_scoreboard;
     longint end_offset;
     if (n < 1 || n > 128)
       return $sformatf("queue %0d row with drain_bytes %0d", q, n);
+    if (loose[q] && expected[q].size() == 0)
+      return check_loose_row(q, n, data, cycle);
     if (expected[q].size() < n)
       return $sformatf("queue %0d row of %0d bytes, but only %0d accepted bytes wait to be drained%s", q, n,
                        expected[q].size(), enabled[q] ? "" : " (queue disabled)");

@@ -846,16 +846,21 @@ class suva_target;
     int q;
     int status;
     int address;
+    bit unknown;
     suva_request r;
     status = tracker.status;
     address = 0;
+    unknown = 0;
     case (outcome)
       OUTCOME_ACCEPT: begin
         repeat_due = -1;
         q = 16 * link + f.source;
         address = board.address(q);
         status = 0;
-        if (board.take_frame(q, item.frame_index, f.payload, f.length, f.blocks, link, cycle) == 0) begin
+        if (board.loose[q]) begin
+          board.take_loose(q, item.frame_index, f.payload, f.length, link, cycle);
+          unknown = 1;
+        end else if (board.take_frame(q, item.frame_index, f.payload, f.length, f.blocks, link, cycle) == 0) begin
           tracker.overflows++;
           status = 5;
           address = 0;
@@ -887,7 +892,7 @@ class suva_target;
     // table record of a frame that passed its header check
     if (item.tag == TAG_END) begin
       table_model[f.seq[7:0]] = {1'b1, 3'(status), 8'h00, 4'(f.source), f.seq, 12'(f.length), 3'b000, 17'(address)};
-      table_known[f.seq[7:0]] = 1;
+      table_known[f.seq[7:0]] = !unknown;
     end
   endfunction
 

@@ -50,6 +50,10 @@ module suva_tdf_tb;
   localparam int DRAIN_STOPPED = 1;
   localparam int DRAIN_RANDOM = 2;
 
+  // Cycles after a close falls due by which it takes its place in its source's byte stream, whatever the
+  // traffic, so that only frames then in progress still end in the old row
+  localparam int CLOSE_BOUND = 40;
+
   // Clocks and resets
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b1;
@@ -1201,6 +1205,7 @@ module suva_tdf_tb;
     case_resync_with_space(0, 11);
     case_table_read(0);
     case_short_band(1);
+    case_cuts_in_phase(1);
     for (int l = 0; l < 4; l++) begin
       accepted[l] = target[l].tracker.accepted;
       takes[l] = target[l].takes;
@@ -1495,6 +1500,7 @@ module suva_tdf_tb;
                    target[3].takes));
     case_copy_same_source(0, 1, 32);
     case_idle_after_marker(0, 1, 32);
+    case_paired_cuts(0, 32, 8);
   endtask
 
   task automatic run_lock();
@@ -2143,6 +2149,7 @@ module suva_tdf_tb;
     wait_drained(3000);
     for (int l = 0; l < 4; l++)
       check_counters(l);
+    case_copy_full_queue(0);
   endtask
 
   // Frames from the first beat behind the marker on which a link realigns after one lane moved one beat
@@ -2460,6 +2467,10 @@ module suva_tdf_tb;
     case_timer_full_queue(3, 200);
     case_flush_back_to_back(3, 120);
     case_close_under_stream(3, 120);
+    case_close_own_stream(3, 200);
+    case_flush_short_frames(3, 120);
+    case_close_rollbacks(3, 120);
+    case_close_behind_other(3, 120);
   endtask
 
 
@@ -2552,6 +2563,36 @@ module suva_tdf_tb;
   function automatic void queue_short_stream(int l, int first_source, int count);
     for (int k = 0; k < count; k++)
       target[l].new_frames.push_back(target[l].make_frame(first_source + k % 2, 17 + k % 4, 0));
+  endfunction
+
+  // Frame whose start block passes its check and which the next start block cuts after the given number of
+  // data blocks, or at once when that is 0
+  function automatic void queue_cut_frame(int l, bit [15:0] seq, int source, int length, int data_blocks);
+    suva_frame f;
+    bit [7:0] b[8];
+    bit [7:0] fields[5];
+    bit [63:0] word;
+    int index;
+    f = numbered_frame(l, seq, source, length);
+    index = target[l].flight_next;
+    target[l].flight_next++;
+    target[l].in_flight[index] = f;
+    b = '{8'h78, 8'(source), seq[7:0], seq[15:8], 8'(length), 8'(length >> 8), 8'h00, 8'h00};
+    for (int k = 0; k < 5; k++)
+      fields[k] = b[k + 1];
+    b[6] = suva_check::crc8(fields);
+    for (int k = 0; k < 8; k++)
+      word[8 * k +: 8] = b[k];
+    if (data_blocks == 0) begin
+      target[l].push_block({word, 2'b01}, TAG_END, 2, 8, 0, index);
+      return;
+    end
+    target[l].push_block({word, 2'b01}, TAG_START, 0, 0, 0, index);
+    for (int j = 0; j < data_blocks; j++) begin
+      for (int k = 0; k < 8; k++)
+        word[8 * k +: 8] = f.payload[8 * j + k];
+      target[l].push_block({word, 2'b10}, (j == data_blocks - 1) ? TAG_END : TAG_NONE, 2, 8, 0, index);
+    end
   endfunction
 
   // Latest cycle at which a closed row may reach the drain port when its close falls due at a cycle of the
@@ -2979,6 +3020,421 @@ module suva_tdf_tb;
     wait_drained(2000);
     for (int k = 0; k < 3; k++)
       disable_queue(q + k);
+  endtask
+
+  // A queue of one row holds a 100-byte frame of source 1, which then sends 600 back-to-back 40-byte frames.
+  // The row must close at FLUSH_TIME and drain while the stream runs, and then three frames fit in each row.
+  // A drained row may return its room before it is presented, so each frame of the stream may be captured or
+  // dropped, and the drained rows show which.
+  task automatic case_close_own_stream(int l, int first_row);
+    int q;
+    int period;
+    int rows;
+    longint accepted_at;
+    longint mark;
+    longint stream_end;
+    longint dropped;
+    q = 16 * l + 1;
+    watchdog_cycles += 6000;
+    note("case close_own_stream: back-to-back 40-byte frames of source 1 leave its one-row queue to close at FLUSH_TIME");
+    enable_queue(q, first_row, 1);
+    set_flush_time(300);
+    board.exact_room = 1;
+
+    // Send the stream with no marker beat in it, since a marker beat pauses the start blocks
+    period = target[l].marker_period;
+    target[l].marker_period = 1 << 24;
+    send_frame(l, 1, 100);
+    wait_sent(l);
+    accepted_at = cycle;
+    mark = board.accepted_bytes[q];
+    board.loose[q] = 1;
+    for (int k = 0; k < 600; k++)
+      target[l].new_frames.push_back(target[l].make_frame(1, 40, 0));
+    expect_drained_by(q, mark, close_deadline(accepted_at + flush_time + CLOSE_BOUND), accepted_at,
+                      "back-to-back frames of its own source");
+    check(target[l].new_frames.size() > 0, "the stream of source 1 ended before its row was due to close");
+    wait_sent(l);
+    stream_end = cycle;
+    target[l].marker_period = period;
+    wait_quiet(4'(1 << l), 2000);
+    wait_cycles(flush_time + 150);
+
+    // Check the rows drained during the stream
+    rows = 0;
+    foreach (board.loose_row_cycle[q][i])
+      if (board.loose_row_cycle[q][i] < stream_end) begin
+        rows++;
+        check(board.loose_row_frames[q][i] == 3,
+              $sformatf("a row of queue %0d drained during the stream holds %0d frames, not 3", q, board.loose_row_frames[q][i]));
+        check(board.loose_row_cycle[q][i] <= close_deadline(board.loose_row_last[q][i] + flush_time + CLOSE_BOUND),
+              $sformatf("a row of queue %0d was drained %0d cycles after its last frame (FLUSH_TIME %0d)", q,
+                        board.loose_row_cycle[q][i] - board.loose_row_last[q][i], flush_time));
+      end
+    check(rows > 0, $sformatf("no row of three frames of queue %0d was drained during the stream", q));
+    note($sformatf("%0d rows of three frames drained during the stream, %0d frames captured", rows, board.loose_captured[q]));
+
+    // Count the frames dropped for lack of room
+    dropped = board.settle_loose(q);
+    target[l].tracker.overflows += int'(dropped);
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after a stream into a one-row queue");
+    expect_reg(link_reg(l, FRAMES_ACCEPTED), target[l].tracker.accepted, 32'hFFFF_FFFF,
+               "FRAMES_ACCEPTED after a stream into a one-row queue");
+    board.exact_room = 0;
+    disable_queue(q);
+    write_reg(REG_IRQ_STATUS, 32'h100 << l);
+  endtask
+
+  // FLUSH of source 1 while it sends 300 back-to-back frames of 17 to 52 bytes. The closed row must end with
+  // a frame in progress at most CLOSE_BOUND cycles after the write, so the frames after that start the next row.
+  task automatic case_flush_short_frames(int l, int first_row);
+    int q;
+    int first;
+    int period;
+    bit watching;
+    longint low;
+    longint high;
+    longint offset;
+    longint closed_end;
+    q = 16 * l + 1;
+    watchdog_cycles += 4000;
+    note("case flush_short_frames: FLUSH during back-to-back frames of 17 to 52 bytes closes the row after the frame in progress");
+    enable_queue(q, first_row, 32);
+    set_flush_time(0);
+    target[l].restart(target[l].tracker.expected);
+    period = target[l].marker_period;
+    target[l].marker_period = 1 << 24;
+    first = target[l].frames_sent;
+    for (int k = 0; k < 300; k++)
+      target[l].new_frames.push_back(target[l].make_frame(1, stimulus.range(17, 52), 0));
+    closed_end = -1;
+    offset = board.drained_bytes[q];
+    watching = 1;
+    fork
+      // Follow the stream position of the rows of queue q at the drain port
+      while (watching) begin
+        @(negedge core_clk);
+        if (drain_valid === 1'b1 && drain_ready === 1'b1 && drain_queue == 6'(q)) begin
+          offset += drain_bytes;
+          if (drain_bytes < 128 && closed_end < 0)
+            closed_end = offset;
+        end
+      end
+
+      // Write FLUSH once the model has sent sixty frames, and take the frames in progress CLOSE_BOUND cycles
+      // after the write as the last that may end in the closed row
+      begin
+        while (target[l].frames_sent < first + 60)
+          @(posedge core_clk);
+        low = board.accepted_bytes[q];
+        flush_queue(q);
+        wait_cycles(CLOSE_BOUND);
+        high = board.accepted_bytes[q];
+        foreach (target[l].in_flight[i])
+          if (target[l].in_flight[i].source == 1)
+            high += target[l].in_flight[i].length;
+        check(target[l].new_frames.size() > 0, "the stream of source 1 ended before the FLUSH was written");
+        wait_sent(l);
+        target[l].marker_period = period;
+        wait_quiet(4'(1 << l), 2000);
+        wait_cycles(100);
+        watching = 0;
+      end
+    join
+    check(closed_end > low && closed_end <= high,
+          $sformatf("the row closed by FLUSH ends at stream byte %0d, not after a frame in progress within %0d cycles of the write (bytes %0d to %0d)",
+                    closed_end, CLOSE_BOUND, low + 1, high));
+    note($sformatf("the closed row ends at stream byte %0d, frames in progress up to %0d cycles after the write end from %0d to %0d",
+                   closed_end, CLOSE_BOUND, low + 1, high));
+    flush_queue(q);
+    wait_drained(2000);
+    disable_queue(q);
+  endtask
+
+  // Source 1 holds a 50-byte open row whose close falls due while copies of E of source 1 follow one
+  // another for 500 cycles, each cut by the next after four data blocks. The row must close and drain while
+  // the copies run, and the good copy of E at the end starts the next row.
+  task automatic case_close_rollbacks(int l, int first_row);
+    int q;
+    int period;
+    bit [15:0] e;
+    bit [63:0] entry;
+    longint accepted_at;
+    longint mark;
+    suva_frame copy;
+    q = 16 * l + 1;
+    watchdog_cycles += 4000;
+    note("case close_rollbacks: copies of E of source 1 cut one by the next leave its open row to close at FLUSH_TIME");
+    enable_queue(q, first_row, 8);
+    set_flush_time(300);
+    period = target[l].marker_period;
+    target[l].marker_period = 1 << 24;
+    send_frame(l, 1, 50);
+    wait_sent(l);
+    accepted_at = cycle;
+    mark = board.accepted_bytes[q];
+
+    // Start the copies 40 cycles before the close falls due
+    while (cycle < accepted_at + flush_time - 40)
+      @(posedge core_clk);
+    e = target[l].tracker.expected;
+    target[l].restart(e);
+    copy = numbered_frame(l, e, 1, 100);
+    for (int k = 0; k < 400; k++)
+      target[l].transmit(copy, FAULT_CUT_BY_START, 3);
+    target[l].transmit(copy, FAULT_NONE, 0);
+    expect_drained_by(q, mark, close_deadline(accepted_at + flush_time + CLOSE_BOUND), accepted_at,
+                      "copies of E cut one by the next");
+    check(target[l].pending.size() > 0, "the copies of E ended before the row of source 1 was due to close");
+    wait_sent(l);
+    target[l].marker_period = period;
+    wait_quiet(4'(1 << l), 2000);
+
+    // The good copy starts the row after the closed one
+    read_entry(l, e[7:0], entry);
+    check(entry[62:60] == 3'd0 && entry[47:32] == e && int'(entry[16:0]) == (first_row + 1) * 128,
+          $sformatf("table entry of %04h after the copies reads status %0d at address %05h, expected status 0 at %05h, the start of the next row",
+                    e, entry[62:60], entry[16:0], (first_row + 1) * 128));
+    target[l].restart(16'(e + 16'd1));
+    flush_queue(q);
+    wait_drained(2000);
+    disable_queue(q);
+  endtask
+
+  // Sources 2 and 3 hold open rows, and a 2048-byte frame of source 2 then arrives with a beat every 16
+  // cycles. FLUSH of source 2 is written during the frame, so its close waits for the frame's decision, and
+  // the close of source 3 falls due during the frame. The row of source 3 must close and drain while the
+  // frame runs, and a frame of source 3 right behind it starts the next row.
+  task automatic case_close_behind_other(int l, int first_row);
+    int q;
+    bit [15:0] e;
+    bit [63:0] entry;
+    longint accepted_at;
+    longint mark;
+    q = 16 * l + 3;
+    watchdog_cycles += 6000;
+    note("case close_behind_other: the idle close of source 3 falls due while a flush of source 2 waits for its 2048-byte frame");
+    enable_queue(q - 1, first_row, 32);
+    enable_queue(q, first_row + 32, 8);
+    set_flush_time(256);
+    beat_min[l] = 16;
+    beat_max[l] = 16;
+    send_frame(l, 2, 30);
+    wait_sent(l);
+    wait_cycles(20);
+    send_frame(l, 3, 40);
+    wait_sent(l);
+    accepted_at = cycle;
+    mark = board.accepted_bytes[q];
+
+    // Send the long frame of source 2, then at once a frame of source 3
+    wait_cycles(30);
+    e = 16'(target[l].next_new + 16'd1);
+    target[l].new_frames.push_back(target[l].make_frame(2, 2048, 0));
+    target[l].new_frames.push_back(target[l].make_frame(3, 100, 0));
+    while (target[l].in_flight.size() == 0)
+      @(posedge core_clk);
+    wait_cycles(32);
+    flush_queue(q - 1);
+    expect_drained_by(q, mark, close_deadline(accepted_at + flush_time + CLOSE_BOUND), accepted_at,
+                      "a flush of source 2 waiting for its long frame");
+    check(target[l].new_frames.size() > 0 || target[l].pending.size() > 0,
+          "the long frame of source 2 ended before the row of source 3 was drained");
+    wait_sent(l);
+    beat_min[l] = 2;
+    beat_max[l] = 2;
+    wait_quiet(4'(1 << l), 2000);
+
+    // The frame of source 3 starts the row after the closed one
+    read_entry(l, e[7:0], entry);
+    check(entry[62:60] == 3'd0 && entry[47:32] == e && int'(entry[16:0]) == (first_row + 33) * 128,
+          $sformatf("table entry of %04h of source 3 reads status %0d at address %05h, expected status 0 at %05h, the start of the next row",
+                    e, entry[62:60], entry[16:0], (first_row + 33) * 128));
+    wait_drained(2000);
+    disable_queue(q - 1);
+    disable_queue(q);
+  endtask
+
+  // Runs of start blocks in pairs, the first cut at once by the second and the second cut after two data
+  // blocks by the next pair, so that every phase decides two frames. The frames of one run are all out of
+  // sequence or all duplicates, and E follows the run.
+  task automatic case_paired_cuts(int l, int first_row, int pairs);
+    int q;
+    int period;
+    int takes;
+    bit [15:0] e;
+    bit [15:0] seq;
+    bit [15:0] offsets [5];
+    bit [31:0] start_count [5];
+    bit [31:0] end_count [5];
+    int expected [5];
+    string names [5];
+    q = 16 * l + 1;
+    offsets = '{SEQUENCE_ERRORS, DUPLICATES, FRAMING_ERRORS, FRAMES_ACCEPTED, RETRY_REQUESTS};
+    names = '{"SEQUENCE_ERRORS", "DUPLICATES", "FRAMING_ERRORS", "FRAMES_ACCEPTED", "RETRY_REQUESTS"};
+    watchdog_cycles += 10000;
+    set_flush_time(0);
+    disable_queue(q);
+    enable_queue(q, first_row, 32);
+    period = target[l].marker_period;
+    for (int band = 0; band < 2; band++) begin
+      string kind;
+      kind = "out of sequence";
+      if (band == 1)
+        kind = "behind E";
+      note($sformatf("case paired_cuts: %0d pairs of frames %s, every phase deciding two of them", pairs, kind));
+      wait_sent(l);
+      e = target[l].tracker.expected;
+      target[l].restart(e);
+      takes = target[l].takes;
+      for (int k = 0; k < 5; k++)
+        read_link(l, offsets[k], start_count[k]);
+
+      // Send the pairs from lane 0 with no marker beat among them, then E
+      target[l].marker_period = 1 << 24;
+      idle_to_lane(l, 0);
+      for (int p = 0; p < pairs; p++) begin
+        seq = (band == 0) ? 16'(e + 16'(2 * p + 1)) : 16'(e - 16'(2 * p + 1));
+        queue_cut_frame(l, seq, 1 + p % 4, 100, 0);
+        seq = (band == 0) ? 16'(e + 16'(2 * p + 2)) : 16'(e - 16'(2 * p + 2));
+        queue_cut_frame(l, seq, 5 + p % 4, 100, 2);
+      end
+      target[l].transmit(numbered_frame(l, e, 1, 100), FAULT_NONE, 0);
+      wait_sent(l);
+      target[l].marker_period = period;
+      wait_quiet(4'(1 << l), 2000);
+
+      // Count every frame once in its band and as a framing error
+      expected = '{(band == 0) ? 2 * pairs : 0, (band == 0) ? 0 : 2 * pairs, 2 * pairs, 1, target[l].takes - takes};
+      check(target[l].takes - takes == ((band == 0) ? 1 : 0),
+            $sformatf("%0d retry requests for a run of frames %s", target[l].takes - takes, kind));
+      for (int k = 0; k < 5; k++) begin
+        read_link(l, offsets[k], end_count[k]);
+        check(end_count[k] - start_count[k] == expected[k],
+              $sformatf("%s rose by %0d over %0d pairs of frames %s, expected %0d", names[k], end_count[k] - start_count[k], pairs,
+                        kind, expected[k]));
+      end
+
+      // Read the record of every frame
+      for (int k = 1; k <= 2 * pairs; k++) begin
+        seq = (band == 0) ? 16'(e + 16'(k)) : 16'(e - 16'(k));
+        expect_status(l, seq, (band == 0) ? 3 : 4, $sformatf("record of frame %0d of the run", k));
+      end
+      expect_entry(l, e, 0, "E behind a run of paired cuts");
+      target[l].restart(16'(e + 16'd1));
+    end
+    flush_queue(q);
+    wait_drained(2000);
+  endtask
+
+  // Start blocks of E - 3, E - 2 and E - 1 on three lanes of one phase, the first two cut at once by the next,
+  // then the data blocks of E - 1. Each is a duplicate, and the two cut frames are framing errors.
+  task automatic case_cuts_in_phase(int l);
+    int takes;
+    bit [15:0] e;
+    bit [15:0] offsets [3];
+    bit [31:0] start_count [3];
+    bit [31:0] end_count [3];
+    int expected [3];
+    string names [3];
+    int lanes [2];
+    offsets = '{DUPLICATES, FRAMING_ERRORS, SEQUENCE_ERRORS};
+    names = '{"DUPLICATES", "FRAMING_ERRORS", "SEQUENCE_ERRORS"};
+    expected = '{3, 2, 0};
+    lanes = '{0, 4};
+    for (int i = 0; i < 2; i++) begin
+      note($sformatf("case cuts_in_phase: duplicates E - 3 and E - 2 cut at once on lanes %0d and %0d, then E - 1", lanes[i],
+                     lanes[i] + 1));
+      wait_sent(l);
+      e = target[l].tracker.expected;
+      target[l].restart(e);
+      takes = target[l].takes;
+      for (int k = 0; k < 3; k++)
+        read_link(l, offsets[k], start_count[k]);
+      idle_to_lane(l, lanes[i]);
+      queue_cut_frame(l, 16'(e - 16'd3), 1, 100, 0);
+      queue_cut_frame(l, 16'(e - 16'd2), 2, 100, 0);
+      target[l].transmit(numbered_frame(l, 16'(e - 16'd1), 1, 100), FAULT_NONE, 0);
+      queue_idles(l, 8);
+      wait_sent(l);
+      wait_quiet(4'(1 << l), 2000);
+      check(target[l].takes == takes, $sformatf("%0d retry requests for three duplicates", target[l].takes - takes));
+      for (int k = 0; k < 3; k++) begin
+        read_link(l, offsets[k], end_count[k]);
+        check(end_count[k] - start_count[k] == expected[k],
+              $sformatf("%s rose by %0d after three duplicates starting on lane %0d, expected %0d", names[k],
+                        end_count[k] - start_count[k], lanes[i], expected[k]));
+      end
+      for (int k = 1; k <= 3; k++)
+        expect_status(l, 16'(e - 16'(k)), 4, $sformatf("record of duplicate E - %0d", k));
+      expect_synchronized(l, e, "LINK_STATUS after three duplicates in one phase");
+    end
+  endtask
+
+  // Frame E of source 1 fails and is sent again right behind itself into a queue with room for one copy and
+  // not two: 256-byte copies into an empty queue of two rows, cut after five data blocks and followed by 0 to
+  // 4 idle blocks, or failed on the trailer or in the last data block, then 2048-byte copies into a queue of
+  // 21 rows that holds 117 bytes. A 128-byte frame E + 1 of source 2 follows each copy.
+  task automatic case_copy_full_queue(int l);
+    int q;
+    int faults [10];
+    int args [10];
+    int idles [10];
+    string kinds [10];
+    bit [15:0] e;
+    suva_frame copy;
+    suva_frame next;
+    q = 16 * l + 1;
+    faults = '{FAULT_CUT_BY_START, FAULT_CUT_BY_START, FAULT_CUT_BY_START, FAULT_CUT_BY_START, FAULT_CUT_BY_START,
+               FAULT_CRC, FAULT_IDLE_INSIDE, FAULT_SYNC_INSIDE, FAULT_CUT_BY_START, FAULT_CRC};
+    args = '{4, 4, 4, 4, 4, 5, 31, 32, 4, 5};
+    idles = '{0, 1, 2, 3, 4, 0, 0, 0, 0, 0};
+    for (int k = 0; k < 10; k++)
+      kinds[k] = (faults[k] == FAULT_CUT_BY_START) ? "cut after five data blocks" :
+                 (faults[k] == FAULT_CRC) ? "with a bad trailer" :
+                 (faults[k] == FAULT_IDLE_INSIDE) ? "with an idle block in its last data block" :
+                 "with an invalid header in its last data block";
+    watchdog_cycles += 12000;
+    note("case copy_full_queue: E right behind its failed copy in a queue with room for one copy and not two");
+    set_flush_time(0);
+    board.exact_room = 1;
+    disable_queue(q + 1);
+    enable_queue(q + 1, 16, 2);
+    for (int k = 0; k < 10; k++) begin
+      // Start from an empty queue, and give the last two tries 21 rows holding 117 bytes
+      if (k == 0) begin
+        disable_queue(q);
+        enable_queue(q, 8, 2);
+      end else if (k >= 8) begin
+        disable_queue(q);
+        enable_queue(q, 128, 21);
+        send_frame(l, 1, 117);
+      end
+      wait_sent(l);
+      e = target[l].tracker.expected;
+      target[l].restart(e);
+      copy = numbered_frame(l, e, 1, (k < 8) ? 256 : 2048);
+      next = numbered_frame(l, 16'(e + 16'd1), 2, 128);
+      target[l].transmit(copy, faults[k], args[k]);
+      queue_idles(l, idles[k]);
+      target[l].transmit(copy, FAULT_NONE, 0);
+      target[l].transmit(next, FAULT_NONE, 0);
+      wait_quiet(4'(1 << l), 2000);
+      expect_entry(l, e, 0, $sformatf("%0d-byte copy of %04h behind one %s, %0d idle blocks between, in a queue of %0d rows",
+                                      copy.length, e, kinds[k], idles[k], (k < 8) ? 2 : 21));
+      expect_entry(l, 16'(e + 16'd1), 0, "frame of source 2 behind the copy");
+      target[l].restart(16'(e + 16'd2));
+      if (k >= 8)
+        flush_queue(q);
+      wait_drained(1000);
+    end
+    expect_reg(link_reg(l, FRAMES_ACCEPTED), target[l].tracker.accepted, 32'hFFFF_FFFF,
+               "FRAMES_ACCEPTED after copies behind failed frames in a full queue");
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after copies behind failed frames in a full queue");
+    board.exact_room = 0;
+    check_counters(l);
   endtask
 
   // Table status that the case expects, in the model and then in the design
