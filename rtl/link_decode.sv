@@ -48,11 +48,11 @@ module link_decode
   output logic                              crc_error_event,
   output logic [2:0]                        header_error_count,
   output logic [2:0]                        framing_error_count,
-  output logic                              sequence_error_event,
-  output logic                              duplicate_event,
+  output logic [2:0]                        sequence_error_count,
+  output logic [2:0]                        duplicate_count,
   output logic                              overflow_drop_event,
   output logic                              retry_request_event,
-  output logic                              sequence_gap_event
+  output logic [2:0]                        sequence_gap_count
 );
 
   localparam int BLOCKS = BLOCKS_PER_CYCLE;
@@ -251,11 +251,11 @@ module link_decode
     .crc_error_event       (crc_error_event),
     .header_error_count    (header_error_count),
     .framing_error_count   (framing_error_count),
-    .sequence_error_event  (sequence_error_event),
-    .duplicate_event       (duplicate_event),
+    .sequence_error_count  (sequence_error_count),
+    .duplicate_count       (duplicate_count),
     .overflow_drop_event   (overflow_drop_event),
     .retry_request_event   (retry_request_event),
-    .sequence_gap_event    (sequence_gap_event)
+    .sequence_gap_count    (sequence_gap_count)
   );
 
 endmodule

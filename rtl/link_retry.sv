@@ -62,11 +62,11 @@ module link_retry
   output logic                              crc_error_event,
   output logic [2:0]                        header_error_count,
   output logic [2:0]                        framing_error_count,
-  output logic                              sequence_error_event,
-  output logic                              duplicate_event,
+  output logic [2:0]                        sequence_error_count,
+  output logic [2:0]                        duplicate_count,
   output logic                              overflow_drop_event,
   output logic                              retry_request_event,
-  output logic                              sequence_gap_event
+  output logic [2:0]                        sequence_gap_count
 );
 
   localparam int BLOCKS = BLOCKS_PER_CYCLE;
@@ -205,9 +205,9 @@ module link_retry
   logic        crc_errors;
   logic [2:0]  framing_errors;
   logic [2:0]  header_errors;
-  logic [1:0]  sequence_errors;
-  logic [1:0]  duplicates;
-  logic [1:0]  gaps;
+  logic [2:0]  sequence_errors;
+  logic [2:0]  duplicates;
+  logic [2:0]  gaps;
   logic        accepted_frames;
   logic        record_x;
   logic        record_y;
@@ -290,9 +290,9 @@ module link_retry
     if (result_valid & result_end0) begin
       crc_errors = ~result_match & ~result_failed0;
       framing_errors = 3'(result_failed0);
-      sequence_errors = 2'(outcome0.out_of_sequence);
-      duplicates = 2'(outcome0.duplicate);
-      gaps = 2'(outcome0.gap);
+      sequence_errors = 3'(outcome0.out_of_sequence);
+      duplicates = 3'(outcome0.duplicate);
+      gaps = 3'(outcome0.gap);
       accept0 = outcome0.accept;
       if (outcome0.gap) begin
         synchronized_d = 1'b0;
@@ -321,9 +321,9 @@ module link_retry
     outcome_short = judge(class_short, synchronized_d, known_d, 1'b1, 1'b0, 1'b0);
     if (result_valid & result_short) begin
       framing_errors = framing_errors + 3'd1;
-      sequence_errors = sequence_errors + 2'(outcome_short.out_of_sequence);
-      duplicates = duplicates + 2'(outcome_short.duplicate);
-      gaps = gaps + 2'(outcome_short.gap);
+      sequence_errors = sequence_errors + 3'(outcome_short.out_of_sequence);
+      duplicates = duplicates + 3'(outcome_short.duplicate);
+      gaps = gaps + 3'(outcome_short.gap);
       if (outcome_short.gap) begin
         synchronized_d = 1'b0;
         withdraw = 1'b1;
@@ -359,9 +359,9 @@ module link_retry
     outcome1 = judge(class1, synchronized_d, known_d, 1'b0, result_match, take1);
     if (result_valid & result_start & result_end1) begin
       crc_errors = crc_errors | ~result_match;
-      sequence_errors = sequence_errors + 2'(outcome1.out_of_sequence);
-      duplicates = duplicates + 2'(outcome1.duplicate);
-      gaps = gaps + 2'(outcome1.gap);
+      sequence_errors = sequence_errors + 3'(outcome1.out_of_sequence);
+      duplicates = duplicates + 3'(outcome1.duplicate);
+      gaps = gaps + 3'(outcome1.gap);
       accept1 = outcome1.accept;
       if (outcome1.gap) begin
         synchronized_d = 1'b0;
@@ -396,7 +396,7 @@ module link_retry
     if (timing_d & (timing_q ? (elapsed_q >= timeout_q) : (timeout_q == 16'd0))) begin
       timing_d = 1'b0;
       if (attempts_d >= limit) begin
-        gaps = 2'd1;
+        gaps = 3'd1;
         synchronized_d = 1'b0;
         withdraw = 1'b1;
         withdrawn_d = 1'b1;
@@ -440,13 +440,9 @@ module link_retry
   logic sweep_q;
   logic read_issued_q;
   logic [INDEX_BITS:0] count_q;
-  logic [1:0] sequence_pending_q;
-  logic [1:0] duplicate_pending_q;
-  logic [1:0] gap_pending_q;
 
   assign busy = load_q | phy_retry_valid | taken_q | timing_q | sweep_q | read_issued_q
-              | start_valid | answer_due_q | carry_q | x1_q | y1_q | x2_q | y2_q | (count_q != '0)
-              | (sequence_pending_q != '0) | (duplicate_pending_q != '0) | (gap_pending_q != '0);
+              | start_valid | answer_due_q | carry_q | x1_q | y1_q | x2_q | y2_q | (count_q != '0);
 
   always_ff @(posedge core_clk) begin
     enable_q <= ~reset_n | result_wake | result_valid | resynchronize | resync_q | table_read_request | busy;
@@ -596,49 +592,26 @@ module link_retry
   end
 
   // Count events
+  // A record can decide several frames of one band, and every count goes to the registers in full.
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
       accepted_event <= 1'b0;
       crc_error_event <= 1'b0;
       header_error_count <= '0;
       framing_error_count <= '0;
+      sequence_error_count <= '0;
+      duplicate_count <= '0;
+      sequence_gap_count <= '0;
       retry_request_event <= 1'b0;
     end else begin
       accepted_event <= accepted_frames;
       crc_error_event <= crc_errors;
       header_error_count <= result_valid ? header_errors : 3'd0;
       framing_error_count <= result_valid ? framing_errors : 3'd0;
+      sequence_error_count <= sequence_errors;
+      duplicate_count <= duplicates;
+      sequence_gap_count <= gaps;
       retry_request_event <= taken_q;
-    end
-  end
-
-  // Spread two events of one kind in one cycle over the following cycles
-  // A frame cut within a record is decided beside the frame that ends before it, and since the
-  // sequence band decides first both can be duplicates, out of sequence or sequence gaps. The
-  // events have one bit each, so the second waits, and a wait beyond three is lost.
-  logic [2:0] sequence_total;
-  logic [2:0] duplicate_total;
-  logic [2:0] gap_total;
-
-  assign sequence_total = 3'(sequence_pending_q) + 3'(sequence_errors);
-  assign duplicate_total = 3'(duplicate_pending_q) + 3'(duplicates);
-  assign gap_total = 3'(gap_pending_q) + 3'(gaps);
-
-  always_ff @(posedge gated_clock) begin
-    if (~reset_n) begin
-      sequence_error_event <= 1'b0;
-      duplicate_event <= 1'b0;
-      sequence_gap_event <= 1'b0;
-      sequence_pending_q <= '0;
-      duplicate_pending_q <= '0;
-      gap_pending_q <= '0;
-    end else begin
-      sequence_error_event <= sequence_total != 3'd0;
-      duplicate_event <= duplicate_total != 3'd0;
-      sequence_gap_event <= gap_total != 3'd0;
-      sequence_pending_q <= (sequence_total > 3'd3) ? 2'd3 : 2'(sequence_total - 3'(sequence_total != 3'd0));
-      duplicate_pending_q <= (duplicate_total > 3'd3) ? 2'd3 : 2'(duplicate_total - 3'(duplicate_total != 3'd0));
-      gap_pending_q <= (gap_total > 3'd3) ? 2'd3 : 2'(gap_total - 3'(gap_total != 3'd0));
     end
   end
 

@@ -100,10 +100,10 @@ module suva_link
   logic                                     crc_error_event;
   logic [2:0]                               header_error_count;
   logic [2:0]                               framing_error_count;
-  logic                                     sequence_error_event;
-  logic                                     duplicate_event;
+  logic [2:0]                               sequence_error_count;
+  logic [2:0]                               duplicate_count;
   logic                                     retry_request_event;
-  logic                                     sequence_gap_event;
+  logic [2:0]                               sequence_gap_count;
   logic [10:0][2:0]                         counter_increments;
 
   // Retry table read port
@@ -184,11 +184,11 @@ module suva_link
     .crc_error_event      (crc_error_event),
     .header_error_count   (header_error_count),
     .framing_error_count  (framing_error_count),
-    .sequence_error_event (sequence_error_event),
-    .duplicate_event      (duplicate_event),
+    .sequence_error_count (sequence_error_count),
+    .duplicate_count      (duplicate_count),
     .overflow_drop_event  (overflow_drop_event),
     .retry_request_event  (retry_request_event),
-    .sequence_gap_event   (sequence_gap_event)
+    .sequence_gap_count   (sequence_gap_count)
   );
 
   // Capture and staging toward the crossbar
@@ -245,11 +245,11 @@ module suva_link
   assign counter_increments[1] = {2'b00, crc_error_event};
   assign counter_increments[2] = header_error_count;
   assign counter_increments[3] = framing_error_count;
-  assign counter_increments[4] = {2'b00, sequence_error_event};
-  assign counter_increments[5] = {2'b00, duplicate_event};
+  assign counter_increments[4] = sequence_error_count;
+  assign counter_increments[5] = duplicate_count;
   assign counter_increments[6] = {2'b00, overflow_drop_event};
   assign counter_increments[7] = {2'b00, retry_request_event};
-  assign counter_increments[8] = {2'b00, sequence_gap_event};
+  assign counter_increments[8] = sequence_gap_count;
   assign counter_increments[9] = {2'b00, lock_lost_event};
   assign counter_increments[10] = {2'b00, align_error_event};
 
