@@ -387,7 +387,8 @@ Requests that meet
    * - Retry request outstanding when the replayed frame arrives as a duplicate of an earlier one
      - a frame behind ``E`` is dropped as a duplicate and does not clear the request; only ``E`` does
    * - Two frames end within four blocks
-     - impossible, since a frame is at least four blocks long
+     - only frames that fail can, since a frame that passes is at least four blocks long; each is judged
+       by its own band, counted and recorded in stream order
    * - ``LINK_CONTROL`` resynchronize while a request is outstanding
      - a request already on the port stays until the PHY takes it, no further request is made,
        frames 1 to 256 behind ``E`` are still dropped as duplicates, and the next other good frame is

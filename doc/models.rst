@@ -235,12 +235,13 @@ starts and fails in the same phase continues the stream.
 
 The pipeline model leaves out the request register and timer, which the protocol model covers, the
 frame lengths and byte enables, the CRC and framing errors as separate outcomes, because they act alike
-on the tracker, the fields of a table record other than capture's answer, and the counters. While a
-read waits, only the pattern of phases varies, since the table port never changes a decision. A phase
-that decides two frames (an end and a whole frame, or an end and a short frame) comes only after a
-phase without a record since the last such phase. Without that limit the queue of four overflows and
-the model fails *table record lost*, for example after two such phases in a row, one phase without a
-record and a third such phase.
+on the tracker, the fields of a table record other than capture's answer, the counters, and a second or
+third frame that starts and fails in the same phase, which the tracker judges after the first in the
+same way. While a read waits, only the pattern of phases varies, since the table port never changes a
+decision. A phase that decides two frames (an end and a whole frame, or an end and a short frame)
+comes only after a phase without a record since the last such phase. Without that limit the queue of
+four overflows and the model fails *table record lost*, for example after two such phases in a row, one
+phase without a record and a third such phase.
 
 Findings
 --------

@@ -236,9 +236,12 @@ outstanding, whatever the traffic.
 A frame takes queue space at its start block. The start block travels with its phase's record through
 the CRC stages and is judged in cycle 12, after the decision of every frame before it, including one
 that ends in the same phase. The tracker decides a phase's record in this order, each step from the
-registers as the steps before it leave them: the end of the frame open at the phase start, the first
-frame that starts and fails within the phase, header errors and stray blocks, then the last start block
-and the end of its frame if it ends in the phase. A start block takes space when its frame would be
+registers as the steps before it leave them: the end of the frame open at the phase start, the frames
+that start and fail within the phase in lane order, header errors and stray blocks, then the last start
+block and the end of its frame if it ends in the phase. Each frame is judged by its own band and counted
+in its own counters, so one phase of four blocks can decide up to four frames: the open frame, cut by a
+start block on the first lane, and the frames of start blocks on the first three lanes, each cut by the
+next start block. A start block takes space when its frame would be
 accepted if it passed both checks: for a synchronized tracker ``S = E`` or ``32768 <= ahead < 65280``,
 for an unsynchronized one every frame that the table does not drop as a duplicate. A frame is therefore
 rolled back only for its own errors, never because a frame ahead of it failed. Only a frame that took

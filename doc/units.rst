@@ -166,7 +166,8 @@ Frame events to capture
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``link_frame`` and ``link_retry`` send capture the events of every frame whose start block passes its
-header check, in stream order.
+header check, in stream order. A frame that starts and fails within one phase takes no space and sends
+no event, and the tracker reads its fields from its start block in the phase's record.
 
 .. list-table::
    :header-rows: 1

@@ -25,10 +25,7 @@ module link_crc
   input  logic [5:0]                        record_count1,
   input  logic                              record_end1,
   input  logic [4:0]                        record_zeros,
-  input  logic                              record_short,
-  input  logic [3:0]                        record_short_source,
-  input  logic [15:0]                       record_short_sequence,
-  input  logic [11:0]                       record_short_length,
+  input  logic [BLOCKS_PER_CYCLE-2:0]       record_shorts,
   input  logic [BLOCKS_PER_CYCLE-1:0]       record_header_faults,
   input  logic [BLOCKS_PER_CYCLE-1:0]       record_framing_faults,
 
@@ -46,10 +43,7 @@ module link_crc
   output logic [5:0]                        result_count1,
   output logic                              result_end1,
   output logic                              result_match,
-  output logic                              result_short,
-  output logic [3:0]                        result_short_source,
-  output logic [15:0]                       result_short_sequence,
-  output logic [11:0]                       result_short_length,
+  output logic [BLOCKS_PER_CYCLE-2:0]       result_shorts,
   output logic [BLOCKS_PER_CYCLE-1:0]       result_header_faults,
   output logic [BLOCKS_PER_CYCLE-1:0]       result_framing_faults
 );
@@ -172,10 +166,7 @@ module link_crc
   logic [2:0]           first1_1_q;
   logic [5:0]           count1_1_q;
   logic                 end1_1_q;
-  logic                 short1_q;
-  logic [3:0]           short_source1_q;
-  logic [15:0]          short_sequence1_q;
-  logic [11:0]          short_length1_q;
+  logic [BLOCKS-2:0]    shorts1_q;
   logic [4:0]           zeros1_q;
   logic [BLOCKS-1:0]    header_faults1_q;
   logic [BLOCKS-1:0]    framing_faults1_q;
@@ -204,10 +195,7 @@ module link_crc
     first1_1_q <= record_first1;
     count1_1_q <= record_count1;
     end1_1_q <= record_end1;
-    short1_q <= record_short;
-    short_source1_q <= record_short_source;
-    short_sequence1_q <= record_short_sequence;
-    short_length1_q <= record_short_length;
+    shorts1_q <= record_shorts;
     zeros1_q <= record_zeros;
     header_faults1_q <= record_header_faults;
     framing_faults1_q <= record_framing_faults;
@@ -250,10 +238,7 @@ module link_crc
   logic [2:0]           first1_2_q;
   logic [5:0]           count1_2_q;
   logic                 end1_2_q;
-  logic                 short2_q;
-  logic [3:0]           short_source2_q;
-  logic [15:0]          short_sequence2_q;
-  logic [11:0]          short_length2_q;
+  logic [BLOCKS-2:0]    shorts2_q;
   logic [31:0]          residue2_q;
   logic [BLOCKS-1:0]    header_faults2_q;
   logic [BLOCKS-1:0]    framing_faults2_q;
@@ -279,10 +264,7 @@ module link_crc
     first1_2_q <= first1_1_q;
     count1_2_q <= count1_1_q;
     end1_2_q <= end1_1_q;
-    short2_q <= short1_q;
-    short_source2_q <= short_source1_q;
-    short_sequence2_q <= short_sequence1_q;
-    short_length2_q <= short_length1_q;
+    shorts2_q <= shorts1_q;
     residue2_q <= RESIDUE_TABLE[zeros1_q];
     header_faults2_q <= header_faults1_q;
     framing_faults2_q <= framing_faults1_q;
@@ -312,10 +294,7 @@ module link_crc
     result_first1 <= first1_2_q;
     result_count1 <= count1_2_q;
     result_end1 <= end1_2_q;
-    result_short <= short2_q;
-    result_short_source <= short_source2_q;
-    result_short_sequence <= short_sequence2_q;
-    result_short_length <= short_length2_q;
+    result_shorts <= shorts2_q;
     result_header_faults <= header_faults2_q;
     result_framing_faults <= framing_faults2_q;
   end

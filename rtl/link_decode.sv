@@ -82,10 +82,7 @@ module link_decode
   logic [5:0]             record_count1;
   logic                   record_end1;
   logic [4:0]             record_zeros;
-  logic                   record_short;
-  logic [3:0]             record_short_source;
-  logic [15:0]            record_short_sequence;
-  logic [11:0]            record_short_length;
+  logic [BLOCKS-2:0]      record_shorts;
   logic [BLOCKS-1:0]      record_header_faults;
   logic [BLOCKS-1:0]      record_framing_faults;
 
@@ -116,10 +113,7 @@ module link_decode
     .record_count1         (record_count1),
     .record_end1           (record_end1),
     .record_zeros          (record_zeros),
-    .record_short          (record_short),
-    .record_short_source   (record_short_source),
-    .record_short_sequence (record_short_sequence),
-    .record_short_length   (record_short_length),
+    .record_shorts         (record_shorts),
     .record_header_faults  (record_header_faults),
     .record_framing_faults (record_framing_faults)
   );
@@ -139,10 +133,7 @@ module link_decode
   logic [5:0]             result_count1;
   logic                   result_end1;
   logic                   result_match;
-  logic                   result_short;
-  logic [3:0]             result_short_source;
-  logic [15:0]            result_short_sequence;
-  logic [11:0]            result_short_length;
+  logic [BLOCKS-2:0]      result_shorts;
   logic [BLOCKS-1:0]      result_header_faults;
   logic [BLOCKS-1:0]      result_framing_faults;
 
@@ -168,10 +159,7 @@ module link_decode
     .record_count1         (record_count1),
     .record_end1           (record_end1),
     .record_zeros          (record_zeros),
-    .record_short          (record_short),
-    .record_short_source   (record_short_source),
-    .record_short_sequence (record_short_sequence),
-    .record_short_length   (record_short_length),
+    .record_shorts         (record_shorts),
     .record_header_faults  (record_header_faults),
     .record_framing_faults (record_framing_faults),
     .result_wake           (result_wake),
@@ -188,10 +176,7 @@ module link_decode
     .result_count1         (result_count1),
     .result_end1           (result_end1),
     .result_match          (result_match),
-    .result_short          (result_short),
-    .result_short_source   (result_short_source),
-    .result_short_sequence (result_short_sequence),
-    .result_short_length   (result_short_length),
+    .result_shorts         (result_shorts),
     .result_header_faults  (result_header_faults),
     .result_framing_faults (result_framing_faults)
   );
@@ -215,10 +200,7 @@ module link_decode
     .result_count1         (result_count1),
     .result_end1           (result_end1),
     .result_match          (result_match),
-    .result_short          (result_short),
-    .result_short_source   (result_short_source),
-    .result_short_sequence (result_short_sequence),
-    .result_short_length   (result_short_length),
+    .result_shorts         (result_shorts),
     .result_header_faults  (result_header_faults),
     .result_framing_faults (result_framing_faults),
     .event_wake            (event_wake),

@@ -31,10 +31,7 @@ module link_frame
   output logic [5:0]                        record_count1,
   output logic                              record_end1,
   output logic [4:0]                        record_zeros,
-  output logic                              record_short,
-  output logic [3:0]                        record_short_source,
-  output logic [15:0]                       record_short_sequence,
-  output logic [11:0]                       record_short_length,
+  output logic [BLOCKS_PER_CYCLE-2:0]       record_shorts,
   output logic [BLOCKS_PER_CYCLE-1:0]       record_header_faults,
   output logic [BLOCKS_PER_CYCLE-1:0]       record_framing_faults
 );
@@ -146,8 +143,9 @@ module link_frame
   // Delineate one phase
   // A frame ends at its last data block, or fails at the first control block or invalid
   // header inside it. The frame that outlasts the phase starts at its last control block.
-  // Of the frames that start and fail within the phase, the first is reported with its
-  // fields and any further one only as a framing fault.
+  // Frames that start and fail within the phase are marked at their start blocks, and the
+  // tracker reads their fields from the record's data. The last block of a phase never
+  // starts such a frame.
   logic                    phase;
   logic [BLOCKS-1:0]       not_data;
   logic [BLOCKS-1:0]       first_break;
@@ -157,7 +155,6 @@ module link_frame
   logic [BLOCKS-1:0]       inside0;
   logic [BLOCKS-1:0]       covered;
   logic [BLOCKS-1:0]       short_start;
-  logic [BLOCKS-1:0]       first_short;
   logic [BLOCKS-1:0]       header_faults;
   logic [BLOCKS-1:0]       framing_faults;
   logic                    continue0;
@@ -170,10 +167,6 @@ module link_frame
   logic [2:0]              first1;
   logic [11:0]             left1;
   logic                    end1;
-  logic                    short;
-  logic [11:0]             short_length;
-  logic [3:0]              short_source;
-  logic [15:0]             short_sequence;
   logic [5:0]              count0;
   logic [5:0]              count1;
   logic [4:0]              zeros;
@@ -248,21 +241,9 @@ module link_frame
       zeros = 5'(12'(BYTES) - left_q);
     end
 
-    // Select the first frame that starts and fails within the phase
-    seen = 1'b0;
+    // Mark the frames that start and fail within the phase
     for (int i = 0; i < BLOCKS; i++) begin
       short_start[i] = good_start[i] & ~last_break[i];
-      first_short[i] = short_start[i] & ~seen;
-      seen = seen | short_start[i];
-    end
-    short = |short_start;
-    short_length = '0;
-    short_source = '0;
-    short_sequence = '0;
-    for (int i = 0; i < BLOCKS; i++) begin
-      short_length = short_length | ({12{first_short[i]}} & length[i]);
-      short_source = short_source | ({4{first_short[i]}} & block_payload[64*i+8 +: 4]);
-      short_sequence = short_sequence | ({16{first_short[i]}} & block_payload[64*i+16 +: 16]);
     end
 
     // Mark faults outside frames
@@ -277,8 +258,7 @@ module link_frame
       seen = seen | not_data[i];
       header_faults[i] = phase & is_start[i] & ~header_pass[i];
       framing_faults[i] = phase & is_data[i] & ~inside0[i] & ~covered[i]
-                        | phase & is_unknown[i]
-                        | short_start[i] & ~first_short[i];
+                        | phase & is_unknown[i];
     end
 
     // Count payload bytes and mark bytes under the trailer check
@@ -309,7 +289,7 @@ module link_frame
       left_d = left_q;
     end
 
-    record_d = end0 | start | short | (phase & open_q) | (|header_faults) | (|framing_faults);
+    record_d = end0 | start | (|short_start) | (phase & open_q) | (|header_faults) | (|framing_faults);
   end
 
   // Gate the clock while no frame is open or due
@@ -349,7 +329,7 @@ module link_frame
       record_end0 <= 1'b0;
       record_start <= 1'b0;
       record_end1 <= 1'b0;
-      record_short <= 1'b0;
+      record_shorts <= '0;
       record_header_faults <= '0;
       record_framing_faults <= '0;
     end else begin
@@ -358,7 +338,7 @@ module link_frame
       record_end0 <= end0;
       record_start <= start;
       record_end1 <= end1 & start;
-      record_short <= short;
+      record_shorts <= short_start[BLOCKS-2:0];
       record_header_faults <= header_faults;
       record_framing_faults <= framing_faults;
     end
@@ -377,9 +357,6 @@ module link_frame
     record_length <= start_length;
     record_source <= start_source;
     record_sequence <= start_sequence;
-    record_short_length <= short_length;
-    record_short_source <= short_source;
-    record_short_sequence <= short_sequence;
   end
 
 endmodule

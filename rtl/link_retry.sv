@@ -21,10 +21,7 @@ module link_retry
   input  logic [5:0]                        result_count1,
   input  logic                              result_end1,
   input  logic                              result_match,
-  input  logic                              result_short,
-  input  logic [3:0]                        result_short_source,
-  input  logic [15:0]                       result_short_sequence,
-  input  logic [11:0]                       result_short_length,
+  input  logic [BLOCKS_PER_CYCLE-2:0]       result_shorts,
   input  logic [BLOCKS_PER_CYCLE-1:0]       result_header_faults,
   input  logic [BLOCKS_PER_CYCLE-1:0]       result_framing_faults,
 
@@ -70,8 +67,11 @@ module link_retry
 );
 
   localparam int BLOCKS = BLOCKS_PER_CYCLE;
+  localparam int SHORTS = BLOCKS - 1;
+  localparam int SLOTS = BLOCKS + 1;
   localparam int DEPTH = 4;
-  localparam int INDEX_BITS = 2;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   // Sequence classes of ahead = S - E
   typedef struct packed {
@@ -137,6 +137,19 @@ module link_retry
     return result;
   endfunction
 
+  // Table record without its buffer address
+  typedef struct packed {
+    logic [2:0]  status;
+    logic [3:0]  source;
+    logic [15:0] sequence_number;
+    logic [11:0] length;
+  } fields_t;
+
+  typedef struct packed {
+    fields_t     fields;
+    logic [16:0] address;
+  } record_t;
+
   // Catch a resynchronize pulse while the clock is stopped
   logic resync_q;
 
@@ -182,9 +195,9 @@ module link_retry
   logic        carry_accept_q;
 
   // Decide the record from registers
-  // The end of the frame open at the record's start is decided first, then a frame cut within the
-  // record and faults, then the start of the next frame, whose verdict sees the first decisions in
-  // the same cycle.
+  // The end of the frame open at the record's start is decided first, then the frames cut within
+  // the record in lane order and faults, then the start of the next frame, whose verdict sees the
+  // earlier decisions in the same cycle.
   logic        synchronized_d;
   logic        known_d;
   logic [15:0] expected_d;
@@ -200,7 +213,7 @@ module link_retry
   logic        accept0;
   logic        accept1;
   outcome_t    outcome0;
-  outcome_t    outcome_short;
+  outcome_t    [SHORTS-1:0] outcome_short;
   outcome_t    outcome1;
   logic        crc_errors;
   logic [2:0]  framing_errors;
@@ -209,13 +222,6 @@ module link_retry
   logic [2:0]  duplicates;
   logic [2:0]  gaps;
   logic        accepted_frames;
-  logic        record_x;
-  logic        record_y;
-  logic [2:0]  status_y;
-  logic        accept_y;
-  logic [3:0]  source_y;
-  logic [15:0] sequence_y;
-  logic [11:0] length_y;
   logic [4:0]  limit;
 
   assign limit = (limit_q == 4'd0) ? 5'd16 : 5'(limit_q);
@@ -226,22 +232,33 @@ module link_retry
   sequence_class_t class1;
   sequence_class_t class1_direct;
   sequence_class_t class1_chained;
-  sequence_class_t class_short;
-  sequence_class_t class_short_direct;
-  sequence_class_t class_short_chained;
   logic [15:0]     next0;
   logic [15:0]     next1;
 
   assign class1_direct = classify(result_sequence - expected_q);
   assign class1_chained = classify(result_sequence - open_sequence_q - 16'd1);
-  assign class_short_direct = classify(result_short_sequence - expected_q);
-  assign class_short_chained = classify(result_short_sequence - open_sequence_q - 16'd1);
   assign next0 = open_sequence_q + 16'd1;
   assign next1 = result_sequence + 16'd1;
+
+  // Read the fields of the frames cut within the record from their start blocks
+  logic [SHORTS-1:0][3:0]         short_source;
+  logic [SHORTS-1:0][15:0]        short_sequence;
+  logic [SHORTS-1:0][11:0]        short_length;
+  sequence_class_t [SHORTS-1:0]   class_short_direct;
+  sequence_class_t [SHORTS-1:0]   class_short_chained;
+
+  for (genvar i = 0; i < SHORTS; i++) begin : g_short
+    assign short_source[i] = result_data[64*i+8 +: 4];
+    assign short_sequence[i] = result_data[64*i+16 +: 16];
+    assign short_length[i] = result_data[64*i+32 +: 12];
+    assign class_short_direct[i] = classify(short_sequence[i] - expected_q);
+    assign class_short_chained[i] = classify(short_sequence[i] - open_sequence_q - 16'd1);
+  end
 
   always_comb begin
     logic direct;
     logic owned;
+    sequence_class_t class_short;
 
     synchronized_d = synchronized_q;
     known_d = known_q;
@@ -316,25 +333,27 @@ module link_retry
       end
     end
 
-    // Decide a frame that starts and fails in this record
-    class_short = accept0 ? class_short_chained : class_short_direct;
-    outcome_short = judge(class_short, synchronized_d, known_d, 1'b1, 1'b0, 1'b0);
-    if (result_valid & result_short) begin
-      framing_errors = framing_errors + 3'd1;
-      sequence_errors = sequence_errors + 3'(outcome_short.out_of_sequence);
-      duplicates = duplicates + 3'(outcome_short.duplicate);
-      gaps = gaps + 3'(outcome_short.gap);
-      if (outcome_short.gap) begin
-        synchronized_d = 1'b0;
-        withdraw = 1'b1;
-        withdrawn_d = 1'b1;
-        owned = 1'b0;
-        load_d = load_d & direct;
-      end
-      if (outcome_short.request & ~owned) begin
-        load_d = 1'b1;
-        owned = 1'b1;
-        withdrawn_d = withdrawn_d & ~direct;
+    // Decide the frames that start and fail in this record, in lane order
+    for (int i = 0; i < SHORTS; i++) begin
+      class_short = accept0 ? class_short_chained[i] : class_short_direct[i];
+      outcome_short[i] = judge(class_short, synchronized_d, known_d, 1'b1, 1'b0, 1'b0);
+      if (result_valid & result_shorts[i]) begin
+        framing_errors = framing_errors + 3'd1;
+        sequence_errors = sequence_errors + 3'(outcome_short[i].out_of_sequence);
+        duplicates = duplicates + 3'(outcome_short[i].duplicate);
+        gaps = gaps + 3'(outcome_short[i].gap);
+        if (outcome_short[i].gap) begin
+          synchronized_d = 1'b0;
+          withdraw = 1'b1;
+          withdrawn_d = 1'b1;
+          owned = 1'b0;
+          load_d = load_d & direct;
+        end
+        if (outcome_short[i].request & ~owned) begin
+          load_d = 1'b1;
+          owned = 1'b1;
+          withdrawn_d = withdrawn_d & ~direct;
+        end
       end
     end
 
@@ -410,23 +429,6 @@ module link_retry
     // Request E as it stood when the request was made
     // Only the open frame's acceptance moves E before a later request in the same cycle.
     load_sequence_d = accept0 ? next0 : expected_q;
-
-    // Pick the second table record of the cycle
-    record_x = result_valid & result_end0;
-    record_y = result_valid & (result_short | result_start & result_end1);
-    if (result_short) begin
-      status_y = outcome_short.status;
-      accept_y = outcome_short.accept;
-      source_y = result_short_source;
-      sequence_y = result_short_sequence;
-      length_y = result_short_length;
-    end else begin
-      status_y = outcome1.status;
-      accept_y = accept1;
-      source_y = result_source;
-      sequence_y = result_sequence;
-      length_y = result_length;
-    end
   end
 
   // Gate the clock while no record, request, timer, count, sweep or read is in flight
@@ -437,12 +439,15 @@ module link_retry
   logic y1_q;
   logic x2_q;
   logic y2_q;
+  logic [SHORTS-1:0] short1_q;
+  logic [SHORTS-1:0] short2_q;
   logic sweep_q;
   logic read_issued_q;
-  logic [INDEX_BITS:0] count_q;
+  logic [COUNT_BITS-1:0] count_q;
 
   assign busy = load_q | phy_retry_valid | taken_q | timing_q | sweep_q | read_issued_q
-              | start_valid | answer_due_q | carry_q | x1_q | y1_q | x2_q | y2_q | (count_q != '0);
+              | start_valid | answer_due_q | carry_q | x1_q | y1_q | x2_q | y2_q
+              | (|short1_q) | (|short2_q) | (count_q != '0);
 
   always_ff @(posedge core_clk) begin
     enable_q <= ~reset_n | result_wake | result_valid | resynchronize | resync_q | table_read_request | busy;
@@ -592,7 +597,7 @@ module link_retry
   end
 
   // Count events
-  // A record can decide several frames of one band, and every count goes to the registers in full.
+  // A record can decide up to BLOCKS frames, and every count goes to the registers in full.
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
       accepted_event <= 1'b0;
@@ -616,26 +621,18 @@ module link_retry
   end
 
   // Delay table records until capture has answered their start events
-  logic [2:0]  x1_status_q;
-  logic        x1_accept_q;
-  logic [3:0]  x1_source_q;
-  logic [15:0] x1_sequence_q;
-  logic [11:0] x1_length_q;
-  logic [2:0]  y1_status_q;
-  logic        y1_accept_q;
-  logic [3:0]  y1_source_q;
-  logic [15:0] y1_sequence_q;
-  logic [11:0] y1_length_q;
-  logic [2:0]  x2_status_q;
-  logic        x2_accept_q;
-  logic [3:0]  x2_source_q;
-  logic [15:0] x2_sequence_q;
-  logic [11:0] x2_length_q;
-  logic [2:0]  y2_status_q;
-  logic        y2_accept_q;
-  logic [3:0]  y2_source_q;
-  logic [15:0] y2_sequence_q;
-  logic [11:0] y2_length_q;
+  // Slot x is the frame open at the record's start, the shorts are the frames cut within the
+  // record, and slot y is a frame that starts and ends in it.
+  fields_t                    x1_fields_q;
+  logic                       x1_accept_q;
+  fields_t                    x2_fields_q;
+  logic                       x2_accept_q;
+  fields_t                    y1_fields_q;
+  logic                       y1_accept_q;
+  fields_t                    y2_fields_q;
+  logic                       y2_accept_q;
+  fields_t [SHORTS-1:0]       short1_fields_q;
+  fields_t [SHORTS-1:0]       short2_fields_q;
 
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
@@ -643,63 +640,62 @@ module link_retry
       y1_q <= 1'b0;
       x2_q <= 1'b0;
       y2_q <= 1'b0;
+      short1_q <= '0;
+      short2_q <= '0;
     end else begin
-      x1_q <= record_x;
-      y1_q <= record_y;
+      x1_q <= result_valid & result_end0;
+      y1_q <= result_valid & result_start & result_end1;
+      short1_q <= result_valid ? result_shorts : '0;
       x2_q <= x1_q;
       y2_q <= y1_q;
+      short2_q <= short1_q;
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    x1_status_q <= outcome0.status;
+    x1_fields_q <= {outcome0.status, open_source_q, open_sequence_q, open_length_q};
     x1_accept_q <= accept0;
-    x1_source_q <= open_source_q;
-    x1_sequence_q <= open_sequence_q;
-    x1_length_q <= open_length_q;
-    y1_status_q <= status_y;
-    y1_accept_q <= accept_y;
-    y1_source_q <= source_y;
-    y1_sequence_q <= sequence_y;
-    y1_length_q <= length_y;
-    x2_status_q <= x1_status_q;
+    y1_fields_q <= {outcome1.status, result_source, result_sequence, result_length};
+    y1_accept_q <= accept1;
+    for (int i = 0; i < SHORTS; i++) begin
+      short1_fields_q[i] <= {outcome_short[i].status, short_source[i], short_sequence[i], short_length[i]};
+    end
+    x2_fields_q <= x1_fields_q;
     x2_accept_q <= x1_accept_q;
-    x2_source_q <= x1_source_q;
-    x2_sequence_q <= x1_sequence_q;
-    x2_length_q <= x1_length_q;
-    y2_status_q <= y1_status_q;
+    y2_fields_q <= y1_fields_q;
     y2_accept_q <= y1_accept_q;
-    y2_source_q <= y1_source_q;
-    y2_sequence_q <= y1_sequence_q;
-    y2_length_q <= y1_length_q;
+    short2_fields_q <= short1_fields_q;
   end
 
-  // Resolve overflow drops and format the entries
-  // The first record's frame started in an earlier record, so its answer is held in room_q.
-  // The second record's frame started in the same record, and its answer arrives now.
-  logic [63:0] entry_x;
-  logic [63:0] entry_y;
-  logic        drop_x;
-  logic        drop_y;
+  // Resolve overflow drops and order the records as they were decided
+  // The frame of slot x started in an earlier record, so its answer is held in room_q.
+  // The frame of slot y started in the same record, and its answer arrives now.
+  logic                    drop_x;
+  logic                    drop_y;
+  record_t [SLOTS-1:0]     slot_record;
+  logic [SLOTS-1:0]        slot_valid;
 
   assign drop_x = x2_accept_q & ~room_q;
   assign drop_y = y2_accept_q & ~start_room;
 
   always_comb begin
-    entry_x = '0;
-    entry_x[63] = 1'b1;
-    entry_x[62:60] = drop_x ? TABLE_STATUS_OVERFLOW : x2_status_q;
-    entry_x[51:48] = x2_source_q;
-    entry_x[47:32] = x2_sequence_q;
-    entry_x[31:20] = x2_length_q;
-    entry_x[16:0] = (x2_accept_q & ~drop_x) ? address_q : 17'd0;
-    entry_y = '0;
-    entry_y[63] = 1'b1;
-    entry_y[62:60] = drop_y ? TABLE_STATUS_OVERFLOW : y2_status_q;
-    entry_y[51:48] = y2_source_q;
-    entry_y[47:32] = y2_sequence_q;
-    entry_y[31:20] = y2_length_q;
-    entry_y[16:0] = (y2_accept_q & ~drop_y) ? start_address : 17'd0;
+    slot_valid[0] = x2_q;
+    slot_record[0].fields = x2_fields_q;
+    slot_record[0].address = (x2_accept_q & ~drop_x) ? address_q : 17'd0;
+    if (drop_x) begin
+      slot_record[0].fields.status = TABLE_STATUS_OVERFLOW;
+    end
+    for (int i = 0; i < SHORTS; i++) begin
+      slot_valid[i + 1] = short2_q[i];
+      slot_record[i + 1].fields = short2_fields_q[i];
+      slot_record[i + 1].address = 17'd0;
+    end
+    slot_valid[SLOTS - 1] = y2_q;
+    slot_record[SLOTS - 1].fields = y2_fields_q;
+    slot_record[SLOTS - 1].address = (y2_accept_q & ~drop_y) ? start_address : 17'd0;
+    if (drop_y) begin
+      slot_record[SLOTS - 1].fields.status = TABLE_STATUS_OVERFLOW;
+    end
   end
 
   always_ff @(posedge gated_clock) begin
@@ -710,25 +706,45 @@ module link_retry
     end
   end
 
-  // Queue entries for the table's single port
-  // Two records can arrive in one cycle and the table takes one, so a few wait here. A record
-  // that finds the queue full is lost, which takes a frame that starts and fails within a phase
-  // in several phases running.
-  logic [DEPTH-1:0][63:0]     queue_q;
-  logic [INDEX_BITS-1:0]     head_q;
-  logic [INDEX_BITS-1:0]     tail_q;
-  logic                       write_table;
-  logic                       push_x;
-  logic                       push_y;
-  logic [INDEX_BITS:0]       count_d;
+  // Queue records for the table's single port
+  // A record takes the table port a cycle, and a record can decide up to BLOCKS frames, so records
+  // wait here. A record that arrives while DEPTH records wait after this cycle's write is lost.
+  record_t [DEPTH-1:0]               queue_q;
+  logic [INDEX_BITS-1:0]             head_q;
+  logic [INDEX_BITS-1:0]             tail_q;
+  logic                              write_table;
+  logic [SLOTS-1:0]                  push;
+  logic [SLOTS-1:0][INDEX_BITS-1:0]  slot_index;
+  logic [COUNT_BITS-1:0]             pushes;
 
   assign write_table = ~sweep_q & (count_q != '0);
-  assign push_x = x2_q & (count_q < 3'(DEPTH));
-  assign push_y = y2_q & (count_q + 3'(push_x) < 3'(DEPTH));
 
   always_comb begin
-    count_d = count_q + 3'(push_x) + 3'(push_y) - 3'(write_table);
+    logic [COUNT_BITS-1:0] free;
+    logic [COUNT_BITS-1:0] ahead;
+    logic [INDEX_BITS:0]   position;
+    free = COUNT_BITS'(DEPTH) - count_q + COUNT_BITS'(write_table);
+    ahead = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      push[j] = slot_valid[j] & (ahead < free);
+      position = (INDEX_BITS + 1)'(tail_q) + (INDEX_BITS + 1)'(ahead);
+      slot_index[j] = (position >= (INDEX_BITS + 1)'(DEPTH)) ? INDEX_BITS'(position - (INDEX_BITS + 1)'(DEPTH))
+                                                          : INDEX_BITS'(position);
+      ahead = ahead + COUNT_BITS'(push[j]);
+    end
+    pushes = ahead;
   end
+
+  // Advance the pointers modulo DEPTH
+  function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index,
+                                                    input logic [COUNT_BITS-1:0] step);
+    logic [INDEX_BITS:0] sum;
+    sum = (INDEX_BITS + 1)'(index) + (INDEX_BITS + 1)'(step);
+    if (sum >= (INDEX_BITS + 1)'(DEPTH)) begin
+      sum = sum - (INDEX_BITS + 1)'(DEPTH);
+    end
+    return INDEX_BITS'(sum);
+  endfunction
 
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
@@ -736,18 +752,19 @@ module link_retry
       tail_q <= '0;
       count_q <= '0;
     end else begin
-      head_q <= head_q + 2'(write_table);
-      tail_q <= tail_q + 2'(push_x) + 2'(push_y);
-      count_q <= count_d;
+      head_q <= advance(head_q, COUNT_BITS'(write_table));
+      tail_q <= advance(tail_q, pushes);
+      count_q <= count_q + pushes - COUNT_BITS'(write_table);
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (push_x) begin
-      queue_q[tail_q] <= entry_x;
-    end
-    if (push_y) begin
-      queue_q[tail_q + 2'(push_x)] <= entry_y;
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        if (push[j] & (slot_index[j] == INDEX_BITS'(e))) begin
+          queue_q[e] <= slot_record[j];
+        end
+      end
     end
   end
 
@@ -774,17 +791,28 @@ module link_retry
   logic [7:0]  table_address;
   logic [63:0] table_data;
   logic        read_issue;
+  record_t     head_record;
+
+  assign head_record = queue_q[head_q];
 
   assign read_issue = table_read_request & ~read_issued_q & ~sweep_q & (count_q == '0);
 
   always_comb begin
     table_enable = sweep_q | write_table | read_issue;
     table_write = sweep_q | write_table;
-    table_data = sweep_q ? 64'd0 : queue_q[head_q];
+    table_data = '0;
+    if (~sweep_q) begin
+      table_data[63] = 1'b1;
+      table_data[62:60] = head_record.fields.status;
+      table_data[51:48] = head_record.fields.source;
+      table_data[47:32] = head_record.fields.sequence_number;
+      table_data[31:20] = head_record.fields.length;
+      table_data[16:0] = head_record.address;
+    end
     if (sweep_q) begin
       table_address = sweep_index_q;
     end else if (write_table) begin
-      table_address = queue_q[head_q][39:32];
+      table_address = head_record.fields.sequence_number[7:0];
     end else begin
       table_address = table_index;
     end
