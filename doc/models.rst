@@ -190,9 +190,10 @@ a commit or a rollback to its start, and then places a new frame at its source's
 is the bypass from a rollback to the next frame of its source. Whether a frame fits in its queue is left
 free. Each decided frame that passed its header check gives a table record, held in cycles 13 and 14
 until capture has answered. The record of a frame end takes the answer held since its start, and that of
-a whole frame the answer that capture gives in cycle 14. The records then enter the queue of four in
+a whole frame the answer that capture gives in cycle 14. The records then enter a queue of four in
 front of the table's single port, which writes one a cycle and serves a register read in a cycle in
-which the queue is empty. There is no other stall.
+which the queue is empty. There is no other stall. The RTL's queue holds 48 records (see *SUVA-TDF
+specification*, section Retry).
 
 Sequence numbers are kept modulo 8 relative to E (out of sequence 1 to 3, restart 4 and 5, duplicates 6
 and 7), as in the protocol model, because at most one frame is between its verdict and its decision. A

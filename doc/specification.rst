@@ -259,9 +259,20 @@ frames up to ``E - 1`` are dropped as duplicates. A restart further back is foun
 ahead of ``E`` after ``RETRY_LIMIT`` unanswered requests.
 
 The tracker records each frame that passes its header check in its table at index ``S mod 256`` (format
-under *SUVA-TDF interface*), when the frame is decided. The table is written at most once a cycle, and
-register reads use cycles without a record. Back-to-back frames of 17 to 20 bytes write a record every
-cycle, so a read waits for the target's next idle block or marker beat.
+under *SUVA-TDF interface*), in the order in which the frames are decided. The table's single port
+writes one record a cycle, so records wait in a queue of 48 in front of it. Every record is written as
+long as, in every run of consecutive cycles, the records of the frames decided exceed the number of
+cycles by at most 47. At full rate a phase is decided every cycle, so from an empty queue 47 phases in a
+row that each decide two frames write every record, and so do 15 in a row that each decide four. Beyond
+that limit a record that would leave more than 48 waiting after the cycle's write is not written, the
+later records of a phase first. Its table entry keeps its earlier contents, and the frame's counters,
+request and capture are as for any other frame. No queue of bounded depth removes the limit, because
+start blocks that each cut the one before decide four frames a phase for as long as the target sends
+them.
+
+A register read of the table waits until no record waits. Back-to-back frames of 17 to 20 bytes write a
+record every cycle, so a read waits for the target's next idle block or marker beat, and after a run of
+phases that decide several frames it waits until the queue has drained.
 
 Retry latency is counted from the cycle in which the beat holding a failed frame's last block is on
 ``phyN_rx_data`` to the first cycle of ``phyN_retry_valid`` for it, with no lane skew, ``phyN_retry_ready``

@@ -69,7 +69,7 @@ module link_retry
   localparam int BLOCKS = BLOCKS_PER_CYCLE;
   localparam int SHORTS = BLOCKS - 1;
   localparam int SLOTS = BLOCKS + 1;
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 48;
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
@@ -707,8 +707,9 @@ module link_retry
   end
 
   // Queue records for the table's single port
-  // A record takes the table port a cycle, and a record can decide up to BLOCKS frames, so records
-  // wait here. A record that arrives while DEPTH records wait after this cycle's write is lost.
+  // The port writes one record a cycle and a phase can decide up to BLOCKS frames, so records wait
+  // here. A depth of 48 covers 47 phases in a row that each decide two frames. A record that would
+  // leave more than DEPTH waiting after this cycle's write is lost.
   record_t [DEPTH-1:0]               queue_q;
   logic [INDEX_BITS-1:0]             head_q;
   logic [INDEX_BITS-1:0]             tail_q;
