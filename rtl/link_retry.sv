@@ -794,7 +794,17 @@ module link_retry
   logic        read_issue;
   record_t     head_record;
 
-  assign head_record = queue_q[head_q];
+  // Select the head entry by comparison
+  // The pointers never pass DEPTH - 1, but an index into 48 entries has 64 values, and the entries
+  // that do not exist would read as unknown in simulation and as any value in the netlist.
+  always_comb begin
+    head_record = queue_q[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (head_q == INDEX_BITS'(e)) begin
+        head_record = queue_q[e];
+      end
+    end
+  end
 
   assign read_issue = table_read_request & ~read_issued_q & ~sweep_q & (count_q == '0);
 
