@@ -472,8 +472,11 @@ one cycle early and registered beside the gate. The spine's per-entry gates and 
 for the deskew header flops, listed below, sit at their entries with registered enables of their own.
 A gate near the root receives the clock earlier than its registers by most of the insertion delay, so
 an enable computed in the region's own logic would have a cycle less that delay. The registered enable
-leaves only the wire from the enable register to the gate. Each enable is forced on while its region is
-in reset, and the gate's test enable is ``scan_en``, so every flop shifts.
+leaves only the wire from the enable register to the gate. The rows of the retry tracker's record queue
+are the exception. Their gates sit at their rows and are enabled by the write decoded in the same
+cycle, which settles early enough (about 170 ps of slack at placement) to leave room for the
+gate's earlier clock. Each enable is forced on while its region is in reset, and the gate's test
+enable is ``scan_en``, so every flop shifts.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +490,8 @@ in reset, and the gate's test enable is ``scan_en``, so every flop shifts.
        beat registers in the watchers, lock and deskew, which run only in the cycles that a beat can
        move them, the lane history, which runs after each deskew read, and
        one gate for each group of eight deskew header entries, enabled while the write pointer is in
-       the group
+       the group, and one gate for each row of each bank of the retry tracker's record queue, enabled
+       by its write
    * - spine
      - core registers, bank scheduler, queues, drain, and one gate for each entry of the drain's
        output FIFO and of the queues' event buffers, enabled by its write

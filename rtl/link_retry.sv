@@ -70,7 +70,6 @@ module link_retry
   localparam int SHORTS = BLOCKS - 1;
   localparam int SLOTS = BLOCKS + 1;
   localparam int DEPTH = 48;
-  localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   // Sequence classes of ahead = S - E
@@ -707,64 +706,126 @@ module link_retry
   end
 
   // Queue records for the table's single port
-  // The port writes one record a cycle and a phase can decide up to BLOCKS frames, so records wait
-  // here. A depth of 48 covers 47 phases in a row that each decide two frames. A record that would
-  // leave more than DEPTH waiting after this cycle's write is lost.
-  record_t [DEPTH-1:0]               queue_q;
-  logic [INDEX_BITS-1:0]             head_q;
-  logic [INDEX_BITS-1:0]             tail_q;
+  // The port writes one record a cycle and a phase decides at most BLOCKS frames, so records wait
+  // here. Position p of the queue is row p / BLOCKS of bank p mod BLOCKS, and the records of one cycle
+  // go to consecutive banks, so every bank takes at most one write a cycle. A record that would leave
+  // more than DEPTH waiting after this cycle's write is lost.
+  localparam int QUEUE_ROWS = DEPTH / BLOCKS;
+  localparam int BANK_BITS = $clog2(BLOCKS);
+
   logic                              write_table;
   logic [SLOTS-1:0]                  push;
-  logic [SLOTS-1:0][INDEX_BITS-1:0]  slot_index;
   logic [COUNT_BITS-1:0]             pushes;
+  record_t [BLOCKS-1:0]              place_record;
+  logic [BLOCKS-1:0]                 place_valid;
 
   assign write_table = ~sweep_q & (count_q != '0);
 
+  // Rank the records of this cycle in decision order
   always_comb begin
     logic [COUNT_BITS-1:0] free;
-    logic [COUNT_BITS-1:0] ahead;
-    logic [INDEX_BITS:0]   position;
+    logic [2:0]            rank;
     free = COUNT_BITS'(DEPTH) - count_q + COUNT_BITS'(write_table);
-    ahead = '0;
+    rank = '0;
+    place_record = '0;
+    place_valid = '0;
     for (int j = 0; j < SLOTS; j++) begin
-      push[j] = slot_valid[j] & (ahead < free);
-      position = (INDEX_BITS + 1)'(tail_q) + (INDEX_BITS + 1)'(ahead);
-      slot_index[j] = (position >= (INDEX_BITS + 1)'(DEPTH)) ? INDEX_BITS'(position - (INDEX_BITS + 1)'(DEPTH))
-                                                          : INDEX_BITS'(position);
-      ahead = ahead + COUNT_BITS'(push[j]);
+      push[j] = slot_valid[j] & (COUNT_BITS'(rank) < free) & (rank < 3'(BLOCKS));
+      for (int k = 0; k < BLOCKS; k++) begin
+        if (push[j] & (rank == 3'(k))) begin
+          place_valid[k] = 1'b1;
+          place_record[k] = place_record[k] | slot_record[j];
+        end
+      end
+      rank = rank + 3'(slot_valid[j]);
     end
-    pushes = ahead;
+    pushes = '0;
+    for (int k = 0; k < BLOCKS; k++) begin
+      pushes = pushes + COUNT_BITS'(place_valid[k]);
+    end
   end
 
-  // Advance the pointers modulo DEPTH
-  function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index,
-                                                    input logic [COUNT_BITS-1:0] step);
-    logic [INDEX_BITS:0] sum;
-    sum = (INDEX_BITS + 1)'(index) + (INDEX_BITS + 1)'(step);
-    if (sum >= (INDEX_BITS + 1)'(DEPTH)) begin
-      sum = sum - (INDEX_BITS + 1)'(DEPTH);
-    end
-    return INDEX_BITS'(sum);
-  endfunction
+  // Hold the pointers as a bank number and a one-hot row
+  logic [BANK_BITS-1:0]  head_bank_q;
+  logic [QUEUE_ROWS-1:0] head_row_q;
+  logic [BANK_BITS-1:0]  tail_bank_q;
+  logic [QUEUE_ROWS-1:0] tail_row_q;
+  logic [QUEUE_ROWS-1:0] tail_row_next;
+  logic [QUEUE_ROWS-1:0] head_row_next;
+  logic [BANK_BITS:0]    tail_sum;
+  logic [BANK_BITS:0]    head_sum;
+
+  assign tail_row_next = {tail_row_q[QUEUE_ROWS-2:0], tail_row_q[QUEUE_ROWS-1]};
+  assign head_row_next = {head_row_q[QUEUE_ROWS-2:0], head_row_q[QUEUE_ROWS-1]};
+  assign tail_sum = (BANK_BITS + 1)'(tail_bank_q) + (BANK_BITS + 1)'(pushes);
+  assign head_sum = (BANK_BITS + 1)'(head_bank_q) + (BANK_BITS + 1)'(write_table);
 
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
-      head_q <= '0;
-      tail_q <= '0;
+      head_bank_q <= '0;
+      head_row_q <= QUEUE_ROWS'(1);
+      tail_bank_q <= '0;
+      tail_row_q <= QUEUE_ROWS'(1);
       count_q <= '0;
     end else begin
-      head_q <= advance(head_q, COUNT_BITS'(write_table));
-      tail_q <= advance(tail_q, pushes);
+      head_bank_q <= BANK_BITS'(head_sum);
+      head_row_q <= head_sum[BANK_BITS] ? head_row_next : head_row_q;
+      tail_bank_q <= BANK_BITS'(tail_sum);
+      tail_row_q <= tail_sum[BANK_BITS] ? tail_row_next : tail_row_q;
       count_q <= count_q + pushes - COUNT_BITS'(write_table);
     end
   end
 
-  always_ff @(posedge gated_clock) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      for (int j = 0; j < SLOTS; j++) begin
-        if (push[j] & (slot_index[j] == INDEX_BITS'(e))) begin
-          queue_q[e] <= slot_record[j];
-        end
+  // Write each bank from its place in this cycle's order
+  // Bank b takes place (b - tail) mod BLOCKS, in the tail's row if b is at or after the tail's bank
+  // and else in the next row. Each row of a bank has its own clock gate, so the entries need no
+  // hold multiplexers. The gate enables are decoded in this cycle rather than registered, because
+  // they settle early enough to allow for the gate's earlier clock.
+  record_t [BLOCKS-1:0][QUEUE_ROWS-1:0] bank_q;
+  record_t [BLOCKS-1:0]                  head_entry;
+  record_t                               head_record;
+
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_bank
+    logic [BANK_BITS-1:0]  place;
+    logic                  bank_write;
+    logic [QUEUE_ROWS-1:0] write_row;
+    record_t               bank_record;
+    logic [QUEUE_ROWS-1:0] row_enable;
+    logic [QUEUE_ROWS-1:0] row_clock;
+
+    assign place = BANK_BITS'(b) - tail_bank_q;
+    assign bank_write = place_valid[place];
+    assign bank_record = place_record[place];
+    assign write_row = (BANK_BITS'(b) < tail_bank_q) ? tail_row_next : tail_row_q;
+    assign row_enable = {QUEUE_ROWS{~reset_n}} | {QUEUE_ROWS{enable_q & bank_write}} & write_row;
+
+    for (genvar r = 0; r < QUEUE_ROWS; r++) begin : g_row
+      suva_clock_gate u_row_gate (
+        .clock       (core_clk),
+        .enable      (row_enable[r]),
+        .test_enable (scan_en),
+        .gated_clock (row_clock[r])
+      );
+
+      always_ff @(posedge row_clock[r]) begin
+        bank_q[b][r] <= bank_record;
+      end
+    end
+
+    // Read the head row of the bank
+    always_comb begin
+      head_entry[b] = '0;
+      for (int r = 0; r < QUEUE_ROWS; r++) begin
+        head_entry[b] = head_entry[b] | ({$bits(record_t){head_row_q[r]}} & bank_q[b][r]);
+      end
+    end
+  end
+
+  always_comb begin
+    head_record = head_entry[0];
+    for (int b = 1; b < BLOCKS; b++) begin
+      if (head_bank_q == BANK_BITS'(b)) begin
+        head_record = head_entry[b];
       end
     end
   end
@@ -792,19 +853,6 @@ module link_retry
   logic [7:0]  table_address;
   logic [63:0] table_data;
   logic        read_issue;
-  record_t     head_record;
-
-  // Select the head entry by comparison
-  // The pointers never pass DEPTH - 1, but an index into 48 entries has 64 values, and the entries
-  // that do not exist would read as unknown in simulation and as any value in the netlist.
-  always_comb begin
-    head_record = queue_q[0];
-    for (int e = 1; e < DEPTH; e++) begin
-      if (head_q == INDEX_BITS'(e)) begin
-        head_record = queue_q[e];
-      end
-    end
-  end
 
   assign read_issue = table_read_request & ~read_issued_q & ~sweep_q & (count_q == '0);
 
