@@ -254,6 +254,50 @@ module link_retry
     assign class_short_chained[i] = classify(short_sequence[i] - open_sequence_q - 16'd1);
   end
 
+  // Sum up the cut frames for either E, all lanes at once
+  typedef struct packed {
+    logic [SHORTS-1:0] restart_before;
+    logic              gap;
+    logic              request;
+    logic [2:0]        shorts;
+    logic [2:0]        duplicates;
+    logic [2:0]        out_of_sequence;
+  } short_summary_t;
+
+  function automatic short_summary_t summarize(input sequence_class_t [SHORTS-1:0] band,
+                                               input logic [SHORTS-1:0] present, input logic known);
+    short_summary_t result;
+    logic           restart_seen;
+    logic           duplicate;
+    result = '0;
+    restart_seen = 1'b0;
+    for (int i = 0; i < SHORTS; i++) begin
+      duplicate = known & band[i].duplicate;
+      result.restart_before[i] = restart_seen;
+      if (present[i]) begin
+        result.shorts = result.shorts + 3'd1;
+        result.duplicates = result.duplicates + 3'(duplicate);
+        if (~restart_seen & ~duplicate & ~band[i].restart) begin
+          result.request = 1'b1;
+          result.out_of_sequence = result.out_of_sequence + {2'b00, ~band[i].expected};
+        end
+        restart_seen = restart_seen | band[i].restart;
+      end
+    end
+    result.gap = restart_seen;
+    return result;
+  endfunction
+
+  short_summary_t    short_direct;
+  short_summary_t    short_chained;
+  short_summary_t    short_chosen;
+  logic              short_gap;
+  logic [SHORTS-1:0] short_present;
+
+  assign short_present = {SHORTS{result_valid}} & result_shorts;
+  assign short_direct = summarize(class_short_direct, short_present, known_q);
+  assign short_chained = summarize(class_short_chained, short_present, 1'b1);
+
   always_comb begin
     logic direct;
     logic owned;
@@ -332,28 +376,33 @@ module link_retry
       end
     end
 
-    // Decide the frames that start and fail in this record, in lane order
+    // Decide the frames that start and fail in this record
+    // None of them is accepted, so E stays as the open frame leaves it. The first one in the restart
+    // band records the gap and unsynchronizes the tracker, and only those before it can request.
+    short_chosen = accept0 ? short_chained : short_direct;
+    short_gap = synchronized_d & short_chosen.gap;
     for (int i = 0; i < SHORTS; i++) begin
       class_short = accept0 ? class_short_chained[i] : class_short_direct[i];
-      outcome_short[i] = judge(class_short, synchronized_d, known_d, 1'b1, 1'b0, 1'b0);
-      if (result_valid & result_shorts[i]) begin
-        framing_errors = framing_errors + 3'd1;
-        sequence_errors = sequence_errors + 3'(outcome_short[i].out_of_sequence);
-        duplicates = duplicates + 3'(outcome_short[i].duplicate);
-        gaps = gaps + 3'(outcome_short[i].gap);
-        if (outcome_short[i].gap) begin
-          synchronized_d = 1'b0;
-          withdraw = 1'b1;
-          withdrawn_d = 1'b1;
-          owned = 1'b0;
-          load_d = load_d & direct;
-        end
-        if (outcome_short[i].request & ~owned) begin
-          load_d = 1'b1;
-          owned = 1'b1;
-          withdrawn_d = withdrawn_d & ~direct;
-        end
-      end
+      outcome_short[i] = judge(class_short, synchronized_d & ~short_chosen.restart_before[i], known_d,
+                               1'b1, 1'b0, 1'b0);
+    end
+    framing_errors = framing_errors + short_chosen.shorts;
+    duplicates = duplicates + short_chosen.duplicates;
+    gaps = gaps + 3'(short_gap);
+    if (synchronized_d) begin
+      sequence_errors = sequence_errors + short_chosen.out_of_sequence;
+    end
+    if (synchronized_d & short_chosen.request & ~owned) begin
+      load_d = 1'b1;
+      owned = 1'b1;
+      withdrawn_d = withdrawn_d & ~direct;
+    end
+    if (short_gap) begin
+      synchronized_d = 1'b0;
+      withdraw = 1'b1;
+      withdrawn_d = 1'b1;
+      owned = 1'b0;
+      load_d = load_d & direct;
     end
 
     // Count faults outside frames and request the expected frame
