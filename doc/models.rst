@@ -190,9 +190,10 @@ a commit or a rollback to its start, and then places a new frame at its source's
 is the bypass from a rollback to the next frame of its source. Whether a frame fits in its queue is left
 free. Each decided frame that passed its header check gives a table record, held in cycles 13 and 14
 until capture has answered. The record of a frame end takes the answer held since its start, and that of
-a whole frame the answer that capture gives in cycle 14. The records then enter the queue of four in
+a whole frame the answer that capture gives in cycle 14. The records then enter a queue of four in
 front of the table's single port, which writes one a cycle and serves a register read in a cycle in
-which the queue is empty. There is no other stall.
+which the queue is empty. There is no other stall. The RTL's queue holds 48 records (see *SUVA-TDF
+specification*, section Retry).
 
 Sequence numbers are kept modulo 8 relative to E (out of sequence 1 to 3, restart 4 and 5, duplicates 6
 and 7), as in the protocol model, because at most one frame is between its verdict and its decision. A
@@ -235,12 +236,13 @@ starts and fails in the same phase continues the stream.
 
 The pipeline model leaves out the request register and timer, which the protocol model covers, the
 frame lengths and byte enables, the CRC and framing errors as separate outcomes, because they act alike
-on the tracker, the fields of a table record other than capture's answer, and the counters. While a
-read waits, only the pattern of phases varies, since the table port never changes a decision. A phase
-that decides two frames (an end and a whole frame, or an end and a short frame) comes only after a
-phase without a record since the last such phase. Without that limit the queue of four overflows and
-the model fails *table record lost*, for example after two such phases in a row, one phase without a
-record and a third such phase.
+on the tracker, the fields of a table record other than capture's answer, the counters, and a second or
+third frame that starts and fails in the same phase, which the tracker judges after the first in the
+same way. While a read waits, only the pattern of phases varies, since the table port never changes a
+decision. A phase that decides two frames (an end and a whole frame, or an end and a short frame)
+comes only after a phase without a record since the last such phase. Without that limit the queue of
+four overflows and the model fails *table record lost*, for example after two such phases in a row, one
+phase without a record and a third such phase.
 
 Findings
 --------

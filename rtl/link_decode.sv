@@ -48,11 +48,11 @@ module link_decode
   output logic                              crc_error_event,
   output logic [2:0]                        header_error_count,
   output logic [2:0]                        framing_error_count,
-  output logic                              sequence_error_event,
-  output logic                              duplicate_event,
+  output logic [2:0]                        sequence_error_count,
+  output logic [2:0]                        duplicate_count,
   output logic                              overflow_drop_event,
   output logic                              retry_request_event,
-  output logic                              sequence_gap_event
+  output logic [2:0]                        sequence_gap_count
 );
 
   localparam int BLOCKS = BLOCKS_PER_CYCLE;
@@ -82,10 +82,7 @@ module link_decode
   logic [5:0]             record_count1;
   logic                   record_end1;
   logic [4:0]             record_zeros;
-  logic                   record_short;
-  logic [3:0]             record_short_source;
-  logic [15:0]            record_short_sequence;
-  logic [11:0]            record_short_length;
+  logic [BLOCKS-2:0]      record_shorts;
   logic [BLOCKS-1:0]      record_header_faults;
   logic [BLOCKS-1:0]      record_framing_faults;
 
@@ -116,10 +113,7 @@ module link_decode
     .record_count1         (record_count1),
     .record_end1           (record_end1),
     .record_zeros          (record_zeros),
-    .record_short          (record_short),
-    .record_short_source   (record_short_source),
-    .record_short_sequence (record_short_sequence),
-    .record_short_length   (record_short_length),
+    .record_shorts         (record_shorts),
     .record_header_faults  (record_header_faults),
     .record_framing_faults (record_framing_faults)
   );
@@ -139,10 +133,7 @@ module link_decode
   logic [5:0]             result_count1;
   logic                   result_end1;
   logic                   result_match;
-  logic                   result_short;
-  logic [3:0]             result_short_source;
-  logic [15:0]            result_short_sequence;
-  logic [11:0]            result_short_length;
+  logic [BLOCKS-2:0]      result_shorts;
   logic [BLOCKS-1:0]      result_header_faults;
   logic [BLOCKS-1:0]      result_framing_faults;
 
@@ -168,10 +159,7 @@ module link_decode
     .record_count1         (record_count1),
     .record_end1           (record_end1),
     .record_zeros          (record_zeros),
-    .record_short          (record_short),
-    .record_short_source   (record_short_source),
-    .record_short_sequence (record_short_sequence),
-    .record_short_length   (record_short_length),
+    .record_shorts         (record_shorts),
     .record_header_faults  (record_header_faults),
     .record_framing_faults (record_framing_faults),
     .result_wake           (result_wake),
@@ -188,10 +176,7 @@ module link_decode
     .result_count1         (result_count1),
     .result_end1           (result_end1),
     .result_match          (result_match),
-    .result_short          (result_short),
-    .result_short_source   (result_short_source),
-    .result_short_sequence (result_short_sequence),
-    .result_short_length   (result_short_length),
+    .result_shorts         (result_shorts),
     .result_header_faults  (result_header_faults),
     .result_framing_faults (result_framing_faults)
   );
@@ -215,10 +200,7 @@ module link_decode
     .result_count1         (result_count1),
     .result_end1           (result_end1),
     .result_match          (result_match),
-    .result_short          (result_short),
-    .result_short_source   (result_short_source),
-    .result_short_sequence (result_short_sequence),
-    .result_short_length   (result_short_length),
+    .result_shorts         (result_shorts),
     .result_header_faults  (result_header_faults),
     .result_framing_faults (result_framing_faults),
     .event_wake            (event_wake),
@@ -251,11 +233,11 @@ module link_decode
     .crc_error_event       (crc_error_event),
     .header_error_count    (header_error_count),
     .framing_error_count   (framing_error_count),
-    .sequence_error_event  (sequence_error_event),
-    .duplicate_event       (duplicate_event),
+    .sequence_error_count  (sequence_error_count),
+    .duplicate_count       (duplicate_count),
     .overflow_drop_event   (overflow_drop_event),
     .retry_request_event   (retry_request_event),
-    .sequence_gap_event    (sequence_gap_event)
+    .sequence_gap_count    (sequence_gap_count)
   );
 
 endmodule

@@ -21,10 +21,7 @@ module link_retry
   input  logic [5:0]                        result_count1,
   input  logic                              result_end1,
   input  logic                              result_match,
-  input  logic                              result_short,
-  input  logic [3:0]                        result_short_source,
-  input  logic [15:0]                       result_short_sequence,
-  input  logic [11:0]                       result_short_length,
+  input  logic [BLOCKS_PER_CYCLE-2:0]       result_shorts,
   input  logic [BLOCKS_PER_CYCLE-1:0]       result_header_faults,
   input  logic [BLOCKS_PER_CYCLE-1:0]       result_framing_faults,
 
@@ -62,16 +59,18 @@ module link_retry
   output logic                              crc_error_event,
   output logic [2:0]                        header_error_count,
   output logic [2:0]                        framing_error_count,
-  output logic                              sequence_error_event,
-  output logic                              duplicate_event,
+  output logic [2:0]                        sequence_error_count,
+  output logic [2:0]                        duplicate_count,
   output logic                              overflow_drop_event,
   output logic                              retry_request_event,
-  output logic                              sequence_gap_event
+  output logic [2:0]                        sequence_gap_count
 );
 
   localparam int BLOCKS = BLOCKS_PER_CYCLE;
-  localparam int DEPTH = 4;
-  localparam int INDEX_BITS = 2;
+  localparam int SHORTS = BLOCKS - 1;
+  localparam int SLOTS = BLOCKS + 1;
+  localparam int DEPTH = 48;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   // Sequence classes of ahead = S - E
   typedef struct packed {
@@ -137,6 +136,19 @@ module link_retry
     return result;
   endfunction
 
+  // Table record without its buffer address
+  typedef struct packed {
+    logic [2:0]  status;
+    logic [3:0]  source;
+    logic [15:0] sequence_number;
+    logic [11:0] length;
+  } fields_t;
+
+  typedef struct packed {
+    fields_t     fields;
+    logic [16:0] address;
+  } record_t;
+
   // Catch a resynchronize pulse while the clock is stopped
   logic resync_q;
 
@@ -182,9 +194,9 @@ module link_retry
   logic        carry_accept_q;
 
   // Decide the record from registers
-  // The end of the frame open at the record's start is decided first, then a frame cut within the
-  // record and faults, then the start of the next frame, whose verdict sees the first decisions in
-  // the same cycle.
+  // The end of the frame open at the record's start is decided first, then the frames cut within
+  // the record in lane order and faults, then the start of the next frame, whose verdict sees the
+  // earlier decisions in the same cycle.
   logic        synchronized_d;
   logic        known_d;
   logic [15:0] expected_d;
@@ -200,22 +212,15 @@ module link_retry
   logic        accept0;
   logic        accept1;
   outcome_t    outcome0;
-  outcome_t    outcome_short;
+  outcome_t    [SHORTS-1:0] outcome_short;
   outcome_t    outcome1;
   logic        crc_errors;
   logic [2:0]  framing_errors;
   logic [2:0]  header_errors;
-  logic [1:0]  sequence_errors;
-  logic [1:0]  duplicates;
-  logic [1:0]  gaps;
+  logic [2:0]  sequence_errors;
+  logic [2:0]  duplicates;
+  logic [2:0]  gaps;
   logic        accepted_frames;
-  logic        record_x;
-  logic        record_y;
-  logic [2:0]  status_y;
-  logic        accept_y;
-  logic [3:0]  source_y;
-  logic [15:0] sequence_y;
-  logic [11:0] length_y;
   logic [4:0]  limit;
 
   assign limit = (limit_q == 4'd0) ? 5'd16 : 5'(limit_q);
@@ -226,22 +231,77 @@ module link_retry
   sequence_class_t class1;
   sequence_class_t class1_direct;
   sequence_class_t class1_chained;
-  sequence_class_t class_short;
-  sequence_class_t class_short_direct;
-  sequence_class_t class_short_chained;
   logic [15:0]     next0;
   logic [15:0]     next1;
 
   assign class1_direct = classify(result_sequence - expected_q);
   assign class1_chained = classify(result_sequence - open_sequence_q - 16'd1);
-  assign class_short_direct = classify(result_short_sequence - expected_q);
-  assign class_short_chained = classify(result_short_sequence - open_sequence_q - 16'd1);
   assign next0 = open_sequence_q + 16'd1;
   assign next1 = result_sequence + 16'd1;
+
+  // Read the fields of the frames cut within the record from their start blocks
+  logic [SHORTS-1:0][3:0]         short_source;
+  logic [SHORTS-1:0][15:0]        short_sequence;
+  logic [SHORTS-1:0][11:0]        short_length;
+  sequence_class_t [SHORTS-1:0]   class_short_direct;
+  sequence_class_t [SHORTS-1:0]   class_short_chained;
+
+  for (genvar i = 0; i < SHORTS; i++) begin : g_short
+    assign short_source[i] = result_data[64*i+8 +: 4];
+    assign short_sequence[i] = result_data[64*i+16 +: 16];
+    assign short_length[i] = result_data[64*i+32 +: 12];
+    assign class_short_direct[i] = classify(short_sequence[i] - expected_q);
+    assign class_short_chained[i] = classify(short_sequence[i] - open_sequence_q - 16'd1);
+  end
+
+  // Sum up the cut frames for either E, all lanes at once
+  typedef struct packed {
+    logic [SHORTS-1:0] restart_before;
+    logic              gap;
+    logic              request;
+    logic [2:0]        shorts;
+    logic [2:0]        duplicates;
+    logic [2:0]        out_of_sequence;
+  } short_summary_t;
+
+  function automatic short_summary_t summarize(input sequence_class_t [SHORTS-1:0] band,
+                                               input logic [SHORTS-1:0] present, input logic known);
+    short_summary_t result;
+    logic           restart_seen;
+    logic           duplicate;
+    result = '0;
+    restart_seen = 1'b0;
+    for (int i = 0; i < SHORTS; i++) begin
+      duplicate = known & band[i].duplicate;
+      result.restart_before[i] = restart_seen;
+      if (present[i]) begin
+        result.shorts = result.shorts + 3'd1;
+        result.duplicates = result.duplicates + 3'(duplicate);
+        if (~restart_seen & ~duplicate & ~band[i].restart) begin
+          result.request = 1'b1;
+          result.out_of_sequence = result.out_of_sequence + {2'b00, ~band[i].expected};
+        end
+        restart_seen = restart_seen | band[i].restart;
+      end
+    end
+    result.gap = restart_seen;
+    return result;
+  endfunction
+
+  short_summary_t    short_direct;
+  short_summary_t    short_chained;
+  short_summary_t    short_chosen;
+  logic              short_gap;
+  logic [SHORTS-1:0] short_present;
+
+  assign short_present = {SHORTS{result_valid}} & result_shorts;
+  assign short_direct = summarize(class_short_direct, short_present, known_q);
+  assign short_chained = summarize(class_short_chained, short_present, 1'b1);
 
   always_comb begin
     logic direct;
     logic owned;
+    sequence_class_t class_short;
 
     synchronized_d = synchronized_q;
     known_d = known_q;
@@ -290,9 +350,9 @@ module link_retry
     if (result_valid & result_end0) begin
       crc_errors = ~result_match & ~result_failed0;
       framing_errors = 3'(result_failed0);
-      sequence_errors = 2'(outcome0.out_of_sequence);
-      duplicates = 2'(outcome0.duplicate);
-      gaps = 2'(outcome0.gap);
+      sequence_errors = 3'(outcome0.out_of_sequence);
+      duplicates = 3'(outcome0.duplicate);
+      gaps = 3'(outcome0.gap);
       accept0 = outcome0.accept;
       if (outcome0.gap) begin
         synchronized_d = 1'b0;
@@ -316,26 +376,33 @@ module link_retry
       end
     end
 
-    // Decide a frame that starts and fails in this record
-    class_short = accept0 ? class_short_chained : class_short_direct;
-    outcome_short = judge(class_short, synchronized_d, known_d, 1'b1, 1'b0, 1'b0);
-    if (result_valid & result_short) begin
-      framing_errors = framing_errors + 3'd1;
-      sequence_errors = sequence_errors + 2'(outcome_short.out_of_sequence);
-      duplicates = duplicates + 2'(outcome_short.duplicate);
-      gaps = gaps + 2'(outcome_short.gap);
-      if (outcome_short.gap) begin
-        synchronized_d = 1'b0;
-        withdraw = 1'b1;
-        withdrawn_d = 1'b1;
-        owned = 1'b0;
-        load_d = load_d & direct;
-      end
-      if (outcome_short.request & ~owned) begin
-        load_d = 1'b1;
-        owned = 1'b1;
-        withdrawn_d = withdrawn_d & ~direct;
-      end
+    // Decide the frames that start and fail in this record
+    // None of them is accepted, so E stays as the open frame leaves it. The first one in the restart
+    // band records the gap and unsynchronizes the tracker, and only those before it can request.
+    short_chosen = accept0 ? short_chained : short_direct;
+    short_gap = synchronized_d & short_chosen.gap;
+    for (int i = 0; i < SHORTS; i++) begin
+      class_short = accept0 ? class_short_chained[i] : class_short_direct[i];
+      outcome_short[i] = judge(class_short, synchronized_d & ~short_chosen.restart_before[i], known_d,
+                               1'b1, 1'b0, 1'b0);
+    end
+    framing_errors = framing_errors + short_chosen.shorts;
+    duplicates = duplicates + short_chosen.duplicates;
+    gaps = gaps + 3'(short_gap);
+    if (synchronized_d) begin
+      sequence_errors = sequence_errors + short_chosen.out_of_sequence;
+    end
+    if (synchronized_d & short_chosen.request & ~owned) begin
+      load_d = 1'b1;
+      owned = 1'b1;
+      withdrawn_d = withdrawn_d & ~direct;
+    end
+    if (short_gap) begin
+      synchronized_d = 1'b0;
+      withdraw = 1'b1;
+      withdrawn_d = 1'b1;
+      owned = 1'b0;
+      load_d = load_d & direct;
     end
 
     // Count faults outside frames and request the expected frame
@@ -359,9 +426,9 @@ module link_retry
     outcome1 = judge(class1, synchronized_d, known_d, 1'b0, result_match, take1);
     if (result_valid & result_start & result_end1) begin
       crc_errors = crc_errors | ~result_match;
-      sequence_errors = sequence_errors + 2'(outcome1.out_of_sequence);
-      duplicates = duplicates + 2'(outcome1.duplicate);
-      gaps = gaps + 2'(outcome1.gap);
+      sequence_errors = sequence_errors + 3'(outcome1.out_of_sequence);
+      duplicates = duplicates + 3'(outcome1.duplicate);
+      gaps = gaps + 3'(outcome1.gap);
       accept1 = outcome1.accept;
       if (outcome1.gap) begin
         synchronized_d = 1'b0;
@@ -396,7 +463,7 @@ module link_retry
     if (timing_d & (timing_q ? (elapsed_q >= timeout_q) : (timeout_q == 16'd0))) begin
       timing_d = 1'b0;
       if (attempts_d >= limit) begin
-        gaps = 2'd1;
+        gaps = 3'd1;
         synchronized_d = 1'b0;
         withdraw = 1'b1;
         withdrawn_d = 1'b1;
@@ -410,23 +477,6 @@ module link_retry
     // Request E as it stood when the request was made
     // Only the open frame's acceptance moves E before a later request in the same cycle.
     load_sequence_d = accept0 ? next0 : expected_q;
-
-    // Pick the second table record of the cycle
-    record_x = result_valid & result_end0;
-    record_y = result_valid & (result_short | result_start & result_end1);
-    if (result_short) begin
-      status_y = outcome_short.status;
-      accept_y = outcome_short.accept;
-      source_y = result_short_source;
-      sequence_y = result_short_sequence;
-      length_y = result_short_length;
-    end else begin
-      status_y = outcome1.status;
-      accept_y = accept1;
-      source_y = result_source;
-      sequence_y = result_sequence;
-      length_y = result_length;
-    end
   end
 
   // Gate the clock while no record, request, timer, count, sweep or read is in flight
@@ -437,16 +487,15 @@ module link_retry
   logic y1_q;
   logic x2_q;
   logic y2_q;
+  logic [SHORTS-1:0] short1_q;
+  logic [SHORTS-1:0] short2_q;
   logic sweep_q;
   logic read_issued_q;
-  logic [INDEX_BITS:0] count_q;
-  logic [1:0] sequence_pending_q;
-  logic [1:0] duplicate_pending_q;
-  logic [1:0] gap_pending_q;
+  logic [COUNT_BITS-1:0] count_q;
 
   assign busy = load_q | phy_retry_valid | taken_q | timing_q | sweep_q | read_issued_q
-              | start_valid | answer_due_q | carry_q | x1_q | y1_q | x2_q | y2_q | (count_q != '0)
-              | (sequence_pending_q != '0) | (duplicate_pending_q != '0) | (gap_pending_q != '0);
+              | start_valid | answer_due_q | carry_q | x1_q | y1_q | x2_q | y2_q
+              | (|short1_q) | (|short2_q) | (count_q != '0);
 
   always_ff @(posedge core_clk) begin
     enable_q <= ~reset_n | result_wake | result_valid | resynchronize | resync_q | table_read_request | busy;
@@ -596,73 +645,42 @@ module link_retry
   end
 
   // Count events
+  // A record can decide up to BLOCKS frames, and every count goes to the registers in full.
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
       accepted_event <= 1'b0;
       crc_error_event <= 1'b0;
       header_error_count <= '0;
       framing_error_count <= '0;
+      sequence_error_count <= '0;
+      duplicate_count <= '0;
+      sequence_gap_count <= '0;
       retry_request_event <= 1'b0;
     end else begin
       accepted_event <= accepted_frames;
       crc_error_event <= crc_errors;
       header_error_count <= result_valid ? header_errors : 3'd0;
       framing_error_count <= result_valid ? framing_errors : 3'd0;
+      sequence_error_count <= sequence_errors;
+      duplicate_count <= duplicates;
+      sequence_gap_count <= gaps;
       retry_request_event <= taken_q;
     end
   end
 
-  // Spread two events of one kind in one cycle over the following cycles
-  // A frame cut within a record is decided beside the frame that ends before it, and since the
-  // sequence band decides first both can be duplicates, out of sequence or sequence gaps. The
-  // events have one bit each, so the second waits, and a wait beyond three is lost.
-  logic [2:0] sequence_total;
-  logic [2:0] duplicate_total;
-  logic [2:0] gap_total;
-
-  assign sequence_total = 3'(sequence_pending_q) + 3'(sequence_errors);
-  assign duplicate_total = 3'(duplicate_pending_q) + 3'(duplicates);
-  assign gap_total = 3'(gap_pending_q) + 3'(gaps);
-
-  always_ff @(posedge gated_clock) begin
-    if (~reset_n) begin
-      sequence_error_event <= 1'b0;
-      duplicate_event <= 1'b0;
-      sequence_gap_event <= 1'b0;
-      sequence_pending_q <= '0;
-      duplicate_pending_q <= '0;
-      gap_pending_q <= '0;
-    end else begin
-      sequence_error_event <= sequence_total != 3'd0;
-      duplicate_event <= duplicate_total != 3'd0;
-      sequence_gap_event <= gap_total != 3'd0;
-      sequence_pending_q <= (sequence_total > 3'd3) ? 2'd3 : 2'(sequence_total - 3'(sequence_total != 3'd0));
-      duplicate_pending_q <= (duplicate_total > 3'd3) ? 2'd3 : 2'(duplicate_total - 3'(duplicate_total != 3'd0));
-      gap_pending_q <= (gap_total > 3'd3) ? 2'd3 : 2'(gap_total - 3'(gap_total != 3'd0));
-    end
-  end
-
   // Delay table records until capture has answered their start events
-  logic [2:0]  x1_status_q;
-  logic        x1_accept_q;
-  logic [3:0]  x1_source_q;
-  logic [15:0] x1_sequence_q;
-  logic [11:0] x1_length_q;
-  logic [2:0]  y1_status_q;
-  logic        y1_accept_q;
-  logic [3:0]  y1_source_q;
-  logic [15:0] y1_sequence_q;
-  logic [11:0] y1_length_q;
-  logic [2:0]  x2_status_q;
-  logic        x2_accept_q;
-  logic [3:0]  x2_source_q;
-  logic [15:0] x2_sequence_q;
-  logic [11:0] x2_length_q;
-  logic [2:0]  y2_status_q;
-  logic        y2_accept_q;
-  logic [3:0]  y2_source_q;
-  logic [15:0] y2_sequence_q;
-  logic [11:0] y2_length_q;
+  // Slot x is the frame open at the record's start, the shorts are the frames cut within the
+  // record, and slot y is a frame that starts and ends in it.
+  fields_t                    x1_fields_q;
+  logic                       x1_accept_q;
+  fields_t                    x2_fields_q;
+  logic                       x2_accept_q;
+  fields_t                    y1_fields_q;
+  logic                       y1_accept_q;
+  fields_t                    y2_fields_q;
+  logic                       y2_accept_q;
+  fields_t [SHORTS-1:0]       short1_fields_q;
+  fields_t [SHORTS-1:0]       short2_fields_q;
 
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
@@ -670,63 +688,62 @@ module link_retry
       y1_q <= 1'b0;
       x2_q <= 1'b0;
       y2_q <= 1'b0;
+      short1_q <= '0;
+      short2_q <= '0;
     end else begin
-      x1_q <= record_x;
-      y1_q <= record_y;
+      x1_q <= result_valid & result_end0;
+      y1_q <= result_valid & result_start & result_end1;
+      short1_q <= result_valid ? result_shorts : '0;
       x2_q <= x1_q;
       y2_q <= y1_q;
+      short2_q <= short1_q;
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    x1_status_q <= outcome0.status;
+    x1_fields_q <= {outcome0.status, open_source_q, open_sequence_q, open_length_q};
     x1_accept_q <= accept0;
-    x1_source_q <= open_source_q;
-    x1_sequence_q <= open_sequence_q;
-    x1_length_q <= open_length_q;
-    y1_status_q <= status_y;
-    y1_accept_q <= accept_y;
-    y1_source_q <= source_y;
-    y1_sequence_q <= sequence_y;
-    y1_length_q <= length_y;
-    x2_status_q <= x1_status_q;
+    y1_fields_q <= {outcome1.status, result_source, result_sequence, result_length};
+    y1_accept_q <= accept1;
+    for (int i = 0; i < SHORTS; i++) begin
+      short1_fields_q[i] <= {outcome_short[i].status, short_source[i], short_sequence[i], short_length[i]};
+    end
+    x2_fields_q <= x1_fields_q;
     x2_accept_q <= x1_accept_q;
-    x2_source_q <= x1_source_q;
-    x2_sequence_q <= x1_sequence_q;
-    x2_length_q <= x1_length_q;
-    y2_status_q <= y1_status_q;
+    y2_fields_q <= y1_fields_q;
     y2_accept_q <= y1_accept_q;
-    y2_source_q <= y1_source_q;
-    y2_sequence_q <= y1_sequence_q;
-    y2_length_q <= y1_length_q;
+    short2_fields_q <= short1_fields_q;
   end
 
-  // Resolve overflow drops and format the entries
-  // The first record's frame started in an earlier record, so its answer is held in room_q.
-  // The second record's frame started in the same record, and its answer arrives now.
-  logic [63:0] entry_x;
-  logic [63:0] entry_y;
-  logic        drop_x;
-  logic        drop_y;
+  // Resolve overflow drops and order the records as they were decided
+  // The frame of slot x started in an earlier record, so its answer is held in room_q.
+  // The frame of slot y started in the same record, and its answer arrives now.
+  logic                    drop_x;
+  logic                    drop_y;
+  record_t [SLOTS-1:0]     slot_record;
+  logic [SLOTS-1:0]        slot_valid;
 
   assign drop_x = x2_accept_q & ~room_q;
   assign drop_y = y2_accept_q & ~start_room;
 
   always_comb begin
-    entry_x = '0;
-    entry_x[63] = 1'b1;
-    entry_x[62:60] = drop_x ? TABLE_STATUS_OVERFLOW : x2_status_q;
-    entry_x[51:48] = x2_source_q;
-    entry_x[47:32] = x2_sequence_q;
-    entry_x[31:20] = x2_length_q;
-    entry_x[16:0] = (x2_accept_q & ~drop_x) ? address_q : 17'd0;
-    entry_y = '0;
-    entry_y[63] = 1'b1;
-    entry_y[62:60] = drop_y ? TABLE_STATUS_OVERFLOW : y2_status_q;
-    entry_y[51:48] = y2_source_q;
-    entry_y[47:32] = y2_sequence_q;
-    entry_y[31:20] = y2_length_q;
-    entry_y[16:0] = (y2_accept_q & ~drop_y) ? start_address : 17'd0;
+    slot_valid[0] = x2_q;
+    slot_record[0].fields = x2_fields_q;
+    slot_record[0].address = (x2_accept_q & ~drop_x) ? address_q : 17'd0;
+    if (drop_x) begin
+      slot_record[0].fields.status = TABLE_STATUS_OVERFLOW;
+    end
+    for (int i = 0; i < SHORTS; i++) begin
+      slot_valid[i + 1] = short2_q[i];
+      slot_record[i + 1].fields = short2_fields_q[i];
+      slot_record[i + 1].address = 17'd0;
+    end
+    slot_valid[SLOTS - 1] = y2_q;
+    slot_record[SLOTS - 1].fields = y2_fields_q;
+    slot_record[SLOTS - 1].address = (y2_accept_q & ~drop_y) ? start_address : 17'd0;
+    if (drop_y) begin
+      slot_record[SLOTS - 1].fields.status = TABLE_STATUS_OVERFLOW;
+    end
   end
 
   always_ff @(posedge gated_clock) begin
@@ -737,44 +754,128 @@ module link_retry
     end
   end
 
-  // Queue entries for the table's single port
-  // Two records can arrive in one cycle and the table takes one, so a few wait here. A record
-  // that finds the queue full is lost, which takes a frame that starts and fails within a phase
-  // in several phases running.
-  logic [DEPTH-1:0][63:0]     queue_q;
-  logic [INDEX_BITS-1:0]     head_q;
-  logic [INDEX_BITS-1:0]     tail_q;
-  logic                       write_table;
-  logic                       push_x;
-  logic                       push_y;
-  logic [INDEX_BITS:0]       count_d;
+  // Queue records for the table's single port
+  // The port writes one record a cycle and a phase decides at most BLOCKS frames, so records wait
+  // here. Position p of the queue is row p / BLOCKS of bank p mod BLOCKS, and the records of one cycle
+  // go to consecutive banks, so every bank takes at most one write a cycle. A record that would leave
+  // more than DEPTH waiting after this cycle's write is lost.
+  localparam int QUEUE_ROWS = DEPTH / BLOCKS;
+  localparam int BANK_BITS = $clog2(BLOCKS);
+
+  logic                              write_table;
+  logic [SLOTS-1:0]                  push;
+  logic [COUNT_BITS-1:0]             pushes;
+  record_t [BLOCKS-1:0]              place_record;
+  logic [BLOCKS-1:0]                 place_valid;
 
   assign write_table = ~sweep_q & (count_q != '0);
-  assign push_x = x2_q & (count_q < 3'(DEPTH));
-  assign push_y = y2_q & (count_q + 3'(push_x) < 3'(DEPTH));
 
+  // Rank the records of this cycle in decision order
   always_comb begin
-    count_d = count_q + 3'(push_x) + 3'(push_y) - 3'(write_table);
+    logic [COUNT_BITS-1:0] free;
+    logic [2:0]            rank;
+    free = COUNT_BITS'(DEPTH) - count_q + COUNT_BITS'(write_table);
+    rank = '0;
+    place_record = '0;
+    place_valid = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      push[j] = slot_valid[j] & (COUNT_BITS'(rank) < free) & (rank < 3'(BLOCKS));
+      for (int k = 0; k < BLOCKS; k++) begin
+        if (push[j] & (rank == 3'(k))) begin
+          place_valid[k] = 1'b1;
+          place_record[k] = place_record[k] | slot_record[j];
+        end
+      end
+      rank = rank + 3'(slot_valid[j]);
+    end
+    pushes = '0;
+    for (int k = 0; k < BLOCKS; k++) begin
+      pushes = pushes + COUNT_BITS'(place_valid[k]);
+    end
   end
+
+  // Hold the pointers as a bank number and a one-hot row
+  logic [BANK_BITS-1:0]  head_bank_q;
+  logic [QUEUE_ROWS-1:0] head_row_q;
+  logic [BANK_BITS-1:0]  tail_bank_q;
+  logic [QUEUE_ROWS-1:0] tail_row_q;
+  logic [QUEUE_ROWS-1:0] tail_row_next;
+  logic [QUEUE_ROWS-1:0] head_row_next;
+  logic [BANK_BITS:0]    tail_sum;
+  logic [BANK_BITS:0]    head_sum;
+
+  assign tail_row_next = {tail_row_q[QUEUE_ROWS-2:0], tail_row_q[QUEUE_ROWS-1]};
+  assign head_row_next = {head_row_q[QUEUE_ROWS-2:0], head_row_q[QUEUE_ROWS-1]};
+  assign tail_sum = (BANK_BITS + 1)'(tail_bank_q) + (BANK_BITS + 1)'(pushes);
+  assign head_sum = (BANK_BITS + 1)'(head_bank_q) + (BANK_BITS + 1)'(write_table);
 
   always_ff @(posedge gated_clock) begin
     if (~reset_n) begin
-      head_q <= '0;
-      tail_q <= '0;
+      head_bank_q <= '0;
+      head_row_q <= QUEUE_ROWS'(1);
+      tail_bank_q <= '0;
+      tail_row_q <= QUEUE_ROWS'(1);
       count_q <= '0;
     end else begin
-      head_q <= head_q + 2'(write_table);
-      tail_q <= tail_q + 2'(push_x) + 2'(push_y);
-      count_q <= count_d;
+      head_bank_q <= BANK_BITS'(head_sum);
+      head_row_q <= head_sum[BANK_BITS] ? head_row_next : head_row_q;
+      tail_bank_q <= BANK_BITS'(tail_sum);
+      tail_row_q <= tail_sum[BANK_BITS] ? tail_row_next : tail_row_q;
+      count_q <= count_q + pushes - COUNT_BITS'(write_table);
     end
   end
 
-  always_ff @(posedge gated_clock) begin
-    if (push_x) begin
-      queue_q[tail_q] <= entry_x;
+  // Write each bank from its place in this cycle's order
+  // Bank b takes place (b - tail) mod BLOCKS, in the tail's row if b is at or after the tail's bank
+  // and else in the next row. Each row of a bank has its own clock gate, so the entries need no
+  // hold multiplexers. The gate enables are decoded in this cycle rather than registered, because
+  // they settle early enough to allow for the gate's earlier clock.
+  record_t [BLOCKS-1:0][QUEUE_ROWS-1:0] bank_q;
+  record_t [BLOCKS-1:0]                  head_entry;
+  record_t                               head_record;
+
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_bank
+    logic [BANK_BITS-1:0]  place;
+    logic                  bank_write;
+    logic [QUEUE_ROWS-1:0] write_row;
+    record_t               bank_record;
+    logic [QUEUE_ROWS-1:0] row_enable;
+    logic [QUEUE_ROWS-1:0] row_clock;
+
+    assign place = BANK_BITS'(b) - tail_bank_q;
+    assign bank_write = place_valid[place];
+    assign bank_record = place_record[place];
+    assign write_row = (BANK_BITS'(b) < tail_bank_q) ? tail_row_next : tail_row_q;
+    assign row_enable = {QUEUE_ROWS{~reset_n}} | {QUEUE_ROWS{enable_q & bank_write}} & write_row;
+
+    for (genvar r = 0; r < QUEUE_ROWS; r++) begin : g_row
+      suva_clock_gate u_row_gate (
+        .clock       (core_clk),
+        .enable      (row_enable[r]),
+        .test_enable (scan_en),
+        .gated_clock (row_clock[r])
+      );
+
+      always_ff @(posedge row_clock[r]) begin
+        bank_q[b][r] <= bank_record;
+      end
     end
-    if (push_y) begin
-      queue_q[tail_q + 2'(push_x)] <= entry_y;
+
+    // Read the head row of the bank
+    always_comb begin
+      head_entry[b] = '0;
+      for (int r = 0; r < QUEUE_ROWS; r++) begin
+        head_entry[b] = head_entry[b] | ({$bits(record_t){head_row_q[r]}} & bank_q[b][r]);
+      end
+    end
+  end
+
+  always_comb begin
+    head_record = head_entry[0];
+    for (int b = 1; b < BLOCKS; b++) begin
+      if (head_bank_q == BANK_BITS'(b)) begin
+        head_record = head_entry[b];
+      end
     end
   end
 
@@ -807,11 +908,19 @@ module link_retry
   always_comb begin
     table_enable = sweep_q | write_table | read_issue;
     table_write = sweep_q | write_table;
-    table_data = sweep_q ? 64'd0 : queue_q[head_q];
+    table_data = '0;
+    if (~sweep_q) begin
+      table_data[63] = 1'b1;
+      table_data[62:60] = head_record.fields.status;
+      table_data[51:48] = head_record.fields.source;
+      table_data[47:32] = head_record.fields.sequence_number;
+      table_data[31:20] = head_record.fields.length;
+      table_data[16:0] = head_record.address;
+    end
     if (sweep_q) begin
       table_address = sweep_index_q;
     end else if (write_table) begin
-      table_address = queue_q[head_q][39:32];
+      table_address = head_record.fields.sequence_number[7:0];
     end else begin
       table_address = table_index;
     end
