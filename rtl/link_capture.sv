@@ -68,12 +68,15 @@ module link_capture (
   logic [3:0]   pending_count [SOURCES];
   logic [15:0]  idle_timer [SOURCES];
   logic [15:0]  open_bytes;
+  logic [15:0]  placed;
+  logic [16:0]  close_point [SOURCES];
   logic [15:0]  timer_expired;
 
   // Frame records in frame order
   logic [RECORDS-1:0] record_take;
   logic [RECORDS-1:0] record_room;
   logic [RECORDS-1:0] record_void;
+  logic [RECORDS-1:0] record_refund;
   logic [3:0]   record_source [RECORDS];
   logic [11:0]  record_length [RECORDS];
   logic [16:0]  record_start [RECORDS];
@@ -93,6 +96,12 @@ module link_capture (
   logic [16:0]  start_in_reserve;
   logic [16:0]  start_in_write;
   logic         start_in_fresh;
+  logic         start_in_close;
+  logic [12:0]  start_in_take_room;
+  logic [7:0]   start_in_take_none;
+  logic [12:0]  start_in_taken;
+  logic [16:0]  start_in_point;
+  logic         start_in_placed;
   logic [10:0]  start_in_size;
   logic [9:0]   start_in_last;
   logic [9:0]   start_in_base;
@@ -129,8 +138,19 @@ module link_capture (
   logic         rollback_next;
   logic         rollback_next_start;
   logic         rollback_here;
-  logic         close_here;
+  logic         void_decide_next;
+  logic         move_next;
+  logic         return_next;
+  logic [11:0]  return_next_length;
+  logic [RECORDS-1:0] refund_next;
+  logic         start_same;
+  logic         start_behind;
   logic         start_fresh;
+  logic         start_close;
+  logic [9:0]   start_last;
+  logic [17:0]  avail_start;
+  logic         enabled_start;
+  logic [6:0]   start_end_low;
   logic [2:0]   read_next;
   logic [RECORDS-1:0] void_next;
   logic [3:0]   head_source_next;
@@ -144,7 +164,7 @@ module link_capture (
   logic         fits;
   logic [15:0]  fits_alone;
   logic         fits_after;
-  logic         fits_close;
+  logic         fits_back;
 
   // Frame decisions
   logic [3:0]   head_source;
@@ -157,10 +177,15 @@ module link_capture (
   logic [16:0]  head_end;
   logic         commit_now;
   logic         rollback_now;
-  logic         void_now;
   logic         overflow_now;
-  logic         undo_now;
-  logic [12:0]  head_return;
+  logic         head_move;
+  logic [9:0]   head_last;
+  logic [10:0]  head_size;
+  logic [16:0]  head_reserve;
+  logic [16:0]  head_start_skip;
+  logic         move_return_valid;
+  logic [15:0]  move_return_select;
+  logic [10:0]  move_return_rows;
   logic [17:0]  end_sum;
   logic [9:0]   end_row_wrapped;
   logic [16:0]  new_record_start;
@@ -236,7 +261,6 @@ module link_capture (
   logic [3:0]   port_b_source;
   logic [15:0]  port_b_select;
   logic [17:0]  avail_start_in;
-  logic [17:0]  avail_close;
   logic [255:0] port_b_old;
   logic [255:0] op_a_next;
   logic [255:0] word_b;
@@ -259,43 +283,47 @@ module link_capture (
   logic [255:0] snapshot_keep;
 
   // Closes and disables
-  logic [15:0]  close_ready;
   logic [15:0]  close_request;
+  logic [15:0]  close_due;
+  logic [15:0]  held;
+  logic [15:0]  place_now;
+  logic [16:0]  place_point [SOURCES];
+  logic [15:0]  close_ready;
+  logic [4:0]   placed_count;
   logic [15:0]  source_busy;
   logic [15:0]  disable_ready;
   logic [15:0]  trivial_flush;
   logic         side_valid;
-  logic         side_close;
   logic [3:0]   side_source;
   logic         pick_found;
-  logic         pick_next_close;
   logic [3:0]   pick_next_source;
   logic         pick_valid;
-  logic         pick_close;
   logic [3:0]   pick_source;
-  logic [15:0]  pick_select;
-  logic [16:0]  pick_reserve;
-  logic [9:0]   pick_base;
-  logic [9:0]   pick_last;
-  logic [3:0]   pick_pending;
+  logic         turn_found;
+  logic [3:0]   turn_next_source;
+  logic         turn_valid;
+  logic [3:0]   turn_source;
+  logic [15:0]  turn_select;
+  logic [3:0]   turn_first;
   logic         event_room;
-  logic         close_active;
   logic [3:0]   close_source;
   logic [15:0]  close_select;
-  logic [3:0]   close_wait;
-  logic         close_take;
-  logic         close_partial;
   logic [16:0]  close_tail;
   logic [255:0] close_old;
   logic         close_finish_snapshot;
   logic         close_finish_idle;
+  logic         close_finish;
+  logic [3:0]   finish_source;
+  logic [15:0]  finish_select;
+  logic [16:0]  finish_point;
+  logic [9:0]   finish_base;
+  logic [9:0]   finish_last;
   logic         close_push;
   logic         close_from_snapshot;
   logic         close_store;
   logic [1:0]   close_bank;
   logic [9:0]   close_row;
   logic [9:0]   close_base;
-  logic [7:0]   close_amount;
   logic [9:0]   close_write_row;
   logic         discard_valid;
   logic [3:0]   discard_source;
@@ -401,13 +429,23 @@ module link_capture (
     return result;
   endfunction
 
+  // Move a position to the start of the next row unless it starts one
+  function automatic logic [16:0] next_row(input logic [16:0] position, input logic [9:0] last);
+    logic [16:0] result;
+    result = position;
+    if (position[6:0] != 7'd0) begin
+      result = {(position[16:7] == last) ? 10'd0 : position[16:7] + 10'd1, 7'd0};
+    end
+    return result;
+  endfunction
+
   // Gate capture while no frame, word or event is in flight
   always_comb begin
     busy = event_wake || start_valid || (payload_valid != 2'd0) || end_valid
         || xbar_credit_valid || credit_in_valid
         || start_in_valid || (payload_in_valid != 2'd0) || end_in_valid
         || op_a_valid || op_b_valid || snapshot_valid || discard_valid || event_valid
-        || close_active || close_take || close_push
+        || (placed != 16'd0) || close_push || move_return_valid
         || (event_count != 6'd0) || (record_count != 4'd0)
         || word_valid || xbar_wr_valid || xbar_commit_valid || start_room || overflow_event
         || (disabling != 16'd0) || (flush_pending != 16'd0)
@@ -463,7 +501,7 @@ module link_capture (
     event_count_next = event_count + 6'(event_valid) + 6'(close_push) - 6'(event_send);
     record_count_next = record_count + 4'(start_in_valid) - 4'(end_in_valid);
     staging_total_next = staging_total + 5'(push_a) + 5'(push_b) - 5'(staging_pop);
-    occupancy = 7'(event_count) + 7'(record_count) + 7'(event_valid) + 7'(close_push) + 7'(close_active)
+    occupancy = 7'(event_count) + 7'(record_count) + 7'(event_valid) + 7'(close_push) + 7'(placed_count)
               + 7'(start_in_valid) - 7'(end_in_valid);
   end
 
@@ -483,20 +521,25 @@ module link_capture (
 
   // Check room for a new frame
   // The length is compared with every source's space, and the source picks one answer, which keeps
-  // the wide multiplexer off the path. A source that reserved in the last cycle, or whose close takes
-  // the rest of its row in this cycle, is checked against the sum of both, because that space leaves
-  // avail only at the end of this cycle. A frame rolled back in this or the next cycle still counts
-  // against the room.
+  // the wide multiplexer off the path. A rolled-back frame's length returns to avail in the cycle
+  // before its rollback. A source that reserved in the last cycle, or whose rollback is decided next
+  // cycle, is checked against the sums that avail takes only at the end of this cycle. The space that
+  // a rollback behind a placed close returns is left out until it is in avail, which may refuse a
+  // frame that would fit but never admits one that does not.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       fits_alone[s] = enabled[s] && ({6'd0, start_length} <= avail[s]);
     end
-    fits_after = ({6'd0, start_length} + {6'd0, start_in_length}) <= avail_start_in;
-    fits_close = ({6'd0, start_length} + {10'd0, close_amount}) <= avail_close;
-    if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
-      fits = fits_after;
-    end else if (close_take && (close_source == start_source)) begin
-      fits = fits_close;
+    avail_start = avail[start_source];
+    enabled_start = enabled[start_source];
+    fits_after = ({7'd0, start_length} + {6'd0, start_in_taken})
+              <= ({1'b0, avail_start_in} + {7'd0, (start_in_source == head_source_next) ? return_next_length : 12'd0});
+    fits_back = {7'd0, start_length} <= ({1'b0, avail_start} + {7'd0, return_next_length});
+    start_same = start_in_valid && (start_in_source == start_source);
+    if (start_same) begin
+      fits = enabled_start && fits_after;
+    end else if (rollback_next_start) begin
+      fits = enabled_start && fits_back;
     end else begin
       fits = fits_alone[start_source];
     end
@@ -527,6 +570,10 @@ module link_capture (
       start_in_reserve <= reserve_next;
       start_in_write <= write_next;
       start_in_fresh <= start_fresh;
+      start_in_close <= start_close;
+      start_in_take_room <= {1'b0, start_length}
+                          + ((start_close && (start_end_low != 7'd0)) ? (13'd128 - {6'd0, start_end_low}) : 13'd0);
+      start_in_take_none <= (start_close && (reserve_next[6:0] != 7'd0)) ? (8'd128 - {1'b0, reserve_next[6:0]}) : 8'd0;
       start_in_size <= size[start_source];
       start_in_last <= last_offset[start_source];
       start_in_base <= base_next;
@@ -558,13 +605,17 @@ module link_capture (
   end
 
   // Find a rollback or a close of the new frame's source
+  // A frame is behind a close of its source that is placed and not yet carried out, or that the
+  // frame in the start stage places behind itself.
   always_comb begin
     rollback_next = end_valid && !end_accept && head_room_next && !head_void_next;
     rollback_next_start = rollback_next && (head_source_next == start_source);
     rollback_here = rollback_now && (head_source == start_source);
-    close_here = close_active && (close_source == start_source);
-    start_fresh = rollback_next_start
-               || (close_here && !(start_in_valid && start_in_room && (start_in_source == start_source)));
+    start_behind = held[start_source] || (start_in_placed && (start_in_source == start_source));
+    start_fresh = rollback_next_start || start_behind;
+    start_close = close_due[start_source];
+    start_last = last_offset[start_source];
+    start_end_low = reserve_next[6:0] + start_length[6:0];
   end
 
   // Look up the new frame's positions as they will be in the next cycle
@@ -574,20 +625,20 @@ module link_capture (
   always_comb begin
     base_next = base[start_source];
     if (rollback_next_start) begin
-      reserve_next = head_start_next;
+      reserve_next = start_behind ? next_row(head_start_next, start_last) : head_start_next;
+    end else if (start_in_valid && start_in_close && (start_in_source == start_source)) begin
+      reserve_next = next_row(start_in_point, start_last);
     end else if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
       reserve_next = new_record_end;
     end else if (rollback_here) begin
-      reserve_next = head_start;
+      reserve_next = held[start_source] ? next_row(head_start, start_last) : head_start;
     end else begin
       reserve_next = reserve_position[start_source];
     end
-    if (rollback_next_start) begin
-      write_next = head_start_next;
+    if (rollback_next_start || start_behind) begin
+      write_next = reserve_next;
     end else if (rollback_here) begin
       write_next = head_start;
-    end else if (close_here) begin
-      write_next = close_position;
     end else if (op_a_valid && !op_a_stale && (op_a_source == start_source)) begin
       write_next = op_a_end;
     end else if (op_b_valid && (port_b_source == start_source)) begin
@@ -630,7 +681,6 @@ module link_capture (
   always_comb begin
     commit_now = end_in_valid && head_room && !head_void && end_in_accept;
     rollback_now = end_in_valid && head_room && !head_void && !end_in_accept;
-    void_now = end_in_valid && head_room && head_void;
     overflow_now = end_in_valid && head_take && !head_room && end_in_accept;
   end
 
@@ -639,11 +689,14 @@ module link_capture (
     read_next = record_read + 3'(end_in_valid);
     for (int i = 0; i < RECORDS; i++) begin
       void_next[i] = record_void[i];
+      refund_next[i] = record_refund[i];
       if (rollback_now && (record_source[i] == head_source)) begin
         void_next[i] = 1'b1;
+        refund_next[i] = head_move;
       end
       if (start_in_valid && (record_write == 3'(i))) begin
         void_next[i] = 1'b0;
+        refund_next[i] = 1'b0;
       end
     end
     head_void_next = void_next[read_next];
@@ -664,6 +717,17 @@ module link_capture (
     end
   end
 
+  // Return the length of the frame decided next cycle if it is rolled back or void
+  // A rollback of a frame ahead of a placed close moves the close instead, and returns the rows
+  // between the two positions once they are known, in place of the lengths of the frames it voids.
+  always_comb begin
+    void_decide_next = end_valid && head_room_next && head_void_next;
+    move_next = rollback_next && (held[head_source_next] || place_now[head_source_next]
+                                  || (start_in_placed && (start_in_source == head_source_next)));
+    return_next = (rollback_next && !move_next) || (void_decide_next && !refund_next[read_next]);
+    return_next_length = return_next ? head_length_next : 12'd0;
+  end
+
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       head_source <= 4'd0;
@@ -671,7 +735,9 @@ module link_capture (
       head_take <= 1'b0;
       head_room <= 1'b0;
       head_void <= 1'b0;
+      head_move <= 1'b0;
     end else begin
+      head_move <= move_next;
       head_source <= head_source_next;
       head_select <= 16'(1 << head_source_next);
       head_take <= head_take_next;
@@ -811,7 +877,7 @@ module link_capture (
       push_b <= 1'b0;
     end else begin
       push_a <= segment0_active && (merged ? ((total0 + {1'b0, count1}) >= 7'd32) : total0[5]);
-      push_b <= op_b_push_next || ((close_finish_snapshot || close_finish_idle) && close_partial);
+      push_b <= op_b_push_next || (close_finish && (finish_point[4:0] != 5'd0));
     end
   end
 
@@ -883,11 +949,11 @@ module link_capture (
     close_row = close_base + close_write_row;
   end
 
-  // Pick a close or a disable for the next cycle
-  // A pick is made only in a cycle without a credit event or a carried-out pick, so the state it
-  // reads is still the state of the next cycle, apart from the checks that the next cycle repeats.
-  // One close is in hand at a time. It can be picked while frames of its source are in progress, and
-  // its row then closes after the last of them is decided.
+  // Place the closes that fall due, and pick a disable and a close to carry out
+  // A close is placed in the cycle in which it falls due. It takes the source's position at the end
+  // of the cycle, behind the frames whose start blocks took space before, and a start block of its
+  // source in the same cycle places it behind itself in the start stage. A frame reserved later
+  // starts at the next row.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       open_bytes[s] = (reserve_position[s][6:0] != 7'd0);
@@ -900,145 +966,174 @@ module link_capture (
                     || (op_b_valid && (port_b_source == 4'(s)))
                     || (payload_in_valid[0] && open_active && (open_source == 4'(s)))
                     || (payload_valid[0] && open_active && (open_source == 4'(s)))
-                    || ((close_active || close_push) && (close_source == 4'(s)))
+                    || placed[s] || (close_push && (close_source == 4'(s)))
                     || (discard_valid && (discard_source == 4'(s)));
       trivial_flush[s] = flush_pending[s] && !open_bytes[s] && !source_busy[s];
-      close_ready[s] = close_request[s] && open_bytes[s] && enabled[s] && !close_outstanding[s] && !close_active
-                    && !(start_valid && (start_source == 4'(s)));
+      held[s] = placed[s] && !(start_in_valid && start_in_room && (start_in_source == 4'(s)));
+      close_due[s] = close_request[s] && enabled[s] && !close_outstanding[s] && !placed[s]
+                  && !(start_in_valid && start_in_close && (start_in_source == 4'(s)));
+      if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
+        place_point[s] = new_record_end;
+      end else if (rollback_now && (head_source == 4'(s))) begin
+        place_point[s] = head_start;
+      end else begin
+        place_point[s] = reserve_position[s];
+      end
+      place_now[s] = close_due[s] && !(start_valid && (start_source == 4'(s))) && (place_point[s][6:0] != 7'd0);
+      close_ready[s] = placed[s] && (pending_count[s] == 4'd0) && !(close_finish && finish_select[s]);
       disable_ready[s] = disabling[s] && !source_busy[s];
     end
     pick_found = 1'b0;
-    pick_next_close = 1'b0;
     pick_next_source = 4'd0;
     for (int s = SOURCES - 1; s >= 0; s--) begin
       if (disable_ready[s]) begin
         pick_found = 1'b1;
-        pick_next_close = 1'b0;
         pick_next_source = 4'(s);
       end
     end
-    for (int s = SOURCES - 1; s >= 0; s--) begin
-      if (close_ready[s]) begin
-        pick_found = 1'b1;
-        pick_next_close = 1'b1;
-        pick_next_source = 4'(s);
+
+    // Take the placed closes in turn from the one after the last carried out
+    turn_found = 1'b0;
+    turn_next_source = 4'd0;
+    for (int i = SOURCES - 1; i >= 0; i--) begin
+      if (close_ready[4'(turn_first + 4'(i))]) begin
+        turn_found = 1'b1;
+        turn_next_source = turn_first + 4'(i);
       end
     end
+    placed_count = 5'd0;
+    for (int s = 0; s < SOURCES; s++) begin
+      placed_count = placed_count + 5'(placed[s]);
+    end
+  end
+
+  // Place a close behind the frame in the start stage
+  always_comb begin
+    start_in_point = start_in_room ? new_record_end : start_in_reserve;
+    start_in_placed = start_in_valid && start_in_close && ((enabled & start_in_select) != 16'd0)
+                   && (start_in_point[6:0] != 7'd0);
+    start_in_taken = start_in_room ? start_in_take_room : {5'd0, start_in_take_none};
   end
 
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       pick_valid <= 1'b0;
+      turn_valid <= 1'b0;
+      turn_first <= 4'd0;
     end else begin
       pick_valid <= pick_found && !credit_in_valid && !side_valid;
+      turn_valid <= turn_found;
+      if (close_finish_idle) begin
+        turn_first <= turn_source + 4'd1;
+      end
     end
   end
 
   always_ff @(posedge gated_clock) begin
     if (pick_found) begin
-      pick_close <= pick_next_close;
       pick_source <= pick_next_source;
-      pick_select <= 16'(1 << pick_next_source);
+    end
+    if (turn_found) begin
+      turn_source <= turn_next_source;
+      turn_select <= 16'(1 << turn_next_source);
     end
   end
 
-  // Look up the sources of the last start, of the close, of the pick and of the oldest record
-  // through one-hot selects
+  // Look up the sources of the last start, of the close, of the carried-out close and of the oldest
+  // record through one-hot selects
   always_comb begin
     head_base = '0;
+    head_last = '0;
+    head_size = '0;
+    head_reserve = '0;
     avail_start_in = '0;
-    avail_close = '0;
     close_old = '0;
-    pick_reserve = '0;
-    pick_base = '0;
-    pick_last = '0;
-    pick_pending = '0;
+    finish_point = '0;
+    finish_base = '0;
+    finish_last = '0;
     for (int s = 0; s < SOURCES; s++) begin
       avail_start_in = avail_start_in | (avail[s] & {18{start_in_select[s]}});
-      avail_close = avail_close | (avail[s] & {18{close_select[s]}});
       close_old = close_old | (partial[s] & {256{close_select[s]}});
-      pick_reserve = pick_reserve | (reserve_position[s] & {17{pick_select[s]}});
-      pick_base = pick_base | (base[s] & {10{pick_select[s]}});
-      pick_last = pick_last | (last_offset[s] & {10{pick_select[s]}});
-      pick_pending = pick_pending | (pending_count[s] & {4{pick_select[s]}});
+      finish_point = finish_point | (close_point[s] & {17{finish_select[s]}});
+      finish_base = finish_base | (base[s] & {10{finish_select[s]}});
+      finish_last = finish_last | (last_offset[s] & {10{finish_select[s]}});
       head_base = head_base | (base[s] & {10{head_select[s]}});
+      head_last = head_last | (last_offset[s] & {10{head_select[s]}});
+      head_size = head_size | (size[s] & {11{head_select[s]}});
+      head_reserve = head_reserve | (reserve_position[s] & {17{head_select[s]}});
     end
+    if (rollback_now && head_move && (head_source == finish_source)) begin
+      finish_point = head_start;
+    end
+    head_start_skip = next_row(head_start, head_last);
   end
 
-  // Carry out the pick unless a credit event or a new start of its source comes first
-  // A close also waits for a rollback of its source in this or the next cycle, which moves the
-  // reserved position, and a disable for a cycle without a commit, whose event it would meet.
+  // Carry out the disable unless a credit event, a start of its source or a commit comes first
   always_comb begin
-    side_valid = pick_valid && event_room && !credit_in_valid && !(start_valid && (start_source == pick_source));
-    if (pick_close) begin
-      side_valid = side_valid && staging_close_ok && (pick_reserve[6:0] != 7'd0)
-                && !(rollback_now && (head_source == pick_source))
-                && !(rollback_next && (head_source_next == pick_source));
-    end else begin
-      side_valid = side_valid && !commit_now;
-    end
-    side_close = pick_close;
+    side_valid = pick_valid && event_room && !credit_in_valid && !(start_valid && (start_source == pick_source))
+              && !commit_now;
     side_source = pick_source;
   end
 
-  // Take the closed row's last word and the events of the close stage
-  // The close carries out once every frame reserved ahead of it is decided. Its word is taken from
-  // the snapshot read of the next frame of its source if that frame starts first, because that
-  // frame's first append overwrites the source's partial word, else from its own read in a cycle in
-  // which port B pushes no word.
+  // Carry out a placed close once the frames ahead of it are decided
+  // The next frame of its source takes the close at its start, because that frame's first append
+  // overwrites the source's partial word, and the close word is then taken from the frame's snapshot
+  // read. That frame's start follows the decision of every frame ahead of the close, so its close
+  // goes behind their commits. Other closes are carried out one a cycle, in turn, in cycles in
+  // which port B pushes no word and the pool and the event queue have room.
   always_comb begin
-    undo_now = rollback_now && close_active && (close_wait != 4'd0) && (head_source == close_source);
-    close_finish_snapshot = close_active && !close_push && !undo_now
-                         && start_in_valid && (start_in_source == close_source);
-    close_finish_idle = close_active && !close_push && (close_wait == 4'd0) && staging_close_ok
-                     && !credit_in_valid && !op_b_push_next
-                     && !(start_in_valid && (start_in_source == close_source));
+    close_finish_snapshot = start_in_valid && start_in_room && ((placed & start_in_select) != 16'd0)
+                         && !(rollback_now && head_move && (head_source == start_in_source)
+                              && (head_start[6:0] == 7'd0));
+    close_finish_idle = turn_valid && ((placed & turn_select) != 16'd0) && !close_finish_snapshot
+                     && ((pending_count[turn_source]) == 4'd0)
+                     && staging_close_ok && event_room && !op_b_push_next
+                     && !(start_in_valid && (start_in_source == turn_source))
+                     && !(credit_in_valid && (credit_in_kind == CREDIT_DISABLE) && (credit_in_source == turn_source));
+    close_finish = close_finish_snapshot || close_finish_idle;
+    finish_source = close_finish_snapshot ? start_in_source : turn_source;
+    finish_select = close_finish_snapshot ? start_in_select : turn_select;
   end
 
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
-      close_active <= 1'b0;
-      close_wait <= 4'd0;
-      close_take <= 1'b0;
       close_push <= 1'b0;
       close_from_snapshot <= 1'b0;
       close_store <= 1'b0;
+      move_return_valid <= 1'b0;
     end else begin
-      close_take <= side_valid && side_close;
-      close_push <= close_finish_snapshot || close_finish_idle;
+      close_push <= close_finish;
       close_from_snapshot <= close_finish_snapshot;
-      close_store <= (close_finish_snapshot || close_finish_idle) && close_partial;
-      if (side_valid && side_close) begin
-        close_active <= 1'b1;
-        close_wait <= pick_pending - 4'(commit_now && (head_source == pick_source));
-      end else begin
-        if (close_finish_snapshot || close_finish_idle || undo_now
-            || (credit_in_valid && (credit_in_source == close_source) && (credit_in_kind == CREDIT_DISABLE))) begin
-          close_active <= 1'b0;
-        end
-        if (commit_now && (head_source == close_source) && (close_wait != 4'd0)) begin
-          close_wait <= close_wait - 4'd1;
-        end
-      end
+      close_store <= close_finish && (finish_point[4:0] != 5'd0);
+      move_return_valid <= rollback_now && head_move;
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (side_valid && side_close) begin
-      close_source <= side_source;
-      close_select <= pick_select;
-      close_partial <= (pick_reserve[4:0] != 5'd0);
-      close_bank <= pick_reserve[6:5] + side_source[1:0];
-      close_base <= pick_base;
-      close_amount <= 8'd128 - {1'b0, pick_reserve[6:0]};
-      close_write_row <= pick_reserve[16:7];
-      close_tail <= {pick_base + pick_reserve[16:7], pick_reserve[6:0]};
-      if (pick_reserve[16:7] == pick_last) begin
-        close_position <= 17'd0;
-      end else begin
-        close_position <= {pick_reserve[16:7] + 10'd1, 7'd0};
-      end
+    if (close_finish) begin
+      close_source <= finish_source;
+      close_select <= finish_select;
+      close_bank <= finish_point[6:5] + finish_source[1:0];
+      close_base <= finish_base;
+      close_write_row <= finish_point[16:7];
+      close_tail <= {finish_base + finish_point[16:7], finish_point[6:0]};
+      close_position <= next_row(finish_point, finish_last);
     end
+  end
+
+  // Count the rows that a moved close returns
+  // Both positions start a row. They are a whole ring apart when the rolled-back frame started one.
+  always_ff @(posedge gated_clock) begin
+    logic [10:0] rows;
+    rows = {1'b0, head_reserve[16:7]} - {1'b0, head_start_skip[16:7]};
+    if (rows[10]) begin
+      rows = rows + head_size;
+    end
+    if ((rows == 11'd0) && (head_start[6:0] == 7'd0)) begin
+      rows = head_size;
+    end
+    move_return_select <= head_select;
+    move_return_rows <= rows;
   end
 
   // Frame records
@@ -1048,6 +1143,7 @@ module link_capture (
       record_write <= 3'd0;
       record_count <= 4'd0;
       record_void <= '0;
+      record_refund <= '0;
       snapshot_valid <= 1'b0;
       open_active <= 1'b0;
       open_source <= 4'd0;
@@ -1060,6 +1156,7 @@ module link_capture (
       end
       record_count <= record_count_next;
       record_void <= void_next;
+      record_refund <= refund_next;
       snapshot_valid <= start_in_valid;
       if (start_in_valid) begin
         open_source <= start_in_source;
@@ -1101,8 +1198,8 @@ module link_capture (
       event_valid <= 1'b0;
       overflow_event <= 1'b0;
     end else begin
-      discard_valid <= side_valid && !side_close;
-      event_valid <= commit_now || (side_valid && !side_close);
+      discard_valid <= side_valid;
+      event_valid <= commit_now || side_valid;
       overflow_event <= overflow_now;
     end
   end
@@ -1115,19 +1212,11 @@ module link_capture (
       event_kind <= KIND_COMMIT;
       event_source <= head_source;
       event_tail <= {head_base + head_end[16:7], head_end[6:0]};
-    end else if (side_valid && !side_close) begin
+    end else if (side_valid) begin
       event_kind <= KIND_DISABLE_DONE;
       event_source <= side_source;
       event_tail <= 17'd0;
     end
-  end
-
-  // Return the rolled-back frame's length, and the rest of the row that a close took behind it
-  always_ff @(posedge gated_clock) begin
-    logic undo_next;
-    undo_next = rollback_next && close_active && (head_source_next == close_source)
-             && ((close_wait > 4'd1) || ((close_wait == 4'd1) && !(commit_now && (head_source == close_source))));
-    head_return <= {1'b0, head_length_next} + (undo_next ? {5'd0, close_amount} : 13'd0);
   end
 
   // Source state
@@ -1137,6 +1226,7 @@ module link_capture (
       disabling <= 16'd0;
       flush_pending <= 16'd0;
       close_outstanding <= 16'd0;
+      placed <= 16'd0;
       for (int s = 0; s < SOURCES; s++) begin
         base[s] <= 10'd0;
         size[s] <= 11'd0;
@@ -1155,18 +1245,21 @@ module link_capture (
         logic [17:0] returned;
         logic [17:0] credited;
 
-        // Sum the space taken and returned in one adder
-        // A reservation and a close never meet on one source, because a close takes its space in the
-        // cycle after it is carried out, which follows a cycle without a start of its source.
+        // Sum the space taken and returned
+        // A close placed by the start stage takes its rest of the row together with that frame's length.
         taken = 18'd0;
-        if (start_in_valid && start_in_room && start_in_select[s]) begin
-          taken = {6'd0, start_in_length};
-        end else if (close_take && close_select[s]) begin
-          taken = {10'd0, close_amount};
+        if (start_in_valid && start_in_select[s]) begin
+          taken = {5'd0, start_in_taken};
+        end
+        if (place_now[s]) begin
+          taken = taken + (18'd128 - {11'd0, place_point[s][6:0]});
         end
         returned = 18'd0;
-        if ((rollback_now || void_now) && head_select[s]) begin
-          returned = {5'd0, head_return};
+        if (return_next && (head_source_next == 4'(s))) begin
+          returned = {6'd0, head_length_next};
+        end
+        if (move_return_valid && move_return_select[s]) begin
+          returned = returned + {move_return_rows, 7'd0};
         end
         credited = 18'd0;
         if (credit_in_valid && (credit_in_source == 4'(s)) && (credit_in_kind == CREDIT_RETURN)) begin
@@ -1187,23 +1280,36 @@ module link_capture (
         end
 
         // Roll back to the frame's start, behind which a new frame may reserve in the same cycle
+        // A placed close ahead of the frame moves to its start, and the source goes on at the next row.
         if (rollback_now && (head_source == 4'(s))) begin
           if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
             reserve_position[s] <= new_record_end;
             pending_count[s] <= 4'd1;
           end else begin
-            reserve_position[s] <= head_start;
+            reserve_position[s] <= head_move ? head_start_skip : head_start;
             pending_count[s] <= 4'd0;
+          end
+          if (head_move && placed[s]) begin
+            close_point[s] <= head_start;
+            placed[s] <= (head_start[6:0] != 7'd0);
           end
         end
 
-        // Reserve the rest of the open row for a close, or give it back
-        if (side_valid && side_close && (side_source == 4'(s))) begin
-          reserve_position[s] <= {(reserve_position[s][16:7] == last_offset[s]) ? 10'd0 : reserve_position[s][16:7] + 10'd1, 7'd0};
+        // Place a close and give up the rest of its row
+        if (start_in_placed && start_in_select[s]) begin
+          reserve_position[s] <= next_row(start_in_point, start_in_last);
+          close_point[s] <= start_in_point;
+          placed[s] <= 1'b1;
           flush_pending[s] <= 1'b0;
         end
-        if (undo_now && close_select[s]) begin
-          flush_pending[s] <= 1'b1;
+        if (place_now[s]) begin
+          reserve_position[s] <= next_row(place_point[s], last_offset[s]);
+          close_point[s] <= place_point[s];
+          placed[s] <= 1'b1;
+          flush_pending[s] <= 1'b0;
+        end
+        if (close_finish && finish_select[s]) begin
+          placed[s] <= 1'b0;
         end
         if (close_push && close_select[s]) begin
           close_outstanding[s] <= 1'b1;
@@ -1211,7 +1317,7 @@ module link_capture (
         if (trivial_flush[s]) begin
           flush_pending[s] <= 1'b0;
         end
-        if (side_valid && !side_close && (side_source == 4'(s))) begin
+        if (side_valid && (side_source == 4'(s))) begin
           disabling[s] <= 1'b0;
           reserve_position[s] <= 17'd0;
         end
@@ -1232,11 +1338,13 @@ module link_capture (
               reserve_position[s] <= 17'd0;
               flush_pending[s] <= 1'b0;
               close_outstanding[s] <= 1'b0;
+              placed[s] <= 1'b0;
             end
             CREDIT_DISABLE: begin
               enabled[s] <= 1'b0;
               disabling[s] <= 1'b1;
               flush_pending[s] <= 1'b0;
+              placed[s] <= 1'b0;
             end
             CREDIT_FLUSH: begin
               flush_pending[s] <= enabled[s];
