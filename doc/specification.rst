@@ -284,15 +284,32 @@ progress from a start block that took queue space until its decision. A flush of
 with no open bytes does nothing. The idle timer keeps running
 while any source has open bytes, whatever the traffic.
 
+A close takes its place in the source's byte stream in the cycle in which it falls due, whatever the
+traffic. It falls due when ``FLUSH_TIME`` runs out, or 5 cycles after a write to ``FLUSH`` reaches the
+core clock domain. Every frame whose start block took queue space before that point ends in the closed
+row, even one still in progress, and every later frame of the source starts at the next row. Capture
+judges a start block 14 cycles after its beat is on ``phyN_rx_data`` when it is on lanes 0 to 3, and
+15 cycles after when it is on lanes 4 to 7, with no lane skew. So, with the two blocks on the same half
+of a beat, a frame whose start block is on the port at most ``FLUSH_TIME`` + 2 cycles after the last
+block of the source's last accepted frame ends in the closed row, and a later frame starts at the next
+row. After a write to ``FLUSH``, frames whose start blocks were on the port 9 or more cycles before the
+write reached the core clock domain (10 or more on lanes 4 to 7) end in the closed row, and later
+frames start at the next row. If a frame ahead of the close is rolled back, the close moves to that
+frame's start, so the frame sent again starts at the next row, and nothing is closed when that start
+begins a row.
+
+Two conditions can delay the point at which a close falls due. A source's next close waits until the
+drain has read its previous closed row, which happens before that row is presented on
+``drain_valid``. A write to ``FLUSH`` waits in the spine while the drain reads a row of the same link
+in every cycle.
+
 With no other traffic and ``drain_ready`` high, a closed row is presented on ``drain_valid`` 25 to 30
-cycles after its close falls due (``FLUSH_TIME`` run out, or the decision of the frame in progress),
-and 30 to 33 cycles after a write to ``FLUSH`` reaches the core clock domain. A link carries out one
-close at a time, lowest source first, so when all 16 sources of a link fall due together the last row
-is presented within 89 cycles. A close also waits while the staging pool holds more than 11 words,
-until two cycles in a row bring no credit event of its link and no start block of its own source, and
-again after a frame of its source ahead of it is rolled back. A source that sends a start block at
-least every other cycle, and lower sources whose closes keep falling due within about 30 cycles of
-each other, hold a close for as long as they go on.
+cycles after its close falls due, or after the decision of a frame then in progress, and 30 to 33
+cycles after a write to ``FLUSH`` reaches the core clock domain. A link writes out one closed row a
+cycle, taking the sources in turn, so when all 16 sources of a link fall due within 16 cycles the last
+row is presented within 45 cycles of the first. With other traffic a closed row can be presented
+later, because its last word waits for a cycle in which the staging pool holds at most 11 words and
+the commit events have room, unless the next frame of its source starts first and takes it along.
 
 Word ``k`` of queue ``q`` (counted from its base, 32 bytes a word) lies in bank ``(k + q) mod 4``, so
 queues of equal traffic start on different banks. A drain transfer reads the four words of one row,
@@ -304,7 +321,9 @@ whole payload. Room is counted to the byte: a frame fits when its payload fits i
 the source's partly filled word and the free words after it. Words between the queue's head row and
 the write position are in use, and so are the unused words of closed rows until they are drained. A
 drained row's words are free for every frame whose start block reaches the PHY port once the row has
-been presented on ``drain_valid``, and may be free earlier.
+been presented on ``drain_valid``, and may be free earlier. When a rollback moves a close, the rows
+that it returns count for start blocks that capture judges from the third cycle after the rollback,
+so a frame of that source judged earlier can be dropped although it would fit.
 
 Queues and drain
 ~~~~~~~~~~~~~~~~
@@ -350,8 +369,9 @@ Staging depth
 ~~~~~~~~~~~~~
 
 Capture keeps finished words in a pool of 16 words shared by the four banks, with a list for each bank
-in push order. A frame start is admitted only while the pool holds at most 11 words, and a row is closed
-only then, so that 5 words stay free for the frames already admitted.
+in push order. A frame start is admitted only while the pool holds at most 11 words, and a closed row's
+last word waits for the same unless the next frame of its source starts first and takes it along. The
+5 words above the limit are left for the frames already admitted and for those closed rows.
 
 A link produces at most 32 payload bytes a cycle, and its crossbar port serves each bank once in four
 cycles. Word ``k`` of queue ``q`` goes to bank ``(k + q) mod 4``, so each source's words visit the banks
