@@ -102,6 +102,8 @@ module link_capture (
   logic [12:0]  start_in_taken;
   logic [16:0]  start_in_point;
   logic         start_in_placed;
+  logic         start_in_end_open;
+  logic         start_in_reserve_open;
   logic [10:0]  start_in_size;
   logic [9:0]   start_in_last;
   logic [9:0]   start_in_base;
@@ -288,6 +290,7 @@ module link_capture (
   logic [15:0]  held;
   logic [15:0]  place_now;
   logic [16:0]  place_point [SOURCES];
+  logic [15:0]  place_open;
   logic [15:0]  close_ready;
   logic [4:0]   placed_count;
   logic [15:0]  source_busy;
@@ -574,6 +577,8 @@ module link_capture (
       start_in_take_room <= {1'b0, start_length}
                           + ((start_close && (start_end_low != 7'd0)) ? (13'd128 - {6'd0, start_end_low}) : 13'd0);
       start_in_take_none <= (start_close && (reserve_next[6:0] != 7'd0)) ? (8'd128 - {1'b0, reserve_next[6:0]}) : 8'd0;
+      start_in_end_open <= start_end_low != 7'd0;
+      start_in_reserve_open <= reserve_next[6:0] != 7'd0;
       start_in_size <= size[start_source];
       start_in_last <= last_offset[start_source];
       start_in_base <= base_next;
@@ -974,12 +979,15 @@ module link_capture (
                   && !(start_in_valid && start_in_close && (start_in_source == 4'(s)));
       if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
         place_point[s] = new_record_end;
+        place_open[s] = start_in_end_open;
       end else if (rollback_now && (head_source == 4'(s))) begin
         place_point[s] = head_start;
+        place_open[s] = (head_start[6:0] != 7'd0);
       end else begin
         place_point[s] = reserve_position[s];
+        place_open[s] = open_bytes[s];
       end
-      place_now[s] = close_due[s] && !(start_valid && (start_source == 4'(s))) && (place_point[s][6:0] != 7'd0);
+      place_now[s] = close_due[s] && !(start_valid && (start_source == 4'(s))) && place_open[s];
       close_ready[s] = placed[s] && (pending_count[s] == 4'd0) && !(close_finish && finish_select[s]);
       disable_ready[s] = disabling[s] && !source_busy[s];
     end
@@ -1008,10 +1016,12 @@ module link_capture (
   end
 
   // Place a close behind the frame in the start stage
+  // Whether the close has a row to close comes from registered low bits, which keeps the record end's
+  // adder out of the room check's return term.
   always_comb begin
     start_in_point = start_in_room ? new_record_end : start_in_reserve;
     start_in_placed = start_in_valid && start_in_close && ((enabled & start_in_select) != 16'd0)
-                   && (start_in_point[6:0] != 7'd0);
+                   && (start_in_room ? start_in_end_open : start_in_reserve_open);
     start_in_taken = start_in_room ? start_in_take_room : {5'd0, start_in_take_none};
   end
 
