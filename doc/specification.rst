@@ -288,11 +288,11 @@ A close takes its place in the source's byte stream in the cycle in which it fal
 traffic. It falls due when ``FLUSH_TIME`` runs out, or 5 cycles after a write to ``FLUSH`` reaches the
 core clock domain. Every frame whose start block took queue space before that point ends in the closed
 row, even one still in progress, and every later frame of the source starts at the next row. Capture
-judges a start block 14 cycles after its beat is on ``phyN_rx_data`` when it is on lanes 0 to 3, and
-15 cycles after when it is on lanes 4 to 7, with no lane skew. So, with the two blocks on the same half
-of a beat, a frame whose start block is on the port at most ``FLUSH_TIME`` + 2 cycles after the last
-block of the source's last accepted frame ends in the closed row, and a later frame starts at the next
-row. After a write to ``FLUSH``, frames whose start blocks were on the port 9 or more cycles before the
+checks a start block's room 14 cycles after its beat is on ``phyN_rx_data`` when it is on lanes 0 to
+3, and 15 cycles after when it is on lanes 4 to 7, with no lane skew. So, with the two blocks on the
+same half of a beat, a frame whose start block is on the port at most ``FLUSH_TIME`` + 2 cycles after
+the last block of the source's last accepted frame ends in the closed row, and a later frame starts
+at the next row. After a write to ``FLUSH``, frames whose start blocks were on the port 9 or more cycles before the
 write reached the core clock domain (10 or more on lanes 4 to 7) end in the closed row, and later
 frames start at the next row. If a frame ahead of the close is rolled back, the close moves to that
 frame's start, so the frame sent again starts at the next row, and nothing is closed when that start
@@ -322,8 +322,8 @@ the source's partly filled word and the free words after it. Words between the q
 the write position are in use, and so are the unused words of closed rows until they are drained. A
 drained row's words are free for every frame whose start block reaches the PHY port once the row has
 been presented on ``drain_valid``, and may be free earlier. When a rollback moves a close, the rows
-that it returns count for start blocks that capture judges from the third cycle after the rollback,
-so a frame of that source judged earlier can be dropped although it would fit.
+that it returns count for start blocks whose room capture checks from the third cycle after the
+rollback, so a frame of that source checked earlier can be dropped although it would fit.
 
 Queues and drain
 ~~~~~~~~~~~~~~~~
