@@ -152,7 +152,6 @@ module link_capture (
   logic [9:0]   start_last;
   logic [17:0]  avail_start;
   logic         enabled_start;
-  logic [6:0]   start_end_low;
   logic [2:0]   read_next;
   logic [RECORDS-1:0] void_next;
   logic [3:0]   head_source_next;
@@ -167,6 +166,26 @@ module link_capture (
   logic [15:0]  fits_alone;
   logic         fits_after;
   logic         fits_back;
+  logic         fits_back_keep;
+  logic         fits_back_on;
+  logic         fits_after_keep;
+  logic         fits_after_back;
+  logic         fits_return;
+  logic         return_start;
+  logic [15:0]  return_select;
+  logic [3:0]   return_source;
+  logic [11:0]  return_length;
+  logic [17:0]  avail_return;
+  logic [17:0]  avail_start_base;
+  logic [17:0]  avail_start_in_base;
+  logic [16:0]  reserve_back;
+  logic [16:0]  reserve_other;
+  logic [16:0]  reserve_rest;
+  logic [30:0]  terms_back;
+  logic [30:0]  terms_other;
+  logic [7:0]   start_in_end_rest;
+  logic [16:0]  start_in_point_skip;
+  logic [7:0]   place_rest [SOURCES];
 
   // Frame decisions
   logic [3:0]   head_source;
@@ -188,10 +207,9 @@ module link_capture (
   logic         move_return_valid;
   logic [15:0]  move_return_select;
   logic [10:0]  move_return_rows;
-  logic [17:0]  end_sum;
-  logic [9:0]   end_row_wrapped;
   logic [16:0]  new_record_start;
   logic [16:0]  new_record_end;
+  logic [16:0]  end_skip;
 
   // Open frame
   logic [3:0]   open_source;
@@ -290,9 +308,9 @@ module link_capture (
   logic [15:0]  held;
   logic [15:0]  place_now;
   logic [16:0]  place_point [SOURCES];
+  logic [16:0]  place_skip [SOURCES];
   logic [15:0]  place_open;
   logic [15:0]  close_ready;
-  logic [4:0]   placed_count;
   logic [15:0]  source_busy;
   logic [15:0]  disable_ready;
   logic [15:0]  trivial_flush;
@@ -307,11 +325,25 @@ module link_capture (
   logic         turn_valid;
   logic [3:0]   turn_source;
   logic [15:0]  turn_select;
-  logic [3:0]   turn_first;
   logic         event_room;
   logic [3:0]   close_source;
   logic [15:0]  close_select;
   logic [16:0]  close_tail;
+  logic [6:0]   close_low;
+  logic [9:0]   close_last;
+  logic [16:0]  snap_point;
+  logic [16:0]  turn_point;
+  logic [9:0]   snap_base;
+  logic [9:0]   turn_base;
+  logic [9:0]   snap_last;
+  logic [9:0]   turn_last;
+  logic         snap_early;
+  logic         idle_early;
+  logic [15:0]  pending_zero;
+  logic [15:0]  turn_above;
+  logic [15:0]  turn_masked;
+  logic [15:0]  turn_pick;
+  logic [4:0]   placed_bound;
   logic [255:0] close_old;
   logic         close_finish_snapshot;
   logic         close_finish_idle;
@@ -336,6 +368,8 @@ module link_capture (
   logic [1:0]   event_kind;
   logic [3:0]   event_source;
   logic [16:0]  event_tail;
+  logic [9:0]   event_base;
+  logic [16:0]  event_end;
 
   // Staging pool and a list of its words for each bank
   logic [269:0] staging_entry [STAGING_WORDS];
@@ -442,6 +476,43 @@ module link_capture (
     return result;
   endfunction
 
+  // Mark every bit at or above the lowest set bit, by a prefix OR
+  function automatic logic [15:0] at_or_above(input logic [15:0] bits);
+    logic [15:0] spread;
+    spread = bits;
+    spread = spread | (spread << 1);
+    spread = spread | (spread << 2);
+    spread = spread | (spread << 4);
+    spread = spread | (spread << 8);
+    return spread;
+  endfunction
+
+  // Keep the lowest set bit
+  function automatic logic [15:0] lowest_one(input logic [15:0] bits);
+    return bits & ~(at_or_above(bits) << 1);
+  endfunction
+
+  // Work out a start's room terms from the low bits of its reserved position
+  // The result holds the room taken with its frame, the room taken without it, whether the record end
+  // and the reserved position are inside a row, and the rest of the record end's row. A close placed
+  // behind the frame rounds its end up to the next row, which the sum takes in one step.
+  function automatic logic [30:0] start_terms(input logic [6:0] reserve_low, input logic [11:0] length,
+                                              input logic close);
+    logic [7:0]  end_total;
+    logic [12:0] take_room;
+    logic [7:0]  take_none;
+    logic [7:0]  end_rest;
+    end_total = {1'b0, reserve_low} + {1'b0, length[6:0]};
+    end_rest = 8'd128 - {1'b0, end_total[6:0]};
+    if (close && (end_total[6:0] != 7'd0)) begin
+      take_room = {6'(length[11:7]) + 6'd1 + 6'(end_total[7]), 7'd0} - 13'(reserve_low);
+    end else begin
+      take_room = {1'b0, length};
+    end
+    take_none = (close && (reserve_low != 7'd0)) ? (8'd128 - {1'b0, reserve_low}) : 8'd0;
+    return {take_room, take_none, end_total[6:0] != 7'd0, reserve_low != 7'd0, end_rest};
+  endfunction
+
   // Gate capture while no frame, word or event is in flight
   always_comb begin
     busy = event_wake || start_valid || (payload_valid != 2'd0) || end_valid
@@ -504,7 +575,7 @@ module link_capture (
     event_count_next = event_count + 6'(event_valid) + 6'(close_push) - 6'(event_send);
     record_count_next = record_count + 4'(start_in_valid) - 4'(end_in_valid);
     staging_total_next = staging_total + 5'(push_a) + 5'(push_b) - 5'(staging_pop);
-    occupancy = 7'(event_count) + 7'(record_count) + 7'(event_valid) + 7'(close_push) + 7'(placed_count)
+    occupancy = 7'(event_count) + 7'(record_count) + 7'(event_valid) + 7'(close_push) + 7'(placed_bound)
               + 7'(start_in_valid) - 7'(end_in_valid);
   end
 
@@ -524,25 +595,41 @@ module link_capture (
 
   // Check room for a new frame
   // The length is compared with every source's space, and the source picks one answer, which keeps
-  // the wide multiplexer off the path. A rolled-back frame's length returns to avail in the cycle
-  // before its rollback. A source that reserved in the last cycle, or whose rollback is decided next
-  // cycle, is checked against the sums that avail takes only at the end of this cycle. The space that
-  // a rollback behind a placed close returns is left out until it is in avail, which may refuse a
+  // the wide multiplexer off the path. The length of a frame rolled back or void next cycle is held
+  // for a cycle (return_length) and reaches avail only at the end of the cycle of its decision, so
+  // every check of that source in that cycle adds it from the register. A source that reserved in
+  // the last cycle, or whose rollback is decided next cycle, is checked against the sums that avail
+  // takes later, with and without the late length, which picks between the two. The space that a
+  // rollback behind a placed close returns is left out until it is in avail, which may refuse a
   // frame that would fit but never admits one that does not.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       fits_alone[s] = enabled[s] && ({6'd0, start_length} <= avail[s]);
     end
+    avail_return = {6'd0, return_length};
+    for (int s = 0; s < SOURCES; s++) begin
+      avail_return = avail_return + (avail[s] & {18{return_select[s]}});
+    end
     avail_start = avail[start_source];
     enabled_start = enabled[start_source];
-    fits_after = ({7'd0, start_length} + {6'd0, start_in_taken})
-              <= ({1'b0, avail_start_in} + {7'd0, (start_in_source == head_source_next) ? return_next_length : 12'd0});
-    fits_back = {7'd0, start_length} <= ({1'b0, avail_start} + {7'd0, return_next_length});
+    return_start = (return_select != 16'd0) && (return_source == start_source);
+    fits_return = {6'd0, start_length} <= avail_return;
+    avail_start_base = return_start ? avail_return : avail_start;
+    avail_start_in_base = avail_start_in + (((return_select & start_in_select) != 16'd0) ? {6'd0, return_length} : 18'd0);
+    fits_after_keep = ({7'd0, start_length} + {6'd0, start_in_taken}) <= {1'b0, avail_start_in_base};
+    fits_after_back = ({7'd0, start_length} + {6'd0, start_in_taken})
+                   <= ({1'b0, avail_start_in_base} + {7'd0, head_length_next});
+    fits_after = (return_next && (start_in_source == head_source_next)) ? fits_after_back : fits_after_keep;
+    fits_back_keep = {6'd0, start_length} <= avail_start_base;
+    fits_back_on = {7'd0, start_length} <= ({1'b0, avail_start_base} + {7'd0, head_length_next});
+    fits_back = return_next ? fits_back_on : fits_back_keep;
     start_same = start_in_valid && (start_in_source == start_source);
     if (start_same) begin
       fits = enabled_start && fits_after;
     end else if (rollback_next_start) begin
       fits = enabled_start && fits_back;
+    end else if (return_start) begin
+      fits = enabled_start && fits_return;
     end else begin
       fits = fits_alone[start_source];
     end
@@ -555,12 +642,19 @@ module link_capture (
       start_in_valid <= 1'b0;
       payload_in_valid <= 2'd0;
       end_in_valid <= 1'b0;
+      return_select <= 16'd0;
     end else begin
       start_room <= room;
       start_in_valid <= start_valid;
       payload_in_valid <= payload_valid;
       end_in_valid <= end_valid;
+      return_select <= return_next ? 16'(1 << head_source_next) : 16'd0;
     end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    return_source <= head_source_next;
+    return_length <= head_length_next;
   end
 
   always_ff @(posedge gated_clock) begin
@@ -574,11 +668,8 @@ module link_capture (
       start_in_write <= write_next;
       start_in_fresh <= start_fresh;
       start_in_close <= start_close;
-      start_in_take_room <= {1'b0, start_length}
-                          + ((start_close && (start_end_low != 7'd0)) ? (13'd128 - {6'd0, start_end_low}) : 13'd0);
-      start_in_take_none <= (start_close && (reserve_next[6:0] != 7'd0)) ? (8'd128 - {1'b0, reserve_next[6:0]}) : 8'd0;
-      start_in_end_open <= start_end_low != 7'd0;
-      start_in_reserve_open <= reserve_next[6:0] != 7'd0;
+      {start_in_take_room, start_in_take_none, start_in_end_open, start_in_reserve_open, start_in_end_rest}
+        <= rollback_next_start ? terms_back : terms_other;
       start_in_size <= size[start_source];
       start_in_last <= last_offset[start_source];
       start_in_base <= base_next;
@@ -595,10 +686,18 @@ module link_capture (
 
   // Give the tracker the buffer address of the new frame's first byte
   // The reserved position already counts the frames ahead of it and any close of its row, which the
-  // write position reaches only once their bytes are appended.
+  // write position reaches only once their bytes are appended. Each candidate row gets its own adder.
   always_ff @(posedge gated_clock) begin
     if (start_valid) begin
-      start_address <= {base_next + reserve_next[16:7], reserve_next[6:0]};
+      if (rollback_next_start) begin
+        start_address <= {base_next + reserve_back[16:7], reserve_back[6:0]};
+      end else if (start_in_valid && start_in_close && (start_in_source == start_source)) begin
+        start_address <= {base_next + start_in_point_skip[16:7], start_in_point_skip[6:0]};
+      end else if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
+        start_address <= {base_next + new_record_end[16:7], new_record_end[6:0]};
+      end else begin
+        start_address <= {base_next + reserve_rest[16:7], reserve_rest[6:0]};
+      end
     end
   end
 
@@ -620,28 +719,35 @@ module link_capture (
     start_fresh = rollback_next_start || start_behind;
     start_close = close_due[start_source];
     start_last = last_offset[start_source];
-    start_end_low = reserve_next[6:0] + start_length[6:0];
   end
 
   // Look up the new frame's positions as they will be in the next cycle
   // A frame behind a rollback of its source starts where the rolled-back frame started, and one
   // behind a close at the next row. Such a frame is fresh, so no append still in flight for its
-  // source may move its write position.
+  // source may move its write position. The late rollback of the next cycle only picks between
+  // positions and room terms worked out for both cases.
   always_comb begin
     base_next = base[start_source];
-    if (rollback_next_start) begin
-      reserve_next = start_behind ? next_row(head_start_next, start_last) : head_start_next;
-    end else if (start_in_valid && start_in_close && (start_in_source == start_source)) begin
-      reserve_next = next_row(start_in_point, start_last);
-    end else if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
-      reserve_next = new_record_end;
-    end else if (rollback_here) begin
-      reserve_next = held[start_source] ? next_row(head_start, start_last) : head_start;
+    reserve_back = start_behind ? next_row(head_start_next, start_last) : head_start_next;
+    if (rollback_here) begin
+      reserve_rest = held[start_source] ? head_start_skip : head_start;
     end else begin
-      reserve_next = reserve_position[start_source];
+      reserve_rest = reserve_position[start_source];
     end
-    if (rollback_next_start || start_behind) begin
-      write_next = reserve_next;
+    if (start_in_valid && start_in_close && (start_in_source == start_source)) begin
+      reserve_other = start_in_point_skip;
+    end else if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
+      reserve_other = new_record_end;
+    end else begin
+      reserve_other = reserve_rest;
+    end
+    reserve_next = rollback_next_start ? reserve_back : reserve_other;
+    terms_back = start_terms(start_behind ? 7'd0 : head_start_next[6:0], start_length, start_close);
+    terms_other = start_terms(reserve_other[6:0], start_length, start_close);
+    if (rollback_next_start) begin
+      write_next = reserve_back;
+    end else if (start_behind) begin
+      write_next = reserve_other;
     end else if (rollback_here) begin
       write_next = head_start;
     end else if (op_a_valid && !op_a_stale && (op_a_source == start_source)) begin
@@ -757,15 +863,35 @@ module link_capture (
   end
 
   // Place a new record after the source's reserved bytes
+  // The row after the record end is summed beside it rather than from it, with the ring wrapped once
+  // or twice, since it feeds the reserved position of a close placed behind the record.
   always_comb begin
+    logic [7:0]  low;
+    logic [12:0] rows;
+    logic [12:0] rows_wrap;
+    logic [12:0] after;
+    logic [12:0] after_wrap;
+    logic [12:0] after_wrap2;
+    logic        wrap;
+    logic        at_last;
     new_record_start = start_in_reserve;
-    end_sum = {1'b0, start_in_reserve} + {6'd0, start_in_length};
-    end_row_wrapped = 10'(end_sum[17:7] - start_in_size);
-    new_record_end[6:0] = end_sum[6:0];
-    if (end_sum[17:7] >= start_in_size) begin
-      new_record_end[16:7] = end_row_wrapped;
+    low = {1'b0, start_in_reserve[6:0]} + {1'b0, start_in_length[6:0]};
+    rows = {3'd0, start_in_reserve[16:7]} + {8'd0, start_in_length[11:7]} + 13'(low[7]);
+    rows_wrap = {3'd0, start_in_reserve[16:7]} + {8'd0, start_in_length[11:7]} + 13'(low[7])
+              - {2'd0, start_in_size};
+    after = {3'd0, start_in_reserve[16:7]} + {8'd0, start_in_length[11:7]} + 13'(low[7]) + 13'd1;
+    after_wrap = {3'd0, start_in_reserve[16:7]} + {8'd0, start_in_length[11:7]} + 13'(low[7]) + 13'd1
+               - {2'd0, start_in_size};
+    after_wrap2 = {3'd0, start_in_reserve[16:7]} + {8'd0, start_in_length[11:7]} + 13'(low[7]) + 13'd1
+                - {1'd0, start_in_size, 1'b0};
+    wrap = !rows_wrap[12];
+    at_last = wrap ? (after_wrap2[9:0] == 10'd0) : (after_wrap[9:0] == 10'd0);
+    new_record_end[6:0] = low[6:0];
+    new_record_end[16:7] = wrap ? rows_wrap[9:0] : rows[9:0];
+    if (low[6:0] == 7'd0) begin
+      end_skip = new_record_end;
     end else begin
-      new_record_end[16:7] = end_sum[16:7];
+      end_skip = {at_last ? 10'd0 : (wrap ? after_wrap[9:0] : after[9:0]), 7'd0};
     end
   end
 
@@ -882,7 +1008,8 @@ module link_capture (
       push_b <= 1'b0;
     end else begin
       push_a <= segment0_active && (merged ? ((total0 + {1'b0, count1}) >= 7'd32) : total0[5]);
-      push_b <= op_b_push_next || (close_finish && (finish_point[4:0] != 5'd0));
+      push_b <= op_b_push_next
+             || (close_finish_snapshot ? (snap_point[4:0] != 5'd0) : (close_finish_idle && (turn_point[4:0] != 5'd0)));
     end
   end
 
@@ -979,16 +1106,24 @@ module link_capture (
                   && !(start_in_valid && start_in_close && (start_in_source == 4'(s)));
       if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
         place_point[s] = new_record_end;
+        place_skip[s] = end_skip;
+        place_rest[s] = start_in_end_rest;
         place_open[s] = start_in_end_open;
       end else if (rollback_now && (head_source == 4'(s))) begin
         place_point[s] = head_start;
+        place_skip[s] = head_start_skip;
+        place_rest[s] = 8'd128 - {1'b0, head_start[6:0]};
         place_open[s] = (head_start[6:0] != 7'd0);
       end else begin
         place_point[s] = reserve_position[s];
+        place_skip[s] = next_row(reserve_position[s], last_offset[s]);
+        place_rest[s] = 8'd128 - {1'b0, reserve_position[s][6:0]};
         place_open[s] = open_bytes[s];
       end
       place_now[s] = close_due[s] && !(start_valid && (start_source == 4'(s))) && place_open[s];
-      close_ready[s] = placed[s] && (pending_count[s] == 4'd0) && !(close_finish && finish_select[s]);
+      pending_zero[s] = pending_count[s] == 4'd0;
+      close_ready[s] = placed[s] && pending_zero[s] && !(snap_early && start_in_select[s])
+                    && !(idle_early && turn_select[s]);
       disable_ready[s] = disabling[s] && !source_busy[s];
     end
     pick_found = 1'b0;
@@ -1001,18 +1136,26 @@ module link_capture (
     end
 
     // Take the placed closes in turn from the one after the last carried out
-    turn_found = 1'b0;
+    turn_masked = close_ready & turn_above;
+    turn_found = close_ready != 16'd0;
+    turn_pick = lowest_one((turn_masked != 16'd0) ? turn_masked : close_ready);
     turn_next_source = 4'd0;
-    for (int i = SOURCES - 1; i >= 0; i--) begin
-      if (close_ready[4'(turn_first + 4'(i))]) begin
-        turn_found = 1'b1;
-        turn_next_source = turn_first + 4'(i);
+    for (int s = 0; s < SOURCES; s++) begin
+      if (turn_pick[s]) begin
+        turn_next_source = turn_next_source | 4'(s);
       end
     end
-    placed_count = 5'd0;
-    for (int s = 0; s < SOURCES; s++) begin
-      placed_count = placed_count + 5'(placed[s]);
-    end
+  end
+
+  // Leave a close out of the next choice when it may be carried out now
+  // These terms skip the late rollback and port B checks of the real ones, so a close that is
+  // left out and not carried out waits one more cycle for its turn.
+  always_comb begin
+    snap_early = start_in_valid && start_in_room;
+    idle_early = turn_valid && ((placed & pending_zero & turn_select) != 16'd0)
+              && staging_close_ok && event_room
+              && !(start_in_valid && ((start_in_select & turn_select) != 16'd0))
+              && !(credit_in_valid && (credit_in_kind == CREDIT_DISABLE) && (credit_in_source == turn_source));
   end
 
   // Place a close behind the frame in the start stage
@@ -1020,21 +1163,41 @@ module link_capture (
   // adder out of the room check's return term.
   always_comb begin
     start_in_point = start_in_room ? new_record_end : start_in_reserve;
+    start_in_point_skip = start_in_room ? end_skip : next_row(start_in_reserve, start_in_last);
     start_in_placed = start_in_valid && start_in_close && ((enabled & start_in_select) != 16'd0)
                    && (start_in_room ? start_in_end_open : start_in_reserve_open);
     start_in_taken = start_in_room ? start_in_take_room : {5'd0, start_in_take_none};
+  end
+
+  // Count the closes placed next cycle from a superset of them
+  // Every close placed next cycle is placed now, falls due now or is placed by the start stage now.
+  // The count is registered a cycle ahead to keep the adder tree off the admission check, and it
+  // can count a close one cycle too long, which only makes that check stricter.
+  always_ff @(posedge gated_clock) begin
+    logic [15:0] soon;
+    logic [4:0]  count;
+    if (!reset_n) begin
+      placed_bound <= 5'd0;
+    end else begin
+      soon = placed | close_due | (start_in_placed ? start_in_select : 16'd0);
+      count = 5'd0;
+      for (int s = 0; s < SOURCES; s++) begin
+        count = count + 5'(soon[s]);
+      end
+      placed_bound <= count;
+    end
   end
 
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       pick_valid <= 1'b0;
       turn_valid <= 1'b0;
-      turn_first <= 4'd0;
+      turn_above <= 16'd0;
     end else begin
       pick_valid <= pick_found && !credit_in_valid && !side_valid;
       turn_valid <= turn_found;
       if (close_finish_idle) begin
-        turn_first <= turn_source + 4'd1;
+        turn_above <= at_or_above(turn_select << 1);
       end
     end
   end
@@ -1045,7 +1208,7 @@ module link_capture (
     end
     if (turn_found) begin
       turn_source <= turn_next_source;
-      turn_select <= 16'(1 << turn_next_source);
+      turn_select <= turn_pick;
     end
   end
 
@@ -1058,22 +1221,31 @@ module link_capture (
     head_reserve = '0;
     avail_start_in = '0;
     close_old = '0;
-    finish_point = '0;
-    finish_base = '0;
-    finish_last = '0;
+    snap_point = '0;
+    snap_base = '0;
+    snap_last = '0;
+    turn_point = '0;
+    turn_base = '0;
+    turn_last = '0;
     for (int s = 0; s < SOURCES; s++) begin
       avail_start_in = avail_start_in | (avail[s] & {18{start_in_select[s]}});
       close_old = close_old | (partial[s] & {256{close_select[s]}});
-      finish_point = finish_point | (close_point[s] & {17{finish_select[s]}});
-      finish_base = finish_base | (base[s] & {10{finish_select[s]}});
-      finish_last = finish_last | (last_offset[s] & {10{finish_select[s]}});
+      snap_point = snap_point | (close_point[s] & {17{start_in_select[s]}});
+      snap_base = snap_base | (base[s] & {10{start_in_select[s]}});
+      snap_last = snap_last | (last_offset[s] & {10{start_in_select[s]}});
+      turn_point = turn_point | (close_point[s] & {17{turn_select[s]}});
+      turn_base = turn_base | (base[s] & {10{turn_select[s]}});
+      turn_last = turn_last | (last_offset[s] & {10{turn_select[s]}});
       head_base = head_base | (base[s] & {10{head_select[s]}});
       head_last = head_last | (last_offset[s] & {10{head_select[s]}});
       head_size = head_size | (size[s] & {11{head_select[s]}});
       head_reserve = head_reserve | (reserve_position[s] & {17{head_select[s]}});
     end
-    if (rollback_now && head_move && (head_source == finish_source)) begin
-      finish_point = head_start;
+    if (rollback_now && head_move && (head_source == start_in_source)) begin
+      snap_point = head_start;
+    end
+    if (rollback_now && head_move && (head_source == turn_source)) begin
+      turn_point = head_start;
     end
     head_start_skip = next_row(head_start, head_last);
   end
@@ -1095,14 +1267,14 @@ module link_capture (
     close_finish_snapshot = start_in_valid && start_in_room && ((placed & start_in_select) != 16'd0)
                          && !(rollback_now && head_move && (head_source == start_in_source)
                               && (head_start[6:0] == 7'd0));
-    close_finish_idle = turn_valid && ((placed & turn_select) != 16'd0) && !close_finish_snapshot
-                     && ((pending_count[turn_source]) == 4'd0)
+    close_finish_idle = turn_valid && ((placed & pending_zero & turn_select) != 16'd0) && !close_finish_snapshot
                      && staging_close_ok && event_room && !op_b_push_next
-                     && !(start_in_valid && (start_in_source == turn_source))
+                     && !(start_in_valid && ((start_in_select & turn_select) != 16'd0))
                      && !(credit_in_valid && (credit_in_kind == CREDIT_DISABLE) && (credit_in_source == turn_source));
     close_finish = close_finish_snapshot || close_finish_idle;
     finish_source = close_finish_snapshot ? start_in_source : turn_source;
     finish_select = close_finish_snapshot ? start_in_select : turn_select;
+    finish_point = close_finish_snapshot ? snap_point : turn_point;
   end
 
   always_ff @(posedge gated_clock) begin
@@ -1114,7 +1286,8 @@ module link_capture (
     end else begin
       close_push <= close_finish;
       close_from_snapshot <= close_finish_snapshot;
-      close_store <= close_finish && (finish_point[4:0] != 5'd0);
+      close_store <= close_finish_snapshot ? (snap_point[4:0] != 5'd0)
+                   : (close_finish_idle && (turn_point[4:0] != 5'd0));
       move_return_valid <= rollback_now && head_move;
     end
   end
@@ -1123,27 +1296,53 @@ module link_capture (
     if (close_finish) begin
       close_source <= finish_source;
       close_select <= finish_select;
-      close_bank <= finish_point[6:5] + finish_source[1:0];
-      close_base <= finish_base;
+      close_bank <= close_finish_snapshot ? (snap_point[6:5] + start_in_source[1:0])
+                                          : (turn_point[6:5] + turn_source[1:0]);
+      close_base <= close_finish_snapshot ? snap_base : turn_base;
+      close_last <= close_finish_snapshot ? snap_last : turn_last;
       close_write_row <= finish_point[16:7];
-      close_tail <= {finish_base + finish_point[16:7], finish_point[6:0]};
-      close_position <= next_row(finish_point, finish_last);
+      close_low <= finish_point[6:0];
     end
+  end
+
+  // Form the close's tail and next position from its registered point
+  always_comb begin
+    close_tail = {close_row, close_low};
+    close_position = next_row({close_write_row, close_low}, close_last);
   end
 
   // Count the rows that a moved close returns
   // Both positions start a row. They are a whole ring apart when the rolled-back frame started one.
+  // The three skipped rows that next_row can give are subtracted in parallel, each with and without
+  // the ring size.
   always_ff @(posedge gated_clock) begin
-    logic [10:0] rows;
-    rows = {1'b0, head_reserve[16:7]} - {1'b0, head_start_skip[16:7]};
-    if (rows[10]) begin
-      rows = rows + head_size;
+    logic        start_open;
+    logic        start_at_last;
+    logic [11:0] same;
+    logic [11:0] after;
+    logic [11:0] first;
+    logic [11:0] same_wrap;
+    logic [11:0] after_wrap;
+    logic [11:0] rows;
+    start_open = head_start[6:0] != 7'd0;
+    start_at_last = head_start[16:7] == head_last;
+    same = {2'b00, head_reserve[16:7]} - {2'b00, head_start[16:7]};
+    after = {2'b00, head_reserve[16:7]} + {2'b11, ~head_start[16:7]};
+    first = {2'b00, head_reserve[16:7]};
+    same_wrap = {2'b00, head_reserve[16:7]} - {2'b00, head_start[16:7]} + {1'b0, head_size};
+    after_wrap = {2'b00, head_reserve[16:7]} + {2'b11, ~head_start[16:7]} + {1'b0, head_size};
+    if (!start_open) begin
+      rows = same[11] ? same_wrap : same;
+    end else if (start_at_last) begin
+      rows = first;
+    end else begin
+      rows = after[11] ? after_wrap : after;
     end
-    if ((rows == 11'd0) && (head_start[6:0] == 7'd0)) begin
-      rows = head_size;
+    if (!start_open && (head_reserve[16:7] == head_start[16:7])) begin
+      rows = {1'b0, head_size};
     end
     move_return_select <= head_select;
-    move_return_rows <= rows;
+    move_return_rows <= rows[10:0];
   end
 
   // Frame records
@@ -1221,12 +1420,19 @@ module link_capture (
     if (commit_now) begin
       event_kind <= KIND_COMMIT;
       event_source <= head_source;
-      event_tail <= {head_base + head_end[16:7], head_end[6:0]};
+      event_base <= head_base;
+      event_end <= head_end;
     end else if (side_valid) begin
       event_kind <= KIND_DISABLE_DONE;
       event_source <= side_source;
-      event_tail <= 17'd0;
+      event_base <= 10'd0;
+      event_end <= 17'd0;
     end
+  end
+
+  // Add the queue base to the event's tail in the event stage
+  always_comb begin
+    event_tail = {event_base + event_end[16:7], event_end[6:0]};
   end
 
   // Source state
@@ -1262,11 +1468,11 @@ module link_capture (
           taken = {5'd0, start_in_taken};
         end
         if (place_now[s]) begin
-          taken = taken + (18'd128 - {11'd0, place_point[s][6:0]});
+          taken = taken + {10'd0, place_rest[s]};
         end
         returned = 18'd0;
-        if (return_next && (head_source_next == 4'(s))) begin
-          returned = {6'd0, head_length_next};
+        if (return_select[s]) begin
+          returned = {6'd0, return_length};
         end
         if (move_return_valid && move_return_select[s]) begin
           returned = returned + {move_return_rows, 7'd0};
@@ -1307,13 +1513,13 @@ module link_capture (
 
         // Place a close and give up the rest of its row
         if (start_in_placed && start_in_select[s]) begin
-          reserve_position[s] <= next_row(start_in_point, start_in_last);
+          reserve_position[s] <= start_in_point_skip;
           close_point[s] <= start_in_point;
           placed[s] <= 1'b1;
           flush_pending[s] <= 1'b0;
         end
         if (place_now[s]) begin
-          reserve_position[s] <= next_row(place_point[s], last_offset[s]);
+          reserve_position[s] <= place_skip[s];
           close_point[s] <= place_point[s];
           placed[s] <= 1'b1;
           flush_pending[s] <= 1'b0;
