@@ -129,6 +129,8 @@ module link_capture (
   logic [3:0]   credit_in_source;
   logic [10:0]  credit_in_rows;
   logic [9:0]   credit_in_base;
+  logic [15:0]  credit_return;
+  logic [15:0]  credit_enable;
 
   // Room check
   logic         admit;
@@ -176,13 +178,20 @@ module link_capture (
   logic [3:0]   return_source;
   logic [11:0]  return_length;
   logic [17:0]  avail_return;
-  logic [17:0]  avail_start_base;
-  logic [17:0]  avail_start_in_base;
+  logic         return_start_in;
+  logic [19:0]  sum_return;
+  logic [19:0]  sum_back_return;
+  logic [19:0]  sum_back_plain;
+  logic [19:0]  sum_after_keep;
+  logic [19:0]  sum_after_back;
   logic [16:0]  reserve_back;
   logic [16:0]  reserve_other;
   logic [16:0]  reserve_rest;
   logic [30:0]  terms_back;
   logic [30:0]  terms_other;
+  logic [30:0]  placed_back;
+  logic [30:0]  placed_other;
+  logic [12:0]  start_in_take_placed;
   logic [7:0]   start_in_end_rest;
   logic [16:0]  start_in_point_skip;
   logic [7:0]   place_rest [SOURCES];
@@ -210,6 +219,11 @@ module link_capture (
   logic [16:0]  new_record_start;
   logic [16:0]  new_record_end;
   logic [16:0]  end_skip;
+  logic         record_wrap;
+  logic         record_carry;
+  logic         record_at_last;
+  logic [9:0]   address_end;
+  logic [9:0]   address_skip;
 
   // Open frame
   logic [3:0]   open_source;
@@ -505,7 +519,7 @@ module link_capture (
     end_total = {1'b0, reserve_low} + {1'b0, length[6:0]};
     end_rest = 8'd128 - {1'b0, end_total[6:0]};
     if (close && (end_total[6:0] != 7'd0)) begin
-      take_room = {6'(length[11:7]) + 6'd1 + 6'(end_total[7]), 7'd0} - 13'(reserve_low);
+      take_room = {6'(length[11:7]) + 6'(end_total[7]) + 6'(reserve_low == 7'd0), 7'(-reserve_low)};
     end else begin
       take_room = {1'b0, length};
     end
@@ -546,8 +560,12 @@ module link_capture (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       credit_in_valid <= 1'b0;
+      credit_return <= 16'd0;
+      credit_enable <= 16'd0;
     end else begin
       credit_in_valid <= xbar_credit_valid;
+      credit_return <= (xbar_credit_valid && (xbar_credit_kind == CREDIT_RETURN)) ? 16'(1 << xbar_credit_source) : 16'd0;
+      credit_enable <= (xbar_credit_valid && (xbar_credit_kind == CREDIT_ENABLE)) ? 16'(1 << xbar_credit_source) : 16'd0;
     end
   end
 
@@ -606,22 +624,30 @@ module link_capture (
     for (int s = 0; s < SOURCES; s++) begin
       fits_alone[s] = enabled[s] && ({6'd0, start_length} <= avail[s]);
     end
-    avail_return = {6'd0, return_length};
+    avail_return = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      avail_return = avail_return + (avail[s] & {18{return_select[s]}});
+      avail_return = avail_return | (avail[s] & {18{return_select[s]}});
     end
     avail_start = avail[start_source];
     enabled_start = enabled[start_source];
     return_start = (return_select != 16'd0) && (return_source == start_source);
-    fits_return = {6'd0, start_length} <= avail_return;
-    avail_start_base = return_start ? avail_return : avail_start;
-    avail_start_in_base = avail_start_in + (((return_select & start_in_select) != 16'd0) ? {6'd0, return_length} : 18'd0);
-    fits_after_keep = ({7'd0, start_length} + {6'd0, start_in_taken}) <= {1'b0, avail_start_in_base};
-    fits_after_back = ({7'd0, start_length} + {6'd0, start_in_taken})
-                   <= ({1'b0, avail_start_in_base} + {7'd0, head_length_next});
+    return_start_in = (return_select & start_in_select) != 16'd0;
+
+    // Form each check as the sign of one sum
+    sum_return = {2'd0, avail_return} + {8'd0, return_length} - {8'd0, start_length};
+    sum_back_return = {2'd0, avail_return} + {8'd0, return_length} + {8'd0, head_length_next}
+                    - {8'd0, start_length};
+    sum_back_plain = {2'd0, avail_start} + {8'd0, head_length_next} - {8'd0, start_length};
+    sum_after_keep = {2'd0, avail_start_in} + (return_start_in ? {8'd0, return_length} : 20'd0)
+                   - {8'd0, start_length} - {7'd0, start_in_taken};
+    sum_after_back = {2'd0, avail_start_in} + (return_start_in ? {8'd0, return_length} : 20'd0)
+                   + {8'd0, head_length_next} - {8'd0, start_length} - {7'd0, start_in_taken};
+    fits_return = !sum_return[19];
+    fits_after_keep = !sum_after_keep[19];
+    fits_after_back = !sum_after_back[19];
     fits_after = (return_next && (start_in_source == head_source_next)) ? fits_after_back : fits_after_keep;
-    fits_back_keep = {6'd0, start_length} <= avail_start_base;
-    fits_back_on = {7'd0, start_length} <= ({1'b0, avail_start_base} + {7'd0, head_length_next});
+    fits_back_keep = return_start ? fits_return : ({6'd0, start_length} <= avail_start);
+    fits_back_on = return_start ? !sum_back_return[19] : !sum_back_plain[19];
     fits_back = return_next ? fits_back_on : fits_back_keep;
     start_same = start_in_valid && (start_in_source == start_source);
     if (start_same) begin
@@ -670,6 +696,7 @@ module link_capture (
       start_in_close <= start_close;
       {start_in_take_room, start_in_take_none, start_in_end_open, start_in_reserve_open, start_in_end_rest}
         <= rollback_next_start ? terms_back : terms_other;
+      start_in_take_placed <= rollback_next_start ? placed_back[30:18] : placed_other[30:18];
       start_in_size <= size[start_source];
       start_in_last <= last_offset[start_source];
       start_in_base <= base_next;
@@ -692,12 +719,36 @@ module link_capture (
       if (rollback_next_start) begin
         start_address <= {base_next + reserve_back[16:7], reserve_back[6:0]};
       end else if (start_in_valid && start_in_close && (start_in_source == start_source)) begin
-        start_address <= {base_next + start_in_point_skip[16:7], start_in_point_skip[6:0]};
+        start_address <= {address_skip, 7'd0};
       end else if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
-        start_address <= {base_next + new_record_end[16:7], new_record_end[6:0]};
+        start_address <= {address_end, new_record_end[6:0]};
       end else begin
         start_address <= {base_next + reserve_rest[16:7], reserve_rest[6:0]};
       end
+    end
+  end
+
+  // Step the frame's own address to its record end and the next row
+  // The address of the frame in the start stage is its queue base plus its reserved row, so the rows
+  // of a frame behind it are added to that address, and the base is needed only when a row wraps.
+  always_comb begin
+    logic [9:0] address;
+    logic [9:0] ahead;
+    address = start_address[16:7];
+    ahead = address + {5'd0, start_in_length[11:7]} + 10'(record_carry);
+    address_end = record_wrap ? 10'(ahead - start_in_size) : ahead;
+    if (!start_in_room) begin
+      if (start_in_reserve[6:0] == 7'd0) begin
+        address_skip = address;
+      end else begin
+        address_skip = (start_in_reserve[16:7] == start_in_last) ? start_in_base : address + 10'd1;
+      end
+    end else if (new_record_end[6:0] == 7'd0) begin
+      address_skip = address_end;
+    end else if (record_at_last) begin
+      address_skip = start_in_base;
+    end else begin
+      address_skip = record_wrap ? 10'(ahead + 10'd1 - start_in_size) : ahead + 10'd1;
     end
   end
 
@@ -744,6 +795,8 @@ module link_capture (
     reserve_next = rollback_next_start ? reserve_back : reserve_other;
     terms_back = start_terms(start_behind ? 7'd0 : head_start_next[6:0], start_length, start_close);
     terms_other = start_terms(reserve_other[6:0], start_length, start_close);
+    placed_back = start_terms(start_behind ? 7'd0 : head_start_next[6:0], start_length, 1'b1);
+    placed_other = start_terms(reserve_other[6:0], start_length, 1'b1);
     if (rollback_next_start) begin
       write_next = reserve_back;
     end else if (start_behind) begin
@@ -886,6 +939,9 @@ module link_capture (
                 - {1'd0, start_in_size, 1'b0};
     wrap = !rows_wrap[12];
     at_last = wrap ? (after_wrap2[9:0] == 10'd0) : (after_wrap[9:0] == 10'd0);
+    record_wrap = wrap;
+    record_carry = low[7];
+    record_at_last = at_last;
     new_record_end[6:0] = low[6:0];
     new_record_end[16:7] = wrap ? rows_wrap[9:0] : rows[9:0];
     if (low[6:0] == 7'd0) begin
@@ -1463,12 +1519,16 @@ module link_capture (
 
         // Sum the space taken and returned
         // A close placed by the start stage takes its rest of the row together with that frame's length.
-        taken = 18'd0;
-        if (start_in_valid && start_in_select[s]) begin
-          taken = {5'd0, start_in_taken};
-        end
-        if (place_now[s]) begin
-          taken = taken + {10'd0, place_rest[s]};
+        // A close placed now behind the frame in the start stage never goes with a close of that frame,
+        // so its rest of the row comes summed with the frame's length.
+        if (start_in_valid && start_in_select[s] && start_in_room) begin
+          taken = {5'd0, place_now[s] ? start_in_take_placed : start_in_take_room};
+        end else if (place_now[s]) begin
+          taken = {10'd0, place_rest[s]};
+        end else if (start_in_valid && start_in_select[s]) begin
+          taken = {10'd0, start_in_take_none};
+        end else begin
+          taken = 18'd0;
         end
         returned = 18'd0;
         if (return_select[s]) begin
@@ -1478,10 +1538,10 @@ module link_capture (
           returned = returned + {move_return_rows, 7'd0};
         end
         credited = 18'd0;
-        if (credit_in_valid && (credit_in_source == 4'(s)) && (credit_in_kind == CREDIT_RETURN)) begin
+        if (credit_return[s]) begin
           credited = {credit_in_rows, 7'd0};
         end
-        if (credit_in_valid && (credit_in_source == 4'(s)) && (credit_in_kind == CREDIT_ENABLE)) begin
+        if (credit_enable[s]) begin
           avail[s] <= {credit_in_rows, 7'd0};
         end else begin
           avail[s] <= (avail[s] + returned + credited) - taken;
