@@ -68,12 +68,15 @@ module link_capture (
   logic [3:0]   pending_count [SOURCES];
   logic [15:0]  idle_timer [SOURCES];
   logic [15:0]  open_bytes;
+  logic [15:0]  placed;
+  logic [16:0]  close_point [SOURCES];
   logic [15:0]  timer_expired;
 
   // Frame records in frame order
   logic [RECORDS-1:0] record_take;
   logic [RECORDS-1:0] record_room;
   logic [RECORDS-1:0] record_void;
+  logic [RECORDS-1:0] record_refund;
   logic [3:0]   record_source [RECORDS];
   logic [11:0]  record_length [RECORDS];
   logic [16:0]  record_start [RECORDS];
@@ -93,6 +96,14 @@ module link_capture (
   logic [16:0]  start_in_reserve;
   logic [16:0]  start_in_write;
   logic         start_in_fresh;
+  logic         start_in_close;
+  logic [12:0]  start_in_take_room;
+  logic [7:0]   start_in_take_none;
+  logic [12:0]  start_in_taken;
+  logic [16:0]  start_in_point;
+  logic         start_in_placed;
+  logic         start_in_end_open;
+  logic         start_in_reserve_open;
   logic [10:0]  start_in_size;
   logic [9:0]   start_in_last;
   logic [9:0]   start_in_base;
@@ -118,6 +129,8 @@ module link_capture (
   logic [3:0]   credit_in_source;
   logic [10:0]  credit_in_rows;
   logic [9:0]   credit_in_base;
+  logic [15:0]  credit_return;
+  logic [15:0]  credit_enable;
 
   // Room check
   logic         admit;
@@ -129,8 +142,18 @@ module link_capture (
   logic         rollback_next;
   logic         rollback_next_start;
   logic         rollback_here;
-  logic         close_here;
+  logic         void_decide_next;
+  logic         move_next;
+  logic         return_next;
+  logic [11:0]  return_next_length;
+  logic [RECORDS-1:0] refund_next;
+  logic         start_same;
+  logic         start_behind;
   logic         start_fresh;
+  logic         start_close;
+  logic [9:0]   start_last;
+  logic [17:0]  avail_start;
+  logic         enabled_start;
   logic [2:0]   read_next;
   logic [RECORDS-1:0] void_next;
   logic [3:0]   head_source_next;
@@ -144,7 +167,34 @@ module link_capture (
   logic         fits;
   logic [15:0]  fits_alone;
   logic         fits_after;
-  logic         fits_close;
+  logic         fits_back;
+  logic         fits_back_keep;
+  logic         fits_back_on;
+  logic         fits_after_keep;
+  logic         fits_after_back;
+  logic         fits_return;
+  logic         return_start;
+  logic [15:0]  return_select;
+  logic [3:0]   return_source;
+  logic [11:0]  return_length;
+  logic [17:0]  avail_return;
+  logic         return_start_in;
+  logic [19:0]  sum_return;
+  logic [19:0]  sum_back_return;
+  logic [19:0]  sum_back_plain;
+  logic [19:0]  sum_after_keep;
+  logic [19:0]  sum_after_back;
+  logic [16:0]  reserve_back;
+  logic [16:0]  reserve_other;
+  logic [16:0]  reserve_rest;
+  logic [30:0]  terms_back;
+  logic [30:0]  terms_other;
+  logic [30:0]  placed_back;
+  logic [30:0]  placed_other;
+  logic [12:0]  start_in_take_placed;
+  logic [7:0]   start_in_end_rest;
+  logic [16:0]  start_in_point_skip;
+  logic [7:0]   place_rest [SOURCES];
 
   // Frame decisions
   logic [3:0]   head_source;
@@ -157,14 +207,23 @@ module link_capture (
   logic [16:0]  head_end;
   logic         commit_now;
   logic         rollback_now;
-  logic         void_now;
   logic         overflow_now;
-  logic         undo_now;
-  logic [12:0]  head_return;
-  logic [17:0]  end_sum;
-  logic [9:0]   end_row_wrapped;
+  logic         head_move;
+  logic [9:0]   head_last;
+  logic [10:0]  head_size;
+  logic [16:0]  head_reserve;
+  logic [16:0]  head_start_skip;
+  logic         move_return_valid;
+  logic [15:0]  move_return_select;
+  logic [10:0]  move_return_rows;
   logic [16:0]  new_record_start;
   logic [16:0]  new_record_end;
+  logic [16:0]  end_skip;
+  logic         record_wrap;
+  logic         record_carry;
+  logic         record_at_last;
+  logic [9:0]   address_end;
+  logic [9:0]   address_skip;
 
   // Open frame
   logic [3:0]   open_source;
@@ -236,7 +295,6 @@ module link_capture (
   logic [3:0]   port_b_source;
   logic [15:0]  port_b_select;
   logic [17:0]  avail_start_in;
-  logic [17:0]  avail_close;
   logic [255:0] port_b_old;
   logic [255:0] op_a_next;
   logic [255:0] word_b;
@@ -259,43 +317,62 @@ module link_capture (
   logic [255:0] snapshot_keep;
 
   // Closes and disables
-  logic [15:0]  close_ready;
   logic [15:0]  close_request;
+  logic [15:0]  close_due;
+  logic [15:0]  held;
+  logic [15:0]  place_now;
+  logic [16:0]  place_point [SOURCES];
+  logic [16:0]  place_skip [SOURCES];
+  logic [15:0]  place_open;
+  logic [15:0]  close_ready;
   logic [15:0]  source_busy;
   logic [15:0]  disable_ready;
   logic [15:0]  trivial_flush;
   logic         side_valid;
-  logic         side_close;
   logic [3:0]   side_source;
   logic         pick_found;
-  logic         pick_next_close;
   logic [3:0]   pick_next_source;
   logic         pick_valid;
-  logic         pick_close;
   logic [3:0]   pick_source;
-  logic [15:0]  pick_select;
-  logic [16:0]  pick_reserve;
-  logic [9:0]   pick_base;
-  logic [9:0]   pick_last;
-  logic [3:0]   pick_pending;
+  logic         turn_found;
+  logic [3:0]   turn_next_source;
+  logic         turn_valid;
+  logic [3:0]   turn_source;
+  logic [15:0]  turn_select;
   logic         event_room;
-  logic         close_active;
   logic [3:0]   close_source;
   logic [15:0]  close_select;
-  logic [3:0]   close_wait;
-  logic         close_take;
-  logic         close_partial;
   logic [16:0]  close_tail;
+  logic [6:0]   close_low;
+  logic [9:0]   close_last;
+  logic [16:0]  snap_point;
+  logic [16:0]  turn_point;
+  logic [9:0]   snap_base;
+  logic [9:0]   turn_base;
+  logic [9:0]   snap_last;
+  logic [9:0]   turn_last;
+  logic         snap_early;
+  logic         idle_early;
+  logic [15:0]  pending_zero;
+  logic [15:0]  turn_above;
+  logic [15:0]  turn_masked;
+  logic [15:0]  turn_pick;
+  logic [4:0]   placed_bound;
   logic [255:0] close_old;
   logic         close_finish_snapshot;
   logic         close_finish_idle;
+  logic         close_finish;
+  logic [3:0]   finish_source;
+  logic [15:0]  finish_select;
+  logic [16:0]  finish_point;
+  logic [9:0]   finish_base;
+  logic [9:0]   finish_last;
   logic         close_push;
   logic         close_from_snapshot;
   logic         close_store;
   logic [1:0]   close_bank;
   logic [9:0]   close_row;
   logic [9:0]   close_base;
-  logic [7:0]   close_amount;
   logic [9:0]   close_write_row;
   logic         discard_valid;
   logic [3:0]   discard_source;
@@ -305,6 +382,8 @@ module link_capture (
   logic [1:0]   event_kind;
   logic [3:0]   event_source;
   logic [16:0]  event_tail;
+  logic [9:0]   event_base;
+  logic [16:0]  event_end;
 
   // Staging pool and a list of its words for each bank
   logic [269:0] staging_entry [STAGING_WORDS];
@@ -401,13 +480,60 @@ module link_capture (
     return result;
   endfunction
 
+  // Move a position to the start of the next row unless it starts one
+  function automatic logic [16:0] next_row(input logic [16:0] position, input logic [9:0] last);
+    logic [16:0] result;
+    result = position;
+    if (position[6:0] != 7'd0) begin
+      result = {(position[16:7] == last) ? 10'd0 : position[16:7] + 10'd1, 7'd0};
+    end
+    return result;
+  endfunction
+
+  // Mark every bit at or above the lowest set bit, by a prefix OR
+  function automatic logic [15:0] at_or_above(input logic [15:0] bits);
+    logic [15:0] spread;
+    spread = bits;
+    spread = spread | (spread << 1);
+    spread = spread | (spread << 2);
+    spread = spread | (spread << 4);
+    spread = spread | (spread << 8);
+    return spread;
+  endfunction
+
+  // Keep the lowest set bit
+  function automatic logic [15:0] lowest_one(input logic [15:0] bits);
+    return bits & ~(at_or_above(bits) << 1);
+  endfunction
+
+  // Work out a start's room terms from the low bits of its reserved position
+  // The result holds the room taken with its frame, the room taken without it, whether the record end
+  // and the reserved position are inside a row, and the rest of the record end's row. A close placed
+  // behind the frame rounds its end up to the next row, which the sum takes in one step.
+  function automatic logic [30:0] start_terms(input logic [6:0] reserve_low, input logic [11:0] length,
+                                              input logic close);
+    logic [7:0]  end_total;
+    logic [12:0] take_room;
+    logic [7:0]  take_none;
+    logic [7:0]  end_rest;
+    end_total = {1'b0, reserve_low} + {1'b0, length[6:0]};
+    end_rest = 8'd128 - {1'b0, end_total[6:0]};
+    if (close && (end_total[6:0] != 7'd0)) begin
+      take_room = {6'(length[11:7]) + 6'(end_total[7]) + 6'(reserve_low == 7'd0), 7'(-reserve_low)};
+    end else begin
+      take_room = {1'b0, length};
+    end
+    take_none = (close && (reserve_low != 7'd0)) ? (8'd128 - {1'b0, reserve_low}) : 8'd0;
+    return {take_room, take_none, end_total[6:0] != 7'd0, reserve_low != 7'd0, end_rest};
+  endfunction
+
   // Gate capture while no frame, word or event is in flight
   always_comb begin
     busy = event_wake || start_valid || (payload_valid != 2'd0) || end_valid
         || xbar_credit_valid || credit_in_valid
         || start_in_valid || (payload_in_valid != 2'd0) || end_in_valid
         || op_a_valid || op_b_valid || snapshot_valid || discard_valid || event_valid
-        || close_active || close_take || close_push
+        || (placed != 16'd0) || close_push || move_return_valid
         || (event_count != 6'd0) || (record_count != 4'd0)
         || word_valid || xbar_wr_valid || xbar_commit_valid || start_room || overflow_event
         || (disabling != 16'd0) || (flush_pending != 16'd0)
@@ -434,8 +560,12 @@ module link_capture (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       credit_in_valid <= 1'b0;
+      credit_return <= 16'd0;
+      credit_enable <= 16'd0;
     end else begin
       credit_in_valid <= xbar_credit_valid;
+      credit_return <= (xbar_credit_valid && (xbar_credit_kind == CREDIT_RETURN)) ? 16'(1 << xbar_credit_source) : 16'd0;
+      credit_enable <= (xbar_credit_valid && (xbar_credit_kind == CREDIT_ENABLE)) ? 16'(1 << xbar_credit_source) : 16'd0;
     end
   end
 
@@ -463,7 +593,7 @@ module link_capture (
     event_count_next = event_count + 6'(event_valid) + 6'(close_push) - 6'(event_send);
     record_count_next = record_count + 4'(start_in_valid) - 4'(end_in_valid);
     staging_total_next = staging_total + 5'(push_a) + 5'(push_b) - 5'(staging_pop);
-    occupancy = 7'(event_count) + 7'(record_count) + 7'(event_valid) + 7'(close_push) + 7'(close_active)
+    occupancy = 7'(event_count) + 7'(record_count) + 7'(event_valid) + 7'(close_push) + 7'(placed_bound)
               + 7'(start_in_valid) - 7'(end_in_valid);
   end
 
@@ -483,20 +613,49 @@ module link_capture (
 
   // Check room for a new frame
   // The length is compared with every source's space, and the source picks one answer, which keeps
-  // the wide multiplexer off the path. A source that reserved in the last cycle, or whose close takes
-  // the rest of its row in this cycle, is checked against the sum of both, because that space leaves
-  // avail only at the end of this cycle. A frame rolled back in this or the next cycle still counts
-  // against the room.
+  // the wide multiplexer off the path. The length of a frame rolled back or void next cycle is held
+  // for a cycle (return_length) and reaches avail only at the end of the cycle of its decision, so
+  // every check of that source in that cycle adds it from the register. A source that reserved in
+  // the last cycle, or whose rollback is decided next cycle, is checked against the sums that avail
+  // takes later, with and without the late length, which picks between the two. The space that a
+  // rollback behind a placed close returns is left out until it is in avail, which may refuse a
+  // frame that would fit but never admits one that does not.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       fits_alone[s] = enabled[s] && ({6'd0, start_length} <= avail[s]);
     end
-    fits_after = ({6'd0, start_length} + {6'd0, start_in_length}) <= avail_start_in;
-    fits_close = ({6'd0, start_length} + {10'd0, close_amount}) <= avail_close;
-    if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
-      fits = fits_after;
-    end else if (close_take && (close_source == start_source)) begin
-      fits = fits_close;
+    avail_return = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      avail_return = avail_return | (avail[s] & {18{return_select[s]}});
+    end
+    avail_start = avail[start_source];
+    enabled_start = enabled[start_source];
+    return_start = (return_select != 16'd0) && (return_source == start_source);
+    return_start_in = (return_select & start_in_select) != 16'd0;
+
+    // Form each check as the sign of one sum
+    sum_return = {2'd0, avail_return} + {8'd0, return_length} - {8'd0, start_length};
+    sum_back_return = {2'd0, avail_return} + {8'd0, return_length} + {8'd0, head_length_next}
+                    - {8'd0, start_length};
+    sum_back_plain = {2'd0, avail_start} + {8'd0, head_length_next} - {8'd0, start_length};
+    sum_after_keep = {2'd0, avail_start_in} + (return_start_in ? {8'd0, return_length} : 20'd0)
+                   - {8'd0, start_length} - {7'd0, start_in_taken};
+    sum_after_back = {2'd0, avail_start_in} + (return_start_in ? {8'd0, return_length} : 20'd0)
+                   + {8'd0, head_length_next} - {8'd0, start_length} - {7'd0, start_in_taken};
+    fits_return = !sum_return[19];
+    fits_after_keep = !sum_after_keep[19];
+    fits_after_back = !sum_after_back[19];
+    fits_after = (return_next && (start_in_source == head_source_next)) ? fits_after_back : fits_after_keep;
+    fits_back_keep = return_start ? fits_return : ({6'd0, start_length} <= avail_start);
+    fits_back_on = return_start ? !sum_back_return[19] : !sum_back_plain[19];
+    fits_back = return_next ? fits_back_on : fits_back_keep;
+    start_same = start_in_valid && (start_in_source == start_source);
+    if (start_same) begin
+      fits = enabled_start && fits_after;
+    end else if (rollback_next_start) begin
+      fits = enabled_start && fits_back;
+    end else if (return_start) begin
+      fits = enabled_start && fits_return;
     end else begin
       fits = fits_alone[start_source];
     end
@@ -509,12 +668,19 @@ module link_capture (
       start_in_valid <= 1'b0;
       payload_in_valid <= 2'd0;
       end_in_valid <= 1'b0;
+      return_select <= 16'd0;
     end else begin
       start_room <= room;
       start_in_valid <= start_valid;
       payload_in_valid <= payload_valid;
       end_in_valid <= end_valid;
+      return_select <= return_next ? 16'(1 << head_source_next) : 16'd0;
     end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    return_source <= head_source_next;
+    return_length <= head_length_next;
   end
 
   always_ff @(posedge gated_clock) begin
@@ -527,6 +693,10 @@ module link_capture (
       start_in_reserve <= reserve_next;
       start_in_write <= write_next;
       start_in_fresh <= start_fresh;
+      start_in_close <= start_close;
+      {start_in_take_room, start_in_take_none, start_in_end_open, start_in_reserve_open, start_in_end_rest}
+        <= rollback_next_start ? terms_back : terms_other;
+      start_in_take_placed <= rollback_next_start ? placed_back[30:18] : placed_other[30:18];
       start_in_size <= size[start_source];
       start_in_last <= last_offset[start_source];
       start_in_base <= base_next;
@@ -543,10 +713,42 @@ module link_capture (
 
   // Give the tracker the buffer address of the new frame's first byte
   // The reserved position already counts the frames ahead of it and any close of its row, which the
-  // write position reaches only once their bytes are appended.
+  // write position reaches only once their bytes are appended. Each candidate row gets its own adder.
   always_ff @(posedge gated_clock) begin
     if (start_valid) begin
-      start_address <= {base_next + reserve_next[16:7], reserve_next[6:0]};
+      if (rollback_next_start) begin
+        start_address <= {base_next + reserve_back[16:7], reserve_back[6:0]};
+      end else if (start_in_valid && start_in_close && (start_in_source == start_source)) begin
+        start_address <= {address_skip, 7'd0};
+      end else if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
+        start_address <= {address_end, new_record_end[6:0]};
+      end else begin
+        start_address <= {base_next + reserve_rest[16:7], reserve_rest[6:0]};
+      end
+    end
+  end
+
+  // Step the frame's own address to its record end and the next row
+  // The address of the frame in the start stage is its queue base plus its reserved row, so the rows
+  // of a frame behind it are added to that address, and the base is needed only when a row wraps.
+  always_comb begin
+    logic [9:0] address;
+    logic [9:0] ahead;
+    address = start_address[16:7];
+    ahead = address + {5'd0, start_in_length[11:7]} + 10'(record_carry);
+    address_end = record_wrap ? 10'(ahead - start_in_size) : ahead;
+    if (!start_in_room) begin
+      if (start_in_reserve[6:0] == 7'd0) begin
+        address_skip = address;
+      end else begin
+        address_skip = (start_in_reserve[16:7] == start_in_last) ? start_in_base : address + 10'd1;
+      end
+    end else if (new_record_end[6:0] == 7'd0) begin
+      address_skip = address_end;
+    end else if (record_at_last) begin
+      address_skip = start_in_base;
+    end else begin
+      address_skip = record_wrap ? 10'(ahead + 10'd1 - start_in_size) : ahead + 10'd1;
     end
   end
 
@@ -558,36 +760,49 @@ module link_capture (
   end
 
   // Find a rollback or a close of the new frame's source
+  // A frame is behind a close of its source that is placed and not yet carried out, or that the
+  // frame in the start stage places behind itself.
   always_comb begin
     rollback_next = end_valid && !end_accept && head_room_next && !head_void_next;
     rollback_next_start = rollback_next && (head_source_next == start_source);
     rollback_here = rollback_now && (head_source == start_source);
-    close_here = close_active && (close_source == start_source);
-    start_fresh = rollback_next_start
-               || (close_here && !(start_in_valid && start_in_room && (start_in_source == start_source)));
+    start_behind = held[start_source] || (start_in_placed && (start_in_source == start_source));
+    start_fresh = rollback_next_start || start_behind;
+    start_close = close_due[start_source];
+    start_last = last_offset[start_source];
   end
 
   // Look up the new frame's positions as they will be in the next cycle
   // A frame behind a rollback of its source starts where the rolled-back frame started, and one
   // behind a close at the next row. Such a frame is fresh, so no append still in flight for its
-  // source may move its write position.
+  // source may move its write position. The late rollback of the next cycle only picks between
+  // positions and room terms worked out for both cases.
   always_comb begin
     base_next = base[start_source];
-    if (rollback_next_start) begin
-      reserve_next = head_start_next;
-    end else if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
-      reserve_next = new_record_end;
-    end else if (rollback_here) begin
-      reserve_next = head_start;
+    reserve_back = start_behind ? next_row(head_start_next, start_last) : head_start_next;
+    if (rollback_here) begin
+      reserve_rest = held[start_source] ? head_start_skip : head_start;
     end else begin
-      reserve_next = reserve_position[start_source];
+      reserve_rest = reserve_position[start_source];
     end
+    if (start_in_valid && start_in_close && (start_in_source == start_source)) begin
+      reserve_other = start_in_point_skip;
+    end else if (start_in_valid && start_in_room && (start_in_source == start_source)) begin
+      reserve_other = new_record_end;
+    end else begin
+      reserve_other = reserve_rest;
+    end
+    reserve_next = rollback_next_start ? reserve_back : reserve_other;
+    terms_back = start_terms(start_behind ? 7'd0 : head_start_next[6:0], start_length, start_close);
+    terms_other = start_terms(reserve_other[6:0], start_length, start_close);
+    placed_back = start_terms(start_behind ? 7'd0 : head_start_next[6:0], start_length, 1'b1);
+    placed_other = start_terms(reserve_other[6:0], start_length, 1'b1);
     if (rollback_next_start) begin
-      write_next = head_start_next;
+      write_next = reserve_back;
+    end else if (start_behind) begin
+      write_next = reserve_other;
     end else if (rollback_here) begin
       write_next = head_start;
-    end else if (close_here) begin
-      write_next = close_position;
     end else if (op_a_valid && !op_a_stale && (op_a_source == start_source)) begin
       write_next = op_a_end;
     end else if (op_b_valid && (port_b_source == start_source)) begin
@@ -630,7 +845,6 @@ module link_capture (
   always_comb begin
     commit_now = end_in_valid && head_room && !head_void && end_in_accept;
     rollback_now = end_in_valid && head_room && !head_void && !end_in_accept;
-    void_now = end_in_valid && head_room && head_void;
     overflow_now = end_in_valid && head_take && !head_room && end_in_accept;
   end
 
@@ -639,11 +853,14 @@ module link_capture (
     read_next = record_read + 3'(end_in_valid);
     for (int i = 0; i < RECORDS; i++) begin
       void_next[i] = record_void[i];
+      refund_next[i] = record_refund[i];
       if (rollback_now && (record_source[i] == head_source)) begin
         void_next[i] = 1'b1;
+        refund_next[i] = head_move;
       end
       if (start_in_valid && (record_write == 3'(i))) begin
         void_next[i] = 1'b0;
+        refund_next[i] = 1'b0;
       end
     end
     head_void_next = void_next[read_next];
@@ -664,6 +881,17 @@ module link_capture (
     end
   end
 
+  // Return the length of the frame decided next cycle if it is rolled back or void
+  // A rollback of a frame ahead of a placed close moves the close instead, and returns the rows
+  // between the two positions once they are known, in place of the lengths of the frames it voids.
+  always_comb begin
+    void_decide_next = end_valid && head_room_next && head_void_next;
+    move_next = rollback_next && (held[head_source_next] || place_now[head_source_next]
+                                  || (start_in_placed && (start_in_source == head_source_next)));
+    return_next = (rollback_next && !move_next) || (void_decide_next && !refund_next[read_next]);
+    return_next_length = return_next ? head_length_next : 12'd0;
+  end
+
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       head_source <= 4'd0;
@@ -671,7 +899,9 @@ module link_capture (
       head_take <= 1'b0;
       head_room <= 1'b0;
       head_void <= 1'b0;
+      head_move <= 1'b0;
     end else begin
+      head_move <= move_next;
       head_source <= head_source_next;
       head_select <= 16'(1 << head_source_next);
       head_take <= head_take_next;
@@ -686,15 +916,38 @@ module link_capture (
   end
 
   // Place a new record after the source's reserved bytes
+  // The row after the record end is summed beside it rather than from it, with the ring wrapped once
+  // or twice, since it feeds the reserved position of a close placed behind the record.
   always_comb begin
+    logic [7:0]  low;
+    logic [12:0] rows;
+    logic [12:0] rows_wrap;
+    logic [12:0] after;
+    logic [12:0] after_wrap;
+    logic [12:0] after_wrap2;
+    logic        wrap;
+    logic        at_last;
     new_record_start = start_in_reserve;
-    end_sum = {1'b0, start_in_reserve} + {6'd0, start_in_length};
-    end_row_wrapped = 10'(end_sum[17:7] - start_in_size);
-    new_record_end[6:0] = end_sum[6:0];
-    if (end_sum[17:7] >= start_in_size) begin
-      new_record_end[16:7] = end_row_wrapped;
+    low = {1'b0, start_in_reserve[6:0]} + {1'b0, start_in_length[6:0]};
+    rows = {3'd0, start_in_reserve[16:7]} + {8'd0, start_in_length[11:7]} + 13'(low[7]);
+    rows_wrap = {3'd0, start_in_reserve[16:7]} + {8'd0, start_in_length[11:7]} + 13'(low[7])
+              - {2'd0, start_in_size};
+    after = {3'd0, start_in_reserve[16:7]} + {8'd0, start_in_length[11:7]} + 13'(low[7]) + 13'd1;
+    after_wrap = {3'd0, start_in_reserve[16:7]} + {8'd0, start_in_length[11:7]} + 13'(low[7]) + 13'd1
+               - {2'd0, start_in_size};
+    after_wrap2 = {3'd0, start_in_reserve[16:7]} + {8'd0, start_in_length[11:7]} + 13'(low[7]) + 13'd1
+                - {1'd0, start_in_size, 1'b0};
+    wrap = !rows_wrap[12];
+    at_last = wrap ? (after_wrap2[9:0] == 10'd0) : (after_wrap[9:0] == 10'd0);
+    record_wrap = wrap;
+    record_carry = low[7];
+    record_at_last = at_last;
+    new_record_end[6:0] = low[6:0];
+    new_record_end[16:7] = wrap ? rows_wrap[9:0] : rows[9:0];
+    if (low[6:0] == 7'd0) begin
+      end_skip = new_record_end;
     end else begin
-      new_record_end[16:7] = end_sum[16:7];
+      end_skip = {at_last ? 10'd0 : (wrap ? after_wrap[9:0] : after[9:0]), 7'd0};
     end
   end
 
@@ -811,7 +1064,8 @@ module link_capture (
       push_b <= 1'b0;
     end else begin
       push_a <= segment0_active && (merged ? ((total0 + {1'b0, count1}) >= 7'd32) : total0[5]);
-      push_b <= op_b_push_next || ((close_finish_snapshot || close_finish_idle) && close_partial);
+      push_b <= op_b_push_next
+             || (close_finish_snapshot ? (snap_point[4:0] != 5'd0) : (close_finish_idle && (turn_point[4:0] != 5'd0)));
     end
   end
 
@@ -883,11 +1137,11 @@ module link_capture (
     close_row = close_base + close_write_row;
   end
 
-  // Pick a close or a disable for the next cycle
-  // A pick is made only in a cycle without a credit event or a carried-out pick, so the state it
-  // reads is still the state of the next cycle, apart from the checks that the next cycle repeats.
-  // One close is in hand at a time. It can be picked while frames of its source are in progress, and
-  // its row then closes after the last of them is decided.
+  // Place the closes that fall due, and pick a disable and a close to carry out
+  // A close is placed in the cycle in which it falls due. It takes the source's position at the end
+  // of the cycle, behind the frames whose start blocks took space before, and a start block of its
+  // source in the same cycle places it behind itself in the start stage. A frame reserved later
+  // starts at the next row.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       open_bytes[s] = (reserve_position[s][6:0] != 7'd0);
@@ -900,145 +1154,251 @@ module link_capture (
                     || (op_b_valid && (port_b_source == 4'(s)))
                     || (payload_in_valid[0] && open_active && (open_source == 4'(s)))
                     || (payload_valid[0] && open_active && (open_source == 4'(s)))
-                    || ((close_active || close_push) && (close_source == 4'(s)))
+                    || placed[s] || (close_push && (close_source == 4'(s)))
                     || (discard_valid && (discard_source == 4'(s)));
       trivial_flush[s] = flush_pending[s] && !open_bytes[s] && !source_busy[s];
-      close_ready[s] = close_request[s] && open_bytes[s] && enabled[s] && !close_outstanding[s] && !close_active
-                    && !(start_valid && (start_source == 4'(s)));
+      held[s] = placed[s] && !(start_in_valid && start_in_room && (start_in_source == 4'(s)));
+      close_due[s] = close_request[s] && enabled[s] && !close_outstanding[s] && !placed[s]
+                  && !(start_in_valid && start_in_close && (start_in_source == 4'(s)));
+      if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
+        place_point[s] = new_record_end;
+        place_skip[s] = end_skip;
+        place_rest[s] = start_in_end_rest;
+        place_open[s] = start_in_end_open;
+      end else if (rollback_now && (head_source == 4'(s))) begin
+        place_point[s] = head_start;
+        place_skip[s] = head_start_skip;
+        place_rest[s] = 8'd128 - {1'b0, head_start[6:0]};
+        place_open[s] = (head_start[6:0] != 7'd0);
+      end else begin
+        place_point[s] = reserve_position[s];
+        place_skip[s] = next_row(reserve_position[s], last_offset[s]);
+        place_rest[s] = 8'd128 - {1'b0, reserve_position[s][6:0]};
+        place_open[s] = open_bytes[s];
+      end
+      place_now[s] = close_due[s] && !(start_valid && (start_source == 4'(s))) && place_open[s];
+      pending_zero[s] = pending_count[s] == 4'd0;
+      close_ready[s] = placed[s] && pending_zero[s] && !(snap_early && start_in_select[s])
+                    && !(idle_early && turn_select[s]);
       disable_ready[s] = disabling[s] && !source_busy[s];
     end
     pick_found = 1'b0;
-    pick_next_close = 1'b0;
     pick_next_source = 4'd0;
     for (int s = SOURCES - 1; s >= 0; s--) begin
       if (disable_ready[s]) begin
         pick_found = 1'b1;
-        pick_next_close = 1'b0;
         pick_next_source = 4'(s);
       end
     end
-    for (int s = SOURCES - 1; s >= 0; s--) begin
-      if (close_ready[s]) begin
-        pick_found = 1'b1;
-        pick_next_close = 1'b1;
-        pick_next_source = 4'(s);
+
+    // Take the placed closes in turn from the one after the last carried out
+    turn_masked = close_ready & turn_above;
+    turn_found = close_ready != 16'd0;
+    turn_pick = lowest_one((turn_masked != 16'd0) ? turn_masked : close_ready);
+    turn_next_source = 4'd0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (turn_pick[s]) begin
+        turn_next_source = turn_next_source | 4'(s);
       end
+    end
+  end
+
+  // Leave a close out of the next choice when it may be carried out now
+  // These terms skip the late rollback and port B checks of the real ones, so a close that is
+  // left out and not carried out waits one more cycle for its turn.
+  always_comb begin
+    snap_early = start_in_valid && start_in_room;
+    idle_early = turn_valid && ((placed & pending_zero & turn_select) != 16'd0)
+              && staging_close_ok && event_room
+              && !(start_in_valid && ((start_in_select & turn_select) != 16'd0))
+              && !(credit_in_valid && (credit_in_kind == CREDIT_DISABLE) && (credit_in_source == turn_source));
+  end
+
+  // Place a close behind the frame in the start stage
+  // Whether the close has a row to close comes from registered low bits, which keeps the record end's
+  // adder out of the room check's return term.
+  always_comb begin
+    start_in_point = start_in_room ? new_record_end : start_in_reserve;
+    start_in_point_skip = start_in_room ? end_skip : next_row(start_in_reserve, start_in_last);
+    start_in_placed = start_in_valid && start_in_close && ((enabled & start_in_select) != 16'd0)
+                   && (start_in_room ? start_in_end_open : start_in_reserve_open);
+    start_in_taken = start_in_room ? start_in_take_room : {5'd0, start_in_take_none};
+  end
+
+  // Count the closes placed next cycle from a superset of them
+  // Every close placed next cycle is placed now, falls due now or is placed by the start stage now.
+  // The count is registered a cycle ahead to keep the adder tree off the admission check, and it
+  // can count a close one cycle too long, which only makes that check stricter.
+  always_ff @(posedge gated_clock) begin
+    logic [15:0] soon;
+    logic [4:0]  count;
+    if (!reset_n) begin
+      placed_bound <= 5'd0;
+    end else begin
+      soon = placed | close_due | (start_in_placed ? start_in_select : 16'd0);
+      count = 5'd0;
+      for (int s = 0; s < SOURCES; s++) begin
+        count = count + 5'(soon[s]);
+      end
+      placed_bound <= count;
     end
   end
 
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       pick_valid <= 1'b0;
+      turn_valid <= 1'b0;
+      turn_above <= 16'd0;
     end else begin
       pick_valid <= pick_found && !credit_in_valid && !side_valid;
+      turn_valid <= turn_found;
+      if (close_finish_idle) begin
+        turn_above <= at_or_above(turn_select << 1);
+      end
     end
   end
 
   always_ff @(posedge gated_clock) begin
     if (pick_found) begin
-      pick_close <= pick_next_close;
       pick_source <= pick_next_source;
-      pick_select <= 16'(1 << pick_next_source);
+    end
+    if (turn_found) begin
+      turn_source <= turn_next_source;
+      turn_select <= turn_pick;
     end
   end
 
-  // Look up the sources of the last start, of the close, of the pick and of the oldest record
-  // through one-hot selects
+  // Look up the sources of the last start, of the close, of the carried-out close and of the oldest
+  // record through one-hot selects
   always_comb begin
     head_base = '0;
+    head_last = '0;
+    head_size = '0;
+    head_reserve = '0;
     avail_start_in = '0;
-    avail_close = '0;
     close_old = '0;
-    pick_reserve = '0;
-    pick_base = '0;
-    pick_last = '0;
-    pick_pending = '0;
+    snap_point = '0;
+    snap_base = '0;
+    snap_last = '0;
+    turn_point = '0;
+    turn_base = '0;
+    turn_last = '0;
     for (int s = 0; s < SOURCES; s++) begin
       avail_start_in = avail_start_in | (avail[s] & {18{start_in_select[s]}});
-      avail_close = avail_close | (avail[s] & {18{close_select[s]}});
       close_old = close_old | (partial[s] & {256{close_select[s]}});
-      pick_reserve = pick_reserve | (reserve_position[s] & {17{pick_select[s]}});
-      pick_base = pick_base | (base[s] & {10{pick_select[s]}});
-      pick_last = pick_last | (last_offset[s] & {10{pick_select[s]}});
-      pick_pending = pick_pending | (pending_count[s] & {4{pick_select[s]}});
+      snap_point = snap_point | (close_point[s] & {17{start_in_select[s]}});
+      snap_base = snap_base | (base[s] & {10{start_in_select[s]}});
+      snap_last = snap_last | (last_offset[s] & {10{start_in_select[s]}});
+      turn_point = turn_point | (close_point[s] & {17{turn_select[s]}});
+      turn_base = turn_base | (base[s] & {10{turn_select[s]}});
+      turn_last = turn_last | (last_offset[s] & {10{turn_select[s]}});
       head_base = head_base | (base[s] & {10{head_select[s]}});
+      head_last = head_last | (last_offset[s] & {10{head_select[s]}});
+      head_size = head_size | (size[s] & {11{head_select[s]}});
+      head_reserve = head_reserve | (reserve_position[s] & {17{head_select[s]}});
     end
+    if (rollback_now && head_move && (head_source == start_in_source)) begin
+      snap_point = head_start;
+    end
+    if (rollback_now && head_move && (head_source == turn_source)) begin
+      turn_point = head_start;
+    end
+    head_start_skip = next_row(head_start, head_last);
   end
 
-  // Carry out the pick unless a credit event or a new start of its source comes first
-  // A close also waits for a rollback of its source in this or the next cycle, which moves the
-  // reserved position, and a disable for a cycle without a commit, whose event it would meet.
+  // Carry out the disable unless a credit event, a start of its source or a commit comes first
   always_comb begin
-    side_valid = pick_valid && event_room && !credit_in_valid && !(start_valid && (start_source == pick_source));
-    if (pick_close) begin
-      side_valid = side_valid && staging_close_ok && (pick_reserve[6:0] != 7'd0)
-                && !(rollback_now && (head_source == pick_source))
-                && !(rollback_next && (head_source_next == pick_source));
-    end else begin
-      side_valid = side_valid && !commit_now;
-    end
-    side_close = pick_close;
+    side_valid = pick_valid && event_room && !credit_in_valid && !(start_valid && (start_source == pick_source))
+              && !commit_now;
     side_source = pick_source;
   end
 
-  // Take the closed row's last word and the events of the close stage
-  // The close carries out once every frame reserved ahead of it is decided. Its word is taken from
-  // the snapshot read of the next frame of its source if that frame starts first, because that
-  // frame's first append overwrites the source's partial word, else from its own read in a cycle in
-  // which port B pushes no word.
+  // Carry out a placed close once the frames ahead of it are decided
+  // The next frame of its source takes the close at its start, because that frame's first append
+  // overwrites the source's partial word, and the close word is then taken from the frame's snapshot
+  // read. That frame's start follows the decision of every frame ahead of the close, so its close
+  // goes behind their commits. Other closes are carried out one a cycle, in turn, in cycles in
+  // which port B pushes no word and the pool and the event queue have room.
   always_comb begin
-    undo_now = rollback_now && close_active && (close_wait != 4'd0) && (head_source == close_source);
-    close_finish_snapshot = close_active && !close_push && !undo_now
-                         && start_in_valid && (start_in_source == close_source);
-    close_finish_idle = close_active && !close_push && (close_wait == 4'd0) && staging_close_ok
-                     && !credit_in_valid && !op_b_push_next
-                     && !(start_in_valid && (start_in_source == close_source));
+    close_finish_snapshot = start_in_valid && start_in_room && ((placed & start_in_select) != 16'd0)
+                         && !(rollback_now && head_move && (head_source == start_in_source)
+                              && (head_start[6:0] == 7'd0));
+    close_finish_idle = turn_valid && ((placed & pending_zero & turn_select) != 16'd0) && !close_finish_snapshot
+                     && staging_close_ok && event_room && !op_b_push_next
+                     && !(start_in_valid && ((start_in_select & turn_select) != 16'd0))
+                     && !(credit_in_valid && (credit_in_kind == CREDIT_DISABLE) && (credit_in_source == turn_source));
+    close_finish = close_finish_snapshot || close_finish_idle;
+    finish_source = close_finish_snapshot ? start_in_source : turn_source;
+    finish_select = close_finish_snapshot ? start_in_select : turn_select;
+    finish_point = close_finish_snapshot ? snap_point : turn_point;
   end
 
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
-      close_active <= 1'b0;
-      close_wait <= 4'd0;
-      close_take <= 1'b0;
       close_push <= 1'b0;
       close_from_snapshot <= 1'b0;
       close_store <= 1'b0;
+      move_return_valid <= 1'b0;
     end else begin
-      close_take <= side_valid && side_close;
-      close_push <= close_finish_snapshot || close_finish_idle;
+      close_push <= close_finish;
       close_from_snapshot <= close_finish_snapshot;
-      close_store <= (close_finish_snapshot || close_finish_idle) && close_partial;
-      if (side_valid && side_close) begin
-        close_active <= 1'b1;
-        close_wait <= pick_pending - 4'(commit_now && (head_source == pick_source));
-      end else begin
-        if (close_finish_snapshot || close_finish_idle || undo_now
-            || (credit_in_valid && (credit_in_source == close_source) && (credit_in_kind == CREDIT_DISABLE))) begin
-          close_active <= 1'b0;
-        end
-        if (commit_now && (head_source == close_source) && (close_wait != 4'd0)) begin
-          close_wait <= close_wait - 4'd1;
-        end
-      end
+      close_store <= close_finish_snapshot ? (snap_point[4:0] != 5'd0)
+                   : (close_finish_idle && (turn_point[4:0] != 5'd0));
+      move_return_valid <= rollback_now && head_move;
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (side_valid && side_close) begin
-      close_source <= side_source;
-      close_select <= pick_select;
-      close_partial <= (pick_reserve[4:0] != 5'd0);
-      close_bank <= pick_reserve[6:5] + side_source[1:0];
-      close_base <= pick_base;
-      close_amount <= 8'd128 - {1'b0, pick_reserve[6:0]};
-      close_write_row <= pick_reserve[16:7];
-      close_tail <= {pick_base + pick_reserve[16:7], pick_reserve[6:0]};
-      if (pick_reserve[16:7] == pick_last) begin
-        close_position <= 17'd0;
-      end else begin
-        close_position <= {pick_reserve[16:7] + 10'd1, 7'd0};
-      end
+    if (close_finish) begin
+      close_source <= finish_source;
+      close_select <= finish_select;
+      close_bank <= close_finish_snapshot ? (snap_point[6:5] + start_in_source[1:0])
+                                          : (turn_point[6:5] + turn_source[1:0]);
+      close_base <= close_finish_snapshot ? snap_base : turn_base;
+      close_last <= close_finish_snapshot ? snap_last : turn_last;
+      close_write_row <= finish_point[16:7];
+      close_low <= finish_point[6:0];
     end
+  end
+
+  // Form the close's tail and next position from its registered point
+  always_comb begin
+    close_tail = {close_row, close_low};
+    close_position = next_row({close_write_row, close_low}, close_last);
+  end
+
+  // Count the rows that a moved close returns
+  // Both positions start a row. They are a whole ring apart when the rolled-back frame started one.
+  // The three skipped rows that next_row can give are subtracted in parallel, each with and without
+  // the ring size.
+  always_ff @(posedge gated_clock) begin
+    logic        start_open;
+    logic        start_at_last;
+    logic [11:0] same;
+    logic [11:0] after;
+    logic [11:0] first;
+    logic [11:0] same_wrap;
+    logic [11:0] after_wrap;
+    logic [11:0] rows;
+    start_open = head_start[6:0] != 7'd0;
+    start_at_last = head_start[16:7] == head_last;
+    same = {2'b00, head_reserve[16:7]} - {2'b00, head_start[16:7]};
+    after = {2'b00, head_reserve[16:7]} + {2'b11, ~head_start[16:7]};
+    first = {2'b00, head_reserve[16:7]};
+    same_wrap = {2'b00, head_reserve[16:7]} - {2'b00, head_start[16:7]} + {1'b0, head_size};
+    after_wrap = {2'b00, head_reserve[16:7]} + {2'b11, ~head_start[16:7]} + {1'b0, head_size};
+    if (!start_open) begin
+      rows = same[11] ? same_wrap : same;
+    end else if (start_at_last) begin
+      rows = first;
+    end else begin
+      rows = after[11] ? after_wrap : after;
+    end
+    if (!start_open && (head_reserve[16:7] == head_start[16:7])) begin
+      rows = {1'b0, head_size};
+    end
+    move_return_select <= head_select;
+    move_return_rows <= rows[10:0];
   end
 
   // Frame records
@@ -1048,6 +1408,7 @@ module link_capture (
       record_write <= 3'd0;
       record_count <= 4'd0;
       record_void <= '0;
+      record_refund <= '0;
       snapshot_valid <= 1'b0;
       open_active <= 1'b0;
       open_source <= 4'd0;
@@ -1060,6 +1421,7 @@ module link_capture (
       end
       record_count <= record_count_next;
       record_void <= void_next;
+      record_refund <= refund_next;
       snapshot_valid <= start_in_valid;
       if (start_in_valid) begin
         open_source <= start_in_source;
@@ -1101,8 +1463,8 @@ module link_capture (
       event_valid <= 1'b0;
       overflow_event <= 1'b0;
     end else begin
-      discard_valid <= side_valid && !side_close;
-      event_valid <= commit_now || (side_valid && !side_close);
+      discard_valid <= side_valid;
+      event_valid <= commit_now || side_valid;
       overflow_event <= overflow_now;
     end
   end
@@ -1114,20 +1476,19 @@ module link_capture (
     if (commit_now) begin
       event_kind <= KIND_COMMIT;
       event_source <= head_source;
-      event_tail <= {head_base + head_end[16:7], head_end[6:0]};
-    end else if (side_valid && !side_close) begin
+      event_base <= head_base;
+      event_end <= head_end;
+    end else if (side_valid) begin
       event_kind <= KIND_DISABLE_DONE;
       event_source <= side_source;
-      event_tail <= 17'd0;
+      event_base <= 10'd0;
+      event_end <= 17'd0;
     end
   end
 
-  // Return the rolled-back frame's length, and the rest of the row that a close took behind it
-  always_ff @(posedge gated_clock) begin
-    logic undo_next;
-    undo_next = rollback_next && close_active && (head_source_next == close_source)
-             && ((close_wait > 4'd1) || ((close_wait == 4'd1) && !(commit_now && (head_source == close_source))));
-    head_return <= {1'b0, head_length_next} + (undo_next ? {5'd0, close_amount} : 13'd0);
+  // Add the queue base to the event's tail in the event stage
+  always_comb begin
+    event_tail = {event_base + event_end[16:7], event_end[6:0]};
   end
 
   // Source state
@@ -1137,6 +1498,7 @@ module link_capture (
       disabling <= 16'd0;
       flush_pending <= 16'd0;
       close_outstanding <= 16'd0;
+      placed <= 16'd0;
       for (int s = 0; s < SOURCES; s++) begin
         base[s] <= 10'd0;
         size[s] <= 11'd0;
@@ -1155,24 +1517,31 @@ module link_capture (
         logic [17:0] returned;
         logic [17:0] credited;
 
-        // Sum the space taken and returned in one adder
-        // A reservation and a close never meet on one source, because a close takes its space in the
-        // cycle after it is carried out, which follows a cycle without a start of its source.
-        taken = 18'd0;
-        if (start_in_valid && start_in_room && start_in_select[s]) begin
-          taken = {6'd0, start_in_length};
-        end else if (close_take && close_select[s]) begin
-          taken = {10'd0, close_amount};
+        // Sum the space taken and returned
+        // A close placed by the start stage takes its rest of the row together with that frame's length.
+        // A close placed now behind the frame in the start stage never goes with a close of that frame,
+        // so its rest of the row comes summed with the frame's length.
+        if (start_in_valid && start_in_select[s] && start_in_room) begin
+          taken = {5'd0, place_now[s] ? start_in_take_placed : start_in_take_room};
+        end else if (place_now[s]) begin
+          taken = {10'd0, place_rest[s]};
+        end else if (start_in_valid && start_in_select[s]) begin
+          taken = {10'd0, start_in_take_none};
+        end else begin
+          taken = 18'd0;
         end
         returned = 18'd0;
-        if ((rollback_now || void_now) && head_select[s]) begin
-          returned = {5'd0, head_return};
+        if (return_select[s]) begin
+          returned = {6'd0, return_length};
+        end
+        if (move_return_valid && move_return_select[s]) begin
+          returned = returned + {move_return_rows, 7'd0};
         end
         credited = 18'd0;
-        if (credit_in_valid && (credit_in_source == 4'(s)) && (credit_in_kind == CREDIT_RETURN)) begin
+        if (credit_return[s]) begin
           credited = {credit_in_rows, 7'd0};
         end
-        if (credit_in_valid && (credit_in_source == 4'(s)) && (credit_in_kind == CREDIT_ENABLE)) begin
+        if (credit_enable[s]) begin
           avail[s] <= {credit_in_rows, 7'd0};
         end else begin
           avail[s] <= (avail[s] + returned + credited) - taken;
@@ -1187,23 +1556,36 @@ module link_capture (
         end
 
         // Roll back to the frame's start, behind which a new frame may reserve in the same cycle
+        // A placed close ahead of the frame moves to its start, and the source goes on at the next row.
         if (rollback_now && (head_source == 4'(s))) begin
           if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
             reserve_position[s] <= new_record_end;
             pending_count[s] <= 4'd1;
           end else begin
-            reserve_position[s] <= head_start;
+            reserve_position[s] <= head_move ? head_start_skip : head_start;
             pending_count[s] <= 4'd0;
+          end
+          if (head_move && placed[s]) begin
+            close_point[s] <= head_start;
+            placed[s] <= (head_start[6:0] != 7'd0);
           end
         end
 
-        // Reserve the rest of the open row for a close, or give it back
-        if (side_valid && side_close && (side_source == 4'(s))) begin
-          reserve_position[s] <= {(reserve_position[s][16:7] == last_offset[s]) ? 10'd0 : reserve_position[s][16:7] + 10'd1, 7'd0};
+        // Place a close and give up the rest of its row
+        if (start_in_placed && start_in_select[s]) begin
+          reserve_position[s] <= start_in_point_skip;
+          close_point[s] <= start_in_point;
+          placed[s] <= 1'b1;
           flush_pending[s] <= 1'b0;
         end
-        if (undo_now && close_select[s]) begin
-          flush_pending[s] <= 1'b1;
+        if (place_now[s]) begin
+          reserve_position[s] <= place_skip[s];
+          close_point[s] <= place_point[s];
+          placed[s] <= 1'b1;
+          flush_pending[s] <= 1'b0;
+        end
+        if (close_finish && finish_select[s]) begin
+          placed[s] <= 1'b0;
         end
         if (close_push && close_select[s]) begin
           close_outstanding[s] <= 1'b1;
@@ -1211,7 +1593,7 @@ module link_capture (
         if (trivial_flush[s]) begin
           flush_pending[s] <= 1'b0;
         end
-        if (side_valid && !side_close && (side_source == 4'(s))) begin
+        if (side_valid && (side_source == 4'(s))) begin
           disabling[s] <= 1'b0;
           reserve_position[s] <= 17'd0;
         end
@@ -1232,11 +1614,13 @@ module link_capture (
               reserve_position[s] <= 17'd0;
               flush_pending[s] <= 1'b0;
               close_outstanding[s] <= 1'b0;
+              placed[s] <= 1'b0;
             end
             CREDIT_DISABLE: begin
               enabled[s] <= 1'b0;
               disabling[s] <= 1'b1;
               flush_pending[s] <= 1'b0;
+              placed[s] <= 1'b0;
             end
             CREDIT_FLUSH: begin
               flush_pending[s] <= enabled[s];
