@@ -554,3 +554,8 @@ The RTL is frozen from commit ``dc15b26``. Each later change is listed with its 
    * - third
      - ``d545b7d``, ``e9b07f6``, ``99bd96a``, ``330858a``, ``9fab464``, ``bd7c82e``
      - tests driven from this specification found nine faults on legal inputs
+   * - fourth
+     - ``62eb4d2``, ``de59c96``, ``95af0e1``, ``dd42f5d``, ``c00f89b``, ``f287ee5``, ``fc61acd``,
+       ``c923755``, ``d5b8b24``, ``843742e``
+     - tests driven from this specification found a replay lost in a small queue, closes held by
+       traffic, and counts and table records lost when a phase decides several frames
