@@ -139,13 +139,13 @@ Both pin edges are vertical, so pins lie on M4, the horizontal layer under the t
    * - ``bank_wr_*``, ``bank_rd_*``, ``core_clk``, ``xbar_*``
      - east, from the south end upward
      - 892
-     - 2 tracks (0.096)
-     - 85.5, from 2.1 to 87.6, with ``core_clk`` at 53.3
+     - 3 tracks (0.144)
+     - 128.3, from 2.1 to 130.4, with ``core_clk`` at 79.0
    * - ``csr_*``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - east, above the previous group
      - 138
      - 4 tracks (0.192)
-     - 26.3, from 88.7 to 115.0
+     - 26.3, from 131.5 to 157.8
 
 Each lane's 66 receive pins take 15.8 of the west edge, so lanes 0 to 3 lie above lanes 4 to 7 as the
 two rows of deskew SRAMs do.
@@ -354,7 +354,7 @@ the register pins and a skew of 25, under the limit of 60 at every pin of the tr
 routed on M4 to M6 in the partition and on M4 to M7 at the top, and are estimated as M5 until they are
 routed.
 
-In the partition the clock pin stands at 53.3 on the east edge. The tree reaches the 31,209 registers
+In the partition the clock pin stands at 79.0 on the east edge. The tree reaches the 31,209 registers
 through 1,315 buffers in 10 to 13 levels, with a latency of 382 to 388 at the slow corner as built.
 
 At the top ``core_clk`` enters at the spine's north edge, and the tree reaches the spine's registers and
