@@ -732,6 +732,127 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,809
      - *Nine RTL faults and the new layout of both levels*
+   * - late-1
+     - ``61edd47`` with a BUFx4 late drain clock
+     - top
+     - GDS, on head-13's partition, not kept
+     - +3.6
+     - not recorded
+     - +10.4
+     - none
+     - 0
+     - 59,809
+     - *Closes, retry records and the fourth change's layout*
+   * - trim-1
+     - ``61edd47`` with the ECO's drain_ready hold trim
+     - top
+     - GDS, on head-13's partition, not kept
+     - +5.2
+     - not recorded
+     - +9.9
+     - none
+     - 0
+     - 59,809
+     - *Closes, retry records and the fourth change's layout*
+   * - late-2
+     - ``0572e03``
+     - top
+     - GDS, on head-13's partition
+     - +5.7
+     - 0
+     - +9.5
+     - none
+     - 0
+     - 59,809
+     - *Closes, retry records and the fourth change's layout*
+   * - trial-17
+     - the first mends, ``21019b9`` and ``c923755``
+     - partition
+     - global route, stopped
+     - -132.1 (placement)
+     - not recorded
+     - not run
+     - GRT-0116
+     - not run
+     - about 158,000
+     - *Closes, retry records and the fourth change's layout*
+   * - trial-18
+     - ``95af0e1``, with an earlier form of ``843742e``
+     - partition
+     - route
+     - -248.1 (route)
+     - -124,980 (route)
+     - +10.3
+     - none
+     - not recorded
+     - not recorded
+     - *Closes, retry records and the fourth change's layout*
+   * - trial-19
+     - the RTL of ``cb42231``
+     - partition
+     - GDS
+     - -236.6
+     - -87,813
+     - +8.2
+     - none
+     - 0
+     - 156,596
+     - *Closes, retry records and the fourth change's layout*
+   * - place-1
+     - trial-19 with a placement density of 0.68
+     - partition
+     - global route, stopped
+     - -390.8 (global route)
+     - not recorded
+     - not run
+     - none
+     - not run
+     - 156,596
+     - *Closes, retry records and the fourth change's layout*
+   * - pitch-3
+     - ``73d50a9`` with spine pins 3 tracks apart
+     - partition
+     - GDS
+     - -90.5
+     - -45,262
+     - +10.0
+     - none
+     - 0
+     - 156,596
+     - *Closes, retry records and the fourth change's layout*
+   * - pitch-3
+     - as above
+     - top
+     - GDS, on pitch-3's partition
+     - -20.4
+     - -134.8
+     - +10.9
+     - none
+     - 0
+     - 60,076
+     - *Closes, retry records and the fourth change's layout*
+   * - pitch-4
+     - ``73d50a9`` with spine pins 4 tracks apart
+     - partition
+     - route, stopped
+     - -100.5 (route)
+     - not recorded
+     - +10.1
+     - none
+     - not recorded
+     - 156,596
+     - *Closes, retry records and the fourth change's layout*
+   * - drc-1
+     - ``d838a17``, sign-off rule, clock and constraint checks
+     - top
+     - head-13's GDS
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 26 and 1,781 markers, two tool: rows
+     - 59,809
+     - *Closes, retry records and the fourth change's layout*
 
 Records of runs that changed the design or the specification:
 
@@ -753,3 +874,4 @@ Records of runs that changed the design or the specification:
 - *Partition clock trim and the ECO's port budgets*
 - *One-row and realignment checks inside the testbench's runs*
 - *Nine RTL faults and the new layout of both levels*
+- *Closes, retry records and the fourth change's layout*
