@@ -183,7 +183,17 @@ Flat timing on pitch-3 misses functional setup by 90.52 ps over 5,560 endpoints 
 over 4 at FF, on the partition's own bank read paths, and reads the PHY inputs into the copies at
 -25.16 ps and ``drain_ready`` at -6.20 ps. Shift mode and every hold check pass.
 
-The flow of this commit is that of pitch-3. Closing the partition needs room for the fourth change's
+The floorplan check fails on pitch-3: the netlist starts at 66.6% of the core, beyond the 4 points
+from 62% that the fixed outline allows. Run resize-1 grew the partition by 10 sites and 12 rows to
+248.832 x 238.680 (core 246.672 x 236.520) and the top to match. It placed at 71% (-16.4 ps, -33.2 ps
+after the tree), and global routing stopped with congestion at the same corner::
+
+   [INFO GRT-1286] Routing has little room in the area from (167.6, 0.0) to (248.8, 63.8) um: 2735 nets must cross its edge, and at these settings the router counts 3063 tracks across it.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+So more room alone does not clear the east end of the bank row, where capture, the bank write queues
+and the spine pins meet; the outline of resize-1 was not kept. The flow of this commit is that of
+pitch-3. Closing the partition needs room for the fourth change's
 cells (a larger outline, or less area in capture and the record queue); neither is done, and both
 levels' slack rows stand in ``signoff/pending``.
 

@@ -853,6 +853,17 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 26 and 1,781 markers, two tool: rows
      - 59,809
      - *Closes, retry records and the fourth change's layout*
+   * - resize-1
+     - pitch-3 with a partition of 248.832 x 238.680 um
+     - partition
+     - global route, stopped
+     - -33.2 (tree)
+     - not recorded
+     - +9.8 (tree)
+     - GRT-0116
+     - not run
+     - 156,596
+     - *Closes, retry records and the fourth change's layout*
 
 Records of runs that changed the design or the specification:
 
