@@ -66,8 +66,11 @@ proc register_leaves {root} {
 # Hang each SRAM clock pin on the register tree
 # Each pin gets a buffer of its own, fed from the same net as the driver of the nearest register
 # leaf, so that the SRAM is clocked with the registers around it and no leaf's load grows. The
-# buffer is the largest of the tree's, since an SRAM clock pin loads as much as 40 flip-flops.
-set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers end]]
+# buffer is the root's, the largest, since an SRAM clock pin loads as much as 40 flip-flops. It
+# stands halfway between that leaf's driver and the pin, since the bank SRAMs' clock pins lie at the
+# foot of the pin channels, up to 90 um from the nearest leaf, and a buffer at either end of that
+# wire broke the clock slew limit or clocked the SRAM 100 ps after its registers.
+set sram_buffer [[ord::get_db] findMaster $clock_root_buffer]
 set added 0
 foreach entry $sram_clocks {
     lassign $entry pin net_name
@@ -98,6 +101,20 @@ foreach entry $sram_clocks {
             set feed [$iterm getNet]
         }
     }
+    # A pin far from its leaf takes its clock from further up the tree, one level for each
+    # sram_clock_reach of wire, since that wire delays it about as much as a level of the tree.
+    set levels [expr {int([ord::dbu_to_microns [lindex $best 0]] / $sram_clock_reach)}]
+    for {set climbed 0} {$climbed < $levels} {incr climbed} {
+        set upper [$feed getFirstOutput]
+        if {$upper eq "NULL" || ![regexp {^(BUF|CKBUF)} [[[$upper getInst] getMaster] getName]]} {
+            break
+        }
+        foreach iterm [[$upper getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set feed [$iterm getNet]
+            }
+        }
+    }
     set name "sram_clock_[incr added]"
     set buffer [odb::dbInst_create $block $sram_buffer $name]
     set output [odb::dbNet_create $block ${name}_net]
@@ -110,10 +127,11 @@ foreach entry $sram_clocks {
     }
     $pin connect $output
     $output setSigType CLOCK
-    $buffer setLocation $pin_x $pin_y
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s/%s fed from %s, beside %s %.1f um away" [[$pin getInst] getName] \
-        [[$pin getMTerm] getName] [$feed getName] [$leaf_buffer getName] \
+    puts [format "cts: %s/%s fed from %s, %d levels above %s %.1f um away" [[$pin getInst] getName] \
+        [[$pin getMTerm] getName] [$feed getName] $climbed [$leaf_buffer getName] \
         [ord::dbu_to_microns [lindex $best 0]]]
 }
 detailed_placement

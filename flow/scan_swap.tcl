@@ -26,8 +26,12 @@ foreach inst [$block getInsts] {
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
+    if {$region ne "NULL"} {
+        $region addInst $scan_inst     ;# a register kept in a region of the floorplan stays in it
+    }
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$scan_inst findITerm $pin] connect $net

@@ -1,10 +1,11 @@
 # Link partition layout settings
 
 # Floorplan
-# The first netlist holds 34,535 um2 of cells and SRAMs, and taps add about 290 um2, so the core
-# needs 56,200 um2 at 62%. The outline fills its quarter of a die 1.2 times as wide as tall.
-set die_width 244.512           ;# 566 x 0.432 um, so mirrored copies land on the sites and tracks
-set die_height 232.200          ;# 430 rows of 0.54 um, 0.024 um over a multiple of the M4 pitch for MX copies
+# The netlist of the fourth change after the RTL freeze holds 36,860 um2 of cells and SRAMs, and taps
+# add about 290 um2, so the core needs 59,900 um2 at 62%; this outline starts at 61.6%. It fills
+# its quarter of a die 1.2 times as wide as tall.
+set die_width 254.880           ;# 590 x 0.432 um, so mirrored copies land on the sites and tracks
+set die_height 240.840          ;# 446 rows of 0.54 um, 0.024 um over a multiple of the M4 pitch for MX copies
 set core_margin 1.08            ;# four rows and twenty sites, keeps cells off the abutting top edge
 set start_utilization 0.62      ;# cells, taps and SRAMs over the core, from the first netlist
 set start_tolerance 0.04        ;# the outline is fixed, so the netlist may drift this far before it is resized
@@ -13,6 +14,10 @@ set clock_layers M4-M6
 
 # Macros
 set bank_sram fakeram_256x128   ;# eight, one row along the south edge, pins facing in pairs
+# Each pair stands upside down (R180 and MX), so that the SRAMs' read pins, which the kit puts on
+# the lower 37 um of the pin edge, face north: the 1,024 read wires, which all run to the spine
+# edge, then leave the row at its top, and not along the south edge past the other SRAMs.
+set bank_orientations {R180 MX} ;# left and right SRAM of a pair
 set bank_channel 8.0            ;# shared pin channel of a pair, room for about five hold buffers a pin
 set deskew_sram fakeregfile_64x64 ;# eight, four wide and two high behind the input registers
 set deskew_channel 6.0          ;# shared pin channel of a deskew pair
@@ -62,6 +67,7 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_slew_limit 60         ;# at every pin of the tree, slow corner
 set clock_max_slew 50           ;# the builder's aim at register pins, below the limit that routed wires eat into
+set sram_clock_reach 30.0       ;# um of wire to an SRAM clock pin that cost about a level of the tree (run flip-1)
 set clock_max_skew 25           ;# port registers may stand 30 ps from the mean arrival
 set hold_margin 10              ;# flat timing reads hold inside a block 4 to 6 ps worse than alone
 

@@ -18,7 +18,9 @@ source $platform/openRoad/make_tracks.tcl
 # Place one macro by its lower left corner
 proc place {name x y orientation} {
     global macro_grid
-    place_macro -macro_name $name -location [list [snap $x 0.054] [snap $y $macro_grid]] \
+    # an SRAM turned upside down keeps its half-pitch offset from the grid
+    set offset [expr {$orientation in {R180 MX} ? $macro_grid / 2 : 0.0}]
+    place_macro -macro_name $name -location [list [snap $x 0.054] [expr {[snap [expr {$y - $offset}] $macro_grid] + $offset}]] \
         -orientation $orientation -exact
     set box [[[ord::get_db_block] findInst $name] getBBox]
     puts [format "macro %s %s at %.3f %.3f" $name $orientation [ord::dbu_to_microns [$box xMin]] \
@@ -44,12 +46,18 @@ if {[llength $banks] != 8} {
 set bank_width [width_of $bank_sram]
 set bank_height [height_of $bank_sram]
 set x $core_margin
+# Pin centers stand 0.012 over a multiple of the M4 pitch in the SRAM's own frame, as the tracks do
+# in the core's, so an SRAM turned upside down stands half a pitch off the grid.
+lassign $bank_orientations left_orientation right_orientation
 set bank_y [snap $core_margin $macro_grid]
+if {$left_orientation in {R180 MX}} {
+    set bank_y [expr {$bank_y + $macro_grid / 2}]
+}
 set channels {}
 foreach {left right} $banks {
-    set box [place $left $x $bank_y MY]
+    set box [place $left $x $bank_y $left_orientation]
     set channel_left [ord::dbu_to_microns [$box xMax]]
-    set box [place $right [expr {$channel_left + $bank_channel}] $bank_y R0]
+    set box [place $right [expr {$channel_left + $bank_channel}] $bank_y $right_orientation]
     lappend channels [list $channel_left [ord::dbu_to_microns [$box xMin]]]
     set x [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}]
 }
@@ -103,6 +111,35 @@ foreach first $macros {
     }
 }
 
+# Write data registers above their own sub-bank
+# Each sub-bank's 256 write data registers drive only its two SRAMs. Left to the placer they spread
+# along the whole row after the write queue, and their wires cross the other SRAMs low in the row.
+set write_band 16.0             ;# height of the band above the row that holds them
+set block [ord::get_db_block]
+set pair_boxes {}
+foreach {left right} $banks {
+    lappend pair_boxes [list [[[$block findInst $left] getBBox] xMin] [[[$block findInst $right] getBBox] xMax]]
+}
+set band_bottom [ord::microns_to_dbu [expr {$bank_top + $macro_halo}]]
+set band_top [ord::microns_to_dbu [expr {$bank_top + $macro_halo + $write_band}]]
+set write_regions {}
+foreach pair $pair_boxes k {0 1 2 3} {
+    set region [odb::dbRegion_create $block write_data_$k]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [lindex $pair 0] $band_bottom [lindex $pair 1] $band_top
+    lappend write_regions $region
+}
+set fenced 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_bank\.sram_write_data\\?\[([0-3])\\?\]} [$inst getName] -> k]} {
+        [lindex $write_regions $k] addInst $inst
+        incr fenced
+    }
+}
+if {$fenced != 1024} {
+    error "expected 1,024 write data registers of the sub-banks, found $fenced"
+}
+
 # Keep logic out of the pin channels
 # Only repair buffers may go there, so that hold buffers find room next to the SRAM pins.
 foreach channel $channels {
@@ -128,8 +165,10 @@ proc place_edge_pins {names edge start direction tracks} {
 set phy_pins [ports_like {phy_rx_data* phy_rx_valid phy_retry_ready phy_retry_valid phy_retry_seq*}]
 place_edge_pins $phy_pins west [expr {$core_top - 0.5}] -1 $phy_pin_pitch
 
-# Spine edge, bank and crossbar at the south end with the clock between them
-set spine_pins [ports_like {bank_wr_* bank_rd_valid bank_rd_row* bank_rd_data* core_clk xbar_*}]
+# Spine edge, crossbar and bank at the south end with the clock between them
+# The crossbar's pins come first, so that the read data pins stand beside the SRAMs' read pins at
+# the top of the bank row and the write pins above the row, beside the write queue.
+set spine_pins [ports_like {xbar_* core_clk bank_rd_data* bank_rd_row* bank_rd_valid bank_wr_*}]
 set y [place_edge_pins $spine_pins east [expr {$core_margin + 1.0}] 1 $spine_pin_pitch]
 set control_pins [ports_like {csr_* core_rst_n scan_en scan_mode scan_in* scan_out*}]
 place_edge_pins $control_pins east [expr {$y + 1.0}] 1 $control_pin_pitch

@@ -3,8 +3,8 @@
 # Floorplan
 # Two partitions a side around a 69 um spine, with 4.3 um strips for the PHY port buffers,
 # give a die 1.2 times as wide as tall.
-set partition_width 244.512
-set partition_height 232.200
+set partition_width 254.880
+set partition_height 240.840
 set strip_width 4.320           ;# 10 x 0.432 um, port buffers in front of the PHY edges
 set spine_width 68.904          ;# the spine's own column, so that the right copies start on 0.216 + k x 0.432 um
 set channel_height 7.560        ;# under the 10 um limit, and upper copies start on a multiple of 2.16 um

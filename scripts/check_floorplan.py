@@ -232,13 +232,23 @@ def check_pins_top(check, design, settings):
         check.expect(len(lanes) == 528 and len(steps) == 1, f"phy{link}_rx_data in lane order")
 
 
+def pins_on_tracks(design, sizes, name, grid):
+    """The kit's SRAM pins stand 0.012 over a multiple of the M4 pitch in their own frame, as the core's
+    tracks do, so an SRAM stands on the grid, or half a pitch off it where it is turned upside down."""
+    x0, y0, x1, y1 = box(design, sizes, name)
+    flipped = ORIENTATION[design["components"][name]["place"][2]] in ("R180", "MX")
+    steps = (y1 - grid / 2) / grid if flipped else y0 / grid
+    return abs(steps - round(steps)) < 1e-3
+
+
 def check_macros_link(check, design, sizes, settings):
     by_master = collections.defaultdict(list)
     for name, component in design["components"].items():
         by_master[component["master"]].append(name)
     banks = sorted(by_master[settings["bank_sram"]], key=lambda name: design["components"][name]["place"][0])
     orientations = [ORIENTATION[design["components"][name]["place"][2]] for name in banks]
-    check.expect(len(banks) == 8 and orientations == ["MY", "R0"] * 4, f"bank SRAMs in facing pairs ({' '.join(orientations)})")
+    pair = str(settings["bank_orientations"]).split()
+    check.expect(len(banks) == 8 and orientations == pair * 4, f"bank SRAMs in facing pairs ({' '.join(orientations)})")
     channels = [box(design, sizes, right)[0] - box(design, sizes, left)[2] for left, right in zip(banks[0::2], banks[1::2])]
     check.expect(channels and all(abs(width - settings["bank_channel"]) < 0.1 for width in channels),
                  f"bank pin channels {', '.join(f'{width:.2f}' for width in channels)} um")
@@ -252,8 +262,7 @@ def check_macros_link(check, design, sizes, settings):
     retry = by_master[settings["retry_sram"]]
     check.expect(len(retry) == 1 and ORIENTATION[design["components"][retry[0]]["place"][2]] == "MY",
                  "retry SRAM with its pins facing the frame unit")
-    off_grid = [name for name in banks + lanes + retry
-                if abs(box(design, sizes, name)[1] / settings["macro_grid"] - round(box(design, sizes, name)[1] / settings["macro_grid"])) > 1e-3]
+    off_grid = [name for name in banks + lanes + retry if not pins_on_tracks(design, sizes, name, settings["macro_grid"])]
     check.expect(not off_grid, "SRAM pins on the M4 tracks" + (f" ({off_grid[0]})" if off_grid else ""))
 
 

@@ -1,2 +1,2 @@
-# Turn the first mirrored bank SRAM so that its pins face away from its channel
-0,/(fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/
+# Turn the first bank SRAM, which stands upside down (S), so that its pins face away from its channel
+0,/(fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) S ;/s//\1 FS ;/
