@@ -2,696 +2,696 @@
 
 [power]
 sources.VDD = [
-    ["M9", 8.284, 5.980],
-    ["M9", 8.284, 10.980],
-    ["M9", 8.284, 15.980],
-    ["M9", 8.284, 55.980],
-    ["M9", 8.284, 60.980],
-    ["M9", 8.284, 65.980],
-    ["M9", 8.284, 105.980],
-    ["M9", 8.284, 110.980],
-    ["M9", 8.284, 115.980],
-    ["M9", 8.284, 155.980],
-    ["M9", 8.284, 160.980],
-    ["M9", 8.284, 165.980],
-    ["M9", 8.284, 205.980],
-    ["M9", 8.284, 210.980],
-    ["M9", 8.284, 215.980],
-    ["M9", 8.284, 255.980],
-    ["M9", 8.284, 260.980],
-    ["M9", 8.284, 265.980],
-    ["M9", 8.284, 305.980],
-    ["M9", 8.284, 310.980],
-    ["M9", 8.284, 315.980],
-    ["M9", 8.284, 355.980],
-    ["M9", 8.284, 360.980],
-    ["M9", 8.284, 365.980],
-    ["M9", 8.284, 405.980],
-    ["M9", 8.284, 410.980],
-    ["M9", 8.284, 415.980],
-    ["M9", 8.284, 455.980],
-    ["M9", 8.284, 460.980],
-    ["M9", 8.284, 465.980],
-    ["M9", 58.284, 5.980],
-    ["M9", 58.284, 10.980],
-    ["M9", 58.284, 15.980],
-    ["M9", 58.284, 55.980],
-    ["M9", 58.284, 60.980],
-    ["M9", 58.284, 65.980],
-    ["M9", 58.284, 105.980],
-    ["M9", 58.284, 110.980],
-    ["M9", 58.284, 115.980],
-    ["M9", 58.284, 155.980],
-    ["M9", 58.284, 160.980],
-    ["M9", 58.284, 165.980],
-    ["M9", 58.284, 205.980],
-    ["M9", 58.284, 210.980],
-    ["M9", 58.284, 215.980],
-    ["M9", 58.284, 255.980],
-    ["M9", 58.284, 260.980],
-    ["M9", 58.284, 265.980],
-    ["M9", 58.284, 305.980],
-    ["M9", 58.284, 310.980],
-    ["M9", 58.284, 315.980],
-    ["M9", 58.284, 355.980],
-    ["M9", 58.284, 360.980],
-    ["M9", 58.284, 365.980],
-    ["M9", 58.284, 405.980],
-    ["M9", 58.284, 410.980],
-    ["M9", 58.284, 415.980],
-    ["M9", 58.284, 455.980],
-    ["M9", 58.284, 460.980],
-    ["M9", 58.284, 465.980],
-    ["M9", 108.284, 5.980],
-    ["M9", 108.284, 10.980],
-    ["M9", 108.284, 15.980],
-    ["M9", 108.284, 55.980],
-    ["M9", 108.284, 60.980],
-    ["M9", 108.284, 65.980],
-    ["M9", 108.284, 105.980],
-    ["M9", 108.284, 110.980],
-    ["M9", 108.284, 115.980],
-    ["M9", 108.284, 155.980],
-    ["M9", 108.284, 160.980],
-    ["M9", 108.284, 165.980],
-    ["M9", 108.284, 205.980],
-    ["M9", 108.284, 210.980],
-    ["M9", 108.284, 215.980],
-    ["M9", 108.284, 255.980],
-    ["M9", 108.284, 260.980],
-    ["M9", 108.284, 265.980],
-    ["M9", 108.284, 305.980],
-    ["M9", 108.284, 310.980],
-    ["M9", 108.284, 315.980],
-    ["M9", 108.284, 355.980],
-    ["M9", 108.284, 360.980],
-    ["M9", 108.284, 365.980],
-    ["M9", 108.284, 405.980],
-    ["M9", 108.284, 410.980],
-    ["M9", 108.284, 415.980],
-    ["M9", 108.284, 455.980],
-    ["M9", 108.284, 460.980],
-    ["M9", 108.284, 465.980],
-    ["M9", 158.284, 5.980],
-    ["M9", 158.284, 10.980],
-    ["M9", 158.284, 15.980],
-    ["M9", 158.284, 55.980],
-    ["M9", 158.284, 60.980],
-    ["M9", 158.284, 65.980],
-    ["M9", 158.284, 105.980],
-    ["M9", 158.284, 110.980],
-    ["M9", 158.284, 115.980],
-    ["M9", 158.284, 155.980],
-    ["M9", 158.284, 160.980],
-    ["M9", 158.284, 165.980],
-    ["M9", 158.284, 205.980],
-    ["M9", 158.284, 210.980],
-    ["M9", 158.284, 215.980],
-    ["M9", 158.284, 255.980],
-    ["M9", 158.284, 260.980],
-    ["M9", 158.284, 265.980],
-    ["M9", 158.284, 305.980],
-    ["M9", 158.284, 310.980],
-    ["M9", 158.284, 315.980],
-    ["M9", 158.284, 355.980],
-    ["M9", 158.284, 360.980],
-    ["M9", 158.284, 365.980],
-    ["M9", 158.284, 405.980],
-    ["M9", 158.284, 410.980],
-    ["M9", 158.284, 415.980],
-    ["M9", 158.284, 455.980],
-    ["M9", 158.284, 460.980],
-    ["M9", 158.284, 465.980],
-    ["M9", 208.284, 5.980],
-    ["M9", 208.284, 10.980],
-    ["M9", 208.284, 15.980],
-    ["M9", 208.284, 55.980],
-    ["M9", 208.284, 60.980],
-    ["M9", 208.284, 65.980],
-    ["M9", 208.284, 105.980],
-    ["M9", 208.284, 110.980],
-    ["M9", 208.284, 115.980],
-    ["M9", 208.284, 155.980],
-    ["M9", 208.284, 160.980],
-    ["M9", 208.284, 165.980],
-    ["M9", 208.284, 205.980],
-    ["M9", 208.284, 210.980],
-    ["M9", 208.284, 215.980],
-    ["M9", 208.284, 255.980],
-    ["M9", 208.284, 260.980],
-    ["M9", 208.284, 265.980],
-    ["M9", 208.284, 305.980],
-    ["M9", 208.284, 310.980],
-    ["M9", 208.284, 315.980],
-    ["M9", 208.284, 355.980],
-    ["M9", 208.284, 360.980],
-    ["M9", 208.284, 365.980],
-    ["M9", 208.284, 405.980],
-    ["M9", 208.284, 410.980],
-    ["M9", 208.284, 415.980],
-    ["M9", 208.284, 455.980],
-    ["M9", 208.284, 460.980],
-    ["M9", 208.284, 465.980],
-    ["M9", 258.284, 5.980],
-    ["M9", 258.284, 10.980],
-    ["M9", 258.284, 15.980],
-    ["M9", 258.284, 55.980],
-    ["M9", 258.284, 60.980],
-    ["M9", 258.284, 65.980],
-    ["M9", 258.284, 105.980],
-    ["M9", 258.284, 110.980],
-    ["M9", 258.284, 115.980],
-    ["M9", 258.284, 155.980],
-    ["M9", 258.284, 160.980],
-    ["M9", 258.284, 165.980],
-    ["M9", 258.284, 205.980],
-    ["M9", 258.284, 210.980],
-    ["M9", 258.284, 215.980],
-    ["M9", 258.284, 255.980],
-    ["M9", 258.284, 260.980],
-    ["M9", 258.284, 265.980],
-    ["M9", 258.284, 305.980],
-    ["M9", 258.284, 310.980],
-    ["M9", 258.284, 315.980],
-    ["M9", 258.284, 355.980],
-    ["M9", 258.284, 360.980],
-    ["M9", 258.284, 365.980],
-    ["M9", 258.284, 405.980],
-    ["M9", 258.284, 410.980],
-    ["M9", 258.284, 415.980],
-    ["M9", 258.284, 455.980],
-    ["M9", 258.284, 460.980],
-    ["M9", 258.284, 465.980],
-    ["M9", 308.284, 5.980],
-    ["M9", 308.284, 10.980],
-    ["M9", 308.284, 15.980],
-    ["M9", 308.284, 55.980],
-    ["M9", 308.284, 60.980],
-    ["M9", 308.284, 65.980],
-    ["M9", 308.284, 105.980],
-    ["M9", 308.284, 110.980],
-    ["M9", 308.284, 115.980],
-    ["M9", 308.284, 155.980],
-    ["M9", 308.284, 160.980],
-    ["M9", 308.284, 165.980],
-    ["M9", 308.284, 205.980],
-    ["M9", 308.284, 210.980],
-    ["M9", 308.284, 215.980],
-    ["M9", 308.284, 255.980],
-    ["M9", 308.284, 260.980],
-    ["M9", 308.284, 265.980],
-    ["M9", 308.284, 305.980],
-    ["M9", 308.284, 310.980],
-    ["M9", 308.284, 315.980],
-    ["M9", 308.284, 355.980],
-    ["M9", 308.284, 360.980],
-    ["M9", 308.284, 365.980],
-    ["M9", 308.284, 405.980],
-    ["M9", 308.284, 410.980],
-    ["M9", 308.284, 415.980],
-    ["M9", 308.284, 455.980],
-    ["M9", 308.284, 460.980],
-    ["M9", 308.284, 465.980],
-    ["M9", 358.284, 5.980],
-    ["M9", 358.284, 10.980],
-    ["M9", 358.284, 15.980],
-    ["M9", 358.284, 55.980],
-    ["M9", 358.284, 60.980],
-    ["M9", 358.284, 65.980],
-    ["M9", 358.284, 105.980],
-    ["M9", 358.284, 110.980],
-    ["M9", 358.284, 115.980],
-    ["M9", 358.284, 155.980],
-    ["M9", 358.284, 160.980],
-    ["M9", 358.284, 165.980],
-    ["M9", 358.284, 205.980],
-    ["M9", 358.284, 210.980],
-    ["M9", 358.284, 215.980],
-    ["M9", 358.284, 255.980],
-    ["M9", 358.284, 260.980],
-    ["M9", 358.284, 265.980],
-    ["M9", 358.284, 305.980],
-    ["M9", 358.284, 310.980],
-    ["M9", 358.284, 315.980],
-    ["M9", 358.284, 355.980],
-    ["M9", 358.284, 360.980],
-    ["M9", 358.284, 365.980],
-    ["M9", 358.284, 405.980],
-    ["M9", 358.284, 410.980],
-    ["M9", 358.284, 415.980],
-    ["M9", 358.284, 455.980],
-    ["M9", 358.284, 460.980],
-    ["M9", 358.284, 465.980],
-    ["M9", 408.284, 5.980],
-    ["M9", 408.284, 10.980],
-    ["M9", 408.284, 15.980],
-    ["M9", 408.284, 55.980],
-    ["M9", 408.284, 60.980],
-    ["M9", 408.284, 65.980],
-    ["M9", 408.284, 105.980],
-    ["M9", 408.284, 110.980],
-    ["M9", 408.284, 115.980],
-    ["M9", 408.284, 155.980],
-    ["M9", 408.284, 160.980],
-    ["M9", 408.284, 165.980],
-    ["M9", 408.284, 205.980],
-    ["M9", 408.284, 210.980],
-    ["M9", 408.284, 215.980],
-    ["M9", 408.284, 255.980],
-    ["M9", 408.284, 260.980],
-    ["M9", 408.284, 265.980],
-    ["M9", 408.284, 305.980],
-    ["M9", 408.284, 310.980],
-    ["M9", 408.284, 315.980],
-    ["M9", 408.284, 355.980],
-    ["M9", 408.284, 360.980],
-    ["M9", 408.284, 365.980],
-    ["M9", 408.284, 405.980],
-    ["M9", 408.284, 410.980],
-    ["M9", 408.284, 415.980],
-    ["M9", 408.284, 455.980],
-    ["M9", 408.284, 460.980],
-    ["M9", 408.284, 465.980],
-    ["M9", 458.284, 5.980],
-    ["M9", 458.284, 10.980],
-    ["M9", 458.284, 15.980],
-    ["M9", 458.284, 55.980],
-    ["M9", 458.284, 60.980],
-    ["M9", 458.284, 65.980],
-    ["M9", 458.284, 105.980],
-    ["M9", 458.284, 110.980],
-    ["M9", 458.284, 115.980],
-    ["M9", 458.284, 155.980],
-    ["M9", 458.284, 160.980],
-    ["M9", 458.284, 165.980],
-    ["M9", 458.284, 205.980],
-    ["M9", 458.284, 210.980],
-    ["M9", 458.284, 215.980],
-    ["M9", 458.284, 255.980],
-    ["M9", 458.284, 260.980],
-    ["M9", 458.284, 265.980],
-    ["M9", 458.284, 305.980],
-    ["M9", 458.284, 310.980],
-    ["M9", 458.284, 315.980],
-    ["M9", 458.284, 355.980],
-    ["M9", 458.284, 360.980],
-    ["M9", 458.284, 365.980],
-    ["M9", 458.284, 405.980],
-    ["M9", 458.284, 410.980],
-    ["M9", 458.284, 415.980],
-    ["M9", 458.284, 455.980],
-    ["M9", 458.284, 460.980],
-    ["M9", 458.284, 465.980],
-    ["M9", 508.284, 5.980],
-    ["M9", 508.284, 10.980],
-    ["M9", 508.284, 15.980],
-    ["M9", 508.284, 55.980],
-    ["M9", 508.284, 60.980],
-    ["M9", 508.284, 65.980],
-    ["M9", 508.284, 105.980],
-    ["M9", 508.284, 110.980],
-    ["M9", 508.284, 115.980],
-    ["M9", 508.284, 155.980],
-    ["M9", 508.284, 160.980],
-    ["M9", 508.284, 165.980],
-    ["M9", 508.284, 205.980],
-    ["M9", 508.284, 210.980],
-    ["M9", 508.284, 215.980],
-    ["M9", 508.284, 255.980],
-    ["M9", 508.284, 260.980],
-    ["M9", 508.284, 265.980],
-    ["M9", 508.284, 305.980],
-    ["M9", 508.284, 310.980],
-    ["M9", 508.284, 315.980],
-    ["M9", 508.284, 355.980],
-    ["M9", 508.284, 360.980],
-    ["M9", 508.284, 365.980],
-    ["M9", 508.284, 405.980],
-    ["M9", 508.284, 410.980],
-    ["M9", 508.284, 415.980],
-    ["M9", 508.284, 455.980],
-    ["M9", 508.284, 460.980],
-    ["M9", 508.284, 465.980],
-    ["M9", 558.284, 5.980],
-    ["M9", 558.284, 10.980],
-    ["M9", 558.284, 15.980],
-    ["M9", 558.284, 55.980],
-    ["M9", 558.284, 60.980],
-    ["M9", 558.284, 65.980],
-    ["M9", 558.284, 105.980],
-    ["M9", 558.284, 110.980],
-    ["M9", 558.284, 115.980],
-    ["M9", 558.284, 155.980],
-    ["M9", 558.284, 160.980],
-    ["M9", 558.284, 165.980],
-    ["M9", 558.284, 205.980],
-    ["M9", 558.284, 210.980],
-    ["M9", 558.284, 215.980],
-    ["M9", 558.284, 255.980],
-    ["M9", 558.284, 260.980],
-    ["M9", 558.284, 265.980],
-    ["M9", 558.284, 305.980],
-    ["M9", 558.284, 310.980],
-    ["M9", 558.284, 315.980],
-    ["M9", 558.284, 355.980],
-    ["M9", 558.284, 360.980],
-    ["M9", 558.284, 365.980],
-    ["M9", 558.284, 405.980],
-    ["M9", 558.284, 410.980],
-    ["M9", 558.284, 415.980],
-    ["M9", 558.284, 455.980],
-    ["M9", 558.284, 460.980],
-    ["M9", 558.284, 465.980],
+    ["M9", 18.652, 14.620],
+    ["M9", 18.652, 19.620],
+    ["M9", 18.652, 24.620],
+    ["M9", 18.652, 64.620],
+    ["M9", 18.652, 69.620],
+    ["M9", 18.652, 74.620],
+    ["M9", 18.652, 114.620],
+    ["M9", 18.652, 119.620],
+    ["M9", 18.652, 124.620],
+    ["M9", 18.652, 164.620],
+    ["M9", 18.652, 169.620],
+    ["M9", 18.652, 174.620],
+    ["M9", 18.652, 214.620],
+    ["M9", 18.652, 219.620],
+    ["M9", 18.652, 224.620],
+    ["M9", 18.652, 264.620],
+    ["M9", 18.652, 269.620],
+    ["M9", 18.652, 274.620],
+    ["M9", 18.652, 314.620],
+    ["M9", 18.652, 319.620],
+    ["M9", 18.652, 324.620],
+    ["M9", 18.652, 364.620],
+    ["M9", 18.652, 369.620],
+    ["M9", 18.652, 374.620],
+    ["M9", 18.652, 414.620],
+    ["M9", 18.652, 419.620],
+    ["M9", 18.652, 424.620],
+    ["M9", 18.652, 464.620],
+    ["M9", 18.652, 469.620],
+    ["M9", 18.652, 474.620],
+    ["M9", 68.652, 14.620],
+    ["M9", 68.652, 19.620],
+    ["M9", 68.652, 24.620],
+    ["M9", 68.652, 64.620],
+    ["M9", 68.652, 69.620],
+    ["M9", 68.652, 74.620],
+    ["M9", 68.652, 114.620],
+    ["M9", 68.652, 119.620],
+    ["M9", 68.652, 124.620],
+    ["M9", 68.652, 164.620],
+    ["M9", 68.652, 169.620],
+    ["M9", 68.652, 174.620],
+    ["M9", 68.652, 214.620],
+    ["M9", 68.652, 219.620],
+    ["M9", 68.652, 224.620],
+    ["M9", 68.652, 264.620],
+    ["M9", 68.652, 269.620],
+    ["M9", 68.652, 274.620],
+    ["M9", 68.652, 314.620],
+    ["M9", 68.652, 319.620],
+    ["M9", 68.652, 324.620],
+    ["M9", 68.652, 364.620],
+    ["M9", 68.652, 369.620],
+    ["M9", 68.652, 374.620],
+    ["M9", 68.652, 414.620],
+    ["M9", 68.652, 419.620],
+    ["M9", 68.652, 424.620],
+    ["M9", 68.652, 464.620],
+    ["M9", 68.652, 469.620],
+    ["M9", 68.652, 474.620],
+    ["M9", 118.652, 14.620],
+    ["M9", 118.652, 19.620],
+    ["M9", 118.652, 24.620],
+    ["M9", 118.652, 64.620],
+    ["M9", 118.652, 69.620],
+    ["M9", 118.652, 74.620],
+    ["M9", 118.652, 114.620],
+    ["M9", 118.652, 119.620],
+    ["M9", 118.652, 124.620],
+    ["M9", 118.652, 164.620],
+    ["M9", 118.652, 169.620],
+    ["M9", 118.652, 174.620],
+    ["M9", 118.652, 214.620],
+    ["M9", 118.652, 219.620],
+    ["M9", 118.652, 224.620],
+    ["M9", 118.652, 264.620],
+    ["M9", 118.652, 269.620],
+    ["M9", 118.652, 274.620],
+    ["M9", 118.652, 314.620],
+    ["M9", 118.652, 319.620],
+    ["M9", 118.652, 324.620],
+    ["M9", 118.652, 364.620],
+    ["M9", 118.652, 369.620],
+    ["M9", 118.652, 374.620],
+    ["M9", 118.652, 414.620],
+    ["M9", 118.652, 419.620],
+    ["M9", 118.652, 424.620],
+    ["M9", 118.652, 464.620],
+    ["M9", 118.652, 469.620],
+    ["M9", 118.652, 474.620],
+    ["M9", 168.652, 14.620],
+    ["M9", 168.652, 19.620],
+    ["M9", 168.652, 24.620],
+    ["M9", 168.652, 64.620],
+    ["M9", 168.652, 69.620],
+    ["M9", 168.652, 74.620],
+    ["M9", 168.652, 114.620],
+    ["M9", 168.652, 119.620],
+    ["M9", 168.652, 124.620],
+    ["M9", 168.652, 164.620],
+    ["M9", 168.652, 169.620],
+    ["M9", 168.652, 174.620],
+    ["M9", 168.652, 214.620],
+    ["M9", 168.652, 219.620],
+    ["M9", 168.652, 224.620],
+    ["M9", 168.652, 264.620],
+    ["M9", 168.652, 269.620],
+    ["M9", 168.652, 274.620],
+    ["M9", 168.652, 314.620],
+    ["M9", 168.652, 319.620],
+    ["M9", 168.652, 324.620],
+    ["M9", 168.652, 364.620],
+    ["M9", 168.652, 369.620],
+    ["M9", 168.652, 374.620],
+    ["M9", 168.652, 414.620],
+    ["M9", 168.652, 419.620],
+    ["M9", 168.652, 424.620],
+    ["M9", 168.652, 464.620],
+    ["M9", 168.652, 469.620],
+    ["M9", 168.652, 474.620],
+    ["M9", 218.652, 14.620],
+    ["M9", 218.652, 19.620],
+    ["M9", 218.652, 24.620],
+    ["M9", 218.652, 64.620],
+    ["M9", 218.652, 69.620],
+    ["M9", 218.652, 74.620],
+    ["M9", 218.652, 114.620],
+    ["M9", 218.652, 119.620],
+    ["M9", 218.652, 124.620],
+    ["M9", 218.652, 164.620],
+    ["M9", 218.652, 169.620],
+    ["M9", 218.652, 174.620],
+    ["M9", 218.652, 214.620],
+    ["M9", 218.652, 219.620],
+    ["M9", 218.652, 224.620],
+    ["M9", 218.652, 264.620],
+    ["M9", 218.652, 269.620],
+    ["M9", 218.652, 274.620],
+    ["M9", 218.652, 314.620],
+    ["M9", 218.652, 319.620],
+    ["M9", 218.652, 324.620],
+    ["M9", 218.652, 364.620],
+    ["M9", 218.652, 369.620],
+    ["M9", 218.652, 374.620],
+    ["M9", 218.652, 414.620],
+    ["M9", 218.652, 419.620],
+    ["M9", 218.652, 424.620],
+    ["M9", 218.652, 464.620],
+    ["M9", 218.652, 469.620],
+    ["M9", 218.652, 474.620],
+    ["M9", 268.652, 14.620],
+    ["M9", 268.652, 19.620],
+    ["M9", 268.652, 24.620],
+    ["M9", 268.652, 64.620],
+    ["M9", 268.652, 69.620],
+    ["M9", 268.652, 74.620],
+    ["M9", 268.652, 114.620],
+    ["M9", 268.652, 119.620],
+    ["M9", 268.652, 124.620],
+    ["M9", 268.652, 164.620],
+    ["M9", 268.652, 169.620],
+    ["M9", 268.652, 174.620],
+    ["M9", 268.652, 214.620],
+    ["M9", 268.652, 219.620],
+    ["M9", 268.652, 224.620],
+    ["M9", 268.652, 264.620],
+    ["M9", 268.652, 269.620],
+    ["M9", 268.652, 274.620],
+    ["M9", 268.652, 314.620],
+    ["M9", 268.652, 319.620],
+    ["M9", 268.652, 324.620],
+    ["M9", 268.652, 364.620],
+    ["M9", 268.652, 369.620],
+    ["M9", 268.652, 374.620],
+    ["M9", 268.652, 414.620],
+    ["M9", 268.652, 419.620],
+    ["M9", 268.652, 424.620],
+    ["M9", 268.652, 464.620],
+    ["M9", 268.652, 469.620],
+    ["M9", 268.652, 474.620],
+    ["M9", 318.652, 14.620],
+    ["M9", 318.652, 19.620],
+    ["M9", 318.652, 24.620],
+    ["M9", 318.652, 64.620],
+    ["M9", 318.652, 69.620],
+    ["M9", 318.652, 74.620],
+    ["M9", 318.652, 114.620],
+    ["M9", 318.652, 119.620],
+    ["M9", 318.652, 124.620],
+    ["M9", 318.652, 164.620],
+    ["M9", 318.652, 169.620],
+    ["M9", 318.652, 174.620],
+    ["M9", 318.652, 214.620],
+    ["M9", 318.652, 219.620],
+    ["M9", 318.652, 224.620],
+    ["M9", 318.652, 264.620],
+    ["M9", 318.652, 269.620],
+    ["M9", 318.652, 274.620],
+    ["M9", 318.652, 314.620],
+    ["M9", 318.652, 319.620],
+    ["M9", 318.652, 324.620],
+    ["M9", 318.652, 364.620],
+    ["M9", 318.652, 369.620],
+    ["M9", 318.652, 374.620],
+    ["M9", 318.652, 414.620],
+    ["M9", 318.652, 419.620],
+    ["M9", 318.652, 424.620],
+    ["M9", 318.652, 464.620],
+    ["M9", 318.652, 469.620],
+    ["M9", 318.652, 474.620],
+    ["M9", 368.652, 14.620],
+    ["M9", 368.652, 19.620],
+    ["M9", 368.652, 24.620],
+    ["M9", 368.652, 64.620],
+    ["M9", 368.652, 69.620],
+    ["M9", 368.652, 74.620],
+    ["M9", 368.652, 114.620],
+    ["M9", 368.652, 119.620],
+    ["M9", 368.652, 124.620],
+    ["M9", 368.652, 164.620],
+    ["M9", 368.652, 169.620],
+    ["M9", 368.652, 174.620],
+    ["M9", 368.652, 214.620],
+    ["M9", 368.652, 219.620],
+    ["M9", 368.652, 224.620],
+    ["M9", 368.652, 264.620],
+    ["M9", 368.652, 269.620],
+    ["M9", 368.652, 274.620],
+    ["M9", 368.652, 314.620],
+    ["M9", 368.652, 319.620],
+    ["M9", 368.652, 324.620],
+    ["M9", 368.652, 364.620],
+    ["M9", 368.652, 369.620],
+    ["M9", 368.652, 374.620],
+    ["M9", 368.652, 414.620],
+    ["M9", 368.652, 419.620],
+    ["M9", 368.652, 424.620],
+    ["M9", 368.652, 464.620],
+    ["M9", 368.652, 469.620],
+    ["M9", 368.652, 474.620],
+    ["M9", 418.652, 14.620],
+    ["M9", 418.652, 19.620],
+    ["M9", 418.652, 24.620],
+    ["M9", 418.652, 64.620],
+    ["M9", 418.652, 69.620],
+    ["M9", 418.652, 74.620],
+    ["M9", 418.652, 114.620],
+    ["M9", 418.652, 119.620],
+    ["M9", 418.652, 124.620],
+    ["M9", 418.652, 164.620],
+    ["M9", 418.652, 169.620],
+    ["M9", 418.652, 174.620],
+    ["M9", 418.652, 214.620],
+    ["M9", 418.652, 219.620],
+    ["M9", 418.652, 224.620],
+    ["M9", 418.652, 264.620],
+    ["M9", 418.652, 269.620],
+    ["M9", 418.652, 274.620],
+    ["M9", 418.652, 314.620],
+    ["M9", 418.652, 319.620],
+    ["M9", 418.652, 324.620],
+    ["M9", 418.652, 364.620],
+    ["M9", 418.652, 369.620],
+    ["M9", 418.652, 374.620],
+    ["M9", 418.652, 414.620],
+    ["M9", 418.652, 419.620],
+    ["M9", 418.652, 424.620],
+    ["M9", 418.652, 464.620],
+    ["M9", 418.652, 469.620],
+    ["M9", 418.652, 474.620],
+    ["M9", 468.652, 14.620],
+    ["M9", 468.652, 19.620],
+    ["M9", 468.652, 24.620],
+    ["M9", 468.652, 64.620],
+    ["M9", 468.652, 69.620],
+    ["M9", 468.652, 74.620],
+    ["M9", 468.652, 114.620],
+    ["M9", 468.652, 119.620],
+    ["M9", 468.652, 124.620],
+    ["M9", 468.652, 164.620],
+    ["M9", 468.652, 169.620],
+    ["M9", 468.652, 174.620],
+    ["M9", 468.652, 214.620],
+    ["M9", 468.652, 219.620],
+    ["M9", 468.652, 224.620],
+    ["M9", 468.652, 264.620],
+    ["M9", 468.652, 269.620],
+    ["M9", 468.652, 274.620],
+    ["M9", 468.652, 314.620],
+    ["M9", 468.652, 319.620],
+    ["M9", 468.652, 324.620],
+    ["M9", 468.652, 364.620],
+    ["M9", 468.652, 369.620],
+    ["M9", 468.652, 374.620],
+    ["M9", 468.652, 414.620],
+    ["M9", 468.652, 419.620],
+    ["M9", 468.652, 424.620],
+    ["M9", 468.652, 464.620],
+    ["M9", 468.652, 469.620],
+    ["M9", 468.652, 474.620],
+    ["M9", 518.652, 14.620],
+    ["M9", 518.652, 19.620],
+    ["M9", 518.652, 24.620],
+    ["M9", 518.652, 64.620],
+    ["M9", 518.652, 69.620],
+    ["M9", 518.652, 74.620],
+    ["M9", 518.652, 114.620],
+    ["M9", 518.652, 119.620],
+    ["M9", 518.652, 124.620],
+    ["M9", 518.652, 164.620],
+    ["M9", 518.652, 169.620],
+    ["M9", 518.652, 174.620],
+    ["M9", 518.652, 214.620],
+    ["M9", 518.652, 219.620],
+    ["M9", 518.652, 224.620],
+    ["M9", 518.652, 264.620],
+    ["M9", 518.652, 269.620],
+    ["M9", 518.652, 274.620],
+    ["M9", 518.652, 314.620],
+    ["M9", 518.652, 319.620],
+    ["M9", 518.652, 324.620],
+    ["M9", 518.652, 364.620],
+    ["M9", 518.652, 369.620],
+    ["M9", 518.652, 374.620],
+    ["M9", 518.652, 414.620],
+    ["M9", 518.652, 419.620],
+    ["M9", 518.652, 424.620],
+    ["M9", 518.652, 464.620],
+    ["M9", 518.652, 469.620],
+    ["M9", 518.652, 474.620],
+    ["M9", 568.652, 14.620],
+    ["M9", 568.652, 19.620],
+    ["M9", 568.652, 24.620],
+    ["M9", 568.652, 64.620],
+    ["M9", 568.652, 69.620],
+    ["M9", 568.652, 74.620],
+    ["M9", 568.652, 114.620],
+    ["M9", 568.652, 119.620],
+    ["M9", 568.652, 124.620],
+    ["M9", 568.652, 164.620],
+    ["M9", 568.652, 169.620],
+    ["M9", 568.652, 174.620],
+    ["M9", 568.652, 214.620],
+    ["M9", 568.652, 219.620],
+    ["M9", 568.652, 224.620],
+    ["M9", 568.652, 264.620],
+    ["M9", 568.652, 269.620],
+    ["M9", 568.652, 274.620],
+    ["M9", 568.652, 314.620],
+    ["M9", 568.652, 319.620],
+    ["M9", 568.652, 324.620],
+    ["M9", 568.652, 364.620],
+    ["M9", 568.652, 369.620],
+    ["M9", 568.652, 374.620],
+    ["M9", 568.652, 414.620],
+    ["M9", 568.652, 419.620],
+    ["M9", 568.652, 424.620],
+    ["M9", 568.652, 464.620],
+    ["M9", 568.652, 469.620],
+    ["M9", 568.652, 474.620],
 ]
 sources.VSS = [
-    ["M9", 33.284, 5.980],
-    ["M9", 33.284, 10.980],
-    ["M9", 33.284, 15.980],
-    ["M9", 33.284, 55.980],
-    ["M9", 33.284, 60.980],
-    ["M9", 33.284, 65.980],
-    ["M9", 33.284, 105.980],
-    ["M9", 33.284, 110.980],
-    ["M9", 33.284, 115.980],
-    ["M9", 33.284, 155.980],
-    ["M9", 33.284, 160.980],
-    ["M9", 33.284, 165.980],
-    ["M9", 33.284, 205.980],
-    ["M9", 33.284, 210.980],
-    ["M9", 33.284, 215.980],
-    ["M9", 33.284, 255.980],
-    ["M9", 33.284, 260.980],
-    ["M9", 33.284, 265.980],
-    ["M9", 33.284, 305.980],
-    ["M9", 33.284, 310.980],
-    ["M9", 33.284, 315.980],
-    ["M9", 33.284, 355.980],
-    ["M9", 33.284, 360.980],
-    ["M9", 33.284, 365.980],
-    ["M9", 33.284, 405.980],
-    ["M9", 33.284, 410.980],
-    ["M9", 33.284, 415.980],
-    ["M9", 33.284, 455.980],
-    ["M9", 33.284, 460.980],
-    ["M9", 33.284, 465.980],
-    ["M9", 83.284, 5.980],
-    ["M9", 83.284, 10.980],
-    ["M9", 83.284, 15.980],
-    ["M9", 83.284, 55.980],
-    ["M9", 83.284, 60.980],
-    ["M9", 83.284, 65.980],
-    ["M9", 83.284, 105.980],
-    ["M9", 83.284, 110.980],
-    ["M9", 83.284, 115.980],
-    ["M9", 83.284, 155.980],
-    ["M9", 83.284, 160.980],
-    ["M9", 83.284, 165.980],
-    ["M9", 83.284, 205.980],
-    ["M9", 83.284, 210.980],
-    ["M9", 83.284, 215.980],
-    ["M9", 83.284, 255.980],
-    ["M9", 83.284, 260.980],
-    ["M9", 83.284, 265.980],
-    ["M9", 83.284, 305.980],
-    ["M9", 83.284, 310.980],
-    ["M9", 83.284, 315.980],
-    ["M9", 83.284, 355.980],
-    ["M9", 83.284, 360.980],
-    ["M9", 83.284, 365.980],
-    ["M9", 83.284, 405.980],
-    ["M9", 83.284, 410.980],
-    ["M9", 83.284, 415.980],
-    ["M9", 83.284, 455.980],
-    ["M9", 83.284, 460.980],
-    ["M9", 83.284, 465.980],
-    ["M9", 133.284, 5.980],
-    ["M9", 133.284, 10.980],
-    ["M9", 133.284, 15.980],
-    ["M9", 133.284, 55.980],
-    ["M9", 133.284, 60.980],
-    ["M9", 133.284, 65.980],
-    ["M9", 133.284, 105.980],
-    ["M9", 133.284, 110.980],
-    ["M9", 133.284, 115.980],
-    ["M9", 133.284, 155.980],
-    ["M9", 133.284, 160.980],
-    ["M9", 133.284, 165.980],
-    ["M9", 133.284, 205.980],
-    ["M9", 133.284, 210.980],
-    ["M9", 133.284, 215.980],
-    ["M9", 133.284, 255.980],
-    ["M9", 133.284, 260.980],
-    ["M9", 133.284, 265.980],
-    ["M9", 133.284, 305.980],
-    ["M9", 133.284, 310.980],
-    ["M9", 133.284, 315.980],
-    ["M9", 133.284, 355.980],
-    ["M9", 133.284, 360.980],
-    ["M9", 133.284, 365.980],
-    ["M9", 133.284, 405.980],
-    ["M9", 133.284, 410.980],
-    ["M9", 133.284, 415.980],
-    ["M9", 133.284, 455.980],
-    ["M9", 133.284, 460.980],
-    ["M9", 133.284, 465.980],
-    ["M9", 183.284, 5.980],
-    ["M9", 183.284, 10.980],
-    ["M9", 183.284, 15.980],
-    ["M9", 183.284, 55.980],
-    ["M9", 183.284, 60.980],
-    ["M9", 183.284, 65.980],
-    ["M9", 183.284, 105.980],
-    ["M9", 183.284, 110.980],
-    ["M9", 183.284, 115.980],
-    ["M9", 183.284, 155.980],
-    ["M9", 183.284, 160.980],
-    ["M9", 183.284, 165.980],
-    ["M9", 183.284, 205.980],
-    ["M9", 183.284, 210.980],
-    ["M9", 183.284, 215.980],
-    ["M9", 183.284, 255.980],
-    ["M9", 183.284, 260.980],
-    ["M9", 183.284, 265.980],
-    ["M9", 183.284, 305.980],
-    ["M9", 183.284, 310.980],
-    ["M9", 183.284, 315.980],
-    ["M9", 183.284, 355.980],
-    ["M9", 183.284, 360.980],
-    ["M9", 183.284, 365.980],
-    ["M9", 183.284, 405.980],
-    ["M9", 183.284, 410.980],
-    ["M9", 183.284, 415.980],
-    ["M9", 183.284, 455.980],
-    ["M9", 183.284, 460.980],
-    ["M9", 183.284, 465.980],
-    ["M9", 233.284, 5.980],
-    ["M9", 233.284, 10.980],
-    ["M9", 233.284, 15.980],
-    ["M9", 233.284, 55.980],
-    ["M9", 233.284, 60.980],
-    ["M9", 233.284, 65.980],
-    ["M9", 233.284, 105.980],
-    ["M9", 233.284, 110.980],
-    ["M9", 233.284, 115.980],
-    ["M9", 233.284, 155.980],
-    ["M9", 233.284, 160.980],
-    ["M9", 233.284, 165.980],
-    ["M9", 233.284, 205.980],
-    ["M9", 233.284, 210.980],
-    ["M9", 233.284, 215.980],
-    ["M9", 233.284, 255.980],
-    ["M9", 233.284, 260.980],
-    ["M9", 233.284, 265.980],
-    ["M9", 233.284, 305.980],
-    ["M9", 233.284, 310.980],
-    ["M9", 233.284, 315.980],
-    ["M9", 233.284, 355.980],
-    ["M9", 233.284, 360.980],
-    ["M9", 233.284, 365.980],
-    ["M9", 233.284, 405.980],
-    ["M9", 233.284, 410.980],
-    ["M9", 233.284, 415.980],
-    ["M9", 233.284, 455.980],
-    ["M9", 233.284, 460.980],
-    ["M9", 233.284, 465.980],
-    ["M9", 283.284, 5.980],
-    ["M9", 283.284, 10.980],
-    ["M9", 283.284, 15.980],
-    ["M9", 283.284, 55.980],
-    ["M9", 283.284, 60.980],
-    ["M9", 283.284, 65.980],
-    ["M9", 283.284, 105.980],
-    ["M9", 283.284, 110.980],
-    ["M9", 283.284, 115.980],
-    ["M9", 283.284, 155.980],
-    ["M9", 283.284, 160.980],
-    ["M9", 283.284, 165.980],
-    ["M9", 283.284, 205.980],
-    ["M9", 283.284, 210.980],
-    ["M9", 283.284, 215.980],
-    ["M9", 283.284, 255.980],
-    ["M9", 283.284, 260.980],
-    ["M9", 283.284, 265.980],
-    ["M9", 283.284, 305.980],
-    ["M9", 283.284, 310.980],
-    ["M9", 283.284, 315.980],
-    ["M9", 283.284, 355.980],
-    ["M9", 283.284, 360.980],
-    ["M9", 283.284, 365.980],
-    ["M9", 283.284, 405.980],
-    ["M9", 283.284, 410.980],
-    ["M9", 283.284, 415.980],
-    ["M9", 283.284, 455.980],
-    ["M9", 283.284, 460.980],
-    ["M9", 283.284, 465.980],
-    ["M9", 333.284, 5.980],
-    ["M9", 333.284, 10.980],
-    ["M9", 333.284, 15.980],
-    ["M9", 333.284, 55.980],
-    ["M9", 333.284, 60.980],
-    ["M9", 333.284, 65.980],
-    ["M9", 333.284, 105.980],
-    ["M9", 333.284, 110.980],
-    ["M9", 333.284, 115.980],
-    ["M9", 333.284, 155.980],
-    ["M9", 333.284, 160.980],
-    ["M9", 333.284, 165.980],
-    ["M9", 333.284, 205.980],
-    ["M9", 333.284, 210.980],
-    ["M9", 333.284, 215.980],
-    ["M9", 333.284, 255.980],
-    ["M9", 333.284, 260.980],
-    ["M9", 333.284, 265.980],
-    ["M9", 333.284, 305.980],
-    ["M9", 333.284, 310.980],
-    ["M9", 333.284, 315.980],
-    ["M9", 333.284, 355.980],
-    ["M9", 333.284, 360.980],
-    ["M9", 333.284, 365.980],
-    ["M9", 333.284, 405.980],
-    ["M9", 333.284, 410.980],
-    ["M9", 333.284, 415.980],
-    ["M9", 333.284, 455.980],
-    ["M9", 333.284, 460.980],
-    ["M9", 333.284, 465.980],
-    ["M9", 383.284, 5.980],
-    ["M9", 383.284, 10.980],
-    ["M9", 383.284, 15.980],
-    ["M9", 383.284, 55.980],
-    ["M9", 383.284, 60.980],
-    ["M9", 383.284, 65.980],
-    ["M9", 383.284, 105.980],
-    ["M9", 383.284, 110.980],
-    ["M9", 383.284, 115.980],
-    ["M9", 383.284, 155.980],
-    ["M9", 383.284, 160.980],
-    ["M9", 383.284, 165.980],
-    ["M9", 383.284, 205.980],
-    ["M9", 383.284, 210.980],
-    ["M9", 383.284, 215.980],
-    ["M9", 383.284, 255.980],
-    ["M9", 383.284, 260.980],
-    ["M9", 383.284, 265.980],
-    ["M9", 383.284, 305.980],
-    ["M9", 383.284, 310.980],
-    ["M9", 383.284, 315.980],
-    ["M9", 383.284, 355.980],
-    ["M9", 383.284, 360.980],
-    ["M9", 383.284, 365.980],
-    ["M9", 383.284, 405.980],
-    ["M9", 383.284, 410.980],
-    ["M9", 383.284, 415.980],
-    ["M9", 383.284, 455.980],
-    ["M9", 383.284, 460.980],
-    ["M9", 383.284, 465.980],
-    ["M9", 433.284, 5.980],
-    ["M9", 433.284, 10.980],
-    ["M9", 433.284, 15.980],
-    ["M9", 433.284, 55.980],
-    ["M9", 433.284, 60.980],
-    ["M9", 433.284, 65.980],
-    ["M9", 433.284, 105.980],
-    ["M9", 433.284, 110.980],
-    ["M9", 433.284, 115.980],
-    ["M9", 433.284, 155.980],
-    ["M9", 433.284, 160.980],
-    ["M9", 433.284, 165.980],
-    ["M9", 433.284, 205.980],
-    ["M9", 433.284, 210.980],
-    ["M9", 433.284, 215.980],
-    ["M9", 433.284, 255.980],
-    ["M9", 433.284, 260.980],
-    ["M9", 433.284, 265.980],
-    ["M9", 433.284, 305.980],
-    ["M9", 433.284, 310.980],
-    ["M9", 433.284, 315.980],
-    ["M9", 433.284, 355.980],
-    ["M9", 433.284, 360.980],
-    ["M9", 433.284, 365.980],
-    ["M9", 433.284, 405.980],
-    ["M9", 433.284, 410.980],
-    ["M9", 433.284, 415.980],
-    ["M9", 433.284, 455.980],
-    ["M9", 433.284, 460.980],
-    ["M9", 433.284, 465.980],
-    ["M9", 483.284, 5.980],
-    ["M9", 483.284, 10.980],
-    ["M9", 483.284, 15.980],
-    ["M9", 483.284, 55.980],
-    ["M9", 483.284, 60.980],
-    ["M9", 483.284, 65.980],
-    ["M9", 483.284, 105.980],
-    ["M9", 483.284, 110.980],
-    ["M9", 483.284, 115.980],
-    ["M9", 483.284, 155.980],
-    ["M9", 483.284, 160.980],
-    ["M9", 483.284, 165.980],
-    ["M9", 483.284, 205.980],
-    ["M9", 483.284, 210.980],
-    ["M9", 483.284, 215.980],
-    ["M9", 483.284, 255.980],
-    ["M9", 483.284, 260.980],
-    ["M9", 483.284, 265.980],
-    ["M9", 483.284, 305.980],
-    ["M9", 483.284, 310.980],
-    ["M9", 483.284, 315.980],
-    ["M9", 483.284, 355.980],
-    ["M9", 483.284, 360.980],
-    ["M9", 483.284, 365.980],
-    ["M9", 483.284, 405.980],
-    ["M9", 483.284, 410.980],
-    ["M9", 483.284, 415.980],
-    ["M9", 483.284, 455.980],
-    ["M9", 483.284, 460.980],
-    ["M9", 483.284, 465.980],
-    ["M9", 533.284, 5.980],
-    ["M9", 533.284, 10.980],
-    ["M9", 533.284, 15.980],
-    ["M9", 533.284, 55.980],
-    ["M9", 533.284, 60.980],
-    ["M9", 533.284, 65.980],
-    ["M9", 533.284, 105.980],
-    ["M9", 533.284, 110.980],
-    ["M9", 533.284, 115.980],
-    ["M9", 533.284, 155.980],
-    ["M9", 533.284, 160.980],
-    ["M9", 533.284, 165.980],
-    ["M9", 533.284, 205.980],
-    ["M9", 533.284, 210.980],
-    ["M9", 533.284, 215.980],
-    ["M9", 533.284, 255.980],
-    ["M9", 533.284, 260.980],
-    ["M9", 533.284, 265.980],
-    ["M9", 533.284, 305.980],
-    ["M9", 533.284, 310.980],
-    ["M9", 533.284, 315.980],
-    ["M9", 533.284, 355.980],
-    ["M9", 533.284, 360.980],
-    ["M9", 533.284, 365.980],
-    ["M9", 533.284, 405.980],
-    ["M9", 533.284, 410.980],
-    ["M9", 533.284, 415.980],
-    ["M9", 533.284, 455.980],
-    ["M9", 533.284, 460.980],
-    ["M9", 533.284, 465.980],
+    ["M9", 43.652, 14.620],
+    ["M9", 43.652, 19.620],
+    ["M9", 43.652, 24.620],
+    ["M9", 43.652, 64.620],
+    ["M9", 43.652, 69.620],
+    ["M9", 43.652, 74.620],
+    ["M9", 43.652, 114.620],
+    ["M9", 43.652, 119.620],
+    ["M9", 43.652, 124.620],
+    ["M9", 43.652, 164.620],
+    ["M9", 43.652, 169.620],
+    ["M9", 43.652, 174.620],
+    ["M9", 43.652, 214.620],
+    ["M9", 43.652, 219.620],
+    ["M9", 43.652, 224.620],
+    ["M9", 43.652, 264.620],
+    ["M9", 43.652, 269.620],
+    ["M9", 43.652, 274.620],
+    ["M9", 43.652, 314.620],
+    ["M9", 43.652, 319.620],
+    ["M9", 43.652, 324.620],
+    ["M9", 43.652, 364.620],
+    ["M9", 43.652, 369.620],
+    ["M9", 43.652, 374.620],
+    ["M9", 43.652, 414.620],
+    ["M9", 43.652, 419.620],
+    ["M9", 43.652, 424.620],
+    ["M9", 43.652, 464.620],
+    ["M9", 43.652, 469.620],
+    ["M9", 43.652, 474.620],
+    ["M9", 93.652, 14.620],
+    ["M9", 93.652, 19.620],
+    ["M9", 93.652, 24.620],
+    ["M9", 93.652, 64.620],
+    ["M9", 93.652, 69.620],
+    ["M9", 93.652, 74.620],
+    ["M9", 93.652, 114.620],
+    ["M9", 93.652, 119.620],
+    ["M9", 93.652, 124.620],
+    ["M9", 93.652, 164.620],
+    ["M9", 93.652, 169.620],
+    ["M9", 93.652, 174.620],
+    ["M9", 93.652, 214.620],
+    ["M9", 93.652, 219.620],
+    ["M9", 93.652, 224.620],
+    ["M9", 93.652, 264.620],
+    ["M9", 93.652, 269.620],
+    ["M9", 93.652, 274.620],
+    ["M9", 93.652, 314.620],
+    ["M9", 93.652, 319.620],
+    ["M9", 93.652, 324.620],
+    ["M9", 93.652, 364.620],
+    ["M9", 93.652, 369.620],
+    ["M9", 93.652, 374.620],
+    ["M9", 93.652, 414.620],
+    ["M9", 93.652, 419.620],
+    ["M9", 93.652, 424.620],
+    ["M9", 93.652, 464.620],
+    ["M9", 93.652, 469.620],
+    ["M9", 93.652, 474.620],
+    ["M9", 143.652, 14.620],
+    ["M9", 143.652, 19.620],
+    ["M9", 143.652, 24.620],
+    ["M9", 143.652, 64.620],
+    ["M9", 143.652, 69.620],
+    ["M9", 143.652, 74.620],
+    ["M9", 143.652, 114.620],
+    ["M9", 143.652, 119.620],
+    ["M9", 143.652, 124.620],
+    ["M9", 143.652, 164.620],
+    ["M9", 143.652, 169.620],
+    ["M9", 143.652, 174.620],
+    ["M9", 143.652, 214.620],
+    ["M9", 143.652, 219.620],
+    ["M9", 143.652, 224.620],
+    ["M9", 143.652, 264.620],
+    ["M9", 143.652, 269.620],
+    ["M9", 143.652, 274.620],
+    ["M9", 143.652, 314.620],
+    ["M9", 143.652, 319.620],
+    ["M9", 143.652, 324.620],
+    ["M9", 143.652, 364.620],
+    ["M9", 143.652, 369.620],
+    ["M9", 143.652, 374.620],
+    ["M9", 143.652, 414.620],
+    ["M9", 143.652, 419.620],
+    ["M9", 143.652, 424.620],
+    ["M9", 143.652, 464.620],
+    ["M9", 143.652, 469.620],
+    ["M9", 143.652, 474.620],
+    ["M9", 193.652, 14.620],
+    ["M9", 193.652, 19.620],
+    ["M9", 193.652, 24.620],
+    ["M9", 193.652, 64.620],
+    ["M9", 193.652, 69.620],
+    ["M9", 193.652, 74.620],
+    ["M9", 193.652, 114.620],
+    ["M9", 193.652, 119.620],
+    ["M9", 193.652, 124.620],
+    ["M9", 193.652, 164.620],
+    ["M9", 193.652, 169.620],
+    ["M9", 193.652, 174.620],
+    ["M9", 193.652, 214.620],
+    ["M9", 193.652, 219.620],
+    ["M9", 193.652, 224.620],
+    ["M9", 193.652, 264.620],
+    ["M9", 193.652, 269.620],
+    ["M9", 193.652, 274.620],
+    ["M9", 193.652, 314.620],
+    ["M9", 193.652, 319.620],
+    ["M9", 193.652, 324.620],
+    ["M9", 193.652, 364.620],
+    ["M9", 193.652, 369.620],
+    ["M9", 193.652, 374.620],
+    ["M9", 193.652, 414.620],
+    ["M9", 193.652, 419.620],
+    ["M9", 193.652, 424.620],
+    ["M9", 193.652, 464.620],
+    ["M9", 193.652, 469.620],
+    ["M9", 193.652, 474.620],
+    ["M9", 243.652, 14.620],
+    ["M9", 243.652, 19.620],
+    ["M9", 243.652, 24.620],
+    ["M9", 243.652, 64.620],
+    ["M9", 243.652, 69.620],
+    ["M9", 243.652, 74.620],
+    ["M9", 243.652, 114.620],
+    ["M9", 243.652, 119.620],
+    ["M9", 243.652, 124.620],
+    ["M9", 243.652, 164.620],
+    ["M9", 243.652, 169.620],
+    ["M9", 243.652, 174.620],
+    ["M9", 243.652, 214.620],
+    ["M9", 243.652, 219.620],
+    ["M9", 243.652, 224.620],
+    ["M9", 243.652, 264.620],
+    ["M9", 243.652, 269.620],
+    ["M9", 243.652, 274.620],
+    ["M9", 243.652, 314.620],
+    ["M9", 243.652, 319.620],
+    ["M9", 243.652, 324.620],
+    ["M9", 243.652, 364.620],
+    ["M9", 243.652, 369.620],
+    ["M9", 243.652, 374.620],
+    ["M9", 243.652, 414.620],
+    ["M9", 243.652, 419.620],
+    ["M9", 243.652, 424.620],
+    ["M9", 243.652, 464.620],
+    ["M9", 243.652, 469.620],
+    ["M9", 243.652, 474.620],
+    ["M9", 293.652, 14.620],
+    ["M9", 293.652, 19.620],
+    ["M9", 293.652, 24.620],
+    ["M9", 293.652, 64.620],
+    ["M9", 293.652, 69.620],
+    ["M9", 293.652, 74.620],
+    ["M9", 293.652, 114.620],
+    ["M9", 293.652, 119.620],
+    ["M9", 293.652, 124.620],
+    ["M9", 293.652, 164.620],
+    ["M9", 293.652, 169.620],
+    ["M9", 293.652, 174.620],
+    ["M9", 293.652, 214.620],
+    ["M9", 293.652, 219.620],
+    ["M9", 293.652, 224.620],
+    ["M9", 293.652, 264.620],
+    ["M9", 293.652, 269.620],
+    ["M9", 293.652, 274.620],
+    ["M9", 293.652, 314.620],
+    ["M9", 293.652, 319.620],
+    ["M9", 293.652, 324.620],
+    ["M9", 293.652, 364.620],
+    ["M9", 293.652, 369.620],
+    ["M9", 293.652, 374.620],
+    ["M9", 293.652, 414.620],
+    ["M9", 293.652, 419.620],
+    ["M9", 293.652, 424.620],
+    ["M9", 293.652, 464.620],
+    ["M9", 293.652, 469.620],
+    ["M9", 293.652, 474.620],
+    ["M9", 343.652, 14.620],
+    ["M9", 343.652, 19.620],
+    ["M9", 343.652, 24.620],
+    ["M9", 343.652, 64.620],
+    ["M9", 343.652, 69.620],
+    ["M9", 343.652, 74.620],
+    ["M9", 343.652, 114.620],
+    ["M9", 343.652, 119.620],
+    ["M9", 343.652, 124.620],
+    ["M9", 343.652, 164.620],
+    ["M9", 343.652, 169.620],
+    ["M9", 343.652, 174.620],
+    ["M9", 343.652, 214.620],
+    ["M9", 343.652, 219.620],
+    ["M9", 343.652, 224.620],
+    ["M9", 343.652, 264.620],
+    ["M9", 343.652, 269.620],
+    ["M9", 343.652, 274.620],
+    ["M9", 343.652, 314.620],
+    ["M9", 343.652, 319.620],
+    ["M9", 343.652, 324.620],
+    ["M9", 343.652, 364.620],
+    ["M9", 343.652, 369.620],
+    ["M9", 343.652, 374.620],
+    ["M9", 343.652, 414.620],
+    ["M9", 343.652, 419.620],
+    ["M9", 343.652, 424.620],
+    ["M9", 343.652, 464.620],
+    ["M9", 343.652, 469.620],
+    ["M9", 343.652, 474.620],
+    ["M9", 393.652, 14.620],
+    ["M9", 393.652, 19.620],
+    ["M9", 393.652, 24.620],
+    ["M9", 393.652, 64.620],
+    ["M9", 393.652, 69.620],
+    ["M9", 393.652, 74.620],
+    ["M9", 393.652, 114.620],
+    ["M9", 393.652, 119.620],
+    ["M9", 393.652, 124.620],
+    ["M9", 393.652, 164.620],
+    ["M9", 393.652, 169.620],
+    ["M9", 393.652, 174.620],
+    ["M9", 393.652, 214.620],
+    ["M9", 393.652, 219.620],
+    ["M9", 393.652, 224.620],
+    ["M9", 393.652, 264.620],
+    ["M9", 393.652, 269.620],
+    ["M9", 393.652, 274.620],
+    ["M9", 393.652, 314.620],
+    ["M9", 393.652, 319.620],
+    ["M9", 393.652, 324.620],
+    ["M9", 393.652, 364.620],
+    ["M9", 393.652, 369.620],
+    ["M9", 393.652, 374.620],
+    ["M9", 393.652, 414.620],
+    ["M9", 393.652, 419.620],
+    ["M9", 393.652, 424.620],
+    ["M9", 393.652, 464.620],
+    ["M9", 393.652, 469.620],
+    ["M9", 393.652, 474.620],
+    ["M9", 443.652, 14.620],
+    ["M9", 443.652, 19.620],
+    ["M9", 443.652, 24.620],
+    ["M9", 443.652, 64.620],
+    ["M9", 443.652, 69.620],
+    ["M9", 443.652, 74.620],
+    ["M9", 443.652, 114.620],
+    ["M9", 443.652, 119.620],
+    ["M9", 443.652, 124.620],
+    ["M9", 443.652, 164.620],
+    ["M9", 443.652, 169.620],
+    ["M9", 443.652, 174.620],
+    ["M9", 443.652, 214.620],
+    ["M9", 443.652, 219.620],
+    ["M9", 443.652, 224.620],
+    ["M9", 443.652, 264.620],
+    ["M9", 443.652, 269.620],
+    ["M9", 443.652, 274.620],
+    ["M9", 443.652, 314.620],
+    ["M9", 443.652, 319.620],
+    ["M9", 443.652, 324.620],
+    ["M9", 443.652, 364.620],
+    ["M9", 443.652, 369.620],
+    ["M9", 443.652, 374.620],
+    ["M9", 443.652, 414.620],
+    ["M9", 443.652, 419.620],
+    ["M9", 443.652, 424.620],
+    ["M9", 443.652, 464.620],
+    ["M9", 443.652, 469.620],
+    ["M9", 443.652, 474.620],
+    ["M9", 493.652, 14.620],
+    ["M9", 493.652, 19.620],
+    ["M9", 493.652, 24.620],
+    ["M9", 493.652, 64.620],
+    ["M9", 493.652, 69.620],
+    ["M9", 493.652, 74.620],
+    ["M9", 493.652, 114.620],
+    ["M9", 493.652, 119.620],
+    ["M9", 493.652, 124.620],
+    ["M9", 493.652, 164.620],
+    ["M9", 493.652, 169.620],
+    ["M9", 493.652, 174.620],
+    ["M9", 493.652, 214.620],
+    ["M9", 493.652, 219.620],
+    ["M9", 493.652, 224.620],
+    ["M9", 493.652, 264.620],
+    ["M9", 493.652, 269.620],
+    ["M9", 493.652, 274.620],
+    ["M9", 493.652, 314.620],
+    ["M9", 493.652, 319.620],
+    ["M9", 493.652, 324.620],
+    ["M9", 493.652, 364.620],
+    ["M9", 493.652, 369.620],
+    ["M9", 493.652, 374.620],
+    ["M9", 493.652, 414.620],
+    ["M9", 493.652, 419.620],
+    ["M9", 493.652, 424.620],
+    ["M9", 493.652, 464.620],
+    ["M9", 493.652, 469.620],
+    ["M9", 493.652, 474.620],
+    ["M9", 543.652, 14.620],
+    ["M9", 543.652, 19.620],
+    ["M9", 543.652, 24.620],
+    ["M9", 543.652, 64.620],
+    ["M9", 543.652, 69.620],
+    ["M9", 543.652, 74.620],
+    ["M9", 543.652, 114.620],
+    ["M9", 543.652, 119.620],
+    ["M9", 543.652, 124.620],
+    ["M9", 543.652, 164.620],
+    ["M9", 543.652, 169.620],
+    ["M9", 543.652, 174.620],
+    ["M9", 543.652, 214.620],
+    ["M9", 543.652, 219.620],
+    ["M9", 543.652, 224.620],
+    ["M9", 543.652, 264.620],
+    ["M9", 543.652, 269.620],
+    ["M9", 543.652, 274.620],
+    ["M9", 543.652, 314.620],
+    ["M9", 543.652, 319.620],
+    ["M9", 543.652, 324.620],
+    ["M9", 543.652, 364.620],
+    ["M9", 543.652, 369.620],
+    ["M9", 543.652, 374.620],
+    ["M9", 543.652, 414.620],
+    ["M9", 543.652, 419.620],
+    ["M9", 543.652, 424.620],
+    ["M9", 543.652, 464.620],
+    ["M9", 543.652, 469.620],
+    ["M9", 543.652, 474.620],
 ]
