@@ -2,7 +2,7 @@ Integrating SUVA-TDF
 ====================
 
 SUVA-TDF is delivered as one hard block, ``suva_tdf``, which contains the spine and four placed copies
-of the partition ``suva_link``. You place it as a macro of 566.568 x 471.960 um in ASAP7 and connect four
+of the partition ``suva_link``. You place it as a macro of 587.304 x 489.240 um in ASAP7 and connect four
 PHYs, the HBM controller's drain port, an APB4 master, the scan controller and the supplies. The
 ports and registers are described in *SUVA-TDF interface*, and the floorplan, the clock tree and the
 power grid in *SUVA-TDF floorplan, clocks and power*.

@@ -14,9 +14,10 @@ Partition floorplan
 Outline
 ~~~~~~~
 
-The outline is sized for 62% starting utilization, with cells, taps and SRAMs counted over the core,
-and fixed at RTL freeze. The SRAM sizes are those of the kit's LEFs, and the cell area is the first
-netlist's.
+The outline is sized for 62% starting utilization, with cells, taps and SRAMs counted over the core.
+It was fixed at RTL freeze and sized again for the netlist of the fourth change after the freeze
+(see *SUVA-TDF specification*, section RTL freeze), which started at 66.6% of the frozen outline.
+The SRAM sizes are those of the kit's LEFs, and the cell area is that netlist's.
 
 .. list-table::
    :header-rows: 1
@@ -37,36 +38,35 @@ netlist's.
      - 8
      - 8.36 x 28.00
      - 1,873
-   * - standard cells (145,737, of which 29,090 flip-flops)
+   * - standard cells (156,596, of which 34,118 flip-flops) and taps
      -
      -
-     - 20,724
-   * - taps
-     -
-     -
-     - 290
+     - 23,343
    * - total
      -
      -
-     - 34,825
+     - 37,154
 
-At 62% the core needs 34,825 / 0.62 = 56,200 um2. The partition's shape is set by the die, which is
+At 62% the core needs 37,154 / 0.62 = 59,900 um2. The partition's shape is set by the die, which is
 1.2 times as wide as tall with two partitions on each side of the spine (see *Die* below). The
-partition is 244.512 wide and 232.200 tall, and its core, 1.08 in from each edge, is 242.352 x 230.040
-= 55,751 um2, which gives 62.5%. The width is 566 times 0.432, the common multiple of the site width
-(0.054) and the M4 and M5 pitch (0.048), and the height is 860 rows of 0.27, so mirrored copies land
-on the top's sites and tracks.
+partition is 254.880 wide and 240.840 tall, and its core, 1.08 in from each edge, is 252.720 x 238.680
+= 60,319 um2, which gives 61.6%. The width is 590 times 0.432, the common multiple of the site width
+(0.054) and the M4 and M5 pitch (0.048), and the height is 892 rows of 0.27, so mirrored copies land
+on the top's sites and tracks. The frozen outline was 244.512 x 232.200.
 
-The plan's estimate was 65,000 cells, and the netlist has 2.2 times as many. Most of the difference is
-flip-flops. Capture's staging, its saved partial words and frame records, and the bank write queues
-hold about 20,000 of the 29,090, and the scan flip-flops take about half of the cell area.
+The plan's estimate was 65,000 cells, and the netlist has 2.4 times as many. Most of the difference is
+flip-flops: capture's staging, its saved partial words and frame records, the bank write queues and
+the retry tracker's record queue hold most of the 34,118, and the scan flip-flops take about half of
+the cell area.
 
 Macros and units
 ~~~~~~~~~~~~~~~~
 
 Every SRAM of the kit has its signal pins on its west edge on M4 and its supply rails on M4 across its
 width, with M1 to M4 blocked over the whole macro. M5 and M6 are therefore free over the SRAMs, and a
-mirrored (MY) SRAM has its pins on its east edge. In the partition's own frame (R0) the PHY edge is
+mirrored (MY) SRAM has its pins on its east edge. On the bank SRAMs the 128 read pins take the lower
+37 um of the 84 um pin edge, the 128 write data pins the next 37 um, and address, enables and clock
+the top 5 um. In the partition's own frame (R0) the PHY edge is
 west, the spine edge is east, and the die's middle is south.
 
 .. list-table::
@@ -79,10 +79,15 @@ west, the spine edge is east, and the die's middle is south.
    * - eight bank SRAMs
      - one row along the south edge from x = 1.08, four pairs with an 8.0 channel between the two
        SRAMs of a pair and 0.56 between pairs, 167.5 wide and 84.0 tall
-     - MY on the left of a pair, R0 on the right
+     - R180 on the left of a pair, MX on the right: upside down, so the read pins are at the top of
+       the row
      - A pair is one sub-bank (two 128-bit halves of a word), so its 2 x 139 inputs share one
        channel. The fast-corner hold of the SRAM inputs needs about five buffers an input, which the
-       8.0 x 84 channel holds.
+       8.0 x 84 channel holds. All 1,024 read wires run to the read registers beside the spine
+       pins; upright, they left the row along its south edge and crossed the other SRAMs on M6
+       alone, which overflowed at the row's east end (runs pitch-3, resize-1). Upside down they leave
+       at the top, beside the open rows above. An SRAM turned upside down stands half an M4 pitch
+       (0.024) off the grid, so that its pins stay on the tracks.
    * - input registers and watchers
      - a 12.0 strip along the west edge, above the bank row
      - 
@@ -107,6 +112,12 @@ west, the spine edge is east, and the die's middle is south.
      - the south end of the east edge, east of the bank row and above it
      - 
      - The crossbar and bank pins are there, nearest the die's center.
+   * - each sub-bank's 256 write data registers
+     - a region 16.0 tall above their own pair, as wide as the pair
+     -
+     - They drive only their pair's write pins. Left to the placer they spread along the whole row
+       behind the write queue, and their wires crossed the other SRAMs low in the row (run
+       turn-1). The region is inclusive: other cells may stand in it too.
 
 SRAMs that stand back to back, between bank pairs, between the two deskew pairs and between the two
 deskew rows, are kept at least 0.54 apart (the halo, rounded up onto the site and M4 grids, 0.55 to
@@ -135,12 +146,13 @@ Both pin edges are vertical, so pins lie on M4, the horizontal layer under the t
      - west, from the north end of the core downward
      - 547
      - 5 tracks (0.240)
-     - 131.0, from 230.6 down to 99.6, 14.5 above the bank row
-   * - ``bank_wr_*``, ``bank_rd_*``, ``core_clk``, ``xbar_*``
+     - 131.0, from 239.2 down to 108.2, 23.1 above the bank row
+   * - ``xbar_*``, ``core_clk``, ``bank_rd_data``, ``bank_rd_row``, ``bank_rd_valid``, ``bank_wr_*``
      - east, from the south end upward
      - 892
      - 3 tracks (0.144)
-     - 128.3, from 2.1 to 130.4, with ``core_clk`` at 79.0
+     - 128.3, from 2.1 to 130.4: crossbar to 53.3, ``core_clk`` at 53.5, read data from 53.6 to
+       90.3 beside the SRAMs' read pins, write pins from 92.1, beside the write queue above the row
    * - ``csr_*``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - east, above the previous group
      - 138
@@ -166,11 +178,11 @@ the west and east edges, and a plain channel between the upper and lower pair.
      - Value
      - Derivation
    * - die width
-     - 566.568
-     - 2 x (4.320 + 244.512) + 68.904
+     - 587.304
+     - 2 x (4.320 + 254.880) + 68.904
    * - die height
-     - 471.960
-     - 2 x 232.200 + 7.560
+     - 489.240
+     - 2 x 240.840 + 7.560
    * - width over height
      - 1.200
      -
@@ -354,8 +366,9 @@ the register pins and a skew of 25, under the limit of 60 at every pin of the tr
 routed on M4 to M6 in the partition and on M4 to M7 at the top, and are estimated as M5 until they are
 routed.
 
-In the partition the clock pin stands at 79.0 on the east edge. The tree reaches the 31,209 registers
-through 1,315 buffers in 10 to 13 levels, with a latency of 382 to 388 at the slow corner as built.
+In the partition the clock pin stands at 53.5 on the east edge. In run fourth-1 the tree reaches the
+34,118 registers through 1,963 buffers, with a latency of 374 to 387 at the slow corner as built and
+a largest slew of 65.8 at a register, over the flow's limit of 60.
 
 At the top ``core_clk`` enters at the spine's north edge, and the tree reaches the spine's registers and
 the four partitions' ``core_clk`` pins. The partition's timing view gives the insertion delay from its
@@ -460,9 +473,13 @@ the one load pin left above 280) and that ``INVx1`` at the top.
 SRAM clock pins join the register tree as leaves, beside the registers that drive and capture them,
 and not a separate macro tree. A separate tree would clock the bank SRAMs tens of ps away from the
 bank's input registers and cost hold buffers in the pin channels. The flow takes the 25 SRAM clock pins
-of the partition off the clock net before the tree is built. Afterwards each pin gets a ``BUFx12f`` of
-its own, placed at the pin and fed from the net that feeds the nearest register leaf (3.6 to 17.0
-away), so that no leaf's load grows.
+of the partition off the clock net before the tree is built. Afterwards each pin gets a ``BUFx16f`` of
+its own, fed from the net that feeds the nearest register leaf, so that no leaf's load grows. The
+bank SRAMs' clock pins lie at the foot of the pin channels, 30 to 90 from the nearest leaf, so the
+buffer stands halfway along that wire, and a pin takes its clock one level further up the tree for
+each 30 of it. With the buffer at the pin and no level skipped, the bank SRAMs were clocked about
+100 later than the registers that read them (run flip-1), and with the buffer beside the leaf the
+clock slew at the pin reached 123 (run clock-1).
 
 Clock gates
 ~~~~~~~~~~~
@@ -615,7 +632,7 @@ and VSS and in rows 50 apart, so each rail has a pad at most 50 from the next. M
 so each pad is drawn as its strap and three bars 1.4 wide on either side, joined along its top and
 bottom edges, with slots of 1 between them, which the technology's spacing table asks of M9 wider
 than 1. The array covers the
-die: 23 columns of 10 on 566.568 x 471.960 leave 8.3 and 11.0 to the edges, with 120 pads for VDD and
+die: 23 columns of 10 on 587.304 x 489.240 leave 10.7 and 11.6 to the edges, with 120 pads for VDD and
 110 for VSS.
 
 The static drop is limited to 3% of the supply, shared as 0.6% in the partition and 2.4% at the top.
@@ -754,6 +771,6 @@ SLVT share
 ----------
 
 SLVT cells are at most 28% of each level's cells, counted on the final netlist without fill, tap and
-decap cells (``make check-slvt``). The netlists of run head-13 have 12.8% of 181,922 cells in the
-partition and 12.4% of 95,054 in the spine. SLVT leakage counts in both terms of the idle ratio
+decap cells (``make check-slvt``). The netlists of run fourth-1 have 16.8% of 202,588 cells in the
+partition and 12.6% of 97,282 in the spine. SLVT leakage counts in both terms of the idle ratio
 and weighs most in idle, so SLVT cells are kept to paths that miss timing with LVT and RVT.

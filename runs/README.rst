@@ -743,6 +743,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,809
      - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
    * - trim-1
      - ``61edd47`` with the ECO's drain_ready hold trim
      - top
@@ -754,6 +755,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,809
      - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
    * - late-2
      - ``0572e03``
      - top
@@ -765,6 +767,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,809
      - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
    * - trial-17
      - the first mends, ``21019b9`` and ``c923755``
      - partition
@@ -776,6 +779,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not run
      - about 158,000
      - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
    * - trial-18
      - ``95af0e1``, with an earlier form of ``843742e``
      - partition
@@ -787,6 +791,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not recorded
      - not recorded
      - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
    * - trial-19
      - the RTL of ``cb42231``
      - partition
@@ -798,6 +803,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 156,596
      - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
    * - place-1
      - trial-19 with a placement density of 0.68
      - partition
@@ -809,6 +815,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not run
      - 156,596
      - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
    * - pitch-3
      - ``73d50a9`` with spine pins 3 tracks apart
      - partition
@@ -820,6 +827,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 156,596
      - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
    * - pitch-3
      - as above
      - top
@@ -831,6 +839,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 60,076
      - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
    * - pitch-4
      - ``73d50a9`` with spine pins 4 tracks apart
      - partition
@@ -842,6 +851,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not recorded
      - 156,596
      - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
    * - drc-1
      - ``d838a17``, sign-off rule, clock and constraint checks
      - top
@@ -853,6 +863,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 26 and 1,781 markers, two tool: rows
      - 59,809
      - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
    * - resize-1
      - pitch-3 with a partition of 248.832 x 238.680 um
      - partition
@@ -864,6 +875,150 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not run
      - 156,596
      - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
+   * - resize-2
+     - ``a4b6a9f`` with a partition of 254.880 x 240.840 um
+     - partition
+     - global route
+     - -126.8
+     - not recorded
+     - not recorded
+     - none after rerouting
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - resize-3
+     - resize-2, M2 to M4 adjustment 0.20
+     - partition
+     - global route
+     - -214.0
+     - not recorded
+     - not recorded
+     - none after rerouting
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - resize-4
+     - resize-2, placement density 0.66
+     - partition
+     - global route, stopped
+     - -32.0 (tree)
+     - not recorded
+     - not recorded
+     - GRT-0116
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - turn-1
+     - resize-2, bank SRAMs upside down
+     - partition
+     - global route, stopped
+     - -49.2 (tree)
+     - not recorded
+     - not recorded
+     - GRT-0116
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - turn-2
+     - turn-1, crossbar pins first
+     - partition
+     - global route, stopped
+     - -43.9 (tree)
+     - not recorded
+     - not recorded
+     - GRT-0116
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - turn-3
+     - turn-2, spine pins 4 tracks apart
+     - partition
+     - global route
+     - -117.3
+     - not recorded
+     - not recorded
+     - none after rerouting
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - flip-1
+     - turn-2, write data registers above their pairs
+     - partition
+     - global route
+     - -81.7
+     - -20,249.4
+     - not recorded
+     - none after rerouting
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - flip-2
+     - flip-1, spine pins 4 tracks apart
+     - partition
+     - global route
+     - -97.8
+     - not recorded
+     - not recorded
+     - none after rerouting
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - clock-1
+     - flip-1, SRAM clock buffers beside their leaves
+     - partition
+     - global route
+     - -101.3
+     - not recorded
+     - not recorded
+     - none after rerouting
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - clock-2
+     - SRAM clock buffers halfway, a level up each 30 um
+     - partition
+     - global route
+     - -77.5
+     - not recorded
+     - not recorded
+     - none after rerouting
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - clock-3
+     - clock-2, a level up each 40 um
+     - partition
+     - global route
+     - -103.0
+     - not recorded
+     - not recorded
+     - none after rerouting
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - clock-4
+     - SRAM clock buffers at the pins, clock nets repaired by the tool
+     - partition
+     - tree, stopped
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - fourth-1
+     - ``72237a8``
+     - partition
+     - GDS
+     - -33.9
+     - -14,086.0
+     - +7.8
+     - none
+     - 0
+     - 156,596
+     - *Partition floorplan for the fourth change*
 
 Records of runs that changed the design or the specification:
 
@@ -886,3 +1041,4 @@ Records of runs that changed the design or the specification:
 - *One-row and realignment checks inside the testbench's runs*
 - *Nine RTL faults and the new layout of both levels*
 - *Closes, retry records and the fourth change's layout*
+- *Partition floorplan for the fourth change*
