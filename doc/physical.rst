@@ -206,12 +206,12 @@ the west and east edges, and a plain channel between the upper and lower pair.
      - Bank row
    * - ``u_link0``
      - R0
-     - 4.320, 239.760
+     - 4.320, 248.400
      - west
      - along the middle channel
    * - ``u_link1``
      - MY
-     - 317.736, 239.760
+     - 328.104, 248.400
      - east
      - along the middle channel
    * - ``u_link2``
@@ -221,13 +221,13 @@ the west and east edges, and a plain channel between the upper and lower pair.
      - along the middle channel
    * - ``u_link3``
      - R180
-     - 317.736, 0.000
+     - 328.104, 0.000
      - east
      - along the middle channel
 
 In every orientation the PHY edge is on the die's outer edge and the spine pin group lies at the end of
 the spine edge nearest the die's center. The four bank rows line the middle channel, and the four
-``core_clk`` pins stand 34.5 across and 57.1 along the spine from the center, so every copy sees the
+``core_clk`` pins stand 34.5 across and 57.3 along the spine from the center, so every copy sees the
 same distances to the crossbar and to the clock. The right copies start at 0.216 plus a multiple of
 0.432, which keeps their mirrored pins on the top's tracks. In lane order, lane 0 is at the end of
 each PHY edge farthest from the middle channel.

@@ -90,6 +90,11 @@ its repair.
      - -37.7
      - -209.3 before, -70.4
 
+Two later runs from ``72237a8`` at 4 threads, for the next step, did not beat fourth-1 at global
+route: density-1, with a placement density of 0.66, placed at -5.1 ps and reached -23.3 ps after the
+tree but -78.4 ps at global route (-274.9 ps before its repair); setup-margin-1, with a setup margin of 25 ps
+in place of 15, gave -15.1, -35.4 and -82.3 ps.
+
 Fourth-1 routed with 0 router violations, setup -34.3 ps after routing and -33.9 ps after the ECO
 (TNS -14,086 ps), hold +7.8 ps, 43,345 um2 of cells at 72% of the free rows.
 

@@ -743,7 +743,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,809
      - *Closes, retry records and the fourth change's layout*
-- *Partition floorplan for the fourth change*
    * - trim-1
      - ``61edd47`` with the ECO's drain_ready hold trim
      - top
@@ -755,7 +754,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,809
      - *Closes, retry records and the fourth change's layout*
-- *Partition floorplan for the fourth change*
    * - late-2
      - ``0572e03``
      - top
@@ -767,7 +765,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,809
      - *Closes, retry records and the fourth change's layout*
-- *Partition floorplan for the fourth change*
    * - trial-17
      - the first mends, ``21019b9`` and ``c923755``
      - partition
@@ -779,7 +776,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not run
      - about 158,000
      - *Closes, retry records and the fourth change's layout*
-- *Partition floorplan for the fourth change*
    * - trial-18
      - ``95af0e1``, with an earlier form of ``843742e``
      - partition
@@ -791,7 +787,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not recorded
      - not recorded
      - *Closes, retry records and the fourth change's layout*
-- *Partition floorplan for the fourth change*
    * - trial-19
      - the RTL of ``cb42231``
      - partition
@@ -803,7 +798,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 156,596
      - *Closes, retry records and the fourth change's layout*
-- *Partition floorplan for the fourth change*
    * - place-1
      - trial-19 with a placement density of 0.68
      - partition
@@ -815,7 +809,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not run
      - 156,596
      - *Closes, retry records and the fourth change's layout*
-- *Partition floorplan for the fourth change*
    * - pitch-3
      - ``73d50a9`` with spine pins 3 tracks apart
      - partition
@@ -827,7 +820,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 156,596
      - *Closes, retry records and the fourth change's layout*
-- *Partition floorplan for the fourth change*
    * - pitch-3
      - as above
      - top
@@ -839,7 +831,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 60,076
      - *Closes, retry records and the fourth change's layout*
-- *Partition floorplan for the fourth change*
    * - pitch-4
      - ``73d50a9`` with spine pins 4 tracks apart
      - partition
@@ -851,7 +842,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not recorded
      - 156,596
      - *Closes, retry records and the fourth change's layout*
-- *Partition floorplan for the fourth change*
    * - drc-1
      - ``d838a17``, sign-off rule, clock and constraint checks
      - top
@@ -863,7 +853,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 26 and 1,781 markers, two tool: rows
      - 59,809
      - *Closes, retry records and the fourth change's layout*
-- *Partition floorplan for the fourth change*
    * - resize-1
      - pitch-3 with a partition of 248.832 x 238.680 um
      - partition
@@ -875,7 +864,6 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not run
      - 156,596
      - *Closes, retry records and the fourth change's layout*
-- *Partition floorplan for the fourth change*
    * - resize-2
      - ``a4b6a9f`` with a partition of 254.880 x 240.840 um
      - partition
@@ -1017,6 +1005,28 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - +7.8
      - none
      - 0
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - density-1
+     - ``72237a8``, placement density 0.66, 4 threads
+     - partition
+     - global route
+     - -78.4
+     - not recorded
+     - not recorded
+     - none after rerouting
+     - not run
+     - 156,596
+     - *Partition floorplan for the fourth change*
+   * - setup-margin-1
+     - ``72237a8``, setup margin 25 ps, 4 threads
+     - partition
+     - global route
+     - -82.3
+     - not recorded
+     - not recorded
+     - none after rerouting
+     - not run
      - 156,596
      - *Partition floorplan for the fourth change*
 
