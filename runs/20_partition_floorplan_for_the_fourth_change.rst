@@ -146,3 +146,24 @@ In fourth-1 the worst paths after the ECO are capture's start registers (``start
 ``reserve_position``, -33.9 ps), the deskew SRAMs' write data (-28.2 ps), where hold buffers for the
 SRAMs' 50 ps hold stand on the path, and the watchers' ``idle_key`` registers (-27.6 ps). The clock
 slew reaches 66.0 ps at a write data register of sub-bank 1 against the flow's 60 ps limit.
+
+Sign-off of the partition
+-------------------------
+
+The partition's whole run signoff-11 (``signoff run signoff/suva_link.toml -j6 --record`` on
+fourth-1's build, from ``72237a8``, with the open list of ``a4b6a9f``) passed every check but two by
+the time of this record, and its routing check was still running::
+
+   OPEN  slack        35 of 36 items passed, 4374 s
+           fail setup/func/SS: -0.028364 ns (at least 0), u_capture.start_in_reserve[2]$_DFFE_PP_/QN to u_capture.start_in_write[11]$_DFFE_PP_/D; 817 of 70052 endpoints miss, by 7.312 ns in all
+   FAIL  clocks       7 of 10 items passed, 9451 s
+           fail port_skew/func/SS/core_clk: 0.069358 ns (at most 0.032), u_bank.bank_rd_data[117]$_DFFE_PP_/CLK at 0.4361, mean 0.3667; 257 of 1577 port registers over
+           fail port_skew/func/TT/core_clk: 0.052593 ns (at most 0.032), u_bank.bank_rd_data[240]$_DFFE_PP_/CLK at 0.3319, mean 0.2793; 257 of 1577 port registers over
+           fail port_skew/func/FF/core_clk: 0.047299 ns (at most 0.032), u_front.u_rx_input.beat_valid$_SDFF_PP0_/CLK at 0.2775, mean 0.2302; 27 of 1577 port registers over
+
+The bench figures were 4.000 accepted blocks a cycle, drain latency 9, spread 0 and retry latency
+14; the mutant draws caught 27 of 30 and 14 of 20; the static drop was 0.41% on VDD and 0.46% on VSS;
+hold at FF was +7.2 ps. signoff-10 had passed the clock check on the third change's layout, so the
+port skew comes with this layout. Its cause is not traced yet; the bank SRAMs' clock buffers, which
+now take their clock one to three levels up the tree after the tree is balanced, are the first
+suspect.
