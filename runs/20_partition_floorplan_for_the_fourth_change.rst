@@ -164,6 +164,7 @@ the time of this record, and its routing check was still running::
 The bench figures were 4.000 accepted blocks a cycle, drain latency 9, spread 0 and retry latency
 14; the mutant draws caught 27 of 30 and 14 of 20; the static drop was 0.41% on VDD and 0.46% on VSS;
 hold at FF was +7.2 ps. signoff-10 had passed the clock check on the third change's layout, so the
-port skew comes with this layout. Its cause is not traced yet; the bank SRAMs' clock buffers, which
-now take their clock one to three levels up the tree after the tree is balanced, are the first
-suspect.
+port skew comes with this layout. The clock of ``bank_rd_data[117]`` passes through the bank tree's
+gated net and its next two levels, which also drive all eight bank SRAMs' BUFx16f clock buffers (one,
+five and two of them), added after the tree was balanced; that load is the likely cause, not yet
+measured.
