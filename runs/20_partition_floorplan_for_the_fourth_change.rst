@@ -151,8 +151,8 @@ Sign-off of the partition
 -------------------------
 
 The partition's whole run signoff-11 (``signoff run signoff/suva_link.toml -j6 --record`` on
-fourth-1's build, from ``72237a8``, with the open list of ``a4b6a9f``) passed every check but two by
-the time of this record, and its routing check was still running::
+fourth-1's build, from ``72237a8``, with the open list of ``a4b6a9f``) passed 25 checks and ended
+SIGNOFF FAIL on its clock check, with its slack check open::
 
    OPEN  slack        35 of 36 items passed, 4374 s
            fail setup/func/SS: -0.028364 ns (at least 0), u_capture.start_in_reserve[2]$_DFFE_PP_/QN to u_capture.start_in_write[11]$_DFFE_PP_/D; 817 of 70052 endpoints miss, by 7.312 ns in all
@@ -160,6 +160,7 @@ the time of this record, and its routing check was still running::
            fail port_skew/func/SS/core_clk: 0.069358 ns (at most 0.032), u_bank.bank_rd_data[117]$_DFFE_PP_/CLK at 0.4361, mean 0.3667; 257 of 1577 port registers over
            fail port_skew/func/TT/core_clk: 0.052593 ns (at most 0.032), u_bank.bank_rd_data[240]$_DFFE_PP_/CLK at 0.3319, mean 0.2793; 257 of 1577 port registers over
            fail port_skew/func/FF/core_clk: 0.047299 ns (at most 0.032), u_front.u_rx_input.beat_valid$_SDFF_PP0_/CLK at 0.2775, mean 0.2302; 27 of 1577 port registers over
+   SIGNOFF FAIL suva_link (not signed off): 25 passed; failed: clocks; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 The bench figures were 4.000 accepted blocks a cycle, drain latency 9, spread 0 and retry latency
 14; the mutant draws caught 27 of 30 and 14 of 20; the static drop was 0.41% on VDD and 0.46% on VSS;

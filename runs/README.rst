@@ -1029,6 +1029,17 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - not run
      - 156,596
      - *Partition floorplan for the fourth change*
+   * - signoff-11
+     - ``72237a8``, whole sign-off run on fourth-1
+     - partition
+     - SIGNOFF FAIL: clocks (port skew) failed, slack open
+     - -28.4
+     - -7,312
+     - +7.2
+     - none
+     - 0
+     - 156,596
+     - *Partition floorplan for the fourth change*
 
 Records of runs that changed the design or the specification:
 
