@@ -302,8 +302,9 @@ decision taken.
    without a record, as planned. The wait is bounded only by the target's idle and marker spacing.
 10. **Two decisions in one cycle.** A phase can hold a frame end and then a failed start block, so both
     are decided in the same cycle 12. Decision: the frame end is decided first and the failed start
-    second, so a request that follows an accepted E is for the new E. Only the frame end writes a
-    record, so the table still takes at most one write a cycle.
+    second, so a request that follows an accepted E is for the new E. Every frame that passes its
+    header check writes its record through the record queue, so a cycle can decide several records,
+    and the table takes one a cycle (specification, section Retry).
 
 Failure runs
 ------------

@@ -292,7 +292,9 @@ order. A row is drained whole once all its 128 bytes are committed, or once it h
 
 A source's open row is closed when the source has received no accepted byte that entered its queue
 (the bytes of a frame dropped for overflow do not count) for ``FLUSH_TIME`` cycles
-(0 turns this off), or when software writes the queue's number to ``FLUSH``. A closed row carries the
+(0 turns this off), or when software writes the queue's number to ``FLUSH``. A source's idle time
+counts from its last accepted byte, or from the room check of its first start block that takes space
+after its row was closed, whichever is later. A closed row carries the
 count of its valid bytes (1 to 127), the source continues at the start of the next row, and a closed
 row is drained like a full one. A flush of a source whose frame is in progress takes effect after that
 frame is decided, and so does an idle-timer close that falls due during a frame. A frame is in
@@ -308,7 +310,7 @@ checks a start block's room 14 cycles after its beat is on ``phyN_rx_data`` when
 3, and 15 cycles after when it is on lanes 4 to 7, with no lane skew. So, with the two blocks on the
 same half of a beat, a frame whose start block is on the port at most ``FLUSH_TIME`` + 2 cycles after
 the last block of the source's last accepted frame ends in the closed row, and a later frame starts
-at the next row. After a write to ``FLUSH``, frames whose start blocks were on the port 9 or more cycles before the
+at the next row, when the source's idle time counts from that frame. After a write to ``FLUSH``, frames whose start blocks were on the port 9 or more cycles before the
 write reached the core clock domain (10 or more on lanes 4 to 7) end in the closed row, and later
 frames start at the next row. If a frame ahead of the close is rolled back, the close moves to that
 frame's start, so the frame sent again starts at the next row, and nothing is closed when that start
@@ -323,7 +325,7 @@ With no other traffic and ``drain_ready`` high, a closed row is presented on ``d
 cycles after its close falls due, or after the decision of a frame then in progress, and 30 to 33
 cycles after a write to ``FLUSH`` reaches the core clock domain. A link writes out one closed row a
 cycle, taking the sources in turn, so when all 16 sources of a link fall due within 16 cycles the last
-row is presented within 45 cycles of the first. With other traffic a closed row can be presented
+row is presented within 45 cycles of the first row. With other traffic a closed row can be presented
 later, because its last word waits for a cycle in which the staging pool holds at most 11 words and
 the commit events have room, unless the next frame of its source starts first and takes it along.
 
