@@ -474,10 +474,15 @@ SRAM clock pins join the register tree as leaves, beside the registers that driv
 and not a separate macro tree. A separate tree would clock the bank SRAMs tens of ps away from the
 bank's input registers and cost hold buffers in the pin channels. The flow takes the 25 SRAM clock pins
 of the partition off the clock net before the tree is built. Afterwards each pin gets a ``BUFx16f`` of
-its own, fed from the net that feeds the nearest register leaf, so that no leaf's load grows. The
-bank SRAMs' clock pins lie at the foot of the pin channels, 30 to 90 from the nearest leaf, so the
-buffer stands halfway along that wire, and a pin takes its clock one level further up the tree for
-each 30 of it. With the buffer at the pin and no level skipped, the bank SRAMs were clocked about
+its own, clocked like the net that feeds the nearest register leaf. The bank SRAMs' clock pins lie at
+the foot of the pin channels, 30 to 90 from the nearest leaf, so the buffer stands halfway along that
+wire, and a pin takes its clock one level further up the tree for each 30 of it, up to the last tree
+buffer below the clock gate. The SRAM buffers never load the tree's own nets. Each net that they take
+their clock from gets a copy of its driver beside it, a ``BUFx16f`` on the same input, which drives
+only SRAM buffers. Hung on the tree's nets, the six bank SRAM buffers slowed the bank's subtree, whose
+3,560 registers came 51 after the mean of all registers and left the 256 ``bank_rd_data`` port
+registers up to 69 late at sign-off (run fourth-1). With the copies they lie within 11 of the port
+registers' mean on the routed partition (run effort-1). With the buffer at the pin and no level skipped, the bank SRAMs were clocked about
 100 later than the registers that read them (run flip-1), and with the buffer beside the leaf the
 clock slew at the pin reached 123 (run clock-1).
 

@@ -15,6 +15,7 @@ proc hook {name} {
         uplevel #0 [list source $file]
     }
 }
+hook session
 
 # Read technology, cell and macro abstracts
 proc read_abstracts {} {

@@ -64,13 +64,31 @@ proc register_leaves {root} {
 }
 
 # Hang each SRAM clock pin on the register tree
-# Each pin gets a buffer of its own, fed from the same net as the driver of the nearest register
-# leaf, so that the SRAM is clocked with the registers around it and no leaf's load grows. The
-# buffer is the root's, the largest, since an SRAM clock pin loads as much as 40 flip-flops. It
-# stands halfway between that leaf's driver and the pin, since the bank SRAMs' clock pins lie at the
-# foot of the pin channels, up to 90 um from the nearest leaf, and a buffer at either end of that
-# wire broke the clock slew limit or clocked the SRAM 100 ps after its registers.
+# Each pin gets a buffer of its own, clocked like the driver of the nearest register leaf, so that
+# the SRAM is clocked with the registers around it. The buffer is the root's, the largest, since an
+# SRAM clock pin loads as much as 40 flip-flops. It stands halfway between that leaf's driver and
+# the pin, since the bank SRAMs' clock pins lie at the foot of the pin channels, up to 90 um from
+# the nearest leaf, and a buffer at either end of that wire broke the clock slew limit or clocked
+# the SRAM 100 ps after its registers.
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc clock_buffer_driver {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]]} {
+        return NULL
+    }
+    return [$driver getInst]
+}
+
 set sram_buffer [[ord::get_db] findMaster $clock_root_buffer]
+set feeds {}
 set added 0
 foreach entry $sram_clocks {
     lassign $entry pin net_name
@@ -93,34 +111,54 @@ foreach entry $sram_clocks {
     if {$best eq ""} {
         error "no register leaf on $net_name for [[$pin getInst] getName]"
     }
-    set driver [lindex $best 1]
-    set leaf_buffer [$driver getInst]
-    set feed ""
-    foreach iterm [$leaf_buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-            set feed [$iterm getNet]
-        }
-    }
+    set leaf_buffer [[lindex $best 1] getInst]
+    set feed [clock_input $leaf_buffer]
+
     # A pin far from its leaf takes its clock from further up the tree, one level for each
     # sram_clock_reach of wire, since that wire delays it about as much as a level of the tree.
+    # The climb stops below a clock gate, whose driver cannot be copied.
     set levels [expr {int([ord::dbu_to_microns [lindex $best 0]] / $sram_clock_reach)}]
     for {set climbed 0} {$climbed < $levels} {incr climbed} {
-        set upper [$feed getFirstOutput]
-        if {$upper eq "NULL" || ![regexp {^(BUF|CKBUF)} [[[$upper getInst] getMaster] getName]]} {
+        set upper [clock_buffer_driver $feed]
+        if {$upper eq "NULL" || [clock_buffer_driver [clock_input $upper]] eq "NULL"} {
             break
         }
-        foreach iterm [[$upper getInst] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set feed [$iterm getNet]
-            }
-        }
+        set feed [clock_input $upper]
     }
+
+    # Feed the SRAM buffers from a copy of the tree buffer that drives the chosen net
+    # Hung on the tree's own nets, their long wires slowed the branches under them, and the bank's
+    # registers, 3,500 of them with 256 port registers, came 50 ps after the rest.
+    set source [clock_buffer_driver $feed]
+    if {$source ne "NULL"} {
+        if {![dict exists $feeds [$feed getName]]} {
+            set copy_name "sram_feed_[expr {[dict size $feeds] + 1}]"
+            set copy [odb::dbInst_create $block $sram_buffer $copy_name]
+            set copy_net [odb::dbNet_create $block ${copy_name}_net]
+            foreach iterm [$copy getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect [clock_input $source]
+                } elseif {[$iterm isOutputSignal]} {
+                    $iterm connect $copy_net
+                }
+            }
+            $copy_net setSigType CLOCK
+            lassign [$source getLocation] source_x source_y
+            $copy setLocation $source_x $source_y
+            $copy setPlacementStatus PLACED
+            dict set feeds [$feed getName] $copy_net
+        }
+        set feed_net [dict get $feeds [$feed getName]]
+    } else {
+        set feed_net $feed
+    }
+
     set name "sram_clock_[incr added]"
     set buffer [odb::dbInst_create $block $sram_buffer $name]
     set output [odb::dbNet_create $block ${name}_net]
     foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
-            $iterm connect $feed
+            $iterm connect $feed_net
         } elseif {[$iterm isOutputSignal]} {
             $iterm connect $output
         }
@@ -130,10 +168,11 @@ foreach entry $sram_clocks {
     lassign [$leaf_buffer getLocation] leaf_x leaf_y
     $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s/%s fed from %s, %d levels above %s %.1f um away" [[$pin getInst] getName] \
-        [[$pin getMTerm] getName] [$feed getName] $climbed [$leaf_buffer getName] \
+    puts [format "cts: %s/%s fed from %s like %s, %d levels above %s %.1f um away" [[$pin getInst] getName] \
+        [[$pin getMTerm] getName] [$feed_net getName] [$feed getName] $climbed [$leaf_buffer getName] \
         [ord::dbu_to_microns [lindex $best 0]]]
 }
+puts "cts: [dict size $feeds] copies of tree buffers feed the SRAM clock buffers"
 detailed_placement
 
 # Time the ports from the built tree

@@ -29,6 +29,7 @@ set macro_grid 0.048            ;# M4 pitch, on which the SRAMs' pins must stand
 # Pins
 set pin_layer M4                ;# both pin edges are vertical, so pins lie on the horizontal layer
 set phy_pin_pitch 5             ;# tracks between PHY pins, which spreads the 547 of them over 131 of the 145 um above the bank row
+set phy_input_buffer BUFx4f_ASAP7_75t_R  ;# port buffer of each PHY input
 # Three tracks between spine pins: with the fourth change's 156,600 cells the crowded east end of the
 # bank row left setup 241.5 ps short after routing at two tracks (run trial-19), 90.5 ps at three
 # (run pitch-3) and 100.5 ps at four (run pitch-4).
