@@ -14,6 +14,7 @@ class suva_scoreboard;
   bit exact_room;
   int flush_time;
   longint flush_request[64];
+  longint closed_end[64][$];
   bit room[int];
 
   // Queues whose frames may each be captured or dropped, learnt from the drained rows
@@ -252,6 +253,7 @@ class suva_scoreboard;
     frame_blocks[q].delete();
     drained_bytes[q] = accepted_bytes[q];
     credit_bytes[q] = accepted_bytes[q];
+    closed_end[q].delete();
     enabled[q] = 0;
     flush_request[q] = -1;
   endfunction
@@ -315,6 +317,7 @@ class suva_scoreboard;
         return $sformatf("queue %0d row closed with %0d bytes %0d cycles after its last frame, without a flush (FLUSH_TIME %0d)",
                          q, n, cycle - last_cycle, flush_time);
       flush_request[q] = -1;
+      closed_end[q].push_back(end_offset - stream_start[q]);
       closed_rows++;
     end
 

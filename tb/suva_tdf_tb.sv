@@ -2150,6 +2150,7 @@ module suva_tdf_tb;
     for (int l = 0; l < 4; l++)
       check_counters(l);
     case_copy_full_queue(0);
+    case_copy_behind_moved_close(1, 264);
   endtask
 
   // Frames from the first beat behind the marker on which a link realigns after one lane moved one beat
@@ -2471,6 +2472,7 @@ module suva_tdf_tb;
     case_flush_short_frames(3, 120);
     case_close_rollbacks(3, 120);
     case_close_behind_other(3, 120);
+    case_flush_before_overflow(3, 120);
   endtask
 
 
@@ -3256,6 +3258,106 @@ module suva_tdf_tb;
     disable_queue(q);
   endtask
 
+  // Source 1 holds 20 to 60 open bytes in a queue of 10 rows when FLUSH falls due, and its frame A of 60 to
+  // 1,000 bytes is followed with no idle block between by a 2048-byte frame B, which cannot fit and is
+  // dropped. Each round starts the write on an APB edge and A's start block a given number of cycles later,
+  // a start on lanes 4 to 7 counting one cycle later than one on lanes 0 to 3. Across the rounds the close
+  // falls due after A's decision, while A is in progress and before A's start. All of A must reach the
+  // drain port, and the row that the write closes must end with A or with the open bytes.
+  task automatic case_flush_before_overflow(int l, int first_row);
+    int q;
+    int period;
+    int opens [5];
+    int lengths [5];
+    int first_offset [5];
+    int last_offset [5];
+    int step [5];
+    int closed_with_frame;
+    int closed_before_frame;
+    int ahead;
+    int blocks;
+    int rounds;
+    longint open_end;
+    longint frame_end;
+    bit [15:0] e;
+    bit [31:0] unused;
+    bit error;
+    q = 16 * l + 1;
+    opens = '{37, 20, 60, 44, 29};
+    lengths = '{103, 60, 1000, 250, 500};
+    first_offset = '{5, 7, 3, 4, 5};
+    last_offset = '{11, 10, 12, 12, 9};
+    step = '{1, 1, 3, 4, 4};
+    watchdog_cycles += 12000;
+    note("case flush_before_overflow: FLUSH falls due during a frame of source 1 whose successor cannot fit");
+    enable_queue(q, first_row, 10);
+    set_flush_time(0);
+    board.exact_room = 1;
+    period = target[l].marker_period;
+    target[l].marker_period = 1 << 24;
+    rounds = 0;
+    closed_with_frame = 0;
+    closed_before_frame = 0;
+    for (int k = 0; k < 5; k++)
+      for (int start = first_offset[k]; start <= last_offset[k]; start += step[k]) begin
+        // Leave the open bytes
+        wait_sent(l);
+        e = target[l].tracker.expected;
+        target[l].restart(e);
+        target[l].transmit(numbered_frame(l, e, 1, opens[k]), FAULT_NONE, 0);
+        wait_quiet(4'(1 << l), 2000);
+        board.flush_request[q] = -1;
+        board.closed_end[q].delete();
+        open_end = board.accepted_bytes[q] - board.stream_start[q];
+        frame_end = open_end + lengths[k];
+
+        // Start the write on an APB edge, with A and B queued behind the idle blocks that place A's start
+        note($sformatf("A of %0d bytes behind %0d open bytes starts %0d cycles after the write", lengths[k], opens[k], start));
+        @(posedge apb_pclk);
+        #1.0;
+        ahead = start - 1 - beat_wait[l];
+        blocks = 8 * (ahead / 2) + 4 * (ahead % 2) - target[l].pending.size();
+        check(ahead >= 0 && blocks >= 0 && target[l].blocks_generated % 8 == 0,
+              $sformatf("A cannot start %0d cycles after the write", start));
+        queue_idles(l, blocks);
+        target[l].transmit(numbered_frame(l, 16'(e + 16'd1), 1, lengths[k]), FAULT_NONE, 0);
+        target[l].transmit(numbered_frame(l, 16'(e + 16'd2), 1, 2048), FAULT_NONE, 0);
+        target[l].restart(16'(e + 16'd3));
+        board.flush_request[q] = cycle;
+        apb_access(1, REG_FLUSH, 32'h8000_0000 | q, 4'hF, unused, error, 1);
+        check(!error, "the write to FLUSH ended with PSLVERR");
+
+        // Close the row that A leaves open, if any, and drain every byte of A
+        wait_quiet(4'(1 << l), 2000);
+        flush_queue(q);
+        wait_drained(1000);
+        wait_cycles(8);
+        if (board.closed_end[q].size() > 0 && board.closed_end[q][0] == open_end)
+          closed_before_frame++;
+        else if (board.closed_end[q].size() > 0 && board.closed_end[q][0] == frame_end)
+          closed_with_frame++;
+        else
+          fail($sformatf("the write closed no row that ends with the open bytes or with A (stream bytes %0d and %0d)",
+                         open_end, frame_end));
+        rounds++;
+      end
+    target[l].marker_period = period;
+    note($sformatf("%0d rounds: the write closed the row with A in %0d, and before A in %0d", rounds, closed_with_frame,
+                   closed_before_frame));
+    check(closed_with_frame > 0 && closed_before_frame > 0, "the rounds did not move the close across A's start");
+
+    // Check A accepted and B dropped in every round
+    expect_reg(link_reg(l, FRAMES_ACCEPTED), target[l].tracker.accepted, 32'hFFFF_FFFF,
+               "FRAMES_ACCEPTED after flushes during frames whose successor cannot fit");
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after flushes during frames whose successor cannot fit");
+    expect_status(l, 16'(e + 16'd1), 0, "A in the last round");
+    expect_status(l, 16'(e + 16'd2), 5, "B in the last round");
+    board.exact_room = 0;
+    disable_queue(q);
+    write_reg(REG_IRQ_STATUS, 32'h100 << l);
+  endtask
+
   // Runs of start blocks in pairs, the first cut at once by the second and the second cut after two data
   // blocks by the next pair, so that every phase decides two frames. The frames of one run are all out of
   // sequence or all duplicates, and E follows the run.
@@ -3434,6 +3536,123 @@ module suva_tdf_tb;
     expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
                "OVERFLOW_DROPS after copies behind failed frames in a full queue");
     board.exact_room = 0;
+    check_counters(l);
+  endtask
+
+  // Source 1 has an empty queue of two rows, and P of 40 bytes leaves 40 open bytes in the first row. E of
+  // 89 to 128 bytes of source 1 fails on its trailer, and its start block is on the port 0 to 8 cycles
+  // before P's idle time runs out, a start on lanes 0 to 3 counting one cycle earlier than one on lanes 4 to
+  // 7 of the same beat. E is sent again 0 to 4 idle blocks behind itself, and the copy must be captured. In
+  // the first ten rounds capture checks the copy's room after P's idle time has run out, so the close falls
+  // due while E is in progress and E's rollback moves it to E's start. The first row then closes with P
+  // alone and the copy starts the second row. In the last two rounds the copy takes the space behind P and
+  // ends in the row that closes.
+  task automatic case_copy_behind_moved_close(int l, int first_row);
+    int q;
+    int period;
+    int length;
+    int lane;
+    int blocks;
+    int index;
+    int drops;
+    int moved;
+    int early;
+    int gap;
+    int earlies [12];
+    int gaps [12];
+    longint p_end;
+    longint start_beat;
+    longint copy_check;
+    longint next_beat;
+    longint round_start;
+    longint expected_end;
+    bit next_row;
+    bit [15:0] e;
+    bit [31:0] high;
+    string place;
+    suva_frame copy;
+    q = 16 * l + 1;
+    watchdog_cycles += 10000;
+    note("case copy_behind_moved_close: E right behind its failed copy when the rollback of that copy moves the idle close of source 1");
+    disable_queue(q);
+    enable_queue(q, first_row, 2);
+    set_flush_time(300);
+    drain_mode = DRAIN_READY;
+    period = target[l].marker_period;
+    target[l].marker_period = 1 << 24;
+    drops = target[l].tracker.overflows;
+    earlies = '{0, 0, 0, 0, 0, 1, 1, 2, 2, 3, 5, 8};
+    gaps = '{0, 1, 2, 3, 4, 0, 4, 1, 3, 2, 0, 4};
+    moved = 0;
+    for (int k = 0; k < 12; k++) begin
+      // Leave 40 open bytes, with P's last block on lane 6
+      wait_sent(l);
+      wait_drained(1000);
+      board.flush_request[q] = -1;
+      board.closed_end[q].delete();
+      round_start = board.accepted_bytes[q] - board.stream_start[q];
+      e = target[l].tracker.expected;
+      target[l].restart(e);
+      idle_to_lane(l, 0);
+      target[l].transmit(numbered_frame(l, e, 1, 40), FAULT_NONE, 0);
+      wait_sent(l);
+      p_end = board.frame_cycle[q][board.frame_cycle[q].size() - 1];
+
+      // Place E's start block on its beat and lane, then the idle blocks and the copy
+      early = earlies[k];
+      gap = gaps[k];
+      length = 89 + (13 * k) % 40;
+      start_beat = p_end + flush_time + 2 - 2 * (early / 2);
+      lane = (early % 2 == 0) ? 4 : 0;
+      while (cycle < start_beat - 40)
+        @(negedge core_clk);
+      next_beat = cycle + 1 + beat_wait[l];
+      blocks = 8 * int'((start_beat - next_beat) / 2) + lane - target[l].pending.size();
+      check((start_beat - next_beat) % 2 == 0 && blocks >= 0 && target[l].blocks_generated % 8 == 0,
+            $sformatf("E cannot start on the beat at cycle %0d", start_beat));
+      queue_idles(l, blocks);
+      copy = numbered_frame(l, 16'(e + 16'd1), 1, length);
+      target[l].transmit(copy, FAULT_CRC, 5);
+      queue_idles(l, gap);
+      target[l].transmit(copy, FAULT_NONE, 0);
+
+      // Work out whether capture checks the copy's room after the last cycle whose start still ends in the
+      // row that P's idle time closes. A copy checked earlier may take the close along with it before the
+      // flush below, so that row's close is allowed from now on.
+      index = lane + copy.blocks + gap;
+      copy_check = start_beat + 2 * (index / 8) + 14 + ((index % 8 >= 4) ? 1 : 0);
+      next_row = copy_check > p_end + 15 + flush_time + 2;
+      place = "the copy in the next row";
+      if (!next_row) begin
+        board.flush_request[q] = cycle;
+        place = "the copy checked before the close";
+      end
+      moved += next_row;
+      note($sformatf("E of %0d bytes starts on lane %0d of the beat %0d cycles before P's idle time runs out, its copy %0d idle blocks behind it, %s",
+                     length, lane, 2 * (early / 2), gap, place));
+      wait_quiet(4'(1 << l), 2000);
+      target[l].restart(16'(e + 16'd2));
+
+      // Check that the copy was captured, close its row and see where it went
+      flush_queue(q);
+      write_reg(link_reg(l, TABLE_INDEX), 8'(e + 16'd1));
+      read_reg(link_reg(l, TABLE_HIGH), high);
+      check(high[31] && high[15:0] == 16'(e + 16'd1) && high[30:28] == 3'd0,
+            $sformatf("the copy of %04h, %0d bytes %0d idle blocks behind E, has status %0d in the table (TABLE_HIGH %08h), not 0, captured",
+                      16'(e + 16'd1), length, gap, high[30:28], high));
+      wait_drained(1000);
+      wait_cycles(8);
+      expected_end = round_start + (next_row ? 40 : 40 + length);
+      check(board.closed_end[q].size() > 0 && board.closed_end[q][0] == expected_end,
+            $sformatf("the first row closed behind P ends at stream byte %0d, expected %0d with %s",
+                      (board.closed_end[q].size() > 0) ? board.closed_end[q][0] : -1, expected_end, place));
+    end
+    target[l].marker_period = period;
+    note($sformatf("%0d rounds with the close moved to E's start", moved));
+    check(moved == 10, $sformatf("%0d rounds, not 10, checked the copy's room after P's idle time had run out", moved));
+    check(target[l].tracker.overflows == drops, "the model expects overflow drops of copies behind a moved close");
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after copies behind a moved close");
     check_counters(l);
   endtask
 
