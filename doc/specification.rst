@@ -337,9 +337,7 @@ whole payload. Room is counted to the byte: a frame fits when its payload fits i
 the source's partly filled word and the free words after it. Words between the queue's head row and
 the write position are in use, and so are the unused words of closed rows until they are drained. A
 drained row's words are free for every frame whose start block reaches the PHY port once the row has
-been presented on ``drain_valid``, and may be free earlier. When a rollback moves a close, the rows
-that it returns count for start blocks whose room capture checks from the third cycle after the
-rollback, so a frame of that source checked earlier can be dropped although it would fit.
+been presented on ``drain_valid``, and may be free earlier.
 
 Queues and drain
 ~~~~~~~~~~~~~~~~

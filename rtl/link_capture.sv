@@ -79,6 +79,7 @@ module link_capture (
   logic [RECORDS-1:0] record_refund;
   logic [3:0]   record_source [RECORDS];
   logic [11:0]  record_length [RECORDS];
+  logic [4:0]   record_rows [RECORDS];
   logic [16:0]  record_start [RECORDS];
   logic [16:0]  record_end [RECORDS];
   logic [255:0] record_snapshot [RECORDS];
@@ -161,6 +162,9 @@ module link_capture (
   logic         head_room_next;
   logic         head_void_next;
   logic [11:0]  head_length_next;
+  logic [4:0]   head_rows_next;
+  logic [11:0]  head_return_back;
+  logic [11:0]  head_return_after;
   logic [16:0]  head_start_next;
   logic [16:0]  head_end_next;
   logic         room;
@@ -210,12 +214,7 @@ module link_capture (
   logic         overflow_now;
   logic         head_move;
   logic [9:0]   head_last;
-  logic [10:0]  head_size;
-  logic [16:0]  head_reserve;
   logic [16:0]  head_start_skip;
-  logic         move_return_valid;
-  logic [15:0]  move_return_select;
-  logic [10:0]  move_return_rows;
   logic [16:0]  new_record_start;
   logic [16:0]  new_record_end;
   logic [16:0]  end_skip;
@@ -533,7 +532,7 @@ module link_capture (
         || xbar_credit_valid || credit_in_valid
         || start_in_valid || (payload_in_valid != 2'd0) || end_in_valid
         || op_a_valid || op_b_valid || snapshot_valid || discard_valid || event_valid
-        || (placed != 16'd0) || close_push || move_return_valid
+        || (placed != 16'd0) || close_push
         || (event_count != 6'd0) || (record_count != 4'd0)
         || word_valid || xbar_wr_valid || xbar_commit_valid || start_room || overflow_event
         || (disabling != 16'd0) || (flush_pending != 16'd0)
@@ -617,9 +616,10 @@ module link_capture (
   // for a cycle (return_length) and reaches avail only at the end of the cycle of its decision, so
   // every check of that source in that cycle adds it from the register. A source that reserved in
   // the last cycle, or whose rollback is decided next cycle, is checked against the sums that avail
-  // takes later, with and without the late length, which picks between the two. The space that a
-  // rollback behind a placed close returns is left out until it is in avail, which may refuse a
-  // frame that would fit but never admits one that does not.
+  // takes later, with and without the late length, which picks between the two. A rollback of a
+  // frame ahead of a placed close moves the close, and the checks then add the rows that the move
+  // returns in place of the length. Such a close was placed before the cycle of the check, or is
+  // placed in it by the frame in the start stage, which is then the frame rolled back.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       fits_alone[s] = enabled[s] && ({6'd0, start_length} <= avail[s]);
@@ -632,16 +632,18 @@ module link_capture (
     enabled_start = enabled[start_source];
     return_start = (return_select != 16'd0) && (return_source == start_source);
     return_start_in = (return_select & start_in_select) != 16'd0;
+    head_return_back = placed[start_source] ? {head_rows_next, 7'd0} : head_length_next;
+    head_return_after = (start_in_close && start_in_end_open) ? {head_rows_next, 7'd0} : head_length_next;
 
     // Form each check as the sign of one sum
     sum_return = {2'd0, avail_return} + {8'd0, return_length} - {8'd0, start_length};
-    sum_back_return = {2'd0, avail_return} + {8'd0, return_length} + {8'd0, head_length_next}
+    sum_back_return = {2'd0, avail_return} + {8'd0, return_length} + {8'd0, head_return_back}
                     - {8'd0, start_length};
-    sum_back_plain = {2'd0, avail_start} + {8'd0, head_length_next} - {8'd0, start_length};
+    sum_back_plain = {2'd0, avail_start} + {8'd0, head_return_back} - {8'd0, start_length};
     sum_after_keep = {2'd0, avail_start_in} + (return_start_in ? {8'd0, return_length} : 20'd0)
                    - {8'd0, start_length} - {7'd0, start_in_taken};
     sum_after_back = {2'd0, avail_start_in} + (return_start_in ? {8'd0, return_length} : 20'd0)
-                   + {8'd0, head_length_next} - {8'd0, start_length} - {7'd0, start_in_taken};
+                   + {8'd0, head_return_after} - {8'd0, start_length} - {7'd0, start_in_taken};
     fits_return = !sum_return[19];
     fits_after_keep = !sum_after_keep[19];
     fits_after_back = !sum_after_back[19];
@@ -680,7 +682,7 @@ module link_capture (
 
   always_ff @(posedge gated_clock) begin
     return_source <= head_source_next;
-    return_length <= head_length_next;
+    return_length <= move_next ? {head_rows_next, 7'd0} : head_length_next;
   end
 
   always_ff @(posedge gated_clock) begin
@@ -869,6 +871,7 @@ module link_capture (
       head_take_next = start_in_take;
       head_room_next = start_in_room;
       head_length_next = start_in_length;
+      head_rows_next = start_in_take_placed[11:7];
       head_start_next = new_record_start;
       head_end_next = new_record_end;
     end else begin
@@ -876,19 +879,21 @@ module link_capture (
       head_take_next = record_take[read_next];
       head_room_next = record_room[read_next];
       head_length_next = record_length[read_next];
+      head_rows_next = record_rows[read_next];
       head_start_next = record_start[read_next];
       head_end_next = record_end[read_next];
     end
   end
 
   // Return the length of the frame decided next cycle if it is rolled back or void
-  // A rollback of a frame ahead of a placed close moves the close instead, and returns the rows
-  // between the two positions once they are known, in place of the lengths of the frames it voids.
+  // A rollback of a frame ahead of a placed close moves the close to the frame's start instead. It
+  // returns the rows from the frame's start, rounded up to a row, to the row after the close, which
+  // the record keeps from the frame's start, in place of the lengths of the frames it voids.
   always_comb begin
     void_decide_next = end_valid && head_room_next && head_void_next;
     move_next = rollback_next && (held[head_source_next] || place_now[head_source_next]
                                   || (start_in_placed && (start_in_source == head_source_next)));
-    return_next = (rollback_next && !move_next) || (void_decide_next && !refund_next[read_next]);
+    return_next = rollback_next || (void_decide_next && !refund_next[read_next]);
     return_next_length = return_next ? head_length_next : 12'd0;
   end
 
@@ -953,12 +958,14 @@ module link_capture (
 
   // Build the append operations
   // The last bytes of a frame ahead of a close are never merged with the first bytes of the frame
-  // behind it. Their append is stale, since the close takes the word that it leaves.
+  // behind it. Their append is stale only when that frame takes space, since its start then carries
+  // out the close with the word that the append leaves. Behind a start without space the close reads
+  // the partial word later, so the append must reach it.
   always_comb begin
     segment0_active = payload_in_valid[0] && open_active
                    && !(rollback_now && (head_source == open_source));
     segment1_active = payload_in_valid[1] && start_in_valid && start_in_room;
-    segment0_stale = start_in_valid && start_in_fresh && (open_source == start_in_source);
+    segment0_stale = start_in_valid && start_in_fresh && start_in_room && (open_source == start_in_source);
     merged = segment0_active && segment1_active && (open_source == start_in_source) && !segment0_stale;
     segment0_present = payload_in_valid[0] && open_active;
     merged_present = segment0_present && segment1_active && (open_source == start_in_source) && !segment0_stale;
@@ -1273,8 +1280,6 @@ module link_capture (
   always_comb begin
     head_base = '0;
     head_last = '0;
-    head_size = '0;
-    head_reserve = '0;
     avail_start_in = '0;
     close_old = '0;
     snap_point = '0;
@@ -1294,8 +1299,6 @@ module link_capture (
       turn_last = turn_last | (last_offset[s] & {10{turn_select[s]}});
       head_base = head_base | (base[s] & {10{head_select[s]}});
       head_last = head_last | (last_offset[s] & {10{head_select[s]}});
-      head_size = head_size | (size[s] & {11{head_select[s]}});
-      head_reserve = head_reserve | (reserve_position[s] & {17{head_select[s]}});
     end
     if (rollback_now && head_move && (head_source == start_in_source)) begin
       snap_point = head_start;
@@ -1338,13 +1341,11 @@ module link_capture (
       close_push <= 1'b0;
       close_from_snapshot <= 1'b0;
       close_store <= 1'b0;
-      move_return_valid <= 1'b0;
     end else begin
       close_push <= close_finish;
       close_from_snapshot <= close_finish_snapshot;
       close_store <= close_finish_snapshot ? (snap_point[4:0] != 5'd0)
                    : (close_finish_idle && (turn_point[4:0] != 5'd0));
-      move_return_valid <= rollback_now && head_move;
     end
   end
 
@@ -1365,40 +1366,6 @@ module link_capture (
   always_comb begin
     close_tail = {close_row, close_low};
     close_position = next_row({close_write_row, close_low}, close_last);
-  end
-
-  // Count the rows that a moved close returns
-  // Both positions start a row. They are a whole ring apart when the rolled-back frame started one.
-  // The three skipped rows that next_row can give are subtracted in parallel, each with and without
-  // the ring size.
-  always_ff @(posedge gated_clock) begin
-    logic        start_open;
-    logic        start_at_last;
-    logic [11:0] same;
-    logic [11:0] after;
-    logic [11:0] first;
-    logic [11:0] same_wrap;
-    logic [11:0] after_wrap;
-    logic [11:0] rows;
-    start_open = head_start[6:0] != 7'd0;
-    start_at_last = head_start[16:7] == head_last;
-    same = {2'b00, head_reserve[16:7]} - {2'b00, head_start[16:7]};
-    after = {2'b00, head_reserve[16:7]} + {2'b11, ~head_start[16:7]};
-    first = {2'b00, head_reserve[16:7]};
-    same_wrap = {2'b00, head_reserve[16:7]} - {2'b00, head_start[16:7]} + {1'b0, head_size};
-    after_wrap = {2'b00, head_reserve[16:7]} + {2'b11, ~head_start[16:7]} + {1'b0, head_size};
-    if (!start_open) begin
-      rows = same[11] ? same_wrap : same;
-    end else if (start_at_last) begin
-      rows = first;
-    end else begin
-      rows = after[11] ? after_wrap : after;
-    end
-    if (!start_open && (head_reserve[16:7] == head_start[16:7])) begin
-      rows = {1'b0, head_size};
-    end
-    move_return_select <= head_select;
-    move_return_rows <= rows[10:0];
   end
 
   // Frame records
@@ -1438,6 +1405,7 @@ module link_capture (
       record_room[record_write] <= start_in_room;
       record_source[record_write] <= start_in_source;
       record_length[record_write] <= start_in_length;
+      record_rows[record_write] <= start_in_take_placed[11:7];
       record_start[record_write] <= new_record_start;
       record_end[record_write] <= new_record_end;
       snapshot_index <= record_write;
@@ -1533,9 +1501,6 @@ module link_capture (
         returned = 18'd0;
         if (return_select[s]) begin
           returned = {6'd0, return_length};
-        end
-        if (move_return_valid && move_return_select[s]) begin
-          returned = returned + {move_return_rows, 7'd0};
         end
         credited = 18'd0;
         if (credit_return[s]) begin
