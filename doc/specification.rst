@@ -559,3 +559,8 @@ The RTL is frozen from commit ``dc15b26``. Each later change is listed with its 
        ``c923755``, ``d5b8b24``, ``843742e``
      - tests driven from this specification found a replay lost in a small queue, closes held by
        traffic, and counts and table records lost when a phase decides several frames
+   * - fifth
+     - ``89dabf7``
+     - tests driven from this specification found a frame's last bytes lost to a flush behind a
+       start without space, and a copy dropped behind its failed frame when the rollback moved a
+       close
