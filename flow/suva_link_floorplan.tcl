@@ -84,12 +84,15 @@ foreach column {0 1 2 3} orientation {MY R0 MY R0} gap [list $deskew_channel $ma
 }
 set deskew_right [ord::dbu_to_microns [$box xMax]]
 
-# Retry SRAM east of the deskew block, above the bank row
+# Retry SRAM east of the deskew block, above the band of write data registers over the bank row
+# Standing in that band, it left the second sub-bank's 256 registers to the 22 um west of it, and
+# the router could not clear the wires that crowded past its west edge (run copies-2).
+set write_band 16.0             ;# height of the band above the row that holds them
 set retry [instances_of $retry_sram]
 if {[llength $retry] != 1} {
     error "expected one $retry_sram, found [llength $retry]"
 }
-place [lindex $retry 0] [expr {$deskew_right + $deskew_channel}] [expr {$phy_bottom + $deskew_channel}] MY
+place [lindex $retry 0] [expr {$deskew_right + $deskew_channel}] [expr {$phy_bottom + $write_band + $deskew_channel}] MY
 
 # Check the space between SRAMs
 set macros {}
@@ -114,7 +117,6 @@ foreach first $macros {
 # Write data registers above their own sub-bank
 # Each sub-bank's 256 write data registers drive only its two SRAMs. Left to the placer they spread
 # along the whole row after the write queue, and their wires cross the other SRAMs low in the row.
-set write_band 16.0             ;# height of the band above the row that holds them
 set block [ord::get_db_block]
 set pair_boxes {}
 foreach {left right} $banks {
