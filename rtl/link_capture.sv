@@ -71,6 +71,8 @@ module link_capture (
   logic [15:0]  placed;
   logic [16:0]  close_point [SOURCES];
   logic [15:0]  timer_expired;
+  logic [15:0]  close_owed;
+  logic [15:0]  boundary_reserved;
 
   // Frame records in frame order
   logic [RECORDS-1:0] record_take;
@@ -1479,6 +1481,8 @@ module link_capture (
         idle_timer[s] <= 16'd0;
       end
       timer_expired <= 16'd0;
+      close_owed <= 16'd0;
+      boundary_reserved <= 16'd0;
     end else begin
       for (int s = 0; s < SOURCES; s++) begin
         logic [17:0] taken;
@@ -1536,15 +1540,24 @@ module link_capture (
           end
         end
 
+        // Note a reservation that a start block ended on a row boundary
+        if (start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
+          boundary_reserved[s] <= (new_record_end[6:0] == 7'd0);
+        end else if (rollback_now && (head_source == 4'(s))) begin
+          boundary_reserved[s] <= 1'b0;
+        end
+
         // Place a close and give up the rest of its row
         if (start_in_placed && start_in_select[s]) begin
           reserve_position[s] <= start_in_point_skip;
+          boundary_reserved[s] <= 1'b0;
           close_point[s] <= start_in_point;
           placed[s] <= 1'b1;
           flush_pending[s] <= 1'b0;
         end
         if (place_now[s]) begin
           reserve_position[s] <= place_skip[s];
+          boundary_reserved[s] <= 1'b0;
           close_point[s] <= place_point[s];
           placed[s] <= 1'b1;
           flush_pending[s] <= 1'b0;
@@ -1561,6 +1574,7 @@ module link_capture (
         if (side_valid && (side_source == 4'(s))) begin
           disabling[s] <= 1'b0;
           reserve_position[s] <= 17'd0;
+          boundary_reserved[s] <= 1'b0;
         end
 
         // Credit events
@@ -1577,6 +1591,7 @@ module link_capture (
               size[s] <= credit_in_rows;
               last_offset[s] <= 10'(credit_in_rows - 11'd1);
               reserve_position[s] <= 17'd0;
+              boundary_reserved[s] <= 1'b0;
               flush_pending[s] <= 1'b0;
               close_outstanding[s] <= 1'b0;
               placed[s] <= 1'b0;
@@ -1619,18 +1634,33 @@ module link_capture (
         // Count the idle time from the last commit of the source
         // Only bytes that the queue keeps restart it. A close that falls due stays due through the
         // commit of a frame then in progress, so that it follows that frame's decision, and it is
-        // judged again when the flush time changes.
-        if (!open_bytes[s] || (flush_time == 16'd0)) begin
+        // judged again when the flush time changes. While a start block's reservation ends on a row
+        // boundary and frames of the source are pending, the accepted bytes ahead of them can still
+        // be open, so the time goes on counting. Such a close has nothing to place until a rollback
+        // reopens the row. A start block that takes space after it fell due begins the next row and
+        // restarts the time, and the close stays owed to the accepted bytes until the source's next
+        // commit or rollback. The records of pending frames keep the capture clock running.
+        if ((flush_time == 16'd0) || (!open_bytes[s] && !(boundary_reserved[s] && !pending_zero[s]))) begin
           idle_timer[s] <= 16'd0;
           timer_expired[s] <= (flush_time == 16'd0);
+          close_owed[s] <= 1'b0;
+        end else if (!open_bytes[s] && timer_expired[s] && !flush_time_changed && boundary_reserved[s]
+                     && start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
+          idle_timer[s] <= 16'd0;
+          timer_expired[s] <= 1'b0;
+          close_owed[s] <= !(commit_now && head_select[s]);
         end else begin
           if (commit_now && head_select[s]) begin
             idle_timer[s] <= 16'd0;
+            close_owed[s] <= 1'b0;
           end else if (idle_timer[s] != 16'hFFFF) begin
             idle_timer[s] <= idle_timer[s] + 16'd1;
           end
           if (flush_time_changed) begin
             timer_expired[s] <= 1'b0;
+          end else if (rollback_now && (head_source == 4'(s)) && close_owed[s]) begin
+            timer_expired[s] <= 1'b1;
+            close_owed[s] <= 1'b0;
           end else if (!timer_expired[s]) begin
             timer_expired[s] <= !(commit_now && head_select[s]) && (idle_timer[s] >= flush_time_less);
           end
