@@ -564,3 +564,7 @@ The RTL is frozen from commit ``dc15b26``. Each later change is listed with its 
      - tests driven from this specification found a frame's last bytes lost to a flush behind a
        start without space, and a copy dropped behind its failed frame when the rollback moved a
        close
+   * - sixth
+     - ``9b8504e``
+     - tests driven from this specification found a source's idle time held at zero while a frame
+       that failed had reserved up to the end of a row, which delayed the close of the row ahead of it
