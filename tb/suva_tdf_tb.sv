@@ -2471,6 +2471,7 @@ module suva_tdf_tb;
     case_close_own_stream(3, 200);
     case_flush_short_frames(3, 120);
     case_close_rollbacks(3, 120);
+    case_close_after_failed_frame(3, 120);
     case_close_behind_other(3, 120);
     case_flush_before_overflow(3, 120);
   endtask
@@ -3201,6 +3202,154 @@ module suva_tdf_tb;
     target[l].restart(16'(e + 16'd1));
     flush_queue(q);
     wait_drained(2000);
+    disable_queue(q);
+  endtask
+
+  // Queue idle blocks so that the next block queued goes out on a lane of the first beat at or after a
+  // cycle, with a beat every other cycle until then
+  task automatic idle_to_beat(int l, longint wanted, int lane, output longint beat);
+    longint next_beat;
+    int blocks;
+    do
+      @(negedge core_clk);
+    while (cycle < wanted - 40);
+    next_beat = cycle + 1 + beat_wait[l];
+    beat = (wanted > next_beat) ? wanted : next_beat;
+    beat += (beat - next_beat) % 2;
+    blocks = 8 * int'((beat - next_beat) / 2) + lane - target[l].pending.size();
+    while (blocks < 0) begin
+      beat += 2;
+      blocks += 8;
+    end
+    check(target[l].blocks_generated % 8 == 0, $sformatf("link %0d is not at a beat boundary", l));
+    queue_idles(l, blocks);
+  endtask
+
+  // P of 40 bytes leaves 40 open bytes in the first row of an empty queue of source 1, and the next frame F
+  // of source 1, which would end exactly at the end of a row, fails. F brings no accepted byte, so the row
+  // must close with P alone at P's idle time, and F's copy must start the next row. In the first six rounds
+  // F fails some 150 cycles before the close falls due. In the last three F is still in progress then,
+  // because it starts late, is 2008 bytes long or comes with a beat every 16 cycles, and its rollback
+  // moves the close to its start.
+  task automatic case_close_after_failed_frame(int l, int first_row);
+    int q;
+    int period;
+    int late;
+    int data_blocks;
+    int arg;
+    int lengths [9];
+    int faults [9];
+    int offsets [9];
+    int lanes [9];
+    int spacings [9];
+    longint p_end;
+    longint mark;
+    longint start_beat;
+    longint last_beat;
+    longint copy_beat;
+    longint beat;
+    longint due;
+    bit [15:0] e;
+    bit [15:0] failed_seq;
+    bit [63:0] entry;
+    string kind;
+    string what;
+    suva_frame failed;
+    q = 16 * l + 1;
+    lengths = '{344, 344, 216, 216, 88, 88, 344, 2008, 216};
+    faults = '{FAULT_IDLE_INSIDE, FAULT_CRC, FAULT_IDLE_INSIDE, FAULT_SYNC_INSIDE, FAULT_CRC, FAULT_SYNC_INSIDE,
+               FAULT_IDLE_INSIDE, FAULT_CRC, FAULT_SYNC_INSIDE};
+    offsets = '{130, 130, 130, 130, 130, 130, 300, 270, 270};
+    lanes = '{0, 4, 4, 0, 0, 4, 4, 0, 0};
+    spacings = '{2, 2, 2, 2, 2, 2, 2, 2, 16};
+    watchdog_cycles += 12000;
+    note("case close_after_failed_frame: a failed frame of source 1 up to a row boundary leaves P's row to close at P's idle time");
+    set_flush_time(300);
+    drain_mode = DRAIN_READY;
+    period = target[l].marker_period;
+    target[l].marker_period = 1 << 24;
+    late = 0;
+    for (int k = 0; k < 9; k++) begin
+      // Start from an empty queue and leave P's 40 bytes open, P's last block on lane 6
+      wait_sent(l);
+      disable_queue(q);
+      enable_queue(q, first_row, 32);
+      e = target[l].tracker.expected;
+      failed_seq = 16'(e + 16'd1);
+      target[l].restart(e);
+      idle_to_lane(l, 0);
+      target[l].transmit(numbered_frame(l, e, 1, 40), FAULT_NONE, 0);
+      wait_sent(l);
+      p_end = board.frame_cycle[q][board.frame_cycle[q].size() - 1];
+      mark = board.accepted_bytes[q];
+
+      // Fail F in its last data block or on its trailer
+      data_blocks = (lengths[k] + 11) / 8;
+      case (faults[k])
+        FAULT_IDLE_INSIDE: begin
+          arg = data_blocks - 2;
+          kind = "an idle block in place of its last data block";
+        end
+        FAULT_SYNC_INSIDE: begin
+          arg = data_blocks - 1;
+          kind = "an invalid header in its last data block";
+        end
+        default: begin
+          arg = lengths[k] + 1;
+          kind = "a bad trailer";
+        end
+      endcase
+      failed = numbered_frame(l, failed_seq, 1, lengths[k]);
+      start_beat = p_end + offsets[k];
+      last_beat = start_beat + spacings[k] * ((lanes[k] + data_blocks) / 8);
+      due = (last_beat > p_end + flush_time) ? last_beat : p_end + flush_time;
+      if (last_beat > p_end + flush_time + 2)
+        late++;
+      what = $sformatf("F of %0d bytes with %s, its start on lane %0d %0d cycles after P's last block and its last block %0d cycles after it",
+                       lengths[k], kind, lanes[k], offsets[k], last_beat - p_end);
+      note(what);
+
+      // Send F, and its copy once F's request is out and P's idle time has run out
+      fork
+        expect_drained_by(q, mark, close_deadline(due), p_end, what);
+        begin
+          idle_to_beat(l, start_beat, lanes[k], beat);
+          check(beat == start_beat, $sformatf("F cannot start on the beat at cycle %0d", start_beat));
+          target[l].transmit(failed, faults[k], arg);
+          if (spacings[k] != 2) begin
+            while (cycle < start_beat - 1)
+              @(negedge core_clk);
+            beat_min[l] = spacings[k];
+            beat_max[l] = spacings[k];
+          end
+          wait_sent(l);
+          beat_min[l] = 2;
+          beat_max[l] = 2;
+          idle_to_beat(l, (last_beat + 40 > p_end + flush_time + 46) ? last_beat + 40 : p_end + flush_time + 46, 0,
+                       copy_beat);
+          target[l].transmit(failed, FAULT_NONE, 0);
+        end
+      join
+      wait_quiet(4'(1 << l), 2000);
+
+      // Check P's row closed alone and the copy at the start of the next row
+      check(board.closed_end[q].size() > 0 && board.closed_end[q][0] == 40,
+            $sformatf("%s: the first row of queue %0d %s, expected a row closed with P's 40 bytes", what, q,
+                      (board.closed_end[q].size() > 0) ? $sformatf("closed with %0d bytes", board.closed_end[q][0]) :
+                      "was not closed"));
+      read_entry(l, failed_seq[7:0], entry);
+      check(entry[62:60] == 3'd0 && entry[47:32] == failed_seq && int'(entry[16:0]) == (first_row + 1) * 128,
+            $sformatf("%s: table entry of the copy %04h, %0d cycles after P's last block, reads status %0d at address %05h, expected status 0 at %05h, the start of the next row",
+                      what, failed_seq, copy_beat - p_end, entry[62:60], entry[16:0], (first_row + 1) * 128));
+      target[l].restart(16'(e + 16'd2));
+      flush_queue(q);
+      wait_drained(1000);
+    end
+    target[l].marker_period = period;
+    check(late == 3, $sformatf("%0d rounds, not 3, had F's last block on the port after P's close point", late));
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after failed frames up to a row boundary");
+    check_counters(l);
     disable_queue(q);
   endtask
 
