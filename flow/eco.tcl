@@ -190,6 +190,41 @@ if {$worst_setup < $eco_setup_margin || $worst_hold < 0} {
     hook eco
 }
 
+# Take SLVT twins for the cells on drain_ready's tight paths
+# Flat timing counts drain_ready from a partition register and reads these paths a few ps tighter
+# than the top does. A cell keeps its twin while its paths keep the hold margin; a twin has the
+# same footprint, so no wire changes. Registers and clock gates keep their cells.
+if {$level eq "suva_tdf"} {
+    set swapped 0
+    foreach cell [get_fanout -from [get_ports drain_ready] -only_cells] {
+        if {[get_full_name $cell] eq ""} {
+            continue
+        }
+        set master [get_property $cell ref_name]
+        set twin [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
+        if {$twin eq $master || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]
+            || [get_lib_cells -quiet */$twin] eq ""} {
+            continue
+        }
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {[llength $output] != 1 || [get_property $output slack_max] > $drain_trim_setup} {
+            continue
+        }
+        set path [lindex [find_timing_paths -from [get_ports drain_ready] -through $output -path_delay max] 0]
+        if {$path eq "" || [get_property $path slack] > $drain_trim_setup} {
+            continue
+        }
+        replace_cell $cell $twin
+        if {[get_property $output slack_min] < $hold_margin} {
+            replace_cell $cell $master
+            continue
+        }
+        incr swapped
+    }
+    puts [format "9_1_eco: %d cells on drain_ready's paths swapped for their SLVT twins, setup WNS %.1f ps" \
+        $swapped [sta::worst_slack -max]]
+}
+
 # Keep the last router report when the repair routed nothing
 if {![file exists $drc_report]} {
     file copy $route_report $drc_report
