@@ -100,10 +100,11 @@ west, the spine edge is east, and the die's middle is south.
      - The SRAM write in cycle 1 comes straight from the input register, so it must lie within a
        cycle's wire of it.
    * - retry SRAM
-     - east of the deskew block, 6.0 above the bank row
+     - east of the deskew block, 6.0 above the 16.0 band of write data registers over the bank row
      - MY (pins east)
      - It lies between the frame unit and the west edge, so the table write from the tracker is
-       short and the request register stays near the PHY edge.
+       short and the request register stays near the PHY edge. Inside the band it would split the
+       second sub-bank's write data registers and crowd their wires past its west edge.
    * - frame unit, CRC, gearbox, descrambler
      - the middle of the partition, east of the deskew block
      -
@@ -366,9 +367,10 @@ the register pins and a skew of 25, under the limit of 60 at every pin of the tr
 routed on M4 to M6 in the partition and on M4 to M7 at the top, and are estimated as M5 until they are
 routed.
 
-In the partition the clock pin stands at 53.5 on the east edge. In run fourth-1 the tree reaches the
-34,118 registers through 1,963 buffers, with a latency of 374 to 387 at the slow corner as built and
-a largest slew of 65.8 at a register, over the flow's limit of 60.
+In the partition the clock pin stands at 53.5 on the east edge. In run sixth-1 the tree reaches the
+34,162 registers through 1,961 buffers. On the routed partition the latency at the slow corner runs
+from 308 at an SRAM clock pin to 421 at a register, and the largest slew is 66.0, at a bank SRAM's
+clock pin, over the flow's limit of 60.
 
 At the top ``core_clk`` enters at the spine's north edge, and the tree reaches the spine's registers and
 the four partitions' ``core_clk`` pins. The partition's timing view gives the insertion delay from its
@@ -387,8 +389,10 @@ out again, nearest the pin first, and routes the changed clock nets. In the rout
 the four copies' registers lie 10.1, 9.6, 0.4 and 0.1 after the spine's mean arrival.
 
 The PHY inputs have the least room of the partitions' ports. The PHY edge leaves the top 40 of its 240
-input budget for the port buffer, and hold repair after the tree and the global route, which saw the
-copies' clocks later than the ECO stage leaves them, had put hold buffers on many of the inputs as well.
+input budget for the port buffer, which is a ``BUFx4f`` because repairs leave port buffers as they are
+and the smallest buffer is too slow for the long wires to the retry tracker. Hold repair after the
+tree and the global route, which saw the copies' clocks later than the ECO stage leaves them, had put
+hold buffers on many of the inputs as well.
 The ECO stage therefore takes out each hold buffer on a PHY input that the input does not need to keep
 the hold margin and 5 more (1,233 in run signoff-3), and gives every remaining buffer between a PHY
 input and its partition its SLVT twin, which has the same footprint. Aligning the copies 8 after the
@@ -479,12 +483,8 @@ the foot of the pin channels, 30 to 90 from the nearest leaf, so the buffer stan
 wire, and a pin takes its clock one level further up the tree for each 30 of it, up to the last tree
 buffer below the clock gate. The SRAM buffers never load the tree's own nets. Each net that they take
 their clock from gets a copy of its driver beside it, a ``BUFx16f`` on the same input, which drives
-only SRAM buffers. Hung on the tree's nets, the six bank SRAM buffers slowed the bank's subtree, whose
-3,560 registers came 51 after the mean of all registers and left the 256 ``bank_rd_data`` port
-registers up to 69 late at sign-off (run fourth-1). With the copies they lie within 11 of the port
-registers' mean on the routed partition (run effort-1). With the buffer at the pin and no level skipped, the bank SRAMs were clocked about
-100 later than the registers that read them (run flip-1), and with the buffer beside the leaf the
-clock slew at the pin reached 123 (run clock-1).
+only SRAM buffers, so that the long SRAM clock wires do not slow the registers of the bank's subtree
+and leave its ``bank_rd_data`` port registers late against the port registers' mean arrival.
 
 Clock gates
 ~~~~~~~~~~~
@@ -776,6 +776,6 @@ SLVT share
 ----------
 
 SLVT cells are at most 28% of each level's cells, counted on the final netlist without fill, tap and
-decap cells (``make check-slvt``). The netlists of run fourth-1 have 16.8% of 202,588 cells in the
-partition and 12.6% of 97,282 in the spine. SLVT leakage counts in both terms of the idle ratio
+decap cells (``make check-slvt``). The netlists of run sixth-4 have 15.0% of 196,029 cells in the
+partition and 13.3% of 104,459 in the spine. SLVT leakage counts in both terms of the idle ratio
 and weighs most in idle, so SLVT cells are kept to paths that miss timing with LVT and RVT.

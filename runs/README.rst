@@ -1040,6 +1040,160 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 156,596
      - *Partition floorplan for the fourth change*
+   * - copies-1
+     - fourth-1's scan-stitched partition, flow of ``22736af`` at normal effort, 4 threads
+     - partition
+     - global route
+     - -124.4
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 156,596
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - hold-1
+     - copies-1 with hold repair at a 60 ps setup margin, 4 threads
+     - partition
+     - global route
+     - -84.3
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 156,596
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - effort-1
+     - fourth-1's scan-stitched partition, flow of ``4eac939``, 4 threads
+     - partition
+     - routing
+     - +5.4
+     - 0
+     - +12.0
+     - none
+     - 0
+     - 156,596
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - hold-2
+     - effort-1 with hold repair at a 60 ps setup margin, 4 threads
+     - partition
+     - routing
+     - +0.3
+     - not recorded
+     - not recorded
+     - none
+     - not recorded
+     - 156,596
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - effort-2
+     - ``4eac939``, 8 threads
+     - partition
+     - ECO
+     - -4.5
+     - -6.3
+     - +11.4
+     - none
+     - 0
+     - 156,596
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - effort-2
+     - ``4eac939``, 8 threads
+     - top
+     - ECO, flat timing -4.54 ps over 18 endpoints
+     - +5.7
+     - 0
+     - +12.8
+     - none
+     - 0
+     - not recorded
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - copies-2
+     - ``e0b8f77``, 8 threads
+     - partition
+     - routing, stopped on 10 M6 shorts
+     - +15.4
+     - not recorded
+     - not recorded
+     - none
+     - 10
+     - 156,774
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - fifth-1
+     - ``dc64591``, 8 threads
+     - partition
+     - ECO
+     - +6.5
+     - 0
+     - +12.0
+     - none
+     - 0
+     - 156,774
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - sixth-1
+     - ``9b8504e``, 8 threads
+     - partition
+     - GDS
+     - +15.1
+     - 0
+     - +10.6
+     - none
+     - 0
+     - 155,904
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - sixth-1
+     - ``9b8504e``, 8 threads
+     - top
+     - GDS, flat timing -0.96 ps over 2 endpoints
+     - +5.3
+     - 0
+     - +10.4
+     - none
+     - 0
+     - 60,301
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - sixth-2
+     - sixth-1's routed top, ECO stage only
+     - top
+     - GDS, flat timing -0.94 ps
+     - +5.3
+     - 0
+     - +10.4
+     - none
+     - 0
+     - 60,301
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - sixth-3
+     - sixth-1's routed top, ECO stage only
+     - top
+     - GDS, flat timing -0.29 ps
+     - +6.0
+     - 0
+     - +10.4
+     - none
+     - 0
+     - 60,301
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - sixth-4
+     - ``d673c41``, sixth-1's routed top, ECO stage only
+     - top
+     - GDS, flat timing met in all eight checks
+     - +7.9
+     - 0
+     - +10.4
+     - none
+     - 0
+     - 60,301
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - signoff-12
+     - ``91ff2a6``, whole sign-off run on sixth-1, 5 jobs
+     - partition
+     - stopped in the timing audits: mutants failed (13 of 20 in control), slack met but its open row left
+     - met
+     - 0
+     - not recorded
+     - none
+     - 0
+     - 155,904
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
 
 Records of runs that changed the design or the specification:
 
@@ -1063,3 +1217,4 @@ Records of runs that changed the design or the specification:
 - *Nine RTL faults and the new layout of both levels*
 - *Closes, retry records and the fourth change's layout*
 - *Partition floorplan for the fourth change*
+- *Clock copies, high effort and the fifth and sixth changes' layout*
