@@ -211,3 +211,14 @@ sixth change's restart of the idle time, which no test reached; ``restart_behind
 answers them. Coverage left the timer's saturation and the owed close at a rollback unreached. The run
 was stopped after 3 h 16 min in its two timing audits, before its clock check, so that a run with the
 new case and the shorter open list could start; it has no verdict.
+
+Signoff-13, the partition's whole run on the same layout at 8 jobs from ``35e52e7``, with the new case
+and without the open list's slack and port skew rows, failed its mutant check again::
+
+   FAIL  mutants      1 of 2 items passed, 5457 s
+           fail control: 60 % (at least 70), 12 of 20 caught (1 others proved equivalent)
+
+The restart mutants 30, 98 and 104 survived there, although ``restart_behind_boundary_frame`` fails
+on the same changes made in the RTL and run in the simulator. Run by hand, the sign-off's own mutant
+build of the queues run with mutant 104 passes, with the case's 13 intended rounds; the cause is not
+yet found. Mutant 102, caught in signoff-12, survived as well.
