@@ -2473,6 +2473,7 @@ module suva_tdf_tb;
     case_close_rollbacks(3, 120);
     case_close_after_failed_frame(3, 120);
     case_restart_behind_boundary_frame(3, 120);
+    case_restart_every_source(3, 120);
     case_close_behind_other(3, 120);
     case_flush_before_overflow(3, 120);
   endtask
@@ -3354,25 +3355,18 @@ module suva_tdf_tb;
     disable_queue(q);
   endtask
 
-  // P of 40 bytes leaves 40 open bytes in the first row of an empty queue of source 1. F of source 1 ends
-  // exactly at a row boundary, its start block no more than FLUSH_TIME + 2 cycles after P's last block, and
-  // H of 60 bytes follows F's last block in the same half of its beat, more than FLUSH_TIME + 2 cycles after
-  // P's last block, so H's room check comes as F is decided. A good F fills the row, H starts the next row,
-  // and H's row must close only FLUSH_TIME after H. A failed F must close P's row at its rollback, and the
-  // copies of F and H start the next row. H itself is then out of sequence and takes no space. The last
-  // good F of each length starts just after P's close point, so P's row closes alone.
-  task automatic case_restart_behind_boundary_frame(int l, int first_row);
+  // P of 40 bytes leaves 40 open bytes in the first row of an empty queue of the source. F of the same
+  // source ends exactly at a row boundary, its start block no more than FLUSH_TIME + 2 cycles after P's last
+  // block, and H of 60 bytes follows F's last block in the same half of its beat, more than FLUSH_TIME + 2
+  // cycles after P's last block, so H's room check comes as F is decided. A good F fills the row, H starts
+  // the next row, and H's row must close only FLUSH_TIME after H. A failed F must close P's row at its
+  // rollback, and the copies of F and H start the next row. H itself is then out of sequence and takes no
+  // space. An F that starts after P's close point must leave P's row to close alone.
+  task automatic restart_round(int l, int source, int first_row, int rows, int length, int lane, int offset,
+                               int fault, inout int intended, inout int outside);
     localparam int H_LENGTH = 60;
     int q;
-    int period;
     int blocks;
-    int intended;
-    int outside;
-    int lengths [6];
-    int lanes [6];
-    int first_offset [6];
-    int last_offset [6];
-    int faults [6];
     int f_lane;
     int h_lane;
     int arg;
@@ -3392,6 +3386,135 @@ module suva_tdf_tb;
     bit [63:0] entry;
     string kind;
     string what;
+    q = 16 * l + source;
+    // Start from an empty queue and leave P's 40 bytes open, P's last block on lane 6
+    wait_sent(l);
+    disable_queue(q);
+    enable_queue(q, first_row, rows);
+    e = target[l].tracker.expected;
+    target[l].restart(e);
+    idle_to_lane(l, 0);
+    target[l].transmit(numbered_frame(l, e, source, 40), FAULT_NONE, 0);
+    wait_sent(l);
+    p_end = board.frame_cycle[q][board.frame_cycle[q].size() - 1];
+    mark = board.accepted_bytes[q];
+
+    // Place F and H, a block on lanes 4 to 7 counting one cycle later
+    blocks = lane + 1 + (length + 11) / 8;
+    start_beat = p_end + flush_time + offset;
+    f_beat = start_beat + 2 * ((blocks - 1) / 8);
+    f_lane = (blocks - 1) % 8;
+    h_beat = start_beat + 2 * (blocks / 8);
+    h_lane = blocks % 8;
+    point = p_end + 1 + flush_time + 2;
+    f_time = start_beat + ((lane >= 4) ? 1 : 0);
+    h_time = h_beat + ((h_lane >= 4) ? 1 : 0);
+    in_closed_row = f_time <= point;
+    check(h_time > point, $sformatf("H cannot start after P's close point with F of %0d bytes at offset %0d",
+                                    length, offset));
+    if (in_closed_row && f_beat == h_beat && (f_lane >= 4) == (h_lane >= 4))
+      intended++;
+    if (!in_closed_row)
+      outside++;
+    case (fault)
+      FAULT_IDLE_INSIDE: begin
+        arg = (length + 11) / 8 - 2;
+        kind = "an idle block in place of its last data block";
+      end
+      FAULT_CRC: begin
+        arg = length + 1;
+        kind = "a bad trailer";
+      end
+      default: begin
+        arg = 0;
+        kind = "no error";
+      end
+    endcase
+    what = $sformatf("F of %0d bytes of source %0d with %s, its start on lane %0d %0d cycles and H's on lane %0d %0d cycles after P's last block",
+                     length, source, kind, lane, start_beat - p_end, h_lane, h_beat - p_end);
+    note(what);
+
+    if (fault == FAULT_NONE) begin
+      // Send F and H back to back, and wait for H's row to close at H's idle time
+      idle_to_beat(l, start_beat, lane, beat);
+      check(beat == start_beat, $sformatf("F cannot start on the beat at cycle %0d", start_beat));
+      target[l].transmit(numbered_frame(l, 16'(e + 16'd1), source, length), FAULT_NONE, 0);
+      target[l].transmit(numbered_frame(l, 16'(e + 16'd2), source, H_LENGTH), FAULT_NONE, 0);
+      wait_sent(l);
+      h_end = board.frame_cycle[q][board.frame_cycle[q].size() - 1];
+      mark = board.accepted_bytes[q];
+      expect_drained_by(q, mark, close_deadline(h_end + flush_time + CLOSE_BOUND), h_end, what);
+      wait_quiet(4'(1 << l), 2000);
+
+      // Check the closed rows and where H starts
+      if (in_closed_row) begin
+        check(board.closed_end[q].size() == 1 && board.closed_end[q][0] == 40 + length + H_LENGTH,
+              $sformatf("%s: queue %0d closed %0d rows ending at stream byte %0d, expected one row closed with H at byte %0d",
+                        what, q, board.closed_end[q].size(),
+                        (board.closed_end[q].size() > 0) ? board.closed_end[q][0] : -1, 40 + length + H_LENGTH));
+        read_entry(l, 8'(e + 16'd2), entry);
+        check(entry[62:60] == 3'd0 && int'(entry[16:0]) == (first_row + (40 + length) / 128) * 128,
+              $sformatf("%s: table entry of H %04h reads status %0d at address %05h, expected status 0 at %05h, the row after P and F",
+                        what, 16'(e + 16'd2), entry[62:60], entry[16:0], (first_row + (40 + length) / 128) * 128));
+      end else begin
+        check(board.closed_end[q].size() == 2 && board.closed_end[q][0] == 40 &&
+              board.closed_end[q][1] == 40 + length + H_LENGTH,
+              $sformatf("%s: queue %0d closed %0d rows, the first ending at stream byte %0d, expected P's row alone and then H's",
+                        what, q, board.closed_end[q].size(),
+                        (board.closed_end[q].size() > 0) ? board.closed_end[q][0] : -1));
+        read_entry(l, 8'(e + 16'd1), entry);
+        check(entry[62:60] == 3'd0 && int'(entry[16:0]) == (first_row + 1) * 128,
+              $sformatf("%s: table entry of F %04h reads status %0d at address %05h, expected status 0 at %05h, the start of the next row",
+                        what, 16'(e + 16'd1), entry[62:60], entry[16:0], (first_row + 1) * 128));
+      end
+    end else begin
+      // Send F and H back to back, and their copies once F's request is out
+      fork
+        expect_drained_by(q, mark, close_deadline(f_beat), p_end, what);
+        begin
+          idle_to_beat(l, start_beat, lane, beat);
+          check(beat == start_beat, $sformatf("F cannot start on the beat at cycle %0d", start_beat));
+          target[l].transmit(numbered_frame(l, 16'(e + 16'd1), source, length), fault, arg);
+          target[l].transmit(numbered_frame(l, 16'(e + 16'd2), source, H_LENGTH), FAULT_NONE, 0);
+          wait_sent(l);
+          idle_to_beat(l, f_beat + 40, 0, copy_beat);
+          target[l].transmit(numbered_frame(l, 16'(e + 16'd1), source, length), FAULT_NONE, 0);
+          target[l].transmit(numbered_frame(l, 16'(e + 16'd2), source, H_LENGTH), FAULT_NONE, 0);
+        end
+      join
+      wait_quiet(4'(1 << l), 2000);
+
+      // Check P's row closed alone and the copies from the start of the next row
+      check(board.closed_end[q].size() > 0 && board.closed_end[q][0] == 40,
+            $sformatf("%s: the first row of queue %0d %s, expected a row closed with P's 40 bytes", what, q,
+                      (board.closed_end[q].size() > 0) ? $sformatf("closed with %0d bytes", board.closed_end[q][0]) :
+                      "was not closed"));
+      read_entry(l, 8'(e + 16'd1), entry);
+      check(entry[62:60] == 3'd0 && int'(entry[16:0]) == (first_row + 1) * 128,
+            $sformatf("%s: table entry of F's copy %04h reads status %0d at address %05h, expected status 0 at %05h, the start of the next row",
+                      what, 16'(e + 16'd1), entry[62:60], entry[16:0], (first_row + 1) * 128));
+      read_entry(l, 8'(e + 16'd2), entry);
+      check(entry[62:60] == 3'd0 && int'(entry[16:0]) == (first_row + 1) * 128 + length,
+            $sformatf("%s: table entry of H's copy %04h reads status %0d at address %05h, expected status 0 at %05h, behind F's copy",
+                      what, 16'(e + 16'd2), entry[62:60], entry[16:0], (first_row + 1) * 128 + length));
+      flush_queue(q);
+      wait_drained(1000);
+    end
+    target[l].restart(16'(e + 16'd3));
+  endtask
+
+  // Rounds of source 1 with F swept around P's close point. The last good F of each length starts just
+  // after that point.
+  task automatic case_restart_behind_boundary_frame(int l, int first_row);
+    int q;
+    int period;
+    int intended;
+    int outside;
+    int lengths [6];
+    int lanes [6];
+    int first_offset [6];
+    int last_offset [6];
+    int faults [6];
     q = 16 * l + 1;
     lengths = '{344, 216, 88, 344, 216, 88};
     lanes = '{0, 4, 0, 0, 4, 0};
@@ -3407,122 +3530,8 @@ module suva_tdf_tb;
     intended = 0;
     outside = 0;
     for (int k = 0; k < 6; k++)
-      for (int offset = first_offset[k]; offset <= last_offset[k]; offset += 2) begin
-        // Start from an empty queue and leave P's 40 bytes open, P's last block on lane 6
-        wait_sent(l);
-        disable_queue(q);
-        enable_queue(q, first_row, 32);
-        e = target[l].tracker.expected;
-        target[l].restart(e);
-        idle_to_lane(l, 0);
-        target[l].transmit(numbered_frame(l, e, 1, 40), FAULT_NONE, 0);
-        wait_sent(l);
-        p_end = board.frame_cycle[q][board.frame_cycle[q].size() - 1];
-        mark = board.accepted_bytes[q];
-
-        // Place F and H, a block on lanes 4 to 7 counting one cycle later
-        blocks = lanes[k] + 1 + (lengths[k] + 11) / 8;
-        start_beat = p_end + flush_time + offset;
-        f_beat = start_beat + 2 * ((blocks - 1) / 8);
-        f_lane = (blocks - 1) % 8;
-        h_beat = start_beat + 2 * (blocks / 8);
-        h_lane = blocks % 8;
-        point = p_end + 1 + flush_time + 2;
-        f_time = start_beat + ((lanes[k] >= 4) ? 1 : 0);
-        h_time = h_beat + ((h_lane >= 4) ? 1 : 0);
-        in_closed_row = f_time <= point;
-        check(h_time > point, $sformatf("H cannot start after P's close point with F of %0d bytes at offset %0d",
-                                        lengths[k], offset));
-        if (in_closed_row && f_beat == h_beat && (f_lane >= 4) == (h_lane >= 4))
-          intended++;
-        if (!in_closed_row)
-          outside++;
-        case (faults[k])
-          FAULT_IDLE_INSIDE: begin
-            arg = (lengths[k] + 11) / 8 - 2;
-            kind = "an idle block in place of its last data block";
-          end
-          FAULT_CRC: begin
-            arg = lengths[k] + 1;
-            kind = "a bad trailer";
-          end
-          default: begin
-            arg = 0;
-            kind = "no error";
-          end
-        endcase
-        what = $sformatf("F of %0d bytes with %s, its start on lane %0d %0d cycles and H's on lane %0d %0d cycles after P's last block",
-                         lengths[k], kind, lanes[k], start_beat - p_end, h_lane, h_beat - p_end);
-        note(what);
-
-        if (faults[k] == FAULT_NONE) begin
-          // Send F and H back to back, and wait for H's row to close at H's idle time
-          idle_to_beat(l, start_beat, lanes[k], beat);
-          check(beat == start_beat, $sformatf("F cannot start on the beat at cycle %0d", start_beat));
-          target[l].transmit(numbered_frame(l, 16'(e + 16'd1), 1, lengths[k]), FAULT_NONE, 0);
-          target[l].transmit(numbered_frame(l, 16'(e + 16'd2), 1, H_LENGTH), FAULT_NONE, 0);
-          wait_sent(l);
-          h_end = board.frame_cycle[q][board.frame_cycle[q].size() - 1];
-          mark = board.accepted_bytes[q];
-          expect_drained_by(q, mark, close_deadline(h_end + flush_time + CLOSE_BOUND), h_end, what);
-          wait_quiet(4'(1 << l), 2000);
-
-          // Check the closed rows and where H starts
-          if (in_closed_row) begin
-            check(board.closed_end[q].size() == 1 && board.closed_end[q][0] == 40 + lengths[k] + H_LENGTH,
-                  $sformatf("%s: queue %0d closed %0d rows ending at stream byte %0d, expected one row closed with H at byte %0d",
-                            what, q, board.closed_end[q].size(),
-                            (board.closed_end[q].size() > 0) ? board.closed_end[q][0] : -1, 40 + lengths[k] + H_LENGTH));
-            read_entry(l, 8'(e + 16'd2), entry);
-            check(entry[62:60] == 3'd0 && int'(entry[16:0]) == (first_row + (40 + lengths[k]) / 128) * 128,
-                  $sformatf("%s: table entry of H %04h reads status %0d at address %05h, expected status 0 at %05h, the row after P and F",
-                            what, 16'(e + 16'd2), entry[62:60], entry[16:0], (first_row + (40 + lengths[k]) / 128) * 128));
-          end else begin
-            check(board.closed_end[q].size() == 2 && board.closed_end[q][0] == 40 &&
-                  board.closed_end[q][1] == 40 + lengths[k] + H_LENGTH,
-                  $sformatf("%s: queue %0d closed %0d rows, the first ending at stream byte %0d, expected P's row alone and then H's",
-                            what, q, board.closed_end[q].size(),
-                            (board.closed_end[q].size() > 0) ? board.closed_end[q][0] : -1));
-            read_entry(l, 8'(e + 16'd1), entry);
-            check(entry[62:60] == 3'd0 && int'(entry[16:0]) == (first_row + 1) * 128,
-                  $sformatf("%s: table entry of F %04h reads status %0d at address %05h, expected status 0 at %05h, the start of the next row",
-                            what, 16'(e + 16'd1), entry[62:60], entry[16:0], (first_row + 1) * 128));
-          end
-        end else begin
-          // Send F and H back to back, and their copies once F's request is out
-          fork
-            expect_drained_by(q, mark, close_deadline(f_beat), p_end, what);
-            begin
-              idle_to_beat(l, start_beat, lanes[k], beat);
-              check(beat == start_beat, $sformatf("F cannot start on the beat at cycle %0d", start_beat));
-              target[l].transmit(numbered_frame(l, 16'(e + 16'd1), 1, lengths[k]), faults[k], arg);
-              target[l].transmit(numbered_frame(l, 16'(e + 16'd2), 1, H_LENGTH), FAULT_NONE, 0);
-              wait_sent(l);
-              idle_to_beat(l, f_beat + 40, 0, copy_beat);
-              target[l].transmit(numbered_frame(l, 16'(e + 16'd1), 1, lengths[k]), FAULT_NONE, 0);
-              target[l].transmit(numbered_frame(l, 16'(e + 16'd2), 1, H_LENGTH), FAULT_NONE, 0);
-            end
-          join
-          wait_quiet(4'(1 << l), 2000);
-
-          // Check P's row closed alone and the copies from the start of the next row
-          check(board.closed_end[q].size() > 0 && board.closed_end[q][0] == 40,
-                $sformatf("%s: the first row of queue %0d %s, expected a row closed with P's 40 bytes", what, q,
-                          (board.closed_end[q].size() > 0) ? $sformatf("closed with %0d bytes", board.closed_end[q][0]) :
-                          "was not closed"));
-          read_entry(l, 8'(e + 16'd1), entry);
-          check(entry[62:60] == 3'd0 && int'(entry[16:0]) == (first_row + 1) * 128,
-                $sformatf("%s: table entry of F's copy %04h reads status %0d at address %05h, expected status 0 at %05h, the start of the next row",
-                          what, 16'(e + 16'd1), entry[62:60], entry[16:0], (first_row + 1) * 128));
-          read_entry(l, 8'(e + 16'd2), entry);
-          check(entry[62:60] == 3'd0 && int'(entry[16:0]) == (first_row + 1) * 128 + lengths[k],
-                $sformatf("%s: table entry of H's copy %04h reads status %0d at address %05h, expected status 0 at %05h, behind F's copy",
-                          what, 16'(e + 16'd2), entry[62:60], entry[16:0], (first_row + 1) * 128 + lengths[k]));
-          flush_queue(q);
-          wait_drained(1000);
-        end
-        target[l].restart(16'(e + 16'd3));
-      end
+      for (int offset = first_offset[k]; offset <= last_offset[k]; offset += 2)
+        restart_round(l, 1, first_row, 32, lengths[k], lanes[k], offset, faults[k], intended, outside);
     target[l].marker_period = period;
     note($sformatf("%0d rounds had F in progress at P's close point and H's start in the half beat of F's last block, %0d started F after the close point",
                    intended, outside));
@@ -3531,6 +3540,33 @@ module suva_tdf_tb;
                "OVERFLOW_DROPS after frames behind a frame up to a row boundary");
     check_counters(l);
     disable_queue(q);
+  endtask
+
+  // One good round of the case above on each source of the link, because capture keeps a separate idle
+  // timer for each source. F of 344 bytes starts 5 cycles before P's close point, inside the range of
+  // offsets at which the case above has F in progress there. Each source gets its own four rows.
+  task automatic case_restart_every_source(int l, int first_row);
+    int period;
+    int intended;
+    int outside;
+    watchdog_cycles += 26000;
+    note($sformatf("case restart_every_source: the start behind F restarts the idle time of each source of link %0d", l));
+    set_flush_time(300);
+    drain_mode = DRAIN_READY;
+    period = target[l].marker_period;
+    target[l].marker_period = 1 << 24;
+    intended = 0;
+    outside = 0;
+    for (int source = 0; source < 16; source++) begin
+      restart_round(l, source, first_row + 4 * source, 4, 344, 0, -2, FAULT_NONE, intended, outside);
+      disable_queue(16 * l + source);
+    end
+    target[l].marker_period = period;
+    check(intended == 16 && outside == 0,
+          $sformatf("%0d of 16 sources had F in progress at P's close point and H in the half beat of F's last block", intended));
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after a frame behind a frame up to a row boundary on each source");
+    check_counters(l);
   endtask
 
   // Sources 2 and 3 hold open rows, and a 2048-byte frame of source 2 then arrives with a beat every 16
