@@ -220,5 +220,14 @@ and without the open list's slack and port skew rows, failed its mutant check ag
 
 The restart mutants 30, 98 and 104 survived there, although ``restart_behind_boundary_frame`` fails
 on the same changes made in the RTL and run in the simulator. Run by hand, the sign-off's own mutant
-build of the queues run with mutant 104 passes, with the case's 13 intended rounds; the cause is not
-yet found. Mutant 102, caught in signoff-12, survived as well.
+build of the queues run with mutant 104 passes, with the case's 13 intended rounds. The sign-off's
+mutants change one source's copy of the unrolled logic: 104 inverts ``open_bytes`` of source 0, 98
+``flush_time_changed`` in the restart of source 2, and 30 holds the restart of source 14 off, while
+the case ran on source 1 alone. The case ``restart_every_source`` runs one round on each of the 16
+sources of link 3 and fails on each of those three changes made in the RTL::
+
+   BENCH FAIL queues at cycle 93045: queue 48 row closed with 60 bytes 50 cycles after its last frame, without a flush (FLUSH_TIME 300)
+   BENCH FAIL queues at cycle 95951: queue 50 row closed with 60 bytes 50 cycles after its last frame, without a flush (FLUSH_TIME 300)
+   BENCH FAIL queues at cycle 113393: queue 62 row closed with 60 bytes 54 cycles after its last frame, without a flush (FLUSH_TIME 300)
+
+Mutant 102, caught in signoff-12, survived as well.
