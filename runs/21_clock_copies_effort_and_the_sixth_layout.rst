@@ -231,3 +231,12 @@ sources of link 3 and fails on each of those three changes made in the RTL::
    BENCH FAIL queues at cycle 113393: queue 62 row closed with 60 bytes 54 cycles after its last frame, without a flush (FLUSH_TIME 300)
 
 Mutant 102, caught in signoff-12, survived as well.
+
+Mutants-1 ran the partition's lock, design, testbench, coverage and mutant checks alone (``--only
+lock,design,bench,mutants,coverage`` at 4 jobs, from ``98e5fd2``) with that case, and all five
+passed::
+
+   PASS  mutants      2 of 2 items passed, 1432 s
+
+The whole draw caught 27 of 30 and the control draw 14 of 20, with survivors 1, 11 and 19 and 93,
+97, 102, 106, 108 and 109. The run is no sign-off.

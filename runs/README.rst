@@ -1194,6 +1194,17 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 155,904
      - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - mutants-1
+     - ``98e5fd2``, lock, design, testbench, coverage and mutant checks alone on sixth-1
+     - partition
+     - SIGNOFF PARTIAL: 5 passed, mutants 27 of 30 and 14 of 20
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 155,904
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
 
 Records of runs that changed the design or the specification:
 
