@@ -1194,6 +1194,17 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 155,904
      - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - signoff-13
+     - ``35e52e7``, whole sign-off run on sixth-1, 8 jobs
+     - partition
+     - no verdict at the last commit: mutants failed (12 of 20 in control), 22 other checks passed, clock and routing checks still in the timing audits
+     - met
+     - 0
+     - met
+     - none
+     - 0
+     - 155,904
+     - *Clock copies, high effort and the fifth and sixth changes' layout*
    * - mutants-1
      - ``98e5fd2``, lock, design, testbench, coverage and mutant checks alone on sixth-1
      - partition
