@@ -2263,6 +2263,8 @@ module suva_tdf_tb;
   endtask
 
   task automatic run_queues();
+    int flush_sources [3] = '{9, 14, 4};
+    int rollback_sources [3] = '{12, 7, 12};
     bit [31:0] value;
     longint accepted_at;
     longint rows;
@@ -2476,6 +2478,15 @@ module suva_tdf_tb;
     case_restart_every_source(3, 120);
     case_close_behind_other(3, 120);
     case_flush_before_overflow(3, 120);
+
+    // Repeat the closes behind frames in progress and rollbacks on the other links, each with its own source
+    // Source 4 of link 2 had a queue in case write_backlog, so each queue is disabled before it gets rows.
+    foreach (flush_sources[l]) begin
+      disable_queue(16 * l + flush_sources[l]);
+      case_flush_back_to_back(l, 120, flush_sources[l]);
+      disable_queue(16 * l + rollback_sources[l]);
+      case_close_rollbacks(l, 120, rollback_sources[l]);
+    end
   endtask
 
 
@@ -2917,9 +2928,9 @@ module suva_tdf_tb;
     write_reg(REG_IRQ_STATUS, 32'h100 << l);
   endtask
 
-  // Sixty back-to-back frames of 500 to 740 bytes from source 1, with FLUSH written while the twentieth
+  // Sixty back-to-back frames of 500 to 740 bytes from one source, with FLUSH written while the twentieth
   // arrives. The closed row must end with a frame that was in progress while the write was under way.
-  task automatic case_flush_back_to_back(int l, int first_row);
+  task automatic case_flush_back_to_back(int l, int first_row, int source = 1);
     int q;
     int first;
     bit watching;
@@ -2927,15 +2938,15 @@ module suva_tdf_tb;
     longint high;
     longint offset;
     longint closed_end;
-    q = 16 * l + 1;
+    q = 16 * l + source;
     watchdog_cycles += 6000;
-    note("case flush_back_to_back: FLUSH during back-to-back frames closes the row after the frame in progress");
+    note($sformatf("case flush_back_to_back: FLUSH during back-to-back frames of link %0d source %0d closes the row after the frame in progress", l, source));
     enable_queue(q, first_row, 32);
     set_flush_time(0);
     target[l].restart(target[l].tracker.expected);
     first = target[l].frames_sent;
     for (int k = 0; k < 60; k++)
-      target[l].new_frames.push_back(target[l].make_frame(1, stimulus.range(500, 740), 0));
+      target[l].new_frames.push_back(target[l].make_frame(source, stimulus.range(500, 740), 0));
     closed_end = -1;
     offset = board.drained_bytes[q];
     watching = 1;
@@ -2959,7 +2970,7 @@ module suva_tdf_tb;
         flush_queue(q);
         high = board.accepted_bytes[q];
         foreach (target[l].in_flight[i])
-          if (target[l].in_flight[i].source == 1)
+          if (target[l].in_flight[i].source == source)
             high += target[l].in_flight[i].length;
         wait_sent(l);
         wait_quiet(4'(1 << l), 2000);
@@ -3157,10 +3168,10 @@ module suva_tdf_tb;
     disable_queue(q);
   endtask
 
-  // Source 1 holds a 50-byte open row whose close falls due while copies of E of source 1 follow one
+  // A source holds a 50-byte open row whose close falls due while copies of E of that source follow one
   // another for 500 cycles, each cut by the next after four data blocks. The row must close and drain while
   // the copies run, and the good copy of E at the end starts the next row.
-  task automatic case_close_rollbacks(int l, int first_row);
+  task automatic case_close_rollbacks(int l, int first_row, int source = 1);
     int q;
     int period;
     bit [15:0] e;
@@ -3168,14 +3179,14 @@ module suva_tdf_tb;
     longint accepted_at;
     longint mark;
     suva_frame copy;
-    q = 16 * l + 1;
+    q = 16 * l + source;
     watchdog_cycles += 4000;
-    note("case close_rollbacks: copies of E of source 1 cut one by the next leave its open row to close at FLUSH_TIME");
+    note($sformatf("case close_rollbacks: copies of E of link %0d source %0d cut one by the next leave its open row to close at FLUSH_TIME", l, source));
     enable_queue(q, first_row, 8);
     set_flush_time(300);
     period = target[l].marker_period;
     target[l].marker_period = 1 << 24;
-    send_frame(l, 1, 50);
+    send_frame(l, source, 50);
     wait_sent(l);
     accepted_at = cycle;
     mark = board.accepted_bytes[q];
@@ -3185,13 +3196,13 @@ module suva_tdf_tb;
       @(posedge core_clk);
     e = target[l].tracker.expected;
     target[l].restart(e);
-    copy = numbered_frame(l, e, 1, 100);
+    copy = numbered_frame(l, e, source, 100);
     for (int k = 0; k < 400; k++)
       target[l].transmit(copy, FAULT_CUT_BY_START, 3);
     target[l].transmit(copy, FAULT_NONE, 0);
     expect_drained_by(q, mark, close_deadline(accepted_at + flush_time + CLOSE_BOUND), accepted_at,
                       "copies of E cut one by the next");
-    check(target[l].pending.size() > 0, "the copies of E ended before the row of source 1 was due to close");
+    check(target[l].pending.size() > 0, "the copies of E ended before the row of the source was due to close");
     wait_sent(l);
     target[l].marker_period = period;
     wait_quiet(4'(1 << l), 2000);
