@@ -2151,6 +2151,13 @@ module suva_tdf_tb;
       check_counters(l);
     case_copy_full_queue(0);
     case_copy_behind_moved_close(1, 264);
+
+    // Repeat the moved close on the other links, and close behind a frame that wraps on links 1 and 3
+    case_copy_behind_moved_close(0, 8);
+    case_copy_behind_moved_close(2, 520);
+    case_copy_behind_moved_close(3, 776);
+    case_close_at_wrapping_frame(3, 776);
+    case_close_at_wrapping_frame(1, 264);
   endtask
 
   // Frames from the first beat behind the marker on which a link realigns after one lane moved one beat
@@ -4029,6 +4036,84 @@ module suva_tdf_tb;
     check(target[l].tracker.overflows == drops, "the model expects overflow drops of copies behind a moved close");
     expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
                "OVERFLOW_DROPS after copies behind a moved close");
+    check_counters(l);
+  endtask
+
+  // A filler of 128 bytes fills the first row of a two-row queue of source 1, and P of 40 bytes opens the
+  // second. E's start block is on the port exactly FLUSH_TIME + 2 cycles after P's last block, so E ends
+  // in the row that P's idle time closes, and E runs past the ring's end into the first row. G follows
+  // after the close and must start at the row after E's end, which is the queue's second row again.
+  task automatic case_close_at_wrapping_frame(int l, int first_row);
+    int q;
+    int period;
+    int length;
+    int blocks;
+    int lengths [4];
+    longint p_end;
+    longint start_beat;
+    longint next_beat;
+    longint round_start;
+    bit [15:0] e;
+    bit [63:0] entry;
+    q = 16 * l + 1;
+    watchdog_cycles += 6000;
+    note($sformatf("case close_at_wrapping_frame: on link %0d, a frame that ends in a closing row past the ring's end, and the next frame", l));
+    set_flush_time(300);
+    drain_mode = DRAIN_READY;
+    period = target[l].marker_period;
+    target[l].marker_period = 1 << 24;
+    lengths = '{100, 131, 170, 215};
+    foreach (lengths[k]) begin
+      // Start each round at the queue's first row, and fill that row
+      wait_sent(l);
+      wait_drained(1000);
+      disable_queue(q);
+      enable_queue(q, first_row, 2);
+      board.flush_request[q] = -1;
+      board.closed_end[q].delete();
+      round_start = board.accepted_bytes[q] - board.stream_start[q];
+      e = target[l].tracker.expected;
+      target[l].restart(e);
+      idle_to_lane(l, 0);
+      target[l].transmit(numbered_frame(l, e, 1, 128), FAULT_NONE, 0);
+      wait_sent(l);
+      wait_drained(1000);
+      target[l].transmit(numbered_frame(l, 16'(e + 16'd1), 1, 40), FAULT_NONE, 0);
+      wait_sent(l);
+      p_end = board.frame_cycle[q][board.frame_cycle[q].size() - 1];
+
+      // Put E's start block on lane 4 of the beat at P's close point, and G well behind E
+      // The row then closes right after E, which the scoreboard takes as closed by a flush.
+      length = lengths[k];
+      start_beat = p_end + flush_time + 2;
+      while (cycle < start_beat - 40)
+        @(negedge core_clk);
+      next_beat = cycle + 1 + beat_wait[l];
+      blocks = 8 * int'((start_beat - next_beat) / 2) + 4 - target[l].pending.size();
+      check((start_beat - next_beat) % 2 == 0 && blocks >= 0 && target[l].blocks_generated % 8 == 0,
+            $sformatf("E cannot start on the beat at cycle %0d", start_beat));
+      queue_idles(l, blocks);
+      target[l].transmit(numbered_frame(l, 16'(e + 16'd2), 1, length), FAULT_NONE, 0);
+      board.flush_request[q] = cycle;
+      queue_idles(l, 400);
+      target[l].transmit(numbered_frame(l, 16'(e + 16'd3), 1, 30), FAULT_NONE, 0);
+      wait_quiet(4'(1 << l), 2000);
+      target[l].restart(16'(e + 16'd4));
+
+      // E closes the row in which it ends, and G starts the queue's second row
+      read_entry(l, 8'(e + 16'd3), entry);
+      note($sformatf("E of %0d bytes from the close point, G at row %0d", length, int'(entry[16:7])));
+      check(entry[62:60] == 3'd0 && int'(entry[16:0]) == (first_row + 1) * 128,
+            $sformatf("G behind E of %0d bytes reads status %0d at address %05h in the table, expected status 0 at %05h",
+                      length, entry[62:60], entry[16:0], (first_row + 1) * 128));
+      flush_queue(q);
+      wait_drained(1000);
+      wait_cycles(8);
+      check(board.closed_end[q].size() > 0 && board.closed_end[q][0] == round_start + 168 + length,
+            $sformatf("the first row closed behind P ends at stream byte %0d, expected %0d after E",
+                      (board.closed_end[q].size() > 0) ? board.closed_end[q][0] : -1, round_start + 168 + length));
+    end
+    target[l].marker_period = period;
     check_counters(l);
   endtask
 
