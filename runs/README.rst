@@ -1197,7 +1197,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
    * - signoff-13
      - ``35e52e7``, whole sign-off run on sixth-1, 8 jobs
      - partition
-     - no verdict at the last commit: mutants failed (12 of 20 in control), 22 other checks passed, clock and routing checks still in the timing audits
+     - no verdict: mutants failed (12 of 20 in control), 22 other checks passed, ended with the working session in its timing audits, before the clock and routing checks
      - met
      - 0
      - met
@@ -1216,6 +1216,72 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 155,904
      - *Clock copies, high effort and the fifth and sixth changes' layout*
+   * - mutants-2
+     - ``3d0293e``, mutant check alone on sixth-4, 4 jobs
+     - top
+     - SIGNOFF FAIL: control draw 13 of 20, as in CI
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 155,904
+     - *Mutants of the top and the partition's lost sign-off runs*
+   * - signoff-14
+     - ``3d0293e``, whole sign-off run on sixth-1, 8 jobs
+     - partition
+     - no verdict: ended after its equivalence check, with an out-of-memory kill beside other jobs
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 155,904
+     - *Mutants of the top and the partition's lost sign-off runs*
+   * - mutants-3
+     - ``8f25275``, lock, design, testbench, coverage and mutant checks alone on sixth-4, 8 jobs
+     - top
+     - SIGNOFF PARTIAL: 5 passed, control draw 14 of 20
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 155,904
+     - *Mutants of the top and the partition's lost sign-off runs*
+   * - signoff-15
+     - ``8f25275``, whole sign-off run on sixth-1, 8 jobs
+     - partition
+     - no verdict: 7 checks passed, then the out-of-memory killer ended its main process
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 155,904
+     - *Mutants of the top and the partition's lost sign-off runs*
+   * - mutants-4
+     - ``02ca3d5``, lock, design, testbench, coverage and mutant checks alone on sixth-4, 8 jobs
+     - top
+     - SIGNOFF PARTIAL: 5 passed, mutants 26 of 30 and 16 of 20
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 155,904
+     - *Mutants of the top and the partition's lost sign-off runs*
+   * - mutants-5
+     - ``02ca3d5``, lock, design, testbench, coverage and mutant checks alone on sixth-1, 4 jobs
+     - partition
+     - SIGNOFF PARTIAL: 5 passed, mutants 27 of 30 and 14 of 20
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 155,904
+     - *Mutants of the top and the partition's lost sign-off runs*
 
 Records of runs that changed the design or the specification:
 
@@ -1240,3 +1306,4 @@ Records of runs that changed the design or the specification:
 - *Closes, retry records and the fourth change's layout*
 - *Partition floorplan for the fourth change*
 - *Clock copies, high effort and the fifth and sixth changes' layout*
+- *Mutants of the top and the partition's lost sign-off runs*
