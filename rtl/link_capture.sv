@@ -73,6 +73,7 @@ module link_capture (
   logic [15:0]  timer_expired;
   logic [15:0]  close_owed;
   logic [15:0]  boundary_reserved;
+  logic [15:0]  boundary_pending;
 
   // Frame records in frame order
   logic [RECORDS-1:0] record_take;
@@ -635,7 +636,8 @@ module link_capture (
     return_start = (return_select != 16'd0) && (return_source == start_source);
     return_start_in = (return_select & start_in_select) != 16'd0;
     head_return_back = placed[start_source] ? {head_rows_next, 7'd0} : head_length_next;
-    head_return_after = (start_in_close && start_in_end_open) ? {head_rows_next, 7'd0} : head_length_next;
+    head_return_after = (start_in_close && (start_in_room || start_in_end_open)) ? {head_rows_next, 7'd0}
+                                                                                : head_length_next;
 
     // Form each check as the sign of one sum
     sum_return = {2'd0, avail_return} + {8'd0, return_length} - {8'd0, start_length};
@@ -1151,11 +1153,17 @@ module link_capture (
   // of the cycle, behind the frames whose start blocks took space before, and a start block of its
   // source in the same cycle places it behind itself in the start stage. A frame reserved later
   // starts at the next row.
+  // A pending frame whose reservation ends on a row boundary may still fail and leave the accepted
+  // bytes ahead of it open, so a close that falls due behind it is placed on the boundary all the
+  // same. It closes nothing unless a rollback moves it to the failed frame's start, and is dropped
+  // without an event once the frames ahead of it are committed.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
+      pending_zero[s] = pending_count[s] == 4'd0;
       open_bytes[s] = (reserve_position[s][6:0] != 7'd0);
+      boundary_pending[s] = boundary_reserved[s] && !pending_zero[s];
       close_request[s] = flush_pending[s]
-                      || ((flush_time != 16'd0) && open_bytes[s] && timer_expired[s]);
+                      || ((flush_time != 16'd0) && (open_bytes[s] || boundary_pending[s]) && timer_expired[s]);
       source_busy[s] = (pending_count[s] != 4'd0)
                     || (start_valid && (start_source == 4'(s)))
                     || (start_in_valid && (start_in_source == 4'(s)))
@@ -1173,7 +1181,7 @@ module link_capture (
         place_point[s] = new_record_end;
         place_skip[s] = end_skip;
         place_rest[s] = start_in_end_rest;
-        place_open[s] = start_in_end_open;
+        place_open[s] = 1'b1;
       end else if (rollback_now && (head_source == 4'(s))) begin
         place_point[s] = head_start;
         place_skip[s] = head_start_skip;
@@ -1182,11 +1190,10 @@ module link_capture (
       end else begin
         place_point[s] = reserve_position[s];
         place_skip[s] = next_row(reserve_position[s], last_offset[s]);
-        place_rest[s] = 8'd128 - {1'b0, reserve_position[s][6:0]};
-        place_open[s] = open_bytes[s];
+        place_rest[s] = open_bytes[s] ? 8'd128 - {1'b0, reserve_position[s][6:0]} : 8'd0;
+        place_open[s] = open_bytes[s] || boundary_pending[s];
       end
       place_now[s] = close_due[s] && !(start_valid && (start_source == 4'(s))) && place_open[s];
-      pending_zero[s] = pending_count[s] == 4'd0;
       close_ready[s] = placed[s] && pending_zero[s] && !(snap_early && start_in_select[s])
                     && !(idle_early && turn_select[s]);
       disable_ready[s] = disabling[s] && !source_busy[s];
@@ -1224,13 +1231,14 @@ module link_capture (
   end
 
   // Place a close behind the frame in the start stage
-  // Whether the close has a row to close comes from registered low bits, which keeps the record end's
-  // adder out of the room check's return term.
+  // A frame with space takes the close behind itself even where it ends on a row boundary, since it
+  // may still fail. Behind a start without space, the close needs open bytes or a pending frame that
+  // ends on the boundary.
   always_comb begin
     start_in_point = start_in_room ? new_record_end : start_in_reserve;
     start_in_point_skip = start_in_room ? end_skip : next_row(start_in_reserve, start_in_last);
     start_in_placed = start_in_valid && start_in_close && ((enabled & start_in_select) != 16'd0)
-                   && (start_in_room ? start_in_end_open : start_in_reserve_open);
+                   && (start_in_room || start_in_reserve_open || ((boundary_pending & start_in_select) != 16'd0));
     start_in_taken = start_in_room ? start_in_take_room : {5'd0, start_in_take_none};
   end
 
@@ -1344,7 +1352,7 @@ module link_capture (
       close_from_snapshot <= 1'b0;
       close_store <= 1'b0;
     end else begin
-      close_push <= close_finish;
+      close_push <= close_finish && (finish_point[6:0] != 7'd0);
       close_from_snapshot <= close_finish_snapshot;
       close_store <= close_finish_snapshot ? (snap_point[4:0] != 5'd0)
                    : (close_finish_idle && (turn_point[4:0] != 5'd0));
@@ -1636,16 +1644,17 @@ module link_capture (
         // commit of a frame then in progress, so that it follows that frame's decision, and it is
         // judged again when the flush time changes. While a start block's reservation ends on a row
         // boundary and frames of the source are pending, the accepted bytes ahead of them can still
-        // be open, so the time goes on counting. Such a close has nothing to place until a rollback
-        // reopens the row. A start block that takes space after it fell due begins the next row and
-        // restarts the time, and the close stays owed to the accepted bytes until the source's next
-        // commit or rollback. The records of pending frames keep the capture clock running.
-        if ((flush_time == 16'd0) || (!open_bytes[s] && !(boundary_reserved[s] && !pending_zero[s]))) begin
+        // be open, so the time goes on counting, and the close is placed on the boundary when it
+        // falls due. Where it can't be placed yet, a start block that takes space after it fell due
+        // begins the next row and restarts the time, and the close stays owed to the accepted bytes
+        // until the source's next commit or rollback. The records of pending frames keep the capture
+        // clock running.
+        if ((flush_time == 16'd0) || (!open_bytes[s] && !boundary_pending[s])) begin
           idle_timer[s] <= 16'd0;
           timer_expired[s] <= (flush_time == 16'd0);
           close_owed[s] <= 1'b0;
         end else if (!open_bytes[s] && timer_expired[s] && !flush_time_changed && boundary_reserved[s]
-                     && start_in_valid && start_in_room && (start_in_source == 4'(s))) begin
+                     && start_in_valid && start_in_room && (start_in_source == 4'(s)) && !start_in_placed) begin
           idle_timer[s] <= 16'd0;
           timer_expired[s] <= 1'b0;
           close_owed[s] <= !(commit_now && head_select[s]);
