@@ -568,3 +568,7 @@ The RTL is frozen from commit ``dc15b26``. Each later change is listed with its 
      - ``9b8504e``
      - tests driven from this specification found a source's idle time held at zero while a frame
        that failed had reserved up to the end of a row, which delayed the close of the row ahead of it
+   * - seventh
+     - ``b4283b4``
+     - tests driven from this specification found the close of the row ahead of a failed frame lost
+       when that frame had reserved up to the end of a row and its copy followed at once
