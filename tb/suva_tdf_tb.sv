@@ -2482,6 +2482,7 @@ module suva_tdf_tb;
     case_close_rollbacks(3, 120);
     case_close_after_failed_frame(3, 120);
     case_restart_behind_boundary_frame(3, 120);
+    case_copy_right_behind_failed_frame(3, 120);
     case_restart_every_source(3, 120);
     case_close_behind_other(3, 120);
     case_flush_before_overflow(3, 120);
@@ -3369,6 +3370,166 @@ module suva_tdf_tb;
     check(late == 3, $sformatf("%0d rounds, not 3, had F's last block on the port after P's close point", late));
     expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
                "OVERFLOW_DROPS after failed frames up to a row boundary");
+    check_counters(l);
+    disable_queue(q);
+  endtask
+
+  // Cycle of the beat that carries a block of the link's stream, counted from the link's first block
+  task automatic wait_block_sent(int l, longint index, output longint at);
+    while (target[l].blocks_generated <= index)
+      @(negedge core_clk);
+    at = cycle;
+  endtask
+
+  // P of 40 bytes leaves 40 open bytes in the first row of an empty queue of source 1, and the next frame F
+  // of source 1, which would end exactly at the end of a row, fails in its last block. F's start block is
+  // on the port from 3 cycles before P's close point to 2 cycles after it, counted by the half beat in
+  // which capture checks its room, and F's copy follows 0 to 7 idle blocks behind F's last block. The copy
+  // then takes space right after F's rollback, which moves the close to F's start or finds it already
+  // placed. Either way P's row must close alone and the copy must start the next row.
+  task automatic case_copy_right_behind_failed_frame(int l, int first_row);
+    int q;
+    int period;
+    int arg;
+    int p_lane;
+    int raw_offset;
+    int seen_offset;
+    int timed;
+    int lengths [7];
+    int faults [7];
+    int lanes [7];
+    int offsets [7];
+    int idles [7];
+    longint p_end;
+    longint p_index;
+    longint f_index;
+    longint f_last;
+    longint copy_index;
+    longint point;
+    longint mark;
+    longint start_beat;
+    longint last_beat;
+    longint copy_beat;
+    longint beat;
+    longint due;
+    longint start_seen;
+    longint last_seen;
+    longint copy_seen;
+    bit [15:0] e;
+    bit [15:0] failed_seq;
+    bit [63:0] entry;
+    string kind;
+    string what;
+    suva_frame failed;
+    q = 16 * l + 1;
+    lengths = '{344, 344, 344, 216, 216, 344, 344};
+    faults = '{FAULT_IDLE_INSIDE, FAULT_CRC, FAULT_CRC, FAULT_CRC, FAULT_IDLE_INSIDE, FAULT_CRC, FAULT_IDLE_INSIDE};
+    lanes = '{7, 7, 0, 4, 0, 4, 3};
+    offsets = '{-2, -2, -3, 0, 1, 2, -1};
+    idles = '{4, 3, 7, 7, 7, 3, 0};
+    watchdog_cycles += 10500;
+    note("case copy_right_behind_failed_frame: F's copy right behind a failed F of source 1 up to a row boundary leaves P's row to close alone");
+    set_flush_time(300);
+    drain_mode = DRAIN_READY;
+    period = target[l].marker_period;
+    target[l].marker_period = 1 << 24;
+    timed = 0;
+    for (int k = 0; k < 7; k++) begin
+      // Start from an empty queue and leave P's 40 bytes open, P's last block on lane 6
+      wait_sent(l);
+      disable_queue(q);
+      enable_queue(q, first_row, 32);
+      e = target[l].tracker.expected;
+      failed_seq = 16'(e + 16'd1);
+      target[l].restart(e);
+      idle_to_lane(l, 0);
+      failed = numbered_frame(l, e, 1, 40);
+      p_index = target[l].blocks_generated + target[l].pending.size();
+      p_lane = int'((p_index + failed.blocks - 1) % 8);
+      target[l].transmit(failed, FAULT_NONE, 0);
+      wait_sent(l);
+      p_end = board.frame_cycle[q][board.frame_cycle[q].size() - 1];
+      mark = board.accepted_bytes[q];
+
+      // Place F's start by its half beat, a block on lanes 4 to 7 counting one cycle later
+      point = p_end + ((p_lane >= 4) ? 1 : 0) + flush_time + 2;
+      start_beat = point + offsets[k] - ((lanes[k] >= 4) ? 1 : 0);
+      failed = numbered_frame(l, failed_seq, 1, lengths[k]);
+      last_beat = start_beat + 2 * ((lanes[k] + failed.blocks - 1) / 8);
+      copy_beat = start_beat + 2 * ((lanes[k] + failed.blocks + idles[k]) / 8);
+      due = (offsets[k] > 0) ? p_end + flush_time : last_beat;
+      if (faults[k] == FAULT_IDLE_INSIDE) begin
+        arg = (lengths[k] + 11) / 8 - 2;
+        kind = "an idle block in place of its last data block";
+      end else begin
+        arg = lengths[k] + 1;
+        kind = "a bad trailer";
+      end
+      what = $sformatf("F of %0d bytes with %s, its start on lane %0d %0d cycles after P's last block, its copy %0d idle blocks behind it",
+                       lengths[k], kind, lanes[k], start_beat - p_end, idles[k]);
+      if (offsets[k] <= 0)
+        what = {what, ", F in progress at P's close point"};
+      else
+        what = {what, ", F started after P's close point"};
+      note(what);
+
+      // Send F, the idle blocks and F's copy in one go, and see each start go out
+      fork
+        expect_drained_by(q, mark, close_deadline(due), p_end, what);
+        begin
+          idle_to_beat(l, start_beat, lanes[k], beat);
+          check(beat == start_beat, $sformatf("F cannot start on the beat at cycle %0d", start_beat));
+          f_index = target[l].blocks_generated + target[l].pending.size();
+          f_last = f_index + failed.blocks - 1;
+          copy_index = f_last + 1 + idles[k];
+          target[l].transmit(failed, faults[k], arg);
+          queue_idles(l, idles[k]);
+          target[l].transmit(failed, FAULT_NONE, 0);
+          wait_block_sent(l, f_index, start_seen);
+          wait_block_sent(l, f_last, last_seen);
+          wait_block_sent(l, copy_index, copy_seen);
+        end
+      join
+      wait_quiet(4'(1 << l), 2000);
+
+      // Check that F started in the intended window and that the copy followed at once
+      raw_offset = int'(start_seen - (p_end + flush_time + 2));
+      seen_offset = int'(start_seen + ((f_index % 8 >= 4) ? 1 : 0) - point);
+      note($sformatf("F's start on lane %0d at cycle %0d, %0d cycles from P's close point (%0d by half beat), its last block on lane %0d at cycle %0d, the copy's start on lane %0d %0d cycles later with %0d idle blocks between",
+                     f_index % 8, start_seen, raw_offset, seen_offset, f_last % 8, last_seen, copy_index % 8,
+                     copy_seen - last_seen, copy_index - f_last - 1));
+      if (p_lane == 6 && start_seen == start_beat && f_index % 8 == lanes[k] && seen_offset == offsets[k] &&
+          last_seen == last_beat && copy_seen == copy_beat && copy_seen - last_seen <= 2)
+        timed++;
+      else
+        fail($sformatf("%s: F started %0d cycles from P's close point by half beat and its copy %0d cycles after F's last block, expected %0d and %0d",
+                       what, seen_offset, copy_seen - last_seen, offsets[k], copy_beat - last_beat));
+
+      // Check P's row closed alone and the copy at the start of the next row
+      check(board.closed_end[q].size() > 0 && board.closed_end[q][0] == 40,
+            $sformatf("%s: the first row of queue %0d %s, expected a row closed with P's 40 bytes", what, q,
+                      (board.closed_end[q].size() > 0) ? $sformatf("closed with %0d bytes", board.closed_end[q][0]) :
+                      $sformatf("was not closed (%0d bytes drained in full rows)", board.drained_bytes[q] - board.stream_start[q])));
+      read_entry(l, failed_seq[7:0], entry);
+      check(entry[62:60] == 3'd0 && entry[47:32] == failed_seq && int'(entry[16:0]) == (first_row + 1) * 128,
+            $sformatf("%s: table entry of the copy %04h reads status %0d at address %05h, expected status 0 at %05h, the start of the next row",
+                      what, failed_seq, entry[62:60], entry[16:0], (first_row + 1) * 128));
+      check(board.accepted_bytes[q] == mark + lengths[k],
+            $sformatf("%s: the model accepted %0d bytes after P, expected the copy's %0d", what,
+                      board.accepted_bytes[q] - mark, lengths[k]));
+
+      // Drain the copy
+      target[l].restart(16'(e + 16'd2));
+      flush_queue(q);
+      wait_drained(1000);
+      check(board.drained_bytes[q] == board.accepted_bytes[q],
+            $sformatf("%s: %0d accepted bytes of queue %0d were not drained", what,
+                      board.accepted_bytes[q] - board.drained_bytes[q], q));
+    end
+    target[l].marker_period = period;
+    note($sformatf("%0d of 7 rounds placed F and its copy as planned", timed));
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after copies right behind failed frames");
     check_counters(l);
     disable_queue(q);
   endtask
