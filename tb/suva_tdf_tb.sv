@@ -2150,6 +2150,7 @@ module suva_tdf_tb;
     for (int l = 0; l < 4; l++)
       check_counters(l);
     case_copy_full_queue(0);
+    case_copy_without_room(0, 8);
     case_copy_behind_moved_close(1, 264);
 
     // Repeat the moved close on the other links, and close behind a frame that wraps on links 1 and 3
@@ -2484,6 +2485,7 @@ module suva_tdf_tb;
     case_restart_behind_boundary_frame(3, 120);
     case_copy_right_behind_failed_frame(3, 120);
     case_restart_every_source(3, 120);
+    case_start_at_close_point(3, 120, 10);
     case_close_behind_other(3, 120);
     case_flush_before_overflow(3, 120);
 
@@ -3748,6 +3750,69 @@ module suva_tdf_tb;
     check_counters(l);
   endtask
 
+  // P of 40 bytes in a queue of two rows, and F of 40 bytes of the same source with its start block one
+  // cycle before P's close point or on it, a block on lanes 4 to 7 counting one cycle later. F ends in P's
+  // closed row. The drain is stopped, so the closed row keeps its words, and G of 128 bytes must still be
+  // captured in the free second row.
+  task automatic case_start_at_close_point(int l, int first_row, int source);
+    int q;
+    int period;
+    longint p_end;
+    longint start_beat;
+    longint beat;
+    bit [15:0] e;
+    bit [63:0] entry;
+    string what;
+    q = 16 * l + source;
+    watchdog_cycles += 2000;
+    note($sformatf("case start_at_close_point: a start of source %0d at its close point leaves the next row of a two-row queue free", source));
+    set_flush_time(200);
+    period = target[l].marker_period;
+    target[l].marker_period = 1 << 24;
+    for (int lane = 0; lane <= 4; lane += 4) begin
+      // Start from an empty queue, P's last block on lane 6
+      wait_sent(l);
+      disable_queue(q);
+      enable_queue(q, first_row, 2);
+      drain_mode = DRAIN_STOPPED;
+      e = target[l].tracker.expected;
+      target[l].restart(e);
+      idle_to_lane(l, 0);
+      target[l].transmit(numbered_frame(l, e, source, 40), FAULT_NONE, 0);
+      wait_sent(l);
+      p_end = board.frame_cycle[q][board.frame_cycle[q].size() - 1];
+
+      // Send F at the close point, then G once the row has closed
+      start_beat = p_end + flush_time + 2;
+      what = $sformatf("F of 40 bytes on lane %0d %0d cycles after P's last block", lane, start_beat - p_end);
+      note(what);
+      idle_to_beat(l, start_beat, lane, beat);
+      check(beat == start_beat, $sformatf("F cannot start on the beat at cycle %0d", start_beat));
+      target[l].transmit(numbered_frame(l, 16'(e + 16'd1), source, 40), FAULT_NONE, 0);
+      wait_sent(l);
+      wait_cycles(CLOSE_BOUND);
+      target[l].transmit(numbered_frame(l, 16'(e + 16'd2), source, 128), FAULT_NONE, 0);
+      wait_sent(l);
+      wait_quiet(4'(1 << l), 2000);
+
+      // Check G in the second row, then drain both
+      read_entry(l, 8'(e + 16'd2), entry);
+      check(entry[62:60] == 3'd0 && int'(entry[16:0]) == (first_row + 1) * 128,
+            $sformatf("%s: table entry of G %04h reads status %0d at address %05h, expected status 0 at %05h, the start of the free row",
+                      what, 16'(e + 16'd2), entry[62:60], entry[16:0], (first_row + 1) * 128));
+      drain_mode = DRAIN_READY;
+      wait_drained(1000);
+      check(board.closed_end[q].size() == 1 && board.closed_end[q][0] == 80,
+            $sformatf("%s: queue %0d closed %0d rows, the first ending at stream byte %0d, expected P and F closed together",
+                      what, q, board.closed_end[q].size(), (board.closed_end[q].size() > 0) ? board.closed_end[q][0] : -1));
+      target[l].restart(16'(e + 16'd3));
+    end
+    target[l].marker_period = period;
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after starts at the close point");
+    disable_queue(q);
+  endtask
+
   // Sources 2 and 3 hold open rows, and a 2048-byte frame of source 2 then arrives with a beat every 16
   // cycles. FLUSH of source 2 is written during the frame, so its close waits for the frame's decision, and
   // the close of source 3 falls due during the frame. The row of source 3 must close and drain while the
@@ -4081,6 +4146,53 @@ module suva_tdf_tb;
                "OVERFLOW_DROPS after copies behind failed frames in a full queue");
     board.exact_room = 0;
     check_counters(l);
+  endtask
+
+  // A queue of two rows holds A of 100 bytes of source 1 while the drain is stopped, so 156 bytes are free.
+  // F of 60 bytes takes space and fails on its trailer, and G of 200 bytes with F's sequence number starts
+  // right behind F's last block, in the same half of the beat or in the next half, so that capture checks
+  // G's room as F's space returns. G cannot fit and must be dropped as an overflow, and K of 156 bytes then
+  // fills the queue exactly.
+  task automatic case_copy_without_room(int l, int first_row);
+    int q;
+    bit [15:0] e;
+    string what;
+    q = 16 * l + 1;
+    watchdog_cycles += 3000;
+    note("case copy_without_room: a frame too long for the room that a failed frame of its source returns is dropped");
+    set_flush_time(0);
+    board.exact_room = 1;
+    for (int gap = 0; gap < 2; gap++) begin
+      // Leave 156 bytes free
+      wait_sent(l);
+      disable_queue(q);
+      enable_queue(q, first_row, 2);
+      drain_mode = DRAIN_STOPPED;
+      e = target[l].tracker.expected;
+      target[l].restart(e);
+      target[l].transmit(numbered_frame(l, e, 1, 100), FAULT_NONE, 0);
+
+      // Send F with its last block on lane 2, then G on lane 3 or 4
+      what = $sformatf("G of 200 bytes %0d blocks behind a failed frame of 60 bytes", gap);
+      note(what);
+      idle_to_lane(l, 2);
+      target[l].transmit(numbered_frame(l, 16'(e + 16'd1), 1, 60), FAULT_CRC, 61);
+      queue_idles(l, gap);
+      target[l].transmit(numbered_frame(l, 16'(e + 16'd1), 1, 200), FAULT_NONE, 0);
+      wait_sent(l);
+      target[l].transmit(numbered_frame(l, 16'(e + 16'd2), 1, 156), FAULT_NONE, 0);
+      wait_quiet(4'(1 << l), 2000);
+      expect_entry(l, 16'(e + 16'd1), 5, what);
+      expect_entry(l, 16'(e + 16'd2), 0, $sformatf("K of 156 bytes behind %s", what));
+      target[l].restart(16'(e + 16'd3));
+      drain_mode = DRAIN_READY;
+      wait_drained(1000);
+    end
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after frames too long for the room of a failed frame");
+    write_reg(REG_IRQ_STATUS, 32'h100 << l);
+    board.exact_room = 0;
+    disable_queue(q);
   endtask
 
   // Source 1 has an empty queue of two rows, and P of 40 bytes leaves 40 open bytes in the first row. E of
