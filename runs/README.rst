@@ -1283,6 +1283,95 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 155,904
      - *Mutants of the top and the partition's lost sign-off runs*
 
+   * - seventh-1
+     - ``b4283b4``, 8 threads
+     - partition
+     - GDS
+     - +14.7
+     - 0
+     - +12.5
+     - none
+     - 0
+     - 156,178
+     - *The close behind a boundary frame and the seventh layout*
+   * - seventh-1
+     - ``b4283b4``, 8 threads
+     - top
+     - GDS, flat timing met in all eight checks
+     - +7.4
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 59,920
+     - *The close behind a boundary frame and the seventh layout*
+   * - mutants-6
+     - ``b4283b4``, lock, design, testbench, coverage and mutant checks alone on seventh-1, 4 jobs
+     - partition
+     - SIGNOFF FAIL: mutants 25 of 30 and 12 of 20
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 156,178
+     - *The close behind a boundary frame and the seventh layout*
+   * - signoff-16
+     - ``b4283b4``, whole sign-off run on seventh-1, 8 jobs
+     - partition
+     - no verdict: 9 checks passed, then the out-of-memory killer ended its main process beside other jobs
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 156,178
+     - *The close behind a boundary frame and the seventh layout*
+   * - mutants-7
+     - ``0a102fa``, lock, design, testbench, coverage and mutant checks alone on seventh-1, 2 jobs
+     - partition
+     - SIGNOFF FAIL: mutants 25 of 30 and 17 of 20
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 156,178
+     - *The close behind a boundary frame and the seventh layout*
+   * - signoff-17
+     - ``2a11b35``, whole sign-off run on seventh-1, 4 jobs
+     - partition
+     - no verdict: 17 checks passed, slack among them, then the out-of-memory killer ended its main process with the top's function checks beside it
+     - +14.1
+     - 0
+     - +12.0
+     - none
+     - 0
+     - 156,178
+     - *The close behind a boundary frame and the seventh layout*
+   * - mutants-8
+     - ``0a102fa``, lock, design, testbench, coverage and mutant checks alone on seventh-1, 2 jobs
+     - top
+     - SIGNOFF PARTIAL: 5 passed, mutants 26 of 30 and 15 of 20
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 59,920
+     - *The close behind a boundary frame and the seventh layout*
+   * - clocks-1
+     - ``0a102fa``, clock and electrical checks alone on seventh-1, 6 jobs
+     - partition
+     - not ended when recorded
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 156,178
+     - *The close behind a boundary frame and the seventh layout*
+
 Records of runs that changed the design or the specification:
 
 - *First synthesis of the partition*
@@ -1307,3 +1396,4 @@ Records of runs that changed the design or the specification:
 - *Partition floorplan for the fourth change*
 - *Clock copies, high effort and the fifth and sixth changes' layout*
 - *Mutants of the top and the partition's lost sign-off runs*
+- *The close behind a boundary frame and the seventh layout*
