@@ -87,8 +87,11 @@ the partition's new views.
 On seventh-1, ``make check-floorplan``, ``check-slack``, ``check-slvt``, ``check-connections``,
 ``flat-timing``, ``early`` (both levels), ``scan-shift`` (every chain without a wrong bit),
 ``four-state`` and ``equivalence`` (both finished netlists equal their RTL) passed, and their
-negative targets and ``check-nested-pins-negative`` failed as they should. ``make power-ratio`` was
-not run on this layout, since its gate-level builds could not run beside a whole sign-off run.
+negative targets and ``check-nested-pins-negative`` failed as they should. ``make power-ratio``,
+run beside clocks-1, passed with 12.1% (77.1 of 639.5 mW at the typical corner; partition 12.3%,
+spine 10.4%), against 11.6% on sixth-4::
+
+   power ratio 12.05% against at most 15%: PASS
 
 Sign-off
 --------
@@ -184,7 +187,10 @@ in, the top's function checks (run mutants-8) were started beside it, and the ou
 ended its main process at 19.3 GB. Its mutant, clock, electrical, power, static drop, rule,
 constraint, exception and routing checks had not ended. Run clocks-1 (the clock and electrical checks alone
 on seventh-1, from ``0a102fa``, 6 jobs) was started after it for the port register skew, with the
-end of mutants-8 beside it.
+end of mutants-8 beside it. Its electrical check passed after 3,368 s; its clock check was still in
+its two timing audits, which had run for 1 h 40 min, when this record was written::
+
+   PASS  electrical   13 of 13 items passed, 3368 s
 
 Run mutants-8 (the top's lock, design, testbench, coverage and mutant checks on ``0a102fa``, 2 jobs)
 passed all five::
@@ -198,5 +204,5 @@ reserved up to a row boundary).
 Not run
 -------
 
-The top's whole sign-off and its rule check were not run on the seventh change.
-``make power-ratio`` was not run on seventh-1.
+The top's whole sign-off and its rule check were not run on the seventh change, nor was ``make
+power-ratio-negative``.

@@ -1363,7 +1363,7 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
    * - clocks-1
      - ``0a102fa``, clock and electrical checks alone on seventh-1, 6 jobs
      - partition
-     - not ended when recorded
+     - electrical passed; the clock check was still in its timing audits when recorded
      - not run
      - not run
      - not run
