@@ -4993,6 +4993,42 @@ module suva_tdf_tb;
     expect_synchronized(1, 16'd42, "LINK_STATUS after the replay across a core reset");
     wait_drained(3000);
     check_counters(1);
+
+    case_first_frame_after_core_reset(1, 2);
+  endtask
+
+  // First frame of a source after a core reset that followed a closed row. The spine leaves reset in the
+  // link's cycle, so an event taken from the link at release would be that close, whose marks wait for two
+  // or three words in every bank and would hold back every later event of the link.
+  task automatic case_first_frame_after_core_reset(int l, int source);
+    int q;
+    longint accepted_at;
+    longint mark;
+    q = 16 * l + source;
+    watchdog_cycles += 4000;
+    note($sformatf("case first_frame_after_core_reset: one word of link %0d source %0d after a core reset that followed a closed row",
+                   l, source));
+
+    // Close a row of 300 bytes, at least two words in every bank
+    core_reset_pulse(16);
+    resume_after_reset(4'hF);
+    enable_queue(q, 256 * l, 8);
+    set_flush_time(64);
+    send_frame(l, source, 300);
+    wait_quiet(4'(1 << l), 2000);
+    wait_drained(1000);
+
+    // Reset again and send one word, whose row must close and drain
+    core_reset_pulse(16);
+    resume_after_reset(4'hF);
+    enable_queue(q, 256 * l, 8);
+    set_flush_time(64);
+    send_frame(l, source, 20);
+    wait_sent(l);
+    accepted_at = cycle;
+    mark = board.accepted_bytes[q];
+    expect_drained_by(q, mark, close_deadline(accepted_at + flush_time), accepted_at, "first frame after a core reset");
+    check_counters(l);
   endtask
 
 
