@@ -1371,6 +1371,28 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 156,178
      - *The close behind a boundary frame and the seventh layout*
+   * - mutants-9
+     - ``1b55e4b``, lock, design, testbench, coverage and mutant checks alone on seventh-1, 4 jobs
+     - partition
+     - SIGNOFF PARTIAL: 4 passed, mutants open (on the pending list) at 25 of 30 and 17 of 20
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 156,178
+     - *First frame after a core reset*
+   * - mutants-10
+     - ``1b55e4b``, lock, design, testbench, coverage and mutant checks alone on seventh-1, 4 jobs
+     - top
+     - SIGNOFF PARTIAL: 5 passed, mutants 26 of 30 and 15 of 20
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 59,920
+     - *First frame after a core reset*
 
 Records of runs that changed the design or the specification:
 
@@ -1397,3 +1419,4 @@ Records of runs that changed the design or the specification:
 - *Clock copies, high effort and the fifth and sixth changes' layout*
 - *Mutants of the top and the partition's lost sign-off runs*
 - *The close behind a boundary frame and the seventh layout*
+- *First frame after a core reset*
