@@ -370,6 +370,7 @@ module link_capture (
   logic [9:0]   finish_base;
   logic [9:0]   finish_last;
   logic         close_push;
+  logic         close_apply;
   logic         close_from_snapshot;
   logic         close_store;
   logic [1:0]   close_bank;
@@ -535,7 +536,7 @@ module link_capture (
         || xbar_credit_valid || credit_in_valid
         || start_in_valid || (payload_in_valid != 2'd0) || end_in_valid
         || op_a_valid || op_b_valid || snapshot_valid || discard_valid || event_valid
-        || (placed != 16'd0) || close_push
+        || (placed != 16'd0) || close_apply
         || (event_count != 6'd0) || (record_count != 4'd0)
         || word_valid || xbar_wr_valid || xbar_commit_valid || start_room || overflow_event
         || (disabling != 16'd0) || (flush_pending != 16'd0)
@@ -813,7 +814,7 @@ module link_capture (
       write_next = op_a_end;
     end else if (op_b_valid && (port_b_source == start_source)) begin
       write_next = op_b_end;
-    end else if (close_push && (close_source == start_source)) begin
+    end else if (close_apply && (close_source == start_source)) begin
       write_next = close_position;
     end else begin
       write_next = write_position[start_source];
@@ -832,7 +833,7 @@ module link_capture (
       open_write_next = op_a_end;
     end else if (op_b_valid && (port_b_source == source)) begin
       open_write_next = op_b_end;
-    end else if (close_push && (close_source == source)) begin
+    end else if (close_apply && (close_source == source)) begin
       open_write_next = close_position;
     end else begin
       open_write_next = position;
@@ -1171,7 +1172,7 @@ module link_capture (
                     || (op_b_valid && (port_b_source == 4'(s)))
                     || (payload_in_valid[0] && open_active && (open_source == 4'(s)))
                     || (payload_valid[0] && open_active && (open_source == 4'(s)))
-                    || placed[s] || (close_push && (close_source == 4'(s)))
+                    || placed[s] || (close_apply && (close_source == 4'(s)))
                     || (discard_valid && (discard_source == 4'(s)));
       trivial_flush[s] = flush_pending[s] && !open_bytes[s] && !source_busy[s];
       held[s] = placed[s] && !(start_in_valid && start_in_room && (start_in_source == 4'(s)));
@@ -1346,13 +1347,19 @@ module link_capture (
     finish_point = close_finish_snapshot ? snap_point : turn_point;
   end
 
+  // Register the close's push and its update of the partial word
+  // A close on a row boundary pushes no word and sends no event, but it still clears the partial word
+  // and sets the write position. Behind a start that takes the close, the last append of the frame
+  // ahead is stale and never reaches the partial word.
   always_ff @(posedge gated_clock) begin
     if (!reset_n) begin
       close_push <= 1'b0;
+      close_apply <= 1'b0;
       close_from_snapshot <= 1'b0;
       close_store <= 1'b0;
     end else begin
       close_push <= close_finish && (finish_point[6:0] != 7'd0);
+      close_apply <= close_finish;
       close_from_snapshot <= close_finish_snapshot;
       close_store <= close_finish_snapshot ? (snap_point[4:0] != 5'd0)
                    : (close_finish_idle && (turn_point[4:0] != 5'd0));
@@ -1625,7 +1632,7 @@ module link_capture (
         end else if (rollback_now && (head_source == 4'(s))) begin
           partial[s] <= rollback_snapshot;
           write_position[s] <= head_start;
-        end else if (close_push && close_select[s] && !(op_b_valid && port_b_select[s])) begin
+        end else if (close_apply && close_select[s] && !(op_b_valid && port_b_select[s])) begin
           partial[s] <= 256'd0;
           write_position[s] <= close_position;
         end else if (discard_valid && (discard_source == 4'(s))) begin
