@@ -17,6 +17,10 @@ class suva_scoreboard;
   longint closed_end[64][$];
   bit room[int];
 
+  // Drained row counts and complaint labels
+  int row_bytes[64][$];
+  string label[64];
+
   // Queues whose frames may each be captured or dropped, learnt from the drained rows
   bit loose[64];
   byte unsigned loose_data[64][$];
@@ -61,6 +65,7 @@ class suva_scoreboard;
       loose_offset[q] = 0;
       loose_captured[q] = 0;
       loose_dropped[q] = 0;
+      label[q] = "";
     end
     for (int l = 0; l < 4; l++) begin
       delivered_blocks[l] = 0;
@@ -254,6 +259,7 @@ class suva_scoreboard;
     drained_bytes[q] = accepted_bytes[q];
     credit_bytes[q] = accepted_bytes[q];
     closed_end[q].delete();
+    row_bytes[q].delete();
     enabled[q] = 0;
     flush_request[q] = -1;
   endfunction
@@ -276,8 +282,17 @@ class suva_scoreboard;
     end
   endfunction
 
-  // Compare one drained row; returns a complaint or ""
+  // Compare one drained row; returns a complaint or "", led by the queue's label when it has one
   function string check_row(int q, int n, bit [1023:0] data, longint cycle);
+    string problem;
+    row_bytes[q].push_back(n);
+    problem = compare_row(q, n, data, cycle);
+    if (problem != "" && label[q] != "")
+      problem = {label[q], ": ", problem};
+    return problem;
+  endfunction
+
+  function string compare_row(int q, int n, bit [1023:0] data, longint cycle);
     longint end_offset;
     if (n < 1 || n > 128)
       return $sformatf("queue %0d row with drain_bytes %0d", q, n);

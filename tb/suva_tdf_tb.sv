@@ -2497,6 +2497,7 @@ module suva_tdf_tb;
       disable_queue(16 * l + rollback_sources[l]);
       case_close_rollbacks(l, 120, rollback_sources[l]);
     end
+    case_frame_behind_close_on_boundary(3, 120);
   endtask
 
 
@@ -3965,6 +3966,194 @@ module suva_tdf_tb;
     board.exact_room = 0;
     disable_queue(q);
     write_reg(REG_IRQ_STATUS, 32'h100 << l);
+  endtask
+
+  // Numbered frame with no zero payload byte, so that bytes OR-ed into a word show
+  function automatic suva_frame nonzero_frame(int l, bit [15:0] seq, int source, int length);
+    suva_frame f;
+    f = numbered_frame(l, seq, source, length);
+    for (int i = 0; i < length; i++)
+      if (f.payload[i] == 0)
+        f.payload[i] = 8'hA5;
+    f.seal();
+    return f;
+  endfunction
+
+  // P of 40 bytes leaves 40 open bytes at the start of a row of source 1, and F of the same source,
+  // 88 + 128 x multiple bytes, ends exactly at a row boundary. F's start block is on the port offset
+  // cycles from P's close point, or, with FLUSH_TIME 0, from the APB edge on which a write to FLUSH starts,
+  // so P's close falls due while F is in progress. F then ends in the closed row, which is full, and nothing
+  // is closed at F's end. G follows F's last block behind gap idle blocks and starts the next row, which
+  // closes at G's idle time or by a second FLUSH. Every drained row must hold the bytes as sent.
+  task automatic boundary_round(int l, int multiple, int offset, int lane, int gap, int g_length, bit flushed,
+                                inout int timed);
+    int q;
+    int f_length;
+    int first;
+    longint p_end;
+    longint g_end;
+    longint point;
+    longint start_beat;
+    longint write_start;
+    longint f_index;
+    longint f_last;
+    longint g_index;
+    longint start_seen;
+    longint last_seen;
+    longint g_seen;
+    longint mark;
+    bit [15:0] e;
+    bit [31:0] unused;
+    bit error;
+    bit placed;
+    string expected_rows;
+    string drained_rows;
+    string what;
+    suva_frame f;
+    suva_frame g;
+    q = 16 * l + 1;
+
+    // Leave P's 40 bytes open at the start of a row, P's last block on lane 6
+    wait_sent(l);
+    if (flushed && flush_time != 0)
+      set_flush_time(0);
+    first = board.row_bytes[q].size();
+    e = target[l].tracker.expected;
+    target[l].restart(e);
+    idle_to_lane(l, 0);
+    target[l].transmit(nonzero_frame(l, e, 1, 40), FAULT_NONE, 0);
+    wait_sent(l);
+    p_end = board.frame_cycle[q][board.frame_cycle[q].size() - 1];
+    f_length = 88 + 128 * multiple;
+    f = nonzero_frame(l, 16'(e + 16'd1), 1, f_length);
+    g = nonzero_frame(l, 16'(e + 16'd2), 1, g_length);
+
+    // Place F's start on the port
+    point = p_end + flush_time + 2;
+    write_start = -1;
+    if (flushed) begin
+      wait_cycles(40);
+      @(posedge apb_pclk);
+      #1.0;
+      write_start = cycle;
+      idle_to_beat(l, write_start + offset, lane, start_beat);
+      what = $sformatf("P of 40 bytes, F of %0d bytes on lane %0d %0d cycles after a write to FLUSH starts, G of %0d bytes %0d idle blocks behind F",
+                       f_length, lane, start_beat - write_start, g_length, gap);
+    end else begin
+      idle_to_beat(l, point + offset, lane, start_beat);
+      check(start_beat == point + offset, $sformatf("F cannot start on the beat at cycle %0d", point + offset));
+      what = $sformatf("P of 40 bytes, F of %0d bytes on lane %0d %0d cycles before P's close point, G of %0d bytes %0d idle blocks behind F",
+                       f_length, lane, -offset, g_length, gap);
+    end
+    note(what);
+    board.label[q] = what;
+
+    // Send F, the idle blocks and G in one go, and see each go out
+    f_index = target[l].blocks_generated + target[l].pending.size();
+    f_last = f_index + f.blocks - 1;
+    g_index = f_last + 1 + gap;
+    target[l].transmit(f, FAULT_NONE, 0);
+    queue_idles(l, gap);
+    target[l].transmit(g, FAULT_NONE, 0);
+    fork
+      if (flushed) begin
+        board.flush_request[q] = cycle;
+        apb_access(1, REG_FLUSH, 32'h8000_0000 | q, 4'hF, unused, error, 1);
+        check(!error, "the write to FLUSH ended with PSLVERR");
+      end
+      begin
+        wait_block_sent(l, f_index, start_seen);
+        wait_block_sent(l, f_last, last_seen);
+        wait_block_sent(l, g_index, g_seen);
+      end
+    join
+    wait_sent(l);
+    g_end = board.frame_cycle[q][board.frame_cycle[q].size() - 1];
+    mark = board.accepted_bytes[q];
+    if (flushed)
+      note($sformatf("F's start on lane %0d and its last block on lane %0d at cycles %0d and %0d after the write started, G's start on lane %0d at %0d",
+                     f_index % 8, f_last % 8, start_seen - write_start, last_seen - write_start, g_index % 8,
+                     g_seen - write_start));
+    else
+      note($sformatf("F's start on lane %0d and its last block on lane %0d at cycles %0d and %0d after P's last block, P's close point at %0d, G's start on lane %0d at %0d",
+                     f_index % 8, f_last % 8, start_seen - p_end, last_seen - p_end, point - p_end, g_index % 8,
+                     g_seen - p_end));
+
+    // Check that F was in progress at P's close point, a block on lanes 4 to 7 (P's last among them) counting one
+    // cycle later
+    if (flushed)
+      placed = start_seen == start_beat && f_index % 8 == lane;
+    else
+      placed = start_seen == start_beat && f_index % 8 == lane && last_seen > point + 1 &&
+               start_seen + ((lane >= 4) ? 1 : 0) <= point + 1;
+    if (placed)
+      timed++;
+    else
+      fail($sformatf("%s: F's start went out on lane %0d at cycle %0d and its last block at %0d, expected lane %0d at %0d and its last block after %0d",
+                     what, f_index % 8, start_seen, last_seen, lane, start_beat, point + 1));
+
+    // Close G's row at its idle time, or by FLUSH
+    if (flushed) begin
+      wait_quiet(4'(1 << l), 2000);
+      flush_queue(q);
+      wait_drained(1000);
+    end else
+      expect_drained_by(q, mark, close_deadline(g_end + flush_time + CLOSE_BOUND), g_end, what);
+    wait_quiet(4'(1 << l), 2000);
+
+    // Check the counts of the rows drained in the round, P and F in full rows and then G alone
+    expected_rows = "";
+    for (int r = 0; r <= multiple; r++)
+      expected_rows = {expected_rows, "128 "};
+    expected_rows = $sformatf("%s%0d", expected_rows, g_length);
+    drained_rows = "";
+    for (int r = first; r < board.row_bytes[q].size(); r++) begin
+      if (r > first)
+        drained_rows = {drained_rows, " "};
+      drained_rows = $sformatf("%s%0d", drained_rows, board.row_bytes[q][r]);
+    end
+    check(drained_rows == expected_rows,
+          $sformatf("%s: queue %0d drained rows of %s bytes, expected %s", what, q, drained_rows, expected_rows));
+    board.label[q] = "";
+    target[l].restart(16'(e + 16'd3));
+  endtask
+
+  // Rounds of the above over F's length, F's start, G's length and the idle blocks ahead of G. The first is
+  // F of 856 bytes starting 4 cycles before P's close point and G of 73 bytes behind one idle block, and the
+  // fifth puts G's start in the beat after F's last block. The last round's F is 2008 bytes long, 62 cycles on
+  // the port, so that the write to FLUSH reaches the core clock domain while F is in progress.
+  task automatic case_frame_behind_close_on_boundary(int l, int first_row);
+    localparam int ROUNDS = 6;
+    int period;
+    int timed;
+    int multiples [ROUNDS];
+    int offsets [ROUNDS];
+    int lanes [ROUNDS];
+    int gaps [ROUNDS];
+    int g_lengths [ROUNDS];
+    bit flushed [ROUNDS];
+    multiples = '{6, 4, 9, 14, 11, 15};
+    offsets = '{-4, -2, -8, -6, -10, 2};
+    lanes = '{1, 5, 2, 6, 1, 1};
+    gaps = '{1, 1, 0, 0, 6, 1};
+    g_lengths = '{73, 17, 101, 120, 50, 73};
+    flushed = '{0, 0, 0, 0, 0, 1};
+    watchdog_cycles += 8000;
+    note("case frame_behind_close_on_boundary: G behind F of source 1, which P's close left ending on a row boundary, starts the next row with its own bytes");
+    drain_mode = DRAIN_READY;
+    period = target[l].marker_period;
+    target[l].marker_period = 1 << 24;
+    timed = 0;
+    enable_queue(16 * l + 1, first_row, 32);
+    set_flush_time(200);
+    for (int k = 0; k < ROUNDS; k++)
+      boundary_round(l, multiples[k], offsets[k], lanes[k], gaps[k], g_lengths[k], flushed[k], timed);
+    target[l].marker_period = period;
+    note($sformatf("%0d of %0d rounds placed F as planned", timed, ROUNDS));
+    expect_reg(link_reg(l, OVERFLOW_DROPS), target[l].tracker.overflows, 32'hFFFF_FFFF,
+               "OVERFLOW_DROPS after frames behind a close on a row boundary");
+    check_counters(l);
+    disable_queue(16 * l + 1);
   endtask
 
   // Runs of start blocks in pairs, the first cut at once by the second and the second cut after two data
