@@ -572,3 +572,7 @@ The RTL is frozen from commit ``dc15b26``. Each later change is listed with its 
      - ``b4283b4``
      - tests driven from this specification found the close of the row ahead of a failed frame lost
        when that frame had reserved up to the end of a row and its copy followed at once
+   * - eighth
+     - ``4cd8342``
+     - tests driven from this specification found a frame's first bytes OR-ed with bytes of the frame
+       ahead of it when that frame ended on a row boundary on which a close waited

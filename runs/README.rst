@@ -1393,6 +1393,50 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
      - 0
      - 59,920
      - *First frame after a core reset*
+   * - eighth-1
+     - ``4cd8342``, 8 threads
+     - partition
+     - GDS
+     - +15.9
+     - 0
+     - +12.3
+     - none
+     - 0
+     - 156,285
+     - *A frame behind a close on a row boundary and the eighth layout*
+   * - eighth-1
+     - ``4cd8342``, 8 threads
+     - top
+     - GDS, flat timing met in all eight checks
+     - +13.2
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 60,428
+     - *A frame behind a close on a row boundary and the eighth layout*
+   * - bench-1
+     - ``4cd8342``, lock, design and testbench checks of both levels, 4 jobs each
+     - both
+     - SIGNOFF PARTIAL: 3 passed at each level
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 156,285 and 60,428
+     - *A frame behind a close on a row boundary and the eighth layout*
+   * - signoff-18
+     - ``90b9666``, whole sign-off run on eighth-1, 4 jobs
+     - partition
+     - running when recorded
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 156,285
+     - *A frame behind a close on a row boundary and the eighth layout*
 
 Records of runs that changed the design or the specification:
 
@@ -1420,3 +1464,4 @@ Records of runs that changed the design or the specification:
 - *Mutants of the top and the partition's lost sign-off runs*
 - *The close behind a boundary frame and the seventh layout*
 - *First frame after a core reset*
+- *A frame behind a close on a row boundary and the eighth layout*
