@@ -110,5 +110,67 @@ jobs each) passed at both levels::
    PASS  bench        15 of 15 items passed, 150 s
    PASS  bench        14 of 14 items passed, 142 s
 
-The partition's whole run signoff-18 (``90b9666``, 4 jobs) was started alone once the project's own
-checks above had ended, with ``make power-ratio`` stopped part-way through the top's full-load run.
+The partition's whole run signoff-18 (``90b9666``, 4 jobs) was started once the project's own
+checks above had ended. ``make power-ratio`` was first paused in the top's full-load simulation and
+then stopped, when the run reached 44.6 GB in its first 20 minutes (two gate simulation builds of
+10 and 5 GB and two timing runs beside its 17 GB main process); a 24 GB swap file was added to the
+machine then, and was used for at most 2.1 GB. The run took 4 h 48 min and ended in SIGNOFF OPEN::
+
+   PASS  slack        36 of 36 items passed, 6346 s
+   PASS  drc          3 of 3 items passed, 7945 s
+   OPEN  mutants      1 of 2 items passed, 8948 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+   PASS  clocks       10 of 10 items passed, 15545 s
+   PASS  routing      6 of 6 items passed, 17303 s
+   SIGNOFF OPEN suva_link (not signed off): 26 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-17 (seventh-1)
+     - signoff-18 (eighth-1)
+   * - setup at SS and hold at FF
+     - +14.1 and +12.0 ps
+     - +16.7 and +12.1 ps
+   * - port register skew (at most 32 ps)
+     - not judged
+     - 19.0 ps
+   * - clock skew and clock slew
+     - not judged
+     - 31.4 and 33.8 ps
+   * - static IR drop
+     - not reached
+     - 0.46% (3.19 mV)
+   * - mutants, whole and control draw
+     - not reached (25 of 30 and 17 of 20 in mutants-9)
+     - 25 of 30 and 17 of 20
+   * - coverage, lines and branches
+     - 99.6% and 99.6%
+     - 99.6% and 99.6%
+   * - verdict
+     - none, ended by the out-of-memory killer
+     - SIGNOFF OPEN
+
+The whole draw leaves 1, 11, 17, 20 and 31, as on the seventh change, and the control draw 97, 98 and
+105 (the owed close's open-bytes term, 104 before). The new case caught no mutant of the draw, since
+the draw holds no change to the close's update of the partial word. The clock check judged the port
+register skew for the first time since the fourth change's layout, and passed.
+
+Run mutants-11 (the top's lock, design, testbench, coverage and mutant checks) was first started at
+2 jobs beside signoff-18 and stopped after 10 minutes, when two of its mutant equivalence proofs held
+12 GB each and left under 1 GB free. Started again at 1 job, it passed all five checks::
+
+   PASS  bench        15 of 15 items passed, 1992 s
+   PASS  mutants      2 of 2 items passed, 3981 s
+
+Its whole draw caught 26 of 30 (survivors 13, 20, 24 and 28) and its control draw 15 of 20 (93, 94,
+96, 97 and 99), as on the seventh change.
+
+Not run
+-------
+
+The top's whole sign-off run, and with it the top's rule check and its two ``tool:`` rows, was not
+started, since it takes several hours and did not fit in the time left. ``make power-ratio`` and
+``make power-ratio-negative`` did not run to their end on eighth-1. No case was written for the
+partition's surviving mutants.

@@ -1429,13 +1429,25 @@ sign-off's. ``runs/signoff.csv`` holds the main figures of the latest sign-off r
    * - signoff-18
      - ``90b9666``, whole sign-off run on eighth-1, 4 jobs
      - partition
-     - running when recorded
+     - SIGNOFF OPEN: 26 passed, mutants open at 25 of 30 and 17 of 20
+     - +16.7
+     - 0
+     - +12.1
+     - none
+     - 0
+     - 156,285
+     - *A frame behind a close on a row boundary and the eighth layout*
+   * - mutants-11
+     - ``f2ef4c6``, lock, design, testbench, coverage and mutant checks on eighth-1, 1 job, after a
+       first try at 2 jobs beside signoff-18 was stopped for memory
+     - top
+     - SIGNOFF PARTIAL: 5 passed, mutants 26 of 30 and 15 of 20
      - not run
      - not run
      - not run
      - none
      - 0
-     - 156,285
+     - 60,428
      - *A frame behind a close on a row boundary and the eighth layout*
 
 Records of runs that changed the design or the specification:
